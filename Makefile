@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# Makefile : build, layout and checks of veq
+# ------------------------------------------------------------------------------
+
+BUILD   ?= build
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+MACRO_MODELS := $(sort $(wildcard sim/*.v))
+BENCH_FILES  := $(sort $(wildcard tb/*.sv))
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all synth model-test cases bench early check-floorplan equiv signoff ci clean FORCE
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp changes only when the content of its inputs changes, so steps don't rerun on a fresh checkout's dates.
+$(BUILD)/stamps/synth.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/veq.v
+
+$(BUILD)/synth/veq.v: $(BUILD)/stamps/synth.sha
+	$(run_synthesis)
+
+# ------------------------------------------------------------------------------
+# Model and bench
+# ------------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+bench:
+	$(SIGNOFF) run signoff/veq.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
