@@ -1,0 +1,149 @@
+# ------------------------------------------------------------------------------
+# rls.py : one RLS update and the matrix bank layout
+# ------------------------------------------------------------------------------
+
+from collections import namedtuple
+
+from .arith import rnd, sat_s, sat_u, satsym_s
+from .datapath import TERMS
+
+ONE_SCALE = 1 << 26
+ONE_GAMMA = 1 << 20
+STATE_BITS = 28
+WORD_LOW_BITS = 14
+
+RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
+MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags")
+
+# ------------------------------------------------------------------------------
+# Matrix and scale
+# ------------------------------------------------------------------------------
+
+
+def initial_matrix(delta):
+    """S = delta * I with complex (I, Q) entries."""
+    return [[(delta, 0) if i == j else (0, 0) for j in range(TERMS)] for i in range(TERMS)]
+
+
+def rls_matrix_step(S, c, phi, mu):
+    """Gain k, new S, new c and flags; none of it depends on d or w."""
+    sigma = []
+    for i in range(TERMS):
+        acc_i = 0
+        acc_q = 0
+        for j in range(TERMS):
+            s_i, s_q = S[i][j]
+            p_i, p_q = phi[j]
+            acc_i += s_i * p_i + s_q * p_q
+            acc_q += s_q * p_i - s_i * p_q
+        sigma.append((sat_s(rnd(acc_i, 9), STATE_BITS), sat_s(rnd(acc_q, 9), STATE_BITS)))
+
+    acc = sum(p[0] * v[0] - p[1] * v[1] for p, v in zip(phi, sigma))
+    s = sat_s(rnd(acc, 13), STATE_BITS)
+
+    c_new = sat_u(rnd(mu * c, 26), STATE_BITS)
+    t = sat_s(rnd(c_new * s, 26), STATE_BITS)
+    clamp = t < 0
+    gamma = ONE_GAMMA if clamp else ONE_GAMMA + t
+    g = (c_new << 20) // gamma
+
+    k = [(sat_s(rnd(v[0] * g, 26), STATE_BITS), sat_s(rnd(v[1] * g, 26), STATE_BITS))
+         for v in sigma]
+
+    # Upper triangle and diagonal, mirrored below
+    renorm = c_new >= 1 << 27
+    ssat = False
+    matrix = [[None] * TERMS for _ in range(TERMS)]
+    for i in range(TERMS):
+        for j in range(i, TERMS):
+            k_i, k_q = k[i]
+            v_i, v_q = sigma[j]
+            new_i = S[i][j][0] - rnd(k_i * v_i + k_q * v_q, 24)
+            new_q = S[i][j][1] - rnd(k_q * v_i - k_i * v_q, 24)
+            if i == j:
+                new_q = 0
+            if renorm:
+                new_i *= 2
+                new_q *= 2
+            new_i, sat_i = satsym_s(new_i, STATE_BITS)
+            new_q, sat_q = satsym_s(new_q, STATE_BITS)
+            ssat = ssat or sat_i or sat_q
+            matrix[i][j] = (new_i, new_q)
+            matrix[j][i] = (new_i, -new_q)
+    scale = rnd(c_new, 1) if renorm else c_new
+
+    return MatrixStep(sigma, s, c_new, t, gamma, g, k, matrix, scale, RlsFlags(ssat, clamp))
+
+
+# ------------------------------------------------------------------------------
+# Kernel
+# ------------------------------------------------------------------------------
+
+
+def rls_kernel_step(w, phi, d, k):
+    """Error e (s28 frac 24) and the new working kernel w."""
+    acc_i = 0
+    acc_q = 0
+    for v, p in zip(w, phi):
+        acc_i += v[0] * p[0] - v[1] * p[1]
+        acc_q += v[0] * p[1] + v[1] * p[0]
+    e = (sat_s((d[0] << 15) - rnd(acc_i, 9), STATE_BITS),
+         sat_s((d[1] << 15) - rnd(acc_q, 9), STATE_BITS))
+    new_w = []
+    for v, gain in zip(w, k):
+        step_i = rnd(gain[0] * e[0] - gain[1] * e[1], 24)
+        step_q = rnd(gain[0] * e[1] + gain[1] * e[0], 24)
+        new_w.append((sat_s(v[0] + step_i, STATE_BITS), sat_s(v[1] + step_q, STATE_BITS)))
+    return e, new_w
+
+
+def rls_update(S, c, w, phi, d, mu):
+    """One update: returns (S, c, w, RlsFlags) with phi s12 frac 9 and d the centroid."""
+    step = rls_matrix_step(S, c, phi, mu)
+    _, new_w = rls_kernel_step(w, phi, d, step.k)
+    return step.matrix, step.scale, new_w, step.flags
+
+
+# ------------------------------------------------------------------------------
+# Kernel words and matrix banks
+# ------------------------------------------------------------------------------
+
+
+def published_word(w):
+    """Kernel memory word (s14 frac 10) of one working coefficient."""
+    return w[0] >> WORD_LOW_BITS, w[1] >> WORD_LOW_BITS
+
+
+def low_bits(w):
+    """The low 14 bits of one working coefficient, kept in the spare bytes."""
+    mask = (1 << WORD_LOW_BITS) - 1
+    return w[0] & mask, w[1] & mask
+
+
+def restored(word, low):
+    """Working coefficient rebuilt from a kernel word and its low bits."""
+    return ((word[0] << WORD_LOW_BITS) + low[0], (word[1] << WORD_LOW_BITS) + low[1])
+
+
+def matrix_bank(i, j):
+    """Bank (0 or 1) of entry (i, j) within its context's bank pair."""
+    if i == j:
+        return i & 1
+    return 0 if i > j else 1
+
+
+def matrix_address(i, j):
+    """Word address 0..31 of entry (i, j) within its context's block."""
+    if i == j:
+        return 28 + (i >> 1)
+    low, high = min(i, j), max(i, j)
+    return low * 7 - low * (low - 1) // 2 + (high - low - 1)
+
+
+def spare_byte(w, row, col):
+    """Spare byte of matrix word (row, col), holding the low bits of w[row]."""
+    if col >= 4:
+        return 0
+    low_i, low_q = low_bits(w[row])
+    packed = low_i | (low_q << WORD_LOW_BITS)
+    return (packed >> (8 * col)) & 0xFF

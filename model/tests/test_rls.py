@@ -1,0 +1,181 @@
+# ------------------------------------------------------------------------------
+# test_rls.py : RLS update, convergence and matrix layout
+# ------------------------------------------------------------------------------
+
+import random
+
+import pytest
+
+from model.apsk import APSK16, APSK32, APSK64, Channel
+from model.datapath import coefficient, regressor, slicer_index, tap_array
+from model.rls import (ONE_SCALE, initial_matrix, matrix_address, matrix_bank, published_word,
+                       restored, low_bits, rls_kernel_step, rls_matrix_step, rls_update, spare_byte)
+
+MU = 0x40A57EB          # 1/0.99
+DELTA = 0x0400000       # 0.25
+CENTRE = [(0, 0), (0, 0), (1 << 24, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
+ZERO = [(0, 0)] * 8
+
+# ------------------------------------------------------------------------------
+# Single updates
+# ------------------------------------------------------------------------------
+
+
+def test_one_term_moves_towards_the_reference():
+    # phi = j and d = j: with u = conj(phi) the tap moves towards +1, never -1
+    phi = [(0, 0)] * 8
+    phi[2] = (0, 512)
+    S, c, w, flags = rls_update(initial_matrix(1 << 24), ONE_SCALE, ZERO, phi, (0, 512), MU)
+    assert w[2][0] > (1 << 23)
+    assert abs(w[2][1]) < (1 << 10)
+    assert all(v == (0, 0) for k, v in enumerate(w) if k != 2)
+    assert flags == (False, False)
+
+
+def test_matrix_stays_hermitian():
+    rng = random.Random(4)
+    S = initial_matrix(DELTA)
+    c = ONE_SCALE
+    for _ in range(30):
+        phi = [(rng.randrange(-1024, 1024), rng.randrange(-1024, 1024)) for _ in range(8)]
+        S, c, _, _ = rls_update(S, c, ZERO, phi, (0, 0), MU)
+        for i in range(8):
+            assert S[i][i][1] == 0
+            for j in range(8):
+                assert S[j][i] == (S[i][j][0], -S[i][j][1])
+
+
+def test_renormalization_doubles_s_and_halves_c():
+    phi = [(0, 0)] * 8
+    step = rls_matrix_step(initial_matrix(DELTA), 0x7F00000, phi, MU)
+    assert step.c_new >= 1 << 27
+    assert step.matrix[3][3] == (2 * DELTA, 0)
+    assert step.scale == (step.c_new + 1) >> 1 or step.scale == step.c_new >> 1
+    assert step.g == step.c_new
+
+
+def test_gamma_clamp_on_negative_t():
+    phi = [(300, 100)] * 8
+    step = rls_matrix_step(initial_matrix(-DELTA), ONE_SCALE, phi, MU)
+    assert step.t < 0
+    assert step.gamma == 1 << 20
+    assert step.flags.gamma_clamp
+    assert step.g == step.c_new
+
+
+def test_matrix_saturation_sets_flag():
+    top = (1 << 27) - 1
+    step = rls_matrix_step(initial_matrix(top), 0x7F00000, [(0, 0)] * 8, MU)
+    assert step.flags.ssat
+    assert step.matrix[0][0] == (top, 0)
+    step = rls_matrix_step(initial_matrix(top), ONE_SCALE, [(0, 0)] * 8, MU)
+    assert not step.flags.ssat
+
+
+def test_error_and_kernel_saturate():
+    top = (1 << 27) - 1
+    w = [(top, 0)] * 8
+    phi = [(2047, 0)] * 8
+    k = [(top, 0)] * 8
+    e, new_w = rls_kernel_step(w, phi, (0, 0), k)
+    assert e == (-(1 << 27), 0)
+    assert new_w == [(-(1 << 27), 0)] * 8
+
+
+# ------------------------------------------------------------------------------
+# Convergence
+# ------------------------------------------------------------------------------
+
+
+def training_run(constellation, delta, count, seed):
+    rng = random.Random(seed)
+    points = [rng.randrange(len(constellation)) for _ in range(count + 4)]
+    received = Channel(seed).transmit([constellation.points[p] for p in points])
+    S = initial_matrix(delta)
+    c = ONE_SCALE
+    w = list(ZERO)
+    errors = []
+    for n in range(2, count + 2):
+        phi = regressor(received[n - 2:n + 3][::-1])
+        step = rls_matrix_step(S, c, phi, MU)
+        e, w = rls_kernel_step(w, phi, constellation.centroid(points[n]), step.k)
+        S, c = step.matrix, step.scale
+        errors.append((e[0] ** 2 + e[1] ** 2) / float(1 << 48))
+    return errors, w
+
+
+@pytest.mark.parametrize("constellation", [APSK16, APSK32, APSK64], ids=["16apsk", "32apsk", "64apsk"])
+def test_training_converges_from_zero_kernel(constellation):
+    # Known symbols as reference on the mild channel: the a priori MSE of the
+    # last 500 updates is at least 300 times (25 dB) below that of the first 50
+    errors, w = training_run(constellation, DELTA, 1500, seed=11)
+    first = sum(errors[:50]) / 50
+    last = sum(errors[-500:]) / 500
+    assert first / last >= 300
+    assert abs(w[2][0] / (1 << 24) - 1.0) < 0.05
+
+
+def test_decision_directed_from_centre_tap_does_not_diverge():
+    constellation = APSK64
+    thresholds = constellation.thresholds()
+    rings = constellation.ring_table()
+    rng = random.Random(12)
+    count = 3000
+    points = [rng.randrange(len(constellation)) for _ in range(count + 4)]
+    received = Channel(12).transmit([constellation.points[p] for p in points])
+    S = initial_matrix(DELTA)
+    c = ONE_SCALE
+    w = list(CENTRE)
+    errors = []
+    wrong = []
+    for n in range(2, count + 2):
+        phi = regressor(received[n - 2:n + 3][::-1])
+        y = tap_array([coefficient(published_word(v)) for v in w], phi)
+        decided = slicer_index(y, thresholds, rings)
+        wrong.append(decided != points[n])
+        step = rls_matrix_step(S, c, phi, MU)
+        e, w = rls_kernel_step(w, phi, constellation.centroid(decided), step.k)
+        S, c = step.matrix, step.scale
+        assert not step.flags.gamma_clamp and not step.flags.ssat
+        errors.append((e[0] ** 2 + e[1] ** 2) / float(1 << 48))
+    assert sum(wrong[-1000:]) == 0
+    assert sum(errors[-1000:]) <= sum(errors[:1000])
+    assert max(abs(v) for tap in w for v in tap) < 2 << 24
+
+
+# ------------------------------------------------------------------------------
+# Kernel words and matrix banks
+# ------------------------------------------------------------------------------
+
+
+def test_published_word_and_restore_are_exact():
+    rng = random.Random(5)
+    for _ in range(1000):
+        w = (rng.randrange(-(1 << 27), 1 << 27), rng.randrange(-(1 << 27), 1 << 27))
+        word = published_word(w)
+        assert -(1 << 13) <= word[0] < 1 << 13
+        assert restored(word, low_bits(w)) == w
+    assert published_word((-1, -(1 << 14) - 1)) == (-1, -2)
+
+
+def test_matrix_entries_fill_both_banks_once():
+    seen = {}
+    for i in range(8):
+        for j in range(8):
+            location = (matrix_bank(i, j), matrix_address(i, j))
+            assert location not in seen
+            seen[location] = (i, j)
+            if i != j:
+                assert matrix_address(j, i) == matrix_address(i, j)
+                assert matrix_bank(j, i) != matrix_bank(i, j)
+    assert sorted(seen) == [(bank, addr) for bank in (0, 1) for addr in range(32)]
+
+
+def test_spare_bytes_carry_the_low_bits():
+    w = [(((k + 1) << 14) + 0x1234 + k, -(k << 14) + 0x2ABC) for k in range(8)]
+    for row in range(8):
+        low_i, low_q = low_bits(w[row])
+        packed = sum(spare_byte(w, row, col) << (8 * col) for col in range(4))
+        assert packed == low_i | (low_q << 14)
+        assert spare_byte(w, row, 3) >> 4 == 0
+        assert all(spare_byte(w, row, col) == 0 for col in range(4, 8))
