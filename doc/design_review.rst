@@ -1,0 +1,161 @@
+==========================
+Rangeley-VEQ Design Review
+==========================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the architecture description.
+Rows S1 to S4 come from a second reading of it, and later architecture changes
+get the same review.
+
+Every finding below was shown with a failing case and is fixed in the
+Rangeley-VEQ Specification, whose sections are cited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1, RLS regressor
+     - With y = w\ :sup:`T` φ and the regressor taken as φ, a one-term case
+       (φ = j, d = j, w = 0) moves w towards -1. Over APSK points the step
+       averages to zero, so the kernel does not converge, and a model written
+       from the same equations still matches the RTL.
+     - high
+     - Regressor u = conj(φ), stated with the update equations
+       (section 7.1).
+     - model test of a known channel converging from a zero kernel, and
+       ``contexts_adapt`` against the model
+   * - R2, reset of the gated pipeline
+     - Beats are dropped in reset, so the registered TVALID stays 0, the
+       clock gates stay closed and the synchronous reset never reaches S1 to
+       S21. After release, stale beats and a stale frame-start bit leave the
+       pipeline and swap a cleared kernel in mid-frame.
+     - high
+     - Datapath clock gates forced open while the core reset is asserted
+       (section 2.2).
+     - ``core_reset`` with a frame start in flight, and the four-state
+       simulation of the control outputs after reset
+   * - R3, crossing across separate resets
+     - With a toggle handshake, a core reset alone clears ``ack`` and the
+       core repeats the last write, such as a write of MU or a
+       re-initialization. An AHB reset alone clears ``req`` and the core
+       performs an access that no master made. A read caught by the core
+       reset ends OKAY with stale data.
+     - high
+     - Four-phase handshake, each reset seen by the other domain through
+       ``core_fresh`` and ``ahb_seen``, ERROR while the core reset is seen,
+       held address and data not reset (section 2.4).
+     - ``core_reset`` and ``ahb_reset``, each with an access in flight and an
+       access in the first cycle after the reset ends
+   * - R4, working kernel precision and ownership
+     - Restoring w from the 14-bit kernel memory at each context switch
+       loses any increment below half a 14-bit LSB when contexts alternate
+       per frame. An AHB kernel write or re-initialization of the working
+       context is overwritten at the next publication, and after reset the
+       first context never restores its initial kernel.
+     - high
+     - Low 14 bits of w in the spare byte of the matrix words. Working
+       context and publication register invalid after reset, and invalidated
+       by a kernel write or re-initialization (sections 7.7 and 7.8).
+     - ``contexts_adapt``, and ``ahb_traffic`` with kernel writes and
+       re-initializations of the working context
+   * - R5, lost sample
+     - With U = 192 the interval has no margin. An AHB centroid write that
+       wins the sampled read, a γ below its floor, or a re-initialization pass
+       skips an update, and the interval becomes 384 cycles.
+     - high
+     - Sample read ahead of the AHB, γ clamped and counted, re-initialization
+       folded into the next update, PUB_MAX_INTERVAL kept (sections 7.5, 7.9
+       and 8.3).
+     - ``workload`` with centroid writes and a re-initialization during
+       traffic, printing ``update_interval_cycles`` from PUB_MAX_INTERVAL
+   * - R6, latency and window
+     - S0 to S19 are 20 registers, so the latency is 20, not 19. Lane 1 of
+       beat m needs the cubic term of beat m+1, which was finished one stage
+       late, and the stage table gave 21.
+     - high
+     - Basis unit at S7 to S9, window at S10, latency of 20 enabled cycles
+       with no reserve (section 3).
+     - ``latency_cycles`` printed by every run under random idle patterns,
+       held to 20 by the limits
+   * - R7, centroid read across idle cycles
+     - The SRAM output is not held. An idle cycle after the sampled read,
+       followed by an AHB write or by the model's unknown output with the
+       enable low, gives a wrong d.
+     - medium
+     - Read data captured in the cycle after each read, whatever the enable
+       (S21, section 3.1).
+     - ``ahb_traffic`` with centroid writes in idle gaps right after sampled
+       beats
+   * - R8, RLS schedule
+     - The γ phase needs the c·s product, the add and the c/γ product around
+       the reciprocal, a radix-2 divider needs 28 cycles, and the first read
+       and last write-back were left out. The total is 170 to 184 cycles,
+       not 158.
+     - medium
+     - Radix-4 divider, latencies in the schedule, 170 cycles planned, U
+       fixed at 192 (section 7.6).
+     - ``update_interval_cycles`` of ``workload``, and the engine's measured
+       cycle count in section 7.6
+   * - R9, macro stack
+     - Centroid tables (42.0 um) in both lane bands and a matrix bank
+       (33.6 um) in one column need 117.6 um plus halos, about the whole
+       height that 62% and 3:2 give.
+     - medium
+     - Matrix banks west of the table columns (section 9.3).
+     - floorplan check of macro positions, overlaps, halos, utilization and
+       outline ratio
+   * - R10, middle band
+     - At the estimated cell area the engine and its banks fill the east
+       half of a third-height band at about 100% before channels and hold
+       buffers.
+     - medium
+     - Bands sized from the cell budget (31%, 38% and 31% of the height),
+       engine over the band's east three quarters, coefficient registers in
+       strips under the tap arrays (section 9.2).
+     - placement run with the local density and congestion map of the middle
+       band
+   * - R11, centroid table pins
+     - Two tables side by side in N orientation put the eastern table's pins
+       against the western table's blocked back.
+     - medium
+     - Western table FN and eastern table N, one shared channel for the 150
+       pins and their hold buffers (section 9.3).
+     - floorplan check of macro orientation, and a routed run with no router
+       violation at the tables
+   * - S1, fetch and idle cycles
+     - The engine publishes when a beat is in S10. If the publication
+       register loaded on any clock edge, an idle cycle before a frame-start
+       beat ten beats later would change which kernel its fetch takes.
+     - high
+     - Publication only on the enabled edge at which beat j+192 leaves S10,
+       so beat f sees sample j exactly when f >= j+203. Fixed in the
+       specification (section 6.3).
+     - model test and ``short_frames``
+   * - S2, reset of one domain
+     - With a toggle handshake, an AHB reset clears the toggle and the core
+       sees a false request. A short core reset clears the core half only,
+       and the last write is repeated.
+     - high
+     - Four-phase level handshake with the ``core_fresh`` and ``ahb_seen``
+       reset handshake. Fixed in the specification (section 2.4).
+     - AHB unit bench, ``core_reset`` and ``ahb_reset``
+   * - S3, update against a software kernel
+     - A running RLS update publishes over a kernel that software has just
+       written to the same context.
+     - high
+     - A kernel write or re-initialization of context X during an update of
+       X discards that update's publication and invalidates the working
+       context. Fixed in the specification (section 7.7).
+     - model tests and ``ahb_traffic``
+   * - S4, core reset in the S phase
+     - A core reset during the S phase leaves a partly written matrix, which
+       the next update of that context uses again.
+     - high
+     - The core reset sets the re-initialization flag of all eight contexts.
+       Fixed in the specification (sections 2.2 and 7.7).
+     - model test and ``core_reset``

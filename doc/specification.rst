@@ -1,0 +1,1429 @@
+==========================
+Rangeley-VEQ Specification
+==========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Rangeley-VEQ is a nonlinear equalizer for APSK symbols up to 64APSK. In every
+cycle of the core clock it takes one AXI4-Stream beat holding two consecutive
+symbols, applies a third-order Volterra kernel of eight complex terms to each
+symbol, decides the nearest constellation point and sends the equalized symbol
+with its point index on an output stream. An RLS engine adapts the kernel from
+the decision error of one sampled symbol in every 192 beats. Thresholds,
+centroid tables, kernels and the RLS settings are written over an AHB-Lite
+slave on a second clock, asynchronous to the core clock.
+
+The block is one flat ASAP7 macro, with the level and its top module both
+named ``veq``. It runs at 1.35 GHz and holds about 85,000 cells and nine SRAM
+macros. Because the block is a single level, its own timing is the flat
+timing. The SoC carries two instances, one for each receive carrier.
+
+The size parameter ``LANES`` is the number of symbols in a beat. The delivered
+configuration is ``LANES = 2``, and the widths and figures in this document are
+given for it. The accepted range is 1 to 2, but the one-lane configuration is
+not built yet.
+
+The units of the block are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - function
+     - stages
+   * - input and input delay
+     - captures the stream and delays the raw symbols until the kernel fetch
+       is ready
+     - S0 to S6
+   * - basis unit
+     - forms the linear and cubic memory terms of each symbol
+     - S7 to S9
+   * - window
+     - holds the terms of three beats as operands of the tap array
+     - S10
+   * - tap array
+     - applies the eight kernel terms to each lane with one shared
+       coefficient set
+     - S11 to S13
+   * - slicer
+     - decides ring and sector, forms the point index and drives the output
+     - S14 to S19
+   * - centroid read
+     - reads the decided point's centroid for the RLS reference
+     - S20, S21
+   * - kernel fetch
+     - loads the staged coefficient set on a frame start
+     - control
+   * - RLS engine
+     - updates the inverse-correlation matrix and the kernel
+     - control
+   * - AHB-Lite slave
+     - decodes registers and memory windows, crosses into the core clock
+     - ``hclk``
+
+The ports, the register map and the behavior seen at the ports are given in
+the Rangeley-VEQ Interface document.
+
+Clocks, Resets and Modes
+========================
+
+Clocks and modes
+----------------
+
+Two clocks are defined, as listed below. They are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 740.7 ps
+     - datapath, kernel fetch, RLS engine, all memories, configuration
+       registers and the core half of the crossing
+   * - ``hclk``
+     - 2.5 ns
+     - AHB-Lite slave and its half of the crossing
+
+The block has two modes, each with a constraint file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 36 26
+
+   * - mode
+     - constraints
+     - clocks
+     - case analysis
+   * - func
+     - ``constraints/func.sdc``
+     - ``clk`` 740.7 ps, ``hclk`` 2.5 ns
+     - ``scan_en`` = 0
+   * - shift
+     - ``constraints/shift.sdc``
+     - ``clk`` and ``hclk`` 10 ns
+     - ``scan_en`` = 1
+
+Core reset
+----------
+
+``rst_n`` is asserted asynchronously and released through a two-flop reset
+synchronizer (``veq_reset_sync``) in the ``clk`` domain. Its output ``rst`` is
+active high and is used synchronously by the other core registers, because no
+ASAP7 scan flop has an asynchronous reset. The datapath clock gates are forced
+open while ``rst`` is asserted, so that the gated registers see the edges that
+their synchronous reset needs.
+
+``rst`` stays asserted for the two ``clk`` cycles after ``rst_n`` rises. If
+``rst_n`` is first sampled high at clock edge *r*, beats captured at clock
+edges *r* and *r*\ +1 are still dropped, and the first beat that can be
+accepted is captured at clock edge *r*\ +2. Because the stream has no TREADY, beats presented while
+``rst_n`` is low or in those two synchronizer cycles are dropped without
+notice. A reset pulse of any length acts fully, because ``rst`` holds for the
+two synchronizer cycles after it.
+
+A core reset alone has the following effects, while the ``hclk`` side keeps
+running.
+
+* Every datapath register is cleared, valid bits and data alike. The output
+  stream carries no beat until a new one has passed the pipeline, and the
+  symbols before the first beat after the reset are zero.
+* The staged and active coefficient sets are cleared, and the frame-start
+  history is cleared, so the first frame start after the reset is accepted.
+* The beat counter of the RLS engine restarts at zero. An update in flight is
+  abandoned, and its matrix may be left partly written.
+* The re-initialization flag of all eight contexts is set, so the next update
+  of each context starts from S = δ·I and c = 1 (section 7.7).
+* The working context and the publication register become invalid, the
+  low-bit flags of all contexts are set, the scale registers c return to 1.0, and the
+  status counters and flags are cleared.
+* The configuration registers return to their reset values.
+* The SRAMs keep their contents.
+* The core half of the crossing is cleared and ``core_fresh`` is set
+  (section 2.4).
+
+AHB reset
+---------
+
+``hresetn`` is deasserted synchronously to ``hclk``, as AMBA requires, and is
+used synchronously in the ``hclk`` domain. An AHB reset alone clears the
+slave's transfer state, ``req`` and ``ahb_seen``. The registers that hold the
+address, write flag and write data of the last transfer are not reset. The
+core, its registers and the stream are not affected.
+
+Register crossing
+-----------------
+
+Every register and memory lives in the ``clk`` domain. The slave decodes the
+address on the ``hclk`` side, and only mapped word accesses cross. The crossing
+is a four-phase level handshake with two-flop synchronizers (``veq_sync2``) in
+both directions. Address, write flag and write data cross as qualified data,
+and so do the read data and response on the way back.
+
+1. The ``hclk`` side loads address, write flag and write data into registers
+   that no reset clears, and raises ``req``.
+2. The core sees ``req`` high while ``ack`` is low and ``core_fresh`` is 0. It
+   performs the access, waiting for arbitration where the target is a memory,
+   holds the read data in a register that no reset clears, and raises
+   ``ack``.
+3. The ``hclk`` side sees ``ack`` high, takes the read data and lowers ``req``.
+4. The core sees ``req`` low and lowers ``ack``. The ``hclk`` side sees
+   ``ack`` low and ends the transfer.
+
+A reset of one domain must neither repeat a request, invent one nor complete
+one against logic in reset. A toggle handshake fails this rule, because an
+AHB reset clears the toggle and the core sees a false request, while a short
+core reset clears the core half only and the last write is repeated. The
+level handshake above meets it together with the reset handshake below.
+
+* The core reset sets ``core_fresh``. While ``core_fresh`` is 1 the core
+  ignores ``req``.
+* The ``hclk`` side sees ``core_fresh`` through a synchronizer. While it is
+  seen high, every access, new or waiting, ends with ERROR and ``req`` is
+  lowered. Once ``req`` has been low for two ``hclk`` cycles, the ``hclk``
+  side raises ``ahb_seen``.
+* The core, out of reset, clears ``core_fresh`` when it sees ``ahb_seen``
+  high.
+* The ``hclk`` side lowers ``ahb_seen`` when it sees ``core_fresh`` low, and
+  then accepts accesses again.
+* After an AHB reset the ``hclk`` side starts a new access only when it sees
+  ``ack`` low.
+
+``core_fresh`` is a level that holds until the ``hclk`` side has answered, so
+a core reset of any length is seen on the ``hclk`` side. A second core reset
+before the handshake has ended only extends it.
+
+Datapath and Enable
+===================
+
+Stages
+------
+
+The symbol datapath is a single pipeline whose registers advance only on input
+beats. S0 captures the stream in every cycle, and its registered TVALID
+(``beat_en``) enables all later datapath registers through clock gates. A
+cycle without an input beat holds the whole pipeline. The kernel fetch, the
+RLS engine and the AHB logic are control and run in every cycle.
+
+The stages are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - stages
+     - unit
+     - work
+   * - S0
+     - input
+     - capture of data, TUSER and TVALID in each cycle
+   * - S1 to S6
+     - input delay
+     - raw symbol delay that aligns the window with the kernel fetch
+   * - S7 to S9
+     - basis unit
+     - power terms, cubic products, rounding to 12 bits
+   * - S10
+     - window
+     - terms of beats m-1, m and m+1
+   * - S11 to S13
+     - tap array
+     - complex products in carry-save form, sum of eight terms, rounding and
+       saturation to 12 bits
+   * - S14 to S19
+     - slicer
+     - power, angle, ring and sector decision, point index, output register
+   * - S20
+     - centroid read
+     - table read, clocked at the enabled edge that moves the beat out of S19
+   * - S21
+     - centroid capture
+     - read data captured in the next cycle whatever the enable
+
+Every stage carries a valid bit, and the bubbles left by a reset have valid 0.
+The read data is captured in S21 because the SRAM output is not held across
+idle cycles.
+
+Edge numbering
+--------------
+
+An enabled edge is a ``clk`` edge at the end of a cycle in which S0 holds a
+valid beat. Input beats are numbered from 0 after each core reset, and edge
+*e* is the enabled edge at which beat *e* moves from S0 to S1. At edge *e*,
+stage S\ :sub:`i+1` takes beat *e*-*i*. Beat *m* therefore enters S10 at edge
+*m*\ +9, leaves S10 at edge *m*\ +10, is loaded into S19 at edge *m*\ +18 and
+is read from the centroid table at edge *m*\ +19. The rules of sections 3 to 8
+are stated in these edges, so they hold for any idle pattern.
+
+Latency
+-------
+
+Latency is counted from port to port in enabled cycles. It is one plus the
+number of enabled cycles from the beat's S0 cycle up to, but not including,
+its output cycle, and it is 20 for any idle pattern. In continuous traffic a
+beat presented on ``s_axis`` in cycle *t* leaves on ``m_axis`` in cycle
+*t*\ +20. The limit is 20 enabled cycles, so the pipeline has no reserve.
+A slow path is fixed in logic, not with a new stage, and a stage saved
+anywhere is kept as reserve.
+
+Window
+------
+
+Lane 0 carries the earlier symbol of a beat, and symbol *n* = 2\ *m* + *k*
+is lane *k* of beat *m*. The kernel looks one beat ahead, so the basis terms
+of beat *m*\ +1 are final in S9 when beat *m* enters S10. The window then
+holds the terms of beats *m*-1, *m* and *m*\ +1, which cover all terms of
+both symbols of beat *m*.
+
+Number Formats
+==============
+
+Integers are two's complement. ``sN`` is a signed and ``uN`` an unsigned
+N-bit integer, and "frac F" gives the number of fraction bits. Complex values
+are pairs (I, Q), and packed words always hold I in the low bits as
+``{Q, I}``. Sums are exact, and rounding and saturation happen only where
+they are stated. The following operators are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - operator
+     - meaning
+   * - ``rnd(v, sh)``
+     - v / 2\ :sup:`sh` rounded to the nearest integer, ties to even, on the
+       exact value of any sign, and ``rnd(v, 0) = v``
+   * - ``sat_sN(v)``
+     - v clamped to [-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1]
+   * - ``sat_uN(v)``
+     - v clamped to [0, 2\ :sup:`N` - 1]
+   * - ``satsym_sN(v)``
+     - v clamped to [-(2\ :sup:`N-1` - 1), 2\ :sup:`N-1` - 1], used for
+       matrix writes only
+   * - ``>>>``
+     - arithmetic right shift, which is floor division by a power of two
+
+The formats of all quantities are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - format
+   * - input symbol x (I, Q)
+     - s10 frac 8
+   * - linear term lin = x << 1
+     - s12 frac 9, exact
+   * - power p = xI² + xQ²
+     - u20 frac 16, exact
+   * - rounded power pr = sat_u12(rnd(p, 7))
+     - u12 frac 9
+   * - cubic term cub = sat_s12(rnd(x · pr, 8)) per component
+     - s12 frac 9
+   * - tap coefficient wt
+     - s12 frac 10
+   * - equalized symbol y
+     - s12 frac 9
+   * - centroid d
+     - s12 frac 9
+   * - matrix entries S
+     - s28 frac 24, written with symmetric saturation
+   * - σ, k, e and the working kernel w
+     - s28 frac 24
+   * - s = u\ :sup:`H` S u
+     - s28 frac 20
+   * - scale c, MU (1/λ), c', g
+     - u28 frac 26
+   * - t and γ
+     - frac 20 (γ is u28)
+   * - δ, the initial diagonal of S
+     - s28 frac 24
+   * - published kernel (kernel memory)
+     - s14 frac 10, equal to w >>> 14
+
+Arithmetic of the Units
+=======================
+
+Basis unit
+----------
+
+The kernel is a centered memory polynomial. For symbol *n* the eight terms are
+listed in the following table. The term index *k* is the same in the kernel
+word order, the kernel memory address and the RLS vectors, and φ\ :sub:`2` is
+the main tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 10 15 10 15 10 15
+
+   * - k
+     - term
+     - k
+     - term
+     - k
+     - term
+     - k
+     - term
+   * - 0
+     - lin[n+2]
+     - 2
+     - lin[n]
+     - 4
+     - lin[n-2]
+     - 6
+     - cub[n]
+   * - 1
+     - lin[n+1]
+     - 3
+     - lin[n-1]
+     - 5
+     - cub[n+1]
+     - 7
+     - cub[n-1]
+
+One rounded power pr is formed for each symbol and reused for its cubic term.
+
+Tap array
+---------
+
+Each lane forms its output from the shared active coefficient set.
+
+::
+
+   yI = sum over k of (wtI_k · φI_k - wtQ_k · φQ_k)      exact, frac 19
+   yQ = sum over k of (wtI_k · φQ_k + wtQ_k · φI_k)      exact, frac 19
+   y  = (sat_s12(rnd(yI, 10)), sat_s12(rnd(yQ, 10)))
+
+The coefficient of term *k* is taken from the 14-bit kernel word by
+saturation without rounding, wt = sat_s12(w14) per component. Products stay
+in carry-save form into the adder tree, and one carry-propagate add, the
+rounding and the saturation end the unit.
+
+Slicer
+------
+
+The slicer finds the ring from the power of y and the sector from its angle.
+
+* The power is pw = yI² + yQ² (u24, exact). The ring is
+  (pw >= THR0) + (pw >= THR1) + (pw >= THR2), from 0 to 3, with the three
+  thresholds of the beat's context.
+* The angle a is found by CORDIC in vectoring mode, as a 16-bit angle in turns
+  (65536 is 2π).
+
+  1. If yI < 0, then x = -yI, v = -yQ and z = 32768. Otherwise x = yI, v = yQ
+     and z = 0.
+  2. x and v are shifted left by 2. Signed 16-bit registers hold them.
+  3. For i = 0 to 11, if v >= 0 then x, v, z become x + (v >>> i),
+     v - (x >>> i), z + A[i], and otherwise x - (v >>> i), v + (x >>> i),
+     z - A[i]. Both right-hand sides use the old x and v.
+  4. a = z mod 65536.
+
+* The ring r of the context gives the point count N (0 to 64), the phase
+  offset OFF (units of 2π/256) and the base index BASE. Then
+  dlt = (a - 256·OFF) mod 65536 and sector = (dlt·N + 32768) >> 16. A sector
+  equal to N becomes 0, and the index is (BASE + sector) mod 64.
+
+The CORDIC angle table holds round(atan(2\ :sup:`-i`)/(2π)·65536), as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - A[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+Three CORDIC iterations are done in each stage. The configuration is read at
+fixed edges, as listed below. A register written at an edge takes effect for
+reads at later edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - configuration
+     - read at the edge that
+   * - thresholds THR0 to THR2
+     - loads the beat into S15
+   * - ring table N, OFF, BASE
+     - loads the beat into S19
+   * - centroid table
+     - moves the beat out of S19 (the S20 read)
+
+Output
+------
+
+The output stream carries y of each lane, the point index of each lane, and
+the beat's context and frame-start bit. The centroid is not sent. It is used
+only as the RLS reference d. ``m_axis_tvalid`` is high exactly in the cycle
+after an enabled edge that loaded a valid beat into S19.
+
+Kernel Fetch
+============
+
+Frame-start acceptance
+----------------------
+
+A frame-start beat *f* is accepted if no accepted frame-start beat is among
+beats *f*-9 to *f*-1. An ignored frame start still appears on
+``m_axis_tuser``, but it fetches and swaps nothing, and its frame keeps the
+previous kernel. A frame shorter than ten beats is therefore followed by a
+frame that runs on the kernel of the frame before it. The rule is needed
+because a fetch occupies the staged set until the swap nine edges later.
+
+Staged and active sets
+----------------------
+
+On an accepted frame start the fetch loads the staged set with the kernel of
+the beat's context, starting in the cycle in which the beat is in S0. If the
+publication register is valid and holds that context, the kernel is copied
+from it in one cycle. Otherwise eight words are read from the kernel memory,
+and the reads end nine cycles after the capture, one cycle before the beat can
+reach S10. The fetch never waits. The active set takes the staged set at edge
+*f*\ +9, as the beat enters S10, in one cycle for both lanes. Both sets are
+zero after a core reset.
+
+The publication register and the kernel memory differ in timing only. The
+register is loaded at the publication edge. The kernel memory receives the
+same eight words in the cycles after that edge, behind any fetch in progress,
+and a fetch of that context takes the register until it is invalidated.
+
+Which kernel a fetch sees
+-------------------------
+
+The kernel that a frame start selects must not depend on idle cycles. If the
+publication register loaded on any clock edge, an idle cycle before a
+frame-start beat could change which kernel its fetch takes. The following
+rules prevent this.
+
+* A publication happens only on an enabled edge. The publication of sample
+  *j* is made at edge *j*\ +202, at which beat *j*\ +192 leaves S10.
+* The fetch of beat *f* sees every publication made at an edge before edge
+  *f*. It therefore sees the publication of sample *j* exactly when
+  *f* >= *j*\ +203, whatever the idle pattern.
+* The fetch of beat *f* sees every AHB write and re-initialization performed
+  in the core at or before the edge that captures beat *f* into S0, and none
+  performed later.
+
+RLS Engine
+==========
+
+Update equations
+----------------
+
+The engine runs exponentially weighted complex RLS with one pipelined
+28 x 28-bit complex MAC (latency 4 cycles), a radix-4 divider and a
+sequencer. The tap array forms y = w\ :sup:`T` φ without a conjugate, so the
+regressor is u = conj(φ). Each context's inverse-correlation matrix is kept as
+P = c·S with a real scale c. This carries the 1/λ factor of each update in c
+instead of in 64 matrix entries. One update is the following.
+
+::
+
+   σ  = S u
+   s  = u^H σ
+   c' = c / λ
+   γ  = 1 + c'·s
+   k  = σ · c' / γ
+   e  = d - w^T φ
+   w  ← w + k e
+   S  ← S - k σ^H
+   c  ← c'
+
+This equals the usual update with k = P u / (λ + u\ :sup:`H` P u) and
+P ← (P - k u\ :sup:`H` P) / λ. Software programs the forgetting factor as
+MU = round(2\ :sup:`26`/λ) in u28 frac 26, so MU lies from 1.0 to just below
+2.0 for 0.5 < λ <= 1. For λ = 0.99, MU is 0x40A57EB.
+
+Sampling
+--------
+
+Input beat *j* is sampled when *j* mod 192 = 0 and CTRL.ADAPT is 1 at edge
+*j*\ +10, the edge at which beat *j* leaves S10. The sampled lane is
+(*j*/192) mod 2, so the lanes alternate. The sample's context X is beat *j*'s
+context, φ holds the eight terms of the sampled symbol, and d is the centroid
+of its decided point, read at edge *j*\ +19. MU and DELTA are taken at edge
+*j*\ +10. Each sample is processed in its own context.
+
+Update start
+------------
+
+An update starts at edge *j*\ +10 with the following two steps, in this order.
+
+1. If the re-initialization flag of X is set, the update takes S = δ·I
+   (S\ :sub:`ii` = (δ, 0), all other entries 0) and c = 1.0 (2\ :sup:`26`)
+   without reading the matrix, and clears the flag.
+2. If the working context is valid and equals X, the working w registers are
+   used. Otherwise w is restored as w\ :sub:`k` = (kernel word << 14) +
+   low\ :sub:`k`, where low\ :sub:`k` is the 14-bit field of the spare bytes
+   (section 7.8), or 0 when the low-bit flag of X is set. The restore then
+   clears that flag.
+
+Fixed-point steps
+-----------------
+
+The steps of one update are listed in the following table. Indices run over
+0 to 7, products of complex values are complex, and rounding and saturation
+apply to each component.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - step
+     - operation
+     - result
+   * - 1
+     - σ\ :sub:`i` = sat_s28(rnd(Σ\ :sub:`j` S\ :sub:`ij` u\ :sub:`j`, 9))
+     - s28 frac 24
+   * - 2
+     - s = sat_s28(rnd(Σ\ :sub:`i` (φI\ :sub:`i` σI\ :sub:`i` -
+       φQ\ :sub:`i` σQ\ :sub:`i`), 13)), the real part of
+       u\ :sup:`H` σ
+     - s28 frac 20
+   * - 3
+     - c' = sat_u28(rnd(MU · c, 26))
+     - u28 frac 26
+   * - 4
+     - t = sat_s28(rnd(c' · s, 26))
+     - s28 frac 20
+   * - 5
+     - γ = 2\ :sup:`20` + t, or 2\ :sup:`20` when t < 0
+     - u28 frac 20
+   * - 6
+     - g = floor(c' · 2\ :sup:`20` / γ), the truncated quotient
+     - u28 frac 26
+   * - 7
+     - k\ :sub:`i` = sat_s28(rnd(σ\ :sub:`i` · g, 26))
+     - s28 frac 24
+   * - 8
+     - yw = Σ\ :sub:`k` w\ :sub:`k` φ\ :sub:`k` (exact, frac 33), then
+       e = sat_s28(d · 2\ :sup:`15` - rnd(yw, 9))
+     - s28 frac 24
+   * - 9
+     - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24))
+     - s28 frac 24
+   * - 10
+     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0
+     - flag
+   * - 11
+     - for i <= j, v = S\ :sub:`ij` - rnd(k\ :sub:`i` conj(σ\ :sub:`j`), 24).
+       If i = j, vQ = 0. If renorm, v = 2v. Then v = satsym_s28(v), and
+       S\ :sub:`ij` = v and S\ :sub:`ji` = conj(v) are written.
+     - s28 frac 24
+   * - 12
+     - c ← rnd(c', 1) if renorm, else c'
+     - u28 frac 26
+
+Numerical limits
+----------------
+
+Quantization can make s negative, and γ would then fall below its floor of
+1.0. Such a γ is clamped to 1.0 and counted in GAMMA_CLAMPS, a 16-bit counter
+that saturates. The update is not skipped, because a skipped update would
+break the 192-cycle interval. When c' reaches 2.0, S is doubled on write-back
+and c is halved, which keeps P = c·S. Matrix writes saturate symmetrically,
+and STATUS.SSAT is set and stays set when any component saturates.
+
+Schedule
+--------
+
+The planned schedule for sustained traffic is given in the following table.
+The cycle count of the RTL will be measured and entered here. It must not
+exceed 192 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - phase
+     - operation
+     - cycles
+   * - read
+     - first matrix read registered
+     - 2
+   * - σ
+     - σ = S u, row by row, one entry a cycle
+     - 64
+   * - s
+     - s = u\ :sup:`H` σ
+     - 8
+   * - γ
+     - c', t and γ, the radix-4 divider (14 iterations, one a cycle) and g,
+       while e = d - w\ :sup:`T` φ is formed
+     - 23
+   * - k
+     - k = σ · g
+     - 8
+   * - w
+     - w ← w + k e
+     - 8
+   * - S
+     - 36 entries, each off-diagonal result written to both mirror addresses
+       in one cycle
+     - 36
+   * - c
+     - c ← c', renormalization
+     - 2
+   * - drain
+     - MAC latency between dependent phases, and the last write-back
+     - 19
+   * - total
+     - planned
+     - 170
+
+In sustained traffic 192 beats take 192 cycles, so the engine has 22 cycles to
+spare in each period. The restore's eight kernel reads run in the background
+of the σ phase and must end before the γ phase. A fetch holds the kernel
+memory for at most 8 of every 10 cycles, so the reads have about 70 cycles for
+a task that needs at most about 40. The engine waits for d when the sampled
+beat has not reached S21. There are at least as many cycles as enabled edges, so an
+update always ends before its publication edge.
+
+Publication, discard and re-initialization
+------------------------------------------
+
+At the end of an update the working w holds the new kernel and the working
+context is X, valid. At edge *j*\ +202 the kernel is published. The kernel
+memory of X receives w\ :sub:`k` >>> 14 for each term, the publication
+register takes X and that kernel and becomes valid, and PUB_COUNT and
+PUB_MAX_INTERVAL are updated. The next sample is taken at the same edge, and
+the publication is resolved first. The publication's eight writes are
+requested from the cycle after the edge and keep priority over the AHB until
+they are done, so an AHB read performed after the edge returns the published
+kernel.
+
+A running update must not overwrite a kernel that software has just written.
+The following rules apply.
+
+* An AHB kernel write to context X (any word) writes the kernel memory,
+  invalidates the publication register if it holds X and the working context
+  if it is X, and sets the low-bit flag of X.
+* A re-initialization of X (COMMAND) sets the re-initialization flag of X and
+  has the same effects as a kernel write.
+* Either operation on X that is performed after edge *j*\ +10 and no later
+  than edge *j*\ +202 discards the update of X started at edge *j*\ +10. At
+  its publication edge nothing is published, the counters do not change, and
+  the working context becomes invalid. S and c are still written by the
+  discarded update.
+* An AHB operation performed at the same edge as a sample or a publication is
+  ordered before both. At edge *j*\ +10 it therefore leads to a restore, and
+  at edge *j*\ +202 to a discard.
+
+A core reset during the S phase leaves a partly written matrix, which must not
+be used again. The core reset therefore sets the re-initialization flag of all
+eight contexts, with the other effects listed in section 2.2. After a reset
+the working context and the publication register are invalid, so the first
+update of a context restores the kernel that software wrote, with zero low
+bits.
+
+Spare-byte layout
+-----------------
+
+The working w has 28 bits per component, and its high 14 bits are the
+published kernel. The low 14 bits of each context's w ride in the spare byte
+of its matrix words, which hold S in 56 of their 64 bits. For row r let
+wl\ :sub:`r` = {wQ\ :sub:`r`\ [13:0], wI\ :sub:`r`\ [13:0]}. The spare byte
+of the word of entry (r, col) is byte col of wl\ :sub:`r` for col < 4, with
+wl\ :sub:`r`\ [27:24] in the low four bits of byte 3 and zeros above them,
+and it is 0 for col >= 4. Every S phase writes all 64 words of the context
+with the low bits of the new w, and every σ phase reads them back, so a
+context switch restores the full w during the σ phase.
+
+Status registers
+----------------
+
+The engine keeps the counters below for software and for the testbench, which
+reads them at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - register
+     - content
+   * - PUB_COUNT
+     - publications since the core reset, modulo 2\ :sup:`32`
+   * - PUB_MAX_INTERVAL
+     - longest interval between two consecutive publications in core
+       cycles, 0 before the second publication, saturating
+   * - GAMMA_CLAMPS
+     - γ values clamped to the floor, saturating at 0xFFFF
+   * - STATUS.SSAT
+     - set when a matrix write saturated, cleared by writing 1
+
+The interval counts core cycles, idle ones included, and a discarded update
+publishes nothing. The 192-cycle bound therefore holds in sustained traffic
+for every update that software does not discard.
+
+Memories
+========
+
+Macros
+------
+
+The nine SRAMs are ASAP7 fake macros, listed in the following table. Each
+stands behind a wrapper (``veq_centroid_ram``, ``veq_matrix_bank``,
+``veq_kernel_ram``) and has a behavioral model in ``sim/``,
+because the kit's models are missing or have the wrong ports. The models
+register a read on the clock edge with the enable high, hold the output
+otherwise, and replace the word on a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 24 18 10
+
+   * - function
+     - macro
+     - count
+     - address
+     - word
+     - size (um)
+   * - centroid tables
+     - ``fakeram7_256x32``
+     - 2 per lane, chosen by ctx[2]
+     - {ctx[1:0], point[5:0]}
+     - {8'b0, Q12, I12}
+     - 8.36 x 42.0
+   * - matrices
+     - ``fakeregfile_128x64``, 1R1W, both clocks on ``clk``
+     - 4, pair chosen by ctx[2]
+     - {ctx[1:0], a5}
+     - {spare8, Q28, I28}
+     - 8.36 x 33.6
+   * - kernels
+     - ``fakeram7_64x28``
+     - 1
+     - {ctx[2:0], term[2:0]}
+     - {Q14, I14}
+     - 14.63 x 6.0
+
+The macros' timing models exist for the typical corner only, so the timing
+figures that rest on them are estimates.
+
+Matrix banks
+------------
+
+Entry (i, j) of a context lies in the bank pair given by ctx[2]. Within the
+pair, bank b is 0 if i > j, 1 if i < j, and i[0] if i = j. The address a5 of an
+off-diagonal entry is the index of the unordered pair (a, b) with a = min(i, j)
+and b = max(i, j), which is a·7 - a(a-1)/2 + (b - a - 1), from 0 to 27. A
+diagonal entry has a5 = 28 + (i >> 1). So (i, j) and (j, i) always lie in
+different banks at the same address, each bank holds 32 entries of a context,
+and the two mirrored writes of one cycle cannot collide. One read and up to two
+writes are used per cycle. The engine does not read an address in the cycle in which
+it writes it.
+
+Arbitration
+-----------
+
+Where requests meet on one memory, the order is fixed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - resource
+     - requesters, highest priority first
+     - rule
+   * - kernel memory
+     - frame-start fetch, RLS publication writes and restore reads, AHB
+     - a fetch never waits, and the others wait
+   * - centroid tables
+     - the sampled symbol's read, AHB (a write goes to both lanes' copies, a
+       read returns lane 0's copy), other slicer reads
+     - the AHB waits at most one cycle behind the sample's read, and a slicer
+       read that loses is marked invalid and used by nothing
+   * - matrix banks
+     - RLS engine only
+     - re-initialization runs through the engine's sequencer
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle with its long side west to east along the data
+flow, sized for 62% starting utilization. Utilization is the area of all
+instances, standard cells and macros, over the core area. The derivation
+below rests on an estimated average cell area, so the outline figures are
+estimates until synthesis gives the area. At RTL freeze the same steps are
+repeated with the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - quantity
+     - value
+     - basis
+   * - cells
+     - 85,000
+     - cell budget (section 12.1)
+   * - average cell area
+     - 0.13 um² (estimate)
+     - one scan flop (0.36 um²) in about eight cells, logic cells near 0.1 um²
+   * - standard-cell area
+     - 11,050 um²
+     -
+   * - macro area
+     - 2,616 um²
+     - 4 x 351.1 + 4 x 280.9 + 87.8
+   * - instance area
+     - 13,666 um²
+     -
+   * - core area at 62%
+     - 22,042 um²
+     -
+   * - core, 447 rows of 0.27 um
+     - 182.36 x 120.69 um
+     - snapped to rows and sites
+   * - core-to-die margin
+     - 1.35 um on each side
+     - pin access and strap ends
+   * - die
+     - 185.06 x 123.39 um
+     - ratio 1.4998
+   * - starting utilization
+     - 62.1%
+     -
+
+An average cell area of 0.09 um² would give a core of 157.6 x 105.1 um and
+one of 0.15 um² a core of 192.8 x 128.5 um.
+
+Bands
+-----
+
+The core is divided into three horizontal bands sized from the cell budget.
+Lane 0 occupies the north band and lane 1 the south band, each running west to
+east as input delay, basis unit, tap array and slicer, with the units in
+proportion to their cells. The middle band holds the shared logic. The bands
+are given in the following table for the estimated outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 20 20 22
+
+   * - band
+     - rows
+     - height (um)
+     - cells
+     - instance area (um²)
+     - utilization
+   * - lane 0, north
+     - 139
+     - 37.53
+     - 28,250 and two tables
+     - 4,375
+     - 64%
+   * - middle
+     - 169
+     - 45.63
+     - 28,500, four banks, kernel memory
+     - 4,916
+     - 59%
+   * - lane 1, south
+     - 139
+     - 37.53
+     - 28,250 and two tables
+     - 4,375
+     - 64%
+
+A lane band holds 4,500 cells of basis unit, 18,000 of tap array, 5,000 of
+slicer and 750 of input delay and output. The middle band holds the RLS
+engine (20,000), the kernel fetch and coefficient registers (3,000), the AHB
+slave, crossing and configuration registers (5,000) and 500 cells of control.
+It takes 36% of the instance area and is given 38% of the height, so that it
+starts at 59% against 64% in the lane bands. The difference pays for the two
+bank channels, the macro halos and the enable and coefficient routes that
+cross the band.
+
+Within the middle band, the enable root stands at the west end next to the S0
+registers. The AHB slave, the crossing and the configuration registers follow
+under the AHB pins, with the kernel fetch west of the kernel memory. The
+staged and active coefficient registers form two strips along the band's north
+and south edges under the tap arrays, terms 0 to 3 in the north strip and
+terms 4 to 7 in the south strip, with the kernel memory between the strips.
+Each active bit reaches the near tap array within one lane band and the far
+one across the middle band. The RLS engine fills the band from the kernel
+memory to the east edge, about three quarters of its length, with its MAC
+between the two bank pairs.
+
+Macros
+------
+
+Every macro keeps an ASAP7 row orientation (N or FN) and is placed by script,
+found by query, with its origin snapped to the site grid (0.054 x 0.27 um).
+Each macro has a 2.0 um halo on every side that neither faces a shared channel
+nor lies on the core edge, and macros of different groups stand 4.0 um apart.
+All pins of the three macros lie on their west edge on M4, so a mirrored (FN)
+macro has its pins on the east.
+
+The two centroid tables of a lane stand against the north or south core edge
+at the east end of their band. The western table is FN and the eastern one N,
+so that both face one shared channel 5.4 um wide. The channel holds the 150
+signal pins of the pair with the capture flops and hold buffers at them, about
+30 um² at about 15% density, which leaves its M4 and M5 tracks to the pin
+connections. The slicer reaches the channel over the western table on
+M5 and M6. The tables are 42.0 um tall, 4.47 um more than a lane band, and
+extend that far into the middle band in their columns.
+
+A column holding a table of each lane and a matrix bank would need 117.6 um
+of macros plus three 4.0 um gaps, which is 125.6 um against a core height of
+120.69 um. The four matrix banks therefore stand west of the table columns,
+centered on the middle band, in two facing pairs with the MAC between them.
+In each pair the western bank is FN and the eastern one N, and their shared
+channel is 8.1 um wide. It holds the about 290 address, data and read-capture
+flops of the pair (about 110 um²) at about 40% density. The kernel memory is
+N, so its pins face the fetch logic to the west.
+
+The macro places are listed below as lower-left corners in core coordinates
+for the estimated outline, before snapping to the site grid. The script
+derives them from the outline by the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - macro
+     - orient.
+     - x (um)
+     - y (um)
+     - rule
+   * - centroid table, lane 0, contexts 0 to 3
+     - FN
+     - 155.54
+     - 78.69
+     - north edge
+   * - centroid table, lane 0, contexts 4 to 7
+     - N
+     - 169.30
+     - 78.69
+     - north edge
+   * - centroid table, lane 1, contexts 0 to 3
+     - FN
+     - 155.54
+     - 0.00
+     - south edge
+   * - centroid table, lane 1, contexts 4 to 7
+     - N
+     - 169.30
+     - 0.00
+     - south edge
+   * - matrix pair 0 (contexts 0 to 3), bank 0
+     - FN
+     - 73.90
+     - 43.47
+     - band center
+   * - matrix pair 0, bank 1
+     - N
+     - 90.36
+     - 43.47
+     - band center
+   * - matrix pair 1 (contexts 4 to 7), bank 0
+     - FN
+     - 126.72
+     - 43.47
+     - band center
+   * - matrix pair 1, bank 1
+     - N
+     - 143.18
+     - 43.47
+     - band center
+   * - kernel memory
+     - N
+     - 40.00
+     - 57.24
+     - band center
+
+East of the eastern tables a strip 2.7 um wide along the east core edge holds
+the output registers. Their routes to the tables and the slicers pass over the
+SRAMs on M5 to M7. The 28 um between the bank pairs holds the complex MAC,
+about 7,000 cells or 900 um², at about 70% density.
+
+Pins
+----
+
+Pins are placed by script in bit order, at least four tracks apart, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - input stream, with lane 0's ``s_axis_tdata`` along the north band,
+       lane 1's along the south band, and TVALID and TUSER along the middle
+       band
+   * - east
+     - M4
+     - output stream, arranged by band in the same way
+   * - north
+     - M5
+     - AHB pins with ``hclk`` and ``hresetn`` over the AHB slave in the west
+       part of the edge, and ``clk`` and ``rst_n`` at the middle of the edge
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in`` and ``scan_out``
+
+Layers and the M7 reservation
+-----------------------------
+
+Signals use M1 to M7, and the router uses M2 to M7. M7 is vertical with a
+pitch of 64 nm. One M7 track in three across the whole block is reserved for
+the SoC's ADC sample bus, which crosses over the block. The M7 tracks lie at
+x = 0.016 + 0.064·i um from the die's west edge, and those with i mod 3 = 0
+are reserved by routing obstructions 32 nm wide over the full die height.
+M7 therefore keeps two thirds of its capacity. No power strap runs on M7, and
+power vias land on M7 only off the reserved tracks.
+
+Power grid
+----------
+
+The power grid is listed in the following table. The M9 straps are the
+block's power pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 16 16
+
+   * - layer
+     - direction
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - horizontal
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - straps, also over the SRAMs
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - straps
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal
+     - mesh, each strap over an M6 strap
+     - 0.544
+     - 10.8
+   * - M9
+     - vertical
+     - mesh and power pins
+     - 0.544
+     - 10.8
+
+The SRAMs' M4 power pins connect to the M5 straps that pass over them. Each M8
+strap lies over an M6 strap, so the via stacks between them can be placed at
+any x and are placed where their M7 landing is off the reserved tracks. Static
+IR drop must be 3% or less on each rail at the workload's power, with
+2.0 mW for each centroid table, 2.5 mW for each matrix bank and 0.8 mW for the
+kernel memory.
+
+Clocking
+========
+
+``clk`` enters at the middle of the north edge and drives one buffered tree
+built with a skew bound of 30 ps at the slow corner. The SRAM clock pins
+(``clk``, and ``rclk`` and ``wclk`` of the banks) are ordinary sinks of that
+register tree, with no separate macro tree. Clock wires are estimated on M5
+before routing.
+
+The datapath clock gates (``veq_clock_gate``, an ``ICGx1`` cell) sit inside
+the tree, one for each stage register group of a unit and lane. Their enable
+is ``beat_en`` from S0, forced high during the core reset, and their test
+enable is ``scan_en``. The gated subtrees are balanced with the rest of the
+tree. The enable is timed against the early clock at the gate, which arrives
+before the clock at the registers behind it.
+
+``hclk`` enters beside the AHB pins and drives a small tree over the AHB
+slave, with the same skew bound. The two flops of each synchronizer are placed
+next to each other with no logic between them.
+
+Scan
+====
+
+Full scan uses 16 chains, stitched by location after global placement. Chain
+15 holds the ``hclk`` domain, and chains 0 to 14 hold the ``clk`` domain,
+balanced to within 10% of each other. The following rules apply.
+
+* No chain crosses a clock domain.
+* No chain ends on the first stage of a synchronizer.
+* The two flops of the reset synchronizer have an asynchronous reset, are not
+  scan flops and stay out of the chains. The SRAMs are not scanned.
+* The clock gates open while ``scan_en`` is 1, so all chains shift.
+* Both clocks shift at 10 ns.
+
+In the RTL ``scan_en`` ties the test enable of the clock gates, ``scan_in`` is
+unused and ``scan_out`` is tied to 0. Scan insertion connects them.
+
+Budgets
+=======
+
+Cells
+-----
+
+The cell estimate by unit is given below. The one-lane figure follows from the
+per-lane units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - unit
+     - cells, two lanes
+     - cells, one lane
+   * - basis unit
+     - 9,000
+     - 4,500
+   * - tap array
+     - 36,000
+     - 18,000
+   * - slicer
+     - 10,000
+     - 5,000
+   * - RLS engine
+     - 20,000
+     - 20,000
+   * - kernel fetch and coefficient registers
+     - 3,000
+     - 3,000
+   * - AHB slave, crossing, configuration
+     - 5,000
+     - 5,000
+   * - input delay, output and control
+     - 2,000
+     - 1,500
+   * - total
+     - 85,000
+     - 57,000
+
+SLVT cells are limited to 35% of all cells, and LVT is unrestricted. The
+design is mapped to LVT, and SLVT is used first on the tap array and the
+slicer angle.
+
+Timing
+------
+
+Timing is met at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
+FF. A register-to-register stage has the budget below, for LVT scan flops at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ps
+   * - ``clk`` period
+     - 740.7
+   * - setup uncertainty
+     - 22
+   * - clock to output
+     - 80
+   * - setup
+     - 25
+   * - local skew and OCV on the clock
+     - 15
+   * - logic and wire in one stage
+     - about 600
+
+A stage that starts at an SRAM output has about 460 ps after the macro's
+218 ps access time, an estimate on the typical model. A clock-gate enable has
+about 530 ps after the gate's setup of 45 ps and about 60 ps of early gate
+clock. The output stream leaves about 190 ps from the output registers to the
+east pins after the output delay and a clock insertion of about 120 ps. At the
+inputs the minimum input delay of 0 ps meets the clock insertion at S0, and
+hold buffers at the S0 inputs close the gap, as they do at the SRAM inputs,
+whose hold time is 50 ps.
+
+Planned critical paths
+----------------------
+
+The paths planned as critical are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - measure
+   * - enable from S0 to every clock gate
+     - replicated buffer tree along the middle band from its west end, gate
+       setup against the early gate clock
+   * - active coefficients to both tap arrays
+     - strips along the middle band's edges under the tap arrays, buffered
+       vertical routes on M5 and M7
+   * - frame-start swap enable
+     - one register per coefficient group, driven from S9
+   * - matrix read, MAC and write
+     - bank pins face the channel, address and data registered at the macro
+   * - divider
+     - one radix-4 iteration per cycle inside the γ phase
+   * - slicer angle
+     - three CORDIC iterations per stage
+   * - output stream
+     - output registers in the east strip next to the pins
+
+The constraints carry no multicycle or false path on the enable or the kernel
+swap, and every timing exception has a written reason.
+
+Verification
+============
+
+Model
+-----
+
+A bit-exact Python model in ``model/`` implements this specification beat by
+beat, including the RLS engine with its publication and discard rules. It
+writes the vector files of the testbench. Its tests show that a known
+channel converges from a zero kernel, that a fetch of beat *f* sees the
+publication of sample *j* exactly when *f* >= *j*\ +203, that a kernel write
+or re-initialization during an update discards it, that a core reset
+re-initializes all contexts, and that a restore rebuilds the full 28-bit w.
+
+Vector files
+------------
+
+A case ``tests/cases/NAME.vec`` holds one command a line, executed in order,
+with hexadecimal values without a prefix. ``NAME.exp`` holds one line for each
+expected output beat, ``tdata tuser`` in 12 and 4 hex digits, in order. The
+commands are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - command
+     - action
+   * - ``B tdata tuser``
+     - drive one beat in the next cycle (10 and 1 hex digits)
+   * - ``I n``
+     - drive n cycles with TVALID 0 (decimal)
+   * - ``W addr data resp``
+     - AHB write, with the stream idle until it ends, resp 0 for OKAY and 1
+       for ERROR
+   * - ``R addr data resp``
+     - AHB read, with data compared when resp is 0
+   * - ``WC addr data``
+     - AHB write that starts after the previous beat while the stream goes
+       on, expected OKAY
+   * - ``RC n``
+     - ``rst_n`` low for n ``clk`` cycles while random beats are driven, then
+       ``rst_n`` high and two idle cycles
+   * - ``RH n``
+     - ``hresetn`` low for n ``hclk`` cycles while the stream goes on
+   * - ``# text``
+     - comment
+
+A ``WC`` write must give the same result at any completion time, so a case
+places it at least 16 beats away from any sample or publication edge that it
+can affect, and a write that can meet a sample's centroid read rewrites the
+value already in the table. An access that a reset can catch in flight is a
+register write before ``RC`` and a read or a rewrite of the current value
+before ``RH``, since either outcome of section 9 of the Rangeley-VEQ Interface
+document is then the same.
+
+Testbench runs
+--------------
+
+The self-checking testbench in ``tb/`` is written from this specification by
+an author other than the RTL's, drives the ports from the vector files and
+compares the output stream with the expected beats. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - content
+   * - ``+test=random_idle``
+     - random beats with random idle patterns, frame starts with context
+       changes, adaptation on
+   * - ``+test=contexts_adapt``
+     - contexts alternating per frame with adaptation on, restores through
+       the spare bytes
+   * - ``+test=ahb_traffic``
+     - configuration and window traffic in mid-stream, the ERROR cases,
+       centroid writes in idle gaps right after sampled beats, kernel writes
+       and re-initializations of the context in update
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic with a frame start and a register
+       write in flight, an access in the first ``hclk`` cycle after the reset
+       ends, and a short reset pulse
+   * - ``+test=ahb_reset``
+     - AHB reset alone in mid-traffic with an access in flight, and an access
+       in the first ``hclk`` cycle after the reset ends
+   * - ``+test=workload``
+     - sustained two symbols per cycle with adaptation on, ``WC`` centroid
+       writes, and a ``WC`` re-initialization of a context that is not in
+       update
+   * - ``+test=short_frames``
+     - frames shorter than ten beats and frame starts near publication edges
+       under idle patterns
+
+Every run prints ``FIGURE latency_cycles`` with the largest latency it saw in
+enabled cycles. The workload run also prints ``FIGURE symbols_per_cycle``,
+measured at the ports over the sustained part, and ``FIGURE
+update_interval_cycles``, read from PUB_MAX_INTERVAL over the AHB at its end.
+The sign-off limits hold the symbols per cycle to at least 2.0, the update
+interval to at most 192 cycles and the latency to at most 20 enabled cycles.
+The AHB slave and the crossing also have a unit bench.
+
+Checks and sign-off
+-------------------
+
+Sign-off runs ``signoff/veq.toml`` with the modes func and shift at the SS, TT
+and FF corners, with the limits of ``signoff/veq.limits.toml``. The project's
+own scripts cover the following.
+
+* A shift simulation through every scan chain of the netlist.
+* A four-state simulation of the netlist, in which no control output
+  (``m_axis_tvalid``, ``hreadyout``, ``hresp``) is unknown after reset.
+* A floorplan check on the placed design for utilization, outline ratio,
+  halos, pin sides, macro positions and orientations, the M7 reservation,
+  routing layers and scan chains.
+* The SLVT share.
+
+The block is one level, so no separate flat timing run is needed.
