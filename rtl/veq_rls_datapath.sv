@@ -1,0 +1,553 @@
+// ----------------------------------------------------------------------------
+// veq_rls_datapath.sv : RLS operand files, MAC, rounding and divider
+// ----------------------------------------------------------------------------
+module veq_rls_datapath #(
+  parameter int LANES = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    smp_take,
+  input  logic                    smp_lane,
+  input  logic [LANES*8*2*12-1:0] s10_phi,
+  input  logic [2:0]              upd_ctx,
+  input  logic                    upd_reinit,
+  input  logic [27:0]             upd_mu,
+  input  logic                    upd_low_spare,
+  input  logic                    upd_low_zero,
+  input  logic                    d_valid,
+  input  logic [23:0]             d_value,
+  output logic                    have_d,
+  input  logic                    iss_valid,
+  input  logic [2:0]              iss_op,
+  input  logic [2:0]              iss_i,
+  input  logic [2:0]              iss_j,
+  input  logic                    iss_first,
+  input  logic                    iss_last,
+  input  logic                    rd_valid,
+  input  logic [2:0]              rd_row,
+  input  logic [2:0]              rd_col,
+  input  logic                    rd_upd,
+  input  logic [63:0]             rd_word,
+  output logic                    wr_req,
+  output logic [2:0]              wr_i,
+  output logic [2:0]              wr_j,
+  output logic [27:0]             wr_re,
+  output logic [27:0]             wr_im,
+  output logic [7:0]              wr_spare_ij,
+  output logic [7:0]              wr_spare_ji,
+  input  logic                    krn_load,
+  input  logic [2:0]              krn_index,
+  input  logic [27:0]             krn_word,
+  output logic                    g_ready,
+  output logic [8*28-1:0]         w_high,
+  output logic                    gamma_clamp,
+  output logic                    s_saturated
+);
+
+  // --------------------------------------------------------------------------
+  // Operations
+  // --------------------------------------------------------------------------
+  localparam logic [2:0] OP_CNEW  = 3'd0;
+  localparam logic [2:0] OP_SIGMA = 3'd1;
+  localparam logic [2:0] OP_DOT   = 3'd2;
+  localparam logic [2:0] OP_T     = 3'd3;
+  localparam logic [2:0] OP_ERROR = 3'd4;
+  localparam logic [2:0] OP_GAIN  = 3'd5;
+  localparam logic [2:0] OP_W     = 3'd6;
+  localparam logic [2:0] OP_S     = 3'd7;
+
+  localparam logic [27:0] C_ONE   = 28'h4000000;
+
+  // --------------------------------------------------------------------------
+  // Sampled regressor and centroid
+  // --------------------------------------------------------------------------
+  logic        [191:0] lane_phi;
+  logic signed [11:0]  phi_re [8];
+  logic signed [11:0]  phi_im [8];
+  logic signed [11:0]  d_re;
+  logic signed [11:0]  d_im;
+
+  if (LANES > 1) begin : g_lanes
+    assign lane_phi = s10_phi[192*smp_lane +: 192];
+  end else begin : g_one_lane
+    // One lane: the lane select is constant and is not read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_lane;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign unused_lane = smp_lane;
+    assign lane_phi    = s10_phi[191:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_take) begin
+      for (int k = 0; k < 8; k++) begin
+        phi_re[k] <= lane_phi[24*k +: 12];
+        phi_im[k] <= lane_phi[24*k+12 +: 12];
+      end
+    end
+    if (d_valid) begin
+      d_re <= d_value[11:0];
+      d_im <= d_value[23:12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      have_d <= 1'b0;
+    end else if (d_valid) begin
+      have_d <= 1'b1;
+    end else if (smp_take) begin
+      have_d <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Working files
+  // --------------------------------------------------------------------------
+  logic signed [27:0] sigma_re [8];
+  logic signed [27:0] sigma_im [8];
+  logic signed [27:0] gain_re  [8];
+  logic signed [27:0] gain_im  [8];
+  logic signed [27:0] w_re     [8];
+  logic signed [27:0] w_im     [8];
+  logic        [27:0] c_ctx    [8];
+  logic signed [27:0] err_re;
+  logic signed [27:0] err_im;
+  logic signed [27:0] dot_s;
+  logic        [27:0] c_new;
+  logic        [27:0] t_value;
+  logic        [27:0] g_value;
+  logic               renorm;
+
+  assign renorm = c_new[27];
+
+  // --------------------------------------------------------------------------
+  // Issue
+  // --------------------------------------------------------------------------
+  logic               sigma_issue;
+  logic               mac_valid;
+  logic [2:0]         mac_op;
+  logic [2:0]         idx_i;
+  logic [2:0]         idx_j;
+  logic               mac_first;
+  logic               mac_last;
+  logic [2:0]         phi_index;
+  logic [2:0]         sigma_index;
+  logic [2:0]         w_index;
+  logic [27:0]        c_sample;
+  logic signed [28:0] a_re;
+  logic signed [27:0] a_im;
+  logic signed [28:0] b_re;
+  logic signed [27:0] b_im;
+  logic               conj_a;
+  logic               conj_b;
+
+  // Tags of the MAC stages: operand, slices, product, accumulator
+  logic               tag_valid [4];
+  logic               tag_last  [4];
+  logic [2:0]         tag_op    [4];
+  logic [2:0]         tag_i     [4];
+  logic [2:0]         tag_j     [4];
+  logic               round_go;
+
+  assign sigma_issue = rd_valid & ~rd_upd;
+  assign mac_valid   = sigma_issue | iss_valid;
+  assign mac_op      = sigma_issue ? OP_SIGMA : iss_op;
+  assign idx_i       = sigma_issue ? rd_row : iss_i;
+  assign idx_j       = sigma_issue ? rd_col : iss_j;
+  assign mac_first   = sigma_issue ? (rd_col == 3'd0) : iss_first;
+  assign mac_last    = sigma_issue ? (rd_col == 3'd7) : iss_last;
+  assign phi_index   = (mac_op == OP_SIGMA) ? idx_j : idx_i;
+  assign sigma_index = (mac_op == OP_S) ? idx_j : idx_i;
+  assign round_go    = tag_valid[3] & tag_last[3];
+  assign w_index     = (round_go && tag_op[3] == OP_W) ? tag_i[3] : idx_i;
+  assign c_sample    = upd_reinit ? C_ONE : c_ctx[upd_ctx];
+
+  always_comb begin
+    a_re   = 29'(sigma_re[sigma_index]);
+    a_im   = sigma_im[sigma_index];
+    b_re   = 29'(phi_re[phi_index]);
+    b_im   = 28'(phi_im[phi_index]);
+    conj_a = 1'b0;
+    conj_b = 1'b0;
+    case (mac_op)
+      OP_CNEW: begin
+        a_re = {1'b0, upd_mu};
+        a_im = '0;
+        b_re = {1'b0, c_sample};
+        b_im = '0;
+      end
+      OP_SIGMA: begin
+        a_re   = 29'(signed'(rd_word[27:0]));
+        a_im   = signed'(rd_word[55:28]);
+        conj_b = 1'b1;
+      end
+      OP_T: begin
+        a_re = {1'b0, c_new};
+        a_im = '0;
+        b_re = 29'(dot_s);
+        b_im = '0;
+      end
+      OP_ERROR: begin
+        a_re = 29'(w_re[w_index]);
+        a_im = w_im[w_index];
+      end
+      OP_GAIN: begin
+        b_re = {1'b0, g_value};
+        b_im = '0;
+      end
+      OP_W: begin
+        a_re = 29'(err_re);
+        a_im = err_im;
+        b_re = 29'(gain_re[idx_i]);
+        b_im = gain_im[idx_i];
+      end
+      OP_S: begin
+        conj_a = 1'b1;
+        b_re   = 29'(gain_re[idx_i]);
+        b_im   = gain_im[idx_i];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // MAC
+  // --------------------------------------------------------------------------
+  logic signed [57:0] acc_re;
+  logic signed [57:0] acc_im;
+
+  veq_rls_mac u_mac (
+    .clk       (clk),
+    .in_valid  (mac_valid),
+    .in_first  (mac_first),
+    .in_conj_a (conj_a),
+    .in_conj_b (conj_b),
+    .in_a_re   (a_re),
+    .in_a_im   (a_im),
+    .in_b_re   (b_re),
+    .in_b_im   (b_im),
+    .acc_re    (acc_re),
+    .acc_im    (acc_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        tag_valid[s] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= mac_valid;
+      for (int s = 1; s < 4; s++) begin
+        tag_valid[s] <= tag_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_last[0] <= mac_last;
+    tag_op[0]   <= mac_op;
+    tag_i[0]    <= idx_i;
+    tag_j[0]    <= idx_j;
+    for (int s = 1; s < 4; s++) begin
+      tag_last[s] <= tag_last[s-1];
+      tag_op[s]   <= tag_op[s-1];
+      tag_i[s]    <= tag_i[s-1];
+      tag_j[s]    <= tag_j[s-1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding, first stage: field select and round-up bit
+  // --------------------------------------------------------------------------
+  function automatic logic [36:0] round_field(input logic signed [57:0] acc, input logic [2:0] op);
+    logic [35:0] field;
+    logic        half;
+    logic        rest;
+    case (op)
+      OP_SIGMA, OP_ERROR: begin
+        field = 36'(acc >>> 9);
+        half  = acc[8];
+        rest  = |acc[7:0] | acc[9];
+      end
+      OP_DOT: begin
+        field = 36'(acc >>> 13);
+        half  = acc[12];
+        rest  = |acc[11:0] | acc[13];
+      end
+      OP_W, OP_S: begin
+        field = 36'(acc >>> 24);
+        half  = acc[23];
+        rest  = |acc[22:0] | acc[24];
+      end
+      default: begin
+        field = 36'(acc >>> 26);
+        half  = acc[25];
+        rest  = |acc[24:0] | acc[26];
+      end
+    endcase
+    return {field, half & rest};
+  endfunction
+
+  logic               fin_valid;
+  logic [2:0]         fin_op;
+  logic [2:0]         fin_i;
+  logic [2:0]         fin_j;
+  logic signed [35:0] fin_q_re;
+  logic signed [35:0] fin_q_im;
+  logic               fin_up_re;
+  logic               fin_up_im;
+  logic signed [27:0] fin_base_re;
+  logic signed [27:0] fin_base_im;
+  logic               fin_neg;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fin_valid <= 1'b0;
+    end else begin
+      fin_valid <= round_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fin_op                <= tag_op[3];
+    fin_i                 <= tag_i[3];
+    fin_j                 <= tag_j[3];
+    {fin_q_re, fin_up_re} <= round_field(acc_re, tag_op[3]);
+    {fin_q_im, fin_up_im} <= round_field(acc_im, tag_op[3]);
+    case (tag_op[3])
+      OP_W: begin
+        fin_base_re <= w_re[w_index];
+        fin_base_im <= w_im[w_index];
+        fin_neg     <= 1'b0;
+      end
+      OP_S: begin
+        fin_base_re <= signed'(rd_word[27:0]);
+        fin_base_im <= signed'(rd_word[55:28]);
+        fin_neg     <= 1'b1;
+      end
+      OP_ERROR: begin
+        fin_base_re <= 28'(d_re) <<< 15;
+        fin_base_im <= 28'(d_im) <<< 15;
+        fin_neg     <= 1'b1;
+      end
+      default: begin
+        fin_base_re <= '0;
+        fin_base_im <= '0;
+        fin_neg     <= 1'b0;
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding, second stage: add, scale and saturate
+  // --------------------------------------------------------------------------
+  localparam logic signed [38:0] S28_MAX = 39'sd134217727;
+  localparam logic signed [38:0] S28_MIN = -39'sd134217728;
+  localparam logic signed [38:0] SYM_MIN = -39'sd134217727;
+  localparam logic signed [38:0] U28_MAX = 39'sd268435455;
+
+  logic signed [37:0] sum_re;
+  logic signed [37:0] sum_im;
+  logic signed [38:0] val_re;
+  logic signed [38:0] val_im;
+  logic signed [27:0] res_re;
+  logic signed [27:0] res_im;
+  logic               clip_re;
+  logic               clip_im;
+
+  // base - (q + up) is formed as base + ~q + !up
+  assign sum_re = 38'(fin_base_re) + (fin_neg ? ~38'(fin_q_re) : 38'(fin_q_re)) + 38'(fin_neg ^ fin_up_re);
+  assign sum_im = 38'(fin_base_im) + (fin_neg ? ~38'(fin_q_im) : 38'(fin_q_im)) + 38'(fin_neg ^ fin_up_im);
+
+  always_comb begin
+    val_re = 39'(sum_re);
+    val_im = 39'(sum_im);
+    if (fin_op == OP_S) begin
+      if (fin_i == fin_j) begin
+        val_im = '0;
+      end
+      if (renorm) begin
+        val_re = val_re <<< 1;
+        val_im = val_im <<< 1;
+      end
+    end
+    clip_re = 1'b0;
+    clip_im = 1'b0;
+    res_re  = 28'(val_re);
+    res_im  = 28'(val_im);
+    if (fin_op == OP_CNEW) begin
+      if (val_re < 0) begin
+        res_re = '0;
+      end else if (val_re > U28_MAX) begin
+        res_re = 28'(U28_MAX);
+      end
+    end else if (fin_op == OP_S) begin
+      clip_re = (val_re > S28_MAX) | (val_re < SYM_MIN);
+      clip_im = (val_im > S28_MAX) | (val_im < SYM_MIN);
+      if (val_re > S28_MAX) begin
+        res_re = 28'(S28_MAX);
+      end else if (val_re < SYM_MIN) begin
+        res_re = 28'(SYM_MIN);
+      end
+      if (val_im > S28_MAX) begin
+        res_im = 28'(S28_MAX);
+      end else if (val_im < SYM_MIN) begin
+        res_im = 28'(SYM_MIN);
+      end
+    end else begin
+      if (val_re > S28_MAX) begin
+        res_re = 28'(S28_MAX);
+      end else if (val_re < S28_MIN) begin
+        res_re = 28'(S28_MIN);
+      end
+      if (val_im > S28_MAX) begin
+        res_im = 28'(S28_MAX);
+      end else if (val_im < S28_MIN) begin
+        res_im = 28'(S28_MIN);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write-back
+  // --------------------------------------------------------------------------
+  logic cnew_written;
+  logic t_written;
+  logic spare_load;
+  logic [7:0] spare_byte;
+
+  assign spare_load = rd_valid & ~rd_upd & upd_low_spare & ~rd_col[2];
+  assign spare_byte = rd_word[63:56];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnew_written <= 1'b0;
+      t_written    <= 1'b0;
+      wr_req       <= 1'b0;
+      s_saturated  <= 1'b0;
+    end else begin
+      cnew_written <= fin_valid && fin_op == OP_CNEW;
+      t_written    <= fin_valid && fin_op == OP_T;
+      wr_req       <= fin_valid && fin_op == OP_S;
+      s_saturated  <= fin_valid && fin_op == OP_S && (clip_re || clip_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fin_valid) begin
+      case (fin_op)
+        OP_CNEW: begin
+          c_new <= res_re;
+        end
+        OP_SIGMA: begin
+          sigma_re[fin_i] <= res_re;
+          sigma_im[fin_i] <= res_im;
+        end
+        OP_DOT: begin
+          dot_s <= res_re;
+        end
+        OP_T: begin
+          t_value <= res_re;
+        end
+        OP_ERROR: begin
+          err_re <= res_re;
+          err_im <= res_im;
+        end
+        OP_GAIN: begin
+          gain_re[fin_i] <= res_re;
+          gain_im[fin_i] <= res_im;
+        end
+        OP_S: begin
+          wr_i  <= fin_i;
+          wr_j  <= fin_j;
+          wr_re <= res_re;
+          wr_im <= res_im;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // c of the context, halved after a renormalization
+  always_ff @(posedge clk) begin
+    if (cnew_written) begin
+      c_ctx[upd_ctx] <= renorm ? {1'b0, c_new[27:1]} + {27'd0, c_new[1] & c_new[0]} : c_new;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Working kernel: update, restore from the kernel memory, spare bytes
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (fin_valid && fin_op == OP_W && fin_i == 3'(k)) begin
+        w_re[k] <= res_re;
+        w_im[k] <= res_im;
+      end else begin
+        if (krn_load && krn_index == 3'(k)) begin
+          w_re[k][27:14] <= krn_word[13:0];
+          w_im[k][27:14] <= krn_word[27:14];
+          if (upd_low_zero) begin
+            w_re[k][13:0] <= '0;
+            w_im[k][13:0] <= '0;
+          end
+        end
+        if (spare_load && rd_row == 3'(k)) begin
+          case (rd_col[1:0])
+            2'd0: begin
+              w_re[k][7:0] <= spare_byte;
+            end
+            2'd1: begin
+              w_re[k][13:8] <= spare_byte[5:0];
+              w_im[k][1:0]  <= spare_byte[7:6];
+            end
+            2'd2: begin
+              w_im[k][9:2] <= spare_byte;
+            end
+            default: begin
+              w_im[k][13:10] <= spare_byte[3:0];
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_high
+    assign w_high[28*k +: 28] = {w_im[k][27:14], w_re[k][27:14]};
+  end
+
+  // Spare byte b of the low bits {w_im[13:0], w_re[13:0]}
+  function automatic logic [7:0] spare_of(input logic [13:0] low_re, input logic [13:0] low_im, input logic [1:0] b);
+    logic [27:0] low;
+    low = {low_im, low_re};
+    case (b)
+      2'd0:    return low[7:0];
+      2'd1:    return low[15:8];
+      2'd2:    return low[23:16];
+      default: return {4'd0, low[27:24]};
+    endcase
+  endfunction
+
+  assign wr_spare_ij = wr_j[2] ? 8'd0 : spare_of(w_re[wr_i][13:0], w_im[wr_i][13:0], wr_j[1:0]);
+  assign wr_spare_ji = wr_i[2] ? 8'd0 : spare_of(w_re[wr_j][13:0], w_im[wr_j][13:0], wr_i[1:0]);
+
+  // --------------------------------------------------------------------------
+  // Divider
+  // --------------------------------------------------------------------------
+  veq_rls_div u_div (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (smp_take),
+    .start    (t_written),
+    .t_value  (t_value),
+    .c_new    (c_new),
+    .clamp    (gamma_clamp),
+    .ready    (g_ready),
+    .quotient (g_value)
+  );
+
+endmodule

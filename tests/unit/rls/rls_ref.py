@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# rls_ref.py : reference arithmetic of one RLS update
+# ----------------------------------------------------------------------------
+
+M27 = (1 << 27) - 1
+
+
+def rnd(value, shift):
+    """value / 2^shift, rounded to nearest, ties to even."""
+    if shift == 0:
+        return value
+    quotient = value >> shift
+    rest = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    if rest > half or (rest == half and quotient & 1):
+        quotient += 1
+    return quotient
+
+
+def sat_s(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+def sat_u(value, bits):
+    return max(0, min((1 << bits) - 1, value))
+
+
+def satsym28(value):
+    clipped = max(-M27, min(M27, value))
+    return clipped, clipped != value
+
+
+def spare_byte(w_low, col):
+    """Spare byte of word (row, col) from the row's low bits {wQ[13:0], wI[13:0]}."""
+    if col >= 4:
+        return 0
+    return (w_low >> (8 * col)) & 0xFF
+
+
+def low_bits(w):
+    return ((w[1] & 0x3FFF) << 14) | (w[0] & 0x3FFF)
+
+
+def update(S, c, w, phi, d, mu, delta, reinit):
+    """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q).
+
+    Returns new S, c, w and a dict of flags (clamp, saturated, renorm).
+    """
+    if reinit:
+        S = [[(delta, 0) if i == j else (0, 0) for j in range(8)] for i in range(8)]
+        c = 1 << 26
+    u = [(p[0], -p[1]) for p in phi]
+
+    # sigma = S u
+    sigma = []
+    for i in range(8):
+        acc_i = sum(S[i][j][0] * u[j][0] - S[i][j][1] * u[j][1] for j in range(8))
+        acc_q = sum(S[i][j][0] * u[j][1] + S[i][j][1] * u[j][0] for j in range(8))
+        sigma.append((sat_s(rnd(acc_i, 9), 28), sat_s(rnd(acc_q, 9), 28)))
+
+    # s, c_new, t, gamma, g
+    s = sat_s(rnd(sum(phi[i][0] * sigma[i][0] - phi[i][1] * sigma[i][1] for i in range(8)), 13), 28)
+    c_new = sat_u(rnd(mu * c, 26), 28)
+    t = sat_s(rnd(c_new * s, 26), 28)
+    clamp = t < 0
+    gamma = (1 << 20) if clamp else (1 << 20) + t
+    g = (c_new << 20) // gamma
+
+    # gain, error, kernel
+    k = [(sat_s(rnd(sg[0] * g, 26), 28), sat_s(rnd(sg[1] * g, 26), 28)) for sg in sigma]
+    yw_i = sum(w[n][0] * phi[n][0] - w[n][1] * phi[n][1] for n in range(8))
+    yw_q = sum(w[n][0] * phi[n][1] + w[n][1] * phi[n][0] for n in range(8))
+    e = (sat_s(d[0] * (1 << 15) - rnd(yw_i, 9), 28), sat_s(d[1] * (1 << 15) - rnd(yw_q, 9), 28))
+    w_new = []
+    for n in range(8):
+        p_i = k[n][0] * e[0] - k[n][1] * e[1]
+        p_q = k[n][0] * e[1] + k[n][1] * e[0]
+        w_new.append((sat_s(w[n][0] + rnd(p_i, 24), 28), sat_s(w[n][1] + rnd(p_q, 24), 28)))
+
+    # S and c
+    renorm = c_new >= (1 << 27)
+    S_new = [[None] * 8 for _ in range(8)]
+    saturated = False
+    for j in range(8):
+        for i in range(j + 1):
+            p_i = k[i][0] * sigma[j][0] + k[i][1] * sigma[j][1]
+            p_q = k[i][1] * sigma[j][0] - k[i][0] * sigma[j][1]
+            v_i = S[i][j][0] - rnd(p_i, 24)
+            v_q = S[i][j][1] - rnd(p_q, 24)
+            if i == j:
+                v_q = 0
+            if renorm:
+                v_i *= 2
+                v_q *= 2
+            v_i, clip_i = satsym28(v_i)
+            v_q, clip_q = satsym28(v_q)
+            saturated |= clip_i or clip_q
+            S_new[i][j] = (v_i, v_q)
+            S_new[j][i] = (v_i, -v_q)
+    c_out = rnd(c_new, 1) if renorm else c_new
+    return S_new, c_out, w_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm}

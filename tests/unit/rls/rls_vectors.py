@@ -1,0 +1,459 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# rls_vectors.py : stimulus and expected results for the RLS unit bench
+# ----------------------------------------------------------------------------
+import argparse
+import os
+import random
+import sys
+
+import rls_ref
+
+# The project's model, where present, is run beside the local reference.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+try:
+    from model import rls as model_rls
+except ImportError:
+    model_rls = None
+
+PERIOD = 192
+MU_LAMBDA = 67786290            # 2^26 / 0.99
+ONE = 1 << 26
+
+
+# ----------------------------------------------------------------------------
+# Matrix layout
+# ----------------------------------------------------------------------------
+def entry_address(i, j):
+    if i == j:
+        return 28 + (i >> 1)
+    low, high = min(i, j), max(i, j)
+    return low * 7 - low * (low - 1) // 2 + (high - low - 1)
+
+
+def entry_bank(i, j):
+    if i == j:
+        return i & 1
+    return 1 if i < j else 0
+
+
+LAYOUT = {}
+for _i in range(8):
+    for _j in range(8):
+        LAYOUT[(entry_bank(_i, _j), entry_address(_i, _j))] = (_i, _j)
+assert len(LAYOUT) == 64
+
+
+def s14(v):
+    v &= 0x3FFF
+    return v - 0x4000 if v & 0x2000 else v
+
+
+def m28(v):
+    return v & 0xFFFFFFF
+
+
+# ----------------------------------------------------------------------------
+# Scenario
+# ----------------------------------------------------------------------------
+class Scenario:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+
+    def phi_word(self):
+        rng = self.rng
+        words = []
+        for _ in range(2 * 8 * 2):
+            r = rng.random()
+            if r < 0.05:
+                v = rng.choice([-2048, 2047])
+            elif r < 0.6:
+                v = rng.randint(-700, 700)
+            else:
+                v = rng.randint(-2048, 2047)
+            words.append(v & 0xFFF)
+        value = 0
+        for n, v in enumerate(words):
+            value |= v << (12 * n)
+        return value
+
+
+def build(seed, updates_target):
+    sc = Scenario(seed)
+    rng = sc.rng
+
+    # Traffic plan: list of segments (beats, probability of a beat per cycle)
+    plan = []
+    total = 0
+    while total < PERIOD * (updates_target + 2):
+        kind = rng.random()
+        beats = rng.randint(150, 900)
+        prob = 1.0 if kind < 0.7 else rng.choice([0.05, 0.2, 0.5, 0.8])
+        plan.append((beats, prob))
+        total += beats
+
+    cycles = []
+    frame_left = 0
+    ctx = 0
+    beats_made = []
+    for beats, prob in plan:
+        made = 0
+        while made < beats:
+            if rng.random() < prob:
+                if frame_left == 0:
+                    frame_left = rng.randint(10, 400)
+                    ctx = rng.choice([0, 1, 2, 3, 4, 5, 6, 7, 3, 5, 5, 6])
+                frame_left -= 1
+                beats_made.append((ctx, sc.phi_word()))
+                cycles.append({"beat": True})
+                made += 1
+            else:
+                cycles.append({"beat": False})
+    return sc, cycles, beats_made
+
+
+# ----------------------------------------------------------------------------
+# Reference of the engine state
+# ----------------------------------------------------------------------------
+# The engine state follows the beat-level rules. Each update is computed in
+# full at its sample edge, and an event counts after the edge of its cycle.
+class Engine:
+    def __init__(self, kernel_init):
+        self.S = [[[(0, 0)] * 8 for _ in range(8)] for _ in range(8)]
+        self.c = [ONE] * 8
+        self.low = [[0] * 8 for _ in range(8)]
+        self.kernel = list(kernel_init)
+        self.w = [(0, 0)] * 8
+        self.pub_count = 0
+        self.max_interval = 0
+        self.clamps = 0
+        self.ssat = 0
+        self.reset()
+
+    def reset(self):
+        self.edges = 0
+        self.count = 0
+        self.lane = 0
+        self.pending = False
+        self.discard = False
+        self.upd_ctx = 0
+        self.upd_record = None
+        self.reinit_pending = [True] * 8
+        self.wlow_zero = [True] * 8
+        self.work_valid = False
+        self.work_ctx = 0
+        self.pub_valid = False
+        self.pub_ctx = 0
+        self.pub_kernel = [0] * 8
+        self.pub_count = 0
+        self.max_interval = 0
+        self.clamps = 0
+        self.ssat = 0
+        self.last_pub = None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--updates", type=int, default=60)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    sc, cycles, beats = build(args.seed, args.updates)
+    rng = sc.rng
+    kernel_init = [rng.getrandbits(28) for _ in range(64)]
+
+    # First pass: find the sampling edges, so that events can be placed
+    # relative to them (sample, publication and quiet cycles).
+    n_cycles = len(cycles)
+    edge_cycle = []
+    for n, cyc in enumerate(cycles):
+        if cyc["beat"]:
+            edge_cycle.append(n)
+    period_cycles = [edge_cycle[j + 10] for j in range(0, len(edge_cycle) - 10, PERIOD)]
+
+    # Configuration over time
+    adapt = [1] * n_cycles
+    mu = [MU_LAMBDA] * n_cycles
+    delta = [1 << 24] * n_cycles
+    # no sample near the end, so that every update completes in the run
+    for n in range(max(0, n_cycles - 2500), n_cycles):
+        adapt[n] = 0
+    off_start = period_cycles[len(period_cycles) // 2] - 30
+    for n in range(off_start, min(n_cycles, off_start + 500)):
+        adapt[n] = 0
+    for p_index, start in enumerate(period_cycles[:-1]):
+        end = period_cycles[p_index + 1]
+        r = rng.random()
+        if r < 0.15:
+            value = rng.choice([int(1.5 * ONE), int(1.9 * ONE), (1 << 28) - 1])
+            for n in range(start - 5, end - 5):
+                if 0 <= n < n_cycles:
+                    mu[n] = value
+        r = rng.random()
+        if r < 0.12:
+            value = rng.choice([(1 << 27) - 1, -(1 << 27) & 0xFFFFFFF, -(1 << 24) & 0xFFFFFFF, 1 << 27 >> 1])
+            for n in range(start - 5, end - 5):
+                if 0 <= n < n_cycles:
+                    delta[n] = value
+
+    # Events: re-initializations (anywhere, also on sample and publication
+    # cycles) and kernel writes (away from publication bursts)
+    events = {}
+    kernel_writes = {}
+    ssat_clear = set()
+    fetch_busy = [0] * n_cycles
+    reset_at = None
+    for p_index, start in enumerate(period_cycles[1:-2], start=1):
+        r = rng.random()
+        if r < 0.08:
+            events[start] = ("reinit", rng.randrange(8))
+        elif r < 0.14:
+            events[start + rng.randint(1, 150)] = ("reinit", rng.randrange(8))
+        elif r < 0.22:
+            n = start + rng.randint(100, 150)
+            kernel_writes[n] = (rng.randrange(64), rng.getrandbits(28))
+        if rng.random() < 0.2:
+            ssat_clear.add(start - 2)
+        if rng.random() < 0.3:
+            n = start + rng.randint(0, 20)
+            while n < start + 120:
+                for m in range(n, n + 8):
+                    if m < n_cycles:
+                        fetch_busy[m] = 1
+                n += rng.choice([10, 12, 20, 30])
+        if p_index == len(period_cycles) * 3 // 4 and reset_at is None:
+            reset_at = start + 70
+    if reset_at is not None:
+        kernel_writes = {n: v for n, v in kernel_writes.items() if n < reset_at - 200}
+    # Targeted cases: an event on the published context in its publication
+    # cycle (no discard), on the sampled context in its sample cycle and
+    # inside the update (discards), and a kernel write inside the update.
+    def sampled_ctx(p):
+        return beats[PERIOD * p][0]
+
+    if len(period_cycles) > 20:
+        events[period_cycles[5]] = ("reinit", sampled_ctx(4))
+        events[period_cycles[11]] = ("reinit", sampled_ctx(11))
+        events[period_cycles[14] + 60] = ("reinit", sampled_ctx(14))
+        kernel_writes[period_cycles[8] + 120] = (8 * sampled_ctx(8) + rng.randrange(8), rng.getrandbits(28))
+        events[period_cycles[17]] = ("reinit", sampled_ctx(16))
+
+    # ------------------------------------------------------------------------
+    # Cycle loop
+    # ------------------------------------------------------------------------
+    eng = Engine(kernel_init)
+    updates = []
+    pubs = []
+    stim = []
+    d_due = {}
+    pending_record = None
+    since_pub = 0
+    seen_pub = False
+    model_checked = 0
+
+    for n in range(n_cycles):
+        line = {"rst": 0, "beat_en": 0, "s10_valid": 0, "ctx": 0, "phi": 0, "d_valid": 0, "d": 0,
+                "ev_kw": 0, "ev_ri": 0, "ev_ctx": 0, "kw_addr": 0, "kw_data": 0,
+                "adapt": adapt[n], "mu": mu[n], "delta": delta[n],
+                "clr": 1 if n in ssat_clear else 0, "busy": fetch_busy[n],
+                "exp_smp": 0, "exp_lane": 0}
+
+        if reset_at is not None and n == reset_at:
+            line["rst"] = 1
+            if pending_record is not None and n - pending_record["cycle"] < 170:
+                pending_record["aborted"] = True
+            eng.reset()
+            since_pub = 0
+            seen_pub = False
+            pending_record = None
+            d_due = {}
+            stim.append(line)
+            continue
+
+        # status interval counter (saturating, reloaded at a publication)
+        if since_pub != 0xFFFFFFFF:
+            since_pub += 1
+
+        # S10 holds beat (edges - 10), also in cycles without an edge
+        j = eng.edges - 10
+        if cycles[n]["beat"]:
+            line["beat_en"] = 1
+        if j >= 0:
+            line["s10_valid"] = 1
+            line["ctx"], line["phi"] = beats[j]
+        if n in d_due:
+            line["d_valid"] = 1
+            line["d"] = d_due.pop(n)
+
+        edge = line["beat_en"] and line["s10_valid"]
+        if line["beat_en"]:
+            eng.edges += 1
+
+        if edge:
+            if eng.count == 0:
+                # publication first
+                if eng.pending:
+                    if not eng.discard:
+                        kern = []
+                        for k in range(8):
+                            wi, wq = eng.w[k]
+                            kern.append(((wq >> 14) & 0x3FFF) << 14 | ((wi >> 14) & 0x3FFF))
+                        for k in range(8):
+                            eng.kernel[8 * eng.upd_ctx + k] = kern[k]
+                        eng.pub_valid = True
+                        eng.pub_ctx = eng.upd_ctx
+                        eng.pub_kernel = kern
+                        eng.pub_count = (eng.pub_count + 1) & 0xFFFFFFFF
+                        if seen_pub and since_pub > eng.max_interval:
+                            eng.max_interval = since_pub
+                        since_pub = 0
+                        seen_pub = True
+                        pubs.append((n, eng.upd_ctx, kern, True))
+                    eng.pending = False
+                if line["adapt"]:
+                    x = line["ctx"]
+                    line["exp_smp"] = 1
+                    line["exp_lane"] = eng.lane
+                    lane_phi = (line["phi"] >> (192 * eng.lane)) & ((1 << 192) - 1)
+                    phi = []
+                    for k in range(8):
+                        pi = (lane_phi >> (24 * k)) & 0xFFF
+                        pq = (lane_phi >> (24 * k + 12)) & 0xFFF
+                        phi.append((pi - 4096 if pi & 0x800 else pi, pq - 4096 if pq & 0x800 else pq))
+                    # d arrives two cycles after the ninth following edge
+                    m = n + 1
+                    edges_seen = 0
+                    while m < n_cycles:
+                        if cycles[m]["beat"]:
+                            edges_seen += 1
+                            if edges_seen == 9:
+                                break
+                        m += 1
+                    d = (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                    if rng.random() < 0.1:
+                        d = (rng.choice([-2048, 2047]), rng.choice([-2048, 2047]))
+                    d_due[m + 2] = ((d[1] & 0xFFF) << 12) | (d[0] & 0xFFF)
+                    reinit = eng.reinit_pending[x]
+                    restore = not (eng.work_valid and eng.work_ctx == x)
+                    if restore:
+                        w = []
+                        for k in range(8):
+                            word = eng.kernel[8 * x + k]
+                            lo = 0 if eng.wlow_zero[x] else eng.low[x][k]
+                            w.append(((s14(word) << 14) | (lo & 0x3FFF), (s14(word >> 14) << 14) | ((lo >> 14) & 0x3FFF)))
+                        eng.wlow_zero[x] = False
+                    else:
+                        w = list(eng.w)
+                    eng.reinit_pending[x] = False
+                    mu_v = line["mu"]
+                    delta_v = line["delta"] - (1 << 28) if line["delta"] & (1 << 27) else line["delta"]
+                    S_new, c_new, w_new, info = rls_ref.update(
+                        eng.S[x], eng.c[x], w, phi, d, mu_v, delta_v, reinit)
+                    clamp, sat = info["clamp"], info["saturated"]
+                    if model_rls is not None:
+                        start_S = model_rls.initial_matrix(delta_v) if reinit else eng.S[x]
+                        start_c = ONE if reinit else eng.c[x]
+                        m_S, m_c, m_w, m_flags = model_rls.rls_update(start_S, start_c, w, phi, d, mu_v)
+                        assert (m_S, m_c, m_w) == (S_new, c_new, w_new), f"model differs at cycle {n}"
+                        assert (m_flags.gamma_clamp, m_flags.ssat) == (clamp, sat), f"model flags differ at cycle {n}"
+                        model_checked += 1
+                    eng.S[x] = S_new
+                    eng.c[x] = c_new
+                    eng.w = w_new
+                    eng.low[x] = [rls_ref.low_bits(wk) for wk in w_new]
+                    if clamp and eng.clamps != 0xFFFF:
+                        eng.clamps += 1
+                    if sat:
+                        eng.ssat = 1
+                    eng.work_valid = True
+                    eng.work_ctx = x
+                    eng.pending = True
+                    eng.discard = False
+                    eng.upd_ctx = x
+                    rec = {"ctx": x, "discard": False, "S": S_new, "c": c_new, "w": w_new,
+                           "low": list(eng.low[x]), "cycle": n, "reinit": reinit, "restore": restore,
+                           "clamp": clamp, "sat": sat, "renorm": info["renorm"]}
+                    updates.append(rec)
+                    pending_record = rec
+            eng.count = (eng.count + 1) % PERIOD
+            if eng.count == 0:
+                eng.lane ^= 1
+
+        # events after the edge of this cycle
+        ev = events.get(n)
+        kw = kernel_writes.get(n)
+        ev_ctx = None
+        if kw is not None and ev is None:
+            addr, data = kw
+            line["ev_kw"] = 1
+            line["kw_addr"] = addr
+            line["kw_data"] = data
+            eng.kernel[addr] = data
+            ev_ctx = addr >> 3
+        elif ev is not None:
+            line["ev_ri"] = 1
+            ev_ctx = ev[1]
+            eng.reinit_pending[ev_ctx] = True
+        if ev_ctx is not None:
+            line["ev_ctx"] = ev_ctx
+            if pubs and pubs[-1][0] == n and pubs[-1][1] == ev_ctx:
+                pubs[-1] = pubs[-1][:3] + (False,)
+            eng.wlow_zero[ev_ctx] = True
+            if eng.work_ctx == ev_ctx:
+                eng.work_valid = False
+            if eng.pub_ctx == ev_ctx:
+                eng.pub_valid = False
+            if eng.pending and eng.upd_ctx == ev_ctx:
+                eng.discard = True
+                if pending_record is not None:
+                    pending_record["discard"] = True
+        if line["clr"]:
+            eng.ssat = 0
+        stim.append(line)
+
+    # ------------------------------------------------------------------------
+    # Files
+    # ------------------------------------------------------------------------
+    with open(os.path.join(args.out, "kernel_init.hex"), "w") as f:
+        for word in kernel_init:
+            f.write(f"{word:07x}\n")
+    with open(os.path.join(args.out, "stim.txt"), "w") as f:
+        for ln in stim:
+            f.write("%x %x %x %x %096x %x %06x %x %x %x %02x %07x %x %07x %07x %x %x %x %x\n" % (
+                ln["rst"], ln["beat_en"], ln["s10_valid"], ln["ctx"], ln["phi"], ln["d_valid"], ln["d"],
+                ln["ev_kw"], ln["ev_ri"], ln["ev_ctx"], ln["kw_addr"], ln["kw_data"],
+                ln["adapt"], ln["mu"], ln["delta"], ln["clr"], ln["busy"], ln["exp_smp"], ln["exp_lane"]))
+    aborted = [u for u in updates if u.get("aborted")]
+    with open(os.path.join(args.out, "updates.txt"), "w") as f:
+        for u in updates:
+            if u.get("aborted"):
+                continue
+            fields = [f"{u['ctx']:x}", "1" if u["discard"] else "0", f"{u['c']:07x}"]
+            for b in range(2):
+                for a in range(32):
+                    i, j = LAYOUT[(b, a)]
+                    v_i, v_q = u["S"][i][j]
+                    spare = rls_ref.spare_byte(u["low"][i], j)
+                    fields.append(f"{(spare << 56) | (m28(v_q) << 28) | m28(v_i):016x}")
+            for k in range(8):
+                fields.append(f"{(m28(u['w'][k][1]) << 28) | m28(u['w'][k][0]):014x}")
+            f.write(" ".join(fields) + "\n")
+    with open(os.path.join(args.out, "pubs.txt"), "w") as f:
+        for cyc, ctx, kern, check_valid in pubs:
+            f.write(f"{cyc:x} {ctx:x} {int(check_valid)} " + " ".join(f"{k:07x}" for k in kern) + "\n")
+    with open(os.path.join(args.out, "final.txt"), "w") as f:
+        f.write(" ".join(f"{k:07x}" for k in eng.kernel) + "\n")
+        f.write(f"{eng.pub_count:08x} {eng.max_interval:08x} {eng.clamps:04x} {eng.ssat:x}\n")
+
+    kept = [u for u in updates if not u.get("aborted")]
+    print(f"cycles {n_cycles}, updates {len(kept)}, discarded {sum(u['discard'] for u in kept)}, "
+          f"reinit {sum(u['reinit'] for u in kept)}, restore {sum(u['restore'] for u in kept)}, "
+          f"clamp {sum(u['clamp'] for u in kept)}, S saturation {sum(u['sat'] for u in kept)}, "
+          f"renorm {sum(u['renorm'] for u in kept)}, publications {len(pubs)}, "
+          f"aborted {len(aborted)}, model updates compared {model_checked}")
+
+
+if __name__ == "__main__":
+    main()
