@@ -19,7 +19,7 @@ foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_21
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # The clock-gate wrapper names the RVT gate, whose simulation model the kit ships. No other RVT cell is used.
-read_liberty -dont_use * $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty -dont_use *_ASAP7_75t_R $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram7_64x28} {
     read_liberty $lib_dir/$macro.lib
@@ -48,10 +48,11 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
 # Registers keep their names and are not joined, so the sign-off comparison with the RTL pairs them.
 set_register_policy keep
 set_keep_registers
+set_design_rules -same_polarity
 set_thread_count $threads
 
-read_rtl -top veq -blackbox fakeram7_256x32 -blackbox fakeregfile_128x64 -blackbox fakeram7_64x28 {*}$sources
-read_sdc $sdc_file
+read_rtl -top veq {*}$sources
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # ------------------------------------------------------------------------------
 # Build and write

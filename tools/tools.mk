@@ -4,6 +4,9 @@
 # The rest of the build names steps, not tools. A change of tools is made here.
 
 THREADS ?= 8
+comma   := ,
+empty   :=
+space   := $(empty) $(empty)
 
 # ------------------------------------------------------------------------------
 # Commands
@@ -41,4 +44,43 @@ define run_four_state
 	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(BUILD)/sim/files.f
 	$(SIMULATOR) sim -f $(BUILD)/sim/files.f --top veq_tb --seed $(2) +test=$(1) +period_ns=0.7407 \
 	    > $(BUILD)/sim/$(1).log 2>&1; status=$$?; tail -5 $(BUILD)/sim/$(1).log; exit $$status
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+SS_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_*.lib.gz \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_*.lib.gz \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_*.lib.gz \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_*.lib.gz) \
+           $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+           $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+           $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real build
+# folder with its inputs one level below. $(1) = netlist to prove against the RTL.
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(1) $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(SYNTH_TOOL) ref --top veq $(addprefix --lib ,$(SS_LIBS)) --findings $(EQUIV_DIR)/in/findings.txt \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'veq'"; \
+	  echo "verilog_design2_top: 'veq'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1500"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    grep -E 'Verdict' $(EQUIV_DIR)/equiv.log | tail -1; exit $$status
 endef
