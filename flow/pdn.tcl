@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# pdn.tcl : power grid from M1 rails to the M9 block pins
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# The M5 straps join the M8 mesh through single vias that cross M7. Each strap is centred on an M7 track
+# that is not reserved, and VDD and VSS straps stand a whole number of reserved periods apart, so that
+# every M7 landing stays off the reserved tracks.
+set period [expr {$reserved_every * $reserved_pitch}]
+set first_track [expr {int(ceil(($core_x0 - $reserved_offset) / $reserved_pitch))}]
+while {($first_track - $reserved_phase) % $reserved_every == 0} {
+    incr first_track
+}
+set m5_centre [expr {$reserved_offset + $first_track * $reserved_pitch}]
+set m5_offset [expr {$m5_centre - $core_x0}]
+set m5_pitch  [expr {round($m5_strap_pitch / $period) * $period}]
+set m5_gap    [expr {round($m5_pitch / 2 / $period) * $period - $m5_strap_width}]
+
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_gap -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch \
+    -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_columns 1 -ongrid M7 -min_width_layers M7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# The memories' supply pins are M4 bars across the macro. Extra M5 straps over each macro meet every bar
+# and join the core grid's M6 straps. The core grid's M5 to M8 vias land on these straps too, so each
+# macro gets a grid of its own whose straps sit on M7 tracks that are not reserved, with VDD and VSS a
+# whole number of reserved periods apart. The grid's halo is half the row halo, so that the core straps
+# still reach the rail next to the macro.
+set macro_pitch [expr {2 * round($macro_m5_pitch / 2 / $period) * $period}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set macro_x0 [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    set track [expr {int(ceil(($macro_x0 + $macro_m5_inset - $reserved_offset) / $reserved_pitch))}]
+    while {($track - $reserved_phase) % $reserved_every == 0} {
+        incr track
+    }
+    set offset [expr {$reserved_offset + $track * $reserved_pitch - $macro_x0}]
+    define_pdn_grid -name $name -macro -instances [list "^[regsub -all {[][\\.*+?(){}^$|]} $name {\\&}]\$"] \
+        -halo [expr {$macro_halo_y / 2}] -voltage_domains Core
+    add_pdn_stripe -grid $name -layer M5 -width $m5_strap_width -pitch $macro_pitch -offset $offset
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+}
+
+# pdngen refuses every via near an obstruction, even at legal spacing, so the reserved tracks are taken
+# off while it runs and laid again after it. The strap positions above keep the vias off them.
+release_m7_tracks
+pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
+
+# ------------------------------------------------------------------------------
+# Reserved tracks
+# ------------------------------------------------------------------------------
+
+# pdngen adds straps of its own beside the kernel memory to feed the short rows there. They keep to no
+# pattern, and their vias to M8 can land on a reserved track. Every supply via within the M7 spacing of
+# a reserved track is removed with its fill patches. The strap still joins the grid through M6.
+proc near_reserved {x_min x_max} {
+    global reserved_offset reserved_pitch reserved_every reserved_phase reserved_width reserved_spacing dbu
+    set reach [expr {$reserved_width / 2 + $reserved_spacing}]
+    set low  [expr {int(floor((double($x_min) / $dbu - $reach - $reserved_offset) / $reserved_pitch))}]
+    set high [expr {int(ceil((double($x_max) / $dbu + $reach - $reserved_offset) / $reserved_pitch))}]
+    for {set track $low} {$track <= $high} {incr track} {
+        if {($track - $reserved_phase) % $reserved_every != 0} continue
+        set centre [expr {$reserved_offset + $track * $reserved_pitch}]
+        if {double($x_min) / $dbu < $centre + $reach - 1e-6 && double($x_max) / $dbu > $centre - $reach + 1e-6} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set m7 [[[ord::get_db] getTech] findLayer $reserved_layer]
+set removed {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            foreach shape [$sbox getViaBoxes] {
+                if {[$shape getTechLayer] eq $m7 && [near_reserved [$shape xMin] [$shape xMax]]} {
+                    lappend removed [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                    odb::dbSBox_destroy $sbox
+                    break
+                }
+            }
+        }
+    }
+}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getWireShapeType] ne "DRCFILL"} continue
+            foreach box $removed {
+                lassign $box x0 y0 x1 y1
+                if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+                    odb::dbSBox_destroy $sbox
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: [llength $removed] supply vias removed from reserved tracks"
+
+reserve_m7_tracks
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $report_dir/grid_$net.rpt
+}
+
+save_stage 2_pdn

@@ -1,0 +1,112 @@
+# ------------------------------------------------------------------------------
+# place.tcl : global placement, scan stitching, repair, legal placement
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+open_stage 2_pdn
+read_constraints
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# A second, incremental pass starts from these places with every net weighted by its slack. On the
+# netlists tried it cut the negative slack at this point to a tenth or less, for no more wire.
+global_placement -incremental -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+stitch_scan_chains $scan_chain_count $scan_sync_first
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing global_place
+
+# scan_en is held by case analysis in the functional constraints, so its net is buffered only when asked.
+repair_design -case_ports
+repair_timing -setup
+
+# ------------------------------------------------------------------------------
+# SLVT cap
+# ------------------------------------------------------------------------------
+
+# Repair takes SLVT wherever it gains, which overruns the cap of 35 % of the cells. The SLVT cells with
+# the most slack go back to LVT until the share is at the aim, and a second repair without threshold
+# swaps mends what that costs.
+proc standard_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc is_slvt {inst} {
+    return [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+}
+
+set cells [standard_cells]
+set slvt {}
+foreach inst $cells {
+    if {![is_slvt $inst]} continue
+    set slack 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    lappend slvt [list $inst $slack]
+}
+
+set excess [expr {[llength $slvt] - int($slvt_share_aim * [llength $cells])}]
+set returned 0
+foreach entry [lsort -real -decreasing -index 1 $slvt] {
+    if {$returned >= $excess || [lindex $entry 1] < $slvt_slack_floor} break
+    set inst [lindex $entry 0]
+    set lvt [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+    if {$lvt ne "NULL" && [$inst swapMaster $lvt]} {
+        incr returned
+    }
+}
+puts "place: $returned of [llength $slvt] SLVT cells returned to LVT"
+
+estimate_parasitics -placement
+repair_timing -setup -skip_vt_swap
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing place
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+set cells [standard_cells]
+set slvt 0
+foreach inst $cells {
+    incr slvt [is_slvt $inst]
+}
+puts [format "place: %d cells, %d SLVT (%.1f %%)" [llength $cells] $slvt [expr {100.0 * $slvt / [llength $cells]}]]
+
+set enable_loads 0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    incr enable_loads
+}
+puts "place: scan_en drives $enable_loads pins directly"
+
+save_stage 3_place
