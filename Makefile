@@ -6,7 +6,7 @@ BUILD   ?= build
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+RTL_FILES    := rtl/veq_arith_pkg.sv $(filter-out rtl/veq_arith_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES  := $(sort $(wildcard tb/*.sv))
 
@@ -51,3 +51,27 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Equivalence, early sign-off and continuous integration
+# ------------------------------------------------------------------------------
+
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+equiv: $(BUILD)/synth/veq.v
+	$(call run_equivalence,$(BUILD)/synth/veq.v)
+
+early: $(BUILD)/flow/3_place.def
+	$(SIGNOFF) run signoff/veq.toml --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
+
+CI_STEPS := model-test bench synth place check-floorplan early equiv
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

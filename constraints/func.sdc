@@ -17,6 +17,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# The SRAM macros have a typical timing view only, so they take 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late  1.10 $sram_cells
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
@@ -47,11 +52,13 @@ set_input_delay  {*}$core_edge -min 0   [get_ports s_axis_*]
 set_output_delay {*}$core_edge -max 330 [get_ports m_axis_*]
 set_output_delay {*}$core_edge -min 0   [get_ports m_axis_*]
 
-# Scan ports, timed as functional pins of the core clock
-set_input_delay  {*}$core_edge -max 300 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 330 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
+# Scan ports
+# The specification gives scan ports a budget in shift mode only. In functional mode they carry no data, so
+# they get a one-period bound in place of a port budget, and no hold check.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 740.7 -ignore_clock_latency -to   [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to   [get_ports scan_out*]
 
 # Core reset
 # rst_n is asserted asynchronously and released through the reset synchronizer, so it gets a one-period bound

@@ -17,6 +17,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# The SRAM macros have a typical timing view only, so they take 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late  1.10 $sram_cells
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
