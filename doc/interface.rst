@@ -584,7 +584,7 @@ Each context has four ring entries, one for each ring 0 to 3.
      - 0
      - index of the ring's first point
 
-The ring table is read at the edge that loads the beat into S19. Values of N
+The ring table is read at the edge that loads the beat into S18. Values of N
 above 64 follow the same arithmetic, with the index taken modulo 64.
 
 Memory Windows
@@ -828,8 +828,8 @@ before that edge applies to the beat.
      - *m*\ +14, loading S15
      - beats *m* >= *n*-14
    * - RING
-     - *m*\ +18, loading S19
-     - beats *m* >= *n*-18
+     - *m*\ +17, loading S18
+     - beats *m* >= *n*-17
    * - centroid (reference d)
      - *j*\ +19, the S20 read
      - samples *j* >= *n*-19

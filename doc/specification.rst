@@ -464,8 +464,30 @@ below.
      - 10
      - 5
 
-Three CORDIC iterations are done in each stage. The configuration is read at
-fixed edges, as listed below. A register written at an edge takes effect for
+The slicer work is spread over its stages as listed below. Iterations 0 and 1
+shift without loss after the scaling by 4, so they are formed together as sums
+of \|yI\| and \|yQ\|.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - work
+   * - S14
+     - power pw, half-plane fold, iterations 0 and 1
+   * - S15
+     - ring from the thresholds, iterations 2 and 3
+   * - S16
+     - iterations 4 and 5
+   * - S17
+     - iterations 6 and 7, ring entry select
+   * - S18
+     - iterations 8 to 11, ring table read, dlt
+   * - S19
+     - sector, point index, output register
+
+The configuration is read at fixed edges, as listed below. A register written at an edge takes effect for
 reads at later edges.
 
 .. list-table::
@@ -477,7 +499,7 @@ reads at later edges.
    * - thresholds THR0 to THR2
      - loads the beat into S15
    * - ring table N, OFF, BASE
-     - loads the beat into S19
+     - loads the beat into S18
    * - centroid table
      - moves the beat out of S19 (the S20 read)
 
@@ -1302,7 +1324,10 @@ The paths planned as critical are listed below.
    * - divider
      - one radix-4 iteration per cycle inside the γ phase
    * - slicer angle
-     - three CORDIC iterations per stage
+     - at most two full-width CORDIC iterations per stage
+   * - slicer point index
+     - ring entry and dlt registered at S18, so that S19 holds only the
+       product, the wrap and the base
    * - output stream
      - output registers in the east strip next to the pins
 

@@ -44,6 +44,7 @@ FRAME_GUARD      = 9
 SWAP_STAGE       = 9
 SAMPLE_STAGE     = 10
 THRESHOLD_STAGE  = 14
+RING_STAGE       = 17
 OUTPUT_STAGE     = 18
 CENTROID_STAGE   = 19
 PUBLISH_DELAY    = UPDATE_PERIOD + SAMPLE_STAGE
@@ -181,6 +182,7 @@ class VeqModel:
         self._sample(n)
         self._tap(n - SWAP_STAGE)
         self._ring(n - THRESHOLD_STAGE)
+        self._ring_entry(n - RING_STAGE)
         outputs = self._output(n - OUTPUT_STAGE)
         self._centroid_read(n - CENTROID_STAGE)
 
@@ -230,14 +232,19 @@ class VeqModel:
         levels = self.thresholds[record["context"]]
         record["ring"] = [slicer_ring(y, levels) for y in record["y"]]
 
+    def _ring_entry(self, m):
+        if m < 0:
+            return
+        record = self.records[m]
+        table = self.rings[record["context"]]
+        record["entry"] = [table[ring] for ring in record["ring"]]
+
     def _output(self, m):
         if m < 0:
             return []
         record = self.records[m]
-        table = self.rings[record["context"]]
         index = []
-        for y, ring in zip(record["y"], record["ring"]):
-            count, offset, base = table[ring]
+        for y, (count, offset, base) in zip(record["y"], record["entry"]):
             sector = slicer_sector(cordic_angle(y[0], y[1]), count, offset)
             index.append((base + sector) % POINTS)
         record["index"] = index

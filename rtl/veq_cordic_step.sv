@@ -3,17 +3,14 @@
 // ----------------------------------------------------------------------------
 
 module veq_cordic_step #(
-  parameter int          SHIFT       = 0,
-  parameter logic [15:0] ANGLE       = 16'd8192,
-  parameter int          Y_IN_WIDTH  = 15,
-  parameter int          Y_OUT_WIDTH = 14
+  parameter int SHIFT       = 2,
+  parameter int Y_IN_WIDTH  = 14,
+  parameter int Y_OUT_WIDTH = 13
 ) (
   input  logic [14:0]                   x_in,
   input  logic signed [Y_IN_WIDTH-1:0]  y_in,
-  input  logic [15:0]                   z_in,
   output logic [14:0]                   x_out,
-  output logic signed [Y_OUT_WIDTH-1:0] y_out,
-  output logic [15:0]                   z_out
+  output logic signed [Y_OUT_WIDTH-1:0] y_out
 );
 
   logic                   rotate_down;
@@ -33,6 +30,5 @@ module veq_cordic_step #(
   // input fits that width.
   assign x_out = rotate_down ? x_in + y_shifted : x_in - y_shifted;
   assign y_out = rotate_down ? y_in[Y_OUT_WIDTH-1:0] - x_shifted : y_in[Y_OUT_WIDTH-1:0] + x_shifted;
-  assign z_out = rotate_down ? z_in + ANGLE : z_in - ANGLE;
 
 endmodule

@@ -247,14 +247,16 @@ def test_thresholds_and_ring_table_stage_timing():
     thresholds = APSK32.thresholds()
     rings = APSK32.ring_table()
     moved = ring_word(rings[1][0], rings[1][1], 40)
-    actions = {40: [lambda m: m.ahb_write(context_register(0, 0x10), moved)],
+
+    # Beats 20 and 21 both carry ring 1 points, so a read one edge off fails
+    actions = {38: [lambda m: m.ahb_write(context_register(0, 0x10), moved)],
                80: [lambda m: m.ahb_write(context_register(0, 0x00), 0xFFFFFF),
                     lambda m: m.ahb_write(context_register(0, 0x04), 0xFFFFFF)]}
     model = new_model({0: APSK32})
     outputs = drive(model, words, 0, actions=actions)
     for out in outputs:
         table = list(rings)
-        if out.beat >= 40 - 18:
+        if out.beat >= 38 - 17:
             table[1] = (rings[1][0], rings[1][1], 40)
         levels = [0xFFFFFF, 0xFFFFFF, thresholds[2]] if out.beat >= 80 - 14 else thresholds
         for y, index in zip(out.y, out.index):

@@ -486,7 +486,7 @@ def ahb_traffic():
     at(probe + 20, "thresholds restored",
        lambda: case.write(context_register(probe_ctx, 0x00), constellation.thresholds()[0]))
     ring = constellation.ring_table()
-    at(probe + 40, "ring table rotated in traffic: read at the edge that loads S19",
+    at(probe + 40, "ring table rotated in traffic: read at the edge that loads S18",
        lambda: case.write(context_register(probe_ctx, 0x0C + 4), ring_word(ring[1][0], ring[1][1] + 4, ring[1][2])))
     at(probe + 60, "ring table restored",
        lambda: case.write(context_register(probe_ctx, 0x0C + 4), ring_word(*ring[1])))

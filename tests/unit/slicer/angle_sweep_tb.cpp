@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// angle_sweep_tb.cpp : angle at S18 for every input word
+// angle_sweep_tb.cpp : S18 angle for every input word
 // ----------------------------------------------------------------------------
 
 #include <cstdint>
@@ -12,7 +12,8 @@
 #include "verilated.h"
 
 // The bench is built with public signals, so the S18 angle register can be
-// compared with the table of every 24-bit input word.
+// compared with the table of every 24-bit input word. The ring table is held
+// at zero, so no offset is taken from the angle.
 int main(int argc, char **argv) {
     if (argc < 2) {
         std::fprintf(stderr, "usage: %s ANGLE_TABLE\n", argv[0]);
@@ -32,6 +33,12 @@ int main(int argc, char **argv) {
     dut->rst = 0;
     dut->beat_en = 1;
     dut->ctx_in = 0;
+    for (size_t word = 0; word < dut->cfg_thr.size(); word++) {
+        dut->cfg_thr[word] = 0;
+    }
+    for (size_t word = 0; word < dut->cfg_ring.size(); word++) {
+        dut->cfg_ring[word] = 0;
+    }
 
     // A word loaded at S14 on edge e reaches S18 on edge e + 4
     const uint32_t depth = 4;
@@ -44,7 +51,7 @@ int main(int argc, char **argv) {
         dut->eval();
         if (cycle >= depth) {
             uint32_t word = cycle - depth;
-            uint16_t angle = dut->rootp->veq_slicer__DOT__angle_s18;
+            uint16_t angle = dut->rootp->veq_slicer__DOT__angle_delta_s18;
             if (angle != expected[word]) {
                 if (errors < 5) {
                     std::printf("  sweep: word %06x: angle %u, expected %u\n", word, angle, expected[word]);

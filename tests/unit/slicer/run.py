@@ -128,9 +128,11 @@ def slicer_case(rng, beats, idle_share, change_share):
         if enable:
             leaving = stages[4]
             if leaving:
-                count, offset, base = rings[leaving["ctx"]][leaving["ring"]]
                 leaving["index"] = reference.point(reference.angle(leaving["real"], leaving["imag"]),
-                                                   count, offset, base)
+                                                   *leaving["entry"])
+            reading = stages[3]
+            if reading:
+                reading["entry"] = rings[reading["ctx"]][reading["ring"]]
             entering = stages[0]
             if entering:
                 entering["ring"] = reference.ring_of(
@@ -372,7 +374,7 @@ def main():
     failures += status == "FAIL"
     print(f"{status} slicer reference against model: {len(model_beats)} words, {errors} mismatches")
 
-    # Angle of every input word, read at S18
+    # Angle of every input word, read at S18 with the ring table at zero
     if not args.no_sweep:
         table = out_dir / "angles.bin"
         angle_table().tofile(table)
