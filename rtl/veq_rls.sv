@@ -263,6 +263,7 @@ module veq_rls #(
   logic [2:0]  rd_row;
   logic [2:0]  rd_col;
   logic        rd_upd;
+  logic        rd_sigma;
   logic [63:0] rd_word;
   logic        wr_req;
   logic [2:0]  wr_i;
@@ -321,6 +322,7 @@ module veq_rls #(
     .rd_row        (rd_row),
     .rd_col        (rd_col),
     .rd_upd        (rd_upd),
+    .rd_sigma      (rd_sigma),
     .rd_word       (rd_word),
     .wr_req        (wr_req),
     .wr_i          (wr_i),
@@ -352,6 +354,7 @@ module veq_rls #(
     .rd_row      (rd_row),
     .rd_col      (rd_col),
     .rd_upd      (rd_upd),
+    .rd_sigma    (rd_sigma),
     .rd_word     (rd_word),
     .wr_req      (wr_req),
     .wr_i        (wr_i),

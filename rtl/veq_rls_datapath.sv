@@ -27,6 +27,7 @@ module veq_rls_datapath #(
   input  logic [2:0]              rd_row,
   input  logic [2:0]              rd_col,
   input  logic                    rd_upd,
+  input  logic                    rd_sigma,
   input  logic [63:0]             rd_word,
   output logic                    wr_req,
   output logic [2:0]              wr_i,
@@ -150,7 +151,8 @@ module veq_rls_datapath #(
   logic [2:0]         tag_j     [4];
   logic               round_go;
 
-  assign sigma_issue = rd_valid & ~rd_upd;
+  // The sigma operand select comes straight from a register, because it steers the whole operand mux.
+  assign sigma_issue = rd_sigma;
   assign mac_valid   = sigma_issue | iss_valid;
   assign mac_op      = sigma_issue ? OP_SIGMA : iss_op;
   assign idx_i       = sigma_issue ? rd_row : iss_i;

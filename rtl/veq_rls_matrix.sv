@@ -15,6 +15,7 @@ module veq_rls_matrix (
   output logic [2:0]  rd_row,
   output logic [2:0]  rd_col,
   output logic        rd_upd,
+  output logic        rd_sigma,
   output logic [63:0] rd_word,
   input  logic        wr_req,
   input  logic [2:0]  wr_i,
@@ -84,11 +85,13 @@ module veq_rls_matrix (
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
       rd_valid     <= 1'b0;
+      rd_sigma     <= 1'b0;
       read_enable  <= 4'd0;
     end else begin
       read_valid_1 <= rd_req;
       read_valid_2 <= read_valid_1;
       rd_valid     <= read_valid_2;
+      rd_sigma     <= read_valid_2 & ~read_kind_2;
       for (int b = 0; b < 4; b++) begin
         read_enable[b] <= rd_req & ~reinit & (read_bank_0 == 2'(b));
       end
