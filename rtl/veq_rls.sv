@@ -73,8 +73,9 @@ module veq_rls #(
   // --------------------------------------------------------------------------
   // Update in flight, discard and context state
   // --------------------------------------------------------------------------
-  // An event counts after the edge that ends its cycle: one in the sample
-  // cycle discards the new update, one in the publication cycle does not.
+  // An event shows a cycle after its write was performed, so one in the
+  // publication cycle discards the update that is due, and one in the sample
+  // cycle discards the new update. Both keep the written kernel.
   logic       upd_pending;
   logic       upd_discard;
   logic [2:0] upd_ctx;
@@ -96,7 +97,7 @@ module veq_rls #(
   assign ev_any         = ev_kernel_write | ev_reinit;
   assign ev_hit         = ev_any ? (8'd1 << ev_ctx) : 8'd0;
   assign restore_needed = ~(work_valid & (work_ctx == s10_ctx));
-  assign pub_now        = period_edge & upd_pending & ~upd_discard;
+  assign pub_now        = period_edge & upd_pending & ~upd_discard & ~ev_hit[upd_ctx];
 
   always_ff @(posedge clk) begin
     if (rst) begin

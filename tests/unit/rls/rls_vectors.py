@@ -228,8 +228,8 @@ def main():
     if reset_at is not None:
         kernel_writes = {n: v for n, v in kernel_writes.items() if n < reset_at - 200}
     # Targeted cases: an event on the published context in its publication
-    # cycle (no discard), on the sampled context in its sample cycle and
-    # inside the update (discards), and a kernel write inside the update.
+    # cycle, on the sampled context in its sample cycle and inside the update
+    # (all discard), and a kernel write inside the update.
     def sampled_ctx(p):
         return beats[PERIOD * p][0]
 
@@ -293,6 +293,17 @@ def main():
 
         if edge:
             if eng.count == 0:
+                # An event is performed a cycle before it shows, so one in the
+                # publication cycle discards the update that is due.
+                early_ctx = None
+                if n in events:
+                    early_ctx = events[n][1]
+                elif n in kernel_writes:
+                    early_ctx = kernel_writes[n][0] >> 3
+                if eng.pending and early_ctx == eng.upd_ctx:
+                    eng.discard = True
+                    if pending_record is not None:
+                        pending_record["discard"] = True
                 # publication first
                 if eng.pending:
                     if not eng.discard:
