@@ -12,6 +12,7 @@ BENCH_FILES  := $(sort $(wildcard tb/*.sv))
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 .PHONY: all synth model-test cases bench early check-floorplan equiv signoff ci clean FORCE
 

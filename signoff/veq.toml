@@ -47,3 +47,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout flow; the RTL carries the ports only"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_cdc.req", "u_ahb_cdc.ahb_seen", "u_ahb_cdc.ack", "u_ahb_cdc.core_fresh"]
+reason = "request, acknowledge and the two reset-handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.held_addr", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata"]
+reason = "held on the AHB side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_cdc.reply_rdata", "u_ahb_cdc.reply_error"]
+reason = "held on the core side from before the acknowledge rises until the next request"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan inputs reach only the scan multiplexers, which functional mode holds on the data input"

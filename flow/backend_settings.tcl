@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# backend_settings.tcl : clock tree, routing and finishing settings
+# ------------------------------------------------------------------------------
+# Lengths are in microns, times in ps.
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+set corner_names        {slow fast}
+set corner_process      {slow SS typical TT fast FF}
+set view_corners        {slow typical fast}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set tree_root_buffer    BUFx16f_ASAP7_75t_L
+set tree_buffers        {BUFx12f_ASAP7_75t_L}
+set tree_sink_buffer    BUFx12f_ASAP7_75t_L
+set tree_cluster_size   24
+set tree_cluster_span   40
+set port_spread_share   0.05
+set port_spread_least   30
+set port_spread_skip    {clk hclk rst_n scan_en}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set setup_margin        10
+set hold_margin         20
+set scan_port_hold      0
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set route_adjustment    0.25
+set route_iterations    60
+set route_stop_share    0.05
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set route_end_iteration 64
+set guard_layer         M5
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                         FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set extraction_rules    $kit_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+set signoff_spef_dir    build/signoff/veq/parasitics
+set signoff_corners     {slow SS fast FF}
