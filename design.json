@@ -67,11 +67,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=random_idle",
-      "+test=contexts_adapt",
-      "+test=ahb_traffic",
-      "+test=core_reset",
-      "+test=workload",
-      "+test=short_frames"
+      "+test=random_idle +idle=30 +sample_gaps +seed=2",
+      "+test=contexts_adapt +seed=3",
+      "+test=contexts_adapt +idle=20 +sample_gaps +seed=8",
+      "+test=ahb_traffic +seed=4",
+      "+test=ahb_traffic +idle=10 +sample_gaps +seed=11",
+      "+test=core_reset +seed=5",
+      "+test=core_reset +idle=15 +seed=9",
+      "+test=ahb_reset +case=short_frames +seed=6",
+      "+test=short_frames +idle=40 +seed=10",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
