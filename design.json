@@ -75,7 +75,8 @@
       "+test=core_reset +seed=5",
       "+test=core_reset +idle=15 +seed=9",
       "+test=ahb_reset +case=short_frames +seed=6",
-      "+test=short_frames +idle=40 +seed=10",
+      "+test=discard_followup +idle=10 +seed=12",
+      "+test=rls_limits +seed=13",
       "+test=workload"
     ]
   },

@@ -712,10 +712,98 @@ def short_frames():
 
 
 # ------------------------------------------------------------------------------
+# Case 7: discarded updates followed by the same context
+# ------------------------------------------------------------------------------
+
+
+def discard_followup():
+    case = Case("discard_followup", 701, "discarded updates followed by a sample of the same context")
+    contexts = {0: APSK16, 3: APSK32}
+
+    case.note("two contexts, detuned kernels, adaptation on")
+    case.program_engine(1)
+    for ctx, constellation in contexts.items():
+        case.program_slicer(ctx, constellation)
+        case.program_centroids(ctx, constellation)
+        case.program_kernel(ctx, DETUNED)
+
+    traffic = Traffic(702, contexts)
+    for ctx, length in [(0, 700), (3, 800), (0, 800), (3, 700)]:
+        traffic.frame(ctx, length)
+    stream = traffic.finish()
+
+    before = {}
+
+    def at(beat, *actions):
+        before.setdefault(beat, []).extend(actions)
+
+    at(1 * UPDATE_PERIOD + 11,
+       lambda: case.note("kernel write early in an update, next sample of the same context"),
+       lambda: case.write(kernel_address(0, 2), pack_iq((1000, 10), 14)))
+    at(4 * UPDATE_PERIOD + PUBLISH_DELAY,
+       lambda: case.note("kernel write at the last beat before the publication, next sample of the same context"),
+       lambda: case.write(kernel_address(3, 1), pack_iq((-15, 9), 14)))
+    at(9 * UPDATE_PERIOD + 120,
+       lambda: case.note("re-initialization in flight, next sample of the same context"),
+       lambda: case.write(REG_COMMAND, 0x100 | 0))
+    run(case, stream, before)
+
+    case.note("final status and kernels")
+    case.idle(300)
+    case.read_status()
+    for ctx in contexts:
+        case.read_kernel(ctx)
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Case 8: numeric limits of the RLS engine
+# ------------------------------------------------------------------------------
+
+
+def rls_limits():
+    case = Case("rls_limits", 801, "numeric limits of the RLS engine")
+    contexts = {1: APSK16, 2: APSK64, 6: APSK32}
+
+    case.note("step size 2.0 and the reset diagonal: renormalization and t above 1")
+    case.program_engine(1, mu=0x8000000, delta=0x1000000)
+    for ctx, constellation in contexts.items():
+        case.program_slicer(ctx, constellation)
+        case.program_centroids(ctx, constellation)
+        case.program_kernel(ctx, DETUNED)
+
+    traffic = Traffic(802, contexts)
+    for ctx, length in [(1, 400), (2, 400), (6, 400), (1, 400), (2, 400), (6, 400)]:
+        traffic.frame(ctx, length)
+    stream = traffic.finish()
+
+    before = {
+        800: [lambda: case.note("negative diagonal after a re-initialization: gamma clamps"),
+              lambda: case.write(REG_DELTA, 0xF000000),
+              lambda: case.write(REG_COMMAND, 0x106)],
+        1200: [lambda: case.note("largest diagonal: matrix saturation"),
+               lambda: case.write(REG_DELTA, 0x7FFFFFF),
+               lambda: case.write(REG_COMMAND, 0x101),
+               lambda: case.write(REG_COMMAND, 0x102)],
+    }
+    run(case, stream, before)
+
+    case.note("status, then STATUS cleared by writing 1")
+    case.idle(300)
+    case.read_status()
+    case.write(REG_STATUS, 1)
+    case.read_status()
+    for ctx in contexts:
+        case.read_kernel(ctx)
+    return case
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
-CASES = [random_idle, contexts_adapt, ahb_traffic, core_reset, workload, short_frames]
+CASES = [random_idle, contexts_adapt, ahb_traffic, core_reset, workload, short_frames,
+         discard_followup, rls_limits]
 
 
 def main():
