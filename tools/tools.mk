@@ -50,22 +50,21 @@ endef
 # Equivalence
 # ------------------------------------------------------------------------------
 
-SS_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_*.lib.gz \
-                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_*.lib.gz \
-                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_*.lib.gz \
-                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_*.lib.gz) \
-           $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+SS_LIBS := $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,\
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)) \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
            $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
            $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
-# folder with its inputs one level below. $(1) = netlist to prove against the RTL.
+# folder with its inputs one level below. $(1) = netlist to prove against the RTL, $(2) = output ports that
+# the netlist has dropped (the scan outputs of a stitched netlist).
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(1) $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(SYNTH_TOOL) ref --top veq $(addprefix --lib ,$(SS_LIBS)) --findings $(EQUIV_DIR)/in/findings.txt \
-	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	    $(addprefix --remove-port ,$(2)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -79,6 +78,7 @@ define run_equivalence
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'DECAPx1_ASAP7_75t_L', 'DECAPx2_ASAP7_75t_L', 'DECAPx4_ASAP7_75t_L', 'DECAPx6_ASAP7_75t_L', 'DECAPx10_ASAP7_75t_L']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1500"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
