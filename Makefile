@@ -14,9 +14,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: all synth model-test cases bench early check-floorplan equiv signoff ci clean FORCE
+.PHONY: all synth model-test unit-test cases bench function early layout-checks equiv equiv-final signoff ci clean FORCE
 
-all: synth
+all: gds views
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -36,11 +36,17 @@ $(BUILD)/synth/veq.v: $(BUILD)/stamps/synth.sha
 	$(run_synthesis)
 
 # ------------------------------------------------------------------------------
-# Model and bench
+# Model, unit benches and the block bench
 # ------------------------------------------------------------------------------
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+unit-test:
+	$(PYTHON) -m pytest -q tests/unit/datapath
+	sh tests/unit/rls/run.sh
+	$(PYTHON) tests/unit/slicer/run.py
+	$(MAKE) -C tests/unit/ahb run mutant
 
 cases:
 	$(PYTHON) tests/cases/generate.py
@@ -48,13 +54,17 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/veq.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+function:
+	$(SIGNOFF) run signoff/veq.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out $(BUILD)/signoff/function
+
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
 # ------------------------------------------------------------------------------
-# Equivalence, early sign-off and continuous integration
+# Equivalence, early sign-off, layout checks and continuous integration
 # ------------------------------------------------------------------------------
 
 EQUIV_DIR = $(realpath $(BUILD))/equiv
@@ -62,10 +72,22 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 equiv: $(BUILD)/synth/veq.v
 	$(call run_equivalence,$(BUILD)/synth/veq.v)
 
+# The routed netlist carries the scan chains, so its scan outputs are taken off before the proof.
+equiv-final: $(BUILD)/flow/final.v
+	$(PYTHON) scripts/drop_ports.py $(BUILD)/flow/final.v $(BUILD)/flow/final_noscan.v scan_out
+	$(call run_equivalence,$(BUILD)/flow/final_noscan.v,scan_out)
+
 early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run signoff/veq.toml --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
-CI_STEPS := model-test bench synth place check-floorplan early equiv
+layout-checks: $(BUILD)/flow/final.def
+	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
+	    -j $(THREADS) --out $(BUILD)/signoff/layout
+
+signoff: gds
+	$(SIGNOFF) run signoff/veq.toml -j 4 --out $(BUILD)/signoff/veq
+
+CI_STEPS := model-test unit-test function synth place check-floorplan early route layout-checks equiv-final
 
 ci:
 	@passed=0; failed=0; \
