@@ -38,12 +38,36 @@ endef
 
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Four-state run of one bench test: $(1) = test name, $(2) = seed
+SIM_THREADS ?= 4
+
+# Four-state run of one bench test: $(1) = design files, $(2) = test name, $(3) = seed, $(4) = output folder.
+# The bench's own verdict line decides, because the simulator can end without error on a failed run.
 define run_four_state
-	mkdir -p $(BUILD)/sim
-	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(BUILD)/sim/files.f
-	$(SIMULATOR) sim -f $(BUILD)/sim/files.f --top veq_tb --seed $(2) +test=$(1) +period_ns=0.7407 \
-	    > $(BUILD)/sim/$(1).log 2>&1; status=$$?; tail -5 $(BUILD)/sim/$(1).log; exit $$status
+	mkdir -p $(4)
+	printf '%s\n' $(1) $(BENCH_FILES) > $(4)/files.f
+	$(SIMULATOR) sim -f $(4)/files.f --top veq_tb --seed $(3) --threads $(SIM_THREADS) \
+	    +test=$(2) +seed=$(3) +period_ns=0.7407 > $(4)/$(2).log 2>&1; status=$$?; \
+	    grep -E '^(NOTE   [0-9]+ outputs|FIGURE|BENCH)' $(4)/$(2).log; \
+	    test $$status -eq 0 && test "$$(grep -c '^BENCH PASS$$' $(4)/$(2).log)" -eq 1 \
+	    && ! grep -q 'BENCH FAIL' $(4)/$(2).log
+endef
+
+# Scan shift through every chain of a netlist: $(1) = netlist, $(2) = log with the chain record,
+# $(3) = output folder
+define run_scan_shift
+	$(PYTHON) scripts/scan_shift.py --netlist $(1) --record $(2) --out $(3) --memory-models $(MACRO_MODELS) \
+	    --simulate "$(SIMULATOR) sim -f FILES --top TOP --seed 1 --threads $(SIM_THREADS)"
+endef
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# Register clock arrivals and slews of a routed database at one corner: $(1) = corner, $(2) = database,
+# $(3) = parasitics, $(4) = report. The stage scripts write into FLOW_DIR, which is kept off the layout's.
+define run_clock_report
+	CLOCK_CORNER=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3) CLOCK_REPORT=$(4) FLOW_DIR=$(dir $(4))stage \
+	    $(PNR) scripts/clock_report.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
