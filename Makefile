@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/backend.mk
 
 .PHONY: all synth model-test unit-test cases bench function early layout-checks equiv equiv-final signoff ci clean FORCE
+.PHONY: four-state four-state-netlist scan-shift check-clocks
 
 all: gds views
 
@@ -98,3 +99,38 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+CHECK_OUT    = $(BUILD)/checks
+NETLIST_SIM  = $(CHECK_OUT)/four_state_netlist
+SCAN_OUT     = $(CHECK_OUT)/scan
+CLOCK_OUT    = $(CHECK_OUT)/clocks
+
+four-state:
+	$(call run_four_state,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS),core_reset,5,$(CHECK_OUT)/four_state)
+
+# A layout run can rewrite the routed files at any time, so each check below works on its own copy.
+four-state-netlist:
+	rm -rf $(NETLIST_SIM) && mkdir -p $(NETLIST_SIM)
+	cp $(FLOW_OUT)/final.v $(NETLIST_SIM)/veq.v
+	$(PYTHON) scripts/scan_shift.py --models-only --out $(NETLIST_SIM)
+	$(call run_four_state,$(NETLIST_SIM)/cell_models.v $(MACRO_MODELS) $(NETLIST_SIM)/veq.v,core_reset,5,$(NETLIST_SIM))
+
+scan-shift:
+	rm -rf $(SCAN_OUT) && mkdir -p $(SCAN_OUT)
+	cp $(FLOW_OUT)/final.v $(SCAN_OUT)/veq.v
+	cp $(FLOW_OUT)/logs/3_place.log $(SCAN_OUT)/place.log
+	$(call run_scan_shift,$(SCAN_OUT)/veq.v,$(SCAN_OUT)/place.log,$(SCAN_OUT))
+
+check-clocks:
+	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
+	cp $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.slow.spef $(FLOW_OUT)/final.typical.spef \
+	    $(FLOW_OUT)/final.fast.spef $(CLOCK_OUT)/
+	$(call run_clock_report,slow,$(CLOCK_OUT)/final.odb,$(CLOCK_OUT)/final.slow.spef,$(CLOCK_OUT)/slow.txt)
+	$(call run_clock_report,typical,$(CLOCK_OUT)/final.odb,$(CLOCK_OUT)/final.typical.spef,$(CLOCK_OUT)/typical.txt)
+	$(call run_clock_report,fast,$(CLOCK_OUT)/final.odb,$(CLOCK_OUT)/final.fast.spef,$(CLOCK_OUT)/fast.txt)
+	$(PYTHON) scripts/check_clocks.py \
+	    $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/typical.txt $(CLOCK_OUT)/fast.txt

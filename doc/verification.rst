@@ -122,3 +122,237 @@ document is named.
        division. ``start`` comes once per update, a division takes 14 cycles
        and an update about 170, and a core reset stops the divider, so the
        two never meet.
+
+Own Checks
+==========
+
+Three checks of section 13.4 of the Rangeley-VEQ Specification lie outside
+the sign-off command and are run by make targets of their own. Each copies the
+routed files it reads into ``build/checks`` first, because a layout run can
+rewrite them at any time. The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - target
+     - runs
+     - run time
+     - current result
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``, then the simulator on the routed netlist
+     - 3 s
+     - pass
+   * - ``four-state``
+     - the simulator on the RTL with the block testbench
+     - 1 s
+     - pass
+   * - ``four-state-netlist``
+     - the same run on the routed netlist
+     - 2 s
+     - pass
+   * - ``check-clocks``
+     - ``scripts/clock_report.tcl`` in the layout tool at three corners, then
+       ``scripts/check_clocks.py``
+     - 9 s
+     - fail, ``clk`` skew
+
+A check that cannot read its input, or whose tool does not finish, fails.
+
+Scan Shift
+----------
+
+The chains are traced in ``build/flow/final.v`` from each ``scan_in`` bit
+through the SI and QN pins of the scan flops, and through any buffers and
+inverters on the way, to the ``scan_out`` bit of the same index. A chain that
+branches, loops, stops or ends on another output cannot be traced and fails
+the check. Each length and clock is compared with the chain lines that the
+stitching step prints in the placement log, and every scan flop must stand on
+one chain.
+
+The netlist is then simulated in four states with ``scan_en`` at 1 and both
+clocks at 10 ns. The resets stay released, so that only ``scan_en`` opens the
+clock gates. The kit's RVT cell models are renamed at run time to the LVT
+and SLVT cell names, and the memories use the models in ``sim/``. The register
+outputs of this copy get a delay of 10 ps, so that a register on a deep leaf
+of the zero-delay clock tree cannot take its neighbour's new value on the same
+edge. Every chain receives a walking one at a cycle of its own, so that
+exchanged outputs show, then an alternating run and then zeros, over three
+times the longest chain plus 16 cycles. The output must equal the input
+delayed by exactly the chain length in every cycle after the first chain
+length.
+
+SDFH has only an inverting output and the stitching does not compensate, so
+each flop inverts and a chain gives its input inverted when its flops and the
+inverters on its path add up to an odd count. The current netlist gives the
+results below. The output of each chain is unknown until exactly its length in
+cycles has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - flops
+     - output
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - ``clk``
+     - 594
+     - true
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 595
+     - inverted
+   * - 15
+     - ``hclk``
+     - 90
+     - true
+
+The check was seen to fail on the netlist copies below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change to the netlist
+     - result
+   * - SI of flops 10 and 20 of chain 3 exchanged
+     - chain 3 traced with 584 flops against 594 in the record, 10 scan
+       flops on no chain, exit 1
+   * - SI of flop 300 of chain 7 on an undriven net
+     - chain 7 cannot be traced, exit 2
+   * - SE of flop 200 of chain 5 tied to 0
+     - chain 5 wrong from cycle 622 and no chain length fits its output,
+       exit 1
+   * - SE of the clock gate of the first basis unit tied to 0
+     - chains 0 to 5 give unknown values from their first known cycle on,
+       exit 1
+   * - no netlist
+     - cannot read, exit 2
+
+Four-State Simulation
+---------------------
+
+``make four-state`` runs ``+test=core_reset +seed=5`` of the block testbench
+on the RTL at a ``clk`` period of 0.7407 ns. The testbench holds ``scan_en``
+at 0 and asserts on every falling clock edge after its reset hand-over that
+``m_axis_tvalid``, ``hreadyout`` and ``hresp`` are not unknown. The simulator
+exits with 0 when the testbench fails, so the target requires the testbench's
+own pass line and no fail line. The run checks 2509 outputs and 242 AHB
+accesses and passes.
+
+``make four-state-netlist`` runs the same test on ``build/flow/final.v`` with
+the cell models of the scan shift. It passes with the same counts. Its timing
+is zero-delay apart from the 10 ps at the register outputs, so it shows the
+reset behaviour of the gates and not their timing.
+
+The check was seen to fail on a copy of the RTL in which the AHB slave's
+``hresp`` register had lost its reset. The testbench reported ``hresp is
+unknown after reset`` at 7.913 ns and ended with two errors, and the target
+exited with an error.
+
+Clock Tree
+----------
+
+``make check-clocks`` copies ``final.odb`` and the extracted parasitics and
+runs ``scripts/clock_report.tcl`` in the layout tool at the slow, typical and
+fast corners, with the functional constraints and propagated clocks. The
+report lists the early and late arrival and the slew of every clock sink and
+the registers that the ports reach. The sinks are the register clock pins and
+the memory clock pins, which hang on the register tree (Rangeley-VEQ
+Specification, section 10). The clock gates are left out.
+``scripts/check_clocks.py`` takes the mean of the early and late arrival of
+each sink and holds the figures to the limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - limit
+     - corners
+   * - global skew of each clock
+     - 30 ps, the tree's bound in the specification (section Clocking)
+     - all three
+   * - port register offset from the mean arrival
+     - 5% of the period or 30 ps, whichever is larger
+     - all three
+   * - largest slew at a clock sink
+     - 60 ps
+     - typical
+   * - insertion delay (mean, smallest and largest arrival)
+     - reported only
+     - all three
+
+The current routed design gives the figures below, in ps. The skew of
+``clk`` fails at every corner. Its registers alone lie within 19.6 ps at the
+slow corner, and the read clocks of the matrix banks arrive up to 27 ps after
+the register mean, which also exceeds the 30 ps bound of section 10 of the
+Rangeley-VEQ Specification at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - clock
+     - corner
+     - insertion, mean
+     - skew (registers alone)
+     - port offset
+     - slew
+   * - ``clk``
+     - slow
+     - 229.3
+     - 35.6 (19.6)
+     - 7.6
+     -
+   * - ``clk``
+     - typical
+     - 170.6
+     - 26.7 (14.3)
+     - 5.6
+     - 34.9
+   * - ``clk``
+     - fast
+     - 138.1
+     - 23.2 (13.1)
+     - 5.7
+     -
+   * - ``hclk``
+     - slow
+     - 83.6
+     - 2.6
+     - 1.6
+     -
+   * - ``hclk``
+     - typical
+     - 62.0
+     - 2.5
+     - 1.5
+     - 16.3
+   * - ``hclk``
+     - fast
+     - 49.9
+     - 2.4
+     - 1.5
+     -
+
+The check was seen to fail on the inputs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input
+     - result
+   * - typical report with one register slew set to 75 ps
+     - slew of ``clk`` fails, exit 1
+   * - slow report with ``u_input.beat_en`` 50 ps late
+     - port offset of ``clk`` at 50.3 ps against 37.0 ps fails, exit 1
+   * - fast report cut short
+     - cannot read, exit 2
+   * - no fast report
+     - cannot read, exit 2
+   * - report script run at an unknown corner
+     - the layout tool exits with 1 and the target stops

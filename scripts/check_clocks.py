@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_clocks.py : clock tree skew, slew and port spread
+# ------------------------------------------------------------------------------
+"""Hold the clock figures of the routed veq to the clock targets.
+
+Reads one clock report per corner, as scripts/clock_report.tcl writes it. Exits 1 on a failed check and
+2 on a report or setting that cannot be read.
+"""
+
+import argparse
+import re
+import statistics
+import sys
+
+SKEW_BOUND        = 30.0
+PORT_SPREAD_SHARE = 0.05
+PORT_SPREAD_LEAST = 30.0
+SLEW_LIMIT = 60.0
+SLEW_CORNER = "typical"
+CORNERS = ("slow", "typical", "fast")
+
+
+class InputError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_report(path):
+    """Periods, sinks (clock, kind, pin, early, late, slew) and port registers of one corner."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"clock report: {error}")
+    report = {"corner": None, "periods": {}, "sinks": [], "ports": set(), "complete": False}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "corner" and len(words) == 2:
+                report["corner"] = words[1]
+            elif words[0] == "period" and len(words) == 3:
+                report["periods"][words[1]] = float(words[2])
+            elif words[0] == "sink" and len(words) == 7:
+                clock, kind, pin = words[1:4]
+                early, late, slew = (float(value) for value in words[4:7])
+                report["sinks"].append((clock, kind, pin, early, late, slew))
+            elif words[0] == "port" and len(words) == 2:
+                report["ports"].add(words[1])
+            elif words[0] == "end" and len(words) == 1:
+                report["complete"] = True
+            else:
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path} line {number} unreadable: {line[:80]}")
+    if not report["complete"] or report["corner"] is None:
+        raise InputError(f"{path}: report ends early")
+    if not report["sinks"] or not report["ports"]:
+        raise InputError(f"{path}: no clock sinks or no port registers")
+    for clock in {sink[0] for sink in report["sinks"]}:
+        if clock not in report["periods"]:
+            raise InputError(f"{path}: no period for {clock}")
+    return report
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+class Results:
+    def __init__(self):
+        self.failures = 0
+
+    def line(self, passed, name, text):
+        self.failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {text}")
+
+    def info(self, name, text):
+        print(f"INFO  {name:<28} {text}")
+
+
+def check_corner(results, report, skew_bound):
+    corner = report["corner"]
+    for clock in sorted(report["periods"]):
+        sinks = [sink for sink in report["sinks"] if sink[0] == clock]
+        if not sinks:
+            results.line(False, f"{clock} {corner}", "no clock sinks in the report")
+            continue
+        arrivals = {pin: (early + late) / 2 for _, _, pin, early, late, _ in sinks}
+        mean = statistics.fmean(arrivals.values())
+        earliest = min(arrivals.values())
+        latest = max(arrivals.values())
+
+        # Insertion delay
+        registers = sum(1 for sink in sinks if sink[1] == "register")
+        results.info(f"insertion {clock} {corner}",
+                     f"mean {mean:6.1f} ps  min {earliest:6.1f}  max {latest:6.1f}  "
+                     f"({registers} registers, {len(sinks) - registers} memory pins)")
+
+        # Global skew. The memory clock pins count, because they hang on the register tree.
+        skew = latest - earliest
+        late_pin = max(arrivals, key=arrivals.get)
+        early_pin = min(arrivals, key=arrivals.get)
+        register_arrivals = [arrivals[sink[2]] for sink in sinks if sink[1] == "register"]
+        register_skew = max(register_arrivals) - min(register_arrivals) if register_arrivals else 0.0
+        results.line(skew <= skew_bound, f"skew {clock} {corner}",
+                     f"{skew:6.1f} ps (bound {skew_bound:.0f}, registers alone {register_skew:.1f})  "
+                     f"{early_pin} to {late_pin}")
+
+        # Registers at ports
+        at_ports = [pin for pin in arrivals if pin in report["ports"]]
+        bar = max(PORT_SPREAD_SHARE * report["periods"][clock], PORT_SPREAD_LEAST)
+        if not at_ports:
+            results.line(False, f"port spread {clock} {corner}", "no port registers")
+        else:
+            farthest = max(at_ports, key=lambda pin: abs(arrivals[pin] - mean))
+            spread = abs(arrivals[farthest] - mean)
+            results.line(spread <= bar, f"port spread {clock} {corner}",
+                         f"{spread:6.1f} ps from the mean (bar {bar:.1f}), {len(at_ports)} port registers, "
+                         f"farthest {farthest}")
+
+        # Slew at the sinks
+        if corner == SLEW_CORNER:
+            slewest = max(sinks, key=lambda sink: sink[5])
+            results.line(slewest[5] <= SLEW_LIMIT, f"slew {clock} {corner}",
+                         f"{slewest[5]:6.1f} ps (limit {SLEW_LIMIT:.0f})  {slewest[2]}")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("reports", nargs="+", help="clock report of each corner")
+    args = parser.parse_args()
+
+    results = Results()
+    try:
+        reports = [read_report(path) for path in args.reports]
+        corners = [report["corner"] for report in reports]
+        missing = [corner for corner in CORNERS if corner not in corners]
+        if missing or len(set(corners)) != len(corners):
+            raise InputError(f"corners {corners}, need each of {list(CORNERS)} once")
+        for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
+            check_corner(results, report, SKEW_BOUND)
+    except InputError as error:
+        print(f"FAIL  {'input':<28} cannot read: {error}")
+        return 2
+
+    print(f"{results.failures} failed")
+    return 1 if results.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

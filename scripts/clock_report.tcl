@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# clock_report.tcl : register clock arrivals and slews, one corner
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow backend.tcl]
+
+set corner   $::env(CLOCK_CORNER)
+set database $::env(CLOCK_DB)
+set spef     $::env(CLOCK_SPEF)
+set output   [open $::env(CLOCK_REPORT) w]
+set_thread_count 4
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+read_corner_libraries [list $corner]
+read_db $database
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $spef
+
+puts $output "corner $corner"
+foreach clock [all_clocks] {
+    puts $output [format "period %s %.1f" [get_name $clock] [get_property $clock period]]
+}
+
+# ------------------------------------------------------------------------------
+# Clock sinks
+# ------------------------------------------------------------------------------
+
+# Clock gates sit inside the tree and are left out. The memories are sinks of the register tree.
+set block [ord::get_db_block]
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [[$block findInst [get_full_name $cell]] getMaster]
+        if {[string match ICG* [$master getName]]} continue
+        set kind [expr {[$master isBlock] ? "memory" : "register"}]
+        puts $output [format "sink %s %s %s %.3f %.3f %.3f" $clock $kind [get_full_name $pin] \
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+            [get_property $pin slew_max]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Registers at ports
+# ------------------------------------------------------------------------------
+
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $port_spread_skip} {
+        lappend inputs $port
+    }
+}
+set at_ports {}
+foreach end [get_fanout -from $inputs -endpoints_only] {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter is_register_clock] {
+        dict set at_ports [get_full_name $pin] 1
+    }
+}
+foreach start [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $start is_register_clock]} {
+        dict set at_ports [get_full_name $start] 1
+    }
+}
+foreach pin [dict keys $at_ports] {
+    puts $output "port $pin"
+}
+
+puts $output "end"
+close $output
