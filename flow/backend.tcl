@@ -285,7 +285,8 @@ proc hook_options {command} {
 # The memories' M4 pins lie 24 nm from supply bars inside the macro. The router reaches such a pin by a
 # via from an M5 track on or beside it, and the via's M4 enclosure then shorts or crowds the bar. An M5
 # obstruction over each pin edge keeps the vias off while routing, so the pins are entered on M4 from the
-# channel. The guards are taken off again before the database is written.
+# channel. The guards are taken off again before the database is written. Pins on the M5 tracks still need
+# them, because the router then drops the vias of a whole pin column from the one M5 track over it.
 proc guard_memory_pins {} {
     global guard_layer
     set block [ord::get_db_block]

@@ -59,6 +59,16 @@ set kernel_height [microns [$kernel_master getHeight]]
 # sites and stands within one row or site of the core edge. For the northern tables to keep the step,
 # the row count is 4 more than a multiple of 8, since a table takes 156 rows.
 set macro_step  2.16
+
+# A macro in N has its M4 pins at the west edge, reaching 24 or 36 nm in from its origin. With the origin
+# on the 48 nm M5 pitch, an M5 track runs 12 nm in, through every pin. Such origins step by 0.432 um from
+# the core edge (eight sites, nine tracks), which the matrix banks and the kernel memory in N take. The
+# eastern tables stay flush with the core edge, and a macro in FN cannot be on both grids.
+set macro_step_x 0.432
+if {abs($core_margin / 0.048 - round($core_margin / 0.048)) > 1e-6} {
+    error "floorplan: the core edge at $core_margin um is off the M5 tracks"
+}
+
 set table_rows  [expr {int(ceil($table_height / $row_height - 1e-6))}]
 set table_sites [expr {int(ceil($table_width / $site_width - 1e-6))}]
 set height_guess [expr {sqrt($core_target / $core_aspect)}]
@@ -136,8 +146,11 @@ proc macros_of {master_name} {
     return [lsort -dictionary $found]
 }
 
-proc put_macro {name x y orientation} {
-    set x [expr {$::core_x0 + [snap [expr {$x - $::core_x0}] $::site_width]}]
+proc put_macro {name x y orientation {x_step ""}} {
+    if {$x_step eq ""} {
+        set x_step $::site_width
+    }
+    set x [expr {$::core_x0 + [snap [expr {$x - $::core_x0}] $x_step]}]
     set y [expr {$::core_y0 + [snap [expr {$y - $::core_y0}] $::macro_step]}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     set inst [$::block findInst $name]
@@ -172,7 +185,7 @@ set pair_west {}
 foreach pair {1 0} {
     set bank_east [lindex $banks [expr {2 * $pair + 1}]]
     set bank_west [lindex $banks [expr {2 * $pair}]]
-    set placed_x [put_macro $bank_east $east_x $bank_y R0]
+    set placed_x [put_macro $bank_east $east_x $bank_y R0 $macro_step_x]
     set placed_x [put_macro $bank_west [expr {$placed_x - $bank_channel - $bank_width}] $bank_y MY]
     lappend pair_west $placed_x
     set east_x [expr {$placed_x - $bank_gap_mac - $bank_width}]
@@ -182,7 +195,7 @@ foreach pair {1 0} {
 # pieces beside it are too short for taps and stay empty, which leaves its pins open.
 set gap_x [expr {[lindex $pair_west 0] - $bank_gap_mac}]
 put_macro [lindex $kernel 0] [expr {$gap_x + ($bank_gap_mac - $kernel_width) / 2}] \
-    [expr {$middle_y - $kernel_height / 2}] R0
+    [expr {$middle_y - $kernel_height / 2}] R0 $macro_step_x
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -24,9 +24,9 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# The M5 straps join the M8 mesh through single vias that cross M7. Each strap is centred on an M7 track
-# that is not reserved, and VDD and VSS straps stand a whole number of reserved periods apart, so that
-# every M7 landing stays off the reserved tracks.
+# The M5 straps join the M8 mesh through via stacks one cut wide that cross M7. Each strap is centred on
+# an M7 track that is not reserved, and VDD and VSS straps stand a whole number of reserved periods apart,
+# so that every M7 landing stays off the reserved tracks.
 set period [expr {$reserved_every * $reserved_pitch}]
 set first_track [expr {int(ceil(($core_x0 - $reserved_offset) / $reserved_pitch))}]
 while {($first_track - $reserved_phase) % $reserved_every == 0} {
@@ -49,7 +49,15 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_columns 1 -ongrid M7 -min_width_layers M7
+
+# One M6 shape over the whole M8 strap would stand far taller than the 640 nm that M6 allows, so M6 is split
+# into a pad for each cut. The pads grow to 54 x 54 nm for the M6 minimum area, and pads that wide need
+# 72 nm between them, so the cuts stand two M6 tracks (128 nm) apart. The kit's M8_M7 rule gives V7 no M7
+# enclosure: the V7 column is held to the twelve V6 cuts, whose M7 pads then reach 11 nm past each end cut.
+set stack_pitch 0.128
+set stack_cuts  12
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_pitch -max_columns 1 -max_rows $stack_cuts \
+    -ongrid M7 -min_width_layers M7 -split_cuts [list M6 $stack_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
@@ -89,7 +97,9 @@ pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 
 # pdngen adds straps of its own beside the kernel memory to feed the short rows there. They keep to no
 # pattern, and their vias to M8 can land on a reserved track. Every supply via within the M7 spacing of
-# a reserved track is removed with its fill patches. The strap still joins the grid through M6.
+# a reserved track is removed, and so is every via or fill patch that lies wholly within such a via's
+# outline, which takes the rest of its stack to M5. The M2 to M5 stacks on the same strap keep their M3
+# patches, which are wider than the outline. The strap still joins the grid through M6.
 proc near_reserved {x_min x_max} {
     global reserved_offset reserved_pitch reserved_every reserved_phase reserved_width reserved_spacing dbu
     set reach [expr {$reserved_width / 2 + $reserved_spacing}]
@@ -121,21 +131,23 @@ foreach net {VDD VSS} {
         }
     }
 }
+set inside 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [$sbox getWireShapeType] ne "DRCFILL"} continue
+            if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} continue
             foreach box $removed {
                 lassign $box x0 y0 x1 y1
-                if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+                if {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 && [$sbox yMin] >= $y0 && [$sbox yMax] <= $y1} {
                     odb::dbSBox_destroy $sbox
+                    incr inside
                     break
                 }
             }
         }
     }
 }
-puts "pdn: [llength $removed] supply vias removed from reserved tracks"
+puts "pdn: [llength $removed] supply vias removed from reserved tracks, with $inside shapes of their stacks"
 
 reserve_m7_tracks
 

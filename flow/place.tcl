@@ -26,6 +26,23 @@ global_placement -incremental -timing_driven -density $place_density
 stitch_scan_chains $scan_chain_count $scan_sync_first
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+buffer_ports
+
+# buffer_ports passes over scan_en, which the functional constraints hold at 0, though it switches in
+# shift mode. Its buffer is put in by hand at the pin and kept from the repairs, and the enable tree grows
+# from its output.
+set enable_port [$block findBTerm scan_en]
+set enable_pin  [$enable_port getBBox]
+set dbu         [$block getDbUnitsPerMicron]
+set enable_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$enable_port getNet] getName] \
+    -location [list [expr {double([$enable_pin xCenter]) / $dbu}] [expr {double([$enable_pin yCenter]) / $dbu}]] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
+set_dont_touch $enable_buffer
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
