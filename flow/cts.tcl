@@ -102,8 +102,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $leaves] leaf buffers"
 
-# Each memory gets a buffer of its own beside its clock pin, in parallel with the nearest leaf of the
-# same tree, so that it sees the register latency.
+# Each memory gets a buffer of its own in parallel with the nearest leaf of the same tree, placed beside
+# that leaf so both see the same input wire. Placed at the memory pin instead, the long input wire made
+# the bank clocks 27 ps later than the register mean at SS.
 set index 0
 dict for {name pins} $memory_pins {
     set inst [$block findInst $name]
@@ -132,7 +133,8 @@ dict for {name pins} $memory_pins {
     foreach pin $pins {
         [$inst findITerm [lindex $pin 0]] connect $net
     }
-    $buffer setLocation $pin_x $pin_y
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     puts [format "cts: %-48s on %-28s beside %s" $name [$buffer getName] [$leaf_inst getName]]
     incr index
