@@ -145,29 +145,42 @@ proc reconnect_output {block port net} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        if {[llength [$old getBTerms]] == 0} {
-            set loads 0
-            set ties {}
-            foreach iterm [$old getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend ties [$iterm getInst]
-                } else {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                foreach tie $ties {
-                    if {[string match TIE* [[$tie getMaster] getName]]} {
-                        odb::dbInst_destroy $tie
-                    }
-                }
-                if {[llength [$old getITerms]] == 0} {
-                    odb::dbNet_destroy $old
-                }
-            }
-        }
+        remove_tie_chain $old
     }
     $bterm connect $net
+}
+
+# The RTL ties each scan output low, and synthesis may have put a port buffer after the tie. Once the port
+# is on its chain, that tie and buffer drive a net that still bears the port's name, which a netlist written
+# from the layout would read as a second driver of the port, so the whole dead chain is removed.
+proc remove_tie_chain {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        if {$driver eq "NULL"} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set master [[$driver getMaster] getName]
+        set next "NULL"
+        if {[string match BUF* $master]} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set next [$iterm getNet]
+                }
+            }
+        } elseif {![string match TIE* $master]} {
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
 }
 
 proc stitch_scan_chains {chain_count sync_first_pattern} {

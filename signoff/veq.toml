@@ -72,8 +72,11 @@ scheme = "qualified"
 from   = ["u_ahb_cdc.reply_rdata", "u_ahb_cdc.reply_error"]
 reason = "held on the core side from before the acknowledge rises until the next request"
 
-[[crossing]]
-scheme = "static"
-from   = ["scan_in*"]
-modes  = ["func"]
-reason = "scan inputs reach only the scan multiplexers, which functional mode holds on the data input"
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, and no register field is wider than 28 bits"
