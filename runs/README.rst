@@ -1,0 +1,33 @@
+.. ---------------------------------------------------------------------------
+.. README.rst : table of the runs of veq
+.. ---------------------------------------------------------------------------
+
+Runs
+====
+
+Each run below was made on the full design at ``LANES = 2``. Slack is at SS for
+setup and at FF for hold, with 5% derates. Synthesis figures are the synthesis
+tool's own layout estimate (FLOW-040); placement figures come from the flow's
+timing after placement repair with ideal clocks; routed figures come from the
+sign-off command's timing on extracted parasitics where a sign-off run exists,
+and from the flow's final report otherwise. Overflow is that of global routing
+and router DRC is the detailed router's own count. Area is the standard-cell
+area without fill and taps.
+
+========================= ============ ========= ======== ======== ======== ======== ========== ===============
+run                       stage        WNS (ps)  TNS (ps) hold     overflow router   area (um2) record
+                                                          (ps)              DRC
+========================= ============ ========= ======== ======== ======== ======== ========== ===============
+synthesis 1               synthesis    -116      n/a      n/a      n/a      n/a      11,951     synthesis-timing
+synthesis 2               synthesis    -29       n/a      n/a      n/a      n/a      11,943     synthesis-timing
+synthesis 3               synthesis    -32       n/a      n/a      n/a      n/a      12,005     synthesis-timing
+placement 1               placement    +9.0      0        n/a      0        n/a      n/a        placement-first
+route 1                   routed       +22.5     0        +15.5    0        6        11,211     layout-fixes
+route 2                   routed       +28.8     0        +17.7    0        0        11,194     layout-fixes
+sign-off 1 (whole)        sign-off     +28.1     0        +17.7    0        0        11,245     signoff-1
+clock tree variants       routed       see rec.  0        see rec. 0        0        n/a        clock-skew
+route 3                   routed       +23.8     0        +18.2    0        0        n/a        signoff-1
+========================= ============ ========= ======== ======== ======== ======== ========== ===============
+
+Route 3 is the layout after the scan-output fix of the sign-off 1 record, with
+the flow's own final timing.
