@@ -74,21 +74,21 @@ equiv: $(BUILD)/synth/veq.v
 	$(call run_equivalence,$(BUILD)/synth/veq.v)
 
 # The routed netlist carries the scan chains, so its scan outputs are taken off before the proof.
-equiv-final: $(BUILD)/flow/final.v
+equiv-final: finish
 	$(PYTHON) scripts/drop_ports.py $(BUILD)/flow/final.v $(BUILD)/flow/final_noscan.v scan_out
 	$(call run_equivalence,$(BUILD)/flow/final_noscan.v,scan_out)
 
 early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run signoff/veq.toml --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
-layout-checks: $(BUILD)/flow/final.def
+layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
 signoff: gds
 	$(SIGNOFF) run signoff/veq.toml -j 4 --out $(BUILD)/signoff/veq
 
-CI_STEPS := model-test unit-test function synth place check-floorplan early route layout-checks equiv-final
+CI_STEPS := model-test unit-test function synth place check-floorplan early finish layout-checks equiv-final
 
 ci:
 	@passed=0; failed=0; \

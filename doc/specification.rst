@@ -1138,7 +1138,8 @@ power vias land on M7 only off the reserved tracks.
 Power grid
 ----------
 
-The power grid is listed in the following table. The M9 straps are the
+The power grid is listed in the following table. Each pitch is that of one
+net, and VDD and VSS straps alternate at half of it. The M9 straps are the
 block's power pins.
 
 .. list-table::
@@ -1157,9 +1158,14 @@ block's power pins.
      - 0.54
    * - M5
      - vertical
-     - straps, also over the SRAMs
+     - straps in the core
      - 0.12
-     - 5.4
+     - 5.376
+   * - M5
+     - vertical
+     - straps over each SRAM
+     - 0.12
+     - 2.304
    * - M6
      - horizontal
      - straps
@@ -1167,19 +1173,26 @@ block's power pins.
      - 5.4
    * - M8
      - horizontal
-     - mesh, each strap over an M6 strap
-     - 0.544
-     - 10.8
+     - mesh
+     - 1.6
+     - 5.4
    * - M9
      - vertical
      - mesh and power pins
-     - 0.544
+     - 1.6
      - 10.8
 
-The SRAMs' M4 power pins connect to the M5 straps that pass over them. Each M8
-strap lies over an M6 strap, so the via stacks between them can be placed at
-any x and are placed where their M7 landing is off the reserved tracks. Static
-IR drop must be 3% or less on each rail at the workload's power, with
+The rails join every core M5 strap that crosses them, and the core M5 straps
+join the M6 straps. Every M5 strap, in the core and over the SRAMs, joins each
+M8 strap of its net that crosses it through a via stack of one column of twelve
+cuts at a pitch of 0.128 um, with a separate M6 pad for each cut. The M5
+straps, and so the stacks' M7 landings, lie on M7 tracks that are not
+reserved. Each VDD and VSS pair of M8 straps lies in the gap between two pairs
+of M6 straps, clear of them. The SRAMs' M4 power pins connect to the M5 straps
+that pass over them, and reach the rest of the grid through M8. M8 and M9 are
+joined at every crossing, at a cut pitch of 0.114 um.
+
+Static IR drop must be 3% or less on each rail at the workload's power, with
 2.0 mW for each centroid table, 2.5 mW for each matrix bank and 0.8 mW for the
 kernel memory.
 

@@ -37,13 +37,17 @@ set m5_offset [expr {$m5_centre - $core_x0}]
 set m5_pitch  [expr {round($m5_strap_pitch / $period) * $period}]
 set m5_gap    [expr {round($m5_pitch / 2 / $period) * $period - $m5_strap_width}]
 
+# Each VDD and VSS pair of M8 straps is centred in the gap between two M6 pairs, so that the split M6 pads
+# of the stacks under M8 keep clear of the M6 straps.
+set m8_offset [expr {$m6_strap_offset + ($m6_strap_width + $m6_strap_spacing + $m6_strap_pitch - $m8_strap_pitch / 2) / 2}]
+
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_gap -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch \
     -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -65,10 +69,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The memories' supply pins are M4 bars across the macro. Extra M5 straps over each macro meet every bar
-# and join the core grid's M6 straps. The core grid's M5 to M8 vias land on these straps too, so each
-# macro gets a grid of its own whose straps sit on M7 tracks that are not reserved, with VDD and VSS a
-# whole number of reserved periods apart. The grid's halo is half the row halo, so that the core straps
-# still reach the rail next to the macro.
+# and join each M8 strap that crosses them through the core grid's kind of via stack. The straps sit on M7
+# tracks that are not reserved, with VDD and VSS a whole number of reserved periods apart, so that these
+# stacks land off the reserved tracks too. The grid's halo is half the row halo, so that the core straps
+# still reach the rail next to the macro. pdngen adds no M5 to M6 vias to a macro grid that also has the
+# M5 to M8 stack, so the memories reach the core grid through M8 alone.
 set macro_pitch [expr {2 * round($macro_m5_pitch / 2 / $period) * $period}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -83,7 +88,8 @@ foreach inst [$block getInsts] {
         -halo [expr {$macro_halo_y / 2}] -voltage_domains Core
     add_pdn_stripe -grid $name -layer M5 -width $m5_strap_width -pitch $macro_pitch -offset $offset
     add_pdn_connect -grid $name -layers {M4 M5}
-    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch $stack_pitch -max_columns 1 -max_rows $stack_cuts \
+        -ongrid M7 -min_width_layers M7 -split_cuts [list M6 $stack_pitch]
 }
 
 # pdngen refuses every via near an obstruction, even at legal spacing, so the reserved tracks are taken

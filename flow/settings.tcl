@@ -85,10 +85,9 @@ set m6_strap_spacing    0.096
 set m6_strap_pitch      5.400
 set m6_strap_offset     0.513
 set m8_strap_width      1.600
-set m8_strap_pitch      21.600
-set m8_strap_offset     4.000
+set m8_strap_pitch      5.400
 set m9_strap_width      1.600
-set m9_strap_pitch      21.600
+set m9_strap_pitch      10.800
 set m9_strap_offset     4.000
 set macro_m5_pitch      2.304
 set macro_m5_inset      0.300
