@@ -150,8 +150,10 @@ Rangeley-VEQ Specification, whose sections are cited.
      - high
      - A kernel write or re-initialization of context X during an update of
        X discards that update's publication and invalidates the working
-       context. Fixed in the specification (section 7.7).
-     - model tests and ``ahb_traffic``
+       context. Fixed in the specification (section 7.7). A write shown in
+       the publication cycle itself also discards the due update.
+     - model tests, RLS unit bench, ``ahb_traffic`` and
+       ``discard_followup``
    * - S4, core reset in the S phase
      - A core reset during the S phase leaves a partly written matrix, which
        the next update of that context uses again.

@@ -682,7 +682,8 @@ Schedule
 --------
 
 The planned schedule for sustained traffic is given in the following table.
-The cycle count of the RTL will be measured and entered here. It must not
+The RTL runs one update in 164 cycles from the sample edge to the last matrix
+write, measured by the RLS unit bench in sustained traffic. An update must not
 exceed 192 cycles.
 
 .. list-table::
@@ -725,8 +726,8 @@ exceed 192 cycles.
      - planned
      - 170
 
-In sustained traffic 192 beats take 192 cycles, so the engine has 22 cycles to
-spare in each period. The restore's eight kernel reads run in the background
+In sustained traffic 192 beats take 192 cycles, so the engine has 28 cycles to
+spare in each period at the measured 164. The restore's eight kernel reads run in the background
 of the σ phase and must end before the γ phase. A fetch holds the kernel
 memory for at most 8 of every 10 cycles, so the reads have about 70 cycles for
 a task that needs at most about 40. The engine waits for d when the sampled
@@ -944,6 +945,15 @@ repeated with the synthesized area.
 
 An average cell area of 0.09 um² would give a core of 157.6 x 105.1 um and
 one of 0.15 um² a core of 192.8 x 128.5 um.
+
+The RTL is frozen at the revision that carries the discard of a publication on
+a kernel write shown in its publication cycle. The flow repeats the steps above
+on the synthesized netlist at every run, with every flop at its scan twin's
+area, and snaps the core to the row grid and the macro origins to a 2.16 um
+step. For the frozen RTL it gives a core of 174.96 x 115.56 um (ratio 1.514)
+and a die of 179.28 x 119.88 um at 62.6% starting utilization. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, recorded in the run records.
 
 Bands
 -----
@@ -1384,24 +1394,18 @@ commands are listed below.
        for ERROR
    * - ``R addr data resp``
      - AHB read, with data compared when resp is 0
-   * - ``WC addr data``
-     - AHB write that starts after the previous beat while the stream goes
-       on, expected OKAY
    * - ``RC n``
      - ``rst_n`` low for n ``clk`` cycles while random beats are driven, then
        ``rst_n`` high and two idle cycles
-   * - ``RH n``
-     - ``hresetn`` low for n ``hclk`` cycles while the stream goes on
    * - ``# text``
      - comment
 
-A ``WC`` write must give the same result at any completion time, so a case
-places it at least 16 beats away from any sample or publication edge that it
-can affect, and a write that can meet a sample's centroid read rewrites the
-value already in the table. An access that a reset can catch in flight is a
-register write before ``RC`` and a read or a rewrite of the current value
-before ``RH``, since either outcome of section 9 of the Rangeley-VEQ Interface
-document is then the same.
+A case places every AHB operation in an idle gap of the stream and waits for
+it to end, so its effect falls between two known beats and the expected output
+does not depend on cycle timing. Accesses that meet a reset or run while the
+stream goes on are driven by the testbench itself, and each one rewrites a
+value already held, so either outcome of section 9 of the Rangeley-VEQ
+Interface document gives the same expected output.
 
 Testbench runs
 --------------
@@ -1434,12 +1438,25 @@ compares the output stream with the expected beats. Its runs are listed below.
      - AHB reset alone in mid-traffic with an access in flight, and an access
        in the first ``hclk`` cycle after the reset ends
    * - ``+test=workload``
-     - sustained two symbols per cycle with adaptation on, ``WC`` centroid
-       writes, and a ``WC`` re-initialization of a context that is not in
-       update
+     - sustained two symbols per cycle with adaptation on, and same-value
+       centroid writes aimed at the sampled symbols' reads while the stream
+       goes on
    * - ``+test=short_frames``
      - frames shorter than ten beats and frame starts near publication edges
-       under idle patterns
+       under idle patterns (run with AHB resets as ``+test=ahb_reset``)
+   * - ``+test=discard_followup``
+     - updates discarded by a kernel write early in the update, at the last
+       beat before the publication and by a re-initialization, each followed
+       by a sample of the same context
+   * - ``+test=rls_limits``
+     - step size 2.0 with renormalization, a negative diagonal that clamps
+       gamma, the largest diagonal that saturates S, and STATUS cleared by
+       writing 1
+
+The twelve runs of the sign-off configuration repeat some cases under extra
+idle cycles (``+idle=N``) and idle gaps after every sampled symbol
+(``+sample_gaps``), which the testbench inserts without changing the
+expected output.
 
 Every run prints ``FIGURE latency_cycles`` with the largest latency it saw in
 enabled cycles. The workload run also prints ``FIGURE symbols_per_cycle``,
@@ -1456,12 +1473,17 @@ Sign-off runs ``signoff/veq.toml`` with the modes func and shift at the SS, TT
 and FF corners, with the limits of ``signoff/veq.limits.toml``. The project's
 own scripts cover the following.
 
-* A shift simulation through every scan chain of the netlist.
-* A four-state simulation of the netlist, in which no control output
-  (``m_axis_tvalid``, ``hreadyout``, ``hresp``) is unknown after reset.
+* A shift simulation through every scan chain of the routed netlist.
+* A four-state simulation of the RTL and of the routed netlist, in which no
+  control output (``m_axis_tvalid``, ``hreadyout``, ``hresp``) is unknown
+  after reset.
 * A floorplan check on the placed design for utilization, outline ratio,
   halos, pin sides, macro positions and orientations, the M7 reservation,
-  routing layers and scan chains.
-* The SLVT share.
+  routing layers, the SLVT share and scan chains.
+* A clock check of skew, port-register spread and sink slew on the routed
+  design.
+
+The Rangeley-VEQ Verification document describes these checks and the
+inputs on which each was seen to fail.
 
 The block is one level, so no separate flat timing run is needed.
