@@ -85,8 +85,14 @@ layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
-signoff: gds
-	$(SIGNOFF) run signoff/veq.toml -j 4 --out $(BUILD)/signoff/veq
+# The whole sign-off, then the project's own checks; every step runs, and any failure fails the target.
+signoff: gds views
+	@failed=0; \
+	$(SIGNOFF) run signoff/veq.toml -j 4 --out $(BUILD)/signoff/veq || failed=1; \
+	for check in check-floorplan check-clocks scan-shift four-state four-state-netlist; do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 CI_STEPS := model-test unit-test function synth place check-floorplan early finish layout-checks equiv-final
 

@@ -47,6 +47,9 @@ Booth form; `LANES = 2` is the setting nearest the plan (`runs/synthesis-timing.
 
 ## Closed and open
 
+The RTL is frozen (see the specification, section Floorplan, Outline): from here on an RTL change needs a
+reason from a report, a review or a failing test, recorded in `runs/`.
+
 Closed: the specification, the reference model, the RTL, the self-checking testbench (12 runs, bit-exact,
 coverage 99.8% of lines and 99.5% of branches, mutants 28 of 30 and 16 of 20 in control logic), the
 constraints of both modes, the full flow to GDS and views, timing in both modes at SS, TT and FF, DRC and
