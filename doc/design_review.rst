@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings of the veq plan
+.. ---------------------------------------------------------------------------
+
 ==========================
 Rangeley-VEQ Design Review
 ==========================

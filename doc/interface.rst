@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, registers and port behaviour of veq
+.. ---------------------------------------------------------------------------
+
 ======================
 Rangeley-VEQ Interface
 ======================

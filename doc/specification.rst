@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : block specification of veq
+.. ---------------------------------------------------------------------------
+
 ==========================
 Rangeley-VEQ Specification
 ==========================

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : verification of veq beyond the bench
+.. ---------------------------------------------------------------------------
+
 =========================
 Rangeley-VEQ Verification
 =========================

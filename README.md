@@ -83,7 +83,7 @@ sign-off.
 | `tb/`, `tests/` | block testbench, generated cases with their generator, unit benches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, views and ECO stages |
-| `scripts/` | own checks and build helpers |
+| `scripts/` | own checks and build scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tools/` | tool commands, the synthesis script and tool versions |
 | `runs/` | run table, run records and the layout picture |
