@@ -21,7 +21,7 @@ EQUIV_TOOL := eqcheck
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# tools/synth.tcl reads the file list, the functional SDC (which sources the sign-off helper) and writes
+# tools/synth.tcl reads the file list, the functional SDC (which sources the sign-off procedures) and writes
 # $(BUILD)/synth/veq.v, results.txt, paths.txt and the stages for the equivalence check.
 define run_synthesis
 	rm -rf $(BUILD)/synth/stages
