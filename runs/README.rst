@@ -27,7 +27,12 @@ route 2                   routed       +28.8     0        +17.7    0        0   
 sign-off 1 (whole)        sign-off     +28.1     0        +17.7    0        0        11,245     signoff-1
 clock tree variants       routed       see rec.  0        see rec. 0        0        n/a        clock-skew
 route 3                   routed       +23.8     0        +18.2    0        0        n/a        signoff-1
+route 4 (denser grid)     routed       +18.9     0        +15.9    0        0        n/a        ir-drop
+sign-off 2 (whole)        sign-off     +24.8     0        +15.4    0        0        11,165     signoff-2
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
-Route 3 is the layout after the scan-output fix of the sign-off 1 record, with
-the flow's own final timing.
+Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
+route 4 the layout with the grid of the IR-drop record, both with the flow's own
+final timing. Sign-off 2 ran on route 4. ``runs/signoff.csv`` holds its main
+figures; it is written by the sign-off command's ``--record`` option and must
+not be edited by hand.
