@@ -16,31 +16,33 @@ middle band, and the centroid tables stand in facing pairs at the east end of ea
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (`runs/signoff-1.rst`, on the layout of commit
-`f332f09`) passed 25 checks and failed four: `structure` and `crossings`, which are fixed and pass again
-on the layout routed after commit `8a94896`; `ir`, the static drop in the middle band, which is open; and
-`record`, which needs the next whole run. Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. The last whole sign-off run (`runs/signoff-2.rst`, run on the layout of
+commit `7f88a43`) passed every check of the sign-off command but `record`, which failed only on its own
+pending row; that run wrote `runs/signoff.csv` and the row is removed. The project's own clock check still
+fails the specification's 30 ps bound on the `clk` tree at SS, so the item stands open in
+`signoff/pending`.
 
-The table gives each target of the requirements against the measured result, with the run that measured it.
+The table gives each target against the measured result, with the run that measured it (routed figures
+from sign-off 2, floorplan figures from the floorplan check of the same layout).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +28.1 ps | sign-off 1 |
-| hold at FF, both modes | slack >= 0 | +17.7 ps | sign-off 1 |
-| throughput | 2 symbols per cycle | 2.0 | sign-off 1, bench `workload` |
-| kernel update interval | <= 192 cycles | 192 | sign-off 1, bench `workload` |
-| latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | sign-off 1, all bench runs |
-| bit-exact output | model equals RTL | 12 of 12 bench runs | sign-off 1 |
-| size | about 85,000 cells | 65,323 synthesized, 69,753 placed without fill | sign-off 1, route 3 |
-| starting utilization | 62% | 62.6% | floorplan check, route 3 |
-| outline | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check, route 3 |
-| pin edges | stream in west, out east, AHB and clocks north | met | floorplan check, route 3 |
-| signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks reserved | floorplan check, route 3 |
-| SLVT share | <= 35% of cells | 25.4% | floorplan check, route 3 |
-| scan | 16 chains | 15 x 594-595 (`clk`), 1 x 90 (`hclk`) | scan shift simulation, route 3 |
-| static IR drop | <= 3% per rail | 11.6% VDD, 8.2% VSS (open) | sign-off 1 |
-| clock tree skew (specification) | <= 30 ps at SS | 35.9 ps with SRAM pins, 19.5 ps registers (open) | clock check, route 3 |
-| power at the workload | reported | 95.9 mW at TT | sign-off 1 |
+| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +24.8 ps | sign-off 2 |
+| hold at FF, both modes | slack >= 0 | +15.4 ps | sign-off 2 |
+| throughput | 2 symbols per cycle | 2.0 | sign-off 2, bench `workload` |
+| kernel update interval | <= 192 cycles | 192 | sign-off 2, bench `workload` |
+| latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | sign-off 2, all bench runs |
+| bit-exact output | model equals RTL | 12 of 12 bench runs | sign-off 2 |
+| size | about 85,000 cells | 65,323 synthesized, 78,208 placed with taps and buffers | sign-off 2 |
+| starting utilization | 62% | 62.6% | floorplan check |
+| outline | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check |
+| pin edges | stream in west, out east, AHB and clocks north | met | floorplan check |
+| signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks reserved | floorplan check |
+| SLVT share | <= 35% of cells | 25.4% | floorplan check |
+| scan | 16 chains | 15 x 594-595 (`clk`), 1 x 90 (`hclk`) | scan shift simulation |
+| static IR drop | <= 3% per rail | 1.24% | sign-off 2 |
+| clock tree skew (specification) | <= 30 ps at SS | 32.9 ps with SRAM pins, 17.8 ps registers (open) | clock check |
+| power at the workload | reported | 95.8 mW at TT (estimate, SRAM powers from the specification) | sign-off 2 |
 
 The block is smaller than the planned 85,000 cells because the tap array keeps its products in radix-4
 Booth form; `LANES = 2` is the setting nearest the plan (`runs/synthesis-timing.rst`).
@@ -56,8 +58,7 @@ constraints of both modes, the full flow to GDS and views, timing in both modes 
 LVS on the kit's decks, equivalence of the synthesized and routed netlists with the RTL, and the scan
 shift and four-state checks.
 
-Open: the static IR drop of the middle band, the clock tree skew with the SRAM clock pins included,
-the sign-off record, and `LANES = 1`, which elaborates and passes the unit benches but is not run through
+Open: the clock tree skew with the SRAM clock pins included (`runs/clock-skew.rst`), and `LANES = 1`, which elaborates and passes the unit benches but is not run through
 the block bench or the flow. The six mutants that survive are explained in `doc/verification.rst`.
 
 ## Using the repository
