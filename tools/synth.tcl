@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------------
 # synth.tcl : gatesyn synthesis of veq at the slow corner
 # ------------------------------------------------------------------------------
-# Run as: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS
+# Run as: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS [LANES]
 
-lassign $argv out_dir file_list sdc_file threads
+lassign $argv out_dir file_list sdc_file threads lanes
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -51,7 +51,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
 
-read_rtl -top veq {*}$sources
+set rtl_options {}
+if {$lanes ne ""} { lappend rtl_options -parameter LANES=$lanes }
+read_rtl -top veq {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ------------------------------------------------------------------------------

@@ -22,12 +22,13 @@ EQUIV_TOOL := eqcheck
 # ------------------------------------------------------------------------------
 
 # tools/synth.tcl reads the file list, the functional SDC (which sources the sign-off procedures) and writes
-# $(BUILD)/synth/veq.v, results.txt, paths.txt and the stages for the equivalence check.
+# $(BUILD)/synth/veq.v, results.txt, paths.txt and the stages for the equivalence check. A set LANES is
+# passed on as the top's size parameter.
 define run_synthesis
 	rm -rf $(BUILD)/synth/stages
 	mkdir -p $(BUILD)/synth
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/files.txt constraints/func.sdc $(THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/files.txt constraints/func.sdc $(THREADS) $(LANES) \
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(BUILD)/synth/synth.log | tail -3
 endef
