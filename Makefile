@@ -25,11 +25,16 @@ all: gds views
 
 # A stamp changes only when the content of its inputs changes, so steps don't rerun on a fresh checkout's dates.
 $(BUILD)/stamps/synth.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(BUILD)/stamps && echo "LANES=$(LANES)" > $(BUILD)/stamps/synth.parameters
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk \
+	    $(BUILD)/stamps/synth.parameters
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+
+# LANES=1 synthesizes the one-lane size. Empty keeps the RTL's own value, which the layout takes.
+LANES ?=
 
 synth: $(BUILD)/synth/veq.v
 
