@@ -6,13 +6,15 @@ Runs
 ====
 
 Each run below was made on the full design at ``LANES = 2``. Slack is at SS for
-setup and at FF for hold, with 5% derates. Synthesis figures are the synthesis
-tool's own layout estimate (FLOW-040); placement figures come from the flow's
-timing after placement repair with ideal clocks; routed figures come from the
-sign-off command's timing on extracted parasitics where a sign-off run exists,
-and from the flow's final report otherwise. Overflow is that of global routing
-and router DRC is the detailed router's own count. Area is the standard-cell
-area without fill and taps.
+setup and at FF for hold, with 5% derates. Synthesis figures are synthesis's own
+estimate of the built layout, which adds wires, the clock tree and port buffers
+to the netlist's timing. Placement figures come from the flow's timing after
+placement repair with ideal clocks. Routed figures come from the sign-off
+command's timing on extracted parasitics where a sign-off run exists, and from
+the flow's final report otherwise. Overflow is that of global routing and router
+DRC is the detailed router's own count. Area is the standard-cell area without
+fill and taps. The log lines behind the synthesis figures are quoted in the log
+excerpts of ``tools/``.
 
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 run                       stage        WNS (ps)  TNS (ps) hold     overflow router   area (um2) record
@@ -34,5 +36,10 @@ sign-off 2 (whole)        sign-off     +24.8     0        +15.4    0        0   
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
 route 4 the layout with the grid of the IR-drop record, both with the flow's own
 final timing. Sign-off 2 ran on route 4. ``runs/signoff.csv`` holds its main
-figures; it is written by the sign-off command's ``--record`` option and must
+figures. It is written by the sign-off command's ``--record`` option and must
 not be edited by hand.
+
+The ``enable-paths`` record adds no run. It times the layout of sign-off 2 again
+from that run's own netlist, parasitics and constraints, to show the enable and
+kernel-swap endpoints against the constraints' exceptions, and gives the clock
+arrivals from which the specification's budgets are derived.

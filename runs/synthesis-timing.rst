@@ -15,12 +15,9 @@ against 18,000 planned).
 
 The slow-corner estimate missed the 740.7 ps clock by 116 ps, and synthesis
 then relaxes the whole clock to the period in reach, so every path was built
-slower. The worst path was inside the slicer:
-
-.. code-block:: text
-
-   FLOW-046 the latest path runs from g_lane[1].u_slicer.entry_select_s18[19]
-            to g_lane[1].u_slicer.index_out[5]
+slower. The latest path of the estimate ran inside the slicer, from
+``g_lane[1].u_slicer.entry_select_s18[19]`` to
+``g_lane[1].u_slicer.index_out[5]``.
 
 S19 held the ring-table mux, the offset subtract, the 16 x 7 sector multiply,
 the wrap and the base add, about 820 ps in LVT, and the three-iteration CORDIC
@@ -37,8 +34,10 @@ matrix read registers and fanned out to the whole MAC operand mux:
      103.3239   272.0161 v     66    55.1641  _110123_/A -> Y (OR2x4_ASAP7_75t_L)
      173.5215   445.5376 ^     58    72.5735  _110124_/A -> Y (INVx3_ASAP7_75t_L)
 
-The matrix store now registers the decoded select. The table gives the
-synthesis estimate (FLOW-040) of each run, at SS with 5% derates.
+The matrix store now registers the decoded select. The table gives
+synthesis's estimate of each run, at SS with 5% derates. Its cell counts
+include the nine SRAM macros, which the sign-off command leaves out of its own
+count (65,323 standard cells for the netlist of sign-off 2).
 
 ===================================== ======== ========= =================
 run                                   cells    registers clock miss (est.)
