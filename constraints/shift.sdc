@@ -44,11 +44,19 @@ source /opt/signoff/sdc.tcl
 
 set core_edge [at_mean_arrival clk]
 
-set core_inputs [get_ports {s_axis_* scan_in*}]
+# Chains 0 to 14 shift on clk and chain 15 on hclk, so each chain's ports are timed against its own clock.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set core_inputs [get_ports [concat s_axis_* $core_scan_in]]
 set_input_delay  {*}$core_edge -max 3000 $core_inputs
 set_input_delay  {*}$core_edge -min 0    $core_inputs
 
-set core_outputs [get_ports {m_axis_* scan_out*}]
+set core_outputs [get_ports [concat m_axis_* $core_scan_out]]
 set_output_delay {*}$core_edge -max 3000 $core_outputs
 set_output_delay {*}$core_edge -min 0    $core_outputs
 
@@ -63,11 +71,11 @@ set_false_path -hold -from [get_ports rst_n]
 
 set bus_edge [at_mean_arrival hclk]
 
-set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
+set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata* scan_in[15]}]
 set_input_delay  {*}$bus_edge -max 3000 $bus_inputs
 set_input_delay  {*}$bus_edge -min 0    $bus_inputs
 
-set bus_outputs [get_ports {hreadyout hresp hrdata*}]
+set bus_outputs [get_ports {hreadyout hresp hrdata* scan_out[15]}]
 set_output_delay {*}$bus_edge -max 3000 $bus_outputs
 set_output_delay {*}$bus_edge -min 0    $bus_outputs
 

@@ -58,13 +58,21 @@ proc open_corner_stage {name} {
 
 # The functional constraints give the scan ports a bound and no hold check, which they have in shift mode.
 # The flow adds the shift-mode hold budgets, so that the first register of each chain gets its hold buffers.
+# The last chain shifts on hclk (scan.tcl numbers the small domain's chain last), the others on clk.
 proc constrain_scan_ports {} {
-    global scan_port_hold
+    global scan_port_hold scan_chain_count
     set core_edge [at_mean_arrival clk]
+    set bus_edge  [at_mean_arrival hclk]
     unset_path_exceptions -hold -from [get_ports scan_in*]
     unset_path_exceptions -hold -to [get_ports scan_out*]
-    set_input_delay  {*}$core_edge -min $scan_port_hold [get_ports scan_in*]
-    set_output_delay {*}$core_edge -min $scan_port_hold [get_ports scan_out*]
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set edge $core_edge
+        if {$chain == $scan_chain_count - 1} {
+            set edge $bus_edge
+        }
+        set_input_delay  {*}$edge -min $scan_port_hold [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$edge -min $scan_port_hold [get_ports "scan_out\[$chain\]"]
+    }
 }
 
 # ------------------------------------------------------------------------------
