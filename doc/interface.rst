@@ -851,22 +851,9 @@ after the change, and the order is free.
 Integration Notes
 =================
 
-``clk`` and ``hclk`` are asynchronous, and the crossing inside the block needs
-no phase relation. Each clock must run while its reset is asserted, because
-the registers take their reset synchronously.
-
-The SoC carries two instances, one for each receive carrier. Each has a separate
-``hsel`` and a 64 KB address space, and the two share nothing.
-
-The SoC's ADC sample bus crosses the block on M7. One M7 track in three is
-kept free for it, at x = 0.016 + 0.192·i um from the die's west edge over the
-full height (Specification, section 9.5). The block must be placed so that
-these tracks fall on the bus's tracks.
-
-The power pins are the M9 straps of VDD and VSS. Static IR drop inside the
-block, from its M9 pins, is held to 3% of the supply on each rail. The drop of
-the SoC grid down to those pins adds to it, so the SoC must share its total
-budget between the levels.
-
-The SRAM timing models exist for the typical corner only, and the timing
-figures of SRAM paths in the macro's models are estimates.
+The placement, power, clock, reset and scan figures that an SoC integrator
+works from are given in the Rangeley-VEQ Integration Guide. It covers the pins
+by edge, the M7 tracks kept for the ADC sample bus and the orientations that
+keep them on the bus, the power pins and the static drop, the clock insertion
+delays to balance, the reset sequencing of both domains, the scan chains, and
+the port budgets as the SoC must meet them.

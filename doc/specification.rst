@@ -1215,9 +1215,10 @@ Clocking
 
 ``clk`` enters at the middle of the north edge and drives one buffered tree
 built with a skew bound of 30 ps at the slow corner. The SRAM clock pins
-(``clk``, and ``rclk`` and ``wclk`` of the banks) are ordinary sinks of that
-register tree, with no separate macro tree. Clock wires are estimated on M5
-before routing.
+(``clk``, and ``rclk`` and ``wclk`` of the banks, which share one net) are
+sinks of that register tree, with no separate macro tree. Each hangs on a
+buffer of its own beside the nearest leaf buffer. Clock wires are estimated on
+M5 before routing.
 
 The datapath clock gates (``veq_clock_gate``, an ``ICGx1`` cell) sit inside
 the tree, one for each stage register group of a unit and lane. Their enable
@@ -1229,6 +1230,52 @@ before the clock at the registers behind it.
 ``hclk`` enters beside the AHB pins and drives a small tree over the AHB
 slave, with the same skew bound. The two flops of each synchronizer are placed
 next to each other with no logic between them.
+
+The routed trees of sign-off 2 give the clock arrivals below, midway between
+early and late arrival with the 5% derates. The register means are the
+insertion delays that the SoC balances, and section 12.2 derives the port and
+SRAM budgets from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 20 20 22
+
+   * - sinks
+     - count
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk`` registers, mean
+     - 8,919
+     - 208.2
+     - 155.7
+     - 126.5
+   * - ``clk`` registers, range
+     - 8,919
+     - 202.3 to 220.3
+     - 147.6 to 168.1
+     - 117.0 to 139.3
+   * - ``hclk`` registers, mean
+     - 90
+     - 82.4
+     - 61.2
+     - 49.2
+   * - SRAM clock pins, after the ``clk`` mean
+     - 9
+     - 7.1 to 26.9
+     - 5.2 to 20.0
+     - 4.1 to 17.3
+   * - clock gates, before the ``clk`` mean
+     - 37
+     - 64.1 to 127.4
+     - 48.2 to 94.8
+     - 39.3 to 76.7
+
+The centroid tables lag the register mean by 7 to 10 ps at SS, the kernel
+memory by 12 ps and the matrix banks by 20 to 27 ps, because each bank's
+nearest leaf stands across its halo and channel. The register tree alone
+spreads about 18 ps at SS, and with the SRAM clock pins about 33 ps, which
+misses the 30 ps bound. That miss is open.
 
 Scan
 ====
@@ -1253,8 +1300,8 @@ Budgets
 Cells
 -----
 
-The cell estimate by unit is given below. The one-lane figure follows from the
-per-lane units.
+The planned cell estimate by unit is given below. The one-lane figure follows
+from the per-lane units.
 
 .. list-table::
    :header-rows: 1
@@ -1288,6 +1335,29 @@ per-lane units.
      - 85,000
      - 57,000
 
+The measured counts of sign-off 2 are listed below for ``LANES = 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - count
+     - cells
+     - against the plan
+   * - synthesized standard cells
+     - 65,323
+     - 77%
+   * - placed instances, with taps, port and hold buffers and the clock tree
+     - 78,208
+     - 92%
+
+The block is smaller than planned because the tap array keeps its partial
+products in radix-4 Booth form into the adder tree. It takes about 9,300 cells
+a lane against the 18,000 planned, which accounts for most of the
+difference. ``LANES = 2`` is the top of the accepted range, so the size
+parameter offers no setting nearer the plan. The outline was sized again from
+the synthesized area (section 9.1).
+
 SLVT cells are limited to 35% of all cells, and LVT is unrestricted. The
 design is mapped to LVT, and SLVT is used first on the tap array and the
 slicer angle.
@@ -1318,14 +1388,70 @@ the slow corner.
    * - logic and wire in one stage
      - about 600
 
-A stage that starts at an SRAM output has about 460 ps after the macro's
-218 ps access time, an estimate on the typical model. A clock-gate enable has
-about 530 ps after the gate's setup of 45 ps and about 60 ps of early gate
-clock. The output stream leaves about 190 ps from the output registers to the
-east pins after the output delay and a clock insertion of about 120 ps. At the
-inputs the minimum input delay of 0 ps meets the clock insertion at S0, and
-hold buffers at the S0 inputs close the gap, as they do at the SRAM inputs,
-whose hold time is 50 ps.
+The port and SRAM budgets rest on the routed clock tree of section 10. Port
+delays count from the mean clock arrival at the registers, so the clock
+insertion drops out of the block's own budgets and is left to the SoC to
+balance. A path from an SRAM loses the lag of the SRAM's clock pin behind that
+mean, and a path into an SRAM gains it. The SRAM access time of 218 ps is
+taken with the 10% derate of the typical-only views, as 240 ps, and the
+macros' setup and hold times are 50 ps. The table gives the logic and wire
+left to each kind of path after the items of the stage table, with the worst
+setup slack measured on the layout of sign-off 2 at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - path
+     - budget (ps)
+     - basis
+     - slack, sign-off 2 (ps)
+   * - ``s_axis_*`` pins to S0
+     - 380
+     - 300 ps input delay
+     - 211.3
+   * - output registers to ``m_axis_*`` pins
+     - 290
+     - 330 ps output delay
+     - 136.6
+   * - AHB input pins to registers
+     - 1,340
+     - 2.5 ns period, 1.1 ns input delay
+     - 1,053.5
+   * - registers to AHB output pins
+     - 1,180
+     - 1.2 ns output delay
+     - 1,039.0
+   * - centroid table read
+     - 430
+     - 240 ps access, clock 7 to 10 ps late
+     - 393.1
+   * - kernel memory read
+     - 425
+     - 240 ps access, clock 12 ps late
+     - 108.8
+   * - matrix bank read
+     - 410
+     - 240 ps access, clock 20 to 27 ps late
+     - 171.3
+   * - registers to SRAM inputs
+     - 580 to 600
+     - 50 ps setup, SRAM clock 7 to 27 ps late
+     - 56.0
+   * - clock-gate enable
+     - 430 to 500
+     - gate setup 72 to 86 ps, gate clock 64 to 127 ps early
+     - 119.8
+
+The gate's setup at SS came out at 72 to 86 ps against the 45 ps first
+assumed, and its clock 64 to 127 ps early against 60 ps, so the enable budget
+is 30 to 100 ps smaller than planned. The output stream gained about 100 ps,
+because its budget no longer pays for the clock insertion. At the inputs the
+minimum input delay of 0 ps meets the S0 registers, which are clocked up to
+11 ps after the mean, and hold buffers at the S0 inputs close the gap with
+49 ps to spare at SS. The SRAM inputs need a minimum path that covers their
+50 ps hold time, the 8 ps hold uncertainty and the lag of their clock, up to
+85 ps at the matrix banks, and keep 92 ps or more of hold slack at SS.
 
 Planned critical paths
 ----------------------
@@ -1359,7 +1485,12 @@ The paths planned as critical are listed below.
      - output registers in the east strip next to the pins
 
 The constraints carry no multicycle or false path on the enable or the kernel
-swap, and every timing exception has a written reason.
+swap, and every timing exception has a written reason. The routed timing of
+sign-off 2 bears this out. Every clock-gate enable in the fanout of
+``beat_en``, every active coefficient register of both lanes and every swap
+enable register is a single-cycle setup check in the ``clk`` group, and none
+of the 18 exceptions covers a pin of those cells (run record of the enable
+paths).
 
 Verification
 ============

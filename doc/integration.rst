@@ -1,0 +1,577 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : placement, power, clocks, resets and scan of veq
+.. ---------------------------------------------------------------------------
+
+==============================
+Rangeley-VEQ Integration Guide
+==============================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Rangeley-VEQ is delivered as one flat ASAP7 macro, ``veq``, of 179.28 x
+119.88 um. The SoC carries two instances, one for each receive carrier. Each
+instance has its own ``hsel`` and a 64 KB address space, and the two share
+nothing but the SoC's ADC sample bus, which crosses both on M7. The ports, the
+registers and the behavior at the ports are given in the Rangeley-VEQ
+Interface, and the function in the Rangeley-VEQ Specification.
+
+The figures of this guide come from sign-off 2, the whole sign-off run on the
+layout of commit ``7f88a43``, and from the abstract and Liberty views built
+from that layout. Each table names its source, and every figure that a later
+layout changes stands in a table.
+
+Outline and Pins
+================
+
+Outline
+-------
+
+The abstract (``veq.lef``) is a block of 179.28 x 119.88 um with its origin at
+the lower left corner. It obstructs M1 to M9 over the whole die, except the
+reserved M7 tracks of section 3. All positions below are pin centers from the
+die's lower left corner in orientation N.
+
+Signal pins
+-----------
+
+The signal pins lie on four edges as listed below (abstract of sign-off 2).
+M4 pins are 0.084 um deep and 0.024 um wide, and M5 pins 0.024 um wide and
+0.084 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 24 18
+
+   * - edge
+     - layer
+     - pins
+     - position (um)
+     - closest step (um)
+   * - west
+     - M4
+     - ``s_axis_tdata[39:20]`` (lane 1)
+     - y = 10.956 to 29.196
+     - 0.960
+   * - west
+     - M4
+     - ``s_axis_tvalid``, ``s_axis_tuser[3:0]``
+     - y = 58.044 to 61.884
+     - 0.960
+   * - west
+     - M4
+     - ``s_axis_tdata[19:0]`` (lane 0)
+     - y = 90.684 to 108.924
+     - 0.960
+   * - east
+     - M4
+     - ``m_axis_tvalid``, ``m_axis_tuser[15:0]``
+     - y = 46.140 to 53.052
+     - 0.432
+   * - east
+     - M4
+     - ``m_axis_tdata[47:24]`` (lane 1)
+     - y = 53.484 to 63.420
+     - 0.432
+   * - east
+     - M4
+     - ``m_axis_tdata[23:0]`` (lane 0)
+     - y = 63.852 to 73.788
+     - 0.432
+   * - north
+     - M5
+     - ``rst_n``, ``clk``, ``hclk``, ``hresetn``
+     - x = 87.708 to 92.028
+     - 0.480
+   * - north
+     - M5
+     - ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``,
+       ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, in that order
+     - x = 92.508 to 135.228
+     - 0.480
+   * - south
+     - M5
+     - ``scan_in[15:0]`` and ``scan_out[15:0]`` in pairs (section 7)
+     - x = 4.908 to 174.348
+     - 0.048
+   * - south
+     - M5
+     - ``scan_en``
+     - x = 92.364
+     - 0.048
+
+Both clocks enter on the north edge, ``clk`` at x = 89.628 um and ``hclk`` at
+x = 91.548 um, 1.92 um apart, with ``rst_n`` and ``hresetn`` beside them. The
+SoC's clock routes reach both from the north. ``scan_en`` stands 0.048 um from
+``scan_in[8]`` on the south edge.
+
+ADC Bus and Placement
+=====================
+
+Reserved M7 tracks
+------------------
+
+The SoC's ADC sample bus crosses the block on M7, which is vertical with a
+pitch of 0.064 um. The block's M7 tracks lie at x = 0.016 + 0.064·i um from
+its west edge, and every third one is kept free for the bus. The abstract
+leaves these tracks open over the full height and obstructs the rest of M7, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - reserved tracks, orientation N
+     - x = 0.016 + 0.192·k um, k = 0 to 933 (934 tracks)
+   * - first and last reserved track
+     - x = 0.016 and 179.152 um
+   * - extent
+     - y = 0 to 119.88 um, the full die height
+   * - M7 capacity left to the block
+     - two tracks in three
+
+Orientation and origin
+----------------------
+
+The reserved tracks keep their phase only while the block is not mirrored in
+x. Mirroring maps x to 179.28 - x and puts them at 0.128 + 0.192·k um from the
+placed west edge, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - orientation
+     - reserved tracks from the placed west edge (um)
+     - use
+   * - N
+     - 0.016 + 0.192·k
+     - allowed
+   * - FS
+     - 0.016 + 0.192·k
+     - allowed, with the north and south pin edges swapped
+   * - FN
+     - 0.128 + 0.192·k
+     - not allowed
+   * - S
+     - 0.128 + 0.192·k
+     - not allowed
+
+The rule below assumes SoC grids with the block's phases, M7 tracks at
+0.016 + 0.064·n um and M5 tracks at 0.012 + 0.048·n um from the SoC origin,
+and a bus on every third M7 track from the first. An instance in N or FS is
+then placed with its west edge at a multiple of 0.192 um, which puts the
+reserved tracks on the bus and the north and south pins on the M5 grid. In FN
+or S, a west edge that brings the reserved tracks onto the bus leaves the M5
+pins 0.008 um off their grid, so the block is never mirrored in x. The two
+instances therefore stand at west edges that differ by a multiple of
+0.192 um. Their y positions do not affect the reserved tracks.
+
+Power
+=====
+
+Pins and straps
+---------------
+
+The power pins are the block's M9 straps, listed below (abstract of sign-off
+2). Inside, the M9 straps join an M8 mesh at every crossing, and the grid below
+it is given in the Specification, section 9.6. No strap runs on M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 36 28
+
+   * - net
+     - straps
+     - width (um)
+     - west edges (um)
+     - extent (um)
+   * - ``VDD``
+     - 16
+     - 1.6
+     - x = 10.76 + 10.8·k, k = 0 to 15
+     - y = 2.151 to 117.729
+   * - ``VSS``
+     - 16
+     - 1.6
+     - x = 5.36 + 10.8·k, k = 0 to 15
+     - y = 2.151 to 118.415
+
+The SoC's grid lands on these straps. The straps of one net stand 10.8 um
+apart, with VDD and VSS alternating 5.4 um apart.
+
+Static drop
+-----------
+
+The block's static IR drop is taken from its M9 pins and held to 3% of the
+supply on each rail. Sign-off 2 measured the figures below at TT, 0.70 V, with
+the workload's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - ``VDD``
+     - ``VSS``
+   * - budget inside the block
+     - 3% (21.0 mV)
+     - 3% (21.0 mV)
+   * - measured worst drop, at the kernel memory
+     - 1.21% (8.5 mV)
+     - 1.24% (8.7 mV)
+   * - power at the workload
+     - 95.8 mW
+     - 95.8 mW
+   * - mean current at 0.70 V
+     - 137 mA
+     - 137 mA
+
+The drop of the SoC's grid from its supply down to the M9 pins adds to the
+block's. With a total static budget of T percent at the block's cells, the SoC
+grid is left T - 3% when it plans on the block's budget. The measured 1.24%
+would leave T - 1.24%, but it holds only for sign-off 2 and for the estimated
+SRAM powers of section 9, so the SoC plans with the 3%. The two instances draw
+their current separately, and each has its own share.
+
+Clocks
+======
+
+Frequencies
+-----------
+
+The block has two clocks, asynchronous to each other, as listed below. The
+crossing between them needs no phase relation, only the frequency ratio
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - item
+     - ``clk``
+     - ``hclk``
+     - note
+   * - function
+     - core and streams
+     - AHB-Lite slave
+     -
+   * - frequency, functional mode
+     - 1.35 GHz (740.7 ps)
+     - 400 MHz (2.5 ns)
+     -
+   * - frequency, shift mode
+     - 100 MHz (10 ns)
+     - 100 MHz (10 ns)
+     - section 7
+   * - uncertainty in the constraints
+     - 22 ps setup, 8 ps hold
+     - 22 ps setup, 8 ps hold
+     - the SoC's clock jitter stays within it
+   * - frequency ratio of the crossing
+     - **[PLACEHOLDER: bound]**
+     - **[PLACEHOLDER: bound]**
+     - to be taken from the Specification, section 2.4
+   * - pin capacitance at SS
+     - 6.74 fF
+     - 12.84 fF
+     - Liberty view ``veq_slow.lib``
+
+Insertion delay
+---------------
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The SoC must therefore deliver the clock to each clock pin
+earlier than to its own interface registers by the block's insertion delay,
+listed below (sign-off 2, midway between early and late arrival with 5%
+derates). The Liberty views carry the insertion as minimum and maximum clock
+tree path tables, so a clock tree builder that reads them can balance the pin
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - SS, 0.63 V, 100 C (ps)
+     - TT, 0.70 V, 25 C (ps)
+     - FF, 0.77 V, 0 C (ps)
+   * - ``clk``, register mean
+     - 208.2
+     - 155.7
+     - 126.5
+   * - ``clk``, register range
+     - 202.3 to 220.3
+     - 147.6 to 168.1
+     - 117.0 to 139.3
+   * - ``hclk``, register mean
+     - 82.4
+     - 61.2
+     - 49.2
+   * - ``hclk``, register range
+     - 81.0 to 83.0
+     - 59.8 to 61.8
+     - 47.8 to 49.9
+
+The registers at the stream ports lie within 12 ps of the ``clk`` mean at every
+corner, and those at the AHB ports within 2 ps of the ``hclk`` mean. Each clock
+must run while its reset is asserted, because the block's registers take their
+reset synchronously.
+
+Resets
+======
+
+Sequencing
+----------
+
+The two resets are listed below. Either may be released first, and the
+crossing needs no order between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - reset
+     - clock that must run
+     - assertion
+     - release
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous, active low, any length
+     - asynchronous, through a two-flop synchronizer
+   * - ``hresetn``
+     - ``hclk``
+     - active low, seen at a rising edge of ``hclk``
+     - synchronous to ``hclk``, as AMBA requires
+
+After ``rst_n`` rises, the first two ``clk`` cycles still drop beats, and the
+first beat taken is the one presented in the third cycle. AHB accesses get
+ERROR until the reset handshake between the domains ends, within about 10
+``hclk`` cycles after ``rst_n`` rises, and software polls ID until it reads
+0x56455101. The SRAMs keep their contents over every reset, so software writes
+the centroid and kernel windows of each context before its first frame.
+
+Reset of one domain
+-------------------
+
+A reset of one domain alone has the effects below. The cases of an access that
+meets a reset are given in the Interface, section 9.4, and the registers
+that each reset clears in the Specification, sections 2.2 and 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - reset
+     - block
+     - SoC
+   * - ``rst_n`` alone
+     - clears the datapath, coefficient sets, configuration registers and RLS
+       state, and marks every context for re-initialization. The ``hclk``
+       side keeps running and answers ERROR until the handshake ends.
+     - sees no output beat until a new beat has passed the pipeline, and
+       zero symbols until the first accepted frame start. An access in flight
+       ends with ERROR, or OKAY if its answer had already crossed.
+   * - ``hresetn`` alone
+     - clears the slave's transfer state only. The core, its registers and
+       the streams run on.
+     - abandons the access in flight, which the core performs once or not at
+       all. The first access after the reset is served normally, with extra
+       wait states while the core ends the abandoned one.
+   * - both together
+     - each domain resets
+     - accesses get ERROR until the handshake ends after both resets
+
+Scan
+====
+
+Full scan uses 16 chains, listed below as traced from each scan input to its
+scan output in the routed netlist of sign-off 2, with pin positions from its
+abstract. No chain crosses a clock domain. The two reset synchronizer flops
+and the SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 34 34
+
+   * - chain
+     - clock
+     - flops
+     - scan input (um)
+     - scan output (um)
+   * - 0
+     - ``clk``
+     - 594
+     - ``scan_in[0]``, x = 4.908
+     - ``scan_out[0]``, x = 10.332
+   * - 1
+     - ``clk``
+     - 594
+     - ``scan_in[1]``, x = 15.852
+     - ``scan_out[1]``, x = 21.276
+   * - 2
+     - ``clk``
+     - 595
+     - ``scan_in[2]``, x = 26.796
+     - ``scan_out[2]``, x = 32.220
+   * - 3
+     - ``clk``
+     - 594
+     - ``scan_in[3]``, x = 37.740
+     - ``scan_out[3]``, x = 43.116
+   * - 4
+     - ``clk``
+     - 595
+     - ``scan_in[4]``, x = 48.684
+     - ``scan_out[4]``, x = 54.060
+   * - 5
+     - ``clk``
+     - 594
+     - ``scan_in[5]``, x = 59.580
+     - ``scan_out[5]``, x = 65.004
+   * - 6
+     - ``clk``
+     - 595
+     - ``scan_in[6]``, x = 70.524
+     - ``scan_out[6]``, x = 75.948
+   * - 7
+     - ``clk``
+     - 594
+     - ``scan_in[7]``, x = 81.468
+     - ``scan_out[7]``, x = 86.892
+   * - 8
+     - ``clk``
+     - 595
+     - ``scan_in[8]``, x = 92.412
+     - ``scan_out[8]``, x = 97.788
+   * - 9
+     - ``clk``
+     - 594
+     - ``scan_in[9]``, x = 103.356
+     - ``scan_out[9]``, x = 108.732
+   * - 10
+     - ``clk``
+     - 595
+     - ``scan_in[10]``, x = 114.300
+     - ``scan_out[10]``, x = 119.676
+   * - 11
+     - ``clk``
+     - 594
+     - ``scan_in[11]``, x = 125.196
+     - ``scan_out[11]``, x = 130.620
+   * - 12
+     - ``clk``
+     - 595
+     - ``scan_in[12]``, x = 136.140
+     - ``scan_out[12]``, x = 141.564
+   * - 13
+     - ``clk``
+     - 594
+     - ``scan_in[13]``, x = 147.084
+     - ``scan_out[13]``, x = 152.460
+   * - 14
+     - ``clk``
+     - 595
+     - ``scan_in[14]``, x = 158.028
+     - ``scan_out[14]``, x = 163.404
+   * - 15
+     - ``hclk``
+     - 90
+     - ``scan_in[15]``, x = 168.972
+     - ``scan_out[15]``, x = 174.348
+
+The shift settings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - scan enable
+     - ``scan_en``, active high: 1 shifts, 0 is functional mode
+   * - clock gates
+     - open while ``scan_en`` is 1, so every chain shifts
+   * - shift clocks
+     - ``clk`` for chains 0 to 14 and ``hclk`` for chain 15, each at
+       100 MHz
+   * - core reset during shift
+     - ``rst_n`` held high
+   * - scan port delays
+     - 0 to 3.0 ns from the clock edge at the register mean, in and out
+
+The constraints hold ``scan_en`` constant in each mode, so its transitions are
+not timed and should fall while both clocks are stopped. In functional mode the
+scan inputs carry no data and the scan outputs follow the last flop of each
+chain.
+
+Port Timing at the SoC
+======================
+
+The SoC meets the port budgets below, which are the block's constraints
+(Interface, section 3) seen from the SoC. Times count from the clock edge at
+the block's register mean, which is the SoC's own edge once the clock pins are
+balanced by the insertion delay of section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 22 20
+
+   * - ports
+     - clock
+     - SoC path to the pin (ps)
+     - SoC path from the pin (ps)
+     - mode
+   * - ``s_axis_*``
+     - ``clk``
+     - 0 to 300
+     -
+     - func
+   * - ``m_axis_*``
+     - ``clk``
+     -
+     - up to 330
+     - func
+   * - AHB inputs and ``hresetn``
+     - ``hclk``
+     - 0 to 1,100
+     -
+     - func
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - up to 1,200
+     - func
+   * - all ports
+     - own clock
+     - 0 to 3,000
+     - up to 3,000
+     - shift
+
+A path to the pin counts from the SoC's launching edge to the pin, and its
+earliest arrival may not come before the edge. A path from the pin counts to
+the SoC's capturing edge, its setup and uncertainty included. The block
+changes its outputs no earlier than the edge, so the SoC's path from an output
+pin must cover its own hold time. ``rst_n`` is asynchronous and has no budget.
+
+The block was timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 5 fF. A weaker driver or a larger load is timed with
+the block's Liberty views (``veq_slow.lib``, ``veq_typical.lib``,
+``veq_fast.lib``), whose pin capacitances at SS are 0.7 to 1.2 fF on the
+inputs.
+
+SRAM Timing Models
+==================
+
+The nine SRAMs have Liberty views for the typical corner only, which serve at
+SS, TT and FF alike. The constraints give them a 10% derate in place of the
+5% on every other cell, and the Liberty views of the block carry the
+resulting figures. Every path through an SRAM, in the block's own timing and in
+its views, is therefore an estimate. The power and the static drop rest on the
+Specification's SRAM powers (2.0 mW for each centroid table, 2.5 mW for each
+matrix bank and 0.8 mW for the kernel memory), and are estimates as well.
