@@ -753,14 +753,17 @@ length, a pulse of one ``clk`` cycle included, has the same outcomes.
    * - access in the first ``hclk`` cycle after ``rst_n`` rises
      - ERROR, no effect
    * - access after the reset handshake
-     - normal. The handshake ends within about 10 ``hclk`` cycles after
-       ``rst_n`` rises, and software polls ID until it reads 0x56455101.
+     - normal. At 400 MHz the handshake ends about 9 and at most 18 ``hclk``
+       cycles after ``rst_n`` rises, and software polls ID until it reads
+       0x56455101.
+   * - second core reset during the handshake or just after it
+     - a new handshake, and accesses get ERROR until it ends
    * - access in flight when ``hresetn`` falls
      - The transfer is abandoned with the master. The core performs it once
        or not at all, and the order is free.
    * - access in the first ``hclk`` cycle after ``hresetn`` rises
-     - normal, OKAY, with extra wait states while the core ends an abandoned
-       access
+     - normal, OKAY, with up to three extra wait states, and more while the
+       core ends an abandoned access
    * - stream during an AHB reset
      - unaffected
    * - both resets together

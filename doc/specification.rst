@@ -131,7 +131,17 @@ edges *r* and *r*\ +1 are still dropped, and the first beat that can be
 accepted is captured at clock edge *r*\ +2. Because the stream has no TREADY, beats presented while
 ``rst_n`` is low or in those two synchronizer cycles are dropped without
 notice. A reset pulse of any length acts fully, because ``rst`` holds for the
-two synchronizer cycles after it.
+two synchronizer cycles after it. The beat held in S0 at the first clock edge
+at which ``rst`` is asserted is dropped too, so that edge is not an enabled
+edge, and a sample or a publication due at it is not made.
+
+At power-up ``rst_n`` must be held low for at least six ``clk`` cycles, so
+that ``rst`` is asserted for at least eight. The reset then also ends any
+publication burst that the unknown power-up state has started (section 7.7).
+After a shorter first reset, up to six writes of unknown words into the kernel
+memory of one context can follow the reset, and the publication register can
+stay valid with unknown contents until they have ended. They end ahead of any
+AHB access to the kernel memory, which holds no defined word at power-up.
 
 A core reset alone has the following effects, while the ``hclk`` side keeps
 running.
@@ -145,11 +155,15 @@ running.
   abandoned, and its matrix may be left partly written.
 * The re-initialization flag of all eight contexts is set, so the next update
   of each context starts from S = δ·I and c = 1 (section 7.7).
-* The working context and the publication register become invalid, the
-  low-bit flags of all contexts are set, the scale registers c return to 1.0, and the
-  status counters and flags are cleared.
+* The working context becomes invalid, the low-bit flags of all contexts are
+  set, the scale registers c return to 1.0, and the status counters and flags
+  are cleared. The publication register becomes invalid once its burst has
+  ended (section 7.7).
 * The configuration registers return to their reset values.
-* The SRAMs keep their contents.
+* The SRAMs keep their contents, and a publication burst under way is
+  completed. After a core reset at any cycle of a burst, the context of that
+  publication holds the whole published kernel, and every other word of the
+  kernel memory is unchanged (section 7.7).
 * The core half of the crossing is cleared and ``core_fresh`` is set
   (section 2.4).
 
@@ -158,9 +172,11 @@ AHB reset
 
 ``hresetn`` is deasserted synchronously to ``hclk``, as AMBA requires, and is
 used synchronously in the ``hclk`` domain. An AHB reset alone clears the
-slave's transfer state, ``req`` and ``ahb_seen``. The registers that hold the
-address, write flag and write data of the last transfer are not reset. The
-core, its registers and the stream are not affected.
+slave's transfer state and the ``hclk`` half of the crossing, ``req`` and
+``ahb_seen`` included, and the first request after it waits four ``hclk``
+cycles (section 2.4). The registers that hold the address, write flag and
+write data of the last transfer are not reset. The core, its registers and
+the stream are not affected.
 
 Register crossing
 -----------------
@@ -192,17 +208,70 @@ level handshake above meets it together with the reset handshake below.
 * The ``hclk`` side sees ``core_fresh`` through a synchronizer. While it is
   seen high, every access, new or waiting, ends with ERROR and ``req`` is
   lowered. Once ``req`` has been low for two ``hclk`` cycles, the ``hclk``
-  side raises ``ahb_seen``.
-* The core, out of reset, clears ``core_fresh`` when it sees ``ahb_seen``
-  high.
-* The ``hclk`` side lowers ``ahb_seen`` when it sees ``core_fresh`` low, and
-  then accepts accesses again.
-* After an AHB reset the ``hclk`` side starts a new access only when it sees
-  ``ack`` low.
+  side raises ``ahb_seen`` for two cycles. It repeats this pulse, with at
+  least six low cycles before each rise, for as long as it sees
+  ``core_fresh`` high.
+* The core, out of reset, clears ``core_fresh`` on a rise of ``ahb_seen``
+  that it sees after the reset while it sees ``req`` low. A level of
+  ``ahb_seen`` that is already high when the reset ends does not count.
+* The ``hclk`` side stops the pulses when it sees ``core_fresh`` low, and
+  accepts accesses again two ``hclk`` cycles later.
+* After an AHB reset the ``hclk`` side raises ``req`` no earlier than four
+  ``hclk`` cycles after the reset, and only while it sees ``ack`` low.
 
-``core_fresh`` is a level that holds until the ``hclk`` side has answered, so
-a core reset of any length is seen on the ``hclk`` side. A second core reset
-before the handshake has ended only extends it.
+``core_fresh`` holds until the ``hclk`` side has answered with a pulse sent
+after it saw that level, so a core reset of any length is seen on the
+``hclk`` side, and every access from then until the end of its handshake gets
+ERROR. The core takes no access while it is in reset or before its handshake
+has ended. A second core reset during a handshake or just after it
+starts a new handshake. A pulse sent for the first reset cannot end it,
+because the core counts only a rise that it sees after its own reset, and the
+six low cycles make each rise follow a ``core_fresh`` sample taken after the
+core acted on the rise before. The pulses repeat, so the handshake also ends
+when the ``hclk`` side never sees ``core_fresh`` low between the two resets.
+
+A pulse sent just before ``rst_n`` rises can end the handshake as soon as the
+core leaves reset. The two cycles of ERROR after ``core_fresh`` is seen low
+cover that case, so an access in the first ``hclk`` cycle after ``rst_n``
+rises gets ERROR however slow ``hclk`` is.
+
+The crossing needs no phase relation between the clocks, but the ``hclk``
+period T\ :sub:`h` must be at least twice the ``clk`` period T\ :sub:`c`. With
+``clk`` at 1.35 GHz, ``hclk`` may run at up to 675 MHz. The bound is set by a
+request that an AHB reset drops. The core can still take it until the third
+``clk`` edge after the fall of ``req`` arrives, which is up to d + 3·T\ :sub:`c`
+after the ``hclk`` edge that clears ``req``. Here d is the largest delay of a
+crossing path, one ``clk`` period in the constraints, and a synchronizer may
+miss a new level at the first edge after it arrives. The slave can load the
+next transfer's address and data two ``hclk`` cycles after that edge, because
+the master drives no transfer while ``hresetn`` is low. The rules of the
+crossing that depend on the clock periods are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 26 22
+
+   * - rule
+     - condition
+     - least T\ :sub:`h`/T\ :sub:`c` at d = T\ :sub:`c`
+   * - held address and data are still valid when the core takes a request
+       that an AHB reset dropped
+     - 2·T\ :sub:`h` >= 3·T\ :sub:`c` + d
+     - 2.0
+   * - a late ``ack`` for that request reaches ``ack_sync``, or is missed,
+       before a new ``req`` can rise
+     - 3·T\ :sub:`h` >= 3·T\ :sub:`c` + 2·d
+     - 1.67
+   * - a rise of ``ahb_seen`` follows a ``core_fresh`` sample taken after the
+       core acted on the rise before
+     - 4·T\ :sub:`h` >= 4·T\ :sub:`c` + 2·d
+     - 1.5
+   * - each ``ahb_seen`` pulse is sampled at two ``clk`` edges
+     - 2·T\ :sub:`h` >= 2·T\ :sub:`c`
+     - 1.0
+   * - an access in the first ``hclk`` cycle after ``rst_n`` rises gets ERROR
+     - 2·T\ :sub:`h` >= T\ :sub:`c` + d
+     - 1.0
 
 Datapath and Enable
 ===================
@@ -561,6 +630,9 @@ rules prevent this.
 * The fetch of beat *f* sees every AHB write and re-initialization performed
   in the core at or before the edge that captures beat *f* into S0, and none
   performed later.
+* A fetch after a core reset sees every publication made before the reset,
+  from the publication register until the burst of the last one has ended,
+  and from the kernel memory after it.
 
 RLS Engine
 ==========
@@ -768,12 +840,23 @@ The following rules apply.
   ordered before both. At edge *j*\ +10 it therefore leads to a restore, and
   at edge *j*\ +202 to a discard.
 
+A core reset does not stop the burst of a publication. While ``rst`` is
+asserted the burst goes ahead of a fetch and writes one word in every cycle,
+and the words left after a shorter reset are written in the cycles after it,
+ahead of any AHB access to the kernel memory. If ``rst`` is first asserted at
+any edge after the publication edge, X holds the whole published kernel after
+the reset, whichever word the burst had reached, and no other word of the
+kernel memory changes. If ``rst`` is first asserted at the publication edge,
+that edge's beat is dropped, nothing is published, and X keeps its previous
+kernel in every word. The publication register stays valid until the burst
+has ended, so a fetch of X in between takes the same kernel from it.
+
 A core reset during the S phase leaves a partly written matrix, which must not
 be used again. The core reset therefore sets the re-initialization flag of all
 eight contexts, with the other effects listed in section 2.2. After a reset
-the working context and the publication register are invalid, so the first
-update of a context restores the kernel that software wrote, with zero low
-bits.
+the working context is invalid, and so is the publication register once its
+burst has ended, so the first update of a context restores the kernel held in
+the kernel memory, with zero low bits.
 
 Spare-byte layout
 -----------------

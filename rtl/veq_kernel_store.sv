@@ -32,24 +32,30 @@ module veq_kernel_store (
   // Fixed priority: fetch, then the RLS engine, then the AHB window
   // --------------------------------------------------------------------------
 
+  // In core reset the RLS engine goes ahead of a fetch, whose words are
+  // discarded anyway, so a publication burst writes a word in every reset
+  // cycle.
+  logic        fetch_on;
   logic        ram_ce;
   logic        ram_we;
   logic [5:0]  ram_addr;
   logic [27:0] ram_wdata;
   logic [27:0] ram_rdata;
 
-  assign krn_gnt = krn_req & ~fch_req;
+  assign fetch_on = fch_req & ~rst;
+
+  assign krn_gnt = krn_req & ~fetch_on;
   assign ahb_gnt = ahb_req & ~fch_req & ~krn_req;
 
   assign ram_ce = fch_req | krn_req | ahb_req;
 
   always_comb begin
-    if (fch_req) begin
-      ram_we   = 1'b0;
-      ram_addr = fch_addr;
-    end else if (krn_req) begin
+    if (krn_gnt) begin
       ram_we   = krn_we;
       ram_addr = krn_addr;
+    end else if (fch_req) begin
+      ram_we   = 1'b0;
+      ram_addr = fch_addr;
     end else begin
       ram_we   = ahb_we;
       ram_addr = ahb_addr;

@@ -75,7 +75,8 @@ module veq_rls #(
   // --------------------------------------------------------------------------
   // An event shows a cycle after its write was performed, so one in the
   // publication cycle discards the update that is due, and one in the sample
-  // cycle discards the new update. Both keep the written kernel.
+  // cycle discards the new update. Both keep the written kernel. A reset edge
+  // drops the beat in S0, and with it a publication due at that edge.
   logic       upd_pending;
   logic       upd_discard;
   logic [2:0] upd_ctx;
@@ -97,7 +98,7 @@ module veq_rls #(
   assign ev_any         = ev_kernel_write | ev_reinit;
   assign ev_hit         = ev_any ? (8'd1 << ev_ctx) : 8'd0;
   assign restore_needed = ~(work_valid & (work_ctx == s10_ctx));
-  assign pub_now        = period_edge & upd_pending & ~upd_discard & ~ev_hit[upd_ctx];
+  assign pub_now        = period_edge & upd_pending & ~upd_discard & ~ev_hit[upd_ctx] & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,7 +156,15 @@ module veq_rls #(
   // The memory copy is written after the publication edge. A hit on the
   // published context during that burst keeps the register valid until the
   // burst ends, so that a fetch never reads a word not yet written.
+  //
+  // A core reset does not stop a burst, because the kernel memory keeps its
+  // words. In reset the burst has the memory to itself and moves on by one
+  // word in every cycle, shifting in zeros, so it ends within eight reset
+  // cycles and an unknown power-up state is gone by then. The register is
+  // invalidated only when its burst has ended.
   logic [8*28-1:0] w_high;
+  logic [7:0]      burst_left;
+  logic [7:0]      burst_after;
   logic            burst_on;
   logic [2:0]      burst_word;
   logic            burst_next;
@@ -163,26 +172,36 @@ module veq_rls #(
   logic            pub_kill;
   logic            kill_pending;
 
-  assign burst_next = pub_now | (burst_on & ~(krn_gnt & burst_word == 3'd7));
-  assign pub_hit    = ev_hit[pub_now ? upd_ctx : pub_ctx];
-  assign pub_kill   = pub_hit | (kill_pending & ~pub_now);
+  // Words still to write, bits burst_word to 7 set
+  assign burst_on = burst_left[7];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pub_valid    <= 1'b0;
-      kill_pending <= 1'b0;
-      burst_on     <= 1'b0;
-      burst_word   <= '0;
-    end else begin
-      pub_valid    <= (pub_now | pub_valid) & ~(pub_kill & ~burst_next);
-      kill_pending <= pub_kill & burst_next;
-      burst_on     <= burst_next;
-      if (pub_now) begin
-        burst_word <= {2'd0, krn_gnt};
-      end else if (burst_on & krn_gnt) begin
-        burst_word <= burst_word + 3'd1;
+  always_comb begin
+    burst_word = 3'd0;
+    for (int i = 1; i < 8; i++) begin
+      if (burst_left[i] & ~burst_left[i-1]) begin
+        burst_word = 3'(i);
       end
     end
+  end
+
+  always_comb begin
+    if (pub_now) begin
+      burst_after = krn_gnt ? 8'hfe : 8'hff;
+    end else if (rst | (burst_on & krn_gnt)) begin
+      burst_after = {burst_left[6:0], 1'b0};
+    end else begin
+      burst_after = burst_left;
+    end
+  end
+
+  assign burst_next = burst_after[7];
+  assign pub_hit    = ev_hit[pub_now ? upd_ctx : pub_ctx];
+  assign pub_kill   = rst | pub_hit | (kill_pending & ~pub_now);
+
+  always_ff @(posedge clk) begin
+    pub_valid    <= (pub_now | pub_valid) & ~(pub_kill & ~burst_next);
+    kill_pending <= pub_kill & burst_next;
+    burst_left   <= burst_after;
   end
 
   always_ff @(posedge clk) begin
@@ -410,6 +429,13 @@ module veq_rls #(
   always_ff @(posedge clk) begin
     if (!rst && period_edge) begin
       assert (!seq_busy);
+    end
+  end
+
+  // A burst ends long before the next publication, which reloads pub_kernel.
+  always_ff @(posedge clk) begin
+    if (pub_now) begin
+      assert (!burst_on);
     end
   end
 

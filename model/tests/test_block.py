@@ -302,6 +302,24 @@ def test_core_reset_in_traffic():
     assert model.pub_count == 1
 
 
+def test_core_reset_after_publication_keeps_the_whole_kernel():
+    model = new_model({2: APSK64}, adapt=1)
+    words, _ = traffic(APSK64, 260, seed=22)
+    before = list(model.kernel[2])
+    drive(model, words[:203], 2)
+    assert model.publications[-1][0] == 202
+    published = model.publications[-1][2]
+    assert published != tuple(before)
+
+    # The reset right after the publication edge leaves the published kernel
+    # in memory, and the first fetch after it reads all of it from there
+    model.core_reset()
+    assert model.pub_register is None
+    assert model.kernel[2] == list(published)
+    drive(model, words[203:], 2, frame_starts=(0,))
+    assert model.fetches[-1] == (0, 2, "memory", published)
+
+
 # ------------------------------------------------------------------------------
 # AHB register map
 # ------------------------------------------------------------------------------
