@@ -76,7 +76,7 @@
       "+test=core_reset +idle=15 +seed=9",
       "+test=ahb_reset +case=short_frames +seed=6",
       "+test=discard_followup +idle=10 +seed=12",
-      "+test=rls_limits +seed=13",
+      "+test=rls_limits +seed=13 +then=burst_reset",
       "+test=workload"
     ]
   },

@@ -24,6 +24,7 @@ MU_099     = 0x40A57EB     # 1/0.99, u28 frac 26
 MU_0995    = 0x405254E     # 1/0.995
 DELTA_INIT = 0x0400000     # 0.25, s28 frac 24
 AHB_GUARD  = 128           # cycles after a core reset before the next access
+LANES      = 2             # symbols a beat, set by --lanes
 
 CENTRE     = [(0, 0), (0, 0), (1024, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
 DETUNED    = [(6, -4), (-10, 6), (968, 24), (-20, -12), (8, 4), (0, 0), (30, 0), (0, 0)]
@@ -39,7 +40,7 @@ class Case:
     def __init__(self, name, seed, title):
         self.name = name
         self.random = random.Random(seed)
-        self.model = VeqModel()
+        self.model = VeqModel(LANES)
         self.vec = [HEADER, f"# {name}: {title}"]
         self.exp = [HEADER]
         self.outputs = []
@@ -50,11 +51,13 @@ class Case:
         self.vec.append(f"# {text}")
 
     def beat(self, x, ctx, frame_start=0):
-        tdata = pack_iq(x[0], 10) | (pack_iq(x[1], 10) << 20)
+        tdata = 0
+        for lane in range(LANES):
+            tdata |= pack_iq(x[lane], 10) << (20 * lane)
         tuser = ctx | (frame_start << 3)
-        self.vec.append(f"B {tdata:010x} {tuser:x}")
+        self.vec.append(f"B {tdata:0{5 * LANES}x} {tuser:x}")
         for out in self.model.beat(tdata, tuser):
-            self.exp.append(f"{out.tdata:012x} {out.tuser:04x}")
+            self.exp.append(f"{out.tdata:0{6 * LANES}x} {out.tuser:0{(6 * LANES + 7) // 4}x}")
             self.outputs.append(out)
         self.beats += 1
 
@@ -153,10 +156,10 @@ class Traffic:
     def frame(self, ctx, length, random_share=0.0):
         constellation = self.constellations[ctx]
         for position in range(length):
-            points = [self.random.randrange(len(constellation)) for _ in range(2)]
-            override = [None, None]
+            points = [self.random.randrange(len(constellation)) for _ in range(LANES)]
+            override = [None] * LANES
             if self.random.random() < random_share:
-                override = [self.full_scale(), self.full_scale()]
+                override = [self.full_scale() for _ in range(LANES)]
             self.beats.append({"ctx": ctx, "fs": int(position == 0), "points": points,
                                "override": override, "symbols": [constellation.points[p] for p in points]})
 
@@ -170,7 +173,7 @@ class Traffic:
         symbols = [s for beat in self.beats for s in beat["symbols"]]
         received = self.channel.transmit(symbols)
         for index, beat in enumerate(self.beats):
-            beat["x"] = [override if override is not None else received[2 * index + lane]
+            beat["x"] = [override if override is not None else received[LANES * index + lane]
                          for lane, override in enumerate(beat["override"])]
         return self.beats
 
@@ -799,17 +802,100 @@ def rls_limits():
 
 
 # ------------------------------------------------------------------------------
+# Case 9: core reset in the kernel write burst of a publication
+# ------------------------------------------------------------------------------
+
+
+def burst_reset():
+    case = Case("burst_reset", 901, "core resets in and just after the kernel write burst of a publication")
+    contexts = {3: APSK32, 5: APSK16}
+
+    case.note("two contexts, detuned kernels, the reset diagonal, adaptation off until the first segment")
+    case.program_engine(0, delta=0x1000000)
+    for ctx, constellation in contexts.items():
+        case.program_slicer(ctx, constellation)
+        case.program_centroids(ctx, constellation)
+        case.program_kernel(ctx, DETUNED)
+
+    def other(ctx):
+        return next(c for c in contexts if c != ctx)
+
+    # Every segment but the first starts right after a reset with a frame
+    # start in the context just published, so that its fetch meets the burst.
+    # The other context follows and holds the sample of beat 192, whose
+    # window has no zero terms, so the publication changes every word.
+    first = 5
+    published = None
+    for offset in range(9):
+        traffic = Traffic(902 + offset, contexts)
+        second = other(first)
+        traffic.frame(first, 10)
+        traffic.frame(second, 420)
+        stream = traffic.finish()
+        count = len(case.model.publications)
+        if published is None:
+            case.note(f"frame starts of contexts {first} and {second}")
+        else:
+            case.note(f"frame start of the published context {first}, then context {second}")
+        for n, beat in enumerate(stream):
+            if n == AHB_GUARD:
+                if published is not None:
+                    case.note(f"kernel of context {published} in memory")
+                    case.read_kernel(published)
+                case.note(f"kernel of context {second} rewritten, so that each publication stands alone")
+                case.program_kernel(second, DETUNED)
+                case.note(f"adaptation on for the sample of beat {UPDATE_PERIOD}")
+                case.write(REG_CTRL, 1)
+            memory = list(case.model.kernel[second])
+            case.beat(beat["x"], beat["ctx"], beat["fs"])
+            if len(case.model.publications) > count:
+                break
+        else:
+            raise RuntimeError("burst_reset: no publication in the segment")
+
+        edge, published, words = case.model.publications[-1]
+        changed = 0 if words is None else sum(new != old for new, old in zip(words, memory))
+        if changed < 8:
+            raise RuntimeError(f"burst_reset: publication at edge {edge} changes {changed} of 8 words")
+        if case.model.fetches[-1][0] > edge - 10:
+            raise RuntimeError(f"burst_reset: a fetch is in progress at the publication edge {edge}")
+
+        where = f"in cycle {offset} of the burst" if offset < 8 else "in the cycle after the burst"
+        case.note(f"publication of context {published} at edge {edge}, core reset {where}")
+        case.idle(offset)
+        case.core_reset(1)
+        first = published
+
+    case.note(f"frame start of the published context {first}, then context {other(first)}")
+    traffic = Traffic(911, contexts)
+    traffic.frame(first, 10)
+    traffic.frame(other(first), 60)
+    run(case, traffic.finish())
+
+    case.note("kernels of both contexts and the publication count")
+    case.idle(AHB_GUARD)
+    for ctx in contexts:
+        case.read_kernel(ctx)
+    case.read(REG_PUB_COUNT)
+    return case
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
 CASES = [random_idle, contexts_adapt, ahb_traffic, core_reset, workload, short_frames,
-         discard_followup, rls_limits]
+         discard_followup, rls_limits, burst_reset]
 
 
 def main():
+    global LANES
     parser = argparse.ArgumentParser(description="Write the testbench vector files.")
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=LANES,
+                        help="symbols a beat, as the top's LANES parameter")
     args = parser.parse_args()
+    LANES = args.lanes
     args.out.mkdir(parents=True, exist_ok=True)
     for build in CASES:
         case = build()

@@ -11,6 +11,9 @@ module tb_ahb;
   localparam logic [31:0] MU_RESET    = 32'h0400_0000;
   localparam logic [31:0] DELTA_RESET = 32'h0100_0000;
   localparam int          TIMEOUT     = 4000;
+  localparam real         HCLK_PS     = 2500.0;
+  localparam real         CLK_PS      = 740.7;
+  localparam real         RATIO_MIN   = 2.0;
 
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
   localparam logic [1:0] TRANS_BUSY   = 2'b01;
@@ -24,12 +27,29 @@ module tb_ahb;
   logic clk     = 1'b0;
   logic rst_n   = 1'b0;
   logic hresetn = 1'b0;
-
-  always #1250ps hclk = !hclk;
+  real  hclk_ps;
+  real  clk_ps;
+  real  ratio_min;
 
   initial begin
-    #($urandom_range(740));
-    forever #370.35ps clk = !clk;
+    if (!$value$plusargs("hclk_ps=%f", hclk_ps)) begin
+      hclk_ps = HCLK_PS;
+    end
+    forever begin
+      #(hclk_ps / 2.0);
+      hclk = !hclk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("clk_ps=%f", clk_ps)) begin
+      clk_ps = CLK_PS;
+    end
+    #($urandom_range(int'(clk_ps)));
+    forever begin
+      #(clk_ps / 2.0);
+      clk = !clk;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -233,10 +253,15 @@ module tb_ahb;
 
   int errors = 0;
   int checks = 0;
+  int error_prints = 30;
+
+  initial begin
+    void'($value$plusargs("error_prints=%d", error_prints));
+  end
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 30) begin
+    if (errors <= error_prints) begin
       $display("ERROR at %0.3f ns: %s", $realtime / 1000.0, message);
     end
   endfunction
@@ -374,6 +399,19 @@ module tb_ahb;
   logic        hresetn_last = 1'b1;
   logic        started      = 1'b0;
 
+  // Core reset epochs, one more at every fall of rst_n
+  int          reset_epoch      = 0;
+  realtime     reset_fall_time  = -1.0;
+  realtime     reset_rise_time  = -1.0;
+  bit          handshake_open   = 1'b1;
+  bit          fresh_cleared    = 1'b0;
+  bit          ahb_reset_since  = 1'b0;
+  bit          extending        = 1'b0;
+  bit          seen_rose        = 1'b0;
+  int          sample_epoch [int];
+  bit          after_release [int];
+  int          first_accesses   = 0;
+
   assign hready = data_ours ? hreadyout : (data_other ? (other_wait == 0) : 1'b1);
 
   function automatic logic [42:0] access_key(bit write, logic [15:0] address, logic [31:0] data);
@@ -453,6 +491,7 @@ module tb_ahb;
           finished[data_transfer.id]     = 1'b1;
           result_resp[data_transfer.id]  = hresp;
           result_rdata[data_transfer.id] = hrdata;
+          check_reset_rules(data_transfer, hresp);
           if (data_transfer.expect_valid) begin
             check(hresp == data_transfer.expect_resp,
                   $sformatf("%s 0x%04h: response %0d, expected %0d",
@@ -477,7 +516,9 @@ module tb_ahb;
       other_wait    <= $urandom_range(3);
       hwdata        <= address_transfer.wdata;
       if (address_valid && address_transfer.slave && address_transfer.trans[1] && address_transfer.id >= 0) begin
-        start_time[address_transfer.id] = $realtime;
+        start_time[address_transfer.id]    = $realtime;
+        sample_epoch[address_transfer.id]  = reset_epoch;
+        after_release[address_transfer.id] = reset_rise_time >= 0 && $realtime <= reset_rise_time + 2.0 * hclk_ps;
         issued[access_key(address_transfer.write, address_transfer.addr, address_transfer.wdata)]++;
       end
 
@@ -591,6 +632,10 @@ module tb_ahb;
 
   int          performed [logic [42:0]];
   realtime     accept_time [logic [42:0]];
+  int          accept_epoch [logic [42:0]];
+  int          reply_epoch [logic [42:0]];
+  realtime     reply_time [logic [42:0]];
+  logic [42:0] reply_key = '0;
   realtime     core_reset_time = 0;
   int          accepted_total = 0;
   logic [2:0]  reinit_expect [$];
@@ -622,7 +667,9 @@ module tb_ahb;
         key = {u_ahb_cdc.held_write, u_ahb_cdc.held_addr, u_ahb_cdc.held_wdata};
         accepted_total++;
         performed[key]++;
-        accept_time[key] = $realtime;
+        accept_time[key]  = $realtime;
+        accept_epoch[key] = reset_epoch;
+        reply_key         = key;
         if (!issued.exists(key) || performed[key] > issued[key]) begin
           fail($sformatf("core took an access that was not made or was already taken: %s 0x%04h",
                          u_ahb_cdc.held_write ? "write" : "read", {u_ahb_cdc.held_addr, 2'b00}));
@@ -702,6 +749,114 @@ module tb_ahb;
         fail("configuration outputs differ from the performed writes");
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset rules at the port
+  // --------------------------------------------------------------------------
+
+  always @(negedge rst_n) begin
+    reset_epoch++;
+    reset_fall_time = $realtime;
+    handshake_open  = 1'b1;
+    extending       = !fresh_cleared;
+    fresh_cleared   = 1'b0;
+    ahb_reset_since = 1'b0;
+    seen_rose       = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    reset_rise_time = $realtime;
+  end
+
+  always @(negedge hresetn) begin
+    ahb_reset_since = 1'b1;
+  end
+
+  always @(posedge u_ahb_cdc.ack) begin
+    reply_epoch[reply_key] = reset_epoch;
+    reply_time[reply_key]  = $realtime;
+  end
+
+  always @(posedge u_ahb_cdc.ahb_seen) begin
+    seen_rose = 1'b1;
+  end
+
+  // The core may clear core_fresh only on a rise of ahb_seen after its last
+  // reset began. A rise just before a reset pulse can still be seen after
+  // it, so where the core had not cleared core_fresh since the reset before,
+  // any rise of the handshake under way counts.
+  always @(negedge u_ahb_cdc.core_fresh) begin
+    if (reset_epoch > 0 && !ahb_reset_since && !extending && !seen_rose) begin
+      fail($sformatf("core_fresh cleared on an ahb_seen answer from before the core reset at %0.3f ns",
+                     reset_fall_time / 1000.0));
+    end else begin
+      handshake_open = 1'b0;
+    end
+    fresh_cleared = 1'b1;
+  end
+
+  // An OKAY needs a reply from the core out of reset, given in the reset
+  // epoch in which the address phase was taken. An address phase taken after
+  // the last core reset began gets ERROR until that reset's handshake has
+  // ended, and one taken within two hclk cycles after a release gets ERROR.
+  // With an AHB reset since the last core reset the handshake is redone, so
+  // the handshake rule is left to the other checks there.
+  function automatic void check_reset_rules(transfer_t transfer, logic resp);
+    logic [42:0] key;
+    int          epoch;
+    if (!start_time.exists(transfer.id)) begin
+      return;
+    end
+    epoch = sample_epoch[transfer.id];
+    if (after_release[transfer.id]) begin
+      first_accesses++;
+      check(resp === 1'b1, $sformatf("%s 0x%04h in the first hclk cycle after a core reset answered OKAY",
+                                     transfer.write ? "write" : "read", transfer.addr));
+    end
+    if (resp !== 1'b0) begin
+      return;
+    end
+    key = access_key(transfer.write, transfer.addr, transfer.wdata);
+    if (!accept_epoch.exists(key) || !reply_epoch.exists(key) || reply_time[key] < start_time[transfer.id]) begin
+      fail($sformatf("OKAY for 0x%04h without a reply from the core", transfer.addr));
+    end else if (accept_epoch[key] != epoch || reply_epoch[key] != epoch) begin
+      fail($sformatf("OKAY for 0x%04h answered across a core reset: address phase in epoch %0d, taken in %0d, reply in %0d",
+                     transfer.addr, epoch, accept_epoch[key], reply_epoch[key]));
+    end else if (epoch == reset_epoch && handshake_open && !ahb_reset_since) begin
+      fail($sformatf("OKAY for 0x%04h before the handshake of the core reset at %0.3f ns ended",
+                     transfer.addr, reset_fall_time / 1000.0));
+    end
+  endfunction
+
+  // Nothing behind the port moves while the core is held in reset. The first
+  // reset edge is left out, because rst_n can fall at any point of the cycle
+  // before it.
+  logic                rst_before     = 1'b0;
+  logic                config_watch   = 1'b0;
+  logic [1304:0]       config_before;
+
+  function automatic logic [1304:0] config_now();
+    return {cfg_adapt, cfg_mu, cfg_delta, cfg_thr, cfg_ring};
+  endfunction
+
+  always @(posedge clk) begin
+    config_watch <= 1'b0;
+    if (rst_before === 1'b1 && rst === 1'b1) begin
+      check(cmd_valid !== 1'b1, "access performed in core reset");
+      check(!(krn_ahb_gnt && krn_ahb_we) && !(ctr_ahb_gnt && ctr_ahb_we), "memory window written in core reset");
+      check(!ev_kernel_write && !ev_reinit && !st_ssat_clear, "event raised in core reset");
+      config_watch <= 1'b1;
+    end
+    rst_before <= rst;
+  end
+
+  always @(negedge clk) begin
+    if (config_watch) begin
+      check(config_now() == config_before || config_now() == {1'b0, MU_RESET[27:0], DELTA_RESET[27:0], 1248'b0},
+            "configuration changed in core reset");
+    end
+    config_before = config_now();
   end
 
   function automatic void check_events_settled(string where);
@@ -1146,6 +1301,130 @@ module tb_ahb;
     model_reset();
   endtask
 
+  // Two core resets close together
+  bit traffic_on = 1'b0;
+
+  // Keeps an access waiting behind every transfer, so that an address phase
+  // is taken in every cycle in which the slave is ready.
+  task automatic keep_bus_busy();
+    while (traffic_on) begin
+      while (queue.size() < 2) begin
+        int          id;
+        logic [15:0] address;
+        case ($urandom_range(5))
+          0:       address = 16'h0000;
+          1:       address = 16'($urandom_range(8) * 4);
+          2:       address = 16'h0100 + 16'($urandom_range(63) * 4);
+          3:       address = 16'h1000 + 16'($urandom_range(511) * 4);
+          4:       address = 16'h2000 + 16'($urandom_range(63) * 4);
+          default: address = 16'h0010;
+        endcase
+        id = issue(1'($urandom), address, $urandom, 3'b010, 1'b0);
+      end
+      @(posedge hclk);
+    end
+  endtask
+
+  // Ends a core reset inside the last cycle of a transfer, so that the next
+  // address phase is taken at the first hclk edge after the release. With
+  // early set the release comes one cycle sooner, in the first cycle of an
+  // ERROR response, and the next address phase is the first whole hclk cycle
+  // after it.
+  task automatic release_on_bus(bit early);
+    int cycles = 0;
+    forever begin
+      @(posedge hclk);
+      #(hclk_ps / 10.0);
+      cycles++;
+      if (data_ours && data_transfer.id >= 0 && hreadyout === !early && (!early || hresp === 1'b1)) begin
+        break;
+      end
+      if (early && cycles > 20) begin
+        early = 1'b0;
+      end
+      if (cycles > 200) begin
+        fail("no transfer end to place a core reset release on");
+        break;
+      end
+    end
+    #($urandom_range(int'(hclk_ps * 0.8)));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_start();
+    rst_n           = 1'b0;
+    core_reset_time = $realtime;
+  endtask
+
+  task automatic test_double_reset();
+    for (int round = 0; round < 96; round++) begin
+      int separation;
+      int kind;
+      int first_before;
+      bit early;
+
+      separation   = 1 + round % 8;
+      kind         = (round / 8) % 3;
+      early        = 1'((round / 24) % 2);
+      first_before = first_accesses;
+      gap_percent  = 0;
+      traffic_on   = 1'b1;
+      fork
+        keep_bus_busy();
+      join_none
+      repeat ($urandom_range(2, 8)) @(posedge hclk);
+
+      // First reset: a pulse inside the last cycle of a transfer, a few
+      // cycles, or long enough for the hclk side to raise ahb_seen
+      if (kind == 0) begin
+        do begin
+          @(posedge hclk);
+          #(hclk_ps / 10.0);
+        end while (!(data_ours && data_transfer.id >= 0 && hreadyout === 1'b1));
+        #($urandom_range(int'(hclk_ps * 0.3)));
+        core_reset_start();
+        #(hclk_ps * 0.2);
+        rst_n = 1'b1;
+      end else begin
+        #($urandom_range(int'(clk_ps)));
+        core_reset_start();
+        if (kind == 1) begin
+          repeat ($urandom_range(1, 4)) @(posedge clk);
+        end else begin
+          repeat ($urandom_range(12, 16)) @(posedge hclk);
+        end
+        release_on_bus(early);
+      end
+
+      // rst_n is sampled high at exactly this many clk edges in between
+      repeat (separation) @(posedge clk);
+      #($urandom_range(1, int'(clk_ps * 0.9)));
+      core_reset_start();
+      repeat ($urandom_range(1, 3)) @(posedge clk);
+      release_on_bus(early);
+
+      for (int waited = 0; handshake_open; waited++) begin
+        @(posedge hclk);
+        if (waited > 200) begin
+          fail($sformatf("handshake of the second core reset never ended, round %0d", round));
+          break;
+        end
+      end
+      repeat ($urandom_range(4, 12)) @(posedge hclk);
+      traffic_on = 1'b0;
+      wait_all();
+      check(first_accesses - first_before >= 2,
+            $sformatf("round %0d: %0d accesses in the first hclk cycle after the two releases",
+                      round, first_accesses - first_before));
+    end
+    gap_percent = 20;
+    core_reset(2);
+    wait_ready("after the double reset test");
+    repeat (4) @(posedge clk);
+    check_events_settled("after the double reset test");
+    model_reset();
+  endtask
+
   // Both resets at random against random traffic
   task automatic test_reset_stress();
     for (int round = 0; round < 60; round++) begin
@@ -1197,10 +1476,35 @@ module tb_ahb;
     model_reset();
 
     repeat (3) @(posedge hclk);
+    if (!$value$plusargs("ratio_min=%f", ratio_min)) begin
+      ratio_min = RATIO_MIN;
+    end
+    $display("clocks: hclk %0.1f ps, clk %0.1f ps, ratio %0.3f, at least %0.3f",
+             hclk_ps, clk_ps, hclk_ps / clk_ps, ratio_min);
+    clock_ratio: assert (hclk_ps >= ratio_min * clk_ps * 0.999999)
+    else fail("hclk period below the clock period ratio of the crossing");
+    if (errors != 0) begin
+      finish_test();
+    end
+
     ahb_reset(2);
     #($urandom_range(3000));
     rst_n = 1'b1;
     wait_ready("after power-up");
+
+    // The reset tests alone, for runs at other clock periods
+    if ($test$plusargs("resets_only")) begin
+      $display("test: core reset during an access");
+      test_core_reset();
+      $display("test: AHB reset during an access");
+      test_ahb_reset();
+      $display("test: short core reset pulse");
+      test_short_reset();
+      $display("test: two core resets close together");
+      test_double_reset();
+      check_events_settled("at the end");
+      finish_test();
+    end
 
     $display("test: reset values");
     read_all_registers();
@@ -1221,6 +1525,8 @@ module tb_ahb;
     test_ahb_reset();
     $display("test: short core reset pulse");
     test_short_reset();
+    $display("test: two core resets close together");
+    test_double_reset();
     $display("test: both resets against random traffic");
     test_reset_stress();
     $display("test: registers after the resets");
