@@ -20,6 +20,13 @@ set tree_buffers        {BUFx12f_ASAP7_75t_L}
 set tree_sink_buffer    BUFx12f_ASAP7_75t_L
 set tree_cluster_size   24
 set tree_cluster_span   40
+set memory_drivers      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                         BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set memory_corner       slow
+set memory_tap_delay    {15 80}
+set memory_tap_count    4
+set memory_passes       2
 set port_spread_share   0.05
 set port_spread_least   30
 set port_spread_skip    {clk hclk rst_n scan_en}

@@ -13,16 +13,18 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the registers and
-# costs hold buffers on every memory input. Their clock pins are taken off before the tree and hung on
-# its register leaves after it.
+# costs hold buffers on every memory input. Their clock pins are taken off before the tree and get drivers
+# of their own on the register tree after it.
 set memory_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} continue
-        dict lappend memory_pins [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {![sta::is_clock $pin]} continue
+        dict lappend memory_pins [$inst getName] \
+            [list [[$iterm getMTerm] getName] [$net getName] [get_name [get_property $pin clocks]]]
         $iterm disconnect
     }
 }
@@ -38,106 +40,140 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -balance_levels {*}[hook_options clock_tree_synthesis]
 
 # ------------------------------------------------------------------------------
-# Memories on the register tree
+# Memory clock drivers
 # ------------------------------------------------------------------------------
 
-# Net at the head of the buffers and inverters above a leaf, or "" where the inverters are odd in number
-proc leaf_root {inst} {
-    set inverted 0
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [[lindex [input_iterms $inst] 0] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [expr {$inverted ? "" : [$net getName]}]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match INV* $master]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![string match BUF* $master]} {
-            return [expr {$inverted ? "" : [$net getName]}]
-        }
+# Each memory gets a driver of its own in the channel beside its clock pins, fed from a net of the register
+# tree. The net and the driver size are chosen by trial on the arrivals at SS, so that the memory pins land
+# on the mean register latency. A driver beside the nearest leaf left the matrix banks 23 to 28 ps late,
+# because its output wire crossed the halo and channel.
+
+# Clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock arrival at [get_full_name $pin]"
     }
-    return ""
+    return [expr {($early + $late) / 2}]
 }
 
-proc input_iterms {inst} {
+# Pin of a net nearest to a point, as {distance pin}
+proc nearest_pin {net x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        }
+    }
+    return $best
+}
+
+# Nets of the tree below a root, down to the registers and clock gates, whose pin nearest the driver is
+# early enough for a driver and its wire to fill the gap to the target. The nearest few are returned.
+proc tap_nets {root x y target} {
+    global memory_corner memory_tap_delay memory_tap_count
     set found {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend found $iterm
+    set pending [list [[ord::get_db_block] findNet $root]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lassign [nearest_pin $net $x $y] distance pin
+        set gap [expr {$target - [clock_arrival $pin $memory_corner]}]
+        if {$gap >= [lindex $memory_tap_delay 0] && $gap <= [lindex $memory_tap_delay 1]} {
+            lappend found [list $distance $net]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+                ![string match clkbuf_memory_* [$inst getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
         }
     }
-    return $found
+    set nearest [lrange [lsort -real -index 0 $found] 0 [expr {$memory_tap_count - 1}]]
+    return [lmap item $nearest {lindex $item 1}]
 }
 
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
+# Each tap net with each driver size, keeping the pair whose arrival at the memory pin is nearest the
+# target. Returns {error net size arrival}.
+proc balance_driver {driver pin taps target} {
+    global memory_drivers memory_corner
+    set input [$driver findITerm A]
+    set best ""
+    foreach net $taps {
+        $input connect $net
+        foreach size $memory_drivers {
+            replace_cell [get_cells [$driver getName]] $size
+            estimate_parasitics -placement
+            set arrival [clock_arrival $pin $memory_corner]
+            if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+                set best [list [expr {abs($arrival - $target)}] $net $size $arrival]
+            }
         }
+        $input disconnect
     }
-    return "NULL"
+    lassign $best error net size
+    $input connect $net
+    replace_cell [get_cells [$driver getName]] $size
+    estimate_parasitics -placement
+    return $best
 }
 
-# Buffers that drive register clock pins, with their root net and place
-set leaves {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} continue
-    set output [output_iterm $inst]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set drives_registers 0
-    foreach load [[$output getNet] getITerms] {
-        set load_master [[$load getInst] getMaster]
-        if {[$load_master isSequential] && ![string match ICG* [$load_master getName]] &&
-            [[$load getMTerm] getSigType] eq "CLOCK"} {
-            set drives_registers 1
-            break
-        }
-    }
-    if {!$drives_registers} continue
-    lassign [$inst getLocation] x y
-    lappend leaves [list $inst [leaf_root $inst] $x $y]
-}
-puts "cts: [llength $leaves] leaf buffers"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Each memory gets a buffer of its own in parallel with the nearest leaf of the same tree, placed beside
-# that leaf so both see the same input wire. Placed at the memory pin instead, the long input wire made
-# the bank clocks 27 ps later than the register mean at SS.
+# Drivers in the channel, at the edge that holds the pins
+set drivers {}
+set halo [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
 set index 0
 dict for {name pins} $memory_pins {
     set inst [$block findInst $name]
-    set root_net [lindex $pins 0 1]
-    set pin_box [[$inst findITerm [lindex $pins 0 0]] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf leaf_inst leaf_net x y
-        if {$leaf_net ne $root_net} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $leaf_inst $distance]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf of the tree on $root_net for $name"
-    }
-    set leaf_inst [lindex $best 0]
-    set buffer [odb::dbInst_create $block [$leaf_inst getMaster] clkbuf_memory_$index]
+    set box [$inst getBBox]
+    lassign [lindex $pins 0] pin_name root clock
+    set pin_box [[$inst findITerm $pin_name] getBBox]
+    set master [[ord::get_db] findMaster [lindex $memory_drivers 0]]
+    set driver [odb::dbInst_create $block $master clkbuf_memory_$index]
     set net [odb::dbNet_create $block clk_memory_$index]
     $net setSigType CLOCK
-    [lindex [input_iterms $buffer] 0] connect [[lindex [input_iterms $leaf_inst] 0] getNet]
-    [output_iterm $buffer] connect $net
+    [$driver findITerm Y] connect $net
     foreach pin $pins {
         [$inst findITerm [lindex $pin 0]] connect $net
     }
-    lassign [$leaf_inst getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %-48s on %-28s beside %s" $name [$buffer getName] [$leaf_inst getName]]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set x [expr {[$box xMin] - $halo - [[$driver getMaster] getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $driver setLocation $x [expr {$y - [[$driver getMaster] getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    dict set drivers $name [list $driver $root $clock [get_pins $name/$pin_name] $x $y]
     incr index
+}
+
+# Each pass balances every memory against the others as they stand, so that the load that each tap adds
+# to the register tree is in the target of the next pass.
+for {set pass 1} {$pass <= $memory_passes} {incr pass} {
+    set targets {}
+    dict for {name item} $drivers {
+        lassign $item driver root clock pin x y
+        if {![dict exists $targets $clock]} {
+            dict set targets $clock [mean [dict values [register_latencies $clock $memory_corner]]]
+        }
+        set target [dict get $targets $clock]
+        if {$pass > 1} {
+            [$driver findITerm A] disconnect
+            estimate_parasitics -placement
+        }
+        set taps [tap_nets $root $x $y $target]
+        if {![llength $taps]} {
+            error "cts: no net of the $root tree lies [join $memory_tap_delay { to }] ps ahead of $name"
+        }
+        lassign [balance_driver $driver $pin $taps $target] error net size arrival
+        puts [format "cts: pass %d %-44s %-20s from %-22s %+6.1f ps from %.1f" $pass $name $size \
+            [$net getName] [expr {$arrival - $target}] $target]
+    }
 }
 
 detailed_placement

@@ -2,10 +2,10 @@
 # ------------------------------------------------------------------------------
 # check_clocks.py : clock tree skew, slew and port spread
 # ------------------------------------------------------------------------------
-"""Hold the clock figures of the routed veq to the clock targets.
+"""Hold the clock figures of veq after the clock tree or routing to the clock targets.
 
-Reads one clock report per corner, as scripts/clock_report.tcl writes it. Exits 1 on a failed check and
-2 on a report or setting that cannot be read.
+Reads one clock report per corner, as scripts/clock_report.tcl writes it, on extracted parasitics or on
+placement estimates. Exits 1 on a failed check and 2 on a report or setting that cannot be read.
 """
 
 import argparse
@@ -35,7 +35,8 @@ def read_report(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"clock report: {error}")
-    report = {"corner": None, "periods": {}, "sinks": [], "ports": set(), "complete": False}
+    report = {"corner": None, "parasitics": None, "periods": {}, "sinks": [], "ports": set(),
+              "complete": False}
     for number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
@@ -43,6 +44,8 @@ def read_report(path):
         try:
             if words[0] == "corner" and len(words) == 2:
                 report["corner"] = words[1]
+            elif words[0] == "parasitics" and len(words) == 2 and words[1] in ("placement", "extracted"):
+                report["parasitics"] = words[1]
             elif words[0] == "period" and len(words) == 3:
                 report["periods"][words[1]] = float(words[2])
             elif words[0] == "sink" and len(words) == 7:
@@ -57,7 +60,7 @@ def read_report(path):
                 raise ValueError
         except ValueError:
             raise InputError(f"{path} line {number} unreadable: {line[:80]}")
-    if not report["complete"] or report["corner"] is None:
+    if not report["complete"] or report["corner"] is None or report["parasitics"] is None:
         raise InputError(f"{path}: report ends early")
     if not report["sinks"] or not report["ports"]:
         raise InputError(f"{path}: no clock sinks or no port registers")
@@ -146,6 +149,10 @@ def main():
         missing = [corner for corner in CORNERS if corner not in corners]
         if missing or len(set(corners)) != len(corners):
             raise InputError(f"corners {corners}, need each of {list(CORNERS)} once")
+        kinds = {report["parasitics"] for report in reports}
+        if len(kinds) != 1:
+            raise InputError(f"parasitics differ between corners: {sorted(kinds)}")
+        results.info("parasitics", kinds.pop())
         for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
             check_corner(results, report, SKEW_BOUND)
     except InputError as error:

@@ -19,9 +19,17 @@ read_db $database
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $spef
+
+# A database from before routing has no parasitics file and is judged on placement estimates.
+if {$spef eq "placement"} {
+    set_wire_values
+    estimate_parasitics -placement
+} else {
+    read_spef -corner $corner $spef
+}
 
 puts $output "corner $corner"
+puts $output "parasitics [expr {$spef eq "placement" ? "placement" : "extracted"}]"
 foreach clock [all_clocks] {
     puts $output [format "period %s %.1f" [get_name $clock] [get_property $clock period]]
 }
