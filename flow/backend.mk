@@ -20,7 +20,7 @@ cts:    $(FLOW_OUT)/4_cts.odb
 route:  $(FLOW_OUT)/5_route.odb
 finish: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.png
 gds:    $(FLOW_OUT)/final.gds
-views:  $(VIEW_OUT)/veq.lef
+views:  $(VIEW_OUT)/manifest.txt
 eco:    $(FLOW_OUT)/eco/final.odb $(FLOW_OUT)/eco/final.gds
 
 # Run one back-end stage: $(1) = script, $(2) = log name
@@ -49,7 +49,8 @@ $(BUILD)/stamps/gds.sha: $(FLOW_OUT)/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_OUT)/final.def flow/gds.py
 
 $(BUILD)/stamps/views.sha: $(FLOW_OUT)/final.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_OUT)/final.def constraints/func.sdc $(BACKEND_COMMON) flow/views.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_OUT)/final.def constraints/func.sdc constraints/shift.sdc \
+	    $(BACKEND_COMMON) flow/views.tcl
 
 $(BUILD)/stamps/eco.sha: $(FLOW_OUT)/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_OUT)/final.def constraints/func.sdc $(BACKEND_COMMON) flow/eco.tcl \
@@ -97,15 +98,70 @@ $(FLOW_OUT)/final.gds: $(BUILD)/stamps/gds.sha
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each timing model is written in a session of its own corner.
+VIEW_WORK      := $(FLOW_OUT)/views
+VIEW_MODES     := func shift
+VIEW_FILES     := veq.lef veq.gds veq.v veq_physical.v $(foreach mode,$(VIEW_MODES),veq_$(mode).sdc) \
+                  $(foreach corner,$(VIEW_CORNERS),veq_$(corner).lib veq_$(corner).spef)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/veq/report.json
+STA            ?= sta
+
+.PHONY: check-lef check-lef-blocked model-timing
+
+VIEW_ENV = VIEW_DIR=$(VIEW_OUT) VIEW_WORK=$(VIEW_WORK) $(BACKEND_ENV)
+
+# Each timing model is written in a session of its own corner, and each mode's constraints in one of their own.
 $(VIEW_OUT)/veq.lef: $(BUILD)/stamps/views.sha
-	mkdir -p $(VIEW_OUT)
+	mkdir -p $(VIEW_OUT) $(VIEW_WORK) $(FLOW_OUT)/logs
+	find $(VIEW_OUT) -maxdepth 1 -type f $(foreach name,$(VIEW_FILES) manifest.txt,! -name $(name)) -delete
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_OUT) $(BACKEND_ENV) $(PNR) flow/views.tcl \
-	        > $(FLOW_OUT)/logs/views_$$corner.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/views_$$corner.log; exit 1; }; \
+	    VIEW_STEP=model VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) flow/views.tcl > $(FLOW_OUT)/logs/views_$$corner.log 2>&1 \
+	        || { tail -30 $(FLOW_OUT)/logs/views_$$corner.log; exit 1; }; \
 	done
-	VIEW_DIR=$(VIEW_OUT) $(BACKEND_ENV) $(PNR) flow/views.tcl > $(FLOW_OUT)/logs/views.log 2>&1 \
+	for mode in $(VIEW_MODES); do \
+	    VIEW_STEP=mode VIEW_MODE=$$mode $(VIEW_ENV) $(PNR) flow/views.tcl > $(FLOW_OUT)/logs/views_$$mode.log 2>&1 \
+	        || { tail -30 $(FLOW_OUT)/logs/views_$$mode.log; exit 1; }; \
+	done
+	VIEW_STEP=abstract $(VIEW_ENV) $(PNR) flow/views.tcl > $(FLOW_OUT)/logs/views.log 2>&1 \
 	    || { tail -30 $(FLOW_OUT)/logs/views.log; exit 1; }
+
+$(VIEW_OUT)/veq.gds: $(FLOW_OUT)/final.gds
+	mkdir -p $(VIEW_OUT)
+	cp $< $@
+
+# The manifest is written afresh on every call, so that it names the present commit and sign-off run.
+$(VIEW_OUT)/manifest.txt: $(VIEW_OUT)/veq.lef $(VIEW_OUT)/veq.gds FORCE
+	$(PYTHON) scripts/manifest.py --views $(VIEW_OUT) --files $(VIEW_FILES) --signoff $(SIGNOFF_REPORT) \
+	    --source layout $(FLOW_OUT)/final.def --source gds $(VIEW_OUT)/veq.gds \
+	    $(foreach mode,$(VIEW_MODES),--source $(mode)-constraints constraints/$(mode).sdc) --out $@
+
+# ------------------------------------------------------------------------------
+# Abstract check and model comparison
+# ------------------------------------------------------------------------------
+
+LEF_CHECK   = $(PYTHON) scripts/check_lef.py --def $(FLOW_OUT)/final.def --gds $(VIEW_OUT)/veq.gds \
+                  --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+                  --specification doc/specification.rst --interface doc/interface.rst
+LEF_BAD_OUT = $(BUILD)/checks/lef
+MODEL_OUT   = $(BUILD)/checks/models
+
+check-lef: views
+	$(LEF_CHECK) --lef $(VIEW_OUT)/veq.lef
+
+# A copy of the built abstract with reserved M7 track 1410 (x = 90.256 um) obstructed must fail the check
+# on that track.
+check-lef-blocked: views
+	mkdir -p $(LEF_BAD_OUT)
+	awk '{ print } /^    LAYER M7 ;$$/ && !done { print "     RECT  90.24 0 90.272 119.88 ;"; done = 1 }' \
+	    $(VIEW_OUT)/veq.lef > $(LEF_BAD_OUT)/blocked.lef
+	$(LEF_CHECK) --lef $(LEF_BAD_OUT)/blocked.lef > $(LEF_BAD_OUT)/blocked.txt; status=$$?; \
+	    cat $(LEF_BAD_OUT)/blocked.txt; \
+	    test $$status -eq 1 && grep -q '^      track 1410 at x = 90.256 um' $(LEF_BAD_OUT)/blocked.txt \
+	    && echo "check-lef-blocked: the check fails on the blocked track, as it must"
+
+model-timing: views
+	$(PYTHON) scripts/model_timing.py --views $(VIEW_OUT) --model-sdc $(VIEW_WORK)/veq.model.sdc \
+	    --netlist $(VIEW_OUT)/veq.v --corners "$(VIEW_CORNERS)" --sta "$(STA) -no_init -threads $(THREADS) -exit" \
+	    --layout-timer "$(PNR)" --out $(MODEL_OUT)
 
 # ------------------------------------------------------------------------------
 # ECO
