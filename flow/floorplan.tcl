@@ -262,7 +262,8 @@ foreach group {htrans* hsize* haddr* hwdata*} {
 set bus_ports [concat $bus_ports {hreadyout hresp} [port_bits hrdata*]]
 put_pins $bus_ports north [expr {$middle_x + 4 * $pin_pitch_top}] $pin_pitch_top $pin_layer_top
 
-# South edge: scan_in and scan_out pairs spread west to east in bit order, scan_en at the middle
+# South edge: scan_in and scan_out pairs spread west to east in bit order, scan_en at the middle, which
+# lies halfway between scan_out[7] and scan_in[8]
 set chain_pitch [expr {$core_width / $scan_chain_count}]
 for {set i 0} {$i < $scan_chain_count} {incr i} {
     set x [expr {$core_x0 + ($i + 0.5) * $chain_pitch}]
@@ -271,7 +272,7 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     place_pin -pin_name scan_out\[$i\] -layer $pin_layer_top -location [list [expr {$x + $pin_pitch_scan / 2}] 0.0] \
         -force_to_die_boundary
 }
-place_pin -pin_name scan_en -layer $pin_layer_top -location [list [expr {$middle_x + $chain_pitch / 4}] 0.0] \
+place_pin -pin_name scan_en -layer $pin_layer_top -location [list $middle_x 0.0] \
     -force_to_die_boundary
 
 # ------------------------------------------------------------------------------
