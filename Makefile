@@ -99,7 +99,8 @@ signoff: gds views
 	done; \
 	test $$failed -eq 0
 
-CI_STEPS := model-test unit-test function synth place check-floorplan early finish layout-checks equiv-final
+CI_STEPS := model-test unit-test function synth place check-floorplan early finish layout-checks equiv-final \
+            check-lef check-lef-blocked
 
 ci:
 	@passed=0; failed=0; \

@@ -69,7 +69,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the bench with mutants and coverage, synthesis, the flow through routing, the floorplan check, early and layout sign-off checks, and the equivalence proof of the routed netlist |
+| `make ci` | the test command: model tests, unit benches, the bench with mutants and coverage, synthesis, the flow through routing, the floorplan check, early and layout sign-off checks, the equivalence proof of the routed netlist, and the abstract check with its failing case |
 | `make` | synthesis, layout to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/` |
 | `make signoff` | the whole sign-off run on the layout |
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks |
