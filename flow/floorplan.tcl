@@ -42,7 +42,6 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 
 set table_master  [$db findMaster $centroid_macro]
 set bank_master   [$db findMaster $matrix_macro]
@@ -71,20 +70,19 @@ if {abs($core_margin / 0.048 - round($core_margin / 0.048)) > 1e-6} {
 
 set table_rows  [expr {int(ceil($table_height / $row_height - 1e-6))}]
 set table_sites [expr {int(ceil($table_width / $site_width - 1e-6))}]
-set height_guess [expr {sqrt($core_target / $core_aspect)}]
-set rows_guess [expr {8 * round(($height_guess / $row_height - $table_rows) / 8.0) + $table_rows}]
-set best {}
-foreach rows [list [expr {$rows_guess - 8}] $rows_guess [expr {$rows_guess + 8}]] {
-    set height [expr {$rows * $row_height}]
-    set width_guess [expr {sqrt(($core_target / $height) * ($core_aspect * $height))}]
-    set width [expr {round($width_guess / $site_width) * $site_width}]
-    set error [expr {max(abs($width / $height / $core_aspect - 1.0),
-                         abs(($cell_area + $macro_area) / ($width * $height) / $core_utilization - 1.0))}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $width $height]
-    }
+
+# The outline was sized at the RTL freeze for the target utilization and aspect, and is kept since: the
+# die must not grow. The cell area may move the utilization within its tolerance only.
+if {($core_rows - $table_rows) % 8 != 0} {
+    error "floorplan: $core_rows rows break the 2.16 um macro step of the northern tables"
 }
-lassign $best fit_error core_width core_height
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > $utilization_margin} {
+    error [format "floorplan: utilization %.2f %% of the frozen core is off the %.0f %% target" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}]]
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin

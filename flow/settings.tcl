@@ -30,6 +30,9 @@ set kernel_macro        fakeram7_64x28
 
 set core_utilization    0.62
 set core_aspect         1.5
+set utilization_margin  0.01
+set core_rows           428
+set core_sites          3240
 set core_margin         2.16
 set macro_halo_x        1.08
 set macro_halo_y        1.08
