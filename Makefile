@@ -91,10 +91,15 @@ layout-checks: finish
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
 # The whole sign-off, then the project's own checks; every step runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run's figures. The views' manifest is written
+# again after the run, so that it names it.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
 	@failed=0; \
-	$(SIGNOFF) run signoff/veq.toml -j 4 --out $(BUILD)/signoff/veq || failed=1; \
-	for check in check-floorplan check-clocks scan-shift four-state four-state-netlist; do \
+	$(SIGNOFF) run signoff/veq.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/veq || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	for check in check-floorplan check-clocks check-lef scan-shift four-state four-state-netlist; do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
