@@ -31,9 +31,38 @@ Outline
 -------
 
 The abstract (``veq.lef``) is a block of 179.28 x 119.88 um with its origin at
-the lower left corner. It obstructs M1 to M9 over the whole die, except the
-reserved M7 tracks of section 3. All positions below are pin centers from the
-die's lower left corner in orientation N.
+the lower left corner. All positions below are pin centers from the die's lower
+left corner in orientation N. The abstract covers each metal layer as listed
+below (abstract of sign-off 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - layers
+     - abstract
+   * - M1 to M3, M6, M8
+     - obstructed over the whole die
+   * - M4, M5
+     - obstructed over the whole die except a notch at each signal pin. The
+       notch is as deep as the pin and keeps the wide-metal spacing on both
+       sides of it, so a router can enter the pin from outside the block.
+   * - M7
+     - each track that the block may use is obstructed on its own as a
+       minimum-width wire over the full height, and every reserved track is
+       left open (section 3)
+   * - M9
+     - no obstruction. The layer carries only the ``VDD`` and ``VSS`` pins,
+       16 straps each (section 4).
+
+The kit's technology LEF spaces obstructions by their drawn width
+(``USEMINSPACING OBS OFF``). One merged M7 obstruction would therefore count as
+wide metal and close the reserved tracks beside it to a router, which is why M7
+is obstructed track by track. ``make check-lef`` holds the built abstract to
+the port table of the Interface and to the pin edges, M7 reservation and power
+pins of the Specification. It also checks the layout against the abstract, so
+that no metal lies on a reserved track or outside a pin or an obstruction of
+its layer.
 
 Signal pins
 -----------
@@ -105,8 +134,10 @@ M4 pins are 0.084 um deep and 0.024 um wide, and M5 pins 0.024 um wide and
 
 Both clocks enter on the north edge, ``clk`` at x = 89.628 um and ``hclk`` at
 x = 91.548 um, 1.92 um apart, with ``rst_n`` and ``hresetn`` beside them. The
-SoC's clock routes reach both from the north. ``scan_en`` stands 0.048 um from
-``scan_in[8]`` on the south edge.
+SoC's clock routes reach both from the north. In the abstract of sign-off 2,
+``scan_en`` stands 0.048 um from ``scan_in[8]``, closer than the four tracks of
+the pin rule. The floorplan now places it at the middle of the south edge,
+halfway between ``scan_out[7]`` and ``scan_in[8]``.
 
 ADC Bus and Placement
 =====================
@@ -246,7 +277,7 @@ Frequencies
 -----------
 
 The block has two clocks, asynchronous to each other, as listed below. The
-crossing between them needs no phase relation, only the frequency ratio
+crossing between them needs no phase relation, only the least ``hclk`` period
 listed.
 
 .. list-table::
@@ -273,14 +304,19 @@ listed.
      - 22 ps setup, 8 ps hold
      - 22 ps setup, 8 ps hold
      - the SoC's clock jitter stays within it
-   * - frequency ratio of the crossing
-     - **[PLACEHOLDER: bound]**
-     - **[PLACEHOLDER: bound]**
-     - to be taken from the Specification, section 2.4
+   * - least ``hclk`` period
+     -
+     - 2 ``clk`` periods, 1.481 ns (675 MHz at most)
+     - Specification, section 2.4
    * - pin capacitance at SS
      - 6.74 fF
      - 12.84 fF
      - Liberty view ``veq_slow.lib``
+
+The bound comes from a request that an AHB reset drops, because the core can
+still take it up to four ``clk`` periods after the ``hclk`` edge that clears
+``req`` (three cycles and one crossing path delay), while the slave may load
+the next transfer's address and data two ``hclk`` cycles after that edge.
 
 Insertion delay
 ---------------
@@ -323,6 +359,14 @@ corner, and those at the AHB ports within 2 ps of the ``hclk`` mean. Each clock
 must run while its reset is asserted, because the block's registers take their
 reset synchronously.
 
+The nine SRAM clock pins hang on the ``clk`` register tree. Each memory has a
+driver of its own in its channel beside its clock pins, fed from a net of the
+register tree and sized so that the pins land on the register mean
+(Specification, section 10). The layout of sign-off 2 still drove each memory
+from a buffer beside the nearest leaf, which left the memory pins behind the
+register mean. The SRAM pins are internal and do not enter the insertion
+delays above.
+
 Resets
 ======
 
@@ -342,19 +386,35 @@ crossing needs no order between them.
      - release
    * - ``rst_n``
      - ``clk``
-     - asynchronous, active low, any length
+     - asynchronous, active low, at least six ``clk`` cycles at power-up and
+       any length after that
      - asynchronous, through a two-flop synchronizer
    * - ``hresetn``
      - ``hclk``
      - active low, seen at a rising edge of ``hclk``
      - synchronous to ``hclk``, as AMBA requires
 
+The power-up length lets the reset also end any kernel memory write burst that
+the unknown power-up state has started (Specification, section 2.2).
+
 After ``rst_n`` rises, the first two ``clk`` cycles still drop beats, and the
 first beat taken is the one presented in the third cycle. AHB accesses get
-ERROR until the reset handshake between the domains ends, within about 10
-``hclk`` cycles after ``rst_n`` rises, and software polls ID until it reads
-0x56455101. The SRAMs keep their contents over every reset, so software writes
-the centroid and kernel windows of each context before its first frame.
+ERROR until the reset handshake between the domains ends, and software polls ID
+until it reads 0x56455101. The SRAMs keep their contents over every reset, so
+software writes the centroid and kernel windows of each context before its
+first frame. The AHB timing after each reset is listed below (Interface,
+section 9.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - item
+     - value
+   * - end of the reset handshake after ``rst_n`` rises, ``hclk`` at 400 MHz
+     - about 9 and at most 18 ``hclk`` cycles
+   * - extra wait states of the first access after ``hresetn`` rises
+     - up to three, and more while the core ends an abandoned access
 
 Reset of one domain
 -------------------
@@ -377,12 +437,15 @@ that each reset clears in the Specification, sections 2.2 and 2.3.
      - sees no output beat until a new beat has passed the pipeline, and
        zero symbols until the first accepted frame start. An access in flight
        ends with ERROR, or OKAY if its answer had already crossed.
+   * - second ``rst_n`` during the handshake or just after it
+     - starts a new handshake
+     - sees ERROR on every access until the new handshake ends
    * - ``hresetn`` alone
-     - clears the slave's transfer state only. The core, its registers and
-       the streams run on.
+     - clears the slave's transfer state and the ``hclk`` half of the
+       crossing. The core, its registers and the streams run on.
      - abandons the access in flight, which the core performs once or not at
-       all. The first access after the reset is served normally, with extra
-       wait states while the core ends the abandoned one.
+       all. The first access after the reset is served normally, with the
+       extra wait states listed above.
    * - both together
      - each domain resets
      - accesses get ERROR until the handshake ends after both resets

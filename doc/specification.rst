@@ -22,14 +22,17 @@ centroid tables, kernels and the RLS settings are written over an AHB-Lite
 slave on a second clock, asynchronous to the core clock.
 
 The block is one flat ASAP7 macro, with the level and its top module both
-named ``veq``. It runs at 1.35 GHz and holds about 85,000 cells and nine SRAM
-macros. Because the block is a single level, its own timing is the flat
-timing. The SoC carries two instances, one for each receive carrier.
+named ``veq``. It runs at 1.35 GHz and holds nine SRAM macros and 65,323
+synthesized standard cells (sign-off 2), against about 85,000 planned (section
+12.1). Because the block is a single level, its own timing is the flat timing.
+The SoC carries two instances, one for each receive carrier.
 
 The size parameter ``LANES`` is the number of symbols in a beat. The delivered
 configuration is ``LANES = 2``, and the widths and figures in this document are
-given for it. The accepted range is 1 to 2, but the one-lane configuration is
-not built yet.
+given for it. The accepted range is 1 to 2. The one-lane configuration passes
+the model, the block testbench runs and synthesis, with 48,159 synthesized
+standard cells (run record "One Lane: Model, Block Testbench and Synthesis").
+It has not been laid out.
 
 The units of the block are listed in the following table.
 
@@ -1215,11 +1218,16 @@ below.
      - output stream, arranged by band in the same way
    * - north
      - M5
-     - AHB pins with ``hclk`` and ``hresetn`` over the AHB slave in the west
-       part of the edge, and ``clk`` and ``rst_n`` at the middle of the edge
+     - ``clk`` at the middle of the edge with ``rst_n`` 1.92 um west of it,
+       and the AHB pins east of the middle from 1.92 um east of ``clk``,
+       ``hclk`` and ``hresetn`` first (in sign-off 2, ``rst_n`` at
+       x = 87.7 um, ``clk`` at 89.6 um and the AHB pins from 91.5 to
+       135.2 um)
    * - south
      - M5
-     - ``scan_en``, ``scan_in`` and ``scan_out``
+     - ``scan_in`` and ``scan_out`` in pairs spread west to east in bit
+       order, and ``scan_en`` at the middle of the edge, between
+       ``scan_out[7]`` and ``scan_in[8]``
 
 Layers and the M7 reservation
 -----------------------------
@@ -1299,9 +1307,18 @@ Clocking
 ``clk`` enters at the middle of the north edge and drives one buffered tree
 built with a skew bound of 30 ps at the slow corner. The SRAM clock pins
 (``clk``, and ``rclk`` and ``wclk`` of the banks, which share one net) are
-sinks of that register tree, with no separate macro tree. Each hangs on a
-buffer of its own beside the nearest leaf buffer. Clock wires are estimated on
-M5 before routing.
+taken off the clock net before the tree is built, so that the tree builder
+gives them no macro tree of their own. Clock wires are estimated on M5 before
+routing.
+
+After the tree, each memory gets a clock driver of its own in its channel,
+beside its clock pins and just outside the halo. Its input is tapped from one
+of the four register-tree nets nearest the driver whose arrival at SS lies 15
+to 80 ps ahead of the mean register latency. The net and one of twelve LVT
+buffer sizes are chosen by trial on the SS arrivals with placement estimates,
+so that the memory pins land nearest the register mean. A second pass repeats
+the choice with every driver in place, because the tap wires load the register
+tree and move its mean.
 
 The datapath clock gates (``veq_clock_gate``, an ``ICGx1`` cell) sit inside
 the tree, one for each stage register group of a unit and lane. Their enable
@@ -1354,11 +1371,32 @@ SRAM budgets from them.
      - 48.2 to 94.8
      - 39.3 to 76.7
 
-The centroid tables lag the register mean by 7 to 10 ps at SS, the kernel
-memory by 12 ps and the matrix banks by 20 to 27 ps, because each bank's
-nearest leaf stands across its halo and channel. The register tree alone
-spreads about 18 ps at SS, and with the SRAM clock pins about 33 ps, which
-misses the 30 ps bound. That miss is open.
+Sign-off 2 was built before the memory drivers, with each memory on a buffer
+beside the nearest leaf buffer. Its centroid tables lag the register mean by 7
+to 10 ps at SS, the kernel memory by 12 ps and the matrix banks by 20 to 27 ps,
+because each bank's nearest leaf stands across its halo and channel. The two
+ways of clocking the memories are compared below on routed layouts at SS (run
+record "Clock Tree: SRAM Clock Pins Against the Skew Bound").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - layout
+     - memory pins from the register mean (ps)
+     - ``clk`` skew (ps)
+     - registers alone (ps)
+   * - buffer beside the nearest leaf, on the placement of sign-off 2
+     - +6.8 to +26.8
+     - 32.9
+     - 17.8
+   * - memory drivers (route 5)
+     - -8.1 to +4.5
+     - 18.4
+     - 18.2
+
+With the memory drivers the skew meets the 30 ps bound at all three corners.
+The whole sign-off has not yet run on a layout with them.
 
 Scan
 ====
@@ -1651,7 +1689,11 @@ compares the output stream with the expected beats. Its runs are listed below.
    * - ``+test=core_reset``
      - core reset alone in mid-traffic with a frame start and a register
        write in flight, an access in the first ``hclk`` cycle after the reset
-       ends, and a short reset pulse
+       ends, and a short reset pulse. The run ends with 80 double core
+       resets, 1 to 8 ``clk`` cycles apart, under ID reads in every address
+       phase. No read may be answered OKAY in core reset or in the first
+       ``hclk`` cycle after a release, and each reset must get a handshake
+       of its own.
    * - ``+test=ahb_reset``
      - AHB reset alone in mid-traffic with an access in flight, and an access
        in the first ``hclk`` cycle after the reset ends
@@ -1670,11 +1712,19 @@ compares the output stream with the expected beats. Its runs are listed below.
      - step size 2.0 with renormalization, a negative diagonal that clamps
        gamma, the largest diagonal that saturates S, and STATUS cleared by
        writing 1
+   * - ``burst_reset``
+     - a core reset in each cycle of a publication's kernel memory write
+       burst and in the cycle after it, each followed by a frame start of the
+       published context, with the kernel read back over the AHB (run after
+       ``+test=rls_limits`` as ``+then=burst_reset``)
 
 The twelve runs of the sign-off configuration repeat some cases under extra
 idle cycles (``+idle=N``) and idle gaps after every sampled symbol
 (``+sample_gaps``), which the testbench inserts without changing the
-expected output.
+expected output. With ``+then=CASE`` a run closes its first case, resets the
+core and runs the named case. ``+hclk_ns=T`` sets the ``hclk`` period (2.5 ns
+by default), and the testbench asserts at the start that it is at least
+``+ratio_min`` ``clk`` periods (2.0 by default, the bound of section 2.4).
 
 Every run prints ``FIGURE latency_cycles`` with the largest latency it saw in
 enabled cycles. The workload run also prints ``FIGURE symbols_per_cycle``,
@@ -1682,7 +1732,11 @@ measured at the ports over the sustained part, and ``FIGURE
 update_interval_cycles``, read from PUB_MAX_INTERVAL over the AHB at its end.
 The sign-off limits hold the symbols per cycle to at least 2.0, the update
 interval to at most 192 cycles and the latency to at most 20 enabled cycles.
-The AHB slave and the crossing also have a unit bench.
+The AHB slave and the crossing also have a unit bench. It asserts the same
+clock ratio, and runs with the RTL synchronizers and with a model that takes a
+new level one cycle late at random. Its reset tests, among them 96 rounds of
+two close core resets, run at 400 MHz and 1.35 GHz and again with ``hclk`` at
+the bound.
 
 Checks and sign-off
 -------------------
@@ -1698,8 +1752,10 @@ own scripts cover the following.
 * A floorplan check on the placed design for utilization, outline ratio,
   halos, pin sides, macro positions and orientations, the M7 reservation,
   routing layers, the SLVT share and scan chains.
-* A clock check of skew, port-register spread and sink slew on the routed
-  design.
+* A clock check of skew, port-register spread and sink slew after the clock
+  tree, on placement estimates, and on the routed design.
+* A check of the abstract against the port table, the pin edges, the M7
+  reservation, the power pins and the layout.
 
 The Rangeley-VEQ Verification document describes these checks and the
 inputs on which each was seen to fail.

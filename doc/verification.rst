@@ -79,9 +79,12 @@ document is named.
      - The slave's wait flag is stuck at 1, so any ``access_done`` from the
        crossing completes a transfer.
      - The crossing raises ``access_done`` only for the transfer in its data
-       phase, once, at the end of the handshake or when a core reset abandons
-       it (section 2.4). The slave's wait flag is set in exactly those
-       cycles, so completion, response and read data are unchanged.
+       phase, once, at the end of the handshake or when the reset handshake
+       refuses or abandons it (section 2.4). The slave's start or wait flag
+       is set in every such cycle. An AHB reset clears the slave and the
+       ``hclk`` half of the crossing at the same edge, so no ``access_done``
+       outlives its transfer. Completion, response and read data are
+       therefore unchanged.
    * - 92, control
      - ``veq_window.sv`` line 32, clock gate enable
      - The window's clock gate is no longer forced open during the core
@@ -127,13 +130,91 @@ document is named.
        and an update about 170, and a core reset stops the divider, so the
        two never meet.
 
+Reset and Clock-Ratio Checks
+============================
+
+The block testbench and the AHB unit bench check the reset behaviour and the
+clock ratio of the crossing (Specification, sections 2.2 to 2.4 and 7.7). The
+current RTL passes every check below, and each was seen to fail on the input
+listed. The block testbench was built with the RTL files of commit ``6966ac0``
+in place of ``rtl/``, and with its own files and vectors unchanged. It prints
+``BENCH FAIL`` with its error count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - check
+     - input
+     - result
+     - to reproduce
+   * - ``burst_reset`` case, block testbench
+     - RTL of ``6966ac0``, in which a core reset stops the kernel write burst
+       of a publication
+     - 2283 errors. The outputs differ from the model from output 2759 on,
+       and kernel words read back wrong.
+     - ``+test=rls_limits +seed=13 +then=burst_reset``
+   * - double core resets, block testbench
+     - RTL of ``6966ac0``, whose core takes a level of ``ahb_seen`` left from
+       the handshake before as the answer to a new reset
+     - 1 error with ``+seed=5`` and 5 with ``+idle=15 +seed=9``, each an ID
+       read in the first ``hclk`` cycle after a release answered OKAY
+     - ``+test=core_reset +seed=5``, ``+test=core_reset +idle=15 +seed=9``
+   * - clock ratio, block testbench
+     - ``hclk`` period of 1.4 ns, 1.89 ``clk`` periods
+     - 1 error at 0.05 ns, before any output
+     - any run with ``+hclk_ns=1.4``
+   * - clock ratio, unit bench
+     - ``hclk`` period of 1407.3 ps, 95% of the bound
+     - the assertion fails and the bench stops
+     - ``make -C tests/unit/ahb ratio-fail``
+   * - reset checks, unit bench
+     - six faulty copies of the RTL of ``6966ac0``, listed below
+     - each fails with the messages that ``tests/unit/ahb/faults.py`` names
+       for it
+     - ``make -C tests/unit/ahb reset-faults``
+
+The faulty copies of the unit bench are listed below with the error count of
+each run. The first is that revision as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - fault
+     - change
+     - errors
+   * - ``handshake_reused``
+     - none. A second close core reset is answered by the handshake of the
+       first, and accesses before the second handshake ends get OKAY.
+     - 640
+   * - ``accept_in_reset``
+     - the core takes a request while ``core_fresh`` is set and while it is
+       in reset
+     - 1717
+   * - ``window_in_reset``
+     - the event and kernel window request registers are not cleared in core
+       reset
+     - 1098
+   * - ``config_reset_value``
+     - MU resets to 0x4000001
+     - 1
+   * - ``abandon_okay``
+     - refused and abandoned accesses end with OKAY
+     - 2976
+   * - ``request_kept``
+     - ``req`` stays up across a core reset, and the reset handshake ignores
+       it
+     - 1059
+
 Own Checks
 ==========
 
-Three checks of section 13.4 of the Rangeley-VEQ Specification lie outside
-the sign-off command and are run by make targets of their own. Each copies the
-routed files it reads into ``build/checks`` first, because a layout run can
-rewrite them at any time. The targets are listed below.
+Four checks of section 13.4 of the Rangeley-VEQ Specification lie outside the
+sign-off command and are run by make targets of their own. The scan, four-state
+and clock checks copy the routed files they read into ``build/checks`` first,
+because a layout run can rewrite them at any time. The targets are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +240,17 @@ rewrite them at any time. The targets are listed below.
      - ``scripts/clock_report.tcl`` in the layout tool at three corners, then
        ``scripts/check_clocks.py``
      - 9 s
-     - fail, ``clk`` skew
+     - pass on route 5, fail on sign-off 2 (``clk`` skew)
+   * - ``check-lef``
+     - ``scripts/check_lef.py`` on the abstract, with the routed DEF and the
+       GDS
+     - 18 s
+     - pass
+   * - ``check-lef-blocked``
+     - the same check on a copy of the abstract with one reserved M7 track
+       obstructed
+     - 18 s
+     - fail on that track, as required
 
 A check that cannot read its input, or whose tool does not finish, fails.
 
@@ -289,11 +380,15 @@ each sink and holds the figures to the limits below.
      - reported only
      - all three
 
-The current routed design gives the figures below, in ps. The skew of
-``clk`` fails at every corner. Its registers alone lie within 19.6 ps at the
-slow corner, and the read clocks of the matrix banks arrive up to 27 ps after
-the register mean, which also exceeds the 30 ps bound of section 10 of the
-Rangeley-VEQ Specification at the slow corner.
+The report script also reads the database of the clock tree stage
+(``4_cts.odb``). With ``CLOCK_SPEF=placement`` in place of a parasitics file
+it times the tree on placement estimates, and each report names the parasitics
+it used. The check fails with exit 2 when the three reports differ in that.
+
+The first routed layout gave the figures below, in ps. The skew of ``clk``
+failed at the slow corner, because the read clocks of the matrix banks arrived
+up to 27 ps after the register mean, while the registers alone lay within
+19.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +437,41 @@ Rangeley-VEQ Specification at the slow corner.
      - 1.5
      -
 
+The ``clk`` skew of the first flow and of the memory drivers of route 5 is
+listed below in ps, after the tree and routed (run record "Clock Tree: SRAM
+Clock Pins Against the Skew Bound"). The first flow is the one of sign-off 2,
+with each memory on a buffer beside the nearest leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - layout
+     - SS
+     - TT
+     - FF
+     - check
+   * - first flow, after the tree
+     - 37.8
+     - 35.3
+     - 34.8
+     - 4 failures
+   * - route 5, after the tree
+     - 17.7
+     - 16.6
+     - 17.2
+     - pass
+   * - first flow, routed, on the placement of sign-off 2
+     - 32.9
+     - 27.8
+     - 26.2
+     - fail at SS
+   * - route 5, routed
+     - 18.4
+     - 20.1
+     - 22.0
+     - pass
+
 The check was seen to fail on the inputs below.
 
 .. list-table::
@@ -360,3 +490,54 @@ The check was seen to fail on the inputs below.
      - cannot read, exit 2
    * - report script run at an unknown corner
      - the layout tool exits with 1 and the target stops
+   * - ``4_cts.odb`` of the first flow, with ``CLOCK_SPEF=placement``
+     - 4 failures, the ``clk`` skew at all three corners among them, exit 1
+
+Abstract
+--------
+
+``make check-lef`` reads the abstract from the hand-off views, the routed DEF
+for the die and the supply pins, the GDS, and the kit's technology LEF and
+KLayout layer map. It takes the port table of the Rangeley-VEQ Interface and
+the pin edges, the M7 reservation and the power pins of the Specification
+(section 9) from the documents themselves, and holds the abstract to the rules
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - rule
+     - requirement
+   * - macro
+     - one macro of class BLOCK, exactly the die, origin at 0, 0
+   * - ports
+     - every port of the port table a pin on its edge and that edge's layer,
+       with its direction, and no other signal pin
+   * - pin access
+     - no obstruction over a signal pin or nearer to its sides than the
+       spacing that the obstruction's width asks
+   * - supply
+     - ``VDD`` and ``VSS`` on the power pin layer with their use, clear of
+       obstructions
+   * - reservation
+     - every reserved M7 track open from the bottom of the block to the top,
+       with the spacing that each nearby shape's width asks
+   * - layout tracks
+     - no M7 metal of the GDS within a reserved track's spacing
+   * - layout cover
+     - all metal of the GDS under a pin or an obstruction of its layer
+   * - layout pins
+     - every pin shape drawn in metal
+
+On the abstract built from the layout of sign-off 2 all eight rules hold. The
+check exits with 1 when a rule fails and with 2 when an input or a document
+section cannot be read. ``make check-lef-blocked`` adds an obstruction over
+reserved track 1410 (x = 90.256 um) to a copy of the built abstract and
+requires the check to fail on that track. It reports the following.
+
+.. code-block:: text
+
+   FAIL  reservation: 1 problem(s)
+         track 1410 at x = 90.256 um: M7 shape [90.24, 0.0, 90.272, 119.88] is over the wire, 0.032 um needed
+   check_lef: FAIL, 7 of 8 rules held

@@ -5,8 +5,9 @@
 Runs
 ====
 
-Each run below was made on the full design at ``LANES = 2``. Slack is at SS for
-setup and at FF for hold, with 5% derates. Synthesis figures are synthesis's own
+Each run below was made on the full design at ``LANES = 2``, except the
+one-lane synthesis of the ``lanes-1`` record. Slack is at SS for setup and at
+FF for hold, with 5% derates. Synthesis figures are synthesis's own
 estimate of the built layout, which adds wires, the clock tree and port buffers
 to the netlist's timing. Placement figures come from the flow's timing after
 placement repair with ideal clocks. Routed figures come from the sign-off
@@ -31,6 +32,9 @@ clock tree variants       routed       see rec.  0        see rec. 0        0   
 route 3                   routed       +23.8     0        +18.2    0        0        n/a        signoff-1
 route 4 (denser grid)     routed       +18.9     0        +15.9    0        0        n/a        ir-drop
 sign-off 2 (whole)        sign-off     +24.8     0        +15.4    0        0        11,165     signoff-2
+synthesis LANES = 1       synthesis    -1        n/a      n/a      n/a      n/a      8,754      lanes-1
+synthesis LANES = 2       synthesis    -21       n/a      n/a      n/a      n/a      11,929     lanes-1
+route 5 (memory drivers)  routed       +26.4     0        +14.9    n/a      n/a      n/a        clock-skew
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -39,7 +43,20 @@ final timing. Sign-off 2 ran on route 4. ``runs/signoff.csv`` holds its main
 figures. It is written by the sign-off command's ``--record`` option and must
 not be edited by hand.
 
+The two synthesis runs of the ``lanes-1`` record were made on the tree of
+commit ``6966ac0``, one at each size, and the one-lane netlist was not laid
+out. Route 5 is the layout of the clock tree record, built again from the
+placement of sign-off 2 with a clock driver of its own for each SRAM. Its
+figures come from the sign-off command's slack check, without a whole run, and
+its overflow and router DRC were not recorded. Its hold figure is that of
+shift mode, because the ports of the ``hclk`` scan chain are now timed against
+``hclk``, and in functional mode its hold slack at FF is +16.3 ps.
+
 The ``enable-paths`` record adds no run. It times the layout of sign-off 2 again
 from that run's own netlist, parasitics and constraints, to show the enable and
 kernel-swap endpoints against the constraints' exceptions, and gives the clock
 arrivals from which the specification's budgets are derived.
+
+The ``timing-models`` record adds no run either. It compares the Liberty model
+of each corner, written from the layout of sign-off 2, with flat timing of that
+layout at the block's ports.
