@@ -15,7 +15,7 @@ include tools/tools.mk
 -include flow/backend.mk
 
 .PHONY: all synth model-test unit-test cases bench function early layout-checks equiv equiv-final signoff ci clean FORCE
-.PHONY: four-state four-state-netlist scan-shift check-clocks
+.PHONY: four-state four-state-netlist scan-shift check-clocks check-clocks-cts
 
 all: gds views
 
@@ -151,3 +151,13 @@ check-clocks:
 	$(call run_clock_report,fast,$(CLOCK_OUT)/final.odb,$(CLOCK_OUT)/final.fast.spef,$(CLOCK_OUT)/fast.txt)
 	$(PYTHON) scripts/check_clocks.py \
 	    $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/typical.txt $(CLOCK_OUT)/fast.txt
+
+# The same check on the clock-tree stage, with placement parasitics, to judge a tree before routing
+check-clocks-cts: $(FLOW_OUT)/4_cts.odb
+	rm -rf $(CLOCK_OUT)-cts && mkdir -p $(CLOCK_OUT)-cts
+	cp $(FLOW_OUT)/4_cts.odb $(CLOCK_OUT)-cts/
+	$(call run_clock_report,slow,$(CLOCK_OUT)-cts/4_cts.odb,placement,$(CLOCK_OUT)-cts/slow.txt)
+	$(call run_clock_report,typical,$(CLOCK_OUT)-cts/4_cts.odb,placement,$(CLOCK_OUT)-cts/typical.txt)
+	$(call run_clock_report,fast,$(CLOCK_OUT)-cts/4_cts.odb,placement,$(CLOCK_OUT)-cts/fast.txt)
+	$(PYTHON) scripts/check_clocks.py \
+	    $(CLOCK_OUT)-cts/slow.txt $(CLOCK_OUT)-cts/typical.txt $(CLOCK_OUT)-cts/fast.txt

@@ -27,6 +27,8 @@ set memory_corner       slow
 set memory_tap_delay    {15 80}
 set memory_tap_count    4
 set memory_passes       2
+# Slew at SS; the tree's 60 ps bound applies at TT, where the memory pins see about two thirds of it
+set memory_slew_max     75
 set port_spread_share   0.05
 set port_spread_least   30
 set port_spread_skip    {clk hclk rst_n scan_en}

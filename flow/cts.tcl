@@ -96,28 +96,49 @@ proc tap_nets {root x y target} {
 }
 
 # Each tap net with each driver size, keeping the pair whose arrival at the memory pin is nearest the
-# target. Returns {error net size arrival}.
+# target among those whose slew at the memory's clock pins stays within memory_slew_max. Without such a
+# pair, the one with the sharpest edge is kept. Returns {error net size arrival slew}.
 proc balance_driver {driver pin taps target} {
-    global memory_drivers memory_corner
+    global memory_drivers memory_corner memory_slew_max
     set input [$driver findITerm A]
     set best ""
+    set sharpest ""
     foreach net $taps {
         $input connect $net
         foreach size $memory_drivers {
             replace_cell [get_cells [$driver getName]] $size
             estimate_parasitics -placement
             set arrival [clock_arrival $pin $memory_corner]
-            if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
-                set best [list [expr {abs($arrival - $target)}] $net $size $arrival]
+            set slew [memory_slew $driver]
+            set candidate [list [expr {abs($arrival - $target)}] $net $size $arrival $slew]
+            if {$slew <= $memory_slew_max && ($best eq "" || [lindex $candidate 0] < [lindex $best 0])} {
+                set best $candidate
+            }
+            if {$sharpest eq "" || $slew < [lindex $sharpest 4]} {
+                set sharpest $candidate
             }
         }
         $input disconnect
+    }
+    if {$best eq ""} {
+        set best $sharpest
     }
     lassign $best error net size
     $input connect $net
     replace_cell [get_cells [$driver getName]] $size
     estimate_parasitics -placement
     return $best
+}
+
+# Largest slew at the clock pins that a memory driver feeds
+proc memory_slew {driver} {
+    set slew 0.0
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
 }
 
 set_propagated_clock [all_clocks]
@@ -170,9 +191,9 @@ for {set pass 1} {$pass <= $memory_passes} {incr pass} {
         if {![llength $taps]} {
             error "cts: no net of the $root tree lies [join $memory_tap_delay { to }] ps ahead of $name"
         }
-        lassign [balance_driver $driver $pin $taps $target] error net size arrival
-        puts [format "cts: pass %d %-44s %-20s from %-22s %+6.1f ps from %.1f" $pass $name $size \
-            [$net getName] [expr {$arrival - $target}] $target]
+        lassign [balance_driver $driver $pin $taps $target] error net size arrival slew
+        puts [format "cts: pass %d %-44s %-20s from %-22s %+6.1f ps from %.1f, slew %.1f ps" $pass $name \
+            $size [$net getName] [expr {$arrival - $target}] $target $slew]
     }
 }
 
