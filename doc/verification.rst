@@ -334,13 +334,19 @@ on the RTL at a ``clk`` period of 0.7407 ns. The testbench holds ``scan_en``
 at 0 and asserts on every falling clock edge after its reset hand-over that
 ``m_axis_tvalid``, ``hreadyout`` and ``hresp`` are not unknown. The simulator
 exits with 0 when the testbench fails, so the target requires the testbench's
-own pass line and no fail line. The run checks 2509 outputs and 242 AHB
-accesses and passes.
+own pass line and no fail line. The run checks 2509 outputs and 961 AHB
+accesses (624 of them answered with ERROR) and passes.
 
 ``make four-state-netlist`` runs the same test on ``build/flow/final.v`` with
 the cell models of the scan shift. It passes with the same counts. Its timing
 is zero-delay apart from the 10 ps at the register outputs, so it shows the
-reset behaviour of the gates and not their timing.
+reset behaviour of the gates and not their timing. The testbench reads the
+slave's outputs no sooner than 100 ps after an ``hclk`` edge: the ID stream of
+the double-reset case first read them 10 ps after the edge, exactly at the
+register output delay, and on the netlist took the ``hreadyout`` of the cycle
+before for a completed read (``ID read answered OKAY`` at 7901.673 ns, then the
+stream lost step with the slave). The RTL run, in which outputs change at the
+edge, could not show it.
 
 The check was seen to fail on a copy of the RTL in which the AHB slave's
 ``hresp`` register had lost its reset. The testbench reported ``hresp is
