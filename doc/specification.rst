@@ -22,8 +22,8 @@ centroid tables, kernels and the RLS settings are written over an AHB-Lite
 slave on a second clock, asynchronous to the core clock.
 
 The block is one flat ASAP7 macro, with the level and its top module both
-named ``veq``. It runs at 1.35 GHz and holds nine SRAM macros and 65,323
-synthesized standard cells (sign-off 2), against about 85,000 planned (section
+named ``veq``. It runs at 1.35 GHz and holds nine SRAM macros and 66,214
+synthesized standard cells (sign-off 3), against about 85,000 planned (section
 12.1). Because the block is a single level, its own timing is the flat timing.
 The SoC carries two instances, one for each receive carrier.
 
@@ -1220,7 +1220,7 @@ below.
      - M5
      - ``clk`` at the middle of the edge with ``rst_n`` 1.92 um west of it,
        and the AHB pins east of the middle from 1.92 um east of ``clk``,
-       ``hclk`` and ``hresetn`` first (in sign-off 2, ``rst_n`` at
+       ``hclk`` and ``hresetn`` first (in sign-off 3, ``rst_n`` at
        x = 87.7 um, ``clk`` at 89.6 um and the AHB pins from 91.5 to
        135.2 um)
    * - south
@@ -1331,7 +1331,7 @@ before the clock at the registers behind it.
 slave, with the same skew bound. The two flops of each synchronizer are placed
 next to each other with no logic between them.
 
-The routed trees of sign-off 2 give the clock arrivals below, midway between
+The routed trees of sign-off 3 give the clock arrivals below, midway between
 early and late arrival with the 5% derates. The register means are the
 insertion delays that the SoC balances, and section 12.2 derives the port and
 SRAM budgets from them.
@@ -1346,37 +1346,39 @@ SRAM budgets from them.
      - TT (ps)
      - FF (ps)
    * - ``clk`` registers, mean
-     - 8,919
-     - 208.2
-     - 155.7
-     - 126.5
+     - 8,924
+     - 223.3
+     - 167.9
+     - 137.1
    * - ``clk`` registers, range
-     - 8,919
-     - 202.3 to 220.3
-     - 147.6 to 168.1
-     - 117.0 to 139.3
+     - 8,924
+     - 214.4 to 232.4
+     - 155.8 to 175.9
+     - 123.1 to 145.1
    * - ``hclk`` registers, mean
-     - 90
-     - 82.4
-     - 61.2
-     - 49.2
-   * - SRAM clock pins, after the ``clk`` mean
+     - 101
+     - 59.9
+     - 44.7
+     - 36.1
+   * - SRAM clock pins, from the ``clk`` mean
      - 9
-     - 7.1 to 26.9
-     - 5.2 to 20.0
-     - 4.1 to 17.3
+     - -2.9 to +4.4
+     - -1.1 to +3.1
+     - -3.0 to +2.9
    * - clock gates, before the ``clk`` mean
      - 37
-     - 64.1 to 127.4
-     - 48.2 to 94.8
-     - 39.3 to 76.7
+     - 58.6 to 126.5
+     - 44.2 to 94.9
+     - 36.2 to 77.3
 
-Sign-off 2 was built before the memory drivers, with each memory on a buffer
-beside the nearest leaf buffer. Its centroid tables lag the register mean by 7
-to 10 ps at SS, the kernel memory by 12 ps and the matrix banks by 20 to 27 ps,
-because each bank's nearest leaf stands across its halo and channel. The two
-ways of clocking the memories are compared below on routed layouts at SS (run
-record "Clock Tree: SRAM Clock Pins Against the Skew Bound").
+Each SRAM clock pin is driven by a buffer of its own in its channel, fed from
+the level of the tree whose latency plus the buffer's delay lands on the
+register mean. Sign-off 2 was built before these drivers, with each memory on
+a buffer beside the nearest leaf buffer, and its matrix banks lagged the
+register mean by 20 to 27 ps at SS, because each bank's nearest leaf stands
+across its halo and channel. The two ways of clocking the memories are
+compared below on routed layouts at SS (run record "Clock Tree: SRAM Clock
+Pins Against the Skew Bound", and sign-off 3).
 
 .. list-table::
    :header-rows: 1
@@ -1394,9 +1396,13 @@ record "Clock Tree: SRAM Clock Pins Against the Skew Bound").
      - -8.1 to +4.5
      - 18.4
      - 18.2
+   * - memory drivers (sign-off 3)
+     - -2.9 to +4.4
+     - 18.0
+     - 18.0
 
-With the memory drivers the skew meets the 30 ps bound at all three corners.
-The whole sign-off has not yet run on a layout with them.
+With the memory drivers the skew meets the 30 ps bound at all three corners
+(18.0, 19.7 and 21.5 ps at SS, TT and FF on sign-off 3).
 
 Scan
 ====
@@ -1456,7 +1462,7 @@ from the per-lane units.
      - 85,000
      - 57,000
 
-The measured counts of sign-off 2 are listed below for ``LANES = 2``.
+The measured counts of sign-off 3 are listed below for ``LANES = 2``.
 
 .. list-table::
    :header-rows: 1
@@ -1466,10 +1472,10 @@ The measured counts of sign-off 2 are listed below for ``LANES = 2``.
      - cells
      - against the plan
    * - synthesized standard cells
-     - 65,323
-     - 77%
+     - 66,214
+     - 78%
    * - placed instances, with taps, port and hold buffers and the clock tree
-     - 78,208
+     - 78,426
      - 92%
 
 The block is smaller than planned because the tap array keeps its partial
@@ -1517,7 +1523,7 @@ mean, and a path into an SRAM gains it. The SRAM access time of 218 ps is
 taken with the 10% derate of the typical-only views, as 240 ps, and the
 macros' setup and hold times are 50 ps. The table gives the logic and wire
 left to each kind of path after the items of the stage table, with the worst
-setup slack measured on the layout of sign-off 2 at SS.
+setup slack measured on the layout of sign-off 3 at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1526,53 +1532,53 @@ setup slack measured on the layout of sign-off 2 at SS.
    * - path
      - budget (ps)
      - basis
-     - slack, sign-off 2 (ps)
+     - slack, sign-off 3 (ps)
    * - ``s_axis_*`` pins to S0
      - 380
      - 300 ps input delay
-     - 211.3
+     - 191.8
    * - output registers to ``m_axis_*`` pins
      - 290
      - 330 ps output delay
-     - 136.6
+     - 171.8
    * - AHB input pins to registers
      - 1,340
      - 2.5 ns period, 1.1 ns input delay
-     - 1,053.5
+     - 1,101.0
    * - registers to AHB output pins
      - 1,180
      - 1.2 ns output delay
-     - 1,039.0
+     - 1,099.1
    * - centroid table read
      - 430
-     - 240 ps access, clock 7 to 10 ps late
-     - 393.1
+     - 240 ps access, clock up to 4.4 ps late
+     - 394.8
    * - kernel memory read
-     - 425
-     - 240 ps access, clock 12 ps late
-     - 108.8
+     - 435
+     - 240 ps access, clock 0.4 ps late
+     - 122.8
    * - matrix bank read
-     - 410
-     - 240 ps access, clock 20 to 27 ps late
-     - 171.3
+     - 435
+     - 240 ps access, clock up to 3.1 ps late
+     - 192.7
    * - registers to SRAM inputs
-     - 580 to 600
-     - 50 ps setup, SRAM clock 7 to 27 ps late
-     - 56.0
+     - 570 to 575
+     - 50 ps setup, SRAM clock 2.9 ps early to 4.4 ps late
+     - 44.7
    * - clock-gate enable
-     - 430 to 500
-     - gate setup 72 to 86 ps, gate clock 64 to 127 ps early
-     - 119.8
+     - 430 to 505
+     - gate setup 73 to 80 ps, gate clock 59 to 127 ps early
+     - 140.4
 
-The gate's setup at SS came out at 72 to 86 ps against the 45 ps first
-assumed, and its clock 64 to 127 ps early against 60 ps, so the enable budget
-is 30 to 100 ps smaller than planned. The output stream gained about 100 ps,
+The gate's setup at SS came out at 73 to 80 ps at the worst enable endpoints
+against the 45 ps first assumed, and its clock 59 to 127 ps early against
+60 ps, so the enable budget is 30 to 105 ps smaller than planned. The output stream gained about 100 ps,
 because its budget no longer pays for the clock insertion. At the inputs the
-minimum input delay of 0 ps meets the S0 registers, which are clocked up to
-11 ps after the mean, and hold buffers at the S0 inputs close the gap with
-49 ps to spare at SS. The SRAM inputs need a minimum path that covers their
+minimum input delay of 0 ps meets the S0 registers, which are clocked within
+8 ps of the mean, and hold buffers at the S0 inputs close the gap with 20 ps
+to spare at SS. The SRAM inputs need a minimum path that covers their
 50 ps hold time, the 8 ps hold uncertainty and the lag of their clock, up to
-85 ps at the matrix banks, and keep 92 ps or more of hold slack at SS.
+63 ps at the centroid tables, and keep 75 ps or more of hold slack at SS.
 
 Planned critical paths
 ----------------------
@@ -1607,7 +1613,7 @@ The paths planned as critical are listed below.
 
 The constraints carry no multicycle or false path on the enable or the kernel
 swap, and every timing exception has a written reason. The routed timing of
-sign-off 2 bears this out. Every clock-gate enable in the fanout of
+sign-off 3 bears this out. Every clock-gate enable in the fanout of
 ``beat_en``, every active coefficient register of both lanes and every swap
 enable register is a single-cycle setup check in the ``clk`` group, and none
 of the 18 exceptions covers a pin of those cells (run record of the enable

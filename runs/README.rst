@@ -35,6 +35,8 @@ sign-off 2 (whole)        sign-off     +24.8     0        +15.4    0        0   
 synthesis LANES = 1       synthesis    -1        n/a      n/a      n/a      n/a      8,754      lanes-1
 synthesis LANES = 2       synthesis    -21       n/a      n/a      n/a      n/a      11,929     lanes-1
 route 5 (memory drivers)  routed       +26.4     0        +14.9    n/a      n/a      n/a        clock-skew
+route 6 (clean checkout)  routed       +27.7     0        +14.3    0        0        n/a        signoff-3
+sign-off 3 (whole)        sign-off     +33.8     0        +12.5    0        0        11,182     signoff-3
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -51,6 +53,13 @@ figures come from the sign-off command's slack check, without a whole run, and
 its overflow and router DRC were not recorded. Its hold figure is that of
 shift mode, because the ports of the ``hclk`` scan chain are now timed against
 ``hclk``, and in functional mode its hold slack at FF is +16.3 ps.
+
+Route 6 is the layout of commit ``67621e7``, with the reset fixes in the RTL,
+the memory drivers and ``scan_en`` on the south edge, built from a clean
+checkout. Its first two figures are the flow's own final timing, and sign-off
+3 ran on it. Its global route left 184 gcell edges above the router's adjusted
+capacity, all of them with free tracks, which the table counts as no
+overflow. ``runs/signoff.csv`` now holds the figures of sign-off 3.
 
 The ``enable-paths`` record adds no run. It times the layout of sign-off 2 again
 from that run's own netlist, parasitics and constraints, to show the enable and

@@ -12,7 +12,9 @@ own corner, from the functional constraints without their
 parasitics. ``make model-timing`` (``scripts/model_timing.py``, which runs
 ``scripts/port_timing.tcl``) then compares every model with flat timing of the
 routed netlist at the block's ports. This record covers the routed layout of
-sign-off 2.
+sign-off 3 (commit ``67621e7``), and the comparison took 3 minutes on four
+threads. An earlier comparison on the layout of sign-off 2 gave the same
+largest difference.
 
 Method
 ------
@@ -42,49 +44,49 @@ less flat), and the largest difference of the model from the router's timer.
 ====== =========== ========================== ============ ============ ======================= ===================
 corner ports       figure                     model (ps)   flat (ps)    largest difference (ps) router's timer (ps)
 ====== =========== ========================== ============ ============ ======================= ===================
-SS     s_axis_*    setup                      15.9         15.7         +0.2 (s_axis_tuser[1])  0.0
-SS     s_axis_*    hold                       126.9        126.8        +0.1 (s_axis_tuser[2])  0.0
-SS     AHB inputs  setup                      286.7        286.3        +0.4 (hsel)             0.0
-SS     AHB inputs  hold                       5.7          5.3          +5.2 (htrans[1])        0.0
-SS     m_axis_*    clock-to-output, late      473.0        472.8        +0.2 (m_axis_tuser[11]) 0.2
-SS     m_axis_*    clock-to-output, early     278.1        278.2        -0.0 (m_axis_tdata[33]) 0.0
-SS     AHB outputs clock-to-output, late      316.8        316.4        +0.4 (hrdata[2])        0.4
-SS     AHB outputs clock-to-output, early     204.5        204.4        +0.1 (hrdata[1])        0.0
-SS     clk         minimum period             721.8        719.7        +2.1                    0.0
-SS     clk         minimum period, SRAM paths n/a          694.8 (est.) n/a                     n/a
-SS     hclk        minimum period             496.3        495.6        +0.6                    0.1
-TT     s_axis_*    setup                      8.8          8.9          +0.2 (s_axis_tuser[1])  0.0
-TT     s_axis_*    hold                       101.4        101.4        -0.1 (s_axis_tvalid)    0.0
-TT     AHB inputs  setup                      204.3        203.9        +0.3 (hsel)             0.0
-TT     AHB inputs  hold                       11.1         10.9         +4.2 (htrans[1])        0.0
-TT     m_axis_*    clock-to-output, late      336.5        336.1        +0.4 (m_axis_tuser[13]) 0.3
-TT     m_axis_*    clock-to-output, early     206.2        206.2        -0.1 (m_axis_tdata[32]) 0.1
-TT     AHB outputs clock-to-output, late      223.0        222.7        +0.3 (hrdata[1])        0.3
-TT     AHB outputs clock-to-output, early     150.9        150.9        +0.1 (hrdata[12])       0.0
-TT     clk         minimum period             527.7 (est.) 527.5 (est.) +0.2                    0.1
-TT     clk         minimum period, SRAM paths n/a          527.5 (est.) n/a                     n/a
-TT     hclk        minimum period             354.8        354.4        +0.4                    0.1
-FF     s_axis_*    setup                      2.9          2.9          +0.1 (s_axis_tvalid)    0.0
-FF     s_axis_*    hold                       90.8         90.7         +0.1 (s_axis_tuser[2])  0.0
-FF     AHB inputs  setup                      161.2        161.0        +0.2 (htrans[1])        0.1
-FF     AHB inputs  hold                       15.5         15.4         +2.8 (hsel)             0.0
-FF     m_axis_*    clock-to-output, late      259.4        259.3        +0.3 (m_axis_tuser[1])  0.2
-FF     m_axis_*    clock-to-output, early     164.4        164.5        -0.2 (m_axis_tuser[3])  0.2
-FF     AHB outputs clock-to-output, late      168.8        168.6        +0.3 (hrdata[5])        0.2
-FF     AHB outputs clock-to-output, early     117.5        117.5        -0.1 (hrdata[5])        0.0
-FF     clk         minimum period             469.5 (est.) 469.0 (est.) +0.6                    0.0
-FF     clk         minimum period, SRAM paths n/a          469.0 (est.) n/a                     n/a
-FF     hclk        minimum period             276.7        276.4        +0.3                    0.1
+SS     s_axis_*    setup                      28.4         28.5         -0.1 (s_axis_tuser[1])  0.0
+SS     s_axis_*    hold                       164.1        164.1        +0.2 (s_axis_tuser[3])  0.0
+SS     AHB inputs  setup                      244.6        244.3        +0.3 (hready)           0.0
+SS     AHB inputs  hold                       -2.6         -2.8         +5.2 (hsel)             0.0
+SS     m_axis_*    clock-to-output, late      442.8        442.7        +0.3 (m_axis_tdata[25]) 0.2
+SS     m_axis_*    clock-to-output, early     289.2        289.2        -0.1 (m_axis_tuser[7])  0.0
+SS     AHB outputs clock-to-output, late      246.4        246.3        +0.2 (hrdata[29])       0.2
+SS     AHB outputs clock-to-output, early     150.4        150.4        -0.1 (hrdata[31])       0.0
+SS     clk         minimum period             713.0        712.9        +0.1                    0.0
+SS     clk         minimum period, SRAM paths n/a          701.3 (est.) n/a                     n/a
+SS     hclk        minimum period             472.1        471.6        +0.5                    0.1
+TT     s_axis_*    setup                      15.8         15.9         -0.2 (s_axis_tuser[1])  0.0
+TT     s_axis_*    hold                       124.8        124.7        +0.2 (s_axis_tuser[1])  0.0
+TT     AHB inputs  setup                      175.8        175.5        +0.3 (htrans[1])        0.0
+TT     AHB inputs  hold                       3.9          3.8          +3.3 (htrans[1])        0.0
+TT     m_axis_*    clock-to-output, late      321.7        321.4        +0.4 (m_axis_tuser[13]) 0.4
+TT     m_axis_*    clock-to-output, early     218.0        218.0        -0.1 (m_axis_tuser[13]) 0.1
+TT     AHB outputs clock-to-output, late      172.9        172.7        +0.3 (hrdata[23])       0.3
+TT     AHB outputs clock-to-output, early     110.1        110.1        -0.0 (hrdata[31])       0.0
+TT     clk         minimum period             525.8 (est.) 526.4 (est.) -0.5                    0.0
+TT     clk         minimum period, SRAM paths n/a          526.4 (est.) n/a                     n/a
+TT     hclk        minimum period             337.3        335.0        +2.3                    0.0
+FF     s_axis_*    setup                      9.9          10.0         -0.1 (s_axis_tuser[2])  0.0
+FF     s_axis_*    hold                       105.0        104.9        +0.1 (s_axis_tdata[18]) 0.0
+FF     AHB inputs  setup                      138.7        138.5        +0.2 (hsel)             0.0
+FF     AHB inputs  hold                       9.4          9.4          +2.5 (hsel)             0.0
+FF     m_axis_*    clock-to-output, late      256.2        255.9        +0.4 (m_axis_tuser[11]) 0.3
+FF     m_axis_*    clock-to-output, early     176.3        176.4        -0.1 (m_axis_tuser[14]) 0.2
+FF     AHB outputs clock-to-output, late      130.5        130.3        +0.2 (hrdata[23])       0.2
+FF     AHB outputs clock-to-output, early     85.4         85.5         -0.0 (hrdata[29])       0.0
+FF     clk         minimum period             467.7 (est.) 467.2 (est.) +0.5                    0.5
+FF     clk         minimum period, SRAM paths n/a          467.2 (est.) n/a                     n/a
+FF     hclk        minimum period             262.8        260.0        +2.8                    0.1
 ====== =========== ========================== ============ ============ ======================= ===================
 
-Every port figure agrees within 0.4 ps, except hold at ``hready``, ``hsel``
-and ``htrans[1]``, where the model asks 2.8 to 5.2 ps more hold than flat
-OpenSTA. All three ports reach ``u_ahb_slave.word_ok`` through one AND3 gate, a
-buffer with 19 loads and the B2 input of an ``OAI22x1``. That gate's
-Liberty has state-dependent arcs (``when`` conditions) beside a default arc,
-and the two timers choose differently among them. At SS, with the same input
-slew (81.7 ps) and load (0.5 fF), OpenSTA gives the B2 to Y arc 12.7 ps and a
-22.3 ps output slew, and the router's timer 8.8 ps and 16.6 ps:
+Every port figure agrees within 0.4 ps, except hold at ``hsel``, ``hready``
+and ``htrans[1]``, where the model asks 2.5 to 5.2 ps more hold than flat
+OpenSTA. The three ports reach ``u_ahb_slave.word_ok`` through one AND3 gate,
+a buffer and an ``OAI22x1`` whose Liberty has state-dependent arcs (``when``
+conditions) beside a default arc, and the two timers choose differently among
+them. The lines below were traced on the layout of sign-off 2 at SS, where the
+same input slew (81.7 ps) and load (0.5 fF) give the B2 to Y arc 12.7 ps and a
+22.3 ps output slew in OpenSTA, and 8.8 ps and 16.6 ps in the router's timer:
 
 .. code-block:: text
 
@@ -93,15 +95,17 @@ slew (81.7 ps) and load (0.5 fF), OpenSTA gives the B2 to Y arc 12.7 ps and a
    router's timer   81.7   10.0  131.3 ^ _093993_/B2 (OAI22x1_ASAP7_75t_L)
                     16.6    8.8  140.1 v _093993_/Y (OAI22x1_ASAP7_75t_L)
 
-The model reproduces the router's timer, from which it was written, to 0.4 ps
+The model reproduces the router's timer, from which it was written, to 0.5 ps
 at every port and corner, so the difference lies between the timers and not in
 the model. It is on the safe side for the SoC, since the model asks for more
-hold. The 2.1 ps in the SS minimum period of ``clk`` has the same origin.
+hold. The model's minimum period of ``hclk`` is 2.3 ps (TT) and 2.8 ps (FF)
+longer than flat OpenSTA's and within 0.1 ps of the router's timer, so it lies
+between the timers as well. Its path was not traced gate by gate.
 
-No port figure depends on an SRAM: every worst port path was traced point by
-point and touches no SRAM pin. The minimum period of ``clk`` at TT and FF is
+No port figure depends on an SRAM. The script traces every worst port path
+point by point, and none touches an SRAM pin. The minimum period of ``clk`` at TT and FF is
 set by a path into or out of an SRAM and is an estimate. At SS the SRAM paths
-need 694.8 ps, 25 ps less than the logic path that sets the period.
+need 701.3 ps, 12 ps less than the logic path that sets the period.
 
 Reading the models
 ------------------
