@@ -19,9 +19,10 @@ nothing but the SoC's ADC sample bus, which crosses both on M7. The ports, the
 registers and the behavior at the ports are given in the Rangeley-VEQ
 Interface, and the function in the Rangeley-VEQ Specification.
 
-The figures of this guide come from sign-off 2, the whole sign-off run on the
-layout of commit ``7f88a43``, and from the abstract and Liberty views built
-from that layout. Each table names its source, and every figure that a later
+The figures of this guide come from sign-off 3, the closing sign-off run on
+the layout of commit ``67621e7``, and from the abstract and Liberty views built
+from that layout. The release 1.0 run rebuilt the same layout from commit
+``351c5bc`` with identical views. Each table names its source, and every figure that a later
 layout changes stands in a table.
 
 Outline and Pins
@@ -33,7 +34,7 @@ Outline
 The abstract (``veq.lef``) is a block of 179.28 x 119.88 um with its origin at
 the lower left corner. All positions below are pin centers from the die's lower
 left corner in orientation N. The abstract covers each metal layer as listed
-below (abstract of sign-off 2).
+below (abstract of sign-off 3).
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ its layer.
 Signal pins
 -----------
 
-The signal pins lie on four edges as listed below (abstract of sign-off 2).
+The signal pins lie on four edges as listed below (abstract of sign-off 3).
 M4 pins are 0.084 um deep and 0.024 um wide, and M5 pins 0.024 um wide and
 0.084 um deep.
 
@@ -129,15 +130,13 @@ M4 pins are 0.084 um deep and 0.024 um wide, and M5 pins 0.024 um wide and
    * - south
      - M5
      - ``scan_en``
-     - x = 92.364
-     - 0.048
+     - x = 89.628
+     - 2.736
 
 Both clocks enter on the north edge, ``clk`` at x = 89.628 um and ``hclk`` at
 x = 91.548 um, 1.92 um apart, with ``rst_n`` and ``hresetn`` beside them. The
-SoC's clock routes reach both from the north. In the abstract of sign-off 2,
-``scan_en`` stands 0.048 um from ``scan_in[8]``, closer than the four tracks of
-the pin rule. The floorplan now places it at the middle of the south edge,
-halfway between ``scan_out[7]`` and ``scan_in[8]``.
+SoC's clock routes reach both from the north. ``scan_en`` stands at the
+middle of the south edge, halfway between ``scan_out[7]`` and ``scan_in[8]``.
 
 ADC Bus and Placement
 =====================
@@ -240,7 +239,7 @@ Static drop
 -----------
 
 The block's static IR drop is taken from its M9 pins and held to 3% of the
-supply on each rail. Sign-off 2 measured the figures below at TT, 0.70 V, with
+supply on each rail. Sign-off 3 measured the figures below at TT, 0.70 V, with
 the workload's power.
 
 .. list-table::
@@ -257,8 +256,8 @@ the workload's power.
      - 1.21% (8.5 mV)
      - 1.24% (8.7 mV)
    * - power at the workload
-     - 95.8 mW
-     - 95.8 mW
+     - 95.7 mW
+     - 95.7 mW
    * - mean current at 0.70 V
      - 137 mA
      - 137 mA
@@ -266,7 +265,7 @@ the workload's power.
 The drop of the SoC's grid from its supply down to the M9 pins adds to the
 block's. With a total static budget of T percent at the block's cells, the SoC
 grid is left T - 3% when it plans on the block's budget. The measured 1.24%
-would leave T - 1.24%, but it holds only for sign-off 2 and for the estimated
+would leave T - 1.24%, but it holds only for sign-off 3 and for the estimated
 SRAM powers of section 9, so the SoC plans with the 3%. The two instances draw
 their current separately, and each has its own share.
 
@@ -309,8 +308,8 @@ listed.
      - 2 ``clk`` periods, 1.481 ns (675 MHz at most)
      - Specification, section 2.4
    * - pin capacitance at SS
-     - 6.74 fF
-     - 12.84 fF
+     - 12.41 fF
+     - 4.45 fF
      - Liberty view ``veq_slow.lib``
 
 The bound comes from a request that an AHB reset drops, because the core can
@@ -324,7 +323,7 @@ Insertion delay
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SoC must therefore deliver the clock to each clock pin
 earlier than to its own interface registers by the block's insertion delay,
-listed below (sign-off 2, midway between early and late arrival with 5%
+listed below (sign-off 3, midway between early and late arrival with 5%
 derates). The Liberty views carry the insertion as minimum and maximum clock
 tree path tables, so a clock tree builder that reads them can balance the pin
 directly.
@@ -338,23 +337,23 @@ directly.
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
    * - ``clk``, register mean
-     - 208.2
-     - 155.7
-     - 126.5
+     - 223.3
+     - 167.9
+     - 137.1
    * - ``clk``, register range
-     - 202.3 to 220.3
-     - 147.6 to 168.1
-     - 117.0 to 139.3
+     - 214.4 to 232.4
+     - 155.8 to 175.9
+     - 123.1 to 145.1
    * - ``hclk``, register mean
-     - 82.4
-     - 61.2
-     - 49.2
+     - 59.9
+     - 44.7
+     - 36.1
    * - ``hclk``, register range
-     - 81.0 to 83.0
-     - 59.8 to 61.8
-     - 47.8 to 49.9
+     - 58.8 to 60.5
+     - 43.5 to 45.2
+     - 34.9 to 36.7
 
-The registers at the stream ports lie within 12 ps of the ``clk`` mean at every
+The registers at the stream ports lie within 10 ps of the ``clk`` mean at every
 corner, and those at the AHB ports within 2 ps of the ``hclk`` mean. Each clock
 must run while its reset is asserted, because the block's registers take their
 reset synchronously.
@@ -362,9 +361,8 @@ reset synchronously.
 The nine SRAM clock pins hang on the ``clk`` register tree. Each memory has a
 driver of its own in its channel beside its clock pins, fed from a net of the
 register tree and sized so that the pins land on the register mean
-(Specification, section 10). The layout of sign-off 2 still drove each memory
-from a buffer beside the nearest leaf, which left the memory pins behind the
-register mean. The SRAM pins are internal and do not enter the insertion
+(Specification, section 10). On sign-off 3 the memory pins lie 2.9 ps before
+to 4.4 ps after the register mean at SS. The SRAM pins are internal and do not enter the insertion
 delays above.
 
 Resets
@@ -454,7 +452,7 @@ Scan
 ====
 
 Full scan uses 16 chains, listed below as traced from each scan input to its
-scan output in the routed netlist of sign-off 2, with pin positions from its
+scan output in the routed netlist of sign-off 3, with pin positions from its
 abstract. No chain crosses a clock domain. The two reset synchronizer flops
 and the SRAMs are not scanned.
 
@@ -474,7 +472,7 @@ and the SRAMs are not scanned.
      - ``scan_out[0]``, x = 10.332
    * - 1
      - ``clk``
-     - 594
+     - 595
      - ``scan_in[1]``, x = 15.852
      - ``scan_out[1]``, x = 21.276
    * - 2
@@ -484,7 +482,7 @@ and the SRAMs are not scanned.
      - ``scan_out[2]``, x = 32.220
    * - 3
      - ``clk``
-     - 594
+     - 595
      - ``scan_in[3]``, x = 37.740
      - ``scan_out[3]``, x = 43.116
    * - 4
@@ -504,7 +502,7 @@ and the SRAMs are not scanned.
      - ``scan_out[6]``, x = 75.948
    * - 7
      - ``clk``
-     - 594
+     - 595
      - ``scan_in[7]``, x = 81.468
      - ``scan_out[7]``, x = 86.892
    * - 8
@@ -514,17 +512,17 @@ and the SRAMs are not scanned.
      - ``scan_out[8]``, x = 97.788
    * - 9
      - ``clk``
-     - 594
+     - 595
      - ``scan_in[9]``, x = 103.356
      - ``scan_out[9]``, x = 108.732
    * - 10
      - ``clk``
-     - 595
+     - 594
      - ``scan_in[10]``, x = 114.300
      - ``scan_out[10]``, x = 119.676
    * - 11
      - ``clk``
-     - 594
+     - 595
      - ``scan_in[11]``, x = 125.196
      - ``scan_out[11]``, x = 130.620
    * - 12
@@ -534,7 +532,7 @@ and the SRAMs are not scanned.
      - ``scan_out[12]``, x = 141.564
    * - 13
      - ``clk``
-     - 594
+     - 595
      - ``scan_in[13]``, x = 147.084
      - ``scan_out[13]``, x = 152.460
    * - 14
@@ -544,7 +542,7 @@ and the SRAMs are not scanned.
      - ``scan_out[14]``, x = 163.404
    * - 15
      - ``hclk``
-     - 90
+     - 101
      - ``scan_in[15]``, x = 168.972
      - ``scan_out[15]``, x = 174.348
 

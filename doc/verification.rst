@@ -20,8 +20,9 @@ Rangeley-VEQ Specification.
 
 The sign-off mutation check measures how well these runs catch faults. It
 draws 30 single-bit mutants over all modules and 20 more in control logic,
-and a mutant counts as caught when a run fails or hangs. The current draw
-gives the results below.
+and a mutant counts as caught when a run fails or hangs. The draw of sign-off 3
+gives the results below. One further mutant was proved equivalent and drawn
+again.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,8 @@ gives the results below.
      - survivors
      - required
    * - all modules
-     - 28 of 30
-     - 2
+     - 27 of 30
+     - 3
      - 85%
    * - control logic
      - 16 of 20
@@ -51,8 +52,11 @@ fix, so no test that keeps to them can catch it. Every run was also repeated
 with each survivor switched on while all outputs were compared in every
 ``clk`` and ``hclk`` cycle, and no output differed.
 
-The survivors and the reason why each is not observable are listed in the
-following table. Sections are those of the Specification unless the Interface
+The mutants are drawn anew when the RTL changes, so the numbers of the draw
+of sign-off 3 differ from those of earlier draws. Mutant 109 of that draw is
+caught by the AHB unit bench, which the sign-off check does not run (section
+3). The other survivors and the reason why each is not observable are listed
+in the following table. Sections are those of the Specification unless the Interface
 document is named.
 
 .. list-table::
@@ -74,7 +78,7 @@ document is named.
        context clears the flag through the working-context match, where the
        design clears it through the discard flag. The restore decision of
        every sample (section 7.3) is therefore unchanged.
-   * - 17, all
+   * - 16, all
      - ``veq_ahb_slave.sv`` line 83, ``waiting``
      - The slave's wait flag is stuck at 1, so any ``access_done`` from the
        crossing completes a transfer.
@@ -85,6 +89,24 @@ document is named.
        ``hclk`` half of the crossing at the same edge, so no ``access_done``
        outlives its transfer. Completion, response and read data are
        therefore unchanged.
+   * - 18, all
+     - ``veq_sync2.sv`` line 18, ``u_ahb_cdc.u_sync_seen``
+     - The first synchronizer flop of ``ahb_seen`` is inverted, so the core
+       sees the complement of ``ahb_seen`` and clears ``core_fresh`` on a
+       synchronized fall of ``ahb_seen`` instead of a rise, two ``hclk``
+       cycles later within the same pulse.
+     - Every such fall ends a pulse that the ``hclk`` side raised while it saw
+       ``core_fresh`` high and ``req`` low, and the core still requires
+       ``req`` low. ``seen_last`` is still set in reset, so only a change
+       seen after the core's own reset counts. The handshake ends no earlier
+       than in the design, and no later than eight ``hclk`` cycles after a
+       missed edge. While ``core_fresh`` stays high every access is refused,
+       so responses differ only in how many polls get ERROR before the first
+       OKAY, which section 2.4 bounds but does not fix. Not proved: acting on
+       the fall leaves the core two ``hclk`` cycles less margin before the
+       next rise, which needs about 2 ``hclk`` periods >= 4 ``clk`` periods
+       plus twice the crossing delay and may fail near the 2.0 ratio. No run
+       at the bound showed a port effect.
    * - 92, control
      - ``veq_window.sv`` line 32, clock gate enable
      - The window's clock gate is no longer forced open during the core
@@ -110,7 +132,7 @@ document is named.
        products are never rounded, and the real group restarts the
        accumulator. No matrix, kernel, counter or flag write changes.
    * - 102, control
-     - ``veq_rls.sv`` line 170, ``kill_pending``
+     - ``veq_rls.sv`` line 201, ``kill_pending``
      - The publication register becomes invalid when the publication's
        burst into the kernel memory ends, not at the next kernel write or
        re-initialization of its context.
@@ -121,14 +143,7 @@ document is named.
        (Interface, sections 6 and 9.1). In a run with kernel-window reads
        during short frames the stream was unchanged and some reads ended
        about three ``hclk`` cycles later.
-   * - 105, control
-     - ``veq_rls_div.sv`` line 56, divider ``ready``
-     - The ready flag ignores ``start`` and is set whenever a running
-       division ends.
-     - It differs only when ``start`` meets the last digit of a running
-       division. ``start`` comes once per update, a division takes 14 cycles
-       and an update about 170, and a core reset stops the divider, so the
-       two never meet.
+
 
 Reset and Clock-Ratio Checks
 ============================
@@ -168,6 +183,12 @@ in place of ``rtl/``, and with its own files and vectors unchanged. It prints
      - ``hclk`` period of 1407.3 ps, 95% of the bound
      - the assertion fails and the bench stops
      - ``make -C tests/unit/ahb ratio-fail``
+   * - core reset released on an ``ahb_seen`` rise, unit bench
+     - mutant 109 of the draw of sign-off 3 (``fresh_history`` held at 0
+       while ``hresetn`` is high), applied to a copy of the RTL
+     - 12 errors in the jitter run with ``hclk`` at 10 ns, each a read in the
+       first ``hclk`` cycle after the release answered OKAY
+     - ``make -C tests/unit/ahb run-slow RTL_DIR=COPY``
    * - reset checks, unit bench
      - six faulty copies of the RTL of ``6966ac0``, listed below
      - each fails with the messages that ``tests/unit/ahb/faults.py`` names
@@ -240,7 +261,7 @@ below.
      - ``scripts/clock_report.tcl`` in the layout tool at three corners, then
        ``scripts/check_clocks.py``
      - 9 s
-     - pass on route 5, fail on sign-off 2 (``clk`` skew)
+     - pass on sign-off 3
    * - ``check-lef``
      - ``scripts/check_lef.py`` on the abstract, with the routed DEF and the
        GDS
@@ -443,8 +464,8 @@ up to 27 ps after the register mean, while the registers alone lay within
      - 1.5
      -
 
-The ``clk`` skew of the first flow and of the memory drivers of route 5 is
-listed below in ps, after the tree and routed (run record "Clock Tree: SRAM
+The ``clk`` skew of the first flow and of the memory drivers of routes 5 and
+6 is listed below in ps, after the tree and routed (run record "Clock Tree: SRAM
 Clock Pins Against the Skew Bound"). The first flow is the one of sign-off 2,
 with each memory on a buffer beside the nearest leaf.
 
@@ -476,6 +497,11 @@ with each memory on a buffer beside the nearest leaf.
      - 18.4
      - 20.1
      - 22.0
+     - pass
+   * - route 6 (sign-off 3), routed
+     - 18.0
+     - 19.7
+     - 21.5
      - pass
 
 The check was seen to fail on the inputs below.
@@ -536,7 +562,8 @@ below.
    * - layout pins
      - every pin shape drawn in metal
 
-On the abstract built from the layout of sign-off 2 all eight rules hold. The
+On the abstracts built from the layouts of sign-off 2 and sign-off 3 all
+eight rules hold. The
 check exits with 1 when a rule fails and with 2 when an input or a document
 section cannot be read. ``make check-lef-blocked`` adds an obstruction over
 reserved track 1410 (x = 90.256 um) to a copy of the built abstract and

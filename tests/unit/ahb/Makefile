@@ -15,6 +15,10 @@ HCLK_PS    ?= 2500
 CLK_PS     ?= 740.7
 RATIO_MIN  ?= 2.0
 
+# hclk period of the slow runs, more than four clk periods, so that the core
+# can end a reset handshake within one hclk cycle of the release
+HCLK_SLOW_PS ?= 10000
+
 RATIO_ARGS := +ratio_min=$(RATIO_MIN)
 HCLK_BOUND := $(shell awk 'BEGIN { print $(RATIO_MIN) * $(CLK_PS) }')
 HCLK_OUT   := $(shell awk 'BEGIN { print $(RATIO_MIN) * $(CLK_PS) * 0.95 }')
@@ -26,7 +30,7 @@ JITTER := $(filter-out %/veq_sync2.sv, $(RTL)) tb_sync2_jitter.sv
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
                    --sched-zero-delay --top-module tb_ahb -O1
 
-.PHONY: run run-rtl run-jitter run-bound lint mutant mutant-reset-value ratio-fail reset-faults clean
+.PHONY: run run-rtl run-jitter run-bound run-slow lint mutant mutant-reset-value ratio-fail reset-faults clean
 
 # ----------------------------------------------------------------------------
 # Bench
@@ -34,8 +38,10 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style 
 
 # The jitter run replaces the synchronizers by a model that takes a new level
 # one cycle late at random. The bound runs repeat the reset tests with hclk at
-# the least period of the ratio and clk at its own period.
-run: run-rtl run-jitter run-bound
+# the least period of the ratio and clk at its own period, and the slow runs
+# with hclk at HCLK_SLOW_PS. The slow jitter run must see the core end a
+# handshake before the first access after a release.
+run: run-rtl run-jitter run-bound run-slow
 
 run-rtl: $(UNIT_BUILD)/run/Vtb_ahb
 	$(UNIT_BUILD)/run/Vtb_ahb +verilator+seed+$(SEED) +hclk_ps=$(HCLK_PS) +clk_ps=$(CLK_PS) $(RATIO_ARGS)
@@ -46,6 +52,10 @@ run-jitter: $(UNIT_BUILD)/jitter/Vtb_ahb
 run-bound: $(UNIT_BUILD)/run/Vtb_ahb $(UNIT_BUILD)/jitter/Vtb_ahb
 	$(UNIT_BUILD)/run/Vtb_ahb +verilator+seed+$(SEED) +resets_only +hclk_ps=$(HCLK_BOUND) +clk_ps=$(CLK_PS) $(RATIO_ARGS)
 	$(UNIT_BUILD)/jitter/Vtb_ahb +verilator+seed+$(SEED) +resets_only +hclk_ps=$(HCLK_BOUND) +clk_ps=$(CLK_PS) $(RATIO_ARGS)
+
+run-slow: $(UNIT_BUILD)/run/Vtb_ahb $(UNIT_BUILD)/jitter/Vtb_ahb
+	$(UNIT_BUILD)/run/Vtb_ahb +verilator+seed+$(SEED) +resets_only +hclk_ps=$(HCLK_SLOW_PS) +clk_ps=$(CLK_PS) $(RATIO_ARGS)
+	$(UNIT_BUILD)/jitter/Vtb_ahb +verilator+seed+$(SEED) +resets_only +early_release +hclk_ps=$(HCLK_SLOW_PS) +clk_ps=$(CLK_PS) $(RATIO_ARGS)
 
 $(UNIT_BUILD)/run/Vtb_ahb: $(RTL) $(BENCH)
 	mkdir -p $(UNIT_BUILD)

@@ -1425,6 +1425,72 @@ module tb_ahb;
     model_reset();
   endtask
 
+  realtime fresh_clear_time = -1.0;
+
+  int      seen_rise_count  = 0;
+
+  always @(negedge u_ahb_cdc.core_fresh) begin
+    fresh_clear_time = $realtime;
+  end
+
+  always @(posedge u_ahb_cdc.ahb_seen) begin
+    seen_rise_count++;
+  end
+
+  // Core reset released just after a rise of ahb_seen, with a read in the
+  // first hclk cycle after the release. Where the synchronizer takes that
+  // rise one clk cycle late, the core ends the handshake within a few clk
+  // cycles, so a slow hclk sees core_fresh low before the read starts.
+  task automatic test_release_on_pulse();
+    int early = 0;
+    for (int round = 0; round < 40; round++) begin
+      int          id;
+      int          rises;
+      int          wanted;
+      realtime     rise_time;
+
+      gap_percent = 0;
+      wait_all();
+      repeat ($urandom_range(1, 4)) @(posedge hclk);
+      core_reset_start();
+
+      rises = 0;
+      wanted = $urandom_range(1, 2);
+      for (int waited = 0; rises < wanted; waited++) begin
+        int count_before;
+        count_before = seen_rise_count;
+        @(posedge hclk);
+        #1ps;
+        if (seen_rise_count != count_before) begin
+          rises++;
+        end
+        if (waited > 40) begin
+          fail($sformatf("round %0d: no ahb_seen pulse during the core reset", round));
+          break;
+        end
+      end
+      rise_time = $realtime;
+      #($urandom_range(0, 99));
+      rst_n = 1'b1;
+      id    = issue(1'b0, 16'h0000, $urandom, 3'b010, 1'b0);
+      wait_done(id);
+      if (fresh_clear_time > rise_time && start_time.exists(id) && fresh_clear_time < start_time[id]) begin
+        early++;
+      end
+      check(start_time.exists(id) && start_time[id] <= rise_time + 2.0 * hclk_ps,
+            $sformatf("round %0d: read not taken in the first hclk cycle after the release", round));
+      check(result_resp[id] === 1'b1,
+            $sformatf("round %0d: read in the first hclk cycle after a release on an ahb_seen rise answered OKAY",
+                      round));
+      gap_percent = 20;
+      wait_ready($sformatf("after release on pulse %0d", round));
+    end
+    $display("%0d of 40 releases ended the handshake before the read was taken", early);
+    if ($test$plusargs("early_release")) begin
+      check(early != 0, "no release ended the handshake before the read was taken");
+    end
+  endtask
+
   // Both resets at random against random traffic
   task automatic test_reset_stress();
     for (int round = 0; round < 60; round++) begin
@@ -1502,6 +1568,8 @@ module tb_ahb;
       test_short_reset();
       $display("test: two core resets close together");
       test_double_reset();
+      $display("test: core reset released on an ahb_seen rise");
+      test_release_on_pulse();
       check_events_settled("at the end");
       finish_test();
     end
@@ -1527,6 +1595,8 @@ module tb_ahb;
     test_short_reset();
     $display("test: two core resets close together");
     test_double_reset();
+    $display("test: core reset released on an ahb_seen rise");
+    test_release_on_pulse();
     $display("test: both resets against random traffic");
     test_reset_stress();
     $display("test: registers after the resets");
