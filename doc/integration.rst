@@ -22,7 +22,8 @@ Interface, and the function in the Rangeley-VEQ Specification.
 The figures of this guide come from sign-off 3, the closing sign-off run on
 the layout of commit ``67621e7``, and from the abstract and Liberty views built
 from that layout. The release 1.0 run rebuilt the same layout from commit
-``351c5bc`` with identical views. Each table names its source, and every figure that a later
+``351c5bc``, with the same views byte for byte except the time stamps in the
+GDS. Each table names its source, and every figure that a later
 layout changes stands in a table.
 
 Outline and Pins

@@ -37,6 +37,7 @@ synthesis LANES = 2       synthesis    -21       n/a      n/a      n/a      n/a 
 route 5 (memory drivers)  routed       +26.4     0        +14.9    n/a      n/a      n/a        clock-skew
 route 6 (clean checkout)  routed       +27.7     0        +14.3    0        0        n/a        signoff-3
 sign-off 3 (whole)        sign-off     +33.8     0        +12.5    0        0        11,182     signoff-3
+release 1.0 (whole)       sign-off     +33.8     0        +12.5    0        0        11,182     release-1.0
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -60,6 +61,10 @@ checkout. Its first two figures are the flow's own final timing, and sign-off
 3 ran on it. Its global route left 184 gcell edges above the router's adjusted
 capacity, all of them with free tracks, which the table counts as no
 overflow. ``runs/signoff.csv`` now holds the figures of sign-off 3.
+
+Release 1.0 rebuilt route 6 from a clean checkout of commit ``351c5bc``,
+tagged ``v1.0``, with a byte-identical DEF, and ran ``make signoff`` and the
+release run on it.
 
 The ``enable-paths`` record adds no run. It times the layout of sign-off 2 again
 from that run's own netlist, parasitics and constraints, to show the enable and

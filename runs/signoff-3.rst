@@ -9,7 +9,7 @@ Sign-off 3 is the closing run of the block. A clean clone of commit
 ``67621e7``, with an empty build folder, ran
 ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``, which builds synthesis,
 the layout, the GDS and the views from committed files, runs the sign-off
-command and then the project's own checks. The make call took 57 minutes, of
+command and then the project's own checks. The make call took 31 minutes, of
 which the sign-off command took 27. The routed layout is route 6, whose DEF
 is identical to the one built in the working tree from the same commit.
 

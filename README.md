@@ -16,50 +16,79 @@ middle band, and the centroid tables stand in facing pairs at the east end of ea
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (`runs/signoff-2.rst`, run on the layout of
-commit `7f88a43`) passed every check of the sign-off command but `record`, which failed only on its own
-pending row; that run wrote `runs/signoff.csv` and the row is removed. The project's own clock check still
-fails the specification's 30 ps bound on the `clk` tree at SS, so the item stands open in
-`signoff/pending`.
+The block is **signed off**. The closing run, sign-off 3 (`runs/signoff-3.rst`), built the layout from a
+clean checkout of commit `67621e7` and ended in `SIGNOFF PASS veq: 28 passed`, and every own check passed
+on it. The release run (`runs/release-1.0.rst`) built the same layout again from a clean checkout of commit
+`351c5bc`, tagged `v1.0`, where `make signoff` ended in `SIGNOFF PASS veq: 29 passed` and
+`signoff run signoff/veq.toml --release` in `SIGNOFF PASS veq: 29 passed`. `signoff/pending` is empty.
 
 The table gives each target against the measured result, with the run that measured it (routed figures
-from sign-off 2, floorplan figures from the floorplan check of the same layout).
+from sign-off 3, floorplan and clock figures from the own checks of the same build; the release run gave
+the same figures).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +24.8 ps | sign-off 2 |
-| hold at FF, both modes | slack >= 0 | +15.4 ps | sign-off 2 |
-| throughput | 2 symbols per cycle | 2.0 | sign-off 2, bench `workload` |
-| kernel update interval | <= 192 cycles | 192 | sign-off 2, bench `workload` |
-| latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | sign-off 2, all bench runs |
-| bit-exact output | model equals RTL | 12 of 12 bench runs | sign-off 2 |
-| size | about 85,000 cells | 65,323 synthesized, 78,208 placed with taps and buffers | sign-off 2 |
-| starting utilization | 62% | 62.6% | floorplan check |
-| outline | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check |
-| pin edges | stream in west, out east, AHB and clocks north | met | floorplan check |
-| signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks reserved | floorplan check |
-| SLVT share | <= 35% of cells | 25.4% | floorplan check |
-| scan | 16 chains | 15 x 594-595 (`clk`), 1 x 90 (`hclk`) | scan shift simulation |
-| static IR drop | <= 3% per rail | 1.24% | sign-off 2 |
-| clock tree skew (specification) | <= 30 ps at SS | 32.9 ps with SRAM pins, 17.8 ps registers (open) | clock check |
-| power at the workload | reported | 95.8 mW at TT (estimate, SRAM powers from the specification) | sign-off 2 |
+| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +33.8 ps | sign-off 3 |
+| hold at FF, both modes | slack >= 0 | +12.5 ps (+20.4 ps at SS) | sign-off 3 |
+| throughput | 2 symbols per cycle | 2.0 | sign-off 3, bench `workload` |
+| kernel update interval | <= 192 cycles | 192 | sign-off 3, bench `workload` |
+| latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | sign-off 3, all bench runs |
+| bit-exact output | model equals RTL | every bench run | sign-off 3 |
+| size | about 85,000 cells | 66,214 synthesized, 78,426 placed with taps and buffers | sign-off 3 |
+| outline | die at most 21,500 um2, frozen | 179.28 x 119.88 um, 21,492 um2 | sign-off 3 |
+| starting utilization | 62% | 62.7% | floorplan check, sign-off 3 build |
+| core shape | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check |
+| pin edges | stream in west, out east, AHB and clocks north | met | floorplan check, abstract check |
+| signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks open in the abstract | floorplan check, abstract check |
+| SLVT share | <= 35% of cells | 26.3% | floorplan check |
+| scan | 16 chains | 15 x 594-595 (`clk`), 1 x 101 (`hclk`) | scan shift simulation |
+| static IR drop | <= 3% per rail | 1.24% | sign-off 3 |
+| clock tree skew (specification) | <= 30 ps | `clk` 18.0 / 19.7 / 21.5 ps at SS / TT / FF, SRAM pins included | clock check |
+| power at the workload | reported | 95.7 mW at TT (estimate, SRAM powers from the specification) | sign-off 3 |
 
 The block is smaller than the planned 85,000 cells because the tap array keeps its products in radix-4
-Booth form; `LANES = 2` is the setting nearest the plan (`runs/synthesis-timing.rst`).
+Booth form; `LANES = 2` is the top of the accepted range (`runs/synthesis-timing.rst`, Specification
+section 12.1).
+
+## Release 1.0
+
+Release 1.0 is commit `351c5bc`, tagged `v1.0`. From a clean checkout of it, `make signoff` built the
+layout, the GDS and the hand-off views, ran the whole sign-off and the own checks, and
+`signoff run signoff/veq.toml --release` then passed (`runs/release-1.0.rst`). `make views` puts the
+hand-off set in `build/views/`:
+
+| file | content |
+|---|---|
+| `veq.lef` | abstract with the reserved M7 tracks open and the supply pins on M9 |
+| `veq.gds` | layout with fill, as the sign-off run read it |
+| `veq.v`, `veq_physical.v` | routed netlist without taps and fill, and with them |
+| `veq_func.sdc`, `veq_shift.sdc` | constraints of the functional and scan shift modes |
+| `veq_slow.lib`, `veq_typical.lib`, `veq_fast.lib` | timing models of SS, TT and FF (`runs/timing-models.rst`) |
+| `veq_slow.spef`, `veq_typical.spef`, `veq_fast.spef` | parasitics per corner, from one set of RC rules |
+| `manifest.txt` | commit, sign-off run and each file's checksum, written by `scripts/manifest.py` |
+
+`doc/integration.rst` is the integration guide for these views.
 
 ## Closed and open
 
-The RTL is frozen (see the specification, section Floorplan, Outline): from here on an RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`.
+The RTL is frozen (see the specification, section Floorplan, Outline). It changed after the freeze only for
+the reset fixes that failing bench cases called for (`runs/signoff-3.rst`).
 
-Closed: the specification, the reference model, the RTL, the self-checking testbench (12 runs, bit-exact,
-coverage 99.8% of lines and 99.5% of branches, mutants 28 of 30 and 16 of 20 in control logic), the
-constraints of both modes, the full flow to GDS and views, timing in both modes at SS, TT and FF, DRC and
-LVS on the kit's decks, equivalence of the synthesized and routed netlists with the RTL, and the scan
-shift and four-state checks.
+Closed: the specification, the reference model, the RTL, the self-checking testbench (coverage 99.8% of
+lines and 99.5% of branches, mutants 27 of 30 and 16 of 20 in control logic), the constraints of both
+modes, the full flow to GDS and views, timing in both modes at SS, TT and FF, DRC on the kit's deck and the
+sign-off's trace of the GDS against the netlist (the kit has no LVS deck), equivalence of the synthesized and routed netlists with the RTL, the clock tree skew with the SRAM
+clock pins, the abstract with the M7 reservation, the timing models against flat timing (largest
+difference 5.2 ps, at the hold of `hsel`), and the one-lane model, bench and synthesis (`runs/lanes-1.rst`).
 
-Open: the clock tree skew with the SRAM clock pins included (`runs/clock-skew.rst`), and `LANES = 1`, which elaborates and passes the unit benches but is not run through
-the block bench or the flow. The six mutants that survive are explained in `doc/verification.rst`.
+Open or not checked, none of them a sign-off item:
+- Six mutants of the sign-off draw survive every block bench run; one more is caught by the AHB unit bench
+  only. `doc/verification.rst` gives the reason for each, and for mutant 18 a margin case near the
+  2.0 clock ratio that is not proved.
+- The rtl check of the sign-off rests 828 of 27,994 compare points on random cycles rather than a proof.
+- Power, IR drop and SRAM paths rest on the SRAMs' typical-only views; the three SPEF files come from one
+  set of RC rules.
+- The one-lane size was not laid out.
 
 ## Using the repository
 
