@@ -1741,8 +1741,10 @@ interval to at most 192 cycles and the latency to at most 20 enabled cycles.
 The AHB slave and the crossing also have a unit bench. It asserts the same
 clock ratio, and runs with the RTL synchronizers and with a model that takes a
 new level one cycle late at random. Its reset tests, among them 96 rounds of
-two close core resets, run at 400 MHz and 1.35 GHz and again with ``hclk`` at
-the bound.
+two close core resets, run at 400 MHz and 1.35 GHz, again with ``hclk`` at
+the bound, and with ``hclk`` at 10 ns. The 10 ns runs add 40 core resets
+released just after a rise of ``ahb_seen``, each followed by a read in the
+first ``hclk`` cycle, which must end with ERROR.
 
 Checks and sign-off
 -------------------
