@@ -10,7 +10,8 @@ ASAP7 macro with nine SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout: lane 0 runs west to east along the north band and lane 1 along the south band, the
+The routed layout of release 1.0 (route 6, drawn by `flow/picture.tcl` from `build/flow/final.def` and
+scaled to 1,000 pixels wide), with M3 and M4 shown: lane 0 runs west to east along the north band and lane 1 along the south band, the
 shared coefficient registers and the RLS engine with its four matrix banks and the kernel memory fill the
 middle band, and the centroid tables stand in facing pairs at the east end of each lane band.
 
