@@ -19,6 +19,11 @@ memory windows. The streams run on ``clk`` and the slave on ``hclk``, which
 are asynchronous. The function behind the ports is given in the Rangeley-VEQ
 Specification, which this document cites by section.
 
+This document covers revisions 1 and 2 of the block. Revision 1 is release
+1.0. Revision 2 adds the output saturation flags OSAT0 and OSAT1 to STATUS and
+reads version 2 in ID. The ports, their timing, the latency, the output stream
+and every other register are the same in both revisions.
+
 Ports
 =====
 
@@ -306,7 +311,8 @@ Summary
 The address space is 64 KB. The registers and windows are listed below, with
 byte addresses. Every other address is unmapped. The configuration registers
 live in the core clock domain and return to their reset values on a core
-reset. An AHB reset does not change them.
+reset. An AHB reset does not change them. Only ID and STATUS differ between
+the revisions, and their tables give the revision of each field.
 
 .. list-table::
    :header-rows: 1
@@ -380,22 +386,30 @@ reset. An AHB reset does not change them.
 ID
 --
 
-ID reads a fixed value.
+ID reads a fixed value that gives the revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 12 18 36
+   :widths: 14 14 10 18 12 32
 
    * - bits
      - field
      - access
      - reset
+     - revision
      - description
    * - [31:0]
      - ID
      - RO
      - 0x56455101
+     - 1
      - "VEQ" and version 1
+   * - [31:0]
+     - ID
+     - RO
+     - 0x56455102
+     - 2
+     - "VEQ" and version 2
 
 CTRL
 ----
@@ -519,22 +533,45 @@ reset.
 STATUS
 ------
 
-STATUS holds sticky flags that a write of 1 clears.
+STATUS holds sticky flags. A write of 1 to a bit clears its flag, and bits
+written 0 are unchanged. A core reset clears every flag, and an AHB reset
+leaves them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 12 18 36
+   :widths: 14 14 10 10 10 42
 
    * - bits
      - field
      - access
      - reset
+     - since
      - description
    * - [0]
      - SSAT
      - RW1C
      - 0
+     - 1
      - a matrix write saturated
+   * - [1]
+     - OSAT0
+     - RW1C
+     - 0
+     - 2
+     - the tap array of lane 0 saturated y of a beat
+   * - [2]
+     - OSAT1
+     - RW1C
+     - 0
+     - 2
+     - the tap array of lane 1 saturated y of a beat, 0 with ``LANES = 1``
+
+OSAT\ *k* is set by a valid beat whose lane *k* result of the tap array has a
+component (I or Q) that lies outside -2048 to 2047 after the rounding, so that
+the 12-bit saturation acts on it (Specification, sections 5.2 and 5.5). The
+flag is set once the beat has reached S13. Bubbles after a core reset and
+cycles without an input beat never set it, whatever the data on the stream.
+In revision 1, bits [2:1] read 0.
 
 THR0 to THR2
 ------------
@@ -754,8 +791,9 @@ length, a pulse of one ``clk`` cycle included, has the same outcomes.
      - ERROR, no effect
    * - access after the reset handshake
      - normal. At 400 MHz the handshake ends about 9 and at most 18 ``hclk``
-       cycles after ``rst_n`` rises, and software polls ID until it reads
-       0x56455101.
+       cycles after ``rst_n`` rises, and software polls ID until it reads the
+       revision's value, 0x56455101 in revision 1 and 0x56455102 in
+       revision 2.
    * - second core reset during the handshake or just after it
      - a new handshake, and accesses get ERROR until it ends
    * - access in flight when ``hresetn`` falls
@@ -847,9 +885,38 @@ before that edge applies to the beat.
      - capture of beat *f* into S0
      - frame starts *f* >= *n*
 
-A write of 1 to STATUS.SSAT in the cycle in which a saturation sets it leaves
-the flag set. A counter read while it changes returns the value before or
-after the change, and the order is free.
+Status flags and counters
+-------------------------
+
+A flag's set, its clear by a write of 1 and an AHB read meet with the outcomes
+below. Beat *m* sets OSAT\ *k*, when its lane *k* saturates, at the first
+``clk`` edge after edge *m*\ +12, the edge that loads it into S13
+(Specification, section 5.5). An access in an idle gap is performed more than
+one ``clk`` cycle after edge *n*-1, so with *n*-1 = *m*\ +12 it follows that
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - OSAT\ *k* set by beat *m* and AHB read
+     - A read with *n* >= *m*\ +13 returns the flag set. With
+       *n* <= *m*\ +12 beat *m* is still in S0 to S12 and has not set it.
+   * - OSAT\ *k* set by beat *m* and write of 1 to OSAT\ *k*
+     - A write with *n* >= *m*\ +13 clears the flag, and beat *m* does not
+       set it again. With *n* <= *m*\ +12 the write clears the flag first,
+       and beat *m* sets it when it reaches S13.
+   * - set and write of 1 in the same ``clk`` cycle, any flag
+     - The set wins and the flag stays 1. For SSAT this is a write of 1 in
+       the cycle in which a matrix write saturates.
+   * - OSAT read or write of 1 during which beats are presented
+     - The beats that reach S13 during the access may set a flag before or
+       after the access is performed, and the order is free.
+   * - counter change and AHB read
+     - The read returns the value before or after the change, and the order
+       is free.
 
 Integration Notes
 =================

@@ -76,6 +76,12 @@ The units of the block are listed in the following table.
 The ports, the register map and the behavior seen at the ports are given in
 the Rangeley-VEQ Interface document.
 
+Release 1.0 is revision 1. Revision 2 is a functional ECO of it that adds two
+sticky flags to STATUS, one for each lane, which are set when the tap array
+saturates the equalized symbol (section 5.5), and reads version 2 in ID. Ports,
+latency, the output stream and every other register are the same in both
+revisions. The physical figures of this document are those of revision 1.
+
 Clocks, Resets and Modes
 ========================
 
@@ -312,7 +318,7 @@ The stages are listed in the following table.
    * - S11 to S13
      - tap array
      - complex products in carry-save form, sum of eight terms, rounding and
-       saturation to 12 bits
+       saturation to 12 bits, saturation flag (revision 2)
    * - S14 to S19
      - slicer
      - power, angle, ring and sector decision, point index, output register
@@ -586,6 +592,34 @@ The output stream carries y of each lane, the point index of each lane, and
 the beat's context and frame-start bit. The centroid is not sent. It is used
 only as the RLS reference d. ``m_axis_tvalid`` is high exactly in the cycle
 after an enabled edge that loaded a valid beat into S19.
+
+Output saturation flags
+-----------------------
+
+In revision 2 each lane's tap array marks the beats whose equalized symbol it
+saturates. In S13 the rounded yI and yQ are compared with the range -2048 to
+2047 before the saturation, and a flag register (``s13_saturated``) beside the
+S13 result takes the OR of the two compares. It is a datapath register on the
+tap array's gated clock, enabled by ``beat_en`` like every other datapath
+register, so it is loaded with the result at the enabled edge that loads the
+beat into S13 and holds over idle cycles.
+
+The beat control forms a qualifier that is high for one ``clk`` cycle after
+each enabled edge that loads a valid beat into S13. It is control logic and is
+clocked in every cycle. The flags STATUS.OSAT0 and OSAT1 are kept in the
+register block, and OSAT\ *k* is set at the end of a cycle in which the
+qualifier and the ``s13_saturated`` of lane *k* are both 1. Beat *m* is loaded
+into S13 at edge *m*\ +12, so it sets the flag at the first ``clk`` edge after
+edge *m*\ +12. In continuous traffic that is edge *m*\ +13, and otherwise the
+edge that ends the idle cycle after edge *m*\ +12.
+
+Bubbles have valid 0, and an idle cycle loads nothing into S13, so neither sets
+a flag, whatever data S13 holds. A beat that is still in S0 to S12 when the
+stream stops has not set its flag, because the pipeline holds until the next
+beat. A write of 1 clears a flag, and a set in the same cycle wins over the
+clear. A core reset clears both flags, and the beats that it drops from the
+pipeline never set them. An AHB reset leaves them. With ``LANES = 1``, OSAT1
+stays 0.
 
 Kernel Fetch
 ============
@@ -877,24 +911,35 @@ context switch restores the full w during the σ phase.
 Status registers
 ----------------
 
-The engine keeps the counters below for software and for the testbench, which
-reads them at the ports.
+The status registers below are kept for software and for the testbench, which
+reads them at the ports. The engine keeps all but the OSAT flags, which come
+from the tap arrays (section 5.5). The last column gives the revision that
+added each register or flag.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 26 62 12
 
    * - register
      - content
+     - since
    * - PUB_COUNT
      - publications since the core reset, modulo 2\ :sup:`32`
+     - 1
    * - PUB_MAX_INTERVAL
      - longest interval between two consecutive publications in core
        cycles, 0 before the second publication, saturating
+     - 1
    * - GAMMA_CLAMPS
      - γ values clamped to the floor, saturating at 0xFFFF
+     - 1
    * - STATUS.SSAT
      - set when a matrix write saturated, cleared by writing 1
+     - 1
+   * - STATUS.OSAT0, OSAT1
+     - set when the tap array of lane 0 or 1 saturated y of a beat, cleared
+       by writing 1
+     - 2
 
 The interval counts core cycles, idle ones included, and a discarded update
 publishes nothing. The 192-cycle bound therefore holds in sustained traffic
@@ -1297,9 +1342,52 @@ of M6 straps, clear of them. The SRAMs' M4 power pins connect to the M5 straps
 that pass over them, and reach the rest of the grid through M8. M8 and M9 are
 joined at every crossing, at a cut pitch of 0.114 um.
 
-Static IR drop must be 3% or less on each rail at the workload's power, with
-2.0 mW for each centroid table, 2.5 mW for each matrix bank and 0.8 mW for the
-kernel memory.
+Static IR drop must be 3% or less on each rail at the workload's power. The
+sign-off's power run takes the activity of the workload run of the testbench
+(``+test=workload``) on the routed netlist with its extracted parasitics, at TT
+and the 740.7 ps period. On sign-off 3 it gave 95.7 mW, made up as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - part
+     - mW
+     - basis
+   * - standard cells, clock
+     - 7.4
+     - the kit's Liberty at TT with the workload's activity
+   * - standard cells, sequential
+     - 13.0
+     - as above
+   * - standard cells, combinational
+     - 8.1
+     - as above
+   * - standard cells, total
+     - 28.5
+     -
+   * - SRAMs, their views' own power
+     - 48.4
+     - the typical-only Liberty views of the nine SRAMs with the workload's
+       activity
+   * - SRAMs, added power
+     - 18.8
+     - 2.0 mW for each centroid table, 2.5 mW for each matrix bank and 0.8 mW
+       for the kernel memory, added to each instance by the sign-off setting
+   * - macros, total
+     - 67.2
+     -
+   * - total
+     - 95.7
+     -
+
+The added powers are this specification's estimates of each SRAM's whole
+power, and the sign-off setting adds them to the power that the SRAM views
+already give, so the SRAMs are counted twice. The IR-drop analysis runs at this
+power and is therefore conservative. With each SRAM counted once, from its
+view, the block draws 76.9 mW at the workload. Both SRAM parts rest on
+estimates, because the views exist for the typical corner only.
 
 Clocking
 ========
@@ -1619,6 +1707,13 @@ enable register is a single-cycle setup check in the ``clk`` group, and none
 of the 18 exceptions covers a pin of those cells (run record of the enable
 paths).
 
+Revision 2 ECO plan
+-------------------
+
+This section gives the places of the cells that revision 2 adds to the routed
+layout of release 1.0, their required times at SS and the load that the
+saturation compare adds to the S13 rounding logic of each lane.
+
 Verification
 ============
 
@@ -1632,6 +1727,10 @@ channel converges from a zero kernel, that a fetch of beat *f* sees the
 publication of sample *j* exactly when *f* >= *j*\ +203, that a kernel write
 or re-initialization during an update discards it, that a core reset
 re-initializes all contexts, and that a restore rebuilds the full 28-bit w.
+The model of revision 2 adds the OSAT flags, and its tests show that a beat
+sets the flag of each lane whose tap output saturates once it is loaded into
+S13, and that bubbles, idle cycles and the beats dropped by a core reset set
+none.
 
 Vector files
 ------------
