@@ -104,8 +104,8 @@ signoff: gds views
 	done; \
 	test $$failed -eq 0
 
-CI_STEPS := model-test unit-test function synth place check-floorplan early finish layout-checks equiv-final \
-            check-lef check-lef-blocked
+CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
+            layout-checks equiv-final check-lef check-lef-blocked
 
 ci:
 	@passed=0; failed=0; \
@@ -151,6 +151,28 @@ check-clocks:
 	$(call run_clock_report,fast,$(CLOCK_OUT)/final.odb,$(CLOCK_OUT)/final.fast.spef,$(CLOCK_OUT)/fast.txt)
 	$(PYTHON) scripts/check_clocks.py \
 	    $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/typical.txt $(CLOCK_OUT)/fast.txt
+
+# A copy of the placed DEF with scan_en one M5 track (0.048 um) west of scan_in[8] must fail the floorplan
+# check on the pin spacing, and on nothing else.
+PINS_BAD_OUT = $(CHECK_OUT)/floorplan_pins
+
+.PHONY: check-floorplan-pins-bad
+
+check-floorplan-pins-bad: $(FLOW_OUT)/3_place.odb
+	mkdir -p $(PINS_BAD_OUT)
+	awk 'FNR == NR { if ($$1 == "UNITS") track = int(0.048 * $$4 + 0.5); \
+	        if ($$2 == "scan_in[8]" && $$4 == "NET") near = 1; \
+	        else if (near && $$2 == "FIXED") { x = $$4 - track; near = 0 }; next } \
+	    $$2 == "scan_en" && $$4 == "NET" { moving = 1 } \
+	    moving && $$2 == "FIXED" { sub(/\( -?[0-9]+ /, "( " x " "); moving = 0 } \
+	    { print }' $(FLOW_OUT)/3_place.def $(FLOW_OUT)/3_place.def > $(PINS_BAD_OUT)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def \
+	    --placed $(PINS_BAD_OUT)/3_place.def > $(PINS_BAD_OUT)/check.txt; status=$$?; \
+	    cat $(PINS_BAD_OUT)/check.txt; \
+	    test $$status -eq 1 && grep -q '^1 failed$$' $(PINS_BAD_OUT)/check.txt \
+	    && grep -q '^FAIL  pin spacing .* least 0\.048 um (scan_en and scan_in\[8\], south edge, M5)' \
+	        $(PINS_BAD_OUT)/check.txt \
+	    && echo "check-floorplan-pins-bad: the check fails on the pin spacing, as it must"
 
 # The same check on the clock-tree stage, with placement parasitics, to judge a tree before routing
 check-clocks-cts: $(FLOW_OUT)/4_cts.odb

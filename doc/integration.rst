@@ -127,7 +127,7 @@ M4 pins are 0.084 um deep and 0.024 um wide, and M5 pins 0.024 um wide and
      - M5
      - ``scan_in[15:0]`` and ``scan_out[15:0]`` in pairs (section 7)
      - x = 4.908 to 174.348
-     - 0.048
+     - 5.376
    * - south
      - M5
      - ``scan_en``
@@ -236,6 +236,56 @@ it is given in the Specification, section 9.6. No strap runs on M7.
 The SoC's grid lands on these straps. The straps of one net stand 10.8 um
 apart, with VDD and VSS alternating 5.4 um apart.
 
+Power at the workload
+---------------------
+
+The power check ran the workload of the block testbench on the routed netlist
+at TT, 0.70 V, at the 740.7 ps ``clk`` period, with the extracted parasitics.
+Its 95.7 mW splits as listed below (sign-off 3). The release run gave the
+same total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - part
+     - mW
+     - basis
+   * - standard cells, clock network
+     - 7.4
+     - the kit's Liberty views at TT with the workload's activity
+   * - standard cells, sequential
+     - 13.0
+     - as above
+   * - standard cells, combinational
+     - 8.1
+     - as above
+   * - standard cells, total
+     - 28.5
+     -
+   * - SRAMs, own views
+     - 48.4
+     - the SRAMs' Liberty views, typical only, with the workload's activity:
+       3.76 mW for each centroid table and for the kernel memory, 7.39 mW for
+       each matrix bank
+   * - SRAMs, added power
+     - 18.8
+     - the Specification's SRAM powers (section 9.6), 2.0 mW for each
+       centroid table, 2.5 mW for each matrix bank and 0.8 mW for the kernel
+       memory, added to each instance by the sign-off setting
+   * - SRAMs, total
+     - 67.2
+     -
+   * - total
+     - 95.7
+     -
+
+The Specification gives its SRAM powers as each memory's whole power for the
+drop analysis, and the sign-off setting adds them to the power that the views
+already carry. The static drop below is computed at this power, so it counts
+the SRAMs twice and is conservative. Glitch power is not counted, because the
+activity comes from a simulation without cell delays.
+
 Static drop
 -----------
 
@@ -267,7 +317,7 @@ The drop of the SoC's grid from its supply down to the M9 pins adds to the
 block's. With a total static budget of T percent at the block's cells, the SoC
 grid is left T - 3% when it plans on the block's budget. The measured 1.24%
 would leave T - 1.24%, but it holds only for sign-off 3 and for the estimated
-SRAM powers of section 9, so the SoC plans with the 3%. The two instances draw
+SRAM powers of section 4.2, so the SoC plans with the 3%. The two instances draw
 their current separately, and each has its own share.
 
 Clocks
@@ -634,6 +684,6 @@ The nine SRAMs have Liberty views for the typical corner only, which serve at
 SS, TT and FF alike. The constraints give them a 10% derate in place of the
 5% on every other cell, and the Liberty views of the block carry the
 resulting figures. Every path through an SRAM, in the block's own timing and in
-its views, is therefore an estimate. The power and the static drop rest on the
-Specification's SRAM powers (2.0 mW for each centroid table, 2.5 mW for each
-matrix bank and 0.8 mW for the kernel memory), and are estimates as well.
+its views, is therefore an estimate. The power and the static drop take each
+SRAM's power from these views and add the Specification's SRAM power to it
+(section 4.2), and are estimates as well.

@@ -17,6 +17,8 @@ import re
 import sys
 from collections import defaultdict
 
+import check_lef
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -419,6 +421,73 @@ def check_pins(report, pins, die):
                 else f"supply pin layers {sorted(set(supply))}")
 
 
+def read_pin_tracks(path):
+    """Least distance between neighbouring pins in tracks of their layer, from the specification's Pins section."""
+    body = " ".join(check_lef.section(check_lef.read_text(path), "Pins", path).split())
+    found = re.search(r"at least (\w+) tracks apart", body)
+    words = ("two", "three", "four", "five", "six", "seven", "eight", "nine", "ten")
+    if not found or not (found.group(1).isdigit() or found.group(1) in words):
+        raise InputError(f"{path}: the pins section gives no least distance in tracks")
+    count = found.group(1)
+    return int(count) if count.isdigit() else words.index(count) + 2
+
+
+def read_pitches(path):
+    """Track pitch of each routing layer across its direction, from the technology LEF."""
+    pitches = {}
+    layer = None
+    for statement, block in check_lef.lef_statements(check_lef.read_text(path)):
+        keyword = statement[0]
+        if block and keyword == "LAYER" and len(statement) == 2 and layer is None:
+            layer = {"name": statement[1], "direction": None, "pitch": None}
+        elif block and keyword == "END" and layer is not None and statement[1:] == [layer["name"]]:
+            if layer["pitch"] and layer["direction"]:
+                values = layer["pitch"]
+                pitches[layer["name"]] = values[-1] if layer["direction"] == "HORIZONTAL" else values[0]
+            layer = None
+        elif layer is not None and keyword == "DIRECTION":
+            layer["direction"] = statement[1]
+        elif layer is not None and keyword == "PITCH":
+            layer["pitch"] = [float(value) for value in statement[1:]]
+    if not pitches:
+        raise InputError(f"{path}: no routing layer with a pitch")
+    return pitches
+
+
+def check_pin_spacing(report, pins, die, tracks, pitches):
+    rows = defaultdict(list)
+    for name, (layers, location, _) in pins.items():
+        if name in ("VDD", "VSS") or location is None:
+            continue
+        x, y = location
+        edges = {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]), "north": abs(die[3] - y)}
+        edge = min(edges, key=edges.get)
+        along = y if edge in ("west", "east") else x
+        for layer in layers:
+            rows[(edge, layer)].append((along, name))
+
+    pairs = []
+    for (edge, layer), row in rows.items():
+        if layer not in pitches:
+            raise InputError(f"technology LEF: no pitch for pin layer {layer}")
+        row.sort()
+        needed = tracks * pitches[layer]
+        for (first_along, first), (second_along, second) in zip(row, row[1:]):
+            pairs.append((second_along - first_along, needed, first, second, edge, layer))
+    if not pairs:
+        report.line(False, "pin spacing", "no two signal pins on one edge and layer")
+        return
+
+    close = [pair for pair in pairs if pair[0] < pair[1] - 1e-6]
+    gap, needed, first, second, edge, layer = min(close or pairs)
+    least = f"least {gap:.3f} um ({first} and {second}, {edge} edge, {layer}), {needed:.3f} um needed"
+    if close:
+        report.line(False, "pin spacing", f"{len(close)} of {len(pairs)} neighbouring pairs under {tracks} tracks, "
+                    + least)
+    else:
+        report.line(True, "pin spacing", f"{len(pairs)} neighbouring pairs at {tracks} tracks or more, " + least)
+
+
 def reserved_tracks(report, sections, settings):
     scale = sections["scale"]
     die = sections["die"]
@@ -673,6 +742,7 @@ def main():
     parser.add_argument("--floorplan", default="build/flow/1_floorplan.def")
     parser.add_argument("--placed", default="build/flow/3_place.def")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--specification", default="doc/specification.rst")
     args = parser.parse_args()
 
     report = Report()
@@ -686,6 +756,8 @@ def main():
         if unknown:
             raise InputError(f"no LEF for {unknown[:3]}")
         halo = (float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
+        pin_tracks = read_pin_tracks(args.specification)
+        pitches = read_pitches(os.path.join(args.lef_dir, LEF_FILES[0]))
 
         check_settings(report, settings)
         check_utilization(report, masters, floorplan)
@@ -694,11 +766,12 @@ def main():
         check_macros(report, masters, components, core, row_height, site_step / 1.0, halo)
         pins = read_pins(placed)
         check_pins(report, pins, placed["die"])
+        check_pin_spacing(report, pins, placed["die"], pin_tracks, pitches)
         tracks = reserved_tracks(report, placed, settings)
         check_power(report, placed, lef_vias, tracks)
         check_vt(report, masters, components)
         check_scan(report, masters, components, read_nets(placed), pins, settings)
-    except (InputError, KeyError, ValueError, AttributeError, IndexError) as error:
+    except (InputError, check_lef.InputError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL  {'input':<16} cannot read: {error}")
         return 2
 

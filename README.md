@@ -40,16 +40,36 @@ the same figures).
 | starting utilization | 62% | 62.7% | floorplan check, sign-off 3 build |
 | core shape | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check |
 | pin edges | stream in west, out east, AHB and clocks north | met | floorplan check, abstract check |
+| pin spacing | neighbouring pins at least four tracks (0.192 um) apart | 0.432 um least, on the east edge | floorplan check, release 1.0 layout |
 | signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks open in the abstract | floorplan check, abstract check |
 | SLVT share | <= 35% of cells | 26.3% | floorplan check |
 | scan | 16 chains | 15 x 594-595 (`clk`), 1 x 101 (`hclk`) | scan shift simulation |
 | static IR drop | <= 3% per rail | 1.24% | sign-off 3 |
 | clock tree skew (specification) | <= 30 ps | `clk` 18.0 / 19.7 / 21.5 ps at SS / TT / FF, SRAM pins included | clock check |
-| power at the workload | reported | 95.7 mW at TT (estimate, SRAM powers from the specification) | sign-off 3 |
+| power at the workload | reported | 95.7 mW at TT, 67.2 mW of it in the SRAMs (estimate, see Power below) | sign-off 3 |
 
 The block is smaller than the planned 85,000 cells because the tap array keeps its products in radix-4
 Booth form; `LANES = 2` is the top of the accepted range (`runs/synthesis-timing.rst`, Specification
 section 12.1).
+
+### Power
+
+The power check of sign-off 3 ran the bench's `workload` case on the routed netlist at TT, with the
+extracted parasitics and the 740.7 ps clock period. Its 95.7 mW splits as listed below.
+
+| part | mW | rests on |
+|---|---|---|
+| standard cells, clock network | 7.4 | the kit's TT Liberty and the workload's activity |
+| standard cells, sequential | 13.0 | the same |
+| standard cells, combinational | 8.1 | the same |
+| SRAMs, their own views | 48.4 | the SRAMs' typical-only Liberty views and the workload's activity (3.76 mW for each centroid table and for the kernel memory, 7.39 mW for each matrix bank) |
+| SRAMs, added | 18.8 | the specification's SRAM powers (2.0 mW for each centroid table, 2.5 mW for each matrix bank, 0.8 mW for the kernel memory), which `[power.macro_mw]` in `signoff/veq.limits.toml` adds to each instance |
+| total | 95.7 | 28.5 mW of standard cells and 67.2 mW of SRAMs |
+
+The specification gives its SRAM powers as each memory's whole power for the drop analysis (section
+Floorplan, Power grid), and the sign-off setting adds them to the power that the views already carry. The IR
+analysis therefore counts the SRAMs twice, and its 1.24% is conservative. Glitch power is not counted,
+because the activity comes from a simulation without cell delays.
 
 ## Release 1.0
 
@@ -77,8 +97,9 @@ the reset fixes that failing bench cases called for (`runs/signoff-3.rst`).
 
 Closed: the specification, the reference model, the RTL, the self-checking testbench (coverage 99.8% of
 lines and 99.5% of branches, mutants 27 of 30 and 16 of 20 in control logic), the constraints of both
-modes, the full flow to GDS and views, timing in both modes at SS, TT and FF, DRC on the kit's deck and the
-sign-off's trace of the GDS against the netlist (the kit has no LVS deck), equivalence of the synthesized and routed netlists with the RTL, the clock tree skew with the SRAM
+modes, the full flow to GDS and views, timing in both modes at SS, TT and FF, DRC on the kit's deck, which
+each run applies to 44 of the die's 216 windows, the sign-off's trace of the GDS against the netlist (the kit
+has no LVS deck), equivalence of the synthesized and routed netlists with the RTL, the clock tree skew with the SRAM
 clock pins, the abstract with the M7 reservation, the timing models against flat timing (largest
 difference 5.2 ps, at the hold of `hsel`), and the one-lane model, bench and synthesis (`runs/lanes-1.rst`).
 
@@ -87,8 +108,9 @@ Open or not checked, none of them a sign-off item:
   only. `doc/verification.rst` gives the reason for each, and for mutant 18 a margin case near the
   2.0 clock ratio that is not proved.
 - The rtl check of the sign-off rests 828 of 27,994 compare points on random cycles rather than a proof.
-- Power, IR drop and SRAM paths rest on the SRAMs' typical-only views; the three SPEF files come from one
-  set of RC rules.
+- Power and IR drop count each SRAM twice, from its typical-only view and from the specification's power
+  (see Power above). SRAM paths rest on the typical-only views, and the three SPEF files come from one set
+  of RC rules.
 - The one-lane size was not laid out.
 
 ## Using the repository
@@ -99,7 +121,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the bench with mutants and coverage, synthesis, the flow through routing, the floorplan check, early and layout sign-off checks, the equivalence proof of the routed netlist, and the abstract check with its failing case |
+| `make ci` | the test command: model tests, unit benches, the bench with mutants and coverage, synthesis, the flow through routing, the floorplan check with its failing case, early and layout sign-off checks, the equivalence proof of the routed netlist, and the abstract check with its failing case |
 | `make` | synthesis, layout to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/` |
 | `make signoff` | the whole sign-off run on the layout |
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks |
