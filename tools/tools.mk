@@ -25,12 +25,17 @@ EQUIV_TOOL := eqcheck
 # $(BUILD)/synth/veq.v, results.txt, paths.txt and the stages for the equivalence check. A set LANES is
 # passed on as the top's size parameter.
 define run_synthesis
-	rm -rf $(BUILD)/synth/stages
-	mkdir -p $(BUILD)/synth
-	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/files.txt constraints/func.sdc $(THREADS) $(LANES) \
-	    > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(BUILD)/synth/synth.log | tail -3
+	$(call synthesize_into,$(BUILD)/synth,$(RTL_FILES),$(LANES))
+endef
+
+# Synthesis into a folder: $(1) = output folder, $(2) = RTL files, $(3) = LANES or empty
+define synthesize_into
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.txt
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt constraints/func.sdc $(THREADS) $(3) \
+	    > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(1)/synth.log | tail -3
 endef
 
 # ------------------------------------------------------------------------------
@@ -44,13 +49,7 @@ SIM_THREADS ?= 4
 # Four-state run of one bench test: $(1) = design files, $(2) = test name, $(3) = seed, $(4) = output folder.
 # The bench's own verdict line decides, because the simulator can end without error on a failed run.
 define run_four_state
-	mkdir -p $(4)
-	printf '%s\n' $(1) $(BENCH_FILES) > $(4)/files.f
-	$(SIMULATOR) sim -f $(4)/files.f --top veq_tb --seed $(3) --threads $(SIM_THREADS) \
-	    +test=$(2) +seed=$(3) +period_ns=0.7407 > $(4)/$(2).log 2>&1; status=$$?; \
-	    grep -E '^(NOTE   [0-9]+ outputs|FIGURE|BENCH)' $(4)/$(2).log; \
-	    test $$status -eq 0 && test "$$(grep -c '^BENCH PASS$$' $(4)/$(2).log)" -eq 1 \
-	    && ! grep -q 'BENCH FAIL' $(4)/$(2).log
+	$(call run_four_state_bench,$(1),$(2),$(3),$(4),$(BENCH_FILES))
 endef
 
 # Scan shift through every chain of a netlist: $(1) = netlist, $(2) = log with the chain record,
@@ -85,11 +84,42 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,
 # folder with its inputs one level below. $(1) = netlist to prove against the RTL, $(2) = output ports that
 # the netlist has dropped (the scan outputs of a stitched netlist).
 define run_equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(1) $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	$(SYNTH_TOOL) ref --top veq $(addprefix --lib ,$(SS_LIBS)) --findings $(EQUIV_DIR)/in/findings.txt \
-	    $(addprefix --remove-port ,$(2)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	$(call prove_against_rtl,$(1),$(2),$(BUILD)/synth,$(RTL_FILES),$(EQUIV_DIR))
+endef
+
+# ------------------------------------------------------------------------------
+# Revision 2 ECO
+# ------------------------------------------------------------------------------
+
+# Functional patch that turns routed database $(1) into netlist $(2), written to $(3). The layout tool's
+# netlist update pairs registers by name and proves which nets of the database the new logic can reuse.
+define extract_eco_patch
+	mkdir -p $(dir $(3))
+	ECO_START=$(1) ECO_NETLIST=$(2) ECO_PATCH=$(3) FLOW_DIR=$(dir $(3))patch_work \
+	    $(PNR) tools/eco_patch.tcl > $(basename $(3)).log 2>&1 || { tail -30 $(basename $(3)).log; exit 1; }
+	grep -E '^eco patch|ECO-002[023]' $(basename $(3)).log
+endef
+
+# Four-state run of one bench test with another bench: $(1) = design files, $(2) = test name, $(3) = seed,
+# $(4) = output folder, $(5) = bench files, $(6) = further plusargs
+define run_four_state_bench
+	mkdir -p $(4)
+	printf '%s\n' $(1) $(5) > $(4)/files.f
+	$(SIMULATOR) sim -f $(4)/files.f --top veq_tb --seed $(3) --threads $(SIM_THREADS) \
+	    +test=$(2) +seed=$(3) $(6) +period_ns=0.7407 > $(4)/$(2).log 2>&1; status=$$?; \
+	    grep -E '^(NOTE   [0-9]+ outputs|FIGURE|BENCH)' $(4)/$(2).log; \
+	    test $$status -eq 0 && test "$$(grep -c '^BENCH PASS$$' $(4)/$(2).log)" -eq 1 \
+	    && ! grep -q 'BENCH FAIL' $(4)/$(2).log
+endef
+
+# Equivalence of a netlist with other RTL: $(1) = netlist, $(2) = dropped output ports, $(3) = synthesis
+# folder of that RTL (for its stages), $(4) = RTL files, $(5) = real working folder
+define prove_against_rtl
+	rm -rf $(5) && mkdir -p $(5)/in
+	cp $(1) $(5)/in/net.v
+	cp -r $(3)/stages $(5)/in/stages
+	$(SYNTH_TOOL) ref --top veq $(addprefix --lib ,$(SS_LIBS)) --findings $(5)/in/findings.txt \
+	    $(addprefix --remove-port ,$(2)) -o $(5)/in/ref.v $(4) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -105,7 +135,7 @@ define run_equivalence
 	  echo "hints: ['in/stages']"; \
 	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'DECAPx1_ASAP7_75t_L', 'DECAPx2_ASAP7_75t_L', 'DECAPx4_ASAP7_75t_L', 'DECAPx6_ASAP7_75t_L', 'DECAPx10_ASAP7_75t_L']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1500"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	    grep -E 'Verdict' $(EQUIV_DIR)/equiv.log | tail -1; exit $$status
+	  echo "budget_wall_s: 1500"; } > $(5)/job.yaml
+	cd $(5) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    grep -E 'Verdict' $(5)/equiv.log | tail -1; exit $$status
 endef
