@@ -1712,7 +1712,84 @@ Revision 2 ECO plan
 
 This section gives the places of the cells that revision 2 adds to the routed
 layout of release 1.0, their required times at SS and the load that the
-saturation compare adds to the S13 rounding logic of each lane.
+saturation compare adds to the S13 rounding logic of each lane. The figures
+come from the flow's extracted timing of the release 1.0 layout, with its
+routed clock tree, 5% derates and the specification's uncertainty.
+
+The new logic is small. Each lane's two flag registers take the OR of the
+compares that already select the saturated S13 value, so they need one gate
+each and no new adder or comparator. The register block gains the two flags,
+their two clear registers and the set and clear gates, the beat control gains
+the S13 load qualifier, and the STATUS read multiplexer of bits 0 to 2 is
+rebuilt. The resynthesized netlist shows 9 new registers, and its comparison
+with the routed database leaves about 40 new cells.
+
+The places are listed below. Every new cell is placed in free sites near the
+cells that it reads and drives, and no cell of release 1.0 moves. The new
+registers are scan flops, clocked from a leaf buffer of the tree that already
+clocks their neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cells
+     - place
+   * - flag registers and their gate, lane 0
+     - beside lane 0's S13 result registers (x 53 to 104 um, y 54 to
+       69 um), on the lane's tap array clock gates
+   * - flag registers and their gate, lane 1
+     - beside lane 1's S13 result registers (x 27 to 77 um, y 99 to
+       104 um)
+   * - S13 load qualifier
+     - beat control, near ``valid[12]`` and the enable
+   * - OSAT flags, clears and their gates
+     - register block, between the STATUS decode and the lanes' flag
+       registers
+   * - STATUS read multiplexer, bits 0 to 2
+     - beside the read data registers of the AHB crossing (x 99 to 128 um,
+       y 95 to 117 um)
+
+The new paths and their required times at SS are given below. A required time
+counts from the launching clock edge at the clock port and includes the
+capturing register's clock insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - path
+     - endpoint
+     - required (ps)
+     - plan
+   * - S12 rows to the flag register
+     - ``s13_clipped``
+     - 940
+     - the compare of the S13 result, one gate added
+   * - enable and ``valid[12]`` to the qualifier
+     - ``s13_loaded``
+     - 925
+     - one gate, local
+   * - flag and qualifier to the OSAT flag
+     - ``st_osat``
+     - 912
+     - crosses from the lane band to the register block, about 40 um
+   * - command registers to the clear
+     - ``osat_clear``
+     - 904
+     - the decode of the STATUS write, as for SSAT
+   * - command address and flags to the read data
+     - ``reply_rdata[0]`` to ``[2]``
+     - 913
+     - 95 ps of slack in release 1.0, with two more inputs to the multiplexer
+
+The S13 compare paths are among the worst of the block. On the release 1.0
+layout the S13 results have +47.4 ps (lane 0) and +68.8 ps (lane 1) of setup
+slack at SS in the flow's timing, and +33.8 ps is the sign-off's worst of the
+whole block. The flag adds one gate input, under 1 fF, to one net of each
+compare, which costs a few picoseconds on the worst S13 path. Repair may size
+or buffer only the new cells and the nets that the patch makes or rewires,
+with the flow's margins of 10 ps for setup and 20 ps for hold.
 
 Verification
 ============
@@ -1849,20 +1926,24 @@ Checks and sign-off
 -------------------
 
 Sign-off runs ``signoff/veq.toml`` with the modes func and shift at the SS, TT
-and FF corners, with the limits of ``signoff/veq.limits.toml``. The project's
-own scripts cover the following.
+and FF corners, with the limits of ``signoff/veq.limits.toml``. Revision 2 is
+signed off by ``signoff/veq_r2.toml`` on the ECO layout, with the same limits, a
+frozen table against the release 1.0 layout and its own bounds on the cells
+moved and added and the nets rerouted. The project's own scripts cover the
+following, on both layouts.
 
 * A shift simulation through every scan chain of the routed netlist.
 * A four-state simulation of the RTL and of the routed netlist, in which no
   control output (``m_axis_tvalid``, ``hreadyout``, ``hresp``) is unknown
   after reset.
 * A floorplan check on the placed design for utilization, outline ratio,
-  halos, pin sides, macro positions and orientations, the M7 reservation,
-  routing layers, the SLVT share and scan chains.
+  halos, pin sides, pin spacing, macro positions and orientations, the M7
+  reservation, routing layers, the SLVT share and scan chains.
 * A clock check of skew, port-register spread and sink slew after the clock
   tree, on placement estimates, and on the routed design.
 * A check of the abstract against the port table, the pin edges, the M7
-  reservation, the power pins and the layout.
+  reservation, the power pins and the layout. On the ECO layout it is run
+  with the release 1.0 abstract, which must still describe it.
 
 The Rangeley-VEQ Verification document describes these checks and the
 inputs on which each was seen to fail.
