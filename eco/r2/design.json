@@ -70,12 +70,12 @@
       "+test=random_idle +idle=30 +sample_gaps +seed=2 +cases=build/r2/src/tests/cases",
       "+test=contexts_adapt +seed=3 +cases=build/r2/src/tests/cases",
       "+test=contexts_adapt +idle=20 +sample_gaps +seed=8 +cases=build/r2/src/tests/cases",
-      "+test=ahb_traffic +seed=4 +cases=build/r2/src/tests/cases",
+      "+test=ahb_traffic +seed=4 +then=output_saturation +cases=build/r2/src/tests/cases",
       "+test=ahb_traffic +idle=10 +sample_gaps +seed=11 +cases=build/r2/src/tests/cases",
       "+test=core_reset +seed=5 +cases=build/r2/src/tests/cases",
       "+test=core_reset +idle=15 +seed=9 +cases=build/r2/src/tests/cases",
       "+test=ahb_reset +case=short_frames +seed=6 +cases=build/r2/src/tests/cases",
-      "+test=discard_followup +idle=10 +seed=12 +cases=build/r2/src/tests/cases",
+      "+test=discard_followup +idle=10 +seed=12 +then=output_saturation +cases=build/r2/src/tests/cases",
       "+test=rls_limits +seed=13 +then=burst_reset +cases=build/r2/src/tests/cases",
       "+test=workload +cases=build/r2/src/tests/cases"
     ]
