@@ -283,19 +283,17 @@ foreach inst $new_cells {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Scan input that a register's output reaches through buffers, or "" at a port
-proc next_scan_input {inst} {
-    set pending [list [[$inst findITerm QN] getNet]]
+# Scan input that a net reaches through buffers and inverters, or "" where it reaches none
+proc scan_input_of {net} {
+    set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set name [[$iterm getMTerm] getName]
-            set master [[[$iterm getInst] getMaster] getName]
-            if {$name eq "SI"} {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
                 return $iterm
             }
-            if {[regexp {^(BUF|HB)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet]
             }
         }
@@ -303,74 +301,84 @@ proc next_scan_input {inst} {
     return ""
 }
 
-# Each new register goes into the chain of the nearest register of its clock domain, right after it
+# Registers of each chain in order, from its scan input port
+proc trace_chains {block} {
+    set chains {}
+    for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} {
+        set flops {}
+        set next [scan_input_of [[$block findBTerm scan_in\[$index\]] getNet]]
+        while {$next ne ""} {
+            set flop [$next getInst]
+            lappend flops $flop
+            if {[llength $flops] > 100000} {
+                error "eco: chain $index loops"
+            }
+            set next [scan_input_of [[$flop findITerm QN] getNet]]
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+set chain_of {}
+set chain_length {}
+set index 0
+foreach flops [trace_chains $block] {
+    foreach flop $flops {
+        dict set chain_of $flop $index
+    }
+    dict set chain_length $index [llength $flops]
+    incr index
+}
+
+# Each new register goes into the shortest chain of its clock domain, right after that chain's register
+# nearest to it, so that the chains stay within one register of each other.
 foreach flop $new_flops {
     set root [clock_root [$flop findITerm CLK]]
     lassign [$flop getLocation] fx fy
     set best ""
-    set best_distance ""
-    foreach inst [$block getInsts] {
-        if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict for {inst index} $chain_of {
         if {[lsearch -exact $new_flops $inst] >= 0} continue
-        if {[next_scan_input $inst] eq ""} continue
+        set length [dict get $chain_length $index]
+        if {$best ne "" && $length > [lindex $best 1]} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$best eq "" || $distance < $best_distance} {
-            if {[clock_root [$inst findITerm CLK]] ne $root} continue
-            set best $inst
-            set best_distance $distance
-        }
+        if {$best ne "" && $length == [lindex $best 1] && $distance >= [lindex $best 2]} continue
+        if {[clock_root [$inst findITerm CLK]] ne $root} continue
+        set best [list $inst $length $distance]
     }
     if {$best eq ""} {
-        error "eco: no scan register of domain $root near [$flop getName]"
+        error "eco: no scan register of domain $root for [$flop getName]"
     }
-    set next [next_scan_input $best]
-    set link [$next getNet]
+    lassign $best previous length distance
+    set index [dict get $chain_of $previous]
+    set next [scan_input_of [[$previous findITerm QN] getNet]]
+    if {$next eq ""} {
+        set port [$block findBTerm scan_out\[$index\]]
+        set link [$port getNet]
+        $port disconnect
+        $port connect [[$flop findITerm QN] getNet]
+    } else {
+        set link [$next getNet]
+        $next disconnect
+        $next connect [[$flop findITerm QN] getNet]
+    }
     [$flop findITerm SI] connect $link
-    $next disconnect
-    set output [$flop findITerm QN]
-    $next connect [$output getNet]
+    dict set chain_of $flop $index
+    dict incr chain_length $index
     dict set touched [$link getName] 1
-    dict set touched [[$output getNet] getName] 1
-    puts [format "eco: %s stitched after %s, %.1f um away" [$flop getName] [$best getName] \
-        [expr {double($best_distance) / $dbu}]]
+    dict set touched [[[$flop findITerm QN] getNet] getName] 1
+    puts [format "eco: %s stitched into chain %d after %s, %.1f um away" [$flop getName] $index \
+        [$previous getName] [expr {double($distance) / $dbu}]]
 }
 
 # Chain record in the form of the placement stage's, for the scan shift check
-for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} {
-    set net [[$block findBTerm scan_in\[$index\]] getNet]
-    set count 0
-    set root ""
-    set start_x ""
-    while {1} {
-        set flop ""
-        set pending [list $net]
-        while {$flop eq "" && [llength $pending]} {
-            set pending [lassign $pending n]
-            foreach iterm [$n getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set master [[[$iterm getInst] getMaster] getName]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set flop [$iterm getInst]
-                    break
-                }
-                if {[regexp {^(BUF|HB)} $master]} {
-                    lappend pending [[[$iterm getInst] findITerm Y] getNet]
-                }
-            }
-        }
-        if {$flop eq ""} break
-        incr count
-        if {$root eq ""} {
-            set root [clock_root [$flop findITerm CLK]]
-            set start_x [expr {double([lindex [$flop getLocation] 0]) / $dbu}]
-        }
-        set net [[$flop findITerm QN] getNet]
-        if {$count > 100000} {
-            error "eco: chain $index loops"
-        }
-    }
-    puts [format "scan: chain %2d  %-5s %5d flops  from x %.1f" $index $root $count $start_x]
+set index 0
+foreach flops [trace_chains $block] {
+    set first [lindex $flops 0]
+    puts [format "scan: chain %2d  %-5s %5d flops  from x %.1f" $index [clock_root [$first findITerm CLK]] \
+        [llength $flops] [expr {double([lindex [$first getLocation] 0]) / $dbu}]]
+    incr index
 }
 
 # ------------------------------------------------------------------------------
@@ -481,6 +489,7 @@ foreach entry $fill {
     $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    $inst setSourceType DIST
     set box [$inst getBBox]
     set clash 0
     foreach cell $new_cells {

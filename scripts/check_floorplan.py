@@ -190,7 +190,9 @@ def read_nets(sections):
     nets = {}
     for record in records(sections["NETS"]):
         name = unescape(record.split()[0])
-        terms = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record)]
+        # The connections stand ahead of the first property, and a routed DEF's wiring follows it
+        connections = re.split(r"\s\+\s", " " + record + " ", maxsplit=1)[0]
+        terms = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         nets[name] = terms
     return nets
 
