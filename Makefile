@@ -91,18 +91,19 @@ layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off, then the project's own checks; every step runs, and any failure fails the target.
-# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run's figures. The views' manifest is written
-# again after the run, so that it names it.
+# The whole sign-off of release 1.0 and of the revision 2 ECO, each followed by the project's own checks;
+# every step runs, and any failure fails the target. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from
+# the runs' figures. The views' manifests are written again after the runs, so that they name them.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+signoff: gds views eco-r2
 	@failed=0; \
 	$(SIGNOFF) run signoff/veq.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/veq || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	for check in check-floorplan check-clocks check-lef scan-shift four-state four-state-netlist; do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-r2 || failed=1; \
 	test $$failed -eq 0
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \

@@ -449,7 +449,8 @@ the unknown power-up state has started (Specification, section 2.2).
 After ``rst_n`` rises, the first two ``clk`` cycles still drop beats, and the
 first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
-until it reads 0x56455101. The SRAMs keep their contents over every reset, so
+until it reads 0x56455101 (revision 1, release 1.0) or 0x56455102 (revision 2,
+release 1.1). The SRAMs keep their contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).

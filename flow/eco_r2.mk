@@ -17,7 +17,7 @@ R2_CASES     := $(R2_SRC)/tests/cases
 R2_COPIED    := rtl sim model tb tests
 
 .PHONY: r2-sources r2-synth eco-r2 views-r2 signoff-r2 function-r2 layout-checks-r2 equiv-r2 model-test-r2
-.PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2
+.PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2 eco-paths-r2
 
 r2-sources: $(R2_SRC)/applied
 r2-synth:   $(R2_SYNTH)/veq.v
@@ -173,3 +173,14 @@ four-state-netlist-r2: $(R2_SRC)/applied
 	cp $(ECO_OUT)/final.v $(R2_CHECKS)/four_state_netlist/veq.v
 	$(PYTHON) scripts/scan_shift.py --models-only --out $(R2_CHECKS)/four_state_netlist
 	$(call run_four_state_bench,$(R2_CHECKS)/four_state_netlist/cell_models.v $(MACRO_MODELS) $(R2_CHECKS)/four_state_netlist/veq.v,core_reset,5,$(R2_CHECKS)/four_state_netlist,$(R2_BENCH),+cases=$(R2_CASES))
+
+# Slack of the endpoints that revision 2 adds or changes, on the release 1.0 and the ECO layouts
+eco-paths-r2: $(ECO_OUT)/final.odb
+	mkdir -p $(R2_CHECKS)/paths
+	for layout in $(FLOW_OUT):release $(ECO_OUT):eco; do \
+	    PATHS_LAYOUT=$${layout%%:*} PATHS_LABEL=$${layout##*:} $(BACKEND_ENV) FLOW_DIR=$(R2_CHECKS)/paths/work \
+	        $(PNR) scripts/eco_paths.tcl > $(R2_CHECKS)/paths/$${layout##*:}.log 2>&1 \
+	        || { tail -20 $(R2_CHECKS)/paths/$${layout##*:}.log; exit 1; }; \
+	done
+	grep -h -A12 '^layout ' $(R2_CHECKS)/paths/release.log | head -12
+	grep -h -A12 '^layout ' $(R2_CHECKS)/paths/eco.log | tail -11
