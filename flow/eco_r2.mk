@@ -16,7 +16,7 @@ R2_BENCH     := $(R2_SRC)/tb/veq_tb.sv
 R2_CASES     := $(R2_SRC)/tests/cases
 R2_COPIED    := rtl sim model tb tests
 
-.PHONY: r2-sources r2-synth eco-r2 views-r2 signoff-r2 function-r2 layout-checks-r2 equiv-r2 model-test-r2
+.PHONY: r2-sources r2-synth eco-r2 views-r2 signoff-r2 function-r2 frozen-r2 layout-checks-r2 equiv-r2 model-test-r2
 .PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2 eco-paths-r2
 
 r2-sources: $(R2_SRC)/applied
@@ -125,6 +125,10 @@ $(R2_VIEW_OUT)/manifest.txt: $(R2_VIEW_OUT)/veq.lef $(R2_VIEW_OUT)/veq.gds FORCE
 function-r2: $(R2_SRC)/applied
 	$(SIGNOFF) run signoff/veq_r2.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(BUILD)/signoff/function-r2
+
+# The frozen check in CI; the ECO stage itself fails on router violations or negative slack in the flow's timing
+frozen-r2: eco-r2 $(R2_SRC)/applied
+	$(SIGNOFF) run signoff/veq_r2.toml --only lock,frozen -j $(THREADS) --out $(BUILD)/signoff/frozen-r2
 
 layout-checks-r2: eco-r2 $(R2_SRC)/applied
 	$(SIGNOFF) run signoff/veq_r2.toml --only frozen,placement,macros,grid,routing,constrained,sdc,exceptions,slack \

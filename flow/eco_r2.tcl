@@ -473,7 +473,8 @@ set guards [guard_memory_pins]
 detailed_route -output_drc $violations_file -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -droute_end_iter $route_end_iteration -verbose 1
 release_guards $guards
-puts "eco: [count_markers $violations_file] router violations"
+set violations [count_markers $violations_file]
+puts "eco: $violations router violations"
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -563,6 +564,8 @@ foreach corner $corner_names {
     read_spef -corner $corner $eco_dir/final.$corner.spef
 }
 report_corner_timing eco_r2
+set final_setup [corner_slack slow max]
+set final_hold  [corner_slack fast min]
 report_clock_tree
 report_port_spread
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -580,4 +583,10 @@ foreach inst $new_cells {
             }
         }
     }
+}
+
+# The stage fails where the ECO leaves a router violation or negative slack in the flow's own timing
+if {$violations > 0 || $final_setup < 0 || $final_hold < 0} {
+    error [format "eco: %d router violations, setup %.1f ps at SS, hold %.1f ps at FF" $violations \
+        $final_setup $final_hold]
 }
