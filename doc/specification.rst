@@ -1838,6 +1838,26 @@ commands are listed below.
    * - ``# text``
      - comment
 
+The bench of revision 2 reads the commands below as well. A plain ``I n``
+and ``RC n`` keep their meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - command
+     - action
+   * - ``I n tdata``
+     - drive n cycles with TVALID 0 and this data on the bus
+   * - ``RC n tdata``
+     - ``RC n`` with this data and TVALID 1 in every cycle around the reset
+   * - ``RA n``
+     - ``hresetn`` low for n ``hclk`` cycles with the stream idle
+   * - ``WS addr data resp``
+     - start an AHB write and go on with the following beats while it crosses
+   * - ``WJ``
+     - hold the stream idle until the write of the last ``WS`` has ended
+
 A case places every AHB operation in an idle gap of the stream and waits for
 it to end, so its effect falls between two known beats and the expected output
 does not depend on cycle timing. Accesses that meet a reset or run while the
@@ -1894,6 +1914,11 @@ compares the output stream with the expected beats. Its runs are listed below.
      - step size 2.0 with renormalization, a negative diagonal that clamps
        gamma, the largest diagonal that saturates S, and STATUS cleared by
        writing 1
+   * - ``output_saturation``
+     - revision 2: the OSAT flags set by each lane alone, idle cycles with
+       saturating data on the bus, the rounding limits, clears of one flag,
+       a clear while saturating beats pass S13, an AHB reset and a core reset
+       (run after ``+test=ahb_traffic`` and ``+test=discard_followup``)
    * - ``burst_reset``
      - a core reset in each cycle of a publication's kernel memory write
        burst and in the cycle after it, each followed by a frame start of the

@@ -574,3 +574,90 @@ requires the check to fail on that track. It reports the following.
    FAIL  reservation: 1 problem(s)
          track 1410 at x = 90.256 um: M7 shape [90.24, 0.0, 90.272, 119.88] is over the wire, 0.032 um needed
    check_lef: FAIL, 7 of 8 rules held
+
+Revision 2
+==========
+
+Revision 2 is verified with the patched testbench and vector generator of the
+ECO, on a copy of the sources in ``build/r2/src`` (Rangeley-VEQ
+Specification, section Revision 2 ECO plan). The bench keeps every run of
+release 1.0 and reads its vectors from the folder that ``+cases`` names. The
+case ``output_saturation`` follows the ``ahb_traffic`` and
+``discard_followup`` runs (``+then=output_saturation``), so the bench still has
+twelve runs. Every read of ID and STATUS in it is compared with the model. It
+covers the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - what the case does
+   * - lanes that differ
+     - full-scale symbols in lane 0 only, some beats saturating and some not,
+       STATUS reads 2, then the reverse, STATUS reads 4
+   * - idle cycles with saturating data
+     - a saturating beat held in S12 over 40 idle cycles with saturating
+       data on the bus leaves STATUS at 0, and one more beat sets the flag;
+       a clear while that beat stays in S13 holds over 40 more such cycles
+   * - rounding limits
+     - eight beats whose rounded I or Q lies at 2047, 2048, -2048 and -2049
+       and at the half-LSB points between them
+   * - clear of one flag
+     - writes of 2, 1, 0xFFFFFFF8 and 4 clear only their own bits
+   * - clear during saturating beats
+     - a STATUS clear performed while every beat entering S13 saturates lane
+       0, with saturating beats after it: OSAT0 reads 1 and OSAT1 0
+   * - AHB reset
+     - both flags stay set
+   * - core reset
+     - saturating beats up to the reset and a saturating symbol on the bus
+       around it; the bubbles that reach S13 afterwards set nothing, and
+       lane 1 sets its flag again later
+   * - ID
+     - 0x56455102 at the start, after the AHB reset and at the end
+
+The twelve runs pass on the revision 2 RTL, under Verilator in 1.9 s and under
+Poppy in 9.5 s, and all twelve fail on the release 1.0 RTL at their ID and
+STATUS reads.
+
+A set and a clear of one flag in the same ``clk`` cycle leave it set
+(Interface, section Status flags and counters). The ports cannot show which
+wins, because the point at which an AHB access is performed is not visible
+there and a saturating beat after the meeting sets the flag either way. A copy
+of the RTL in which the clear wins passes every run, so this rule rests on the
+RTL as written and is not tested. A probe inside the design, not kept, showed
+that the clear of the case meets a lane 0 set in the same cycle in both runs
+that hold it. Other faulty copies were caught: a flag set in idle cycles, a
+flag set one stage late, flags kept over a core reset, lanes swapped and a
+limit of 2046.
+
+The sign-off mutation check of ``signoff/veq_r2.toml`` drew 27 caught of 30
+over all modules and 15 of 20 in control logic. One mutant lies in the new
+logic (the clear of OSAT1 with ``cmd_wdata[2]`` stuck at 0) and is caught. The
+survivors are 1, 16, 18, 92, 93, 102 and 109, as in the table above for the
+draw of sign-off 3, and mutant 105, which that draw did not hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 28 46
+
+   * - mutant
+     - place
+     - change
+     - why no conforming test observes it
+   * - 105, control
+     - ``veq_rls_div.sv`` line 56, ``ready``
+     - ``t_written`` is taken as 0 where it keeps the last digit from
+       setting ``ready``, so a division that ends in the cycle of a new start
+       would still set ``ready``.
+     - ``t_written`` starts one division for each update, and an update lasts
+       170 cycles while a division ends 14 cycles after its start, so a start
+       never meets the last digit of a running division.
+
+The own checks run on the ECO layout as on release 1.0, through the targets
+``check-floorplan-r2``, ``check-clocks-r2``, ``check-lef-r2`` (the release 1.0
+abstract on the ECO GDS), ``scan-shift-r2`` (with the chain record of the ECO
+log), ``four-state-r2`` and ``four-state-netlist-r2``. The ECO stage itself fails
+on a router violation or on negative slack in the flow's timing, and was seen
+to fail at -16.0 ps on a copy without setup repair (run record "ECO r2").
