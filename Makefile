@@ -108,7 +108,7 @@ signoff: gds views eco-r2
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
             layout-checks equiv-final check-lef check-lef-blocked \
-            model-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2
+            model-test-r2 unit-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2
 
 ci:
 	@passed=0; failed=0; \

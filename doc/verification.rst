@@ -622,15 +622,33 @@ Poppy in 9.5 s, and all twelve fail on the release 1.0 RTL at their ID and
 STATUS reads.
 
 A set and a clear of one flag in the same ``clk`` cycle leave it set
-(Interface, section Status flags and counters). The ports cannot show which
-wins, because the point at which an AHB access is performed is not visible
-there and a saturating beat after the meeting sets the flag either way. A copy
-of the RTL in which the clear wins passes every run, so this rule rests on the
-RTL as written and is not tested. A probe inside the design, not kept, showed
-that the clear of the case meets a lane 0 set in the same cycle in both runs
-that hold it. Other faulty copies were caught: a flag set in idle cycles, a
-flag set one stage late, flags kept over a core reset, lanes swapped and a
-limit of 2046.
+(Interface, section Status flags and counters). The block bench cannot show
+which wins, because the point at which an AHB access is performed is not
+visible at the ports and a saturating beat after the meeting sets the flag
+either way. A copy of the RTL in which the clear wins passes every block run.
+A probe inside the design, not kept, showed that the clear of the case meets a
+lane 0 set in the same cycle in both runs that hold it. Other faulty copies
+were caught by the block bench: a flag set in idle cycles, a flag set one
+stage late, flags kept over a core reset, lanes swapped and a limit of 2046.
+
+The AHB unit bench of revision 2 tests the meeting at cycle level. It drives
+the tap arrays' flag and qualifier inputs of the register block itself and
+takes the cycle in which ``st_ssat_clear`` is high as the cycle of a STATUS
+write's clear, since one write of 1 clears every flag in the same cycle. For
+each lane it sweeps a one-cycle set over every cycle from the start of a STATUS
+write to four cycles after its end, until sets one cycle before, in and one
+cycle after the clear have all been seen, and requires the flag to read 1
+exactly when the set came in or after the cycle of the clear. It also checks
+each lane alone, a flag input without the qualifier and the reverse, clears of
+one bit, an AHB reset and a core reset. It passes on the revision 2 RTL, and
+``make unit-test-r2`` requires it to fail on a copy in which the clear wins:
+
+.. code-block:: text
+
+   OSAT0 sweep: sets from -12 to 28 cycles after the clear, 5 in the cycle of the clear
+   OSAT1 sweep: sets from -11 to 30 cycles after the clear, 1 in the cycle of the clear
+   ERROR at 9733.750 ns: OSAT0 set in the cycle of its clear by a STATUS write: STATUS 0x00000000, resp 0, expected 0x00000002
+   mutant detected
 
 The sign-off mutation check of ``signoff/veq_r2.toml`` drew 27 caught of 30
 over all modules and 15 of 20 in control logic. One mutant lies in the new

@@ -17,6 +17,7 @@ R2_CASES     := $(R2_SRC)/tests/cases
 R2_COPIED    := rtl sim model tb tests
 
 .PHONY: r2-sources r2-synth eco-r2 views-r2 signoff-r2 function-r2 frozen-r2 layout-checks-r2 equiv-r2 model-test-r2
+.PHONY: unit-test-r2
 .PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2 eco-paths-r2
 
 r2-sources: $(R2_SRC)/applied
@@ -48,6 +49,10 @@ $(R2_SRC)/applied: $(BUILD)/stamps/r2-sources.sha
 
 model-test-r2: $(R2_SRC)/applied
 	cd $(R2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# The AHB and register unit bench of revision 2, with its planted faults, the clear that wins among them
+unit-test-r2: $(R2_SRC)/applied
+	$(MAKE) -C $(R2_SRC)/tests/unit/ahb run mutant UNIT_BUILD=$(abspath $(R2_DIR))/unit-ahb
 
 # ------------------------------------------------------------------------------
 # Synthesis and equivalence
