@@ -15,3 +15,19 @@ veq,setup_slack_ns,0.033774
 veq,synth_cells,66214
 veq,timed_endpoints,37362
 veq,wire_length_um,464080
+veq-r2,bench_latency_cycles,20
+veq-r2,bench_symbols_per_cycle,2
+veq-r2,bench_update_interval_cycles,192
+veq-r2,cell_area_um2,11189.2
+veq-r2,core_area_um2,20218.4
+veq-r2,die_area_um2,21492.1
+veq-r2,excepted_endpoints,396
+veq-r2,exceptions,18
+veq-r2,hold_slack_ns,0.012168
+veq-r2,max_delays_ns,10.7407
+veq-r2,period_ns,0.7407
+veq-r2,power_mw,95.7498
+veq-r2,setup_slack_ns,0.033735
+veq-r2,synth_cells,66460
+veq-r2,timed_endpoints,37398
+veq-r2,wire_length_um,465243
