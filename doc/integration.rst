@@ -26,6 +26,45 @@ from that layout. The release 1.0 run rebuilt the same layout from commit
 GDS. Each table names its source, and every figure that a later
 layout changes stands in a table.
 
+Release 1.1 carries revision 2, an ECO of the release 1.0 layout that adds two
+flags to STATUS (Rangeley-VEQ Interface, section STATUS). No cell of release
+1.0 moved, and the pins, the outline, the M7 reservation and the power grid are
+unchanged. The abstract built from the ECO database is byte-identical to that
+of release 1.0, so every figure of sections 2 and 3 holds for both releases.
+The figures of the later sections change as listed below (sign-off 3 and
+sign-off r2, the record run of release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - power at the workload, TT
+     - 95.73 mW
+     - 95.75 mW
+   * - static drop, worst rail
+     - 1.24%
+     - 1.24%
+   * - setup slack at SS, functional mode
+     - +33.8 ps
+     - +33.7 ps
+   * - hold slack at FF
+     - +12.5 ps
+     - +12.2 ps
+   * - ``clk`` skew at SS, TT, FF (SRAM pins included)
+     - 18.0, 19.7, 21.5 ps
+     - 18.0, 19.8, 21.5 ps
+   * - scan flops (``clk`` chains, ``hclk`` chain)
+     - 9,023 (594 to 595, 101)
+     - 9,032 (595 to 596, 101)
+
+The hand-off views of release 1.1 are built from the ECO database, and its
+timing models differ from those of release 1.0 by the small changes of the
+ECO's routing. They were not compared with flat timing of the layout, as the
+models of release 1.0 were (run record "Timing Models Against Flat Timing").
+
 Outline and Pins
 ================
 
