@@ -38,6 +38,10 @@ route 5 (memory drivers)  routed       +26.4     0        +14.9    n/a      n/a 
 route 6 (clean checkout)  routed       +27.7     0        +14.3    0        0        n/a        signoff-3
 sign-off 3 (whole)        sign-off     +33.8     0        +12.5    0        0        11,182     signoff-3
 release 1.0 (whole)       sign-off     +33.8     0        +12.5    0        0        11,182     release-1.0
+ECO r2, no repair         ECO routed   -16.1     n/a      -0.9     0        0        n/a        eco-r2
+ECO r2                    ECO routed   +27.7     0        +14.3    0        0        n/a        eco-r2
+sign-off r2 (whole)       sign-off     +33.7     0        +12.2    0        0        11,189     release-1.1
+release 1.1 (whole)       sign-off     +33.7     0        +12.2    0        0        11,189     release-1.1
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -74,3 +78,12 @@ arrivals from which the specification's budgets are derived.
 The ``timing-models`` record adds no run either. It compares the Liberty model
 of each corner, written from the layout of sign-off 2, with flat timing of that
 layout at the block's ports.
+
+The two ECO rows are the revision 2 ECO on the routed database of release 1.0, with the flow's own
+extracted timing. The first applied the patch without repair and is the failed run of the ``eco-r2``
+record; the second is the ECO stage as committed, with repair limited to the new cells and the nets that
+the patch made or rewired. Sign-off r2 is the record run of release 1.1: a clean checkout of commit
+``740eb68`` built both layouts and ran the sign-off of release 1.0 and of the ECO database. Its release 1.0
+figures equal those of sign-off 3, and the row gives those of the ECO database, whose figures
+``runs/signoff.csv`` holds under the name veq-r2. Release 1.1 built the same layouts again from a clean
+checkout of the tagged commit and ran the release run of the ECO database.

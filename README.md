@@ -8,45 +8,57 @@ second stream. A decision-directed RLS engine adapts the kernel once every 192 b
 slave on its own clock holds thresholds, forgetting factor and initial state. The block is one flat
 ASAP7 macro with nine SRAMs.
 
+The current design is revision 2, release 1.1. It adds two sticky flags to STATUS, OSAT0 and OSAT1, which
+tell software that the tap array of lane 0 or 1 saturated the equalized output of a beat, and ID reads
+0x56455102. Ports, pins, latency, the output stream and every other register are those of revision 1
+(release 1.0). Revision 2 was made as a functional ECO on the routed database of release 1.0: the RTL,
+constraints and flow of release 1.0 stay as they are, and the changes are patches in `eco/r2` that the
+build applies to a copy (`runs/eco-r2.rst`).
+
 ![Routed layout](runs/layout.png)
 
-The routed layout of release 1.0 (route 6, drawn by `flow/picture.tcl` from `build/flow/final.def` and
-scaled to 1,000 pixels wide), with M3 and M4 shown: lane 0 runs west to east along the north band and lane 1 along the south band, the
-shared coefficient registers and the RLS engine with its four matrix banks and the kernel memory fill the
-middle band, and the centroid tables stand in facing pairs at the east end of each lane band.
+The routed layout of release 1.1 (the ECO layout, drawn by `flow/picture.tcl` from `build/r2/eco/final.def`
+and scaled to 1,000 pixels wide), with M3 and M4 shown. The shared coefficient registers and the RLS engine
+with its four matrix banks and the kernel memory fill the middle band, the lanes run west to east above and
+below it, and the centroid tables stand in facing pairs at the east end of each lane band. The 63 cells of
+the ECO are too small to show at this scale.
 
 ## Status
 
-The block is **signed off**. The closing run, sign-off 3 (`runs/signoff-3.rst`), built the layout from a
-clean checkout of commit `67621e7` and ended in `SIGNOFF PASS veq: 28 passed`, and every own check passed
-on it. The release run (`runs/release-1.0.rst`) built the same layout again from a clean checkout of commit
-`351c5bc`, tagged `v1.0`, where `make signoff` ended in `SIGNOFF PASS veq: 29 passed` and
-`signoff run signoff/veq.toml --release` in `SIGNOFF PASS veq: 29 passed`. `signoff/pending` is empty.
+Release 1.1 is **signed off**. The record run, sign-off r2 (`runs/release-1.1.rst`), built release 1.0's
+layout and the ECO layout from a clean checkout of commit `740eb68` with
+`make THREADS=8 signoff SIGNOFF_FLAGS=--record`. It ended in `SIGNOFF PASS veq: 28 passed` for release 1.0
+and `SIGNOFF PASS veq-r2: 29 passed` for the ECO database, and every own check passed on both layouts.
+The release run built both layouts again from a clean checkout of commit `9a0d400`, tagged `v1.1`, where
+`make signoff` ended in `SIGNOFF PASS veq: 29 passed` and `SIGNOFF PASS veq-r2: 30 passed`, and
+`signoff run signoff/veq_r2.toml --release` in `SIGNOFF PASS veq-r2: 30 passed`. `signoff/pending` is empty.
 
-The table gives each target against the measured result, with the run that measured it (routed figures
-from sign-off 3, floorplan and clock figures from the own checks of the same build; the release run gave
-the same figures).
+The table gives each target against the measured result of release 1.1, with the run that measured it
+(routed figures from sign-off r2 on the ECO layout, floorplan, scan and clock figures from the own checks of
+the same build).
 
-| target | required | measured | run |
+| target | required | measured, release 1.1 | run |
 |---|---|---|---|
-| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +33.8 ps | sign-off 3 |
-| hold at FF, both modes | slack >= 0 | +12.5 ps (+20.4 ps at SS) | sign-off 3 |
-| throughput | 2 symbols per cycle | 2.0 | sign-off 3, bench `workload` |
-| kernel update interval | <= 192 cycles | 192 | sign-off 3, bench `workload` |
-| latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | sign-off 3, all bench runs |
-| bit-exact output | model equals RTL | every bench run | sign-off 3 |
-| size | about 85,000 cells | 66,214 synthesized, 78,426 placed with taps and buffers | sign-off 3 |
-| outline | die at most 21,500 um2, frozen | 179.28 x 119.88 um, 21,492 um2 | sign-off 3 |
-| starting utilization | 62% | 62.7% | floorplan check, sign-off 3 build |
+| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +33.7 ps (release 1.0: +33.8 ps) | sign-off r2 |
+| hold at FF, both modes | slack >= 0 | +12.2 ps, +20.2 ps at SS (release 1.0: +12.5 ps) | sign-off r2 |
+| throughput | 2 symbols per cycle | 2.0 | sign-off r2, bench `workload` |
+| kernel update interval | <= 192 cycles | 192 | sign-off r2, bench `workload` |
+| latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | sign-off r2, all bench runs |
+| bit-exact output | model equals RTL | every bench run, revision 2 model and RTL | sign-off r2 |
+| size | about 85,000 cells | 66,460 synthesized, 78,486 placed with taps and buffers | sign-off r2 |
+| outline | die at most 21,500 um2, frozen | 179.28 x 119.88 um, 21,492 um2 | sign-off r2 |
+| starting utilization | 62% | 62.7% (release 1.0 floorplan) | floorplan check |
 | core shape | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check |
-| pin edges | stream in west, out east, AHB and clocks north | met | floorplan check, abstract check |
-| pin spacing | neighbouring pins at least four tracks (0.192 um) apart | 0.432 um least, on the east edge | floorplan check, release 1.0 layout |
-| signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks open in the abstract | floorplan check, abstract check |
-| SLVT share | <= 35% of cells | 26.3% | floorplan check |
-| scan | 16 chains | 15 x 594-595 (`clk`), 1 x 101 (`hclk`) | scan shift simulation |
-| static IR drop | <= 3% per rail | 1.24% | sign-off 3 |
-| clock tree skew (specification) | <= 30 ps | `clk` 18.0 / 19.7 / 21.5 ps at SS / TT / FF, SRAM pins included | clock check |
-| power at the workload | reported | 95.7 mW at TT, 67.2 mW of it in the SRAMs (estimate, see Power below) | sign-off 3 |
+| pin edges | stream in west, out east, AHB and clocks north | met, abstract of release 1.0 unchanged | floorplan check, abstract check |
+| pin spacing | neighbouring pins at least four tracks (0.192 um) apart | 0.432 um least, on the east edge | floorplan check |
+| signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks open | floorplan check, abstract check |
+| SLVT share | <= 35% of cells | 31.3% of the routed cells (release 1.0: 31.4% routed, 26.3% placed) | floorplan check |
+| scan | 16 chains | 15 x 595-596 (`clk`), 1 x 101 (`hclk`), 9,032 flops | scan shift simulation |
+| static IR drop | <= 3% per rail | 1.24% | sign-off r2 |
+| clock tree skew (specification) | <= 30 ps | `clk` 18.0 / 19.8 / 21.5 ps at SS / TT / FF, SRAM pins included | clock check |
+| power at the workload | reported | 95.75 mW at TT, 67.2 mW of it in the SRAMs (estimate, see Power below) | sign-off r2 |
+| ECO: start cells moved | 0 (ECO plan) | 0 | sign-off r2, frozen check |
+| ECO: cells added, nets rerouted | at most 82 and 212 (ECO plan) | 63 and 200, 3 dead gates removed | sign-off r2, frozen check |
 
 The block is smaller than the planned 85,000 cells because the tap array keeps its products in radix-4
 Booth form; `LANES = 2` is the top of the accepted range (`runs/synthesis-timing.rst`, Specification
@@ -54,8 +66,9 @@ section 12.1).
 
 ### Power
 
-The power check of sign-off 3 ran the bench's `workload` case on the routed netlist at TT, with the
-extracted parasitics and the 740.7 ps clock period. Its 95.7 mW splits as listed below.
+The power check of sign-off r2 ran the bench's `workload` case on the ECO's routed netlist at TT, with the
+extracted parasitics and the 740.7 ps clock period. Its 95.75 mW splits as listed below. Release 1.0 gave
+95.73 mW in sign-off 3, with 28.5 mW of standard cells.
 
 | part | mW | rests on |
 |---|---|---|
@@ -64,19 +77,41 @@ extracted parasitics and the 740.7 ps clock period. Its 95.7 mW splits as listed
 | standard cells, combinational | 8.1 | the same |
 | SRAMs, their own views | 48.4 | the SRAMs' typical-only Liberty views and the workload's activity (3.76 mW for each centroid table and for the kernel memory, 7.39 mW for each matrix bank) |
 | SRAMs, added | 18.8 | the specification's SRAM powers (2.0 mW for each centroid table, 2.5 mW for each matrix bank, 0.8 mW for the kernel memory), which `[power.macro_mw]` in `signoff/veq.limits.toml` adds to each instance |
-| total | 95.7 | 28.5 mW of standard cells and 67.2 mW of SRAMs |
+| total | 95.75 | 28.6 mW of standard cells and 67.2 mW of SRAMs |
 
 The specification gives its SRAM powers as each memory's whole power for the drop analysis (section
 Floorplan, Power grid), and the sign-off setting adds them to the power that the views already carry. The IR
 analysis therefore counts the SRAMs twice, and its 1.24% is conservative. Glitch power is not counted,
 because the activity comes from a simulation without cell delays.
 
+## Release 1.1
+
+Release 1.1 is revision 2 on the ECO database, tagged `v1.1` (`runs/release-1.1.rst`). `make` builds the
+release 1.0 layout first and then the ECO (`make eco-r2`): the patches of `eco/r2` are applied to a copy of
+the sources in `build/r2/src`, the patched RTL is synthesized by the same script, and the ECO stage changes
+the routed release 1.0 database with every start cell locked. `make views` puts the hand-off set of the ECO
+database in `build/r2/views/`, with the same files as release 1.0's below and its own manifest, which names
+the veq-r2 sign-off run. The abstract `veq.lef` built from the ECO database is byte-identical to that of
+release 1.0, which the abstract check also holds against the ECO GDS.
+
+| file | content |
+|---|---|
+| `veq.lef` | abstract, identical to release 1.0's |
+| `veq.gds` | ECO layout with fill, as the sign-off run read it |
+| `veq.v`, `veq_physical.v` | ECO netlist without taps and fill, and with them |
+| `veq_func.sdc`, `veq_shift.sdc` | constraints of the functional and scan shift modes, unchanged |
+| `veq_slow.lib`, `veq_typical.lib`, `veq_fast.lib` | timing models of SS, TT and FF of the ECO layout |
+| `veq_slow.spef`, `veq_typical.spef`, `veq_fast.spef` | parasitics per corner, from one set of RC rules |
+| `manifest.txt` | commit, sign-off run and each file's checksum, written by `scripts/manifest.py` |
+
 ## Release 1.0
 
 Release 1.0 is commit `351c5bc`, tagged `v1.0`. From a clean checkout of it, `make signoff` built the
 layout, the GDS and the hand-off views, ran the whole sign-off and the own checks, and
-`signoff run signoff/veq.toml --release` then passed (`runs/release-1.0.rst`). `make views` puts the
-hand-off set in `build/views/`:
+`signoff run signoff/veq.toml --release` then passed (`runs/release-1.0.rst`). The current tree still builds
+its layout unchanged: the routed DEF of the record run of release 1.1 has the same SHA-256 as the one built
+in the working tree, and sign-off r2 judged release 1.0 with the same figures as sign-off 3. `make views`
+puts release 1.0's hand-off set in `build/views/`:
 
 | file | content |
 |---|---|
@@ -92,26 +127,34 @@ hand-off set in `build/views/`:
 
 ## Closed and open
 
-The RTL is frozen (see the specification, section Floorplan, Outline). It changed after the freeze only for
-the reset fixes that failing bench cases called for (`runs/signoff-3.rst`).
+The RTL of release 1.0 is frozen (see the specification, section Floorplan, Outline). It changed after the
+freeze only for the reset fixes that failing bench cases called for (`runs/signoff-3.rst`). Revision 2
+changes it only through the patches of `eco/r2`.
 
-Closed: the specification, the reference model, the RTL, the self-checking testbench (coverage 99.8% of
-lines and 99.5% of branches, mutants 27 of 30 and 16 of 20 in control logic), the constraints of both
-modes, the full flow to GDS and views, timing in both modes at SS, TT and FF, DRC on the kit's deck, which
-each run applies to 44 of the die's 216 windows, the sign-off's trace of the GDS against the netlist (the kit
-has no LVS deck), equivalence of the synthesized and routed netlists with the RTL, the clock tree skew with the SRAM
-clock pins, the abstract with the M7 reservation, the timing models against flat timing (largest
-difference 5.2 ps, at the hold of `hsel`), and the one-lane model, bench and synthesis (`runs/lanes-1.rst`).
+Closed: the specification, the interface and the reference model of both revisions, the RTL, the
+self-checking testbench (revision 2: coverage 99.8% of lines and 99.5% of branches, mutants 27 of 30 and 15
+of 20 in control logic), the constraints of both modes, the full flow to GDS and views, the ECO stage of
+revision 2 with its frozen check against release 1.0, timing in both modes at SS, TT and FF, DRC on the
+kit's deck, which each run applies to 44 of the die's 216 windows, the sign-off's trace of the GDS against
+the netlist (the kit has no LVS deck), equivalence of the synthesized, routed and ECO netlists with their
+RTL, the clock tree skew with the SRAM clock pins, the abstract with the M7 reservation, the timing models of
+release 1.0 against flat timing (largest difference 5.2 ps, at the hold of `hsel`), and the one-lane model,
+bench and synthesis of release 1.0 (`runs/lanes-1.rst`).
 
 Open or not checked, none of them a sign-off item:
-- Six mutants of the sign-off draw survive every block bench run; one more is caught by the AHB unit bench
-  only. `doc/verification.rst` gives the reason for each, and for mutant 18 a margin case near the
+- Seven mutants of the revision 2 draw survive every block bench run; one more is caught by the AHB unit
+  bench only. `doc/verification.rst` gives the reason for each, and for mutant 18 a margin case near the
   2.0 clock ratio that is not proved.
-- The rtl check of the sign-off rests 828 of 27,994 compare points on random cycles rather than a proof.
+- That a set of an OSAT flag wins over a clear in the same cycle is tested by the AHB unit bench only,
+  since the block's ports cannot show it.
+- The rtl check of the sign-off rests 833 of 28,021 compare points of revision 2 (828 of 27,994 of
+  release 1.0) on random cycles rather than a proof.
 - Power and IR drop count each SRAM twice, from its typical-only view and from the specification's power
   (see Power above). SRAM paths rest on the typical-only views, and the three SPEF files come from one set
   of RC rules.
-- The one-lane size was not laid out.
+- The timing models of the ECO database were not compared with flat timing (`make model-timing` compares
+  release 1.0's).
+- The one-lane size was not laid out, and revision 2 was not built at one lane.
 
 ## Using the repository
 
@@ -121,10 +164,21 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the bench with mutants and coverage, synthesis, the flow through routing, the floorplan check with its failing case, early and layout sign-off checks, the equivalence proof of the routed netlist, and the abstract check with its failing case |
-| `make` | synthesis, layout to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/` |
-| `make signoff` | the whole sign-off run on the layout |
-| `make scan-shift four-state check-clocks check-floorplan` | the project's own checks |
+| `make ci` | the test command (below) |
+| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/` |
+| `make signoff` | the whole sign-off of release 1.0 and of the ECO database, each followed by the own checks |
+| `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
+| `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout |
+
+`make ci` runs the model tests, the unit benches, the bench with mutants and coverage, synthesis, the flow
+through routing, the floorplan check with its failing case, the early and layout sign-off checks, the
+equivalence proof of the routed netlist and the abstract check with its failing case. For revision 2 it runs
+the patched model tests, the patched AHB unit bench with its planted faults, the patched bench with mutants
+and coverage, the ECO stage (which fails on a router violation or negative slack in the flow's timing), the
+floorplan and scan-shift checks and the frozen check on the ECO layout, and the equivalence proof of the ECO
+netlist with the patched RTL. It leaves to `make signoff` the rest of the sign-off of the ECO database (gate
+simulation, the equivalence and rtl checks of the command, timing at three corners, power, IR drop, DRC,
+LVS, goals and record), the clock, abstract and four-state checks on the ECO layout, and the views.
 
 ## Contents
 
@@ -137,6 +191,7 @@ sign-off.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, views and ECO stages |
 | `scripts/` | own checks and build scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `tools/` | tool commands, the synthesis script and tool versions |
+| `signoff/` | sign-off configurations of release 1.0 and revision 2, locked limits and the pending list |
+| `eco/` | the revision 2 patches and design description, which the ECO build applies to a copy |
+| `tools/` | tool commands, the synthesis script, the ECO patch script and tool versions |
 | `runs/` | run table, run records and the layout picture |
