@@ -252,6 +252,74 @@ index 0000000..40e2138
 +def test_id_reads_revision_2():
 +    model = new_model({0: APSK32})
 +    assert model.ahb_read(REG_ID) == (0x56455102, OK)
+diff --git a/model/tests/test_vectors.py b/model/tests/test_vectors.py
+index 752b54e..87b84d0 100644
+--- a/model/tests/test_vectors.py
++++ b/model/tests/test_vectors.py
+@@ -49,3 +49,22 @@ def test_no_stray_vector_files():
+     names = {c.__name__ for c in GENERATOR.CASES}
+     found = {path.stem for path in CASES.glob("*.vec")} | {path.stem for path in CASES.glob("*.exp")}
+     assert found == names
++
++
++@pytest.mark.parametrize("text, reason", [
++    ("WS 0008 00000002 0\nWS 0008 00000004 0\nWJ\n", "second write in traffic"),
++    ("WJ\n", "join without a write in traffic"),
++    ("WS 0008 00000002 0\n", "write in traffic without a join"),
++    ("X 1\n", "unknown command"),
++])
++def test_replay_rejects_a_malformed_write_in_traffic(text, reason):
++    _, mismatches = replay(text)
++    assert [m[-1] for m in mismatches] == [reason]
++
++
++def test_replay_performs_a_write_in_traffic_at_its_join():
++    # The answer of the write is compared at the join, where the model takes it
++    _, mismatches = replay("I 40\nWS 0020 00000006 1\nI 3\nWJ\n")
++    assert len(mismatches) == 1 and mismatches[0][0] == 2
++    _, mismatches = replay("I 40\nWS 0020 00000006 0\nI 3\nWJ\nR 0020 00000000 0\n")
++    assert mismatches == []
+diff --git a/model/vectors.py b/model/vectors.py
+index ba0a48d..07f78f4 100644
+--- a/model/vectors.py
++++ b/model/vectors.py
+@@ -11,6 +11,10 @@ def replay(vec_text, lanes=2):
+     expected = []
+     mismatches = []
+     digits = (24 * lanes + 3) // 4, (6 * lanes + 4 + 3) // 4
++    # A write in traffic (WS ... WJ) is performed somewhere between its two
++    # lines; the generator has checked that the outputs and every later read
++    # agree for any point, so the replay performs it at the join.
++    pending = None
+     for number, line in enumerate(vec_text.splitlines(), 1):
+         fields = line.split()
+         if not fields or fields[0].startswith("#"):
+@@ -30,8 +34,25 @@ def replay(vec_text, lanes=2):
+             data, resp = model.ahb_read(int(fields[1], 16))
+             if resp != int(fields[3]) or (resp == 0 and data != int(fields[2], 16)):
+                 mismatches.append((number, line, data, resp))
++        elif command == "WS":
++            if pending is not None:
++                mismatches.append((number, line, "second write in traffic"))
++            pending = (number, line, int(fields[1], 16), int(fields[2], 16), int(fields[3]))
++        elif command == "WJ":
++            if pending is None:
++                mismatches.append((number, line, "join without a write in traffic"))
++            else:
++                start, start_line, addr, data, expected_resp = pending
++                pending = None
++                resp = model.ahb_write(addr, data)
++                if resp != expected_resp:
++                    mismatches.append((start, start_line, resp))
+         elif command == "RC":
+             model.core_reset()
++        elif command == "RA":
++            model.ahb_reset()
+         else:
+             mismatches.append((number, line, "unknown command"))
++    if pending is not None:
++        mismatches.append((pending[0], pending[1], "write in traffic without a join"))
+     return expected, mismatches
 diff --git a/model/veq_model.py b/model/veq_model.py
 index 040d1e4..dd7cbff 100644
 --- a/model/veq_model.py
