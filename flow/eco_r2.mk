@@ -18,7 +18,7 @@ R2_COPIED    := rtl sim model tb tests
 
 .PHONY: r2-sources r2-synth eco-r2 views-r2 signoff-r2 function-r2 frozen-r2 layout-checks-r2 equiv-r2 model-test-r2
 .PHONY: unit-test-r2
-.PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2 eco-paths-r2
+.PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2 eco-paths-r2 model-timing-r2
 
 r2-sources: $(R2_SRC)/applied
 r2-synth:   $(R2_SYNTH)/veq.v
@@ -193,3 +193,9 @@ eco-paths-r2: $(ECO_OUT)/final.odb
 	done
 	grep -h -A12 '^layout ' $(R2_CHECKS)/paths/release.log | head -12
 	grep -h -A12 '^layout ' $(R2_CHECKS)/paths/eco.log | tail -11
+
+# The timing models of the ECO database against flat timing of its routed netlist at the ports
+model-timing-r2: views-r2
+	$(PYTHON) scripts/model_timing.py --views $(R2_VIEW_OUT) --model-sdc $(ECO_OUT)/views/veq.model.sdc \
+	    --netlist $(R2_VIEW_OUT)/veq.v --corners "$(VIEW_CORNERS)" --sta "$(STA) -no_init -threads $(THREADS) -exit" \
+	    --layout-timer "$(PNR)" --out $(R2_CHECKS)/models
