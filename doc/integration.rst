@@ -62,8 +62,12 @@ sign-off r2, the record run of release 1.1).
 
 The hand-off views of release 1.1 are built from the ECO database, and its
 timing models differ from those of release 1.0 by the small changes of the
-ECO's routing. They were not compared with flat timing of the layout, as the
-models of release 1.0 were (run record "Timing Models Against Flat Timing").
+ECO's routing. They were compared with flat timing of the ECO layout as the
+models of release 1.0 were (run record "Timing Models Against Flat Timing",
+section ECO Database of Release 1.1). Every port figure lies within 0.3 ps of
+release 1.0's model. The minimum period of ``clk`` that the models state at
+TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
+the rebuilt STATUS read path, and so errs on the safe side.
 
 Outline and Pins
 ================

@@ -621,6 +621,14 @@ The twelve runs pass on the revision 2 RTL, under Verilator in 1.9 s and under
 Poppy in 9.5 s, and all twelve fail on the release 1.0 RTL at their ID and
 STATUS reads.
 
+The patched model tests (``make model-test-r2``) also replay every vector file
+of the copy on a fresh model, reading only the files. The replay performs a
+write in traffic (``WS`` to ``WJ``) at its join, as the generator's model does,
+and an AHB reset (``RA``) as a reset of the slave alone. One test gives it four
+malformed files (a second write in traffic, a join without a write, a write
+without a join and an unknown command) and another a write in traffic with a
+wrong answer, and both require it to report the fault.
+
 A set and a clear of one flag in the same ``clk`` cycle leave it set
 (Interface, section Status flags and counters). The block bench cannot show
 which wins, because the point at which an AHB access is performed is not

@@ -86,4 +86,9 @@ the patch made or rewired. Sign-off r2 is the record run of release 1.1: a clean
 ``740eb68`` built both layouts and ran the sign-off of release 1.0 and of the ECO database. Its release 1.0
 figures equal those of sign-off 3, and the row gives those of the ECO database, whose figures
 ``runs/signoff.csv`` holds under the name veq-r2. Release 1.1 built the same layouts again from a clean
-checkout of the tagged commit and ran the release run of the ECO database.
+checkout of the tagged commit, ``f006d73``, and ran the release run of the ECO database. A first release
+run on commit ``9a0d400`` gave the same figures; the row is that of the second, after the fix of the
+model's vector replay (``release-1.1`` record).
+
+The ``timing-models`` record also compares the models of the ECO database, written from the layout of the
+release 1.1 run, with flat timing of that layout, and adds no run either.

@@ -156,4 +156,6 @@ electrical, slack, clocks, constrained, sdc, exceptions). The abstract built
 from the ECO database is byte-identical to that of release 1.0.
 
 Not run here: the whole sign-off of the ECO database, which the release 1.1
-record gives.
+record gives, and the comparison of the ECO database's timing models with
+flat timing, which the record "Timing Models Against Flat Timing" gives for
+the build of the release run.

@@ -6,22 +6,35 @@ Release 1.1
 ===========
 
 Release 1.1 is revision 2 of the block, made as an ECO on the routed database
-of release 1.0 (run record "ECO r2"). Two runs from clean clones decided it,
-each with an empty build folder. The record run, sign-off r2, built both
+of release 1.0 (run record "ECO r2"). Three runs from clean clones, each with
+an empty build folder, decided it. The record run, sign-off r2, built both
 layouts from commit ``740eb68`` and wrote the figures of both sign-off
-configurations to ``runs/signoff.csv``. The release run built them again from
-commit ``9a0d400``, which holds those figures, and ran the release bars of
-the ECO database.
+configurations to ``runs/signoff.csv``. A first release run built them again
+from commit ``9a0d400``, which holds those figures, and passed. The test
+command, run on a clone of the next commit (``5637580``, which changes only
+documents and the layout picture), then failed one step, ``model-test-r2``:
+the model's replay of the vector files knew only the commands of release 1.0
+and stopped at the write in traffic of the case ``output_saturation`` with
+"unknown command". Commit ``49e4b4b`` taught the replay the new commands, and commit
+``f006d73`` added the comparison of the ECO database's timing models with flat
+timing (``make model-timing-r2``). Neither changes the RTL, the layout scripts
+or either database. The second release run built both layouts again from commit
+``f006d73``, which is tagged ``v1.1``, and ran the release bars of the ECO
+database.
 
 .. code-block:: text
 
    make THREADS=8 signoff SIGNOFF_FLAGS=--record          (sign-off r2, 740eb68)
-   make THREADS=8 signoff                                  (release 1.1, 9a0d400)
+   make THREADS=8 signoff                                  (first release run, 9a0d400)
+   signoff run signoff/veq_r2.toml --release -j 4 --out build/signoff/release-r2
+   make THREADS=8 signoff                                  (release 1.1, f006d73)
    signoff run signoff/veq_r2.toml --release -j 4 --out build/signoff/release-r2
 
 Sign-off r2 took 61 minutes, of which the sign-off command took about 28 for
-each configuration. In the release run the make call took 60 minutes and the
-release run of the ECO database 27. Commit ``9a0d400`` is tagged ``v1.1``.
+each configuration. In the first release run the make call took 60 minutes and
+the release run of the ECO database 27; in the second, 54 and 26.
+The test command (``.ci/run``) passed on a clone of commit ``49e4b4b`` with
+HOME unset: ``ci: 21 passed, 0 failed`` in 28 minutes.
 
 Sign-off r2
 -----------
@@ -97,38 +110,46 @@ exactly at eight threads.
 Release run
 -----------
 
-Both runs of the release passed, and the release run found no open item:
+Both release runs passed, and neither found an open item. The lines below are
+those of the second, from commit ``f006d73``; the first gave the same lines.
 
 .. code-block:: text
 
    make signoff
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS veq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 160 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS veq-r2: 30 passed; not applicable: antenna, rebuilt, levels, faults
    own checks on both layouts: 0 failed; check_lef: PASS, 8 of 8 rules held (twice);
    scan-shift 16 chains of 9023 and of 9032 flops; four-state BENCH PASS (four runs)
 
+.. code-block:: text
+
    signoff run signoff/veq_r2.toml --release
-   PASS  frozen       7 of 7 items passed, 203 s
-   PASS  mutants      2 of 2 items passed, 1616 s
+   PASS  frozen       7 of 7 items passed, 191 s
+   PASS  mutants      2 of 2 items passed, 1545 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS veq-r2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The record checks compared both configurations' figures with those of sign-off
 r2 in ``runs/signoff.csv`` and found all within tolerance, and ``report.json``
-of the release run gives ``release = true``. The figures are those of sign-off
-r2 above, and both routed DEFs are byte-identical to those of sign-off r2 and of
-the working tree. The manifest of ``build/r2/views`` names commit ``9a0d400``
-and the veq-r2 run.
+of each release run gives ``release = true``. The figures of both release runs
+equal those of sign-off r2 above, and both routed DEFs of each run are
+byte-identical to those of sign-off r2 and of the working tree. The manifest
+of ``build/r2/views`` names commit ``f006d73`` and the veq-r2 run.
+``make model-timing-r2`` then compared the timing models of the ECO database
+with flat timing in the same build (run record "Timing Models Against Flat
+Timing", section ECO Database of Release 1.1): every port figure lies within
+0.3 ps of release 1.0's models, and the minimum period of ``clk`` at TT and FF
+is up to 11.0 ps longer in the model than in flat OpenSTA, on the safe side.
 
 Not run or not judged
 ---------------------
 
 The checks that were not applicable are those of release 1.0, and frozen now
 applies to the ECO database. The power and IR figures rest on the SRAMs'
-typical-only views and count the SRAM power twice (README, Power). The timing
-models of the ECO database were built but not compared with flat timing. The
+typical-only views and count the SRAM power twice (README, Power). The
 DRC deck judged 44 of 216 windows in each run. The mutation check's draw for
 revision 2 differs from that of sign-off 3 in one mutant, 105, which survives
 and is explained in the Rangeley-VEQ Verification document.

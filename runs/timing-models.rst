@@ -140,3 +140,40 @@ has one set of extraction rules, so the corner models differ by their cell
 libraries alone. The models cover functional mode only. Shift mode is handed
 over as its constraint file for flat timing. The SoC's real driving cells and
 loads were not applied; both runs used an ideal 20 ps input slew and 5 fF.
+
+ECO Database of Release 1.1
+---------------------------
+
+``make model-timing-r2`` ran the same comparison on the views of the ECO
+database (run record "ECO r2"), in the build of the release run of release 1.1
+(commit ``f006d73``), in 4 minutes on eight threads. The table gives the rows
+that differ from those of release 1.0 above by more than 0.1 ps in either
+column; every other row is as above within 0.1 ps.
+
+====== =========== ========================== ============ ============ ======================= ===================
+corner ports       figure                     model (ps)   flat (ps)    largest difference (ps) router's timer (ps)
+====== =========== ========================== ============ ============ ======================= ===================
+SS     m_axis_*    clock-to-output, late      443.1        443.0        +0.3 (m_axis_tdata[25]) 0.2
+TT     m_axis_*    clock-to-output, late      322.0        321.7        +0.4 (m_axis_tuser[13]) 0.4
+TT     clk         minimum period             546.2 (est.) 535.2 (est.) +11.0                   0.8
+TT     clk         minimum period, SRAM paths n/a          535.2 (est.) n/a                     n/a
+FF     m_axis_*    clock-to-output, late      256.4        256.1        +0.4 (m_axis_tuser[11]) 0.3
+FF     clk         minimum period             487.8 (est.) 479.3 (est.) +8.5                    0.7
+FF     clk         minimum period, SRAM paths n/a          479.3 (est.) n/a                     n/a
+====== =========== ========================== ============ ============ ======================= ===================
+
+Every port figure of the ECO models lies within 0.3 ps of release 1.0's, and
+differs from flat timing as release 1.0's does. The model's minimum period of
+``clk`` grew by about 20 ps at TT and at FF (flat OpenSTA's by 8.8 and 12.1
+ps), and the model now asks 11.0 ps (TT) and 8.5 ps (FF) more than flat
+OpenSTA, on the safe side. Both figures are estimates. At both corners one
+path sets them in both timers: from the kernel memory's read port through the
+STATUS read multiplexer, whose bit 0 the ECO rebuilt, to
+``u_ahb_cdc.reply_rdata[0]``. That path was traced in both timers on the same
+netlist, parasitics and constraints. Flat OpenSTA gives 205.5 ps of slack at
+TT and 261.4 at FF, the router's timer 195.2 and 253.6. The difference lies
+in the complex gates of the path, ``OA332x1`` twice and ``AO32x1`` (3.1, 4.5
+and 2.8 ps at TT; 2.4, 3.5 and 2.2 ps at FF), which have state-dependent arcs,
+as has the ``OAI22x1`` of the hold difference above. At SS the logic path that
+sets the period is unchanged (713.0 ps), and the SRAM paths need 701.4 ps. The
+sign-off's own setup slack at TT is +207.4 ps.

@@ -29,9 +29,11 @@ Release 1.1 is **signed off**. The record run, sign-off r2 (`runs/release-1.1.rs
 layout and the ECO layout from a clean checkout of commit `740eb68` with
 `make THREADS=8 signoff SIGNOFF_FLAGS=--record`. It ended in `SIGNOFF PASS veq: 28 passed` for release 1.0
 and `SIGNOFF PASS veq-r2: 29 passed` for the ECO database, and every own check passed on both layouts.
-The release run built both layouts again from a clean checkout of commit `9a0d400`, tagged `v1.1`, where
+The release run built both layouts again from a clean checkout of commit `f006d73`, tagged `v1.1`, where
 `make signoff` ended in `SIGNOFF PASS veq: 29 passed` and `SIGNOFF PASS veq-r2: 30 passed`, and
-`signoff run signoff/veq_r2.toml --release` in `SIGNOFF PASS veq-r2: 30 passed`. `signoff/pending` is empty.
+`signoff run signoff/veq_r2.toml --release` in `SIGNOFF PASS veq-r2: 30 passed`. A first release run on
+commit `9a0d400` had given the same lines, but the test command failed there on the model's replay of the
+new vector commands, which commit `49e4b4b` mended. `signoff/pending` is empty.
 
 The table gives each target against the measured result of release 1.1, with the run that measured it
 (routed figures from sign-off r2 on the ECO layout, floorplan, scan and clock figures from the own checks of
@@ -138,7 +140,8 @@ revision 2 with its frozen check against release 1.0, timing in both modes at SS
 kit's deck, which each run applies to 44 of the die's 216 windows, the sign-off's trace of the GDS against
 the netlist (the kit has no LVS deck), equivalence of the synthesized, routed and ECO netlists with their
 RTL, the clock tree skew with the SRAM clock pins, the abstract with the M7 reservation, the timing models of
-release 1.0 against flat timing (largest difference 5.2 ps, at the hold of `hsel`), and the one-lane model,
+release 1.0 and of the ECO database against flat timing (largest port difference 5.2 ps in both, at the
+hold of `hsel`), and the one-lane model,
 bench and synthesis of release 1.0 (`runs/lanes-1.rst`).
 
 Open or not checked, none of them a sign-off item:
@@ -152,8 +155,9 @@ Open or not checked, none of them a sign-off item:
 - Power and IR drop count each SRAM twice, from its typical-only view and from the specification's power
   (see Power above). SRAM paths rest on the typical-only views, and the three SPEF files come from one set
   of RC rules.
-- The timing models of the ECO database were not compared with flat timing (`make model-timing` compares
-  release 1.0's).
+- The timing models of the ECO database give a `clk` minimum period 11.0 ps (TT) and 8.5 ps (FF) longer
+  than flat OpenSTA, from state-dependent arcs on the rebuilt STATUS read path, which the two timers take
+  differently (`runs/timing-models.rst`). The difference is on the safe side and was not removed.
 - The one-lane size was not laid out, and revision 2 was not built at one lane.
 
 ## Using the repository
@@ -169,6 +173,7 @@ sign-off.
 | `make signoff` | the whole sign-off of release 1.0 and of the ECO database, each followed by the own checks |
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout |
+| `make model-timing model-timing-r2` | the timing models of release 1.0 and of the ECO database against flat timing at the ports |
 
 `make ci` runs the model tests, the unit benches, the bench with mutants and coverage, synthesis, the flow
 through routing, the floorplan check with its failing case, the early and layout sign-off checks, the
