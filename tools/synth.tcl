@@ -1,9 +1,11 @@
 # ------------------------------------------------------------------------------
-# synth.tcl : gatesyn synthesis of veq at the slow corner
+# synth.tcl : gatesyn synthesis of veq and veq1 at the slow corner
 # ------------------------------------------------------------------------------
 # Run as: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS [LANES]
+# The top is veq unless SYNTH_TOP names another, such as the one-lane derivative veq1.
 
 lassign $argv out_dir file_list sdc_file threads lanes
+set top [expr {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne "" ? $::env(SYNTH_TOP) : "veq"}]
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -53,7 +55,7 @@ set_thread_count $threads
 
 set rtl_options {}
 if {$lanes ne ""} { lappend rtl_options -parameter LANES=$lanes }
-read_rtl -top veq {*}$rtl_options {*}$sources
+read_rtl -top $top {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ------------------------------------------------------------------------------
@@ -63,4 +65,4 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_checks -path_delay max -group_path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/veq.v
+write_netlist $out_dir/$top.v

@@ -28,12 +28,13 @@ define run_synthesis
 	$(call synthesize_into,$(BUILD)/synth,$(RTL_FILES),$(LANES))
 endef
 
-# Synthesis into a folder: $(1) = output folder, $(2) = RTL files, $(3) = LANES or empty
+# Synthesis into a folder: $(1) = output folder, $(2) = RTL files, $(3) = LANES or empty, $(4) = top, veq
+# if empty. The netlist is written as $(1)/TOP.v.
 define synthesize_into
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	printf '%s\n' $(2) > $(1)/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt constraints/func.sdc $(THREADS) $(3) \
+	SYNTH_TOP=$(4) $(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt constraints/func.sdc $(THREADS) $(3) \
 	    > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(1)/synth.log | tail -3
 endef
@@ -113,18 +114,18 @@ define run_four_state_bench
 endef
 
 # Equivalence of a netlist with other RTL: $(1) = netlist, $(2) = dropped output ports, $(3) = synthesis
-# folder of that RTL (for its stages), $(4) = RTL files, $(5) = real working folder
+# folder of that RTL (for its stages), $(4) = RTL files, $(5) = real working folder, $(6) = top, veq if empty
 define prove_against_rtl
 	rm -rf $(5) && mkdir -p $(5)/in
 	cp $(1) $(5)/in/net.v
 	cp -r $(3)/stages $(5)/in/stages
-	$(SYNTH_TOOL) ref --top veq $(addprefix --lib ,$(SS_LIBS)) --findings $(5)/in/findings.txt \
+	$(SYNTH_TOOL) ref --top $(or $(6),veq) $(addprefix --lib ,$(SS_LIBS)) --findings $(5)/in/findings.txt \
 	    $(addprefix --remove-port ,$(2)) -o $(5)/in/ref.v $(4) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'veq'"; \
-	  echo "verilog_design2_top: 'veq'"; \
+	  echo "verilog_design1_top: '$(or $(6),veq)'"; \
+	  echo "verilog_design2_top: '$(or $(6),veq)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
