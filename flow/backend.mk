@@ -84,9 +84,9 @@ GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-# Stream one DEF: $(1) = DEF, $(2) = GDS, $(3) = log
+# Stream one DEF: $(1) = DEF, $(2) = GDS, $(3) = log, $(4) = top, veq if empty
 define stream_gds
-	$(PYTHON) flow/gds.py --def $(1) --top veq --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	$(PYTHON) flow/gds.py --def $(1) --top $(or $(4),veq) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box 'fake(ram|regfile).*' \
 	    --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef

@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] backend_settings.tcl]
+if {$flow_level eq "veq"} {
+    source [file join [file dirname [info script]] backend_settings.tcl]
+}
 
 # ------------------------------------------------------------------------------
 # Libraries

@@ -2,7 +2,13 @@
 # common.tcl : libraries, stage files and reports shared by the stages
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+# The level is veq unless FLOW_LEVEL names another, whose settings stand in settings_LEVEL.tcl.
+set flow_level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "veq"}]
+if {$flow_level eq "veq"} {
+    source [file join [file dirname [info script]] settings.tcl]
+} else {
+    source [file join [file dirname [info script]] settings_$flow_level.tcl]
+}
 
 set flow_dir    [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist     [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/veq.v"}]

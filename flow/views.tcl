@@ -25,7 +25,7 @@ if {$view_step eq "model"} {
     set_wire_values
 
     set source [open $sdc_file]
-    set model_sdc $work_dir/veq.model.sdc
+    set model_sdc $work_dir/$design_top.model.sdc
     set target [open $model_sdc w]
     foreach line [split [read $source] \n] {
         if {![regexp {^\s*set_driving_cell\s} $line]} {
@@ -39,7 +39,7 @@ if {$view_step eq "model"} {
     set_propagated_clock [all_clocks]
 
     read_spef $flow_dir/final.$view_corner.spef
-    write_timing_model -library_name veq_$view_corner -cell_name $design_top $view_dir/veq_$view_corner.lib
+    write_timing_model -library_name ${design_top}_$view_corner -cell_name $design_top $view_dir/${design_top}_$view_corner.lib
     exit
 }
 
@@ -59,7 +59,7 @@ if {$view_step eq "mode"} {
     }
     read_sdc [file join [file dirname $sdc_file] $view_mode.sdc]
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $view_dir/veq_$view_mode.sdc
+    write_sdc -no_timestamp $view_dir/${design_top}_$view_mode.sdc
     exit
 }
 
@@ -71,10 +71,10 @@ read_corner_libraries
 read_db $flow_dir/final.odb
 
 set physical_cells [list $tap_cell {*}$filler_cells]
-write_verilog -remove_cells $physical_cells $view_dir/veq.v
-write_verilog -include_pwr_gnd $view_dir/veq_physical.v
+write_verilog -remove_cells $physical_cells $view_dir/$design_top.v
+write_verilog -include_pwr_gnd $view_dir/${design_top}_physical.v
 foreach corner $view_corners {
-    file copy -force $flow_dir/final.$corner.spef $view_dir/veq_$corner.spef
+    file copy -force $flow_dir/final.$corner.spef $view_dir/${design_top}_$corner.spef
 }
 
 # ------------------------------------------------------------------------------
@@ -199,7 +199,7 @@ proc reserved_layer_rects {} {
     return $rects
 }
 
-set raw_lef $work_dir/veq.bloated.lef
+set raw_lef $work_dir/$design_top.bloated.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
 set handle [open $raw_lef]
 set text [read $handle]
@@ -230,7 +230,7 @@ foreach {match layer_name} $occupied {
 }
 lappend lines "  END"
 
-set handle [open $view_dir/veq.lef w]
+set handle [open $view_dir/$design_top.lef w]
 puts -nonewline $handle [string range $text 0 $start]
 puts -nonewline $handle [join $lines \n]
 puts -nonewline $handle [string range $text $stop end]
