@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/eco_r2.mk
+-include flow/veq1.mk
 
 .PHONY: all synth model-test unit-test cases bench function early layout-checks equiv equiv-final signoff ci clean FORCE
 .PHONY: four-state four-state-netlist scan-shift check-clocks check-clocks-cts
