@@ -9,10 +9,12 @@ Rangeley-VEQ Design Review
 The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the architecture description.
 Rows S1 to S4 come from a second reading of it, and later architecture changes
-get the same review.
+get the same review. Rows D1 to D4 come from the same review of the plan of
+the one-lane derivative ``veq1``, before its design work.
 
 Every finding below was shown with a failing case and is fixed in the
-Rangeley-VEQ Specification, whose sections are cited.
+Rangeley-VEQ Specification, whose sections are cited, or for D4 in the
+Rangeley-VEQ Integration Guide.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,47 @@ Rangeley-VEQ Specification, whose sections are cited.
      - The core reset sets the re-initialization flag of all eight contexts.
        Fixed in the specification (sections 2.2 and 7.7).
      - model test and ``core_reset``
+   * - D1, window at one lane
+     - The plan held the window as beats m-1 to m+1, which at one lane holds
+       only x[n-1] to x[n+1]. With an impulse at x[n0] and only the x[n+2]
+       coefficient set, y[n0-2] must be 1, and a three-beat window gives 0.
+       Taking x[n+2] from the basis output instead needs a 21st stage. A
+       model with the same beat window would agree with the faulty RTL.
+     - high
+     - Window defined in symbols. At one lane the linear terms span beats
+       m+2 to m-2, x[n+2] is taken from the S8 register and the latency
+       stays 20 (sections 3.4 and 14.4). The released RTL and model already
+       worked this way, so only the plan text was wrong.
+     - model test at one lane (``model/tests/test_one_lane.py``), an impulse
+       through each of the eight terms against the symbol equation, and the
+       ``veq1`` bench runs against the model (``veq1/design.json``)
+   * - D2, source of revision 2
+     - ``rtl/`` holds revision 1, and revision 2 exists only as patches
+       applied to a copy. A ``veq1`` top over ``rtl/`` reads ID 0x56455101
+       and lacks the OSAT flags, and sign-off still passes, because bench,
+       model and proof read the same sources. Patching ``rtl/`` instead
+       changes the rebuild of release 1.0.
+     - high
+     - ``veq1`` is built from the patched copy, and its model, bench, proof
+       and sign-off read that copy. ``rtl/``, ``eco/r2`` and the scripts of
+       releases 1.0 and 1.1 stay as they are (section 14.1).
+     - ID and OSAT0 checks of the ``veq1`` bench, and the byte-identical
+       rebuild of the release 1.0 and ECO routed DEFs, with SHA-256 compared
+       in the release 1.2 run record (not yet written)
+   * - D3, output TUSER positions
+     - The plan gave the context at [14:12] and the frame start at [15],
+       which do not exist on the 10-bit one-lane port.
+     - low
+     - Positions stated in terms of LANES (L), context at [6L+2:6L] and
+       frame start at [6L+3], so [8:6] and [9] at one lane (section 14.2,
+       and the Rangeley-VEQ Interface, section 2).
+     - one-lane bench runs, which compare TUSER with the model, and the
+       port table of the Interface at both sizes
+   * - D4, lane count unreadable
+     - ``veq`` and ``veq1`` both read ID 0x56455102, so a driver shared by
+       both SoC variants cannot tell them apart.
+     - low
+     - The integration notes state that software takes the lane count from
+       the SoC's description. A lane-count field is left to a later revision
+       of both blocks (section 14.3).
+     - Rangeley-VEQ Integration Guide, section 10

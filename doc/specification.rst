@@ -28,11 +28,13 @@ synthesized standard cells (sign-off 3), against about 85,000 planned (section
 The SoC carries two instances, one for each receive carrier.
 
 The size parameter ``LANES`` is the number of symbols in a beat. The delivered
-configuration is ``LANES = 2``, and the widths and figures in this document are
-given for it. The accepted range is 1 to 2. The one-lane configuration passes
-the model, the block testbench runs and synthesis, with 48,159 synthesized
-standard cells (run record "One Lane: Model, Block Testbench and Synthesis").
-It has not been laid out.
+configuration of ``veq`` is ``LANES = 2``, and the widths and figures in
+sections 1 to 13 are given for it. The accepted range is 1 to 2. Revision 1 at
+one lane passed the model, the block testbench runs and synthesis, with 48,159
+synthesized standard cells (run record "One Lane: Model, Block Testbench and
+Synthesis"). The one-lane derivative ``veq1`` is revision 2 at ``LANES = 1``,
+laid out as a macro of its own, and section 14 gives its ports, floorplan and
+targets.
 
 The units of the block are listed in the following table.
 
@@ -358,11 +360,15 @@ anywhere is kept as reserve.
 Window
 ------
 
-Lane 0 carries the earlier symbol of a beat, and symbol *n* = 2\ *m* + *k*
-is lane *k* of beat *m*. The kernel looks one beat ahead, so the basis terms
-of beat *m*\ +1 are final in S9 when beat *m* enters S10. The window then
-holds the terms of beats *m*-1, *m* and *m*\ +1, which cover all terms of
-both symbols of beat *m*.
+The window is defined in symbols. Lane 0 carries the earlier symbol of a
+beat, and symbol *n* = LANES·\ *m* + *k* is lane *k* of beat *m*. Symbol *n*
+needs the linear terms of symbols *n*\ +2 to *n*-2 and the cubic terms of
+symbols *n*\ +1 to *n*-1 (section 5.1). At two lanes these lie in beats
+*m*-1, *m* and *m*\ +1. The kernel looks one beat ahead, so the basis terms
+of beat *m*\ +1 are final in S9 when beat *m* enters S10, and the window holds
+the terms of beats *m*-1, *m* and *m*\ +1. At one lane the linear terms reach
+two beats each way, and section 14.4 gives the register that each term is
+taken from.
 
 Number Formats
 ==============
@@ -706,7 +712,8 @@ Sampling
 
 Input beat *j* is sampled when *j* mod 192 = 0 and CTRL.ADAPT is 1 at edge
 *j*\ +10, the edge at which beat *j* leaves S10. The sampled lane is
-(*j*/192) mod 2, so the lanes alternate. The sample's context X is beat *j*'s
+(*j*/192) mod LANES, so two lanes alternate and a single lane is sampled at
+every sample point. The sample's context X is beat *j*'s
 context, φ holds the eight terms of the sampled symbol, and d is the centroid
 of its decided point, read at edge *j*\ +19. MU and DELTA are taken at edge
 *j*\ +10. Each sample is processed in its own context.
@@ -1974,3 +1981,493 @@ The Rangeley-VEQ Verification document describes these checks and the
 inputs on which each was seen to fail.
 
 The block is one level, so no separate flat timing run is needed.
+
+One-Lane Derivative veq1
+========================
+
+Design
+------
+
+``veq1`` is a one-lane derivative for an SoC variant that needs one symbol per
+cycle (1.35 Gbaud) on each carrier. It is revision 2, as released in release
+1.1, at ``LANES = 1``, with no other change of function. Its top module
+``veq1`` holds one instance ``u_veq`` of ``veq`` with ``LANES = 1`` and
+nothing else, so a testbench and the sign-off elaborate it with no parameter
+override. It is a new base with its own synthesis, floorplan and layout, not
+an ECO.
+
+Revision 2 exists only as the revision 1 RTL with the patches of the ECO
+applied to a copy, and ``veq1`` is built from that same patched copy. Its
+model, testbench, equivalence proof and sign-off read the copy too. The RTL
+of revision 1, the revision 2 patches and the layout scripts of releases 1.0
+and 1.1 stay as they are, so both released databases still rebuild unchanged.
+The sign-off configuration ``signoff/veq1.toml`` holds ``veq1`` to the limits
+of ``signoff/veq1.limits.toml``.
+
+Clocks, resets, modes, registers and the behavior at the ports are those of
+sections 2 to 8 and of the Rangeley-VEQ Interface at ``LANES = 1``.
+
+Ports
+-----
+
+The stream ports take their one-lane widths, and every other port is that of
+``veq``. The ports are listed below with their widths for L lanes and at one
+lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 46
+
+   * - port
+     - width, L lanes
+     - width, one lane
+     - edge
+     - content
+   * - ``s_axis_tdata``
+     - 20·L
+     - 20
+     - west
+     - symbol of lane l at [20l+19:20l]
+   * - ``s_axis_tuser``
+     - 4
+     - 4
+     - west
+     - context at [2:0], frame start at [3]
+   * - ``s_axis_tvalid``
+     - 1
+     - 1
+     - west
+     - input beat valid
+   * - ``m_axis_tdata``
+     - 24·L
+     - 24
+     - east
+     - y of lane l at [24l+23:24l]
+   * - ``m_axis_tuser``
+     - 6·L + 4
+     - 10
+     - east
+     - point index of lane l at [6l+5:6l], context at [6L+2:6L], frame start
+       at [6L+3]
+   * - ``m_axis_tvalid``
+     - 1
+     - 1
+     - east
+     - output beat valid
+   * - AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - as ``veq``
+     - as ``veq``
+     - north
+     -
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - as ``veq``
+     - as ``veq``
+     - south
+     -
+
+At one lane the output TUSER holds the point index at [5:0], the context at
+[8:6] and the frame start at [9].
+
+Software view
+-------------
+
+ID reads 0x56455102, the value of revision 2, and STATUS.OSAT1 reads 0
+because there is no lane 1 (section 5.5). No register gives the lane count.
+``veq`` and ``veq1`` therefore read the same ID, and software takes the lane
+count from the SoC's description. A lane-count field is left to a later
+revision of both blocks.
+
+Kernel window
+-------------
+
+At one lane symbol *n* is beat *n*. The linear terms of symbols *n*\ +2 to
+*n*-2 span beats *m*\ +2 to *m*-2, and the cubic terms of symbols *n*\ +1 to
+*n*-1 span beats *m*\ +1 to *m*-1. When beat *m* is in S10, beat *m*\ +1 is
+in S9 and beat *m*\ +2 in S8. Each term is taken from the register listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 64
+
+   * - k
+     - term
+     - beat
+     - taken from
+   * - 0
+     - lin[n+2]
+     - *m*\ +2
+     - the S8 register of the raw symbol, as x << 1
+   * - 1
+     - lin[n+1]
+     - *m*\ +1
+     - the basis unit output in S9
+   * - 2
+     - lin[n]
+     - *m*
+     - the window register of the current beat
+   * - 3
+     - lin[n-1]
+     - *m*-1
+     - the window register of the previous beat
+   * - 4
+     - lin[n-2]
+     - *m*-2
+     - the window register of the beat before it
+   * - 5
+     - cub[n+1]
+     - *m*\ +1
+     - the basis unit output in S9
+   * - 6
+     - cub[n]
+     - *m*
+     - the window register of the current beat
+   * - 7
+     - cub[n-1]
+     - *m*-1
+     - the window register of the previous beat
+
+The linear term is the raw symbol shifted by one bit, so the S8 register needs
+no basis logic, and the latency stays 20 enabled cycles. Terms of beats before
+the first beat after a core reset are zero, as at two lanes.
+
+``veq1`` takes one symbol per cycle, 1.35 Gbaud at 1.35 GHz. The RLS engine
+samples lane 0 at every sample point (section 7.2), so the update interval in
+sustained traffic is at most 192 cycles, as at two lanes.
+
+Memories
+--------
+
+``veq1`` holds seven of the nine SRAMs of section 8.1, listed below. The
+centroid tables of lane 1 are not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 10 16 14
+
+   * - function
+     - macro
+     - count
+     - size (um)
+     - area (um²)
+   * - centroid tables of lane 0
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - 702.2
+   * - matrix banks
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1,123.6
+   * - kernel memory
+     - ``fakeram7_64x28``
+     - 1
+     - 14.63 x 6.0
+     - 87.8
+   * - total
+     -
+     - 7
+     -
+     - 1,913.6
+
+Outline
+-------
+
+The outline is a 3:2 rectangle with its long side west to east, sized for 62%
+starting utilization from the first synthesis of ``veq1`` and frozen from
+then on. As for ``veq``, every flop is counted at the area of its scan twin,
+because scan flops replace the flops after the floorplan. The derivation is
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - quantity
+     - value
+     - basis
+   * - synthesized standard cells
+     - 48,056
+     - 7,448 of them registers
+   * - standard-cell area
+     - 6,851.4 um²
+     - as synthesized
+   * - standard-cell area with scan flops
+     - 7,443.8 um²
+     - each flop at its scan twin's area
+   * - macro area
+     - 1,913.6 um²
+     - section 14.5
+   * - instance area
+     - 9,357.4 um²
+     -
+   * - core area at 62%
+     - 15,092.6 um²
+     -
+   * - core height at 3:2
+     - 100.31 um
+     - (15,092.6 / 1.5)\ :sup:`1/2`
+   * - core height, 372 rows of 0.270 um
+     - 100.440 um
+     - rounded up to whole rows
+   * - core width for the core area
+     - 150.26 um
+     - 15,092.6 / 100.440
+   * - core width, 2,783 sites of 0.054 um
+     - 150.282 um
+     - rounded up to whole sites
+   * - core
+     - 150.282 x 100.440 um
+     - ratio 1.496
+   * - starting utilization
+     - 61.99%
+     - 9,357.4 / 15,094.3
+   * - core-to-die margin
+     - 2.16 um on each side
+     - as ``veq``, on the M5 tracks
+   * - die
+     - 154.602 x 104.760 um
+     - 16,196.1 um², limit 16,500 um²
+
+The flow repeats the area sum on the netlist at every run and stops when the
+utilization of the frozen core moves more than one point off 62%.
+
+Bands
+-----
+
+The core has two horizontal bands, listed below. The shared units take about
+two thirds of the one-lane area, so the shared band is given 62% of the
+height, and the lane band keeps 38%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 48
+
+   * - band
+     - y (um)
+     - height (um)
+     - content, west to east
+   * - lane, south
+     - 2.16 to 40.33
+     - 38.17
+     - input delay, basis unit, tap array and slicer, then the two centroid
+       tables
+   * - shared, north
+     - 40.33 to 102.60
+     - 62.27
+     - enable distribution, kernel fetch, coefficient strip and kernel
+       memory, RLS engine with the four matrix banks, output register strip
+
+The enable distribution starts from S0 at the west end of the boundary between
+the bands. The staged and active coefficient registers form a strip along the
+south edge of the shared band, 5.40 um high, directly above the tap array, so
+that the active coefficients reach the tap array over short vertical routes.
+The kernel memory stands just north of the strip, between the kernel fetch in
+the west third of the band and the RLS engine, with its pins facing the fetch.
+The RLS engine fills the east two thirds of the shared band. The AHB slave and
+the crossing lie near the north edge under their pins.
+
+Macros
+------
+
+Every macro is placed by script, found by a query of its master, with a halo
+of 1.08 um. Origins lie on the rows at a 2.16 um step from the core edge. The
+banks and the kernel memory that stand in N keep their x on a 0.432 um step
+from the core edge, which puts their M4 pins on M5 tracks. The places are listed
+below as lower-left corners from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - macro
+     - orient.
+     - x (um)
+     - y (um)
+     - rule
+   * - centroid table ``g_table[0]``, contexts 0 to 3
+     - FN
+     - 119.502
+     - 2.160
+     - west of the pair, facing the channel
+   * - centroid table ``g_table[1]``, contexts 4 to 7
+     - N
+     - 144.072
+     - 2.160
+     - flush with the east core edge
+   * - matrix bank ``g_bank[0]``
+     - FN
+     - 53.622
+     - 54.000
+     - western pair, west
+   * - matrix bank ``g_bank[1]``
+     - N
+     - 78.192
+     - 54.000
+     - western pair, east
+   * - matrix bank ``g_bank[2]``
+     - FN
+     - 108.486
+     - 54.000
+     - eastern pair, west
+   * - matrix bank ``g_bank[3]``
+     - N
+     - 133.056
+     - 54.000
+     - eastern pair, east
+   * - kernel memory
+     - N
+     - 37.584
+     - 45.360
+     - east edge at one third of the core width
+
+The two centroid tables stand against the south core edge at the east end of
+the lane band, as a facing pair with one channel of 16.20 um for their pins,
+capture flops and hold buffers. They take 156 rows, so their footprint ends at
+y = 44.28 um, 3.95 um above the lane band.
+
+The matrix banks form two facing pairs, each with FN west of N and a channel
+of 16.20 um. The pairs are centred on the shared band, whose centre lies at
+y = 71.46 um, and the y of 54.66 um that this gives is rounded down to the
+2.16 um step, so the banks span y = 54.0 to 87.6 um. The eastern pair leaves
+at least 10.80 um free along the east core edge for the output register strip,
+and the MAC stands between the pairs in a gap of at least 21.60 um. After the
+origins are rounded to their step, the strip is 11.03 um and the gap
+21.93 um wide.
+
+The kernel memory has its east edge at one third of the core width
+(x = 52.25 um) and its origin 5.40 um above the band boundary. Rounded to the
+steps, it stands at x = 37.584 to 52.214 um and y = 45.36 to 51.36 um.
+
+Pins
+----
+
+Pins are placed by script on the layers and with the spacing rules of
+section 9.4. Their centres are listed below from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 36 22 24
+
+   * - edge
+     - layer
+     - pins
+     - position (um)
+     - rule
+   * - west
+     - M4
+     - ``s_axis_tdata[19:0]``, bit 0 northmost
+     - y = 12.108 to 30.348
+     - centred on the lane band, 0.96 um pitch
+   * - west
+     - M4
+     - ``s_axis_tvalid``, ``s_axis_tuser[3:0]``
+     - y = 38.412 to 42.252
+     - centred on the band boundary, 0.96 um pitch
+   * - east
+     - M4
+     - ``m_axis_tdata[23:0]``, ``m_axis_tuser[9:0]``, ``m_axis_tvalid``,
+       bit 0 southmost
+     - y = 57.660 to 90.300
+     - centred between the tables' top plus halo (y = 45.36 um) and the
+       north core edge, 0.96 um pitch
+   * - north
+     - M5
+     - ``rst_n``, ``clk``
+     - x = 75.372, 77.292
+     - ``clk`` at the middle of the edge, ``rst_n`` four pitches west
+   * - north
+     - M5
+     - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``, ``htrans``,
+       ``hsize``, ``haddr``, ``hwdata``, ``hreadyout``, ``hresp``,
+       ``hrdata``, in that order
+     - x = 79.212 to 122.892
+     - from four pitches east of ``clk``, 0.48 um pitch
+   * - south
+     - M5
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs, in bit order from the
+       west
+     - x = 4.140 to 150.444
+     - 2.70 um either side of the centre of each sixteenth of the core
+       width
+   * - south
+     - M5
+     - ``scan_en``
+     - x = 77.292
+     - middle of the edge, between ``scan_out[7]`` and ``scan_in[8]``
+
+Layers, power grid and clocks
+-----------------------------
+
+Signals use M1 to M7 and the router uses M2 to M7. The M7 reservation of
+section 9.5 applies unchanged. Over the 154.602 um die it reserves the 806
+tracks at x = 0.016 + 0.192·k um (k = 0 to 805) over the full die height.
+
+The power grid is that of section 9.6, with the same layers, widths and
+pitches, and the M9 straps are the power pins. The die carries 14 straps of
+each net, ``VDD`` with west edges at x = 10.76 + 10.8·k um and ``VSS`` at
+x = 5.36 + 10.8·k um (k = 0 to 13). Static IR drop must be 3% or less on each
+rail, with the SRAM powers of section 9.6 added for the seven memories.
+
+``clk`` enters at the middle of the north edge and drives one tree built with
+a skew bound of 30 ps, the SRAM clock pins included, with a driver of its own
+for each memory as in section 10. ``hclk`` enters beside it and drives a small
+tree of its own over the AHB slave. Full scan uses 16 chains with the rules of
+section 11, chain 15 holding the ``hclk`` domain.
+
+Budgets and targets
+-------------------
+
+The targets of ``veq1`` are those of ``veq`` with its own size, throughput
+and outline. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - setup and hold
+     - slack >= 0 in func and shift at SS, TT and FF, with 5% OCV
+   * - clocks and uncertainty
+     - ``clk`` 740.7 ps and ``hclk`` 2.5 ns in func, both 10 ns in shift,
+       22 ps setup and 8 ps hold uncertainty
+   * - port budgets
+     - as ``veq`` (Rangeley-VEQ Interface, section 3)
+   * - throughput
+     - at least 1.0 symbols per cycle
+   * - kernel update interval
+     - at most 192 cycles
+   * - latency
+     - at most 20 enabled cycles
+   * - cells
+     - at most 96,400
+   * - die area
+     - at most 16,500 um²
+   * - starting utilization and shape
+     - 62%, core 3:2 with the long side west to east
+   * - SLVT share
+     - at most 35% of the cells of ``veq1``
+   * - static IR drop
+     - at most 3% on each rail
+   * - ``clk`` skew
+     - at most 30 ps, SRAM clock pins included
+   * - scan
+     - 16 chains
+
+The 48,056 synthesized cells of ``veq1`` compare with the 57,000 planned for
+one lane in section 12.1, for the same reason as at two lanes. The first
+placement holds 50,501 cells with taps, buffers and scan flops at 64%
+utilization, 17.4% of them SLVT. Its worst setup slack at SS in the flow's
+estimate is +11.7 ps after placement, and after the clock tree it is +6.9 ps
+at SS, with +20.0 ps of hold slack at FF.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set of ``veq1`` to ``build/veq1/views/``:
+the GDS, the abstract (macro ``veq1``, with the reserved M7 tracks open), the
+Liberty views at SS, TT and FF, the netlist, the SPEF files, the constraints of
+both modes and a manifest. The Rangeley-VEQ Integration Guide, section 10,
+lists the files.
