@@ -17,7 +17,9 @@ Rangeley-VEQ is delivered as one flat ASAP7 macro, ``veq``, of 179.28 x
 instance has its own ``hsel`` and a 64 KB address space, and the two share
 nothing but the SoC's ADC sample bus, which crosses both on M7. The ports, the
 registers and the behavior at the ports are given in the Rangeley-VEQ
-Interface, and the function in the Rangeley-VEQ Specification.
+Interface, and the function in the Rangeley-VEQ Specification. The one-lane
+derivative ``veq1`` is a macro of its own, and section 10 gives the notes
+that differ for it.
 
 The figures of this guide come from sign-off 3, the closing sign-off run on
 the layout of commit ``67621e7``, and from the abstract and Liberty views built
@@ -731,3 +733,217 @@ resulting figures. Every path through an SRAM, in the block's own timing and in
 its views, is therefore an estimate. The power and the static drop take each
 SRAM's power from these views and add the Specification's SRAM power to it
 (section 4.2), and are estimates as well.
+
+One-Lane Derivative veq1
+========================
+
+Design
+------
+
+``veq1`` is a separate macro for the SoC variant that needs one symbol per
+cycle on each carrier. It is revision 2 at ``LANES = 1`` (Specification,
+section 14), with the registers, the AHB address map, the clocks, the resets
+and the scan of ``veq``, and the behavior at the ports that the Interface
+gives for one lane. Its outline, pins and power grid are fixed by the
+floorplan of its first synthesis, and the positions in this section come from
+that floorplan. The figures that rest on the routed layout come from the
+sign-off of ``veq1`` (section 10.8).
+
+What differs from veq
+---------------------
+
+The items in which ``veq1`` differs from ``veq`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``veq``
+     - ``veq1``
+   * - macro and top module
+     - ``veq``
+     - ``veq1``
+   * - outline
+     - 179.28 x 119.88 um
+     - 154.602 x 104.760 um
+   * - ``s_axis_tdata``
+     - 40 bits, lanes 0 and 1
+     - 20 bits, lane 0
+   * - ``m_axis_tdata``
+     - 48 bits, lanes 0 and 1
+     - 24 bits, lane 0
+   * - ``m_axis_tuser``
+     - 16 bits, context at [14:12], frame start at [15]
+     - 10 bits, context at [8:6], frame start at [9]
+   * - STATUS.OSAT1
+     - saturation flag of lane 1 (release 1.1)
+     - reads 0
+   * - SRAMs
+     - nine
+     - seven, without the centroid tables of lane 1
+   * - reserved M7 tracks
+     - 934
+     - 806
+   * - M9 straps of each supply net
+     - 16
+     - 14
+   * - hand-off set
+     - ``build/views/`` (release 1.0), ``build/r2/views/`` (release 1.1)
+     - ``build/veq1/views/``
+
+The rest of sections 3 to 9 holds for ``veq1`` as written: the rule
+for the reserved M7 tracks and the orientations, the layers, widths and
+pitches of the power grid and its 3% static drop budget, the two clocks with
+their frequencies, uncertainty and least ``hclk`` period, the reset
+sequencing, the 16 scan chains with chain 15 on ``hclk`` and the shift
+settings, the port budgets at the SoC, and the typical-only SRAM views.
+
+Lane count
+----------
+
+No register gives the lane count. Both macros read ID 0x56455102, so software
+that serves both SoC variants takes the lane count from the SoC's
+description and not from the block. A lane-count field is left to a later
+revision of both blocks. A centroid write goes to the tables of lane 0 only,
+which are the ones that a read returns on ``veq`` as well.
+
+Signal pins
+-----------
+
+The signal pins lie on four edges as listed below, as pin centres from the
+die's lower-left corner in orientation N. The layers and pin sizes are those
+of section 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 24 18
+
+   * - edge
+     - layer
+     - pins
+     - position (um)
+     - closest step (um)
+   * - west
+     - M4
+     - ``s_axis_tdata[19:0]``, bit 0 northmost
+     - y = 12.108 to 30.348
+     - 0.960
+   * - west
+     - M4
+     - ``s_axis_tvalid``, ``s_axis_tuser[3:0]``
+     - y = 38.412 to 42.252
+     - 0.960
+   * - east
+     - M4
+     - ``m_axis_tdata[23:0]``
+     - y = 57.660 to 79.740
+     - 0.960
+   * - east
+     - M4
+     - ``m_axis_tuser[9:0]``, ``m_axis_tvalid``
+     - y = 80.700 to 90.300
+     - 0.960
+   * - north
+     - M5
+     - ``rst_n``, ``clk``, ``hclk``, ``hresetn``
+     - x = 75.372 to 79.692
+     - 0.480
+   * - north
+     - M5
+     - ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``,
+       ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, in that order
+     - x = 80.172 to 122.892
+     - 0.480
+   * - south
+     - M5
+     - ``scan_in[15:0]`` and ``scan_out[15:0]`` in pairs, in bit order from
+       the west
+     - x = 4.140 to 150.444
+     - 3.984
+   * - south
+     - M5
+     - ``scan_en``
+     - x = 77.292
+     - 1.968
+
+``clk`` enters at x = 77.292 um and ``hclk`` at x = 79.212 um, 1.92 um apart.
+The scan pairs stand 9.39 um apart, with ``scan_in[i]`` 5.38 to 5.42 um west
+of ``scan_out[i]``, and ``scan_en`` stands between ``scan_out[7]`` and
+``scan_in[8]``.
+
+Reserved M7 tracks and orientation
+----------------------------------
+
+The reserved M7 tracks lie at x = 0.016 + 0.192·k um from the west edge,
+k = 0 to 805, from x = 0.016 to 154.576 um and over the full die height. The
+rule of section 3.2 holds. Mirroring in x maps x to 154.602 - x and puts the
+tracks at 0.026 + 0.192·k um from the placed west edge, and a west edge that
+brings them onto the bus again leaves the M5 pins 0.008 um off their grid. An
+instance of ``veq1`` is therefore placed in N or FS only, with its west edge
+at a multiple of 0.192 um.
+
+Power pins
+----------
+
+The power pins are the M9 straps listed below, 1.6 um wide, with VDD and VSS
+alternating 5.4 um apart as on ``veq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - net
+     - straps
+     - west edges (um)
+     - extent
+   * - ``VDD``
+     - 14
+     - x = 10.76 + 10.8·k, k = 0 to 13
+     - the core height
+   * - ``VSS``
+     - 14
+     - x = 5.36 + 10.8·k, k = 0 to 13
+     - the core height
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set of ``veq1`` to ``build/veq1/views/``,
+with the files listed below. The abstract and the GDS name the macro
+``veq1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``veq1.lef``
+     - abstract with the reserved M7 tracks open and the supply pins on M9
+   * - ``veq1.gds``
+     - layout with fill, as the sign-off run read it
+   * - ``veq1.v``, ``veq1_physical.v``
+     - routed netlist without taps and fill, and with them
+   * - ``veq1_func.sdc``, ``veq1_shift.sdc``
+     - constraints of the functional and scan shift modes
+   * - ``veq1_slow.lib``, ``veq1_typical.lib``, ``veq1_fast.lib``
+     - timing models of SS, TT and FF
+   * - ``veq1_slow.spef``, ``veq1_typical.spef``, ``veq1_fast.spef``
+     - parasitics per corner, from one set of RC rules
+   * - ``manifest.txt``
+     - commit, sign-off run and each file's checksum
+
+Figures from the sign-off
+-------------------------
+
+The figures below rest on the routed layout of ``veq1`` and come from its
+sign-off, so they are not given here. For each of them, see the README.
+
+* Insertion delays of ``clk`` and ``hclk`` at SS, TT and FF, and the spread
+  of the SRAM clock pins around the ``clk`` register mean.
+* ``clk`` skew at SS, TT and FF, SRAM pins included.
+* Pin capacitances of the Liberty views.
+* Power at the workload and the static drop of each rail.
+* Setup and hold slack in both modes.
+* Flops of each scan chain as traced in the routed netlist.
