@@ -54,7 +54,7 @@ the same build).
 | pin edges | stream in west, out east, AHB and clocks north | met, abstract of release 1.0 unchanged | floorplan check, abstract check |
 | pin spacing | neighbouring pins at least four tracks (0.192 um) apart | 0.432 um least, on the east edge | floorplan check |
 | signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks open | floorplan check, abstract check |
-| SLVT share | <= 35% of cells | 31.3% of the routed cells (release 1.0: 31.4% routed, 26.3% placed) | floorplan check |
+| SLVT share | <= 35% of cells | 31.4% of the routed cells, 24,607 of 78,486 (release 1.0: 31.4% routed, 26.3% placed) | floorplan check |
 | scan | 16 chains | 15 x 595-596 (`clk`), 1 x 101 (`hclk`), 9,032 flops | scan shift simulation |
 | static IR drop | <= 3% per rail | 1.24% | sign-off r2 |
 | clock tree skew (specification) | <= 30 ps | `clk` 18.0 / 19.8 / 21.5 ps at SS / TT / FF, SRAM pins included | clock check |
@@ -174,6 +174,9 @@ sign-off.
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout |
 | `make model-timing model-timing-r2` | the timing models of release 1.0 and of the ECO database against flat timing at the ports |
+
+`make signoff` takes about two hours, because it runs every configuration with its own checks. One run of release 1.1
+from a clean checkout took 125 minutes.
 
 `make ci` runs the model tests, the unit benches, the bench with mutants and coverage, synthesis, the flow
 through routing, the floorplan check with its failing case, the early and layout sign-off checks, the
