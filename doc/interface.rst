@@ -24,6 +24,11 @@ This document covers revisions 1 and 2 of the block. Revision 1 is release
 reads version 2 in ID. The ports, their timing, the latency, the output stream
 and every other register are the same in both revisions.
 
+The one-lane derivative ``veq1`` is revision 2 at ``LANES = 1``
+(Specification, section 14). What this document gives for revision 2 holds for
+``veq1`` with the stream widths and TUSER positions of one lane (sections 2
+and 5).
+
 Ports
 =====
 
@@ -271,6 +276,35 @@ order, and there is no TREADY. Between beats ``m_axis_tdata`` and
 are 0 until the first beat leaves. The frame-start bit and the context of the
 input beat are passed through unchanged, also for an ignored frame start.
 
+With L = ``LANES``, ``m_axis_tuser`` holds the point index of lane l at
+[6l+5:6l], the context at [6L+2:6L] and the frame start at [6L+3]. The output
+fields are listed below at both sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - field
+     - bits, L lanes
+     - ``LANES = 2`` (``veq``)
+     - ``LANES = 1`` (``veq1``)
+   * - ``m_axis_tdata``, y of lane l
+     - [24l+23:24l]
+     - [23:0], [47:24]
+     - [23:0]
+   * - ``m_axis_tuser``, point index of lane l
+     - [6l+5:6l]
+     - [5:0], [11:6]
+     - [5:0]
+   * - ``m_axis_tuser``, context
+     - [6L+2:6L]
+     - [14:12]
+     - [8:6]
+   * - ``m_axis_tuser``, frame start
+     - [6L+3]
+     - [15]
+     - [9]
+
 The result of input beat *m* leaves in the second cycle after input beat
 *m*\ +18 is presented. In continuous traffic this is 20 cycles after beat *m*
 is presented, and with idle cycles it is 20 enabled cycles (Specification,
@@ -386,7 +420,9 @@ the revisions, and their tables give the revision of each field.
 ID
 --
 
-ID reads a fixed value that gives the revision.
+ID reads a fixed value that gives the revision. No register gives the lane
+count, and ``veq1`` reads the same ID as revision 2 of ``veq``. Software takes
+the lane count from the SoC's description (Integration Guide, section 10.3).
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +676,8 @@ Centroid window
 
 The centroid of point p of context c is at 0x1000 + 4·(64·c + p). A write
 goes to the tables of both lanes in the same cycle, and a read returns lane
-0's copy, so the two copies are always equal.
+0's copy, so the two copies are always equal. With ``LANES = 1`` only lane 0's
+tables exist.
 
 .. list-table::
    :header-rows: 1
@@ -926,4 +963,5 @@ works from are given in the Rangeley-VEQ Integration Guide. It covers the pins
 by edge, the M7 tracks kept for the ADC sample bus and the orientations that
 keep them on the bus, the power pins and the static drop, the clock insertion
 delays to balance, the reset sequencing of both domains, the scan chains, and
-the port budgets as the SoC must meet them.
+the port budgets as the SoC must meet them. Its section 10 gives the notes of
+``veq1``.
