@@ -2456,8 +2456,8 @@ and outline. They are listed below.
    * - scan
      - 16 chains
 
-The 48,056 synthesized cells of ``veq1`` compare with the 57,000 planned for
-one lane in section 12.1, for the same reason as at two lanes. The first
+The 48,056 synthesized cells of ``veq1`` are fewer than the 57,000 planned for
+one lane, for the reason that section 12.1 gives for two lanes. The first
 placement holds 50,501 cells with taps, buffers and scan flops at 64%
 utilization, 17.4% of them SLVT. Its worst setup slack at SS in the flow's
 estimate is +11.7 ps after placement, and after the clock tree it is +6.9 ps
