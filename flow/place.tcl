@@ -31,6 +31,23 @@ stitch_scan_chains $scan_chain_count $scan_sync_first
 
 buffer_ports
 
+# The repairs may take a port buffer out again, which once left rst_n on the reset synchronizer. Where the
+# settings ask for it, the port buffers are kept from the repairs.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+                incr kept
+            }
+        }
+    }
+    puts "place: $kept port buffers kept from the repairs"
+}
+
 # buffer_ports passes over scan_en, which the functional constraints hold at 0, though it switches in
 # shift mode. Its buffer is put in by hand at the pin and kept from the repairs, and the enable tree grows
 # from its output.

@@ -102,6 +102,7 @@ set m9_resistance       8.9e-3
 # ------------------------------------------------------------------------------
 
 set place_density       0.66
+set keep_port_buffers   1
 set max_fanout          32
 set derate_early        0.95
 set derate_late         1.05
