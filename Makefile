@@ -92,7 +92,7 @@ layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off of release 1.0 and of the revision 2 ECO, each followed by the project's own checks;
+# The whole sign-off of release 1.0, of the revision 2 ECO and of veq1, each followed by the project's own checks;
 # every step runs, and any failure fails the target. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from
 # the runs' figures. The views' manifests are written again after the runs, so that they name them.
 SIGNOFF_FLAGS ?=
@@ -105,20 +105,41 @@ signoff: gds views eco-r2
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-r2 || failed=1; \
+	$(MAKE) --no-print-directory signoff-veq1 || failed=1; \
 	test $$failed -eq 0
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
             layout-checks equiv-final check-lef check-lef-blocked \
             model-test-r2 unit-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2
 
+# veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
+# the one-lane vectors are written.
+CI_STEPS_VEQ1   := function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 check-floorplan-veq1-bad early-veq1 \
+                   finish-veq1 equiv-veq1
+CI_THREADS_VEQ1 ?= 6
+
+.PHONY: ci-steps
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(BUILD)/ci; \
+	$(MAKE) --no-print-directory r2-sources cases-veq1 > $(BUILD)/ci/sources.log 2>&1 \
+	    || { cat $(BUILD)/ci/sources.log; echo "ci: the revision 2 copy or the one-lane vectors FAILED"; exit 1; }; \
+	$(MAKE) --no-print-directory ci-steps CI_NAME=veq1 CI_LIST="$(CI_STEPS_VEQ1)" THREADS=$(CI_THREADS_VEQ1) \
+	    > $(BUILD)/ci/veq1.log 2>&1 & veq1=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_NAME=veq CI_LIST="$(CI_STEPS)"; first=$$?; \
+	wait $$veq1; second=$$?; \
+	cat $(BUILD)/ci/veq1.log; \
+	test $$first -eq 0 && test $$second -eq 0
+
+# One list of steps, each run whatever the others gave
+ci-steps:
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_LIST); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci $(CI_NAME): $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------

@@ -183,3 +183,17 @@ early-veq1: $(V1_FLOW)/3_place.odb $(V1_CASES)/written
 layout-checks-veq1: $(V1_FLOW)/final.gds $(V1_CASES)/written
 	$(SIGNOFF) run signoff/veq1.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout-veq1
+
+# The whole sign-off of veq1 and the project's own checks on its layout; every step runs, and any failure
+# fails the target.
+V1_CHECKS := check-floorplan-veq1 check-floorplan-final-veq1 check-clocks-veq1 check-lef-veq1 scan-shift-veq1 \
+             four-state-veq1 four-state-netlist-veq1
+
+signoff-veq1: gds-veq1 views-veq1 $(V1_CASES)/written
+	@failed=0; \
+	$(SIGNOFF) run signoff/veq1.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/veq1 || failed=1; \
+	$(MAKE) --no-print-directory views-veq1 || failed=1; \
+	for check in $(V1_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
