@@ -62,6 +62,10 @@
       "build/r2/src/tb/veq_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "VEQ_TB_DUT=veq1",
+      "VEQ_TB_LANES=1"
+    ],
     "data": [
       "build/veq1/cases"
     ],
