@@ -618,7 +618,7 @@ covers the items below.
      - 0x56455102 at the start, after the AHB reset and at the end
 
 The twelve runs pass on the revision 2 RTL, under Verilator in 1.9 s and under
-Poppy in 9.5 s, and all twelve fail on the release 1.0 RTL at their ID and
+the simulator in 9.5 s, and all twelve fail on the release 1.0 RTL at their ID and
 STATUS reads.
 
 The patched model tests (``make model-test-r2``) also replay every vector file
@@ -687,3 +687,262 @@ abstract on the ECO GDS), ``scan-shift-r2`` (with the chain record of the ECO
 log), ``four-state-r2`` and ``four-state-netlist-r2``. The ECO stage itself fails
 on a router violation or on negative slack in the flow's timing, and was seen
 to fail at -16.0 ps on a copy without setup repair (run record "ECO r2").
+
+One-Lane Derivative veq1
+========================
+
+The derivative ``veq1`` is revision 2 at ``LANES = 1``, with no other change of
+function. Its top holds one instance of ``veq`` at ``LANES = 1`` and nothing
+else, so the testbench and the sign-off elaborate it without a parameter
+override. It is verified with the testbench of the revision 2 copy, vector
+files written for one lane and the configuration ``signoff/veq1.toml``.
+
+Testbench at One Lane
+---------------------
+
+The testbench takes the module under test and its lane count from two
+defines. Release 1.0 and revision 2 set neither and keep the defaults, and
+``veq1`` sets both in the bench part of its design description. The values are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - define
+     - veq and revision 2
+     - veq1
+   * - ``VEQ_TB_DUT``
+     - ``veq`` (default)
+     - ``veq1``
+   * - ``VEQ_TB_LANES``
+     - 2 (default)
+     - 1
+
+The ECO patch of the testbench still applies to the changed file, eight lines
+further down and without fuzz. At one lane the input beat is 20 bits wide, the
+output beat 24 bits and TUSER 10 bits (point index [5:0], context [8:6], frame
+start [9]). The testbench compares data and TUSER of every output beat with the
+one-lane model, and the held output between beats, exactly as at two lanes.
+
+``make cases-veq1`` writes the vector files into ``build/veq1/cases`` with the
+generator and model of the revision 2 copy at one lane. The twelve runs are
+those of revision 2 with ``+cases=build/veq1/cases``, so ``output_saturation``
+follows the ``ahb_traffic`` and ``discard_followup`` runs. Every ID read
+expects 0x56455102. Every STATUS read is compared as a whole word, so OSAT1
+must read 0 in each of them. At one lane the steps of that case that saturate
+lane 1 send small symbols only, and their STATUS reads expect 0.
+
+``signoff run signoff/veq1.toml --only lock,design,bench --out
+build/signoff/bench-veq1`` passed lock, design and bench. The twelve runs took
+about 1 s of simulation together (0.88 s and 1.13 s in two runs of the check)
+and gave the figures below against the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - result
+     - limit
+   * - ``bench_symbols_per_cycle``
+     - 1.0000
+     - at least 1.0
+   * - ``bench_update_interval_cycles``
+     - 192
+     - at most 192
+   * - ``bench_max_latency_cycles``
+     - 20
+     - at most 20
+
+The runs checked the outputs and accesses listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - run
+     - outputs
+     - AHB accesses (ERROR)
+   * - ``+test=random_idle``
+     - 2182
+     - 708 (2)
+   * - ``+test=random_idle +idle=30 +sample_gaps +seed=2``
+     - 2182
+     - 720 (2)
+   * - ``+test=contexts_adapt +seed=3``
+     - 3214
+     - 220 (2)
+   * - ``+test=contexts_adapt +idle=20 +sample_gaps +seed=8``
+     - 3214
+     - 237 (2)
+   * - ``+test=ahb_traffic +seed=4 +then=output_saturation``
+     - 3719
+     - 648 (41)
+   * - ``+test=ahb_traffic +idle=10 +sample_gaps +seed=11``
+     - 3165
+     - 571 (40)
+   * - ``+test=core_reset +seed=5``
+     - 2509
+     - 961 (624)
+   * - ``+test=core_reset +idle=15 +seed=9``
+     - 2509
+     - 958 (616)
+   * - ``+test=ahb_reset +case=short_frames +seed=6``
+     - 2356
+     - 195 (2)
+   * - ``+test=discard_followup +idle=10 +seed=12 +then=output_saturation``
+     - 3536
+     - 201 (3)
+   * - ``+test=rls_limits +seed=13 +then=burst_reset``
+     - 5827
+     - 455 (3)
+   * - ``+test=workload``
+     - 2782
+     - 153 (2)
+
+The testbench was seen to fail on the copies of the revision 2 RTL below, each
+with one change, built with the ``veq1`` top and run with all twelve runs
+through ``tb/run.sh``. The unchanged copy passed all twelve in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - change
+     - runs failed
+     - first error and errors a run
+   * - window of three beats, the x[n+2] term from S8 replaced by 0
+     - 12 of 12
+     - output mismatches from output 0 on, 2172 to 5820 errors
+   * - frame start and context bit 2 exchanged in TUSER
+     - 12 of 12
+     - output mismatch, 8 to 2344 errors
+   * - OSAT1 set by the flag of lane 0
+     - 5 of 12
+     - ``output_saturation.vec`` line 189 reads STATUS 6 against 2 (13 errors),
+       and STATUS reads of ``random_idle`` and ``rls_limits`` (1 or 2 errors)
+   * - the RLS engine alternates lanes as at two lanes
+     - 12 of 12
+     - the engine's own assertion that an update ends before the next period
+       edge. With the assertions taken out, output and kernel read
+       mismatches, 157 to 3986 errors
+   * - release 1.0 RTL (ID 0x56455101, no OSAT flags)
+     - 12 of 12
+     - ``initial reset: ID reads 56455101``, 1 to 107 errors
+
+Model Window at One Lane
+------------------------
+
+At one lane symbol *n* is beat *n*. The linear terms x[n+2] to x[n-2] span
+beats *m*\ +2 to *m*-2 and the cubic terms beats *m*\ +1 to *m*-1, and x[n+2]
+is taken from the S8 register. The model test ``test_one_lane.py`` holds the
+one-lane model to the symbol equation, y[n] = Σ w\ :sub:`k` φ\ :sub:`k`\ [n],
+which the test writes out with complex numbers and x·\|x\|\ :sup:`2` as the
+cubic term instead of reading the model's window. Symbols and coefficients
+are chosen so that every product is exact in the fixed-point formats, and the
+equation then gives the model's output without rounding. The tests are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - test
+     - input
+     - requirement
+   * - impulse through one term
+     - an impulse of 1, -0.5 or 0.75j at beat 30, and one of the eight
+       coefficients set to 1, j or -0.5 (24 cases)
+     - the equation's output in every beat, nonzero only in beat 30 less the
+       term's offset
+   * - lead term
+     - an impulse of 1 at beat 30, only the x[n+2] coefficient set to 1
+     - y[28] = 1 (512), y[29] = 0. A window of three beats gives 0 in beat 28.
+   * - all terms at once
+     - coefficients 2\ :sup:`-k`, alternately imaginary and real, and four
+       impulses, two of them in neighbouring beats
+     - the equation's output in every beat
+   * - TUSER fields
+     - any run of beats
+     - context in [8:6], frame start in [9], nothing above bit 9
+   * - three-beat window
+     - the model with its window cut to beats *m*\ +1 to *m*-1
+     - the lead term reads 0 where the equation gives 1, the x[n-2] term also
+       differs, and the other six terms still agree
+
+``make model-test`` (100 tests) and ``make model-test-r2`` (118 tests) run the
+file and pass. With the model's window replaced by the three-beat window for
+the whole file, 8 of its 28 tests failed: the six impulse cases of the
+x[n+2] and x[n-2] terms, the lead term and all terms at once. The last test of
+the table keeps that fault as a case that must be caught.
+
+Mutants and Coverage
+--------------------
+
+``make function-veq1 THREADS=4`` ran ``signoff run signoff/veq1.toml --only
+lock,design,bench,mutants,coverage -j 4 --out build/signoff/function-veq1``
+on the vector files of ``make cases-veq1``. Every check passed with the
+results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - check
+     - result
+     - required
+   * - mutants, all modules
+     - 30 of 30 caught. Mutant 3 was proved equivalent and mutant 23 (a
+       centroid memory enable stuck at 1) set aside, and both were drawn again.
+     - 26 of 30
+   * - mutants, control logic
+     - 18 of 20 caught. Mutants 102 and 103 were proved equivalent and drawn
+       again.
+     - 14 of 20
+   * - coverage, lines
+     - 99.8% (1023 of 1025)
+     - 90%
+   * - coverage, branches
+     - 99.5% (413 of 415)
+     - 90%
+
+The two survivors are both in control logic, and each repeats a survivor of
+the draw of sign-off 3 whose reason is given in section 2. Neither logic
+depends on the lane count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 28 46
+
+   * - mutant
+     - place
+     - change
+     - why no conforming test observes it
+   * - 97, control
+     - ``veq_rls_seq.sv`` line 85, ``done``
+     - The phase compare is inverted, as in mutant 1 of sign-off 3.
+     - The reason given for mutant 1 holds unchanged.
+   * - 98, control
+     - ``veq_sync2.sv`` line 18, ``u_veq.u_ahb_cdc.u_sync_seen``
+     - The second synchronizer flop of ``ahb_seen`` is inverted.
+     - The chain has no reset, so the core sees the same complement of
+       ``ahb_seen`` as with mutant 18 of sign-off 3, which inverts the first
+       flop. The reason given there holds, with its unproved margin near the
+       2.0 clock ratio.
+
+The points that no run reaches are the saturation of the cycle count since
+the last publication (``veq_rls.sv`` line 403), which takes 2\ :sup:`32`-1
+cycles, and the clamp of c' at the top of the u28 range
+(``veq_rls_datapath.sv`` lines 385 and 386). c stays below 2.0 after
+renormalization, so MU·c reaches 4.0 only with an MU of 2.0 or more, outside
+the range of λ that the specification gives.
+
+Not Run at One Lane
+-------------------
+
+Gate-level simulation, the four-state runs and the unit benches were not run
+at one lane, and no layout of ``veq1`` was used. At one lane the steps of
+``output_saturation`` that saturate lane 1 reduce to checks that STATUS stays
+0, and OSAT1 set by lane 0 is caught only by STATUS reads after lane 0
+saturates (5 of the 12 runs).
