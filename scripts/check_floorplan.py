@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# check_floorplan.py : floorplan and scan targets of the placed veq
+# check_floorplan.py : floorplan and scan targets of the placed block
 # ------------------------------------------------------------------------------
-"""Hold the placed design and the layout settings to the floorplan and scan targets.
+"""Hold the placed design and the layout settings to the floorplan and scan targets of its level.
 
-Exits 1 on any failed check and 2 on an input that cannot be read.
+The level is the settings' design_top (veq or veq1), and the DEF must be of that design. Exits 1 on any
+failed check and 2 on an input that cannot be read.
 """
 
 import argparse
@@ -45,6 +46,17 @@ PIN_SIDES = (
 )
 PIN_LAYERS = ("M4", "M5")
 M7_SPACING = 0.032
+
+# Macro counts and die limit of each level
+LEVELS = {
+    "veq":  {"macros": {CENTROID_MACRO: 4, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": None},
+    "veq1": {"macros": {CENTROID_MACRO: 2, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": 16500.0},
+}
+
+# Macro origins are rounded down to the 2.16 um step of eight rows, so a macro centred on a line or set at a
+# height may stand up to one step below it.
+MACRO_STEP = 2.16
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 LEF_FILES = (
     "asap7_tech_1x_201209.lef",
@@ -132,10 +144,12 @@ def def_sections(path):
     for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES"):
         match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
         sections[name] = match.group(1) if match else ""
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    if not units or not die or not sections["COMPONENTS"]:
-        raise InputError(f"DEF {path}: no units, die area or components")
+    if not design or not units or not die or not sections["COMPONENTS"]:
+        raise InputError(f"DEF {path}: no design, units, die area or components")
+    sections["design"] = design.group(1)
     scale = float(units.group(1))
     sections["scale"] = scale
     sections["die"] = [int(value) / scale for value in die.groups()]
@@ -222,6 +236,9 @@ class Report:
             self.failures += 1
         print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {text}")
 
+    def not_applicable(self, name, text):
+        print(f"N/A   {name:<16} {text}")
+
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -279,7 +296,7 @@ def check_utilization(report, masters, floorplan):
                 f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
 
 
-def check_outline(report, placed):
+def check_outline(report, placed, level):
     core, _, _ = core_box(placed)
     width = core[2] - core[0]
     height = core[3] - core[1]
@@ -288,10 +305,21 @@ def check_outline(report, placed):
     die = placed["die"]
     report.line(ok, "outline", f"core {width:.3f} x {height:.3f} um (west-east over south-north {aspect:.3f}), "
                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+    limit = LEVELS[level]["die_area_max"]
+    if limit is not None:
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        report.line(area <= limit, "die area", f"{area:.1f} um2 (at most {limit:.0f})")
     return core
 
 
-def check_macros(report, masters, components, core, row_height, site_width, halo):
+def lane_band(core, settings):
+    """Top and middle of the one-lane band along the south edge, and the middle of the shared band above it."""
+    lane_top = core[1] + float(settings["band_lane"]) * (core[3] - core[1])
+    return lane_top, (core[1] + lane_top) / 2, (lane_top + core[3]) / 2
+
+
+def check_macros(report, masters, components, core, row_height, site_width, halo, level, settings):
     macros = {name: (master, location) for name, (master, location) in components.items()
               if masters[master]["class"].startswith("BLOCK")}
     faults = []
@@ -320,12 +348,42 @@ def check_macros(report, masters, components, core, row_height, site_width, halo
     counts = defaultdict(int)
     for master, _ in macros.values():
         counts[master] += 1
-    if counts[CENTROID_MACRO] != 4 or counts[MATRIX_MACRO] != 4 or counts[KERNEL_MACRO] != 1:
+    if any(counts[master] != count for master, count in LEVELS[level]["macros"].items()):
         faults.append(f"macro count {dict(counts)}")
     report.line(not faults, "macros", f"{len(macros)} placed N or FN on the row and site grid, no overlap"
                 if not faults else "; ".join(faults[:6]))
 
-    # Centroid tables: lane 0 north, lane 1 south, each pair FN west of N and flush at its edges
+    if level == "veq":
+        check_tables_two_lanes(report, macros, boxes, core, row_height, site_width)
+        banks = sorted((name for name, (master, _) in macros.items() if master == MATRIX_MACRO),
+                       key=lambda name: boxes[name][0])
+        faults = bank_pair_faults(macros, banks)
+        report.line(not faults, "matrix banks", "two pairs, each FN west facing N east" if not faults
+                    else "; ".join(faults))
+    else:
+        lane_top, _, shared_middle = lane_band(core, settings)
+        check_tables_one_lane(report, macros, boxes, core, row_height, site_width, float(settings["table_channel"]))
+        check_banks_one_lane(report, macros, boxes, site_width, shared_middle, float(settings["bank_channel"]))
+        check_kernel(report, macros, boxes, lane_top, float(settings["coefficient_strip"]))
+
+    # Keep-outs
+    intruders = []
+    for name, (master, location) in components.items():
+        if name in macros or location is None:
+            continue
+        box = cell_box(masters, master, location)
+        for macro, macro_box in boxes.items():
+            keepout = (macro_box[0] - halo[0], macro_box[1] - halo[1], macro_box[2] + halo[0], macro_box[3] + halo[1])
+            if overlap(box, keepout):
+                intruders.append(f"{name} in {macro}")
+                break
+    report.line(not intruders, "keep-outs", f"no cell within {halo[0]} x {halo[1]} um of a macro"
+                if not intruders else f"{len(intruders)} cells, first {intruders[0]}")
+    return {name: (macros[name][0], box) for name, box in boxes.items()}
+
+
+def check_tables_two_lanes(report, macros, boxes, core, row_height, site_width):
+    """Lane 0 north, lane 1 south, each pair FN west of N and flush at its edges."""
     tables = sorted(name for name, (master, _) in macros.items() if master == CENTROID_MACRO)
     faults = []
     if len(tables) == 4:
@@ -346,28 +404,74 @@ def check_macros(report, masters, components, core, row_height, site_width, halo
     report.line(not faults, "centroid tables", "FN west and N east in each lane, lane 0 north, flush at the edges"
                 if not faults else "; ".join(faults))
 
-    # Matrix banks: two facing pairs
-    banks = sorted((name for name, (master, _) in macros.items() if master == MATRIX_MACRO),
-                   key=lambda name: boxes[name][0])
+
+def check_tables_one_lane(report, macros, boxes, core, row_height, site_width, channel):
+    """One pair against the south edge at the east end, FN west of N across one channel, the eastern flush."""
+    tables = sorted((name for name, (master, _) in macros.items() if master == CENTROID_MACRO and name in boxes),
+                    key=lambda name: boxes[name][0])
+    faults = []
+    width = None
+    if len(tables) != 2:
+        faults.append(f"{len(tables)} tables placed")
+    else:
+        west, east = tables
+        if macros[west][1][2] != "FN" or macros[east][1][2] != "N":
+            faults.append(f"{macros[west][1][2]} west, {macros[east][1][2]} east")
+        for name in tables:
+            gap = boxes[name][1] - core[1]
+            if gap >= row_height or gap < 0:
+                faults.append(f"{name} {gap:.3f} um from the south edge")
+        if core[2] - boxes[east][2] >= site_width:
+            faults.append(f"eastern table {core[2] - boxes[east][2]:.3f} um from the east edge")
+        width = boxes[east][0] - boxes[west][2]
+        if abs(width - channel) > site_width:
+            faults.append(f"channel {width:.3f} um wide, {channel:.2f} um set")
+    report.line(not faults, "centroid tables", f"FN west and N east on the south edge, the eastern flush east, "
+                f"channel {width:.3f} um" if not faults else "; ".join(faults))
+
+
+def bank_pair_faults(macros, banks):
     faults = []
     for pair in (banks[0:2], banks[2:4]):
         if len(pair) == 2 and (macros[pair[0]][1][2] != "FN" or macros[pair[1]][1][2] != "N"):
             faults.append(f"pair {pair} is {macros[pair[0]][1][2]}, {macros[pair[1]][1][2]}")
-    report.line(not faults, "matrix banks", "two pairs, each FN west facing N east" if not faults else "; ".join(faults))
+    return faults
 
-    # Keep-outs
-    intruders = []
-    for name, (master, location) in components.items():
-        if name in macros or location is None:
-            continue
-        box = cell_box(masters, master, location)
-        for macro, macro_box in boxes.items():
-            keepout = (macro_box[0] - halo[0], macro_box[1] - halo[1], macro_box[2] + halo[0], macro_box[3] + halo[1])
-            if overlap(box, keepout):
-                intruders.append(f"{name} in {macro}")
-                break
-    report.line(not intruders, "keep-outs", f"no cell within {halo[0]} x {halo[1]} um of a macro"
-                if not intruders else f"{len(intruders)} cells, first {intruders[0]}")
+
+def check_banks_one_lane(report, macros, boxes, site_width, shared_middle, channel):
+    """Two facing pairs, each across one channel, centred on the shared band."""
+    banks = sorted((name for name, (master, _) in macros.items() if master == MATRIX_MACRO and name in boxes),
+                   key=lambda name: boxes[name][0])
+    faults = bank_pair_faults(macros, banks) if len(banks) == 4 else [f"{len(banks)} banks placed"]
+    widths = []
+    for pair in (banks[0:2], banks[2:4]):
+        if len(pair) == 2:
+            width = boxes[pair[1]][0] - boxes[pair[0]][2]
+            widths.append(width)
+            if abs(width - channel) > site_width:
+                faults.append(f"pair {pair} {width:.3f} um apart, {channel:.2f} um set")
+    offsets = [(boxes[name][1] + boxes[name][3]) / 2 - shared_middle for name in banks]
+    worst = max(offsets, key=abs, default=0.0)
+    if abs(worst) > MACRO_STEP:
+        faults.append(f"centres up to {worst:+.3f} um off the shared band's middle at {shared_middle:.3f} um")
+    report.line(not faults, "matrix banks", "two pairs, each FN west facing N east across "
+                + " and ".join(f"{width:.3f}" for width in widths)
+                + f" um, centred {worst:+.3f} um off the shared band's middle" if not faults else "; ".join(faults))
+
+
+def check_kernel(report, macros, boxes, lane_top, strip):
+    """N, standing on the coefficient strip along the top of the lane band."""
+    kernels = [name for name, (master, _) in macros.items() if master == KERNEL_MACRO and name in boxes]
+    faults = [] if len(kernels) == 1 else [f"{len(kernels)} kernel memories placed"]
+    height = None
+    for name in kernels:
+        if macros[name][1][2] != "N":
+            faults.append(f"{name} is {macros[name][1][2]}")
+        height = boxes[name][1] - lane_top
+        if abs(height - strip) > MACRO_STEP:
+            faults.append(f"{name} {height:.3f} um above the lane band, off the {strip:.2f} um coefficient strip")
+    report.line(not faults, "kernel memory", f"N, {height:.3f} um above the lane band, on the {strip:.2f} um "
+                f"coefficient strip" if not faults else "; ".join(faults))
 
 
 def bus_order(names):
@@ -421,6 +525,61 @@ def check_pins(report, pins, die):
     ok = supply and all(layer == "M9" for layer in supply)
     report.line(ok, "supply pins", f"VDD and VSS pins on M9 ({len(supply)} shapes)" if ok
                 else f"supply pin layers {sorted(set(supply))}")
+
+
+def check_stream_pins(report, pins, die, core, macros, settings):
+    """Input data centred on the lane band, TVALID and TUSER at the band boundary, the output stream east
+    between the centroid tables' top and the north edge with bit 0 southmost."""
+    lane_top, lane_middle, _ = lane_band(core, settings)
+    pitch = float(settings["pin_pitch_side"])
+
+    def heights(*patterns):
+        return sorted((location[1], name) for name, (_, location, _) in pins.items()
+                      if location and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+
+    data = heights("s_axis_tdata*")
+    control = heights("s_axis_tuser*", "s_axis_tvalid")
+    faults = []
+    if not data or not control:
+        faults.append("no input stream pins")
+    else:
+        data_offset = (data[0][0] + data[-1][0]) / 2 - lane_middle
+        control_offset = (control[0][0] + control[-1][0]) / 2 - lane_top
+        if abs(data_offset) > pitch:
+            faults.append(f"s_axis_tdata centred {data_offset:+.3f} um off the lane band's middle")
+        if data[0][0] < core[1] or data[-1][0] > lane_top:
+            faults.append(f"s_axis_tdata from {data[0][0]:.3f} to {data[-1][0]:.3f} um, beyond the lane band")
+        if abs(control_offset) > pitch:
+            faults.append(f"TVALID and TUSER centred {control_offset:+.3f} um off the band boundary")
+    report.line(not faults, "input pins", f"s_axis_tdata centred {data_offset:+.3f} um off the lane band's "
+                f"middle, TVALID and TUSER {control_offset:+.3f} um off the band boundary at {lane_top:.3f} um"
+                if not faults else "; ".join(faults))
+
+    tables = [box for master, box in macros.values() if master == CENTROID_MACRO]
+    outputs = heights("m_axis_*")
+    faults = []
+    if not tables or not outputs:
+        faults.append("no centroid tables or no output stream pins")
+    else:
+        table_top = max(box[3] for box in tables)
+        low = [name for height, name in outputs if height < table_top]
+        if low:
+            faults.append(f"{len(low)} below the tables' top at {table_top:.3f} um, first {low[0]}")
+        if outputs[-1][0] > die[3]:
+            faults.append(f"{outputs[-1][1]} above the north edge")
+        if outputs[0][1] != "m_axis_tdata[0]":
+            faults.append(f"{outputs[0][1]} southmost")
+        buses = defaultdict(list)
+        for height, name in outputs:
+            match = re.match(r"(.*)\[(\d+)\]$", name)
+            if match:
+                buses[match.group(1)].append((int(match.group(2)), height))
+        for bus, bits in sorted(buses.items()):
+            along = [height for _, height in sorted(bits)]
+            if any(second <= first for first, second in zip(along, along[1:])):
+                faults.append(f"{bus} not bit 0 southmost")
+    report.line(not faults, "output pins", f"{len(outputs)} from {outputs[0][0]:.3f} to {outputs[-1][0]:.3f} um, "
+                f"above the tables' top at {table_top:.3f} um, bit 0 southmost" if not faults else "; ".join(faults))
 
 
 def read_pin_tracks(path):
@@ -599,6 +758,39 @@ def check_power(report, sections, lef_vias, tracks):
                 f"near a reserved track")
 
 
+def check_signal_layers(report, sections, lef_vias):
+    """Signal wires on the signal layers only, and vias only between M1 pins and those layers."""
+    vias = via_boxes(sections, lef_vias)
+    low, high = (int(layer[1:]) for layer in SIGNAL_LAYERS)
+    wires = defaultdict(int)
+    stray = []
+    for record in records(sections["NETS"]):
+        for segment in re.split(r"\bNEW\b|\+\s*ROUTED|\+\s*FIXED|\+\s*COVER", record)[1:]:
+            words = segment.split()
+            if not words or not re.match(r"M\d+$", words[0]):
+                continue
+            layer = int(words[0][1:])
+            points = re.findall(r"\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)", segment)
+            tail = segment.rsplit(")", 1)[-1].split()
+            if len(points) >= 2:
+                wires[layer] += 1
+                if not low <= layer <= high:
+                    stray.append(f"wire on M{layer} in net {unescape(record.split()[0])}")
+            for word in tail:
+                if word in vias:
+                    metals = [int(name[1:]) for name in vias[word] if re.match(r"M\d+$", name)]
+                    if any(metal > high for metal in metals):
+                        stray.append(f"via {word} in net {unescape(record.split()[0])}")
+                elif word not in ORIENTATIONS and word != "MASK" and not word.isdigit():
+                    raise InputError(f"DEF: via {word} is not defined")
+    if not wires:
+        report.line(False, "signal layers", "no signal wiring in the routed DEF")
+        return
+    used = ", ".join(f"M{layer} {count}" for layer, count in sorted(wires.items()))
+    report.line(not stray, "signal layers", f"wires on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]} only ({used})"
+                if not stray else f"{len(stray)} shapes off the signal layers, first {stray[0]}")
+
+
 def check_vt(report, masters, components):
     cells = 0
     slvt = 0
@@ -745,14 +937,21 @@ def main():
     parser.add_argument("--placed", default="build/flow/3_place.def")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--specification", default="doc/specification.rst")
+    parser.add_argument("--routed", action="store_true", help="the placed DEF is routed: check its signal layers")
     args = parser.parse_args()
 
     report = Report()
     try:
         settings = read_settings(args.settings)
+        level = settings.get("design_top")
+        if level not in LEVELS:
+            raise InputError(f"settings: design_top {level}, not one of {', '.join(LEVELS)}")
         masters, lef_vias = read_lef([os.path.join(args.lef_dir, name) for name in LEF_FILES])
         floorplan = def_sections(args.floorplan)
         placed = def_sections(args.placed)
+        for sections, path in ((floorplan, args.floorplan), (placed, args.placed)):
+            if sections["design"] != level:
+                raise InputError(f"{path} holds {sections['design']}, the settings are of {level}")
         components = read_components(placed)
         unknown = sorted({master for master, _ in components.values() if master not in masters})
         if unknown:
@@ -763,14 +962,20 @@ def main():
 
         check_settings(report, settings)
         check_utilization(report, masters, floorplan)
-        core = check_outline(report, placed)
+        core = check_outline(report, placed, level)
         _, row_height, site_step = core_box(placed)
-        check_macros(report, masters, components, core, row_height, site_step / 1.0, halo)
+        macros = check_macros(report, masters, components, core, row_height, site_step / 1.0, halo, level, settings)
         pins = read_pins(placed)
         check_pins(report, pins, placed["die"])
+        if level != "veq":
+            check_stream_pins(report, pins, placed["die"], core, macros, settings)
         check_pin_spacing(report, pins, placed["die"], pin_tracks, pitches)
         tracks = reserved_tracks(report, placed, settings)
         check_power(report, placed, lef_vias, tracks)
+        if args.routed:
+            check_signal_layers(report, placed, lef_vias)
+        elif level != "veq":
+            report.not_applicable("signal layers", "no routes before routing, see the routed DEF")
         check_vt(report, masters, components)
         check_scan(report, masters, components, read_nets(placed), pins, settings)
     except (InputError, check_lef.InputError, KeyError, ValueError, AttributeError, IndexError) as error:
