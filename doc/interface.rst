@@ -187,6 +187,30 @@ output data and 6·LANES + 4 bits of output TUSER.
      - by chain
      - chain outputs
 
+``veq1`` has the same ports. The stream ports whose width differs at
+``LANES = 1`` are listed in the following table.
+
+.. list-table:: Stream widths of ``veq1``
+   :header-rows: 1
+   :widths: 22 8 8 10
+
+   * - port
+     - dir
+     - width
+     - edge
+   * - ``s_axis_tdata``
+     - in
+     - 20
+     - west
+   * - ``m_axis_tdata``
+     - out
+     - 24
+     - east
+   * - ``m_axis_tuser``
+     - out
+     - 10
+     - east
+
 Port Timing
 ===========
 

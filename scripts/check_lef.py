@@ -2,14 +2,16 @@
 # ------------------------------------------------------------------------------
 # check_lef.py : the macro abstract against pins, reservation and layout
 # ------------------------------------------------------------------------------
-"""Hold the built LEF abstract of veq to the documents and to its own layout.
+"""Hold the built LEF abstract of veq or veq1 to the documents and to its own layout.
 
-The macro must be exactly the die. Each port of the interface's port table must be a pin on the edge that
-table gives, on that edge's layer in the specification's pin table, and open to a router from outside. The
-supply pins must lie on the layer that the specification's power grid names. Every reserved M7 track must
-be open from the bottom of the block to the top, with the spacing a router keeps to each obstruction. In the
-GDS, no metal of the block may lie on a reserved track, all metal must lie under a pin or an obstruction of
-its layer, and each pin must stand on metal.
+The macro must be exactly the die and carry the DEF's design name. Each port of the interface's port table
+must be a pin on the edge that table gives, on that edge's layer in the specification's pin table, and open
+to a router from outside. For a design other than veq, the rows of the port table titled with its name take
+the place of the main table's rows for those ports. The supply pins must lie on the layer that the
+specification's power grid names. Every reserved M7 track must be open from the bottom of the block to the
+top, with the spacing a router keeps to each obstruction. In the GDS, no metal of the block may lie on a
+reserved track, all metal must lie under a pin or an obstruction of its layer, and each pin must stand on
+metal.
 
 Exits 1 when a rule fails and 2 when an input cannot be read.
 """
@@ -75,9 +77,8 @@ def list_table(body, source):
     return rows
 
 
-def read_ports(path):
-    """{bit name: (direction, edge)} from the interface's port table."""
-    rows = list_table(section(read_text(path), "Ports", path), path)
+def port_rows(rows, path):
+    """{port: (direction, width, edge)} of a port table."""
     header = [cell.lower() for cell in rows[0]]
     try:
         columns = [header.index(name) for name in ("port", "dir", "width", "edge")]
@@ -86,13 +87,31 @@ def read_ports(path):
     ports = {}
     for row in rows[1:]:
         name, direction, width, edge = (row[column] for column in columns)
-        name = name.strip("`")
         if direction not in ("in", "out") or not width.isdigit():
             raise InputError(f"{path}: unreadable port row {row}")
-        bits = [name] if int(width) == 1 else [f"{name}[{bit}]" for bit in range(int(width))]
-        for bit in bits:
-            ports[bit] = (direction, edge)
+        ports[name.strip("`")] = (direction, int(width), edge)
     return ports
+
+
+def read_ports(path, design):
+    """{bit name: (direction, edge)} from the interface's port table, with the rows of the design's own table
+    in place of the main table's for any design but veq."""
+    body = section(read_text(path), "Ports", path)
+    ports = port_rows(list_table(body, path), path)
+    if design != "veq":
+        title = re.search(rf"^\.\. list-table::.*``{re.escape(design)}``.*$", body, re.M)
+        if not title:
+            raise InputError(f"{path}: the Ports section has no table titled with ``{design}``")
+        own = port_rows(list_table(body[title.start():], path), path)
+        unknown = sorted(set(own) - set(ports))
+        if unknown:
+            raise InputError(f"{path}: the table of {design} names ports the main table lacks: {unknown}")
+        ports.update(own)
+    bits = {}
+    for name, (direction, width, edge) in ports.items():
+        for bit in [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]:
+            bits[bit] = (direction, edge)
+    return bits
 
 
 def read_edge_layers(path):
@@ -591,11 +610,11 @@ def main():
 
     result = Result()
     try:
-        ports = read_ports(options.interface)
+        design, die = read_die(options.def_file)
+        ports = read_ports(options.interface, design)
         edge_layers = read_edge_layers(options.specification)
         reservation = read_reservation(options.specification)
         supply_layer, supply = read_supply(options.specification, options.def_file)
-        design, die = read_die(options.def_file)
         macro = read_macro(options.lef)
         tech, min_spacing_obs = read_tech(options.tech_lef)
         if reservation["layer"] not in tech:
