@@ -2,10 +2,11 @@
 # ------------------------------------------------------------------------------
 # check_clocks.py : clock tree skew, slew and port spread
 # ------------------------------------------------------------------------------
-"""Hold the clock figures of veq after the clock tree or routing to the clock targets.
+"""Hold the clock figures of veq or veq1 after the clock tree or routing to the clock targets.
 
 Reads one clock report per corner, as scripts/clock_report.tcl writes it, on extracted parasitics or on
-placement estimates. Exits 1 on a failed check and 2 on a report or setting that cannot be read.
+placement estimates. The skew counts the SRAM clock pins, and each SRAM of the level must be among the
+sinks of clk. Exits 1 on a failed check and 2 on a report or setting that cannot be read.
 """
 
 import argparse
@@ -19,6 +20,9 @@ PORT_SPREAD_LEAST = 30.0
 SLEW_LIMIT = 60.0
 SLEW_CORNER = "typical"
 CORNERS = ("slow", "typical", "fast")
+
+# SRAM clock pins on the clk tree, by level
+MEMORY_PINS = {"veq": 9, "veq1": 7}
 
 
 class InputError(Exception):
@@ -86,7 +90,7 @@ class Results:
         print(f"INFO  {name:<28} {text}")
 
 
-def check_corner(results, report, skew_bound):
+def check_corner(results, report, skew_bound, memory_pins):
     corner = report["corner"]
     for clock in sorted(report["periods"]):
         sinks = [sink for sink in report["sinks"] if sink[0] == clock]
@@ -110,9 +114,12 @@ def check_corner(results, report, skew_bound):
         early_pin = min(arrivals, key=arrivals.get)
         register_arrivals = [arrivals[sink[2]] for sink in sinks if sink[1] == "register"]
         register_skew = max(register_arrivals) - min(register_arrivals) if register_arrivals else 0.0
-        results.line(skew <= skew_bound, f"skew {clock} {corner}",
+        memories = len(sinks) - registers
+        expected = memory_pins if clock == "clk" else 0
+        results.line(skew <= skew_bound and memories == expected, f"skew {clock} {corner}",
                      f"{skew:6.1f} ps (bound {skew_bound:.0f}, registers alone {register_skew:.1f})  "
-                     f"{early_pin} to {late_pin}")
+                     f"{early_pin} to {late_pin}"
+                     + ("" if memories == expected else f"; {memories} memory pins, {expected} expected"))
 
         # Registers at ports
         at_ports = [pin for pin in arrivals if pin in report["ports"]]
@@ -140,6 +147,7 @@ def check_corner(results, report, skew_bound):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="clock report of each corner")
+    parser.add_argument("--level", default="veq", choices=sorted(MEMORY_PINS))
     args = parser.parse_args()
 
     results = Results()
@@ -154,7 +162,7 @@ def main():
             raise InputError(f"parasitics differ between corners: {sorted(kinds)}")
         results.info("parasitics", kinds.pop())
         for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
-            check_corner(results, report, SKEW_BOUND)
+            check_corner(results, report, SKEW_BOUND, MEMORY_PINS[args.level])
     except InputError as error:
         print(f"FAIL  {'input':<28} cannot read: {error}")
         return 2

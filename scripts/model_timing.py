@@ -2,13 +2,14 @@
 # ------------------------------------------------------------------------------
 # model_timing.py : timing models against flat timing at the ports
 # ------------------------------------------------------------------------------
-"""Compare each corner's Liberty model of veq with flat timing of the routed netlist.
+"""Compare each corner's Liberty model of veq or veq1 with flat timing of the routed netlist.
 
 For every corner, scripts/port_timing.tcl runs three times: the model linked as one cell in OpenSTA, the
 flat netlist with the corner's parasitics in OpenSTA, and the flat netlist in the layout tool's own timer.
 Setup and hold at the s_axis_* and AHB inputs and clock-to-output at the m_axis_* and AHB outputs are
 grouped and written as an RST table with a CSV of every port. A figure whose flat path passes through an
-SRAM is marked as an estimate, since the SRAM views are typical-only.
+SRAM is marked as an estimate, since the SRAM views are typical-only. The top names the views
+(TOP_CORNER.lib and .spef) and the level whose settings scripts/port_timing.tcl reads.
 
 Exits 2 when a run fails or the two sides do not give the same ports.
 """
@@ -121,15 +122,16 @@ def model_periods(path):
 
 def measure(options, corner, out):
     script = str(pathlib.Path(__file__).with_name("port_timing.tcl"))
-    common = {"PORT_CORNER": corner}
+    common = {"PORT_CORNER": corner, "FLOW_LEVEL": options.top}
+    views = pathlib.Path(options.views)
     results = {}
     sessions = (
         ("model", shlex.split(options.sta), {"PORT_MODE": "model", "PORT_SDC": str(out / "top.sdc"),
-                                             "PORT_LIB": str(pathlib.Path(options.views) / f"veq_{corner}.lib"),
+                                             "PORT_LIB": str(views / f"{options.top}_{corner}.lib"),
                                              "PORT_WRAPPER": str(out / "wrapper.v")}),
         ("flat", shlex.split(options.sta), {"PORT_MODE": "flat", "PORT_SDC": str(out / "flat.sdc"),
                                            "PORT_NETLIST": options.netlist,
-                                           "PORT_SPEF": str(pathlib.Path(options.views) / f"veq_{corner}.spef")}),
+                                           "PORT_SPEF": str(views / f"{options.top}_{corner}.spef")}),
     )
     if options.layout_timer:
         sessions += (("layout", shlex.split(options.layout_timer), dict(sessions[1][2])),)
@@ -207,7 +209,7 @@ def rst_table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--views", required=True, help="folder with veq_CORNER.lib and veq_CORNER.spef")
+    parser.add_argument("--views", required=True, help="folder with TOP_CORNER.lib and TOP_CORNER.spef")
     parser.add_argument("--model-sdc", required=True, help="the constraints the models were written from")
     parser.add_argument("--netlist", required=True, help="the routed netlist without taps and fill")
     parser.add_argument("--corners", default="slow typical fast")

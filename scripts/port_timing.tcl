@@ -2,7 +2,10 @@
 # port_timing.tcl : port setup, hold and clock-to-output at one corner
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# Settings of the level, veq unless FLOW_LEVEL names another
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "veq"}]
+set settings [expr {$level eq "veq" ? "settings.tcl" : "settings_$level.tcl"}]
+source [file join [file dirname [info script]] .. flow $settings]
 
 set mode    $::env(PORT_MODE)
 set corner  $::env(PORT_CORNER)

@@ -50,7 +50,7 @@ SCALAR_INPUT = re.compile(r"^\s*input\s+(\w+)\s*;", re.M)
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, top):
         try:
             text = open(path).read()
         except OSError as error:
@@ -58,6 +58,8 @@ class Netlist:
         header = re.search(r"^module\s+(\w+)", text, re.M)
         if not header:
             raise InputError(f"netlist {path}: no module")
+        if header.group(1) != top:
+            raise InputError(f"netlist {path}: module {header.group(1)}, not {top}")
         self.buses = {name: (int(high), int(low)) for _, high, low, name in BUS.findall(text)}
         self.inputs = set(SCALAR_INPUT.findall(text))
         self.cells = {}
@@ -224,10 +226,10 @@ def patterns(chains, margin):
     return bits, cycles
 
 
-def write_bench(path, stimulus_path, chain_count, cycles):
+def write_bench(path, stimulus_path, top, chain_count, cycles):
     half = SHIFT_PERIOD_NS / 2
     text = f"""// ------------------------------------------------------------------------------
-// {BENCH_TOP}.sv : scan shift of the routed veq
+// {BENCH_TOP}.sv : scan shift of the routed {top}
 // ------------------------------------------------------------------------------
 
 `timescale 1ns/10ps
@@ -244,7 +246,7 @@ module {BENCH_TOP};
   logic [CHAINS-1:0] stimulus [0:CYCLES-1];
 
   // The resets stay released, so that only scan_en opens the clock gates
-  veq dut (
+  {top} dut (
     .clk            (clk),
     .hclk           (hclk),
     .rst_n          (1'b1),
@@ -349,6 +351,7 @@ def fitting_length(index, bits, outputs, cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", default="build/flow/final.v")
+    parser.add_argument("--top", default="veq", help="module of the netlist and the bench's instance")
     parser.add_argument("--record", help="log of the stitching step with its chain lines")
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                             "platforms/asap7/verilog/stdcell"))
@@ -371,7 +374,7 @@ def main():
             raise InputError("no simulator command")
 
         # Chains from the netlist
-        netlist = Netlist(args.netlist)
+        netlist = Netlist(args.netlist, args.top)
         chain_count = netlist.chain_count()
         chains = [trace_chain(netlist, index) for index in range(chain_count)]
         record = read_record(args.record) if args.record else None
@@ -386,7 +389,7 @@ def main():
         files = os.path.join(args.out, "files.f")
         log_path = os.path.join(args.out, "shift.log")
         write_stimulus(stimulus, bits, cycles)
-        write_bench(bench, os.path.abspath(stimulus), chain_count, cycles)
+        write_bench(bench, os.path.abspath(stimulus), args.top, chain_count, cycles)
         with open(files, "w") as handle:
             handle.write("\n".join([models, *args.memory_models, args.netlist, bench]) + "\n")
         command = [word.replace("FILES", files).replace("TOP", BENCH_TOP) for word in shlex.split(args.simulate)]
