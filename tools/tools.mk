@@ -101,6 +101,9 @@ define extract_eco_patch
 	grep -E '^eco patch|ECO-002[023]' $(basename $(3)).log
 endef
 
+# Defines in the simulator's file-list form: $(1) = NAME=VALUE words
+sim_defines = $(addprefix +define+,$(1))
+
 # Four-state run of one bench test with another bench: $(1) = design files, $(2) = test name, $(3) = seed,
 # $(4) = output folder, $(5) = bench files, $(6) = further plusargs
 define run_four_state_bench
