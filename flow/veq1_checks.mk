@@ -100,7 +100,7 @@ scan-shift-veq1:
 # build it as the sign-off does. A run without them would test the two-lane top, so it is refused.
 V1_BENCH_DEFINES = $(shell $(PYTHON) -c 'import json; \
                        print(" ".join(json.load(open("veq1/design.json"))["bench"].get("defines", [])))')
-V1_BENCH_ARGS    = $(addprefix +define+,$(V1_BENCH_DEFINES))
+V1_BENCH_ARGS    = $(call sim_defines,$(V1_BENCH_DEFINES))
 V1_RTL_SIM       := $(V1_CHECK_OUT)/four_state
 V1_NETLIST_SIM   := $(V1_CHECK_OUT)/four_state_netlist
 
