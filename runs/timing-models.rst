@@ -177,3 +177,57 @@ and 2.8 ps at TT; 2.4, 3.5 and 2.2 ps at FF), which have state-dependent arcs,
 as has the ``OAI22x1`` of the hold difference above. At SS the logic path that
 sets the period is unchanged (713.0 ps), and the SRAM paths need 701.4 ps. The
 sign-off's own setup slack at TT is +207.4 ps.
+
+One-Lane Derivative veq1
+------------------------
+
+``make model-timing-veq1`` ran the same comparison on the views of ``veq1``,
+written from the layout of its first whole sign-off (run record "veq1:
+Synthesis, Floorplan and First Layouts"), with the same scripts taking the top
+``veq1``. The table gives every row.
+
+====== =========== ========================== ============ ============ ======================= ===================
+corner ports       figure                     model (ps)   flat (ps)    largest difference (ps) router's timer (ps)
+====== =========== ========================== ============ ============ ======================= ===================
+SS     s_axis_*    setup                      12.3         12.1         +0.2 (s_axis_tuser[1])  0.0
+SS     s_axis_*    hold                       135.2        135.3        -0.2 (s_axis_tvalid)    0.0
+SS     AHB inputs  setup                      252.6        252.3        +0.3 (htrans[1])        0.0
+SS     AHB inputs  hold                       -2.3         -2.4         +13.4 (htrans[1])       0.0
+SS     m_axis_*    clock-to-output, late      414.8        414.5        +0.3 (m_axis_tdata[2])  0.4
+SS     m_axis_*    clock-to-output, early     263.4        263.5        -0.3 (m_axis_tuser[5])  0.2
+SS     AHB outputs clock-to-output, late      204.8        204.7        +0.2 (hrdata[22])       0.2
+SS     AHB outputs clock-to-output, early     148.0        148.0        -0.0 (hreadyout)        0.0
+SS     clk         minimum period             719.5        719.3        +0.3                    0.1
+SS     clk         minimum period, SRAM paths n/a          704.8 (est.) n/a                     n/a
+SS     hclk        minimum period             450.1        449.8        +0.4                    0.0
+TT     s_axis_*    setup                      14.5         14.5         +0.1 (s_axis_tvalid)    0.0
+TT     s_axis_*    hold                       98.8         98.8         -0.1 (s_axis_tdata[14]) 0.0
+TT     AHB inputs  setup                      180.4        180.1        +0.3 (hsel)             0.0
+TT     AHB inputs  hold                       4.1          4.0          +9.4 (hsel)             0.0
+TT     m_axis_*    clock-to-output, late      298.7        298.2        +0.5 (m_axis_tuser[8])  0.5
+TT     m_axis_*    clock-to-output, early     196.2        196.4        -0.2 (m_axis_tdata[7])  0.2
+TT     AHB outputs clock-to-output, late      145.1        145.0        +0.0 (hrdata[26])       0.0
+TT     AHB outputs clock-to-output, early     108.5        108.5        -0.1 (hrdata[6])        0.1
+TT     clk         minimum period             533.8 (est.) 533.3 (est.) +0.5                    0.4
+TT     clk         minimum period, SRAM paths n/a          533.3 (est.) n/a                     n/a
+TT     hclk        minimum period             322.4        322.1        +0.3                    0.1
+FF     s_axis_*    setup                      14.7         14.7         +0.0 (s_axis_tdata[18]) 0.0
+FF     s_axis_*    hold                       81.0         81.0         +0.0 (s_axis_tuser[2])  0.0
+FF     AHB inputs  setup                      142.1        141.8        +0.2 (hsel)             0.0
+FF     AHB inputs  hold                       9.0          9.0          +6.8 (hsel)             0.0
+FF     m_axis_*    clock-to-output, late      233.9        233.5        +0.4 (m_axis_tuser[6])  0.3
+FF     m_axis_*    clock-to-output, early     156.3        156.3        -0.2 (m_axis_tuser[7])  0.2
+FF     AHB outputs clock-to-output, late      111.8        111.7        +0.2 (hrdata[20])       0.2
+FF     AHB outputs clock-to-output, early     84.1         84.2         -0.1 (hrdata[10])       0.1
+FF     clk         minimum period             482.7 (est.) 482.2 (est.) +0.5                    0.3
+FF     clk         minimum period, SRAM paths n/a          482.2 (est.) n/a                     n/a
+FF     hclk        minimum period             253.4        253.1        +0.2                    0.1
+====== =========== ========================== ============ ============ ======================= ===================
+
+Every figure of the models lies within 0.5 ps of flat timing but the hold of
+the AHB inputs, whose largest port difference is +13.4 ps at SS
+(``htrans[1]``), +9.4 ps at TT and +6.8 ps at FF (``hsel``). It has the sign
+of release 1.0's +5.2 ps at ``hsel``, and the group's worst figure differs by
+0.1 ps only. That port was not traced gate by gate. The router's timer agrees
+with flat OpenSTA within 0.5 ps everywhere. The minimum period of ``clk`` at
+SS is 719.5 ps in the model, within the 740.7 ps clock.
