@@ -144,12 +144,12 @@ LEF_CHECK   = $(PYTHON) scripts/check_lef.py --def $(FLOW_OUT)/final.def --gds $
 LEF_BAD_OUT = $(BUILD)/checks/lef
 MODEL_OUT   = $(BUILD)/checks/models
 
-check-lef: views
+check-lef: $(VIEW_OUT)/manifest.txt
 	$(LEF_CHECK) --lef $(VIEW_OUT)/veq.lef
 
 # A copy of the built abstract with reserved M7 track 1410 (x = 90.256 um) obstructed must fail the check
 # on that track.
-check-lef-blocked: views
+check-lef-blocked: $(VIEW_OUT)/manifest.txt
 	mkdir -p $(LEF_BAD_OUT)
 	awk '{ print } /^    LAYER M7 ;$$/ && !done { print "     RECT  90.24 0 90.272 119.88 ;"; done = 1 }' \
 	    $(VIEW_OUT)/veq.lef > $(LEF_BAD_OUT)/blocked.lef
@@ -158,7 +158,7 @@ check-lef-blocked: views
 	    test $$status -eq 1 && grep -q '^      track 1410 at x = 90.256 um' $(LEF_BAD_OUT)/blocked.txt \
 	    && echo "check-lef-blocked: the check fails on the blocked track, as it must"
 
-model-timing: views
+model-timing: $(VIEW_OUT)/manifest.txt
 	$(PYTHON) scripts/model_timing.py --views $(VIEW_OUT) --model-sdc $(VIEW_WORK)/veq.model.sdc \
 	    --netlist $(VIEW_OUT)/veq.v --corners "$(VIEW_CORNERS)" --sta "$(STA) -no_init -threads $(THREADS) -exit" \
 	    --layout-timer "$(PNR)" --out $(MODEL_OUT)

@@ -163,7 +163,7 @@ check-clocks-r2:
 	    $(R2_CHECKS)/clocks/slow.txt $(R2_CHECKS)/clocks/typical.txt $(R2_CHECKS)/clocks/fast.txt
 
 # The release 1.0 abstract must still describe the ECO layout: the same pins and every reserved track open.
-check-lef-r2: $(ECO_OUT)/final.gds views
+check-lef-r2: $(ECO_OUT)/final.gds $(VIEW_OUT)/manifest.txt
 	$(PYTHON) scripts/check_lef.py --def $(ECO_OUT)/final.def --gds $(ECO_OUT)/final.gds \
 	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(KIT_DIR)/KLayout/asap7.lyt \
 	    --specification doc/specification.rst --interface doc/interface.rst --lef $(VIEW_OUT)/veq.lef
