@@ -937,13 +937,40 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of ``veq1`` and come from its
-sign-off, so they are not given here. For each of them, see the README.
+The figures below rest on the routed layout of ``veq1`` that release 1.2
+signs off. Clock figures come from the clock check, the rest from the
+sign-off run, as the README gives them.
 
-* Insertion delays of ``clk`` and ``hclk`` at SS, TT and FF, and the spread
-  of the SRAM clock pins around the ``clk`` register mean.
-* ``clk`` skew at SS, TT and FF, SRAM pins included.
-* Pin capacitances of the Liberty views.
-* Power at the workload and the static drop of each rail.
-* Setup and hold slack in both modes.
-* Flops of each scan chain as traced in the routed netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, register mean (ps)
+     - 196.5
+     - 145.8
+     - 117.7
+   * - ``clk`` skew, SRAM clock pins included (ps)
+     - 23.3
+     - 20.3
+     - 18.6
+   * - ``hclk`` insertion delay, mean (ps)
+     - 58.4
+     - 43.4
+     - 35.1
+   * - setup slack, functional mode (ps)
+     - +26.2
+     - +212.5
+     - +263.8
+   * - hold slack, functional and shift modes (ps)
+     - +27.5
+     - +23.9
+     - +16.9
+
+At SS the SRAM clock pins arrive between 2.0 ps before and 18.3 ps after the
+``clk`` register mean, the latest being matrix bank 1. Power at the workload
+is 78.0 mW at TT, and the static drop of the worst rail 1.29% (9.0 mV). Scan
+has 15 chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
