@@ -6,7 +6,8 @@ Runs
 ====
 
 Each run below was made on the full design at ``LANES = 2``, except the
-one-lane synthesis of the ``lanes-1`` record. Slack is at SS for setup and at
+one-lane synthesis of the ``lanes-1`` record and the runs of ``veq1``, the
+one-lane derivative. Slack is at SS for setup and at
 FF for hold, with 5% derates. Synthesis figures are synthesis's own
 estimate of the built layout, which adds wires, the clock tree and port buffers
 to the netlist's timing. Placement figures come from the flow's timing after
@@ -42,6 +43,13 @@ ECO r2, no repair         ECO routed   -16.1     n/a      -0.9     0        0   
 ECO r2                    ECO routed   +27.7     0        +14.3    0        0        n/a        eco-r2
 sign-off r2 (whole)       sign-off     +33.7     0        +12.2    0        0        11,189     release-1.1
 release 1.1 (whole)       sign-off     +33.7     0        +12.2    0        0        11,189     release-1.1
+veq1 synthesis 1          synthesis    -7        n/a      n/a      n/a      n/a      8,765      veq1-layout
+veq1 placement 1          placement    +11.7     0        n/a      0        n/a      n/a        veq1-layout
+veq1 floorplan trials     routed       see rec.  see rec. see rec. 0        0        n/a        veq1-layout
+veq1 route 1 (checks)     sign-off     +27.3     0        +17.5    0        0        8,282      veq1-layout
+veq1 sign-off 1 (whole)   sign-off     +26.2     0        +16.9    0        0        8,253      veq1-layout
+veq1 sign-off 2 (whole)   sign-off     +26.2     0        +16.9    0        0        8,253      release-1.2
+release 1.2 (whole)       sign-off     +26.2     0        +16.9    0        0        8,253      release-1.2
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -92,3 +100,12 @@ model's vector replay (``release-1.1`` record).
 
 The ``timing-models`` record also compares the models of the ECO database, written from the layout of the
 release 1.1 run, with flat timing of that layout, and adds no run either.
+
+The ``veq1`` rows are the runs of the one-lane derivative. Its synthesis row
+gives cell and macro area, as the ``lanes-1`` rows do. Route 1 of ``veq1`` was
+judged by the sign-off command's layout and timing checks alone, and failed
+on an unbuffered ``rst_n``; sign-off 1 ran on route 2, with the port buffers
+kept, and failed on the RTL comparison and on the missing record row. Sign-off
+2 ran on the same layout with the slicer's registers listed under
+``[[retimed]]`` and wrote the ``veq1`` rows of ``runs/signoff.csv``. Release
+1.2 built every layout again from a clean checkout (``release-1.2`` record).

@@ -31,3 +31,19 @@ veq-r2,setup_slack_ns,0.033735
 veq-r2,synth_cells,66460
 veq-r2,timed_endpoints,37398
 veq-r2,wire_length_um,465243
+veq1,bench_latency_cycles,20
+veq1,bench_symbols_per_cycle,1
+veq1,bench_update_interval_cycles,192
+veq1,cell_area_um2,8252.86
+veq1,core_area_um2,15094.3
+veq1,die_area_um2,16196.1
+veq1,excepted_endpoints,396
+veq1,exceptions,18
+veq1,hold_slack_ns,0.016863
+veq1,max_delays_ns,10.7407
+veq1,period_ns,0.7407
+veq1,power_mw,78.0322
+veq1,setup_slack_ns,0.026223
+veq1,synth_cells,48049
+veq1,timed_endpoints,30844
+veq1,wire_length_um,326991
