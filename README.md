@@ -15,6 +15,10 @@ tell software that the tap array of lane 0 or 1 saturated the equalized output o
 constraints and flow of release 1.0 stay as they are, and the changes are patches in `eco/r2` that the
 build applies to a copy (`runs/eco-r2.rst`).
 
+A one-lane derivative, `veq1`, serves the SoC variant that needs one symbol per cycle on each carrier. It is
+revision 2 at `LANES = 1` with no other change of function, built from the same patched copy of the sources,
+and laid out as a macro of its own with seven SRAMs (release 1.2, section veq1 below).
+
 ![Routed layout](runs/layout.png)
 
 The routed layout of release 1.1 (the ECO layout, drawn by `flow/picture.tcl` from `build/r2/eco/final.def`
@@ -24,6 +28,10 @@ below it, and the centroid tables stand in facing pairs at the east end of each 
 the ECO are too small to show at this scale.
 
 ## Status
+
+Release 1.2, the one-lane derivative `veq1`, is described in its own section below; releases 1.0 and 1.1 of
+`veq` are unchanged by it, and their routed DEFs rebuild byte-identical. The rest of this section and the
+table are those of `veq`.
 
 Release 1.1 is **signed off**. The record run, sign-off r2 (`runs/release-1.1.rst`), built release 1.0's
 layout and the ECO layout from a clean checkout of commit `740eb68` with
@@ -85,6 +93,54 @@ The specification gives its SRAM powers as each memory's whole power for the dro
 Floorplan, Power grid), and the sign-off setting adds them to the power that the views already carry. The IR
 analysis therefore counts the SRAMs twice, and its 1.24% is conservative. Glitch power is not counted,
 because the activity comes from a simulation without cell delays.
+
+## veq1, Release 1.2
+
+`veq1` is the top `veq1/rtl/veq1.sv`, one instance of `veq` at `LANES = 1`, over the revision 2 copy of the
+sources that the ECO build makes (`make r2-sources`). Its outline was fixed from its first synthesis at 62%
+starting utilization with the flops at their scan area, and it has its own floorplan, layout, sign-off
+configuration (`signoff/veq1.toml`), own checks and views (`runs/veq1-layout.rst`, Specification section
+One-Lane Derivative veq1). The stage scripts are those of `veq`, taking the level from `FLOW_LEVEL`, with the
+settings of `flow/settings_veq1.tcl` and the bands, macros and pins of `flow/floorplan_veq1.tcl`.
+
+![Routed layout of veq1](runs/layout-veq1.png)
+
+The routed layout of `veq1` (`flow/picture.tcl` on `build/veq1/flow/final.def`, scaled to 1,000 pixels
+wide; `runs/placement-veq1.png` is the placed design). The lane band runs west to east along the south edge
+with the two centroid tables as a facing pair at its east end, the kernel memory stands just above the
+coefficient strip, and the four matrix banks form two facing pairs across the shared band. The slicer and
+the output registers lie along the east edge.
+
+The table gives each target against the measured figure of `veq1`, from sign-off veq1-2 (whole sign-off
+with `--record` on the layout of commit `895fed6`, configuration of commit `717ac7e`) and the own checks on
+the same layout.
+
+| target | required | measured, veq1 | run |
+|---|---|---|---|
+| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +26.2 ps func, +6,694 ps shift | sign-off veq1-2 |
+| hold, both modes | slack >= 0 at SS, TT, FF | +16.9 ps at FF, +23.9 at TT, +27.5 at SS | sign-off veq1-2 |
+| throughput | 1 symbol per cycle | 1.0 | sign-off veq1-2, bench `workload` |
+| kernel update interval | <= 192 cycles | 192 | sign-off veq1-2, bench `workload` |
+| latency, port to port | <= 20 enabled cycles | 20 in every run | sign-off veq1-2, all bench runs |
+| ID and revision 2 flags | ID 0x56455102, OSAT0 on lane 0, OSAT1 reads 0 | met in every run | sign-off veq1-2, bench |
+| size | ceiling 96,400 cells | 48,049 synthesized, 57,007 placed with taps and buffers | sign-off veq1-2 |
+| outline | die at most 16,500 um2, 3:2 | 154.602 x 104.760 um, 16,196 um2; core 150.282 x 100.440 um (1.496) | sign-off veq1-2, floorplan check |
+| starting utilization | 62% +/- 1% | 61.99% | floorplan check |
+| pins | stream in west, out east, AHB and clocks north, scan south | met, least spacing 0.480 um | floorplan check |
+| signal layers, M7 reservation | M2 to M7, one M7 track in three free | M2 to M7, 806 tracks open in the abstract | floorplan check, abstract check |
+| SLVT share | <= 35% of cells | 28.2% routed (22.0% placed) | floorplan check |
+| scan | 16 balanced chains | 15 x 489-490 (`clk`), 1 x 101 (`hclk`), 7,446 flops | scan shift simulation |
+| clock gating | gated datapath clocks | the RTL's clock gates, kept in the layout and proved as enables | sign-off veq1-2, equiv and rtl |
+| clock tree skew | <= 30 ps with the SRAM clock pins | `clk` 23.3 / 20.3 / 18.6 ps at SS / TT / FF | clock check |
+| static IR drop | <= 3% per rail | 1.29% (9.0 mV) | sign-off veq1-2 |
+| power at the workload | reported | 78.0 mW at TT, 55.7 mW of it in the SRAMs (views and the specification's powers, counted twice as for `veq`) | sign-off veq1-2 |
+| function | coverage 90%, mutants 26/30 and 14/20 | 99.8% lines, 99.5% branches; mutants 30/30 and 18/20 | sign-off veq1-2 |
+
+`make views` puts the hand-off set of `veq1` in `build/veq1/views/`: `veq1.lef` (macro `veq1`, the reserved
+M7 tracks open, supply pins on M9), `veq1.gds`, `veq1.v` and `veq1_physical.v`, `veq1_func.sdc` and
+`veq1_shift.sdc`, `veq1_slow.lib`, `veq1_typical.lib` and `veq1_fast.lib` (`runs/timing-models.rst`), the
+three SPEF files and `manifest.txt`. `doc/integration.rst` gives its integration notes, including that
+software takes the lane count from the SoC's description, since both blocks read ID 0x56455102.
 
 ## Release 1.1
 
@@ -158,7 +214,17 @@ Open or not checked, none of them a sign-off item:
 - The timing models of the ECO database give a `clk` minimum period 11.0 ps (TT) and 8.5 ps (FF) longer
   than flat OpenSTA, from state-dependent arcs on the rebuilt STATUS read path, which the two timers take
   differently (`runs/timing-models.rst`). The difference is on the safe side and was not removed.
-- The one-lane size was not laid out, and revision 2 was not built at one lane.
+- `veq1`: the comparison with the RTL from random start states found 12 differences in `x_s15` of the
+  slicer two cycles after the start, on the layout of sign-off veq1-1, and the cause was not found. The
+  slicer's registers are listed under `[[retimed]]` in `signoff/veq1.toml`, so they rest on the random runs
+  alone; the equivalence proof of the routed netlist against the RTL (`make equiv-veq1`, in CI) holds, and
+  gate simulation passes on both netlists.
+- `veq1`: the RLS multiply-accumulate was placed at the west edge of the shared band rather than between the
+  bank pairs, and the RLS engine lies in the west and middle of that band, with the configuration registers
+  at its east end (`runs/veq1-layout.rst`). Four floorplan trials did not move it without a cost in timing.
+- `veq1`: matrix bank 1's clock pin arrives 18.3 ps after the `clk` register mean at SS, within the 30 ps
+  skew bound. The timing models' hold figure at `htrans[1]` differs from flat timing by 13.4 ps at SS, on the
+  side of release 1.0's 5.2 ps, and was not traced.
 
 ## Using the repository
 
@@ -169,14 +235,16 @@ sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (below) |
-| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/` |
-| `make signoff` | the whole sign-off of release 1.0 and of the ECO database, each followed by the own checks |
+| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, then `veq1` and its views in `build/veq1/` |
+| `make signoff` | the whole sign-off of release 1.0, of the ECO database and of `veq1`, each followed by the own checks |
+| `make synth-veq1 place-veq1 finish-veq1 gds-veq1 views-veq1` | the stages of `veq1` |
+| `make signoff-veq1` | the whole sign-off of `veq1` and its own checks alone |
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
-| `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout |
-| `make model-timing model-timing-r2` | the timing models of release 1.0 and of the ECO database against flat timing at the ports |
+| `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout and with `-veq1` on `veq1` |
+| `make model-timing model-timing-r2 model-timing-veq1` | the timing models of each level against flat timing at the ports |
 
-`make signoff` takes about two hours, because it runs every configuration with its own checks. One run of release 1.1
-from a clean checkout took 125 minutes.
+`make signoff` takes about two hours on a clean checkout, because it builds the three layouts and runs every
+configuration with its own checks.
 
 `make ci` runs the model tests, the unit benches, the bench with mutants and coverage, synthesis, the flow
 through routing, the floorplan check with its failing case, the early and layout sign-off checks, the
@@ -184,9 +252,14 @@ equivalence proof of the routed netlist and the abstract check with its failing 
 the patched model tests, the patched AHB unit bench with its planted faults, the patched bench with mutants
 and coverage, the ECO stage (which fails on a router violation or negative slack in the flow's timing), the
 floorplan and scan-shift checks and the frozen check on the ECO layout, and the equivalence proof of the ECO
-netlist with the patched RTL. It leaves to `make signoff` the rest of the sign-off of the ECO database (gate
-simulation, the equivalence and rtl checks of the command, timing at three corners, power, IR drop, DRC,
-LVS, goals and record), the clock, abstract and four-state checks on the ECO layout, and the views.
+netlist with the patched RTL. For `veq1` it runs the one-lane bench with mutants and coverage, synthesis, the
+flow through detailed routing, the floorplan check with its failing case, the early check and the
+equivalence proof of the routed netlist with the RTL. The `veq1` steps run beside the others at 6 threads,
+once the revision 2 copy and the one-lane vectors are written. A rehearsal of `.ci/run` with no home folder on
+a clean clone of commit `cc0434a` passed every step in 30 minutes (`veq1` steps 7 minutes). It leaves to
+`make signoff` the rest of the sign-off of the ECO database and of `veq1` (gate simulation, the equivalence
+and rtl checks of the command, timing at three corners, power, IR drop, DRC, LVS, goals and record), the
+clock, abstract and four-state checks on their layouts, and the views.
 
 ## Contents
 
@@ -199,7 +272,8 @@ LVS, goals and record), the clock, abstract and four-state checks on the ECO lay
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, views and ECO stages |
 | `scripts/` | own checks and build scripts |
-| `signoff/` | sign-off configurations of release 1.0 and revision 2, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0, revision 2 and `veq1`, locked limits and the pending list |
 | `eco/` | the revision 2 patches and design description, which the ECO build applies to a copy |
+| `veq1/` | the top of the one-lane derivative and its design description |
 | `tools/` | tool commands, the synthesis script, the ECO patch script and tool versions |
 | `runs/` | run table, run records and the layout picture |
