@@ -189,11 +189,12 @@ Rangeley-VEQ Integration Guide.
        changes the rebuild of release 1.0.
      - high
      - ``veq1`` is built from the patched copy, and its model, bench, proof
-       and sign-off read that copy. ``rtl/``, ``eco/r2`` and the scripts of
-       releases 1.0 and 1.1 stay as they are (section 14.1).
+       and sign-off read that copy. ``rtl/`` and ``eco/r2`` stay as they are,
+       and the layout scripts of releases 1.0 and 1.1 take the level as a
+       variable with their routed DEFs unchanged (section 14.1).
      - ID and OSAT0 checks of the ``veq1`` bench, and the byte-identical
        rebuild of the release 1.0 and ECO routed DEFs, with SHA-256 compared
-       in the release 1.2 run record (not yet written)
+       in the run record of release 1.2
    * - D3, output TUSER positions
      - The plan gave the context at [14:12] and the frame start at [15],
        which do not exist on the 10-bit one-lane port.

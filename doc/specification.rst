@@ -1999,8 +1999,9 @@ an ECO.
 Revision 2 exists only as the revision 1 RTL with the patches of the ECO
 applied to a copy, and ``veq1`` is built from that same patched copy. Its
 model, testbench, equivalence proof and sign-off read the copy too. The RTL
-of revision 1, the revision 2 patches and the layout scripts of releases 1.0
-and 1.1 stay as they are, so both released databases still rebuild unchanged.
+of revision 1 and the revision 2 patches stay as they are. The layout scripts
+of releases 1.0 and 1.1 take the level as a variable, and both released
+databases still rebuild byte-identical.
 The sign-off configuration ``signoff/veq1.toml`` holds ``veq1`` to the limits
 of ``signoff/veq1.limits.toml``.
 
