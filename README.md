@@ -29,9 +29,12 @@ the ECO are too small to show at this scale.
 
 ## Status
 
-Release 1.2, the one-lane derivative `veq1`, is described in its own section below; releases 1.0 and 1.1 of
-`veq` are unchanged by it, and their routed DEFs rebuild byte-identical. The rest of this section and the
-table are those of `veq`.
+Release 1.2, the one-lane derivative `veq1`, is **signed off** (section veq1 below, `runs/release-1.2.rst`).
+From a clean checkout of commit `e454c1d`, tagged `v1.2`, `make THREADS=8 signoff` ended in
+`SIGNOFF PASS veq: 29 passed`, `SIGNOFF PASS veq-r2: 30 passed` and `SIGNOFF PASS veq1: 29 passed` with every
+own check passing, and `signoff run signoff/veq1.toml --release` in `SIGNOFF PASS veq1: 29 passed`. The routed
+DEFs of releases 1.0 and 1.1 came out byte-identical to those of release 1.1. The rest of this section and
+the table are those of `veq`.
 
 Release 1.1 is **signed off**. The record run, sign-off r2 (`runs/release-1.1.rst`), built release 1.0's
 layout and the ECO layout from a clean checkout of commit `740eb68` with
@@ -113,7 +116,7 @@ the output registers lie along the east edge.
 
 The table gives each target against the measured figure of `veq1`, from sign-off veq1-2 (whole sign-off
 with `--record` on the layout of commit `895fed6`, configuration of commit `717ac7e`) and the own checks on
-the same layout.
+the same layout. The release run of commit `e454c1d` gave the same figures on a byte-identical DEF.
 
 | target | required | measured, veq1 | run |
 |---|---|---|---|
@@ -243,8 +246,9 @@ sign-off.
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout and with `-veq1` on `veq1` |
 | `make model-timing model-timing-r2 model-timing-veq1` | the timing models of each level against flat timing at the ports |
 
-`make signoff` takes about two hours on a clean checkout, because it builds the three layouts and runs every
-configuration with its own checks.
+`make signoff` takes about 80 minutes on a clean checkout at eight threads (78 in the release run of
+release 1.2), because it builds the three layouts and runs every configuration with its own checks; on a
+slower machine it can take two hours.
 
 `make ci` runs the model tests, the unit benches, the bench with mutants and coverage, synthesis, the flow
 through routing, the floorplan check with its failing case, the early and layout sign-off checks, the
