@@ -29,12 +29,12 @@ define run_synthesis
 endef
 
 # Synthesis into a folder: $(1) = output folder, $(2) = RTL files, $(3) = LANES or empty, $(4) = top, veq
-# if empty. The netlist is written as $(1)/TOP.v.
+# if empty, $(5) = functional constraints, constraints/func.sdc if empty. The netlist is written as $(1)/TOP.v.
 define synthesize_into
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	printf '%s\n' $(2) > $(1)/files.txt
-	SYNTH_TOP=$(4) $(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt constraints/func.sdc $(THREADS) $(3) \
+	SYNTH_TOP=$(4) $(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt $(or $(5),constraints/func.sdc) $(THREADS) $(3) \
 	    > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(1)/synth.log | tail -3
 endef
