@@ -13,7 +13,7 @@ V1_FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --settings flow/setti
 
 .PHONY: check-floorplan-veq1 check-floorplan-final-veq1 check-floorplan-veq1-bad check-floorplan-veq1-pins-bad
 .PHONY: check-clocks-veq1 scan-shift-veq1 four-state-veq1 four-state-netlist-veq1
-.PHONY: check-lef-veq1 check-lef-blocked-veq1 model-timing-veq1
+.PHONY: check-lef-veq1 check-lef-blocked-veq1 model-timing-veq1 equiv-veq1-slicer-bad equiv-veq1-slicer-planted
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -149,3 +149,31 @@ model-timing-veq1: views-veq1
 	$(PYTHON) scripts/model_timing.py --views $(V1_VIEW_OUT) --model-sdc $(V1_FLOW)/views/veq1.model.sdc \
 	    --netlist $(V1_VIEW_OUT)/veq1.v --top veq1 --corners "$(VIEW_CORNERS)" \
 	    --sta "$(STA) -no_init -threads $(THREADS) -exit" --layout-timer "$(PNR)" --out $(V1_CHECK_OUT)/models
+
+# ------------------------------------------------------------------------------
+# Slicer proof with a planted fault
+# ------------------------------------------------------------------------------
+
+# The proof of the routed netlist against the RTL stands in for the register comparison of the lane 0 slicer.
+# A copy of the routed netlist whose x_s15[3] register loads the next state of x_s15[4] must fail it. Only
+# an equivalent verdict passes, so an undecided proof counts as a failure here too.
+V1_SLICER_BAD := $(V1_CHECK_OUT)/equiv_slicer
+
+equiv-veq1-slicer-bad: $(V1_FLOW)/final.odb $(V1_SYNTH)/veq1.v
+	rm -rf $(V1_SLICER_BAD) && mkdir -p $(V1_SLICER_BAD)
+	$(PYTHON) scripts/drop_ports.py $(V1_FLOW)/final.v $(V1_SLICER_BAD)/final_noscan.v scan_out
+	awk '/u_slicer\.x_s15\[3\]\$$_DFFE_PP_ / { three = 1 } /u_slicer\.x_s15\[4\]\$$_DFFE_PP_ / { four = 1 } \
+	    three && /\.D\(/ { match($$0, /\.D\([^)]*\)/); d3 = substr($$0, RSTART, RLENGTH); n3 = NR; three = 0 } \
+	    four && /\.D\(/ { match($$0, /\.D\([^)]*\)/); d4 = substr($$0, RSTART, RLENGTH); four = 0 } \
+	    { line[NR] = $$0 } \
+	    END { if (!n3 || d4 == "") exit 1; sub(/\.D\([^)]*\)/, d4, line[n3]); \
+	          for (i = 1; i <= NR; i++) print line[i] }' \
+	    $(V1_SLICER_BAD)/final_noscan.v > $(V1_SLICER_BAD)/planted.v
+	! cmp -s $(V1_SLICER_BAD)/final_noscan.v $(V1_SLICER_BAD)/planted.v
+	if $(MAKE) --no-print-directory equiv-veq1-slicer-planted; then \
+	    echo "$@: the proof passed a netlist with a planted slicer fault"; exit 1; fi
+	grep -E 'Verdict: ' $(V1_SLICER_BAD)/proof/equiv.log | tail -1 | grep -v 'Verdict: EQUIVALENT'
+	@echo "$@: the proof fails on the planted slicer fault, as it must"
+
+equiv-veq1-slicer-planted:
+	$(call prove_against_rtl,$(V1_SLICER_BAD)/planted.v,scan_out,$(V1_SYNTH),$(V1_RTL_FILES),$(realpath $(BUILD))/veq1/checks/equiv_slicer/proof,veq1)

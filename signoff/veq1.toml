@@ -81,15 +81,3 @@ reason = "held on the core side from before the acknowledge rises until the next
 what   = "unread_input"
 names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are served alike, and no register field is wider than 28 bits"
-
-# ------------------------------------------------------------------------------
-# Register comparison
-# ------------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_veq.g_lane[0].u_slicer.*"]
-reason    = """the comparison with the RTL from matching random start states found 12 differences in x_s15
-of the slicer, two cycles after the start, in 64 random runs on the layout of the first whole sign-off of veq1,
-and the cause was not found. The equivalence proof of the routed netlist against the RTL holds (make equiv-veq1,
-run in CI), and every bench run passes on the synthesized and routed netlists in gate simulation, so the
-slicer's registers rest on the random runs alone."""
