@@ -10,7 +10,8 @@ The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the architecture description.
 Rows S1 to S4 come from a second reading of it, and later architecture changes
 get the same review. Rows D1 to D4 come from the same review of the plan of
-the one-lane derivative ``veq1``, before its design work.
+the one-lane derivative ``veq1``, before its design work, and rows F1 to F5
+from that of the plan of the fast grade ``veqf``, before its design work.
 
 Every finding below was shown with a failing case and is fixed in the
 Rangeley-VEQ Specification, whose sections are cited, or for D4 in the
@@ -212,3 +213,71 @@ Rangeley-VEQ Integration Guide.
        the SoC's description. A lane-count field is left to a later revision
        of both blocks (section 14.3).
      - Rangeley-VEQ Integration Guide, section 10
+   * - F1, register inside an RLS loop
+     - The divider is a radix-4 recurrence of about 14 iterations, and σ adds
+       one product a cycle into one sum. A register inside either loop
+       doubles every pass. The divider then takes 14 to 15 more cycles, so
+       with one added multiplier stage an update needs 170 + 8 + 15 = 193
+       cycles, and a staged accumulate adds about 80. Each update starts
+       later than the one before, and after about 45 periods the kernel
+       published at its fixed edge is not the finished one. Publications keep
+       their edges, so the testbench still reads an interval of 192.
+     - high
+     - No register inside a recurrence. The divider keeps one iteration a
+       cycle, and the accumulate add stays within one cycle or σ
+       interleaves two rows on two accumulators. At most two multiplier
+       stages are added within the 22 spare cycles, and the engine asserts
+       that it is idle at every sample (section 15.5).
+     - RLS unit test ``tests/unit/rls_sustained``, sustained traffic
+       through at least 50 publications against the idle assertion, with
+       the cycle count of one update given in its run record, and the idle
+       assertion that the RLS engine has carried since revision 1
+   * - F2, output port budget
+     - The period less the output delay left about 340 ps for the clock
+       insertion, the port buffer and the wire. The setup uncertainty, the
+       5% derate and about 40 ps of clock-to-output leave about 260 ps. With
+       250 ps of insertion at the output strip and 50 ps of buffer and wire,
+       every ``m_axis`` output arrives at about 357 ps and misses by about
+       42 ps.
+     - medium
+     - About 260 ps stated, insertion delay at the output strip budgeted at
+       about 200 ps at SS, output registers within a few microns of their
+       pins (section 15.2).
+     - port timing of ``m_axis_*`` at SS in every sign-off run of ``veqf``,
+       and the insertion delay at the output registers in the clock check
+       (``make check-clocks-veqf``)
+   * - F3, outline and die slot
+     - An outline fixed from the first synthesis, before any register is
+       added for speed, rises above 62% once they are added. The 22,600 um²
+       slot holds at most about 10,580 um² of standard cells at scan area,
+       only about 5% more than ``veq``.
+     - medium
+     - Provisional outline for the first layouts, outline fixed at the RTL
+       freeze of ``veqf``, and every synthesis held to the standard-cell area
+       that fits (section 15.6).
+     - synthesis records giving the standard-cell area at scan area, the
+       floorplan check at 62% within one point, and the die goal of the
+       locked limits
+   * - F4, comparison of a changed schedule
+     - With an added stage the RLS engine gives c·s, the γ clamp, the clamp
+       count, the SSAT flag and the matrix write-backs some cycles later than
+       revision 2. A cycle-by-cycle comparison at its ports then fails on a
+       correct design.
+     - medium
+     - A module whose internal schedule changes is compared at the points
+       that the model fixes, the published kernel at every publication and
+       the matrix, scale, spare bytes and status counts after every update
+       (section 15.4).
+     - comparison of each changed module with its revision 2 version at
+       those points
+   * - F5, paths that must change
+     - Every path within 75 ps of the worst was to lose 11%. The period is
+       74 ps shorter and no other term changes, so a path must lose 74 ps
+       less its slack at ``veq``. That is about 40 ps on the worst path, and
+       a path at +100 ps already meets 666.6 ps.
+     - low
+     - A path loses its shortfall, and the first layout lists the endpoints
+       with a shortfall by unit and stage (section 15.3).
+     - record of the first layout at 666.6 ps, run record "Layout of the
+       Fast Grade veqf", listing the endpoints with a shortfall by unit and
+       stage

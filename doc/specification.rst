@@ -34,6 +34,8 @@ one lane passed the model, the block testbench runs and synthesis, with 48,159
 synthesized standard cells (run record "One Lane: Model, Block Testbench and
 Synthesis"). The one-lane derivative ``veq1`` is revision 2 at ``LANES = 1``,
 laid out as a macro of its own, and section 14 gives its ports, floorplan and
+targets. The fast grade ``veqf`` is revision 2 at two lanes and 1.5 GHz, also
+a macro of its own, and section 15 gives its clocks, budgets, outline and
 targets.
 
 The units of the block are listed in the following table.
@@ -2472,3 +2474,323 @@ the GDS, the abstract (macro ``veq1``, with the reserved M7 tracks open), the
 Liberty views at SS, TT and FF, the netlist, the SPEF files, the constraints of
 both modes and a manifest. The Rangeley-VEQ Integration Guide, section 10,
 lists the files.
+
+Fast Grade veqf
+===============
+
+Design
+------
+
+``veqf`` is a faster speed grade of the two-lane block for an SoC variant
+whose carriers run at 3.0 Gbaud. It takes two symbols in every cycle of a
+1.5 GHz core clock, 11% faster than ``veq``. Its function is exactly that of
+revision 2. The ports, the registers, ID 0x56455102, the latency of 20
+enabled cycles and the publication every 192 beats are unchanged, and the
+output is bit-exact with the revision 2 model. Its top module ``veqf`` holds
+one instance ``u_veq`` of ``veq`` with ``LANES = 2`` and nothing else, and
+the macro is named ``veqf`` in the abstract and the GDS. It is a new base with
+its own synthesis, floorplan, layout and hand-off views, not an ECO.
+
+The sign-off configuration ``signoff/veqf.toml`` holds ``veqf`` to the limits
+of ``signoff/veqf.limits.toml``. Resets, modes, registers and the behavior at
+the ports are those of sections 2 to 8 and of the Rangeley-VEQ Interface.
+
+Clocks and ports
+----------------
+
+Only the period of ``clk`` in func differs from ``veq``. It is 1/1.5 GHz
+rounded down to 666.6 ps, so the clock runs just above 1.5 GHz. The clocks
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - setup uncertainty
+     - hold uncertainty
+   * - func
+     - 666.6 ps
+     - 2.5 ns
+     - 22 ps
+     - 8 ps
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 22 ps
+     - 8 ps
+
+With ``clk`` at 666.6 ps the crossing of section 2.4 allows ``hclk`` up to
+750 MHz, which the 400 MHz of func meets.
+
+The port delays are the SoC's and keep their absolute values, so they do not
+shrink with the period. They are listed below for func. In shift every port
+has 3.0 ns, as for ``veq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay, min and max
+     - output delay, min and max
+   * - ``s_axis_*``
+     - 0 and 300 ps
+     -
+   * - ``m_axis_*``
+     -
+     - 0 and 330 ps
+   * - AHB ports and ``hresetn``
+     - 0 and 1.1 ns
+     - 0 and 1.2 ns
+
+The output stream has the least room. Counted from the clock pin, the output
+registers leave about 260 ps for the clock insertion delay, the port buffer
+and the wire together. This is 666.6 - 330 - 22 ps, less the 5% derate and
+about 40 ps of clock-to-output. The insertion delay at the output register
+strip is therefore budgeted at about 200 ps at SS, and the output registers
+are placed within a few microns of their pins.
+
+The constraints count the port delays from the mean clock arrival at the
+registers, as for ``veq`` (section 12.2). The sign-off's port timing of
+``m_axis_*`` therefore covers the clock-to-output, the port buffer and the
+wire, and the clock check holds the insertion delay at the output registers to
+its budget.
+
+Stage budget
+------------
+
+Timing is met at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
+FF, as for ``veq``. The logic left in one register-to-register stage is
+compared below for the two grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - ``veq`` (ps)
+     - ``veqf`` (ps)
+   * - ``clk`` period
+     - 740.7
+     - 666.6
+   * - setup uncertainty
+     - 22
+     - 22
+   * - clock to output and setup
+     - about 60
+     - about 60
+   * - derates
+     - about 30
+     - about 30
+   * - logic and wire in one stage
+     - about 629
+     - about 555
+
+The stage table of section 12.2 counts 105 ps for clock to output and setup
+and 15 ps for skew and OCV, which leaves about 600 ps at 740.7 ps and about
+525 ps at 666.6 ps. Only the period changes between the grades, so in either
+count every path loses 74 ps of slack.
+
+A path must therefore lose its shortfall, which is 74 ps less its slack at
+``veq``. The worst setup slack of sign-off r2, the record run of release 1.1,
+is +33.7 ps at SS, so the worst path must lose about 40 ps, about 7% of its
+logic. A path with more than 74 ps of slack at ``veq`` needs no change. The
+first layout of the unchanged revision 2 RTL at 666.6 ps lists every endpoint
+with a shortfall, grouped by unit and stage, and its record decides which
+units change (run record "Layout of the Fast Grade veqf").
+
+Sources and comparison
+----------------------
+
+The RTL of ``veqf`` is the revision 2 copy with the speed patches of the
+``veqf`` folder applied on top, in the same way as the revision 2 patches are
+applied to revision 1. ``rtl/``, the revision 2 patches and the sources of
+``veq1`` do not change, and the routed DEFs of releases 1.0, 1.1 and 1.2 must
+still rebuild byte-identical.
+
+The testbench of revision 2, its run script, its vector files and the
+revision 2 patches of bench and vectors are locked, so that ``veqf`` is held
+to the same bench as revision 2. The bench runs on ``veqf`` through its top
+and lane defines (``VEQ_TB_DUT=veqf`` and ``VEQ_TB_LANES=2``).
+
+Every module that a speed patch changes is also compared with its revision 2
+version at its own ports, cycle by cycle. The comparison is an equivalence
+proof where the proof can be decided, and a random simulation of at least
+100,000 enabled cycles otherwise. A module whose internal schedule changes,
+such as the RLS engine with an added multiplier stage, gives some results in
+later cycles than revision 2 and is compared at the points that the model
+fixes instead. These are the published kernel at every publication, and the
+matrix, the scale c, the spare bytes and the status counts after every update.
+
+RTL changes
+-----------
+
+No stage may be added to the symbol pipeline, because the latency is exactly
+20 enabled cycles and the model fixes the cycle of every output (section
+3.3). Paths with a shortfall are fixed in logic, with the following means.
+
+* Logic moves across existing registers inside a unit, from a stage without
+  slack into a neighbour with slack. Every register seen at the ports and the
+  cycle in which each result appears stay as they are.
+* The tap array keeps carry-save form up to one final parallel-prefix adder.
+  Selects are one-hot where their decode can be registered a stage earlier.
+* High-fanout registers are duplicated at their source. These are the S0
+  enable, the active coefficients, the context select and the RLS operand
+  selects.
+
+The RLS engine may lengthen the multiplier pipeline of its MAC, but no
+register may be put inside a recurrence, because a stage inside a loop adds a
+cycle to every pass through it. The radix-4 divider keeps one iteration a
+cycle, and the accumulate add of the MAC stays within one cycle, or σ
+interleaves two rows on two accumulators. The planned schedule takes 170 of
+the 192 cycles of a sustained period (section 7.6). Each added multiplier
+stage costs about one cycle at every change between dependent phases, about
+eight cycles in all, so the 22 spare cycles hold at most two added stages.
+The rule is held to the planned 170 cycles, although the RTL measured 164.
+The publication edge does not move.
+
+PUB_MAX_INTERVAL counts the cycles between publications, which stay at their
+fixed edges, so the interval cannot show an update that ends late. The engine
+asserts that it is idle at every edge that takes a sample or publishes, as it
+has since revision 1. The RLS unit test ``tests/unit/rls_sustained`` runs
+sustained traffic through at least 50 publications against that assertion.
+
+Outline
+-------
+
+The outline of ``veqf`` is fixed at its RTL freeze from the synthesized area,
+with the rules of section 9.1. The core is a 3:2 rectangle with its long side
+west to east, the starting utilization is 62% within one point, and every flop
+is counted at the area of its scan twin. The first layouts use a provisional
+outline.
+
+The SoC's slot for the fast grade allows a die of at most 22,600 um², 5%
+above the limit of ``veq``. The standard-cell area that fits in that die is
+derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - quantity
+     - value
+     - basis
+   * - die
+     - at most 22,600 um²
+     - SoC slot
+   * - core
+     - about 179.8 x 118.4 um
+     - 21,290 um², 3:2, 2.16 um core-to-die margin
+   * - instance area at 62%
+     - 13,200 um²
+     -
+   * - macro area
+     - 2,616 um²
+     - nine SRAMs (section 8.1)
+   * - standard-cell area with scan flops
+     - at most about 10,580 um²
+     - against about 10,040 um² in ``veq`` (section 9.1)
+
+Every synthesis of ``veqf`` is held to that standard-cell area, so speed is
+found by moving and restructuring logic rather than by adding it.
+
+The first synthesis of the unchanged revision 2 RTL at 666.6 ps gave 68,843
+cells, 9,034 of them registers, and 12,114.1 um² of cell and macro area. The
+provisional outline was taken from it, as listed below (run record "Layout of
+the Fast Grade veqf").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - quantity
+     - value
+     - basis
+   * - synthesized standard cells
+     - 68,843
+     - 9,034 of them registers
+   * - cell and macro area
+     - 12,114.1 um²
+     - as synthesized
+   * - standard-cell area with scan flops
+     - 10,220.6 um²
+     - floorplan log of the first layout
+   * - macro area
+     - 2,615.8 um²
+     - section 8.1
+   * - instance area
+     - 12,836.4 um²
+     -
+   * - core, 436 rows of 0.270 um and 3,270 sites of 0.054 um
+     - 176.580 x 117.720 um
+     - ratio 1.500
+   * - starting utilization
+     - 61.75%
+     - 12,836.4 / 20,787.0
+   * - core-to-die margin
+     - 2.16 um on each side
+     - as ``veq``
+   * - die
+     - 180.900 x 122.040 um
+     - 22,077.0 um², limit 22,600 um²
+
+The standard cells of the first synthesis stay about 360 um² below the
+10,580 um² that fit.
+
+Floorplan
+---------
+
+The floorplan keeps the bands, the macro rules and the pin edges and order
+of ``veq`` (sections 9.2 to 9.4), so that the SoC's routes to either grade are
+the same. The RLS MAC stands between the two bank pairs.
+
+The M7 reservation (section 9.5), the signal layers M2 to M7, the power grid
+and its M9 straps as power pins (section 9.6) are those of ``veq``. The power
+at the workload rises with the clock, and static IR drop must stay at 3% or
+less on each rail.
+
+``clk`` is built as in section 10, with a skew bound of 30 ps that includes
+the SRAM clock pins, so no useful skew beyond that bound is used. The datapath
+clock gates are kept. Full scan uses 16 chains shifted at 100 MHz with the
+rules of section 11. SLVT cells may be at most 35% of all cells, and the cell
+ceiling is that of ``veq``, 131,000.
+
+Budgets and targets
+-------------------
+
+The targets of ``veqf`` are those of ``veq`` with its own period and outline.
+They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - setup and hold
+     - slack >= 0 in func and shift at SS, TT and FF, with 5% OCV
+   * - clocks, uncertainty and port budgets
+     - section 15.2
+   * - throughput
+     - at least 2.0 symbols per cycle
+   * - kernel update interval
+     - at most 192 cycles
+   * - latency
+     - at most 20 enabled cycles
+   * - cells
+     - at most 131,000
+   * - die area
+     - at most 22,600 um²
+   * - starting utilization and shape
+     - 62% within one point, core 3:2 with the long side west to east
+   * - SLVT share
+     - at most 35% of the cells of ``veqf``
+   * - static IR drop
+     - at most 3% on each rail
+   * - ``clk`` skew
+     - at most 30 ps, SRAM clock pins included
+   * - scan
+     - 16 chains
