@@ -30,9 +30,7 @@ set kernel_macro        fakeram7_64x28
 
 set core_utilization    0.62
 set core_aspect         1.5
-# Provisional outline of the first layouts: the core of the SoC slot at 3:2. The outline is fixed at the RTL
-# freeze of veqf at 62% +/- 1%; until then the utilization may stand anywhere within 10 points of it.
-set utilization_margin  0.10
+set utilization_margin  0.01
 set core_rows           436
 set core_sites          3270
 set core_margin         2.16

@@ -12,7 +12,7 @@ VF_PATCHES   := $(sort $(wildcard veqf/*.patch))
 VF_RTL_FILES := $(addprefix $(VF_SRC)/,$(RTL_FILES)) veqf/rtl/veqf.sv
 VF_SDC       := constraints/func_veqf.sdc
 
-.PHONY: veqf-sources synth-veqf function-veqf
+.PHONY: veqf-sources synth-veqf function-veqf unit-test-veqf unit-fault-veqf endpoints-veqf
 
 veqf-sources: $(VF_SRC)/applied
 synth-veqf:   $(VF_SYNTH)/veqf.v
@@ -50,6 +50,14 @@ $(VF_SYNTH)/veqf.v: $(BUILD)/stamps/veqf-synth.sha
 function-veqf: $(VF_SRC)/applied
 	$(SIGNOFF) run signoff/veqf.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(BUILD)/signoff/function-veqf
+
+# The RLS engine under sustained traffic against its idle assertion, and the same run on a planted late
+# engine, which must fail
+unit-test-veqf: $(VF_SRC)/applied
+	sh tests/unit/rls_sustained/run.sh
+
+unit-fault-veqf: $(VF_SRC)/applied
+	sh tests/unit/rls_sustained/run.sh fault
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -124,6 +132,16 @@ $(VF_FLOW)/final.odb: $(BUILD)/stamps/veqf-finish.sha
 
 $(VF_FLOW)/final.gds: $(BUILD)/stamps/veqf-gds.sha
 	$(call stream_gds,$(VF_FLOW)/final.def,$@,$(VF_FLOW)/logs/gds.log,veqf)
+
+# Setup endpoints within 30 ps of zero at SS on the placed and the globally routed database, grouped by unit
+# and stage
+endpoints-veqf: $(VF_FLOW)/5_route.odb
+	for stage in 3_place 5_1_grt; do \
+	    ENDPOINT_STAGE=$$stage ENDPOINT_SLACK=30 $(VF_ENV) $(PNR) flow/endpoints.tcl > $(VF_FLOW)/logs/endpoints_$$stage.log 2>&1 \
+	        || { tail -20 $(VF_FLOW)/logs/endpoints_$$stage.log; exit 1; }; \
+	    $(PYTHON) scripts/endpoint_groups.py $(VF_FLOW)/reports/endpoints.$$stage.tsv \
+	        --title "Setup endpoints within 30 ps at SS, $$stage" > $(VF_FLOW)/reports/endpoints.$$stage.rst || exit 1; \
+	done
 
 congestion-veqf: $(VF_FLOW)/3_place.odb
 	$(call run_veqf_stage,flow/congestion.tcl,congestion)
