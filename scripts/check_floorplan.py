@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 """Hold the placed design and the layout settings to the floorplan and scan targets of its level.
 
-The level is the settings' design_top (veq or veq1), and the DEF must be of that design. Exits 1 on any
+The level is the settings' design_top (veq, veq1 or veqf), and the DEF must be of that design. Exits 1 on any
 failed check and 2 on an input that cannot be read.
 """
 
@@ -47,10 +47,11 @@ PIN_SIDES = (
 PIN_LAYERS = ("M4", "M5")
 M7_SPACING = 0.032
 
-# Macro counts and die limit of each level
+# Lanes, macro counts and die limit of each level
 LEVELS = {
-    "veq":  {"macros": {CENTROID_MACRO: 4, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": None},
-    "veq1": {"macros": {CENTROID_MACRO: 2, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": 16500.0},
+    "veq":  {"lanes": 2, "macros": {CENTROID_MACRO: 4, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": None},
+    "veq1": {"lanes": 1, "macros": {CENTROID_MACRO: 2, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": 16500.0},
+    "veqf": {"lanes": 2, "macros": {CENTROID_MACRO: 4, MATRIX_MACRO: 4, KERNEL_MACRO: 1}, "die_area_max": 22600.0},
 }
 
 # Macro origins are rounded down to the 2.16 um step of eight rows, so a macro centred on a line or set at a
@@ -353,7 +354,7 @@ def check_macros(report, masters, components, core, row_height, site_width, halo
     report.line(not faults, "macros", f"{len(macros)} placed N or FN on the row and site grid, no overlap"
                 if not faults else "; ".join(faults[:6]))
 
-    if level == "veq":
+    if LEVELS[level]["lanes"] == 2:
         check_tables_two_lanes(report, macros, boxes, core, row_height, site_width)
         banks = sorted((name for name, (master, _) in macros.items() if master == MATRIX_MACRO),
                        key=lambda name: boxes[name][0])
@@ -967,7 +968,7 @@ def main():
         macros = check_macros(report, masters, components, core, row_height, site_step / 1.0, halo, level, settings)
         pins = read_pins(placed)
         check_pins(report, pins, placed["die"])
-        if level != "veq":
+        if LEVELS[level]["lanes"] == 1:
             check_stream_pins(report, pins, placed["die"], core, macros, settings)
         check_pin_spacing(report, pins, placed["die"], pin_tracks, pitches)
         tracks = reserved_tracks(report, placed, settings)

@@ -2,12 +2,12 @@
 # ------------------------------------------------------------------------------
 # check_lef.py : the macro abstract against pins, reservation and layout
 # ------------------------------------------------------------------------------
-"""Hold the built LEF abstract of veq or veq1 to the documents and to its own layout.
+"""Hold the built LEF abstract of veq, veq1 or veqf to the documents and to its own layout.
 
 The macro must be exactly the die and carry the DEF's design name. Each port of the interface's port table
 must be a pin on the edge that table gives, on that edge's layer in the specification's pin table, and open
-to a router from outside. For a design other than veq, the rows of the port table titled with its name take
-the place of the main table's rows for those ports. The supply pins must lie on the layer that the
+to a router from outside. For a design other than veq and veqf, the rows of the port table titled with its
+name take the place of the main table's rows for those ports. The supply pins must lie on the layer that the
 specification's power grid names. Every reserved M7 track must be open from the bottom of the block to the
 top, with the spacing a router keeps to each obstruction. In the GDS, no metal of the block may lie on a
 reserved track, all metal must lie under a pin or an obstruction of its layer, and each pin must stand on
@@ -20,6 +20,10 @@ import argparse
 import bisect
 import re
 import sys
+
+
+# Designs with the ports of the main table alone. The fast grade has the ports of veq.
+MAIN_TABLE_DESIGNS = ("veq", "veqf")
 
 
 class InputError(Exception):
@@ -95,10 +99,10 @@ def port_rows(rows, path):
 
 def read_ports(path, design):
     """{bit name: (direction, edge)} from the interface's port table, with the rows of the design's own table
-    in place of the main table's for any design but veq."""
+    in place of the main table's for a design that has a table of its own."""
     body = section(read_text(path), "Ports", path)
     ports = port_rows(list_table(body, path), path)
-    if design != "veq":
+    if design not in MAIN_TABLE_DESIGNS:
         title = re.search(rf"^\.\. list-table::.*``{re.escape(design)}``.*$", body, re.M)
         if not title:
             raise InputError(f"{path}: the Ports section has no table titled with ``{design}``")

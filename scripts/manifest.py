@@ -6,8 +6,8 @@
 
 The sign-off run is named by its report. Its recorded input checksums are compared with the layout the
 views were written from and with the constraint files, so the manifest says whether that run judged this
-layout. The block is named by --top or else by the one abstract among the files (veq.lef or veq1.lef). Exits
-2 when a named view is missing, the block has no name or the commit cannot be read.
+layout. The block is named by --top or else by the one abstract among the files (veq.lef, veq1.lef or
+veqf.lef). Exits 2 when a named view is missing, the block has no name or the commit cannot be read.
 """
 
 import argparse

@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # model_timing.py : timing models against flat timing at the ports
 # ------------------------------------------------------------------------------
-"""Compare each corner's Liberty model of veq or veq1 with flat timing of the routed netlist.
+"""Compare each corner's Liberty model of veq, veq1 or veqf with flat timing of the routed netlist.
 
 For every corner, scripts/port_timing.tcl runs three times: the model linked as one cell in OpenSTA, the
 flat netlist with the corner's parasitics in OpenSTA, and the flat netlist in the layout tool's own timer.
