@@ -2,11 +2,13 @@
 # ------------------------------------------------------------------------------
 # check_clocks.py : clock tree skew, slew and port spread
 # ------------------------------------------------------------------------------
-"""Hold the clock figures of veq or veq1 after the clock tree or routing to the clock targets.
+"""Hold the clock figures of veq, veq1 or veqf after the clock tree or routing to the clock targets.
 
 Reads one clock report per corner, as scripts/clock_report.tcl writes it, on extracted parasitics or on
 placement estimates. The skew counts the SRAM clock pins, and each SRAM of the level must be among the
-sinks of clk. Exits 1 on a failed check and 2 on a report or setting that cannot be read.
+sinks of clk. For veqf the reports must also trace the m_axis_* ports to their registers, whose latest clock
+arrival at SS is held to the output register budget. Exits 1 on a failed check and 2 on a report or setting
+that cannot be read.
 """
 
 import argparse
@@ -22,7 +24,11 @@ SLEW_CORNER = "typical"
 CORNERS = ("slow", "typical", "fast")
 
 # SRAM clock pins on the clk tree, by level
-MEMORY_PINS = {"veq": 9, "veq1": 7}
+MEMORY_PINS = {"veq": 9, "veq1": 7, "veqf": 9}
+
+# Latest clock arrival at the output registers at SS (ps), by level
+OUTPUT_BUDGET = {"veqf": 200.0}
+OUTPUT_CORNER = "slow"
 
 
 class InputError(Exception):
@@ -39,7 +45,7 @@ def read_report(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"clock report: {error}")
-    report = {"corner": None, "parasitics": None, "periods": {}, "sinks": [], "ports": set(),
+    report = {"corner": None, "parasitics": None, "periods": {}, "sinks": [], "ports": set(), "outputs": [],
               "complete": False}
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -58,6 +64,8 @@ def read_report(path):
                 report["sinks"].append((clock, kind, pin, early, late, slew))
             elif words[0] == "port" and len(words) == 2:
                 report["ports"].add(words[1])
+            elif words[0] == "output" and len(words) == 5:
+                report["outputs"].append((words[1], words[2], int(words[3]), float(words[4])))
             elif words[0] == "end" and len(words) == 1:
                 report["complete"] = True
             else:
@@ -140,6 +148,49 @@ def check_corner(results, report, skew_bound, memory_pins):
                          f"{slewest[5]:6.1f} ps (limit {SLEW_LIMIT:.0f})  {slewest[2]}")
 
 
+def bit_order(port):
+    bus, index = re.fullmatch(r"(.*?)(?:\[(\d+)\])?", port).groups()
+    return (bus, int(index) if index else -1)
+
+
+def check_outputs(results, report, budget):
+    """Clock arrival at the register behind each output port, and its distance from the pin."""
+    corner = report["corner"]
+    arrivals = {pin: (clock, late) for clock, _, pin, _, late, _ in report["sinks"]}
+    registers = []
+    loose = []
+    for port, pin, buffers, distance in sorted(report["outputs"], key=lambda output: bit_order(output[0])):
+        if pin not in arrivals:
+            loose.append(port)
+            continue
+        clock, late = arrivals[pin]
+        registers.append((port, pin, buffers, distance, late))
+        results.info(f"output {port}", f"{distance:6.2f} um from the pin through {buffers} buffers or inverters, "
+                     f"{clock} at {late:6.1f} ps  {pin}")
+    clocks = sorted({arrivals[pin][0] for _, pin, _, _, _ in registers})
+    if loose:
+        text = f"{len(loose)} ports with no register behind them, first {loose[0]}"
+    elif clocks != ["clk"]:
+        text = f"registers on {', '.join(clocks)}"
+    else:
+        deepest = max(output[2] for output in registers)
+        text = f"{len(registers)} ports, each behind a clk register and at most {deepest} buffers or inverters"
+    results.line(not loose and clocks == ["clk"], f"output registers {corner}", text)
+    if not registers:
+        return
+
+    distances = sorted(output[3] for output in registers)
+    farthest = max(registers, key=lambda output: output[3])
+    results.info(f"output distance {corner}",
+                 f"median {statistics.median(distances):5.2f} um, farthest {farthest[3]:5.2f} um ({farthest[0]})")
+
+    latest = max(registers, key=lambda output: output[4])
+    mean = statistics.fmean(output[4] for output in registers)
+    results.line(latest[4] <= budget, f"output insertion clk {corner}",
+                 f"{latest[4]:6.1f} ps latest (budget {budget:.0f}), mean {mean:.1f} over {len(registers)} "
+                 f"registers, latest {latest[1]} ({latest[0]})")
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -148,7 +199,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="clock report of each corner")
     parser.add_argument("--level", default="veq", choices=sorted(MEMORY_PINS))
+    parser.add_argument("--output-budget", type=float,
+                        help="latest clock arrival at the output registers at SS in ps, the level's if not given")
     args = parser.parse_args()
+    budget = args.output_budget if args.output_budget is not None else OUTPUT_BUDGET.get(args.level)
 
     results = Results()
     try:
@@ -163,6 +217,11 @@ def main():
         results.info("parasitics", kinds.pop())
         for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
             check_corner(results, report, SKEW_BOUND, MEMORY_PINS[args.level])
+        if budget is not None:
+            slow = next(report for report in reports if report["corner"] == OUTPUT_CORNER)
+            if not slow["outputs"]:
+                raise InputError(f"the {OUTPUT_CORNER} report traces no output port to its register")
+            check_outputs(results, slow, budget)
     except InputError as error:
         print(f"FAIL  {'input':<28} cannot read: {error}")
         return 2

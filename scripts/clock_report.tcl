@@ -40,12 +40,14 @@ foreach clock [all_clocks] {
 
 # Clock gates sit inside the tree and are left out. The memories are sinks of the register tree.
 set block [ord::get_db_block]
+set clock_pins {}
 foreach clock [lmap item [all_clocks] {get_name $item}] {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        set master [[$block findInst [get_full_name $cell]] getMaster]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set master [$inst getMaster]
         if {[string match ICG* [$master getName]]} continue
         set kind [expr {[$master isBlock] ? "memory" : "register"}]
+        dict set clock_pins [$inst getName] [get_full_name $pin]
         puts $output [format "sink %s %s %s %.3f %.3f %.3f" $clock $kind [get_full_name $pin] \
             [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
             [get_property $pin slew_max]]
@@ -77,6 +79,48 @@ foreach start [get_fanin -to [all_outputs] -startpoints_only] {
 }
 foreach pin [dict keys $at_ports] {
     puts $output "port $pin"
+}
+
+# ------------------------------------------------------------------------------
+# Output registers
+# ------------------------------------------------------------------------------
+
+# Each output port that CLOCK_OUTPUT_PORTS matches is traced back through buffers and inverters to the
+# register that drives it. The distance runs from the register's centre to the pin's, along both axes.
+if {[info exists ::env(CLOCK_OUTPUT_PORTS)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {![string match $::env(CLOCK_OUTPUT_PORTS) $port]} continue
+        set net [$bterm getNet]
+        set buffers 0
+        set register "-"
+        set distance 0.0
+        while {$net ne "NULL" && $buffers < 64} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                incr buffers
+                set net [[$inst findITerm A] getNet]
+                continue
+            }
+            if {[dict exists $clock_pins [$inst getName]]} {
+                set register [dict get $clock_pins [$inst getName]]
+                set near [$inst getBBox]
+                set far [$bterm getBBox]
+                set distance [expr {(abs([$near xMin] + [$near xMax] - [$far xMin] - [$far xMax])
+                                     + abs([$near yMin] + [$near yMax] - [$far yMin] - [$far yMax])) / 2.0 / $dbu}]
+            }
+            break
+        }
+        puts $output [format "output %s %s %d %.3f" $port $register $buffers $distance]
+    }
 }
 
 puts $output "end"
