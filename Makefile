@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/veq1.mk
 -include flow/veq1_checks.mk
 -include flow/veqf.mk
+-include flow/veqf_checks.mk
 
 .PHONY: all synth model-test unit-test cases bench function early layout-checks equiv equiv-final signoff ci clean FORCE
 .PHONY: four-state four-state-netlist scan-shift check-clocks check-clocks-cts
