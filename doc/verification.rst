@@ -946,3 +946,208 @@ at one lane, and no layout of ``veq1`` was used. At one lane the steps of
 ``output_saturation`` that saturate lane 1 reduce to checks that STATUS stays
 0, and OSAT1 set by lane 0 is caught only by STATUS reads after lane 0
 saturates (5 of the 12 runs).
+
+Fast Grade veqf
+===============
+
+The fast grade ``veqf`` has the function of revision 2 at two lanes, with
+``clk`` at 666.6 ps (Rangeley-VEQ Specification, section Fast Grade veqf).
+The ``veqf`` folder holds no speed patch, so its sources are the revision 2
+copy. It is verified with the locked testbench of revision 2 and its vector
+files, through the defines ``VEQ_TB_DUT=veqf`` and ``VEQ_TB_LANES=2``, and with
+the configuration ``signoff/veqf.toml``.
+
+Mutants and Coverage
+--------------------
+
+The function run of veqf on the working tree, ``make function-veqf
+THREADS=4``, ran ``signoff run signoff/veqf.toml --only
+lock,design,bench,mutants,coverage -j 4 --out build/signoff/function-veqf``.
+Every check passed with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - check
+     - result
+     - required
+   * - ``bench_symbols_per_cycle``
+     - 2.0
+     - at least 2.0
+   * - ``bench_update_interval_cycles``
+     - 192
+     - at most 192
+   * - ``bench_max_latency_cycles``
+     - 20
+     - at most 20
+   * - mutants, all modules
+     - 28 of 30 caught (93.3%). Mutant 4 was proved equivalent and drawn
+       again.
+     - 85%
+   * - mutants, control logic
+     - 18 of 20 caught (90%). Mutants 103 and 104 were proved equivalent
+       and drawn again.
+     - 70%
+   * - coverage, lines
+     - 99.8% (1025 of 1027)
+     - 90%
+   * - coverage, branches
+     - 99.5% (413 of 415)
+     - 90%
+
+The points that no run reaches are those of ``veq1`` (section 6.3): the
+saturation of the cycle count since the last publication (``veq_rls.sv`` line
+403) and the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
+lines 385 and 386).
+
+Survivors
+---------
+
+Mutants 19 and 30 change outputs that the Specification fixes, and the new
+tests of section 7.3 catch them. Mutants 98 and 99 repeat survivors of
+earlier draws. The four survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 28 46
+
+   * - mutant
+     - place
+     - change
+     - result
+   * - 19, all
+     - ``veq_cordic_step.sv`` line 31, ``u_veq.g_lane[1].u_slicer.u_step_5``
+     - The select of the x update of CORDIC iteration 5 in lane 1 is stuck,
+       so x becomes x - (v >>> 5) also where v >= 0.
+     - Observable. Later iterations read x, so the angle changes by 10 to 70
+       units for 255504 of the 2\ :sup:`24` values of y. The point index in
+       TUSER changes where such an angle lies that close to a sector boundary
+       (Specification, section 5.3), which no run of the bench reaches. Caught by the slicer
+       boundary bench and the block case ``sector_boundary``.
+   * - 30, all
+     - ``veq_coeff.sv`` line 164, ``u_veq.u_coeff.staged_digits``
+     - In the top radix-4 digit of the I coefficient of term 4 (lin[n-2]),
+       the two bit loses its factor ``~(bits[1] ^ bits[0])``, so digits +1
+       and -1 set both one and two.
+     - Observable. A wtI of term 4 from 1024 to 1535 or from -1536 to -1025
+       then multiplies φ \| (φ << 1) instead of φ, which changes y
+       (Specification, section 5.2). No term 4 word that the vector files write or read back lies in
+       those ranges. Caught by the block case ``coeff_codes``.
+   * - 98, control
+     - ``veq_rls_seq.sv`` line 85, ``done``
+     - The phase compare is inverted, as in mutant 1 of sign-off 3 and
+       mutant 97 of ``veq1``.
+     - The reason given for mutant 1 (section 2) holds. The engine's files
+       are those of revision 2, and its schedule is counted in cycles.
+   * - 99, control
+     - ``veq_sync2.sv`` line 18, ``u_veq.u_ahb_cdc.u_sync_seen``
+     - The second synchronizer flop of ``ahb_seen`` is inverted, as in
+       mutant 98 of ``veq1``.
+     - The core sees the complement of ``ahb_seen``, as with mutant 18 of
+       sign-off 3, and the reason given there holds with the correction
+       below.
+
+The reason for mutant 18 states that the handshake ends no earlier than in
+the design. This does not hold when a second core reset ends while the pulse
+sent for the first one is still high. The mutant then ends the new handshake
+at the fall of that pulse, where the design waits for the next pulse. A probe
+in a copy of the RTL, not kept, showed this in ``+test=core_reset +seed=5``.
+The core left two resets at 8761 and 8768 ns, ``ahb_seen`` was high from 8764
+to 8769 ns, and ``core_fresh`` cleared at 8771 ns, against 8786 ns in the
+design. ``core_fresh`` stays high from the first reset to that answer, so the
+pulse was sent after the ``hclk`` side saw that level, and an access in the
+first ``hclk`` cycle after the release still gets ERROR. Section 2.4 of the
+Specification lets a handshake end that early, and only the number of ERROR
+polls changes. That
+run had 528 ERROR responses in 908 accesses with the mutant, and 612 in 949
+without it.
+
+The margin that the reason for mutant 18 leaves unproved, 2 ``hclk`` periods
+>= 4 ``clk`` periods plus twice the crossing delay, holds with 1.0 ns to
+spare at the ``hclk`` of 2.5 ns in func, with the crossing delay at one
+``clk`` period. The condition fails above an ``hclk`` of 500 MHz, and the
+ratio bound allows up to 750 MHz. At that bound (``hclk`` of
+1.3332 ns) the two ``core_reset`` runs and the ``ahb_reset`` run of the bench
+passed with mutant 99 switched on. The AHB unit bench of revision 2, with
+``clk`` at 666.6 ps and the mutant applied to a copy of the RTL, passed its
+runs at the bound as well. Its slow jitter run failed, but only at its own
+requirement that some release ends the handshake before the read, which it
+takes from ``core_fresh`` inside the crossing. Every response check of that
+run passed.
+
+New Tests
+---------
+
+Two new folders hold the tests, each with a run script that builds its bench
+with Verilator. The ``run`` mode runs on ``build/veqf/src``, which ``make
+veqf-sources`` writes. The ``fault`` mode applies each patch of the folder to
+a copy of those sources and requires the test to fail. The tests are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - test
+     - what it does
+     - command
+   * - slicer boundary bench
+     - Sends every 24-bit y to ``veq_slicer`` twice. The ring entry of the
+       first beat puts a sector boundary at the angle of y or just below
+       it, and that of the second just above it, with N up to 127, which the
+       Interface document allows. An angle
+       outside that interval changes one of the two indices at
+       ``index_out``.
+     - ``sh tests/unit/slicer_boundary/run.sh`` [``fault``]
+   * - ``coeff_codes``, block case
+     - Writes 114 kernels, each followed by a frame of 16 beats. Every
+       coefficient of every term takes every bit triple of every radix-4
+       digit, the limits and words that saturate. Each nonzero coefficient
+       meets at least 8 nonzero terms in outputs that do not saturate,
+       which the generator checks.
+     - ``sh tests/unit/block_cases/run.sh`` [``fault``]
+   * - ``sector_boundary``, block case
+     - Main-term kernels, so that y = 2x, and ring 3 of the eight contexts
+       with N of 64 at four offsets, 48, 56, 61 and 97. Both lanes carry
+       symbols whose angle lies within 12 units of a sector boundary, in 96
+       frames of 50 beats.
+     - the same run as ``coeff_codes``
+
+The block cases are written by ``tests/unit/block_cases/cases.py`` with the
+vector writer and model of the revision 2 copy, and run on its testbench
+unchanged with ``+period_ns=0.6666``. The results below are from runs of the
+working tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - test
+     - on the sources of veqf
+     - with the fault
+   * - slicer boundary bench
+     - pass, 33554432 beats. 16138693 values of y pinned to one angle and
+       the rest to three, because five residues mod 256 take no boundary.
+       Under 20 s with the build.
+     - ``faults/step5_x_turn.patch`` (mutant 19 at every instance with a
+       shift of 5): 255504 mismatches, one for each y whose angle changes
+   * - ``coeff_codes``
+     - ``BENCH PASS``, 1830 outputs, 919 AHB accesses
+     - ``faults/top_digit_two.patch`` (mutant 30): ``BENCH FAIL``, 192
+       errors
+   * - ``sector_boundary``
+     - ``BENCH PASS``, 4806 outputs, 79 AHB accesses
+     - the slicer bench's ``step5_x_turn.patch`` in both lanes: ``BENCH
+       FAIL``, 47 errors
+
+The mutants of the draw were also switched on in the testbench build of the
+mutant check, copied from the function run. Mutant 19, in lane 1 only, fails
+``sector_boundary`` with 21 errors, and mutant 30 fails ``coeff_codes`` with
+192 errors. With no mutant switched on both cases pass, and neither case
+fails on the other mutant.
+
+The unit benches of release 1.0 were also run on a copy of ``rtl/`` with each
+patch applied. The slicer unit bench fails on ``step5_x_turn``, in its angle
+sweep and in its random beats. The datapath smoke bench passes on
+``top_digit_two``. The sign-off check runs neither.
