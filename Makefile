@@ -95,7 +95,7 @@ layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off of release 1.0, of the revision 2 ECO and of veq1, each followed by the project's own checks;
+# The whole sign-off of release 1.0, of the revision 2 ECO, of veq1 and of veqf, each followed by the project's own checks;
 # every step runs, and any failure fails the target. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from
 # the runs' figures. The views' manifests are written again after the runs, so that they name them.
 SIGNOFF_FLAGS ?=
@@ -109,6 +109,7 @@ signoff: gds views eco-r2
 	done; \
 	$(MAKE) --no-print-directory signoff-r2 || failed=1; \
 	$(MAKE) --no-print-directory signoff-veq1 || failed=1; \
+	$(MAKE) --no-print-directory signoff-veqf || failed=1; \
 	test $$failed -eq 0
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
@@ -121,18 +122,27 @@ CI_STEPS_VEQ1   := function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 chec
                    finish-veq1 equiv-veq1
 CI_THREADS_VEQ1 ?= 6
 
+# veqf runs in a third lane beside them. Its layout stages keep the thread count of their settings.
+CI_STEPS_VEQF   := function-veqf unit-test-veqf unit-fault-veqf synth-veqf place-veqf check-floorplan-veqf \
+                   check-floorplan-veqf-bad early-veqf finish-veqf equiv-veqf
+CI_THREADS_VEQF ?= 4
+
 .PHONY: ci-steps
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
-	$(MAKE) --no-print-directory r2-sources cases-veq1 > $(BUILD)/ci/sources.log 2>&1 \
-	    || { cat $(BUILD)/ci/sources.log; echo "ci: the revision 2 copy or the one-lane vectors FAILED"; exit 1; }; \
+	$(MAKE) --no-print-directory r2-sources cases-veq1 veqf-sources > $(BUILD)/ci/sources.log 2>&1 \
+	    || { cat $(BUILD)/ci/sources.log; echo "ci: the revision 2 copy, the one-lane vectors or the veqf copy FAILED"; \
+	         exit 1; }; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veq1 CI_LIST="$(CI_STEPS_VEQ1)" THREADS=$(CI_THREADS_VEQ1) \
 	    > $(BUILD)/ci/veq1.log 2>&1 & veq1=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_NAME=veqf CI_LIST="$(CI_STEPS_VEQF)" THREADS=$(CI_THREADS_VEQF) \
+	    > $(BUILD)/ci/veqf.log 2>&1 & veqf=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veq CI_LIST="$(CI_STEPS)"; first=$$?; \
 	wait $$veq1; second=$$?; \
-	cat $(BUILD)/ci/veq1.log; \
-	test $$first -eq 0 && test $$second -eq 0
+	wait $$veqf; third=$$?; \
+	cat $(BUILD)/ci/veq1.log $(BUILD)/ci/veqf.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
 
 # One list of steps, each run whatever the others gave
 ci-steps:

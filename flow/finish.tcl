@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-open_corner_stage 5_route
+# A level whose settings cap the SLVT share after routing starts from that stage.
+open_corner_stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "5_route"}]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -83,10 +83,10 @@ gds-veqf:       $(VF_FLOW)/final.gds
 picture-veqf:   $(VF_FLOW)/3_place.png
 all:            gds-veqf
 
-# Run one stage of veqf: $(1) = script, $(2) = log name
+# Run one stage of veqf: $(1) = script, $(2) = log name, $(3) = further environment
 define run_veqf_stage
 	mkdir -p $(VF_FLOW)/logs
-	$(VF_ENV) $(PNR) $(1) > $(VF_FLOW)/logs/$(2).log 2>&1 || { tail -30 $(VF_FLOW)/logs/$(2).log; exit 1; }
+	$(3) $(VF_ENV) $(PNR) $(1) > $(VF_FLOW)/logs/$(2).log 2>&1 || { tail -30 $(VF_FLOW)/logs/$(2).log; exit 1; }
 endef
 
 $(BUILD)/stamps/veqf-floorplan.sha: $(VF_SYNTH)/veqf.v FORCE
@@ -105,8 +105,11 @@ $(BUILD)/stamps/veqf-cts.sha: $(VF_FLOW)/3_place.odb FORCE
 $(BUILD)/stamps/veqf-route.sha: $(VF_FLOW)/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(VF_FLOW)/4_cts.def $(VF_SDC) $(VF_BACKEND) flow/route.tcl $(VF_OPTIONS)
 
-$(BUILD)/stamps/veqf-finish.sha: $(VF_FLOW)/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(VF_FLOW)/5_route.def $(VF_SDC) $(VF_BACKEND) flow/finish.tcl \
+$(BUILD)/stamps/veqf-vt.sha: $(VF_FLOW)/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(VF_FLOW)/5_route.def $(VF_SDC) $(VF_BACKEND) flow/vt_cap.tcl $(VF_OPTIONS)
+
+$(BUILD)/stamps/veqf-finish.sha: $(VF_FLOW)/5_2_vt.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(VF_FLOW)/5_2_vt.def $(VF_SDC) $(VF_BACKEND) flow/finish.tcl \
 	    $(VF_OPTIONS)
 
 $(BUILD)/stamps/veqf-gds.sha: $(VF_FLOW)/final.odb FORCE
@@ -127,8 +130,12 @@ $(VF_FLOW)/4_cts.odb: $(BUILD)/stamps/veqf-cts.sha
 $(VF_FLOW)/5_route.odb: $(BUILD)/stamps/veqf-route.sha
 	$(call run_veqf_stage,flow/route.tcl,5_route)
 
+# Repair after the tree and on the global routes overruns the SLVT cap, which a stage of its own restores.
+$(VF_FLOW)/5_2_vt.odb: $(BUILD)/stamps/veqf-vt.sha
+	$(call run_veqf_stage,flow/vt_cap.tcl,5_2_vt)
+
 $(VF_FLOW)/final.odb: $(BUILD)/stamps/veqf-finish.sha
-	$(call run_veqf_stage,flow/finish.tcl,6_finish)
+	$(call run_veqf_stage,flow/finish.tcl,6_finish,FINISH_STAGE=5_2_vt)
 
 $(VF_FLOW)/final.gds: $(BUILD)/stamps/veqf-gds.sha
 	$(call stream_gds,$(VF_FLOW)/final.def,$@,$(VF_FLOW)/logs/gds.log,veqf)
@@ -194,7 +201,7 @@ $(VF_VIEW_OUT)/manifest.txt: $(VF_VIEW_OUT)/veqf.lef $(VF_VIEW_OUT)/veqf.gds FOR
 	$(PYTHON) scripts/manifest.py --views $(VF_VIEW_OUT) --files $(VF_VIEW_FILES) \
 	    --signoff $(BUILD)/signoff/veqf/report.json --source layout $(VF_FLOW)/final.def \
 	    --source gds $(VF_VIEW_OUT)/veqf.gds \
-	    $(foreach mode,$(VIEW_MODES),--source $(mode)-constraints constraints/$(mode).sdc) --out $@
+	    --source func-constraints $(VF_SDC) --source shift-constraints constraints/shift.sdc --out $@
 
 # ------------------------------------------------------------------------------
 # Equivalence and sign-off
