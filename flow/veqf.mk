@@ -51,13 +51,17 @@ function-veqf: $(VF_SRC)/applied
 	$(SIGNOFF) run signoff/veqf.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(BUILD)/signoff/function-veqf
 
-# The RLS engine under sustained traffic against its idle assertion, and the same run on a planted late
-# engine, which must fail
+# The RLS engine under sustained traffic against its idle assertion, the slicer at every sector boundary
+# and the block cases that catch two survivors of the mutant draw; each has planted faults that must fail it
 unit-test-veqf: $(VF_SRC)/applied
 	sh tests/unit/rls_sustained/run.sh
+	sh tests/unit/slicer_boundary/run.sh
+	sh tests/unit/block_cases/run.sh
 
 unit-fault-veqf: $(VF_SRC)/applied
 	sh tests/unit/rls_sustained/run.sh fault
+	sh tests/unit/slicer_boundary/run.sh fault
+	sh tests/unit/block_cases/run.sh fault
 
 # ------------------------------------------------------------------------------
 # Layout

@@ -47,3 +47,19 @@ veq1,setup_slack_ns,0.026223
 veq1,synth_cells,48049
 veq1,timed_endpoints,30844
 veq1,wire_length_um,326991
+veqf,bench_latency_cycles,20
+veqf,bench_symbols_per_cycle,2
+veqf,bench_update_interval_cycles,192
+veqf,cell_area_um2,11659.9
+veqf,core_area_um2,20787
+veqf,die_area_um2,22077
+veqf,excepted_endpoints,396
+veqf,exceptions,18
+veqf,hold_slack_ns,0.016878
+veqf,max_delays_ns,10.6666
+veqf,period_ns,0.6666
+veqf,power_mw,103.824
+veqf,setup_slack_ns,0.018457
+veqf,synth_cells,68834
+veqf,timed_endpoints,37398
+veqf,wire_length_um,472622
