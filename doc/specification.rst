@@ -2600,7 +2600,9 @@ is +33.7 ps at SS, so the worst path must lose about 40 ps, about 7% of its
 logic. A path with more than 74 ps of slack at ``veq`` needs no change. The
 first layout of the unchanged revision 2 RTL at 666.6 ps lists every endpoint
 with a shortfall, grouped by unit and stage, and its record decides which
-units change (run record "Layout of the Fast Grade veqf").
+units change (run record "Layout of the Fast Grade veqf"). That layout left
+no endpoint with a shortfall after placement and after global route, so no
+unit changes, and the ``veqf`` folder holds no speed patch.
 
 Sources and comparison
 ----------------------
@@ -2698,9 +2700,11 @@ Every synthesis of ``veqf`` is held to that standard-cell area, so speed is
 found by moving and restructuring logic rather than by adding it.
 
 The first synthesis of the unchanged revision 2 RTL at 666.6 ps gave 68,843
-cells, 9,034 of them registers, and 12,114.1 um² of cell and macro area. The
-provisional outline was taken from it, as listed below (run record "Layout of
-the Fast Grade veqf").
+cells with the nine SRAM macros, 9,034 of them registers, and 12,114.1 um² of
+cell and macro area. The provisional outline was taken from it, as listed
+below. The first layout in that outline met the clock with no RTL change, so
+the RTL was frozen unchanged and the provisional outline became the outline
+of ``veqf`` (run record "Layout of the Fast Grade veqf").
 
 .. list-table::
    :header-rows: 1
@@ -2709,9 +2713,9 @@ the Fast Grade veqf").
    * - quantity
      - value
      - basis
-   * - synthesized standard cells
+   * - synthesized cells
      - 68,843
-     - 9,034 of them registers
+     - nine SRAM macros and 9,034 registers among them
    * - cell and macro area
      - 12,114.1 um²
      - as synthesized
