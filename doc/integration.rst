@@ -974,3 +974,149 @@ At SS the SRAM clock pins arrive between 2.0 ps before and 18.3 ps after the
 ``clk`` register mean, the latest being matrix bank 1. Power at the workload
 is 78.0 mW at TT, and the static drop of the worst rail 1.29% (9.0 mV). Scan
 has 15 chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
+
+
+Fast Grade veqf
+===============
+
+Design
+------
+
+``veqf`` is a separate macro for the SoC variant whose carriers run at
+3.0 Gbaud. It is revision 2 at two lanes with ``clk`` at 1.5 GHz (666.6 ps),
+with the ports, registers, ID, latency, AHB address map, resets and scan of
+release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
+unchanged, synthesized and laid out as a new base. The figures in this
+section come from the first whole sign-off of ``veqf`` on the working tree of
+commit ``658a8a1`` (sign-off veqf-1), whose layout the release 1.3 record
+builds again from a clean checkout.
+
+What differs from veq
+---------------------
+
+The items in which ``veqf`` differs from ``veq`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``veq``
+     - ``veqf``
+   * - macro and top module
+     - ``veq``
+     - ``veqf``
+   * - ``clk`` period in functional mode
+     - 740.7 ps
+     - 666.6 ps
+   * - outline
+     - 179.28 x 119.88 um
+     - 180.900 x 122.040 um
+   * - reserved M7 tracks
+     - 934
+     - 943
+   * - M9 straps of each supply net
+     - 16
+     - 16
+   * - power at the workload, TT
+     - 95.75 mW (release 1.1)
+     - 103.8 mW
+   * - hand-off set
+     - ``build/views/``, ``build/r2/views/``
+     - ``build/veqf/views/``
+
+The signal pins keep the edges and the order of ``veq``, so the SoC's routes
+to either grade leave the same edges in the same order. Their positions
+follow the same rules on the larger outline: ``clk`` at x = 90.432 um on the
+north edge with ``rst_n`` four M5 tracks west of it and the AHB port from
+``hclk`` at x = 92.352 um eastward, ``scan_en`` at x = 90.432 um on the south
+edge, and the side pins centred on their bands. A SoC that takes both grades
+therefore needs the pin positions of the grade's own abstract. The rest of
+sections 3 to 9 holds for ``veqf`` as written, but for the clock frequencies
+and the figures below.
+
+Reserved M7 tracks and orientation
+----------------------------------
+
+The reserved M7 tracks lie at x = 0.016 + 0.192·k um from the west edge,
+k = 0 to 942, over the full die height. The rule of section 3.2 holds, and an
+instance of ``veqf`` is placed in N or FS only, with its west edge at a
+multiple of 0.192 um.
+
+Power pins
+----------
+
+The power pins are the M9 straps listed below, 1.6 um wide, with VDD and VSS
+alternating 5.4 um apart as on ``veq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - net
+     - straps
+     - west edges (um)
+     - extent
+   * - ``VDD``
+     - 16
+     - x = 10.76 + 10.8·k, k = 0 to 15
+     - y = 2.151 to 119.889 um
+   * - ``VSS``
+     - 16
+     - x = 5.36 + 10.8·k, k = 0 to 15
+     - y = 2.151 to 119.889 um
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set of ``veqf`` to ``build/veqf/views/``,
+with the files of the ``veq1`` set named ``veqf`` (``veqf.lef``, ``veqf.gds``,
+``veqf.v``, ``veqf_physical.v``, ``veqf_func.sdc``, ``veqf_shift.sdc``, the
+Liberty models and SPEF files of SS, TT and FF, and ``manifest.txt``). The
+abstract and the GDS name the macro ``veqf``. The functional constraints are
+``constraints/func_veqf.sdc``.
+
+Figures from the sign-off
+-------------------------
+
+Clock figures come from the clock check (``make check-clocks-veqf``), the
+rest from sign-off veqf-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, register mean (ps)
+     - 224.0
+     - 166.7
+     - 135.0
+   * - ``clk`` skew, SRAM clock pins included (ps)
+     - 16.4
+     - 12.2
+     - 13.6
+   * - ``hclk`` insertion delay, mean (ps)
+     - 86.6
+     - 64.5
+     - 52.3
+   * - setup slack, functional mode (ps)
+     - +18.5
+     - +151.2
+     - +202.2
+   * - hold slack, functional and shift modes (ps)
+     - +23.0
+     - +24.0
+     - +16.9
+
+The output registers of ``m_axis_*`` see ``clk`` at 242.7 ps on average and
+245.4 ps at the latest at SS, over the 200 ps that the specification budgets
+for them (section 15.2). The port delays count from the register mean, so
+the ``m_axis_*`` outputs still meet the SoC's 330 ps output delay with
++79.9 ps at SS. A SoC that does not balance its clock to the block's mean
+arrival must allow for that insertion. The static drop of the worst rail is
+1.39% (9.7 mV). Scan has 15 chains of 595 or 596 flops on ``clk`` and one of
+101 on ``hclk``.
+

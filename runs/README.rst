@@ -50,6 +50,12 @@ veq1 route 1 (checks)     sign-off     +27.3     0        +17.5    0        0   
 veq1 sign-off 1 (whole)   sign-off     +26.2     0        +16.9    0        0        8,253      veq1-layout
 veq1 sign-off 2 (whole)   sign-off     +26.2     0        +16.9    0        0        8,253      release-1.2
 release 1.2 (whole)       sign-off     +26.2     0        +16.9    0        0        8,253      release-1.2
+veq1 rtl check by stage   rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
+veq1 sign-off 3 (whole)   sign-off     +26.2     0        +16.9    0        0        8,253      veq1-rtl-check
+veqf synthesis 1          synthesis    -109      n/a      n/a      n/a      n/a      12,114     veqf-layout
+veqf placement 1          placement    +13.0     0        n/a      0        n/a      n/a        veqf-layout
+veqf route 1 (checks)     sign-off     +18.4     0        +16.9    0        0        n/a        veqf-layout
+veqf sign-off 1 (whole)   sign-off     +18.5     0        +16.9    0        0        11,660     veqf-layout
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -109,3 +115,18 @@ kept, and failed on the RTL comparison and on the missing record row. Sign-off
 2 ran on the same layout with the slicer's registers listed under
 ``[[retimed]]`` and wrote the ``veq1`` rows of ``runs/signoff.csv``. Release
 1.2 built every layout again from a clean checkout (``release-1.2`` record).
+
+The ``veq1-rtl-check`` rows rerun the sign-off command's rtl check alone on the
+stage databases of the ``veq1`` layout of release 1.2, and then the whole
+sign-off with the slicer taken off ``[[retimed]]``. That sign-off ended OPEN on
+the rtl check's random runs, which ``signoff/pending`` lists with a ``tool:``
+reason, and did not write ``runs/signoff.csv``.
+
+The ``veqf`` rows are the runs of the fast grade at 666.6 ps. Its synthesis row
+gives cell and macro area. Route 1 is the first layout, in the outline that was
+then frozen, judged by the sign-off command's slack, electrical and clock checks
+alone; sign-off 1 ran on the same layout after the SLVT stage and wrote the
+``veqf`` rows of ``runs/signoff.csv``. Its global route left 308 gcell edges
+above the router's adjusted capacity, all with free tracks, which the table
+counts as no overflow.
+

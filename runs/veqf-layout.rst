@@ -161,6 +161,69 @@ mean clock arrival at the registers. The port budgets are counted from that
 mean arrival, as in ``veq``, so the insertion delay of the tree does not
 come out of the output budget.
 
+SLVT Share After Routing
+------------------------
+
+The floorplan check on the routed DEF of the frozen outline found 34,869
+SLVT cells of 82,985 (42.0%) against the specification's 35%. Placement ends
+at 31.2%, and the repairs after the clock tree and on the global routes take
+SLVT wherever it gains. A stage after routing (``flow/vt_cap.tcl``, commit
+``ae62b77``) now returns SLVT cells with setup slack to LVT on the routed
+database, whose footprints and pins are the same, so no wire changes. It
+times the design on extracted parasitics, swaps batches of the cells with
+the most slack, and takes a batch back when setup at SS falls below the
+10 ps repair margin, keeping the cells of the worst paths SLVT. A first
+version that halved the batch on each failure stopped at 37.8%, because a
+few cells with ample slack of their own lie on paths that an LVT neighbour
+makes critical.
+
+.. code-block:: text
+
+   vt_cap: batch of 2000 taken back (setup -30.3 ps, hold 15.4 ps), 43 cells of the worst paths kept
+   vt_cap: 8314 SLVT cells returned to LVT, 26555 of 82985 left (32.0 %)
+   timing vt_cap       slow  setup     14.2 ps   hold     28.9 ps
+
+============================= ============ ============ ============
+figure                        before       after        change
+============================= ============ ============ ============
+SLVT cells, routed            42.0%        32.0%        -8,314 cells
+setup at SS, flow (ps)        +14.2        +14.2        0
+setup at SS, sign-off (ps)    +18.4        +18.5        +0.1
+``m_axis`` output setup (ps)  +90.7        +79.9        -10.8
+hold at FF (ps)               +16.9        +16.9        0
+============================= ============ ============ ============
+
+Sign-off veqf-1
+---------------
+
+The whole sign-off with ``--record`` (``make signoff-veqf
+SIGNOFF_FLAGS=--record``, commit ``ae62b77`` with the configuration of
+commit ``215d8a2``) passed and wrote the ``veqf`` rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS veqf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +18.5 ps at SS, +151.2 at TT and +202.2 at FF in functional mode;
+hold is +23.0, +24.0 and +16.9 ps. The die is 22,077 um2, the static drop
+1.39% and the power at the workload 103.8 mW at TT. Every own check in the
+target passed but the clock check, which failed on the insertion delay at
+the output registers.
+
+.. code-block:: text
+
+   PASS  skew clk slow                  16.4 ps (bound 30, registers alone 16.4)
+   INFO  insertion clk slow           mean  224.0 ps  min  218.1  max  234.5  (8933 registers, 9 memory pins)
+   FAIL  output insertion clk slow     245.4 ps latest (budget 200), mean 242.7 over 65 registers
+
+The tree reaches the output strip, at the east edge of the middle band and
+farthest from the ``clk`` pin at the middle of the north edge, last. With the
+skew bound of 30 ps the whole tree would have to be about 25 ps shallower to
+bring the strip to 200 ps. No such tree was tried, and the item is open. The
+``m_axis`` outputs meet the SoC's output delay with +79.9 ps at SS, since the
+port delays count from the register mean.
+
 Placement of the RLS Engine
 ---------------------------
 
