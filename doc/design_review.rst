@@ -281,3 +281,14 @@ Rangeley-VEQ Integration Guide.
      - record of the first layout at 666.6 ps, run record "Layout of the
        Fast Grade veqf", listing the endpoints with a shortfall by unit and
        stage
+
+The rows of the fast grade stand as follows after the first layout and
+sign-off veqf-1 (run record "Layout of the Fast Grade veqf"). The first
+layout left no endpoint with a shortfall, so no unit changed, no stage was
+added to the RLS engine and no module needed the comparison of F4. The RLS
+unit test passed with 64 publications a seed, 164 cycles an update and at
+least 27 idle cycles before each sample (F1). The outline of the first
+layout holds 10,220.6 um² of standard cells at scan area at 61.75% (F3). The
+``m_axis`` outputs meet the SoC's output delay with +79.9 ps at SS, but the
+clock check finds 245.4 ps of insertion at the output registers against the
+200 ps budget of F2, which stays open.

@@ -342,8 +342,16 @@ and coverage, the ECO stage (which fails on a router violation or negative slack
 floorplan and scan-shift checks and the frozen check on the ECO layout, and the equivalence proof of the ECO
 netlist with the patched RTL. For `veq1` it runs the one-lane bench with mutants and coverage, synthesis, the
 flow through detailed routing, the floorplan check with its failing case, the early check and the
-equivalence proof of the routed netlist with the RTL. The `veq1` steps run beside the others at 6 threads,
-once the revision 2 copy and the one-lane vectors are written. A rehearsal of `.ci/run` with no home folder on
+equivalence proof of the routed netlist with the RTL. For `veqf` it runs the locked bench with mutants and
+coverage, the RLS, slicer-boundary and block-case tests with their planted faults, synthesis, the flow
+through detailed routing and the SLVT stage, the floorplan check with its failing case, the early check and
+the equivalence proof of the routed netlist with the RTL; `veqf` has no changed module, so no module
+comparison runs. The `veq1` steps run beside the others at 6 threads and the `veqf` steps in a third lane at
+4 threads (its layout stages at the 8 of their settings), once the revision 2 copy, the one-lane vectors and
+the `veqf` copy are written. The `veqf` lane alone, on a clean clone of commit `f858228` with no home folder
+and beside a release run, passed its 10 steps in 16 minutes, and `.ci/run` with shortened step lists passed
+all three lanes. A whole `.ci/run` with the three lanes together was not rehearsed; the `veq` lane took 30
+minutes in the last whole rehearsal, and the `veqf` lane fits beside it. A rehearsal of `.ci/run` with no home folder on
 a clean clone of commit `cc0434a` passed every step in 30 minutes (`veq1` steps 7 minutes). It leaves to
 `make signoff` the rest of the sign-off of the ECO database and of `veq1` (gate simulation, the equivalence
 and rtl checks of the command, timing at three corners, power, IR drop, DRC, LVS, goals and record), the
