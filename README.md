@@ -348,12 +348,11 @@ through detailed routing and the SLVT stage, the floorplan check with its failin
 the equivalence proof of the routed netlist with the RTL; `veqf` has no changed module, so no module
 comparison runs. The `veq1` steps run beside the others at 6 threads and the `veqf` steps in a third lane at
 4 threads (its layout stages at the 8 of their settings), once the revision 2 copy, the one-lane vectors and
-the `veqf` copy are written. The `veqf` lane alone, on a clean clone of commit `f858228` with no home folder
-and beside a release run, passed its 10 steps in 16 minutes, and `.ci/run` with shortened step lists passed
-all three lanes. A whole `.ci/run` with the three lanes together was not rehearsed; the `veq` lane took 30
-minutes in the last whole rehearsal, and the `veqf` lane fits beside it. A rehearsal of `.ci/run` with no home folder on
-a clean clone of commit `cc0434a` passed every step in 30 minutes (`veq1` steps 7 minutes). It leaves to
-`make signoff` the rest of the sign-off of the ECO database and of `veq1` (gate simulation, the equivalence
+the `veqf` copy are written. A rehearsal of `.ci/run` with no home folder on a
+clean clone of commit `d2d8705`, run beside the release run of release 1.3, passed every step in 36 minutes:
+`ci veq: 21 passed` in 36 minutes, `ci veq1: 8 passed` in 9 and `ci veqf: 10 passed` in 18. On an idle
+machine the `veq` lane took 30 minutes in the rehearsal of release 1.2. It leaves to
+`make signoff` the rest of the sign-off of the ECO database, of `veq1` and of `veqf` (gate simulation, the equivalence
 and rtl checks of the command, timing at three corners, power, IR drop, DRC, LVS, goals and record), the
 clock, abstract and four-state checks on their layouts, and the views.
 
