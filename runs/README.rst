@@ -56,6 +56,7 @@ veqf synthesis 1          synthesis    -109      n/a      n/a      n/a      n/a 
 veqf placement 1          placement    +13.0     0        n/a      0        n/a      n/a        veqf-layout
 veqf route 1 (checks)     sign-off     +18.4     0        +16.9    0        0        n/a        veqf-layout
 veqf sign-off 1 (whole)   sign-off     +18.5     0        +16.9    0        0        11,660     veqf-layout
+release 1.3 (whole)       sign-off     +18.5     0        +16.9    0        0        11,660     release-1.3
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -129,4 +130,7 @@ alone; sign-off 1 ran on the same layout after the SLVT stage and wrote the
 ``veqf`` rows of ``runs/signoff.csv``. Its global route left 308 gcell edges
 above the router's adjusted capacity, all with free tracks, which the table
 counts as no overflow.
+Release 1.3 built every layout again from a clean checkout of the tagged
+commit ``d47f489`` and ran ``make signoff`` and the release run of ``veqf``
+(``release-1.3`` record).
 

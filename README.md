@@ -35,9 +35,13 @@ Release 1.3, the fast grade `veqf`, is **signed off** by the sign-off command (s
 `runs/release-1.3.rst`), with one own check failing: the clock check holds the `clk` arrival at the `m_axis`
 output registers to the specification's budget of about 200 ps at SS, and they see 245.4 ps. The sign-off's
 port timing of those outputs passes with +79.9 ps at SS, because the port delays count from the mean clock
-arrival. The revision 2 RTL met 666.6 ps unchanged, so `veqf` has no speed patch. The figures of this
-paragraph and of the veqf section are those of sign-off veqf-1 on the working tree; the release run
-(`runs/release-1.3.rst`) gives its own verdicts.
+arrival. The revision 2 RTL met 666.6 ps unchanged, so `veqf` has no speed patch. From a clean checkout of
+commit `d47f489`, tagged `v1.3`, `make THREADS=8 signoff` ended in `SIGNOFF PASS veq: 29 passed`,
+`SIGNOFF PASS veq-r2: 30 passed`, `SIGNOFF OPEN veq1: 28 passed; open: rtl` and `SIGNOFF PASS veqf: 29 passed`,
+and failed on that clock check alone; `signoff run signoff/veqf.toml --release` ended in
+`SIGNOFF PASS veqf: 29 passed` with `release = true`. The routed DEFs of releases 1.0, 1.1 and 1.2 came out
+byte-identical. The figures of the veqf section are those of sign-off veqf-1, which the release run
+repeated exactly.
 
 `veq1` is **not signed off** since its configuration changed after release 1.2. Release 1.2 listed every
 register of its lane 0 slicer under `[[retimed]]` for differences in the RTL comparison whose cause was not
@@ -330,9 +334,9 @@ sign-off.
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout, with `-veq1` on `veq1` and with `-veqf` on `veqf` |
 | `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf` | the timing models of each level against flat timing at the ports |
 
-`make signoff` takes about 80 minutes on a clean checkout at eight threads (78 in the release run of
-release 1.2), because it builds the three layouts and runs every configuration with its own checks; on a
-slower machine it can take two hours.
+`make signoff` takes about two hours on a clean checkout at eight threads (122 minutes in the release run of
+release 1.3, with the four layouts built first in 3 minutes), because it runs every configuration with its
+own checks, one whole sign-off at a time.
 
 `make ci` runs the model tests, the unit benches, the bench with mutants and coverage, synthesis, the flow
 through routing, the floorplan check with its failing case, the early and layout sign-off checks, the
