@@ -12,7 +12,7 @@ VF_CHECK_OUT       := $(VF_DIR)/checks
 VF_FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --settings flow/settings_veqf.tcl
 
 .PHONY: check-floorplan-veqf check-floorplan-final-veqf check-floorplan-veqf-bad
-.PHONY: clock-reports-veqf check-clocks-veqf check-clocks-veqf-budget-bad scan-shift-veqf
+.PHONY: clock-reports-veqf check-clocks-veqf check-clocks-veqf-bad scan-shift-veqf
 .PHONY: four-state-veqf four-state-netlist-veqf check-lef-veqf check-lef-blocked-veqf model-timing-veqf
 
 # ------------------------------------------------------------------------------
@@ -55,11 +55,13 @@ check-floorplan-veqf-bad: $(VF_FLOW)/3_place.odb
 # ------------------------------------------------------------------------------
 
 # The clock report reads the settings of the level that FLOW_LEVEL names, and traces the ports that
-# CLOCK_OUTPUT_PORTS matches back to their registers.
+# CLOCK_OUTPUT_PORTS matches back to their registers. The constraints of veqf give the check the period
+# from which the port spread bar is taken.
 VF_CLOCK_OUT     := $(VF_CHECK_OUT)/clocks
 VF_CLOCK_REPORTS := $(VF_CLOCK_OUT)/slow.txt $(VF_CLOCK_OUT)/typical.txt $(VF_CLOCK_OUT)/fast.txt
 
 clock-reports-veqf: export FLOW_LEVEL := veqf
+clock-reports-veqf: export FLOW_SDC := $(VF_SDC)
 clock-reports-veqf: export CLOCK_OUTPUT_PORTS := m_axis_*
 clock-reports-veqf:
 	rm -rf $(VF_CLOCK_OUT) && mkdir -p $(VF_CLOCK_OUT)
@@ -72,24 +74,28 @@ clock-reports-veqf:
 check-clocks-veqf: clock-reports-veqf
 	$(PYTHON) scripts/check_clocks.py --level veqf $(VF_CLOCK_REPORTS)
 
-# The same reports held to an output register budget of 100 ps at SS, well under the insertion of the tree,
-# must fail the check on the output insertion. Every other line must read as in the check at the real budget.
-VF_BUDGET_BAD := $(VF_CHECK_OUT)/clocks_budget
+# A copy of the SS report with the first SRAM clock pin taken off clk must fail the check on the SS skew line
+# of clk, which counts the SRAM pins, and on nothing else. Every other PASS or FAIL line must read as in the
+# check of the real reports.
+VF_CLOCKS_BAD := $(VF_CHECK_OUT)/clocks_sram
 
-check-clocks-veqf-budget-bad: clock-reports-veqf
-	rm -rf $(VF_BUDGET_BAD) && mkdir -p $(VF_BUDGET_BAD)
-	$(PYTHON) scripts/check_clocks.py --level veqf $(VF_CLOCK_REPORTS) > $(VF_BUDGET_BAD)/real.txt; \
+check-clocks-veqf-bad: clock-reports-veqf
+	rm -rf $(VF_CLOCKS_BAD) && mkdir -p $(VF_CLOCKS_BAD)
+	awk '$$1 == "sink" && $$2 == "clk" && $$3 == "memory" && !removed { removed = 1; next } { print } \
+	    END { if (!removed) exit 1 }' $(VF_CLOCK_OUT)/slow.txt > $(VF_CLOCKS_BAD)/slow.txt
+	$(PYTHON) scripts/check_clocks.py --level veqf $(VF_CLOCK_REPORTS) > $(VF_CLOCKS_BAD)/real.txt; \
 	    test $$? -le 1
-	$(PYTHON) scripts/check_clocks.py --level veqf --output-budget 100 $(VF_CLOCK_REPORTS) \
-	    > $(VF_BUDGET_BAD)/check.txt; status=$$?; \
-	    grep -v '^INFO  output m_axis' $(VF_BUDGET_BAD)/check.txt; \
+	$(PYTHON) scripts/check_clocks.py --level veqf $(VF_CLOCKS_BAD)/slow.txt $(VF_CLOCK_OUT)/typical.txt \
+	    $(VF_CLOCK_OUT)/fast.txt > $(VF_CLOCKS_BAD)/check.txt; status=$$?; \
+	    grep -v '^INFO  output m_axis' $(VF_CLOCKS_BAD)/check.txt; \
 	    for run in real check; do \
-	        grep -v -e '^[A-Z]*  output insertion ' -e '^[0-9]* failed$$' $(VF_BUDGET_BAD)/$$run.txt \
-	            > $(VF_BUDGET_BAD)/$$run.rest; \
+	        grep -e '^PASS  ' -e '^FAIL  ' $(VF_CLOCKS_BAD)/$$run.txt | grep -v '^[A-Z]*  skew clk slow ' \
+	            > $(VF_CLOCKS_BAD)/$$run.rest; \
 	    done; \
-	    test $$status -eq 1 && cmp -s $(VF_BUDGET_BAD)/real.rest $(VF_BUDGET_BAD)/check.rest \
-	    && grep -q '^FAIL  output insertion clk slow .* (budget 100)' $(VF_BUDGET_BAD)/check.txt \
-	    && echo "check-clocks-veqf-budget-bad: the check fails on the output insertion, as it must"
+	    test $$status -eq 1 && grep -q '^1 failed$$' $(VF_CLOCKS_BAD)/check.txt \
+	    && grep -q '^FAIL  skew clk slow .*; 8 memory pins, 9 expected$$' $(VF_CLOCKS_BAD)/check.txt \
+	    && cmp -s $(VF_CLOCKS_BAD)/real.rest $(VF_CLOCKS_BAD)/check.rest \
+	    && echo "check-clocks-veqf-bad: the check fails on the SRAM clock pins at SS, as it must"
 
 VF_SCAN_OUT := $(VF_CHECK_OUT)/scan
 

@@ -57,6 +57,7 @@ veqf placement 1          placement    +13.0     0        n/a      0        n/a 
 veqf route 1 (checks)     sign-off     +18.4     0        +16.9    0        0        n/a        veqf-layout
 veqf sign-off 1 (whole)   sign-off     +18.5     0        +16.9    0        0        11,660     veqf-layout
 release 1.3 (whole)       sign-off     +18.5     0        +16.9    0        0        11,660     release-1.3
+port slack, four levels   sign-off     see rec.  0        see rec. n/a      n/a      n/a        veqf-output-budget
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -133,4 +134,10 @@ counts as no overflow.
 Release 1.3 built every layout again from a clean checkout of the tagged
 commit ``d47f489`` and ran ``make signoff`` and the release run of ``veqf``
 (``release-1.3`` record).
+
+The ``veqf-output-budget`` row is the sign-off command's slack check alone on
+the layouts of all four levels as built for release 1.3, run for the port
+timing of ``m_axis_*``. Its setup and hold figures equal those of each level's
+last whole sign-off. The record also gives the clock check of ``veqf`` after
+the output register budget was withdrawn.
 

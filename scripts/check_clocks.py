@@ -6,9 +6,9 @@
 
 Reads one clock report per corner, as scripts/clock_report.tcl writes it, on extracted parasitics or on
 placement estimates. The skew counts the SRAM clock pins, and each SRAM of the level must be among the
-sinks of clk. For veqf the reports must also trace the m_axis_* ports to their registers, whose latest clock
-arrival at SS is held to the output register budget. Exits 1 on a failed check and 2 on a report or setting
-that cannot be read.
+sinks of clk. For veqf the SS report must also trace the m_axis_* ports to their registers, each of which
+must be a clk register. Their clock arrival is reported against the register mean and not held, because the
+port delays count from that mean. Exits 1 on a failed check and 2 on a report or setting that cannot be read.
 """
 
 import argparse
@@ -26,8 +26,8 @@ CORNERS = ("slow", "typical", "fast")
 # SRAM clock pins on the clk tree, by level
 MEMORY_PINS = {"veq": 9, "veq1": 7, "veqf": 9}
 
-# Latest clock arrival at the output registers at SS (ps), by level
-OUTPUT_BUDGET = {"veqf": 200.0}
+# Levels whose SS report must trace the output ports to their registers
+OUTPUT_LEVELS = ("veqf",)
 OUTPUT_CORNER = "slow"
 
 
@@ -153,21 +153,25 @@ def bit_order(port):
     return (bus, int(index) if index else -1)
 
 
-def check_outputs(results, report, budget):
-    """Clock arrival at the register behind each output port, and its distance from the pin."""
+def check_outputs(results, report):
+    """Register behind each output port, its distance from the pin and its clock arrival against the mean."""
     corner = report["corner"]
-    arrivals = {pin: (clock, late) for clock, _, pin, _, late, _ in report["sinks"]}
+    arrivals = {pin: (clock, (early + late) / 2, late) for clock, _, pin, early, late, _ in report["sinks"]}
+    clk_arrivals = [arrival for clock, arrival, _ in arrivals.values() if clock == "clk"]
+    if not clk_arrivals:
+        raise InputError(f"the {corner} report has no clk sinks")
+    mean = statistics.fmean(clk_arrivals)
     registers = []
     loose = []
     for port, pin, buffers, distance in sorted(report["outputs"], key=lambda output: bit_order(output[0])):
         if pin not in arrivals:
             loose.append(port)
             continue
-        clock, late = arrivals[pin]
-        registers.append((port, pin, buffers, distance, late))
+        clock, arrival, late = arrivals[pin]
+        registers.append((port, pin, buffers, distance, arrival, late))
         results.info(f"output {port}", f"{distance:6.2f} um from the pin through {buffers} buffers or inverters, "
-                     f"{clock} at {late:6.1f} ps  {pin}")
-    clocks = sorted({arrivals[pin][0] for _, pin, _, _, _ in registers})
+                     f"{clock} at {arrival:6.1f} ps ({arrival - mean:+5.1f} from the mean)  {pin}")
+    clocks = sorted({arrivals[pin][0] for _, pin, _, _, _, _ in registers})
     if loose:
         text = f"{len(loose)} ports with no register behind them, first {loose[0]}"
     elif clocks != ["clk"]:
@@ -184,11 +188,14 @@ def check_outputs(results, report, budget):
     results.info(f"output distance {corner}",
                  f"median {statistics.median(distances):5.2f} um, farthest {farthest[3]:5.2f} um ({farthest[0]})")
 
+    # Figures for the SoC only. The port spread line above holds these registers to the mean.
     latest = max(registers, key=lambda output: output[4])
-    mean = statistics.fmean(output[4] for output in registers)
-    results.line(latest[4] <= budget, f"output insertion clk {corner}",
-                 f"{latest[4]:6.1f} ps latest (budget {budget:.0f}), mean {mean:.1f} over {len(registers)} "
-                 f"registers, latest {latest[1]} ({latest[0]})")
+    earliest = min(registers, key=lambda output: output[4])
+    results.info(f"output insertion clk {corner}",
+                 f"mean {statistics.fmean(output[4] for output in registers):6.1f} ps, "
+                 f"{earliest[4] - mean:+.1f} to {latest[4] - mean:+.1f} from the mean "
+                 f"over {len(registers)} registers, latest {latest[4]:.1f} ({latest[5]:.1f} late) at {latest[1]} "
+                 f"({latest[0]})")
 
 
 # ------------------------------------------------------------------------------
@@ -199,10 +206,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="clock report of each corner")
     parser.add_argument("--level", default="veq", choices=sorted(MEMORY_PINS))
-    parser.add_argument("--output-budget", type=float,
-                        help="latest clock arrival at the output registers at SS in ps, the level's if not given")
     args = parser.parse_args()
-    budget = args.output_budget if args.output_budget is not None else OUTPUT_BUDGET.get(args.level)
 
     results = Results()
     try:
@@ -217,11 +221,11 @@ def main():
         results.info("parasitics", kinds.pop())
         for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
             check_corner(results, report, SKEW_BOUND, MEMORY_PINS[args.level])
-        if budget is not None:
-            slow = next(report for report in reports if report["corner"] == OUTPUT_CORNER)
-            if not slow["outputs"]:
-                raise InputError(f"the {OUTPUT_CORNER} report traces no output port to its register")
-            check_outputs(results, slow, budget)
+        slow = next(report for report in reports if report["corner"] == OUTPUT_CORNER)
+        if args.level in OUTPUT_LEVELS and not slow["outputs"]:
+            raise InputError(f"the {OUTPUT_CORNER} report traces no output port to its register")
+        if slow["outputs"]:
+            check_outputs(results, slow)
     except InputError as error:
         print(f"FAIL  {'input':<28} cannot read: {error}")
         return 2
