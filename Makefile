@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/veq1_checks.mk
 -include flow/veqf.mk
 -include flow/veqf_checks.mk
+-include flow/mac_nets.mk
 
 .PHONY: all synth model-test unit-test cases bench function early layout-checks equiv equiv-final signoff ci clean FORCE
 .PHONY: four-state four-state-netlist scan-shift check-clocks check-clocks-cts
@@ -113,7 +114,7 @@ signoff: gds views eco-r2
 	test $$failed -eq 0
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
-            layout-checks equiv-final check-lef check-lef-blocked \
+            layout-checks equiv-final check-lef check-lef-blocked constant-registers-planted mac-nets-bad \
             model-test-r2 unit-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2
 
 # veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
@@ -221,3 +222,32 @@ check-clocks-cts: $(FLOW_OUT)/4_cts.odb
 	$(call run_clock_report,fast,$(CLOCK_OUT)-cts/4_cts.odb,placement,$(CLOCK_OUT)-cts/fast.txt)
 	$(PYTHON) scripts/check_clocks.py \
 	    $(CLOCK_OUT)-cts/slow.txt $(CLOCK_OUT)-cts/typical.txt $(CLOCK_OUT)-cts/fast.txt
+
+# ------------------------------------------------------------------------------
+# Registers with a constant next state
+# ------------------------------------------------------------------------------
+
+# Each level's list is written beside the others. The planted case must give its one register, once through
+# the BDD and once through the SAT solver alone.
+CONSTANT_OUT     = $(CHECK_OUT)/constant_registers
+CONSTANT_QUERY   = $(PYTHON) scripts/constant_registers.py --liberty $(SS_LIBS)
+CONSTANT_PLANTED = tests/cases/constant_register.v
+
+.PHONY: constant-registers constant-registers-planted
+
+constant-registers: $(BUILD)/synth/veq.v $(R2_SYNTH)/veq.v $(V1_SYNTH)/veq1.v $(VF_SYNTH)/veqf.v
+	mkdir -p $(CONSTANT_OUT)
+	$(CONSTANT_QUERY) --netlist $(BUILD)/synth/veq.v --out $(CONSTANT_OUT)/veq.txt
+	$(CONSTANT_QUERY) --netlist $(R2_SYNTH)/veq.v --out $(CONSTANT_OUT)/veq-r2.txt
+	$(CONSTANT_QUERY) --netlist $(V1_SYNTH)/veq1.v --out $(CONSTANT_OUT)/veq1.txt
+	$(CONSTANT_QUERY) --netlist $(VF_SYNTH)/veqf.v --out $(CONSTANT_OUT)/veqf.txt
+
+constant-registers-planted:
+	mkdir -p $(CONSTANT_OUT)
+	for limit in 200000 1; do \
+	    $(CONSTANT_QUERY) --netlist $(CONSTANT_PLANTED) --node-limit $$limit \
+	        --out $(CONSTANT_OUT)/planted_$$limit.txt || exit 1; \
+	    test "$$(grep -v '^#' $(CONSTANT_OUT)/planted_$$limit.txt)" = \
+	        "$$(printf '%-62s %-26s %-6s %s' 'kept[0]' DFFHQNx1_ASAP7_75t_L D=0 'hold or load')" || exit 1; \
+	done
+	@echo "constant-registers-planted: kept[0] found alone, as it must be"

@@ -688,6 +688,158 @@ log), ``four-state-r2`` and ``four-state-netlist-r2``. The ECO stage itself fail
 on a router violation or on negative slack in the flow's timing, and was seen
 to fail at -16.0 ps on a copy without setup repair (run record "ECO r2").
 
+Registers with a Constant Next State
+------------------------------------
+
+Synthesis keeps every register, so a register that the logic can never change
+stays in the netlist as a flip-flop without a function. ``make
+constant-registers`` lists these flip-flops in the synthesized netlist of each
+level. A flip-flop is listed when a value c exists such that every clock edge
+either keeps its value or loads c. With the flip-flop at c and its asynchronous
+set and clear inactive, its D input must give c for every value of the top
+inputs, the memory and clock-gate outputs and all other flip-flops, and an
+asynchronous set or clear that can be asserted must load c as well. A D input
+tied to c is one form of this ("tied" below), and a load path that can only
+load c is the other ("hold or load"). Each flip-flop is judged over one clock
+edge with all other state free, so a register held constant only by the
+reachable states of others is not listed.
+
+``scripts/constant_registers.py`` reads the flat netlist and the cell functions
+of the Liberty files that the equivalence check uses. Random simulation with
+sparse and dense patterns refutes most flip-flops. A BDD of the next state
+decides the rest, and the SAT solver of Yosys decides the few whose BDD grows
+past 200000 nodes, such as the top bits of the slicer's power and x. The script
+exits with 2 when it cannot read an input (a missing file, a cell without a
+Liberty entry, a syntax error, a net with two drivers or none that is read, a
+combinational loop, or no Yosys) and with 1 when a flip-flop stays undecided.
+The lists are written to ``build/checks/constant_registers``, one file for each
+level.
+
+``make constant-registers-planted`` runs the script on
+``tests/cases/constant_register.v``, six flip-flops of which only ``kept[0]``
+holds or loads 0, through a term of ``data`` and its inverse. It runs once with
+the BDD and once with the SAT solver alone, and each list must hold exactly
+that register. A decoy there toggles on one value of a 24-bit input, which the
+simulation does not meet, so the exact check must refute it. The target was
+seen to fail on two copies, one with the term replaced by ``data`` (nothing
+listed) and one with the asynchronous reset of the decoy ``sync`` tied off
+(``sync`` listed as well, with D tied to 1).
+
+The netlists of the current build give the registers below. Release 1.0
+(``build/synth/veq.v``) and revision 2 (``build/r2/synth/veq.v``) hold the same
+25 registers, so revision 2 keeps this weakness of revision 1 unchanged. The
+names of ``veq1`` (``build/veq1/synth/veq1.v``) and ``veqf``
+(``build/veqf/synth/veqf.v``) carry the prefix ``u_veq.``, which is left out
+here. The value is the one at D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 14 9 9 9 9
+
+   * - registers
+     - value
+     - next state
+     - veq
+     - veq-r2
+     - veq1
+     - veqf
+   * - ``g_lane[*].u_slicer.x_s14[0]``
+     - 0
+     - hold or load
+     - 2
+     - 2
+     - 1
+     - 2
+   * - ``g_lane[*].u_slicer.yv_s14[0]``
+     - 0
+     - hold or load
+     - 2
+     - 2
+     - 1
+     - 2
+   * - ``g_lane[*].u_slicer.angle_s14[1:0]``
+     - 0
+     - hold or load
+     - 4
+     - 4
+     - 2
+     - 4
+   * - ``g_lane[*].u_slicer.angle_s14[2]``
+     - 1
+     - hold or load
+     - 2
+     - 2
+     - 1
+     - 2
+   * - ``g_lane[*].u_taps.g_out[*].s11_rows[222]``
+     - 0
+     - tied
+     - 4
+     - 4
+     - 2
+     - 4
+   * - ``u_coeff.g_lane[*].g_group[8].g_correction.word[15]`` and
+       ``word[31]``
+     - 0
+     - tied
+     - 4
+     - 4
+     - 2
+     - 4
+   * - ``u_rls.u_datapath.phi_re[*][0]`` and ``phi_im[*][0]``
+     - 0
+     - hold or load
+     - 2 (``[0][0]``)
+     - 2 (``[0][0]``)
+     - 4
+     - 2 (``[0][0]``)
+   * - ``u_rls.u_datapath.u_div.gamma_x3[29]``
+     - 0
+     - hold or load
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``u_window.g_two.lin0_current`` and ``lin1_current``, bits 0 and 12
+     - 0
+     - tied
+     - 4
+     - 4
+     -
+     - 4
+   * - ``u_window.g_one.lin_current``, bits 0 and 12
+     - 0
+     - tied
+     -
+     -
+     - 2
+     -
+   * - ``u_regs.st_osat[1]``
+     - 0
+     - hold or load
+     -
+     -
+     - 1
+     -
+   * - all
+     -
+     -
+     - 25
+     - 25
+     - 17
+     - 25
+
+``x_s14[0]`` and ``yv_s14[0]`` load 0 because x_1 and y_1 are sums of
+multiples of two. ``angle_s14[2:0]`` loads 4, the low bits of ANGLE_1 and of
+its negative, since the other terms of the angle are multiples of 8192.
+``st_osat[1]`` is the OSAT1 flag, which no lane sets at ``LANES = 1``. The
+other registers were not traced to the RTL, and the RTL is left unchanged.
+An independent run of Yosys found the same registers with the same values at
+all four levels (its Liberty reader, flattening, and ``opt_dff -sat`` with the
+initial value of every flip-flop set to 0 and then to 1). The query takes
+11.5 s on ``veq``, 11.6 s on revision 2, 7.2 s on ``veq1`` and 10.7 s on
+``veqf``, 42 s for the whole target, and the planted case 3.5 s.
+
 One-Lane Derivative veq1
 ========================
 
