@@ -240,12 +240,17 @@ Rangeley-VEQ Integration Guide.
        every ``m_axis`` output arrives at about 357 ps and misses by about
        42 ps.
      - medium
-     - About 260 ps stated, insertion delay at the output strip budgeted at
-       about 200 ps at SS, output registers within a few microns of their
-       pins (section 15.2).
+     - The budget of about 200 ps of insertion at the output strip was
+       withdrawn, because its premise was wrong. Port delays count from the
+       mean clock arrival at the registers, and the SoC delivers ``clk``
+       early by the insertion delay, so an output path has 666.6 - 330 -
+       22 ps less the derates from that mean. The insertion is a figure for
+       the SoC, and the case does not fail (section 15.2).
      - port timing of ``m_axis_*`` at SS in every sign-off run of ``veqf``,
-       and the insertion delay at the output registers in the clock check
-       (``make check-clocks-veqf``)
+       and the sign-off's bound of 33.3 ps on the registers at ports against
+       the mean, which the clock check (``make check-clocks-veqf``) also
+       holds. The clock check reports the insertion at the output registers
+       as a figure.
    * - F3, outline and die slot
      - An outline fixed from the first synthesis, before any register is
        added for speed, rises above 62% once they are added. The 22,600 um²
@@ -289,6 +294,10 @@ added to the RLS engine and no module needed the comparison of F4. The RLS
 unit test passed with 64 publications a seed, 164 cycles an update and at
 least 27 idle cycles before each sample (F1). The outline of the first
 layout holds 10,220.6 um² of standard cells at scan area at 61.75% (F3). The
-``m_axis`` outputs meet the SoC's output delay with +79.9 ps at SS, but the
-clock check finds 245.4 ps of insertion at the output registers against the
-200 ps budget of F2, which stays open.
+``m_axis`` outputs meet the SoC's output delay with +79.9 ps at SS. The clock
+check found 245.4 ps of insertion at the output registers, at the late edge,
+against the 200 ps budget of F2. That budget counted the insertion against the
+output delay, which the ports' convention does not, so it was withdrawn for a
+wrong premise and not for a miss of the layout. Midway between early and late arrival the output registers lie within
+3.3 ps of the register mean, and F2 is closed (run record "veqf: Output
+Register Budget Withdrawn").

@@ -723,6 +723,40 @@ the block's Liberty views (``veq_slow.lib``, ``veq_typical.lib``,
 ``veq_fast.lib``), whose pin capacitances at SS are 0.7 to 1.2 fF on the
 inputs.
 
+The output registers of ``m_axis_tdata`` and ``m_axis_tvalid`` stand beside
+their pins. Those of ``m_axis_tuser`` lie farther in, because the point index
+comes from the slicer of each lane and the context and frame start from the
+beat control, whose registers stay beside the rest of their units. The table
+gives their distance from the pins and the slack that each level leaves
+beyond the 330 ps output delay at SS, on the layouts of release 1.3 with the
+sign-off's slack check (Specification, section 15.2). The least is on a
+context bit in every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 21 21
+
+   * - level
+     - point index from the pins (um)
+     - context and frame start from the pins (um)
+     - worst ``m_axis_tuser`` slack (ps)
+     - worst other ``m_axis`` slack (ps)
+   * - ``veq``, ``veq-r2``
+     - 60.6 to 73.8
+     - 69.1 to 72.8
+     - +171.6
+     - +238.0
+   * - ``veq1``
+     - 4.6 to 7.1
+     - 55.1 to 58.6
+     - +174.8
+     - +243.3
+   * - ``veqf``
+     - 27.5 to 54.3
+     - 25.4 to 28.2
+     - +79.9
+     - +187.1
+
 SRAM Timing Models
 ==================
 
@@ -1111,12 +1145,13 @@ rest from sign-off veqf-1.
      - +24.0
      - +16.9
 
-The output registers of ``m_axis_*`` see ``clk`` at 242.7 ps on average and
-245.4 ps at the latest at SS, over the 200 ps that the specification budgets
-for them (section 15.2). The port delays count from the register mean, so
-the ``m_axis_*`` outputs still meet the SoC's 330 ps output delay with
-+79.9 ps at SS. A SoC that does not balance its clock to the block's mean
-arrival must allow for that insertion. The static drop of the worst rail is
+The output registers of ``m_axis_*`` see ``clk`` between 3.1 ps before and
+3.3 ps after the register mean at SS, midway between early and late arrival
+(245.4 ps at the latest at the late edge). The port delays count from the
+register mean, and the ``m_axis_*`` outputs meet the SoC's 330 ps output
+delay with +79.9 ps at SS. The insertion delay is therefore no budget of the
+block (Specification, section 15.2), but a SoC that does not deliver ``clk``
+early by the register mean must allow for it. The static drop of the worst rail is
 1.39% (9.7 mV). Scan has 15 chains of 595 or 596 flops on ``clk`` and one of
 101 on ``hclk``.
 

@@ -1153,9 +1153,87 @@ staged and active coefficient registers form two strips along the band's north
 and south edges under the tap arrays, terms 0 to 3 in the north strip and
 terms 4 to 7 in the south strip, with the kernel memory between the strips.
 Each active bit reaches the near tap array within one lane band and the far
-one across the middle band. The RLS engine fills the band from the kernel
-memory to the east edge, about three quarters of its length, with its MAC
-between the two bank pairs.
+one across the middle band. The RLS engine has no region of its own and is
+placed where its connections pull it, as described below.
+
+The RLS multiply-accumulate (MAC) shares nets only with the rest of the RLS
+engine, most of them with the operand files. No net joins it to a matrix bank,
+the kernel store, the coefficient registers or a lane, because matrix words
+reach it through the read registers of the matrix access and lane samples
+through the engine's sample registers. Its 13,009 inner nets are seven times
+the 1,768 it shares with other units, and its cells come to 1,567 um² as
+synthesized, twice the 737 um² of the gap between the bank pairs (21.93 x
+33.6 um in the routed layout). The placer therefore keeps the MAC as one block
+beside the operand files, on whichever side has room, and nothing draws it
+into the gap.
+
+The counts and places below come from ``make mac-nets``, which counts the nets
+in the synthesized netlist ``build/synth/veq.v`` and takes the medians from the
+routed DEF of release 1.0. A net counts for a unit when it has a driver or a
+load in the MAC and one in the unit. Flat synthesis keeps the unit's name on
+registers, clock gates and SRAMs only, so each other cell counts with the unit
+whose registers it feeds, or else with the one whose registers feed it. All
+but the 116 accumulator nets, which leave for the rounding stage, run into the
+MAC. The medians are those of the centres of each unit's registers, clock
+gates and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - nets with the MAC
+     - median x (um)
+     - median y (um)
+   * - RLS multiply-accumulate, 914 registers
+     -
+     - 141.9
+     - 33.9
+   * - RLS operand files and rounding
+     - 1,464
+     - 93.9
+     - 28.2
+   * - RLS sample registers (φ and d)
+     - 192
+     - 65.8
+     - 24.4
+   * - matrix access
+     - 80
+     - 86.5
+     - 51.2
+   * - RLS control and publication
+     - 40
+     - 83.1
+     - 81.9
+   * - RLS reciprocal
+     - 34
+     - 81.7
+     - 5.3
+   * - RLS sequencer
+     - 16
+     - 73.7
+     - 31.2
+   * - matrix banks
+     - 0
+     - 83.7
+     - 57.8
+   * - kernel store
+     - 0
+     - 83.0
+     - 85.2
+   * - coefficient registers
+     - 0
+     - 50.4
+     - 66.4
+   * - window (φ at S10)
+     - 0
+     - 24.2
+     - 59.0
+
+In the routed layout of release 1.0 the MAC lies in the south-east, east of
+the operand files and south-east of the eastern bank pair, next to lane 1's
+centroid tables. Fences that tried to bring it between the bank pairs in
+``veq1`` cost timing (section 14.7).
 
 Macros
 ------
@@ -1179,7 +1257,7 @@ extend that far into the middle band in their columns.
 A column holding a table of each lane and a matrix bank would need 117.6 um
 of macros plus three 4.0 um gaps, which is 125.6 um against a core height of
 120.69 um. The four matrix banks therefore stand west of the table columns,
-centered on the middle band, in two facing pairs with the MAC between them.
+centered on the middle band, in two facing pairs 28 um apart.
 In each pair the western bank is FN and the eastern one N, and their shared
 channel is 8.1 um wide. It holds the about 290 address, data and read-capture
 flops of the pair (about 110 um²) at about 40% density. The kernel memory is
@@ -1246,8 +1324,8 @@ derives them from the outline by the same rules.
 
 East of the eastern tables a strip 2.7 um wide along the east core edge holds
 the output registers. Their routes to the tables and the slicers pass over the
-SRAMs on M5 to M7. The 28 um between the bank pairs holds the complex MAC,
-about 7,000 cells or 900 um², at about 70% density.
+SRAMs on M5 to M7. The RLS multiply-accumulate is not placed between the
+bank pairs (section 9.2).
 
 Pins
 ----
@@ -2260,7 +2338,8 @@ height, and the lane band keeps 38%.
      - 40.33 to 102.60
      - 62.27
      - enable distribution, kernel fetch, coefficient strip and kernel
-       memory, RLS engine with the four matrix banks, output register strip
+       memory, the four matrix banks, output register strip, with the RLS
+       engine placed by its connections
 
 The enable distribution starts from S0 at the west end of the boundary between
 the bands. The staged and active coefficient registers form a strip along the
@@ -2268,8 +2347,78 @@ south edge of the shared band, 5.40 um high, directly above the tap array, so
 that the active coefficients reach the tap array over short vertical routes.
 The kernel memory stands just north of the strip, between the kernel fetch in
 the west third of the band and the RLS engine, with its pins facing the fetch.
-The RLS engine fills the east two thirds of the shared band. The AHB slave and
-the crossing lie near the north edge under their pins.
+The RLS engine is placed where its connections pull it, as in section 9.2.
+The AHB slave and the crossing lie near the north edge under their pins.
+
+The nets of the RLS multiply-accumulate (MAC) in the synthesized netlist
+``build/veq1/synth/veq1.v`` and the medians in the routed DEF of release 1.2,
+both from ``make mac-nets`` and counted as in section 9.2, are listed below.
+The MAC has 12,782 inner nets and 1,776 nets with other units, and its cells
+come to 1,561 um² as synthesized, against the 737 um² of the gap between the
+bank pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - nets with the MAC
+     - median x (um)
+     - median y (um)
+   * - RLS multiply-accumulate, 914 registers
+     -
+     - 17.4
+     - 58.9
+   * - RLS operand files and rounding
+     - 1,458
+     - 45.2
+     - 63.0
+   * - RLS sample registers (φ and d)
+     - 194
+     - 48.6
+     - 24.4
+   * - matrix access
+     - 85
+     - 73.5
+     - 74.1
+   * - RLS control and publication
+     - 39
+     - 92.6
+     - 68.2
+   * - RLS reciprocal
+     - 30
+     - 35.3
+     - 92.2
+   * - RLS sequencer
+     - 21
+     - 55.7
+     - 99.5
+   * - matrix banks
+     - 0
+     - 97.5
+     - 70.8
+   * - kernel store
+     - 2
+     - 96.1
+     - 72.2
+   * - coefficient registers
+     - 0
+     - 82.9
+     - 42.3
+   * - window (φ at S10)
+     - 0
+     - 75.9
+     - 20.1
+
+As in ``veq``, no net joins the MAC to a bank, and it lies beside the operand
+files, here on their west side at the west edge of the shared band, west of
+the kernel memory. Four floorplan trials tried to bring it between the
+bank pairs, and none did (run record "veq1: Synthesis, Floorplan and First
+Layouts", section Floorplan Trials). With the bank pairs moved to 6.48 um from
+the west, the MAC stayed at the west edge beside the western pair. With its
+registers fenced between the pairs, the placer left them west of the fence and
+moved the lane band. The three trials with fences cost timing, and two of them
+stopped at global route with negative setup slack.
 
 Macros
 ------
@@ -2335,9 +2484,8 @@ of 16.20 um. The pairs are centred on the shared band, whose centre lies at
 y = 71.46 um, and the y of 54.66 um that this gives is rounded down to the
 2.16 um step, so the banks span y = 54.0 to 87.6 um. The eastern pair leaves
 at least 10.80 um free along the east core edge for the output register strip,
-and the MAC stands between the pairs in a gap of at least 21.60 um. After the
-origins are rounded to their step, the strip is 11.03 um and the gap
-21.93 um wide.
+and the pairs stand at least 21.60 um apart. After the origins are rounded to
+their step, the strip is 11.03 um and the gap between the pairs 21.93 um wide.
 
 The kernel memory has its east edge at one third of the core width
 (x = 52.25 um) and its origin 5.40 um above the band boundary. Rounded to the
@@ -2546,18 +2694,83 @@ has 3.0 ns, as for ``veq``.
      - 0 and 1.1 ns
      - 0 and 1.2 ns
 
-The output stream has the least room. Counted from the clock pin, the output
-registers leave about 260 ps for the clock insertion delay, the port buffer
-and the wire together. This is 666.6 - 330 - 22 ps, less the 5% derate and
-about 40 ps of clock-to-output. The insertion delay at the output register
-strip is therefore budgeted at about 200 ps at SS, and the output registers
-are placed within a few microns of their pins.
+The output stream has the least room. The constraints count the port delays
+from the mean clock arrival at the registers, as for ``veq`` (section 12.2),
+and the SoC delivers ``clk`` early by the block's insertion delay, which the
+Liberty views carry (Rangeley-VEQ Integration Guide, section 5.2). An output
+path therefore has 666.6 - 330 - 22 ps, about 315 ps, less the derates from
+the register mean for the clock-to-output, the port buffer and the wire. An
+output register that sees the clock after the mean loses the difference. The
+insertion delay itself is a figure for the SoC and not a budget of the block.
 
-The constraints count the port delays from the mean clock arrival at the
-registers, as for ``veq`` (section 12.2). The sign-off's port timing of
-``m_axis_*`` therefore covers the clock-to-output, the port buffer and the
-wire, and the clock check holds the insertion delay at the output registers to
-its budget.
+The first plan counted the insertion delay against the output delay instead.
+From the clock pin it left about 260 ps for the insertion, the port buffer
+and the wire, and it budgeted about 200 ps of insertion at the output
+registers at SS. The first layout has 245.4 ps there at the late edge, so the
+case failed as it was stated. It does not fail under the ports' convention,
+because midway between early and late arrival the output registers lie 3.1 ps
+ahead of the register mean of 224.0 ps to 3.3 ps behind it, and the
+``m_axis_*`` outputs meet the 330 ps output delay with +79.9 ps at SS
+(sign-off veqf-1). The budget was therefore withdrawn (run record "veqf:
+Output Register Budget Withdrawn").
+
+The output timing is covered by the sign-off's port timing of ``m_axis_*`` at
+SS in every sign-off run, and by the sign-off's bound on the registers at
+ports, which must lie within 5% of the period (33.3 ps) of the mean at every
+corner. The clock check (``make check-clocks-veqf``) holds the same bound,
+requires a ``clk`` register behind every ``m_axis`` port, and reports the
+insertion delay at the output registers as a figure.
+
+The output registers of ``m_axis_tdata`` and ``m_axis_tvalid`` stand beside
+their pins. Those of ``m_axis_tuser`` lie farther in, because the point index
+comes from the slicer of each lane and the context and frame start from the
+beat control, and the placer keeps these registers beside the rest of their
+units. The table gives the distance from register to pin, centre to centre
+along both axes, and the worst output setup slack at SS for each level. The
+figures come from the layouts built for release 1.3 and the sign-off's slack
+check on them (run record "veqf: Output Register Budget Withdrawn").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 17 16 20 18
+
+   * - level
+     - point index (um)
+     - context and frame start (um)
+     - ``m_axis_tdata`` (um)
+     - worst ``m_axis_tuser`` slack (ps)
+     - worst other ``m_axis`` slack (ps)
+   * - ``veq``
+     - 60.6 to 73.8
+     - 69.1 to 72.8
+     - 2.9 to 21.6
+     - +171.8, bit 14
+     - +238.0
+   * - ``veq-r2``
+     - 60.6 to 73.8
+     - 69.1 to 72.8
+     - 2.9 to 21.6
+     - +171.6, bit 14
+     - +238.1
+   * - ``veq1``
+     - 4.6 to 7.1
+     - 55.1 to 58.6
+     - 5.1 to 17.4
+     - +174.8, bit 7
+     - +243.3
+   * - ``veqf``
+     - 27.5 to 54.3
+     - 25.4 to 28.2
+     - 3.0 to 6.4
+     - +79.9, bit 12
+     - +187.1
+
+In every level the worst output path starts at a context register and passes
+four buffers or inverters on its way to the pin. It has 66 to 69 ps less slack
+than the worst ``m_axis_tdata`` path in ``veq``, ``veq-r2`` and ``veq1``, and
+107 ps less in ``veqf``, where every ``m_axis_tuser`` register lies 25 to
+54 um from its pin. Every ``m_axis`` port meets the output delay, so the
+layout is left as it is.
 
 Stage budget
 ------------
@@ -2749,7 +2962,73 @@ Floorplan
 
 The floorplan keeps the bands, the macro rules and the pin edges and order
 of ``veq`` (sections 9.2 to 9.4), so that the SoC's routes to either grade are
-the same. The RLS MAC stands between the two bank pairs.
+the same. As in ``veq``, the RLS engine is placed where its connections pull
+it.
+
+The nets of the RLS multiply-accumulate (MAC) in the synthesized netlist
+``build/veqf/synth/veqf.v`` and the medians in the routed DEF of release 1.3,
+both from ``make mac-nets`` and counted as in section 9.2, are listed below.
+The MAC has 12,970 inner nets and 1,770 nets with other units, and its cells
+come to 1,578 um² as synthesized, against the 737 um² of the gap between the
+bank pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - nets with the MAC
+     - median x (um)
+     - median y (um)
+   * - RLS multiply-accumulate, 914 registers
+     -
+     - 29.6
+     - 19.8
+   * - RLS operand files and rounding
+     - 1,463
+     - 76.7
+     - 34.2
+   * - RLS sample registers (φ and d)
+     - 192
+     - 38.7
+     - 62.8
+   * - matrix access
+     - 83
+     - 78.5
+     - 51.7
+   * - RLS control and publication
+     - 39
+     - 101.0
+     - 41.7
+   * - RLS reciprocal
+     - 40
+     - 11.5
+     - 54.4
+   * - RLS sequencer
+     - 18
+     - 109.5
+     - 29.8
+   * - matrix banks
+     - 0
+     - 85.4
+     - 60.0
+   * - kernel store
+     - 0
+     - 104.5
+     - 55.1
+   * - coefficient registers
+     - 0
+     - 78.5
+     - 79.0
+   * - window (φ at S10)
+     - 0
+     - 67.3
+     - 97.1
+
+As in ``veq``, no net joins the MAC to a bank, and it lies beside the operand
+files, here on their south-west side in the south-west of the die, south-west
+of the western bank pair. The fences tried in ``veq1`` cost timing
+(section 14.7), so none was tried for ``veqf``.
 
 The M7 reservation (section 9.5), the signal layers M2 to M7, the power grid
 and its M9 straps as power pins (section 9.6) are those of ``veq``. The power
