@@ -1,0 +1,702 @@
+.. ---------------------------------------------------------------------------
+.. datasheet.rst : figures, releases and hand-off of each veq level
+.. ---------------------------------------------------------------------------
+
+======================
+Rangeley-VEQ Datasheet
+======================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Rangeley-VEQ is a two-lane nonlinear equalizer for APSK symbols up to
+64APSK, laid out as one flat ASAP7 macro with nine SRAMs and a 1.35 GHz core
+clock. The function, ports and registers are given in the Rangeley-VEQ
+Specification and the Rangeley-VEQ Interface, and the notes for placing the
+macro in the SoC in the Rangeley-VEQ Integration Guide. The design is built
+at the four levels listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 10 44
+
+   * - level
+     - top
+     - revision
+     - release
+     - layout
+   * - ``veq``
+     - ``rtl/veq.sv``, two lanes
+     - 1
+     - 1.0
+     - the base layout at 740.7 ps
+   * - ``veq-r2``
+     - ``rtl/veq.sv`` of the patched copy in ``build/r2/src``
+     - 2
+     - 1.1
+     - functional ECO on the routed database of release 1.0
+   * - ``veq1``
+     - ``veq1/rtl/veq1.sv``, one lane
+     - 2
+     - 1.2
+     - macro of its own with seven SRAMs, at 740.7 ps
+   * - ``veqf``
+     - ``veqf/rtl/veqf.sv``, two lanes
+     - 2
+     - 1.3
+     - new base with the pins of ``veq``, at 666.6 ps
+
+Revision 2 adds two sticky flags to STATUS, OSAT0 and OSAT1, which tell
+software that the tap array of lane 0 or 1 saturated the equalized output of
+a beat, and ID reads 0x56455102. Ports, pins, latency, the output stream and
+every other register are those of revision 1. Revision 2 was made as a
+functional ECO on the routed database of release 1.0. The RTL, constraints
+and flow of release 1.0 stay as they are, and the changes are patches in
+``eco/r2`` that the build applies to a copy (run record "ECO r2: Output
+Saturation Flags on the Release 1.0 Layout").
+
+The RTL of release 1.0 is frozen (Specification, section Floorplan,
+Outline). It changed after the freeze only for the reset fixes that failing
+bench cases called for (run record "Sign-off 3: Closing Run from a Clean
+Checkout"). Revision 2 changes it only through the patches of ``eco/r2``.
+
+Releases
+========
+
+Every release was built from a clean checkout of its tagged commit, which
+ran ``make signoff`` and then the release run of the new level. The verdicts
+are listed below, each with its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 44 18 14
+
+   * - release
+     - commit, tag
+     - ``make signoff``
+     - release run
+     - run record
+   * - 1.0
+     - ``351c5bc``, ``v1.0``
+     - ``veq`` PASS, 29 passed
+     - ``veq`` PASS, 29 passed
+     - Release 1.0
+   * - 1.1
+     - ``f006d73``, ``v1.1``
+     - ``veq`` PASS, 29 passed, and ``veq-r2`` PASS, 30 passed
+     - ``veq-r2`` PASS, 30 passed
+     - Release 1.1
+   * - 1.2
+     - ``e454c1d``, ``v1.2``
+     - ``veq`` PASS, 29 passed, ``veq-r2`` PASS, 30 passed, and ``veq1``
+       PASS, 29 passed, with every own check passing
+     - ``veq1`` PASS, 29 passed
+     - Release 1.2
+   * - 1.3
+     - ``d47f489``, ``v1.3``
+     - ``veq`` PASS, 29 passed, ``veq-r2`` PASS, 30 passed, ``veq1`` OPEN,
+       28 passed with ``rtl`` open, and ``veqf`` PASS, 29 passed, with the
+       clock check of ``veqf`` failing
+     - ``veqf`` PASS, 29 passed, ``release = true``
+     - Release 1.3
+
+The release runs of releases 1.2 and 1.3 rebuilt the routed DEFs of the
+earlier levels byte-identical, which their records check by SHA-256. The
+release 1.0 layout was already seen to build unchanged at release 1.1. The routed DEF of the record run of
+release 1.1 has the same SHA-256 as the one built in the working tree, and
+sign-off r2 judged release 1.0 with the same figures as sign-off 3.
+
+Release 1.1 has a record run of its own, sign-off r2, which built the layout
+of release 1.0 and the ECO layout from a clean checkout of commit
+``740eb68`` with ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``. It ended
+in ``SIGNOFF PASS veq: 28 passed`` and ``SIGNOFF PASS veq-r2: 29 passed``,
+and every own check passed on both layouts. A first release run on commit
+``9a0d400`` gave the same lines as the tagged one, but the test command
+failed there on the model's replay of the new vector commands, which commit
+``49e4b4b`` mended. At release 1.1 ``signoff/pending`` was empty.
+
+``make signoff`` takes about two hours on a clean checkout at eight threads,
+because it runs every configuration with its own checks, one whole sign-off
+at a time. In the run of release 1.3 it took 122 minutes, with the four
+layouts built first in 3 minutes.
+
+veq, Releases 1.0 and 1.1
+=========================
+
+Build
+-----
+
+``make`` builds the release 1.0 layout first and then the ECO
+(``make eco-r2``). The patches of ``eco/r2`` are applied to a copy of the
+sources in ``build/r2/src``, the patched RTL is synthesized by the same
+script, and the ECO stage changes the routed release 1.0 database with every
+start cell locked. The targets of ``veq`` against the measured results of
+release 1.1, with the run behind each figure, are given once, in the
+Rangeley-VEQ README, section Targets.
+
+Power at the workload
+---------------------
+
+The power check of sign-off r2 ran the bench's ``workload`` case on the
+ECO's routed netlist at TT, with the extracted parasitics and the 740.7 ps
+clock period. Its 95.75 mW splits as listed below. Release 1.0 gave
+95.73 mW in sign-off 3, with 28.5 mW of standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - part
+     - mW
+     - rests on
+   * - standard cells, clock network
+     - 7.4
+     - the kit's TT Liberty and the workload's activity
+   * - standard cells, sequential
+     - 13.0
+     - the same
+   * - standard cells, combinational
+     - 8.1
+     - the same
+   * - SRAMs, their own views
+     - 48.4
+     - the SRAMs' typical-only Liberty views and the workload's activity
+       (3.76 mW for each centroid table and for the kernel memory, 7.39 mW
+       for each matrix bank)
+   * - SRAMs, added
+     - 18.8
+     - the specification's SRAM powers (2.0 mW for each centroid table,
+       2.5 mW for each matrix bank, 0.8 mW for the kernel memory), which
+       ``[power.macro_mw]`` in ``signoff/veq.limits.toml`` adds to each
+       instance
+   * - total
+     - 95.75
+     - 28.6 mW of standard cells and 67.2 mW of SRAMs
+
+The specification gives its SRAM powers as each memory's whole power for the
+drop analysis (section Floorplan, Power grid), and the sign-off setting adds
+them to the power that the views already carry. The IR analysis therefore
+counts the SRAMs twice, and its 1.24% is conservative. Glitch power is not
+counted, because the activity comes from a simulation without cell delays.
+
+Hand-off views
+--------------
+
+``make views`` puts the hand-off set of release 1.0 in ``build/views/`` and
+that of the ECO database in ``build/r2/views/``, with the files listed
+below. The manifest of release 1.1 names the ``veq-r2`` sign-off run. The
+abstract built from the ECO database is byte-identical to that of release
+1.0, which the abstract check also holds against the ECO GDS. The
+Integration Guide covers both sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - file
+     - release 1.0, ``build/views/``
+     - release 1.1, ``build/r2/views/``
+   * - ``veq.lef``
+     - abstract with the reserved M7 tracks open and the supply pins on M9
+     - abstract, identical to release 1.0's
+   * - ``veq.gds``
+     - layout with fill, as the sign-off run read it
+     - ECO layout with fill, as the sign-off run read it
+   * - ``veq.v``, ``veq_physical.v``
+     - routed netlist without taps and fill, and with them
+     - ECO netlist without taps and fill, and with them
+   * - ``veq_func.sdc``, ``veq_shift.sdc``
+     - constraints of the functional and scan shift modes
+     - the same constraints, unchanged
+   * - ``veq_slow.lib``, ``veq_typical.lib``, ``veq_fast.lib``
+     - timing models of SS, TT and FF (run record "Timing Models Against
+       Flat Timing")
+     - timing models of SS, TT and FF of the ECO layout
+   * - ``veq_slow.spef``, ``veq_typical.spef``, ``veq_fast.spef``
+     - parasitics per corner, from one set of RC rules
+     - the same, of the ECO layout
+   * - ``manifest.txt``
+     - commit, sign-off run and each file's checksum, written by
+       ``scripts/manifest.py``
+     - the same, naming the ``veq-r2`` sign-off run
+
+One-Lane Derivative veq1, Release 1.2
+=====================================
+
+Design
+------
+
+``veq1`` is the top ``veq1/rtl/veq1.sv``, one instance of ``veq`` at
+``LANES = 1``, over the revision 2 copy of the sources that the ECO build
+makes (``make r2-sources``). It serves the SoC variant that needs one symbol
+per cycle on each carrier and has no other change of function. Its outline
+was fixed from its first synthesis at 62% starting utilization with the
+flops at their scan area, and it has its own floorplan, layout, sign-off
+configuration (``signoff/veq1.toml``), own checks and views (Specification,
+section One-Lane Derivative veq1, and run record "veq1: Synthesis, Floorplan
+and First Layouts"). The stage scripts are those of ``veq``, taking the level
+from ``FLOW_LEVEL``, with the settings of ``flow/settings_veq1.tcl`` and the
+bands, macros and pins of ``flow/floorplan_veq1.tcl``.
+
+Layout
+------
+
+The routed layout of ``veq1`` is shown below, drawn by ``flow/picture.tcl``
+from ``build/veq1/flow/final.def`` of sign-off veq1-2 and scaled to 1,000
+pixels wide. ``runs/placement-veq1.png`` is the placed design.
+
+.. image:: ../runs/layout-veq1.png
+   :alt: Routed layout of veq1
+   :width: 100%
+
+The lane band runs west to east along the south edge with the two centroid
+tables as a facing pair at its east end. The kernel memory stands just above
+the coefficient strip, and the four matrix banks form two facing pairs across
+the shared band. The slicer and the output registers lie along the east edge.
+The RLS multiply-accumulate lies at the west edge of the shared band, and
+the RLS engine in the west and middle of that band, with the configuration
+registers at its east end. Four floorplan trials that aimed to place the
+multiply-accumulate between the bank pairs did not move it without a cost in
+timing.
+
+Targets and results
+-------------------
+
+The table gives each target against the measured figure of ``veq1``, from
+sign-off veq1-2 (whole sign-off with ``--record`` on the layout of commit
+``895fed6``, configuration of commit ``717ac7e``) and the own checks on the
+same layout. The release run of commit ``e454c1d`` gave the same figures on a
+byte-identical DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 34 22
+
+   * - target
+     - required
+     - measured, ``veq1``
+     - run
+   * - core clock, setup at SS, both modes
+     - 740.7 ps, slack >= 0
+     - +26.2 ps func, +6,694 ps shift
+     - sign-off veq1-2
+   * - hold, both modes
+     - slack >= 0 at SS, TT, FF
+     - +16.9 ps at FF, +23.9 at TT, +27.5 at SS
+     - sign-off veq1-2
+   * - throughput
+     - 1 symbol per cycle
+     - 1.0
+     - sign-off veq1-2, bench ``workload``
+   * - kernel update interval
+     - <= 192 cycles
+     - 192
+     - sign-off veq1-2, bench ``workload``
+   * - latency, port to port
+     - <= 20 enabled cycles
+     - 20 in every run
+     - sign-off veq1-2, all bench runs
+   * - ID and revision 2 flags
+     - ID 0x56455102, OSAT0 on lane 0, OSAT1 reads 0
+     - met in every run
+     - sign-off veq1-2, bench
+   * - size
+     - ceiling 96,400 cells
+     - 48,049 synthesized, 57,007 placed with taps and buffers
+     - sign-off veq1-2
+   * - outline
+     - die at most 16,500 um2, 3:2
+     - 154.602 x 104.760 um, 16,196 um2; core 150.282 x 100.440 um (1.496)
+     - sign-off veq1-2, floorplan check
+   * - starting utilization
+     - 62% +/- 1%
+     - 61.99%
+     - floorplan check
+   * - pins
+     - stream in west, out east, AHB and clocks north, scan south
+     - met, least spacing 0.480 um
+     - floorplan check
+   * - signal layers, M7 reservation
+     - M2 to M7, one M7 track in three free
+     - M2 to M7, 806 tracks open in the abstract
+     - floorplan check, abstract check
+   * - SLVT share
+     - <= 35% of cells
+     - 28.2% routed (22.0% placed)
+     - floorplan check
+   * - scan
+     - 16 balanced chains
+     - 15 x 489-490 (``clk``), 1 x 101 (``hclk``), 7,446 flops
+     - scan shift simulation
+   * - clock gating
+     - gated datapath clocks
+     - the RTL's clock gates, kept in the layout and proved as enables
+     - sign-off veq1-2, equiv and rtl
+   * - clock tree skew
+     - <= 30 ps with the SRAM clock pins
+     - ``clk`` 23.3 / 20.3 / 18.6 ps at SS / TT / FF
+     - clock check
+   * - static IR drop
+     - <= 3% per rail
+     - 1.29% (9.0 mV)
+     - sign-off veq1-2
+   * - power at the workload
+     - reported
+     - 78.0 mW at TT, 55.7 mW of it in the SRAMs (views and the
+       specification's powers, counted twice as for ``veq``)
+     - sign-off veq1-2
+   * - function
+     - coverage 90%, mutants 26/30 and 14/20
+     - 99.8% lines, 99.5% branches; mutants 30/30 and 18/20
+     - sign-off veq1-2
+
+Matrix bank 1's clock pin arrives 18.3 ps after the ``clk`` register mean at
+SS, within the 30 ps skew bound. The timing models' hold figure at
+``htrans[1]`` differs from flat timing by 13.4 ps at SS, on the side of
+release 1.0's 5.2 ps, and was not traced (run record "Timing Models Against
+Flat Timing", section One-Lane Derivative veq1).
+
+Sign-off
+--------
+
+Release 1.2 signed off ``veq1`` with every register of its lane 0 slicer
+listed under ``[[retimed]]``, for differences in the RTL comparison whose
+cause was then not known. The cause is in the sign-off command's rtl check,
+which reads two slicer registers as constants after placement (run record
+"veq1: Slicer Differences in the RTL Comparison"). The exception was removed,
+and ``signoff/pending`` holds the row ``veq1:rtl:random`` with a ``tool:``
+reason. The whole sign-off of ``veq1`` now ends in
+``SIGNOFF OPEN veq1: 28 passed; open: rtl``, so ``veq1`` is not signed off
+since its configuration changed after release 1.2. Its layout is unchanged.
+
+The random runs of the rtl check find 12 differences in ``x_s15`` of the lane
+0 slicer, because after placement the check reads ``x_s14[0]`` and
+``yv_s14[0]``, which have no reset and only load 0, as constants while the
+netlist keeps them as registers. The equivalence proof of the routed netlist
+with the RTL's power-up state free stands in (``make equiv-veq1``, in CI).
+On a planted slicer fault (``make equiv-veq1-slicer-bad``) it ends undecided,
+which fails it.
+
+Hand-off views
+--------------
+
+``make views`` puts the hand-off set of ``veq1`` in ``build/veq1/views/``.
+The files, the macro name and the notes that differ from ``veq`` are given in
+the Integration Guide, section One-Lane Derivative veq1, including that
+software takes the lane count from the SoC's description, since both blocks
+read ID 0x56455102. The timing models of ``veq1`` were compared with flat
+timing in the run record "Timing Models Against Flat Timing".
+
+Fast Grade veqf, Release 1.3
+============================
+
+Design
+------
+
+``veqf`` is the top ``veqf/rtl/veqf.sv``, one instance of ``veq`` at
+``LANES = 2``, for the SoC variant whose carriers run at 3.0 Gbaud. Its core
+clock runs at 1.5 GHz. It is built over a copy of the revision 2 sources to
+which the patches of ``veqf/`` would apply (``make veqf-sources``). There
+are none, because the first layout at 666.6 ps left no endpoint with a
+shortfall (Specification, section Fast Grade veqf, and run record "Layout of
+the Fast Grade veqf"), so ``veqf`` has no speed patch. It has its own
+constraints (``constraints/func_veqf.sdc``, ``clk`` at 666.6 ps), synthesis,
+outline, layout, sign-off configuration (``signoff/veqf.toml``), own checks
+and views. The stage scripts are those of ``veq`` with the settings of
+``flow/settings_veqf.tcl`` and the bands, macros and pins of ``veq``
+(``flow/floorplan_veqf.tcl``). One stage of its own after routing
+(``flow/vt_cap.tcl``) returns SLVT cells with slack to LVT, since the repairs
+after the clock tree had taken the share to 42%.
+
+Layout
+------
+
+The routed layout of ``veqf`` is shown below, drawn by ``flow/picture.tcl``
+from ``build/veqf/flow/final.def`` of sign-off veqf-1 and scaled to 1,000
+pixels wide. ``runs/placement-veqf.png`` is the placed design.
+
+.. image:: ../runs/layout-veqf.png
+   :alt: Routed layout of veqf
+   :width: 100%
+
+Bands, macros and pins are those of ``veq`` on an outline 1.6 um wider and
+2.2 um taller.
+
+Targets and results
+-------------------
+
+The table gives each target against the measured figure of ``veqf``, from
+sign-off veqf-1 (whole sign-off with ``--record`` on the layout of commit
+``ae62b77``, configuration of commit ``215d8a2``) and the own checks on the
+same layout. The release run of release 1.3 repeated these figures exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 34 22
+
+   * - target
+     - required
+     - measured, ``veqf``
+     - run
+   * - core clock, setup at SS, both modes
+     - 666.6 ps, slack >= 0
+     - +18.5 ps func, +6,653 ps shift
+     - sign-off veqf-1
+   * - hold, both modes
+     - slack >= 0 at SS, TT, FF
+     - +16.9 ps at FF, +24.0 at TT, +23.0 at SS
+     - sign-off veqf-1
+   * - throughput
+     - 2 symbols per cycle
+     - 2.0
+     - sign-off veqf-1, bench ``workload``
+   * - kernel update interval
+     - <= 192 cycles
+     - 192
+     - sign-off veqf-1, bench ``workload``
+   * - latency, port to port
+     - <= 20 enabled cycles
+     - 20 in every run
+     - sign-off veqf-1, all bench runs
+   * - function of revision 2
+     - the locked bench unchanged, ID 0x56455102
+     - every run passes
+     - sign-off veqf-1, bench
+   * - RLS engine idle at every sample
+     - update within the period, 50 publications
+     - 192 publications, 164 cycles an update, 27 idle
+     - ``make unit-test-veqf``
+   * - size
+     - ceiling 131,000 cells
+     - 68,834 synthesized, 82,985 placed with taps and buffers
+     - sign-off veqf-1
+   * - outline
+     - die at most 22,600 um2, 3:2
+     - 180.900 x 122.040 um, 22,077 um2; core 176.580 x 117.720 um (1.500)
+     - sign-off veqf-1, floorplan check
+   * - standard cells at scan area
+     - about 10,580 um2 fit
+     - 10,220.6 um2
+     - floorplan log
+   * - starting utilization
+     - 62% +/- 1%
+     - 61.75%
+     - floorplan check
+   * - pins
+     - edges and order of ``veq``
+     - met, least spacing 0.480 um
+     - floorplan check
+   * - signal layers, M7 reservation
+     - M2 to M7, one M7 track in three free
+     - M2 to M7, 943 tracks open in the abstract
+     - floorplan check, abstract check
+   * - SLVT share
+     - <= 35% of cells
+     - 32.0% routed (31.2% placed)
+     - floorplan check
+   * - scan
+     - 16 balanced chains at 100 MHz
+     - 15 x 595-596 (``clk``), 1 x 101 (``hclk``), 9,032 flops
+     - scan shift simulation
+   * - clock tree skew
+     - <= 30 ps with the SRAM clock pins
+     - ``clk`` 16.4 / 12.2 / 13.6 ps at SS / TT / FF
+     - clock check
+   * - insertion at the output registers
+     - reported (the budget of about 200 ps at SS is withdrawn)
+     - 245.4 ps latest at SS, mean 242.7 over 65 registers
+     - clock check
+   * - output registers near their pins
+     - a few microns
+     - ``m_axis_tdata`` 3.0 to 6.4 um; ``m_axis_tuser`` 25 to 54 um
+     - clock check
+   * - static IR drop
+     - <= 3% per rail
+     - 1.39% (9.7 mV)
+     - sign-off veqf-1
+   * - power at the workload
+     - reported
+     - 103.8 mW at TT (SRAMs counted twice as for ``veq``)
+     - sign-off veqf-1
+   * - function
+     - coverage 90%, mutants 85% and 70%
+     - 99.8% lines, 99.5% branches; mutants 28/30 and 18/20
+     - sign-off veqf-1
+   * - place of the RLS multiply-accumulate
+     - reported
+     - south-west of the die, not between the bank pairs
+     - ``scripts/unit_places.py``
+
+The port timing of the ``m_axis`` outputs passes with +79.9 ps at SS,
+because the port delays count from the mean clock arrival at the registers
+and not from the clock pin. The output-register insertion budget of the
+specification was withdrawn for that reason, and the clock check now prints
+the insertion without a limit.
+
+Sign-off
+--------
+
+Release 1.3 signs off ``veqf``. From a clean checkout of commit
+``d47f489``, tagged ``v1.3``, ``make THREADS=8 signoff`` ended in
+``SIGNOFF PASS veqf: 29 passed`` and failed on the clock check of ``veqf``
+alone, which then held the output registers to the 200 ps budget.
+``signoff run signoff/veqf.toml --release`` ended in
+``SIGNOFF PASS veqf: 29 passed`` with ``release = true`` (run record
+"Release 1.3").
+
+Hand-off views
+--------------
+
+``make views`` puts the hand-off set of ``veqf`` in ``build/veqf/views/``
+(``veqf.lef`` with the macro ``veqf``, ``veqf.gds``, ``veqf.v`` and
+``veqf_physical.v``, ``veqf_func.sdc`` and ``veqf_shift.sdc``, the Liberty
+models and SPEF files of SS, TT and FF, and ``manifest.txt``). The
+Integration Guide, section Fast Grade veqf, gives its integration notes,
+with the same pin edges and order as ``veq``, the macro name, the clock and
+the power pins.
+
+Closed and Open Items
+=====================
+
+Closed
+------
+
+The specification, the interface and the reference model of both revisions,
+the RTL and the self-checking testbench are closed. Revision 2 reaches
+coverage of 99.8% of lines and 99.5% of branches, and mutants 27 of 30 and
+15 of 20 in control logic. Also closed are the constraints of both modes,
+the full flow to GDS and views, and the ECO stage of revision 2 with its
+frozen check against release 1.0. The sign-off items closed on every layout
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - closed by
+   * - timing in both modes
+     - SS, TT and FF
+   * - DRC
+     - the kit's deck, which each run applies to 44 of the die's 216 windows
+   * - layout against netlist
+     - the sign-off's trace of the GDS against the netlist, since the kit
+       has no LVS deck
+   * - equivalence
+     - the synthesized, routed and ECO netlists against their RTL
+   * - clock tree skew
+     - with the SRAM clock pins
+   * - abstract
+     - with the M7 reservation
+   * - timing models
+     - release 1.0 and the ECO database against flat timing, largest port
+       difference 5.2 ps in both, at the hold of ``hsel``
+   * - one lane at release 1.0
+     - the model, bench and synthesis (run record "One Lane: Model, Block
+       Testbench and Synthesis")
+
+Open or not checked
+-------------------
+
+The one open sign-off item is the ``tool:`` row of ``veq1`` in
+``signoff/pending`` (section 4.4). The items listed below are open or not
+checked, and none of them is a sign-off item.
+
+* Seven mutants of the revision 2 draw survive every block bench run, and
+  one more is caught by the AHB unit bench only. The Rangeley-VEQ
+  Verification gives the reason for each, and for mutant 18 a margin case
+  near the 2.0 clock ratio that is not proved.
+* That a set of an OSAT flag wins over a clear in the same cycle is tested
+  by the AHB unit bench only, since the block's ports cannot show it.
+* The rtl check of the sign-off rests 833 of 28,021 compare points of
+  revision 2 (828 of 27,994 of release 1.0) on random cycles rather than a
+  proof.
+* Power and IR drop count each SRAM twice, from its typical-only view and
+  from the specification's power (section 3.2). SRAM paths rest on the
+  typical-only views, and the three SPEF files come from one set of RC
+  rules.
+* The timing models of the ECO database give a ``clk`` minimum period
+  11.0 ps (TT) and 8.5 ps (FF) longer than flat OpenSTA, from
+  state-dependent arcs on the rebuilt STATUS read path, which the two timers
+  take differently (run record "Timing Models Against Flat Timing"). The
+  difference is on the safe side and was not removed.
+* The mutant draw of the ``veqf`` sign-off left survivors 19 and 30, which
+  new tests catch (``tests/unit/slicer_boundary``,
+  ``tests/unit/block_cases``), and 98 and 99, which repeat earlier survivors
+  (Verification, section Fast Grade veqf). The RLS test of ``veqf`` holds a
+  fixed schedule with one delay of d, and its seeds vary the stimulus only.
+* The hold figure of the ``veq1`` timing models at ``htrans[1]`` differs
+  from flat timing by 13.4 ps at SS and was not traced (section 4.3).
+
+Continuous Integration
+======================
+
+``.ci/run`` installs pytest, and the ``patch`` program where it is missing,
+then runs ``make ci``. The steps of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - level
+     - steps of ``make ci``
+   * - ``veq``
+     - the model tests, the unit benches, the bench with mutants and
+       coverage, synthesis, the flow through routing, the floorplan check
+       with its failing case, the early and layout sign-off checks, the
+       equivalence proof of the routed netlist and the abstract check with
+       its failing case
+   * - revision 2
+     - the patched model tests, the patched AHB unit bench with its planted
+       faults, the patched bench with mutants and coverage, the ECO stage
+       (which fails on a router violation or negative slack in the flow's
+       timing), the floorplan and scan-shift checks and the frozen check on
+       the ECO layout, and the equivalence proof of the ECO netlist with the
+       patched RTL
+   * - ``veq1``
+     - the one-lane bench with mutants and coverage, synthesis, the flow
+       through detailed routing, the floorplan check with its failing case,
+       the early check and the equivalence proof of the routed netlist with
+       the RTL
+   * - ``veqf``
+     - the locked bench with mutants and coverage, the RLS, slicer-boundary
+       and block-case tests with their planted faults, synthesis, the flow
+       through detailed routing and the SLVT stage, the floorplan check with
+       its failing case, the early check and the equivalence proof of the
+       routed netlist with the RTL. No module of ``veqf`` is changed, so no
+       module comparison runs.
+
+The ``veq`` and revision 2 steps run in the first lane. Once the revision 2
+copy, the one-lane vectors and the ``veqf`` copy are written, the ``veq1``
+steps run beside them at 6 threads and the ``veqf`` steps in a third lane at
+4 threads (its layout stages at the 8 of their settings). A rehearsal of
+``.ci/run`` with no home folder on a clean clone of commit ``d2d8705``, run
+beside the release run of release 1.3, passed every step in 36 minutes, as
+listed below. On an idle machine the ``veq`` lane took 30 minutes in the
+rehearsal of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - lane
+     - result
+     - time
+   * - ``veq``
+     - ``ci veq: 21 passed``
+     - 36 minutes
+   * - ``veq1``
+     - ``ci veq1: 8 passed``
+     - 9 minutes
+   * - ``veqf``
+     - ``ci veqf: 10 passed``
+     - 18 minutes
+
+The test command leaves to ``make signoff`` the rest of the sign-off of the
+ECO database, of ``veq1`` and of ``veqf``. This covers gate simulation, the
+equivalence and rtl checks of the sign-off command, timing at three corners,
+power, IR drop, DRC, LVS, goals and record, the clock, abstract and
+four-state checks on their layouts, and the views.
