@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/eco_r2.mk
+-include flow/spares_r2s.mk
 -include flow/veq1.mk
 -include flow/veq1_checks.mk
 -include flow/veqf.mk
@@ -109,13 +110,15 @@ signoff: gds views eco-r2
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-r2 || failed=1; \
+	$(MAKE) --no-print-directory signoff-r2s || failed=1; \
 	$(MAKE) --no-print-directory signoff-veq1 || failed=1; \
 	$(MAKE) --no-print-directory signoff-veqf || failed=1; \
 	test $$failed -eq 0
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
             layout-checks equiv-final check-lef check-lef-blocked constant-registers-planted mac-nets-bad \
-            model-test-r2 unit-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2
+            model-test-r2 unit-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2 \
+            spares-r2s check-floorplan-r2s check-spares-r2s check-spares-r2s-bad scan-shift-r2s frozen-r2s equiv-r2s
 
 # veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
 # the one-lane vectors are written.

@@ -12,6 +12,19 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram7_64x28} {
 }
 read_def $::env(PICTURE_DEF)
 
+# Marked cells, drawn as boxes on the unused Pad layer. The boxes stay in this session only.
+if {[info exists ::env(PICTURE_MARK)]} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer Pad]
+    set margin [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![string match $::env(PICTURE_MARK) [$inst getName]]} continue
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+}
+
 # Cells and macros, without the grid and the pin labels
 save_image -resolution 0.1 \
     -display_option {Layers/M1 false} -display_option {Layers/M2 false} \

@@ -31,6 +31,22 @@ veq-r2,setup_slack_ns,0.033735
 veq-r2,synth_cells,66460
 veq-r2,timed_endpoints,37398
 veq-r2,wire_length_um,465243
+veq-r2s,bench_latency_cycles,20
+veq-r2s,bench_symbols_per_cycle,2
+veq-r2s,bench_update_interval_cycles,192
+veq-r2s,cell_area_um2,11295.5
+veq-r2s,core_area_um2,20218.4
+veq-r2s,die_area_um2,21492.1
+veq-r2s,excepted_endpoints,396
+veq-r2s,exceptions,18
+veq-r2s,hold_slack_ns,0.009374
+veq-r2s,max_delays_ns,10.7407
+veq-r2s,period_ns,0.7407
+veq-r2s,power_mw,96.054
+veq-r2s,setup_slack_ns,0.033693
+veq-r2s,synth_cells,66460
+veq-r2s,timed_endpoints,37618
+veq-r2s,wire_length_um,468044
 veq1,bench_latency_cycles,20
 veq1,bench_symbols_per_cycle,1
 veq1,bench_update_interval_cycles,192

@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------------
+# veq_r2s.toml : sign-off configuration of the revision 2 spare cell base
+# ------------------------------------------------------------------------------
+
+include = "signoff/veq.limits.toml"
+name    = "veq-r2s"
+design  = "eco/r2/design.json"
+
+[files]
+synth = "build/r2/synth/veq.v"
+def   = "build/r2s/spares/final.def"
+gds   = "build/r2s/spares/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout flow, the ECO and the spare stage; the RTL carries the ports only"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_cdc.req", "u_ahb_cdc.ahb_seen", "u_ahb_cdc.ack", "u_ahb_cdc.core_fresh"]
+reason = "request, acknowledge and the two reset-handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.held_addr", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata"]
+reason = "held on the AHB side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_cdc.reply_rdata", "u_ahb_cdc.reply_error"]
+reason = "held on the core side from before the acknowledge rises until the next request"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, and no register field is wider than 28 bits"
+
+# ------------------------------------------------------------------------------
+# Frozen start
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/r2/eco/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = """the spare base is the routed revision 2 ECO database with spare cell clusters placed in its filler
+space. No cell of the start moves or goes, and the pins and outline stay."""
+
+# ------------------------------------------------------------------------------
+# Spare stage bounds
+# ------------------------------------------------------------------------------
+
+# No cell of the start moves. The stage adds 55 clusters of 14 cells, and each of the 110 spare
+# registers makes two new chain links, each of which may need one hold buffer.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 990
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
