@@ -558,6 +558,100 @@ Integration Guide, section Fast Grade veqf, gives its integration notes,
 with the same pin edges and order as ``veq``, the macro name, the clock and
 the power pins.
 
+Spare Cell Base veq-r2s, Release 1.4
+====================================
+
+Design
+------
+
+``veq-r2s`` is the routed revision 2 database of release 1.1 with 55
+clusters of spare cells added in its filler space, so that a later change can
+be wired in metal only. Its function is revision 2, and ID reads
+0x56455102. ``make spares-r2s`` runs the stage ``flow/spares_r2s.tcl`` on the
+routed ECO database, and ``signoff/veq_r2s.toml`` signs it off with the limits
+of ``veq`` and a frozen table against release 1.1 (Specification, section Spare
+Cell Base veq-r2s, and run record "Spare Cell Base veq-r2s"). Release 1.4 is
+not yet tagged, because its release run from a clean checkout has not been
+made.
+
+Layout
+------
+
+The routed layout of ``veq-r2s`` is shown below with every spare cell
+marked, drawn by ``flow/picture.tcl`` from ``build/r2s/spares/final.def`` of
+sign-off r2s-1 (``PICTURE_MARK='spare_*'``) and scaled to 1,000 pixels wide.
+
+.. image:: ../runs/layout-r2s.png
+   :alt: Routed layout of veq-r2s with the spare cells marked
+   :width: 100%
+
+Targets and results
+-------------------
+
+The table gives the figures of sign-off r2s-1 against those of release 1.1
+(sign-off r2). Every target of ``veq`` holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - ``veq-r2s``
+   * - setup at SS, func and shift
+     - +33.7 ps
+     - +33.7 ps
+   * - hold at FF, func and shift
+     - +12.2 ps
+     - +9.4 ps
+   * - cells added, moved, removed
+     - 63, 0, 3 (ECO r2)
+     - 910, 0, 0
+   * - nets rerouted
+     - 200 (ECO r2)
+     - 727
+   * - placed cells
+     - 78,486
+     - 79,396
+   * - spare cells, registers, clusters
+     - none
+     - 770, 110, 55
+   * - scan chains
+     - 15 x 595-596 and 1 x 101
+     - 15 x 602-603 and 1 x 105
+   * - register to nearest cluster, 99th percentile and largest
+     - none
+     - 19.2 um, 23.3 um
+   * - power at the workload, TT
+     - 95.75 mW
+     - 96.05 mW
+   * - static IR drop
+     - 1.24%
+     - 1.24%
+   * - ``clk`` skew at SS, TT and FF, SRAM pins included
+     - 18.0, 19.8, 21.5 ps
+     - 24.0, 22.8, 24.0 ps
+   * - SLVT share
+     - 31.4%
+     - 31.0%
+
+Sign-off
+--------
+
+Sign-off r2s-1 (``--record``) on the working tree of commit ``90c0683`` ended
+in ``SIGNOFF PASS veq-r2s: 29 passed``. The own checks on the same layout
+passed: floorplan, spare rules with their four planted faults, clocks, scan
+shift through 16 chains and 9,142 flops, four-state runs on the RTL and the
+netlist, and the proof of the routed netlist against the revision 2 RTL.
+
+Hand-off views
+--------------
+
+``make views`` puts the hand-off set of ``veq-r2s`` in ``build/r2s/views/``,
+with the file names of ``veq``. Its abstract must equal that of release 1.0
+byte for byte (``make check-lef-r2s``). The Integration Guide, section Spare
+Cell Base (Release 1.4), gives what the SoC sees.
+
 Closed and Open Items
 =====================
 

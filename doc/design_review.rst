@@ -301,3 +301,92 @@ output delay, which the ports' convention does not, so it was withdrawn for a
 wrong premise and not for a miss of the layout. Midway between early and late arrival the output registers lie within
 3.3 ps of the register mean, and F2 is closed (run record "veqf: Output
 Register Budget Withdrawn").
+
+Spare cells and revision 3
+==========================
+
+The plan of the spare cell base ``veq-r2s`` and of revision 3 as a metal-only
+ECO got the same review before its design work. Its rows S1 to S5 are listed
+below, each with the section of the Rangeley-VEQ Specification that fixes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1, GCLAMP on the wrong clock
+     - The spare registers took the nearest leaf net and the ECO the nearest
+       spare. A cluster among the lane registers is then clocked from a clock
+       gate opened by TVALID, so a γ clamp or a clear of the flag in a cycle
+       without an input beat is never sampled. A cluster in the AHB region
+       runs on ``hclk``, which catches a one-cycle pulse from ``clk`` only
+       about 30% of the time across a crossing with no synchronizer.
+     - high
+     - The spare registers of ``clk`` clusters take the ungated ``clk`` and
+       never a gate's output. The ECO builds a register only from a spare on
+       that register's own clock, and the RTL clocks GCLAMP from the ungated
+       ``clk`` (section 16.4).
+     - bench cases with a clamp and a clear in cycles without an input beat
+       on the RTL and the ``veq-r3`` netlist, and the equivalence proof of
+       the ``veq-r3`` netlist (release 1.5). In release 1.4 the clock rule of
+       ``make check-spares-r2s``, which the planted clock-gate case of
+       ``make check-spares-r2s-bad`` must fail.
+   * - S2, spare registers and full scan
+     - About 96 spare registers on no chain break full scan. Splicing a used
+       register into a chain in the metal ECO makes new links between leaf
+       nets up to 30 ps apart, which fail hold at FF, and no hold buffer can
+       be added in metal. The nearest chain may also be on ``hclk``.
+     - medium
+     - Every spare register is stitched into a chain of its own clock in the
+       spare base, with SE on the scan enable and the hold buffers placed
+       there. The ECO rewires only D and the functional output
+       (section 16.4).
+     - scan shift through every chain of both databases (``make
+       scan-shift-r2s`` for release 1.4), the chain rule of ``make
+       check-spares-r2s``, and hold at FF in shift in both sign-offs
+   * - S3, metal-only against what
+     - The spare base was rebuilt by ``make`` and released with nothing, so
+       revision 3 would be metal-only against no released base, and a later
+       change of the spare stage would move the base of ``veq-r3`` with its
+       frozen check still passing.
+     - medium
+     - The spare base is release 1.4 with its own hand-off set and is rebuilt
+       byte-identical from then on. ``veq-r3`` is release 1.5 and metal-only
+       against release 1.4 (section 16.1).
+     - SHA-256 of the routed DEF of release 1.4 in every later release
+       record, the base layers of the ``veq-r3`` GDS against those of release
+       1.4, and the frozen check of ``veq-r3``
+   * - S4, reach of a cluster
+     - The reach of 14 um was the straight-line half diagonal of a grid cell.
+       Routed it is about 19.5 um, and registers beside the 42 um centroid
+       table columns lie 17 to 22 um further.
+     - low
+     - A reach of about 20 um of routed wire, and further clusters beside the
+       table columns and the bank pairs (section 16.3).
+     - distance from each register to its nearest cluster in ``veq-r2s``, in
+       the spare stage log and ``make check-spares-r2s``, and the routed
+       length of every ECO net of ``veq-r3`` (release 1.5)
+   * - S5, shift period
+     - The budgets had both databases close at 740.7 ps in both modes, while
+       shift is timed at 10 ns.
+     - low
+     - func at 740.7 ps and shift at 10 ns (section 16.6).
+     - clock periods of both sign-off configurations against the constraints
+       of each mode
+
+Release 1.4 covers the rows as far as they concern the spare base. Every
+spare register of ``veq-r2s`` is clocked from the ungated tree of its
+cluster's clock and lies on a chain of that clock, which the clock and chain
+rules of ``make check-spares-r2s`` check, and scan shift runs through its 16
+chains (S1, S2). Its 110 spare registers added 140 hold buffers on the new
+chain links, and sign-off r2s-1 gives +9.4 ps of hold at FF. The median
+register lies 9.5 um from its nearest cluster and the farthest 23.3 um (S4).
+Sign-off r2s-1 times func at 740.7 ps and shift at 10 ns (S5). The bench
+cases and the proof of S1, the routed length of the ECO nets of S4, and the
+base-layer comparison and frozen check of S3 need the ``veq-r3`` netlist and
+wait for release 1.5, whose record is the first to give the SHA-256 of the
+routed DEF of release 1.4.

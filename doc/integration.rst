@@ -1155,3 +1155,108 @@ early by the register mean must allow for it. The static drop of the worst rail 
 1.39% (9.7 mV). Scan has 15 chains of 595 or 596 flops on ``clk`` and one of
 101 on ``hclk``.
 
+
+Spare Cell Base (Release 1.4)
+=============================
+
+Design
+------
+
+Release 1.4 is the spare cell base ``veq-r2s``, the database of release 1.1
+with 55 clusters of spare cells placed in its filler space (Rangeley-VEQ
+Specification, section 16). Its function is revision 2 and its ID reads
+0x56455102, so the ports, the registers and the behavior at the ports are
+those of release 1.1. The SoC sees nothing of the spares at the pins. No cell of
+release 1.1 moved, and the pins, the outline, the power pins and the M7
+reservation are unchanged. The abstract built from the spare database must be
+byte-identical with that of release 1.0, which ``make check-lef-r2s``
+compares byte for byte, so every figure of sections 2 and 3 holds.
+
+Revision 3 will be wired from these spares in metal only as release 1.5. A
+SoC that builds release 1.4 can then take revision 3 on the same base layers.
+The figures of this section come from sign-off r2s-1 and the clock check of
+the spare base (``make check-clocks-r2s``), against sign-off r2 of release
+1.1.
+
+What differs from release 1.1
+-----------------------------
+
+The figures that change are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.1
+     - release 1.4
+   * - placed cells
+     - 78,486
+     - 79,396
+   * - scan flops (``clk`` chains, ``hclk`` chain)
+     - 9,032 (595 to 596, 101)
+     - 9,142 (602 to 603, 105)
+   * - setup slack at SS, functional mode
+     - +33.7 ps
+     - +33.7 ps
+   * - hold slack at FF
+     - +12.2 ps
+     - +9.4 ps
+   * - ``clk`` skew at SS, TT, FF (SRAM pins included)
+     - 18.0, 19.8, 21.5 ps
+     - 24.0, 22.8, 24.0 ps
+   * - power at the workload, TT
+     - 95.75 mW
+     - 96.05 mW (+0.3%)
+   * - static drop, worst rail
+     - 1.24%
+     - 1.24%
+   * - hand-off set
+     - ``build/r2/views/``
+     - ``build/r2s/views/``
+
+The spare registers hang on leaf nets of the ``clk`` and ``hclk`` trees, and
+no buffer of either tree moved. The ``clk`` register mean at SS moves by
+0.4 ps in the flow's clock report (226.3 to 226.7 ps), and the latest
+register is now a spare register. The SoC takes the insertion delay of
+release 1.4 from the Liberty views of its own hand-off set.
+
+Scan
+----
+
+The scan ports, the shift settings and the clock of each chain are those of
+section 7. Each ``clk`` chain carries seven spare registers, chain 14 eight,
+and the ``hclk`` chain four, so the chains are longer, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - chains
+     - clock
+     - flops, release 1.1
+     - flops, release 1.4
+   * - 0 to 14
+     - ``clk``
+     - 595 to 596
+     - 602 to 603
+   * - 15
+     - ``hclk``
+     - 101
+     - 105
+
+A chain takes more shift cycles to load and unload, so the patterns of
+release 1.1 do not apply, and the pattern set must be made from the release
+1.4 netlist. The D input of every spare register is tied low, so every spare
+register captures 0.
+
+Hand-off views
+--------------
+
+``make views-r2s`` writes the hand-off set of release 1.4 to
+``build/r2s/views/``, with the files and names of the ``veq`` set
+(``veq.lef``, ``veq.gds``, ``veq.v``, ``veq_physical.v``, ``veq_func.sdc``,
+``veq_shift.sdc``, the Liberty models and SPEF files of SS, TT and FF, and
+``manifest.txt``). The abstract equals that of release 1.0. The timing
+models, the netlists and the SPEF files are made from the spare database,
+and the timing figures at the ports are to be taken from them.

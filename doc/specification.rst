@@ -3077,3 +3077,399 @@ They are listed below.
      - at most 30 ps, SRAM clock pins included
    * - scan
      - 16 chains
+
+Spare Cell Base veq-r2s
+=======================
+
+Design
+------
+
+``veq-r2s`` is the routed database of release 1.1 with clusters of spare
+cells placed in its filler space, so that a later change of function,
+revision 3, can be wired in metal only. Its function is revision 2 and ID
+reads 0x56455102. It is release 1.4, with its own sign-off configuration
+(``signoff/veq_r2s.toml``) and hand-off set (``build/r2s/views/``). From that
+release on its routed DEF is rebuilt byte-identical, like those of releases
+1.0 to 1.3, so that revision 3 is metal-only against a released base.
+Revision 3 is ``veq-r3``, release 1.5, which adds the sticky flag GCLAMP as
+STATUS bit 3, set in every cycle in which the RLS engine clamps γ.
+
+The spare stage (``make spares-r2s``) starts from the routed ECO database of
+release 1.1. It adds the spare cells and the hold buffers of the new scan
+chain links, connects the spares, and routes the changed nets in the
+router's incremental mode with the wires of every other net kept. No cell of
+the start moves, changes its master or is removed, fill excepted, and the
+pins, the outline and the buffers of the clock trees keep their places. The
+sign-off's frozen check holds ports, pins, pin order, outline and placement
+against the release 1.1 DEF.
+
+Cluster
+-------
+
+Each cluster holds the 14 cells listed below, all LVT (``_ASAP7_75t_L``) and
+one row (0.270 um) high. The widths are those of the kit LEF, and a site is
+0.054 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 10 42
+
+   * - cell
+     - count
+     - width (um)
+     - sites
+     - inputs
+   * - ``SDFHx1``
+     - 2
+     - 1.350
+     - 25
+     - D on TIELO, CLK, SE and SI as in section 16.4
+   * - ``AOI22x1``
+     - 1
+     - 0.540
+     - 10
+     - TIELO
+   * - ``AOI21x1``
+     - 1
+     - 0.432
+     - 8
+     - TIELO
+   * - ``OAI21x1``
+     - 1
+     - 0.432
+     - 8
+     - TIEHI
+   * - ``BUFx4``
+     - 1
+     - 0.378
+     - 7
+     - TIELO
+   * - ``NAND2x1``
+     - 2
+     - 0.324
+     - 6
+     - TIELO
+   * - ``NOR2x1``
+     - 2
+     - 0.324
+     - 6
+     - TIEHI
+   * - ``INVx1``
+     - 2
+     - 0.162
+     - 3
+     - TIELO
+   * - ``TIEHIx1``
+     - 1
+     - 0.162
+     - 3
+     - drives the cluster's high net
+   * - ``TIELOx1``
+     - 1
+     - 0.162
+     - 3
+     - drives the cluster's low net
+   * - cluster
+     - 14
+     - 6.426
+     - 119
+     - 1.735 um²
+
+Every gate input is tied to its own cluster's TIEHI or TIELO cell, so that no
+node floats, and every gate output is left open. The spare registers are
+clocked and timed as registers, and their D is tied low, so they capture 0.
+Their QN drives the next link of their scan chain. A cell is named
+``spare_NN_cell_k`` (``spare_07_nand2x1_1``) and the tie nets
+``spare_NN_tiehi`` and ``spare_NN_tielo``, where NN is the cluster.
+
+Grid
+----
+
+The clusters stand on a grid of 22 um west to east and 17 um south to north
+over the core. Its first point lies half a pitch from the core origin, at
+x = 13.16 um and y = 10.66 um from the die's lower-left corner, as all
+positions in this section. The cells of a cluster take the free sites nearest
+their point, the widest first, within 9 um west or east and 6 um north or
+south. The grid is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - quantity
+     - value
+     - basis
+   * - core
+     - 174.96 x 115.56 um
+     - section 9.1
+   * - columns
+     - 8
+     - 174.96 / 22, rounded up
+   * - rows
+     - 7
+     - 115.56 / 17, rounded up
+   * - grid points
+     - 56
+     - x = 13.16 + 22·i, y = 10.66 + 17·j
+   * - moved beside a macro
+     - 10
+     - keep-out rule below
+   * - dropped
+     - 1
+     - keep-out rule below
+   * - clusters
+     - 55
+     -
+   * - spare cells
+     - 770
+     - 55 x 14
+   * - spare registers
+     - 110
+     - 55 x 2
+   * - spare cell area
+     - 95.4 um²
+     - 55 x 1.735 um²
+   * - share of the placed cells of release 1.1
+     - 0.98%
+     - 770 / 78,486
+   * - share of the core area
+     - 0.47%
+     - 95.4 / 20,218 um²
+
+A keep-out is a macro's box grown by the flow's halo of 1.08 um on every
+side. A point in a keep-out moves west or east to 2 um past the nearer side
+edge of the keep-out, or past the farther one if the nearer place lies in
+another keep-out or outside the core, and it is dropped if both do. The
+points that move or go are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 16 42
+
+   * - grid x (um)
+     - grid y (um)
+     - place x (um)
+     - macro
+   * - 145.16
+     - 10.66, 27.66, 44.66
+     - 141.10
+     - west of centroid table ``g_table[2]`` (lane 1, contexts 0 to 3)
+   * - 145.16
+     - 78.66, 95.66, 112.66
+     - 141.10
+     - west of centroid table ``g_table[0]`` (lane 0, contexts 0 to 3)
+   * - 101.16
+     - 44.66, 61.66
+     - 106.10
+     - east of matrix bank ``g_bank[2]``
+   * - 123.16
+     - 44.66, 61.66
+     - 116.15
+     - west of matrix bank ``g_bank[3]``
+   * - 79.16
+     - 61.66
+     - dropped
+     - kernel memory, whose keep-out has those of ``g_bank[1]`` and
+       ``g_bank[2]`` on both sides
+
+The column at x = 167.16 um lies in the channel between the two table
+columns and keeps its points.
+
+The AHB slave's region is the bounding box of the registers on ``hclk``, from
+x = 94.45 to 128.63 um and y = 102.60 to 117.72 um. The two clusters whose
+point lies in it, at x = 101.16 and 123.16 um on y = 112.66 um, clock their
+registers from ``hclk`` (4 registers). The other 53 clusters use ``clk``
+(106 registers).
+
+A register that revision 3 builds should find a cluster within about 20 um
+of routed wire. The grid's half diagonal is 14 um in a straight line and
+19.5 um in two legs, as a route runs. The stage measures the Manhattan
+distance from each of the 9,034 design registers to the centroid of its
+nearest cluster. The median is 9.5 um, the 99th percentile 19.2 um and the
+largest 23.3 um (spare stage log). Counted the same way on the stage's DEF,
+51 registers lie beyond 20 um. They stand around the east end of the kernel
+memory, where the grid point was dropped (32), along the east face of the
+western table column in the north and the south (18) and beside
+``g_bank[3]`` (1).
+
+Clocks, ties and scan
+---------------------
+
+Each spare register is clocked from the nearest leaf net of the ungated
+register tree of its cluster's clock, measured to the registers on that net.
+A leaf net of the ungated tree is one that is reached from the clock port
+through buffers and inverters only and clocks a register. The output of a
+clock gate never counts, because a register behind a gate opened by the
+input valid misses every event in a cycle without an input beat. At most two
+spare registers go on one leaf net. The tree has 272 such nets on ``clk`` and
+5 on ``hclk``, and the 110 spare registers went on 71 of them. No buffer of
+the clock trees is added or moved.
+
+SE takes the scan enable net of the nearest design register, so that the
+buffer tree of ``scan_en`` keeps its shape. The spare registers are on 73 of
+its nets.
+
+Every spare register is stitched into a chain of its own clock. The ``clk``
+chains were dealt out as strips from west to east, and the 106 ``clk``
+spares are dealt out the same way in order of x, seven to each chain and
+eight to the easternmost, chain 14. The four ``hclk`` spares go to chain
+15. A spare is inserted at the link of its chain whose detour through the
+spare adds the least wire. Two kinds of link keep their place. A link out of
+a register with less than 80 ps of setup slack at SS stays, because the
+detour would load that register's output (1,420 registers), and so does the
+link into ``scan_out``, whose net carries the port's name. The detours add a
+median of 6.5 um and at most 40.4 um of chain wire, as Manhattan distance.
+
+Only the 220 new links may be buffered for hold, with every other cell and
+net held, and the repair uses the flow's hold margin of 20 ps. It placed 140
+hold buffers (117 ``BUFx2``, 23 ``BUFx4``). The chains are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - chains
+     - clock
+     - flops, release 1.1
+     - flops, ``veq-r2s``
+   * - 0 to 14
+     - ``clk``
+     - 595 to 596
+     - 602 to 603
+   * - 15
+     - ``hclk``
+     - 101
+     - 105
+   * - all
+     -
+     - 9,032
+     - 9,142
+
+The metal change of revision 3 builds a register only from a spare register
+on the clock of the register it builds, and it rewires only that spare's D
+and its functional output, so that no chain link changes. The GCLAMP register
+is clocked from the ungated ``clk``, as the other STATUS flags are, because a
+γ clamp or a clear of the flag can fall in a cycle without an input beat.
+
+Site rule
+---------
+
+A spare cell takes a site only where its footprint replaces fill cells alone
+and no M1 wire or V1 via of another net crosses it. The stage merges
+abutting fill into free runs, 42,628 runs in 428 rows with 5,548 um² of fill,
+and reads the 253,311 M1 and V1 shapes of the signal nets. No site was
+refused for a crossing shape, because the router keeps signal wires on M2 and
+above and the V1 vias land on pins inside cells. Every refusal was of a run
+too short for the cell. The 3,943 fill cells under the new cells are removed
+and the rest are put back.
+
+The router's incremental mode routes the new nets, the clock and scan enable
+leaf nets that gained spare registers and the chain links that the stitching
+broke, and after the hold repair the nets of the hold buffers, with the wires
+of every other net kept. The detailed route leaves no violation.
+
+``make check-spares-r2s`` holds the finished DEF to these rules. It checks
+that every spare cell lies on a row site in the row's orientation, over fill
+of the start and clear of every other cell, that no M1 wire or V1 via of a
+foreign net crosses a spare, and that every cluster has the cell set of the
+table in section 16.2. It also checks the ties, D, SE and the ungated clock
+of the right domain of every spare register, and that every spare register
+lies on a chain of its own clock, with the chains of one clock at most two
+flops apart. It reports the distance from the registers to the clusters.
+``make check-spares-r2s-bad`` plants one fault for each of four rules (a gate
+moved onto a design cell, an M1 wire drawn across a gate, a gate input moved
+off its tie net and a register clocked from a clock gate's output), and each
+planted DEF must fail on its own rule alone.
+
+Targets
+-------
+
+``veq-r2s`` includes the limits of ``veq``, so every limit of ``veq`` holds,
+outline and pins included. Its own targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - setup and hold
+     - slack >= 0 in func at 740.7 ps and in shift at 10 ns, at SS, TT and
+       FF
+   * - start cells moved
+     - 0
+   * - cells added
+     - at most 990, the 770 spare cells and one hold buffer for each of the
+       220 new chain links
+   * - cells removed
+     - 0, fill excepted
+   * - abstract
+     - byte-identical with that of release 1.0
+   * - ``clk`` skew
+     - at most 30 ps, SRAM clock pins and spare registers included
+   * - register to nearest cluster
+     - about 20 um of routed wire
+   * - power and static IR drop
+     - within 1% of release 1.1
+
+Figures
+-------
+
+The spare base is compared with release 1.1 below. The release 1.1 figures
+come from sign-off r2 and those of ``veq-r2s`` from sign-off r2s-1. The skew
+is that of the clock checks (``make check-clocks-r2`` and ``make
+check-clocks-r2s``), and the register mean that of the clock report at the
+end of the ECO stage and of the spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.1
+     - ``veq-r2s``
+   * - setup slack, func, SS / TT / FF (ps)
+     - +33.7 / +207.4 / +262.9
+     - +33.7 / +207.4 / +262.8
+   * - setup slack, shift, SS (ps)
+     - +6,701.0
+     - +6,700.6
+   * - hold slack, SS / TT / FF (ps)
+     - +20.2 / +16.1 / +12.2
+     - +16.5 / +13.4 / +9.4
+   * - cells added, moved, removed
+     - 63, 0, 3 (to release 1.0)
+     - 910, 0, 0
+   * - nets rerouted
+     - 200 (to release 1.0)
+     - 727
+   * - placed cells
+     - 78,486
+     - 79,396
+   * - cell area
+     - 11,189 um²
+     - 11,296 um²
+   * - SLVT share
+     - 31.4%
+     - 31.0% (24,607 cells, as before)
+   * - power at the workload, TT
+     - 95.75 mW
+     - 96.05 mW (+0.3%)
+   * - static IR drop, VSS / VDD
+     - 1.24%, worst rail
+     - 1.24% / 1.21%
+   * - ``clk`` skew, SS / TT / FF, SRAM pins included (ps)
+     - 18.0 / 19.8 / 21.5
+     - 24.0 / 22.8 / 24.0
+   * - ``clk`` register mean, SS / FF (ps)
+     - 226.3 / 138.3
+     - 226.7 / 138.5
+
+The cells added are the 770 spare cells and the 140 hold buffers. No setup
+figure moves by more than 0.4 ps. The worst hold path at FF runs from
+``s_axis_tuser[2]`` to ``u_input.s0_ctx[2]``. Its register hangs on the leaf
+net ``clkbuf_leaf_73_clk``, which took two spare registers, so its fanout
+rose from 24 to 26 and its load from 16.7 to 27.3 fF, and the clock at that
+register comes about 2 ps later. The skew grows because the latest sink is
+now a spare register, 242.5 ps at SS against 235.9 ps in release 1.1 in the
+stage clock reports, and it stays within the 30 ps bound.

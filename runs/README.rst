@@ -58,6 +58,10 @@ veqf route 1 (checks)     sign-off     +18.4     0        +16.9    0        0   
 veqf sign-off 1 (whole)   sign-off     +18.5     0        +16.9    0        0        11,660     veqf-layout
 release 1.3 (whole)       sign-off     +18.5     0        +16.9    0        0        11,660     release-1.3
 port slack, four levels   sign-off     see rec.  0        see rec. n/a      n/a      n/a        veqf-output-budget
+spares r2s, run A         ECO routed   -20.7     n/a      +12.6    0        0        n/a        spares-r2s
+spares r2s, run D         ECO routed   +27.6     n/a      +12.7    0        0        n/a        spares-r2s
+sign-off r2s-0 (whole)    sign-off     +33.7     0        +9.4     0        0        11,296     spares-r2s
+sign-off r2s-1 (record)   sign-off     +33.7     0        +9.4     0        0        11,296     spares-r2s
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and

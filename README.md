@@ -64,6 +64,7 @@ and commit that its figures come from. The datasheet gives the release runs of e
 |---|---|---|---|---|
 | `veq` | 1 | 1.0, `v1.0` at `351c5bc` | SIGNOFF PASS, 29 passed | sign-off 3, clean checkout of `67621e7` |
 | `veq-r2` | 2, ECO on the database of release 1.0 | 1.1, `v1.1` at `f006d73` | SIGNOFF PASS, 30 passed | sign-off r2, clean checkout of `740eb68` |
+| `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, not yet tagged | not yet in a whole run; sign-off r2s-1 alone: SIGNOFF PASS, 29 passed | sign-off r2s-1, working tree of `90c0683` |
 | `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF OPEN, 28 passed, open on its tool row `rtl` | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e` |
 | `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
 
@@ -85,6 +86,10 @@ files: in the south-east in release 1.0, at the west edge of the shared band in 
 in `veqf`, with timing met in each. Four fence and floorplan trials in `veq1` did not bring it between the
 pairs without a cost in timing ([Layout of veq1](runs/veq1-layout.rst)).
 
+The spare cell base `veq-r2s` of release 1.4 (55 clusters, 770 cells, 110 spare registers in the scan
+chains) is built and signed off on its own ([Spare Cell Base veq-r2s](runs/spares-r2s.rst)), and its release run
+from a clean checkout is still to be made.
+
 `veq1` is not signed off since its configuration changed after release 1.2. `signoff/pending` holds the
 row `veq1:rtl:random` with a `tool:` reason. After placement the sign-off's rtl check reads two lane 0 slicer
 registers that have no reset as constants, and its random runs then find differences in `x_s15`
@@ -103,16 +108,18 @@ Open or not checked, none of them a sign-off item (datasheet, section Closed and
 
 The build needs the installed tools named in [Tools](tools/README.rst) (synthesis, place and route,
 simulation and equivalence, with their versions) and the installed `signoff` command, which is the
-project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.toml`, `signoff/veq1.toml`
-and `signoff/veqf.toml`, and a release run is `signoff run signoff/veqf.toml --release`.
+project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.toml`, `signoff/veq_r2s.toml`,
+`signoff/veq1.toml` and `signoff/veqf.toml`, and a release run is `signoff run signoff/veqf.toml --release`.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest (and `patch` where it is missing), then runs `make ci` |
 | `make ci` | the benches, synthesis, layout through routing, early checks and equivalence proofs of every level, in three lanes |
-| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, then `veq1` and `veqf` with their views in `build/veq1/` and `build/veqf/` |
-| `make signoff` | the whole sign-off of release 1.0, of the ECO database, of `veq1` and of `veqf`, each followed by the own checks |
+| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, the spare cell base and its views in `build/r2s/`, then `veq1` and `veqf` with their views in `build/veq1/` and `build/veqf/` |
+| `make signoff` | the whole sign-off of release 1.0, of the ECO database, of the spare cell base, of `veq1` and of `veqf`, each followed by the own checks |
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
+| `make spares-r2s signoff-r2s equiv-r2s` | the spare cell stage on the ECO database, its whole sign-off with its own checks, and its proof against the revision 2 RTL |
+| `make check-spares-r2s check-spares-r2s-bad` | the spare cells' site, tie, clock and chain rules, and their four planted faults |
 | `make synth-veq1 place-veq1 finish-veq1 gds-veq1 views-veq1` | the stages of `veq1`, and the same with `-veqf` for `veqf` |
 | `make signoff-veq1 signoff-veqf` | the whole sign-off of `veq1` or `veqf` and its own checks alone |
 | `make equiv-veq1 equiv-veq1-slicer-bad` | the proof of the routed `veq1` against its RTL, and its planted slicer fault |
@@ -136,7 +143,7 @@ sign-off to `make signoff` (datasheet, section Continuous Integration).
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, views and ECO stages |
 | `scripts/` | own checks and build scripts |
-| `signoff/` | sign-off configurations of release 1.0, revision 2, `veq1` and `veqf`, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0, revision 2, the spare cell base, `veq1` and `veqf`, locked limits and the pending list |
 | `eco/` | the revision 2 patches and design description, which the ECO build applies to a copy |
 | `veq1/`, `veqf/` | the tops of the one-lane derivative and of the fast grade, each with its design description |
 | `tools/` | tool commands, the synthesis script, the ECO patch script and tool versions |
