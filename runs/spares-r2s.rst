@@ -101,6 +101,69 @@ router keeps signal wires on M2 and above and V1 vias on the cells' pins.
 3,943 fill cells were taken out under the spares and hold buffers, and the rest
 went back under their own names.
 
+The clusters, their clocks, their grid points and the centroids of their
+cells (um) are listed below, from ``build/r2s/spares/spares.txt``, which the
+stage writes.
+
+.. code-block:: text
+
+   cluster   clock  point x  point y  centroid x  centroid y
+   spare_00  clk      13.16    10.66       12.73       10.80
+   spare_01  clk      35.16    10.66       35.27       10.76
+   spare_02  clk      57.16    10.66       56.80       10.05
+   spare_03  clk      79.16    10.66       79.57       11.19
+   spare_04  clk     101.16    10.66      101.03       10.84
+   spare_05  clk     123.16    10.66      122.78       10.41
+   spare_06  clk     141.10    10.66      140.87       10.51
+   spare_07  clk     167.16    10.66      166.83       10.74
+   spare_08  clk      13.16    27.66       13.20       27.44
+   spare_09  clk      35.16    27.66       34.91       27.52
+   spare_10  clk      57.16    27.66       56.96       27.87
+   spare_11  clk      79.16    27.66       78.88       27.44
+   spare_12  clk     101.16    27.66      100.99       27.52
+   spare_13  clk     123.16    27.66      123.02       27.52
+   spare_14  clk     141.10    27.66      140.92       27.56
+   spare_15  clk     167.16    27.66      166.76       27.73
+   spare_16  clk      13.16    44.66       13.03       44.55
+   spare_17  clk      35.16    44.66       34.86       44.78
+   spare_18  clk      57.16    44.66       57.34       44.26
+   spare_19  clk      79.16    44.66       78.75       44.63
+   spare_20  clk     106.10    44.66      106.04       44.53
+   spare_21  clk     116.15    44.66      115.90       44.40
+   spare_22  clk     141.10    44.66      140.89       44.78
+   spare_23  clk     167.16    44.66      166.61       44.67
+   spare_24  clk      13.16    61.66       12.82       61.52
+   spare_25  clk      35.16    61.66       34.60       61.14
+   spare_26  clk      57.16    61.66       56.89       61.02
+   spare_27  clk     106.10    61.66      108.10       61.93
+   spare_28  clk     116.15    61.66      115.36       62.66
+   spare_29  clk     145.16    61.66      145.05       61.25
+   spare_30  clk     167.16    61.66      166.87       61.29
+   spare_31  clk      13.16    78.66       12.76       78.61
+   spare_32  clk      35.16    78.66       35.03       78.57
+   spare_33  clk      57.16    78.66       57.16       78.59
+   spare_34  clk      79.16    78.66       79.43       78.13
+   spare_35  clk     101.16    78.66      100.60       78.67
+   spare_36  clk     123.16    78.66      122.63       78.59
+   spare_37  clk     141.10    78.66      140.99       78.36
+   spare_38  clk     167.16    78.66      166.79       78.92
+   spare_39  clk      13.16    95.66       12.92       95.60
+   spare_40  clk      35.16    95.66       34.92       95.46
+   spare_41  clk      57.16    95.66       56.95       95.85
+   spare_42  clk      79.16    95.66       79.16       95.75
+   spare_43  clk     101.16    95.66      100.32       95.25
+   spare_44  clk     123.16    95.66      123.03       95.33
+   spare_45  clk     141.10    95.66      140.70       95.33
+   spare_46  clk     167.16    95.66      166.34       95.48
+   spare_47  clk      13.16   112.66       12.87      112.59
+   spare_48  clk      35.16   112.66       35.08      112.32
+   spare_49  clk      57.16   112.66       56.95      112.51
+   spare_50  clk      79.16   112.66       79.01      112.63
+   spare_51  hclk    101.16   112.66      101.23      112.72
+   spare_52  hclk    123.16   112.66      122.87      112.76
+   spare_53  clk     141.10   112.66      140.84      112.28
+   spare_54  clk     167.16   112.66      166.87      112.57
+
 The distance from each of the 9,034 registers of the design to the centroid
 of its nearest cluster is 9.5 um at the median, 19.2 um at the 99th
 percentile and 23.3 um at most, against about 20 um. The registers beyond
@@ -138,7 +201,9 @@ figure                        release 1.1           spare base
 setup func SS / TT / FF (ps)  +33.7 / +207.4 /      +33.7 / +207.4 /
                               +262.9                +262.8
 hold func SS / TT / FF (ps)   +20.2 / +16.1 / +12.2 +16.5 / +13.4 / +9.4
-setup shift SS (ps)           +6,701.0              +6,700.6
+setup shift SS / TT / FF (ps) +6,701.0 / +6,783.3   +6,700.6 / +6,783.3
+                              / +6,827.7            / +6,827.8
+hold shift SS / TT / FF (ps)  +20.2 / +16.1 / +12.2 +16.5 / +13.4 / +9.4
 cells added / moved           63 / 0 (ECO r2)       910 / 0
 nets rerouted                 200 (ECO r2)          727
 placed cells                  78,486                79,396

@@ -132,3 +132,17 @@ The check's second reading was not traced further than the two registers
 and the folder that it leaves. Whether the check would pass with
 ``x_s14[0]`` and ``yv_s14[0]`` listed alone was not tried, since no stage
 moved them.
+
+Second Try
+----------
+
+The rtl check was run again alone on the routed ``veq1`` layout, rebuilt
+byte-identical on a new machine (DEF SHA-256 ``9dd304e7…``), with the same
+``signoff`` version 1.6d and its own output folder. It gave the same result:
+
+.. code-block:: text
+
+   OPEN  rtl          6 of 7 items passed, 756 s
+           fail random: 12 differences from the RTL in 64 random runs of 20000 cycles: u_veq.g_lane[0].u_slicer.x_s15[0] in cycle 2, ...
+
+The ``tool:`` row stays on the pending list.
