@@ -117,12 +117,12 @@ signoff: gds views eco-r2
 
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
             layout-checks equiv-final check-lef check-lef-blocked constant-registers-planted mac-nets-bad \
-            model-test-r2 unit-test-r2 function-r2 eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2 \
+            eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2 \
             spares-r2s check-floorplan-r2s check-spares-r2s check-spares-r2s-bad scan-shift-r2s frozen-r2s equiv-r2s
 
 # veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
 # the one-lane vectors are written.
-CI_STEPS_VEQ1   := function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 check-floorplan-veq1-bad early-veq1 \
+CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 check-floorplan-veq1-bad early-veq1 \
                    finish-veq1 equiv-veq1
 CI_THREADS_VEQ1 ?= 6
 
