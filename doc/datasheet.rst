@@ -763,14 +763,16 @@ then runs ``make ci``. The steps of each level are listed below.
        routed netlist with the RTL. No module of ``veqf`` is changed, so no
        module comparison runs.
 
-The ``veq`` and revision 2 steps run in the first lane. Once the revision 2
-copy, the one-lane vectors and the ``veqf`` copy are written, the ``veq1``
-steps run beside them at 6 threads and the ``veqf`` steps in a third lane at
-4 threads (its layout stages at the 8 of their settings). A rehearsal of
-``.ci/run`` with no home folder on a clean clone of commit ``d2d8705``, run
-beside the release run of release 1.3, passed every step in 36 minutes, as
-listed below. On an idle machine the ``veq`` lane took 30 minutes in the
-rehearsal of release 1.2.
+The ``veq``, ECO and spare base steps run in the first lane. Once the
+revision 2 copy, the one-lane vectors and the ``veqf`` copy are written, the
+revision 2 model tests, AHB unit bench and bench with mutants and then the
+``veq1`` steps run beside them at 6 threads, and the ``veqf`` steps in a
+third lane at 4 threads (its layout stages at the 8 of their settings). The
+spare base steps are the spare stage, the floorplan check, the spare rule
+check with its four planted faults, the scan shift, the frozen check and the
+equivalence proof with the revision 2 RTL. A rehearsal of ``.ci/run`` with no
+home folder on a clean clone of commit ``38a2234``, run beside the release
+run of release 1.3.1, passed every step in 33 minutes, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -779,18 +781,18 @@ rehearsal of release 1.2.
    * - lane
      - result
      - time
-   * - ``veq``
-     - ``ci veq: 21 passed``
-     - 36 minutes
-   * - ``veq1``
-     - ``ci veq1: 8 passed``
-     - 9 minutes
+   * - ``veq``, ECO and spare base
+     - ``ci veq: 27 passed``
+     - 33 minutes
+   * - revision 2 bench and ``veq1``
+     - ``ci veq1: 11 passed``
+     - 16 minutes
    * - ``veqf``
      - ``ci veqf: 10 passed``
-     - 18 minutes
+     - 16 minutes
 
 The test command leaves to ``make signoff`` the rest of the sign-off of the
-ECO database, of ``veq1`` and of ``veqf``. This covers gate simulation, the
+ECO database, of the spare base, of ``veq1`` and of ``veqf``. This covers gate simulation, the
 equivalence and rtl checks of the sign-off command, timing at three corners,
 power, IR drop, DRC, LVS, goals and record, the clock, abstract and
 four-state checks on their layouts, and the views.

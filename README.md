@@ -129,7 +129,7 @@ project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.t
 | `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf` | the timing models of each level against flat timing at the ports |
 
 `make signoff` takes about two hours on a clean checkout at eight threads. The test command took
-36 minutes on a clean clone of `d2d8705` beside the release run of release 1.3, and leaves the rest of the
+33 minutes on a clean clone of `38a2234` beside the release run of release 1.3.1, and leaves the rest of the
 sign-off to `make signoff` (datasheet, section Continuous Integration).
 
 ## Contents
