@@ -102,8 +102,15 @@ are listed below, each with its run record.
        clock check of ``veqf`` failing
      - ``veqf`` PASS, 29 passed, ``release = true``
      - Release 1.3
+   * - 1.3.1
+     - ``affe04d``, ``v1.3.1``
+     - ``veq`` PASS, 29 passed, ``veq-r2`` PASS, 30 passed, ``veq1`` OPEN,
+       28 passed with ``rtl`` open on its tool row alone, and ``veqf`` PASS,
+       29 passed, with every own check passing
+     - none, no configuration changed
+     - Release 1.3.1
 
-The release runs of releases 1.2 and 1.3 rebuilt the routed DEFs of the
+The release runs of releases 1.2, 1.3 and 1.3.1 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
 release 1.0 layout was already seen to build unchanged at release 1.1. The routed DEF of the record run of
 release 1.1 has the same SHA-256 as the one built in the working tree, and
@@ -120,8 +127,8 @@ failed there on the model's replay of the new vector commands, which commit
 
 ``make signoff`` takes about two hours on a clean checkout at eight threads,
 because it runs every configuration with its own checks, one whole sign-off
-at a time. In the run of release 1.3 it took 122 minutes, with the four
-layouts built first in 3 minutes.
+at a time. In the run of release 1.3.1 it took 114 minutes, with the four
+layouts built first in about 10 minutes.
 
 veq, Releases 1.0 and 1.1
 =========================

@@ -62,6 +62,8 @@ spares r2s, run A         ECO routed   -20.7     n/a      +12.6    0        0   
 spares r2s, run D         ECO routed   +27.6     n/a      +12.7    0        0        n/a        spares-r2s
 sign-off r2s-0 (whole)    sign-off     +33.7     0        +9.4     0        0        11,296     spares-r2s
 sign-off r2s-1 (record)   sign-off     +33.7     0        +9.4     0        0        11,296     spares-r2s
+release 1.3.1 (whole)     sign-off     see rec.  0        see rec. 0        0        n/a        release-1.3.1
+veq1 rtl check, retry     rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and

@@ -57,16 +57,16 @@ Booth form. `LANES = 2` is the top of the accepted range
 ## Levels and releases
 
 The table lists each level with the verdict of the last whole `make signoff` from a clean checkout, which
-is the run of release 1.3 on a clean clone of `d47f489` ([Release 1.3](runs/release-1.3.rst)), and the run
+is the run of release 1.3.1 on a clean clone of `affe04d` ([Release 1.3.1](runs/release-1.3.1.rst)), and the run
 and commit that its figures come from. The datasheet gives the release runs of every release.
 
-| level | revision | release, tag | last `make signoff` (release 1.3) | figures from |
+| level | revision | release, tag | last `make signoff` (release 1.3.1) | figures from |
 |---|---|---|---|---|
 | `veq` | 1 | 1.0, `v1.0` at `351c5bc` | SIGNOFF PASS, 29 passed | sign-off 3, clean checkout of `67621e7` |
 | `veq-r2` | 2, ECO on the database of release 1.0 | 1.1, `v1.1` at `f006d73` | SIGNOFF PASS, 30 passed | sign-off r2, clean checkout of `740eb68` |
 | `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, not yet tagged | not yet in a whole run; sign-off r2s-1 alone: SIGNOFF PASS, 29 passed | sign-off r2s-1, working tree of `90c0683` |
 | `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF OPEN, 28 passed, open on its tool row `rtl` | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e` |
-| `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
+| `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489`; 1.3.1, `v1.3.1` at `affe04d` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
 
 ## Closed and open
 
