@@ -973,7 +973,8 @@ Figures from the sign-off
 
 The figures below rest on the routed layout of ``veq1`` that release 1.2
 signs off. Clock figures come from the clock check, the rest from the
-sign-off run, as the README gives them.
+sign-off run, as the Rangeley-VEQ Datasheet gives them (section One-Lane
+Derivative veq1).
 
 .. list-table::
    :header-rows: 1
