@@ -236,3 +236,23 @@ and its planted faults, and not on every run of the stage. The register to
 cluster distance is measured in a straight line along the axes to the cluster's
 centroid, not along routed wire. No metal ECO has been made from the spares
 yet.
+
+Rehearsal on a clean checkout
+-----------------------------
+
+A clean clone of commit ``46f2cfa`` with an empty build folder built every
+layout (``make -j3 THREADS=8 gds eco-r2 gds-veq1 gds-veqf spares-r2s``) and
+ran ``make THREADS=8 signoff-r2s`` and then the release bars of the spare
+base alone. The routed DEF of the spare base came out with the SHA-256
+``a20f78a7c9a88f36…`` of the working tree, and those of releases 1.0 to 1.3
+with their released values.
+
+.. code-block:: text
+
+   SIGNOFF PASS veq-r2s: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS veq-r2s: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release, release = true)
+
+Every own check of ``signoff-r2s`` passed on that build. This is not the
+release run of release 1.4, which must run ``make signoff`` over all five
+configurations from a clean checkout first, and no tag was set.
