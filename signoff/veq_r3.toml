@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------------------
+# veq_r3.toml : sign-off configuration of revision 3, a metal ECO
+# ------------------------------------------------------------------------------
+
+include = "signoff/veq.limits.toml"
+name    = "veq-r3"
+design  = "eco/r3/design.json"
+
+[files]
+synth = "build/r3/synth/veq.v"
+def   = "build/r3/eco/final.def"
+gds   = "build/r3/eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout flow, the revision 2 ECO and the spare stage; the RTL carries the ports only"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_cdc.req", "u_ahb_cdc.ahb_seen", "u_ahb_cdc.ack", "u_ahb_cdc.core_fresh"]
+reason = "request, acknowledge and the two reset-handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.held_addr", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata"]
+reason = "held on the AHB side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_cdc.reply_rdata", "u_ahb_cdc.reply_error"]
+reason = "held on the core side from before the acknowledge rises until the next request"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, and no register field is wider than 28 bits"
+
+# ------------------------------------------------------------------------------
+# Frozen start
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/r2s/spares/final.def"
+keep   = ["base_layers", "pins", "outline"]
+reason = """revision 3 is wired in metal from the spare cells of the release 1.4 base. Every cell, fill
+included, stays in its place at its size, and the pins and outline stay."""
+
+# ------------------------------------------------------------------------------
+# Metal ECO bounds
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The changed nets: the spare inputs taken off their ties, the new outputs and the nets they load.
+[[goal]]
+figure = "nets_rerouted"
+max    = 80
