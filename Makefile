@@ -15,6 +15,8 @@ include tools/tools.mk
 -include flow/backend.mk
 -include flow/eco_r2.mk
 -include flow/spares_r2s.mk
+-include flow/eco_r3.mk
+-include flow/metal_r3.mk
 -include flow/veq1.mk
 -include flow/veq1_checks.mk
 -include flow/veqf.mk
@@ -111,6 +113,7 @@ signoff: gds views eco-r2
 	done; \
 	$(MAKE) --no-print-directory signoff-r2 || failed=1; \
 	$(MAKE) --no-print-directory signoff-r2s || failed=1; \
+	$(MAKE) --no-print-directory signoff-r3 || failed=1; \
 	$(MAKE) --no-print-directory signoff-veq1 || failed=1; \
 	$(MAKE) --no-print-directory signoff-veqf || failed=1; \
 	test $$failed -eq 0
@@ -118,7 +121,8 @@ signoff: gds views eco-r2
 CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
             layout-checks equiv-final check-lef check-lef-blocked constant-registers-planted mac-nets-bad \
             eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2 \
-            spares-r2s check-floorplan-r2s check-spares-r2s check-spares-r2s-bad scan-shift-r2s frozen-r2s equiv-r2s
+            spares-r2s check-floorplan-r2s check-spares-r2s check-spares-r2s-bad scan-shift-r2s frozen-r2s equiv-r2s \
+            metal-r3 metal-plan-r3-bad check-base-r3 check-base-r3-bad scan-shift-r3 frozen-r3 equiv-r3
 
 # veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
 # the one-lane vectors are written.
@@ -135,8 +139,8 @@ CI_THREADS_VEQF ?= 4
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
-	$(MAKE) --no-print-directory r2-sources cases-veq1 veqf-sources > $(BUILD)/ci/sources.log 2>&1 \
-	    || { cat $(BUILD)/ci/sources.log; echo "ci: the revision 2 copy, the one-lane vectors or the veqf copy FAILED"; \
+	$(MAKE) --no-print-directory r2-sources r3-sources cases-veq1 veqf-sources > $(BUILD)/ci/sources.log 2>&1 \
+	    || { cat $(BUILD)/ci/sources.log; echo "ci: the revision 2 or 3 copy, the one-lane vectors or the veqf copy FAILED"; \
 	         exit 1; }; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veq1 CI_LIST="$(CI_STEPS_VEQ1)" THREADS=$(CI_THREADS_VEQ1) \
 	    > $(BUILD)/ci/veq1.log 2>&1 & veq1=$$!; \
