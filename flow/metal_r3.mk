@@ -38,8 +38,10 @@ $(R3_OUT)/final.odb: $(R3_OUT)/plan.txt
 $(R3_OUT)/final.gds: $(R3_OUT)/final.odb flow/gds.py
 	$(call stream_gds,$(R3_OUT)/final.def,$@,$(R3_OUT)/logs/gds.log)
 
+# The spare cells in use are marked
 $(R3_OUT)/final.png: $(R3_OUT)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R3_OUT)/final.def PICTURE_PNG=$@ PICTURE_MARK='spare_*' \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R3_OUT)/final.def PICTURE_PNG=$@ PICTURE_MARGIN=1.5 \
+	    PICTURE_MARK="$$(awk '/^spare_/ {print $$1}' $(R3_OUT)/plan.txt | sort -u | tr '\n' ' ')" \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(R3_OUT)/logs/picture.log 2>&1 \
 	    || { tail -20 $(R3_OUT)/logs/picture.log; exit 1; }
 
@@ -131,13 +133,13 @@ scan-shift-r3: $(R3_OUT)/final.odb
 	$(call run_scan_shift,$(R3_CHECKS)/scan/veq.v,$(R3_CHECKS)/scan/spares.log,$(R3_CHECKS)/scan)
 
 four-state-r3: $(R3_SRC)/applied
-	$(call run_four_state_bench,$(R3_RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS),core_reset,5,$(R3_CHECKS)/four_state,$(R3_BENCH),+cases=$(R3_CASES))
+	$(call run_four_state_bench,$(R3_RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS),core_reset,5,$(R3_CHECKS)/four_state,$(R3_BENCH),+then=gamma_clamp +cases=$(R3_CASES))
 
 four-state-netlist-r3: $(R3_OUT)/final.odb $(R3_SRC)/applied
 	rm -rf $(R3_CHECKS)/four_state_netlist && mkdir -p $(R3_CHECKS)/four_state_netlist
 	cp $(R3_OUT)/final.v $(R3_CHECKS)/four_state_netlist/veq.v
 	$(PYTHON) scripts/scan_shift.py --models-only --out $(R3_CHECKS)/four_state_netlist
-	$(call run_four_state_bench,$(R3_CHECKS)/four_state_netlist/cell_models.v $(MACRO_MODELS) $(R3_CHECKS)/four_state_netlist/veq.v,core_reset,5,$(R3_CHECKS)/four_state_netlist,$(R3_BENCH),+cases=$(R3_CASES))
+	$(call run_four_state_bench,$(R3_CHECKS)/four_state_netlist/cell_models.v $(MACRO_MODELS) $(R3_CHECKS)/four_state_netlist/veq.v,core_reset,5,$(R3_CHECKS)/four_state_netlist,$(R3_BENCH),+then=gamma_clamp +cases=$(R3_CASES))
 
 model-timing-r3: views-r3
 	$(PYTHON) scripts/model_timing.py --views $(R3_VIEWS) --model-sdc $(R3_OUT)/views/veq.model.sdc \
