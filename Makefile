@@ -126,7 +126,7 @@ CI_STEPS := model-test unit-test function synth place check-floorplan check-floo
 
 # veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
 # the one-lane vectors are written.
-CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 model-test-r3 unit-test-r3 function-r3 function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 check-floorplan-veq1-bad early-veq1 \
+CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 model-test-r3 unit-test-r3 function-r3 probe-r3 function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 check-floorplan-veq1-bad early-veq1 \
                    finish-veq1 equiv-veq1
 CI_THREADS_VEQ1 ?= 6
 

@@ -64,3 +64,14 @@ unit-test-r3: $(R3_SRC)/applied
 function-r3: $(R3_SRC)/applied
 	$(SIGNOFF) run signoff/veq_r3.toml --only lock,design,bench,mutants,coverage -j 4 \
 	    --out $(BUILD)/signoff/function-r3
+
+# The RTL probe counts the clamps and clears of the gamma_clamp case that fall in a cycle without an input beat,
+# and fails the run if there is none of either.
+.PHONY: probe-r3
+
+R3_PROBE_FILES = $(call sim_defines,VEQ_TB_CLAMP_PROBE) $(R3_RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+R3_PROBE_ARGS  = +idle=30 +sample_gaps +then=gamma_clamp +cases=$(R3_CASES)
+
+probe-r3: $(R3_SRC)/applied
+	$(call run_four_state_bench,$(R3_PROBE_FILES),random_idle,2,$(R3_DIR)/checks/probe,$(R3_BENCH),$(R3_PROBE_ARGS))
+	grep '^NOTE   probe:' $(R3_DIR)/checks/probe/random_idle.log
