@@ -109,6 +109,13 @@ are listed below, each with its run record.
        29 passed, with every own check passing
      - none, no configuration changed
      - Release 1.3.1
+   * - 1.5
+     -
+     -
+     -
+     -
+
+Release 1.5 is not yet tagged, and its release run fills its row.
 
 The release runs of releases 1.2, 1.3 and 1.3.1 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
@@ -659,6 +666,157 @@ with the file names of ``veq``. Its abstract must equal that of release 1.0
 byte for byte (``make check-lef-r2s``). The Integration Guide, section Spare
 Cell Base (Release 1.4), gives what the SoC sees.
 
+Revision 3 veq-r3, Release 1.5
+==============================
+
+Design
+------
+
+``veq-r3`` is revision 3 of ``veq``, wired in metal only from the spare cells
+of release 1.4. It adds the sticky flag GCLAMP in STATUS bit 3, which is set
+when the RLS engine clamps γ, also while GAMMA_CLAMPS is saturated, and ID
+reads 0x56455103. Every other port, register, latency and output is that of
+revision 2, and ``veq1`` and ``veqf`` stay at revision 2. The patches of
+``eco/r3`` are applied to the revision 2 copy in ``build/r3/src`` (``make
+r3-sources``). ``make metal-r3`` runs the plan ``scripts/metal_eco_r3.py``
+and the router stage ``flow/metal_r3.tcl`` on the routed release 1.4
+database and streams the GDS. ``signoff/veq_r3.toml`` signs it off with the
+limits of ``veq`` and a frozen table against release 1.4 (Specification,
+section Revision 3 Metal ECO veq-r3). Release 1.5 is not yet tagged.
+
+Layout
+------
+
+The routed layout of ``veq-r3`` is shown below with the 15 spare cells in use
+marked, drawn by ``flow/picture.tcl`` from ``build/r3/eco/final.def`` of the
+metal stage run and scaled to 1,000 pixels wide. The marks are drawn with a
+margin around each cell so that they show at this scale.
+
+.. image:: ../runs/layout-r3.png
+   :alt: Routed layout of veq-r3 with the spare cells in use marked
+   :width: 100%
+
+The cells in use lie in clusters 35, 43, 44 and 52, north of the bank pairs
+around the read data registers of the AHB crossing. Cluster 52 lies in the
+AHB slave's region, and only its gates are used. Nothing else differs from
+the layout of release 1.4.
+
+Targets and results
+-------------------
+
+The table gives each target against the figures of the metal stage run (the
+stage log and its net report, flow timing) and the own checks on the same
+layout. The last column is filled by sign-off r3-1, the release run of
+``veq-r3``, which has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 34 24
+
+   * - target
+     - required
+     - metal stage and own checks
+     - sign-off r3-1
+   * - setup at SS, func
+     - slack >= 0 at 740.7 ps
+     - +13.8 ps (release 1.4 database in the same timing +27.6 ps)
+     -
+   * - setup at SS, shift
+     - slack >= 0 at 10 ns
+     - not timed by the stage
+     -
+   * - hold at FF
+     - slack >= 0
+     - +13.8 ps, as on the release 1.4 database
+     -
+   * - cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0 in the stage and in the frozen check
+     -
+   * - nets rerouted
+     - reported, at most 80
+     - 35 in the stage and in the frozen check
+     -
+   * - router violations
+     - 0
+     - 0
+     -
+   * - base layers, pins, outline
+     - equal to release 1.4
+     - equal in the frozen check, and 280,936 placed instances of 171 cells
+       with base shapes equal in the base-layer check
+     -
+   * - abstract
+     - byte-identical with release 1.0's
+     - identical, abstract check
+     -
+   * - ``clk`` skew at SS, TT and FF, SRAM pins included
+     - <= 30 ps
+     - 24.0, 22.8, 24.0 ps, clock check
+     -
+   * - scan
+     - 16 chains
+     - 15 x 602-603 (``clk``), 1 x 105 (``hclk``), 9,142 flops, scan shift
+     -
+   * - longest changed net
+     - reported
+     - 77.2 um (core reset), new nets up to 39.4 um
+       (``eco_r3_status_n``)
+     -
+   * - equivalence
+     - routed netlist and revision 3 RTL
+     - equivalent, ``make equiv-r3``
+     -
+   * - four-state run of the netlist
+     - no control output unknown after reset
+     - passed, core reset case, latency 20
+     -
+   * - power at the workload, TT
+     - reported
+     - not measured
+     -
+   * - static IR drop
+     - <= 3% per rail
+     - not measured
+     -
+   * - function, bench, coverage and mutants
+     - the limits of ``veq``
+     - not yet run
+     -
+
+The setup figure falls from +27.6 to +13.8 ps because the worst path now
+runs from the command address register ``cmd_addr[8]`` through the register
+read multiplexer into ``reply_rdata[0]``, and the inverter and OAI21 of ID
+bit 0 add about 36 ps to it. Hold at FF keeps the +13.8 ps that the stage's
+timing gives the release 1.4 database. The stage touched 35 nets, each of
+which has a load, and the detailed route left no violation. The core reset
+net runs 77.2 um because it gained the NOR2 of the flag's next state in
+cluster 43. Of the 13 new nets ``eco_r3_status_n`` is the longest, from
+cluster 43 to the OAI21 of STATUS bit 3 in cluster 52.
+
+Sign-off
+--------
+
+The whole sign-off of ``veq-r3`` has not been run. Sign-off r3-1, the release
+run of release 1.5 from a clean checkout, gives the verdict and the figures
+of the last column above. Of its checks only the frozen check has been run
+alone (``make frozen-r3``), and it passed with the figures above. The plan
+refused its planted clamp net (``make metal-plan-r3-bad``), and the own checks
+of the metal stage's layout passed: floorplan, base layers with the moved
+filler that must fail, clocks, abstract, scan shift through 16 chains and
+9,142 flops, the four-state run of the netlist and the proof of the routed
+netlist against the revision 3 RTL. The proof ended undecided until its copy
+of the netlist gave the two spare registers in use the names of the RTL
+registers they build, since a metal change renames no cell in the layout.
+
+Hand-off views
+--------------
+
+``make views-r3`` puts the hand-off set of ``veq-r3`` in ``build/r3/views/``,
+with the file names of ``veq``. Its abstract must equal that of release 1.0
+byte for byte (``make check-lef-r3``). The Integration Guide, section
+Revision 3 (Release 1.5), gives what the SoC sees.
+
 Closed and Open Items
 =====================
 
@@ -769,15 +927,28 @@ then runs ``make ci``. The steps of each level are listed below.
        its failing case, the early check and the equivalence proof of the
        routed netlist with the RTL. No module of ``veqf`` is changed, so no
        module comparison runs.
+   * - revision 3
+     - the patched model tests, the AHB unit bench of revision 3 with its
+       planted GCLAMP faults, the patched bench with mutants and coverage,
+       the metal stage (which fails on a router violation, negative slack in
+       the flow's timing or any cell change) with its planted clamp net, the
+       base-layer check with its moved filler, the scan shift, the frozen
+       check and the equivalence proof of the routed netlist with the
+       revision 3 RTL
 
-The ``veq``, ECO and spare base steps run in the first lane. Once the
-revision 2 copy, the one-lane vectors and the ``veqf`` copy are written, the
-revision 2 model tests, AHB unit bench and bench with mutants and then the
-``veq1`` steps run beside them at 6 threads, and the ``veqf`` steps in a
-third lane at 4 threads (its layout stages at the 8 of their settings). The
-spare base steps are the spare stage, the floorplan check, the spare rule
-check with its four planted faults, the scan shift, the frozen check and the
-equivalence proof with the revision 2 RTL. A rehearsal of ``.ci/run`` with no
+The ``veq``, ECO, spare base and revision 3 metal steps run in the first
+lane. Once the revision 2 and revision 3 copies, the one-lane vectors and the
+``veqf`` copy are written, the model tests, AHB unit benches and benches with
+mutants of revisions 2 and 3 and then the ``veq1`` steps run beside them at 6
+threads, and the ``veqf`` steps in a third lane at 4 threads (its layout
+stages at the 8 of their settings). The spare base steps are the spare stage,
+the floorplan check, the spare rule check with its four planted faults, the
+scan shift, the frozen check and the equivalence proof with the revision 2
+RTL. The revision 3 steps of the first lane are ``metal-r3``,
+``metal-plan-r3-bad``, ``check-base-r3``, ``check-base-r3-bad``,
+``scan-shift-r3``, ``frozen-r3`` and ``equiv-r3``, and those of the second
+lane ``model-test-r3``, ``unit-test-r3`` and ``function-r3``. The revision 3
+steps have not yet been part of a rehearsal. A rehearsal of ``.ci/run`` with no
 home folder on a clean clone of commit ``38a2234``, run beside the release
 run of release 1.3.1, passed every step in 33 minutes, as listed below.
 
@@ -799,7 +970,7 @@ run of release 1.3.1, passed every step in 33 minutes, as listed below.
      - 16 minutes
 
 The test command leaves to ``make signoff`` the rest of the sign-off of the
-ECO database, of the spare base, of ``veq1`` and of ``veqf``. This covers gate simulation, the
+ECO database, of the spare base, of revision 3, of ``veq1`` and of ``veqf``. This covers gate simulation, the
 equivalence and rtl checks of the sign-off command, timing at three corners,
 power, IR drop, DRC, LVS, goals and record, the clock, abstract and
 four-state checks on their layouts, and the views.

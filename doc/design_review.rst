@@ -390,3 +390,24 @@ cases and the proof of S1, the routed length of the ECO nets of S4, and the
 base-layer comparison and frozen check of S3 need the ``veq-r3`` netlist and
 wait for release 1.5, whose record is the first to give the SHA-256 of the
 routed DEF of release 1.4.
+
+Release 1.5 covers the rows as far as they concern revision 3. The RTL keeps
+GCLAMP on the ungated ``clk``, and the metal stage built its two registers
+from spare registers of clusters 35 and 43, which are on the ungated ``clk``
+(S1). The equivalence proof of the routed ``veq-r3`` netlist with the revision
+3 RTL ended equivalent (``make equiv-r3`` on the layout of the metal stage).
+The bench of revision 3 holds the cases of S1, a clamp in a gap of 160 idle
+cycles and clears by writes in idle gaps, and its runs on the RTL and on the
+routed netlist wait for the release run. The base layers of the ``veq-r3``
+GDS equal those of release 1.4 in ``make check-base-r3``, which compares
+280,936 placed instances of 171 cells and the shapes of the top cell, and
+which fails on a filler cell moved by 54 nm (``make check-base-r3-bad``). The
+frozen check of ``veq-r3`` (``make frozen-r3``) passed with the base layers,
+pins and outline unchanged, no cell added, removed, moved or resized and 35
+nets rerouted (S3). The SHA-256 of the release 1.4 DEF in the release 1.5
+record waits for the release run. The metal stage reports the routed length
+of each of the 35 changed nets. The longest, 77.2 um, is the active-high core
+reset net, which gained one load, and the longest new net is
+``eco_r3_status_n`` at 39.4 um (S4). Scan shift runs through the 16 chains
+and 9,142 flops of ``veq-r3`` (S2). The hold and shift figures of S2 and S5
+come from sign-off r3-1 and wait for the release run.

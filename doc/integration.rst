@@ -494,8 +494,9 @@ the unknown power-up state has started (Specification, section 2.2).
 After ``rst_n`` rises, the first two ``clk`` cycles still drop beats, and the
 first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
-until it reads 0x56455101 (revision 1, release 1.0) or 0x56455102 (revision 2,
-release 1.1). The SRAMs keep their contents over every reset, so
+until it reads 0x56455101 (revision 1, release 1.0), 0x56455102 (revision 2,
+release 1.1) or 0x56455103 (revision 3, release 1.5). The SRAMs keep their
+contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).
@@ -1261,3 +1262,91 @@ Hand-off views
 ``manifest.txt``). The abstract equals that of release 1.0. The timing
 models, the netlists and the SPEF files are made from the spare database,
 and the timing figures at the ports are to be taken from them.
+
+Revision 3 (Release 1.5)
+========================
+
+Design
+------
+
+Release 1.5 is revision 3 of ``veq``, ``veq-r3``, wired in metal only from
+the spare cells of release 1.4 (Rangeley-VEQ Specification, section 17). It
+adds the sticky flag GCLAMP in STATUS bit 3, which is set when the RLS engine
+clamps γ, and ID reads 0x56455103 (Rangeley-VEQ Interface, section STATUS).
+No cell of release 1.4 was added, removed, moved or resized, fill included,
+and only wires and vias changed. A SoC that builds release 1.4 takes release
+1.5 on the same base layers. ``veq1`` and ``veqf`` stay at revision 2.
+
+The final figures of release 1.5 in this section come from the frozen check
+(``make frozen-r3``) and the own checks on the layout of the metal stage
+(``make check-clocks-r3``, ``make check-lef-r3``, ``make scan-shift-r3`` and
+``make check-base-r3``). Its timing, power and drop figures come from sign-off
+r3-1, the release run of ``veq-r3``, which fills them in the table below.
+
+What differs from release 1.4
+-----------------------------
+
+Nothing differs at the pins. The abstract equals that of release 1.0 byte for
+byte, as that of release 1.4 does, and the pins, the outline, the power pins,
+the M7 reservation and the base layers are those of release 1.4. Software
+sees two changes, ID and STATUS bit 3. The figures are listed below against
+those of release 1.4 in section 12 (sign-off r2s-1 and its clock check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - placed cells
+     - 79,396
+     - 79,396
+   * - scan flops (``clk`` chains, ``hclk`` chain)
+     - 9,142 (602 to 603, 105)
+     - 9,142 (602 to 603, 105)
+   * - ``clk`` skew at SS, TT, FF (SRAM pins included)
+     - 24.0, 22.8, 24.0 ps
+     - 24.0, 22.8, 24.0 ps
+   * - ``clk`` register mean at SS, FF
+     - 226.7, 138.5 ps
+     - 226.7, 138.5 ps
+   * - setup slack at SS, functional mode
+     - +33.7 ps
+     -
+   * - hold slack at FF
+     - +9.4 ps
+     -
+   * - power at the workload, TT
+     - 96.05 mW
+     -
+   * - static drop, worst rail
+     - 1.24%
+     -
+   * - hand-off set
+     - ``build/r2s/views/``
+     - ``build/r3/views/``
+
+The clock trees are those of release 1.4, with no buffer moved and no sink
+added, so the insertion delays to balance are unchanged. The chains keep
+their order and length, but two spare registers of release 1.4 now capture
+the clear and the flag of GCLAMP instead of 0, and the reply logic of ID and
+STATUS changed. The test patterns must therefore be made from the release
+1.5 netlist.
+
+Software that polls ID after a core reset waits for 0x56455103. Software that
+reads GAMMA_CLAMPS for clamps can read GCLAMP instead, which still shows a
+clamp once the counter has saturated, and clears it by writing 0x8 to
+STATUS.
+
+Hand-off views
+--------------
+
+``make views-r3`` writes the hand-off set of release 1.5 to
+``build/r3/views/``, with the files and names of the ``veq`` set
+(``veq.lef``, ``veq.gds``, ``veq.v``, ``veq_physical.v``, ``veq_func.sdc``,
+``veq_shift.sdc``, the Liberty models and SPEF files of SS, TT and FF, and
+``manifest.txt``). The abstract equals that of release 1.0, which ``make
+check-lef-r3`` compares byte for byte. The timing models, the netlists and
+the SPEF files are made from the ``veq-r3`` database, and the timing figures
+at the ports are to be taken from them.

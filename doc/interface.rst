@@ -19,10 +19,11 @@ memory windows. The streams run on ``clk`` and the slave on ``hclk``, which
 are asynchronous. The function behind the ports is given in the Rangeley-VEQ
 Specification, which this document cites by section.
 
-This document covers revisions 1 and 2 of the block. Revision 1 is release
+This document covers revisions 1 to 3 of the block. Revision 1 is release
 1.0. Revision 2 adds the output saturation flags OSAT0 and OSAT1 to STATUS and
-reads version 2 in ID. The ports, their timing, the latency, the output stream
-and every other register are the same in both revisions.
+reads version 2 in ID. Revision 3, release 1.5, adds the γ clamp flag GCLAMP
+to STATUS and reads version 3 in ID. The ports, their timing, the latency, the
+output stream and every other register are the same in all three revisions.
 
 The one-lane derivative ``veq1`` is revision 2 at ``LANES = 1``
 (Specification, section 14). What this document gives for revision 2 holds for
@@ -445,7 +446,8 @@ ID
 --
 
 ID reads a fixed value that gives the revision. No register gives the lane
-count, and ``veq1`` reads the same ID as revision 2 of ``veq``. Software takes
+count, and ``veq1`` and ``veqf`` read the same ID as revision 2 of ``veq``.
+Software takes
 the lane count from the SoC's description (Integration Guide, section 10.3).
 
 .. list-table::
@@ -470,6 +472,12 @@ the lane count from the SoC's description (Integration Guide, section 10.3).
      - 0x56455102
      - 2
      - "VEQ" and version 2
+   * - [31:0]
+     - ID
+     - RO
+     - 0x56455103
+     - 3
+     - "VEQ" and version 3
 
 CTRL
 ----
@@ -625,6 +633,12 @@ leaves them.
      - 0
      - 2
      - the tap array of lane 1 saturated y of a beat, 0 with ``LANES = 1``
+   * - [3]
+     - GCLAMP
+     - RW1C
+     - 0
+     - 3
+     - the RLS engine clamped γ to 1.0
 
 OSAT\ *k* is set by a valid beat whose lane *k* result of the tap array has a
 component (I or Q) that lies outside -2048 to 2047 after the rounding, so that
@@ -632,6 +646,13 @@ the 12-bit saturation acts on it (Specification, sections 5.2 and 5.5). The
 flag is set once the beat has reached S13. Bubbles after a core reset and
 cycles without an input beat never set it, whatever the data on the stream.
 In revision 1, bits [2:1] read 0.
+
+GCLAMP is set by every update of the RLS engine that clamps γ, at the edge at
+which GAMMA_CLAMPS counts the clamp, and also when GAMMA_CLAMPS is saturated
+at 0xFFFF and no longer counts (Specification, sections 7.5 and 17.2). The
+clamp falls in the update, not with a beat, so the flag can be set in a cycle
+without an input beat. In revisions 1 and 2, bit 3 reads 0, and so it does in ``veq1`` and
+``veqf``.
 
 THR0 to THR2
 ------------
@@ -853,8 +874,8 @@ length, a pulse of one ``clk`` cycle included, has the same outcomes.
    * - access after the reset handshake
      - normal. At 400 MHz the handshake ends about 9 and at most 18 ``hclk``
        cycles after ``rst_n`` rises, and software polls ID until it reads the
-       revision's value, 0x56455101 in revision 1 and 0x56455102 in
-       revision 2.
+       revision's value, 0x56455101 in revision 1, 0x56455102 in revision 2
+       and 0x56455103 in revision 3.
    * - second core reset during the handshake or just after it
      - a new handshake, and accesses get ERROR until it ends
    * - access in flight when ``hresetn`` falls
@@ -969,9 +990,15 @@ set.
      - A write with *n* >= *m*\ +13 clears the flag, and beat *m* does not
        set it again. With *n* <= *m*\ +12 the write clears the flag first,
        and beat *m* sets it when it reaches S13.
+   * - GCLAMP set by a clamp and AHB read or write of 1 to GCLAMP
+     - The clamp falls inside an update, whose cycles the ports do not
+       show, so the order is free. A read returns the flag before or after
+       the set. A write of 1 performed before the clamp clears the flag, and
+       the clamp sets it again.
    * - set and write of 1 in the same ``clk`` cycle, any flag
      - The set wins and the flag stays 1. For SSAT this is a write of 1 in
-       the cycle in which a matrix write saturates.
+       the cycle in which a matrix write saturates, and for GCLAMP one in
+       the cycle in which γ is clamped.
    * - OSAT read or write of 1 during which beats are presented
      - The beats that reach S13 during the access may set a flag before or
        after the access is performed, and the order is free.

@@ -82,9 +82,12 @@ the Rangeley-VEQ Interface document.
 
 Release 1.0 is revision 1. Revision 2 is a functional ECO of it that adds two
 sticky flags to STATUS, one for each lane, which are set when the tap array
-saturates the equalized symbol (section 5.5), and reads version 2 in ID. Ports,
-latency, the output stream and every other register are the same in both
-revisions. The physical figures of this document are those of revision 1.
+saturates the equalized symbol (section 5.5), and reads version 2 in ID.
+Revision 3 adds the flag GCLAMP to STATUS, which is set when the RLS engine
+clamps γ (section 7.5), and reads version 3 in ID. It is wired in metal only
+on the spare cell base of release 1.4 (section 17). Ports, latency, the output
+stream and every other register are the same in all three revisions. The
+physical figures of this document are those of revision 1.
 
 Clocks, Resets and Modes
 ========================
@@ -795,7 +798,7 @@ Numerical limits
 
 Quantization can make s negative, and γ would then fall below its floor of
 1.0. Such a γ is clamped to 1.0 and counted in GAMMA_CLAMPS, a 16-bit counter
-that saturates. The update is not skipped, because a skipped update would
+that saturates, and from revision 3 it also sets STATUS.GCLAMP. The update is not skipped, because a skipped update would
 break the 192-cycle interval. When c' reaches 2.0, S is doubled on write-back
 and c is halved, which keeps P = c·S. Matrix writes saturate symmetrically,
 and STATUS.SSAT is set and stays set when any component saturates.
@@ -921,9 +924,10 @@ Status registers
 ----------------
 
 The status registers below are kept for software and for the testbench, which
-reads them at the ports. The engine keeps all but the OSAT flags, which come
-from the tap arrays (section 5.5). The last column gives the revision that
-added each register or flag.
+reads them at the ports. The engine keeps the counters and SSAT. The OSAT flags
+come from the tap arrays (section 5.5), and GCLAMP is kept in the register
+block from the engine's clamp event (section 17.2). The last column gives the
+revision that added each register or flag.
 
 .. list-table::
    :header-rows: 1
@@ -949,6 +953,10 @@ added each register or flag.
      - set when the tap array of lane 0 or 1 saturated y of a beat, cleared
        by writing 1
      - 2
+   * - STATUS.GCLAMP
+     - set in every cycle in which γ is clamped, also while GAMMA_CLAMPS is
+       saturated, cleared by writing 1
+     - 3
 
 The interval counts core cycles, idle ones included, and a discarded update
 publishes nothing. The 192-cycle bound therefore holds in sustained traffic
@@ -3473,3 +3481,398 @@ rose from 24 to 26 and its load from 16.7 to 27.3 fF, and the clock at that
 register comes about 2 ps later. The skew grows because the latest sink is
 now a spare register, 242.5 ps at SS against 235.9 ps in release 1.1 in the
 stage clock reports, and it stays within the 30 ps bound.
+
+Revision 3 Metal ECO veq-r3
+===========================
+
+Design
+------
+
+``veq-r3`` is revision 3 of ``veq``. It adds one sticky flag for software,
+GCLAMP in bit 3 of STATUS, which is set when the RLS engine clamps γ, and ID
+reads 0x56455103. Every other port, register, latency and output is that of
+revision 2. ``veq1`` and ``veqf`` stay at revision 2. Revision 3 is wired in
+metal only from the spare cells of the release 1.4 database (section 16), so
+that its base layers are those of release 1.4. It is release 1.5, with its
+own sign-off configuration (``signoff/veq_r3.toml``) and hand-off set
+(``build/r3/views/``).
+
+The RTL, model, testbench, vector generator and AHB unit bench of revision 3
+are patches in ``eco/r3``, which ``make r3-sources`` applies to the revision
+2 copy in ``build/r3/src``. ``make r3-synth`` synthesizes the patched RTL
+with the script of ``veq``, and the sign-off takes that netlist as its
+synthesized netlist. The layout takes nothing from it. The metal stage
+(``make metal-r3``) changes only the wires and vias of the routed release
+1.4 database, and no cell is added, removed, moved or resized, fill
+included. The sign-off's frozen check holds the base layers, the pins and the
+outline against the release 1.4 DEF.
+
+Function
+--------
+
+GCLAMP is set at the end of every ``clk`` cycle in which the RLS engine
+clamps γ to its floor of 1.0 (section 7.5). This is the event that
+GAMMA_CLAMPS counts, and the flag and the counter change at the same edge.
+The flag is set also while the counter is saturated at 0xFFFF, so it still
+shows a clamp after the count has stopped. A clamp falls in the γ phase of an
+update (section 7.6), at most once in each update.
+
+A write of 1 to bit 3 clears the flag, and a write of 0 leaves it. A clamp in
+the cycle in which the clear takes effect leaves the flag set, as for SSAT
+and OSAT. A core reset clears the flag, and an AHB reset leaves it.
+
+The flag runs on the ungated ``clk``, as the other STATUS flags do. The RLS
+engine runs in every cycle whatever the stream does, so a clamp can fall in a
+cycle without an input beat, and so can the clear of a STATUS write, which
+reaches the core whenever the crossing delivers it.
+
+The STATUS bits of each revision are listed below. Bits 31 to 4 read 0 in
+every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 42 12 12 12
+
+   * - bits
+     - field
+     - set by
+     - revision 1
+     - revision 2
+     - revision 3
+   * - [0]
+     - SSAT
+     - a saturated matrix write (section 7.5)
+     - yes
+     - yes
+     - yes
+   * - [1]
+     - OSAT0
+     - a beat whose lane 0 result saturates in the tap array (section 5.5)
+     - reads 0
+     - yes
+     - yes
+   * - [2]
+     - OSAT1
+     - a beat whose lane 1 result saturates in the tap array
+     - reads 0
+     - yes
+     - yes
+   * - [3]
+     - GCLAMP
+     - a clamp of γ (section 7.5)
+     - reads 0
+     - reads 0
+     - yes
+
+ID reads 0x56455101 in revision 1, 0x56455102 in revision 2 and 0x56455103
+in revision 3.
+
+RTL
+---
+
+The RLS engine (``veq_rls``) exports the clamp register of its divider as
+``st_gamma_clamp``. This register is high for one cycle in each update that
+clamps γ, and GAMMA_CLAMPS counts from it. The register block (``veq_regs``)
+adds the two registers listed below, both on the ungated ``clk`` and both
+cleared by the core reset, and STATUS reads {28'b0, GCLAMP, OSAT1, OSAT0,
+SSAT}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - register
+     - next state
+   * - ``gclamp_clear``
+     - write & global select & (index = 8) & ``cmd_wdata[3]``
+   * - ``st_gclamp``
+     - (``st_gclamp`` & ~\ ``gclamp_clear``) | ``st_gamma_clamp``
+
+The flag could be written as one register with the write decode in its next
+state. It is written as two, in the form of the OSAT flags, because the metal
+stage must build the same registers as the RTL from spare flops and a few
+gates of a cluster, and the equivalence proof pairs them. A spare flop has
+no reset or enable pin, so the synchronous core reset enters each next state
+as a gate input. With the clear registered, each next state takes three
+gates (section 17.5). The decode path, which starts at the command registers
+of the crossing, ends at the clear register, and the flag's next state reads
+register outputs only (the flag, the clear, the clamp register and the core
+reset). The clamp's wire from the RLS engine in the middle band to the
+register block therefore starts at a register and has most of a cycle.
+
+Metal stage
+-----------
+
+The stage has two steps, a plan and a router stage.
+
+The plan (``scripts/metal_eco_r3.py``) reads the routed netlist and DEF of
+release 1.4 and finds the nets that the change needs by their function,
+because synthesis and the layout stages leave most nets with generated
+names. It simulates the netlist in 4,096 random states of its registers, with
+the command address spread over the global registers and the context, kernel
+and centroid windows so that every decode toggles. The signals are listed
+below, with the nets proved of the candidates and the registers that each
+signal reads, from the plan report of the metal stage run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 16 14
+
+   * - signal
+     - function
+     - nets proved
+     - registers
+   * - write_global
+     - a valid write command to the global registers
+     - 1 of 1
+     - 12
+   * - index8
+     - word index 8 (STATUS) within the global registers
+     - 1 of 1
+     - 4
+   * - index0
+     - word index 0 (ID) within the global registers
+     - 2 of 2
+     - 4
+   * - register_read
+     - the reply takes the register data, with ``read_wait`` low and the
+       address outside the context window
+     - 1 of 1
+     - 9
+   * - reset
+     - the core reset, active high
+     - 20 of 37
+     - 1
+   * - reset_n
+     - the core reset, active low
+     - 25 of 25
+     - 1
+   * - wdata3
+     - bit 3 of the command's write data
+     - 3 of 3
+     - 1
+   * - clamp
+     - the divider's clamp register
+     - 1 of 3
+     - 1
+   * - capture, capture_n
+     - the capture enable of the reply register in both polarities
+     - 2 and 2 matched, none proved
+     -
+
+A net that equals a signal in every random state is only a candidate. It is
+kept only if it reads no register outside the signal's own and equals the
+signal in every state of those registers, which the plan enumerates. The
+clamp shows why. Three nets equal it in the random states, and one is proved.
+The other two are gated by GAMMA_CLAMPS not being saturated, a state that
+random register values never reach, and either of them would lose the set
+of the flag while the counter is saturated.
+
+The capture enable has no register function of its own. It is found as the
+states in which the D of reply bits 0 and 3 does not depend on the bit's own
+output, and the two bits must agree. It rests on the random states and on the
+equivalence proof of the routed netlist (section 17.7).
+
+The plan then takes each gate of section 17.5 from the free spare cell of its
+type nearest to the cells that it connects. A spare cell is free while its
+inputs are on its cluster's tie nets and its output has no load. The two
+flops come only from clusters on the ungated ``clk`` (section 16.4). The plan
+checks the four new next states, of the clear, the flag and reply bits 3 and
+0, by simulating the changed netlist in the random states, and the next
+states of the two registers over every state of the registers they read.
+``make metal-plan-r3-bad`` plants a clamp net that the saturated counter
+gates, and the check must refuse it. It does, with ``flag_d reads 16 other
+registers``.
+
+The router stage (``flow/metal_r3.tcl``) applies the plan to the routed
+release 1.4 database. Every spare input that it connects must come off a tie
+net, and every spare output must be unloaded. Among the pins of the start
+only the D pins of ``reply_rdata[0]`` and ``reply_rdata[3]`` change, and
+their old nets now drive the new gates. The new nets are named
+``eco_r3_*``. The touched nets are routed by the global router in
+incremental mode and then by the detailed router, with the wires of every
+other net kept. The stage fails on any router violation, on negative slack at
+SS or FF in the flow's timing and on any cell added, removed, moved or
+resized.
+
+Logic
+-----
+
+The plan builds the logic from the 15 spare cells listed below, in clusters
+35, 43, 44 and 52. The flop ``spare_35_sdfhx1_0`` builds ``gclamp_clear``
+and ``spare_43_sdfhx1_0`` builds ``st_gclamp``. A spare flop's only output is
+QN, so the flag is taken through an inverter and the clear is used as
+``clear_n``. Cluster 52 lies in the AHB slave's region and clocks its flops
+from ``hclk``, and only its gates are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - function
+     - spare cell
+     - inputs
+     - output
+   * - clear
+     - ``spare_43_nand2x1_0``
+     - write_global, index8
+     - ``decode_n``
+   * -
+     - ``spare_35_nand2x1_1``
+     - reset_n, wdata3
+     - ``data_n``
+   * -
+     - ``spare_35_nor2x1_1``
+     - ``decode_n``, ``data_n``
+     - D of the clear
+   * -
+     - ``spare_35_sdfhx1_0``
+     - D of the clear, ungated ``clk``
+     - ``clear_n``
+   * - flag
+     - ``spare_44_invx1_0``
+     - ``flag_n``
+     - ``flag``
+   * -
+     - ``spare_43_aoi21x1_0``
+     - ``flag`` and ``clear_n`` (A1, A2), clamp (B)
+     - ``flag_next_n``
+   * -
+     - ``spare_43_nor2x1_0``
+     - reset, ``flag_next_n``
+     - D of the flag
+   * -
+     - ``spare_43_sdfhx1_0``
+     - D of the flag, ungated ``clk``
+     - ``flag_n``
+   * - STATUS bit 3
+     - ``spare_43_nand2x1_1``
+     - register_read, index8
+     - ``status_n``
+   * -
+     - ``spare_44_nand2x1_0``
+     - capture, ``flag``
+     - ``status_bit_n``
+   * -
+     - ``spare_52_invx1_0``
+     - old D of ``reply_rdata[3]``
+     - ``reply3_d_n``
+   * -
+     - ``spare_52_oai21x1_0``
+     - ``status_n`` and ``status_bit_n`` (A1, A2), ``reply3_d_n`` (B)
+     - D of ``reply_rdata[3]``
+   * - ID bit 0
+     - ``spare_44_nand2x1_1``
+     - register_read, index0
+     - ``id_n``
+   * -
+     - ``spare_44_invx1_1``
+     - old D of ``reply_rdata[0]``
+     - ``reply0_d_n``
+   * -
+     - ``spare_44_oai21x1_0``
+     - ``id_n`` and capture_n (A1, A2), ``reply0_d_n`` (B)
+     - D of ``reply_rdata[0]``
+
+The four next states are the following.
+
+::
+
+   clear  = write_global · index8 · wdata3 · ~reset
+   flag   = ~reset · (flag · ~clear + clamp)
+   reply3 = old D + capture · register_read · index8 · flag
+   reply0 = old D + capture · register_read · index0
+
+In revision 2 the old D of bit 3 is 0 on a STATUS read and that of bit 0 is 0
+on an ID read, so each OR sets the new bit and leaves every other reply as
+it was.
+
+Targets
+-------
+
+``veq-r3`` includes the limits of ``veq``, so every limit of ``veq`` holds,
+outline and pins included. Its own targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - setup and hold
+     - slack >= 0 in func at 740.7 ps and in shift at 10 ns, at SS, TT and
+       FF
+   * - cells added, removed, moved and resized
+     - 0, fill included
+   * - base layers
+     - equal to those of release 1.4, every GDS layer below M1
+   * - pins and outline
+     - those of release 1.4
+   * - abstract
+     - byte-identical with that of release 1.0
+   * - nets rerouted
+     - reported, at most 80
+   * - routed length of every changed net
+     - reported
+   * - ``clk`` skew
+     - at most 30 ps, SRAM clock pins and spare registers included
+   * - function
+     - revision 3 at the ports, and the routed netlist equivalent to the
+       revision 3 RTL
+
+Verification
+------------
+
+The bench of revision 3 runs on the patched copy with the twelve runs of
+``veq``. The case ``gamma_clamp`` is the second case of three of them, after
+``random_idle`` with idle gaps, after ``core_reset`` and after
+``short_frames`` in the ``ahb_reset`` run. It programs two contexts from a
+negative diagonal (DELTA of -1.0), so every update clamps γ, and it switches
+adaptation on around chosen samples only. It covers the cases below, and every
+read of STATUS and GAMMA_CLAMPS is compared with the model.
+
+* A clamp in a gap of 160 idle cycles after the sample edge, so that it falls
+  in a cycle without an input beat, and a clamp with beats in every cycle.
+* Writes of 0, 0x7 and 0xFFFFFFF7, which leave the flag, and a write of 0x8
+  in an idle gap, which clears it.
+* Idle cycles and traffic without updates, which set nothing.
+* An AHB reset held over 20 beats, with STATUS read in the first ``hclk``
+  cycle after it, and two core resets in traffic with the flag set.
+
+In the ``core_reset`` run every core reset of the second case is made with
+GCLAMP set, and the first access after the release reads STATUS, which must be
+0 when it is answered OKAY. In the ``ahb_reset`` run the seven AHB resets are
+repeated in traffic during the second case, each made with GCLAMP set and each
+followed by a STATUS read that must find the flag still set. The ``RA n``
+command of this bench holds ``hresetn`` low until the next access while the
+beats stream on. On the RTL a probe in the testbench counts the clamps and the
+clears that fall in a cycle without an input beat, and fails ``gamma_clamp``
+if there is none of either (``make probe-r3``, which finds 3 of 4 clamps and
+both clears in idle cycles). With the idle gaps taken out of the case, the
+probe fails the run.
+
+A clamp in the cycle of a clear and a clamp with the counter saturated cannot
+be placed from the ports in a run of reasonable length. The AHB unit bench of
+revision 3 drives the clamp event directly and covers both, with a one-cycle
+set swept over the cycles of a clear. Nine faulty copies of the GCLAMP logic
+and of ID must each make it fail with the expected message (``make
+unit-test-r3``). The model tests of revision 3 run with ``make
+model-test-r3``.
+
+Mutants and coverage run on the revision 3 RTL in the sign-off's function
+checks (``make function-r3``). The routed netlist is proved equivalent to the
+revision 3 RTL with ``scan_en`` held at 0 and the scan outputs taken off
+(``make equiv-r3``). The layout keeps the spare names of the two flops in
+use, since a metal change renames no cell, and the proof pairs registers by
+name first. Its copy of the netlist therefore gives those two flops the RTL
+names ``gclamp_clear`` and ``st_gclamp`` (``scripts/name_registers.py``).
+Without the names the proof ended undecided.
+
+The sign-off runs the bench on the routed netlist in its gate simulation,
+and ``make four-state-netlist-r3`` runs the core reset case on it in four
+states. The own checks of release 1.4 are repeated on the ``veq-r3`` layout
+(floorplan, clocks, abstract and scan shift through every chain).
+``make check-base-r3`` compares the GDS with that of release 1.4 on every
+layer below M1, each placed cell with its transformation and the top cell's
+own shapes. ``make check-base-r3-bad`` moves one filler cell of the final GDS
+by 54 nm, and the check must fail on the cell placements.

@@ -688,6 +688,74 @@ log), ``four-state-r2`` and ``four-state-netlist-r2``. The ECO stage itself fail
 on a router violation or on negative slack in the flow's timing, and was seen
 to fail at -16.0 ps on a copy without setup repair (run record "ECO r2").
 
+Revision 3
+==========
+
+Revision 3 is verified with the patched model, vector generator, testbench and
+AHB unit bench on a copy of the revision 2 sources in ``build/r3/src``
+(Rangeley-VEQ Specification, section Revision 3 Metal ECO veq-r3). The case
+``gamma_clamp`` follows three of the twelve runs (``random_idle`` with idle
+gaps, ``core_reset`` and the ``short_frames`` case of ``ahb_reset``), so the
+bench keeps twelve runs. The table lists the planted faults that each item
+catches, in scratch copies of the RTL for the block bench and in the unit
+bench's own fault list (``make unit-test-r3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - item
+     - block bench, runs that fail
+     - AHB unit bench
+   * - set by a clamp, in idle cycles and in traffic
+     - flag not sticky, flag read at bit 4 (four runs)
+     - the same two faults
+   * - not cleared by writes of 0, 0x7 and 0xFFFFFFF7
+     - clear on any STATUS write, clear from bit 0 (four runs)
+     - the same two faults
+   * - cleared by a write of 1, nothing set without an update
+     - flag read as GAMMA_CLAMPS not zero (three runs)
+     - the same fault
+   * - clamp and clear in cycles without an input beat
+     - set or clear taken only in beat cycles, flag on the gated clock
+       (three runs)
+     - not tested, the unit bench has no beat enable
+   * - core reset in traffic, STATUS read before and after it
+     - flag kept over a core reset (three runs)
+     - the same fault
+   * - AHB reset in traffic, STATUS as the first access after it
+     - flag cleared by the AHB reset (three runs)
+     - not planted
+   * - ID
+     - ID left at 0x56455102 (all twelve runs)
+     - the same fault
+   * - set and clear in the same cycle
+     - not visible at the ports, as in revision 2
+     - the sweep, seven meetings in the cycle of the clear
+   * - set while GAMMA_CLAMPS is saturated
+     - not reached in a run of usual length
+     - caught
+
+The twelve runs pass on the revision 3 RTL, on its synthesized netlist and on
+the routed ``veq-r3`` netlist in four states. ``make model-test-r3`` passes 126
+tests, and its six GCLAMP tests fail on four planted model faults (a clear on
+any write, open reads taken as settled, the flag kept over a core reset and
+the flag cleared by an AHB reset). ``make probe-r3`` runs the ``random_idle``
+case with the RTL probe of the testbench, which counts the clamps and clears
+that fall in a cycle without an input beat (4 clamps, 3 of them in idle
+cycles, and 2 clears, both in idle cycles). The probe failed the run when the
+idle gaps were taken out of the case's vectors, a copy that is not kept.
+
+The mutation check of ``make function-r3`` drew 27 caught of 30 over all
+modules and 15 of 20 in control logic, with lines at 99.81% and branches at
+99.52%. The survivors are 1, 16, 18, 92, 93, 102, 105 and 109, those of
+revision 2 with the reasons given above. No mutant of the draw lies in the
+GCLAMP logic, so the planted faults of the table above stand for it. The
+routed netlist is proved equivalent to the revision 3 RTL (``make equiv-r3``),
+and the plan of the metal stage checks each net it uses over every state of
+the registers that the net reads (``make metal-plan-r3-bad`` plants a clamp
+net gated by the saturated counter, which the check refuses).
+
 Registers with a Constant Next State
 ------------------------------------
 

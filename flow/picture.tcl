@@ -16,9 +16,16 @@ read_def $::env(PICTURE_DEF)
 if {[info exists ::env(PICTURE_MARK)]} {
     set block [ord::get_db_block]
     set layer [[[ord::get_db] getTech] findLayer Pad]
-    set margin [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
+    set margin_um [expr {[info exists ::env(PICTURE_MARGIN)] ? $::env(PICTURE_MARGIN) : 0.4}]
+    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
-        if {![string match $::env(PICTURE_MARK) [$inst getName]]} continue
+        set marked 0
+        foreach pattern $::env(PICTURE_MARK) {
+            if {[string match $pattern [$inst getName]]} {
+                set marked 1
+            }
+        }
+        if {!$marked} continue
         set box [$inst getBBox]
         odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
