@@ -146,3 +146,19 @@ byte-identical on a new machine (DEF SHA-256 ``9dd304e7…``), with the same
            fail random: 12 differences from the RTL in 64 random runs of 20000 cycles: u_veq.g_lane[0].u_slicer.x_s15[0] in cycle 2, ...
 
 The ``tool:`` row stays on the pending list.
+
+Third Try
+---------
+
+The rtl check was run alone once more on the same routed layout (DEF SHA-256
+``9dd304e7…``), again with ``signoff`` 1.6d and its own output folder
+(``build/signoff/veq1-rtl-retry``, 13 minutes beside the release 1.4 run). The
+result was the same, and the check applied the pending row:
+
+.. code-block:: text
+
+   OPEN  rtl          6 of 7 items passed, 771 s
+           fail random: 12 differences from the RTL in 64 random runs of 20000 cycles: u_veq.g_lane[0].u_slicer.x_s15[0] in cycle 2, ...
+           note: not a full proof: 697 of 23161 compare points rest on 20000 random cycles
+
+The ``tool:`` row stays on the pending list.
