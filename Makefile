@@ -118,7 +118,7 @@ signoff: gds views eco-r2
 	$(MAKE) --no-print-directory signoff-veqf || failed=1; \
 	test $$failed -eq 0
 
-CI_STEPS := model-test unit-test function synth place check-floorplan check-floorplan-pins-bad early finish \
+CI_STEPS := model-test synth place check-floorplan check-floorplan-pins-bad early finish \
             layout-checks equiv-final check-lef check-lef-blocked constant-registers-planted mac-nets-bad \
             eco-r2 check-floorplan-r2 scan-shift-r2 frozen-r2 equiv-r2 \
             spares-r2s check-floorplan-r2s check-spares-r2s check-spares-r2s-bad scan-shift-r2s frozen-r2s equiv-r2s \
@@ -130,9 +130,10 @@ CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 model-test-r3 unit-tes
                    finish-veq1 equiv-veq1
 CI_THREADS_VEQ1 ?= 6
 
-# veqf runs in a third lane beside them. Its layout stages keep the thread count of their settings.
+# veqf runs in a third lane beside them, followed by the unit benches and the bench with mutants of veq,
+# which the first lane no longer has time for. The veqf layout stages keep the thread count of their settings.
 CI_STEPS_VEQF   := function-veqf unit-test-veqf unit-fault-veqf synth-veqf place-veqf check-floorplan-veqf \
-                   check-floorplan-veqf-bad early-veqf finish-veqf equiv-veqf
+                   check-floorplan-veqf-bad early-veqf finish-veqf equiv-veqf unit-test function
 CI_THREADS_VEQF ?= 4
 
 .PHONY: ci-steps
