@@ -939,35 +939,38 @@ then runs ``make ci``. The steps of each level are listed below.
 The ``veq``, ECO, spare base and revision 3 metal steps run in the first
 lane. Once the revision 2 and revision 3 copies, the one-lane vectors and the
 ``veqf`` copy are written, the model tests, AHB unit benches and benches with
-mutants of revisions 2 and 3 and then the ``veq1`` steps run beside them at 6
-threads, and the ``veqf`` steps in a third lane at 4 threads (its layout
-stages at the 8 of their settings). The spare base steps are the spare stage,
-the floorplan check, the spare rule check with its four planted faults, the
-scan shift, the frozen check and the equivalence proof with the revision 2
-RTL. The revision 3 steps of the first lane are ``metal-r3``,
-``metal-plan-r3-bad``, ``check-base-r3``, ``check-base-r3-bad``,
-``scan-shift-r3``, ``frozen-r3`` and ``equiv-r3``, and those of the second
-lane ``model-test-r3``, ``unit-test-r3`` and ``function-r3``. The revision 3
-steps have not yet been part of a rehearsal. A rehearsal of ``.ci/run`` with no
-home folder on a clean clone of commit ``38a2234``, run beside the release
-run of release 1.3.1, passed every step in 33 minutes, as listed below.
+mutants of revisions 2 and 3, the RTL probe run of revision 3 and then the
+``veq1`` steps run beside them at 6 threads, and the ``veqf`` steps in a third
+lane at 4 threads (its layout stages at the 8 of their settings), followed by
+the unit benches and the bench with mutants of ``veq``. The spare base steps
+are the spare stage, the floorplan check, the spare rule check with its four
+planted faults, the scan shift, the frozen check and the equivalence proof
+with the revision 2 RTL. The revision 3 steps of the first lane are
+``metal-r3``, ``metal-plan-r3-bad``, ``check-base-r3``,
+``check-base-r3-bad``, ``scan-shift-r3``, ``frozen-r3`` and ``equiv-r3``, and
+those of the second lane ``model-test-r3``, ``unit-test-r3``,
+``function-r3`` and ``probe-r3``. Two rehearsals of ``.ci/run`` with no home
+folder were run on clean clones beside the release run of release 1.4, as
+listed below. The first lane took 39 minutes in the first, so the unit
+benches and the bench with mutants of ``veq`` moved to the end of the third
+lane for the second.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - lane
-     - result
-     - time
-   * - ``veq``, ECO and spare base
-     - ``ci veq: 27 passed``
-     - 33 minutes
-   * - revision 2 bench and ``veq1``
-     - ``ci veq1: 11 passed``
-     - 16 minutes
-   * - ``veqf``
-     - ``ci veqf: 10 passed``
-     - 16 minutes
+     - ``623fd8b``
+     - ``67d1adf``
+   * - ``veq``, ECO, spare base and revision 3 metal
+     - ``ci veq: 34 passed``, 39 minutes
+     - ``ci veq: 32 passed``, 35 minutes
+   * - revisions 2 and 3 benches and ``veq1``
+     - ``ci veq1: 15 passed``, 29 minutes
+     - ``ci veq1: 15 passed``, 29 minutes
+   * - ``veqf``, and the ``veq`` benches in the second
+     - ``ci veqf: 10 passed``, 17 minutes
+     - ``ci veqf: 12 passed``, 26 minutes
 
 The test command leaves to ``make signoff`` the rest of the sign-off of the
 ECO database, of the spare base, of revision 3, of ``veq1`` and of ``veqf``. This covers gate simulation, the

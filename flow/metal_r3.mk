@@ -189,3 +189,27 @@ metal-plan-r3-bad: $(SPARE_OUT)/final.odb
 	else \
 	    echo "$@: the planted clamp net did not fail the check (exit $$status)"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Proof on a planted fault
+# ------------------------------------------------------------------------------
+
+.PHONY: equiv-r3-bad
+
+# The clamp input of the flag's gate tied to 0 in the proof's copy: GCLAMP never sets, and the proof must
+# not pass.
+R3_CLAMP_PIN = $(shell awk '$$4 == "clamp" {print $$1 "/" $$2}' $(R3_OUT)/plan.txt)
+
+equiv-r3-bad: $(R3_OUT)/final.odb $(R3_SYNTH)/veq.v
+	test -n "$(R3_CLAMP_PIN)" || { echo "$@: no clamp pin in the plan"; exit 1; }
+	$(PYTHON) scripts/drop_ports.py $(R3_OUT)/final.v $(R3_OUT)/final_scan_off.v scan_out
+	$(PYTHON) scripts/name_registers.py $(R3_OUT)/registers.txt $(R3_OUT)/final_scan_off.v \
+	    $(R3_OUT)/final_planted.v $(R3_CLAMP_PIN)
+	@status=0; \
+	$(MAKE) --no-print-directory equiv-r3-planted-proof || status=$$?; \
+	if test $$status -ne 0; then echo "$@: the planted clamp fault is not proved equal, as it must be"; \
+	else echo "$@: the planted clamp fault passed the proof"; exit 1; fi
+
+.PHONY: equiv-r3-planted-proof
+equiv-r3-planted-proof:
+	$(call prove_against_rtl,$(R3_OUT)/final_planted.v,scan_out,$(R3_SYNTH),$(R3_RTL_FILES),$(realpath $(BUILD))/r3/equiv_planted)

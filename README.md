@@ -8,9 +8,11 @@ second stream. A decision-directed RLS engine adapts the kernel once every 192 b
 slave on its own clock holds thresholds, forgetting factor and initial state. The block is one flat
 ASAP7 macro with nine SRAMs.
 
-The current design is revision 2 (release 1.1), a functional ECO on the routed database of release 1.0
-that adds the output saturation flags OSAT0 and OSAT1 to STATUS. Two derivatives are laid out as macros of
-their own: `veq1` at one lane (release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The
+The released design is revision 2 (release 1.1), a functional ECO on the routed database of release 1.0
+that adds the output saturation flags OSAT0 and OSAT1 to STATUS. Release 1.4 adds spare cells to that
+database, and revision 3 (release 1.5, not yet released) wires the sticky flag GCLAMP into STATUS bit 3
+from those spares in metal only. Two derivatives are laid out as macros of their own: `veq1` at one lane
+(release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The
 [Rangeley-VEQ Datasheet](doc/datasheet.rst) gives the figures, pictures and hand-off views of each level.
 
 ![Routed layout](runs/layout.png)
@@ -109,16 +111,20 @@ Open or not checked, none of them a sign-off item (datasheet, section Closed and
 The build needs the installed tools named in [Tools](tools/README.rst) (synthesis, place and route,
 simulation and equivalence, with their versions) and the installed `signoff` command, which is the
 project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.toml`, `signoff/veq_r2s.toml`,
-`signoff/veq1.toml` and `signoff/veqf.toml`, and a release run is `signoff run signoff/veqf.toml --release`.
+`signoff/veq_r3.toml`, `signoff/veq1.toml` and `signoff/veqf.toml`, and a release run is
+`signoff run signoff/veq_r2s.toml --release`.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest (and `patch` where it is missing), then runs `make ci` |
 | `make ci` | the benches, synthesis, layout through routing, early checks and equivalence proofs of every level, in three lanes |
-| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, the spare cell base and its views in `build/r2s/`, then `veq1` and `veqf` with their views in `build/veq1/` and `build/veqf/` |
-| `make signoff` | the whole sign-off of release 1.0, of the ECO database, of the spare cell base, of `veq1` and of `veqf`, each followed by the own checks |
+| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, the spare cell base and its views in `build/r2s/`, the revision 3 metal ECO and its views in `build/r3/`, then `veq1` and `veqf` with their views in `build/veq1/` and `build/veqf/` |
+| `make signoff` | the whole sign-off of release 1.0, of the ECO database, of the spare cell base, of revision 3, of `veq1` and of `veqf`, each followed by the own checks |
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
 | `make spares-r2s signoff-r2s equiv-r2s` | the spare cell stage on the ECO database, its whole sign-off with its own checks, and its proof against the revision 2 RTL |
+| `make metal-r3 signoff-r3 equiv-r3` | the revision 3 metal stage on the spare base (plan and router stage), its whole sign-off with its own checks, and its proof against the revision 3 RTL |
+| `make check-base-r3 check-base-r3-bad metal-plan-r3-bad` | the base layers of the `veq-r3` GDS against release 1.4 with a moved filler that must fail, and the plan's refusal of a planted clamp net |
+| `make model-test-r3 unit-test-r3 function-r3 probe-r3` | the revision 3 model tests, AHB unit bench with its planted faults, bench with mutants and coverage, and RTL probe run |
 | `make check-spares-r2s check-spares-r2s-bad` | the spare cells' site, tie, clock and chain rules, and their four planted faults |
 | `make synth-veq1 place-veq1 finish-veq1 gds-veq1 views-veq1` | the stages of `veq1`, and the same with `-veqf` for `veqf` |
 | `make signoff-veq1 signoff-veqf` | the whole sign-off of `veq1` or `veqf` and its own checks alone |
@@ -128,8 +134,8 @@ project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.t
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout, with `-veq1` on `veq1` and with `-veqf` on `veqf` |
 | `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf` | the timing models of each level against flat timing at the ports |
 
-`make signoff` takes about two hours on a clean checkout at eight threads. The test command took
-33 minutes on a clean clone of `38a2234` beside the release run of release 1.3.1, and leaves the rest of the
+`make signoff` takes about two and a half hours on a clean checkout at eight threads. The test command took
+35 minutes on a clean clone of `67d1adf` beside the release run of release 1.4, and leaves the rest of the
 sign-off to `make signoff` (datasheet, section Continuous Integration).
 
 ## Contents
@@ -143,8 +149,8 @@ sign-off to `make signoff` (datasheet, section Continuous Integration).
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, views and ECO stages |
 | `scripts/` | own checks and build scripts |
-| `signoff/` | sign-off configurations of release 1.0, revision 2, the spare cell base, `veq1` and `veqf`, locked limits and the pending list |
-| `eco/` | the revision 2 patches and design description, which the ECO build applies to a copy |
+| `signoff/` | sign-off configurations of release 1.0, revision 2, the spare cell base, revision 3, `veq1` and `veqf`, locked limits and the pending list |
+| `eco/` | the revision 2 and revision 3 patches and design descriptions, which the builds apply to copies |
 | `veq1/`, `veqf/` | the tops of the one-lane derivative and of the fast grade, each with its design description |
 | `tools/` | tool commands, the synthesis script, the ECO patch script and tool versions |
 | `runs/` | run table, run records and the layout pictures |
