@@ -109,15 +109,23 @@ are listed below, each with its run record.
        29 passed, with every own check passing
      - none, no configuration changed
      - Release 1.3.1
+   * - 1.4
+     - ``1bfd14e``, ``v1.4``
+     - ``veq`` PASS, 29 passed, ``veq-r2`` PASS, 30 passed, ``veq-r2s``
+       PASS, 30 passed, ``veq1`` OPEN, 28 passed with ``rtl`` open on its
+       tool row alone, and ``veqf`` PASS, 29 passed, with every own check
+       passing
+     - ``veq-r2s`` PASS, 30 passed, ``release = true``
+     - Release 1.4
    * - 1.5
-     -
-     -
-     -
+     - not yet tagged
+     - not yet run
+     - not yet run
      -
 
 Release 1.5 is not yet tagged, and its release run fills its row.
 
-The release runs of releases 1.2, 1.3 and 1.3.1 rebuilt the routed DEFs of the
+The release runs of releases 1.2 to 1.4 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
 release 1.0 layout was already seen to build unchanged at release 1.1. The routed DEF of the record run of
 release 1.1 has the same SHA-256 as the one built in the working tree, and
@@ -132,10 +140,10 @@ and every own check passed on both layouts. A first release run on commit
 failed there on the model's replay of the new vector commands, which commit
 ``49e4b4b`` mended. At release 1.1 ``signoff/pending`` was empty.
 
-``make signoff`` takes about two hours on a clean checkout at eight threads,
+``make signoff`` takes about two and a half hours on a clean checkout at eight threads,
 because it runs every configuration with its own checks, one whole sign-off
-at a time. In the run of release 1.3.1 it took 114 minutes, with the four
-layouts built first in about 10 minutes.
+at a time. In the run of release 1.4 it took 159 minutes for five
+configurations, with the layouts built first in 4.5 minutes.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -585,8 +593,9 @@ be wired in metal only. Its function is revision 2, and ID reads
 routed ECO database, and ``signoff/veq_r2s.toml`` signs it off with the limits
 of ``veq`` and a frozen table against release 1.1 (Specification, section Spare
 Cell Base veq-r2s, and run record "Spare Cell Base veq-r2s"). Release 1.4 is
-not yet tagged, because its release run from a clean checkout has not been
-made.
+tagged ``v1.4`` on commit ``1bfd14e``, whose release run from a clean
+checkout passed (run record "Release 1.4"). Its routed DEF has the SHA-256
+``a20f78a7c9a88f36…``, which every later release must rebuild.
 
 Layout
 ------
@@ -657,6 +666,10 @@ in ``SIGNOFF PASS veq-r2s: 29 passed``. The own checks on the same layout
 passed: floorplan, spare rules with their four planted faults, clocks, scan
 shift through 16 chains and 9,142 flops, four-state runs on the RTL and the
 netlist, and the proof of the routed netlist against the revision 2 RTL.
+The release run of release 1.4 on a clean clone of ``1bfd14e`` ended in
+``SIGNOFF PASS veq-r2s: 30 passed`` in ``make signoff`` (the lock check now
+run as well) and in ``SIGNOFF PASS`` with ``release = true`` in the release
+run, with every own check passing.
 
 Hand-off views
 --------------
@@ -705,9 +718,10 @@ Targets and results
 -------------------
 
 The table gives each target against the figures of the metal stage run (the
-stage log and its net report, flow timing) and the own checks on the same
-layout. The last column is filled by sign-off r3-1, the release run of
-``veq-r3``, which has not been made.
+stage log and its net report, flow timing) with the own checks on the same
+layout, and against sign-off r3-1, the whole sign-off of that layout
+(``make signoff-r3 SIGNOFF_FLAGS=--record``, rows ``veq-r3`` of
+``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -720,94 +734,98 @@ layout. The last column is filled by sign-off r3-1, the release run of
    * - setup at SS, func
      - slack >= 0 at 740.7 ps
      - +13.8 ps (release 1.4 database in the same timing +27.6 ps)
-     -
+     - +27.4 ps (TT +178.5, FF +242.1; release 1.4 +33.7)
    * - setup at SS, shift
      - slack >= 0 at 10 ns
      - not timed by the stage
-     -
+     - +6,700.6 ps
    * - hold at FF
      - slack >= 0
      - +13.8 ps, as on the release 1.4 database
-     -
+     - +9.4 ps (SS +16.5, TT +13.4), as release 1.4
    * - cells added, removed, moved, resized
      - 0
-     - 0, 0, 0, 0 in the stage and in the frozen check
-     -
+     - 0, 0, 0, 0 in the stage
+     - 0, 0, 0, 0, frozen check
    * - nets rerouted
      - reported, at most 80
-     - 35 in the stage and in the frozen check
-     -
+     - 35 in the stage
+     - 35, frozen check
    * - router violations
      - 0
      - 0
-     -
+     - DRC and routing checks passed
    * - base layers, pins, outline
      - equal to release 1.4
-     - equal in the frozen check, and 280,936 placed instances of 171 cells
-       with base shapes equal in the base-layer check
-     -
+     - 280,936 placed instances of 171 cells with base shapes equal in the
+       base-layer check
+     - equal, frozen check
    * - abstract
      - byte-identical with release 1.0's
      - identical, abstract check
-     -
+     - pins and outline of ``veq``
    * - ``clk`` skew at SS, TT and FF, SRAM pins included
      - <= 30 ps
      - 24.0, 22.8, 24.0 ps, clock check
-     -
+     - clock checks passed
    * - scan
      - 16 chains
      - 15 x 602-603 (``clk``), 1 x 105 (``hclk``), 9,142 flops, scan shift
-     -
+     - structure check passed
    * - longest changed net
      - reported
      - 77.2 um (core reset), new nets up to 39.4 um
        (``eco_r3_status_n``)
-     -
+     - not a sign-off figure
    * - equivalence
      - routed netlist and revision 3 RTL
      - equivalent, ``make equiv-r3``
-     -
-   * - four-state run of the netlist
-     - no control output unknown after reset
-     - passed, core reset case, latency 20
-     -
+     - equiv passed; rtl failed on its random runs, a tool row (below)
+   * - bench on RTL and netlist
+     - every run passes
+     - four-state runs with ``gamma_clamp`` on RTL and netlist passed
+     - bench 16 of 16, gate simulation 24 of 24
    * - power at the workload, TT
      - reported
      - not measured
-     -
+     - 96.05 mW, as release 1.4
    * - static IR drop
      - <= 3% per rail
      - not measured
-     -
-   * - function, bench, coverage and mutants
+     - ir check passed
+   * - function
      - the limits of ``veq``
-     - not yet run
-     -
+     - ``make function-r3``: mutants 27 of 30, 15 of 20 in control, lines
+       99.81%, branches 99.52%
+     - mutants and coverage passed; 2 symbols per cycle, interval 192,
+       latency 20
 
-The setup figure falls from +27.6 to +13.8 ps because the worst path now
-runs from the command address register ``cmd_addr[8]`` through the register
-read multiplexer into ``reply_rdata[0]``, and the inverter and OAI21 of ID
-bit 0 add about 36 ps to it. Hold at FF keeps the +13.8 ps that the stage's
-timing gives the release 1.4 database. The stage touched 35 nets, each of
-which has a load, and the detailed route left no violation. The core reset
-net runs 77.2 um because it gained the NOR2 of the flag's next state in
-cluster 43. Of the 13 new nets ``eco_r3_status_n`` is the longest, from
-cluster 43 to the OAI21 of STATUS bit 3 in cluster 52.
+Setup at SS falls from +33.7 to +27.4 ps in the sign-off because the worst
+path now runs from the command address register ``cmd_addr[0]`` through the
+register read multiplexer into ``reply_rdata[0]``, and the inverter and OAI21
+of ID bit 0 add 34.7 ps to it at SS. Hold keeps the figures of release 1.4.
+The stage touched 35 nets, each of which has a load, and the detailed route
+left no violation. The core reset net runs 77.2 um because it gained the NOR2
+of the flag's next state in cluster 43. Of the 13 new nets
+``eco_r3_status_n`` is the longest, from cluster 43 to the OAI21 of STATUS
+bit 3 in cluster 52.
 
 Sign-off
 --------
 
-The whole sign-off of ``veq-r3`` has not been run. Sign-off r3-1, the release
-run of release 1.5 from a clean checkout, gives the verdict and the figures
-of the last column above. Of its checks only the frozen check has been run
-alone (``make frozen-r3``), and it passed with the figures above. The plan
-refused its planted clamp net (``make metal-plan-r3-bad``), and the own checks
-of the metal stage's layout passed: floorplan, base layers with the moved
-filler that must fail, clocks, abstract, scan shift through 16 chains and
-9,142 flops, the four-state run of the netlist and the proof of the routed
-netlist against the revision 3 RTL. The proof ended undecided until its copy
-of the netlist gave the two spare registers in use the names of the RTL
-registers they build, since a metal change renames no cell in the layout.
+Sign-off r3-1 on the working tree of commit ````e3831a1```` ended in
+``SIGNOFF FAIL veq-r3: 28 passed; failed: rtl``, and every own check of the
+layout passed (floorplan, base layers, clocks, abstract, scan shift through
+16 chains and 9,142 flops, four-state runs on RTL and netlist). The rtl check
+found 48 differences in lane 0's ``x_s15`` in cycle 2 of its random runs,
+the pattern of ``veq1`` (run record "veq1: Slicer Differences in the RTL
+Comparison"): on this netlist it leaves ``x_s14[0]`` and ``yv_s14[0]`` of
+both lanes unproved and turns to its second reading of the RTL, in which
+these registers are constant 0. The metal ECO touched no slicer cell or net,
+and the same registers are proved on ``veq-r2s``. ``signoff/pending`` holds
+the row ``veq-r3:rtl:random`` with a ``tool:`` reason, and the proof of the
+routed netlist against the revision 3 RTL (``make equiv-r3``) stands in,
+which its planted clamp fault must fail (``make equiv-r3-bad``). R3_SECOND
 
 Hand-off views
 --------------

@@ -1280,8 +1280,8 @@ and only wires and vias changed. A SoC that builds release 1.4 takes release
 The final figures of release 1.5 in this section come from the frozen check
 (``make frozen-r3``) and the own checks on the layout of the metal stage
 (``make check-clocks-r3``, ``make check-lef-r3``, ``make scan-shift-r3`` and
-``make check-base-r3``). Its timing, power and drop figures come from sign-off
-r3-1, the release run of ``veq-r3``, which fills them in the table below.
+``make check-base-r3``). Its timing and power figures come from sign-off r3-1,
+the whole sign-off of the same layout.
 
 What differs from release 1.4
 -----------------------------
@@ -1313,16 +1313,16 @@ those of release 1.4 in section 12 (sign-off r2s-1 and its clock check).
      - 226.7, 138.5 ps
    * - setup slack at SS, functional mode
      - +33.7 ps
-     -
+     - +27.4 ps
    * - hold slack at FF
      - +9.4 ps
-     -
+     - +9.4 ps
    * - power at the workload, TT
      - 96.05 mW
-     -
+     - 96.05 mW
    * - static drop, worst rail
      - 1.24%
-     -
+     - within 3%, ir check passed
    * - hand-off set
      - ``build/r2s/views/``
      - ``build/r3/views/``

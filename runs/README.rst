@@ -63,6 +63,11 @@ spares r2s, run D         ECO routed   +27.6     n/a      +12.7    0        0   
 sign-off r2s-0 (whole)    sign-off     +33.7     0        +9.4     0        0        11,296     spares-r2s
 sign-off r2s-1 (record)   sign-off     +33.7     0        +9.4     0        0        11,296     spares-r2s
 release 1.3.1 (whole)     sign-off     see rec.  0        see rec. 0        0        n/a        release-1.3.1
+veq1 rtl check, third     rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
+release 1.4 (whole)       sign-off     see rec.  0        see rec. 0        0        n/a        release-1.4
+metal r3, run A           ECO routed   +13.7     n/a      +13.8    0        0        n/a        metal-r3
+metal r3, run B           ECO routed   +13.8     n/a      +13.8    0        0        n/a        metal-r3
+sign-off r3-1 (record)    sign-off     +27.4     0        +9.4     0        0        11,296     metal-r3
 veq1 rtl check, retry     rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
@@ -147,3 +152,11 @@ timing of ``m_axis_*``. Its setup and hold figures equal those of each level's
 last whole sign-off. The record also gives the clock check of ``veqf`` after
 the output register budget was withdrawn.
 
+Release 1.4 built every layout again from a clean checkout of the tagged
+commit ``1bfd14e``, ran ``make signoff`` over five configurations and the
+release run of ``veq-r2s`` (``release-1.4`` record). The ``metal r3`` rows
+are the runs of the revision 3 metal stage on the spare base, with the
+flow's own timing. Run A used nets that matched only in random states and
+was not proved; run B was proved equivalent and judged by sign-off r3-1,
+which wrote the ``veq-r3`` rows of ``runs/signoff.csv`` and failed on the
+rtl check's random runs alone (``metal-r3`` record).

@@ -88,26 +88,101 @@ registers' QN nets, which stay chain links and gained loads, the old D nets
 of the two reply bits, and 10 existing nets that gained a load. Their routed
 lengths, from the stage record ``build/r3/eco/metal.txt``, are listed below.
 
-=============================== ========== ======= =================================
-net                             length     pins    signal
-=============================== ========== ======= =================================
-``eco_r3_status_n``             39.44 um   2       STATUS read select
-``eco_r3_flag``                 25.60 um   3       GCLAMP, true
-``eco_r3_status_bit_n``         17.55 um   2
-``eco_r3_decode_n``             16.27 um   2
-``eco_r3_reply3_next``          10.02 um   2       new D of reply bit 3
-``eco_r3_reply0_next``           7.06 um   2       new D of reply bit 0
-``eco_r3_flag_d``                5.48 um   2
-other seven ``eco_r3_*``         0.8 to 1.9 um
-``spare_43_sdfhx1_0_qn``        31.21 um   3       GCLAMP, inverted, and its chain link
-``spare_35_sdfhx1_0_qn``        20.24 um   3       clear, inverted, and its chain link
-``net3252``                     77.21 um   18      core reset, one load added
-``net476``                      70.37 um   5       ``cmd_wdata[3]``
-``net2815``                     49.04 um   20      reply capture
-``net2816``                     43.11 um   23      reply capture, inverted
-``net2345``                     35.43 um   7       register read
-=============================== ========== ======= =================================
+================================== ================ ====== ========================================
+net                                length           pins   signal
+================================== ================ ====== ========================================
+``eco_r3_status_n``                39.44 um         2      STATUS read select
+``eco_r3_flag``                    25.60 um         3      GCLAMP, true
+``eco_r3_status_bit_n``            17.55 um         2
+``eco_r3_decode_n``                16.27 um         2
+``eco_r3_reply3_next``             10.02 um         2      new D of reply bit 3
+``eco_r3_reply0_next``             7.06 um          2      new D of reply bit 0
+``eco_r3_flag_d``                  5.48 um          2
+other six ``eco_r3_*``             0.8 to 1.9 um
+``spare_43_sdfhx1_0_qn``           31.21 um         3      GCLAMP, inverted, and its chain link
+``spare_35_sdfhx1_0_qn``           20.24 um         3      clear, inverted, and its chain link
+``net3252``                        77.21 um         18     core reset, one load added
+``net476``                         70.37 um         5      ``cmd_wdata[3]``
+``net2815``                        49.04 um         20     reply capture
+``net2816``                        43.11 um         23     reply capture, inverted
+``net2345``                        35.43 um         7      register read
+================================== ================ ====== ========================================
 
 The longest new net, ``eco_r3_status_n``, runs 39.4 um from the STATUS select
 beside the register block to the reply bit 3 gates beside the crossing. No
 net needed a spare buffer.
+
+Sign-off r3-1
+-------------
+
+Sign-off r3-1 (``make signoff-r3 SIGNOFF_FLAGS=--record``, 32 minutes at
+eight threads) on the working tree of commit ``e3831a1`` judged the layout of
+run B and wrote the ``veq-r3`` rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 676 s
+   PASS  gatesim      24 of 24 items passed, 1498 s
+   FAIL  rtl          6 of 7 items passed, 1697 s
+           fail random: 48 differences from the RTL in 64 random runs of 20000 cycles: g_lane[0].u_slicer.x_s15[0] in cycle 2, ...
+   SIGNOFF FAIL veq-r3 (not signed off): 28 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Every difference lies in lane 0's ``x_s15`` in cycle 2, as on ``veq1``
+(run record "veq1: Slicer Differences in the RTL Comparison"). The check left
+``x_s14[0]`` and ``yv_s14[0]`` of both lanes unproved (894 of 28,129 compare
+points on random runs, 832 on ``veq-r2s``, where both are proved), so it
+used its second, optimised reading of the RTL (its folder
+``read_slang-optimised`` appears only in this run), in which these two
+registers, which have no reset and only ever load 0, are the constant 0. The
+metal ECO touched no slicer cell or net. The same check, run alone with two
+threads beside another sign-off, gave the same 48 differences. The row
+``veq-r3:rtl:random`` of ``signoff/pending`` carries a ``tool:`` reason, and
+the proof of the routed netlist against the revision 3 RTL stands in
+(``make equiv-r3``), whose planted clamp fault does not pass
+(``make equiv-r3-bad``, INCONCLUSIVE, exit 2).
+
+Every own check on the layout passed: ``check-floorplan-r3`` (0 failed),
+``check-base-r3``, ``check-clocks-r3`` (skew 24.0, 22.8 and 24.0 ps at SS,
+TT and FF), ``check-lef-r3`` (8 of 8 rules and the abstract equal to release
+1.0's), ``scan-shift-r3`` (16 chains, 9,142 flops) and the four-state runs of
+``core_reset`` with ``gamma_clamp`` on the RTL and the routed netlist.
+
+Before and after
+----------------
+
+The table gives release 1.4 (sign-off r2s-1) against ``veq-r3`` (sign-off
+r3-1, and the slack check of the same layout for the corners).
+
+=================================== ======================== ========================
+figure                              release 1.4              ``veq-r3``
+=================================== ======================== ========================
+setup, func, SS / TT / FF (ps)      +33.7 / +207.4 / +262.8  +27.4 / +178.5 / +242.1
+setup, shift, SS (ps)               +6,700.6                 +6,700.6
+hold, SS / TT / FF (ps)             +16.5 / +13.4 / +9.4     +16.5 / +13.4 / +9.4
+cells added, removed, moved         910, 0, 0 (to 1.1)       0, 0, 0, none resized
+nets rerouted                       727 (to 1.1)             35
+placed cells                        79,396                   79,396
+cell area (um2)                     11,296                   11,296
+wire length (um)                    468,044                  468,306
+power at the workload, TT (mW)      96.05                    96.05
+``clk`` skew, SS / TT / FF (ps)     24.0 / 22.8 / 24.0       24.0 / 22.8 / 24.0
+=================================== ======================== ========================
+
+The worst setup path at SS runs from ``u_ahb_cdc.cmd_addr[0]`` into
+``u_ahb_cdc.reply_rdata[0]``, and the two spare gates of ID bit 0 add 34.7 ps
+to it:
+
+.. code-block:: text
+
+     1    1.8757    0.0206    0.0159    0.8655 v _087801_/Y (INVx1_ASAP7_75t_L)
+     1    1.4097    0.0223    0.0174    0.8829 ^ spare_44_invx1_1/Y (INVx1_ASAP7_75t_L)
+     1    1.6493    0.0322    0.0173    0.9002 v spare_44_oai21x1_0/Y (OAI21x1_ASAP7_75t_L)
+                                        0.0274   slack (MET)
+
+Not run
+-------
+
+The release run of release 1.5 from a clean checkout has not been made. The
+new paths were not timed one by one by the sign-off; the stage record gives
+the flow's slack through each changed pin at SS and FF.

@@ -47,6 +47,22 @@ veq-r2s,setup_slack_ns,0.033693
 veq-r2s,synth_cells,66460
 veq-r2s,timed_endpoints,37618
 veq-r2s,wire_length_um,468044
+veq-r3,bench_latency_cycles,20
+veq-r3,bench_symbols_per_cycle,2
+veq-r3,bench_update_interval_cycles,192
+veq-r3,cell_area_um2,11295.5
+veq-r3,core_area_um2,20218.4
+veq-r3,die_area_um2,21492.1
+veq-r3,excepted_endpoints,396
+veq-r3,exceptions,18
+veq-r3,hold_slack_ns,0.009394
+veq-r3,max_delays_ns,10.7407
+veq-r3,period_ns,0.7407
+veq-r3,power_mw,96.0543
+veq-r3,setup_slack_ns,0.02741
+veq-r3,synth_cells,66002
+veq-r3,timed_endpoints,37622
+veq-r3,wire_length_um,468306
 veq1,bench_latency_cycles,20
 veq1,bench_symbols_per_cycle,1
 veq1,bench_update_interval_cycles,192
