@@ -792,7 +792,7 @@ layout, and against sign-off r3-1, the whole sign-off of that layout
    * - static IR drop
      - <= 3% per rail
      - not measured
-     - ir check passed
+     - 1.24%, worst rail (sign-off r3-2)
    * - function
      - the limits of ``veq``
      - ``make function-r3``: mutants 27 of 30, 15 of 20 in control, lines
@@ -825,7 +825,11 @@ these registers are constant 0. The metal ECO touched no slicer cell or net,
 and the same registers are proved on ``veq-r2s``. ``signoff/pending`` holds
 the row ``veq-r3:rtl:random`` with a ``tool:`` reason, and the proof of the
 routed netlist against the revision 3 RTL (``make equiv-r3``) stands in,
-which its planted clamp fault must fail (``make equiv-r3-bad``). R3_SECOND
+which its planted clamp fault must fail (``make equiv-r3-bad``). Sign-off r3-2, the
+same run with that row on the pending list (working tree of ``175e2f9``),
+ended in ``SIGNOFF OPEN veq-r3: 28 passed; open: rtl``, with the figures of
+sign-off r3-1 and a static drop of 1.24% on the worst rail. Release 1.5
+therefore cannot be signed off while the check reads these registers so.
 
 Hand-off views
 --------------

@@ -1322,7 +1322,7 @@ those of release 1.4 in section 12 (sign-off r2s-1 and its clock check).
      - 96.05 mW
    * - static drop, worst rail
      - 1.24%
-     - within 3%, ir check passed
+     - 1.24%
    * - hand-off set
      - ``build/r2s/views/``
      - ``build/r3/views/``

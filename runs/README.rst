@@ -68,6 +68,7 @@ release 1.4 (whole)       sign-off     see rec.  0        see rec. 0        0   
 metal r3, run A           ECO routed   +13.7     n/a      +13.8    0        0        n/a        metal-r3
 metal r3, run B           ECO routed   +13.8     n/a      +13.8    0        0        n/a        metal-r3
 sign-off r3-1 (record)    sign-off     +27.4     0        +9.4     0        0        11,296     metal-r3
+sign-off r3-2 (whole)     sign-off     +27.4     0        +9.4     0        0        11,296     metal-r3
 veq1 rtl check, retry     rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
@@ -159,4 +160,5 @@ are the runs of the revision 3 metal stage on the spare base, with the
 flow's own timing. Run A used nets that matched only in random states and
 was not proved; run B was proved equivalent and judged by sign-off r3-1,
 which wrote the ``veq-r3`` rows of ``runs/signoff.csv`` and failed on the
-rtl check's random runs alone (``metal-r3`` record).
+rtl check's random runs alone; sign-off r3-2 ran again with that check on the
+pending list and ended OPEN (``metal-r3`` record).

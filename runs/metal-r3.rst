@@ -142,6 +142,15 @@ the proof of the routed netlist against the revision 3 RTL stands in
 (``make equiv-r3``), whose planted clamp fault does not pass
 (``make equiv-r3-bad``, INCONCLUSIVE, exit 2).
 
+Sign-off r3-2 (29 minutes, working tree of ``175e2f9``) ran the same
+configuration with that row on the pending list and gave the same checks and
+figures, with 1.24% static drop on the worst rail:
+
+.. code-block:: text
+
+   OPEN  rtl          6 of 7 items passed, 1523 s
+   SIGNOFF OPEN veq-r3 (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
 Every own check on the layout passed: ``check-floorplan-r3`` (0 failed),
 ``check-base-r3``, ``check-clocks-r3`` (skew 24.0, 22.8 and 24.0 ps at SS,
 TT and FF), ``check-lef-r3`` (8 of 8 rules and the abstract equal to release

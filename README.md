@@ -59,20 +59,21 @@ Booth form. `LANES = 2` is the top of the accepted range
 ## Levels and releases
 
 The table lists each level with the verdict of the last whole `make signoff` from a clean checkout, which
-is the run of release 1.3.1 on a clean clone of `affe04d` ([Release 1.3.1](runs/release-1.3.1.rst)), and the run
+is the run of release 1.4 on a clean clone of `1bfd14e` ([Release 1.4](runs/release-1.4.rst)), and the run
 and commit that its figures come from. The datasheet gives the release runs of every release.
 
-| level | revision | release, tag | last `make signoff` (release 1.3.1) | figures from |
+| level | revision | release, tag | last `make signoff` (release 1.4) | figures from |
 |---|---|---|---|---|
 | `veq` | 1 | 1.0, `v1.0` at `351c5bc` | SIGNOFF PASS, 29 passed | sign-off 3, clean checkout of `67621e7` |
 | `veq-r2` | 2, ECO on the database of release 1.0 | 1.1, `v1.1` at `f006d73` | SIGNOFF PASS, 30 passed | sign-off r2, clean checkout of `740eb68` |
-| `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, not yet tagged | not yet in a whole run; sign-off r2s-1 alone: SIGNOFF PASS, 29 passed | sign-off r2s-1, working tree of `90c0683` |
+| `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, `v1.4` at `1bfd14e` | SIGNOFF PASS, 30 passed; release run PASS, `release = true` | sign-off r2s-1, working tree of `90c0683` |
+| `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, not yet tagged | not yet in a release run; sign-off r3-2: SIGNOFF OPEN, 28 passed, open on its tool row `rtl` | sign-off r3-1, working tree of `e3831a1` |
 | `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF OPEN, 28 passed, open on its tool row `rtl` | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e` |
 | `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489`; 1.3.1, `v1.3.1` at `affe04d` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
 
 ## Closed and open
 
-Releases 1.0, 1.1 and 1.3 are signed off, and release 1.2 was signed off with an exception since removed
+Releases 1.0, 1.1, 1.3 and 1.4 are signed off, and release 1.2 was signed off with an exception since removed
 (below). The specification, interface, reference model, RTL, testbench, constraints, flow to GDS and views,
 and the ECO stage of revision 2 are closed, and so is every sign-off item of `veq`, `veq-r2` and `veqf`.
 
@@ -88,9 +89,19 @@ files: in the south-east in release 1.0, at the west edge of the shared band in 
 in `veqf`, with timing met in each. Four fence and floorplan trials in `veq1` did not bring it between the
 pairs without a cost in timing ([Layout of veq1](runs/veq1-layout.rst)).
 
-The spare cell base `veq-r2s` of release 1.4 (55 clusters, 770 cells, 110 spare registers in the scan
-chains) is built and signed off on its own ([Spare Cell Base veq-r2s](runs/spares-r2s.rst)), and its release run
-from a clean checkout is still to be made.
+The spare cell base `veq-r2s` (55 clusters, 770 cells, 110 spare registers in the scan chains) is release
+1.4, signed off in its release run from a clean checkout ([Spare Cell Base veq-r2s](runs/spares-r2s.rst),
+[Release 1.4](runs/release-1.4.rst)). Its routed DEF (SHA-256 `a20f78a7…`) must rebuild unchanged in every
+later release.
+
+Revision 3 (`veq-r3`, release 1.5) adds GCLAMP as STATUS bit 3 and ID 0x56455103, wired in metal from 15
+spare cells of release 1.4 on 35 nets with no cell added, removed, moved or resized, and its base layers equal
+to release 1.4 ([Revision 3 Metal ECO veq-r3](runs/metal-r3.rst)). Setup at SS is +27.4 ps and hold at FF
++9.4 ps. Its sign-off ends OPEN: the rtl check leaves two constant slicer registers unproved on this netlist,
+as on `veq1`, and its random runs then differ in `x_s15`. `signoff/pending` holds `veq-r3:rtl:random` with a
+`tool:` reason, and the proof of the routed netlist against the revision 3 RTL (`make equiv-r3`, in CI) stands
+in, with its planted clamp fault (`make equiv-r3-bad`). The release run of release 1.5 and its tag are still to
+be made.
 
 `veq1` is not signed off since its configuration changed after release 1.2. `signoff/pending` holds the
 row `veq1:rtl:random` with a `tool:` reason. After placement the sign-off's rtl check reads two lane 0 slicer
