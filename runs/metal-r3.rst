@@ -19,15 +19,10 @@ Stage runs
 Run A took, for each signal, the nets that equalled it in the 4,096 random
 register states of the plan. The stage passed its own gates (no router
 violation, no cell changed, +13.7 ps of setup at SS in the flow's timing), but
-the proof of the routed netlist against the revision 3 RTL ended undecided,
-also on a copy with the spare registers named as in the RTL:
-
-.. code-block:: text
-
-   hints: ladder: budget-exhausted: 1 compare points are not decided: _13954_[0]@1
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-``_13954_`` is ``st_gclamp`` in the reference. The clamp input of its AOI21 was
+the proof of the routed netlist against the revision 3 RTL ended undecided
+(exit 2), also on a copy with the spare registers named as in the RTL, with
+one compare point left open, ``_13954_``, which is ``st_gclamp`` in the
+reference (the checker's lines are in the log excerpts of ``tools/``). The clamp input of its AOI21 was
 ``_057984_``, whose cone also reads the 16 bits of GAMMA_CLAMPS and the core
 reset: it is the clamp gated by the counter not being saturated, which no
 random state reaches. A flag built from it would miss every clamp once the
@@ -53,7 +48,6 @@ the spare names, because a metal change renames no cell.
 
    name_registers.py: spare_43_sdfhx1_0 named u_regs.st_gclamp
    name_registers.py: spare_35_sdfhx1_0 named u_regs.gclamp_clear
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
 Spare cells and nets
 --------------------
@@ -140,7 +134,7 @@ threads beside another sign-off, gave the same 48 differences. The row
 ``veq-r3:rtl:random`` of ``signoff/pending`` carries a ``tool:`` reason, and
 the proof of the routed netlist against the revision 3 RTL stands in
 (``make equiv-r3``), whose planted clamp fault does not pass
-(``make equiv-r3-bad``, INCONCLUSIVE, exit 2).
+(``make equiv-r3-bad``, undecided, exit 2).
 
 Sign-off r3-2 (29 minutes, working tree of ``175e2f9``) ran the same
 configuration with that row on the pending list and gave the same checks and
