@@ -112,13 +112,9 @@ the RTL (``make equiv-veq1``), which lets the RTL's power-up state take
 whatever value serves and passed on this layout. It is seen to fail on a
 planted fault: ``make equiv-veq1-slicer-bad`` makes ``x_s15[3]`` of a copy of
 the routed netlist load the next state of ``x_s15[4]``, and the proof then
-ended without an equivalent verdict.
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-Only an equivalent verdict passes that proof, so an undecided one fails it.
+ended without an equivalent verdict (the checker's line is in
+``tools/log-excerpts.rst``). Only an equivalent verdict passes that proof, so
+an undecided one fails it.
 The layout of ``veq1`` is unchanged, and so are the routed DEFs of releases
 1.0 and 1.1. With the row on the pending list the whole sign-off of ``veq1``
 ends OPEN, not PASS, until the check can serve the design. The whole
