@@ -8,7 +8,7 @@ Rangeley-VEQ Design Review
 
 The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the architecture description.
-Rows S1 to S4 come from a second reading of it, and later architecture changes
+Rows A1 to A4 come from a second reading of it, and later architecture changes
 get the same review. Rows D1 to D4 come from the same review of the plan of
 the one-lane derivative ``veq1``, before its design work, and rows F1 to F5
 from that of the plan of the fast grade ``veqf``, before its design work.
@@ -134,7 +134,7 @@ Rangeley-VEQ Integration Guide.
        pins and their hold buffers (section 9.3).
      - floorplan check of macro orientation, and a routed run with no router
        violation at the tables
-   * - S1, fetch and idle cycles
+   * - A1, fetch and idle cycles
      - The engine publishes when a beat is in S10. If the publication
        register loaded on any clock edge, an idle cycle before a frame-start
        beat ten beats later would change which kernel its fetch takes.
@@ -143,7 +143,7 @@ Rangeley-VEQ Integration Guide.
        so beat f sees sample j exactly when f >= j+203. Fixed in the
        specification (section 6.3).
      - model test and ``short_frames``
-   * - S2, reset of one domain
+   * - A2, reset of one domain
      - With a toggle handshake, an AHB reset clears the toggle and the core
        sees a false request. A short core reset clears the core half only,
        and the last write is repeated.
@@ -151,7 +151,7 @@ Rangeley-VEQ Integration Guide.
      - Four-phase level handshake with the ``core_fresh`` and ``ahb_seen``
        reset handshake. Fixed in the specification (section 2.4).
      - AHB unit bench, ``core_reset`` and ``ahb_reset``
-   * - S3, update against a software kernel
+   * - A3, update against a software kernel
      - A running RLS update publishes over a kernel that software has just
        written to the same context.
      - high
@@ -161,7 +161,7 @@ Rangeley-VEQ Integration Guide.
        the publication cycle itself also discards the due update.
      - model tests, RLS unit bench, ``ahb_traffic`` and
        ``discard_followup``
-   * - S4, core reset in the S phase
+   * - A4, core reset in the S phase
      - A core reset during the S phase leaves a partly written matrix, which
        the next update of that context uses again.
      - high
