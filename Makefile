@@ -99,7 +99,8 @@ layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off of release 1.0, of the revision 2 ECO, of veq1 and of veqf, each followed by the project's own checks;
+# The whole sign-off of release 1.0, the revision 2 ECO, the spare base, the revision 3 metal ECO, veq1 and veqf,
+# each followed by the project's own checks;
 # every step runs, and any failure fails the target. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from
 # the runs' figures. The views' manifests are written again after the runs, so that they name them.
 SIGNOFF_FLAGS ?=
