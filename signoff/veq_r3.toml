@@ -6,6 +6,11 @@ include = "signoff/veq.limits.toml"
 name    = "veq-r3"
 design  = "eco/r3/design.json"
 
+# At the default time-outs the rtl check leaves the slicer registers x_s14[0]
+# and yv_s14[0] undecided on this netlist, and its random runs then start them
+# at values the RTL never holds. Four times the time-outs prove them.
+patience = 4
+
 [files]
 synth = "build/r3/synth/veq.v"
 def   = "build/r3/eco/final.def"
