@@ -6,6 +6,11 @@ include = "signoff/veq1.limits.toml"
 name    = "veq1"
 design  = "veq1/design.json"
 
+# At the default time-outs the rtl check leaves the slicer registers x_s14[0]
+# and yv_s14[0] undecided after placement, and its random runs then start them
+# at values the RTL never holds. Four times the time-outs prove them.
+patience = 4
+
 [files]
 synth = "build/veq1/synth/veq1.v"
 def   = "build/veq1/flow/final.def"
