@@ -145,6 +145,28 @@ figures, with 1.24% static drop on the worst rail:
    OPEN  rtl          6 of 7 items passed, 1523 s
    SIGNOFF OPEN veq-r3 (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
 
+The check's folder showed that the slicer registers were left undecided by
+its proof, not disproved. The check was then run alone (``--only rtl``, two
+threads, its own output folder) on the same layout with ``patience = 4`` in a
+copy of the configuration, which gives every tool of the sign-off four times
+its time-outs. It proved ``x_s14[0]`` and ``yv_s14[0]`` of both lanes, never
+turned to its second reading and passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1251 s
+           pass registers: 8565 of 9133 registers' next states proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+           note: not a full proof: 568 of 28115 compare points rest on 20000 random cycles (...)
+           note: nothing fails under the pending row veq-r3:rtl:random in signoff 1.6d: remove the row if its fault is mended
+
+``signoff/veq_r3.toml`` now sets ``patience = 4`` and the row is removed
+from the pending list. The differences came from registers that the check
+could not decide within its default time-outs, so the row's ``tool:`` reason
+no longer stands.
+The whole sign-off with the new setting is the release run of release 1.5
+(record "Release 1.5").
+
 Every own check on the layout passed: ``check-floorplan-r3`` (0 failed),
 ``check-base-r3``, ``check-clocks-r3`` (skew 24.0, 22.8 and 24.0 ps at SS,
 TT and FF), ``check-lef-r3`` (8 of 8 rules and the abstract equal to release

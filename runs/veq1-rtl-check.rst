@@ -158,3 +158,27 @@ result was the same, and the check applied the pending row:
            note: not a full proof: 697 of 23161 compare points rest on 20000 random cycles
 
 The ``tool:`` row stays on the pending list.
+
+Longer Time-outs
+----------------
+
+The same fault showed on the revision 3 metal ECO (run record "Revision 3
+Metal ECO veq-r3"), where four times the check's time-outs (``patience = 4``)
+let it prove both slicer registers. The check was run alone on the routed
+``veq1`` (DEF SHA-256 ``9dd304e7…``) with that setting in a copy of
+``signoff/veq1.toml``, with two threads and its own output folder, beside the
+release 1.5 sign-off:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1402 s
+           pass registers: 7007 of 7457 registers' next states proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+           note: not a full proof: 450 of 23147 compare points rest on 20000 random cycles (...)
+
+The two registers are proved, 450 compare points rest on random runs
+instead of 697, and no run differs. So the cause was the proof's time-out on
+the placed netlist and not a fault of the check, as the row said.
+``signoff/veq1.toml`` sets ``patience = 4``, the row ``veq1:rtl:random`` is
+removed and the pending list is empty. The whole sign-off of ``veq1`` with
+this setting is in the record "Release 1.5".
