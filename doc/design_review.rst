@@ -404,8 +404,9 @@ GDS equal those of release 1.4 in ``make check-base-r3``, which compares
 which fails on a filler cell moved by 54 nm (``make check-base-r3-bad``). The
 frozen check of ``veq-r3`` (``make frozen-r3``) passed with the base layers,
 pins and outline unchanged, no cell added, removed, moved or resized and 35
-nets rerouted (S3). The SHA-256 of the release 1.4 DEF in the release 1.5
-record waits for the release run. The metal stage reports the routed length
+nets rerouted (S3). The release 1.5 record gives the SHA-256 of the routed
+DEFs of releases 1.4 and 1.5, both rebuilt byte-identical from clean
+checkouts. The metal stage reports the routed length
 of each of the 35 changed nets. The longest, 77.2 um, is the active-high core
 reset net, which gained one load, and the longest new net is
 ``eco_r3_status_n`` at 39.4 um (S4). Scan shift runs through the 16 chains

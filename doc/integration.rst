@@ -1174,8 +1174,9 @@ reservation are unchanged. The abstract built from the spare database must be
 byte-identical with that of release 1.0, which ``make check-lef-r2s``
 compares byte for byte, so every figure of sections 2 and 3 holds.
 
-Revision 3 will be wired from these spares in metal only as release 1.5. A
-SoC that builds release 1.4 can then take revision 3 on the same base layers.
+Revision 3 is wired from these spares in metal only as release 1.5 (section
+Revision 3 (Release 1.5)). A SoC that builds release 1.4 takes revision 3 on
+the same base layers.
 The figures of this section come from sign-off r2s-1 and the clock check of
 the spare base (``make check-clocks-r2s``), against sign-off r2 of release
 1.1.
@@ -1281,7 +1282,9 @@ The final figures of release 1.5 in this section come from the frozen check
 (``make frozen-r3``) and the own checks on the layout of the metal stage
 (``make check-clocks-r3``, ``make check-lef-r3``, ``make scan-shift-r3`` and
 ``make check-base-r3``). Its timing and power figures come from sign-off r3-1,
-the whole sign-off of the same layout.
+the whole sign-off of the same layout, and the release run of release 1.5
+gave the same figures with ``SIGNOFF PASS veq-r3: 30 passed`` (run record
+"Release 1.5").
 
 What differs from release 1.4
 -----------------------------
