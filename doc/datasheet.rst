@@ -67,8 +67,11 @@ Releases
 ========
 
 Every release was built from a clean checkout of its tagged commit, which
-ran ``make signoff`` and then the release run of the new level. The verdicts
-are listed below, each with its run record.
+ran ``make signoff`` and then the release run of the new level. Release 1.5
+ran ``make signoff`` on ``6ba5433`` and, once two configurations gave the
+rtl check longer time-outs, the release run of ``veq-r3`` and the sign-off
+of ``veq1`` on its tagged commit. The verdicts are listed below, each with
+its run record.
 
 .. list-table::
    :header-rows: 1
@@ -118,14 +121,16 @@ are listed below, each with its run record.
      - ``veq-r2s`` PASS, 30 passed, ``release = true``
      - Release 1.4
    * - 1.5
-     - not yet tagged
-     - not yet run
-     - not yet run
-     -
+     - ``fb16d0c``, ``v1.5``
+     - on ``6ba5433``: ``veq`` PASS, 29 passed, ``veq-r2`` PASS, 30 passed,
+       ``veq-r2s`` PASS, 30 passed, ``veq-r3`` OPEN, 29 passed, and
+       ``veq1`` OPEN, 28 passed, each with ``rtl`` open on its tool row
+       alone, and ``veqf`` PASS, 29 passed, with every own check passing; on
+       ``fb16d0c``: ``veq1`` PASS, 29 passed, with its own checks passing
+     - ``veq-r3`` PASS, 30 passed, ``release = true``
+     - Release 1.5
 
-Release 1.5 is not yet tagged, and its release run fills its row.
-
-The release runs of releases 1.2 to 1.4 rebuilt the routed DEFs of the
+The release runs of releases 1.2 to 1.5 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
 release 1.0 layout was already seen to build unchanged at release 1.1. The routed DEF of the record run of
 release 1.1 has the same SHA-256 as the one built in the working tree, and
@@ -142,8 +147,8 @@ failed there on the model's replay of the new vector commands, which commit
 
 ``make signoff`` takes about two and a half hours on a clean checkout at eight threads,
 because it runs every configuration with its own checks, one whole sign-off
-at a time. In the run of release 1.4 it took 159 minutes for five
-configurations, with the layouts built first in 4.5 minutes.
+at a time. In the run of release 1.5 it took 184 minutes for six
+configurations, with the layouts built first in 4 minutes.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -386,21 +391,24 @@ Sign-off
 
 Release 1.2 signed off ``veq1`` with every register of its lane 0 slicer
 listed under ``[[retimed]]``, for differences in the RTL comparison whose
-cause was then not known. The cause is in the sign-off command's rtl check,
-which reads two slicer registers as constants after placement (run record
+cause was then not known. They came from the sign-off command's rtl check,
+which left two slicer registers undecided after placement (run record
 "veq1: Slicer Differences in the RTL Comparison"). The exception was removed,
-and ``signoff/pending`` holds the row ``veq1:rtl:random`` with a ``tool:``
-reason. The whole sign-off of ``veq1`` now ends in
-``SIGNOFF OPEN veq1: 28 passed; open: rtl``, so ``veq1`` is not signed off
-since its configuration changed after release 1.2. Its layout is unchanged.
+and from release 1.3 to release 1.4 ``signoff/pending`` held the row
+``veq1:rtl:random`` with a ``tool:`` reason, so the whole sign-off of
+``veq1`` ended in ``SIGNOFF OPEN veq1: 28 passed; open: rtl``. Its layout is
+unchanged.
 
-The random runs of the rtl check find 12 differences in ``x_s15`` of the lane
-0 slicer, because after placement the check reads ``x_s14[0]`` and
-``yv_s14[0]``, which have no reset and only load 0, as constants while the
-netlist keeps them as registers. The equivalence proof of the routed netlist
-with the RTL's power-up state free stands in (``make equiv-veq1``, in CI).
-On a planted slicer fault (``make equiv-veq1-slicer-bad``) it ends undecided,
-which fails it.
+The random runs of the rtl check found 12 differences in ``x_s15`` of the
+lane 0 slicer, because after placement the check left ``x_s14[0]`` and
+``yv_s14[0]``, which have no reset and only load 0, undecided at its default
+time-outs and read them as constants while the netlist keeps them as
+registers. With four times the time-outs (``patience = 4`` in
+``signoff/veq1.toml``) it proves both, and the row was removed. The sign-off
+of ``veq1`` from the checkout of release 1.5 ends in SIGNOFF PASS. The
+equivalence proof of the routed netlist with the RTL's power-up state free
+remains as an own check (``make equiv-veq1``, in CI), and it ends undecided,
+which fails it, on a planted slicer fault (``make equiv-veq1-slicer-bad``).
 
 Hand-off views
 --------------
@@ -780,7 +788,7 @@ layout, and against sign-off r3-1, the whole sign-off of that layout
    * - equivalence
      - routed netlist and revision 3 RTL
      - equivalent, ``make equiv-r3``
-     - equiv passed; rtl failed on its random runs, a tool row (below)
+     - equiv passed; rtl passed at four times the time-outs (below)
    * - bench on RTL and netlist
      - every run passes
      - four-state runs with ``gamma_clamp`` on RTL and netlist passed
@@ -822,14 +830,16 @@ the pattern of ``veq1`` (run record "veq1: Slicer Differences in the RTL
 Comparison"): on this netlist it leaves ``x_s14[0]`` and ``yv_s14[0]`` of
 both lanes unproved and turns to its second reading of the RTL, in which
 these registers are constant 0. The metal ECO touched no slicer cell or net,
-and the same registers are proved on ``veq-r2s``. ``signoff/pending`` holds
-the row ``veq-r3:rtl:random`` with a ``tool:`` reason, and the proof of the
-routed netlist against the revision 3 RTL (``make equiv-r3``) stands in,
-which its planted clamp fault must fail (``make equiv-r3-bad``). Sign-off r3-2, the
-same run with that row on the pending list (working tree of ``175e2f9``),
+and the same registers are proved on ``veq-r2s``. Sign-off r3-2 (working
+tree of ``175e2f9``), with the row ``veq-r3:rtl:random`` on the pending list,
 ended in ``SIGNOFF OPEN veq-r3: 28 passed; open: rtl``, with the figures of
-sign-off r3-1 and a static drop of 1.24% on the worst rail. Release 1.5
-therefore cannot be signed off while the check reads these registers so.
+sign-off r3-1 and a static drop of 1.24% on the worst rail. Run alone with
+four times the time-outs (``patience = 4``), the rtl check proved both
+registers and passed, so ``signoff/veq_r3.toml`` sets it and the row was
+removed. The release run of release 1.5 ended in ``SIGNOFF PASS veq-r3: 30
+passed`` with ``release = true`` (run record "Release 1.5"). The proof of
+the routed netlist against the revision 3 RTL (``make equiv-r3``) and its
+planted clamp fault (``make equiv-r3-bad``) remain as own checks.
 
 Hand-off views
 --------------
@@ -882,9 +892,8 @@ are listed below.
 Open or not checked
 -------------------
 
-The one open sign-off item is the ``tool:`` row of ``veq1`` in
-``signoff/pending`` (section 4.4). The items listed below are open or not
-checked, and none of them is a sign-off item.
+No sign-off item is open, and ``signoff/pending`` is empty. The items
+listed below are open or not checked, and none of them is a sign-off item.
 
 * Seven mutants of the revision 2 draw survive every block bench run, and
   one more is caught by the AHB unit bench only. The Rangeley-VEQ

@@ -70,6 +70,10 @@ metal r3, run B           ECO routed   +13.8     n/a      +13.8    0        0   
 sign-off r3-1 (record)    sign-off     +27.4     0        +9.4     0        0        11,296     metal-r3
 sign-off r3-2 (whole)     sign-off     +27.4     0        +9.4     0        0        11,296     metal-r3
 veq1 rtl check, retry     rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
+r3 rtl check, patience 4  rtl check    n/a       n/a      n/a      n/a      n/a      n/a        metal-r3
+veq1 rtl check, patience  rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
+release 1.5 (whole)       sign-off     see rec.  0        see rec. 0        0        n/a        release-1.5
+release 1.5 (veq-r3)      sign-off     +27.4     0        +9.4     0        0        11,296     release-1.5
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -161,4 +165,10 @@ flow's own timing. Run A used nets that matched only in random states and
 was not proved; run B was proved equivalent and judged by sign-off r3-1,
 which wrote the ``veq-r3`` rows of ``runs/signoff.csv`` and failed on the
 rtl check's random runs alone; sign-off r3-2 ran again with that check on the
-pending list and ended OPEN (``metal-r3`` record).
+pending list and ended OPEN (``metal-r3`` record). The ``patience`` rows run
+the rtl check alone on ``veq-r3`` and ``veq1`` with four times the time-outs,
+which proves the two slicer registers and passes. Release 1.5 ran ``make
+signoff`` over six configurations on a clean clone of ``6ba5433``, and the
+release run of ``veq-r3`` and the sign-off of ``veq1`` with the longer
+time-outs on a clean clone of the tagged commit ``fb16d0c``
+(``release-1.5`` record).

@@ -58,24 +58,27 @@ Booth form. `LANES = 2` is the top of the accepted range
 
 ## Levels and releases
 
-The table lists each level with the verdict of the last whole `make signoff` from a clean checkout, which
-is the run of release 1.4 on a clean clone of `1bfd14e` ([Release 1.4](runs/release-1.4.rst)), and the run
-and commit that its figures come from. The datasheet gives the release runs of every release.
+The table lists each level with the verdict of its last sign-off from a clean checkout, which is the run of
+release 1.5 ([Release 1.5](runs/release-1.5.rst)): `make signoff` on a clean clone of `6ba5433`, then the
+release run of `veq-r3` and the sign-off of `veq1` on a clean clone of `fb16d0c`, whose two configurations
+give the rtl check longer time-outs. The last column names the run and commit that each level's figures
+come from. The datasheet gives the release runs of every release.
 
-| level | revision | release, tag | last `make signoff` (release 1.4) | figures from |
+| level | revision | release, tag | last sign-off (release 1.5) | figures from |
 |---|---|---|---|---|
 | `veq` | 1 | 1.0, `v1.0` at `351c5bc` | SIGNOFF PASS, 29 passed | sign-off 3, clean checkout of `67621e7` |
 | `veq-r2` | 2, ECO on the database of release 1.0 | 1.1, `v1.1` at `f006d73` | SIGNOFF PASS, 30 passed | sign-off r2, clean checkout of `740eb68` |
-| `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, `v1.4` at `1bfd14e` | SIGNOFF PASS, 30 passed; release run PASS, `release = true` | sign-off r2s-1, working tree of `90c0683` |
-| `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, not yet tagged | not yet in a release run; sign-off r3-2: SIGNOFF OPEN, 28 passed, open on its tool row `rtl` | sign-off r3-1, working tree of `e3831a1` |
-| `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF OPEN, 28 passed, open on its tool row `rtl` | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e` |
+| `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, `v1.4` at `1bfd14e` | SIGNOFF PASS, 30 passed | sign-off r2s-1, working tree of `90c0683` |
+| `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, `v1.5` at `fb16d0c` | release run SIGNOFF PASS, 30 passed, `release = true` | sign-off r3-1, working tree of `e3831a1`; rtl check from the release run |
+| `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF PASS, 29 passed | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e`; rtl check from the release 1.5 run |
 | `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489`; 1.3.1, `v1.3.1` at `affe04d` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
 
 ## Closed and open
 
-Releases 1.0, 1.1, 1.3 and 1.4 are signed off, and release 1.2 was signed off with an exception since removed
-(below). The specification, interface, reference model, RTL, testbench, constraints, flow to GDS and views,
-and the ECO stage of revision 2 are closed, and so is every sign-off item of `veq`, `veq-r2` and `veqf`.
+Releases 1.0, 1.1, 1.3, 1.4 and 1.5 are signed off, and release 1.2 was signed off with an exception since
+removed (below); `veq1` is signed off again with that exception gone. `signoff/pending` is empty. The specification, interface, reference model, RTL, testbench, constraints, flow to GDS and views,
+the ECO stage of revision 2 and the metal stage of revision 3 are closed, and so is every sign-off item of
+all six levels.
 
 The output-register insertion budget of `veqf` is withdrawn, because its premise was wrong: the port limits
 count from the register mean, and the `m_axis` outputs pass with +79.9 ps at SS. The clock check now prints
@@ -97,18 +100,18 @@ later release.
 Revision 3 (`veq-r3`, release 1.5) adds GCLAMP as STATUS bit 3 and ID 0x56455103, wired in metal from 15
 spare cells of release 1.4 on 35 nets with no cell added, removed, moved or resized, and its base layers equal
 to release 1.4 ([Revision 3 Metal ECO veq-r3](runs/metal-r3.rst)). Setup at SS is +27.4 ps and hold at FF
-+9.4 ps. Its sign-off ends OPEN: the rtl check leaves two constant slicer registers unproved on this netlist,
-as on `veq1`, and its random runs then differ in `x_s15`. `signoff/pending` holds `veq-r3:rtl:random` with a
-`tool:` reason, and the proof of the routed netlist against the revision 3 RTL (`make equiv-r3`, in CI) stands
-in, with its planted clamp fault (`make equiv-r3-bad`). The release run of release 1.5 and its tag are still to
-be made.
++9.4 ps. At the default time-outs the rtl check left two constant slicer registers undecided on this
+netlist, as on `veq1`, and its random runs then differed in `x_s15`. With four times the time-outs
+(`patience = 4` in its configuration) the check proves them and passes, and the release run of release 1.5
+ended in SIGNOFF PASS with `release = true`. The proof of the routed netlist against the revision 3 RTL
+(`make equiv-r3`, in CI) and its planted clamp fault (`make equiv-r3-bad`) remain as own checks.
 
-`veq1` is not signed off since its configuration changed after release 1.2. `signoff/pending` holds the
-row `veq1:rtl:random` with a `tool:` reason. After placement the sign-off's rtl check reads two lane 0 slicer
-registers that have no reset as constants, and its random runs then find differences in `x_s15`
-([veq1: Slicer Differences in the RTL Comparison](runs/veq1-rtl-check.rst)). The equivalence proof of the
-routed netlist against the RTL stands in (`make equiv-veq1`, in CI), and its planted slicer fault must fail
-it (`make equiv-veq1-slicer-bad`).
+`veq1` lost its release 1.2 exception on the lane 0 slicer, and its sign-off then ended OPEN on a `tool:` row
+for the rtl check's random runs. The cause was the same two slicer registers, left undecided after placement
+at the default time-outs. Its configuration now sets `patience = 4` as well, the row is removed, and its
+sign-off from the release 1.5 checkout passes ([veq1: Slicer Differences in the RTL
+Comparison](runs/veq1-rtl-check.rst)). The equivalence proof of the routed netlist against the RTL (`make
+equiv-veq1`, in CI) and its planted slicer fault (`make equiv-veq1-slicer-bad`) remain as own checks.
 
 Open or not checked, none of them a sign-off item (datasheet, section Closed and Open Items):
 - mutants that survive the block bench in revision 2 and `veqf`, and the OSAT set-over-clear case, which
