@@ -703,7 +703,8 @@ r3-sources``). ``make metal-r3`` runs the plan ``scripts/metal_eco_r3.py``
 and the router stage ``flow/metal_r3.tcl`` on the routed release 1.4
 database and streams the GDS. ``signoff/veq_r3.toml`` signs it off with the
 limits of ``veq`` and a frozen table against release 1.4 (Specification,
-section Revision 3 Metal ECO veq-r3). Release 1.5 is not yet tagged.
+section Revision 3 Metal ECO veq-r3). Release 1.5 is tagged ``v1.5`` on
+``fb16d0c``.
 
 Layout
 ------

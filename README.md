@@ -8,10 +8,10 @@ second stream. A decision-directed RLS engine adapts the kernel once every 192 b
 slave on its own clock holds thresholds, forgetting factor and initial state. The block is one flat
 ASAP7 macro with nine SRAMs.
 
-The released design is revision 2 (release 1.1), a functional ECO on the routed database of release 1.0
-that adds the output saturation flags OSAT0 and OSAT1 to STATUS. Release 1.4 adds spare cells to that
-database, and revision 3 (release 1.5, not yet released) wires the sticky flag GCLAMP into STATUS bit 3
-from those spares in metal only. Two derivatives are laid out as macros of their own: `veq1` at one lane
+The latest release is revision 3 (release 1.5), which wires the sticky flag GCLAMP into STATUS bit 3 in
+metal only, from the spare cells that release 1.4 added to the database of revision 2. Revision 2 (release
+1.1) is a functional ECO on the routed database of release 1.0 that adds the output saturation flags OSAT0
+and OSAT1 to STATUS. Two derivatives are laid out as macros of their own: `veq1` at one lane
 (release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The
 [Rangeley-VEQ Datasheet](doc/datasheet.rst) gives the figures, pictures and hand-off views of each level.
 
