@@ -985,24 +985,29 @@ those of the second lane ``model-test-r3``, ``unit-test-r3``,
 folder were run on clean clones beside the release run of release 1.4, as
 listed below. The first lane took 39 minutes in the first, so the unit
 benches and the bench with mutants of ``veq`` moved to the end of the third
-lane for the second.
+lane for the second. A third ran on a clean clone of ``83adc40`` with no
+other job on the machine, after release 1.5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - lane
      - ``623fd8b``
      - ``67d1adf``
+     - ``83adc40``
    * - ``veq``, ECO, spare base and revision 3 metal
      - ``ci veq: 34 passed``, 39 minutes
      - ``ci veq: 32 passed``, 35 minutes
+     - ``ci veq: 32 passed``, 25 minutes
    * - revisions 2 and 3 benches and ``veq1``
      - ``ci veq1: 15 passed``, 29 minutes
      - ``ci veq1: 15 passed``, 29 minutes
+     - ``ci veq1: 15 passed``, 23 minutes
    * - ``veqf``, and the ``veq`` benches in the second
      - ``ci veqf: 10 passed``, 17 minutes
      - ``ci veqf: 12 passed``, 26 minutes
+     - ``ci veqf: 12 passed``, 20 minutes
 
 The test command leaves to ``make signoff`` the rest of the sign-off of the
 ECO database, of the spare base, of revision 3, of ``veq1`` and of ``veqf``. This covers gate simulation, the

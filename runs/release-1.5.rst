@@ -158,5 +158,6 @@ configurations, ``veq``, ``veq-r2``, ``veq-r2s`` and ``veqf``, and every own
 check read the same files on both commits, and the run on ``6ba5433``
 stands for them.
 
-The test command was not rehearsed on these commits. Its last rehearsal, on
-``67d1adf``, is listed in the datasheet, section Continuous Integration.
+The test command was not rehearsed on the tagged commit itself. Its
+rehearsal on ``83adc40``, which adds only documents to it, passed and is
+listed in the datasheet, section Continuous Integration.
