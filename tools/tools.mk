@@ -104,6 +104,10 @@ endef
 # Defines in the simulator's file-list form: $(1) = NAME=VALUE words
 sim_defines = $(addprefix +define+,$(1))
 
+# Simulator command of a bench run with a probe as a second top: $(1) = probe top. FILES stands for the file
+# list, which the calling script writes.
+sim_with_probe = $(SIMULATOR) sim -f FILES --top veq_tb --top $(1) --seed 1 --threads $(SIM_THREADS)
+
 # Four-state run of one bench test with another bench: $(1) = design files, $(2) = test name, $(3) = seed,
 # $(4) = output folder, $(5) = bench files, $(6) = further plusargs
 define run_four_state_bench
