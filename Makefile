@@ -17,6 +17,8 @@ include tools/tools.mk
 -include flow/spares_r2s.mk
 -include flow/eco_r3.mk
 -include flow/metal_r3.mk
+-include flow/veq_lp.mk
+-include flow/veq_lp_checks.mk
 -include flow/veq1.mk
 -include flow/veq1_checks.mk
 -include flow/veqf.mk
@@ -99,8 +101,8 @@ layout-checks: finish
 	$(SIGNOFF) run signoff/veq.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
 	    -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off of release 1.0, the revision 2 ECO, the spare base, the revision 3 metal ECO, veq1 and veqf,
-# each followed by the project's own checks;
+# The whole sign-off of release 1.0, the revision 2 ECO, the spare base, the revision 3 metal ECO, veq1, veqf and
+# the low-power build, each followed by the project's own checks;
 # every step runs, and any failure fails the target. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from
 # the runs' figures. The views' manifests are written again after the runs, so that they name them.
 SIGNOFF_FLAGS ?=
@@ -117,6 +119,7 @@ signoff: gds views eco-r2
 	$(MAKE) --no-print-directory signoff-r3 || failed=1; \
 	$(MAKE) --no-print-directory signoff-veq1 || failed=1; \
 	$(MAKE) --no-print-directory signoff-veqf || failed=1; \
+	$(MAKE) --no-print-directory signoff-lp || failed=1; \
 	test $$failed -eq 0
 
 CI_STEPS := model-test synth place check-floorplan check-floorplan-pins-bad early finish \
@@ -137,22 +140,29 @@ CI_STEPS_VEQF   := function-veqf unit-test-veqf unit-fault-veqf synth-veqf place
                    check-floorplan-veqf-bad early-veqf finish-veqf equiv-veqf unit-test function
 CI_THREADS_VEQF ?= 4
 
+CI_STEPS_LP     := lp-synth place-lp check-floorplan-lp early-lp spares-lp equiv-lp check-gate-enables-lp \
+                   check-gate-enables-lp-planted
+CI_THREADS_LP   ?= 4
+
 .PHONY: ci-steps
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
-	$(MAKE) --no-print-directory r2-sources r3-sources cases-veq1 veqf-sources > $(BUILD)/ci/sources.log 2>&1 \
-	    || { cat $(BUILD)/ci/sources.log; echo "ci: the revision 2 or 3 copy, the one-lane vectors or the veqf copy FAILED"; \
-	         exit 1; }; \
+	$(MAKE) --no-print-directory r2-sources r3-sources lp-sources cases-veq1 veqf-sources > $(BUILD)/ci/sources.log 2>&1 \
+	    || { cat $(BUILD)/ci/sources.log; \
+	         echo "ci: the revision 2, 3 or low-power copy, the one-lane vectors or the veqf copy FAILED"; exit 1; }; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veq1 CI_LIST="$(CI_STEPS_VEQ1)" THREADS=$(CI_THREADS_VEQ1) \
 	    > $(BUILD)/ci/veq1.log 2>&1 & veq1=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veqf CI_LIST="$(CI_STEPS_VEQF)" THREADS=$(CI_THREADS_VEQF) \
 	    > $(BUILD)/ci/veqf.log 2>&1 & veqf=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_NAME=veq-lp CI_LIST="$(CI_STEPS_LP)" THREADS=$(CI_THREADS_LP) \
+	    > $(BUILD)/ci/lp.log 2>&1 & lp=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veq CI_LIST="$(CI_STEPS)"; first=$$?; \
 	wait $$veq1; second=$$?; \
 	wait $$veqf; third=$$?; \
-	cat $(BUILD)/ci/veq1.log $(BUILD)/ci/veqf.log; \
-	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	wait $$lp; fourth=$$?; \
+	cat $(BUILD)/ci/veq1.log $(BUILD)/ci/veqf.log $(BUILD)/ci/lp.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
 
 # One list of steps, each run whatever the others gave
 ci-steps:

@@ -15,7 +15,40 @@ set block [ord::get_db_block]
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the registers and
 # costs hold buffers on every memory input. Their clock pins are taken off before the tree and get drivers
 # of their own on the register tree after it.
+# Where the memories' clock pins are gated, each gate is placed beside its pin and sized to drive it, and stays
+# on the clock net. The tree builder balances a gated branch against the registers, which put the gated pins
+# within 5 ps of the register mean; drivers hung on the tree after it loaded its upper nets and doubled the
+# register skew.
+set memory_gated [expr {[info exists memory_gate_cells] && [llength $memory_gate_cells]}]
+
+proc place_memory_gate {inst iterm} {
+    global block macro_halo_x memory_gate_cells memory_gate_size
+    set net [$iterm getNet]
+    set gate ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set gate [$other getInst]
+        }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ni $memory_gate_cells} {
+        error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a memory clock gate"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $memory_gate_size]
+    set box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set halo [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
+    set width [[$gate getMaster] getWidth]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set x [expr {[$box xMin] - $halo - $width}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax] - [[$gate getMaster] getHeight]) / 2}]
+    $gate setPlacementStatus PLACED
+}
+
 set memory_pins {}
+set gated_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -23,12 +56,17 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         if {![sta::is_clock $pin]} continue
+        if {$memory_gated} {
+            place_memory_gate $inst $iterm
+            incr gated_pins
+            continue
+        }
         dict lappend memory_pins [$inst getName] \
             [list [[$iterm getMTerm] getName] [$net getName] [get_name [get_property $pin clocks]]]
         $iterm disconnect
     }
 }
-puts "cts: [dict size $memory_pins] memories taken off the clock net"
+puts "cts: [dict size $memory_pins] memories taken off the clock net, $gated_pins gated memory clock pins"
 
 # ------------------------------------------------------------------------------
 # Clock trees

@@ -10,6 +10,28 @@ read_constraints
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# AHB region
+# ------------------------------------------------------------------------------
+
+# Where the settings give an AHB region, the registers on hclk are held in it, beside the AHB port. Other
+# cells may be placed there too.
+if {[info exists ahb_region]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block ahb_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $ahb_region {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region ahb_registers]
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [$clock_pin getNet] eq "NULL"} continue
+        if {[[$clock_pin getNet] getName] eq "hclk"} {
+            $group addInst $inst
+        }
+    }
+    puts "place: [llength [$group getInsts]] registers on hclk held in the AHB region"
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
