@@ -2,13 +2,15 @@
 # ------------------------------------------------------------------------------
 # check_clocks.py : clock tree skew, slew and port spread
 # ------------------------------------------------------------------------------
-"""Hold the clock figures of veq, veq1 or veqf after the clock tree or routing to the clock targets.
+"""Hold the clock figures of veq, veq1, veqf or lp after the clock tree or routing to the clock targets.
 
 Reads one clock report per corner, as scripts/clock_report.tcl writes it, on extracted parasitics or on
 placement estimates. The skew counts the SRAM clock pins, and each SRAM of the level must be among the
 sinks of clk. For veqf the SS report must also trace the m_axis_* ports to their registers, each of which
 must be a clk register. Their clock arrival is reported against the register mean and not held, because the
-port delays count from that mean. Exits 1 on a failed check and 2 on a report or setting that cannot be read.
+port delays count from that mean. Given the reports of a reference database, the register mean of clk and hclk
+must also stay within 10 ps of the reference's at each corner. Exits 1 on a failed check and 2 on a report or
+setting that cannot be read.
 """
 
 import argparse
@@ -23,12 +25,16 @@ SLEW_LIMIT = 60.0
 SLEW_CORNER = "typical"
 CORNERS = ("slow", "typical", "fast")
 
-# SRAM clock pins on the clk tree, by level
-MEMORY_PINS = {"veq": 9, "veq1": 7, "veqf": 9}
+# SRAM clock pins on the clk tree, by level. Only lp counts the write clocks of the matrix banks.
+MEMORY_PINS = {"veq": 9, "veq1": 7, "veqf": 9, "lp": 13}
 
 # Levels whose SS report must trace the output ports to their registers
 OUTPUT_LEVELS = ("veqf",)
 OUTPUT_CORNER = "slow"
+
+# Register mean held to the reference database, which the SoC's clock delivery was balanced for
+REFERENCE_CLOCKS = ("clk", "hclk")
+REFERENCE_BOUND  = 10.0
 
 
 class InputError(Exception):
@@ -148,6 +154,26 @@ def check_corner(results, report, skew_bound, memory_pins):
                          f"{slewest[5]:6.1f} ps (limit {SLEW_LIMIT:.0f})  {slewest[2]}")
 
 
+def register_mean(report, clock):
+    arrivals = [(early + late) / 2 for name, kind, _, early, late, _ in report["sinks"]
+                if name == clock and kind == "register"]
+    if not arrivals:
+        raise InputError(f"the {report['corner']} report has no {clock} registers")
+    return statistics.fmean(arrivals)
+
+
+def check_reference(results, reports, references):
+    """Register mean of each held clock against the reference database, corner by corner."""
+    for clock in REFERENCE_CLOCKS:
+        for corner in CORNERS:
+            mean = register_mean(reports[corner], clock)
+            reference = register_mean(references[corner], clock)
+            offset = round(mean - reference, 1)
+            results.line(abs(offset) <= REFERENCE_BOUND, f"register mean {clock} {corner}",
+                         f"{mean:6.1f} ps, reference {reference:6.1f} ps, {offset:+5.1f} ps "
+                         f"(bound {REFERENCE_BOUND:.0f})")
+
+
 def bit_order(port):
     bus, index = re.fullmatch(r"(.*?)(?:\[(\d+)\])?", port).groups()
     return (bus, int(index) if index else -1)
@@ -202,23 +228,36 @@ def check_outputs(results, report):
 # Main
 # ------------------------------------------------------------------------------
 
+def read_corners(paths):
+    reports = [read_report(path) for path in paths]
+    corners = [report["corner"] for report in reports]
+    missing = [corner for corner in CORNERS if corner not in corners]
+    if missing or len(set(corners)) != len(corners):
+        raise InputError(f"corners {corners}, need each of {list(CORNERS)} once")
+    kinds = {report["parasitics"] for report in reports}
+    if len(kinds) != 1:
+        raise InputError(f"parasitics differ between corners: {sorted(kinds)}")
+    return reports, kinds.pop()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="clock report of each corner")
     parser.add_argument("--level", default="veq", choices=sorted(MEMORY_PINS))
+    parser.add_argument("--reference", nargs=3, metavar=("SLOW", "TYPICAL", "FAST"),
+                        help="clock reports of the routed database whose register means must be kept")
     args = parser.parse_args()
 
     results = Results()
     try:
-        reports = [read_report(path) for path in args.reports]
-        corners = [report["corner"] for report in reports]
-        missing = [corner for corner in CORNERS if corner not in corners]
-        if missing or len(set(corners)) != len(corners):
-            raise InputError(f"corners {corners}, need each of {list(CORNERS)} once")
-        kinds = {report["parasitics"] for report in reports}
-        if len(kinds) != 1:
-            raise InputError(f"parasitics differ between corners: {sorted(kinds)}")
-        results.info("parasitics", kinds.pop())
+        reports, parasitics = read_corners(args.reports)
+        results.info("parasitics", parasitics)
+        if args.reference:
+            references, parasitics = read_corners(args.reference)
+            if parasitics != "extracted":
+                raise InputError("the reference reports are not on extracted parasitics")
+            results.info("reference parasitics", parasitics)
+
         for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
             check_corner(results, report, SKEW_BOUND, MEMORY_PINS[args.level])
         slow = next(report for report in reports if report["corner"] == OUTPUT_CORNER)
@@ -226,6 +265,10 @@ def main():
             raise InputError(f"the {OUTPUT_CORNER} report traces no output port to its register")
         if slow["outputs"]:
             check_outputs(results, slow)
+
+        if args.reference:
+            check_reference(results, {report["corner"]: report for report in reports},
+                            {report["corner"]: report for report in references})
     except InputError as error:
         print(f"FAIL  {'input':<28} cannot read: {error}")
         return 2

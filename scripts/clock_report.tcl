@@ -41,14 +41,40 @@ foreach clock [all_clocks] {
 # Clock gates sit inside the tree and are left out. The memories are sinks of the register tree.
 set block [ord::get_db_block]
 set clock_pins {}
+
+# The register search finds a memory clock pin only by a clock-to-output arc, which the write clocks of the
+# matrix banks lack. With CLOCK_ALL_MEMORY_PINS set, every memory clock pin that a clock reaches is listed
+# too, through any clock gate ahead of it. The released levels are judged without the write clocks.
+set memory_clock_pins {}
+if {[info exists ::env(CLOCK_ALL_MEMORY_PINS)]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] eq "CLOCK"} {
+                lappend memory_clock_pins [get_pins [$inst getName]/[$mterm getName]]
+            }
+        }
+    }
+}
+
 foreach clock [lmap item [all_clocks] {get_name $item}] {
+    set listed {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set master [$inst getMaster]
         if {[string match ICG* [$master getName]]} continue
         set kind [expr {[$master isBlock] ? "memory" : "register"}]
         dict set clock_pins [$inst getName] [get_full_name $pin]
+        dict set listed [get_full_name $pin] 1
         puts $output [format "sink %s %s %s %.3f %.3f %.3f" $clock $kind [get_full_name $pin] \
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+            [get_property $pin slew_max]]
+    }
+    foreach pin $memory_clock_pins {
+        if {[dict exists $listed [get_full_name $pin]]} continue
+        if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
+        puts $output [format "sink %s memory %s %.3f %.3f %.3f" $clock [get_full_name $pin] \
             [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
             [get_property $pin slew_max]]
     }
