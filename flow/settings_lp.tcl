@@ -199,3 +199,12 @@ set memory_gate_size    ICGx8DC_ASAP7_75t_R
 # Setup slack at SS that every path through a raised cell keeps, and the extra slack a candidate needs
 set recover_floor       15
 set recover_guard       5
+
+# ------------------------------------------------------------------------------
+# Spare stage
+# ------------------------------------------------------------------------------
+
+# The spares of a clock are dealt to its chains so that the chains stay within one flop of each other. The
+# even deal of release 1.4 left this database's chains at 602 to 604 flops.
+set spare_balance_chains 1
+

@@ -602,9 +602,37 @@ foreach clock [lsort -unique [dict values $chain_clock]] {
     set mine [lsort -integer -index 1 $mine]
     set total [llength $mine]
     set count [llength $members]
+
+    # Where the level's settings ask for it, each chain takes as many spares as keep the chains of the clock
+    # within one flop of each other, the longer chains ending one flop longer.
+    set shares {}
+    if {[info exists spare_balance_chains] && $spare_balance_chains} {
+        set lengths {}
+        set sum $total
+        foreach member $members {
+            set length [llength [lindex $chains [lindex $member 0]]]
+            lappend lengths $length
+            incr sum $length
+        }
+        set longer [expr {$sum % $count}]
+        foreach item [lsort -integer -decreasing -index 1 [lmap length $lengths k [lsearch -all $lengths *] \
+                          {list $k $length}]] {
+            lassign $item k length
+            set share [expr {$sum / $count + ($longer > 0 ? 1 : 0) - $length}]
+            if {$share < 0} {
+                error "spare: chain [lindex $members $k 0] is longer than the balance allows"
+            }
+            dict set shares $k $share
+            incr longer -1
+        }
+    }
     set start 0
     for {set k 0} {$k < $count} {incr k} {
-        set end [expr {($total * ($k + 1)) / $count}]
+        if {[dict size $shares]} {
+            set end [expr {$start + [dict get $shares $k]}]
+        } else {
+            set end [expr {($total * ($k + 1)) / $count}]
+        }
         set index [lindex $members $k 0]
         set flops [lindex $chains $index]
         set ends [concat $flops [list [$block findBTerm scan_out\[$index\]]]]
