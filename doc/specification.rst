@@ -3876,3 +3876,490 @@ states. The own checks of release 1.4 are repeated on the ``veq-r3`` layout
 layer below M1, each placed cell with its transformation and the top cell's
 own shapes. ``make check-base-r3-bad`` moves one filler cell of the final GDS
 by 54 nm, and the check must fail on the cell placements.
+
+Low-Power Build veq-lp
+======================
+
+Design
+------
+
+``veq-lp`` is revision 3 of ``veq`` with a clock gate on each of the 13 SRAM
+clock pins, which cuts the power at the workload. Function, register map,
+latency and ID (0x56455103) are those of revision 3, so the locked revision
+3 testbench and vectors judge it unchanged, and its abstract is that of
+release 1.0. The 13 pins are ``clk`` of the four centroid tables and of the
+kernel memory, and ``rclk`` and ``wclk`` of the four matrix banks. In
+revision 3 all of them are on the ungated ``clk``.
+
+The RTL change is the patch in ``eco/lp``, which ``make lp-sources`` applies
+to a copy of the revision 3 sources in ``build/lp/src``, so that the released
+sources and databases stay as they are. Each SRAM wrapper holds one
+``veq_clock_gate`` (``ICGx1_ASAP7_75t_R``) for each of its clock pins, with
+the test enable on ``scan_en``. The layout places each of the 13 gates beside
+its macro's clock pin and sizes it to ``ICGx8DC_ASAP7_75t_R``, because the
+smallest gate's output edge is too slow for the SRAM views (section 18.6). A
+gate's enable must be 1 in every cycle in which its pin's enable (``ce_in``,
+``ren_in`` or ``wen_in``) is 1, and it may be 1 in more cycles. A macro acts
+only on an edge with its enable set, so an edge that a gate removes changes
+nothing in the macro. The enable of each gate is given in section 18.6.
+
+Power of release 1.5
+--------------------
+
+Release 1.5 draws 96.05 mW at the workload at TT in the power check of its
+sign-off configuration (sign-off r3-2, whose figures equal those of the
+release run). The check takes the activity of the workload run on the routed
+netlist, the kit's Liberty for the standard cells and the views for the
+SRAMs, and it adds the SRAM powers of section 9.6 for the drop analysis. The
+parts are listed below, from the figures of that check and from its power by
+instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - part
+     - mW
+     - basis
+   * - standard cells, clock network
+     - 7.52
+     - the kit's Liberty at TT
+   * - standard cells, sequential
+     - 13.23
+     - as above
+   * - standard cells, combinational
+     - 8.12
+     - as above
+   * - centroid tables, views
+     - 15.05
+     - four instances of 3.76 mW
+   * - matrix banks, views
+     - 29.58
+     - four instances of 7.39 mW
+   * - kernel memory, view
+     - 3.76
+     - one instance
+   * - SRAM powers added for the drop analysis
+     - 18.80
+     - 2.0, 2.5 and 0.8 mW for each table, bank and kernel memory
+   * - total
+     - 96.05
+     -
+
+Clock-pin energy
+----------------
+
+Every clock pin of the three SRAM views takes 1.345 pJ on each rising and
+each falling edge. Its power table holds the same value at both slews and
+has no ``when`` condition, so the energy depends neither on the pin's enable
+nor on the slew. A pin clocked in every 740.7 ps cycle therefore draws 3.632
+mW, and the 13 pins draw 47.21 mW of the 48.38 mW of the views. The rest is
+leakage (128.9 uW for each macro, 1.16 mW in all) and 0.01 mW on the data,
+address and enable pins. A pin behind a gate draws 3.632 mW times the share
+of cycles in which its gate is open.
+
+Duty at the workload
+--------------------
+
+The duty was measured on the RTL of ``build/lp/src`` with the workload test
+of the locked testbench (``+test=workload``) and a probe that is compiled
+beside it as a second top and reads the 13 pins by hierarchical reference
+(``make duty-lp``, 24 December 2026). At each rising edge of ``clk`` the probe
+counts, for every pin, the cycles in which the pin's enable at the macro is 1
+and those in which ENA of its gate is 1. It also counts the rising edges at
+the macro pin, which equal the gate's count. The run lasts 7,735 cycles
+(5,729.3 ns), the window of the power check, and 2,782 of them carry input
+beats. No cycle has a pin's enable at 1 with its gate's enable at 0. The probe
+fails the run on such a cycle, and ``make duty-lp-planted``, which holds the
+enable of table 1's gate low in a copy of the RTL, fails at that pin alone.
+
+The measured duty of each pin is listed below, with the views' power of the
+pin in release 1.5 and the power expected behind its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 11 11 11 11
+
+   * - clock pin
+     - planned duty
+     - pin enable
+     - gate enable
+     - release 1.5 (mW)
+     - expected (mW)
+   * - table 0 ``clk``
+     - every beat of a context with ctx[2] = 0, and AHB
+     - 20.7%
+     - 77.1%
+     - 3.63
+     - 2.80
+   * - table 1 ``clk``
+     - every beat of a context with ctx[2] = 1, and AHB
+     - 16.5%
+     - 23.3%
+     - 3.63
+     - 0.85
+   * - table 2 ``clk``
+     - as table 0, AHB writes only
+     - 20.7%
+     - 77.1%
+     - 3.63
+     - 2.80
+   * - table 3 ``clk``
+     - as table 1, AHB writes only
+     - 16.5%
+     - 23.3%
+     - 3.63
+     - 0.85
+   * - kernel memory ``clk``
+     - frame-start fetch, publication, restore and AHB
+     - 3.0%
+     - 3.0%
+     - 3.63
+     - 0.11
+   * - bank 0 ``rclk``
+     - reads of an update in the pair chosen by ctx[2]
+     - 2.8%
+     - 2.8%
+     - 3.63
+     - 0.10
+   * - bank 0 ``wclk``
+     - writes of an update in the pair chosen by ctx[2]
+     - 2.9%
+     - 2.9%
+     - 3.63
+     - 0.11
+   * - bank 1 ``rclk``
+     - as bank 0
+     - 5.0%
+     - 5.0%
+     - 3.63
+     - 0.18
+   * - bank 1 ``wclk``
+     - as bank 0
+     - 2.9%
+     - 2.9%
+     - 3.63
+     - 0.11
+   * - bank 2 ``rclk``
+     - as bank 0
+     - 3.3%
+     - 3.3%
+     - 3.63
+     - 0.12
+   * - bank 2 ``wclk``
+     - as bank 0
+     - 3.3%
+     - 3.3%
+     - 3.63
+     - 0.12
+   * - bank 3 ``rclk``
+     - as bank 0
+     - 5.8%
+     - 5.8%
+     - 3.63
+     - 0.21
+   * - bank 3 ``wclk``
+     - as bank 0
+     - 3.3%
+     - 3.3%
+     - 3.63
+     - 0.12
+
+A table's gate is open whenever S19 holds the table's context bit, with a beat
+or without one. S19 reads ctx[2] = 0 from a core reset to the first beat and
+holds the last beat's context between beats, so in this run tables 0 and 2
+are open in most idle cycles. The other table of each lane is open only for
+the beats of its contexts and for AHB accesses. The matrix banks are enabled
+only by updates, and the workload's 15 sampled symbols give 1,300 read and
+960 write edges over the eight bank pins. The kernel memory's gate takes its
+enable unchanged.
+
+Expected power
+--------------
+
+The expected power of each SRAM part is its views' power in release 1.5,
+less 3.632 mW for each clock pin, plus each pin's 3.632 mW times its gate
+duty. The figures are listed below (``make duty-lp``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part
+     - gate duty
+     - release 1.5 (mW)
+     - expected (mW)
+   * - centroid tables
+     - 50.2%
+     - 15.05
+     - 7.82
+   * - matrix banks
+     - 3.7%
+     - 29.58
+     - 1.58
+   * - kernel memory
+     - 3.0%
+     - 3.76
+     - 0.24
+   * - SRAM views
+     -
+     - 48.38
+     - 9.64
+   * - standard cells
+     -
+     - 28.87
+     - 28.87
+   * - SRAM powers added for the drop analysis
+     -
+     - 18.80
+     - 18.80
+   * - total
+     -
+     - 96.05
+     - 57.31
+
+The block is expected to draw 57.3 mW at the workload, 40% below release
+1.5, against the goal of 72 mW or less (25% below release 1.5). The standard
+cells are taken from release 1.5 unchanged, so the gates' own power and the
+lighter load of the macro clock drivers are left out. By the kit's Liberty at
+TT a placed gate (``ICGx8DC_ASAP7_75t_R``) takes about 5 fJ a cycle, under
+0.1 mW for the 13, and the 25 fF of a macro pin take about 0.02 mW from its
+driver when clocked in every cycle, so together they move the total by less
+than 0.3 mW.
+
+Every power figure that rests on the SRAM views is an estimate. The views
+exist for the typical corner only, and their clock-pin energy does not depend
+on the enable, whereas a compiled SRAM spends less on an edge with its enable
+low. A gate therefore saves less in silicon than the 3.632 mW for each cycle
+it closes, and the saving of this section is an upper figure.
+
+Gate enable timing
+------------------
+
+The RTL instantiates ``ICGx1_ASAP7_75t_R`` through ``veq_clock_gate``. The
+layout places each SRAM gate beside its macro's clock pin and sizes it to
+``ICGx8DC_ASAP7_75t_R``, a clock gate with the same pins and function
+(``latch_posedge_precontrol``). The smallest gate is not used there, because
+its output edge into the 25 fF of a macro clock pin is slower than the 227 ps
+slew limit of the SRAM views.
+
+A gate beside its macro is clocked earlier than the macro pin by the gate's
+own delay, and its setup takes the place of the macro's. Each gate's enable
+slack is derived from the routed database of release 1.5 at SS with its
+extracted parasitics and the flow's constraints (``make gate-slack-lp``, 24
+December 2026). The worst setup path to each macro enable pin gives the
+arrival and the required time. The required time is then moved earlier by
+the gate's delay (CLK to GCLK rising with the 25 fF of the macro clock pin as
+load) and by the gate's setup (ENA to CLK rising) in place of the macro's 50
+ps, both from the SS Liberty at the clock and enable slews of release 1.5 at
+each macro. The placed cell is read from the layout settings, and the RTL's
+cell is derived beside it for comparison.
+
+The figures of both cells over the 13 pins are listed below. The slack given
+up is the gate's delay and setup less the macro's setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at SS, 25 fF load
+     - ``ICGx8DC_ASAP7_75t_R``, placed
+     - ``ICGx1_ASAP7_75t_R``, RTL
+   * - CLK to GCLK delay (ps)
+     - 47.0 to 52.8
+     - 182.8 to 187.6
+   * - ENA setup (ps)
+     - 122.0 to 133.9
+     - 74.5 to 85.4
+   * - GCLK rising slew (ps)
+     - 49.6 to 50.3
+     - 356.6 to 356.8
+   * - slack given up against the macro pin (ps)
+     - 119.9 to 136.5
+     - 207.3 to 222.7
+
+The placed gate has the longer setup, but its delay is shorter by about 135
+ps, so it gives up about 87 ps less slack than the smallest gate, and its edge
+is well within the views' limit.
+
+A centroid table's enable carries the beat enable (section 3.1), which comes
+late through the table's read enable and the AHB grant. Its gate takes
+instead the table select of S19 (ctx[2] of the beat in S19) or a pending AHB
+access (the request, address bit 8 and, for lane 1, the write). The
+registers of these terms have their outputs at 308.7 to 342.4 ps at SS. The
+new enable is taken to arrive as the worst path of release 1.5 from any of
+them to the table's ``ce_in``, and the worst is that of address bit 8 at
+every table.
+
+The kernel memory's gate takes ``ram_ce`` itself, the OR of the fetch, RLS
+and AHB requests. The RLS request ``krn_req`` includes the combinational
+publication decision ``pub_now``, which reads the event flags at the index
+``upd_ctx``. The worst path to the kernel memory's ``ce_in`` therefore
+starts at ``u_rls.upd_ctx[0]`` and passes ten logic levels, arriving at 650.7
+ps. It sets the least slack of the 13 gates, 108.2 ps with the placed gate
+and 20.9 ps with ``ICGx1_ASAP7_75t_R``. The bank gates take the registers
+``read_enable[b]`` and ``write_enable[b]``, which are the bank enables.
+
+The derived slacks are listed below. The slacks with ``ICGx8DC_ASAP7_75t_R``
+are those the design relies on, and the last column gives the chosen enable
+with ``ICGx1_ASAP7_75t_R`` for comparison. The column "macro enable" is the
+slack that the placed gate would have with its macro's own enable, which for
+the centroid tables starts at ``u_input.beat_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 14 14 14
+
+   * - clock pin
+     - gate enable
+     - release 1.5 at the macro (ps)
+     - macro enable, ICGx8DC (ps)
+     - chosen enable, ICGx8DC (ps)
+     - chosen enable, ICGx1 (ps)
+   * - table 0 ``clk``
+     - table select of S19 or pending AHB access
+     - +279.7
+     - +150.3
+     - +208.6
+     - +121.6
+   * - table 1 ``clk``
+     - as table 0
+     - +251.1
+     - +123.6
+     - +176.8
+     - +89.5
+   * - table 2 ``clk``
+     - as table 0
+     - +210.1
+     - +90.2
+     - +148.5
+     - +61.1
+   * - table 3 ``clk``
+     - as table 0
+     - +205.3
+     - +76.5
+     - +127.4
+     - +40.3
+   * - kernel memory ``clk``
+     - ``ram_ce``, the macro enable
+     - +235.7
+     - +108.2
+     - +108.2
+     - +20.9
+   * - bank 0 ``rclk``
+     - ``read_enable[0]``
+     - +441.5
+     - +305.0
+     - +305.0
+     - +219.1
+   * - bank 0 ``wclk``
+     - ``write_enable[0]``
+     - +447.2
+     - +314.5
+     - +314.5
+     - +228.1
+   * - bank 1 ``rclk``
+     - ``read_enable[1]``
+     - +407.1
+     - +271.0
+     - +271.0
+     - +184.9
+   * - bank 1 ``wclk``
+     - ``write_enable[1]``
+     - +433.1
+     - +296.6
+     - +296.6
+     - +210.4
+   * - bank 2 ``rclk``
+     - ``read_enable[2]``
+     - +382.5
+     - +260.6
+     - +260.6
+     - +172.8
+   * - bank 2 ``wclk``
+     - ``write_enable[2]``
+     - +392.7
+     - +271.1
+     - +271.1
+     - +183.3
+   * - bank 3 ``rclk``
+     - ``read_enable[3]``
+     - +467.4
+     - +345.3
+     - +345.3
+     - +257.5
+   * - bank 3 ``wclk``
+     - ``write_enable[3]``
+     - +467.0
+     - +345.2
+     - +345.2
+     - +257.4
+
+With the placed gate every chosen enable keeps at least 108.2 ps, and even
+the macro's own enable would keep 76.5 ps at table 3. With the RTL's gate
+the kernel memory would keep only 20.9 ps, table 3 would fail by 10.6 ps with
+its macro's own enable, and the gate's edge would break the views' slew limit
+at every pin. The figures take each gate's clock slew from release 1.5 at
+the macro pin, whereas in the layout the gate is a sink of the register
+tree beside its macro. Hold at the gate enables is not derived here.
+
+Layout
+------
+
+``veq-lp`` is laid out anew from its synthesized netlist with the floorplan,
+macro places, pins, power grid and M7 reservation of release 1.0, through the
+stage scripts of ``veq`` with the settings of ``flow/settings_lp.tcl``. Its
+ports, pin shapes, pin order and outline are frozen against the routed
+database of release 1.5, and its abstract must equal that of release 1.0, so
+that the SoC can take it in place of release 1.5.
+
+The clock tree stage places each SRAM gate beside its macro's clock pin, at
+the channel edge that holds the pins, sizes it to ``ICGx8DC_ASAP7_75t_R`` and
+leaves it on ``clk``. The tree builder balances a gated branch against the
+registers, so each gated pin lands near the register mean without a driver
+of its own. Drivers hung on the finished tree, as release 1.0 clocks its
+ungated SRAM pins, had to tap its upper nets to make up for the gate's delay,
+and their load doubled the register skew to 27 ps at SS after the tree.
+
+The SoC delivers ``clk`` early by the block's insertion delay (section
+16.2), so a tree with another insertion is not a drop-in. The register means
+of ``clk`` and ``hclk`` must therefore lie within 10 ps of those of release
+1.5 at SS, TT and FF, which are listed below (``make clock-reference-lp``,
+from the routed release 1.5 database). ``make check-clocks-lp`` holds this
+bound together with the skew bound of 30 ps, SRAM pins included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - release 1.5 register mean
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 226.7 ps
+     - 170.0 ps
+     - 138.5 ps
+   * - ``hclk``
+     - 60.6 ps
+     - 45.2 ps
+     - 36.4 ps
+
+The placement holds the registers on ``hclk`` in a region beside the AHB
+port, 92.0 to 132.0 um in x and 100.0 to 117.72 um in y, where release 1.0
+placed them (94.5 to 128.6 um by 102.6 to 117.7 um). Other cells may be
+placed there too. Without the region, the table gates' enables drew the AHB
+command path towards the middle of the die, the registers on ``hclk`` spread
+over 105 to 161 um by 60 to 118 um, and the spare stage, which takes that
+spread as the AHB region, found more spare registers there than the ``hclk``
+leaf nets take at two each.
+
+After routing, a recovery stage moves SLVT cells to LVT, most slack first, in
+batches. A cell stays LVT only while every path through it and through the
+cells that drive its inputs keeps 15 ps of setup slack at SS in the flow's
+timing, and a batch is taken back whole if hold at FF falls below the flow's
+margin. LVT and SLVT cells share footprint and pins, so no wire changes.
+Downsizing would change footprints and need new routes, so the stage does
+not downsize. The spare stage of release 1.4 then adds its 55 clusters of 14
+cells to the filled database by the same rule and cell set.
+
