@@ -413,3 +413,87 @@ reset net, which gained one load, and the longest new net is
 and 9,142 flops of ``veq-r3`` (S2). Sign-off r3-1 gives +9.4 ps of hold at
 FF, as release 1.4, and times func at 740.7 ps and shift at 10 ns, with
 +6,700.6 ps of shift setup at SS (S2, S5).
+
+Low-power build veq-lp
+======================
+
+The plan of the low-power build ``veq-lp``, revision 3 with a clock gate on
+each of the 13 SRAM clock pins, was reviewed once before its design work by
+one reviewer who had no part in it and was given the requirements and the
+plan. Its rows L1 to L4 are listed below, each fixed in section 18 of the
+Rangeley-VEQ Specification, whose subsections are cited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1, gate enable timing
+     - A gate beside its macro is clocked earlier than the macro pin by its
+       own delay, and its setup at SS is longer than the macro's 50 ps. The
+       plan judged the gate enables by the slack at the SRAM enable inputs,
+       which overstates the slack at the gate by that delay and the
+       difference of the setups and can hide a negative slack. The worst case
+       is a centroid table, whose read enable carries the beat enable, the
+       hardest-timed net of the block, through the AHB grant. The latency of
+       20 has no reserve, so a late enable could not be given a register.
+     - high
+     - A gate's enable must be 1 in every cycle in which its pin's enable is
+       1 and may be 1 in more cycles (section 18.1). A centroid table's gate
+       takes the table select of S19 or a pending AHB access, without the
+       beat enable. The slack of each of the 13 gate enables is derived from
+       the paths of release 1.5 before the RTL change and listed with the
+       chosen enable, and the layout sizes each gate to
+       ``ICGx8DC_ASAP7_75t_R`` (section 18.6).
+     - the table of derived slacks in section 18.6 (``make
+       gate-slack-lp``), and the slack check of every sign-off run of
+       ``veq-lp``, in which the gates' enable pins are timed at SS with all
+       other endpoints
+   * - L2, netlist check too strict
+     - A check that requires the gate's enable to be the very net of the
+       pin's enable fails a correct netlist once a hold buffer sits on
+       ``ce_in``, a repair buffer on the shared enable net or a clock buffer
+       between gate and macro. Keeping such a check passing would bar hold
+       repair at the 13 enable pins.
+     - medium
+     - The requirement is that the pin's enable implies the gate's enable
+       (section 18.1). The check traces each macro clock pin back through
+       buffers and inverters to its gate and proves the implication over the
+       registers, macros and ports that both enables read, through any cells
+       on either net.
+     - ``make check-gate-enables-lp`` on the routed netlist of ``veq-lp``,
+       and ``make check-gate-enables-lp-planted``, whose netlist gives the
+       kernel memory's gate the enable of another gate and must fail at that
+       pin alone
+   * - L3, insertion delay
+     - The SoC delivers ``clk`` early by the block's register mean
+       (section 10). A new tree with 13 gated branches and the spare
+       registers of the spare stage lands at another mean, and the frozen
+       check holds only the ports, pins, pin order and outline. An SoC that
+       takes ``veq-lp`` in place of release 1.5 without rebalancing loses the
+       difference at the ``m_axis`` outputs and in hold at the S0 inputs.
+     - medium
+     - The register means of ``clk`` and ``hclk`` of ``veq-lp`` must stay
+       within 10 ps of those of release 1.5 (``clk`` at 226.7 ps at SS) at
+       SS, TT and FF, and the clock check fails beyond that (section 18.7).
+       The integration notes give both databases' means.
+     - ``make check-clocks-lp`` against the routed database of release
+       1.5, and ``make check-clocks-lp-planted``
+   * - L4, energy of a clock pin
+     - Two edges of 1.345 pJ in each cycle at 1.35 GHz give 3.63 mW a pin
+       and 47.2 mW for the 13 pins. The plan instead spread the 48.4 mW of
+       the views over the pins, about 3.7 mW each, so its saving rested on two
+       figures that disagree. The expected total of about 58 mW and the goal
+       of 72 mW still held.
+     - low
+     - One per-pin figure from the views, 3.632 mW, with the rest of the
+       views' power given as leakage and data pins (section 18.3). The
+       expected power is derived from it and the duty measured on the RTL
+       (sections 18.4 and 18.5).
+     - the duty table and the expected power of sections 18.4 and 18.5
+       (``make duty-lp``), beside the power figure of the sign-off run of
+       ``veq-lp``
