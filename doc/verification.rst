@@ -1216,7 +1216,7 @@ Every check passed with the results below.
      - 99.5% (413 of 415)
      - 90%
 
-The points that no run reaches are those of ``veq1`` (section 6.3): the
+The points that no run reaches are those of ``veq1`` (section 7.3): the
 saturation of the cycle count since the last publication (``veq_rls.sv`` line
 403) and the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
 lines 385 and 386).
@@ -1225,7 +1225,7 @@ Survivors
 ---------
 
 Mutants 19 and 30 change outputs that the Specification fixes, and the new
-tests of section 7.3 catch them. Mutants 98 and 99 repeat survivors of
+tests of section 8.3 catch them. Mutants 98 and 99 repeat survivors of
 earlier draws. The four survivors are listed below.
 
 .. list-table::
@@ -1371,3 +1371,279 @@ The unit benches of release 1.0 were also run on a copy of ``rtl/`` with each
 patch applied. The slicer unit bench fails on ``step5_x_turn``, in its angle
 sweep and in its random beats. The datapath smoke bench passes on
 ``top_digit_two``. The sign-off check runs neither.
+
+Low-Power Build veq-lp
+======================
+
+The low-power build ``veq-lp`` is revision 3 with a clock gate on each of
+the 13 SRAM clock pins (Rangeley-VEQ Specification, section 18). ``make
+lp-sources`` applies the patch of ``eco/lp`` to a copy of the revision 3
+sources in ``build/lp/src``, whose vector files are those of revision 3.
+Function, register map, latency and ID are unchanged, so the copy is verified
+with the locked testbench and vector files of revision 3 and with the
+configuration ``signoff/veq_lp.toml``. The own checks added for the gates
+require that each SRAM pin is clocked in every cycle in which its enable is
+set, and that the clock tree keeps the register means of release 1.5.
+
+Testbench, Mutants and Coverage
+-------------------------------
+
+``make function-lp`` ran ``signoff run signoff/veq_lp.toml --only
+lock,design,bench,mutants,coverage -j 4 --out build/signoff/function-lp`` on
+24 December 2026. None of the 27 locked files had changed, the twelve runs
+passed with all 16 bench items, and every check passed with the results
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - check
+     - result
+     - required
+   * - ``bench_symbols_per_cycle``
+     - 2.0
+     - at least 2.0
+   * - ``bench_update_interval_cycles``
+     - 192
+     - at most 192
+   * - ``bench_max_latency_cycles``
+     - 20
+     - at most 20
+   * - mutants, all modules
+     - 26 of 30 caught (86.7%). Mutant 6 was proved equivalent and drawn
+       again.
+     - 85%
+   * - mutants, control logic
+     - 15 of 20 caught (75%)
+     - 70%
+   * - coverage, lines
+     - 99.8% (1033 of 1035)
+     - 90%
+   * - coverage, branches
+     - 99.5% (415 of 417)
+     - 90%
+
+The points that no run reaches are those of ``veq1`` and ``veqf``: the
+saturation of the cycle count since the last publication (``veq_rls.sv``
+line 408 in the copy) and the clamp of c' at the top of the u28 range
+(``veq_rls_datapath.sv`` lines 385 and 386).
+
+Three mutants of the draw lie at the pins of the patched SRAM wrappers. Mutant
+24 (a write data bit of table 1) and mutant 25 (``ce_in`` of the kernel
+memory, which its gate also takes as enable, stuck at 0) are caught by the
+workload run. The survivors are 1, 16, 18, 92, 93, 102, 105 and 109, those of
+revision 3 with the reasons given in sections 2 and 5, and mutant 26, which
+is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 28 46
+
+   * - mutant
+     - place
+     - change
+     - why no conforming test observes it
+   * - 26, all
+     - ``veq_matrix_bank.sv`` line 35, ``wen_in`` of bank 0
+     - ``write_enable[0]`` is stuck at 1 at pin ``wen_in`` of the macro of
+       matrix bank 0.
+     - The bank's write gate takes the same register, ``write_enable[0]``,
+       as its enable. With ``scan_en`` at 0 the macro therefore sees a write
+       clock edge only in cycles in which ``write_enable[0]`` is 1, and
+       ``wen_in`` stuck at 1 changes nothing, so the mutant is equivalent
+       while ``scan_en`` is 0. In shift ``scan_en`` opens the gate and the
+       macro would write on every edge, but no test checks the SRAM contents
+       across a scan shift (section 9.7).
+
+Bench Fault
+-----------
+
+The configuration holds one planted fault,
+``tests/cases/faults/lp_gate_enable_low.patch``, which holds the enable of
+the gate of centroid table 1 (lane 0, contexts 4 to 7) low in the patched
+copy, so that the table never sees a clock edge. The bench must fail on it.
+``signoff run signoff/veq_lp.toml --only lock,design,bench,faults`` passed on
+24 December 2026 with "faults 1 of 1 items passed". The fault was caught by
+the first run, ``+test=random_idle``, with 7 errors.
+
+Gate Enables
+------------
+
+``make check-gate-enables-lp`` runs ``scripts/check_gate_enables.py`` on a
+copy of the routed netlist of ``veq-lp`` (``build/lp/spares/final.v``) with
+the kit's Liberty files. The check finds the clock pins of every macro and
+requires exactly 13. It traces each pin back through buffers and inverters
+to its driver, which must be a clock gate whose test enable comes from
+``scan_en`` through buffers alone. It then proves that the pin's enable
+(``ce_in``, ``ren_in`` or ``wen_in``) implies the gate's ``ENA``. Both cones
+are followed through every combinational cell by its Liberty function, down
+to register outputs, macro outputs and ports, which are free variables. Hold
+buffers, repair buffers and inverters on either net therefore change nothing.
+
+Up to 24 sources the check evaluates every value. With more, it first takes
+the nets that both cones read as free variables, where a pass is a proof,
+and then builds a decision diagram of at most 500,000 nodes. Random patterns
+can only find a counterexample. The check exits with 1 when a pin fails and
+with 2 when a pin is left undecided or an input cannot be read, for example
+a cell without a Liberty function or a net without a driver.
+
+``make check-gate-enables-lp-planted`` connects the ``ENA`` of the kernel
+memory's gate to the enable net of the read gate of matrix bank 0 in a copy
+of the netlist (``scripts/plant_gate_enable.py``). The check must then exit
+with 1, failing at the kernel memory's clock pin and passing the other
+twelve.
+
+The script was run with the options of these targets on the netlists below
+on 24 December 2026. The routed netlist of ``veq-lp`` has not been checked
+yet, and its figures will be added with the sign-off run of ``veq-lp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - netlist
+     - pins passed
+     - result
+   * - synthesized netlist of ``veq-lp`` (``build/lp/synth/veq.v``, 66,460
+       instances)
+     - 13 of 13
+     - pass. The table pins read 7 or 8 sources and each bank pin one
+       register, all decided over every value. The 36 sources of the kernel
+       memory were decided with one shared net as a free variable.
+   * - the same netlist, planted
+     - 12 of 13
+     - fail at ``u_kernel_store.u_ram.u_ram/clk`` alone, "ce_in does not
+       imply ENA", exit 1
+   * - routed netlist of release 1.5 (``build/r3/eco/final.v``)
+     - 0 of 13
+     - every pin fails with "no gate, reaches port clk through 5 buffers, 0
+       inverters", exit 1
+
+The planted netlist gave this counterexample.
+
+.. code-block:: text
+
+   counterexample for u_kernel_store.u_ram.u_ram/clk (ce_in = 1, ENA of u_kernel_store.u_ram.u_clock_gate.u_icg = 0), other sources at any value:
+       u_coeff.fetching$_SDFFE_PP0P_/IQN = 0
+       u_rls.u_matrix.read_enable[0]$_SDFF_PP0_/IQN = 1
+   gate enables: 13 macro clock pins, expected 13: 12 pass, 1 fail, 0 undecided
+
+Clock-Gate Duty
+---------------
+
+``make duty-lp`` runs ``scripts/sram_duty.py``, which builds the locked
+testbench with the probe ``tests/probes/veq_lp_duty.sv`` as a second top and
+runs ``+test=workload`` on the RTL of ``build/lp/src``. At each rising edge
+of ``clk`` the probe reads, by hierarchical reference, the enable of each of
+the 13 pins at the macro and the ``ENA`` of its gate, as the gate's latch
+and the macro take them. It counts the cycles in which each is 1 and the
+rising edges at the macro pin. A cycle with the pin's enable at 1 and the
+gate's enable not at 1 is a miss. A cycle with an unknown enable is counted
+apart and is not a miss. The script exits with 1 on a miss or a failed bench
+and with 2 when the run cannot be judged.
+
+The run of 24 December 2026 passed the bench over 7,735 cycles with no miss
+at any pin, and the edges at each pin equalled its gate's count. One cycle
+at each pin and eight at the kernel memory had an unknown enable, and these
+were not traced further. The duty of each pin is listed in section 18.4 of
+the Specification and the expected power in section 18.5.
+
+``make duty-lp-planted`` holds the enable of table 1's gate low in a copy of
+the RTL in ``build/lp/duty-planted``, as the bench fault does, and requires
+the script to fail at that pin alone. On 24 December 2026 it reported 1,278
+misses at table 1, every cycle in which that table's enable was set, and
+none at the other twelve pins. The bench failed as well.
+
+.. code-block:: text
+
+   DUTY MISS u_centroids.g_table[1].u_ram.u_macro/clk at 2274.319 ns: pin enable 1, gate enable 0
+   BENCH FAIL  951 errors, simulator exit 1
+   sram_duty: FAIL, pin enable without gate enable at 1 of 13 pins: u_centroids.g_table[1].u_ram.u_macro/clk
+
+Clock Tree Against Release 1.5
+------------------------------
+
+The SoC delivers ``clk`` early by the block's register mean (Specification,
+section 10), so ``veq-lp`` can take the place of release 1.5 only if its
+register means stay close to those of release 1.5. ``make check-clocks-lp``
+writes the clock reports of the routed ``veq-lp`` database at SS, TT and FF
+as ``make check-clocks`` does (section 4.3), with ``CLOCK_ALL_MEMORY_PINS``
+set. The report then lists every macro clock pin that a clock reaches through
+its gate, so the write clocks of the matrix banks are listed as well, which
+the register search misses because they have no clock-to-output arc.
+``scripts/check_clocks.py --level lp`` requires all 13 SRAM pins among the
+``clk`` sinks and holds the skew with them to 30 ps, with the port offset
+and slew limits of section 4.3. With ``--reference`` it also reads the
+reports of the routed release 1.5 database, made as ``make check-clocks-r3``
+makes them and on extracted parasitics, and fails when the register mean of
+``clk`` or ``hclk`` differs from that of release 1.5 by more than 10 ps at
+any corner. The check has not yet run on the routed ``veq-lp`` database.
+
+The reference reports, written on 24 December 2026, give the register means
+of release 1.5 below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 226.7
+     - 170.0
+     - 138.5
+   * - ``hclk``
+     - 60.6
+     - 45.2
+     - 36.4
+
+``make check-clocks-lp-planted`` moves the early and late arrival of every
+``clk`` sink in the three reports of release 1.5 by 12 ps, memory pins
+included, and holds the copies to the unchanged reports. Every sink moves
+alike, so skew and port offset stay as they were. The check must fail with
+exactly three failures, the ``clk`` register mean at each corner at +12.0 ps,
+and every other line must equal that of release 1.5 held to itself. It did
+so on 24 December 2026.
+
+.. code-block:: text
+
+   FAIL  register mean clk slow        238.7 ps, reference  226.7 ps, +12.0 ps (bound 10)
+   FAIL  register mean clk typical     182.0 ps, reference  170.0 ps, +12.0 ps (bound 10)
+   FAIL  register mean clk fast        150.5 ps, reference  138.5 ps, +12.0 ps (bound 10)
+   3 failed
+
+Equivalence, Four-State and Scan Shift
+--------------------------------------
+
+``make equiv-lp`` proves the routed netlist of the spare stage against the
+``veq-lp`` RTL, with ``scan_out`` taken off and ``scan_en`` held at 0, as
+``make equiv-r3`` does for revision 3. ``make four-state-lp`` runs
+``+test=core_reset +seed=5 +then=gamma_clamp`` on the RTL of the copy in four
+states, and ``make four-state-netlist-lp`` runs the same test on the routed
+netlist with the cell models of the scan shift (section 4.2). ``make
+scan-shift-lp`` traces the chains of the routed netlist against the chain
+record of the spare stage log and shifts through every chain (section 4.1).
+With ``scan_en`` at 1 all 13 SRAM gates are open. None of these four targets
+has been run yet, and their results will be added with the sign-off run of
+``veq-lp``.
+
+Not Run or Not Covered
+----------------------
+
+Hold at the gate enables is not derived (Specification, section 18.6). The
+SRAM contents across a scan shift are not checked. Shift opens every SRAM
+gate, and no test compares the memories before and after a shift, which is
+why mutant 26 survives.
+
+The probe and the netlist check are one-cycle views. Each compares the pin's
+enable with the gate's enable within one cycle. The probe sees only the
+workload run, and the netlist check judges one cycle over every value of the
+registers, reachable or not. Neither shows that the macros hold the contents
+of revision 3 over a run, which only the bench runs show against the model.
+
+The routed figures of the gate-enable check, the clock check against release
+1.5, the equivalence proof, the four-state runs and the scan shift are not
+yet available, nor is the bench on the synthesized and routed netlists.
