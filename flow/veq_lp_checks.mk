@@ -232,3 +232,21 @@ gate-slack-lp: $(R3_OUT)/final.odb
 	$(PYTHON) scripts/gate_enable_slack.py --report $(LP_SLACK)/report.txt \
 	    --gate-liberty $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --macro-liberty $(SRAM_VIEWS) --out $(LP_SLACK)
+
+# ------------------------------------------------------------------------------
+# Leakage at SS
+# ------------------------------------------------------------------------------
+
+# Power by group at SS, of which only the leakage is used, and the cells by threshold, for release 1.5 and
+# for veq-lp
+.PHONY: leakage-lp
+
+leakage-lp: $(R3_OUT)/final.odb $(LP_SPARES)/final.odb
+	rm -rf $(LP_CHECKS)/leakage && mkdir -p $(LP_CHECKS)/leakage
+	for level in r3:$(R3_OUT) lp:$(LP_SPARES); do \
+	    name=$${level%%:*}; dir=$${level#*:}; \
+	    LEAKAGE_DB=$$dir/final.odb LEAKAGE_SPEF=$$dir/final.slow.spef FLOW_DIR=$(LP_CHECKS)/leakage/$$name \
+	        $(PNR) scripts/leakage_report.tcl > $(LP_CHECKS)/leakage/$$name.log 2>&1 \
+	        || { tail -20 $(LP_CHECKS)/leakage/$$name.log; exit 1; }; \
+	    echo "--- $$name"; grep -E '^(Sequential|Combinational|Clock|Macro|Total|cells) ' $(LP_CHECKS)/leakage/$$name.log; \
+	done
