@@ -250,3 +250,17 @@ leakage-lp: $(R3_OUT)/final.odb $(LP_SPARES)/final.odb
 	        || { tail -20 $(LP_CHECKS)/leakage/$$name.log; exit 1; }; \
 	    echo "--- $$name"; grep -E '^(Sequential|Combinational|Clock|Macro|Total|cells) ' $(LP_CHECKS)/leakage/$$name.log; \
 	done
+
+# ------------------------------------------------------------------------------
+# Gate-enable slack on the layout
+# ------------------------------------------------------------------------------
+
+# The setup slack at SS of each SRAM clock gate's enable in the routed database, in the flow's timing
+.PHONY: gate-report-lp
+
+gate-report-lp: $(LP_SPARES)/final.odb
+	rm -rf $(LP_CHECKS)/gate_report && mkdir -p $(LP_CHECKS)/gate_report
+	GATE_REPORT_DB=$(LP_SPARES)/final.odb GATE_REPORT_SPEF=$(LP_SPARES)/final.slow.spef \
+	    FLOW_LEVEL=lp FLOW_DIR=$(LP_CHECKS)/gate_report $(PNR) scripts/gate_enable_report.tcl \
+	    > $(LP_CHECKS)/gate_report/report.log 2>&1 || { tail -20 $(LP_CHECKS)/gate_report/report.log; exit 1; }
+	grep -E '^gate' $(LP_CHECKS)/gate_report/report.log
