@@ -15,6 +15,22 @@ veq,setup_slack_ns,0.033774
 veq,synth_cells,66214
 veq,timed_endpoints,37362
 veq,wire_length_um,464080
+veq-lp,bench_latency_cycles,20
+veq-lp,bench_symbols_per_cycle,2
+veq-lp,bench_update_interval_cycles,192
+veq-lp,cell_area_um2,11333.4
+veq-lp,core_area_um2,20218.4
+veq-lp,die_area_um2,21492.1
+veq-lp,excepted_endpoints,396
+veq-lp,exceptions,18
+veq-lp,hold_slack_ns,0.013438
+veq-lp,max_delays_ns,10.7407
+veq-lp,period_ns,0.7407
+veq-lp,power_mw,57.1507
+veq-lp,setup_slack_ns,0.020912
+veq-lp,synth_cells,66451
+veq-lp,timed_endpoints,37652
+veq-lp,wire_length_um,475244
 veq-r2,bench_latency_cycles,20
 veq-r2,bench_symbols_per_cycle,2
 veq-r2,bench_update_interval_cycles,192
