@@ -8,8 +8,9 @@ ifeq ($(strip $(LP_FLOW)),)
 $(error LP_FLOW is not set: include flow/veq_lp.mk before flow/veq_lp_checks.mk)
 endif
 
-LP_CHECK_LIST := check-floorplan-lp check-floorplan-final-lp check-spares-lp check-clocks-lp check-gate-enables-lp \
-                 check-lef-lp scan-shift-lp four-state-lp four-state-netlist-lp duty-lp
+LP_CHECK_LIST := check-floorplan-lp check-floorplan-final-lp check-spares-lp check-clocks-lp check-clocks-lp-planted \
+                 check-gate-enables-lp check-gate-enables-lp-planted check-lef-lp model-timing-lp scan-shift-lp \
+                 four-state-lp four-state-netlist-lp duty-lp duty-lp-planted
 
 LP_FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --settings flow/settings_lp.tcl
 
