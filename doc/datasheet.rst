@@ -850,6 +850,154 @@ with the file names of ``veq``. Its abstract must equal that of release 1.0
 byte for byte (``make check-lef-r3``). The Integration Guide, section
 Revision 3 (Release 1.5), gives what the SoC sees.
 
+Low-Power Build veq-lp
+======================
+
+Design
+------
+
+``veq-lp`` is revision 3 with a clock gate on each of the 13 SRAM clock
+pins, for the SoC to take in place of release 1.5. Function, register map,
+latency and ID (0x56455103) are those of revision 3, and the abstract is
+that of release 1.0. The patch of ``eco/lp`` is applied to the revision 3
+copy in ``build/lp/src`` (``make lp-sources``), which is synthesized and laid
+out anew with the floorplan of release 1.0 (``make gds-lp``). A recovery
+stage then raises thresholds where slack allows, and the spare stage of
+release 1.4 adds its 55 clusters. ``signoff/veq_lp.toml`` signs it off with
+the limits of ``veq``, a frozen table of ports, pins, pin order and outline
+against release 1.5, and a power goal of 72.0 mW (Specification, section
+Low-Power Build veq-lp). It is signed off on the working tree but not yet
+released, since its release run has not been made.
+
+Layout
+------
+
+The routed layout of ``veq-lp`` is shown below with the 13 SRAM clock gates
+marked, drawn by ``flow/picture.tcl`` from ``build/lp/spares/final.def``
+(``make picture-final-lp``) and scaled to 1,000 pixels wide. The grey
+rectangle on the north edge is the placement region of the ``hclk``
+registers beside the AHB port.
+
+.. image:: ../runs/layout-lp.png
+   :alt: Routed layout of veq-lp with the SRAM clock gates marked
+   :width: 100%
+
+Each gate stands in the channel beside its macro's clock pins, sized to
+``ICGx8DC_ASAP7_75t_R``, with one clock buffer of the tree between it and
+the pin. The matrix banks have two gates each, for ``rclk`` and ``wclk``.
+
+Targets and results
+-------------------
+
+The table gives each target against sign-off lp-2, the whole sign-off of the
+layout (``make signoff-lp SIGNOFF_FLAGS=--record``, rows ``veq-lp`` of
+``runs/signoff.csv``), and the own checks on the same layout. Release 1.5
+stands beside it (run record "Low-Power Build veq-lp").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 28 28
+
+   * - target
+     - required
+     - sign-off lp-2 and own checks
+     - release 1.5
+   * - power at the workload, TT
+     - at most 72.0 mW
+     - 57.15 mW (estimate, below)
+     - 96.05 mW
+   * - SRAM views at the workload
+     - reported
+     - 9.64 mW, as expected from the RTL duties
+     - 48.38 mW
+   * - setup at SS, func
+     - slack >= 0 at 740.7 ps
+     - +20.9 ps (TT +198.1, FF +250.8)
+     - +27.4 ps
+   * - hold at FF
+     - slack >= 0
+     - +13.4 ps (SS +26.5, TT +18.4)
+     - +9.4 ps
+   * - gate enables, setup at SS
+     - slack >= 0
+     - +108.4 ps least, flow's timing
+     - no gates
+   * - ``clk`` register mean at SS, TT, FF
+     - within 10 ps of release 1.5
+     - 224.4, 167.3, 135.6 ps
+     - 226.7, 170.0, 138.5 ps
+   * - ``hclk`` register mean at SS, TT, FF
+     - within 10 ps of release 1.5
+     - 65.7, 49.0, 39.5 ps
+     - 60.6, 45.2, 36.4 ps
+   * - ``clk`` skew at SS, TT and FF, SRAM pins included
+     - <= 30 ps
+     - 21.6, 22.1, 23.2 ps
+     - 24.0, 22.8, 24.0 ps
+   * - SLVT share
+     - <= 35% of cells
+     - 19.9%
+     - 31.0%
+   * - leakage at SS, standard cells
+     - reported
+     - 1.41 mW
+     - 1.75 mW
+   * - static IR drop
+     - <= 3% per rail
+     - 0.75%
+     - 1.24%
+   * - ports, pins, pin order, outline
+     - equal to release 1.5
+     - equal, frozen check
+     - not applicable
+   * - abstract
+     - byte-identical with release 1.0's
+     - identical, abstract check
+     - identical
+   * - scan
+     - 16 chains
+     - 15 x 602-603 (``clk``), 1 x 105 (``hclk``), 9,144 flops, scan shift
+     - 9,142 flops
+   * - gate enables cover pin enables
+     - every pin
+     - 13 of 13 proved on the routed netlist, planted netlist fails
+     - no gates
+   * - function
+     - the limits of ``veq``
+     - bench 16 of 16, mutants 26 of 30 and 15 of 20 in control, lines
+       99.81%, branches 99.52%, 2 symbols per cycle, interval 192, latency
+       20
+     - the same limits met
+
+The power rests on the typical-only SRAM views, whose clock-pin energy of
+1.345 pJ an edge does not depend on the enable, and it counts each SRAM once
+more at the specification's power for the drop analysis (18.80 mW). A
+compiled SRAM spends less on an idle edge, so in silicon the saving would be
+smaller, and every power figure that rests on the views is an estimate. The
+standard cells draw 28.71 mW against 28.87 mW in release 1.5, and the
+recovery stage moved 9,974 cells from SLVT to LVT.
+
+Sign-off
+--------
+
+Sign-off lp-2 on the files of commit ``c374e86`` ended in ``SIGNOFF PASS
+veq-lp: 30 passed``, and every own check of the layout passed: the floorplan
+checks of the placed and the final layout, the spare rule check, the clock
+check against release 1.5, the gate-enable netlist check, the abstract check,
+scan shift through 16 chains and 9,144 flops, four-state runs on RTL and
+netlist, and the duty probe. Sign-off lp-1 on the layout before the spare
+stage's balanced deal had passed too, but its floorplan check failed on
+chains of 602 to 604 flops. The routed DEF rebuilt byte-identical from a clean
+clone (SHA-256 ``1d894740…``).
+
+Hand-off views
+--------------
+
+``make views-lp`` puts the hand-off set of ``veq-lp`` in ``build/lp/views/``,
+with the file names of ``veq``. Its abstract must equal that of release 1.0
+byte for byte (``make check-lef-lp``). The Integration Guide, section
+Low-Power Build veq-lp, gives what the SoC sees.
+
 Closed and Open Items
 =====================
 
@@ -921,6 +1069,14 @@ listed below are open or not checked, and none of them is a sign-off item.
   fixed schedule with one delay of d, and its seeds vary the stimulus only.
 * The hold figure of the ``veq1`` timing models at ``htrans[1]`` differs
   from flat timing by 13.4 ps at SS and was not traced (section 4.3).
+* ``veq-lp`` is signed off on the working tree (sign-off lp-2) but not
+  released: its ``make signoff`` over all seven configurations from a clean
+  checkout and its release run have not been made.
+* Mutant 26 of the ``veq-lp`` draw (``wen_in`` of matrix bank 0 stuck at 1)
+  survives, since the bank's write gate takes the same register and hides it
+  while ``scan_en`` is 0. No test checks the SRAM contents across a scan
+  shift. Hold at the gate enables was not derived before the change, and the
+  timing models of ``veq-lp`` were not compared with flat timing.
 
 Continuous Integration
 ======================

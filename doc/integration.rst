@@ -1353,3 +1353,116 @@ Hand-off views
 check-lef-r3`` compares byte for byte. The timing models, the netlists and
 the SPEF files are made from the ``veq-r3`` database, and the timing figures
 at the ports are to be taken from them.
+
+
+Low-Power Build veq-lp
+======================
+
+Design
+------
+
+``veq-lp`` is revision 3 with a clock gate on each of the 13 SRAM clock pins
+(Rangeley-VEQ Specification, section 18), built for the SoC to take in place
+of release 1.5. Ports, registers, ID (0x56455103), latency, AHB address map,
+resets and scan ports are those of release 1.5, and its abstract equals that
+of release 1.0 byte for byte. It is a new database: every cell, wire and
+clock buffer may differ from release 1.5, and the test patterns must be made
+from its own netlist. The figures in this section come from sign-off lp-2 and
+the own checks on the same layout (run record "Low-Power Build veq-lp").
+``veq-lp`` is signed off but not yet released.
+
+What differs from release 1.5
+-----------------------------
+
+Nothing differs at the pins, the outline, the power pins or the M7
+reservation. The SoC sees new timing models, a new netlist and SPEF, another
+clock tree and less power, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.5
+     - ``veq-lp``
+   * - power at the workload, TT (estimate)
+     - 96.05 mW
+     - 57.15 mW
+   * - static drop, worst rail
+     - 1.24%
+     - 0.75%
+   * - setup slack at SS, functional mode
+     - +27.4 ps
+     - +20.9 ps
+   * - hold slack at FF
+     - +9.4 ps
+     - +13.4 ps
+   * - placed cells, with spares
+     - 79,396
+     - 79,532
+   * - scan flops (``clk`` chains, ``hclk`` chain)
+     - 9,142 (602 to 603, 105)
+     - 9,144 (602 to 603, 105)
+   * - hand-off set
+     - ``build/r3/views/``
+     - ``build/lp/views/``
+
+Insertion delay
+---------------
+
+The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
+(section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
+release 1.5 at every corner, so an SoC balanced to release 1.5 can take
+``veq-lp`` without rebalancing. The means below come from the clock check
+(``make check-clocks-lp``, which reads both routed databases with their
+extracted parasitics, midway between early and late arrival). The gated SRAM
+pins are sinks of ``clk`` inside the block and need nothing of the SoC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - register mean
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, release 1.5
+     - 226.7
+     - 170.0
+     - 138.5
+   * - ``clk``, ``veq-lp``
+     - 224.4
+     - 167.3
+     - 135.6
+   * - ``hclk``, release 1.5
+     - 60.6
+     - 45.2
+     - 36.4
+   * - ``hclk``, ``veq-lp``
+     - 65.7
+     - 49.0
+     - 39.5
+
+Power
+-----
+
+The power at the workload falls from 96.05 to 57.15 mW at TT, almost all of
+it at the SRAM clock pins, which see an edge only in a cycle in which their
+gate is open. The figures rest on the typical-only SRAM views, whose
+clock-pin energy does not depend on the enable, and count each SRAM once more
+at the specification's power for the drop analysis. A compiled SRAM spends
+less on an idle edge, so the saving in silicon would be smaller. Both figures
+are estimates for the SoC's power budget, not measurements.
+
+Hand-off views
+--------------
+
+``make views-lp`` writes the hand-off set of ``veq-lp`` to
+``build/lp/views/``, with the files and names of the ``veq`` set
+(``veq.lef``, ``veq.gds``, ``veq.v``, ``veq_physical.v``, ``veq_func.sdc``,
+``veq_shift.sdc``, the Liberty models and SPEF files of SS, TT and FF, and
+``manifest.txt``). The abstract equals that of release 1.0, which ``make
+check-lef-lp`` compares byte for byte. The timing models, the netlists and
+the SPEF files are made from the ``veq-lp`` database, and the timing figures
+at the ports are to be taken from them.
+
