@@ -74,6 +74,11 @@ r3 rtl check, patience 4  rtl check    n/a       n/a      n/a      n/a      n/a 
 veq1 rtl check, patience  rtl check    n/a       n/a      n/a      n/a      n/a      n/a        veq1-rtl-check
 release 1.5 (whole)       sign-off     see rec.  0        see rec. 0        0        n/a        release-1.5
 release 1.5 (veq-r3)      sign-off     +27.4     0        +9.4     0        0        11,296     release-1.5
+veq-lp synthesis          synthesis    -18       n/a      n/a      n/a      n/a      12,007     veq-lp
+veq-lp placement          placement    +11.0     0        n/a      0        n/a      n/a        veq-lp
+veq-lp recovery           routed       +15.1     0        +17.1    0        0        n/a        veq-lp
+sign-off lp-1 (record)    sign-off     +20.9     0        +13.4    0        0        11,333     veq-lp
+sign-off lp-2 (record)    sign-off     +20.9     0        +13.4    0        0        11,333     veq-lp
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -172,3 +177,12 @@ signoff`` over six configurations on a clean clone of ``6ba5433``, and the
 release run of ``veq-r3`` and the sign-off of ``veq1`` with the longer
 time-outs on a clean clone of the tagged commit ``fb16d0c``
 (``release-1.5`` record).
+
+The ``veq-lp`` rows come from its final layout. The placement and recovery
+figures are the flow's own timing after placement and after the recovery
+stage. Its global route left 223 gcell edges above the router's adjusted
+capacity, all of them with free tracks, which the table counts as no
+overflow. Sign-off lp-1 ran on the layout before the spare stage dealt its
+spares to balance the chains, and lp-2 on the final layout, whose timing
+and area it read the same.
+

@@ -12,7 +12,9 @@ The latest release is revision 3 (release 1.5), which wires the sticky flag GCLA
 metal only, from the spare cells that release 1.4 added to the database of revision 2. Revision 2 (release
 1.1) is a functional ECO on the routed database of release 1.0 that adds the output saturation flags OSAT0
 and OSAT1 to STATUS. Two derivatives are laid out as macros of their own: `veq1` at one lane
-(release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The
+(release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The low-power build `veq-lp`, revision 3
+with a clock gate on each of the 13 SRAM clock pins, is signed off at 57.15 mW against 96.05 mW for release
+1.5, and awaits its release run. The
 [Rangeley-VEQ Datasheet](doc/datasheet.rst) gives the figures, pictures and hand-off views of each level.
 
 ![Routed layout](runs/layout.png)
@@ -72,6 +74,7 @@ come from. The datasheet gives the release runs of every release.
 | `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, `v1.5` at `fb16d0c` | release run SIGNOFF PASS, 30 passed, `release = true` | sign-off r3-1, working tree of `e3831a1`; rtl check from the release run |
 | `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF PASS, 29 passed | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e`; rtl check from the release 1.5 run |
 | `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489`; 1.3.1, `v1.3.1` at `affe04d` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
+| `veq-lp` | 3 with SRAM clock gates, a new database | not released | not in the release 1.5 run; sign-off lp-2 SIGNOFF PASS, 30 passed | sign-off lp-2, files of `c374e86` |
 
 ## Closed and open
 
@@ -113,27 +116,41 @@ sign-off from the release 1.5 checkout passes ([veq1: Slicer Differences in the 
 Comparison](runs/veq1-rtl-check.rst)). The equivalence proof of the routed netlist against the RTL (`make
 equiv-veq1`, in CI) and its planted slicer fault (`make equiv-veq1-slicer-bad`) remain as own checks.
 
+The low-power build `veq-lp` is laid out anew from revision 3 with a clock gate on each of the 13 SRAM
+clock pins, the floorplan and abstract of release 1.0, a recovery stage that raises thresholds where 15 ps of
+setup slack remain, and the spare clusters of release 1.4 ([Low-Power Build veq-lp](runs/veq-lp.rst)). Sign-off
+lp-2 passed with every own check: 57.15 mW at the workload (an estimate on the typical-only SRAM views, goal
+72.0 mW), setup +20.9 ps at SS, hold +13.4 ps at FF, register means within 2.9 ps (`clk`) and 5.0 ps (`hclk`)
+of release 1.5, the 13 gate enables proved to cover their pins' enables on the routed netlist. Its `make
+signoff` over all seven configurations from a clean checkout and its release run are not made yet, so it is
+not a release.
+
 Open or not checked, none of them a sign-off item (datasheet, section Closed and Open Items):
 - mutants that survive the block bench in revision 2 and `veqf`, and the OSAT set-over-clear case, which
   only the AHB unit bench tests
 - 833 of 28,021 compare points of the rtl check resting on random cycles
 - power and IR drop counting each SRAM twice, typical-only SRAM views and one set of RC rules
 - the timing models' `clk` minimum period on the ECO database, and the `htrans[1]` hold figure of `veq1`
+- mutant 26 of the `veq-lp` draw, which the bank's write gate hides while `scan_en` is 0, and hold at the
+  gate enables, not derived before the change
 
 ## Using the repository
 
 The build needs the installed tools named in [Tools](tools/README.rst) (synthesis, place and route,
 simulation and equivalence, with their versions) and the installed `signoff` command, which is the
 project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.toml`, `signoff/veq_r2s.toml`,
-`signoff/veq_r3.toml`, `signoff/veq1.toml` and `signoff/veqf.toml`, and a release run is
+`signoff/veq_r3.toml`, `signoff/veq1.toml`, `signoff/veqf.toml` and `signoff/veq_lp.toml`, and a release run is
 `signoff run signoff/veq_r2s.toml --release`.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest (and `patch` where it is missing), then runs `make ci` |
-| `make ci` | the benches, synthesis, layout through routing, early checks and equivalence proofs of every level, in three lanes |
-| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, the spare cell base and its views in `build/r2s/`, the revision 3 metal ECO and its views in `build/r3/`, then `veq1` and `veqf` with their views in `build/veq1/` and `build/veqf/` |
-| `make signoff` | the whole sign-off of release 1.0, of the ECO database, of the spare cell base, of revision 3, of `veq1` and of `veqf`, each followed by the own checks |
+| `make ci` | the benches, synthesis, layout through routing, early checks and equivalence proofs of every level, in four lanes |
+| `make` | synthesis, layout to GDS and the hand-off views of release 1.0 in `build/`, then the revision 2 ECO and its views in `build/r2/`, the spare cell base and its views in `build/r2s/`, the revision 3 metal ECO and its views in `build/r3/`, then `veq1` and `veqf` with their views in `build/veq1/` and `build/veqf/`, and `veq-lp` with its views in `build/lp/` |
+| `make signoff` | the whole sign-off of release 1.0, of the ECO database, of the spare cell base, of revision 3, of `veq1`, of `veqf` and of `veq-lp`, each followed by the own checks |
+| `make gds-lp signoff-lp equiv-lp` | the low-power build to GDS (sources, synthesis, layout, recovery and spare stages), its whole sign-off with its own checks, and its proof against its RTL |
+| `make duty-lp gate-slack-lp gate-report-lp leakage-lp` | the SRAM clock-gate duty at the workload on the RTL, the gate-enable slacks derived from release 1.5 and measured on `veq-lp`, and the leakage at SS of both |
+| `make check-gate-enables-lp check-clocks-lp` | the gate-enable proof on the routed netlist and the clock check against release 1.5, each with a `-planted` case that must fail |
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
 | `make spares-r2s signoff-r2s equiv-r2s` | the spare cell stage on the ECO database, its whole sign-off with its own checks, and its proof against the revision 2 RTL |
 | `make metal-r3 signoff-r3 equiv-r3` | the revision 3 metal stage on the spare base (plan and router stage), its whole sign-off with its own checks, and its proof against the revision 3 RTL |
@@ -146,7 +163,7 @@ project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.t
 | `make unit-test-veqf unit-fault-veqf` | the RLS, slicer-boundary and block-case tests of `veqf`, and their planted faults |
 | `make endpoints-veqf` | setup endpoints within 30 ps at SS after placement and global route, by unit and stage |
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout, with `-veq1` on `veq1` and with `-veqf` on `veqf` |
-| `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf` | the timing models of each level against flat timing at the ports |
+| `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf model-timing-lp` | the timing models of each level against flat timing at the ports |
 
 `make signoff` takes about two and a half hours on a clean checkout at eight threads. The test command took
 35 minutes on a clean clone of `67d1adf` beside the release run of release 1.4, and leaves the rest of the
@@ -163,8 +180,8 @@ sign-off to `make signoff` (datasheet, section Continuous Integration).
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, views and ECO stages |
 | `scripts/` | own checks and build scripts |
-| `signoff/` | sign-off configurations of release 1.0, revision 2, the spare cell base, revision 3, `veq1` and `veqf`, locked limits and the pending list |
-| `eco/` | the revision 2 and revision 3 patches and design descriptions, which the builds apply to copies |
+| `signoff/` | sign-off configurations of release 1.0, revision 2, the spare cell base, revision 3, `veq1`, `veqf` and `veq-lp`, locked limits and the pending list |
+| `eco/` | the revision 2, revision 3 and low-power patches and design descriptions, which the builds apply to copies |
 | `veq1/`, `veqf/` | the tops of the one-lane derivative and of the fast grade, each with its design description |
 | `tools/` | tool commands, the synthesis script, the ECO patch script and tool versions |
 | `runs/` | run table, run records and the layout pictures |
