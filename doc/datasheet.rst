@@ -962,6 +962,11 @@ stands beside it (run record "Low-Power Build veq-lp").
      - every pin
      - 13 of 13 proved on the routed netlist, planted netlist fails
      - no gates
+   * - timing models against flat timing
+     - reported
+     - +4.0 ps largest (FF, ``clk`` minimum period), ``make
+       model-timing-lp``
+     - +11.2 ps largest
    * - function
      - the limits of ``veq``
      - bench 16 of 16, mutants 26 of 30 and 15 of 20 in control, lines
@@ -1075,8 +1080,7 @@ listed below are open or not checked, and none of them is a sign-off item.
 * Mutant 26 of the ``veq-lp`` draw (``wen_in`` of matrix bank 0 stuck at 1)
   survives, since the bank's write gate takes the same register and hides it
   while ``scan_en`` is 0. No test checks the SRAM contents across a scan
-  shift. Hold at the gate enables was not derived before the change, and the
-  timing models of ``veq-lp`` were not compared with flat timing.
+  shift. Hold at the gate enables was not derived before the change.
 
 Continuous Integration
 ======================

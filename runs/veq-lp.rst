@@ -148,6 +148,9 @@ The sign-off lines of lp-2 and its own checks are below.
 The goal of 72.0 mW holds with 57.15 mW, 40.5% below release 1.5, and the
 spare rule check, the four-state runs on RTL and netlist, the floorplan
 checks of the placed and the final layout, and the abstract check passed.
+The timing models differ from flat timing by +4.0 ps at most (FF, ``clk``
+minimum period, ``make model-timing-lp``), and the planted clock, gate-enable
+and duty cases fail as they must.
 ``runs/signoff.csv`` holds the rows of sign-off lp-2. The routed DEF of
 ``veq-lp`` (``build/lp/spares/final.def``) has the SHA-256
 ``1d894740919e37f38c23fd31f703b4ba7711de44423b45a75c0328830fec3b99``.
