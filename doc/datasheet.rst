@@ -1127,6 +1127,11 @@ then runs ``make ci``. The steps of each level are listed below.
        base-layer check with its moved filler, the scan shift, the frozen
        check and the equivalence proof of the routed netlist with the
        revision 3 RTL
+   * - ``veq-lp``
+     - synthesis of the patched copy, the flow through detailed routing, the
+       recovery and spare stages, the floorplan check, the early check, the
+       equivalence proof of the routed netlist with the ``veq-lp`` RTL, and
+       the gate-enable netlist check with its planted netlist
 
 The ``veq``, ECO, spare base and revision 3 metal steps run in the first
 lane. Once the revision 2 and revision 3 copies, the one-lane vectors and the
@@ -1141,36 +1146,49 @@ with the revision 2 RTL. The revision 3 steps of the first lane are
 ``metal-r3``, ``metal-plan-r3-bad``, ``check-base-r3``,
 ``check-base-r3-bad``, ``scan-shift-r3``, ``frozen-r3`` and ``equiv-r3``, and
 those of the second lane ``model-test-r3``, ``unit-test-r3``,
-``function-r3`` and ``probe-r3``. Two rehearsals of ``.ci/run`` with no home
+``function-r3`` and ``probe-r3``. The ``veq-lp`` steps run in a fourth lane
+at 4 threads (its layout stages at the 8 of their settings). Two rehearsals of ``.ci/run`` with no home
 folder were run on clean clones beside the release run of release 1.4, as
 listed below. The first lane took 39 minutes in the first, so the unit
 benches and the bench with mutants of ``veq`` moved to the end of the third
 lane for the second. A third ran on a clean clone of ``83adc40`` with no
-other job on the machine, after release 1.5.
+other job on the machine, after release 1.5, and a fourth on a clean clone of
+``87284ea`` with the ``veq-lp`` lane, beside the rtl check of sign-off lp-2
+and the timing models of ``veq-lp``. It took 36 minutes in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - lane
      - ``623fd8b``
      - ``67d1adf``
      - ``83adc40``
+     - ``87284ea``
    * - ``veq``, ECO, spare base and revision 3 metal
      - ``ci veq: 34 passed``, 39 minutes
      - ``ci veq: 32 passed``, 35 minutes
      - ``ci veq: 32 passed``, 25 minutes
+     - ``ci veq: 32 passed``, 36 minutes
    * - revisions 2 and 3 benches and ``veq1``
      - ``ci veq1: 15 passed``, 29 minutes
      - ``ci veq1: 15 passed``, 29 minutes
      - ``ci veq1: 15 passed``, 23 minutes
+     - ``ci veq1: 15 passed``, 31 minutes
    * - ``veqf``, and the ``veq`` benches in the second
      - ``ci veqf: 10 passed``, 17 minutes
      - ``ci veqf: 12 passed``, 26 minutes
      - ``ci veqf: 12 passed``, 20 minutes
+     - ``ci veqf: 12 passed``, 28 minutes
+   * - ``veq-lp``
+     - not a lane
+     - not a lane
+     - not a lane
+     - ``ci veq-lp: 8 passed``, 7 minutes
 
 The test command leaves to ``make signoff`` the rest of the sign-off of the
-ECO database, of the spare base, of revision 3, of ``veq1`` and of ``veqf``. This covers gate simulation, the
+ECO database, of the spare base, of revision 3, of ``veq1``, of ``veqf`` and
+of ``veq-lp``. This covers gate simulation, the
 equivalence and rtl checks of the sign-off command, timing at three corners,
 power, IR drop, DRC, LVS, goals and record, the clock, abstract and
 four-state checks on their layouts, and the views.

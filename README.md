@@ -165,9 +165,10 @@ project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.t
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout, with `-veq1` on `veq1` and with `-veqf` on `veqf` |
 | `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf model-timing-lp` | the timing models of each level against flat timing at the ports |
 
-`make signoff` takes about two and a half hours on a clean checkout at eight threads. The test command took
-35 minutes on a clean clone of `67d1adf` beside the release run of release 1.4, and leaves the rest of the
-sign-off to `make signoff` (datasheet, section Continuous Integration).
+`make signoff` took 184 minutes for six configurations in the run of release 1.5, and `veq-lp` adds about
+an hour with its own checks. The test command took 36 minutes on a clean clone of `87284ea` with the `veq-lp`
+lane, beside other runs, and leaves the rest of the sign-off to `make signoff` (datasheet, section Continuous
+Integration).
 
 ## Contents
 
