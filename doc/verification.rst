@@ -1495,8 +1495,7 @@ with 1, failing at the kernel memory's clock pin and passing the other
 twelve.
 
 The script was run with the options of these targets on the netlists below
-on 24 December 2026. The routed netlist of ``veq-lp`` has not been checked
-yet, and its figures will be added with the sign-off run of ``veq-lp``.
+on 24 December 2026, the routed ones in the own checks of sign-off lp-2.
 
 .. list-table::
    :header-rows: 1
@@ -1515,6 +1514,12 @@ yet, and its figures will be added with the sign-off run of ``veq-lp``.
      - 12 of 13
      - fail at ``u_kernel_store.u_ram.u_ram/clk`` alone, "ce_in does not
        imply ENA", exit 1
+   * - routed netlist of ``veq-lp`` (``build/lp/spares/final.v``)
+     - 13 of 13
+     - pass, each pin through one clock buffer to its gate
+   * - the same netlist, planted
+     - 12 of 13
+     - fail at ``u_kernel_store.u_ram.u_ram/clk`` alone, exit 1
    * - routed netlist of release 1.5 (``build/r3/eco/final.v``)
      - 0 of 13
      - every pin fails with "no gate, reaches port clk through 5 buffers, 0
@@ -1578,7 +1583,18 @@ and slew limits of section 4.3. With ``--reference`` it also reads the
 reports of the routed release 1.5 database, made as ``make check-clocks-r3``
 makes them and on extracted parasitics, and fails when the register mean of
 ``clk`` or ``hclk`` differs from that of release 1.5 by more than 10 ps at
-any corner. The check has not yet run on the routed ``veq-lp`` database.
+any corner. On the routed ``veq-lp`` database (own checks of sign-off lp-2)
+it passed with the register means below, and with a skew of 21.6, 22.1 and
+23.2 ps at SS, TT and FF, SRAM pins included.
+
+.. code-block:: text
+
+   PASS  register mean clk slow        224.4 ps, reference  226.7 ps,  -2.3 ps (bound 10)
+   PASS  register mean clk typical     167.3 ps, reference  170.0 ps,  -2.7 ps (bound 10)
+   PASS  register mean clk fast        135.6 ps, reference  138.5 ps,  -2.9 ps (bound 10)
+   PASS  register mean hclk slow        65.7 ps, reference   60.6 ps,  +5.0 ps (bound 10)
+   PASS  register mean hclk typical     49.0 ps, reference   45.2 ps,  +3.9 ps (bound 10)
+   PASS  register mean hclk fast        39.5 ps, reference   36.4 ps,  +3.1 ps (bound 10)
 
 The reference reports, written on 24 December 2026, give the register means
 of release 1.5 below, in ps.
@@ -1626,9 +1642,12 @@ states, and ``make four-state-netlist-lp`` runs the same test on the routed
 netlist with the cell models of the scan shift (section 4.2). ``make
 scan-shift-lp`` traces the chains of the routed netlist against the chain
 record of the spare stage log and shifts through every chain (section 4.1).
-With ``scan_en`` at 1 all 13 SRAM gates are open. None of these four targets
-has been run yet, and their results will be added with the sign-off run of
-``veq-lp``.
+With ``scan_en`` at 1 all 13 SRAM gates are open. In the own checks of
+sign-off lp-2 the four-state runs on RTL and netlist passed, and the scan
+shift passed through 16 chains and 9,144 flops. ``make equiv-lp`` ended
+EQUIVALENT in the test command's rehearsal on a clean clone of ``87284ea``,
+and the equiv check of sign-off lp-2 passed. The locked bench ran on the RTL
+in the sign-off and its gate simulation on the routed netlist (24 of 24).
 
 Not Run or Not Covered
 ----------------------
@@ -1644,6 +1663,4 @@ workload run, and the netlist check judges one cycle over every value of the
 registers, reachable or not. Neither shows that the macros hold the contents
 of revision 3 over a run, which only the bench runs show against the model.
 
-The routed figures of the gate-enable check, the clock check against release
-1.5, the equivalence proof, the four-state runs and the scan shift are not
-yet available, nor is the bench on the synthesized and routed netlists.
+The bench was not run on the synthesized netlist.
