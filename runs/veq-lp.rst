@@ -124,6 +124,54 @@ draw 2.80 mW each, where their own enables (20.7% of the cycles) would draw
 0.75 mW: the 4.1 mW between the two is the price of leaving the beat enable
 out of the gates (review row L1).
 
+Pins and gates
+--------------
+
+The table below gives each of the 13 gated pins with the duty of its gate
+measured on the RTL at the workload (``make duty-lp``, Specification,
+section 18.4), the views' power expected behind the gate, the enable slack
+at SS derived from release 1.5 before the change for the placed gate
+(Specification, section 18.6) and the slack of the same enable at SS in the
+flow's timing on the routed ``veq-lp`` database (``make gate-report-lp``, run
+on the build of the release 1.6 run, whose routed DEF equals that of sign-off
+lp-2). The power figures are estimates, for the reason given above.
+
+====================== ========= ============ ============= ==============
+clock pin              gate duty expected     derived slack routed slack
+                                 (mW)         (ps)          (ps)
+====================== ========= ============ ============= ==============
+table 0 ``clk``        77.1%     2.80         +208.6        +243.0
+table 1 ``clk``        23.3%     0.85         +176.8        +174.6
+table 2 ``clk``        77.1%     2.80         +148.5        +211.1
+table 3 ``clk``        23.3%     0.85         +127.4        +132.6
+kernel memory ``clk``  3.0%      0.11         +108.2        +108.4
+bank 0 ``rclk``        2.8%      0.10         +305.0        +224.9
+bank 0 ``wclk``        2.9%      0.11         +314.5        +234.9
+bank 1 ``rclk``        5.0%      0.18         +271.0        +245.1
+bank 1 ``wclk``        2.9%      0.11         +296.6        +229.1
+bank 2 ``rclk``        3.3%      0.12         +260.6        +328.7
+bank 2 ``wclk``        3.3%      0.12         +271.1        +314.9
+bank 3 ``rclk``        5.8%      0.21         +345.3        +301.5
+bank 3 ``wclk``        3.3%      0.12         +345.2        +304.3
+====================== ========= ============ ============= ==============
+
+The derived slack takes the clock slew of release 1.5 at each macro pin and
+the gate's delay and setup from the SS Liberty, while the routed slack comes
+from the gate placed as a sink of the register tree in the new placement, so
+the two differ by up to 81 ps at a bank pin. The least of both is the kernel
+memory's, whose enable passes the publication decision. Every centroid
+table's routed path starts at the context register ``u_beat_ctrl.ctx[56]``,
+and every bank's at its own enable register.
+
+The plan expected about 7.5 mW in the centroid tables, about 2.5 mW in the
+matrix banks and under 0.5 mW in the kernel memory, and 58 to 60 mW in all.
+The duties measured on the RTL give 7.82, 1.58 and 0.24 mW, and 57.31 mW in
+all. The tables draw more than planned because tables 0 and 2 stay open
+between beats (above). The banks draw less because the plan took its edges
+in every interval of 192 cycles, about 17% at each pin of the chosen pair,
+whereas the workload run carries beats in 2,782 of its 7,735 cycles, and its
+1,300 read and 960 write edges give 2.8 to 5.8% at each bank pin.
+
 Setup at SS falls from +27.4 to +20.9 ps, which the recovery stage spends by
 design: the flow's timing keeps +15.1 ps after it and +14.6 ps after the
 spare stage, and the sign-off reads +20.9 ps. Each gated SRAM pin
