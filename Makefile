@@ -140,8 +140,8 @@ CI_STEPS_VEQF   := function-veqf unit-test-veqf unit-fault-veqf synth-veqf place
                    check-floorplan-veqf-bad early-veqf finish-veqf equiv-veqf unit-test function
 CI_THREADS_VEQF ?= 4
 
-CI_STEPS_LP     := lp-synth place-lp check-floorplan-lp early-lp spares-lp equiv-lp check-gate-enables-lp \
-                   check-gate-enables-lp-planted
+CI_STEPS_LP     := unit-test-lp unit-fault-lp lp-synth place-lp check-floorplan-lp early-lp spares-lp equiv-lp \
+                   check-gate-enables-lp check-gate-enables-lp-planted
 CI_THREADS_LP   ?= 4
 
 .PHONY: ci-steps

@@ -1078,9 +1078,12 @@ listed below are open or not checked, and none of them is a sign-off item.
   released: its ``make signoff`` over all seven configurations from a clean
   checkout and its release run have not been made.
 * Mutant 26 of the ``veq-lp`` draw (``wen_in`` of matrix bank 0 stuck at 1)
-  survives, since the bank's write gate takes the same register and hides it
-  while ``scan_en`` is 0. No test checks the SRAM contents across a scan
-  shift. Hold at the gate enables was not derived before the change.
+  survives the locked bench, since the bank's write gate takes the same
+  register and hides it while ``scan_en`` is 0. The bench of the gated SRAM
+  wrappers (``make unit-test-lp``, ``make unit-fault-lp``) opens the gates
+  by ``test_enable`` and catches it on the RTL (Verification, section 9.7);
+  no test shifts the netlist's chains and compares the memories. Hold at the
+  gate enables was not derived before the change.
 
 Continuous Integration
 ======================
@@ -1128,7 +1131,9 @@ then runs ``make ci``. The steps of each level are listed below.
        check and the equivalence proof of the routed netlist with the
        revision 3 RTL
    * - ``veq-lp``
-     - synthesis of the patched copy, the flow through detailed routing, the
+     - the bench of the gated SRAM wrappers with its planted fault (added
+       after the rehearsals below, about 20 seconds when run alone),
+       synthesis of the patched copy, the flow through detailed routing, the
        recovery and spare stages, the floorplan check, the early check, the
        equivalence proof of the routed netlist with the ``veq-lp`` RTL, and
        the gate-enable netlist check with its planted netlist

@@ -1453,8 +1453,9 @@ is new.
        clock edge only in cycles in which ``write_enable[0]`` is 1, and
        ``wen_in`` stuck at 1 changes nothing, so the mutant is equivalent
        while ``scan_en`` is 0. In shift ``scan_en`` opens the gate and the
-       macro would write on every edge, but no test checks the SRAM contents
-       across a scan shift (section 9.7).
+       macro writes on every edge. The locked bench never raises
+       ``scan_en``; the bench of the gated wrappers catches it (section
+       9.7).
 
 Bench Fault
 -----------
@@ -1649,13 +1650,37 @@ EQUIVALENT in the test command's rehearsal on a clean clone of ``87284ea``,
 and the equiv check of sign-off lp-2 passed. The locked bench ran on the RTL
 in the sign-off and its gate simulation on the routed netlist (24 of 24).
 
+Gated SRAM Wrappers With the Gates Open
+---------------------------------------
+
+With ``scan_en`` at 1 every SRAM gate is open, and each macro then sees a
+clock edge in every cycle, so its own pin enables alone must keep its words.
+``tests/unit/sram_gates`` tests this on the three wrappers of the
+``veq-lp`` copy (``veq_matrix_bank``, ``veq_centroid_ram`` and
+``veq_kernel_ram``, with the clock gate cell's model and the SRAM models of
+``sim/``). The bench writes every word of each, holds ``test_enable`` at 1
+for 200 cycles with every port enable at 0 and the address and data pins
+changing each cycle, checks that the read data outputs hold meanwhile, and
+then reads every word back with ``test_enable`` at 0. It runs with seeds 1,
+2 and 3 (``make unit-test-lp``, in the test command's ``veq-lp`` lane).
+``make unit-fault-lp`` applies ``faults/bank_wen_stuck.patch``, which is
+mutant 26 (``wen_in`` of the matrix bank macro tied to 1), to a copy of the
+sources, and requires the bench to fail. On 24 December 2026, on the sources
+of commit ``8d4f83e``, the bench passed with every seed and failed on the
+planted fault with ``BENCH FAIL sram gates: 102 errors``, the first at word 0
+of the matrix bank after the gates were open.
+
+Mutant 26 still survives the locked bench in the sign-off's mutant check,
+which this bench does not change. The bench runs on the wrappers in the
+RTL; it does not shift the chains of the netlist, in which the enable
+registers take scan data.
+
 Not Run or Not Covered
 ----------------------
 
-Hold at the gate enables is not derived (Specification, section 18.6). The
-SRAM contents across a scan shift are not checked. Shift opens every SRAM
-gate, and no test compares the memories before and after a shift, which is
-why mutant 26 survives.
+Hold at the gate enables is not derived (Specification, section 18.6). No
+test shifts the chains of the netlist and then compares the memories; the
+wrappers' part of that is tested on the RTL alone (section 9.7).
 
 The probe and the netlist check are one-cycle views. Each compares the pin's
 enable with the gate's enable within one cycle. The probe sees only the

@@ -13,7 +13,7 @@ LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_FILES))
 LP_BENCH     := $(LP_SRC)/tb/veq_tb.sv
 LP_CASES     := $(LP_SRC)/tests/cases
 
-.PHONY: lp-sources lp-synth function-lp
+.PHONY: lp-sources lp-synth function-lp unit-test-lp unit-fault-lp
 
 lp-sources: $(LP_SRC)/applied
 lp-synth:   $(LP_SYNTH)/veq.v
@@ -52,6 +52,14 @@ $(LP_SYNTH)/veq.v: $(BUILD)/stamps/lp-synth.sha
 function-lp: $(LP_SRC)/applied
 	$(SIGNOFF) run signoff/veq_lp.toml --only lock,design,bench,mutants,coverage -j 4 \
 	    --out $(BUILD)/signoff/function-lp
+
+# The gated SRAM wrappers with their gates open by test_enable: the macros' own enables keep the contents
+# (tests/unit/sram_gates), and the planted write enable stuck at 1 (mutant 26 of the draw) must fail it.
+unit-test-lp: $(LP_SRC)/applied
+	sh tests/unit/sram_gates/run.sh
+
+unit-fault-lp: $(LP_SRC)/applied
+	sh tests/unit/sram_gates/run.sh fault
 
 # ------------------------------------------------------------------------------
 # Layout

@@ -207,8 +207,11 @@ Open and not checked
 --------------------
 
 Hold at the gate enables was not derived before the change, and the figure
-above is the flow's. No test checks the SRAM contents across a scan shift, so
-mutant 26 of the ``veq-lp`` draw (``wen_in`` of bank 0 stuck at 1, which the
-bank's write gate hides while ``scan_en`` is 0) survives. The release run of
+above is the flow's. Mutant 26 of the ``veq-lp`` draw (``wen_in`` of bank 0
+stuck at 1, which the bank's write gate hides while ``scan_en`` is 0)
+survives the locked bench. The bench of the gated SRAM wrappers, added after
+this record's runs, catches it on the RTL with the gates open by
+``test_enable`` (``make unit-fault-lp``, Verification, section 9.7); no test
+shifts the netlist's chains and compares the memories. The release run of
 ``veq-lp`` and its ``make signoff`` over all seven configurations from a
 clean checkout are not made yet.

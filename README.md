@@ -131,7 +131,8 @@ Open or not checked, none of them a sign-off item (datasheet, section Closed and
 - 833 of 28,021 compare points of the rtl check resting on random cycles
 - power and IR drop counting each SRAM twice, typical-only SRAM views and one set of RC rules
 - the timing models' `clk` minimum period on the ECO database, and the `htrans[1]` hold figure of `veq1`
-- mutant 26 of the `veq-lp` draw, which the bank's write gate hides while `scan_en` is 0, and hold at the
+- mutant 26 of the `veq-lp` draw, which the bank's write gate hides from the locked bench while `scan_en`
+  is 0 (the bench of the gated SRAM wrappers, `make unit-test-lp`, catches it on the RTL), and hold at the
   gate enables, not derived before the change
 
 ## Using the repository
