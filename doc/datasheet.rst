@@ -129,8 +129,16 @@ its run record.
        ``fb16d0c``: ``veq1`` PASS, 29 passed, with its own checks passing
      - ``veq-r3`` PASS, 30 passed, ``release = true``
      - Release 1.5
+   * - 1.6
+     - ``8d4f83e``, ``v1.6``
+     - ``veq`` PASS, 29 passed, ``veq-r2`` PASS, 30 passed, ``veq-r2s``
+       PASS, 30 passed, ``veq-r3`` PASS, 30 passed, ``veq1`` PASS, 29
+       passed, ``veqf`` PASS, 29 passed, and ``veq-lp`` PASS, 31 passed, with
+       every own check passing
+     - ``veq-lp`` PASS, 31 passed, ``release = true``
+     - Release 1.6
 
-The release runs of releases 1.2 to 1.5 rebuilt the routed DEFs of the
+The release runs of releases 1.2 to 1.6 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
 release 1.0 layout was already seen to build unchanged at release 1.1. The routed DEF of the record run of
 release 1.1 has the same SHA-256 as the one built in the working tree, and
@@ -148,7 +156,9 @@ failed there on the model's replay of the new vector commands, which commit
 ``make signoff`` takes about two and a half hours on a clean checkout at eight threads,
 because it runs every configuration with its own checks, one whole sign-off
 at a time. In the run of release 1.5 it took 184 minutes for six
-configurations, with the layouts built first in 4 minutes.
+configurations, with the layouts built first in 4 minutes, and in the run of
+release 1.6 260 minutes for seven, with the layouts built first in 6
+minutes.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -822,7 +832,7 @@ bit 3 in cluster 52.
 Sign-off
 --------
 
-Sign-off r3-1 on the working tree of commit ````e3831a1```` ended in
+Sign-off r3-1 on the working tree of commit ``e3831a1`` ended in
 ``SIGNOFF FAIL veq-r3: 28 passed; failed: rtl``, and every own check of the
 layout passed (floorplan, base layers, clocks, abstract, scan shift through
 16 chains and 9,142 flops, four-state runs on RTL and netlist). The rtl check
@@ -866,8 +876,8 @@ stage then raises thresholds where slack allows, and the spare stage of
 release 1.4 adds its 55 clusters. ``signoff/veq_lp.toml`` signs it off with
 the limits of ``veq``, a frozen table of ports, pins, pin order and outline
 against release 1.5, and a power goal of 72.0 mW (Specification, section
-Low-Power Build veq-lp). It is signed off on the working tree but not yet
-released, since its release run has not been made.
+Low-Power Build veq-lp). It is release 1.6, tagged ``v1.6`` on commit
+``8d4f83e``.
 
 Layout
 ------
@@ -993,7 +1003,11 @@ scan shift through 16 chains and 9,144 flops, four-state runs on RTL and
 netlist, and the duty probe. Sign-off lp-1 on the layout before the spare
 stage's balanced deal had passed too, but its floorplan check failed on
 chains of 602 to 604 flops. The routed DEF rebuilt byte-identical from a clean
-clone (SHA-256 ``1d894740…``).
+clone (SHA-256 ``1d894740…``). The run of release 1.6 on a clean clone of
+``8d4f83e`` passed ``make signoff`` over all seven configurations with every
+own check and the release run of ``veq-lp`` (``SIGNOFF PASS veq-lp:
+31 passed`` with ``release = true``), with the figures of sign-off
+lp-2 (run record "Release 1.6").
 
 Hand-off views
 --------------
@@ -1074,9 +1088,6 @@ listed below are open or not checked, and none of them is a sign-off item.
   fixed schedule with one delay of d, and its seeds vary the stimulus only.
 * The hold figure of the ``veq1`` timing models at ``htrans[1]`` differs
   from flat timing by 13.4 ps at SS and was not traced (section 4.3).
-* ``veq-lp`` is signed off on the working tree (sign-off lp-2) but not
-  released: its ``make signoff`` over all seven configurations from a clean
-  checkout and its release run have not been made.
 * Mutant 26 of the ``veq-lp`` draw (``wen_in`` of matrix bank 0 stuck at 1)
   survives the locked bench, since the bank's write gate takes the same
   register and hides it while ``scan_en`` is 0. The bench of the gated SRAM

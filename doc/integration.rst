@@ -1369,7 +1369,9 @@ of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
 from its own netlist. The figures in this section come from sign-off lp-2 and
 the own checks on the same layout (run record "Low-Power Build veq-lp").
-``veq-lp`` is signed off but not yet released.
+``veq-lp`` is release 1.6, tagged ``v1.6`` on commit ``8d4f83e``, whose
+release run from a clean checkout gave the same figures (run record
+"Release 1.6").
 
 What differs from release 1.5
 -----------------------------

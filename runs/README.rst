@@ -79,6 +79,8 @@ veq-lp placement          placement    +11.0     0        n/a      0        n/a 
 veq-lp recovery           routed       +15.1     0        +17.1    0        0        n/a        veq-lp
 sign-off lp-1 (record)    sign-off     +20.9     0        +13.4    0        0        11,333     veq-lp
 sign-off lp-2 (record)    sign-off     +20.9     0        +13.4    0        0        11,333     veq-lp
+release 1.6 (whole)       sign-off     see rec.  0        see rec. 0        0        n/a        release-1.6
+release 1.6 (veq-lp)      sign-off     +20.9     0        +13.4    0        0        11,333     release-1.6
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -184,5 +186,8 @@ stage. Its global route left 223 gcell edges above the router's adjusted
 capacity, all of them with free tracks, which the table counts as no
 overflow. Sign-off lp-1 ran on the layout before the spare stage dealt its
 spares to balance the chains, and lp-2 on the final layout, whose timing
-and area it read the same.
+and area it read the same. Release 1.6 ran ``make signoff`` over seven
+configurations and the release run of ``veq-lp`` on a clean clone of the
+tagged commit ``8d4f83e``, with the figures of sign-off lp-2
+(``release-1.6`` record).
 

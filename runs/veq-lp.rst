@@ -213,5 +213,5 @@ survives the locked bench. The bench of the gated SRAM wrappers, added after
 this record's runs, catches it on the RTL with the gates open by
 ``test_enable`` (``make unit-fault-lp``, Verification, section 9.7); no test
 shifts the netlist's chains and compares the memories. The release run of
-``veq-lp`` and its ``make signoff`` over all seven configurations from a
-clean checkout are not made yet.
+``veq-lp`` and ``make signoff`` over all seven configurations from a clean
+checkout are recorded in the run record "Release 1.6".

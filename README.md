@@ -8,13 +8,13 @@ second stream. A decision-directed RLS engine adapts the kernel once every 192 b
 slave on its own clock holds thresholds, forgetting factor and initial state. The block is one flat
 ASAP7 macro with nine SRAMs.
 
-The latest release is revision 3 (release 1.5), which wires the sticky flag GCLAMP into STATUS bit 3 in
-metal only, from the spare cells that release 1.4 added to the database of revision 2. Revision 2 (release
-1.1) is a functional ECO on the routed database of release 1.0 that adds the output saturation flags OSAT0
-and OSAT1 to STATUS. Two derivatives are laid out as macros of their own: `veq1` at one lane
-(release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The low-power build `veq-lp`, revision 3
-with a clock gate on each of the 13 SRAM clock pins, is signed off at 57.15 mW against 96.05 mW for release
-1.5, and awaits its release run. The
+The latest release is the low-power build `veq-lp` (release 1.6): revision 3 with a clock gate on each of
+the 13 SRAM clock pins, laid out anew with the abstract of release 1.0, at 57.15 mW at the workload against
+96.05 mW for release 1.5, for the SoC to take in its place. Revision 3 (release 1.5) wires the sticky flag
+GCLAMP into STATUS bit 3 in metal only, from the spare cells that release 1.4 added to the database of
+revision 2. Revision 2 (release 1.1) is a functional ECO on the routed database of release 1.0 that adds the
+output saturation flags OSAT0 and OSAT1 to STATUS. Two derivatives are laid out as macros of their own:
+`veq1` at one lane (release 1.2) and the fast grade `veqf` at 666.6 ps (release 1.3). The
 [Rangeley-VEQ Datasheet](doc/datasheet.rst) gives the figures, pictures and hand-off views of each level.
 
 ![Routed layout](runs/layout.png)
@@ -61,27 +61,27 @@ Booth form. `LANES = 2` is the top of the accepted range
 ## Levels and releases
 
 The table lists each level with the verdict of its last sign-off from a clean checkout, which is the run of
-release 1.5 ([Release 1.5](runs/release-1.5.rst)): `make signoff` on a clean clone of `6ba5433`, then the
-release run of `veq-r3` and the sign-off of `veq1` on a clean clone of `fb16d0c`, whose two configurations
-give the rtl check longer time-outs. The last column names the run and commit that each level's figures
-come from. The datasheet gives the release runs of every release.
+release 1.6 ([Release 1.6](runs/release-1.6.rst)): `make signoff` over all seven configurations on a clean
+clone of `8d4f83e`, then the release run of `veq-lp`. The last column names the run and commit that each
+level's figures come from. The datasheet gives the release runs of every release.
 
-| level | revision | release, tag | last sign-off (release 1.5) | figures from |
+| level | revision | release, tag | last sign-off (release 1.6) | figures from |
 |---|---|---|---|---|
 | `veq` | 1 | 1.0, `v1.0` at `351c5bc` | SIGNOFF PASS, 29 passed | sign-off 3, clean checkout of `67621e7` |
 | `veq-r2` | 2, ECO on the database of release 1.0 | 1.1, `v1.1` at `f006d73` | SIGNOFF PASS, 30 passed | sign-off r2, clean checkout of `740eb68` |
 | `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, `v1.4` at `1bfd14e` | SIGNOFF PASS, 30 passed | sign-off r2s-1, working tree of `90c0683` |
-| `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, `v1.5` at `fb16d0c` | release run SIGNOFF PASS, 30 passed, `release = true` | sign-off r3-1, working tree of `e3831a1`; rtl check from the release run |
+| `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, `v1.5` at `fb16d0c` | SIGNOFF PASS, 30 passed | sign-off r3-1, working tree of `e3831a1`; rtl check from the release 1.5 run |
 | `veq1` | 2 at one lane | 1.2, `v1.2` at `e454c1d` | SIGNOFF PASS, 29 passed | sign-off veq1-2, layout of `895fed6`, configuration of `717ac7e`; rtl check from the release 1.5 run |
 | `veqf` | 2 at 666.6 ps | 1.3, `v1.3` at `d47f489`; 1.3.1, `v1.3.1` at `affe04d` | SIGNOFF PASS, 29 passed | sign-off veqf-1, layout of `ae62b77`, configuration of `215d8a2` |
-| `veq-lp` | 3 with SRAM clock gates, a new database | not released | not in the release 1.5 run; sign-off lp-2 SIGNOFF PASS, 30 passed | sign-off lp-2, files of `c374e86` |
+| `veq-lp` | 3 with SRAM clock gates, a new database | 1.6, `v1.6` at `8d4f83e` | release run SIGNOFF PASS, 31 passed, `release = true` | sign-off lp-2, files of `c374e86`; the release run gave the same figures |
 
 ## Closed and open
 
-Releases 1.0, 1.1, 1.3, 1.4 and 1.5 are signed off, and release 1.2 was signed off with an exception since
-removed (below); `veq1` is signed off again with that exception gone. `signoff/pending` is empty. The specification, interface, reference model, RTL, testbench, constraints, flow to GDS and views,
-the ECO stage of revision 2 and the metal stage of revision 3 are closed, and so is every sign-off item of
-all six levels.
+Releases 1.0, 1.1 and 1.3 to 1.6 are signed off, and release 1.2 was signed off with an exception since
+removed (below); `veq1` is signed off again with that exception gone. `signoff/pending` is empty. The
+specification, interface, reference model, RTL, testbench, constraints, flow to GDS and views, the ECO stage
+of revision 2, the metal stage of revision 3 and the low-power build are closed, and so is every sign-off
+item of all seven levels: the release 1.6 run passed them all from a clean checkout.
 
 The output-register insertion budget of `veqf` is withdrawn, because its premise was wrong: the port limits
 count from the register mean, and the `m_axis` outputs pass with +79.9 ps at SS. The clock check now prints
@@ -121,9 +121,11 @@ clock pins, the floorplan and abstract of release 1.0, a recovery stage that rai
 setup slack remain, and the spare clusters of release 1.4 ([Low-Power Build veq-lp](runs/veq-lp.rst)). Sign-off
 lp-2 passed with every own check: 57.15 mW at the workload (an estimate on the typical-only SRAM views, goal
 72.0 mW), setup +20.9 ps at SS, hold +13.4 ps at FF, register means within 2.9 ps (`clk`) and 5.0 ps (`hclk`)
-of release 1.5, the 13 gate enables proved to cover their pins' enables on the routed netlist. Its `make
-signoff` over all seven configurations from a clean checkout and its release run are not made yet, so it is
-not a release.
+of release 1.5, the 13 gate enables proved to cover their pins' enables on the routed netlist. It is
+release 1.6, whose run from a clean checkout passed `make signoff` over all seven configurations with every
+own check and the release run of `veq-lp`, and rebuilt the routed DEFs of releases 1.0 to 1.5 byte-identical
+([Release 1.6](runs/release-1.6.rst)). Its routed DEF (SHA-256 `1d894740…`) must rebuild unchanged in every
+later release.
 
 Open or not checked, none of them a sign-off item (datasheet, section Closed and Open Items):
 - mutants that survive the block bench in revision 2 and `veqf`, and the OSAT set-over-clear case, which
@@ -141,7 +143,7 @@ The build needs the installed tools named in [Tools](tools/README.rst) (synthesi
 simulation and equivalence, with their versions) and the installed `signoff` command, which is the
 project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.toml`, `signoff/veq_r2s.toml`,
 `signoff/veq_r3.toml`, `signoff/veq1.toml`, `signoff/veqf.toml` and `signoff/veq_lp.toml`, and a release run is
-`signoff run signoff/veq_r2s.toml --release`.
+`signoff run signoff/veq_lp.toml --release`.
 
 | command | what it does |
 |---|---|
@@ -152,6 +154,7 @@ project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.t
 | `make gds-lp signoff-lp equiv-lp` | the low-power build to GDS (sources, synthesis, layout, recovery and spare stages), its whole sign-off with its own checks, and its proof against its RTL |
 | `make duty-lp gate-slack-lp gate-report-lp leakage-lp` | the SRAM clock-gate duty at the workload on the RTL, the gate-enable slacks derived from release 1.5 and measured on `veq-lp`, and the leakage at SS of both |
 | `make check-gate-enables-lp check-clocks-lp` | the gate-enable proof on the routed netlist and the clock check against release 1.5, each with a `-planted` case that must fail |
+| `make unit-test-lp unit-fault-lp` | the bench of the gated SRAM wrappers with their gates open by `test_enable`, and its planted write enable stuck at 1 |
 | `make eco-r2` | the revision 2 sources, synthesis and ECO to GDS |
 | `make spares-r2s signoff-r2s equiv-r2s` | the spare cell stage on the ECO database, its whole sign-off with its own checks, and its proof against the revision 2 RTL |
 | `make metal-r3 signoff-r3 equiv-r3` | the revision 3 metal stage on the spare base (plan and router stage), its whole sign-off with its own checks, and its proof against the revision 3 RTL |
@@ -166,8 +169,7 @@ project's sign-off. Its configurations are `signoff/veq.toml`, `signoff/veq_r2.t
 | `make scan-shift four-state check-clocks check-floorplan` | the project's own checks on release 1.0, and the same with `-r2` on the ECO layout, with `-veq1` on `veq1` and with `-veqf` on `veqf` |
 | `make model-timing model-timing-r2 model-timing-veq1 model-timing-veqf model-timing-lp` | the timing models of each level against flat timing at the ports |
 
-`make signoff` took 184 minutes for six configurations in the run of release 1.5, and `veq-lp` adds about
-an hour with its own checks. The test command took 36 minutes on a clean clone of `87284ea` with the `veq-lp`
+`make signoff` took 260 minutes for seven configurations in the run of release 1.6, at eight threads. The test command took 36 minutes on a clean clone of `87284ea` with the `veq-lp`
 lane, beside other runs, and leaves the rest of the sign-off to `make signoff` (datasheet, section Continuous
 Integration).
 
