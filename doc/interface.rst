@@ -333,7 +333,7 @@ fields are listed below at both sizes.
 The result of input beat *m* leaves in the second cycle after input beat
 *m*\ +18 is presented. In continuous traffic this is 20 cycles after beat *m*
 is presented, and with idle cycles it is 20 enabled cycles (Specification,
-section 3.3). The pipeline has no flush, so the last 19 beats of a burst stay
+section 3.3). The pipeline has no flush, so the last 18 beats of a burst stay
 inside until further beats arrive.
 
 AHB-Lite Slave
@@ -517,7 +517,8 @@ MU holds the forgetting factor as its inverse (Specification, section 7.1).
      - MU
      - RW
      - 0x4000000
-     - round(2\ :sup:`26`/λ), u28 frac 26, read at the sample edge
+     - round(2\ :sup:`26`/λ), u28 frac 26, read at the sample edge, and any
+       value follows the fixed-point steps (Specification, section 7.4)
 
 DELTA
 -----
@@ -537,7 +538,8 @@ DELTA holds the diagonal that a re-initialized matrix starts from.
      - DELTA
      - RW
      - 0x1000000
-     - δ, s28 frac 24, read at the sample edge
+     - δ, s28 frac 24, read at the sample edge, and any value follows the
+       fixed-point steps (Specification, section 7.4)
 
 COMMAND
 -------
@@ -927,8 +929,10 @@ below. Either operation on another context does not affect the update.
      - The update restores the written kernel with zero low bits. After a
        re-initialization it starts from S = δ·I and c = 1.
    * - after edge *j*\ +10, no later than edge *j*\ +202
-     - The update is discarded. Nothing is published, PUB_COUNT does not
-       change, and the next update of X restores its kernel. After a
+     - The update is discarded. Nothing is published, PUB_COUNT and
+       PUB_MAX_INTERVAL do not change, and the next update of X restores its
+       kernel. A γ clamp or saturated matrix write in the discarded update
+       still counts in GAMMA_CLAMPS and sets GCLAMP and SSAT. After a
        re-initialization the next update of X starts from S = δ·I.
    * - after edge *j*\ +202 (*n* >= *j*\ +203)
      - The publication stands, and the operation acts on the next update of

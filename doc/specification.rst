@@ -252,8 +252,10 @@ cover that case, so an access in the first ``hclk`` cycle after ``rst_n``
 rises gets ERROR however slow ``hclk`` is.
 
 The crossing needs no phase relation between the clocks, but the ``hclk``
-period T\ :sub:`h` must be at least twice the ``clk`` period T\ :sub:`c`. With
-``clk`` at 1.35 GHz, ``hclk`` may run at up to 675 MHz. The bound is set by a
+period T\ :sub:`h` must be at least twice the ``clk`` period T\ :sub:`c`.
+Except while ``hresetn`` is asserted, ``hclk`` may stretch or stop at any
+time, also during a transfer or a reset handshake. With ``clk`` at 1.35 GHz,
+``hclk`` may run at up to 675 MHz. The bound is set by a
 request that an AHB reset drops. The core can still take it until the third
 ``clk`` edge after the fall of ``req`` arrives, which is up to d + 3·T\ :sub:`c`
 after the ``hclk`` edge that clears ``req``. Here d is the largest delay of a
@@ -882,9 +884,10 @@ The following rules apply.
   has the same effects as a kernel write.
 * Either operation on X that is performed after edge *j*\ +10 and no later
   than edge *j*\ +202 discards the update of X started at edge *j*\ +10. At
-  its publication edge nothing is published, the counters do not change, and
-  the working context becomes invalid. S and c are still written by the
-  discarded update.
+  its publication edge nothing is published, PUB_COUNT and PUB_MAX_INTERVAL
+  do not change, and the working context becomes invalid. S and c are still
+  written by the discarded update. A γ clamp or saturated matrix write in the
+  discarded update still counts in GAMMA_CLAMPS and sets GCLAMP and SSAT.
 * An AHB operation performed at the same edge as a sample or a publication is
   ordered before both. At edge *j*\ +10 it therefore leads to a restore, and
   at edge *j*\ +202 to a discard.
