@@ -139,7 +139,10 @@ synchronizer (``veq_reset_sync``) in the ``clk`` domain. Its output ``rst`` is
 active high and is used synchronously by the other core registers, because no
 ASAP7 scan flop has an asynchronous reset. The datapath clock gates are forced
 open while ``rst`` is asserted, so that the gated registers see the edges that
-their synchronous reset needs.
+their synchronous reset needs. ``rst`` rises at any time within a cycle, so the
+kernel memory's enables and the publication state take the reset from a further
+flop on ``clk`` (``rst_timed``). They see it one edge later than the other
+registers, and their reset path is timed as a ``clk`` path.
 
 ``rst`` stays asserted for the two ``clk`` cycles after ``rst_n`` rises. If
 ``rst_n`` is first sampled high at clock edge *r*, beats captured at clock
@@ -149,7 +152,8 @@ accepted is captured at clock edge *r*\ +2. Because the stream has no TREADY, be
 notice. A reset pulse of any length acts fully, because ``rst`` holds for the
 two synchronizer cycles after it. The beat held in S0 at the first clock edge
 at which ``rst`` is asserted is dropped too, so that edge is not an enabled
-edge, and a sample or a publication due at it is not made.
+edge, and a sample due at it is not made. A publication due at it is still
+made (section 7.7).
 
 At power-up ``rst_n`` must be held low for at least six ``clk`` cycles, so
 that ``rst`` is asserted for at least eight. The reset then also ends any
@@ -892,16 +896,17 @@ The following rules apply.
   ordered before both. At edge *j*\ +10 it therefore leads to a restore, and
   at edge *j*\ +202 to a discard.
 
-A core reset does not stop the burst of a publication. While ``rst`` is
+A core reset does not stop the burst of a publication. While ``rst_timed`` is
 asserted the burst goes ahead of a fetch and writes one word in every cycle,
 and the words left after a shorter reset are written in the cycles after it,
 ahead of any AHB access to the kernel memory. If ``rst`` is first asserted at
-any edge after the publication edge, X holds the whole published kernel after
-the reset, whichever word the burst had reached, and no other word of the
-kernel memory changes. If ``rst`` is first asserted at the publication edge,
-that edge's beat is dropped, nothing is published, and X keeps its previous
-kernel in every word. The publication register stays valid until the burst
-has ended, so a fetch of X in between takes the same kernel from it.
+the publication edge or at any edge after it, X holds the whole published
+kernel after the reset, whichever word the burst had reached, and no other
+word of the kernel memory changes. At the publication edge itself that edge's
+beat is dropped, but the publication is made, because ``rst_timed`` reaches
+the publication state one edge later. The publication register stays valid
+until the burst has ended, so a fetch of X in between takes the same kernel
+from it.
 
 A core reset during the S phase leaves a partly written matrix, which must not
 be used again. The core reset therefore sets the re-initialization flag of all
@@ -4196,8 +4201,8 @@ every table.
 
 The kernel memory's gate takes ``ram_ce`` itself, the OR of the fetch, RLS
 and AHB requests. The RLS request ``krn_req`` includes the combinational
-publication decision ``pub_now``, which reads the event flags at the index
-``upd_ctx``. The worst path to the kernel memory's ``ce_in`` therefore
+publication decision ``pub_now``, which in release 1.6 read the event flags
+at the index ``upd_ctx`` (from release 1.7 only the re-initialization event). The worst path to the kernel memory's ``ce_in`` therefore
 starts at ``u_rls.upd_ctx[0]`` and passes ten logic levels, arriving at 650.7
 ps. It sets the least slack of the 13 gates, 108.2 ps with the placed gate
 and 20.9 ps with ``ICGx1_ASAP7_75t_R``. The bank gates take the registers

@@ -44,11 +44,13 @@ module veq #(
   // --------------------------------------------------------------------------
 
   logic rst;
+  logic rst_timed;
 
   veq_reset_sync u_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .rst_timed (rst_timed)
   );
 
   // --------------------------------------------------------------------------
@@ -333,6 +335,7 @@ module veq #(
   veq_kernel_store u_kernel_store (
     .clk        (clk),
     .rst        (rst),
+    .rst_timed  (rst_timed),
     .fch_req    (fch_req),
     .fch_addr   (fch_addr),
     .fch_rvalid (fch_rvalid),
@@ -436,6 +439,7 @@ module veq #(
   ) u_rls (
     .clk             (clk),
     .rst             (rst),
+    .rst_timed       (rst_timed),
     .beat_en         (beat_en),
     .s10_valid       (s10_valid),
     .s10_ctx         (s10_ctx),

@@ -5,6 +5,7 @@
 module veq_kernel_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_timed,
 
   input  logic        fch_req,
   input  logic [5:0]  fch_addr,
@@ -34,7 +35,8 @@ module veq_kernel_store (
 
   // In core reset the RLS engine goes ahead of a fetch, whose words are
   // discarded anyway, so a publication burst writes a word in every reset
-  // cycle.
+  // cycle. The memory's enables take the reset from the flop behind the
+  // synchronizer, so that they change only at clk edges.
   logic        fetch_on;
   logic        ram_ce;
   logic        ram_we;
@@ -42,7 +44,7 @@ module veq_kernel_store (
   logic [27:0] ram_wdata;
   logic [27:0] ram_rdata;
 
-  assign fetch_on = fch_req & ~rst;
+  assign fetch_on = fch_req & ~rst_timed;
 
   assign krn_gnt = krn_req & ~fetch_on;
   assign ahb_gnt = ahb_req & ~fch_req & ~krn_req;

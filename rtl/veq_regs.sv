@@ -174,21 +174,18 @@ module veq_regs (
   // Events
   // --------------------------------------------------------------------------
 
+  // An operation reaches the RLS engine in the cycle that performs it, so that
+  // every effect it has on the engine falls on the same edge as its write.
+  assign ev_reinit       = write & global_sel & (global_index == ADDR_COMMAND) & cmd_wdata[8];
+  assign ev_kernel_write = kernel_req & kernel_gnt & cmd_write;
+  assign ev_ctx          = kernel_sel ? cmd_addr[5:3] : cmd_wdata[2:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ev_reinit       <= 1'b0;
-      ev_kernel_write <= 1'b0;
-      st_ssat_clear   <= 1'b0;
+      st_ssat_clear <= 1'b0;
     end else begin
-      ev_reinit       <= write & global_sel & (global_index == ADDR_COMMAND) & cmd_wdata[8];
-      ev_kernel_write <= kernel_req & kernel_gnt & cmd_write;
-      st_ssat_clear   <= write & global_sel & (global_index == ADDR_STATUS) & cmd_wdata[0];
+      st_ssat_clear <= write & global_sel & (global_index == ADDR_STATUS) & cmd_wdata[0];
     end
-  end
-
-  // Qualified by the event pulses, so no reset.
-  always_ff @(posedge clk) begin
-    ev_ctx <= kernel_sel ? cmd_addr[5:3] : cmd_wdata[2:0];
   end
 
   // --------------------------------------------------------------------------

@@ -5,11 +5,12 @@
 module veq_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_timed
 );
 
   // Only these two flops take an asynchronous reset. Every other core
-  // register resets synchronously from rst.
+  // register resets synchronously from rst or rst_timed.
   logic sync_stage1;
   logic sync_stage2;
 
@@ -24,5 +25,12 @@ module veq_reset_sync (
   end
 
   assign rst = !sync_stage2;
+
+  // rst rises at any time in a cycle. The kernel memory and the publication
+  // state take it from this flop instead, one edge later, so that their
+  // endpoints agree on the edge at which the reset first acts.
+  always_ff @(posedge clk) begin
+    rst_timed <= !sync_stage2;
+  end
 
 endmodule

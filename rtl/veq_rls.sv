@@ -6,6 +6,7 @@ module veq_rls #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_timed,
   input  logic                    beat_en,
   input  logic                    s10_valid,
   input  logic [2:0]              s10_ctx,
@@ -73,10 +74,12 @@ module veq_rls #(
   // --------------------------------------------------------------------------
   // Update in flight, discard and context state
   // --------------------------------------------------------------------------
-  // An event shows a cycle after its write was performed, so one in the
-  // publication cycle discards the update that is due, and one in the sample
-  // cycle discards the new update. Both keep the written kernel. A reset edge
-  // drops the beat in S0, and with it a publication due at that edge.
+  // An event shows in the cycle that performs its operation, which is ordered
+  // before a sample or publication at the same edge. At a sample edge it makes
+  // the new update restore with zero low bits, and at a publication edge it
+  // discards the update that is due. A kernel write cannot be granted at a
+  // publication edge, because the publication holds the memory, so only a
+  // re-initialization can stop a publication.
   logic       upd_pending;
   logic       upd_discard;
   logic [2:0] upd_ctx;
@@ -91,14 +94,16 @@ module veq_rls #(
   logic [2:0] work_ctx;
   logic       ev_any;
   logic [7:0] ev_hit;
+  logic [7:0] reinit_hit;
   logic       restore_needed;
   logic       pub_now;
   logic       upd_done;
 
   assign ev_any         = ev_kernel_write | ev_reinit;
   assign ev_hit         = ev_any ? (8'd1 << ev_ctx) : 8'd0;
-  assign restore_needed = ~(work_valid & (work_ctx == s10_ctx));
-  assign pub_now        = period_edge & upd_pending & ~upd_discard & ~ev_hit[upd_ctx] & ~rst;
+  assign reinit_hit     = ev_reinit ? (8'd1 << ev_ctx) : 8'd0;
+  assign restore_needed = ~(work_valid & (work_ctx == s10_ctx)) | ev_hit[s10_ctx];
+  assign pub_now        = period_edge & upd_pending & ~upd_discard & ~reinit_hit[upd_ctx];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,20 +117,20 @@ module veq_rls #(
         upd_pending <= smp_take;
       end
       if (smp_take) begin
-        upd_discard <= ev_hit[s10_ctx];
+        upd_discard <= 1'b0;
       end else if (upd_pending && ev_hit[upd_ctx]) begin
         upd_discard <= 1'b1;
       end
       for (int c = 0; c < 8; c++) begin
-        if (ev_reinit && ev_ctx == 3'(c)) begin
-          reinit_pending[c] <= 1'b1;
-        end else if (smp_take && s10_ctx == 3'(c)) begin
+        if (smp_take && s10_ctx == 3'(c)) begin
           reinit_pending[c] <= 1'b0;
+        end else if (reinit_hit[c]) begin
+          reinit_pending[c] <= 1'b1;
         end
-        if (ev_hit[c]) begin
-          wlow_zero[c] <= 1'b1;
-        end else if (smp_take && s10_ctx == 3'(c) && restore_needed) begin
+        if (smp_take && s10_ctx == 3'(c)) begin
           wlow_zero[c] <= 1'b0;
+        end else if (ev_hit[c]) begin
+          wlow_zero[c] <= 1'b1;
         end
       end
       if (upd_done) begin
@@ -139,9 +144,9 @@ module veq_rls #(
   always_ff @(posedge clk) begin
     if (smp_take) begin
       upd_ctx      <= s10_ctx;
-      upd_reinit   <= reinit_pending[s10_ctx];
+      upd_reinit   <= reinit_pending[s10_ctx] | reinit_hit[s10_ctx];
       upd_restore  <= restore_needed;
-      upd_low_zero <= wlow_zero[s10_ctx];
+      upd_low_zero <= wlow_zero[s10_ctx] | ev_hit[s10_ctx];
       upd_delta    <= cfg_delta;
       upd_mu       <= cfg_mu;
     end
@@ -161,7 +166,10 @@ module veq_rls #(
   // words. In reset the burst has the memory to itself and moves on by one
   // word in every cycle, shifting in zeros, so it ends within eight reset
   // cycles and an unknown power-up state is gone by then. The register is
-  // invalidated only when its burst has ended.
+  // invalidated only when its burst has ended. This part takes the reset from
+  // the flop behind the synchronizer, one edge after the rest of the core, so
+  // that its registers and the memory see a reset that changes only at clk
+  // edges.
   logic [8*28-1:0] w_high;
   logic [7:0]      burst_left;
   logic [7:0]      burst_after;
@@ -187,7 +195,7 @@ module veq_rls #(
   always_comb begin
     if (pub_now) begin
       burst_after = krn_gnt ? 8'hfe : 8'hff;
-    end else if (rst | (burst_on & krn_gnt)) begin
+    end else if (rst_timed | (burst_on & krn_gnt)) begin
       burst_after = {burst_left[6:0], 1'b0};
     end else begin
       burst_after = burst_left;
@@ -196,7 +204,7 @@ module veq_rls #(
 
   assign burst_next = burst_after[7];
   assign pub_hit    = ev_hit[pub_now ? upd_ctx : pub_ctx];
-  assign pub_kill   = rst | pub_hit | (kill_pending & ~pub_now);
+  assign pub_kill   = rst_timed | pub_hit | (kill_pending & ~pub_now);
 
   always_ff @(posedge clk) begin
     pub_valid    <= (pub_now | pub_valid) & ~(pub_kill & ~burst_next);
@@ -436,6 +444,14 @@ module veq_rls #(
   always_ff @(posedge clk) begin
     if (pub_now) begin
       assert (!burst_on);
+    end
+  end
+
+  // A publication that is due holds the kernel memory, so no kernel write is
+  // granted beside it, and only a re-initialization can stop it.
+  always_ff @(posedge clk) begin
+    if (period_edge && upd_pending && !upd_discard) begin
+      assert (!ev_kernel_write);
     end
   end
 

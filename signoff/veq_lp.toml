@@ -61,7 +61,9 @@ reason = "scan flops are swapped in and the chains stitched in the layout flow a
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "asserted asynchronously, released through the two-flop reset synchronizer"
+reason = """asserted asynchronously, released through the two-flop reset synchronizer. The kernel memory's enables and
+the publication state take the assertion from a flop on clk behind the synchronizer, so their reset changes only at
+clk edges and that path is timed as a clk path."""
 
 [[crossing]]
 scheme = "synchroniser"

@@ -4,15 +4,15 @@
 
 --- a/rtl/veq.sv
 +++ b/rtl/veq.sv
-@@ -340,6 +340,7 @@
+@@ -342,6 +342,7 @@
    veq_kernel_store u_kernel_store (
      .clk        (clk),
      .rst        (rst),
 +    .test_enable (scan_en),
+     .rst_timed  (rst_timed),
      .fch_req    (fch_req),
      .fch_addr   (fch_addr),
-     .fch_rvalid (fch_rvalid),
-@@ -426,6 +427,7 @@
+@@ -429,6 +430,7 @@
    ) u_centroids (
      .clk        (clk),
      .rst        (rst),
@@ -20,14 +20,14 @@
      .rd_en      (rd_en),
      .rd_addr    (rd_addr),
      .rd_sample  (s19_sample),
-@@ -449,6 +451,7 @@
+@@ -452,6 +454,7 @@
    ) u_rls (
      .clk             (clk),
      .rst             (rst),
 +    .test_enable     (scan_en),
+     .rst_timed       (rst_timed),
      .beat_en         (beat_en),
      .s10_valid       (s10_valid),
-     .s10_ctx         (s10_ctx),
 --- a/rtl/veq_centroid_ram.sv
 +++ b/rtl/veq_centroid_ram.sv
 @@ -5,6 +5,8 @@
@@ -139,10 +139,10 @@
    input  logic        clk,
    input  logic        rst,
 +  input  logic        test_enable,
+   input  logic        rst_timed,
  
    input  logic        fch_req,
-   input  logic [5:0]  fch_addr,
-@@ -64,8 +65,11 @@
+@@ -66,8 +67,11 @@
  
    assign ram_wdata = krn_req ? krn_wdata : ahb_wdata;
  
@@ -206,10 +206,10 @@
    input  logic                    clk,
    input  logic                    rst,
 +  input  logic                    test_enable,
+   input  logic                    rst_timed,
    input  logic                    beat_en,
    input  logic                    s10_valid,
-   input  logic [2:0]              s10_ctx,
-@@ -364,6 +365,7 @@
+@@ -372,6 +373,7 @@
    veq_rls_matrix u_matrix (
      .clk         (clk),
      .rst         (rst),

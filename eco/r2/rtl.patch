@@ -2,11 +2,9 @@
 # rtl.patch : revision 2 of the RTL, applied to a copy
 # ------------------------------------------------------------------------------
 
-diff --git a/rtl/veq.sv b/rtl/veq.sv
-index 009a13c..820d75f 100644
 --- a/rtl/veq.sv
 +++ b/rtl/veq.sv
-@@ -70,6 +70,8 @@ module veq #(
+@@ -72,6 +72,8 @@
    logic [15:0]          st_gamma_clamps;
    logic                 st_ssat;
    logic                 st_ssat_clear;
@@ -15,7 +13,7 @@ index 009a13c..820d75f 100644
  
    logic                 kernel_req;
    logic                 kernel_we;
-@@ -173,6 +175,8 @@ module veq #(
+@@ -175,6 +177,8 @@
      .st_max_interval (st_max_interval),
      .st_gamma_clamps (st_gamma_clamps),
      .st_ssat         (st_ssat),
@@ -24,7 +22,7 @@ index 009a13c..820d75f 100644
      .kernel_req      (kernel_req),
      .kernel_we       (kernel_we),
      .kernel_addr     (kernel_addr),
-@@ -247,7 +251,8 @@ module veq #(
+@@ -249,7 +253,8 @@
      .s19_ctx         (s19_ctx),
      .s19_frame_start (s19_frame_start),
      .s19_sample      (s19_sample),
@@ -34,7 +32,7 @@ index 009a13c..820d75f 100644
    );
  
    // --------------------------------------------------------------------------
-@@ -373,7 +378,8 @@ module veq #(
+@@ -376,7 +381,8 @@
        .phi         (s10_phi[192*lane +: 192]),
        .digits      (digits[288*lane +: 288]),
        .correction  (correction[32*lane +: 32]),
@@ -44,7 +42,7 @@ index 009a13c..820d75f 100644
      );
  
      // The slicer's reset clears only its S19 output registers. It is held until the first beat after a
-@@ -399,6 +405,11 @@ module veq #(
+@@ -402,6 +408,11 @@
      assign m_axis_tuser[6*lane +: 6]   = s19_index;
    end
  
@@ -56,11 +54,9 @@ index 009a13c..820d75f 100644
    assign m_axis_tuser[6*LANES +: 4] = {s19_frame_start, s19_ctx};
  
    // --------------------------------------------------------------------------
-diff --git a/rtl/veq_beat_ctrl.sv b/rtl/veq_beat_ctrl.sv
-index 2902f9b..71776d4 100644
 --- a/rtl/veq_beat_ctrl.sv
 +++ b/rtl/veq_beat_ctrl.sv
-@@ -26,7 +26,8 @@ module veq_beat_ctrl #(
+@@ -26,7 +26,8 @@
    output logic             s19_frame_start,
    output logic [LANES-1:0] s19_sample,
  
@@ -70,7 +66,7 @@ index 2902f9b..71776d4 100644
  );
  
    localparam int LAST = 19;
-@@ -121,4 +122,18 @@ module veq_beat_ctrl #(
+@@ -121,4 +122,18 @@
      end
    end
  
@@ -89,11 +85,9 @@ index 2902f9b..71776d4 100644
 +  end
 +
  endmodule
-diff --git a/rtl/veq_regs.sv b/rtl/veq_regs.sv
-index 9c06885..2c73195 100644
 --- a/rtl/veq_regs.sv
 +++ b/rtl/veq_regs.sv
-@@ -33,6 +33,8 @@ module veq_regs (
+@@ -33,6 +33,8 @@
    input  logic [31:0]      st_max_interval,
    input  logic [15:0]      st_gamma_clamps,
    input  logic             st_ssat,
@@ -102,7 +96,7 @@ index 9c06885..2c73195 100644
  
    // Kernel window
    output logic             kernel_req,
-@@ -53,7 +55,7 @@ module veq_regs (
+@@ -53,7 +55,7 @@
    input  logic [23:0]      centroid_rdata
  );
  
@@ -111,11 +105,10 @@ index 9c06885..2c73195 100644
    localparam logic [27:0] MU_RESET    = 28'h400_0000;
    localparam logic [27:0] DELTA_RESET = 28'h100_0000;
  
-@@ -191,6 +193,24 @@ module veq_regs (
-     ev_ctx <= kernel_sel ? cmd_addr[5:3] : cmd_wdata[2:0];
+@@ -189,6 +191,24 @@
    end
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // Output saturation flags
 +  // --------------------------------------------------------------------------
 +
@@ -133,10 +126,11 @@ index 9c06885..2c73195 100644
 +    end
 +  end
 +
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
    // Window master
    // --------------------------------------------------------------------------
-@@ -243,7 +263,7 @@ module veq_regs (
+ 
+@@ -240,7 +260,7 @@
        ADDR_PUB_COUNT:    global_rdata = st_pub_count;
        ADDR_MAX_INTERVAL: global_rdata = st_max_interval;
        ADDR_GAMMA_CLAMPS: global_rdata = {16'b0, st_gamma_clamps};
@@ -145,11 +139,9 @@ index 9c06885..2c73195 100644
        default:           global_rdata = 32'b0;
      endcase
    end
-diff --git a/rtl/veq_taps.sv b/rtl/veq_taps.sv
-index 7d88b6d..3f4c6ac 100644
 --- a/rtl/veq_taps.sv
 +++ b/rtl/veq_taps.sv
-@@ -15,7 +15,8 @@ module veq_taps #(
+@@ -15,7 +15,8 @@
    input  logic [8*2*6*3-1:0] digits,
    input  logic [31:0]        correction,
  
@@ -159,7 +151,7 @@ index 7d88b6d..3f4c6ac 100644
  );
  
    localparam int WIDTH = 28;
-@@ -50,6 +51,8 @@ module veq_taps #(
+@@ -50,6 +51,8 @@
    // One sum per output component
    // --------------------------------------------------------------------------
  
@@ -168,7 +160,7 @@ index 7d88b6d..3f4c6ac 100644
    // Output I sums wtI*phiI - wtQ*phiQ and output Q sums wtI*phiQ + wtQ*phiI. The coefficients arrive as
    // radix-4 Booth digits {neg, two, one}, so the subtraction only inverts the neg bit of the wtQ digits.
    // Every row is a 13-bit digit product with its sign bit inverted, and one more row corrects the sum
-@@ -151,6 +154,7 @@ module veq_taps #(
+@@ -151,6 +154,7 @@
      logic               tie;
      logic signed [17:0] rounded;
      logic [11:0]        s13_value;
@@ -176,7 +168,7 @@ index 7d88b6d..3f4c6ac 100644
  
      veq_csa_tree #(
        .WIDTH    (WIDTH),
-@@ -175,7 +179,15 @@ module veq_taps #(
+@@ -175,7 +179,15 @@
        end
      end
  

@@ -4,7 +4,7 @@
 
 --- a/rtl/veq.sv
 +++ b/rtl/veq.sv
-@@ -70,6 +70,7 @@
+@@ -72,6 +72,7 @@
    logic [15:0]          st_gamma_clamps;
    logic                 st_ssat;
    logic                 st_ssat_clear;
@@ -12,7 +12,7 @@
    logic [1:0]           tap_sat;
    logic                 tap_loaded;
  
-@@ -171,6 +172,7 @@
+@@ -173,6 +174,7 @@
      .ev_reinit       (ev_reinit),
      .ev_ctx          (ev_ctx),
      .st_ssat_clear   (st_ssat_clear),
@@ -20,7 +20,7 @@
      .st_pub_count    (st_pub_count),
      .st_max_interval (st_max_interval),
      .st_gamma_clamps (st_gamma_clamps),
-@@ -475,7 +477,8 @@
+@@ -479,7 +481,8 @@
      .st_max_interval (st_max_interval),
      .st_gamma_clamps (st_gamma_clamps),
      .st_ssat         (st_ssat),
@@ -49,7 +49,7 @@
    localparam logic [27:0] MU_RESET    = 28'h400_0000;
    localparam logic [27:0] DELTA_RESET = 28'h100_0000;
  
-@@ -194,12 +195,14 @@
+@@ -191,12 +192,14 @@
    end
  
    // --------------------------------------------------------------------------
@@ -65,7 +65,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -211,6 +214,19 @@
+@@ -208,6 +211,19 @@
      end
    end
  
@@ -85,7 +85,7 @@
    // --------------------------------------------------------------------------
    // Window master
    // --------------------------------------------------------------------------
-@@ -263,7 +279,7 @@
+@@ -260,7 +276,7 @@
        ADDR_PUB_COUNT:    global_rdata = st_pub_count;
        ADDR_MAX_INTERVAL: global_rdata = st_max_interval;
        ADDR_GAMMA_CLAMPS: global_rdata = {16'b0, st_gamma_clamps};
@@ -96,7 +96,7 @@
    end
 --- a/rtl/veq_rls.sv
 +++ b/rtl/veq_rls.sv
-@@ -34,7 +34,8 @@
+@@ -35,7 +35,8 @@
    output logic [31:0]             st_max_interval,
    output logic [15:0]             st_gamma_clamps,
    output logic                    st_ssat,
@@ -106,7 +106,7 @@
  );
  
    // --------------------------------------------------------------------------
-@@ -388,6 +389,8 @@
+@@ -396,6 +397,8 @@
    // --------------------------------------------------------------------------
    // Status
    // --------------------------------------------------------------------------
