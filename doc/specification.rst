@@ -142,7 +142,11 @@ open while ``rst`` is asserted, so that the gated registers see the edges that
 their synchronous reset needs. ``rst`` rises at any time within a cycle, so the
 kernel memory's enables and the publication state take the reset from a further
 flop on ``clk`` (``rst_timed``). They see it one edge later than the other
-registers, and their reset path is timed as a ``clk`` path.
+registers, and their reset path is timed as a ``clk`` path. The datapath gates
+keep ``rst`` itself, because the registers they clock must be cleared at its
+first edge. A register without reset behind them can then load at some bits
+and not at others at that edge, which is harmless, because a cleared valid bit
+masks its value or the next beat overwrites it before it is used.
 
 ``rst`` stays asserted for the two ``clk`` cycles after ``rst_n`` rises. If
 ``rst_n`` is first sampled high at clock edge *r*, beats captured at clock
