@@ -792,7 +792,9 @@ apply to each component.
      - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24))
      - s28 frac 24
    * - 10
-     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0
+     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, and every
+       S\ :sub:`ii` read in step 1 lies in s27
+       (-2\ :sup:`26` <= S\ :sub:`ii` < 2\ :sup:`26`)
      - flag
    * - 11
      - for i <= j, v = S\ :sub:`ij` - rnd(k\ :sub:`i` conj(σ\ :sub:`j`), 24).
@@ -810,8 +812,18 @@ Quantization can make s negative, and γ would then fall below its floor of
 1.0. Such a γ is clamped to 1.0 and counted in GAMMA_CLAMPS, a 16-bit counter
 that saturates, and from revision 3 it also sets STATUS.GCLAMP. The update is not skipped, because a skipped update would
 break the 192-cycle interval. When c' reaches 2.0, S is doubled on write-back
-and c is halved, which keeps P = c·S. Matrix writes saturate symmetrically,
-and STATUS.SSAT is set and stays set when any component saturates.
+and c is halved, which keeps P = c·S. With λ < 1, P grows by 1/λ in each
+update in every direction that the regressor does not excite. This happens on
+one ring, where the cubic terms are multiples of the linear ones, and at low
+input levels, where the rounded power is 0. The doubling is therefore held
+while any diagonal entry of S lies outside s27, so no doubled diagonal entry
+can leave the s28 range. c then keeps c' and rises to the top of u28 (just
+below 4.0), where P stops growing and the update runs as with λ = 1.
+Renormalization resumes once the diagonal is back in s27. Adaptation thus
+holds for every constellation that the ring table describes, one ring
+included, and at any input level, and it resumes when the signal returns
+without action by software. Matrix writes saturate symmetrically, and
+STATUS.SSAT is set and stays set when any component saturates.
 
 Schedule
 --------
@@ -2019,8 +2031,8 @@ compares the output stream with the expected beats. Its runs are listed below.
        by a sample of the same context
    * - ``+test=rls_limits``
      - step size 2.0 with renormalization, a negative diagonal that clamps
-       gamma, the largest diagonal that saturates S, and STATUS cleared by
-       writing 1
+       gamma and saturates S, the largest diagonal that holds the
+       renormalization, and STATUS cleared by writing 1
    * - ``output_saturation``
      - revision 2: the OSAT flags set by each lane alone, idle cycles with
        saturating data on the bus, the rounding limits, clears of one flag,

@@ -9,6 +9,7 @@ from .datapath import TERMS
 
 ONE_SCALE = 1 << 26
 ONE_GAMMA = 1 << 20
+RENORM_LIMIT = 1 << 26
 STATE_BITS = 28
 WORD_LOW_BITS = 14
 
@@ -50,8 +51,12 @@ def rls_matrix_step(S, c, phi, mu):
     k = [(sat_s(rnd(v[0] * g, 26), STATE_BITS), sat_s(rnd(v[1] * g, 26), STATE_BITS))
          for v in sigma]
 
+    # S is doubled only while every diagonal entry read fits in s27, so that
+    # no doubled diagonal entry leaves s28. Otherwise c keeps c', and P stops
+    # growing once c' reaches the top of u28.
+    renorm = c_new >= 1 << 27 and all(-RENORM_LIMIT <= S[i][i][0] < RENORM_LIMIT for i in range(TERMS))
+
     # Upper triangle and diagonal, mirrored below
-    renorm = c_new >= 1 << 27
     ssat = False
     matrix = [[None] * TERMS for _ in range(TERMS)]
     for i in range(TERMS):

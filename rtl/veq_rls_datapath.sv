@@ -118,9 +118,20 @@ module veq_rls_datapath #(
   logic        [27:0] c_new;
   logic        [27:0] t_value;
   logic        [27:0] g_value;
+  logic               diag_wide;
   logic               renorm;
 
-  assign renorm = c_new[27];
+  // S is doubled only when no diagonal entry read in the sigma phase lies
+  // outside s27, so that no doubled diagonal entry leaves s28.
+  always_ff @(posedge clk) begin
+    if (smp_take) begin
+      diag_wide <= 1'b0;
+    end else if (rd_sigma && rd_row == rd_col && (rd_word[27] ^ rd_word[26])) begin
+      diag_wide <= 1'b1;
+    end
+  end
+
+  assign renorm = c_new[27] & ~diag_wide;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -415,7 +426,6 @@ module veq_rls_datapath #(
   // --------------------------------------------------------------------------
   // Write-back
   // --------------------------------------------------------------------------
-  logic cnew_written;
   logic t_written;
   logic spare_load;
   logic [7:0] spare_byte;
@@ -425,12 +435,10 @@ module veq_rls_datapath #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cnew_written <= 1'b0;
       t_written    <= 1'b0;
       wr_req       <= 1'b0;
       s_saturated  <= 1'b0;
     end else begin
-      cnew_written <= fin_valid && fin_op == OP_CNEW;
       t_written    <= fin_valid && fin_op == OP_T;
       wr_req       <= fin_valid && fin_op == OP_S;
       s_saturated  <= fin_valid && fin_op == OP_S && (clip_re || clip_im);
@@ -473,9 +481,10 @@ module veq_rls_datapath #(
     end
   end
 
-  // c of the context, halved after a renormalization
+  // c of the context, halved after a renormalization. It is written with t,
+  // after the last sigma read has settled renorm.
   always_ff @(posedge clk) begin
-    if (cnew_written) begin
+    if (t_written) begin
       c_ctx[upd_ctx] <= renorm ? {1'b0, c_new[27:1]} + {27'd0, c_new[1] & c_new[0]} : c_new;
     end
   end

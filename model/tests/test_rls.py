@@ -63,12 +63,38 @@ def test_gamma_clamp_on_negative_t():
     assert step.g == step.c_new
 
 
+def test_renormalization_holds_while_a_diagonal_entry_is_outside_s27():
+    limit = 1 << 26
+    for diagonal, doubled in [(limit - 1, True), (limit, False), (-limit, True), (-limit - 1, False)]:
+        S = initial_matrix(DELTA)
+        S[5][5] = (diagonal, 0)
+        step = rls_matrix_step(S, 0x7F00000, ZERO, MU)
+        assert step.c_new >= 1 << 27
+        if doubled:
+            assert step.matrix[3][3] == (2 * DELTA, 0)
+            assert step.scale == (step.c_new + 1) >> 1 or step.scale == step.c_new >> 1
+        else:
+            assert step.matrix[3][3] == (DELTA, 0)
+            assert step.scale == step.c_new
+            assert not step.flags.ssat
+
+    # c then stops at the top of u28, so P no longer grows
+    top = (1 << 28) - 1
+    step = rls_matrix_step(initial_matrix(limit), top, ZERO, MU)
+    assert step.scale == top
+    assert step.matrix == initial_matrix(limit)
+
+
 def test_matrix_saturation_sets_flag():
     top = (1 << 27) - 1
-    step = rls_matrix_step(initial_matrix(top), 0x7F00000, [(0, 0)] * 8, MU)
+    S = initial_matrix(DELTA)
+    S[0][1] = (top, 0)
+    S[1][0] = (top, 0)
+    step = rls_matrix_step(S, 0x7F00000, ZERO, MU)
     assert step.flags.ssat
-    assert step.matrix[0][0] == (top, 0)
-    step = rls_matrix_step(initial_matrix(top), ONE_SCALE, [(0, 0)] * 8, MU)
+    assert step.matrix[0][1] == (top, 0)
+    assert step.matrix[0][0] == (2 * DELTA, 0)
+    step = rls_matrix_step(S, ONE_SCALE, ZERO, MU)
     assert not step.flags.ssat
 
 

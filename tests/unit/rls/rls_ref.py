@@ -44,7 +44,7 @@ def low_bits(w):
 def update(S, c, w, phi, d, mu, delta, reinit):
     """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q).
 
-    Returns new S, c, w and a dict of flags (clamp, saturated, renorm).
+    Returns new S, c, w and a dict of flags (clamp, saturated, renorm, held).
     """
     if reinit:
         S = [[(delta, 0) if i == j else (0, 0) for j in range(8)] for i in range(8)]
@@ -77,8 +77,9 @@ def update(S, c, w, phi, d, mu, delta, reinit):
         p_q = k[n][0] * e[1] + k[n][1] * e[0]
         w_new.append((sat_s(w[n][0] + rnd(p_i, 24), 28), sat_s(w[n][1] + rnd(p_q, 24), 28)))
 
-    # S and c
-    renorm = c_new >= (1 << 27)
+    # S and c, doubled only while every diagonal entry read fits in s27
+    held = c_new >= (1 << 27) and any(not -(1 << 26) <= S[i][i][0] < (1 << 26) for i in range(8))
+    renorm = c_new >= (1 << 27) and not held
     S_new = [[None] * 8 for _ in range(8)]
     saturated = False
     for j in range(8):
@@ -98,4 +99,4 @@ def update(S, c, w, phi, d, mu, delta, reinit):
             S_new[i][j] = (v_i, v_q)
             S_new[j][i] = (v_i, -v_q)
     c_out = rnd(c_new, 1) if renorm else c_new
-    return S_new, c_out, w_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm}
+    return S_new, c_out, w_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm, "held": held}

@@ -240,6 +240,17 @@ def main():
         kernel_writes[period_cycles[8] + 120] = (8 * sampled_ctx(8) + rng.randrange(8), rng.getrandbits(28))
         events[period_cycles[17]] = ("reinit", sampled_ctx(16))
 
+    # Bound of the renormalization: re-initializations with c' at the top of
+    # u28 and a diagonal beyond, at and just inside the s27 range. The
+    # contexts keep the large diagonal into their next updates.
+    if len(period_cycles) > 32:
+        bound_deltas = ((1 << 27) - 1, 1 << 26, (1 << 26) - 1, -(1 << 26))
+        for p, value in zip((20, 23, 26, 29), bound_deltas):
+            events[period_cycles[p] - 20] = ("reinit", sampled_ctx(p))
+            for n in range(period_cycles[p] - 5, period_cycles[p + 1] - 5):
+                mu[n] = (1 << 28) - 1
+                delta[n] = value & 0xFFFFFFF
+
     # ------------------------------------------------------------------------
     # Cycle loop
     # ------------------------------------------------------------------------
@@ -385,7 +396,7 @@ def main():
                     eng.upd_ctx = x
                     rec = {"ctx": x, "discard": False, "S": S_new, "c": c_new, "w": w_new,
                            "low": list(eng.low[x]), "cycle": n, "reinit": reinit, "restore": restore,
-                           "clamp": clamp, "sat": sat, "renorm": info["renorm"]}
+                           "clamp": clamp, "sat": sat, "renorm": info["renorm"], "held": info["held"]}
                     updates.append(rec)
                     pending_record = rec
             eng.count = (eng.count + 1) % PERIOD
@@ -462,7 +473,7 @@ def main():
     print(f"cycles {n_cycles}, updates {len(kept)}, discarded {sum(u['discard'] for u in kept)}, "
           f"reinit {sum(u['reinit'] for u in kept)}, restore {sum(u['restore'] for u in kept)}, "
           f"clamp {sum(u['clamp'] for u in kept)}, S saturation {sum(u['sat'] for u in kept)}, "
-          f"renorm {sum(u['renorm'] for u in kept)}, publications {len(pubs)}, "
+          f"renorm {sum(u['renorm'] for u in kept)}, held {sum(u['held'] for u in kept)}, publications {len(pubs)}, "
           f"aborted {len(aborted)}, model updates compared {model_checked}")
 
 
