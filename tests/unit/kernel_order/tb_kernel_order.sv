@@ -385,7 +385,8 @@ module tb_kernel_order;
     forever begin
       bit error;
       ahb_transfer(1'b0, ADDR_ID, 32'h0, error, data);
-      if (!error && data == ID_VALUE)
+      // Any revision of the block
+      if (!error && data[31:8] == ID_VALUE[31:8])
         break;
       polls++;
       if (polls > 64) begin
