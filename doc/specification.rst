@@ -792,9 +792,9 @@ apply to each component.
      - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24))
      - s28 frac 24
    * - 10
-     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, and every
-       S\ :sub:`ii` read in step 1 lies in s27
-       (-2\ :sup:`26` <= S\ :sub:`ii` < 2\ :sup:`26`)
+     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, and, unless S
+       was re-initialized in this update, every S\ :sub:`ii` read in step 1
+       is below 2\ :sup:`26`
      - flag
    * - 11
      - for i <= j, v = S\ :sub:`ij` - rnd(k\ :sub:`i` conj(σ\ :sub:`j`), 24).
@@ -816,10 +816,12 @@ and c is halved, which keeps P = c·S. With λ < 1, P grows by 1/λ in each
 update in every direction that the regressor does not excite. This happens on
 one ring, where the cubic terms are multiples of the linear ones, and at low
 input levels, where the rounded power is 0. The doubling is therefore held
-while any diagonal entry of S lies outside s27, so no doubled diagonal entry
-can leave the s28 range. c then keeps c' and rises to the top of u28 (just
-below 4.0), where P stops growing and the update runs as with λ = 1.
-Renormalization resumes once the diagonal is back in s27. Adaptation thus
+while any diagonal entry read from the matrix is at or above 2\ :sup:`26`, so
+the recursion cannot double a diagonal entry out of the s28 range. A
+re-initialized S = δ·I is not read and is doubled as before. While the
+doubling is held, c keeps c' and rises to the top of u28 (just below 4.0),
+where P stops growing and the update runs as with λ = 1. Renormalization
+resumes once the diagonal is below 2\ :sup:`26` again. Adaptation thus
 holds for every constellation that the ring table describes, one ring
 included, and at any input level, and it resumes when the signal returns
 without action by software. Matrix writes saturate symmetrically, and
@@ -2031,7 +2033,7 @@ compares the output stream with the expected beats. Its runs are listed below.
        by a sample of the same context
    * - ``+test=rls_limits``
      - step size 2.0 with renormalization, a negative diagonal that clamps
-       gamma and saturates S, the largest diagonal that holds the
+       gamma, the largest diagonal that saturates S and then holds the
        renormalization, and STATUS cleared by writing 1
    * - ``output_saturation``
      - revision 2: the OSAT flags set by each lane alone, idle cycles with

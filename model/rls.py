@@ -26,7 +26,7 @@ def initial_matrix(delta):
     return [[(delta, 0) if i == j else (0, 0) for j in range(TERMS)] for i in range(TERMS)]
 
 
-def rls_matrix_step(S, c, phi, mu):
+def rls_matrix_step(S, c, phi, mu, reinitialized=False):
     """Gain k, new S, new c and flags; none of it depends on d or w."""
     sigma = []
     for i in range(TERMS):
@@ -51,10 +51,11 @@ def rls_matrix_step(S, c, phi, mu):
     k = [(sat_s(rnd(v[0] * g, 26), STATE_BITS), sat_s(rnd(v[1] * g, 26), STATE_BITS))
          for v in sigma]
 
-    # S is doubled only while every diagonal entry read fits in s27, so that
-    # no doubled diagonal entry leaves s28. Otherwise c keeps c', and P stops
-    # growing once c' reaches the top of u28.
-    renorm = c_new >= 1 << 27 and all(-RENORM_LIMIT <= S[i][i][0] < RENORM_LIMIT for i in range(TERMS))
+    # The recursion doubles S only while every diagonal entry read from the
+    # matrix is below 2^26, so that it cannot double one out of s28. A
+    # re-initialized S is not read and is doubled as before. Otherwise c keeps
+    # c', and P stops growing once c' reaches the top of u28.
+    renorm = c_new >= 1 << 27 and (reinitialized or all(S[i][i][0] < RENORM_LIMIT for i in range(TERMS)))
 
     # Upper triangle and diagonal, mirrored below
     ssat = False

@@ -299,7 +299,8 @@ class VeqModel:
         lane = (j // UPDATE_PERIOD) % 2 if self.lanes > 1 else 0
         phi = record["phi"][lane]
 
-        if self.reinit_pending[ctx]:
+        reinitialized = self.reinit_pending[ctx]
+        if reinitialized:
             self.matrix[ctx] = initial_matrix(self.delta)
             self.scale[ctx] = ONE_SCALE
             self.reinit_pending[ctx] = False
@@ -313,7 +314,7 @@ class VeqModel:
             w = [restored(word, bits) for word, bits in zip(self.kernel[ctx], low)]
             self.low_zero[ctx] = False
 
-        step = rls_matrix_step(self.matrix[ctx], self.scale[ctx], phi, self.mu)
+        step = rls_matrix_step(self.matrix[ctx], self.scale[ctx], phi, self.mu, reinitialized)
         self.matrix[ctx] = step.matrix
         self.scale[ctx] = step.scale
         if step.flags.gamma_clamp:

@@ -121,12 +121,13 @@ module veq_rls_datapath #(
   logic               diag_wide;
   logic               renorm;
 
-  // S is doubled only when no diagonal entry read in the sigma phase lies
-  // outside s27, so that no doubled diagonal entry leaves s28.
+  // The recursion doubles S only while every diagonal entry read from the
+  // matrix is below 2^26, so that it cannot double one out of s28. A
+  // re-initialized S is not read and is doubled as before.
   always_ff @(posedge clk) begin
     if (smp_take) begin
       diag_wide <= 1'b0;
-    end else if (rd_sigma && rd_row == rd_col && (rd_word[27] ^ rd_word[26])) begin
+    end else if (rd_sigma && rd_row == rd_col && !upd_reinit && !rd_word[27] && rd_word[26]) begin
       diag_wide <= 1'b1;
     end
   end

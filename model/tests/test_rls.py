@@ -63,12 +63,14 @@ def test_gamma_clamp_on_negative_t():
     assert step.g == step.c_new
 
 
-def test_renormalization_holds_while_a_diagonal_entry_is_outside_s27():
+def test_renormalization_holds_while_a_diagonal_entry_reaches_two_to_the_26():
     limit = 1 << 26
-    for diagonal, doubled in [(limit - 1, True), (limit, False), (-limit, True), (-limit - 1, False)]:
+    cases = [(limit - 1, False, True), (limit, False, False), (-limit - 1, False, True),
+             ((1 << 27) - 1, False, False), (limit, True, True)]
+    for diagonal, reinitialized, doubled in cases:
         S = initial_matrix(DELTA)
         S[5][5] = (diagonal, 0)
-        step = rls_matrix_step(S, 0x7F00000, ZERO, MU)
+        step = rls_matrix_step(S, 0x7F00000, ZERO, MU, reinitialized)
         assert step.c_new >= 1 << 27
         if doubled:
             assert step.matrix[3][3] == (2 * DELTA, 0)

@@ -78,7 +78,7 @@ def update(S, c, w, phi, d, mu, delta, reinit):
         w_new.append((sat_s(w[n][0] + rnd(p_i, 24), 28), sat_s(w[n][1] + rnd(p_q, 24), 28)))
 
     # S and c, doubled only while every diagonal entry read fits in s27
-    held = c_new >= (1 << 27) and any(not -(1 << 26) <= S[i][i][0] < (1 << 26) for i in range(8))
+    held = c_new >= (1 << 27) and not reinit and any(S[i][i][0] >= (1 << 26) for i in range(8))
     renorm = c_new >= (1 << 27) and not held
     S_new = [[None] * 8 for _ in range(8)]
     saturated = False
