@@ -103,9 +103,9 @@ def rls_kernel_step(w, phi, d, k):
     return e, new_w
 
 
-def rls_update(S, c, w, phi, d, mu):
+def rls_update(S, c, w, phi, d, mu, reinitialized=False):
     """One update: returns (S, c, w, RlsFlags) with phi s12 frac 9 and d the centroid."""
-    step = rls_matrix_step(S, c, phi, mu)
+    step = rls_matrix_step(S, c, phi, mu, reinitialized)
     _, new_w = rls_kernel_step(w, phi, d, step.k)
     return step.matrix, step.scale, new_w, step.flags
 

@@ -116,7 +116,8 @@ def build(seed, updates_target):
 # Reference of the engine state
 # ----------------------------------------------------------------------------
 # The engine state follows the beat-level rules. Each update is computed in
-# full at its sample edge, and an event counts after the edge of its cycle.
+# full at its sample edge. An operation counts at the edge of the cycle in
+# which its event shows, ahead of a publication or sample at that edge.
 class Engine:
     def __init__(self, kernel_init):
         self.S = [[[(0, 0)] * 8 for _ in range(8)] for _ in range(8)]
@@ -124,6 +125,7 @@ class Engine:
         self.low = [[0] * 8 for _ in range(8)]
         self.kernel = list(kernel_init)
         self.w = [(0, 0)] * 8
+        self.burst_end = -1
         self.pub_count = 0
         self.max_interval = 0
         self.clamps = 0
@@ -227,18 +229,46 @@ def main():
             reset_at = start + 70
     if reset_at is not None:
         kernel_writes = {n: v for n, v in kernel_writes.items() if n < reset_at - 200}
-    # Targeted cases: an event on the published context in its publication
-    # cycle, on the sampled context in its sample cycle and inside the update
-    # (all discard), and a kernel write inside the update.
+    # Targeted cases around the sample edge S of period p and its context X.
+    # An operation at S is ordered before the sample and the publication, so
+    # a re-initialization at S stops the publication of X and is taken by the
+    # new update. One after S, up to the publication edge, discards. A kernel
+    # write at S is only placed where the update of period p - 1 has been
+    # discarded, because the block grants none beside a due publication.
     def sampled_ctx(p):
         return beats[PERIOD * p][0]
 
+    def reinit_at(n, ctx):
+        kernel_writes.pop(n, None)
+        events[n] = ("reinit", ctx)
+
+    def write_at(n, ctx):
+        events.pop(n, None)
+        kernel_writes[n] = (8 * ctx + rng.randrange(8), rng.getrandbits(28))
+
     if len(period_cycles) > 20:
-        events[period_cycles[5]] = ("reinit", sampled_ctx(4))
-        events[period_cycles[11]] = ("reinit", sampled_ctx(11))
-        events[period_cycles[14] + 60] = ("reinit", sampled_ctx(14))
-        kernel_writes[period_cycles[8] + 120] = (8 * sampled_ctx(8) + rng.randrange(8), rng.getrandbits(28))
-        events[period_cycles[17]] = ("reinit", sampled_ctx(16))
+        reinit_at(period_cycles[5], sampled_ctx(4))
+        reinit_at(period_cycles[11], sampled_ctx(11))
+        reinit_at(period_cycles[14] + 60, sampled_ctx(14))
+        write_at(period_cycles[8] + 120, sampled_ctx(8))
+        reinit_at(period_cycles[17], sampled_ctx(16))
+
+    if len(period_cycles) > 50:
+        reinit_at(period_cycles[35] - 1, sampled_ctx(35))
+        reinit_at(period_cycles[36] + 1, sampled_ctx(36))
+        # X is also sampled two periods before, and the discarded update is of
+        # another context, so that the low-bit flag of X is clear until the
+        # write at S sets it.
+        x = sampled_ctx(39)
+        beats[PERIOD * 37] = (x, beats[PERIOD * 37][1])
+        beats[PERIOD * 38] = ((x + 3) % 8, beats[PERIOD * 38][1])
+        reinit_at(period_cycles[38] + 40, sampled_ctx(38))
+        write_at(period_cycles[39], x)
+        write_at(period_cycles[42] - 1, sampled_ctx(42))
+        reinit_at(period_cycles[43] + 40, sampled_ctx(43))
+        write_at(period_cycles[44] + 1, sampled_ctx(44))
+        reinit_at(period_cycles[45] + 40, sampled_ctx(45))
+        write_at(period_cycles[46], (sampled_ctx(46) + 1) % 8)
 
     # Bound of the renormalization: re-initializations with c' at the top of
     # u28 and a diagonal beyond, at and just inside the s27 range. The
@@ -263,6 +293,23 @@ def main():
     since_pub = 0
     seen_pub = False
     model_checked = 0
+    resets = [] if reset_at is None else [reset_at]
+    period_seen = []
+    operations = []
+
+    # Last cycle of the publication burst from edge n, eight granted words.
+    # The fetch holds the memory in busy cycles, except while rst_timed is
+    # asserted in the cycle after a reset edge.
+    def burst_end(n):
+        words = 0
+        m = n
+        while True:
+            held = m < n_cycles and fetch_busy[m] and (m - 1) not in resets
+            if not held:
+                words += 1
+                if words == 8:
+                    return m
+            m += 1
 
     for n in range(n_cycles):
         line = {"rst": 0, "beat_en": 0, "s10_valid": 0, "ctx": 0, "phi": 0, "d_valid": 0, "d": 0,
@@ -271,7 +318,7 @@ def main():
                 "clr": 1 if n in ssat_clear else 0, "busy": fetch_busy[n],
                 "exp_smp": 0, "exp_lane": 0}
 
-        if reset_at is not None and n == reset_at:
+        if n in resets:
             line["rst"] = 1
             if pending_record is not None and n - pending_record["cycle"] < 170:
                 pending_record["aborted"] = True
@@ -299,22 +346,56 @@ def main():
             line["d"] = d_due.pop(n)
 
         edge = line["beat_en"] and line["s10_valid"]
+        period_edge = edge and eng.count == 0
+        due = period_edge and eng.pending and not eng.discard
+        if period_edge:
+            period_seen.append(n)
+
+        # A second core reset is asserted at the first publication edge after
+        # the first. The publication is still made, and its burst runs on in
+        # the reset ahead of a fetch.
+        pub_reset = due and len(resets) == 1 and n > resets[0] and line["adapt"] == 1
+        if pub_reset:
+            line["rst"] = 1
+            resets.append(n)
+            for m in range(n + 1, min(n_cycles, n + 4)):
+                fetch_busy[m] = 1
+
+        # operation performed at this edge
+        ev = None if pub_reset else events.get(n)
+        kw = None if pub_reset else kernel_writes.get(n)
+        ev_ctx = None
+        if kw is not None and ev is None:
+            addr, data = kw
+            if due or n <= eng.burst_end:
+                sys.exit(f"kernel write at cycle {n} while a publication holds the kernel memory")
+            line["ev_kw"] = 1
+            line["kw_addr"] = addr
+            line["kw_data"] = data
+            eng.kernel[addr] = data
+            ev_ctx = addr >> 3
+        elif ev is not None:
+            line["ev_ri"] = 1
+            ev_ctx = ev[1]
+            eng.reinit_pending[ev_ctx] = True
+        if ev_ctx is not None:
+            operations.append((n, "write" if line["ev_kw"] else "reinit"))
+            line["ev_ctx"] = ev_ctx
+            eng.wlow_zero[ev_ctx] = True
+            if eng.work_ctx == ev_ctx:
+                eng.work_valid = False
+            if eng.pub_ctx == ev_ctx:
+                eng.pub_valid = False
+            if eng.pending and eng.upd_ctx == ev_ctx:
+                eng.discard = True
+                if pending_record is not None:
+                    pending_record["discard"] = True
+
         if line["beat_en"]:
             eng.edges += 1
 
         if edge:
             if eng.count == 0:
-                # An event is performed a cycle before it shows, so one in the
-                # publication cycle discards the update that is due.
-                early_ctx = None
-                if n in events:
-                    early_ctx = events[n][1]
-                elif n in kernel_writes:
-                    early_ctx = kernel_writes[n][0] >> 3
-                if eng.pending and early_ctx == eng.upd_ctx:
-                    eng.discard = True
-                    if pending_record is not None:
-                        pending_record["discard"] = True
                 # publication first
                 if eng.pending:
                     if not eng.discard:
@@ -333,8 +414,18 @@ def main():
                         since_pub = 0
                         seen_pub = True
                         pubs.append((n, eng.upd_ctx, kern, True))
+                        # A third core reset comes in the second cycle of a
+                        # burst, with the fetch holding the memory, so that
+                        # the word of that cycle waits for rst_timed.
+                        if len(resets) == 2 and n > resets[1] and n + 1 < n_cycles:
+                            resets.append(n + 1)
+                            fetch_busy[n + 1] = 1
+                        eng.burst_end = burst_end(n)
                     eng.pending = False
-                if line["adapt"]:
+                if line["adapt"] and pub_reset:
+                    line["exp_smp"] = 1
+                    line["exp_lane"] = eng.lane
+                elif line["adapt"]:
                     x = line["ctx"]
                     line["exp_smp"] = 1
                     line["exp_lane"] = eng.lane
@@ -377,7 +468,7 @@ def main():
                     if model_rls is not None:
                         start_S = model_rls.initial_matrix(delta_v) if reinit else eng.S[x]
                         start_c = ONE if reinit else eng.c[x]
-                        m_S, m_c, m_w, m_flags = model_rls.rls_update(start_S, start_c, w, phi, d, mu_v)
+                        m_S, m_c, m_w, m_flags = model_rls.rls_update(start_S, start_c, w, phi, d, mu_v, reinit)
                         assert (m_S, m_c, m_w) == (S_new, c_new, w_new), f"model differs at cycle {n}"
                         assert (m_flags.gamma_clamp, m_flags.ssat) == (clamp, sat), f"model flags differ at cycle {n}"
                         model_checked += 1
@@ -403,36 +494,14 @@ def main():
             if eng.count == 0:
                 eng.lane ^= 1
 
-        # events after the edge of this cycle
-        ev = events.get(n)
-        kw = kernel_writes.get(n)
-        ev_ctx = None
-        if kw is not None and ev is None:
-            addr, data = kw
-            line["ev_kw"] = 1
-            line["kw_addr"] = addr
-            line["kw_data"] = data
-            eng.kernel[addr] = data
-            ev_ctx = addr >> 3
-        elif ev is not None:
-            line["ev_ri"] = 1
-            ev_ctx = ev[1]
-            eng.reinit_pending[ev_ctx] = True
-        if ev_ctx is not None:
-            line["ev_ctx"] = ev_ctx
-            if pubs and pubs[-1][0] == n and pubs[-1][1] == ev_ctx:
-                pubs[-1] = pubs[-1][:3] + (False,)
-            eng.wlow_zero[ev_ctx] = True
-            if eng.work_ctx == ev_ctx:
-                eng.work_valid = False
-            if eng.pub_ctx == ev_ctx:
-                eng.pub_valid = False
-            if eng.pending and eng.upd_ctx == ev_ctx:
-                eng.discard = True
-                if pending_record is not None:
-                    pending_record["discard"] = True
         if line["clr"]:
             eng.ssat = 0
+        if pub_reset:
+            eng.reset()
+            since_pub = 0
+            seen_pub = False
+            pending_record = None
+            d_due = {}
         stim.append(line)
 
     # ------------------------------------------------------------------------
@@ -475,6 +544,15 @@ def main():
           f"clamp {sum(u['clamp'] for u in kept)}, S saturation {sum(u['sat'] for u in kept)}, "
           f"renorm {sum(u['renorm'] for u in kept)}, held {sum(u['held'] for u in kept)}, publications {len(pubs)}, "
           f"aborted {len(aborted)}, model updates compared {model_checked}")
+    near = {(kind, offset): 0 for kind in ("reinit", "write") for offset in (-1, 0, 1)}
+    edge_set = set(period_seen)
+    for cyc, kind in operations:
+        for offset in (-1, 0, 1):
+            if cyc - offset in edge_set:
+                near[(kind, offset)] += 1
+    print("operations at period edge -1/0/+1: reinit %d/%d/%d, write %d/%d/%d; resets %d, in a publication %d" % (
+        *(near[("reinit", o)] for o in (-1, 0, 1)), *(near[("write", o)] for o in (-1, 0, 1)),
+        len(resets), sum(1 for r in resets if any(p[0] in (r, r - 1) for p in pubs))))
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ module tb_rls;
   // --------------------------------------------------------------------------
   logic         clk = 1'b0;
   logic         rst;
+  logic         rst_timed = 1'b1;
   logic         beat_en;
   logic         s10_valid;
   logic [2:0]   s10_ctx;
@@ -42,11 +43,17 @@ module tb_rls;
 
   always #5 clk = ~clk;
 
+  // Reset flop behind the synchronizer
+  always_ff @(posedge clk) begin
+    rst_timed <= rst;
+  end
+
   veq_rls #(
     .LANES (2)
   ) u_dut (
     .clk             (clk),
     .rst             (rst),
+    .rst_timed       (rst_timed),
     .beat_en         (beat_en),
     .s10_valid       (s10_valid),
     .s10_ctx         (s10_ctx),
@@ -86,7 +93,9 @@ module tb_rls;
   logic [5:0]  ahb_addr;
   logic [27:0] ahb_data;
 
-  assign krn_gnt = krn_req & ~fetch_busy;
+  // The kernel store lets a publication burst go ahead of a fetch while
+  // rst_timed is asserted.
+  assign krn_gnt = krn_req & ~(fetch_busy & ~rst_timed);
 
   always_ff @(posedge clk) begin
     krn_rvalid <= krn_gnt & ~krn_we;

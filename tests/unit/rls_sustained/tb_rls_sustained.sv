@@ -15,6 +15,7 @@ module tb_rls_sustained;
   // --------------------------------------------------------------------------
   logic         clk = 1'b0;
   logic         rst;
+  logic         rst_timed = 1'b1;
   logic         beat_en;
   logic         s10_valid;
   logic [2:0]   s10_ctx;
@@ -47,11 +48,17 @@ module tb_rls_sustained;
 
   always #5 clk = ~clk;
 
+  // Reset flop behind the synchronizer
+  always_ff @(posedge clk) begin
+    rst_timed <= rst;
+  end
+
   veq_rls #(
     .LANES (2)
   ) u_dut (
     .clk             (clk),
     .rst             (rst),
+    .rst_timed       (rst_timed),
     .beat_en         (beat_en),
     .s10_valid       (s10_valid),
     .s10_ctx         (s10_ctx),
