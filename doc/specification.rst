@@ -912,7 +912,10 @@ The following rules apply.
   discarded update still counts in GAMMA_CLAMPS and sets GCLAMP and SSAT.
 * An AHB operation performed at the same edge as a sample or a publication is
   ordered before both. At edge *j*\ +10 it therefore leads to a restore, and
-  at edge *j*\ +202 to a discard.
+  at edge *j*\ +202 to a discard. Only a re-initialization can meet a
+  publication edge, because the publication holds the kernel memory then. It
+  also leaves the publication register invalid, whichever context it held, so
+  later fetches read the kernel memory, which holds the same words.
 
 A core reset does not stop the burst of a publication. While ``rst_timed`` is
 asserted the burst goes ahead of a fetch and writes one word in every cycle,

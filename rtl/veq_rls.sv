@@ -96,6 +96,7 @@ module veq_rls #(
   logic [7:0] ev_hit;
   logic [7:0] reinit_hit;
   logic       restore_needed;
+  logic       pub_due;
   logic       pub_now;
   logic       upd_done;
 
@@ -103,7 +104,8 @@ module veq_rls #(
   assign ev_hit         = ev_any ? (8'd1 << ev_ctx) : 8'd0;
   assign reinit_hit     = ev_reinit ? (8'd1 << ev_ctx) : 8'd0;
   assign restore_needed = ~(work_valid & (work_ctx == s10_ctx)) | ev_hit[s10_ctx];
-  assign pub_now        = period_edge & upd_pending & ~upd_discard & ~reinit_hit[upd_ctx];
+  assign pub_due        = period_edge & upd_pending & ~upd_discard;
+  assign pub_now        = pub_due & ~reinit_hit[upd_ctx];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +206,7 @@ module veq_rls #(
 
   assign burst_next = burst_after[7];
   assign pub_hit    = ev_hit[pub_now ? upd_ctx : pub_ctx];
-  assign pub_kill   = rst_timed | pub_hit | (kill_pending & ~pub_now);
+  assign pub_kill   = rst_timed | pub_hit | (kill_pending & ~pub_now) | (pub_due & ~pub_now);
 
   always_ff @(posedge clk) begin
     pub_valid    <= (pub_now | pub_valid) & ~(pub_kill & ~burst_next);
@@ -212,8 +214,11 @@ module veq_rls #(
     burst_left   <= burst_after;
   end
 
+  // The register loads whenever a publication is due, so that its load does
+  // not wait for the re-initialization event. A publication that the event
+  // stops leaves the register invalid.
   always_ff @(posedge clk) begin
-    if (pub_now) begin
+    if (pub_due) begin
       pub_ctx    <= upd_ctx;
       pub_kernel <= w_high;
     end
@@ -228,14 +233,14 @@ module veq_rls #(
   logic [2:0] restore_index;
   logic       restore_req;
 
-  assign restore_req = restore_on & ~restore_asked[3] & ~burst_on & ~pub_now;
+  assign restore_req = restore_on & ~restore_asked[3] & ~burst_on & ~pub_due;
 
   always_comb begin
     krn_req   = pub_now | burst_on | restore_req;
     krn_we    = pub_now | burst_on;
     krn_addr  = {upd_ctx, restore_asked[2:0]};
     krn_wdata = pub_kernel[28*burst_word +: 28];
-    if (pub_now) begin
+    if (pub_due) begin
       krn_addr  = {upd_ctx, 3'd0};
       krn_wdata = w_high[27:0];
     end else if (burst_on) begin

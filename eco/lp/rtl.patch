@@ -209,7 +209,7 @@
    input  logic                    rst_timed,
    input  logic                    beat_en,
    input  logic                    s10_valid,
-@@ -372,6 +373,7 @@
+@@ -377,6 +378,7 @@
    veq_rls_matrix u_matrix (
      .clk         (clk),
      .rst         (rst),

@@ -106,7 +106,7 @@
  );
  
    // --------------------------------------------------------------------------
-@@ -396,6 +397,8 @@
+@@ -401,6 +402,8 @@
    // --------------------------------------------------------------------------
    // Status
    // --------------------------------------------------------------------------
