@@ -9,13 +9,13 @@ $(error LP_FLOW is not set: include flow/veq_lp.mk before flow/veq_lp_checks.mk)
 endif
 
 LP_CHECK_LIST := check-floorplan-lp check-floorplan-final-lp check-spares-lp check-clocks-lp check-clocks-lp-planted \
-                 check-gate-enables-lp check-gate-enables-lp-planted check-lef-lp model-timing-lp scan-shift-lp \
-                 four-state-lp four-state-netlist-lp duty-lp duty-lp-planted
+                 check-gate-enables-lp check-gate-enables-lp-planted check-lef-lp check-lef-lp-planted model-timing-lp \
+                 scan-shift-lp four-state-lp four-state-netlist-lp duty-lp duty-lp-planted
 
 LP_FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --settings flow/settings_lp.tcl
 
 .PHONY: check-floorplan-lp check-floorplan-final-lp check-spares-lp scan-shift-lp four-state-lp
-.PHONY: four-state-netlist-lp check-lef-lp model-timing-lp picture-final-lp
+.PHONY: four-state-netlist-lp check-lef-lp check-lef-lp-planted model-timing-lp picture-final-lp
 
 # ------------------------------------------------------------------------------
 # Floorplan and spares
@@ -63,14 +63,39 @@ four-state-netlist-lp: $(LP_SPARES)/final.odb $(LP_SRC)/applied
 # Abstract check and model comparison
 # ------------------------------------------------------------------------------
 
-# The release 1.0 abstract must describe the low-power layout, and its own abstract must equal it.
-check-lef-lp: $(LP_SPARES)/final.gds $(VIEW_OUT)/manifest.txt $(LP_VIEWS)/manifest.txt
+# The abstract must describe the layout and equal, byte for byte, the abstract of release 1.0, which every
+# later release has kept. The reference is the SHA-256 of that file from a build of release 1.6.
+LP_LEF_CHECK     = $(PYTHON) scripts/check_lef.py --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                       --lyt $(KIT_DIR)/KLayout/asap7.lyt --specification doc/specification.rst \
+                       --interface doc/interface.rst
+LP_LEF_REFERENCE = tests/cases/reference/veq-abstract.sha256
+
+check-lef-lp: $(LP_SPARES)/final.gds $(LP_VIEWS)/manifest.txt
 	rm -rf $(LP_CHECKS)/lef && mkdir -p $(LP_CHECKS)/lef
-	cp $(LP_SPARES)/final.def $(LP_SPARES)/final.gds $(LP_CHECKS)/lef/
-	$(PYTHON) scripts/check_lef.py --def $(LP_CHECKS)/lef/final.def --gds $(LP_CHECKS)/lef/final.gds \
-	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(KIT_DIR)/KLayout/asap7.lyt \
-	    --specification doc/specification.rst --interface doc/interface.rst --lef $(VIEW_OUT)/veq.lef
-	cmp $(VIEW_OUT)/veq.lef $(LP_VIEWS)/veq.lef && echo "check-lef-lp: abstract equal to release 1.0's"
+	cp $(LP_SPARES)/final.def $(LP_SPARES)/final.gds $(LP_VIEWS)/veq.lef $(LP_CHECKS)/lef/
+	$(LP_LEF_CHECK) --def $(LP_CHECKS)/lef/final.def --gds $(LP_CHECKS)/lef/final.gds --lef $(LP_CHECKS)/lef/veq.lef
+	cd $(LP_CHECKS)/lef && sha256sum --check --strict $(abspath $(LP_LEF_REFERENCE)) \
+	    || { echo "check-lef-lp: abstract differs from release 1.0's"; exit 1; }
+	@echo "check-lef-lp: abstract equal to release 1.0's"
+
+# A copy of the abstract with the pin shape of scan_en one M5 track (0.048 um) west, and no other change, must
+# fail the comparison.
+LP_LEF_PLANTED := $(LP_CHECKS)/lef_planted
+
+check-lef-lp-planted: $(LP_VIEWS)/manifest.txt
+	rm -rf $(LP_LEF_PLANTED) && mkdir -p $(LP_LEF_PLANTED)
+	awk '$$1 == "PIN" && $$2 == "scan_en" { pin = 1 } \
+	    pin && $$1 == "RECT" && !moved { sub(/RECT .*;/, sprintf("RECT  %g %s %g %s ;", $$2 - 0.048, $$3, $$4 - 0.048, $$5)); \
+	        moved = 1 } \
+	    $$1 == "END" && $$2 == "scan_en" { pin = 0 } { print } END { if (!moved) exit 1 }' \
+	    $(LP_VIEWS)/veq.lef > $(LP_LEF_PLANTED)/veq.lef
+	test $$(diff $(LP_VIEWS)/veq.lef $(LP_LEF_PLANTED)/veq.lef | grep -c '^[<>]') -eq 2
+	@cd $(LP_LEF_PLANTED); \
+	if sha256sum --check --strict $(abspath $(LP_LEF_REFERENCE)) > check.txt 2>&1; then \
+	    cat check.txt; echo "$@: the moved pin passed the comparison"; exit 1; \
+	else \
+	    cat check.txt; echo "$@: the moved pin fails the comparison, as it must"; \
+	fi
 
 model-timing-lp: views-lp
 	$(PYTHON) scripts/model_timing.py --views $(LP_VIEWS) --model-sdc $(LP_SPARES)/views/veq.model.sdc \
@@ -95,15 +120,15 @@ $(LP_SPARES)/final.png: $(LP_SPARES)/final.odb flow/picture.tcl
 # ------------------------------------------------------------------------------
 
 # The SoC delivers clk early by the block's insertion delay, so the register means of clk and hclk must stay
-# within 10 ps of release 1.5 at every corner. The reference reports are made as check-clocks-r3 makes them.
-# The lp reports also list the write clocks of the matrix banks, which gives the 13 gated SRAM pins on clk.
+# within 10 ps of release 1.5 at every corner. The reference is a table of release 1.5's register means that
+# the same check wrote from its clock reports (tests/cases/reference/generate.sh). The lp reports also list
+# the write clocks of the matrix banks, which gives the 13 gated SRAM pins on clk.
 LP_CLOCK_OUT     := $(LP_CHECKS)/clocks
-LP_CLOCK_REF     := $(LP_CHECKS)/clocks-ref
 LP_CLOCK_PLANTED := $(LP_CHECKS)/clocks-planted
 LP_CLOCK_REPORTS := $(addprefix $(LP_CLOCK_OUT)/,slow.txt typical.txt fast.txt)
-LP_CLOCK_REFS    := $(addprefix $(LP_CLOCK_REF)/,slow.txt typical.txt fast.txt)
+LP_CLOCK_MEANS   := tests/cases/reference/veq-r3-clock-means.txt
 
-.PHONY: clock-reports-lp clock-reference-lp check-clocks-lp check-clocks-lp-planted
+.PHONY: clock-reports-lp check-clocks-lp check-clocks-lp-planted
 
 clock-reports-lp: export FLOW_LEVEL := lp
 clock-reports-lp: export CLOCK_ALL_MEMORY_PINS := 1
@@ -115,31 +140,26 @@ clock-reports-lp: $(LP_SPARES)/final.odb
 	$(call run_clock_report,typical,$(LP_CLOCK_OUT)/final.odb,$(LP_CLOCK_OUT)/final.typical.spef,$(LP_CLOCK_OUT)/typical.txt)
 	$(call run_clock_report,fast,$(LP_CLOCK_OUT)/final.odb,$(LP_CLOCK_OUT)/final.fast.spef,$(LP_CLOCK_OUT)/fast.txt)
 
-clock-reference-lp: export FLOW_LEVEL := veq
-clock-reference-lp: $(R3_OUT)/final.odb
-	rm -rf $(LP_CLOCK_REF) && mkdir -p $(LP_CLOCK_REF)
-	cp $(R3_OUT)/final.odb $(R3_OUT)/final.slow.spef $(R3_OUT)/final.typical.spef \
-	    $(R3_OUT)/final.fast.spef $(LP_CLOCK_REF)/
-	$(call run_clock_report,slow,$(LP_CLOCK_REF)/final.odb,$(LP_CLOCK_REF)/final.slow.spef,$(LP_CLOCK_REF)/slow.txt)
-	$(call run_clock_report,typical,$(LP_CLOCK_REF)/final.odb,$(LP_CLOCK_REF)/final.typical.spef,$(LP_CLOCK_REF)/typical.txt)
-	$(call run_clock_report,fast,$(LP_CLOCK_REF)/final.odb,$(LP_CLOCK_REF)/final.fast.spef,$(LP_CLOCK_REF)/fast.txt)
+check-clocks-lp: clock-reports-lp
+	$(PYTHON) scripts/check_clocks.py --level lp --reference-means $(LP_CLOCK_MEANS) $(LP_CLOCK_REPORTS)
 
-check-clocks-lp: clock-reports-lp clock-reference-lp
-	$(PYTHON) scripts/check_clocks.py --level lp --reference $(LP_CLOCK_REFS) $(LP_CLOCK_REPORTS)
-
-# Release 1.5 with every clk sink 12 ps late, held to release 1.5, must fail on the clk register mean at each
-# corner and on nothing else. Moving the SRAM pins with the registers keeps the skew and port spread, and
-# taking the shift from the reference makes the planted offset exactly 12 ps wherever the lp tree lands.
-check-clocks-lp-planted: clock-reference-lp
+# The lp reports with every clk sink moved so that the clk register mean lies exactly 12 ps after release 1.5's
+# must fail on that mean at each corner and on nothing else. Moving the SRAM pins with the registers keeps the
+# skew and port spread.
+check-clocks-lp-planted: clock-reports-lp
 	rm -rf $(LP_CLOCK_PLANTED) && mkdir -p $(LP_CLOCK_PLANTED)
 	for corner in slow typical fast; do \
-	    awk '$$1 == "sink" && $$2 == "clk" { $$5 = sprintf("%.3f", $$5 + 12); $$6 = sprintf("%.3f", $$6 + 12); \
-	            moved = 1 } { print } END { if (!moved) exit 1 }' \
-	        $(LP_CLOCK_REF)/$$corner.txt > $(LP_CLOCK_PLANTED)/$$corner.txt || exit 1; \
+	    awk -v corner=$$corner 'FNR == 1 { file++ } \
+	        file == 1 { if ($$1 == "mean" && $$2 == "clk" && $$3 == corner) target = $$5 + 12; next } \
+	        file == 2 { if ($$1 == "sink" && $$2 == "clk" && $$3 == "register") { sum += ($$5 + $$6) / 2; count++ }; next } \
+	        FNR == 1 { if (!count || target == "") exit 1; shift = target - sum / count } \
+	        $$1 == "sink" && $$2 == "clk" { $$5 = sprintf("%.3f", $$5 + shift); $$6 = sprintf("%.3f", $$6 + shift) } \
+	        { print }' $(LP_CLOCK_MEANS) $(LP_CLOCK_OUT)/$$corner.txt $(LP_CLOCK_OUT)/$$corner.txt \
+	        > $(LP_CLOCK_PLANTED)/$$corner.txt || exit 1; \
 	done
-	$(PYTHON) scripts/check_clocks.py --level veq --reference $(LP_CLOCK_REFS) $(LP_CLOCK_REFS) \
+	$(PYTHON) scripts/check_clocks.py --level lp --reference-means $(LP_CLOCK_MEANS) $(LP_CLOCK_REPORTS) \
 	    > $(LP_CLOCK_PLANTED)/real.txt; test $$? -le 1
-	$(PYTHON) scripts/check_clocks.py --level veq --reference $(LP_CLOCK_REFS) \
+	$(PYTHON) scripts/check_clocks.py --level lp --reference-means $(LP_CLOCK_MEANS) \
 	    $(addprefix $(LP_CLOCK_PLANTED)/,slow.txt typical.txt fast.txt) > $(LP_CLOCK_PLANTED)/check.txt; status=$$?; \
 	    grep -v '^INFO  ' $(LP_CLOCK_PLANTED)/check.txt; \
 	    for run in real check; do \
@@ -197,7 +217,7 @@ LP_DUTY_ARGS = --simulate "$(call sim_with_probe,veq_lp_duty)" --models $(MACRO_
 
 duty-lp: $(LP_SRC)/applied
 	$(PYTHON) scripts/sram_duty.py $(LP_DUTY_ARGS) --design $(LP_RTL_FILES) --liberty $(SRAM_VIEWS) \
-	    --signoff-run $(BUILD)/signoff/veq-r3 --out $(LP_CHECKS)/duty
+	    --out $(LP_CHECKS)/duty
 
 # Table 1's gate enable held low must fail the probe at that pin alone.
 duty-lp-planted: $(LP_SRC)/applied
@@ -214,43 +234,6 @@ duty-lp-planted: $(LP_SRC)/applied
 	else \
 	    echo "$@: the gate enable held low did not fail the probe (exit $$status)"; exit 1; \
 	fi
-
-# ------------------------------------------------------------------------------
-# Derived gate-enable slack
-# ------------------------------------------------------------------------------
-
-# The setup paths of release 1.5 to the 13 SRAM enable pins at SS, and the slack that each clock gate's
-# enable would have beside its macro. The release 1.5 database is read, never rebuilt here.
-.PHONY: gate-slack-lp
-
-LP_SLACK := $(LP_CHECKS)/gate_slack
-
-gate-slack-lp: $(R3_OUT)/final.odb
-	rm -rf $(LP_SLACK) && mkdir -p $(LP_SLACK)
-	GATE_SLACK_DB=$(R3_OUT)/final.odb GATE_SLACK_SPEF=$(R3_OUT)/final.slow.spef \
-	    GATE_SLACK_REPORT=$(LP_SLACK)/report.txt GATE_SLACK_PATHS=$(LP_SLACK)/paths.rpt FLOW_DIR=$(LP_SLACK)/stage \
-	    $(PNR) scripts/gate_enable_slack.tcl > $(LP_SLACK)/run.log 2>&1 || { tail -20 $(LP_SLACK)/run.log; exit 1; }
-	$(PYTHON) scripts/gate_enable_slack.py --report $(LP_SLACK)/report.txt \
-	    --gate-liberty $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	    --macro-liberty $(SRAM_VIEWS) --out $(LP_SLACK)
-
-# ------------------------------------------------------------------------------
-# Leakage at SS
-# ------------------------------------------------------------------------------
-
-# Power by group at SS, of which only the leakage is used, and the cells by threshold, for release 1.5 and
-# for veq-lp
-.PHONY: leakage-lp
-
-leakage-lp: $(R3_OUT)/final.odb $(LP_SPARES)/final.odb
-	rm -rf $(LP_CHECKS)/leakage && mkdir -p $(LP_CHECKS)/leakage
-	for level in r3:$(R3_OUT) lp:$(LP_SPARES); do \
-	    name=$${level%%:*}; dir=$${level#*:}; \
-	    LEAKAGE_DB=$$dir/final.odb LEAKAGE_SPEF=$$dir/final.slow.spef FLOW_DIR=$(LP_CHECKS)/leakage/$$name \
-	        $(PNR) scripts/leakage_report.tcl > $(LP_CHECKS)/leakage/$$name.log 2>&1 \
-	        || { tail -20 $(LP_CHECKS)/leakage/$$name.log; exit 1; }; \
-	    echo "--- $$name"; grep -E '^(Sequential|Combinational|Clock|Macro|Total|cells) ' $(LP_CHECKS)/leakage/$$name.log; \
-	done
 
 # ------------------------------------------------------------------------------
 # Gate-enable slack on the layout

@@ -8,9 +8,9 @@ Reads one clock report per corner, as scripts/clock_report.tcl writes it, on ext
 placement estimates. The skew counts the SRAM clock pins, and each SRAM of the level must be among the
 sinks of clk. For veqf the SS report must also trace the m_axis_* ports to their registers, each of which
 must be a clk register. Their clock arrival is reported against the register mean and not held, because the
-port delays count from that mean. Given the reports of a reference database, the register mean of clk and hclk
-must also stay within 10 ps of the reference's at each corner. Exits 1 on a failed check and 2 on a report or
-setting that cannot be read.
+port delays count from that mean. Given a table of a reference database's register means, as --write-means
+writes it from that database's reports, the register mean of clk and hclk must also stay within 10 ps of the
+reference's at each corner. Exits 1 on a failed check and 2 on a report, table or setting that cannot be read.
 """
 
 import argparse
@@ -163,15 +163,66 @@ def register_mean(report, clock):
 
 
 def check_reference(results, reports, references):
-    """Register mean of each held clock against the reference database, corner by corner."""
+    """Register mean of each held clock against the reference table, corner by corner."""
     for clock in REFERENCE_CLOCKS:
         for corner in CORNERS:
             mean = register_mean(reports[corner], clock)
-            reference = register_mean(references[corner], clock)
+            reference = references[clock, corner]
             offset = round(mean - reference, 1)
             results.line(abs(offset) <= REFERENCE_BOUND, f"register mean {clock} {corner}",
                          f"{mean:6.1f} ps, reference {reference:6.1f} ps, {offset:+5.1f} ps "
                          f"(bound {REFERENCE_BOUND:.0f})")
+
+
+# ------------------------------------------------------------------------------
+# Reference table
+# ------------------------------------------------------------------------------
+
+def write_means(path, reports, parasitics, notes):
+    """Register mean of each held clock at each corner, in the form that read_means takes."""
+    if parasitics != "extracted":
+        raise InputError("the reference reports are not on extracted parasitics")
+    by_corner = {report["corner"]: report for report in reports}
+    lines = [f"# {note}" for note in notes]
+    lines += ["# Register means in ps, written by scripts/check_clocks.py --write-means. Do not edit.",
+              "parasitics extracted",
+              f"#    {'clock':<6}{'corner':<9}{'registers':>9}{'mean':>12}"]
+    for clock in REFERENCE_CLOCKS:
+        for corner in CORNERS:
+            registers = sum(1 for sink in by_corner[corner]["sinks"] if sink[0] == clock and sink[1] == "register")
+            lines.append(f"mean {clock:<6}{corner:<9}{registers:>9}{register_mean(by_corner[corner], clock):>12.3f}")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def read_means(path):
+    """Register means by clock and corner from a table that write_means wrote."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"reference table: {error}")
+    means = {}
+    parasitics = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "parasitics" and len(words) == 2:
+                parasitics = words[1]
+            elif words[0] == "mean" and len(words) == 5 and (words[1], words[2]) not in means:
+                int(words[3])
+                means[words[1], words[2]] = float(words[4])
+            else:
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path} line {number} unreadable: {line[:80]}")
+    if parasitics != "extracted":
+        raise InputError(f"{path}: the reference means are not on extracted parasitics")
+    missing = [f"{clock} {corner}" for clock in REFERENCE_CLOCKS for corner in CORNERS if (clock, corner) not in means]
+    if missing:
+        raise InputError(f"{path}: no register mean for {', '.join(missing)}")
+    return means
 
 
 def bit_order(port):
@@ -244,19 +295,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="clock report of each corner")
     parser.add_argument("--level", default="veq", choices=sorted(MEMORY_PINS))
-    parser.add_argument("--reference", nargs=3, metavar=("SLOW", "TYPICAL", "FAST"),
-                        help="clock reports of the routed database whose register means must be kept")
+    parser.add_argument("--reference-means", metavar="TABLE",
+                        help="register means of the routed database whose clock delivery must be kept")
+    parser.add_argument("--write-means", metavar="TABLE",
+                        help="write the register means of the reports as a reference table, and check nothing")
+    parser.add_argument("--note", action="append", default=[], help="comment line at the head of the written table")
     args = parser.parse_args()
 
     results = Results()
     try:
         reports, parasitics = read_corners(args.reports)
+        if args.write_means:
+            write_means(args.write_means, reports, parasitics, args.note)
+            print(f"register means of {', '.join(REFERENCE_CLOCKS)} written to {args.write_means}")
+            return 0
         results.info("parasitics", parasitics)
-        if args.reference:
-            references, parasitics = read_corners(args.reference)
-            if parasitics != "extracted":
-                raise InputError("the reference reports are not on extracted parasitics")
-            results.info("reference parasitics", parasitics)
+        if args.reference_means:
+            references = read_means(args.reference_means)
+            results.info("reference", args.reference_means)
 
         for report in sorted(reports, key=lambda report: CORNERS.index(report["corner"])):
             check_corner(results, report, SKEW_BOUND, MEMORY_PINS[args.level])
@@ -266,10 +322,9 @@ def main():
         if slow["outputs"]:
             check_outputs(results, slow)
 
-        if args.reference:
-            check_reference(results, {report["corner"]: report for report in reports},
-                            {report["corner"]: report for report in references})
-    except InputError as error:
+        if args.reference_means:
+            check_reference(results, {report["corner"]: report for report in reports}, references)
+    except (InputError, OSError) as error:
         print(f"FAIL  {'input':<28} cannot read: {error}")
         return 2
 

@@ -94,10 +94,11 @@ reason = "NONSEQ and SEQ transfers are served alike, and no register field is wi
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/r3/eco/final.def"
+start  = "build/lp/flow/1_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = """the low-power build is a new database of revision 3 that the SoC takes in place of release 1.5,
-so its ports, pin shapes, pin order and outline are those of the routed release 1.5 database."""
+so its ports, pin shapes, pin order and outline must stay as its floorplan placed them through every later
+stage; its abstract is compared with the abstract of release 1.0, which release 1.5 kept."""
 
 # ------------------------------------------------------------------------------
 # Power
