@@ -8,11 +8,8 @@ $(error FLOW_OUT is not set: include flow/flow.mk before flow/backend.mk)
 endif
 
 VIEW_OUT          ?= $(BUILD)/views
-FLOW_TOOL_OPTIONS ?= tools/layout_options.tcl
 BACKEND_COMMON    := $(FLOW_COMMON) flow/backend_settings.tcl flow/backend.tcl
 BACKEND_ENV       := $(FLOW_ENV) FLOW_TOOL_OPTIONS=$(FLOW_TOOL_OPTIONS)
-KIT_DIR           := $(FLOW_HOME)/platforms/asap7
-VIEW_CORNERS      := slow typical fast
 
 .PHONY: cts route finish gds views eco
 
@@ -78,19 +75,6 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/picture.tcl
 # GDS
 # ------------------------------------------------------------------------------
 
-# The memories have no layout in the kit and stay black boxes.
-GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-            $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-            $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x28,$(KIT_DIR)/lef/$(macro).lef)
-GDS_CELLS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-
-# Stream one DEF: $(1) = DEF, $(2) = GDS, $(3) = log, $(4) = top, veq if empty
-define stream_gds
-	$(PYTHON) flow/gds.py --def $(1) --top $(or $(4),veq) --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box 'fake(ram|regfile).*' \
-	    --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
-endef
-
 $(FLOW_OUT)/final.gds: $(BUILD)/stamps/gds.sha
 	$(call stream_gds,$(FLOW_OUT)/final.def,$@,$(FLOW_OUT)/logs/gds.log)
 
@@ -99,11 +83,7 @@ $(FLOW_OUT)/final.gds: $(BUILD)/stamps/gds.sha
 # ------------------------------------------------------------------------------
 
 VIEW_WORK      := $(FLOW_OUT)/views
-VIEW_MODES     := func shift
-VIEW_FILES     := veq.lef veq.gds veq.v veq_physical.v $(foreach mode,$(VIEW_MODES),veq_$(mode).sdc) \
-                  $(foreach corner,$(VIEW_CORNERS),veq_$(corner).lib veq_$(corner).spef)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/veq/report.json
-STA            ?= sta
 
 .PHONY: check-lef check-lef-blocked model-timing
 

@@ -1,58 +1,22 @@
 # ------------------------------------------------------------------------------
 # eco_r2.mk : revision 2 as an ECO on the routed release 1.0 database
 # ------------------------------------------------------------------------------
-# Included by the top Makefile after flow/backend.mk. The release 1.0 sources stay as they are: the patches
-# of eco/r2 are applied to a copy under $(R2_DIR), whose RTL is synthesized by the same script.
+# Included after flow/backend.mk and flow/sources.mk, whose revision 2 copy under $(R2_DIR) is synthesized
+# by the same script.
 
-R2_DIR       := $(BUILD)/r2
-R2_SRC       := $(R2_DIR)/src
 R2_SYNTH     := $(R2_DIR)/synth
 ECO_OUT      := $(R2_DIR)/eco
 R2_VIEW_OUT  := $(R2_DIR)/views
 R2_CHECKS    := $(R2_DIR)/checks
-R2_PATCHES   := $(sort $(wildcard eco/r2/*.patch))
-R2_RTL_FILES := $(addprefix $(R2_SRC)/,$(RTL_FILES))
-R2_BENCH     := $(R2_SRC)/tb/veq_tb.sv
-R2_CASES     := $(R2_SRC)/tests/cases
-R2_COPIED    := rtl sim model tb tests
 
-.PHONY: r2-sources r2-synth eco-r2 views-r2 signoff-r2 function-r2 frozen-r2 layout-checks-r2 equiv-r2 model-test-r2
-.PHONY: unit-test-r2
+.PHONY: r2-synth eco-r2 views-r2 signoff-r2 frozen-r2 layout-checks-r2 equiv-r2
 .PHONY: check-floorplan-r2 check-clocks-r2 check-lef-r2 scan-shift-r2 four-state-r2 four-state-netlist-r2 eco-paths-r2 model-timing-r2
 
-r2-sources: $(R2_SRC)/applied
 r2-synth:   $(R2_SYNTH)/veq.v
 eco-r2:     $(ECO_OUT)/final.gds
 views-r2:   $(R2_VIEW_OUT)/manifest.txt
 views:      $(R2_VIEW_OUT)/manifest.txt
 all:        eco-r2
-
-# ------------------------------------------------------------------------------
-# Patched sources
-# ------------------------------------------------------------------------------
-
-# The vector files of the copy are written again by its patched generator and model.
-$(BUILD)/stamps/r2-sources.sha: FORCE
-	@mkdir -p $(BUILD)/stamps
-	@$(PYTHON) scripts/stamp.py $@ $(R2_PATCHES) $(shell git ls-files $(R2_COPIED) 2>/dev/null || find $(R2_COPIED) -type f)
-
-$(R2_SRC)/applied: $(BUILD)/stamps/r2-sources.sha
-	rm -rf $(R2_SRC) && mkdir -p $(R2_SRC)
-	cp -r $(R2_COPIED) $(R2_SRC)/
-	find $(R2_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(R2_PATCHES); do \
-	    patch -d $(R2_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	$(PYTHON) $(R2_SRC)/tests/cases/generate.py --out $(R2_CASES) > $(R2_DIR)/generate.log 2>&1 \
-	    || { tail -20 $(R2_DIR)/generate.log; exit 1; }
-	touch $@
-
-model-test-r2: $(R2_SRC)/applied
-	cd $(R2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
-
-# The AHB and register unit bench of revision 2, with its planted faults, the clear that wins among them
-unit-test-r2: $(R2_SRC)/applied
-	$(MAKE) -C $(R2_SRC)/tests/unit/ahb run mutant UNIT_BUILD=$(abspath $(R2_DIR))/unit-ahb
 
 # ------------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -126,10 +90,6 @@ $(R2_VIEW_OUT)/manifest.txt: $(R2_VIEW_OUT)/veq.lef $(R2_VIEW_OUT)/veq.gds FORCE
 # ------------------------------------------------------------------------------
 # Sign-off and own checks of the ECO database
 # ------------------------------------------------------------------------------
-
-function-r2: $(R2_SRC)/applied
-	$(SIGNOFF) run signoff/veq_r2.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out $(BUILD)/signoff/function-r2
 
 # The frozen check in CI; the ECO stage itself fails on router violations or negative slack in the flow's timing
 frozen-r2: eco-r2 $(R2_SRC)/applied

@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------------------
 # eco_r3.mk : revision 3 as a metal-only ECO on the spare base
 # ------------------------------------------------------------------------------
-# Included by the top Makefile after flow/spares_r2s.mk. The patches of eco/r3 are applied to a copy of the
-# revision 2 sources; the routed spare base of release 1.4 is the start of the metal stage.
+# Included by the top Makefile after flow/sources.mk. The patches of eco/r3 are applied to a copy of the
+# revision 2 sources.
 
 R3_DIR       := $(BUILD)/r3
 R3_SRC       := $(R3_DIR)/src

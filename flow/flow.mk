@@ -8,7 +8,6 @@ $(error PNR is not set: include tools/tools.mk before flow/flow.mk)
 endif
 
 FLOW_OUT    ?= $(BUILD)/flow
-OPENROAD    ?= openroad
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOW_ENV    := FLOW_DIR=$(FLOW_OUT) FLOW_NETLIST=$(BUILD)/synth/veq.v FLOW_SDC=constraints/func.sdc
 

@@ -7,22 +7,19 @@
 MAC_NETS_OUT := $(BUILD)/checks/mac_nets
 MAC_NETS     := $(PYTHON) scripts/mac_nets.py $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS)))
 
-# Each level's netlist with the routed DEF of its own layout. Revision 2 is counted without places, because its
-# layout is the ECO of release 1.0's database, not a layout of its own netlist.
-mac-nets: $(FLOW_OUT)/final.odb $(V1_FLOW)/final.odb $(VF_FLOW)/final.odb $(R2_SYNTH)/veq.v
+# Each level's netlist with the routed DEF of its own layout
+mac-nets: $(V1_FLOW)/final.odb $(VF_FLOW)/final.odb $(LP_SPARES)/final.odb
 	rm -rf $(MAC_NETS_OUT) && mkdir -p $(MAC_NETS_OUT)
-	cp $(BUILD)/synth/veq.v $(MAC_NETS_OUT)/veq.v
-	cp $(FLOW_OUT)/final.def $(MAC_NETS_OUT)/veq.def
 	cp $(V1_SYNTH)/veq1.v $(MAC_NETS_OUT)/veq1.v
 	cp $(V1_FLOW)/final.def $(MAC_NETS_OUT)/veq1.def
 	cp $(VF_SYNTH)/veqf.v $(MAC_NETS_OUT)/veqf.v
 	cp $(VF_FLOW)/final.def $(MAC_NETS_OUT)/veqf.def
-	cp $(R2_SYNTH)/veq.v $(MAC_NETS_OUT)/veq-r2.v
-	for level in veq veq1 veqf; do \
+	cp $(LP_SYNTH)/veq.v $(MAC_NETS_OUT)/veq-lp.v
+	cp $(LP_SPARES)/final.def $(MAC_NETS_OUT)/veq-lp.def
+	for level in veq1 veqf veq-lp; do \
 	    $(MAC_NETS) $(MAC_NETS_OUT)/$$level.v --def $(MAC_NETS_OUT)/$$level.def > $(MAC_NETS_OUT)/$$level.txt || exit 1; \
 	done
-	$(MAC_NETS) $(MAC_NETS_OUT)/veq-r2.v > $(MAC_NETS_OUT)/veq-r2.txt
-	@for level in veq veq1 veqf veq-r2; do echo; cat $(MAC_NETS_OUT)/$$level.txt; done
+	@for level in veq1 veqf veq-lp; do echo; cat $(MAC_NETS_OUT)/$$level.txt; done
 
 # A netlist with a register of every unit but the MAC must fail the count on the MAC, and on nothing else.
 MAC_NETS_BAD := $(BUILD)/checks/mac_nets_planted

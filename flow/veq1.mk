@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------------------
 # veq1.mk : the one-lane derivative veq1, a new base from its own synthesis
 # ------------------------------------------------------------------------------
-# Included by the top Makefile after flow/eco_r2.mk. veq1 is revision 2 at LANES = 1: its RTL is the patched
-# copy of the revision 2 ECO with the top veq1/rtl/veq1.sv, so rtl/ and eco/r2 stay as they are.
+# Included by the top Makefile after flow/sources.mk. veq1 is revision 2 at LANES = 1: its RTL is the patched
+# revision 2 copy with the top veq1/rtl/veq1.sv, so rtl/ and eco/r2 stay as they are.
 
 V1_DIR       := $(BUILD)/veq1
 V1_SYNTH     := $(V1_DIR)/synth

@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------------------
 # veq_lp.mk : low-power build of revision 3
 # ------------------------------------------------------------------------------
-# Included by the top Makefile after flow/metal_r3.mk. The patches of eco/lp are applied to a copy of the
-# revision 3 sources, so that the released sources and databases stay as they are.
+# Included by the top Makefile after flow/eco_r3.mk. The patches of eco/lp are applied to a copy of the
+# revision 3 sources, so that the shared sources stay as they are.
 
 LP_DIR       := $(BUILD)/lp
 LP_SRC       := $(LP_DIR)/src

@@ -34,11 +34,13 @@ check-floorplan-final-lp: $(LP_SPARES)/final.odb
 	    --placed $(LP_CHECKS)/floorplan_final/final.def --routed
 
 # The spare rule of release 1.4, between the routed database and the spare stage's
+LP_SPARE_CHECK := $(PYTHON) scripts/check_spares.py --settings flow/settings_r2s.tcl --lef-dir $(KIT_DIR)/lef
+
 check-spares-lp: $(LP_SPARES)/final.odb
 	rm -rf $(LP_CHECKS)/spares && mkdir -p $(LP_CHECKS)/spares
 	cp $(LP_FLOW)/final.def $(LP_CHECKS)/spares/start.def
 	cp $(LP_SPARES)/final.def $(LP_CHECKS)/spares/final.def
-	$(SPARE_CHECK) --start $(LP_CHECKS)/spares/start.def --final $(LP_CHECKS)/spares/final.def
+	$(LP_SPARE_CHECK) --start $(LP_CHECKS)/spares/start.def --final $(LP_CHECKS)/spares/final.def
 
 # ------------------------------------------------------------------------------
 # Scan and four-state runs
