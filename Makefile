@@ -103,21 +103,27 @@ signoff: views
 	done; \
 	test $$failed -eq 0
 
-# veq1 runs beside the other two levels, at a thread count of its own, once the shared revision 2 copy and
-# the one-lane vectors are written.
-CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 model-test-r3 unit-test-r3 function-r3 probe-r3 function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 check-floorplan-veq1-bad early-veq1 \
-                   finish-veq1 equiv-veq1
-CI_THREADS_VEQ1 ?= 6
+# Four lanes run side by side once the revision 2, 3 and low-power copies, the one-lane vectors and the veqf
+# copy are written. Each macro's lane runs its layout through routing and holds it to the routing rules and
+# the routed slack of its sign-off. The layout stages take the thread count of their settings (6 for veq1, 8
+# for veqf and veq-lp), so the veq-lp layout runs first, while the other lanes are in their benches.
+CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 \
+                   check-floorplan-veq1-bad early-veq1 finish-veq1 layout-checks-veq1 equiv-veq1
+CI_THREADS_VEQ1 ?= 4
 
-# veqf runs in a second lane beside them, followed by the unit benches and the bench with mutants of veq.
-# The veqf layout stages keep the thread count of their settings.
 CI_STEPS_VEQF   := function-veqf unit-test-veqf unit-fault-veqf synth-veqf place-veqf check-floorplan-veqf \
-                   check-floorplan-veqf-bad early-veqf finish-veqf equiv-veqf unit-test function
+                   check-floorplan-veqf-bad early-veqf finish-veqf layout-checks-veqf equiv-veqf
 CI_THREADS_VEQF ?= 4
 
-CI_STEPS_LP     := unit-test-lp unit-fault-lp lp-synth place-lp check-floorplan-lp early-lp spares-lp equiv-lp \
-                   check-gate-enables-lp check-gate-enables-lp-planted model-test constant-registers-planted mac-nets-bad
+CI_STEPS_LP     := lp-synth place-lp check-floorplan-lp early-lp spares-lp layout-checks-lp equiv-lp \
+                   check-gate-enables-lp check-gate-enables-lp-planted check-clocks-lp check-clocks-lp-planted \
+                   check-lef-lp check-lef-lp-planted unit-test-lp unit-fault-lp function-lp
 CI_THREADS_LP   ?= 4
+
+# The benches of revisions 1 and 3, and the planted cases of two netlist scripts
+CI_STEPS_BENCH   := model-test unit-test function model-test-r3 unit-test-r3 function-r3 probe-r3 \
+                    constant-registers-planted mac-nets-bad
+CI_THREADS_BENCH ?= 3
 
 .PHONY: ci-steps
 
@@ -130,12 +136,15 @@ ci:
 	    > $(BUILD)/ci/veq1.log 2>&1 & veq1=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_NAME=veqf CI_LIST="$(CI_STEPS_VEQF)" THREADS=$(CI_THREADS_VEQF) \
 	    > $(BUILD)/ci/veqf.log 2>&1 & veqf=$$!; \
-	$(MAKE) --no-print-directory ci-steps CI_NAME=veq-lp CI_LIST="$(CI_STEPS_LP)" THREADS=$(CI_THREADS_LP); \
+	$(MAKE) --no-print-directory ci-steps CI_NAME=veq-lp CI_LIST="$(CI_STEPS_LP)" THREADS=$(CI_THREADS_LP) \
+	    > $(BUILD)/ci/lp.log 2>&1 & lp=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_NAME=benches CI_LIST="$(CI_STEPS_BENCH)" THREADS=$(CI_THREADS_BENCH); \
 	    first=$$?; \
 	wait $$veq1; second=$$?; \
 	wait $$veqf; third=$$?; \
-	cat $(BUILD)/ci/veq1.log $(BUILD)/ci/veqf.log; \
-	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	wait $$lp; fourth=$$?; \
+	cat $(BUILD)/ci/veq1.log $(BUILD)/ci/veqf.log $(BUILD)/ci/lp.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
 
 # One list of steps, each run whatever the others gave
 ci-steps:

@@ -62,7 +62,7 @@ unit-test-r3: $(R3_SRC)/applied
 	$(MAKE) -C $(R3_SRC)/tests/unit/ahb run mutant UNIT_BUILD=$(abspath $(R3_DIR))/unit-ahb
 
 function-r3: $(R3_SRC)/applied
-	$(SIGNOFF) run signoff/veq_r3.toml --only lock,design,bench,mutants,coverage -j 4 \
+	$(SIGNOFF) run signoff/veq_r3.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(BUILD)/signoff/function-r3
 
 # The RTL probe counts the clamps and clears of the gamma_clamp case that fall in a cycle without an input beat,

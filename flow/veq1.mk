@@ -180,9 +180,10 @@ equiv-veq1: $(V1_FLOW)/final.odb $(V1_SYNTH)/veq1.v
 early-veq1: $(V1_FLOW)/3_place.odb $(V1_CASES)/written
 	$(SIGNOFF) run signoff/veq1.toml --early $(V1_FLOW)/3_place.def --out $(BUILD)/signoff/early-veq1
 
+# Legal placement, the routing rules and the routed slack at every corner, which CI holds at every landing.
+# The early check judges the constraints, and the whole sign-off the rest.
 layout-checks-veq1: $(V1_FLOW)/final.gds $(V1_CASES)/written
-	$(SIGNOFF) run signoff/veq1.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
-	    -j $(THREADS) --out $(BUILD)/signoff/layout-veq1
+	$(SIGNOFF) run signoff/veq1.toml --only placement,routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout-veq1
 
 # The whole sign-off of veq1 and the project's own checks on its layout; every step runs, and any failure
 # fails the target.

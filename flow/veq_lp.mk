@@ -50,7 +50,7 @@ $(LP_SYNTH)/veq.v: $(BUILD)/stamps/lp-synth.sha
 # ------------------------------------------------------------------------------
 
 function-lp: $(LP_SRC)/applied
-	$(SIGNOFF) run signoff/veq_lp.toml --only lock,design,bench,mutants,coverage -j 4 \
+	$(SIGNOFF) run signoff/veq_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(BUILD)/signoff/function-lp
 
 # The gated SRAM wrappers with their gates open by test_enable: the macros' own enables keep the contents
@@ -226,9 +226,10 @@ early-lp: $(LP_FLOW)/3_place.odb $(LP_SRC)/applied
 frozen-lp: gds-lp $(LP_SRC)/applied
 	$(SIGNOFF) run signoff/veq_lp.toml --only lock,frozen -j $(THREADS) --out $(BUILD)/signoff/frozen-lp
 
+# Legal placement, the routing rules and the routed slack at every corner, which CI holds at every landing.
+# The early check judges the constraints, and the whole sign-off the rest.
 layout-checks-lp: gds-lp $(LP_SRC)/applied $(LP_SYNTH)/veq.v
-	$(SIGNOFF) run signoff/veq_lp.toml --only frozen,placement,macros,grid,routing,constrained,sdc,exceptions,slack \
-	    -j $(THREADS) --out $(BUILD)/signoff/layout-lp
+	$(SIGNOFF) run signoff/veq_lp.toml --only placement,routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout-lp
 
 # The whole sign-off of veq-lp and the project's own checks on its layout; every step runs, and any failure
 # fails the target.

@@ -221,9 +221,10 @@ equiv-veqf: $(VF_FLOW)/final.odb $(VF_SYNTH)/veqf.v
 early-veqf: $(VF_FLOW)/3_place.odb $(VF_SRC)/applied
 	$(SIGNOFF) run signoff/veqf.toml --early $(VF_FLOW)/3_place.def --out $(BUILD)/signoff/early-veqf
 
+# Legal placement, the routing rules and the routed slack at every corner, which CI holds at every landing.
+# The early check judges the constraints, and the whole sign-off the rest.
 layout-checks-veqf: $(VF_FLOW)/final.gds $(VF_SRC)/applied
-	$(SIGNOFF) run signoff/veqf.toml --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
-	    -j $(THREADS) --out $(BUILD)/signoff/layout-veqf
+	$(SIGNOFF) run signoff/veqf.toml --only placement,routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout-veqf
 
 # The whole sign-off of veqf and the project's own checks on its layout; every step runs, and any failure
 # fails the target.
