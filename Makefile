@@ -26,7 +26,8 @@ include tools/tools.mk
 # spares_r2s.mk, metal_r3.mk) and the veq-lp figures derived from release 1.5 (veq_lp_r3.mk) are left out,
 # because their databases predate the mended RTL. They run at 8d4f83e (v1.6).
 
-.PHONY: all views synth model-test unit-test cases bench function equiv signoff ci clean FORCE four-state
+.PHONY: all views synth model-test unit-test unit-test-order unit-test-order-lp reset-paths cases bench function equiv \
+        signoff ci clean FORCE four-state
 
 .DEFAULT_GOAL := all
 
@@ -66,6 +67,21 @@ unit-test:
 	sh tests/unit/rls/run.sh
 	$(PYTHON) tests/unit/slicer/run.py
 	$(MAKE) -C tests/unit/ahb run mutant
+
+# Kernel writes and re-initializations swept over the edges around a sample edge, on the revision 1 and
+# veq-lp sources
+unit-test-order:
+	sh tests/unit/kernel_order/run.sh
+
+unit-test-order-lp: $(LP_SRC)/applied
+	OUT=$(realpath $(BUILD))/unit-kernel-order-lp sh tests/unit/kernel_order/run.sh $(LP_SRC)/rtl
+
+# Endpoints of the asynchronously asserted core reset in the three macros, after the check's own cases
+reset-paths: $(R2_SRC)/applied $(LP_SRC)/applied $(VF_SRC)/applied
+	$(PYTHON) scripts/reset_paths.py --self-test
+	for design in veq1/design.json veqf/design.json eco/lp/design.json; do \
+	    $(PYTHON) scripts/reset_paths.py --design $$design || exit 1; \
+	done
 
 cases:
 	$(PYTHON) tests/cases/generate.py
@@ -120,9 +136,10 @@ CI_STEPS_LP     := lp-synth place-lp check-floorplan-lp early-lp spares-lp layou
                    check-lef-lp check-lef-lp-planted unit-test-lp unit-fault-lp function-lp
 CI_THREADS_LP   ?= 4
 
-# The benches of revisions 1 and 3, and the planted cases of two netlist scripts
-CI_STEPS_BENCH   := model-test unit-test function model-test-r3 unit-test-r3 function-r3 probe-r3 \
-                    constant-registers-planted mac-nets-bad
+# The benches of revisions 1 and 3, the kernel-order bench, the reset path check, and the planted cases of
+# two netlist scripts
+CI_STEPS_BENCH   := model-test unit-test unit-test-order unit-test-order-lp reset-paths function model-test-r3 \
+                    unit-test-r3 function-r3 probe-r3 constant-registers-planted mac-nets-bad
 CI_THREADS_BENCH ?= 3
 
 .PHONY: ci-steps
