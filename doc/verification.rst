@@ -1689,3 +1689,101 @@ registers, reachable or not. Neither shows that the macros hold the contents
 of revision 3 over a run, which only the bench runs show against the model.
 
 The bench was not run on the synthesized netlist.
+
+Mends of Release 1.7
+====================
+
+Release 1.7 mends three faults in the shared RTL, model and specification
+and lays out ``veq-lp``, ``veq1`` and ``veqf`` anew from them. Each mend has a
+test that failed on the sources before it and passes after it. The tests are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - fault
+     - test
+     - before the mend
+     - after the mend
+   * - RLS recursion winds up without excitation
+     - ``model/tests/test_excitation.py`` (one ring, a fade) and the boundary
+       test in ``test_rls.py``, in ``make model-test``; RLS unit bench
+       (``make unit-test``)
+     - 3 model tests fail; unit bench 427, 112 and 195 failed checks
+     - 103 model tests pass; unit bench passes, seeds 1 to 3
+   * - kernel write or re-initialization at a sample edge acts at two edges
+     - ``tests/unit/kernel_order`` (``make unit-test-order``)
+     - 48 of 483 points fail, all with the operation at S-1 or S
+     - 483 of 483 pass
+   * - core reset reaches the kernel memory without a clock edge
+     - ``scripts/reset_paths.py`` (``make reset-paths``)
+     - 9 endpoints (revision 1), 20 (``veq-lp``)
+     - no finding on any level
+
+RLS Renormalization Hold
+------------------------
+
+The model tests drive the beat model with QPSK on one ring at about 160 LSB
+with compression, ISI of 0.05 and noise of 0.01 of full scale, at λ = 0.95
+for 150 updates, and a 32APSK context at λ = 0.99 through a fade of 280
+updates of symbols of -1, 0 or +1 LSB. They require the error of y against the
+sent centroid to stay bounded and to return after the fade, with no γ clamp.
+On the model before the mend the error reached about 3,000,000 after 60
+updates on one ring and 2,300,000 after the fade. The boundary test holds
+step 10 to its limits (Specification, section 7.4): 2\ :sup:`26` - 1 and
+-2\ :sup:`26` - 1 are doubled, 2\ :sup:`26` and 2\ :sup:`27` - 1 are held,
+and a re-initialized diagonal of 2\ :sup:`26` is doubled.
+
+The RLS unit bench re-initializes contexts with MU = 2\ :sup:`28` - 1 and
+diagonals of 2\ :sup:`27` - 1, 2\ :sup:`26`, 2\ :sup:`26` - 1 and
+-2\ :sup:`26`, so the hold acts 4, 2 and 3 times with seeds 1, 2 and 3, and
+c reaches the top of u28, which no run reached before. Every vector file of
+revisions 1 to 3 is unchanged by the mend.
+
+Operations at a Sample or Publication Edge
+------------------------------------------
+
+The kernel-order bench drives the whole block with a gapless stream and one
+COMMAND or kernel write, measures the edge at which the core performs it, and
+sweeps that edge over every reachable edge around a sample edge in three
+set-ups (its README gives them). Each point is judged against the beat model
+replayed with the operation at that edge and against the ordering rules alone.
+It also runs on the ``veq-lp`` sources, where all 483 points pass.
+
+The RLS unit bench drives the engine's events at the sample edge, the cycle
+before and the cycle after it, and at the publication edge, and refuses a
+kernel write beside a due publication, which the block cannot grant. With the
+sample-edge discard put back it fails with every seed (164, 477 and 604
+failed checks).
+
+Reset Assertion Paths
+---------------------
+
+``scripts/reset_paths.py`` elaborates each level with Yosys and traces the
+outputs of the reset synchronizer's flops through logic to every endpoint. An
+SRAM pin, the enable of a clock gate in front of an SRAM, and the D or enable
+of a register that the reset does not clear are findings. The enables of the
+ten datapath clock gates, which take ``rst`` itself, are reported with the
+registers without reset that they clock, for the reason given in the
+Specification, section 2.2. Its self-test runs a good and a planted bad case
+from ``tests/cases`` and a design it cannot read, which must give the exits
+0, 1 and 2.
+
+Not Covered
+-----------
+
+* On one ring a direction that the regressor never excites keeps its diagonal
+  at or above 2\ :sup:`26`, so the hold can last, and the engine then adapts
+  as with λ = 1. No test measures how well the kernel then tracks a drifting
+  amplifier.
+* The vector format places a core reset between beats, so no vector case
+  starts a reset at a publication edge. The RLS unit bench does, on the
+  engine alone, and requires the publication to be made.
+* The unit bench does not sample ``pub_valid`` in the cycle after a burst
+  that ends in reset, so a ``pub_kill`` that took ``rst`` instead of
+  ``rst_timed`` is not caught by it; the reset path check finds that
+  endpoint.
+* The structural check shows where the reset goes, not that the simulator
+  or the layout meets timing on those paths; the sign-off's timing covers the
+  ``rst_timed`` paths as ``clk`` paths.
