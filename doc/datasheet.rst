@@ -153,12 +153,12 @@ and every own check passed on both layouts. A first release run on commit
 failed there on the model's replay of the new vector commands, which commit
 ``49e4b4b`` mended. At release 1.1 ``signoff/pending`` was empty.
 
-``make signoff`` takes about two and a half hours on a clean checkout at eight threads,
-because it runs every configuration with its own checks, one whole sign-off
-at a time. In the run of release 1.5 it took 184 minutes for six
-configurations, with the layouts built first in 4 minutes, and in the run of
-release 1.6 260 minutes for seven, with the layouts built first in 6
-minutes.
+``make signoff`` runs the whole sign-off of ``veq1``, ``veqf`` and
+``veq-lp``, each followed by the own checks of its layout, one sign-off at a
+time. Up to release 1.6 it ran every configuration. In the run of release 1.5
+it took 184 minutes for six configurations, with the layouts built first in
+4 minutes, and in the run of release 1.6 260 minutes for seven, with the
+layouts built first in 6 minutes.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -166,13 +166,14 @@ veq, Releases 1.0 and 1.1
 Build
 -----
 
-``make`` builds the release 1.0 layout first and then the ECO
-(``make eco-r2``). The patches of ``eco/r2`` are applied to a copy of the
-sources in ``build/r2/src``, the patched RTL is synthesized by the same
+At ``8d4f83e`` (v1.6), ``make`` builds the release 1.0 layout first and then
+the ECO (``make eco-r2``). The patches of ``eco/r2`` are applied to a copy of
+the sources in ``build/r2/src``, the patched RTL is synthesized by the same
 script, and the ECO stage changes the routed release 1.0 database with every
-start cell locked. The targets of ``veq`` against the measured results of
-release 1.1, with the run behind each figure, are given once, in the
-Rangeley-VEQ README, section Targets.
+start cell locked. The current build makes only the patched copy, from which
+``veq1`` and ``veqf`` are built. The targets of ``veq`` against the measured
+results of release 1.1, with the run behind each figure, are given once, in
+the Rangeley-VEQ README, section Targets.
 
 Power at the workload
 ---------------------
@@ -222,11 +223,11 @@ counted, because the activity comes from a simulation without cell delays.
 Hand-off views
 --------------
 
-``make views`` puts the hand-off set of release 1.0 in ``build/views/`` and
-that of the ECO database in ``build/r2/views/``, with the files listed
-below. The manifest of release 1.1 names the ``veq-r2`` sign-off run. The
-abstract built from the ECO database is byte-identical to that of release
-1.0, which the abstract check also holds against the ECO GDS. The
+At ``8d4f83e`` (v1.6), ``make views`` puts the hand-off set of release 1.0 in
+``build/views/`` and that of the ECO database in ``build/r2/views/``, with the
+files listed below. The manifest of release 1.1 names the ``veq-r2`` sign-off
+run. The abstract built from the ECO database is byte-identical to that of
+release 1.0, which the abstract check also holds against the ECO GDS. The
 Integration Guide covers both sets.
 
 .. list-table::
@@ -604,16 +605,16 @@ Spare Cell Base veq-r2s, Release 1.4
 Design
 ------
 
-``veq-r2s`` is the routed revision 2 database of release 1.1 with 55
-clusters of spare cells added in its filler space, so that a later change can
-be wired in metal only. Its function is revision 2, and ID reads
-0x56455102. ``make spares-r2s`` runs the stage ``flow/spares_r2s.tcl`` on the
-routed ECO database, and ``signoff/veq_r2s.toml`` signs it off with the limits
-of ``veq`` and a frozen table against release 1.1 (Specification, section Spare
-Cell Base veq-r2s, and run record "Spare Cell Base veq-r2s"). Release 1.4 is
-tagged ``v1.4`` on commit ``1bfd14e``, whose release run from a clean
-checkout passed (run record "Release 1.4"). Its routed DEF has the SHA-256
-``a20f78a7c9a88f36…``, which every later release must rebuild.
+``veq-r2s`` is the routed revision 2 database of release 1.1 with 55 clusters
+of spare cells added in its filler space, so that a later change can be wired
+in metal only. Its function is revision 2, and ID reads 0x56455102. At
+``8d4f83e`` (v1.6), ``make spares-r2s`` runs the stage ``flow/spares_r2s.tcl``
+on the routed ECO database, and ``signoff/veq_r2s.toml`` signs it off with the
+limits of ``veq`` and a frozen table against release 1.1 (Specification,
+section Spare Cell Base veq-r2s, and run record "Spare Cell Base veq-r2s").
+Release 1.4 is tagged ``v1.4`` on commit ``1bfd14e``, whose release run from a
+clean checkout passed (run record "Release 1.4"). Its routed DEF has the
+SHA-256 ``a20f78a7c9a88f36…``, which releases 1.5 and 1.6 rebuilt.
 
 Layout
 ------
@@ -692,10 +693,10 @@ run, with every own check passing.
 Hand-off views
 --------------
 
-``make views`` puts the hand-off set of ``veq-r2s`` in ``build/r2s/views/``,
-with the file names of ``veq``. Its abstract must equal that of release 1.0
-byte for byte (``make check-lef-r2s``). The Integration Guide, section Spare
-Cell Base (Release 1.4), gives what the SoC sees.
+At ``8d4f83e`` (v1.6), ``make views`` puts the hand-off set of ``veq-r2s`` in
+``build/r2s/views/``, with the file names of ``veq``. Its abstract must equal
+that of release 1.0 byte for byte (``make check-lef-r2s``). The Integration
+Guide, section Spare Cell Base (Release 1.4), gives what the SoC sees.
 
 Revision 3 veq-r3, Release 1.5
 ==============================
@@ -709,12 +710,12 @@ when the RLS engine clamps γ, also while GAMMA_CLAMPS is saturated, and ID
 reads 0x56455103. Every other port, register, latency and output is that of
 revision 2, and ``veq1`` and ``veqf`` stay at revision 2. The patches of
 ``eco/r3`` are applied to the revision 2 copy in ``build/r3/src`` (``make
-r3-sources``). ``make metal-r3`` runs the plan ``scripts/metal_eco_r3.py``
-and the router stage ``flow/metal_r3.tcl`` on the routed release 1.4
-database and streams the GDS. ``signoff/veq_r3.toml`` signs it off with the
-limits of ``veq`` and a frozen table against release 1.4 (Specification,
-section Revision 3 Metal ECO veq-r3). Release 1.5 is tagged ``v1.5`` on
-``fb16d0c``.
+r3-sources``). At ``8d4f83e`` (v1.6), ``make metal-r3`` runs the plan
+``scripts/metal_eco_r3.py`` and the router stage ``flow/metal_r3.tcl`` on the
+routed release 1.4 database and streams the GDS. ``signoff/veq_r3.toml`` signs
+it off with the limits of ``veq`` and a frozen table against release 1.4
+(Specification, section Revision 3 Metal ECO veq-r3). Release 1.5 is tagged
+``v1.5`` on ``fb16d0c``.
 
 Layout
 ------
@@ -738,9 +739,9 @@ Targets and results
 
 The table gives each target against the figures of the metal stage run (the
 stage log and its net report, flow timing) with the own checks on the same
-layout, and against sign-off r3-1, the whole sign-off of that layout
-(``make signoff-r3 SIGNOFF_FLAGS=--record``, rows ``veq-r3`` of
-``runs/signoff.csv``).
+layout, and against sign-off r3-1, the whole sign-off of that layout (rows
+``veq-r3`` of ``runs/signoff.csv``, written by ``make signoff-r3
+SIGNOFF_FLAGS=--record``, which runs at ``8d4f83e``).
 
 .. list-table::
    :header-rows: 1
@@ -832,33 +833,33 @@ bit 3 in cluster 52.
 Sign-off
 --------
 
-Sign-off r3-1 on the working tree of commit ``e3831a1`` ended in
-``SIGNOFF FAIL veq-r3: 28 passed; failed: rtl``, and every own check of the
-layout passed (floorplan, base layers, clocks, abstract, scan shift through
-16 chains and 9,142 flops, four-state runs on RTL and netlist). The rtl check
-found 48 differences in lane 0's ``x_s15`` in cycle 2 of its random runs,
-the pattern of ``veq1`` (run record "veq1: Slicer Differences in the RTL
-Comparison"): on this netlist it leaves ``x_s14[0]`` and ``yv_s14[0]`` of
-both lanes unproved and turns to its second reading of the RTL, in which
-these registers are constant 0. The metal ECO touched no slicer cell or net,
-and the same registers are proved on ``veq-r2s``. Sign-off r3-2 (working
-tree of ``175e2f9``), with the row ``veq-r3:rtl:random`` on the pending list,
-ended in ``SIGNOFF OPEN veq-r3: 28 passed; open: rtl``, with the figures of
-sign-off r3-1 and a static drop of 1.24% on the worst rail. Run alone with
-four times the time-outs (``patience = 4``), the rtl check proved both
-registers and passed, so ``signoff/veq_r3.toml`` sets it and the row was
-removed. The release run of release 1.5 ended in ``SIGNOFF PASS veq-r3: 30
-passed`` with ``release = true`` (run record "Release 1.5"). The proof of
-the routed netlist against the revision 3 RTL (``make equiv-r3``) and its
-planted clamp fault (``make equiv-r3-bad``) remain as own checks.
+Sign-off r3-1 on the working tree of commit ``e3831a1`` ended in ``SIGNOFF
+FAIL veq-r3: 28 passed; failed: rtl``, and every own check of the layout
+passed (floorplan, base layers, clocks, abstract, scan shift through 16 chains
+and 9,142 flops, four-state runs on RTL and netlist). The rtl check found 48
+differences in lane 0's ``x_s15`` in cycle 2 of its random runs, the pattern
+of ``veq1`` (run record "veq1: Slicer Differences in the RTL Comparison"): on
+this netlist it leaves ``x_s14[0]`` and ``yv_s14[0]`` of both lanes unproved
+and turns to its second reading of the RTL, in which these registers are
+constant 0. The metal ECO touched no slicer cell or net, and the same
+registers are proved on ``veq-r2s``. Sign-off r3-2 (working tree of
+``175e2f9``), with the row ``veq-r3:rtl:random`` on the pending list, ended in
+``SIGNOFF OPEN veq-r3: 28 passed; open: rtl``, with the figures of sign-off
+r3-1 and a static drop of 1.24% on the worst rail. Run alone with four times
+the time-outs (``patience = 4``), the rtl check proved both registers and
+passed, so ``signoff/veq_r3.toml`` sets it and the row was removed. The
+release run of release 1.5 ended in ``SIGNOFF PASS veq-r3: 30 passed`` with
+``release = true`` (run record "Release 1.5"). The proof of the routed netlist
+against the revision 3 RTL (``make equiv-r3``) and its planted clamp fault
+(``make equiv-r3-bad``) remain as own checks at ``8d4f83e``.
 
 Hand-off views
 --------------
 
-``make views-r3`` puts the hand-off set of ``veq-r3`` in ``build/r3/views/``,
-with the file names of ``veq``. Its abstract must equal that of release 1.0
-byte for byte (``make check-lef-r3``). The Integration Guide, section
-Revision 3 (Release 1.5), gives what the SoC sees.
+At ``8d4f83e`` (v1.6), ``make views-r3`` puts the hand-off set of ``veq-r3``
+in ``build/r3/views/``, with the file names of ``veq``. Its abstract must
+equal that of release 1.0 byte for byte (``make check-lef-r3``). The
+Integration Guide, section Revision 3 (Release 1.5), gives what the SoC sees.
 
 Low-Power Build veq-lp
 ======================
@@ -875,7 +876,8 @@ out anew with the floorplan of release 1.0 (``make gds-lp``). A recovery
 stage then raises thresholds where slack allows, and the spare stage of
 release 1.4 adds its 55 clusters. ``signoff/veq_lp.toml`` signs it off with
 the limits of ``veq``, a frozen table of ports, pins, pin order and outline
-against release 1.5, and a power goal of 72.0 mW (Specification, section
+(against release 1.5 in release 1.6, against its own floorplan from release
+1.7), and a power goal of 72.0 mW (Specification, section
 Low-Power Build veq-lp). It is release 1.6, tagged ``v1.6`` on commit
 ``8d4f83e``.
 
@@ -1014,8 +1016,9 @@ Hand-off views
 
 ``make views-lp`` puts the hand-off set of ``veq-lp`` in ``build/lp/views/``,
 with the file names of ``veq``. Its abstract must equal that of release 1.0
-byte for byte (``make check-lef-lp``). The Integration Guide, section
-Low-Power Build veq-lp, gives what the SoC sees.
+byte for byte (``make check-lef-lp``, against the SHA-256 in
+``tests/cases/reference/veq-abstract.sha256``). The Integration Guide,
+section Low-Power Build veq-lp, gives what the SoC sees.
 
 Closed and Open Items
 =====================
@@ -1100,77 +1103,79 @@ Continuous Integration
 ======================
 
 ``.ci/run`` installs pytest, and the ``patch`` program where it is missing,
-then runs ``make ci``. The steps of each level are listed below.
+then runs ``make ci``. The test command covers ``veq1``, ``veqf`` and
+``veq-lp`` and the benches of the revisions they are built from. Once the
+revision 2, revision 3 and low-power copies, the one-lane vectors and the
+``veqf`` copy are written, it runs the four lanes listed below side by side.
+The layout stages keep the thread count of their settings (6 for ``veq1``, 8
+for ``veqf`` and ``veq-lp``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 10 78
 
-   * - level
+   * - lane
+     - threads
      - steps of ``make ci``
-   * - ``veq``
-     - the model tests, the unit benches, the bench with mutants and
-       coverage, synthesis, the flow through routing, the floorplan check
-       with its failing case, the early and layout sign-off checks, the
-       equivalence proof of the routed netlist and the abstract check with
-       its failing case
-   * - revision 2
-     - the patched model tests, the patched AHB unit bench with its planted
-       faults, the patched bench with mutants and coverage, the ECO stage
-       (which fails on a router violation or negative slack in the flow's
-       timing), the floorplan and scan-shift checks and the frozen check on
-       the ECO layout, and the equivalence proof of the ECO netlist with the
-       patched RTL
    * - ``veq1``
-     - the one-lane bench with mutants and coverage, synthesis, the flow
-       through detailed routing, the floorplan check with its failing case,
-       the early check and the equivalence proof of the routed netlist with
+     - 4
+     - the patched model tests, AHB unit bench with its planted faults and
+       bench with mutants and coverage of revision 2, the one-lane bench with
+       mutants and coverage, synthesis, the flow through detailed routing,
+       the floorplan check with its failing case, the early check, the
+       layout checks and the equivalence proof of the routed netlist with
        the RTL
    * - ``veqf``
+     - 4
      - the locked bench with mutants and coverage, the RLS, slicer-boundary
        and block-case tests with their planted faults, synthesis, the flow
        through detailed routing and the SLVT stage, the floorplan check with
-       its failing case, the early check and the equivalence proof of the
-       routed netlist with the RTL. No module of ``veqf`` is changed, so no
-       module comparison runs.
-   * - revision 3
-     - the patched model tests, the AHB unit bench of revision 3 with its
-       planted GCLAMP faults, the patched bench with mutants and coverage,
-       the metal stage (which fails on a router violation, negative slack in
-       the flow's timing or any cell change) with its planted clamp net, the
-       base-layer check with its moved filler, the scan shift, the frozen
-       check and the equivalence proof of the routed netlist with the
-       revision 3 RTL
+       its failing case, the early check, the layout checks and the
+       equivalence proof of the routed netlist with the RTL. No module of
+       ``veqf`` is changed, so no module comparison runs.
    * - ``veq-lp``
-     - the bench of the gated SRAM wrappers with its planted fault (added
-       after the rehearsals below, about 20 seconds when run alone),
-       synthesis of the patched copy, the flow through detailed routing, the
+     - 4
+     - synthesis of the patched copy, the flow through detailed routing, the
        recovery and spare stages, the floorplan check, the early check, the
-       equivalence proof of the routed netlist with the ``veq-lp`` RTL, and
-       the gate-enable netlist check with its planted netlist
+       layout checks, the equivalence proof of the routed netlist with the
+       ``veq-lp`` RTL, the gate-enable netlist check, the clock check
+       against the register means of release 1.5 and the abstract check
+       against the SHA-256 of release 1.0's abstract, each of these three
+       with its planted case, the bench of the gated SRAM wrappers with its
+       planted fault, and the locked bench with mutants and coverage
+   * - benches
+     - 3
+     - the model tests, unit benches and bench with mutants and coverage of
+       ``veq``, the kernel-order bench on the revision 1 and ``veq-lp``
+       sources, the reset path check on the three macros with its own cases,
+       the patched model tests, AHB unit bench, bench with mutants and
+       coverage and RTL probe run of revision 3, and the planted cases of the
+       constant-register and MAC net scripts
 
-The ``veq``, ECO, spare base and revision 3 metal steps run in the first
-lane. Once the revision 2 and revision 3 copies, the one-lane vectors and the
-``veqf`` copy are written, the model tests, AHB unit benches and benches with
-mutants of revisions 2 and 3, the RTL probe run of revision 3 and then the
-``veq1`` steps run beside them at 6 threads, and the ``veqf`` steps in a third
-lane at 4 threads (its layout stages at the 8 of their settings), followed by
-the unit benches and the bench with mutants of ``veq``. The spare base steps
-are the spare stage, the floorplan check, the spare rule check with its four
-planted faults, the scan shift, the frozen check and the equivalence proof
-with the revision 2 RTL. The revision 3 steps of the first lane are
-``metal-r3``, ``metal-plan-r3-bad``, ``check-base-r3``,
-``check-base-r3-bad``, ``scan-shift-r3``, ``frozen-r3`` and ``equiv-r3``, and
-those of the second lane ``model-test-r3``, ``unit-test-r3``,
-``function-r3`` and ``probe-r3``. The ``veq-lp`` steps run in a fourth lane
-at 4 threads (its layout stages at the 8 of their settings). Two rehearsals of ``.ci/run`` with no home
-folder were run on clean clones beside the release run of release 1.4, as
-listed below. The first lane took 39 minutes in the first, so the unit
-benches and the bench with mutants of ``veq`` moved to the end of the third
-lane for the second. A third ran on a clean clone of ``83adc40`` with no
-other job on the machine, after release 1.5, and a fourth on a clean clone of
-``87284ea`` with the ``veq-lp`` lane, beside the rtl check of sign-off lp-2
-and the timing models of ``veq-lp``. It took 36 minutes in all.
+The layout checks run the sign-off's placement, routing and slack checks on
+the routed layout, so each macro's lane fails on a router violation or a
+negative routed slack that ``signoff/pending`` does not list. A lane runs
+each of its steps whatever an earlier step gave, and ``make ci`` fails when
+any step fails.
+
+The test command leaves to ``make signoff`` the rest of the sign-off of
+``veq1``, ``veqf`` and ``veq-lp``. This covers gate simulation, the
+equivalence and rtl checks of the sign-off command, its other layout checks,
+power, IR drop, DRC, LVS, goals and record, the own checks that the lanes do
+not run (the final floorplan, scan shift and four-state checks, the clock and
+abstract checks of ``veq1`` and ``veqf``, and the spare rules, timing models
+and duty probe of ``veq-lp``), and the views.
+
+Up to release 1.6 (``8d4f83e``) the test command also built the release 1.0
+layout, the ECO, the spare base and the revision 3 metal stage and ran their
+checks, in lanes split otherwise. Four rehearsals of ``.ci/run`` with no home
+folder ran on clean clones: two beside the release run of release 1.4, one
+on ``83adc40`` after release 1.5 with no other job on the machine, and one on
+``87284ea`` with the ``veq-lp`` lane, which took 36 minutes in all beside
+the rtl check of sign-off lp-2 and the timing models of ``veq-lp``. The unit
+benches and the bench with mutants of ``veq`` ran in the first lane in the
+first rehearsal and at the end of the ``veqf`` lane from the second on. The
+lines of each lane are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1201,10 +1206,3 @@ and the timing models of ``veq-lp``. It took 36 minutes in all.
      - not a lane
      - not a lane
      - ``ci veq-lp: 8 passed``, 7 minutes
-
-The test command leaves to ``make signoff`` the rest of the sign-off of the
-ECO database, of the spare base, of revision 3, of ``veq1``, of ``veqf`` and
-of ``veq-lp``. This covers gate simulation, the
-equivalence and rtl checks of the sign-off command, timing at three corners,
-power, IR drop, DRC, LVS, goals and record, the clock, abstract and
-four-state checks on their layouts, and the views.

@@ -450,7 +450,8 @@ Rangeley-VEQ Specification, whose subsections are cited.
        chosen enable, and the layout sizes each gate to
        ``ICGx8DC_ASAP7_75t_R`` (section 18.6).
      - the table of derived slacks in section 18.6 (``make
-       gate-slack-lp``), and the slack check of every sign-off run of
+       gate-slack-lp``, derived once at ``8d4f83e``), and the slack check
+       of every sign-off run of
        ``veq-lp``, in which the gates' enable pins are timed at SS with all
        other endpoints
    * - L2, netlist check too strict
@@ -481,8 +482,9 @@ Rangeley-VEQ Specification, whose subsections are cited.
        within 10 ps of those of release 1.5 (``clk`` at 226.7 ps at SS) at
        SS, TT and FF, and the clock check fails beyond that (section 18.7).
        The integration notes give both databases' means.
-     - ``make check-clocks-lp`` against the routed database of release
-       1.5, and ``make check-clocks-lp-planted``
+     - ``make check-clocks-lp`` against the register means of release 1.5
+       in ``tests/cases/reference/veq-r3-clock-means.txt``, and ``make
+       check-clocks-lp-planted``
    * - L4, energy of a clock pin
      - Two edges of 1.345 pJ in each cycle at 1.35 GHz give 3.63 mW a pin
        and 47.2 mW for the 13 pins. The plan instead spread the 48.4 mW of
@@ -494,6 +496,7 @@ Rangeley-VEQ Specification, whose subsections are cited.
        views' power given as leakage and data pins (section 18.3). The
        expected power is derived from it and the duty measured on the RTL
        (sections 18.4 and 18.5).
-     - the duty table and the expected power of sections 18.4 and 18.5
-       (``make duty-lp``), beside the power figure of the sign-off run of
-       ``veq-lp``
+     - the duty table of section 18.4 (``make duty-lp``) and the expected
+       power of section 18.5, derived from it and the power of the release
+       1.5 sign-off run at ``8d4f83e``, beside the power figure of the
+       sign-off run of ``veq-lp``

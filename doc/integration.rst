@@ -103,13 +103,15 @@ below (abstract of sign-off 3).
        16 straps each (section 4).
 
 The kit's technology LEF spaces obstructions by their drawn width
-(``USEMINSPACING OBS OFF``). One merged M7 obstruction would therefore count as
-wide metal and close the reserved tracks beside it to a router, which is why M7
-is obstructed track by track. ``make check-lef`` holds the built abstract to
-the port table of the Interface and to the pin edges, M7 reservation and power
-pins of the Specification. It also checks the layout against the abstract, so
-that no metal lies on a reserved track or outside a pin or an obstruction of
-its layer.
+(``USEMINSPACING OBS OFF``). One merged M7 obstruction would therefore count
+as wide metal and close the reserved tracks beside it to a router, which is
+why M7 is obstructed track by track. The abstract check (``make check-lef``
+for release 1.0 at ``8d4f83e``, and ``make check-lef-veq1``,
+``check-lef-veqf`` and ``check-lef-lp`` in the current build) holds the built
+abstract to the port table of the Interface and to the pin edges, M7
+reservation and power pins of the Specification. It also checks the layout
+against the abstract, so that no metal lies on a reserved track or outside a
+pin or an obstruction of its layer.
 
 Signal pins
 -----------
@@ -1172,14 +1174,15 @@ those of release 1.1. The SoC sees nothing of the spares at the pins. No cell of
 release 1.1 moved, and the pins, the outline, the power pins and the M7
 reservation are unchanged. The abstract built from the spare database must be
 byte-identical with that of release 1.0, which ``make check-lef-r2s``
-compares byte for byte, so every figure of sections 2 and 3 holds.
+compares byte for byte at ``8d4f83e`` (v1.6), so every figure of sections 2
+and 3 holds.
 
 Revision 3 is wired from these spares in metal only as release 1.5 (section
 Revision 3 (Release 1.5)). A SoC that builds release 1.4 takes revision 3 on
 the same base layers.
 The figures of this section come from sign-off r2s-1 and the clock check of
-the spare base (``make check-clocks-r2s``), against sign-off r2 of release
-1.1.
+the spare base (``make check-clocks-r2s``, which runs at ``8d4f83e``),
+against sign-off r2 of release 1.1.
 
 What differs from release 1.1
 -----------------------------
@@ -1256,13 +1259,13 @@ register captures 0.
 Hand-off views
 --------------
 
-``make views-r2s`` writes the hand-off set of release 1.4 to
-``build/r2s/views/``, with the files and names of the ``veq`` set
+At ``8d4f83e`` (v1.6), ``make views-r2s`` writes the hand-off set of release
+1.4 to ``build/r2s/views/``, with the files and names of the ``veq`` set
 (``veq.lef``, ``veq.gds``, ``veq.v``, ``veq_physical.v``, ``veq_func.sdc``,
 ``veq_shift.sdc``, the Liberty models and SPEF files of SS, TT and FF, and
-``manifest.txt``). The abstract equals that of release 1.0. The timing
-models, the netlists and the SPEF files are made from the spare database,
-and the timing figures at the ports are to be taken from them.
+``manifest.txt``). The abstract equals that of release 1.0. The timing models,
+the netlists and the SPEF files are made from the spare database, and the
+timing figures at the ports are to be taken from them.
 
 Revision 3 (Release 1.5)
 ========================
@@ -1281,10 +1284,10 @@ and only wires and vias changed. A SoC that builds release 1.4 takes release
 The final figures of release 1.5 in this section come from the frozen check
 (``make frozen-r3``) and the own checks on the layout of the metal stage
 (``make check-clocks-r3``, ``make check-lef-r3``, ``make scan-shift-r3`` and
-``make check-base-r3``). Its timing and power figures come from sign-off r3-1,
-the whole sign-off of the same layout, and the release run of release 1.5
-gave the same figures with ``SIGNOFF PASS veq-r3: 30 passed`` (run record
-"Release 1.5").
+``make check-base-r3``), which run at ``8d4f83e`` (v1.6). Its timing and power
+figures come from sign-off r3-1, the whole sign-off of the same layout, and
+the release run of release 1.5 gave the same figures with ``SIGNOFF PASS
+veq-r3: 30 passed`` (run record "Release 1.5").
 
 What differs from release 1.4
 -----------------------------
@@ -1345,14 +1348,14 @@ STATUS.
 Hand-off views
 --------------
 
-``make views-r3`` writes the hand-off set of release 1.5 to
-``build/r3/views/``, with the files and names of the ``veq`` set
+At ``8d4f83e`` (v1.6), ``make views-r3`` writes the hand-off set of release
+1.5 to ``build/r3/views/``, with the files and names of the ``veq`` set
 (``veq.lef``, ``veq.gds``, ``veq.v``, ``veq_physical.v``, ``veq_func.sdc``,
 ``veq_shift.sdc``, the Liberty models and SPEF files of SS, TT and FF, and
 ``manifest.txt``). The abstract equals that of release 1.0, which ``make
-check-lef-r3`` compares byte for byte. The timing models, the netlists and
-the SPEF files are made from the ``veq-r3`` database, and the timing figures
-at the ports are to be taken from them.
+check-lef-r3`` compares byte for byte. The timing models, the netlists and the
+SPEF files are made from the ``veq-r3`` database, and the timing figures at
+the ports are to be taken from them.
 
 
 Low-Power Build veq-lp
@@ -1415,9 +1418,12 @@ Insertion delay
 The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
 (section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
 release 1.5 at every corner, so an SoC balanced to release 1.5 can take
-``veq-lp`` without rebalancing. The means below come from the clock check
-(``make check-clocks-lp``, which reads both routed databases with their
-extracted parasitics, midway between early and late arrival). The gated SRAM
+``veq-lp`` without rebalancing. The means below are those of the routed
+databases with their extracted parasitics, midway between early and late
+arrival, from the clock check of sign-off lp-2 (``make check-clocks-lp``).
+The check takes the means of release 1.5 from the table
+``tests/cases/reference/veq-r3-clock-means.txt``, written from the routed
+release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM
 pins are sinks of ``clk`` inside the block and need nothing of the SoC.
 
 .. list-table::

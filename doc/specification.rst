@@ -1204,10 +1204,12 @@ synthesized, twice the 737 um² of the gap between the bank pairs (21.93 x
 beside the operand files, on whichever side has room, and nothing draws it
 into the gap.
 
-The counts and places below come from ``make mac-nets``, which counts the nets
-in the synthesized netlist ``build/synth/veq.v`` and takes the medians from the
-routed DEF of release 1.0. A net counts for a unit when it has a driver or a
-load in the MAC and one in the unit. Flat synthesis keeps the unit's name on
+The counts and places below were taken by ``make mac-nets`` at ``8d4f83e``
+(v1.6), which counted the nets in the synthesized netlist
+``build/synth/veq.v`` and took the medians from the routed DEF of release 1.0.
+The current target counts ``veq1``, ``veqf`` and ``veq-lp``, each with the
+routed DEF of its own layout. A net counts for a unit when it has a driver or
+a load in the MAC and one in the unit. Flat synthesis keeps the unit's name on
 registers, clock gates and SRAMs only, so each other cell counts with the unit
 whose registers it feeds, or else with the one whose registers feed it. All
 but the 116 accumulator nets, which leave for the rounding stage, run into the
@@ -3126,8 +3128,9 @@ cells placed in its filler space, so that a later change of function,
 revision 3, can be wired in metal only. Its function is revision 2 and ID
 reads 0x56455102. It is release 1.4, with its own sign-off configuration
 (``signoff/veq_r2s.toml``) and hand-off set (``build/r2s/views/``). From that
-release on its routed DEF is rebuilt byte-identical, like those of releases
-1.0 to 1.3, so that revision 3 is metal-only against a released base.
+release to release 1.6 its routed DEF was rebuilt byte-identical, like those
+of releases 1.0 to 1.3, so that revision 3 is metal-only against a released
+base.
 Revision 3 is ``veq-r3``, release 1.5, which adds the sticky flag GCLAMP as
 STATUS bit 3, set in every cycle in which the RLS engine clamps γ.
 
@@ -3138,7 +3141,8 @@ router's incremental mode with the wires of every other net kept. No cell of
 the start moves, changes its master or is removed, fill excepted, and the
 pins, the outline and the buffers of the clock trees keep their places. The
 sign-off's frozen check holds ports, pins, pin order, outline and placement
-against the release 1.1 DEF.
+against the release 1.1 DEF. The spare stage and the checks on its layout run
+at ``8d4f83e`` (v1.6).
 
 Cluster
 -------
@@ -3527,14 +3531,16 @@ own sign-off configuration (``signoff/veq_r3.toml``) and hand-off set
 (``build/r3/views/``).
 
 The RTL, model, testbench, vector generator and AHB unit bench of revision 3
-are patches in ``eco/r3``, which ``make r3-sources`` applies to the revision
-2 copy in ``build/r3/src``. ``make r3-synth`` synthesizes the patched RTL
-with the script of ``veq``, and the sign-off takes that netlist as its
-synthesized netlist. The layout takes nothing from it. The metal stage
-(``make metal-r3``) changes only the wires and vias of the routed release
-1.4 database, and no cell is added, removed, moved or resized, fill
-included. The sign-off's frozen check holds the base layers, the pins and the
-outline against the release 1.4 DEF.
+are patches in ``eco/r3``, which ``make r3-sources`` applies to the revision 2
+copy in ``build/r3/src``. ``make r3-synth`` synthesizes the patched RTL with
+the script of ``veq``, and the sign-off takes that netlist as its synthesized
+netlist. The layout takes nothing from it. The metal stage (``make metal-r3``)
+changes only the wires and vias of the routed release 1.4 database, and no
+cell is added, removed, moved or resized, fill included. The sign-off's frozen
+check holds the base layers, the pins and the outline against the release 1.4
+DEF. The metal stage and the checks on its layout run at ``8d4f83e`` (v1.6),
+and the current build makes only the revision 3 copy, its synthesis and its
+benches.
 
 Function
 --------
@@ -4108,7 +4114,8 @@ Expected power
 
 The expected power of each SRAM part is its views' power in release 1.5,
 less 3.632 mW for each clock pin, plus each pin's 3.632 mW times its gate
-duty. The figures are listed below (``make duty-lp``).
+duty. The figures below were derived by ``make duty-lp`` at ``8d4f83e``
+(v1.6), which also reads the power of the release 1.5 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -4175,14 +4182,15 @@ slew limit of the SRAM views.
 A gate beside its macro is clocked earlier than the macro pin by the gate's
 own delay, and its setup takes the place of the macro's. Each gate's enable
 slack is derived from the routed database of release 1.5 at SS with its
-extracted parasitics and the flow's constraints (``make gate-slack-lp``, 24
-December 2026). The worst setup path to each macro enable pin gives the
-arrival and the required time. The required time is then moved earlier by
-the gate's delay (CLK to GCLK rising with the 25 fF of the macro clock pin as
-load) and by the gate's setup (ENA to CLK rising) in place of the macro's 50
-ps, both from the SS Liberty at the clock and enable slews of release 1.5 at
-each macro. The placed cell is read from the layout settings, and the RTL's
-cell is derived beside it for comparison.
+extracted parasitics and the flow's constraints, in a derivation made once on
+24 December 2026 (``make gate-slack-lp``, which runs at ``8d4f83e``, v1.6).
+The worst setup path to each macro enable pin gives the arrival and the
+required time. The required time is then moved earlier by the gate's delay
+(CLK to GCLK rising with the 25 fF of the macro clock pin as load) and by the
+gate's setup (ENA to CLK rising) in place of the macro's 50 ps, both from the
+SS Liberty at the clock and enable slews of release 1.5 at each macro. The
+placed cell is read from the layout settings, and the RTL's cell is derived
+beside it for comparison.
 
 The figures of both cells over the 13 pins are listed below. The slack given
 up is the gate's delay and setup less the macro's setup.
@@ -4338,9 +4346,11 @@ Layout
 ``veq-lp`` is laid out anew from its synthesized netlist with the floorplan,
 macro places, pins, power grid and M7 reservation of release 1.0, through the
 stage scripts of ``veq`` with the settings of ``flow/settings_lp.tcl``. Its
-ports, pin shapes, pin order and outline are frozen against the routed
-database of release 1.5, and its abstract must equal that of release 1.0, so
-that the SoC can take it in place of release 1.5.
+ports, pin shapes, pin order and outline are frozen against its own floorplan
+(``build/lp/flow/1_floorplan.def``), and its abstract must equal that of
+release 1.0, which release 1.5 kept, so that the SoC can take it in place of
+release 1.5. The abstract check compares the abstract's SHA-256 with that of
+release 1.0 in ``tests/cases/reference/veq-abstract.sha256``.
 
 The clock tree stage places each SRAM gate beside its macro's clock pin, at
 the channel edge that holds the pins, sizes it to ``ICGx8DC_ASAP7_75t_R`` and
@@ -4350,12 +4360,13 @@ of its own. Drivers hung on the finished tree, as release 1.0 clocks its
 ungated SRAM pins, had to tap its upper nets to make up for the gate's delay,
 and their load doubled the register skew to 27 ps at SS after the tree.
 
-The SoC delivers ``clk`` early by the block's insertion delay (section
-16.2), so a tree with another insertion is not a drop-in. The register means
-of ``clk`` and ``hclk`` must therefore lie within 10 ps of those of release
-1.5 at SS, TT and FF, which are listed below (``make clock-reference-lp``,
-from the routed release 1.5 database). ``make check-clocks-lp`` holds this
-bound together with the skew bound of 30 ps, SRAM pins included.
+The SoC delivers ``clk`` early by the block's insertion delay (section 16.2),
+so a tree with another insertion is not a drop-in. The register means of
+``clk`` and ``hclk`` must therefore lie within 10 ps of those of release 1.5
+at SS, TT and FF, which are listed below. They were written from the clock
+reports of the routed release 1.5 database at ``8d4f83e`` (v1.6) into
+``tests/cases/reference/veq-r3-clock-means.txt``. ``make check-clocks-lp``
+holds this bound together with the skew bound of 30 ps, SRAM pins included.
 
 .. list-table::
    :header-rows: 1

@@ -234,8 +234,10 @@ Own Checks
 Four checks of section 13.4 of the Rangeley-VEQ Specification lie outside the
 sign-off command and are run by make targets of their own. The scan, four-state
 and clock checks copy the routed files they read into ``build/checks`` first,
-because a layout run can rewrite them at any time. The targets are listed
-below.
+because a layout run can rewrite them at any time. The targets of the
+release 1.0 layout are listed below. Apart from ``four-state``, which reads
+the RTL, they run at ``8d4f83e`` (v1.6). The same scripts check ``veq1``,
+``veqf`` and ``veq-lp`` through the targets of those levels.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +246,7 @@ below.
    * - target
      - runs
      - run time
-     - current result
+     - result
    * - ``scan-shift``
      - ``scripts/scan_shift.py``, then the simulator on the routed netlist
      - 3 s
@@ -377,13 +379,13 @@ exited with an error.
 Clock Tree
 ----------
 
-``make check-clocks`` copies ``final.odb`` and the extracted parasitics and
-runs ``scripts/clock_report.tcl`` in the layout tool at the slow, typical and
-fast corners, with the functional constraints and propagated clocks. The
-report lists the early and late arrival and the slew of every clock sink and
-the registers that the ports reach. The sinks are the register clock pins and
-the memory clock pins, which hang on the register tree (Rangeley-VEQ
-Specification, section 10). The clock gates are left out.
+``make check-clocks`` (release 1.0, at ``8d4f83e``) copies ``final.odb`` and
+the extracted parasitics and runs ``scripts/clock_report.tcl`` in the layout
+tool at the slow, typical and fast corners, with the functional constraints
+and propagated clocks. The report lists the early and late arrival and the
+slew of every clock sink and the registers that the ports reach. The sinks are
+the register clock pins and the memory clock pins, which hang on the register
+tree (Rangeley-VEQ Specification, section 10). The clock gates are left out.
 ``scripts/check_clocks.py`` takes the mean of the early and late arrival of
 each sink and holds the figures to the limits below.
 
@@ -528,12 +530,12 @@ The check was seen to fail on the inputs below.
 Abstract
 --------
 
-``make check-lef`` reads the abstract from the hand-off views, the routed DEF
-for the die and the supply pins, the GDS, and the kit's technology LEF and
-KLayout layer map. It takes the port table of the Rangeley-VEQ Interface and
-the pin edges, the M7 reservation and the power pins of the Specification
-(section 9) from the documents themselves, and holds the abstract to the rules
-below.
+``make check-lef`` (release 1.0, at ``8d4f83e``) reads the abstract from the
+hand-off views, the routed DEF for the die and the supply pins, the GDS, and
+the kit's technology LEF and KLayout layer map. It takes the port table of the
+Rangeley-VEQ Interface and the pin edges, the M7 reservation and the power
+pins of the Specification (section 9) from the documents themselves, and holds
+the abstract to the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -562,12 +564,12 @@ below.
    * - layout pins
      - every pin shape drawn in metal
 
-On the abstracts built from the layouts of sign-off 2 and sign-off 3 all
-eight rules hold. The
-check exits with 1 when a rule fails and with 2 when an input or a document
-section cannot be read. ``make check-lef-blocked`` adds an obstruction over
-reserved track 1410 (x = 90.256 um) to a copy of the built abstract and
-requires the check to fail on that track. It reports the following.
+On the abstracts built from the layouts of sign-off 2 and sign-off 3 all eight
+rules hold. The check exits with 1 when a rule fails and with 2 when an input
+or a document section cannot be read. ``make check-lef-blocked``, also at
+``8d4f83e``, adds an obstruction over reserved track 1410 (x = 90.256 um) to a
+copy of the built abstract and requires the check to fail on that track. It
+reports the following.
 
 .. code-block:: text
 
@@ -681,12 +683,13 @@ draw of sign-off 3, and mutant 105, which that draw did not hold:
        170 cycles while a division ends 14 cycles after its start, so a start
        never meets the last digit of a running division.
 
-The own checks run on the ECO layout as on release 1.0, through the targets
-``check-floorplan-r2``, ``check-clocks-r2``, ``check-lef-r2`` (the release 1.0
-abstract on the ECO GDS), ``scan-shift-r2`` (with the chain record of the ECO
-log), ``four-state-r2`` and ``four-state-netlist-r2``. The ECO stage itself fails
-on a router violation or on negative slack in the flow's timing, and was seen
-to fail at -16.0 ps on a copy without setup repair (run record "ECO r2").
+At ``8d4f83e`` (v1.6) the own checks run on the ECO layout as on release 1.0,
+through the targets ``check-floorplan-r2``, ``check-clocks-r2``,
+``check-lef-r2`` (the release 1.0 abstract on the ECO GDS), ``scan-shift-r2``
+(with the chain record of the ECO log), ``four-state-r2`` and
+``four-state-netlist-r2``. The ECO stage itself fails on a router violation or
+on negative slack in the flow's timing, and was seen to fail at -16.0 ps on a
+copy without setup repair (run record "ECO r2").
 
 Revision 3
 ==========
@@ -754,23 +757,24 @@ GCLAMP logic, so the planted faults of the table above stand for it. The
 routed netlist is proved equivalent to the revision 3 RTL (``make equiv-r3``),
 and the plan of the metal stage checks each net it uses over every state of
 the registers that the net reads (``make metal-plan-r3-bad`` plants a clamp
-net gated by the saturated counter, which the check refuses).
+net gated by the saturated counter, which the check refuses). Both targets
+run at ``8d4f83e`` (v1.6).
 
 Registers with a Constant Next State
 ------------------------------------
 
 Synthesis keeps every register, so a register that the logic can never change
 stays in the netlist as a flip-flop without a function. ``make
-constant-registers`` lists these flip-flops in the synthesized netlist of each
-level. A flip-flop is listed when a value c exists such that every clock edge
-either keeps its value or loads c. With the flip-flop at c and its asynchronous
-set and clear inactive, its D input must give c for every value of the top
-inputs, the memory and clock-gate outputs and all other flip-flops, and an
-asynchronous set or clear that can be asserted must load c as well. A D input
-tied to c is one form of this ("tied" below), and a load path that can only
-load c is the other ("hold or load"). Each flip-flop is judged over one clock
-edge with all other state free, so a register held constant only by the
-reachable states of others is not listed.
+constant-registers`` lists these flip-flops in the synthesized netlists of
+``veq1``, ``veqf`` and ``veq-lp``. A flip-flop is listed when a value c exists
+such that every clock edge either keeps its value or loads c. With the
+flip-flop at c and its asynchronous set and clear inactive, its D input must
+give c for every value of the top inputs, the memory and clock-gate outputs
+and all other flip-flops, and an asynchronous set or clear that can be
+asserted must load c as well. A D input tied to c is one form of this ("tied"
+below), and a load path that can only load c is the other ("hold or load").
+Each flip-flop is judged over one clock edge with all other state free, so a
+register held constant only by the reachable states of others is not listed.
 
 ``scripts/constant_registers.py`` reads the flat netlist and the cell functions
 of the Liberty files that the equivalence check uses. Random simulation with
@@ -793,12 +797,12 @@ seen to fail on two copies, one with the term replaced by ``data`` (nothing
 listed) and one with the asynchronous reset of the decoy ``sync`` tied off
 (``sync`` listed as well, with D tied to 1).
 
-The netlists of the current build give the registers below. Release 1.0
-(``build/synth/veq.v``) and revision 2 (``build/r2/synth/veq.v``) hold the same
-25 registers, so revision 2 keeps this weakness of revision 1 unchanged. The
-names of ``veq1`` (``build/veq1/synth/veq1.v``) and ``veqf``
-(``build/veqf/synth/veqf.v``) carry the prefix ``u_veq.``, which is left out
-here. The value is the one at D.
+The netlists of the four levels that the target counted up to release 1.6 give
+the registers below. Release 1.0 (``build/synth/veq.v``) and revision 2
+(``build/r2/synth/veq.v``) hold the same 25 registers, so revision 2 keeps
+this weakness of revision 1 unchanged. The names of ``veq1``
+(``build/veq1/synth/veq1.v``) and ``veqf`` (``build/veqf/synth/veqf.v``) carry
+the prefix ``u_veq.``, which is left out here. The value is the one at D.
 
 .. list-table::
    :header-rows: 1
@@ -904,7 +908,7 @@ its negative, since the other terms of the angle are multiples of 8192.
 other registers were not traced to the RTL, and the RTL is left unchanged.
 An independent run of Yosys found the same registers with the same values at
 all four levels (its Liberty reader, flattening, and ``opt_dff -sat`` with the
-initial value of every flip-flop set to 0 and then to 1). The query takes
+initial value of every flip-flop set to 0 and then to 1). The query took
 11.5 s on ``veq``, 11.6 s on revision 2, 7.2 s on ``veq1`` and 10.7 s on
 ``veqf``, 42 s for the whole target, and the planted case 3.5 s.
 
@@ -1553,7 +1557,10 @@ The run of 24 December 2026 passed the bench over 7,735 cycles with no miss
 at any pin, and the edges at each pin equalled its gate's count. One cycle
 at each pin and eight at the kernel memory had an unknown enable, and these
 were not traced further. The duty of each pin is listed in section 18.4 of
-the Specification and the expected power in section 18.5.
+the Specification. The expected power of section 18.5 was derived from the
+same duties by ``make duty-lp`` at ``8d4f83e`` (v1.6), which also reads the
+power of the release 1.5 sign-off run. The current target gives the duties
+and the clock-pin energy of the views.
 
 ``make duty-lp-planted`` holds the enable of table 1's gate low in a copy of
 the RTL in ``build/lp/duty-planted``, as the bench fault does, and requires
@@ -1573,20 +1580,21 @@ Clock Tree Against Release 1.5
 The SoC delivers ``clk`` early by the block's register mean (Specification,
 section 10), so ``veq-lp`` can take the place of release 1.5 only if its
 register means stay close to those of release 1.5. ``make check-clocks-lp``
-writes the clock reports of the routed ``veq-lp`` database at SS, TT and FF
-as ``make check-clocks`` does (section 4.3), with ``CLOCK_ALL_MEMORY_PINS``
-set. The report then lists every macro clock pin that a clock reaches through
-its gate, so the write clocks of the matrix banks are listed as well, which
-the register search misses because they have no clock-to-output arc.
-``scripts/check_clocks.py --level lp`` requires all 13 SRAM pins among the
-``clk`` sinks and holds the skew with them to 30 ps, with the port offset
-and slew limits of section 4.3. With ``--reference`` it also reads the
-reports of the routed release 1.5 database, made as ``make check-clocks-r3``
-makes them and on extracted parasitics, and fails when the register mean of
-``clk`` or ``hclk`` differs from that of release 1.5 by more than 10 ps at
-any corner. On the routed ``veq-lp`` database (own checks of sign-off lp-2)
-it passed with the register means below, and with a skew of 21.6, 22.1 and
-23.2 ps at SS, TT and FF, SRAM pins included.
+writes the clock reports of the routed ``veq-lp`` database at SS, TT and FF as
+the clock check of release 1.0 does (section 4.3), with
+``CLOCK_ALL_MEMORY_PINS`` set. The report then lists every macro clock pin
+that a clock reaches through its gate, so the write clocks of the matrix banks
+are listed as well, which the register search misses because they have no
+clock-to-output arc. ``scripts/check_clocks.py --level lp`` requires all 13
+SRAM pins among the ``clk`` sinks and holds the skew with them to 30 ps, with
+the port offset and slew limits of section 4.3. With ``--reference-means`` it
+also reads the register means of release 1.5 from the committed table
+``tests/cases/reference/veq-r3-clock-means.txt``, and fails when the register
+mean of ``clk`` or ``hclk`` differs from the table by more than 10 ps at any
+corner. On the routed ``veq-lp`` database (own checks of sign-off lp-2), held
+to the reports of release 1.5 as the check then read them, it passed with the
+register means below, and with a skew of 21.6, 22.1 and 23.2 ps at SS, TT and
+FF, SRAM pins included.
 
 .. code-block:: text
 
@@ -1597,8 +1605,11 @@ it passed with the register means below, and with a skew of 21.6, 22.1 and
    PASS  register mean hclk typical     49.0 ps, reference   45.2 ps,  +3.9 ps (bound 10)
    PASS  register mean hclk fast        39.5 ps, reference   36.4 ps,  +3.1 ps (bound 10)
 
-The reference reports, written on 24 December 2026, give the register means
-of release 1.5 below, in ps.
+The committed table was written by ``scripts/check_clocks.py --write-means``
+from the clock reports of the routed release 1.5 database
+(``build/r3/eco/final.odb``) on extracted parasitics, in a clean clone of
+``8d4f83e`` (v1.6), by ``tests/cases/reference/generate.sh``. It holds the
+register means below, in ps, over 9,039 ``clk`` and 105 ``hclk`` registers.
 
 .. list-table::
    :header-rows: 1
@@ -1618,12 +1629,16 @@ of release 1.5 below, in ps.
      - 36.4
 
 ``make check-clocks-lp-planted`` moves the early and late arrival of every
-``clk`` sink in the three reports of release 1.5 by 12 ps, memory pins
-included, and holds the copies to the unchanged reports. Every sink moves
-alike, so skew and port offset stay as they were. The check must fail with
-exactly three failures, the ``clk`` register mean at each corner at +12.0 ps,
-and every other line must equal that of release 1.5 held to itself. It did
-so on 24 December 2026.
+``clk`` sink in the three reports of ``veq-lp``, memory pins included, so
+that the ``clk`` register mean lies exactly 12 ps after the table's mean at
+each corner, and holds the copies to the table. Every sink moves alike, so
+skew and port offset stay as they were. The check must fail with exactly
+three failures, the ``clk`` register mean at each corner at +12.0 ps, and
+every other line must equal that of the unchanged ``veq-lp`` reports held to
+the table. The shift is taken from the table, so the failing lines are those
+below whatever means the ``veq-lp`` tree has. The earlier form of the target,
+which moved the reports of release 1.5 and held them to themselves, gave
+them on 24 December 2026.
 
 .. code-block:: text
 
