@@ -1104,10 +1104,10 @@ the table keeps that fault as a case that must be caught.
 Mutants and Coverage
 --------------------
 
-``make function-veq1 THREADS=4`` ran ``signoff run signoff/veq1.toml --only
-lock,design,bench,mutants,coverage -j 4 --out build/signoff/function-veq1``
-on the vector files of ``make cases-veq1``. Every check passed with the
-results below.
+The release run of release 1.7 (``make signoff-veq1
+SIGNOFF_FLAGS=--release`` on a clean clone of ``a3a8001``) ran the bench,
+mutant and coverage checks on the vector files of ``make cases-veq1``. Every
+check passed with the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1117,18 +1117,17 @@ results below.
      - result
      - required
    * - mutants, all modules
-     - 30 of 30 caught. Mutant 3 was proved equivalent and mutant 23 (a
-       centroid memory enable stuck at 1) set aside, and both were drawn again.
+     - 30 of 30 caught. One mutant was proved equivalent and one set aside
+       by rule, and both were drawn again.
      - 26 of 30
    * - mutants, control logic
-     - 18 of 20 caught. Mutants 102 and 103 were proved equivalent and drawn
-       again.
+     - 18 of 20 caught. Two mutants were proved equivalent and drawn again.
      - 14 of 20
    * - coverage, lines
-     - 99.8% (1023 of 1025)
+     - 99.8% (1027 of 1029)
      - 90%
    * - coverage, branches
-     - 99.5% (413 of 415)
+     - 99.5% (420 of 422)
      - 90%
 
 The two survivors are both in control logic, and each repeats a survivor of
@@ -1156,11 +1155,12 @@ depends on the lane count.
        2.0 clock ratio.
 
 The points that no run reaches are the saturation of the cycle count since
-the last publication (``veq_rls.sv`` line 403), which takes 2\ :sup:`32`-1
+the last publication (``veq_rls.sv`` line 416), which takes 2\ :sup:`32`-1
 cycles, and the clamp of c' at the top of the u28 range
-(``veq_rls_datapath.sv`` lines 385 and 386). c stays below 2.0 after
-renormalization, so MU·c reaches 4.0 only with an MU of 2.0 or more, outside
-the range of λ that the specification gives.
+(``veq_rls_datapath.sv`` lines 397 and 398). c rises above 2.0 only while
+the renormalization is held (Specification, section 7.5), and no bench run
+holds it long enough for MU·c to reach 4.0. The RLS unit bench reaches the
+clamp (section 10.1).
 
 Not Run at One Lane
 -------------------
@@ -1184,10 +1184,9 @@ the configuration ``signoff/veqf.toml``.
 Mutants and Coverage
 --------------------
 
-The function run of veqf on the working tree, ``make function-veqf
-THREADS=4``, ran ``signoff run signoff/veqf.toml --only
-lock,design,bench,mutants,coverage -j 4 --out build/signoff/function-veqf``.
-Every check passed with the results below.
+The release run of release 1.7 (``make signoff-veqf SIGNOFF_FLAGS=--release``
+on a clean clone of ``a3a8001``) ran the bench, mutant and coverage checks of
+veqf. Every check passed with the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1206,31 +1205,31 @@ Every check passed with the results below.
      - 20
      - at most 20
    * - mutants, all modules
-     - 28 of 30 caught (93.3%). Mutant 4 was proved equivalent and drawn
+     - 29 of 30 caught (96.7%). One mutant was proved equivalent and drawn
        again.
      - 85%
    * - mutants, control logic
-     - 18 of 20 caught (90%). Mutants 103 and 104 were proved equivalent
-       and drawn again.
+     - 18 of 20 caught (90%). Two mutants were proved equivalent and drawn
+       again.
      - 70%
    * - coverage, lines
-     - 99.8% (1025 of 1027)
+     - 99.8% (1029 of 1031)
      - 90%
    * - coverage, branches
-     - 99.5% (413 of 415)
+     - 99.5% (420 of 422)
      - 90%
 
 The points that no run reaches are those of ``veq1`` (section 7.3): the
 saturation of the cycle count since the last publication (``veq_rls.sv`` line
-403) and the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
-lines 385 and 386).
+416) and the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
+lines 397 and 398).
 
 Survivors
 ---------
 
-Mutants 19 and 30 change outputs that the Specification fixes, and the new
-tests of section 8.3 catch them. Mutants 98 and 99 repeat survivors of
-earlier draws. The four survivors are listed below.
+Mutant 19 changes outputs that the Specification fixes, and the new tests of
+section 8.3 catch it. Mutants 98 and 99 repeat survivors of earlier draws. The
+three survivors are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1249,15 +1248,6 @@ earlier draws. The four survivors are listed below.
        TUSER changes where such an angle lies that close to a sector boundary
        (Specification, section 5.3), which no run of the bench reaches. Caught by the slicer
        boundary bench and the block case ``sector_boundary``.
-   * - 30, all
-     - ``veq_coeff.sv`` line 164, ``u_veq.u_coeff.staged_digits``
-     - In the top radix-4 digit of the I coefficient of term 4 (lin[n-2]),
-       the two bit loses its factor ``~(bits[1] ^ bits[0])``, so digits +1
-       and -1 set both one and two.
-     - Observable. A wtI of term 4 from 1024 to 1535 or from -1536 to -1025
-       then multiplies φ \| (φ << 1) instead of φ, which changes y
-       (Specification, section 5.2). No term 4 word that the vector files write or read back lies in
-       those ranges. Caught by the block case ``coeff_codes``.
    * - 98, control
      - ``veq_rls_seq.sv`` line 85, ``done``
      - The phase compare is inverted, as in mutant 1 of sign-off 3 and
