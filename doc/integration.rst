@@ -71,6 +71,47 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
+Release 1.7 hands the SoC three macros, each laid out anew from the RTL with
+the mends of release 1.7 (Rangeley-VEQ Verification, section Mends of Release
+1.7): ``veq-lp`` in place of release 1.6 (section 14), ``veq1`` in place of
+release 1.2 (section 10) and ``veqf`` in place of releases 1.3 and 1.3.1
+(section 11). Each keeps the pins, the outline, the abstract, the registers,
+the ID, the latency and the behavior of the resets at the ports of the release
+that it replaces. Its netlists, SPEF files, timing models, clock trees and
+power are new, so the SoC takes its views, insertion delays and test patterns
+afresh. Software sees the RLS engine of release 1.7 differ from that of the
+earlier releases only in the cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - case
+     - behavior of release 1.7
+     - Specification
+   * - c' reaches 2.0 while a diagonal entry of S read from the matrix is at
+       or above 2\ :sup:`26`
+     - The renormalization is held. c rises towards 4.0 and the update runs as
+       with λ = 1 until the diagonal is back below 2\ :sup:`26`, so the kernel
+       keeps adapting on one ring, at low input levels and through fades.
+     - sections 7.4 and 7.5
+   * - AHB kernel write or re-initialization of context X performed at a
+       sample edge
+     - The operation is ordered before the sample. The update that starts at
+       that edge restores the kernel of X from the kernel memory with zero low
+       bits and takes a pending re-initialization, and is not discarded.
+     - section 7.7
+   * - re-initialization of context X performed at the publication edge of
+       an update of X
+     - The update is discarded, and the publication register is left invalid,
+       whichever context it held. Later fetches read the same kernel from the
+       kernel memory.
+     - section 7.7
+   * - core reset first asserted at a publication edge
+     - The publication due at that edge is made and its burst completes, so X
+       holds the whole published kernel after the reset.
+     - sections 2.2 and 7.7
+
 Outline and Pins
 ================
 
@@ -496,9 +537,10 @@ the unknown power-up state has started (Specification, section 2.2).
 After ``rst_n`` rises, the first two ``clk`` cycles still drop beats, and the
 first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
-until it reads 0x56455101 (revision 1, release 1.0), 0x56455102 (revision 2,
-release 1.1) or 0x56455103 (revision 3, release 1.5). The SRAMs keep their
-contents over every reset, so
+until it reads the value of its macro: 0x56455101 for revision 1 (release
+1.0), 0x56455102 for revision 2 (release 1.1, and ``veq1`` and ``veqf`` of
+release 1.7) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
+release 1.7). The SRAMs keep their contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).
@@ -760,6 +802,9 @@ context bit in every level.
      - +79.9
      - +187.1
 
+The layouts of release 1.7 place these registers anew, and sections 10.8,
+11.6 and 14.5 give their worst ``m_axis_*`` slack.
+
 SRAM Timing Models
 ==================
 
@@ -783,8 +828,15 @@ section 14), with the registers, the AHB address map, the clocks, the resets
 and the scan of ``veq``, and the behavior at the ports that the Interface
 gives for one lane. Its outline, pins and power grid are fixed by the
 floorplan of its first synthesis, and the positions in this section come from
-that floorplan. The figures that rest on the routed layout come from the
-sign-off of ``veq1`` (section 10.8).
+that floorplan.
+
+Release 1.7 of ``veq1`` replaces release 1.2 (section 1). Its pins, outline,
+power pins and M7 reservation are those of release 1.2, so the SoC's
+floorplan and its routes to the block stay as they are. The netlists, SPEF
+files, timing models and clock tree are new, and the figures that rest on the
+routed layout are those of release 1.7 in section 10.8. The scan chains keep
+their lengths, but the test patterns must be made from the release 1.7
+netlist.
 
 What differs from veq
 ---------------------
@@ -839,11 +891,12 @@ settings, the port budgets at the SoC, and the typical-only SRAM views.
 Lane count
 ----------
 
-No register gives the lane count. Both macros read ID 0x56455102, so software
-that serves both SoC variants takes the lane count from the SoC's
-description and not from the block. A lane-count field is left to a later
-revision of both blocks. A centroid write goes to the tables of lane 0 only,
-which are the ones that a read returns on ``veq`` as well.
+No register gives the lane count. ``veq1`` reads ID 0x56455102, as the
+two-lane ``veqf`` and release 1.1 do, so software that serves both SoC
+variants takes the lane count from the SoC's description and not from the
+block. A lane-count field is left to a later revision of the blocks. A
+centroid write goes to the tables of lane 0 only, which are the ones that a
+read returns on ``veq`` as well.
 
 Signal pins
 -----------
@@ -974,10 +1027,14 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of ``veq1`` that release 1.2
-signs off. Clock figures come from the clock check, the rest from the
-sign-off run, as the Rangeley-VEQ Datasheet gives them (section One-Lane
-Derivative veq1).
+The figures below rest on the routed layout of release 1.7. They come from
+the release run of release 1.7, on a clean clone of commit ``a3a8001``, which
+ended in ``SIGNOFF PASS veq1: 29 passed``, and from the clock check among its
+own checks (``make check-clocks-veq1``). The record run of release 1.7 ran
+the sign-off's figure checks on the layouts of a clean clone of commit
+``e690507``, whose routed DEF is the same byte for byte. It gave the same
+slack, port timing and power, and the clock check on that build the same
+clock figures.
 
 .. list-table::
    :header-rows: 1
@@ -988,30 +1045,35 @@ Derivative veq1).
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 196.5
-     - 145.8
-     - 117.7
+     - 192.7
+     - 143.0
+     - 115.2
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 23.3
-     - 20.3
-     - 18.6
+     - 16.3
+     - 16.3
+     - 16.6
    * - ``hclk`` insertion delay, mean (ps)
-     - 58.4
-     - 43.4
-     - 35.1
+     - 83.4
+     - 62.3
+     - 50.3
    * - setup slack, functional mode (ps)
-     - +26.2
-     - +212.5
-     - +263.8
+     - +27.6
+     - +219.5
+     - +290.3
    * - hold slack, functional and shift modes (ps)
-     - +27.5
-     - +23.9
-     - +16.9
+     - +35.8
+     - +24.0
+     - +17.2
 
-At SS the SRAM clock pins arrive between 2.0 ps before and 18.3 ps after the
-``clk`` register mean, the latest being matrix bank 1. Power at the workload
-is 78.0 mW at TT, and the static drop of the worst rail 1.29% (9.0 mV). Scan
-has 15 chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
+The ``clk`` register means lie within 4 ps of those of release 1.2, and the
+``hclk`` means are 15 to 25 ps later (58.4, 43.4 and 35.1 ps in release 1.2),
+so a SoC balanced to release 1.2 takes the ``hclk`` insertion of release 1.7
+from its Liberty views. The SRAM clock pins arrive within the spread of the
+registers at every corner, so the skew is the same without them. The
+``m_axis_*`` outputs meet the SoC's 330 ps output delay with +201.6 ps at SS,
+least on the point index bit ``m_axis_tuser[5]``. Power at the workload is
+78.1 mW at TT, and the static drop of the worst rail 1.35% (9.5 mV). Scan has
+15 chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
 
 
 Fast Grade veqf
@@ -1024,10 +1086,15 @@ Design
 3.0 Gbaud. It is revision 2 at two lanes with ``clk`` at 1.5 GHz (666.6 ps),
 with the ports, registers, ID, latency, AHB address map, resets and scan of
 release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
-unchanged, synthesized and laid out as a new base. The figures in this
-section come from the first whole sign-off of ``veqf`` on the working tree of
-commit ``658a8a1`` (sign-off veqf-1), whose layout the release 1.3 record
-builds again from a clean checkout.
+unchanged, synthesized and laid out as a new base.
+
+Release 1.7 of ``veqf`` replaces releases 1.3 and 1.3.1 (section 1). Its
+pins, outline, power pins and M7 reservation are those of release 1.3, so the
+SoC's floorplan and its routes to the block stay as they are. The netlists,
+SPEF files, timing models and clock tree are new, and the figures that rest
+on the routed layout are those of release 1.7 in section 11.6. The scan
+chains keep their lengths, but the test patterns must be made from the
+release 1.7 netlist.
 
 What differs from veq
 ---------------------
@@ -1058,7 +1125,7 @@ The items in which ``veqf`` differs from ``veq`` are listed below.
      - 16
    * - power at the workload, TT
      - 95.75 mW (release 1.1)
-     - 103.8 mW
+     - 103.9 mW (release 1.7)
    * - hand-off set
      - ``build/views/``, ``build/r2/views/``
      - ``build/veqf/views/``
@@ -1117,8 +1184,12 @@ abstract and the GDS name the macro ``veqf``. The functional constraints are
 Figures from the sign-off
 -------------------------
 
-Clock figures come from the clock check (``make check-clocks-veqf``), the
-rest from sign-off veqf-1.
+The figures below rest on the routed layout of release 1.7. They come from
+the release run of release 1.7, which ended in ``SIGNOFF PASS veqf: 29
+passed``, and from the clock check among its own checks (``make
+check-clocks-veqf``). The record run of release 1.7 (section 10.8) and the
+clock check on its build gave the same figures on the same routed DEF, but for
+the static drop, which only the release run measures.
 
 .. list-table::
    :header-rows: 1
@@ -1129,35 +1200,39 @@ rest from sign-off veqf-1.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 224.0
-     - 166.7
-     - 135.0
+     - 216.9
+     - 161.5
+     - 131.0
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 16.4
-     - 12.2
-     - 13.6
+     - 27.7
+     - 24.3
+     - 25.3
    * - ``hclk`` insertion delay, mean (ps)
-     - 86.6
-     - 64.5
-     - 52.3
+     - 62.2
+     - 46.4
+     - 37.4
    * - setup slack, functional mode (ps)
-     - +18.5
-     - +151.2
-     - +202.2
+     - +16.6
+     - +150.2
+     - +200.0
    * - hold slack, functional and shift modes (ps)
-     - +23.0
-     - +24.0
-     - +16.9
+     - +32.2
+     - +23.5
+     - +15.0
 
-The output registers of ``m_axis_*`` see ``clk`` between 3.1 ps before and
-3.3 ps after the register mean at SS, midway between early and late arrival
-(245.4 ps at the latest at the late edge). The port delays count from the
-register mean, and the ``m_axis_*`` outputs meet the SoC's 330 ps output
-delay with +79.9 ps at SS. The insertion delay is therefore no budget of the
-block (Specification, section 15.2), but a SoC that does not deliver ``clk``
-early by the register mean must allow for it. The static drop of the worst rail is
-1.39% (9.7 mV). Scan has 15 chains of 595 or 596 flops on ``clk`` and one of
-101 on ``hclk``.
+The ``clk`` register means lie 4 to 7 ps and the ``hclk`` means 15 to 24 ps
+earlier than those of release 1.3 (224.0, 166.7 and 135.0 ps, and 86.6, 64.5
+and 52.3 ps), so a SoC balanced to release 1.3 takes the insertion of release
+1.7 from its Liberty views. The output registers of ``m_axis_*`` see ``clk``
+between 6.7 ps before and 5.1 ps after the register mean at SS, midway between
+early and late arrival (241.2 ps at the latest at the late edge). The port
+delays count from the register mean, and the ``m_axis_*`` outputs meet the
+SoC's 330 ps output delay with +82.0 ps at SS, least on the context bit
+``m_axis_tuser[12]``. The insertion delay is therefore no budget of the block
+(Specification, section 15.2), but a SoC that does not deliver ``clk`` early
+by the register mean must allow for it. Power at the workload is 103.9 mW at
+TT, and the static drop of the worst rail 1.60% (11.2 mV). Scan has 15 chains
+of 595 or 596 flops on ``clk`` and one of 101 on ``hclk``.
 
 
 Spare Cell Base (Release 1.4)
@@ -1370,46 +1445,60 @@ of release 1.5. Ports, registers, ID (0x56455103), latency, AHB address map,
 resets and scan ports are those of release 1.5, and its abstract equals that
 of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
-from its own netlist. The figures in this section come from sign-off lp-2 and
-the own checks on the same layout (run record "Low-Power Build veq-lp").
-``veq-lp`` is release 1.6, tagged ``v1.6`` on commit ``8d4f83e``, whose
-release run from a clean checkout gave the same figures (run record
-"Release 1.6").
+from its own netlist.
 
-What differs from release 1.5
------------------------------
+Release 1.7 of ``veq-lp`` replaces release 1.6, tagged ``v1.6`` on commit
+``8d4f83e`` (section 1). It is laid out anew from the mended sources, so its
+netlists, SPEF files, timing models, clock tree and power differ from those of
+release 1.6 as well, and the test patterns must be made from the release 1.7
+netlist. The figures in this section come from the record run of release 1.7
+(section 10.8) and the own checks on the same layout, and the static drop from
+sign-off lp-3, a whole sign-off of the same routed DEF on commit ``e99f6ab``.
+The release run of release 1.7 built that DEF again byte for byte.
+
+What differs from releases 1.5 and 1.6
+--------------------------------------
 
 Nothing differs at the pins, the outline, the power pins or the M7
-reservation. The SoC sees new timing models, a new netlist and SPEF, another
-clock tree and less power, as listed below.
+reservation. Against release 1.5 the SoC sees new timing models, a new
+netlist and SPEF, another clock tree and less power, and release 1.7 changes
+each of them again, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 37 21 21 21
 
    * - figure
      - release 1.5
-     - ``veq-lp``
+     - release 1.6
+     - release 1.7
    * - power at the workload, TT (estimate)
      - 96.05 mW
      - 57.15 mW
+     - 56.82 mW
    * - static drop, worst rail
      - 1.24%
      - 0.75%
+     - 0.87% (6.1 mV)
    * - setup slack at SS, functional mode
      - +27.4 ps
+     - +20.9 ps
      - +20.9 ps
    * - hold slack at FF
      - +9.4 ps
      - +13.4 ps
+     - +14.1 ps
    * - placed cells, with spares
      - 79,396
      - 79,532
+     - 78,361
    * - scan flops (``clk`` chains, ``hclk`` chain)
      - 9,142 (602 to 603, 105)
      - 9,144 (602 to 603, 105)
+     - 9,140 (602 to 603, 101)
    * - hand-off set
      - ``build/r3/views/``
+     - ``build/lp/views/`` at ``8d4f83e``
      - ``build/lp/views/``
 
 Insertion delay
@@ -1418,10 +1507,12 @@ Insertion delay
 The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
 (section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
 release 1.5 at every corner, so an SoC balanced to release 1.5 can take
-``veq-lp`` without rebalancing. The means below are those of the routed
-databases with their extracted parasitics, midway between early and late
-arrival, from the clock check of sign-off lp-2 (``make check-clocks-lp``).
-The check takes the means of release 1.5 from the table
+``veq-lp`` without rebalancing, and those of release 1.7 lie within 7 ps of
+those of release 1.6. The means below are those of the routed databases with
+their extracted parasitics, midway between early and late arrival, from the
+clock check (``make check-clocks-lp``) of sign-off lp-2 for release 1.6 and on
+the layout of the record run for release 1.7. The check takes the means of
+release 1.5 from the table
 ``tests/cases/reference/veq-r3-clock-means.txt``, written from the routed
 release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM
 pins are sinks of ``clk`` inside the block and need nothing of the SoC.
@@ -1438,29 +1529,38 @@ pins are sinks of ``clk`` inside the block and need nothing of the SoC.
      - 226.7
      - 170.0
      - 138.5
-   * - ``clk``, ``veq-lp``
+   * - ``clk``, release 1.6
      - 224.4
      - 167.3
      - 135.6
+   * - ``clk``, release 1.7
+     - 231.2
+     - 171.9
+     - 139.2
    * - ``hclk``, release 1.5
      - 60.6
      - 45.2
      - 36.4
-   * - ``hclk``, ``veq-lp``
+   * - ``hclk``, release 1.6
      - 65.7
      - 49.0
      - 39.5
+   * - ``hclk``, release 1.7
+     - 67.5
+     - 50.3
+     - 40.4
 
 Power
 -----
 
-The power at the workload falls from 96.05 to 57.15 mW at TT, almost all of
-it at the SRAM clock pins, which see an edge only in a cycle in which their
-gate is open. The figures rest on the typical-only SRAM views, whose
-clock-pin energy does not depend on the enable, and count each SRAM once more
-at the specification's power for the drop analysis. A compiled SRAM spends
-less on an idle edge, so the saving in silicon would be smaller. Both figures
-are estimates for the SoC's power budget, not measurements.
+The power at the workload falls from 96.05 mW in release 1.5 to 56.82 mW at TT
+in release 1.7 (57.15 mW in release 1.6), almost all of it at the SRAM clock
+pins, which see an edge only in a cycle in which their gate is open. The SRAMs
+take 28.44 mW of the 56.82 mW. The figures rest on the typical-only SRAM
+views, whose clock-pin energy does not depend on the enable, and count each
+SRAM once more at the specification's power for the drop analysis. A compiled
+SRAM spends less on an idle edge, so the saving in silicon would be smaller.
+Both figures are estimates for the SoC's power budget, not measurements.
 
 Hand-off views
 --------------
@@ -1473,4 +1573,13 @@ Hand-off views
 check-lef-lp`` compares byte for byte. The timing models, the netlists and
 the SPEF files are made from the ``veq-lp`` database, and the timing figures
 at the ports are to be taken from them.
+
+The timing models of release 1.7 were compared with flat timing of the same
+layout at the ports (``make model-timing-lp``, among the own checks of the
+record run's layout). No port figure of the models differs from flat timing
+by more than 5.2 ps, on the hold time of ``hsel`` at SS, or from the router's
+timer by more than 0.8 ps. The minimum ``clk`` period at SS is 726.8 ps in
+the models and 726.5 ps in flat timing. The ``m_axis_*`` outputs meet the
+SoC's 330 ps output delay with +123.6 ps at SS in the record run of release
+1.7, least on the context bit ``m_axis_tuser[14]``.
 
