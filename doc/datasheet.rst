@@ -16,8 +16,10 @@ Rangeley-VEQ is a two-lane nonlinear equalizer for APSK symbols up to
 64APSK, laid out as one flat ASAP7 macro with nine SRAMs and a 1.35 GHz core
 clock. The function, ports and registers are given in the Rangeley-VEQ
 Specification and the Rangeley-VEQ Interface, and the notes for placing the
-macro in the SoC in the Rangeley-VEQ Integration Guide. The design is built
-at the four levels listed below.
+macro in the SoC in the Rangeley-VEQ Integration Guide. The SoC takes three
+macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.7. The
+earlier levels keep the figures of their releases and are built only at
+``8d4f83e`` (``v1.6``). Every level is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +30,22 @@ at the four levels listed below.
      - revision
      - release
      - layout
+   * - ``veq1``
+     - ``veq1/rtl/veq1.sv``, one lane
+     - 2
+     - 1.7, first 1.2
+     - macro of its own with seven SRAMs, at 740.7 ps
+   * - ``veqf``
+     - ``veqf/rtl/veqf.sv``, two lanes
+     - 2
+     - 1.7, first 1.3
+     - base with the pins of ``veq``, at 666.6 ps
+   * - ``veq-lp``
+     - ``rtl/veq.sv`` of the low-power copy in ``build/lp/src``, two lanes
+     - 3
+     - 1.7, first 1.6
+     - new base on the floorplan of release 1.0 with a clock gate on each of
+       the 13 SRAM clock pins, at 740.7 ps
    * - ``veq``
      - ``rtl/veq.sv``, two lanes
      - 1
@@ -38,16 +56,23 @@ at the four levels listed below.
      - 2
      - 1.1
      - functional ECO on the routed database of release 1.0
-   * - ``veq1``
-     - ``veq1/rtl/veq1.sv``, one lane
+   * - ``veq-r2s``
+     - the patched copy of ``veq-r2``
      - 2
-     - 1.2
-     - macro of its own with seven SRAMs, at 740.7 ps
-   * - ``veqf``
-     - ``veqf/rtl/veqf.sv``, two lanes
-     - 2
-     - 1.3
-     - new base with the pins of ``veq``, at 666.6 ps
+     - 1.4
+     - 55 clusters of spare cells added to the routed database of release 1.1
+   * - ``veq-r3``
+     - ``rtl/veq.sv`` of the patched copy in ``build/r3/src``
+     - 3
+     - 1.5
+     - metal ECO on the spare cells of release 1.4
+
+Release 1.7 mends three faults that every level shares: the RLS engine now
+holds its renormalization while a diagonal entry read from the matrix is at
+or above 2\ :sup:`26`, a kernel write or re-initialization takes effect at one
+edge, and the kernel memory side takes the core reset from a flop on ``clk``.
+The three macros are laid out anew from the mended sources (run record
+"Mends of Release 1.7").
 
 Revision 2 adds two sticky flags to STATUS, OSAT0 and OSAT1, which tell
 software that the tap array of lane 0 or 1 saturated the equalized output of
@@ -59,9 +84,11 @@ and flow of release 1.0 stay as they are, and the changes are patches in
 Saturation Flags on the Release 1.0 Layout").
 
 The RTL of release 1.0 is frozen (Specification, section Floorplan,
-Outline). It changed after the freeze only for the reset fixes that failing
-bench cases called for (run record "Sign-off 3: Closing Run from a Clean
-Checkout"). Revision 2 changes it only through the patches of ``eco/r2``.
+Outline). It changed after the freeze for the reset fixes that failing bench
+cases called for (run record "Sign-off 3: Closing Run from a Clean
+Checkout"), and in release 1.7 for the three mends, each shown by a test that
+failed before it. Revision 2 changes it only through the patches of
+``eco/r2``.
 
 Releases
 ========
@@ -70,8 +97,10 @@ Every release was built from a clean checkout of its tagged commit, which
 ran ``make signoff`` and then the release run of the new level. Release 1.5
 ran ``make signoff`` on ``6ba5433`` and, once two configurations gave the
 rtl check longer time-outs, the release run of ``veq-r3`` and the sign-off
-of ``veq1`` on its tagged commit. The verdicts are listed below, each with
-its run record.
+of ``veq1`` on its tagged commit. Release 1.7 ran ``make -j3 THREADS=8 all``
+and then ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of ``a3a8001``, so that one run is the release run of all three macros. The
+verdicts are listed below, each with its run record.
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +166,22 @@ its run record.
        every own check passing
      - ``veq-lp`` PASS, 31 passed, ``release = true``
      - Release 1.6
+   * - 1.7
+     - ``a3a8001``, ``v1.7``
+     - in release mode: ``veq1`` PASS, 29 passed, ``veqf`` PASS, 29 passed,
+       and ``veq-lp`` PASS, 31 passed, each with ``release = true`` and with
+       every own check passing
+     - the same runs
+     - Release 1.7
 
 The release runs of releases 1.2 to 1.6 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
 release 1.0 layout was already seen to build unchanged at release 1.1. The routed DEF of the record run of
 release 1.1 has the same SHA-256 as the one built in the working tree, and
-sign-off r2 judged release 1.0 with the same figures as sign-off 3.
+sign-off r2 judged release 1.0 with the same figures as sign-off 3. Release
+1.7 builds ``veq1``, ``veqf`` and ``veq-lp`` alone, and its release run built
+the routed DEFs that the record runs of release 1.7 had read (SHA-256
+``a8843e84…``, ``5d360c09…`` and ``dbcb790c…``).
 
 Release 1.1 has a record run of its own, sign-off r2, which built the layout
 of release 1.0 and the ECO layout from a clean checkout of commit
@@ -261,15 +300,15 @@ Integration Guide covers both sets.
        ``scripts/manifest.py``
      - the same, naming the ``veq-r2`` sign-off run
 
-One-Lane Derivative veq1, Release 1.2
-=====================================
+One-Lane Derivative veq1, Releases 1.2 and 1.7
+==============================================
 
 Design
 ------
 
 ``veq1`` is the top ``veq1/rtl/veq1.sv``, one instance of ``veq`` at
-``LANES = 1``, over the revision 2 copy of the sources that the ECO build
-makes (``make r2-sources``). It serves the SoC variant that needs one symbol
+``LANES = 1``, over the revision 2 copy of the sources (``make
+r2-sources``). It serves the SoC variant that needs one symbol
 per cycle on each carrier and has no other change of function. Its outline
 was fixed from its first synthesis at 62% starting utilization with the
 flops at their scan area, and it has its own floorplan, layout, sign-off
@@ -277,14 +316,15 @@ configuration (``signoff/veq1.toml``), own checks and views (Specification,
 section One-Lane Derivative veq1, and run record "veq1: Synthesis, Floorplan
 and First Layouts"). The stage scripts are those of ``veq``, taking the level
 from ``FLOW_LEVEL``, with the settings of ``flow/settings_veq1.tcl`` and the
-bands, macros and pins of ``flow/floorplan_veq1.tcl``.
+bands, macros and pins of ``flow/floorplan_veq1.tcl``. Release 1.7 lays it
+out anew from the mended sources on the same outline.
 
 Layout
 ------
 
-The routed layout of ``veq1`` is shown below, drawn by ``flow/picture.tcl``
-from ``build/veq1/flow/final.def`` of sign-off veq1-2 and scaled to 1,000
-pixels wide. ``runs/placement-veq1.png`` is the placed design.
+The routed layout of ``veq1`` in release 1.7 is shown below, drawn by
+``flow/picture.tcl`` from ``build/veq1/flow/final.def`` and scaled to 1,000
+pixels wide. ``runs/placement-veq1.png`` is the placed design of release 1.2.
 
 .. image:: ../runs/layout-veq1.png
    :alt: Routed layout of veq1
@@ -293,21 +333,19 @@ pixels wide. ``runs/placement-veq1.png`` is the placed design.
 The lane band runs west to east along the south edge with the two centroid
 tables as a facing pair at its east end. The kernel memory stands just above
 the coefficient strip, and the four matrix banks form two facing pairs across
-the shared band. The slicer and the output registers lie along the east edge.
-The RLS multiply-accumulate lies at the west edge of the shared band, and
-the RLS engine in the west and middle of that band, with the configuration
-registers at its east end. Four floorplan trials that aimed to place the
-multiply-accumulate between the bank pairs did not move it without a cost in
-timing.
+the shared band. In the layout of release 1.2 the slicer and the output
+registers lay along the east edge, the RLS multiply-accumulate at the west
+edge of the shared band, and the RLS engine in the west and middle of that
+band, with the configuration registers at its east end. Four floorplan
+trials that aimed to place the multiply-accumulate between the bank pairs did
+not move it without a cost in timing.
 
 Targets and results
 -------------------
 
-The table gives each target against the measured figure of ``veq1``, from
-sign-off veq1-2 (whole sign-off with ``--record`` on the layout of commit
-``895fed6``, configuration of commit ``717ac7e``) and the own checks on the
-same layout. The release run of commit ``e454c1d`` gave the same figures on a
-byte-identical DEF.
+The table gives each target against the measured figure of ``veq1`` in the
+release run of release 1.7 (``make THREADS=8 signoff SIGNOFF_FLAGS=--release``
+on a clean clone of ``a3a8001``) and the own checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -319,39 +357,39 @@ byte-identical DEF.
      - run
    * - core clock, setup at SS, both modes
      - 740.7 ps, slack >= 0
-     - +26.2 ps func, +6,694 ps shift
-     - sign-off veq1-2
+     - +27.6 ps func, +6,703.5 ps shift
+     - release run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +16.9 ps at FF, +23.9 at TT, +27.5 at SS
-     - sign-off veq1-2
+     - +17.2 ps at FF, +24.0 at TT, +35.8 at SS
+     - release run
    * - throughput
      - 1 symbol per cycle
      - 1.0
-     - sign-off veq1-2, bench ``workload``
+     - release run, bench ``workload``
    * - kernel update interval
      - <= 192 cycles
      - 192
-     - sign-off veq1-2, bench ``workload``
+     - release run, bench ``workload``
    * - latency, port to port
      - <= 20 enabled cycles
      - 20 in every run
-     - sign-off veq1-2, all bench runs
+     - release run, all bench runs
    * - ID and revision 2 flags
      - ID 0x56455102, OSAT0 on lane 0, OSAT1 reads 0
      - met in every run
-     - sign-off veq1-2, bench
+     - release run, bench
    * - size
      - ceiling 96,400 cells
-     - 48,049 synthesized, 57,007 placed with taps and buffers
-     - sign-off veq1-2
+     - 48,874 synthesized, 57,539 placed with taps and buffers
+     - release run
    * - outline
      - die at most 16,500 um2, 3:2
      - 154.602 x 104.760 um, 16,196 um2; core 150.282 x 100.440 um (1.496)
-     - sign-off veq1-2, floorplan check
+     - release run, floorplan check
    * - starting utilization
      - 62% +/- 1%
-     - 61.99%
+     - 62.21%
      - floorplan check
    * - pins
      - stream in west, out east, AHB and clocks north, scan south
@@ -363,37 +401,40 @@ byte-identical DEF.
      - floorplan check, abstract check
    * - SLVT share
      - <= 35% of cells
-     - 28.2% routed (22.0% placed)
+     - 27.9% routed (20.8% placed)
      - floorplan check
    * - scan
      - 16 balanced chains
-     - 15 x 489-490 (``clk``), 1 x 101 (``hclk``), 7,446 flops
+     - 15 x 489-490 (``clk``), 1 x 101 (``hclk``), 7,442 flops
      - scan shift simulation
    * - clock gating
      - gated datapath clocks
      - the RTL's clock gates, kept in the layout and proved as enables
-     - sign-off veq1-2, equiv and rtl
+     - release run, equiv and rtl
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 23.3 / 20.3 / 18.6 ps at SS / TT / FF
+     - ``clk`` 16.3 / 16.3 / 16.6 ps at SS / TT / FF
      - clock check
    * - static IR drop
      - <= 3% per rail
-     - 1.29% (9.0 mV)
-     - sign-off veq1-2
+     - 1.35% (9.5 mV)
+     - release run
    * - power at the workload
      - reported
-     - 78.0 mW at TT, 55.7 mW of it in the SRAMs (views and the
+     - 78.11 mW at TT, 55.67 mW of it in the SRAMs (views and the
        specification's powers, counted twice as for ``veq``)
-     - sign-off veq1-2
+     - release run
    * - function
      - coverage 90%, mutants 26/30 and 14/20
      - 99.8% lines, 99.5% branches; mutants 30/30 and 18/20
-     - sign-off veq1-2
+     - release run
 
-Matrix bank 1's clock pin arrives 18.3 ps after the ``clk`` register mean at
-SS, within the 30 ps skew bound. The timing models' hold figure at
-``htrans[1]`` differs from flat timing by 13.4 ps at SS, on the side of
+Release 1.2 (sign-off veq1-2, on the layout of commit ``895fed6``) gave
++26.2 ps of setup, +16.9 ps of hold at FF, 1.29% of drop and 78.0 mW. The SRAM
+clock pins now lie within the spread of the registers, so the ``clk`` skew
+with them equals that of the registers alone. The timing models of ``veq1``
+were compared with flat timing on the layout of release 1.2 only, where the
+hold figure at ``htrans[1]`` differed by 13.4 ps at SS, on the side of
 release 1.0's 5.2 ps, and was not traced (run record "Timing Models Against
 Flat Timing", section One-Lane Derivative veq1).
 
@@ -407,7 +448,7 @@ which left two slicer registers undecided after placement (run record
 "veq1: Slicer Differences in the RTL Comparison"). The exception was removed,
 and from release 1.3 to release 1.4 ``signoff/pending`` held the row
 ``veq1:rtl:random`` with a ``tool:`` reason, so the whole sign-off of
-``veq1`` ended in ``SIGNOFF OPEN veq1: 28 passed; open: rtl``. Its layout is
+``veq1`` ended in ``SIGNOFF OPEN veq1: 28 passed; open: rtl``. Its layout was
 unchanged.
 
 The random runs of the rtl check found 12 differences in ``x_s15`` of the
@@ -416,7 +457,15 @@ lane 0 slicer, because after placement the check left ``x_s14[0]`` and
 time-outs and read them as constants while the netlist keeps them as
 registers. With four times the time-outs (``patience = 4`` in
 ``signoff/veq1.toml``) it proves both, and the row was removed. The sign-off
-of ``veq1`` from the checkout of release 1.5 ends in SIGNOFF PASS. The
+of ``veq1`` from the checkout of release 1.5 ends in SIGNOFF PASS.
+
+The release run of release 1.7 ended in ``SIGNOFF PASS veq1: 29 passed`` with
+``release = true``, and every own check of the layout passed: the floorplan
+checks of the placed and the final layout, the clock check, the abstract
+check, scan shift through 16 chains and 7,442 flops, and four-state runs on
+RTL and netlist. Its rtl check rests 691 of 23,135 compare points on random
+cycles, with no difference in 64 runs of 20,000 cycles. The routed DEF has
+the SHA-256 ``a8843e84…`` of the record run of release 1.7. The
 equivalence proof of the routed netlist with the RTL's power-up state free
 remains as an own check (``make equiv-veq1``, in CI), and it ends undecided,
 which fails it, on a planted slicer fault (``make equiv-veq1-slicer-bad``).
@@ -428,11 +477,12 @@ Hand-off views
 The files, the macro name and the notes that differ from ``veq`` are given in
 the Integration Guide, section One-Lane Derivative veq1, including that
 software takes the lane count from the SoC's description, since both blocks
-read ID 0x56455102. The timing models of ``veq1`` were compared with flat
-timing in the run record "Timing Models Against Flat Timing".
+read ID 0x56455102. The timing models of ``veq1`` of release 1.2 were
+compared with flat timing in the run record "Timing Models Against Flat
+Timing".
 
-Fast Grade veqf, Release 1.3
-============================
+Fast Grade veqf, Releases 1.3 and 1.7
+=====================================
 
 Design
 ------
@@ -450,14 +500,15 @@ and views. The stage scripts are those of ``veq`` with the settings of
 ``flow/settings_veqf.tcl`` and the bands, macros and pins of ``veq``
 (``flow/floorplan_veqf.tcl``). One stage of its own after routing
 (``flow/vt_cap.tcl``) returns SLVT cells with slack to LVT, since the repairs
-after the clock tree had taken the share to 42%.
+after the clock tree had taken the share to 42%. Release 1.7 lays it out
+anew from the mended sources on the same outline.
 
 Layout
 ------
 
-The routed layout of ``veqf`` is shown below, drawn by ``flow/picture.tcl``
-from ``build/veqf/flow/final.def`` of sign-off veqf-1 and scaled to 1,000
-pixels wide. ``runs/placement-veqf.png`` is the placed design.
+The routed layout of ``veqf`` in release 1.7 is shown below, drawn by
+``flow/picture.tcl`` from ``build/veqf/flow/final.def`` and scaled to 1,000
+pixels wide. ``runs/placement-veqf.png`` is the placed design of release 1.3.
 
 .. image:: ../runs/layout-veqf.png
    :alt: Routed layout of veqf
@@ -469,10 +520,10 @@ Bands, macros and pins are those of ``veq`` on an outline 1.6 um wider and
 Targets and results
 -------------------
 
-The table gives each target against the measured figure of ``veqf``, from
-sign-off veqf-1 (whole sign-off with ``--record`` on the layout of commit
-``ae62b77``, configuration of commit ``215d8a2``) and the own checks on the
-same layout. The release run of release 1.3 repeated these figures exactly.
+The table gives each target against the measured figure of ``veqf`` in the
+release run of release 1.7 and the own checks on the same layout. The RLS
+engine test and the place of the multiply-accumulate were not repeated on
+the layout of release 1.7 and keep the figures of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -484,47 +535,47 @@ same layout. The release run of release 1.3 repeated these figures exactly.
      - run
    * - core clock, setup at SS, both modes
      - 666.6 ps, slack >= 0
-     - +18.5 ps func, +6,653 ps shift
-     - sign-off veqf-1
+     - +16.6 ps func, +6,695.6 ps shift
+     - release run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +16.9 ps at FF, +24.0 at TT, +23.0 at SS
-     - sign-off veqf-1
+     - +15.0 ps at FF, +23.5 at TT, +32.2 at SS
+     - release run
    * - throughput
      - 2 symbols per cycle
      - 2.0
-     - sign-off veqf-1, bench ``workload``
+     - release run, bench ``workload``
    * - kernel update interval
      - <= 192 cycles
      - 192
-     - sign-off veqf-1, bench ``workload``
+     - release run, bench ``workload``
    * - latency, port to port
      - <= 20 enabled cycles
      - 20 in every run
-     - sign-off veqf-1, all bench runs
+     - release run, all bench runs
    * - function of revision 2
      - the locked bench unchanged, ID 0x56455102
      - every run passes
-     - sign-off veqf-1, bench
+     - release run, bench
    * - RLS engine idle at every sample
      - update within the period, 50 publications
      - 192 publications, 164 cycles an update, 27 idle
-     - ``make unit-test-veqf``
+     - ``make unit-test-veqf``, release 1.3
    * - size
      - ceiling 131,000 cells
-     - 68,834 synthesized, 82,985 placed with taps and buffers
-     - sign-off veqf-1
+     - 68,729 synthesized, 82,376 placed with taps and buffers
+     - release run
    * - outline
      - die at most 22,600 um2, 3:2
      - 180.900 x 122.040 um, 22,077 um2; core 176.580 x 117.720 um (1.500)
-     - sign-off veqf-1, floorplan check
+     - release run, floorplan check
    * - standard cells at scan area
      - about 10,580 um2 fit
-     - 10,220.6 um2
+     - 10,286.4 um2
      - floorplan log
    * - starting utilization
      - 62% +/- 1%
-     - 61.75%
+     - 62.07%
      - floorplan check
    * - pins
      - edges and order of ``veq``
@@ -536,57 +587,71 @@ same layout. The release run of release 1.3 repeated these figures exactly.
      - floorplan check, abstract check
    * - SLVT share
      - <= 35% of cells
-     - 32.0% routed (31.2% placed)
+     - 32.0% routed (31.9% placed)
      - floorplan check
    * - scan
      - 16 balanced chains at 100 MHz
-     - 15 x 595-596 (``clk``), 1 x 101 (``hclk``), 9,032 flops
+     - 15 x 595-596 (``clk``), 1 x 101 (``hclk``), 9,028 flops
      - scan shift simulation
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 16.4 / 12.2 / 13.6 ps at SS / TT / FF
+     - ``clk`` 27.7 / 24.3 / 25.3 ps at SS / TT / FF
      - clock check
    * - insertion at the output registers
      - reported (the budget of about 200 ps at SS is withdrawn)
-     - 245.4 ps latest at SS, mean 242.7 over 65 registers
+     - 241.2 ps latest at SS at the late edge; mean 213.3 ps over 65
+       registers, -6.7 to +5.1 ps about it
      - clock check
    * - output registers near their pins
      - a few microns
-     - ``m_axis_tdata`` 3.0 to 6.4 um; ``m_axis_tuser`` 25 to 54 um
+     - ``m_axis_tdata`` 4.0 to 9.4 um in lane 1 and 6.0 to 88.2 um in lane
+       0; ``m_axis_tuser`` 55.1 to 86.5 um
      - clock check
    * - static IR drop
      - <= 3% per rail
-     - 1.39% (9.7 mV)
-     - sign-off veqf-1
+     - 1.60% (11.2 mV)
+     - release run
    * - power at the workload
      - reported
-     - 103.8 mW at TT (SRAMs counted twice as for ``veq``)
-     - sign-off veqf-1
+     - 103.91 mW at TT (SRAMs counted twice as for ``veq``)
+     - release run
    * - function
      - coverage 90%, mutants 85% and 70%
-     - 99.8% lines, 99.5% branches; mutants 28/30 and 18/20
-     - sign-off veqf-1
+     - 99.8% lines, 99.5% branches; mutants 29/30 and 18/20
+     - release run
    * - place of the RLS multiply-accumulate
      - reported
      - south-west of the die, not between the bank pairs
-     - ``scripts/unit_places.py``
+     - ``scripts/unit_places.py``, release 1.3
 
-The port timing of the ``m_axis`` outputs passes with +79.9 ps at SS,
-because the port delays count from the mean clock arrival at the registers
-and not from the clock pin. The output-register insertion budget of the
-specification was withdrawn for that reason, and the clock check now prints
-the insertion without a limit.
+The port timing of the ``m_axis`` outputs passes with +82.0 ps at SS
+(``m_axis_tuser[12]``), because the port delays count from the mean clock
+arrival at the registers and not from the clock pin. The output-register
+insertion budget of the specification was withdrawn for that reason, and the
+clock check prints the insertion without a limit. In release 1.7, 15 of the
+24 ``m_axis_tdata`` registers of lane 0 lie 24 to 88 um from their pins,
+against 3.0 to 6.4 um for every one in release 1.3, and the port timing still
+passes. Release 1.3 (sign-off veqf-1) gave +18.5 ps of setup, +16.9 ps of
+hold at FF, 1.39% of drop and 103.8 mW.
 
 Sign-off
 --------
 
-Release 1.3 signs off ``veqf``. From a clean checkout of commit
+Release 1.3 signed off ``veqf`` first. From a clean checkout of commit
 ``d47f489``, tagged ``v1.3``, ``make THREADS=8 signoff`` ended in
 ``SIGNOFF PASS veqf: 29 passed`` and failed on the clock check of ``veqf``
 alone, which then held the output registers to the 200 ps budget.
 ``signoff run signoff/veqf.toml --release`` ended in
 ``SIGNOFF PASS veqf: 29 passed`` with ``release = true`` (run record
 "Release 1.3").
+
+The release run of release 1.7 ended in ``SIGNOFF PASS veqf: 29 passed`` with
+``release = true``, and every own check of the layout passed: the floorplan
+checks of the placed and the final layout, the clock check, the abstract
+check, scan shift through 16 chains and 9,028 flops, and four-state runs on
+RTL and netlist. Its rtl check rests 817 of 28,009 compare points on random
+cycles, with no difference in 64 runs of 20,000 cycles. The routed DEF has
+the SHA-256 ``5d360c09…`` of the record run of release 1.7.
 
 Hand-off views
 --------------
@@ -878,16 +943,16 @@ release 1.4 adds its 55 clusters. ``signoff/veq_lp.toml`` signs it off with
 the limits of ``veq``, a frozen table of ports, pins, pin order and outline
 (against release 1.5 in release 1.6, against its own floorplan from release
 1.7), and a power goal of 72.0 mW (Specification, section
-Low-Power Build veq-lp). It is release 1.6, tagged ``v1.6`` on commit
-``8d4f83e``.
+Low-Power Build veq-lp). It was first released in release 1.6 (``v1.6`` on
+``8d4f83e``), and release 1.7 lays it out anew from the mended sources.
 
 Layout
 ------
 
 The routed layout of ``veq-lp`` is shown below with the 13 SRAM clock gates
-marked, drawn by ``flow/picture.tcl`` from ``build/lp/spares/final.def``
-(``make picture-final-lp``) and scaled to 1,000 pixels wide. The grey
-rectangle on the north edge is the placement region of the ``hclk``
+marked, drawn by ``flow/picture.tcl`` from ``build/lp/spares/final.def`` of
+release 1.7 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
+grey rectangle on the north edge is the placement region of the ``hclk``
 registers beside the AHB port.
 
 .. image:: ../runs/layout-lp.png
@@ -901,10 +966,11 @@ the pin. The matrix banks have two gates each, for ``rclk`` and ``wclk``.
 Targets and results
 -------------------
 
-The table gives each target against sign-off lp-2, the whole sign-off of the
-layout (``make signoff-lp SIGNOFF_FLAGS=--record``, rows ``veq-lp`` of
-``runs/signoff.csv``), and the own checks on the same layout. Release 1.5
-stands beside it (run record "Low-Power Build veq-lp").
+The table gives each target against the layout of release 1.7 (routed DEF
+with the SHA-256 ``dbcb790c…``) and the own checks on it, from the release
+run of release 1.7, which gave the same figures as the record run and a
+development sign-off of the same DEF. Release 1.5 stands beside it (run
+record "Low-Power Build veq-lp").
 
 .. list-table::
    :header-rows: 1
@@ -912,55 +978,55 @@ stands beside it (run record "Low-Power Build veq-lp").
 
    * - target
      - required
-     - sign-off lp-2 and own checks
+     - release 1.7 and own checks
      - release 1.5
    * - power at the workload, TT
      - at most 72.0 mW
-     - 57.15 mW (estimate, below)
+     - 56.82 mW (estimate, below)
      - 96.05 mW
    * - SRAM views at the workload
      - reported
-     - 9.64 mW, as expected from the RTL duties
+     - 9.64 mW (28.44 mW of SRAMs less the specification's 18.80 mW)
      - 48.38 mW
    * - setup at SS, func
      - slack >= 0 at 740.7 ps
-     - +20.9 ps (TT +198.1, FF +250.8)
+     - +20.9 ps (TT +204.0, FF +261.7)
      - +27.4 ps
    * - hold at FF
      - slack >= 0
-     - +13.4 ps (SS +26.5, TT +18.4)
+     - +14.1 ps (SS +26.2, TT +19.5)
      - +9.4 ps
    * - gate enables, setup at SS
      - slack >= 0
-     - +108.4 ps least, flow's timing
+     - not run on this layout; release 1.6 +108.4 ps least, flow's timing
      - no gates
    * - ``clk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 224.4, 167.3, 135.6 ps
+     - 231.2, 171.9, 139.2 ps
      - 226.7, 170.0, 138.5 ps
    * - ``hclk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 65.7, 49.0, 39.5 ps
+     - 67.5, 50.3, 40.4 ps
      - 60.6, 45.2, 36.4 ps
    * - ``clk`` skew at SS, TT and FF, SRAM pins included
      - <= 30 ps
-     - 21.6, 22.1, 23.2 ps
+     - 29.4, 25.7, 24.4 ps
      - 24.0, 22.8, 24.0 ps
    * - SLVT share
      - <= 35% of cells
-     - 19.9%
+     - 10.8%
      - 31.0%
    * - leakage at SS, standard cells
      - reported
-     - 1.41 mW
+     - not run on this layout; release 1.6 1.41 mW
      - 1.75 mW
    * - static IR drop
      - <= 3% per rail
-     - 0.75%
+     - 0.87% (6.1 mV)
      - 1.24%
    * - ports, pins, pin order, outline
-     - equal to release 1.5
-     - equal, frozen check
+     - equal to its own floorplan
+     - equal, frozen check of the release run of release 1.7
      - not applicable
    * - abstract
      - byte-identical with release 1.0's
@@ -968,7 +1034,7 @@ stands beside it (run record "Low-Power Build veq-lp").
      - identical
    * - scan
      - 16 chains
-     - 15 x 602-603 (``clk``), 1 x 105 (``hclk``), 9,144 flops, scan shift
+     - 15 x 602-603 (``clk``), 1 x 101 (``hclk``), 9,140 flops, scan shift
      - 9,142 flops
    * - gate enables cover pin enables
      - every pin
@@ -976,13 +1042,12 @@ stands beside it (run record "Low-Power Build veq-lp").
      - no gates
    * - timing models against flat timing
      - reported
-     - +4.0 ps largest (FF, ``clk`` minimum period), ``make
-       model-timing-lp``
+     - +5.2 ps largest (SS, hold of ``hsel``), ``make model-timing-lp``
      - +11.2 ps largest
    * - function
      - the limits of ``veq``
      - bench 16 of 16, mutants 26 of 30 and 15 of 20 in control, lines
-       99.81%, branches 99.52%, 2 symbols per cycle, interval 192, latency
+       99.81%, branches 99.53%, 2 symbols per cycle, interval 192, latency
        20
      - the same limits met
 
@@ -991,8 +1056,11 @@ The power rests on the typical-only SRAM views, whose clock-pin energy of
 more at the specification's power for the drop analysis (18.80 mW). A
 compiled SRAM spends less on an idle edge, so in silicon the saving would be
 smaller, and every power figure that rests on the views is an estimate. The
-standard cells draw 28.71 mW against 28.87 mW in release 1.5, and the
-recovery stage moved 9,974 cells from SLVT to LVT.
+standard cells draw 28.38 mW against 28.87 mW in release 1.5, and the
+recovery stage moved 14,860 cells from SLVT to LVT. Release 1.6 (sign-off
+lp-2) gave 57.15 mW, +20.9 ps of setup and +13.4 ps of hold at FF. The
+gate-enable slacks (``make gate-report-lp``) and the leakage at SS were not
+run on the layout of release 1.7.
 
 Sign-off
 --------
@@ -1010,6 +1078,23 @@ clone (SHA-256 ``1d894740…``). The run of release 1.6 on a clean clone of
 own check and the release run of ``veq-lp`` (``SIGNOFF PASS veq-lp:
 31 passed`` with ``release = true``), with the figures of sign-off
 lp-2 (run record "Release 1.6").
+
+Three runs judged the routed DEF of release 1.7, each with the same SHA-256. A
+development sign-off passed every check but the frozen one, whose reference
+has since changed from the release 1.5 database to the layout's own floorplan,
+and its rtl check rested 573 of 28,125 compare points on random cycles, with no
+difference in 64 runs of 20,000 cycles. The record run of release 1.7 wrote
+the figures of ``runs/signoff.csv``. Every own check passed on the same DEF:
+the floorplan checks of the placed and the final layout, the spare rule check,
+the clock check against the register means of release 1.5, the gate-enable
+netlist check, the abstract check against the SHA-256 of release 1.0's
+abstract, each of these three with its planted case, the timing models, scan
+shift through 16 chains and 9,140 flops, four-state runs on RTL and netlist,
+and the duty probe with its planted gate. The release run of release 1.7
+ended in ``SIGNOFF PASS veq-lp: 31 passed`` with ``release = true``, the
+frozen check against its own floorplan among them, rested 818 of 28,125
+compare points on random cycles, and repeated every own check with the same
+lines (run record "Release 1.7").
 
 Hand-off views
 --------------
@@ -1031,8 +1116,10 @@ the RTL and the self-checking testbench are closed. Revision 2 reaches
 coverage of 99.8% of lines and 99.5% of branches, and mutants 27 of 30 and
 15 of 20 in control logic. Also closed are the constraints of both modes,
 the full flow to GDS and views, and the ECO stage of revision 2 with its
-frozen check against release 1.0. The sign-off items closed on every layout
-are listed below.
+frozen check against release 1.0. The three faults mended in release 1.7 are
+closed, each by a test that failed on the sources before its mend and passes
+after it (Verification, section Mends of Release 1.7). The sign-off items
+closed on every layout are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1054,8 +1141,9 @@ are listed below.
    * - abstract
      - with the M7 reservation
    * - timing models
-     - release 1.0 and the ECO database against flat timing, largest port
-       difference 5.2 ps in both, at the hold of ``hsel``
+     - release 1.0, the ECO database and ``veq-lp`` of release 1.7 against
+       flat timing, largest port difference 5.2 ps in each, at the hold of
+       ``hsel``
    * - one lane at release 1.0
      - the model, bench and synthesis (run record "One Lane: Model, Block
        Testbench and Synthesis")
@@ -1072,9 +1160,10 @@ listed below are open or not checked, and none of them is a sign-off item.
   near the 2.0 clock ratio that is not proved.
 * That a set of an OSAT flag wins over a clear in the same cycle is tested
   by the AHB unit bench only, since the block's ports cannot show it.
-* The rtl check of the sign-off rests 833 of 28,021 compare points of
-  revision 2 (828 of 27,994 of release 1.0) on random cycles rather than a
-  proof.
+* The rtl check rests compare points on random cycles rather than a proof:
+  691 of 23,135 of ``veq1`` and 817 of 28,009 of ``veqf`` in the release run
+  of release 1.7, 818 of 28,125 of ``veq-lp`` in the same run, and earlier 833 of 28,021 of revision 2 and 828 of 27,994 of
+  release 1.0.
 * Power and IR drop count each SRAM twice, from its typical-only view and
   from the specification's power (section 3.2). SRAM paths rest on the
   typical-only views, and the three SPEF files come from one set of RC
@@ -1084,13 +1173,15 @@ listed below are open or not checked, and none of them is a sign-off item.
   state-dependent arcs on the rebuilt STATUS read path, which the two timers
   take differently (run record "Timing Models Against Flat Timing"). The
   difference is on the safe side and was not removed.
-* The mutant draw of the ``veqf`` sign-off left survivors 19 and 30, which
-  new tests catch (``tests/unit/slicer_boundary``,
-  ``tests/unit/block_cases``), and 98 and 99, which repeat earlier survivors
-  (Verification, section Fast Grade veqf). The RLS test of ``veqf`` holds a
+* The mutant draw of the ``veqf`` release run of release 1.7 left survivor
+  19, which the slicer boundary bench and the block case ``sector_boundary``
+  catch (``tests/unit/slicer_boundary``, ``tests/unit/block_cases``), and 98
+  and 99, which repeat earlier survivors (Verification, section Fast Grade
+  veqf). The RLS test of ``veqf`` holds a
   fixed schedule with one delay of d, and its seeds vary the stimulus only.
-* The hold figure of the ``veq1`` timing models at ``htrans[1]`` differs
-  from flat timing by 13.4 ps at SS and was not traced (section 4.3).
+* The timing models of ``veq1`` were compared with flat timing on the layout
+  of release 1.2 only, where the hold figure at ``htrans[1]`` differed by
+  13.4 ps at SS and was not traced (section 4.3).
 * Mutant 26 of the ``veq-lp`` draw (``wen_in`` of matrix bank 0 stuck at 1)
   survives the locked bench, since the bank's write gate takes the same
   register and hides it while ``scan_en`` is 0. The bench of the gated SRAM
@@ -1098,6 +1189,17 @@ listed below are open or not checked, and none of them is a sign-off item.
   by ``test_enable`` and catches it on the RTL (Verification, section 9.7);
   no test shifts the netlist's chains and compares the memories. Hold at the
   gate enables was not derived before the change.
+* On one ring a direction that the regressor never excites keeps its
+  diagonal at or above 2\ :sup:`26`, so the renormalization hold of release
+  1.7 can last and the engine then adapts as with λ = 1. How well the kernel
+  then tracks a drifting amplifier was not measured (Verification, section
+  Mends of Release 1.7).
+* No vector case starts a core reset at a publication edge, which the RLS
+  unit bench does on the engine alone. That bench does not sample
+  ``pub_valid`` in the cycle after a burst that ends in reset, so it would
+  miss a ``pub_kill`` taken from ``rst`` instead of ``rst_timed``, which the
+  reset path check finds. That check shows where the reset goes, and the
+  sign-off's timing covers the ``rst_timed`` paths as ``clk`` paths.
 
 Continuous Integration
 ======================
