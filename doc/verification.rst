@@ -1412,16 +1412,18 @@ below.
      - 15 of 20 caught (75%)
      - 70%
    * - coverage, lines
-     - 99.8% (1033 of 1035)
+     - 99.8% (1037 of 1039)
      - 90%
    * - coverage, branches
-     - 99.5% (415 of 417)
+     - 99.5% (422 of 424)
      - 90%
 
-The points that no run reaches are those of ``veq1`` and ``veqf``: the
-saturation of the cycle count since the last publication (``veq_rls.sv``
-line 408 in the copy) and the clamp of c' at the top of the u28 range
-(``veq_rls_datapath.sv`` lines 385 and 386).
+The figures above are those of the release run of release 1.7 (``make
+signoff-lp SIGNOFF_FLAGS=--release`` on a clean clone of ``a3a8001``), whose
+draw gave the survivors of sign-off lp-2. The points that no run reaches are
+those of ``veq1`` and ``veqf``: the saturation of the cycle count since the
+last publication (``veq_rls.sv`` line 421 in the copy) and the clamp of c' at
+the top of the u28 range (``veq_rls_datapath.sv`` lines 397 and 398).
 
 Three mutants of the draw lie at the pins of the patched SRAM wrappers. Mutant
 24 (a write data bit of table 1) and mutant 25 (``ce_in`` of the kernel

@@ -81,6 +81,15 @@ sign-off lp-1 (record)    sign-off     +20.9     0        +13.4    0        0   
 sign-off lp-2 (record)    sign-off     +20.9     0        +13.4    0        0        11,333     veq-lp
 release 1.6 (whole)       sign-off     see rec.  0        see rec. 0        0        n/a        release-1.6
 release 1.6 (veq-lp)      sign-off     +20.9     0        +13.4    0        0        11,333     release-1.6
+veq-lp synthesis, mended  synthesis    -20       n/a      n/a      n/a      n/a      12,051     mends-1.7
+veq-lp synthesis, pub_due synthesis    -27       n/a      n/a      n/a      n/a      11,983     mends-1.7
+sign-off lp-3 (whole)     sign-off     +20.9     0        +14.1    0        0        11,250     mends-1.7
+record 1.7 (veq1)         sign-off     +27.6     0        +17.2    0        0        8,269      release-1.7
+record 1.7 (veqf)         sign-off     +16.6     0        +15.0    0        0        11,633     release-1.7
+record 1.7 (veq-lp)       sign-off     +20.9     0        +14.1    0        0        11,250     release-1.7
+release 1.7 (veq1)        sign-off     +27.6     0        +17.2    0        0        8,269      release-1.7
+release 1.7 (veqf)        sign-off     +16.6     0        +15.0    0        0        11,633     release-1.7
+release 1.7 (veq-lp)      sign-off     +20.9     0        +14.1    0        0        11,250     release-1.7
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -113,6 +122,15 @@ The ``enable-paths`` record adds no run. It times the layout of sign-off 2 again
 from that run's own netlist, parasitics and constraints, to show the enable and
 kernel-swap endpoints against the constraints' exceptions, and gives the clock
 arrivals from which the specification's budgets are derived.
+
+The first ``veq-lp`` synthesis of the mended sources stopped at the floorplan
+stage, at 63.18% starting utilization of the frozen core, and the second
+placed at 62.84% (run record "Mends of Release 1.7"). Sign-off lp-3 is a
+whole run on the layout of commit ``e99f6ab``, whose routed DEF the release
+run rebuilt byte-identical; its frozen check failed because its reference was
+still the retired release 1.5 database, and every other check passed. The
+record runs of release 1.7 ran only the figure checks, to write
+``runs/signoff.csv``.
 
 The ``timing-models`` record adds no run either. It compares the Liberty model
 of each corner, written from the layout of sign-off 2, with flat timing of that
