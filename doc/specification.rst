@@ -779,7 +779,8 @@ apply to each component.
      - γ = 2\ :sup:`20` + t, or 2\ :sup:`20` when t < 0
      - u28 frac 20
    * - 6
-     - g = floor(c' · 2\ :sup:`20` / γ), the truncated quotient
+     - g = floor(c' · 2\ :sup:`20` / γ), the truncated quotient, or 0 when
+       the sampled symbol is quiet
      - u28 frac 26
    * - 7
      - k\ :sub:`i` = sat_s28(rnd(σ\ :sub:`i` · g, 26))
@@ -792,9 +793,9 @@ apply to each component.
      - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24))
      - s28 frac 24
    * - 10
-     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, and, unless S
-       was re-initialized in this update, every S\ :sub:`ii` read in step 1
-       is below 2\ :sup:`26`
+     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, the sampled
+       symbol is not quiet, and, unless S was re-initialized in this update,
+       every S\ :sub:`ii` read in step 1 is below 2\ :sup:`26`
      - flag
    * - 11
      - for i <= j, v = S\ :sub:`ij` - rnd(k\ :sub:`i` conj(σ\ :sub:`j`), 24).
@@ -802,7 +803,8 @@ apply to each component.
        S\ :sub:`ij` = v and S\ :sub:`ji` = conj(v) are written.
      - s28 frac 24
    * - 12
-     - c ← rnd(c', 1) if renorm, else c'
+     - c ← c if the sampled symbol is quiet (1.0 after a re-initialization),
+       else rnd(c', 1) if renorm, else c'
      - u28 frac 26
 
 Numerical limits
@@ -813,19 +815,33 @@ Quantization can make s negative, and γ would then fall below its floor of
 that saturates, and from revision 3 it also sets STATUS.GCLAMP. The update is not skipped, because a skipped update would
 break the 192-cycle interval. When c' reaches 2.0, S is doubled on write-back
 and c is halved, which keeps P = c·S. With λ < 1, P grows by 1/λ in each
-update in every direction that the regressor does not excite. This happens on
-one ring, where the cubic terms are multiples of the linear ones, and at low
-input levels, where the rounded power is 0. The doubling is therefore held
-while any diagonal entry read from the matrix is at or above 2\ :sup:`26`, so
-the recursion cannot double a diagonal entry out of the s28 range. A
-re-initialized S = δ·I is not read and is doubled as before. While the
-doubling is held, c keeps c' and rises to the top of u28 (just below 4.0),
-where P stops growing and the update runs as with λ = 1. Renormalization
-resumes once the diagonal is below 2\ :sup:`26` again. Adaptation thus
-holds for every constellation that the ring table describes, one ring
-included, and at any input level, and it resumes when the signal returns
-without action by software. Matrix writes saturate symmetrically, and
-STATUS.SSAT is set and stays set when any component saturates.
+update in every direction that the regressor does not excite.
+
+The sampled symbol is quiet when its main term (φ\ :sub:`2`, the linear term
+of symbol *n*) has φI\ :sup:`2` + φQ\ :sup:`2` below 2\ :sup:`8`, which is
+\|x\| below 1/32 and a rounded power of 0 in the basis unit. Such a symbol
+is too weak to be decided, and the slicer's decision is noise. Its update
+therefore holds S, c and w. g is 0, so k is 0, S is written back as read
+(through the symmetric saturation), c keeps the value it had at the start of
+the update, and w keeps its kernel, which is published as usual. σ, s, t, γ
+and e are still formed, and a clamped γ still counts. In a fade, where every
+symbol is quiet, P keeps its working level and the kernel its last value, so
+adaptation goes on from them when the signal returns.
+
+Symbols that are not quiet can still leave directions unexcited. This happens
+on one ring, where the cubic terms are multiples of the linear ones, and at
+low input levels, where the cubic terms round to 0. The doubling is therefore
+held while any diagonal entry read from the matrix is at or above
+2\ :sup:`26`, so the recursion cannot double a diagonal entry out of the s28
+range. A re-initialized S = δ·I is not read and is doubled as before. While
+the doubling is held, c keeps c' and rises to the top of u28 (just below
+4.0), where P stops growing and the update runs as with λ = 1.
+Renormalization resumes once the diagonal is below 2\ :sup:`26` again.
+Adaptation thus holds for every constellation that the ring table describes,
+one ring included, and at any input level above the quiet bound, and it
+resumes when the signal returns without action by software. Matrix writes
+saturate symmetrically, and STATUS.SSAT is set and stays set when any
+component saturates.
 
 Schedule
 --------

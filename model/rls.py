@@ -5,16 +5,17 @@
 from collections import namedtuple
 
 from .arith import rnd, sat_s, sat_u, satsym_s
-from .datapath import TERMS
+from .datapath import MAIN_TERM, TERMS
 
 ONE_SCALE = 1 << 26
 ONE_GAMMA = 1 << 20
 RENORM_LIMIT = 1 << 26
+QUIET_LIMIT = 1 << 8
 STATE_BITS = 28
 WORD_LOW_BITS = 14
 
 RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
-MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags")
+MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet")
 
 # ------------------------------------------------------------------------------
 # Matrix and scale
@@ -24,6 +25,12 @@ MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale fl
 def initial_matrix(delta):
     """S = delta * I with complex (I, Q) entries."""
     return [[(delta, 0) if i == j else (0, 0) for j in range(TERMS)] for i in range(TERMS)]
+
+
+def quiet_symbol(phi):
+    """True when the sampled symbol's power is below 2^-10, too little to be decided."""
+    p_i, p_q = phi[MAIN_TERM]
+    return p_i * p_i + p_q * p_q < QUIET_LIMIT
 
 
 def rls_matrix_step(S, c, phi, mu, reinitialized=False):
@@ -46,7 +53,10 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False):
     t = sat_s(rnd(c_new * s, 26), STATE_BITS)
     clamp = t < 0
     gamma = ONE_GAMMA if clamp else ONE_GAMMA + t
-    g = (c_new << 20) // gamma
+    # An update of a quiet symbol holds S, c and w: k is 0, S is written back
+    # as read, c keeps its value and w its kernel.
+    quiet = quiet_symbol(phi)
+    g = 0 if quiet else (c_new << 20) // gamma
 
     k = [(sat_s(rnd(v[0] * g, 26), STATE_BITS), sat_s(rnd(v[1] * g, 26), STATE_BITS))
          for v in sigma]
@@ -55,7 +65,8 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False):
     # matrix is below 2^26, so that it cannot double one out of s28. A
     # re-initialized S is not read and is doubled as before. Otherwise c keeps
     # c', and P stops growing once c' reaches the top of u28.
-    renorm = c_new >= 1 << 27 and (reinitialized or all(S[i][i][0] < RENORM_LIMIT for i in range(TERMS)))
+    renorm = (c_new >= 1 << 27 and not quiet
+              and (reinitialized or all(S[i][i][0] < RENORM_LIMIT for i in range(TERMS))))
 
     # Upper triangle and diagonal, mirrored below
     ssat = False
@@ -76,9 +87,12 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False):
             ssat = ssat or sat_i or sat_q
             matrix[i][j] = (new_i, new_q)
             matrix[j][i] = (new_i, -new_q)
-    scale = rnd(c_new, 1) if renorm else c_new
+    if quiet:
+        scale = c
+    else:
+        scale = rnd(c_new, 1) if renorm else c_new
 
-    return MatrixStep(sigma, s, c_new, t, gamma, g, k, matrix, scale, RlsFlags(ssat, clamp))
+    return MatrixStep(sigma, s, c_new, t, gamma, g, k, matrix, scale, RlsFlags(ssat, clamp), quiet)
 
 
 # ------------------------------------------------------------------------------

@@ -119,6 +119,7 @@ module veq_rls_datapath #(
   logic        [27:0] t_value;
   logic        [27:0] g_value;
   logic               diag_wide;
+  logic               quiet;
   logic               renorm;
 
   // The recursion doubles S only while every diagonal entry read from the
@@ -132,7 +133,23 @@ module veq_rls_datapath #(
     end
   end
 
-  assign renorm = c_new[27] & ~diag_wide;
+  // A quiet sampled symbol (main term power below 2^8) is too weak to be
+  // decided, so its update holds S, c and w. The divider gets a dividend of 0,
+  // which makes g and k 0, and c keeps its value.
+  function automatic logic is_quiet(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
+    logic [11:0] mag_re;
+    logic [11:0] mag_im;
+    mag_re = main_re[11] ? 12'(-main_re) : main_re;
+    mag_im = main_im[11] ? 12'(-main_im) : main_im;
+    if (mag_re[11:4] != '0 || mag_im[11:4] != '0) begin
+      return 1'b0;
+    end
+    return 9'(mag_re[3:0] * mag_re[3:0]) + 9'(mag_im[3:0] * mag_im[3:0]) < 9'd256;
+  endfunction
+
+  assign quiet = is_quiet(phi_re[2], phi_im[2]);
+
+  assign renorm = c_new[27] & ~diag_wide & ~quiet;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -482,11 +499,17 @@ module veq_rls_datapath #(
     end
   end
 
-  // c of the context, halved after a renormalization. It is written with t,
-  // after the last sigma read has settled renorm.
+  // c of the context, halved after a renormalization and kept by a quiet
+  // update. It is written with t, after the last sigma read has settled renorm.
   always_ff @(posedge clk) begin
     if (t_written) begin
-      c_ctx[upd_ctx] <= renorm ? {1'b0, c_new[27:1]} + {27'd0, c_new[1] & c_new[0]} : c_new;
+      if (quiet) begin
+        c_ctx[upd_ctx] <= c_sample;
+      end else if (renorm) begin
+        c_ctx[upd_ctx] <= {1'b0, c_new[27:1]} + {27'd0, c_new[1] & c_new[0]};
+      end else begin
+        c_ctx[upd_ctx] <= c_new;
+      end
     end
   end
 
@@ -556,7 +579,7 @@ module veq_rls_datapath #(
     .clear    (smp_take),
     .start    (t_written),
     .t_value  (t_value),
-    .c_new    (c_new),
+    .c_new    (c_new & {28{~quiet}}),
     .clamp    (gamma_clamp),
     .ready    (g_ready),
     .quotient (g_value)

@@ -15,6 +15,8 @@ MU = 0x40A57EB          # 1/0.99
 DELTA = 0x0400000       # 0.25
 CENTRE = [(0, 0), (0, 0), (1 << 24, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
 ZERO = [(0, 0)] * 8
+# The weakest main term that is not quiet, alone in phi
+FAINT = [(0, 0), (0, 0), (16, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
 
 # ------------------------------------------------------------------------------
 # Single updates
@@ -46,12 +48,11 @@ def test_matrix_stays_hermitian():
 
 
 def test_renormalization_doubles_s_and_halves_c():
-    phi = [(0, 0)] * 8
-    step = rls_matrix_step(initial_matrix(DELTA), 0x7F00000, phi, MU)
+    step = rls_matrix_step(initial_matrix(DELTA), 0x7F00000, FAINT, MU)
     assert step.c_new >= 1 << 27
     assert step.matrix[3][3] == (2 * DELTA, 0)
     assert step.scale == (step.c_new + 1) >> 1 or step.scale == step.c_new >> 1
-    assert step.g == step.c_new
+    assert step.g == (step.c_new << 20) // step.gamma
 
 
 def test_gamma_clamp_on_negative_t():
@@ -70,7 +71,7 @@ def test_renormalization_holds_while_a_diagonal_entry_reaches_two_to_the_26():
     for diagonal, reinitialized, doubled in cases:
         S = initial_matrix(DELTA)
         S[5][5] = (diagonal, 0)
-        step = rls_matrix_step(S, 0x7F00000, ZERO, MU, reinitialized)
+        step = rls_matrix_step(S, 0x7F00000, FAINT, MU, reinitialized)
         assert step.c_new >= 1 << 27
         if doubled:
             assert step.matrix[3][3] == (2 * DELTA, 0)
@@ -82,9 +83,9 @@ def test_renormalization_holds_while_a_diagonal_entry_reaches_two_to_the_26():
 
     # c then stops at the top of u28, so P no longer grows
     top = (1 << 28) - 1
-    step = rls_matrix_step(initial_matrix(limit), top, ZERO, MU)
+    step = rls_matrix_step(initial_matrix(limit), top, FAINT, MU)
     assert step.scale == top
-    assert step.matrix == initial_matrix(limit)
+    assert step.matrix[3][3] == (limit, 0)
 
 
 def test_matrix_saturation_sets_flag():
@@ -92,12 +93,40 @@ def test_matrix_saturation_sets_flag():
     S = initial_matrix(DELTA)
     S[0][1] = (top, 0)
     S[1][0] = (top, 0)
-    step = rls_matrix_step(S, 0x7F00000, ZERO, MU)
+    step = rls_matrix_step(S, 0x7F00000, FAINT, MU)
     assert step.flags.ssat
     assert step.matrix[0][1] == (top, 0)
     assert step.matrix[0][0] == (2 * DELTA, 0)
-    step = rls_matrix_step(S, ONE_SCALE, ZERO, MU)
+    step = rls_matrix_step(S, ONE_SCALE, FAINT, MU)
     assert not step.flags.ssat
+
+
+def test_quiet_symbol_holds_s_c_and_w():
+    # Main terms on either side of 2^8, with S wide enough to renormalize
+    rng = random.Random(7)
+    S = initial_matrix(DELTA)
+    S[0][4] = (123456, -654321)
+    S[4][0] = (123456, 654321)
+    w = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-1 << 24, 1 << 24)) for _ in range(8)]
+    for main, quiet in [((15, 5), True), ((11, -11), True), ((0, 0), True), ((-15, 0), True),
+                        ((16, 0), False), ((0, -16), False), ((12, 11), False), ((-12, -11), False)]:
+        phi = [(300, -200), (-5, 7), main, (1000, 1000), (0, 0), (-2048, 2047), (0, 0), (2047, 0)]
+        for reinitialized in (False, True):
+            c = ONE_SCALE if reinitialized else 0x7F00000
+            step = rls_matrix_step(S, c, phi, MU, reinitialized)
+            _, new_w = rls_kernel_step(w, phi, (512, -512), step.k)
+            assert step.quiet == quiet
+            assert step.c_new >= 1 << 27 or reinitialized
+            if quiet:
+                assert step.g == 0
+                assert step.k == [(0, 0)] * 8
+                assert step.matrix == S
+                assert step.scale == c
+                assert new_w == w
+            else:
+                assert step.matrix != S
+                assert step.scale != c
+                assert new_w != w
 
 
 def test_error_and_kernel_saturate():

@@ -44,8 +44,9 @@ def low_bits(w):
 def update(S, c, w, phi, d, mu, delta, reinit):
     """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q).
 
-    Returns new S, c, w and a dict of flags (clamp, saturated, renorm, held).
+    Returns new S, c, w and a dict of flags (clamp, saturated, renorm, held, quiet).
     """
+    c_start = 1 << 26 if reinit else c
     if reinit:
         S = [[(delta, 0) if i == j else (0, 0) for j in range(8)] for i in range(8)]
         c = 1 << 26
@@ -64,7 +65,9 @@ def update(S, c, w, phi, d, mu, delta, reinit):
     t = sat_s(rnd(c_new * s, 26), 28)
     clamp = t < 0
     gamma = (1 << 20) if clamp else (1 << 20) + t
-    g = (c_new << 20) // gamma
+    # A main term below 2^8 in power holds S, c and w
+    quiet = phi[2][0] ** 2 + phi[2][1] ** 2 < 256
+    g = 0 if quiet else (c_new << 20) // gamma
 
     # gain, error, kernel
     k = [(sat_s(rnd(sg[0] * g, 26), 28), sat_s(rnd(sg[1] * g, 26), 28)) for sg in sigma]
@@ -78,8 +81,8 @@ def update(S, c, w, phi, d, mu, delta, reinit):
         w_new.append((sat_s(w[n][0] + rnd(p_i, 24), 28), sat_s(w[n][1] + rnd(p_q, 24), 28)))
 
     # S and c, doubled only while every diagonal entry read fits in s27
-    held = c_new >= (1 << 27) and not reinit and any(S[i][i][0] >= (1 << 26) for i in range(8))
-    renorm = c_new >= (1 << 27) and not held
+    held = c_new >= (1 << 27) and not quiet and not reinit and any(S[i][i][0] >= (1 << 26) for i in range(8))
+    renorm = c_new >= (1 << 27) and not quiet and not held
     S_new = [[None] * 8 for _ in range(8)]
     saturated = False
     for j in range(8):
@@ -98,5 +101,9 @@ def update(S, c, w, phi, d, mu, delta, reinit):
             saturated |= clip_i or clip_q
             S_new[i][j] = (v_i, v_q)
             S_new[j][i] = (v_i, -v_q)
-    c_out = rnd(c_new, 1) if renorm else c_new
-    return S_new, c_out, w_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm, "held": held}
+    if quiet:
+        c_out = c_start
+    else:
+        c_out = rnd(c_new, 1) if renorm else c_new
+    return S_new, c_out, w_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm, "held": held,
+                                 "quiet": quiet}

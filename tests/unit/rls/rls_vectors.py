@@ -281,6 +281,24 @@ def main():
                 mu[n] = (1 << 28) - 1
                 delta[n] = value & 0xFFFFFFF
 
+    # Quiet sampled symbols: main terms on either side of the power bound of
+    # 2^8 in both lanes, some with c' at the top of u28 or a re-initialization.
+    if len(period_cycles) > 50:
+        mains = [(15, 5), (16, 0), (-11, 11), (12, -11), (0, 0), (0, -16), (-15, -5), (1, -1),
+                 (-16, 0), (11, -11), (4, 15), (-5, -15)]
+        for p, main in zip((9, 12, 15, 16, 18, 19, 21, 22, 24, 25, 40, 41), mains):
+            ctx, word = beats[PERIOD * p]
+            for lane in range(2):
+                for part, value in enumerate(main):
+                    shift = 192 * lane + 48 + 12 * part
+                    word = (word & ~(0xFFF << shift)) | ((value & 0xFFF) << shift)
+            beats[PERIOD * p] = (ctx, word)
+        for p in (15, 18, 22, 40):
+            for n in range(period_cycles[p] - 5, period_cycles[p + 1] - 5):
+                mu[n] = (1 << 28) - 1
+        events[period_cycles[16] - 20] = ("reinit", sampled_ctx(16))
+        events[period_cycles[41] - 20] = ("reinit", sampled_ctx(41))
+
     # ------------------------------------------------------------------------
     # Cycle loop
     # ------------------------------------------------------------------------
@@ -487,7 +505,8 @@ def main():
                     eng.upd_ctx = x
                     rec = {"ctx": x, "discard": False, "S": S_new, "c": c_new, "w": w_new,
                            "low": list(eng.low[x]), "cycle": n, "reinit": reinit, "restore": restore,
-                           "clamp": clamp, "sat": sat, "renorm": info["renorm"], "held": info["held"]}
+                           "clamp": clamp, "sat": sat, "renorm": info["renorm"], "held": info["held"],
+                           "quiet": info["quiet"]}
                     updates.append(rec)
                     pending_record = rec
             eng.count = (eng.count + 1) % PERIOD
@@ -542,7 +561,8 @@ def main():
     print(f"cycles {n_cycles}, updates {len(kept)}, discarded {sum(u['discard'] for u in kept)}, "
           f"reinit {sum(u['reinit'] for u in kept)}, restore {sum(u['restore'] for u in kept)}, "
           f"clamp {sum(u['clamp'] for u in kept)}, S saturation {sum(u['sat'] for u in kept)}, "
-          f"renorm {sum(u['renorm'] for u in kept)}, held {sum(u['held'] for u in kept)}, publications {len(pubs)}, "
+          f"renorm {sum(u['renorm'] for u in kept)}, held {sum(u['held'] for u in kept)}, "
+          f"quiet {sum(u['quiet'] for u in kept)}, publications {len(pubs)}, "
           f"aborted {len(aborted)}, model updates compared {model_checked}")
     near = {(kind, offset): 0 for kind in ("reinit", "write") for offset in (-1, 0, 1)}
     edge_set = set(period_seen)
