@@ -2,10 +2,13 @@
 # test_excitation.py : adaptation on one ring and through a fade
 # ------------------------------------------------------------------------------
 
+import cmath
 import math
 import random
 
-from model.apsk import APSK32, Apsk, Channel
+import pytest
+
+from model.apsk import APSK32, Apsk, Channel, quantize
 from model.veq_model import REG_CTRL, REG_DELTA, REG_MU, UPDATE_PERIOD, VeqModel
 
 from .support import UNIT, program_context, tdata
@@ -14,6 +17,7 @@ MU_095 = 0x435E50D
 MU_099 = 0x40A57EB
 DELTA = 0x1000000
 QPSK = Apsk((4,), (1.0,), (32,), outer=253 * math.sqrt(2) / 512)
+APSK32_FULL_SCALE = Apsk((4, 12, 16), (0.25, 0.55, 0.9), (32, 11, 8), outer=0.9)
 
 
 def adapting_model(constellation, mu):
@@ -25,10 +29,11 @@ def adapting_model(constellation, mu):
     return model
 
 
-def run(model, constellation, segments, seed, level=1.0):
+def run(model, constellation, segments, seed, level=1.0, channel=None):
     """Drives (updates, faded) segments; returns the squared error and decision of each signal beat."""
     rng = random.Random(seed)
-    channel = Channel(seed, taps={0: 1.0, 1: 0.05}, cubic=-0.05, noise=0.01)
+    if channel is None:
+        channel = Channel(seed, taps={0: 1.0, 1: 0.05}, cubic=-0.05, noise=0.01)
     sent = {}
     results = []
     beat = 0
@@ -56,6 +61,53 @@ def mse(results, first, last):
     return sum(errors) / len(errors)
 
 
+def right_fraction(results, first, last):
+    decisions = [right for update, _, right in results if first <= update < last]
+    return sum(decisions) / len(decisions)
+
+
+# ------------------------------------------------------------------------------
+# Channels
+# ------------------------------------------------------------------------------
+
+
+class CompressingChannel:
+    """Gain compression, AM/PM, ISI of the symbol before and white noise."""
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def transmit(self, symbols):
+        received = []
+        previous = 0
+        for s in symbols:
+            power = abs(s) ** 2
+            value = 0.95 * (1 - 0.12 * power) * cmath.exp(0.15j * power) * s + 0.08 * previous
+            value += complex(self.random.gauss(0, 0.01), self.random.gauss(0, 0.01))
+            received.append(quantize(value))
+            previous = s
+        return received
+
+
+class DriftingChannel(Channel):
+    """Gain and phase that ramp symbol by symbol, ahead of the one-ring channel."""
+
+    def __init__(self, seed, updates, gain, phase):
+        super().__init__(seed, taps={0: 1.0, 1: 0.05}, cubic=-0.05, noise=0.01)
+        symbols = 2 * UPDATE_PERIOD * updates
+        self.gain_step = (gain - 1) / symbols
+        self.phase_step = phase / symbols
+        self.sent = 0
+
+    def transmit(self, symbols):
+        drifted = []
+        for s in symbols:
+            gain = 1 + self.gain_step * self.sent
+            drifted.append(gain * cmath.exp(1j * self.phase_step * self.sent) * s)
+            self.sent += 1
+        return super().transmit(drifted)
+
+
 # ------------------------------------------------------------------------------
 # One ring
 # ------------------------------------------------------------------------------
@@ -73,6 +125,39 @@ def test_one_ring_keeps_the_kernel():
     assert model.gamma_clamps == 0 and not model.ssat
 
 
+def drifting_run(model):
+    channel = DriftingChannel(33, 400, gain=0.8, phase=1.0)
+    return run(model, QPSK, [(400, False)], seed=33, level=0.9, channel=channel)
+
+
+# Listed miss. The unexcited diagonal entries stay at about 2^26, so the
+# renormalization stays held, c sits at the top of u28 and the engine adapts
+# as with lambda = 1. It follows the gain but lags the phase, up to an error
+# of about 19,500 with every decision still right.
+@pytest.mark.xfail(strict=True, reason="one ring at 0.95 lags a phase drift while the renormalization is held")
+def test_one_ring_follows_a_slow_drift():
+    # Over 400 updates the phase turns by 1 rad and the gain falls to 0.8 of
+    # its start, so a kernel held fixed decides nearly every symbol wrong by
+    # the end.
+    held = adapting_model(QPSK, MU_095)
+    held.ahb_write(REG_CTRL, 0)
+    held_results = drifting_run(held)
+    adapting = adapting_model(QPSK, MU_095)
+    results = drifting_run(adapting)
+
+    # Kernel held
+    assert right_fraction(held_results, 360, 400) < 0.5
+    assert mse(held_results, 380, 400) > 20000
+
+    # Kernel adapting
+    # An exact RLS at 0.95 lags the drift and stays below about 560 on this
+    # stream. The bound allows about twice that.
+    for first in range(20, 400, 20):
+        assert mse(results, first, first + 20) < 1000
+    assert all(right for update, _, right in results if update >= 20)
+    assert adapting.gamma_clamps == 0 and not adapting.ssat
+
+
 # ------------------------------------------------------------------------------
 # Fade
 # ------------------------------------------------------------------------------
@@ -86,4 +171,38 @@ def test_adaptation_returns_after_a_fade():
     assert mse(results, 80, 100) < 100
     assert mse(results, 420, 440) < 100
     assert all(right for update, _, right in results if update >= 420)
+    assert model.gamma_clamps == 0 and not model.ssat
+
+
+def test_adaptation_returns_after_a_fade_of_1000_updates():
+    # Without the hold of quiet updates, P grew through the whole fade and the
+    # kernel came back wrong, with most decisions after it wrong.
+    model = adapting_model(APSK32, MU_099)
+    results = run(model, APSK32, [(100, False), (1000, True), (60, False)], seed=32)
+    assert mse(results, 80, 100) < 100
+    assert mse(results, 1100, 1110) < 100
+    assert mse(results, 1140, 1160) < 100
+    assert all(right for update, _, right in results if update >= 1140)
+    assert model.gamma_clamps == 0 and not model.ssat
+
+
+@pytest.mark.parametrize("fade", [350, 354, 358])
+def test_adaptation_returns_after_a_long_fade_on_32apsk(fade):
+    # Without the hold of quiet updates, a fade of 340 updates or more wound
+    # up P and the kernel settled on a wrong solution, with no clamp and no
+    # saturation to show it.
+    model = adapting_model(APSK32_FULL_SCALE, MU_099)
+    segments = [(60, False), (fade, True), (300, False)]
+    results = run(model, APSK32_FULL_SCALE, segments, seed=41, channel=CompressingChannel(41))
+    end = 60 + fade
+
+    # Adapted before the fade
+    assert mse(results, 50, 60) < 500
+
+    # Error and decisions after the fade
+    for first in range(end, end + 60, 10):
+        assert mse(results, first, first + 10) < 1000
+    for first in range(end + 60, end + 300, 10):
+        assert mse(results, first, first + 10) < 300
+    assert all(right for update, _, right in results if update >= end + 200)
     assert model.gamma_clamps == 0 and not model.ssat
