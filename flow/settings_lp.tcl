@@ -130,8 +130,10 @@ set view_corners        {slow typical fast}
 set tree_root_buffer    BUFx16f_ASAP7_75t_L
 set tree_buffers        {BUFx12f_ASAP7_75t_L}
 set tree_sink_buffer    BUFx12f_ASAP7_75t_L
+# Sink clusters span at most 30 um. At 40 um the mended netlist's tree mixed five to seven levels, with
+# 32.7 ps of routed skew at SS and a register mean 12.6 ps ahead of release 1.5's.
 set tree_cluster_size   24
-set tree_cluster_span   40
+set tree_cluster_span   30
 set memory_drivers      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                          BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
                          BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
