@@ -334,3 +334,83 @@ proc release_guards {guards} {
         odb::dbObstruction_destroy $guard
     }
 }
+
+# ------------------------------------------------------------------------------
+# Port notch guards
+# ------------------------------------------------------------------------------
+
+# The abstract leaves a notch in its obstruction at each signal pin, as deep as the pins of that edge and
+# one wide-metal spacing beside the pin, so that the SoC router can enter it. Metal of another net in a
+# notch is then hidden from the SoC (the router once ran an M4 wire of m_axis_tdata[12] 24 nm below the pin
+# of m_axis_tdata[13]). The notch beside each pin is obstructed while routing and released afterwards.
+# The guard starts two minimum spacings from the pin: abutting it, the pin itself broke the end-of-line
+# keep-out and spacing to the guard, and no wire fits between pin and guard.
+proc guard_port_notches {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set die [$block getDieArea]
+    set width [$die xMax]
+    set height [$die yMax]
+    set shapes {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {[$box xMin] == 0} {
+                    dict lappend shapes [list $layer west] [list [$box yMin] [$box yMax] [$box xMax]]
+                } elseif {[$box xMax] == $width} {
+                    dict lappend shapes [list $layer east] [list [$box yMin] [$box yMax] [expr {$width - [$box xMin]}]]
+                } elseif {[$box yMax] == $height} {
+                    dict lappend shapes [list $layer north] [list [$box xMin] [$box xMax] [expr {$height - [$box yMin]}]]
+                } elseif {[$box yMin] == 0} {
+                    dict lappend shapes [list $layer south] [list [$box xMin] [$box xMax] [$box yMax]]
+                } else {
+                    error "guard: pin [$bterm getName] does not touch the die edge"
+                }
+            }
+        }
+    }
+
+    set guards {}
+    dict for {key pins} $shapes {
+        lassign $key layer_name edge
+        set layer [$tech findLayer $layer_name]
+        set clearance [$layer getSpacing $width $height]
+        set gap [expr {2 * [$layer getSpacing]}]
+        set depth 0
+        foreach pin $pins {
+            set depth [expr {max($depth, [lindex $pin 2])}]
+        }
+
+        # Notch sides, less the pins themselves
+        set spans [lsort -integer -index 0 [lmap pin $pins {lrange $pin 0 1}]]
+        foreach pin $pins {
+            lassign $pin low high
+            set sides [list [list [expr {$low - $clearance}] [expr {$low - $gap}]] \
+                [list [expr {$high + $gap}] [expr {$high + $clearance}]]]
+            foreach side $sides {
+                lassign $side from to
+                foreach span $spans {
+                    lassign $span other_low other_high
+                    if {$other_high <= $from || $other_low >= $to} continue
+                    if {$other_low <= $from} {
+                        set from [expr {max($from, $other_high)}]
+                    } else {
+                        set to [expr {min($to, $other_low)}]
+                    }
+                }
+                if {$from >= $to} continue
+                switch $edge {
+                    west  {set rect [list 0 $from $depth $to]}
+                    east  {set rect [list [expr {$width - $depth}] $from $width $to]}
+                    south {set rect [list $from 0 $to $depth]}
+                    north {set rect [list $from [expr {$height - $depth}] $to $height]}
+                }
+                lappend guards [odb::dbObstruction_create $block $layer {*}$rect]
+            }
+        }
+    }
+    puts "guard: [llength $guards] port notch sides obstructed"
+    return $guards
+}

@@ -82,7 +82,7 @@ if {$setup < -$route_stop_share * $period} {
 # ------------------------------------------------------------------------------
 
 set violations_file $report_dir/route_drc.rpt
-set guards [guard_memory_pins]
+set guards [concat [guard_memory_pins] [guard_port_notches]]
 detailed_route -output_drc $violations_file -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -droute_end_iter $route_end_iteration -verbose 1
 release_guards $guards
