@@ -71,29 +71,39 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
-Release 1.7 hands the SoC three macros, each laid out anew from the RTL with
-the mends of release 1.7 (Rangeley-VEQ Verification, section Mends of Release
-1.7): ``veq-lp`` in place of release 1.6 (section 14), ``veq1`` in place of
-release 1.2 (section 10) and ``veqf`` in place of releases 1.3 and 1.3.1
-(section 11). Each keeps the pins, the outline, the abstract, the registers,
-the ID, the latency and the behavior of the resets at the ports of the release
-that it replaces. Its netlists, SPEF files, timing models, clock trees and
-power are new, so the SoC takes its views, insertion delays and test patterns
-afresh. Software sees the RLS engine of release 1.7 differ from that of the
-earlier releases only in the cases listed below.
+Release 1.8 hands the SoC three macros, each laid out anew from the RTL with
+the mends of releases 1.7 and 1.8 (Rangeley-VEQ Verification, sections Mends
+of Release 1.7 and Mends of Release 1.8): ``veq-lp`` in place of releases 1.6
+and 1.7 (section 14), ``veq1`` in place of releases 1.2 and 1.7 (section 10)
+and ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 (section 11). Each keeps
+the pins, the outline, the abstract, the registers, the ID, the latency and
+the behavior of the resets at the ports of the release that it replaces. Its
+netlists, SPEF files, timing models, clock trees and power are new, so the
+SoC takes its views, insertion delays and test patterns afresh. Software sees
+the RLS engine of release 1.8 differ from that of releases 1.6 and earlier
+only in the cases listed below, and from that of release 1.7 only in the
+first.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 52 18
 
    * - case
-     - behavior of release 1.7
+     - behavior of release 1.8
      - Specification
+   * - the sampled symbol of an update is quiet (\|x\| below 1/32, main term
+       power below 2\ :sup:`8`)
+     - The update holds S, c and w and publishes the kernel unchanged, so a
+       fade of any length whose symbols stay quiet leaves the kernel and P as
+       they were, and adaptation goes on when the signal returns. Release 1.7 lost the
+       kernel in fades of about 340 updates or more at λ = 0.99.
+     - sections 7.4 and 7.5
    * - c' reaches 2.0 while a diagonal entry of S read from the matrix is at
        or above 2\ :sup:`26`
      - The renormalization is held. c rises towards 4.0 and the update runs as
        with λ = 1 until the diagonal is back below 2\ :sup:`26`, so the kernel
-       keeps adapting on one ring, at low input levels and through fades.
+       keeps adapting on one ring and at low input levels. On one ring it
+       then follows a drift of gain but lags a drift of phase.
      - sections 7.4 and 7.5
    * - AHB kernel write or re-initialization of context X performed at a
        sample edge

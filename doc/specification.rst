@@ -2776,56 +2776,49 @@ corner. The clock check (``make check-clocks-veqf``) holds the same bound,
 requires a ``clk`` register behind every ``m_axis`` port, and reports the
 insertion delay at the output registers as a figure.
 
-The output registers of ``m_axis_tdata`` and ``m_axis_tvalid`` stand beside
-their pins. Those of ``m_axis_tuser`` lie farther in, because the point index
-comes from the slicer of each lane and the context and frame start from the
-beat control, and the placer keeps these registers beside the rest of their
-units. The table gives the distance from register to pin, centre to centre
-along both axes, and the worst output setup slack at SS for each level. The
-figures come from the layouts built for release 1.3 and the sign-off's slack
-check on them (run record "veqf: Output Register Budget Withdrawn").
+The output registers of ``m_axis_tdata`` lie within a few microns of their
+pins in ``veq-lp`` and in all but two bits of ``veqf``, and 10 to 23 um from
+them in ``veq1``. Those of
+``m_axis_tuser`` lie farther in, because the point index comes from the
+slicer of each lane and the context and frame start from the beat control,
+and the placer keeps these registers beside the rest of their units. The
+table gives the distance from register to pin, centre to centre along both
+axes, for the layouts of release 1.8 (clock report at SS with
+``CLOCK_OUTPUT_PORTS='m_axis_*'``), and the worst output setup slack at SS of
+the record runs of release 1.8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 17 17 16 20 18
+   :widths: 12 17 17 20 12 22
 
    * - level
      - point index (um)
      - context and frame start (um)
      - ``m_axis_tdata`` (um)
-     - worst ``m_axis_tuser`` slack (ps)
-     - worst other ``m_axis`` slack (ps)
-   * - ``veq``
-     - 60.6 to 73.8
-     - 69.1 to 72.8
-     - 2.9 to 21.6
-     - +171.8, bit 14
-     - +238.0
-   * - ``veq-r2``
-     - 60.6 to 73.8
-     - 69.1 to 72.8
-     - 2.9 to 21.6
-     - +171.6, bit 14
-     - +238.1
+     - ``m_axis_tvalid`` (um)
+     - worst output setup (ps)
+   * - ``veq-lp``
+     - 32.6 to 47.9
+     - 48.9 to 50.8
+     - 3.1 to 7.9
+     - 4.6
+     - +80.6, ``m_axis_tuser[14]``
    * - ``veq1``
-     - 4.6 to 7.1
-     - 55.1 to 58.6
-     - 5.1 to 17.4
-     - +174.8, bit 7
-     - +243.3
+     - 93.9 to 99.1
+     - 71.7 to 74.0
+     - 9.8 to 23.0
+     - 32.2
+     - +139.3, ``m_axis_tuser[1]``
    * - ``veqf``
-     - 27.5 to 54.3
-     - 25.4 to 28.2
-     - 3.0 to 6.4
-     - +79.9, bit 12
-     - +187.1
+     - 65.5 to 78.2
+     - 57.0 to 59.3
+     - 3.1 to 9.4, but bit 28 at 15.5 and bit 19 at 36.8
+     - 12.6
+     - +97.1, ``m_axis_tuser[3]``
 
-In every level the worst output path starts at a context register and passes
-four buffers or inverters on its way to the pin. It has 66 to 69 ps less slack
-than the worst ``m_axis_tdata`` path in ``veq``, ``veq-r2`` and ``veq1``, and
-107 ps less in ``veqf``, where every ``m_axis_tuser`` register lies 25 to
-54 um from its pin. Every ``m_axis`` port meets the output delay, so the
-layout is left as it is.
+In ``veq1`` and ``veqf`` the worst output path starts at a point-index
+register, and in ``veq-lp`` at a context register of the beat control. Every ``m_axis`` port meets the output delay, so the layouts are
+left as they are.
 
 Stage budget
 ------------

@@ -1780,10 +1780,6 @@ from ``tests/cases`` and a design it cannot read, which must give the exits
 Not Covered
 -----------
 
-* On one ring a direction that the regressor never excites keeps its diagonal
-  at or above 2\ :sup:`26`, so the hold can last, and the engine then adapts
-  as with λ = 1. No test measures how well the kernel then tracks a drifting
-  amplifier.
 * The vector format places a core reset between beats, so no vector case
   starts a reset at a publication edge. The RLS unit bench does, on the
   engine alone, and requires the publication to be made.
@@ -1794,3 +1790,83 @@ Not Covered
 * The structural check shows where the reset goes, not that the simulator
   or the layout meets timing on those paths; the sign-off's timing covers the
   ``rst_timed`` paths as ``clk`` paths.
+
+Mends of Release 1.8
+====================
+
+Release 1.8 mends the windup of the RLS recursion in a fade, in the shared
+RTL, model and specification, and lays out ``veq-lp``, ``veq1`` and ``veqf``
+anew. The tests of the mend are listed below, with the one-ring drift test,
+which fails before and after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - fault
+     - test
+     - before the mend
+     - after the mend
+   * - P winds up in a fade and the kernel is lost
+     - ``test_adaptation_returns_after_a_long_fade_on_32apsk`` (fades of
+       350, 354 and 358 updates) and
+       ``test_adaptation_returns_after_a_fade_of_1000_updates`` in
+       ``model/tests/test_excitation.py`` (``make model-test``)
+     - 4 tests fail
+     - 4 tests pass
+   * - quiet update changes S, c or w
+     - ``test_quiet_symbol_holds_s_c_and_w`` in ``model/tests/test_rls.py``;
+       RLS unit bench (``make unit-test``)
+     - model test fails; unit bench 1,301, 1,763 and 1,334 failed checks
+     - both pass, seeds 1 to 3
+   * - one ring at λ = 0.95 lags a drift of phase
+     - ``test_one_ring_follows_a_slow_drift`` in
+       ``model/tests/test_excitation.py``, a strict expected failure
+     - fails
+     - fails (listed miss)
+
+Fades
+-----
+
+The fade tests drive the beat model with one 32APSK context (rings of 4, 12
+and 16 points at 0.25, 0.55 and 0.9 of full scale, a unit kernel) at
+λ = 0.99 and DELTA = 0x1000000, through a channel with gain
+0.95·(1 - 0.12·a²), AM/PM of 0.15·a² rad, ISI of 0.08 of the symbol before
+and noise of 0.01 of full scale. 60 updates of signal come before the fade
+and 300 after it. The error of y against the sent centroid must be below 1,000
+in each of the first six windows of ten updates after the fade and below 300
+after them, every decision of the last 100 updates must be right, and no γ
+clamp or SSAT may come up. The model of release 1.7 gives 6,245 to 10,773 in
+the first ten updates, rising to about 18,000, with 18 to 27% of the last
+decisions right. The mended model gives 205 to 219 and then at most 143. The
+fade of 1,000 updates reuses the fade stream of release 1.7 (100 updates
+before the fade, 60 after it) and must stay below 100, as it does with 62 and
+60. Release 1.7 gave 16,439 and 41% of the decisions right.
+
+The model test of the rule takes main terms on either side of 2\ :sup:`8`
+((15, 5), (11, -11), (0, 0) and (-15, 0) quiet, (16, 0), (0, -16), (12, 11)
+and (-12, -11) not), with c' at the top and with a re-initialization, and
+requires g = 0, k = 0, S and c as they were and w unchanged for the quiet
+ones. The RLS unit bench sets the main term of twelve sampled beats to such
+values, with MU at the top of u28 for four of them and a re-initialization
+before two, which gives 8, 9 and 8 quiet updates with seeds 1, 2 and 3. The
+datapath of release 1.7 fails from the first quiet update on, and the mended
+one passes. Every vector file of revisions 1 to 3 is unchanged by the mend.
+
+Not Covered
+-----------
+
+* On one ring the unexcited diagonal entries keep the renormalization held,
+  so c stays at the top of u28 and the engine adapts as with λ = 1. The drift
+  test turns the phase by 1 rad and lowers the gain to 0.8 over 400 updates
+  at λ = 0.95. Every decision stays right and the gain is followed, but the
+  error peaks at 19,480 against a bound of 1,000 (an exact RLS at 0.95 stays
+  below about 560). The models before and after the mend give the same
+  figures, and the test stays in as a strict expected failure. A held
+  kernel, its control, decides nearly every symbol wrong at the end.
+* Symbols between the quiet bound and the level at which the cubic terms
+  round to 0 still leave directions unexcited. A partial fade that keeps the
+  symbols above 1/32 is not tested.
+* No vector case of the block bench samples a quiet symbol, so the block
+  bench and its mutants do not reach the hold. The RLS unit bench does, on
+  the engine alone.
