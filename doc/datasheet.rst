@@ -17,7 +17,7 @@ Rangeley-VEQ is a two-lane nonlinear equalizer for APSK symbols up to
 clock. The function, ports and registers are given in the Rangeley-VEQ
 Specification and the Rangeley-VEQ Interface, and the notes for placing the
 macro in the SoC in the Rangeley-VEQ Integration Guide. The SoC takes three
-macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.7. The
+macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.8. The
 earlier levels keep the figures of their releases and are built only at
 ``8d4f83e`` (``v1.6``). Every level is listed below.
 
@@ -33,17 +33,17 @@ earlier levels keep the figures of their releases and are built only at
    * - ``veq1``
      - ``veq1/rtl/veq1.sv``, one lane
      - 2
-     - 1.7, first 1.2
+     - 1.8, first 1.2
      - macro of its own with seven SRAMs, at 740.7 ps
    * - ``veqf``
      - ``veqf/rtl/veqf.sv``, two lanes
      - 2
-     - 1.7, first 1.3
+     - 1.8, first 1.3
      - base with the pins of ``veq``, at 666.6 ps
    * - ``veq-lp``
      - ``rtl/veq.sv`` of the low-power copy in ``build/lp/src``, two lanes
      - 3
-     - 1.7, first 1.6
+     - 1.8, first 1.6
      - new base on the floorplan of release 1.0 with a clock gate on each of
        the 13 SRAM clock pins, at 740.7 ps
    * - ``veq``
@@ -74,6 +74,16 @@ edge, and the kernel memory side takes the core reset from a flop on ``clk``.
 The three macros are laid out anew from the mended sources (run record
 "Mends of Release 1.7").
 
+Release 1.8 mends the windup of the RLS engine in a fade. An update whose
+sampled symbol is quiet, with a main term φI² + φQ² below 2\ :sup:`8` (\|x\|
+below 1/32), now holds S, c and w and publishes the kernel unchanged. A fade
+of any length whose symbols stay quiet therefore leaves the kernel and P as
+they were, where release 1.7 lost the kernel in fades of about 340 updates or
+more at λ = 0.99 (run record "Mends of Release 1.8"). The three macros are
+laid out anew once more. The clock tree of ``veq-lp`` now takes sink clusters
+of at most 30 um, and the route stage keeps other nets out of the notch
+beside each signal pin (run record "Release 1.8").
+
 Revision 2 adds two sticky flags to STATUS, OSAT0 and OSAT1, which tell
 software that the tap array of lane 0 or 1 saturated the equalized output of
 a beat, and ID reads 0x56455102. Ports, pins, latency, the output stream and
@@ -86,8 +96,8 @@ Saturation Flags on the Release 1.0 Layout").
 The RTL of release 1.0 is frozen (Specification, section Floorplan,
 Outline). It changed after the freeze for the reset fixes that failing bench
 cases called for (run record "Sign-off 3: Closing Run from a Clean
-Checkout"), and in release 1.7 for the three mends, each shown by a test that
-failed before it. Revision 2 changes it only through the patches of
+Checkout"), and in releases 1.7 and 1.8 for the four mends, each shown by a
+test that failed before it. Revision 2 changes it only through the patches of
 ``eco/r2``.
 
 Releases
@@ -99,8 +109,9 @@ ran ``make signoff`` on ``6ba5433`` and, once two configurations gave the
 rtl check longer time-outs, the release run of ``veq-r3`` and the sign-off
 of ``veq1`` on its tagged commit. Release 1.7 ran ``make -j3 THREADS=8 all``
 and then ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` on a clean clone
-of ``a3a8001``, so that one run is the release run of all three macros. The
-verdicts are listed below, each with its run record.
+of ``a3a8001``, so that one run is the release run of all three macros.
+Release 1.8 ran the same two commands on a clean clone of ``7b7751d``, from
+21:19 to 22:56 UTC on 25 December 2026. The verdicts are listed below, each with its run record.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +184,13 @@ verdicts are listed below, each with its run record.
        every own check passing
      - the same runs
      - Release 1.7
+   * - 1.8
+     - ``7b7751d``, ``v1.8``
+     - in release mode: ``veq1`` PASS, 29 passed, ``veqf`` PASS,
+       29 passed, and ``veq-lp`` PASS, 31 passed, each with
+       ``release = true`` and with every own check passing
+     - the same runs
+     - Release 1.8
 
 The release runs of releases 1.2 to 1.6 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
@@ -181,7 +199,9 @@ release 1.1 has the same SHA-256 as the one built in the working tree, and
 sign-off r2 judged release 1.0 with the same figures as sign-off 3. Release
 1.7 builds ``veq1``, ``veqf`` and ``veq-lp`` alone, and its release run built
 the routed DEFs that the record runs of release 1.7 had read (SHA-256
-``a8843e84…``, ``5d360c09…`` and ``dbcb790c…``).
+``a8843e84…``, ``5d360c09…`` and ``dbcb790c…``). The release run of release
+1.8 built those that its record runs had read on the layouts of commit
+``064288e`` (SHA-256 ``7fe9240d…``, ``641a96ca…`` and ``4f342bb6…``).
 
 Release 1.1 has a record run of its own, sign-off r2, which built the layout
 of release 1.0 and the ECO layout from a clean checkout of commit
@@ -197,7 +217,10 @@ failed there on the model's replay of the new vector commands, which commit
 time. Up to release 1.6 it ran every configuration. In the run of release 1.5
 it took 184 minutes for six configurations, with the layouts built first in
 4 minutes, and in the run of release 1.6 260 minutes for seven, with the
-layouts built first in 6 minutes.
+layouts built first in 6 minutes. In release mode it took 150 minutes for the
+three configurations of release 1.7, after 5 minutes of layouts, and
+92 minutes for those of release 1.8, after 5 minutes
+of layouts.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -300,8 +323,8 @@ Integration Guide covers both sets.
        ``scripts/manifest.py``
      - the same, naming the ``veq-r2`` sign-off run
 
-One-Lane Derivative veq1, Releases 1.2 and 1.7
-==============================================
+One-Lane Derivative veq1, Releases 1.2, 1.7 and 1.8
+====================================================
 
 Design
 ------
@@ -316,13 +339,13 @@ configuration (``signoff/veq1.toml``), own checks and views (Specification,
 section One-Lane Derivative veq1, and run record "veq1: Synthesis, Floorplan
 and First Layouts"). The stage scripts are those of ``veq``, taking the level
 from ``FLOW_LEVEL``, with the settings of ``flow/settings_veq1.tcl`` and the
-bands, macros and pins of ``flow/floorplan_veq1.tcl``. Release 1.7 lays it
-out anew from the mended sources on the same outline.
+bands, macros and pins of ``flow/floorplan_veq1.tcl``. Releases 1.7 and 1.8
+lay it out anew from the mended sources on the same outline.
 
 Layout
 ------
 
-The routed layout of ``veq1`` in release 1.7 is shown below, drawn by
+The routed layout of ``veq1`` in release 1.8 is shown below, drawn by
 ``flow/picture.tcl`` from ``build/veq1/flow/final.def`` and scaled to 1,000
 pixels wide. ``runs/placement-veq1.png`` is the placed design of release 1.2.
 
@@ -343,9 +366,11 @@ not move it without a cost in timing.
 Targets and results
 -------------------
 
-The table gives each target against the measured figure of ``veq1`` in the
-release run of release 1.7 (``make THREADS=8 signoff SIGNOFF_FLAGS=--release``
-on a clean clone of ``a3a8001``) and the own checks on the same layout.
+The table gives each target against the measured figure of ``veq1`` in
+release 1.8. The record run read the routed DEF of commit ``064288e``
+(SHA-256 ``7fe9240d…``), and the own checks ran on the same layout. The
+release run (``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of ``7b7751d``) gave the static drop, the proofs and the function.
 
 .. list-table::
    :header-rows: 1
@@ -357,39 +382,40 @@ on a clean clone of ``a3a8001``) and the own checks on the same layout.
      - run
    * - core clock, setup at SS, both modes
      - 740.7 ps, slack >= 0
-     - +27.6 ps func, +6,703.5 ps shift
-     - release run
+     - +25.0 ps func, +6,685.7 ps shift
+     - record run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +17.2 ps at FF, +24.0 at TT, +35.8 at SS
-     - release run
+     - +17.3 ps at FF, +22.5 at TT, +32.4 at SS, each the least over both
+       modes
+     - record run
    * - throughput
      - 1 symbol per cycle
      - 1.0
-     - release run, bench ``workload``
+     - record run, bench ``workload``
    * - kernel update interval
      - <= 192 cycles
      - 192
-     - release run, bench ``workload``
+     - record run, bench ``workload``
    * - latency, port to port
      - <= 20 enabled cycles
      - 20 in every run
-     - release run, all bench runs
+     - record run, all bench runs
    * - ID and revision 2 flags
      - ID 0x56455102, OSAT0 on lane 0, OSAT1 reads 0
      - met in every run
-     - release run, bench
+     - record run, bench
    * - size
      - ceiling 96,400 cells
-     - 48,874 synthesized, 57,539 placed with taps and buffers
-     - release run
+     - 48,199 synthesized, 57,396 placed with taps and buffers
+     - record run
    * - outline
      - die at most 16,500 um2, 3:2
      - 154.602 x 104.760 um, 16,196 um2; core 150.282 x 100.440 um (1.496)
-     - release run, floorplan check
+     - record run, floorplan check
    * - starting utilization
      - 62% +/- 1%
-     - 62.21%
+     - 61.71%
      - floorplan check
    * - pins
      - stream in west, out east, AHB and clocks north, scan south
@@ -401,7 +427,7 @@ on a clean clone of ``a3a8001``) and the own checks on the same layout.
      - floorplan check, abstract check
    * - SLVT share
      - <= 35% of cells
-     - 27.9% routed (20.8% placed)
+     - 29.0% routed (19.9% placed)
      - floorplan check
    * - scan
      - 16 balanced chains
@@ -413,26 +439,28 @@ on a clean clone of ``a3a8001``) and the own checks on the same layout.
      - release run, equiv and rtl
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 16.3 / 16.3 / 16.6 ps at SS / TT / FF
+     - ``clk`` 16.2 / 19.2 / 21.0 ps at SS / TT / FF
      - clock check
    * - static IR drop
      - <= 3% per rail
-     - 1.35% (9.5 mV)
+     - 1.42% (10.0 mV)
      - release run
    * - power at the workload
      - reported
-     - 78.11 mW at TT, 55.67 mW of it in the SRAMs (views and the
+     - 78.07 mW at TT, 55.67 mW of it in the SRAMs (views and the
        specification's powers, counted twice as for ``veq``)
-     - release run
+     - record run
    * - function
      - coverage 90%, mutants 26/30 and 14/20
-     - 99.8% lines, 99.5% branches; mutants 30/30 and 18/20
+     - 99.6% lines, 99.3% branches; mutants 30 of 30 and 18 of 20
      - release run
 
-Release 1.2 (sign-off veq1-2, on the layout of commit ``895fed6``) gave
-+26.2 ps of setup, +16.9 ps of hold at FF, 1.29% of drop and 78.0 mW. The SRAM
-clock pins now lie within the spread of the registers, so the ``clk`` skew
-with them equals that of the registers alone. The timing models of ``veq1``
+Release 1.7 (release run on a clean clone of ``a3a8001``) gave +27.6 ps of
+setup, +17.2 ps of hold at FF, 1.35% of drop and 78.11 mW. The SRAM clock pins
+lie within the spread of the registers, so the ``clk`` skew with them equals
+that of the registers alone. The ``m_axis_*`` outputs meet the SoC's 330 ps
+output delay with +139.3 ps at SS, least on the point index bit
+``m_axis_tuser[1]``. The timing models of ``veq1``
 were compared with flat timing on the layout of release 1.2 only, where the
 hold figure at ``htrans[1]`` differed by 13.4 ps at SS, on the side of
 release 1.0's 5.2 ps, and was not traced (run record "Timing Models Against
@@ -465,10 +493,19 @@ checks of the placed and the final layout, the clock check, the abstract
 check, scan shift through 16 chains and 7,442 flops, and four-state runs on
 RTL and netlist. Its rtl check rests 691 of 23,135 compare points on random
 cycles, with no difference in 64 runs of 20,000 cycles. The routed DEF has
-the SHA-256 ``a8843e84…`` of the record run of release 1.7. The
-equivalence proof of the routed netlist with the RTL's power-up state free
-remains as an own check (``make equiv-veq1``, in CI), and it ends undecided,
-which fails it, on a planted slicer fault (``make equiv-veq1-slicer-bad``).
+the SHA-256 ``a8843e84…`` of the record run of release 1.7.
+
+The record run of release 1.8 read the routed DEF ``7fe9240d…`` of commit
+``064288e`` and passed its ten checks. The own checks on the same layout
+passed: the floorplan checks of the placed and the final layout, the clock
+check, the abstract check, and scan shift through 16 chains and 7,442 flops.
+The release run of release 1.8 ended in ``SIGNOFF PASS veq1: 29
+passed`` with ``release = true`` and ran every own check again, four-state
+runs on RTL and netlist among them. Its rtl check rests 449 of 23,135 compare
+points on random cycles. The equivalence proof of the routed netlist with
+the RTL's power-up state free remains as an own check (``make equiv-veq1``, in
+CI), and it ends undecided, which fails it, on a planted slicer fault
+(``make equiv-veq1-slicer-bad``).
 
 Hand-off views
 --------------
@@ -481,8 +518,8 @@ read ID 0x56455102. The timing models of ``veq1`` of release 1.2 were
 compared with flat timing in the run record "Timing Models Against Flat
 Timing".
 
-Fast Grade veqf, Releases 1.3 and 1.7
-=====================================
+Fast Grade veqf, Releases 1.3, 1.7 and 1.8
+==========================================
 
 Design
 ------
@@ -500,13 +537,13 @@ and views. The stage scripts are those of ``veq`` with the settings of
 ``flow/settings_veqf.tcl`` and the bands, macros and pins of ``veq``
 (``flow/floorplan_veqf.tcl``). One stage of its own after routing
 (``flow/vt_cap.tcl``) returns SLVT cells with slack to LVT, since the repairs
-after the clock tree had taken the share to 42%. Release 1.7 lays it out
-anew from the mended sources on the same outline.
+after the clock tree had taken the share to 42%. Releases 1.7 and 1.8 lay it
+out anew from the mended sources on the same outline.
 
 Layout
 ------
 
-The routed layout of ``veqf`` in release 1.7 is shown below, drawn by
+The routed layout of ``veqf`` in release 1.8 is shown below, drawn by
 ``flow/picture.tcl`` from ``build/veqf/flow/final.def`` and scaled to 1,000
 pixels wide. ``runs/placement-veqf.png`` is the placed design of release 1.3.
 
@@ -520,10 +557,12 @@ Bands, macros and pins are those of ``veq`` on an outline 1.6 um wider and
 Targets and results
 -------------------
 
-The table gives each target against the measured figure of ``veqf`` in the
-release run of release 1.7 and the own checks on the same layout. The RLS
-engine test and the place of the multiply-accumulate were not repeated on
-the layout of release 1.7 and keep the figures of release 1.3.
+The table gives each target against the measured figure of ``veqf`` in
+release 1.8, from the record run on the routed DEF of commit ``064288e``
+(SHA-256 ``641a96ca…``), the own checks on the same layout and the release
+run on a clean clone of ``7b7751d``. The RLS engine test and the place of the
+multiply-accumulate were not repeated on the layouts of releases 1.7 and 1.8
+and keep the figures of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -535,47 +574,48 @@ the layout of release 1.7 and keep the figures of release 1.3.
      - run
    * - core clock, setup at SS, both modes
      - 666.6 ps, slack >= 0
-     - +16.6 ps func, +6,695.6 ps shift
-     - release run
+     - +16.5 ps func, +6,698.4 ps shift
+     - record run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +15.0 ps at FF, +23.5 at TT, +32.2 at SS
-     - release run
+     - +15.9 ps at FF, +24.3 at TT, +32.0 at SS, each the least over both
+       modes
+     - record run
    * - throughput
      - 2 symbols per cycle
      - 2.0
-     - release run, bench ``workload``
+     - record run, bench ``workload``
    * - kernel update interval
      - <= 192 cycles
      - 192
-     - release run, bench ``workload``
+     - record run, bench ``workload``
    * - latency, port to port
      - <= 20 enabled cycles
      - 20 in every run
-     - release run, all bench runs
+     - record run, all bench runs
    * - function of revision 2
      - the locked bench unchanged, ID 0x56455102
      - every run passes
-     - release run, bench
+     - record run, bench
    * - RLS engine idle at every sample
      - update within the period, 50 publications
      - 192 publications, 164 cycles an update, 27 idle
      - ``make unit-test-veqf``, release 1.3
    * - size
      - ceiling 131,000 cells
-     - 68,729 synthesized, 82,376 placed with taps and buffers
-     - release run
+     - 69,363 synthesized, 82,814 placed with taps and buffers
+     - record run
    * - outline
      - die at most 22,600 um2, 3:2
      - 180.900 x 122.040 um, 22,077 um2; core 176.580 x 117.720 um (1.500)
-     - release run, floorplan check
+     - record run, floorplan check
    * - standard cells at scan area
      - about 10,580 um2 fit
-     - 10,286.4 um2
+     - 10,403.3 um2
      - floorplan log
    * - starting utilization
      - 62% +/- 1%
-     - 62.07%
+     - 62.63%
      - floorplan check
    * - pins
      - edges and order of ``veq``
@@ -587,7 +627,7 @@ the layout of release 1.7 and keep the figures of release 1.3.
      - floorplan check, abstract check
    * - SLVT share
      - <= 35% of cells
-     - 32.0% routed (31.9% placed)
+     - 32.0% routed (29.8% placed)
      - floorplan check
    * - scan
      - 16 balanced chains at 100 MHz
@@ -595,44 +635,45 @@ the layout of release 1.7 and keep the figures of release 1.3.
      - scan shift simulation
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 27.7 / 24.3 / 25.3 ps at SS / TT / FF
+     - ``clk`` 18.5 / 15.7 / 17.6 ps at SS / TT / FF
      - clock check
    * - insertion at the output registers
      - reported (the budget of about 200 ps at SS is withdrawn)
-     - 241.2 ps latest at SS at the late edge; mean 213.3 ps over 65
-       registers, -6.7 to +5.1 ps about it
+     - 254.1 ps latest at SS at the late edge; mean 230.1 ps over 65
+       registers, -4.4 to +2.6 ps about the register mean of 232.7 ps
      - clock check
    * - output registers near their pins
      - a few microns
-     - ``m_axis_tdata`` 4.0 to 9.4 um in lane 1 and 6.0 to 88.2 um in lane
-       0; ``m_axis_tuser`` 55.1 to 86.5 um
+     - ``m_axis_tdata`` 3.1 to 9.4 um, but bit 28 at 15.5 um and bit 19 at
+       36.8 um; ``m_axis_tvalid`` 12.6 um; ``m_axis_tuser`` 65.5 to 78.2 um
+       (point index) and 57.0 to 59.3 um (context and frame start)
      - clock check
    * - static IR drop
      - <= 3% per rail
-     - 1.60% (11.2 mV)
+     - 1.39% (9.7 mV)
      - release run
    * - power at the workload
      - reported
-     - 103.91 mW at TT (SRAMs counted twice as for ``veq``)
-     - release run
+     - 103.69 mW at TT (SRAMs counted twice as for ``veq``)
+     - record run
    * - function
      - coverage 90%, mutants 85% and 70%
-     - 99.8% lines, 99.5% branches; mutants 29/30 and 18/20
+     - 99.6% lines, 99.3% branches; mutants 29 of 30 and 18 of 20
      - release run
    * - place of the RLS multiply-accumulate
      - reported
      - south-west of the die, not between the bank pairs
      - ``scripts/unit_places.py``, release 1.3
 
-The port timing of the ``m_axis`` outputs passes with +82.0 ps at SS
-(``m_axis_tuser[12]``), because the port delays count from the mean clock
-arrival at the registers and not from the clock pin. The output-register
-insertion budget of the specification was withdrawn for that reason, and the
-clock check prints the insertion without a limit. In release 1.7, 15 of the
-24 ``m_axis_tdata`` registers of lane 0 lie 24 to 88 um from their pins,
-against 3.0 to 6.4 um for every one in release 1.3, and the port timing still
-passes. Release 1.3 (sign-off veqf-1) gave +18.5 ps of setup, +16.9 ps of
-hold at FF, 1.39% of drop and 103.8 mW.
+The port timing of the ``m_axis`` outputs passes with +97.1 ps at SS, least
+on the point index bit ``m_axis_tuser[3]``, because the port delays count
+from the mean clock arrival at the registers and not from the clock pin. The
+output-register insertion budget of the specification was withdrawn for that
+reason, and the clock check prints the insertion without a limit. In release
+1.8 the ``m_axis_tdata`` registers stand within 9.4 um of their pins but for
+two, bit 28 at 15.5 um and bit 19 at 36.8 um (Specification, section Fast
+Grade veqf, Clocks and ports). Release 1.7 gave +16.6 ps of setup, +15.0 ps of
+hold at FF, 1.60% of drop and 103.91 mW.
 
 Sign-off
 --------
@@ -652,6 +693,16 @@ check, scan shift through 16 chains and 9,028 flops, and four-state runs on
 RTL and netlist. Its rtl check rests 817 of 28,009 compare points on random
 cycles, with no difference in 64 runs of 20,000 cycles. The routed DEF has
 the SHA-256 ``5d360c09…`` of the record run of release 1.7.
+
+The record run of release 1.8 read the routed DEF ``641a96ca…`` of commit
+``064288e`` and passed its ten checks. The own checks on the same layout
+passed: the floorplan checks of the placed and the final layout, the clock
+check, the abstract check, which had failed on the first layout of the
+mended netlist before the route stage guarded the pin notches, and scan
+shift through 16 chains and 9,028 flops. The release run of release 1.8 ended
+in ``SIGNOFF PASS veqf: 29 passed`` with ``release = true`` and ran
+every own check again, four-state runs on RTL and netlist among them. Its rtl
+check rests 817 of 28,009 compare points on random cycles.
 
 Hand-off views
 --------------
@@ -944,14 +995,16 @@ the limits of ``veq``, a frozen table of ports, pins, pin order and outline
 (against release 1.5 in release 1.6, against its own floorplan from release
 1.7), and a power goal of 72.0 mW (Specification, section
 Low-Power Build veq-lp). It was first released in release 1.6 (``v1.6`` on
-``8d4f83e``), and release 1.7 lays it out anew from the mended sources.
+``8d4f83e``), and releases 1.7 and 1.8 lay it out anew from the mended
+sources. From release 1.8 its clock tree takes sink clusters of at most
+30 um (``flow/settings_lp.tcl``).
 
 Layout
 ------
 
 The routed layout of ``veq-lp`` is shown below with the 13 SRAM clock gates
 marked, drawn by ``flow/picture.tcl`` from ``build/lp/spares/final.def`` of
-release 1.7 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
+release 1.8 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
 grey rectangle on the north edge is the placement region of the ``hclk``
 registers beside the AHB port.
 
@@ -966,11 +1019,11 @@ the pin. The matrix banks have two gates each, for ``rclk`` and ``wclk``.
 Targets and results
 -------------------
 
-The table gives each target against the layout of release 1.7 (routed DEF
-with the SHA-256 ``dbcb790c…``) and the own checks on it, from the release
-run of release 1.7, which gave the same figures as the record run and a
-development sign-off of the same DEF. Release 1.5 stands beside it (run
-record "Low-Power Build veq-lp").
+The table gives each target against the layout of release 1.8 (routed DEF
+of commit ``064288e`` with the SHA-256 ``4f342bb6…``), from the record run
+on that DEF and the own checks on it, with the static drop, the frozen check
+and the function from the release run of release 1.8. Release 1.5 stands
+beside it (run record "Low-Power Build veq-lp").
 
 .. list-table::
    :header-rows: 1
@@ -978,11 +1031,11 @@ record "Low-Power Build veq-lp").
 
    * - target
      - required
-     - release 1.7 and own checks
+     - release 1.8 and own checks
      - release 1.5
    * - power at the workload, TT
      - at most 72.0 mW
-     - 56.82 mW (estimate, below)
+     - 56.77 mW (estimate, below)
      - 96.05 mW
    * - SRAM views at the workload
      - reported
@@ -990,11 +1043,11 @@ record "Low-Power Build veq-lp").
      - 48.38 mW
    * - setup at SS, func
      - slack >= 0 at 740.7 ps
-     - +20.9 ps (TT +204.0, FF +261.7)
+     - +18.5 ps (TT +174.3, FF +227.4)
      - +27.4 ps
-   * - hold at FF
+   * - hold at FF, least over both modes
      - slack >= 0
-     - +14.1 ps (SS +26.2, TT +19.5)
+     - +14.5 ps (SS +21.7, TT +16.0)
      - +9.4 ps
    * - gate enables, setup at SS
      - slack >= 0
@@ -1002,19 +1055,19 @@ record "Low-Power Build veq-lp").
      - no gates
    * - ``clk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 231.2, 171.9, 139.2 ps
+     - 226.5, 167.9, 135.7 ps
      - 226.7, 170.0, 138.5 ps
    * - ``hclk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 67.5, 50.3, 40.4 ps
+     - 64.2, 47.9, 38.6 ps
      - 60.6, 45.2, 36.4 ps
    * - ``clk`` skew at SS, TT and FF, SRAM pins included
      - <= 30 ps
-     - 29.4, 25.7, 24.4 ps
+     - 22.9, 20.7, 20.4 ps
      - 24.0, 22.8, 24.0 ps
    * - SLVT share
      - <= 35% of cells
-     - 10.8%
+     - 16.1%
      - 31.0%
    * - leakage at SS, standard cells
      - reported
@@ -1022,11 +1075,11 @@ record "Low-Power Build veq-lp").
      - 1.75 mW
    * - static IR drop
      - <= 3% per rail
-     - 0.87% (6.1 mV)
+     - 1.06% (7.4 mV)
      - 1.24%
    * - ports, pins, pin order, outline
      - equal to its own floorplan
-     - equal, frozen check of the release run of release 1.7
+     - equal, frozen check of the release run of release 1.8
      - not applicable
    * - abstract
      - byte-identical with release 1.0's
@@ -1034,21 +1087,22 @@ record "Low-Power Build veq-lp").
      - identical
    * - scan
      - 16 chains
-     - 15 x 602-603 (``clk``), 1 x 101 (``hclk``), 9,140 flops, scan shift
+     - 15 x 602-603 (``clk``), 1 x 103 (``hclk``), 9,140 flops, scan shift
      - 9,142 flops
    * - gate enables cover pin enables
      - every pin
-     - 13 of 13 proved on the routed netlist, planted netlist fails
+     - 13 of 13 proved on the routed netlist in the release run, planted
+       netlist fails
      - no gates
    * - timing models against flat timing
      - reported
-     - +5.2 ps largest (SS, hold of ``hsel``), ``make model-timing-lp``
+     - +0.6 ps largest (SS, ``hclk`` minimum period), ``make
+       model-timing-lp``
      - +11.2 ps largest
    * - function
      - the limits of ``veq``
-     - bench 16 of 16, mutants 26 of 30 and 15 of 20 in control, lines
-       99.81%, branches 99.53%, 2 symbols per cycle, interval 192, latency
-       20
+     - bench 16 of 16, 2 symbols per cycle, interval 192, latency 20 in the
+       record run; lines 99.62%, branches 99.30% and mutants 26 of 30 and 15 of 20 in the release run
      - the same limits met
 
 The power rests on the typical-only SRAM views, whose clock-pin energy of
@@ -1056,11 +1110,18 @@ The power rests on the typical-only SRAM views, whose clock-pin energy of
 more at the specification's power for the drop analysis (18.80 mW). A
 compiled SRAM spends less on an idle edge, so in silicon the saving would be
 smaller, and every power figure that rests on the views is an estimate. The
-standard cells draw 28.38 mW against 28.87 mW in release 1.5, and the
-recovery stage moved 14,860 cells from SLVT to LVT. Release 1.6 (sign-off
-lp-2) gave 57.15 mW, +20.9 ps of setup and +13.4 ps of hold at FF. The
-gate-enable slacks (``make gate-report-lp``) and the leakage at SS were not
-run on the layout of release 1.7.
+standard cells draw 28.33 mW against 28.87 mW in release 1.5, and the
+recovery stage moved 11,228 cells from SLVT to LVT. Release 1.7 gave 56.82 mW,
++20.9 ps of setup, +14.1 ps of hold at FF and 29.4 ps of ``clk`` skew at SS.
+The gate-enable slacks (``make gate-report-lp``) and the leakage at SS were
+not run on the layouts of releases 1.7 and 1.8.
+
+With the sink clusters of 40 um that release 1.7 used, the tree of the
+netlist with the quiet hold failed the clock check, with 32.7 ps of skew at
+SS and a ``clk`` register mean 12.6 ps ahead of release 1.5's. Clusters of at
+most 30 um even out the levels of the tree, and the ``clk`` register means
+now lie 0.2 to 2.8 ps ahead of those of release 1.5 (run record "Release
+1.8").
 
 Sign-off
 --------
@@ -1084,17 +1145,30 @@ development sign-off passed every check but the frozen one, whose reference
 has since changed from the release 1.5 database to the layout's own floorplan,
 and its rtl check rested 573 of 28,125 compare points on random cycles, with no
 difference in 64 runs of 20,000 cycles. The record run of release 1.7 wrote
-the figures of ``runs/signoff.csv``. Every own check passed on the same DEF:
-the floorplan checks of the placed and the final layout, the spare rule check,
-the clock check against the register means of release 1.5, the gate-enable
-netlist check, the abstract check against the SHA-256 of release 1.0's
-abstract, each of these three with its planted case, the timing models, scan
-shift through 16 chains and 9,140 flops, four-state runs on RTL and netlist,
-and the duty probe with its planted gate. The release run of release 1.7
+the rows of ``runs/signoff.csv`` that release 1.8 has since replaced. Every
+own check passed on the same DEF: the floorplan checks of the placed and the
+final layout, the spare rule check, the clock check against the register
+means of release 1.5, the gate-enable netlist check, the abstract check
+against the SHA-256 of release 1.0's abstract, each of these three with its
+planted case, the timing models, scan shift through 16 chains and 9,140
+flops, four-state runs on RTL and netlist, and the duty probe with its
+planted gate. The release run of release 1.7
 ended in ``SIGNOFF PASS veq-lp: 31 passed`` with ``release = true``, the
 frozen check against its own floorplan among them, rested 818 of 28,125
 compare points on random cycles, and repeated every own check with the same
 lines (run record "Release 1.7").
+
+The record run of release 1.8 read the routed DEF ``4f342bb6…`` of commit
+``064288e``, passed its ten checks and wrote the figures of
+``runs/signoff.csv``. The own checks on the same DEF passed: the floorplan
+checks of the placed and the final layout, the spare rule check, the clock
+check against the register means of release 1.5, the abstract check, scan
+shift through 16 chains and 9,140 flops, the timing models and the duty
+probe. The release run of release 1.8 ended in ``SIGNOFF PASS veq-lp:
+31 passed`` with ``release = true``, the frozen check against its own
+floorplan among them, and ran every own check again, the gate-enable netlist
+check and four-state runs on RTL and netlist among them. Its rtl check rests
+568 of 28,120 compare points on random cycles (run record "Release 1.8").
 
 Hand-off views
 --------------
@@ -1116,9 +1190,10 @@ the RTL and the self-checking testbench are closed. Revision 2 reaches
 coverage of 99.8% of lines and 99.5% of branches, and mutants 27 of 30 and
 15 of 20 in control logic. Also closed are the constraints of both modes,
 the full flow to GDS and views, and the ECO stage of revision 2 with its
-frozen check against release 1.0. The three faults mended in release 1.7 are
-closed, each by a test that failed on the sources before its mend and passes
-after it (Verification, section Mends of Release 1.7). The sign-off items
+frozen check against release 1.0. The three faults mended in release 1.7 and
+the windup in a fade mended in release 1.8 are closed, each by a test that
+failed on the sources before its mend and passes after it (Verification,
+sections Mends of Release 1.7 and Mends of Release 1.8). The sign-off items
 closed on every layout are listed below.
 
 .. list-table::
@@ -1143,7 +1218,8 @@ closed on every layout are listed below.
    * - timing models
      - release 1.0, the ECO database and ``veq-lp`` of release 1.7 against
        flat timing, largest port difference 5.2 ps in each, at the hold of
-       ``hsel``
+       ``hsel``, and ``veq-lp`` of release 1.8, largest difference 0.6 ps, at
+       the minimum ``hclk`` period at SS
    * - one lane at release 1.0
      - the model, bench and synthesis (run record "One Lane: Model, Block
        Testbench and Synthesis")
@@ -1160,10 +1236,10 @@ listed below are open or not checked, and none of them is a sign-off item.
   near the 2.0 clock ratio that is not proved.
 * That a set of an OSAT flag wins over a clear in the same cycle is tested
   by the AHB unit bench only, since the block's ports cannot show it.
-* The rtl check rests compare points on random cycles rather than a proof:
-  691 of 23,135 of ``veq1`` and 817 of 28,009 of ``veqf`` in the release run
-  of release 1.7, 818 of 28,125 of ``veq-lp`` in the same run, and earlier 833 of 28,021 of revision 2 and 828 of 27,994 of
-  release 1.0.
+* The rtl check rests compare points on random cycles rather than a proof.
+  In the release run of release 1.8 it rests 449 of 23,135 of ``veq1``,
+  817 of 28,009 of ``veqf`` and 568 of 28,120 of ``veq-lp``, and earlier 833 of
+  28,021 of revision 2 and 828 of 27,994 of release 1.0.
 * Power and IR drop count each SRAM twice, from its typical-only view and
   from the specification's power (section 3.2). SRAM paths rest on the
   typical-only views, and the three SPEF files come from one set of RC
@@ -1173,12 +1249,12 @@ listed below are open or not checked, and none of them is a sign-off item.
   state-dependent arcs on the rebuilt STATUS read path, which the two timers
   take differently (run record "Timing Models Against Flat Timing"). The
   difference is on the safe side and was not removed.
-* The mutant draw of the ``veqf`` release run of release 1.7 left survivor
-  19, which the slicer boundary bench and the block case ``sector_boundary``
-  catch (``tests/unit/slicer_boundary``, ``tests/unit/block_cases``), and 98
-  and 99, which repeat earlier survivors (Verification, section Fast Grade
-  veqf). The RLS test of ``veqf`` holds a
-  fixed schedule with one delay of d, and its seeds vary the stimulus only.
+* The mutant draws of the release run of release 1.8 left survivors
+  97 and 98 in ``veq1``, 19, 98 and 99 in ``veqf`` and 1, 16, 18, 26, 92, 93, 102, 105 and 109 in
+  ``veq-lp``. The Verification gives the reason for each, and the tests that
+  catch some of them outside the locked bench (sections One-Lane Derivative
+  veq1, Fast Grade veqf and Low-Power Build veq-lp). The RLS test of ``veqf`` holds a fixed schedule
+  with one delay of d, and its seeds vary the stimulus only.
 * The timing models of ``veq1`` were compared with flat timing on the layout
   of release 1.2 only, where the hold figure at ``htrans[1]`` differed by
   13.4 ps at SS and was not traced (section 4.3).
@@ -1189,11 +1265,17 @@ listed below are open or not checked, and none of them is a sign-off item.
   by ``test_enable`` and catches it on the RTL (Verification, section 9.7);
   no test shifts the netlist's chains and compares the memories. Hold at the
   gate enables was not derived before the change.
-* On one ring a direction that the regressor never excites keeps its
-  diagonal at or above 2\ :sup:`26`, so the renormalization hold of release
-  1.7 can last and the engine then adapts as with λ = 1. How well the kernel
-  then tracks a drifting amplifier was not measured (Verification, section
-  Mends of Release 1.7).
+* On one ring the directions that the regressor never excites keep their
+  diagonals at about 2\ :sup:`26`, so the renormalization stays held and the
+  engine adapts as with λ = 1. At λ = 0.95 it follows a drift of gain but
+  lags a drift of phase. The model test of that drift stays in as a strict
+  expected failure, with every decision right but an error that peaks at
+  19,480, against about 560 for an exact RLS (Verification, section Mends of
+  Release 1.8).
+* A fade whose symbols stay above the quiet bound of 1/32 is not held, and
+  it is not tested. No vector case of the block bench samples a quiet symbol,
+  so the block bench and its mutants do not reach the hold, which the RLS
+  unit bench tests on the engine alone.
 * No vector case starts a core reset at a publication edge, which the RLS
   unit bench does on the engine alone. That bench does not sample
   ``pub_valid`` in the cycle after a burst that ends in reset, so it would

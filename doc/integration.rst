@@ -162,7 +162,9 @@ for release 1.0 at ``8d4f83e``, and ``make check-lef-veq1``,
 abstract to the port table of the Interface and to the pin edges, M7
 reservation and power pins of the Specification. It also checks the layout
 against the abstract, so that no metal lies on a reserved track or outside a
-pin or an obstruction of its layer.
+pin or an obstruction of its layer. From release 1.8 the route stage
+obstructs the notch beside each signal pin while it routes, so that no metal
+of another net lies in a notch, where the SoC's router would not see it.
 
 Signal pins
 -----------
@@ -549,8 +551,8 @@ first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
 until it reads the value of its macro: 0x56455101 for revision 1 (release
 1.0), 0x56455102 for revision 2 (release 1.1, and ``veq1`` and ``veqf`` of
-release 1.7) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
-release 1.7). The SRAMs keep their contents over every reset, so
+release 1.8) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
+release 1.8). The SRAMs keep their contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).
@@ -812,8 +814,9 @@ context bit in every level.
      - +79.9
      - +187.1
 
-The layouts of release 1.7 place these registers anew, and sections 10.8,
-11.6 and 14.5 give their worst ``m_axis_*`` slack.
+The layouts of release 1.8 place these registers anew (Specification,
+section Fast Grade veqf, Clocks and ports), and sections 10.8, 11.6 and 14.5
+give their worst ``m_axis_*`` slack.
 
 SRAM Timing Models
 ==================
@@ -840,12 +843,12 @@ gives for one lane. Its outline, pins and power grid are fixed by the
 floorplan of its first synthesis, and the positions in this section come from
 that floorplan.
 
-Release 1.7 of ``veq1`` replaces release 1.2 (section 1). Its pins, outline,
-power pins and M7 reservation are those of release 1.2, so the SoC's
+Release 1.8 of ``veq1`` replaces releases 1.2 and 1.7 (section 1). Its pins,
+outline, power pins and M7 reservation are those of release 1.2, so the SoC's
 floorplan and its routes to the block stay as they are. The netlists, SPEF
 files, timing models and clock tree are new, and the figures that rest on the
-routed layout are those of release 1.7 in section 10.8. The scan chains keep
-their lengths, but the test patterns must be made from the release 1.7
+routed layout are those of release 1.8 in section 10.8. The scan chains keep
+their lengths, but the test patterns must be made from the release 1.8
 netlist.
 
 What differs from veq
@@ -1037,14 +1040,13 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.7. They come from
-the release run of release 1.7, on a clean clone of commit ``a3a8001``, which
-ended in ``SIGNOFF PASS veq1: 29 passed``, and from the clock check among its
-own checks (``make check-clocks-veq1``). The record run of release 1.7 ran
-the sign-off's figure checks on the layouts of a clean clone of commit
-``e690507``, whose routed DEF is the same byte for byte. It gave the same
-slack, port timing and power, and the clock check on that build the same
-clock figures.
+The figures below rest on the routed layout of release 1.8, built from commit
+``064288e``. The record run of release 1.8 ran the sign-off's figure checks
+on that layout and gave the slack, the port timing and the power, and the
+clock check on the same layout (``make check-clocks-veq1``) gave the clock
+figures. The release run of release 1.8, on a clean clone of commit
+``7b7751d``, built the same routed DEF, ended in ``SIGNOFF PASS veq1:
+29 passed`` and gave the static drop.
 
 .. list-table::
    :header-rows: 1
@@ -1055,35 +1057,35 @@ clock figures.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 192.7
-     - 143.0
-     - 115.2
+     - 213.5
+     - 159.2
+     - 128.8
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 16.3
-     - 16.3
-     - 16.6
+     - 16.2
+     - 19.2
+     - 21.0
    * - ``hclk`` insertion delay, mean (ps)
-     - 83.4
-     - 62.3
-     - 50.3
+     - 92.4
+     - 68.9
+     - 55.9
    * - setup slack, functional mode (ps)
-     - +27.6
-     - +219.5
-     - +290.3
-   * - hold slack, functional and shift modes (ps)
-     - +35.8
-     - +24.0
-     - +17.2
+     - +25.0
+     - +217.7
+     - +257.6
+   * - hold slack, least over functional and shift modes (ps)
+     - +32.4
+     - +22.5
+     - +17.3
 
-The ``clk`` register means lie within 4 ps of those of release 1.2, and the
-``hclk`` means are 15 to 25 ps later (58.4, 43.4 and 35.1 ps in release 1.2),
-so a SoC balanced to release 1.2 takes the ``hclk`` insertion of release 1.7
-from its Liberty views. The SRAM clock pins arrive within the spread of the
-registers at every corner, so the skew is the same without them. The
-``m_axis_*`` outputs meet the SoC's 330 ps output delay with +201.6 ps at SS,
-least on the point index bit ``m_axis_tuser[5]``. Power at the workload is
-78.1 mW at TT, and the static drop of the worst rail 1.35% (9.5 mV). Scan has
-15 chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
+The ``clk`` register means lie 14 to 21 ps and the ``hclk`` means 6 to 9 ps
+later than those of release 1.7 (192.7, 143.0 and 115.2 ps, and 83.4, 62.3
+and 50.3 ps), so a SoC balanced to release 1.7 takes the insertion of release
+1.8 from its Liberty views. The SRAM clock pins arrive within the spread of
+the registers at every corner, so the skew is the same without them. The
+``m_axis_*`` outputs meet the SoC's 330 ps output delay with +139.3 ps at SS,
+least on the point index bit ``m_axis_tuser[1]``. Power at the workload is
+78.1 mW at TT, and the static drop of the worst rail 1.42% (10.0 mV). Scan has 15
+chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
 
 
 Fast Grade veqf
@@ -1098,13 +1100,13 @@ with the ports, registers, ID, latency, AHB address map, resets and scan of
 release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
 unchanged, synthesized and laid out as a new base.
 
-Release 1.7 of ``veqf`` replaces releases 1.3 and 1.3.1 (section 1). Its
-pins, outline, power pins and M7 reservation are those of release 1.3, so the
-SoC's floorplan and its routes to the block stay as they are. The netlists,
-SPEF files, timing models and clock tree are new, and the figures that rest
-on the routed layout are those of release 1.7 in section 11.6. The scan
-chains keep their lengths, but the test patterns must be made from the
-release 1.7 netlist.
+Release 1.8 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 (section 1).
+Its pins, outline, power pins and M7 reservation are those of release 1.3, so
+the SoC's floorplan and its routes to the block stay as they are. The
+netlists, SPEF files, timing models and clock tree are new, and the figures
+that rest on the routed layout are those of release 1.8 in section 11.6. The
+scan chains keep their lengths, but the test patterns must be made from the
+release 1.8 netlist.
 
 What differs from veq
 ---------------------
@@ -1135,7 +1137,7 @@ The items in which ``veqf`` differs from ``veq`` are listed below.
      - 16
    * - power at the workload, TT
      - 95.75 mW (release 1.1)
-     - 103.9 mW (release 1.7)
+     - 103.7 mW (release 1.8)
    * - hand-off set
      - ``build/views/``, ``build/r2/views/``
      - ``build/veqf/views/``
@@ -1194,12 +1196,12 @@ abstract and the GDS name the macro ``veqf``. The functional constraints are
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.7. They come from
-the release run of release 1.7, which ended in ``SIGNOFF PASS veqf: 29
-passed``, and from the clock check among its own checks (``make
-check-clocks-veqf``). The record run of release 1.7 (section 10.8) and the
-clock check on its build gave the same figures on the same routed DEF, but for
-the static drop, which only the release run measures.
+The figures below rest on the routed layout of release 1.8, built from commit
+``064288e``. They come from the record run of release 1.8 (section 10.8) and
+the clock check on the same layout (``make check-clocks-veqf``), but for the
+static drop, which only the release run measures. The release run of release
+1.8 built the same routed DEF and ended in ``SIGNOFF PASS veqf:
+29 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -1210,39 +1212,40 @@ the static drop, which only the release run measures.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 216.9
-     - 161.5
-     - 131.0
+     - 232.7
+     - 173.9
+     - 141.4
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 27.7
-     - 24.3
-     - 25.3
+     - 18.5
+     - 15.7
+     - 17.6
    * - ``hclk`` insertion delay, mean (ps)
-     - 62.2
-     - 46.4
-     - 37.4
+     - 60.1
+     - 44.9
+     - 36.3
    * - setup slack, functional mode (ps)
-     - +16.6
-     - +150.2
-     - +200.0
-   * - hold slack, functional and shift modes (ps)
-     - +32.2
-     - +23.5
-     - +15.0
+     - +16.5
+     - +152.9
+     - +204.6
+   * - hold slack, least over functional and shift modes (ps)
+     - +32.0
+     - +24.3
+     - +15.9
 
-The ``clk`` register means lie 4 to 7 ps and the ``hclk`` means 15 to 24 ps
-earlier than those of release 1.3 (224.0, 166.7 and 135.0 ps, and 86.6, 64.5
-and 52.3 ps), so a SoC balanced to release 1.3 takes the insertion of release
-1.7 from its Liberty views. The output registers of ``m_axis_*`` see ``clk``
-between 6.7 ps before and 5.1 ps after the register mean at SS, midway between
-early and late arrival (241.2 ps at the latest at the late edge). The port
-delays count from the register mean, and the ``m_axis_*`` outputs meet the
-SoC's 330 ps output delay with +82.0 ps at SS, least on the context bit
-``m_axis_tuser[12]``. The insertion delay is therefore no budget of the block
-(Specification, section 15.2), but a SoC that does not deliver ``clk`` early
-by the register mean must allow for it. Power at the workload is 103.9 mW at
-TT, and the static drop of the worst rail 1.60% (11.2 mV). Scan has 15 chains
-of 595 or 596 flops on ``clk`` and one of 101 on ``hclk``.
+The ``clk`` register means lie 10 to 16 ps later and the ``hclk`` means 1 to
+2 ps earlier than those of release 1.7 (216.9, 161.5 and 131.0 ps, and 62.2,
+46.4 and 37.4 ps), so a SoC balanced to release 1.7 takes the insertion of
+release 1.8 from its Liberty views. The output registers of ``m_axis_*`` see
+``clk`` between 4.4 ps before and 2.6 ps after the register mean at SS,
+midway between early and late arrival (254.1 ps at the latest at the late
+edge). The port delays count from the register mean, and the ``m_axis_*``
+outputs meet the SoC's 330 ps output delay with +97.1 ps at SS, least on the
+point index bit ``m_axis_tuser[3]``. The insertion delay is therefore no
+budget of the block (Specification, section 15.2), but a SoC that does not
+deliver ``clk`` early by the register mean must allow for it. Power at the
+workload is 103.7 mW at TT, and the static drop of the worst rail
+1.39% (9.7 mV). Scan has 15 chains of 595 or 596 flops on ``clk`` and one of 101
+on ``hclk``.
 
 
 Spare Cell Base (Release 1.4)
@@ -1457,58 +1460,73 @@ of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
 from its own netlist.
 
-Release 1.7 of ``veq-lp`` replaces release 1.6, tagged ``v1.6`` on commit
-``8d4f83e`` (section 1). It is laid out anew from the mended sources, so its
-netlists, SPEF files, timing models, clock tree and power differ from those of
-release 1.6 as well, and the test patterns must be made from the release 1.7
-netlist. The figures in this section come from the record run of release 1.7
-(section 10.8) and the own checks on the same layout, and the static drop from
-sign-off lp-3, a whole sign-off of the same routed DEF on commit ``e99f6ab``.
-The release run of release 1.7 built that DEF again byte for byte.
+Release 1.8 of ``veq-lp`` replaces release 1.6, tagged ``v1.6`` on commit
+``8d4f83e``, and release 1.7, tagged ``v1.7`` on commit ``a3a8001``
+(section 1). It is laid out anew from the sources with the quiet hold of
+release 1.8, and its clock tree takes sink clusters of at most 30 um. Its
+netlists, SPEF files, timing models, clock tree and power therefore differ
+from those of release 1.7 as well, and the test patterns must be made from
+the release 1.8 netlist. The figures in this section come from the record
+run of release 1.8 (section 10.8) and the own checks on the same layout, and
+the static drop from the release run of release 1.8, which built the same
+routed DEF from a clean clone of ``7b7751d``.
 
-What differs from releases 1.5 and 1.6
---------------------------------------
+What differs from releases 1.5 to 1.7
+-------------------------------------
 
 Nothing differs at the pins, the outline, the power pins or the M7
 reservation. Against release 1.5 the SoC sees new timing models, a new
-netlist and SPEF, another clock tree and less power, and release 1.7 changes
-each of them again, as listed below.
+netlist and SPEF, another clock tree and less power, and releases 1.7 and
+1.8 change each of them again, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 37 21 21 21
+   :widths: 28 18 18 18 18
 
    * - figure
      - release 1.5
      - release 1.6
      - release 1.7
+     - release 1.8
    * - power at the workload, TT (estimate)
      - 96.05 mW
      - 57.15 mW
      - 56.82 mW
+     - 56.77 mW
    * - static drop, worst rail
      - 1.24%
      - 0.75%
      - 0.87% (6.1 mV)
+     - 1.06% (7.4 mV)
    * - setup slack at SS, functional mode
      - +27.4 ps
      - +20.9 ps
      - +20.9 ps
-   * - hold slack at FF
+     - +18.5 ps
+   * - hold slack at FF, least over both modes
      - +9.4 ps
      - +13.4 ps
      - +14.1 ps
+     - +14.5 ps
+   * - ``clk`` skew at SS, SRAM pins included
+     - 24.0 ps
+     - 21.6 ps
+     - 29.4 ps
+     - 22.9 ps
    * - placed cells, with spares
      - 79,396
      - 79,532
      - 78,361
+     - 77,647
    * - scan flops (``clk`` chains, ``hclk`` chain)
      - 9,142 (602 to 603, 105)
      - 9,144 (602 to 603, 105)
      - 9,140 (602 to 603, 101)
+     - 9,140 (602 to 603, 103)
    * - hand-off set
      - ``build/r3/views/``
      - ``build/lp/views/`` at ``8d4f83e``
+     - ``build/lp/views/`` at ``a3a8001``
      - ``build/lp/views/``
 
 Insertion delay
@@ -1517,15 +1535,15 @@ Insertion delay
 The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
 (section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
 release 1.5 at every corner, so an SoC balanced to release 1.5 can take
-``veq-lp`` without rebalancing, and those of release 1.7 lie within 7 ps of
-those of release 1.6. The means below are those of the routed databases with
+``veq-lp`` without rebalancing, and those of release 1.8 lie within 5 ps of
+those of release 1.7. The means below are those of the routed databases with
 their extracted parasitics, midway between early and late arrival, from the
 clock check (``make check-clocks-lp``) of sign-off lp-2 for release 1.6 and on
-the layout of the record run for release 1.7. The check takes the means of
-release 1.5 from the table
+the layouts of the record runs for releases 1.7 and 1.8. The check takes the
+means of release 1.5 from the table
 ``tests/cases/reference/veq-r3-clock-means.txt``, written from the routed
-release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM
-pins are sinks of ``clk`` inside the block and need nothing of the SoC.
+release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
+``clk`` inside the block and need nothing of the SoC.
 
 .. list-table::
    :header-rows: 1
@@ -1547,6 +1565,10 @@ pins are sinks of ``clk`` inside the block and need nothing of the SoC.
      - 231.2
      - 171.9
      - 139.2
+   * - ``clk``, release 1.8
+     - 226.5
+     - 167.9
+     - 135.7
    * - ``hclk``, release 1.5
      - 60.6
      - 45.2
@@ -1559,14 +1581,18 @@ pins are sinks of ``clk`` inside the block and need nothing of the SoC.
      - 67.5
      - 50.3
      - 40.4
+   * - ``hclk``, release 1.8
+     - 64.2
+     - 47.9
+     - 38.6
 
 Power
 -----
 
-The power at the workload falls from 96.05 mW in release 1.5 to 56.82 mW at TT
-in release 1.7 (57.15 mW in release 1.6), almost all of it at the SRAM clock
+The power at the workload falls from 96.05 mW in release 1.5 to 56.77 mW at TT
+in release 1.8 (56.82 mW in release 1.7), almost all of it at the SRAM clock
 pins, which see an edge only in a cycle in which their gate is open. The SRAMs
-take 28.44 mW of the 56.82 mW. The figures rest on the typical-only SRAM
+take 28.44 mW of the 56.77 mW. The figures rest on the typical-only SRAM
 views, whose clock-pin energy does not depend on the enable, and count each
 SRAM once more at the specification's power for the drop analysis. A compiled
 SRAM spends less on an idle edge, so the saving in silicon would be smaller.
@@ -1584,12 +1610,12 @@ check-lef-lp`` compares byte for byte. The timing models, the netlists and
 the SPEF files are made from the ``veq-lp`` database, and the timing figures
 at the ports are to be taken from them.
 
-The timing models of release 1.7 were compared with flat timing of the same
-layout at the ports (``make model-timing-lp``, among the own checks of the
-record run's layout). No port figure of the models differs from flat timing
-by more than 5.2 ps, on the hold time of ``hsel`` at SS, or from the router's
-timer by more than 0.8 ps. The minimum ``clk`` period at SS is 726.8 ps in
-the models and 726.5 ps in flat timing. The ``m_axis_*`` outputs meet the
-SoC's 330 ps output delay with +123.6 ps at SS in the record run of release
-1.7, least on the context bit ``m_axis_tuser[14]``.
+The timing models of release 1.8 were compared with flat timing at the ports
+(``make model-timing-lp``, among the own checks of the record run's layout).
+No figure of the models differs from flat timing by more than 0.6 ps, on the
+minimum ``hclk`` period at SS, or from the router's timer by more than
+0.5 ps. Five of the figures depend on an SRAM and rest on its typical-only
+view. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with
++80.6 ps at SS in the record run of release 1.8, least on the context bit
+``m_axis_tuser[14]``.
 

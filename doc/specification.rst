@@ -819,7 +819,7 @@ update in every direction that the regressor does not excite.
 
 The sampled symbol is quiet when its main term (φ\ :sub:`2`, the linear term
 of symbol *n*) has φI\ :sup:`2` + φQ\ :sup:`2` below 2\ :sup:`8`, which is
-\|x\| below 1/32 and a rounded power of 0 in the basis unit. Such a symbol
+\|x\| below 1/32, where the basis unit rounds its power to 0. Such a symbol
 is too weak to be decided, and the slicer's decision is noise. Its update
 therefore holds S, c and w. g is 0, so k is 0, S is written back as read
 (through the symmetric saturation), c keeps the value it had at the start of

@@ -1104,8 +1104,8 @@ the table keeps that fault as a case that must be caught.
 Mutants and Coverage
 --------------------
 
-The release run of release 1.7 (``make signoff-veq1
-SIGNOFF_FLAGS=--release`` on a clean clone of ``a3a8001``) ran the bench,
+The release run of release 1.8 (``make signoff-veq1
+SIGNOFF_FLAGS=--release`` on a clean clone of ``7b7751d``) ran the bench,
 mutant and coverage checks on the vector files of ``make cases-veq1``. Every
 check passed with the results below.
 
@@ -1124,10 +1124,10 @@ check passed with the results below.
      - 18 of 20 caught. Two mutants were proved equivalent and drawn again.
      - 14 of 20
    * - coverage, lines
-     - 99.8% (1027 of 1029)
+     - 99.6% (1036 of 1040)
      - 90%
    * - coverage, branches
-     - 99.5% (420 of 422)
+     - 99.3% (425 of 428)
      - 90%
 
 The two survivors are both in control logic, and each repeats a survivor of
@@ -1156,11 +1156,12 @@ depends on the lane count.
 
 The points that no run reaches are the saturation of the cycle count since
 the last publication (``veq_rls.sv`` line 416), which takes 2\ :sup:`32`-1
-cycles, and the clamp of c' at the top of the u28 range
-(``veq_rls_datapath.sv`` lines 397 and 398). c rises above 2.0 only while
-the renormalization is held (Specification, section 7.5), and no bench run
-holds it long enough for MU·c to reach 4.0. The RLS unit bench reaches the
-clamp (section 10.1).
+cycles, the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
+lines 414 and 415), and the scale kept by a quiet update
+(``veq_rls_datapath.sv`` lines 506 and 507). c rises above 2.0 only while the
+renormalization is held (Specification, section 7.5), and no bench run holds
+it long enough for MU·c to reach 4.0. No vector file samples a quiet symbol.
+The RLS unit bench reaches both (sections 10.1 and 11.1).
 
 Not Run at One Lane
 -------------------
@@ -1184,8 +1185,8 @@ the configuration ``signoff/veqf.toml``.
 Mutants and Coverage
 --------------------
 
-The release run of release 1.7 (``make signoff-veqf SIGNOFF_FLAGS=--release``
-on a clean clone of ``a3a8001``) ran the bench, mutant and coverage checks of
+The release run of release 1.8 (``make signoff-veqf SIGNOFF_FLAGS=--release``
+on a clean clone of ``7b7751d``) ran the bench, mutant and coverage checks of
 veqf. Every check passed with the results below.
 
 .. list-table::
@@ -1213,16 +1214,16 @@ veqf. Every check passed with the results below.
        again.
      - 70%
    * - coverage, lines
-     - 99.8% (1029 of 1031)
+     - 99.6% (1038 of 1042)
      - 90%
    * - coverage, branches
-     - 99.5% (420 of 422)
+     - 99.3% (425 of 428)
      - 90%
 
 The points that no run reaches are those of ``veq1`` (section 7.3): the
 saturation of the cycle count since the last publication (``veq_rls.sv`` line
-416) and the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
-lines 397 and 398).
+416), the clamp of c' at the top of the u28 range (``veq_rls_datapath.sv``
+lines 414 and 415) and the scale kept by a quiet update (lines 506 and 507).
 
 Survivors
 ---------
@@ -1412,18 +1413,19 @@ below.
      - 15 of 20 caught (75%)
      - 70%
    * - coverage, lines
-     - 99.8% (1037 of 1039)
+     - 99.6% (1046 of 1050)
      - 90%
    * - coverage, branches
-     - 99.5% (422 of 424)
+     - 99.3% (427 of 430)
      - 90%
 
-The figures above are those of the release run of release 1.7 (``make
-signoff-lp SIGNOFF_FLAGS=--release`` on a clean clone of ``a3a8001``), whose
+The figures above are those of the release run of release 1.8 (``make
+signoff-lp SIGNOFF_FLAGS=--release`` on a clean clone of ``7b7751d``), whose
 draw gave the survivors of sign-off lp-2. The points that no run reaches are
 those of ``veq1`` and ``veqf``: the saturation of the cycle count since the
-last publication (``veq_rls.sv`` line 421 in the copy) and the clamp of c' at
-the top of the u28 range (``veq_rls_datapath.sv`` lines 397 and 398).
+last publication (``veq_rls.sv`` line 421 in the copy), the clamp of c' at the
+top of the u28 range (``veq_rls_datapath.sv`` lines 414 and 415) and the scale
+kept by a quiet update (lines 506 and 507).
 
 Three mutants of the draw lie at the pins of the patched SRAM wrappers. Mutant
 24 (a write data bit of table 1) and mutant 25 (``ce_in`` of the kernel
@@ -1852,6 +1854,8 @@ values, with MU at the top of u28 for four of them and a re-initialization
 before two, which gives 8, 9 and 8 quiet updates with seeds 1, 2 and 3. The
 datapath of release 1.7 fails from the first quiet update on, and the mended
 one passes. Every vector file of revisions 1 to 3 is unchanged by the mend.
+``make model-test`` runs 108 tests that pass and the drift test below as an
+expected failure, in about a minute.
 
 Not Covered
 -----------

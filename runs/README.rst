@@ -90,6 +90,17 @@ record 1.7 (veq-lp)       sign-off     +20.9     0        +14.1    0        0   
 release 1.7 (veq1)        sign-off     +27.6     0        +17.2    0        0        8,269      release-1.7
 release 1.7 (veqf)        sign-off     +16.6     0        +15.0    0        0        11,633     release-1.7
 release 1.7 (veq-lp)      sign-off     +20.9     0        +14.1    0        0        11,250     release-1.7
+veq-lp synthesis, flag    synthesis    -4        n/a      n/a      n/a      n/a      12,113     mends-1.8
+veq-lp synthesis, decoded synthesis    -52       n/a      n/a      n/a      n/a      11,823     mends-1.8
+veq-lp route, 40 um       routed       +19.7     0        +18.1    0        0        n/a        release-1.8
+veq-lp route, 30 um       routed       +15.1     0        +17.1    0        0        n/a        release-1.8
+veq-lp route, guards abut routed       n/a       n/a      n/a      0        1,422    n/a        release-1.8
+record 1.8 (veq1)         sign-off     +25.0     0        +17.3    0        0        8,237      release-1.8
+record 1.8 (veqf)         sign-off     +16.5     0        +15.9    0        0        11,666     release-1.8
+record 1.8 (veq-lp)       sign-off     +18.5     0        +14.5    0        0        11,169     release-1.8
+release 1.8 (veq1)        sign-off     +25.0     0        +17.3    0        0        8,237      release-1.8
+release 1.8 (veqf)        sign-off     +16.5     0        +15.9    0        0        11,666     release-1.8
+release 1.8 (veq-lp)      sign-off     +18.5     0        +14.5    0        0        11,169     release-1.8
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -131,6 +142,15 @@ run rebuilt byte-identical; its frozen check failed because its reference was
 still the retired release 1.5 database, and every other check passed. The
 record runs of release 1.7 ran only the figure checks, to write
 ``runs/signoff.csv``.
+
+The two ``veq-lp`` synthesis rows of release 1.8 are the same mended RTL with
+the quiet flag registered at the sample edge and decoded from the sampled
+main term. The first stopped at the floorplan stage at 63.48% starting
+utilization (run record "Mends of Release 1.8"). The three ``veq-lp`` route
+rows are the flow's own final timing of the decoded netlist with sink clusters
+of 40 um and of 30 um, and the router count of a first port notch guard that
+abutted the pins (run record "Release 1.8"). The record runs of release 1.8
+ran only the figure checks, to write ``runs/signoff.csv``.
 
 The ``timing-models`` record adds no run either. It compares the Liberty model
 of each corner, written from the layout of sign-off 2, with flat timing of that

@@ -46,8 +46,8 @@ Mend
 ----
 
 The sampled symbol is now quiet when its main term has φI² + φQ² below
-2\ :sup:`8`, which is \|x\| below 1/32 and a rounded power of 0 in the basis
-unit. Its update forms σ, s, t, γ and e as before, but g is 0, so k is 0, S is
+2\ :sup:`8`, which is \|x\| below 1/32, where the basis unit rounds its power
+to 0. Its update forms σ, s, t, γ and e as before, but g is 0, so k is 0, S is
 written back as read, the renormalization is off, c keeps the value it had at
 the start of the update and w keeps its kernel, which is published as usual.
 The update interval, the latency and the schedule do not change. In the RTL
