@@ -208,8 +208,9 @@ kept).
 Not run
 -------
 
-The test command was rehearsed on ``cfde054`` (36 minutes, four lanes
-passed). The route guard of ``064288e`` came after it, so the rehearsal did
-not route with the guard; the record runs and the release run did, with no
-router violation. The timing models of ``veq1`` and ``veqf`` are not in their
+The test command was rehearsed twice on clean clones with no home folder:
+on ``cfde054``, before the route guard, in 36 minutes beside the record runs,
+and on ``7b7751d`` after the release run, in 27 minutes with no other job
+(lanes ``veq-lp`` 1,162 s, ``veqf`` 1,254 s, ``veq1`` 1,311 s, benches
+1,632 s). All four lanes passed both times. The timing models of ``veq1`` and ``veqf`` are not in their
 own check lists, and were not run.

@@ -101,8 +101,6 @@ Open or not checked, none of them a sign-off item (datasheet, section Closed and
   notes), and the OSAT set-over-clear case, which only the AHB unit bench tests
 - compare points of the rtl check resting on random cycles (449 of 23,135 in `veq1`)
 - power and IR drop counting each SRAM twice, typical-only SRAM views and one set of RC rules
-- the test command took 36 minutes in its rehearsal on a clean clone of `cfde054` with no home folder, beside
-  the record runs; the route guard of `064288e` came after it
 
 ## Using the repository
 
@@ -137,8 +135,8 @@ leakage-lp`) are not part of the build, because their databases predate the mend
 make includes and scripts stay in `flow/`, and they run at commit `8d4f83e` (tag `v1.6`).
 
 `make signoff` took 92 minutes for the three configurations in release mode in the release run of
-release 1.8, at eight threads, after 5 minutes of layouts. The test command took 36 minutes on a
-clean clone of `cfde054` with no home folder, beside other runs, and leaves the rest of the sign-off to `make
+release 1.8, at eight threads, after 5 minutes of layouts. The test command took 27 minutes on a
+clean clone of `7b7751d` with no home folder and no other job, and leaves the rest of the sign-off to `make
 signoff` (datasheet, section Continuous Integration).
 
 ## Contents
