@@ -1353,8 +1353,8 @@ and duty probe of ``veq-lp``), and the views.
 The test command of release 1.8 was rehearsed with no home folder on a clean
 clone of ``7b7751d`` after its release run, with no other job on the machine.
 All four lanes passed in 27 minutes (``ci veq-lp: 16 passed`` in 1,162 s,
-``ci veqf: 11 passed`` in 1,254 s, ``ci veq1: 12 passed`` in 1,311 s, the
-benches in 1,640 s).
+``ci veqf: 11 passed`` in 1,254 s, ``ci veq1: 12 passed`` in 1,311 s and
+``ci benches: 12 passed`` in 1,632 s).
 
 Up to release 1.6 (``8d4f83e``) the test command also built the release 1.0
 layout, the ECO, the spare base and the revision 3 metal stage and ran their

@@ -212,5 +212,5 @@ The test command was rehearsed twice on clean clones with no home folder:
 on ``cfde054``, before the route guard, in 36 minutes beside the record runs,
 and on ``7b7751d`` after the release run, in 27 minutes with no other job
 (lanes ``veq-lp`` 1,162 s, ``veqf`` 1,254 s, ``veq1`` 1,311 s, benches
-1,632 s). All four lanes passed both times. The timing models of ``veq1`` and ``veqf`` are not in their
-own check lists, and were not run.
+1,632 s). All four lanes passed both times. The timing models of ``veq1``
+and ``veqf`` are not in their own check lists, and were not run.
