@@ -736,7 +736,7 @@ of its decided point, read at edge *j*\ +19. MU and DELTA are taken at edge
 Update start
 ------------
 
-An update starts at edge *j*\ +10 with the following two steps, in this order.
+An update starts at edge *j*\ +10 with the following three steps, in this order.
 
 1. If the re-initialization flag of X is set, the update takes S = δ·I
    (S\ :sub:`ii` = (δ, 0), all other entries 0) and c = 1.0 (2\ :sup:`26`)
@@ -746,6 +746,9 @@ An update starts at edge *j*\ +10 with the following two steps, in this order.
    low\ :sub:`k`, where low\ :sub:`k` is the 14-bit field of the spare bytes
    (section 7.8), or 0 when the low-bit flag of X is set. The restore then
    clears that flag.
+3. The level averages of X are updated from the sampled symbol, which
+   decides whether the update is faded (section 7.5). A re-initialized
+   context starts from F = 0 and L = 0, not faded.
 
 Fixed-point steps
 -----------------
@@ -780,7 +783,7 @@ apply to each component.
      - u28 frac 20
    * - 6
      - g = floor(c' · 2\ :sup:`20` / γ), the truncated quotient, or 0 when
-       the sampled symbol is quiet
+       the update is held (the sampled symbol is quiet or faded)
      - u28 frac 26
    * - 7
      - k\ :sub:`i` = sat_s28(rnd(σ\ :sub:`i` · g, 26))
@@ -793,8 +796,8 @@ apply to each component.
      - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24))
      - s28 frac 24
    * - 10
-     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, the sampled
-       symbol is not quiet, and, unless S was re-initialized in this update,
+     - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, the update is
+       not held, and, unless S was re-initialized in this update,
        every S\ :sub:`ii` read in step 1 is below 2\ :sup:`26`
      - flag
    * - 11
@@ -803,7 +806,7 @@ apply to each component.
        S\ :sub:`ij` = v and S\ :sub:`ji` = conj(v) are written.
      - s28 frac 24
    * - 12
-     - c ← c if the sampled symbol is quiet (1.0 after a re-initialization),
+     - c ← c if the update is held (1.0 after a re-initialization),
        else rnd(c', 1) if renorm, else c'
      - u28 frac 26
 
@@ -827,6 +830,37 @@ the update, and w keeps its kernel, which is published as usual. σ, s, t, γ
 and e are still formed, and a clamped γ still counts. In a fade, where every
 symbol is quiet, P keeps its working level and the kernel its last value, so
 adaptation goes on from them when the signal returns.
+
+A fade can also leave the symbols above the quiet bound: the signal a few
+times weaker, or noise alone. The slicer's thresholds are those of the full
+signal, so it decides such weak symbols as inner points, and the decisions
+carry no information. Each context therefore keeps two averages of the level
+of its sampled symbols, and an update whose symbol comes in a fade is faded
+and held like a quiet one. With mI = floor(\|φI\ :sub:`2`\| / 2) and mQ =
+floor(\|φQ\ :sub:`2`\| / 2), the magnitudes of the input symbol's
+components, the level of a symbol is a = max(mI, mQ) + floor(min(mI, mQ) / 2),
+an estimate of \|x\| in LSB that is exact on the axes and at most 12% high.
+Each update of the context takes the following steps, in this order.
+
+1. F ← F - floor(F / 8) + a. F (u14) is about 8 times the mean level of the
+   last 8 updates.
+2. After a faded update the update is faded while 32·F < 3·L. Otherwise it
+   is faded when 16·F < L. A fade thus starts when the short average falls
+   below half of the long one, and it ends when the short average is back at
+   three quarters of it.
+3. Unless the update is held (quiet or faded), L ← max(L - floor(L / 64) + a,
+   8·F). L (u17) is about 64 times the mean level of the last 64 updates,
+   and it never lies below the short average. It is frozen while the updates
+   are held.
+
+A fade of the input by more than 6 dB that comes within a few updates is
+thus held, however deep and however long it is, whether its symbols are
+quiet, weak or noise, and the updates resume within about eight updates of
+the signal's return. A slow change of the level moves L with it and holds
+nothing, and so does a fade that leaves more than half of the level, which
+the adaptation follows. The averages of a context live in the spare bytes
+of its matrix words (section 7.8), so they follow the context
+through every context switch, and a re-initialization clears them.
 
 Symbols that are not quiet can still leave directions unexcited. This happens
 on one ring, where the cubic terms are multiples of the linear ones, and at
@@ -960,10 +994,12 @@ published kernel. The low 14 bits of each context's w ride in the spare byte
 of its matrix words, which hold S in 56 of their 64 bits. For row r let
 wl\ :sub:`r` = {wQ\ :sub:`r`\ [13:0], wI\ :sub:`r`\ [13:0]}. The spare byte
 of the word of entry (r, col) is byte col of wl\ :sub:`r` for col < 4, with
-wl\ :sub:`r`\ [27:24] in the low four bits of byte 3 and zeros above them,
-and it is 0 for col >= 4. Every S phase writes all 64 words of the context
-with the low bits of the new w, and every σ phase reads them back, so a
-context switch restores the full w during the σ phase.
+wl\ :sub:`r`\ [27:24] in the low four bits of byte 3 and zeros above them.
+For col >= 4 it is byte col - 4 of the level word {faded, L[16:0], F[13:0]}
+(section 7.5) in row 0, and 0 in rows 1 to 7. Every S phase
+writes all 64 words of the context with the low bits of the new w and the
+new level word, and every σ phase reads them back, so a context switch
+restores the full w and the level averages during the σ phase.
 
 Status registers
 ----------------

@@ -14,8 +14,16 @@ QUIET_LIMIT = 1 << 8
 STATE_BITS = 28
 WORD_LOW_BITS = 14
 
+FAST_SHIFT = 3
+SLOW_SHIFT = 6
+FAST_BITS = 14
+SLOW_BITS = 17
+
 RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
-MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet")
+MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet held")
+Level = namedtuple("Level", "fast slow faded")
+
+LEVEL_START = Level(0, 0, False)
 
 # ------------------------------------------------------------------------------
 # Matrix and scale
@@ -33,7 +41,48 @@ def quiet_symbol(phi):
     return p_i * p_i + p_q * p_q < QUIET_LIMIT
 
 
-def rls_matrix_step(S, c, phi, mu, reinitialized=False):
+# ------------------------------------------------------------------------------
+# Input level of a context
+# ------------------------------------------------------------------------------
+
+
+def symbol_level(phi):
+    """Amplitude of the input symbol, max + min/2 of |I| and |Q| of the main term halved."""
+    m_i, m_q = (abs(v) >> 1 for v in phi[MAIN_TERM])
+    return max(m_i, m_q) + (min(m_i, m_q) >> 1)
+
+
+def level_step(level, phi):
+    """Level averages of a context after its sampled symbol, and whether the symbol is faded.
+
+    fast holds 8 and slow 64 times an average of the symbol level, over about 8
+    and 64 updates. A symbol is faded once fast falls below half of slow, and
+    stays faded until fast is back at three quarters of slow. slow is frozen
+    while the updates are held, and it never lies below fast.
+    """
+    a = symbol_level(phi)
+    fast = level.fast - (level.fast >> FAST_SHIFT) + a
+    if level.faded:
+        faded = 32 * fast < 3 * level.slow
+    else:
+        faded = 16 * fast < level.slow
+    slow = level.slow
+    if not (faded or quiet_symbol(phi)):
+        slow = max(slow - (slow >> SLOW_SHIFT) + a, fast << (SLOW_SHIFT - FAST_SHIFT))
+    return Level(fast, slow, faded)
+
+
+def level_word(level):
+    """The 32 bits of a context's level averages in its matrix spare bytes."""
+    return level.fast | (level.slow << FAST_BITS) | (int(level.faded) << (FAST_BITS + SLOW_BITS))
+
+
+# ------------------------------------------------------------------------------
+# Update
+# ------------------------------------------------------------------------------
+
+
+def rls_matrix_step(S, c, phi, mu, reinitialized=False, faded=False):
     """Gain k, new S, new c and flags; none of it depends on d or w."""
     sigma = []
     for i in range(TERMS):
@@ -53,10 +102,11 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False):
     t = sat_s(rnd(c_new * s, 26), STATE_BITS)
     clamp = t < 0
     gamma = ONE_GAMMA if clamp else ONE_GAMMA + t
-    # An update of a quiet symbol holds S, c and w: k is 0, S is written back
-    # as read, c keeps its value and w its kernel.
+    # An update of a quiet or faded symbol holds S, c and w: k is 0, S is
+    # written back as read, c keeps its value and w its kernel.
     quiet = quiet_symbol(phi)
-    g = 0 if quiet else (c_new << 20) // gamma
+    held = quiet or faded
+    g = 0 if held else (c_new << 20) // gamma
 
     k = [(sat_s(rnd(v[0] * g, 26), STATE_BITS), sat_s(rnd(v[1] * g, 26), STATE_BITS))
          for v in sigma]
@@ -65,7 +115,7 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False):
     # matrix is below 2^26, so that it cannot double one out of s28. A
     # re-initialized S is not read and is doubled as before. Otherwise c keeps
     # c', and P stops growing once c' reaches the top of u28.
-    renorm = (c_new >= 1 << 27 and not quiet
+    renorm = (c_new >= 1 << 27 and not held
               and (reinitialized or all(S[i][i][0] < RENORM_LIMIT for i in range(TERMS))))
 
     # Upper triangle and diagonal, mirrored below
@@ -87,12 +137,12 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False):
             ssat = ssat or sat_i or sat_q
             matrix[i][j] = (new_i, new_q)
             matrix[j][i] = (new_i, -new_q)
-    if quiet:
+    if held:
         scale = c
     else:
         scale = rnd(c_new, 1) if renorm else c_new
 
-    return MatrixStep(sigma, s, c_new, t, gamma, g, k, matrix, scale, RlsFlags(ssat, clamp), quiet)
+    return MatrixStep(sigma, s, c_new, t, gamma, g, k, matrix, scale, RlsFlags(ssat, clamp), quiet, held)
 
 
 # ------------------------------------------------------------------------------
@@ -117,9 +167,9 @@ def rls_kernel_step(w, phi, d, k):
     return e, new_w
 
 
-def rls_update(S, c, w, phi, d, mu, reinitialized=False):
+def rls_update(S, c, w, phi, d, mu, reinitialized=False, faded=False):
     """One update: returns (S, c, w, RlsFlags) with phi s12 frac 9 and d the centroid."""
-    step = rls_matrix_step(S, c, phi, mu, reinitialized)
+    step = rls_matrix_step(S, c, phi, mu, reinitialized, faded)
     _, new_w = rls_kernel_step(w, phi, d, step.k)
     return step.matrix, step.scale, new_w, step.flags
 
@@ -160,10 +210,11 @@ def matrix_address(i, j):
     return low * 7 - low * (low - 1) // 2 + (high - low - 1)
 
 
-def spare_byte(w, row, col):
-    """Spare byte of matrix word (row, col), holding the low bits of w[row]."""
+def spare_byte(w, row, col, level=LEVEL_START):
+    """Spare byte of matrix word (row, col): the low bits of w[row] in columns 0
+    to 3, the level averages in row 0, columns 4 to 7, and 0 elsewhere."""
     if col >= 4:
-        return 0
+        return (level_word(level) >> (8 * (col - 4))) & 0xFF if row == 0 else 0
     low_i, low_q = low_bits(w[row])
     packed = low_i | (low_q << WORD_LOW_BITS)
     return (packed >> (8 * col)) & 0xFF

@@ -6,8 +6,8 @@ from collections import namedtuple
 
 from .arith import pack_iq, signed, unpack_iq
 from .datapath import TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array
-from .rls import (ONE_SCALE, initial_matrix, low_bits, published_word, restored,
-                  rls_kernel_step, rls_matrix_step)
+from .rls import (LEVEL_START, ONE_SCALE, initial_matrix, level_step, low_bits, published_word,
+                  restored, rls_kernel_step, rls_matrix_step)
 
 # ------------------------------------------------------------------------------
 # Register map
@@ -141,6 +141,7 @@ class VeqModel:
         self.ssat = 0
 
         self.scale = [ONE_SCALE] * CONTEXTS
+        self.level = [LEVEL_START] * CONTEXTS
         self.reinit_pending = [True] * CONTEXTS
         self.low_zero = [True] * CONTEXTS
         self.working = None
@@ -303,6 +304,7 @@ class VeqModel:
         if reinitialized:
             self.matrix[ctx] = initial_matrix(self.delta)
             self.scale[ctx] = ONE_SCALE
+            self.level[ctx] = LEVEL_START
             self.reinit_pending[ctx] = False
 
         if self.working is not None and self.working[0] == ctx:
@@ -314,7 +316,9 @@ class VeqModel:
             w = [restored(word, bits) for word, bits in zip(self.kernel[ctx], low)]
             self.low_zero[ctx] = False
 
-        step = rls_matrix_step(self.matrix[ctx], self.scale[ctx], phi, self.mu, reinitialized)
+        self.level[ctx] = level_step(self.level[ctx], phi)
+        step = rls_matrix_step(self.matrix[ctx], self.scale[ctx], phi, self.mu, reinitialized,
+                               self.level[ctx].faded)
         self.matrix[ctx] = step.matrix
         self.scale[ctx] = step.scale
         if step.flags.gamma_clamp:

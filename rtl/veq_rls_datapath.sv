@@ -120,6 +120,7 @@ module veq_rls_datapath #(
   logic        [27:0] g_value;
   logic               diag_wide;
   logic               quiet;
+  logic               held;
   logic               renorm;
 
   // The recursion doubles S only while every diagonal entry read from the
@@ -135,7 +136,8 @@ module veq_rls_datapath #(
 
   // A quiet sampled symbol (main term power below 2^8) is too weak to be
   // decided, so its update holds S, c and w. The divider gets a dividend of 0,
-  // which makes g and k 0, and c keeps its value.
+  // which makes g and k 0, and c keeps its value. A faded symbol (below) is
+  // held the same way.
   function automatic logic is_quiet(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
     logic [11:0] mag_re;
     logic [11:0] mag_im;
@@ -149,7 +151,78 @@ module veq_rls_datapath #(
 
   assign quiet = is_quiet(phi_re[2], phi_im[2]);
 
-  assign renorm = c_new[27] & ~diag_wide & ~quiet;
+  // --------------------------------------------------------------------------
+  // Level averages of the context
+  // --------------------------------------------------------------------------
+  // The level word {faded, L[16:0], F[13:0]} rides in the spare bytes of row 0,
+  // columns 4 to 7, and a re-initialized context reads it as 0. F is updated
+  // in the cycle after its last byte is read, then faded and L in the next.
+  // An update whose symbol is quiet or faded is held: S, c and w keep their
+  // values.
+  logic [31:0] level_word;
+  logic        level_read;
+  logic        level_fast;
+  logic        level_slow;
+  logic [10:0] level_a;
+  logic [13:0] level_f;
+  logic [16:0] level_l;
+  logic        level_faded;
+  logic [13:0] fast_next;
+  logic        faded_next;
+  logic [16:0] slow_decay;
+  logic [16:0] slow_floor;
+
+  function automatic logic [10:0] level_of(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
+    logic [11:0] mag_re;
+    logic [11:0] mag_im;
+    logic [10:0] high;
+    logic [10:0] low;
+    mag_re = main_re[11] ? 12'(-main_re) : main_re;
+    mag_im = main_im[11] ? 12'(-main_im) : main_im;
+    if (mag_re >= mag_im) begin
+      high = 11'(mag_re >> 1);
+      low  = 11'(mag_im >> 1);
+    end else begin
+      high = 11'(mag_im >> 1);
+      low  = 11'(mag_re >> 1);
+    end
+    return high + (low >> 1);
+  endfunction
+
+  assign level_read  = rd_sigma && rd_row == 3'd0 && rd_col[2];
+  assign level_a     = level_of(phi_re[2], phi_im[2]);
+  assign {level_faded, level_l, level_f} = level_word;
+  assign fast_next   = level_f - {3'd0, level_f[13:3]} + {3'd0, level_a};
+  assign faded_next  = level_faded ? ({1'b0, level_f, 5'd0} < 20'(3 * {3'd0, level_l}))
+                                   : ({2'b0, level_f, 4'd0} < {3'd0, level_l});
+  assign slow_decay  = level_l - {6'd0, level_l[16:6]} + {6'd0, level_a};
+  assign slow_floor  = {level_f, 3'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_fast <= 1'b0;
+      level_slow <= 1'b0;
+    end else begin
+      level_fast <= level_read && rd_col[1:0] == 2'd3;
+      level_slow <= level_fast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level_read) begin
+      level_word[8*rd_col[1:0] +: 8] <= rd_word[63:56];
+    end else if (level_fast) begin
+      level_word[13:0] <= fast_next;
+    end else if (level_slow) begin
+      level_word[31] <= faded_next;
+      if (!faded_next && !quiet) begin
+        level_word[30:14] <= (slow_decay >= slow_floor) ? slow_decay : slow_floor;
+      end
+    end
+  end
+
+  assign held   = quiet | level_faded;
+  assign renorm = c_new[27] & ~diag_wide & ~held;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -499,11 +572,11 @@ module veq_rls_datapath #(
     end
   end
 
-  // c of the context, halved after a renormalization and kept by a quiet
+  // c of the context, halved after a renormalization and kept by a held
   // update. It is written with t, after the last sigma read has settled renorm.
   always_ff @(posedge clk) begin
     if (t_written) begin
-      if (quiet) begin
+      if (held) begin
         c_ctx[upd_ctx] <= c_sample;
       end else if (renorm) begin
         c_ctx[upd_ctx] <= {1'b0, c_new[27:1]} + {27'd0, c_new[1] & c_new[0]};
@@ -567,7 +640,8 @@ module veq_rls_datapath #(
     endcase
   endfunction
 
-  assign wr_spare_ij = wr_j[2] ? 8'd0 : spare_of(w_re[wr_i][13:0], w_im[wr_i][13:0], wr_j[1:0]);
+  assign wr_spare_ij = !wr_j[2] ? spare_of(w_re[wr_i][13:0], w_im[wr_i][13:0], wr_j[1:0])
+                     : (wr_i == 3'd0) ? level_word[8*wr_j[1:0] +: 8] : 8'd0;
   assign wr_spare_ji = wr_i[2] ? 8'd0 : spare_of(w_re[wr_j][13:0], w_im[wr_j][13:0], wr_i[1:0]);
 
   // --------------------------------------------------------------------------
@@ -579,7 +653,7 @@ module veq_rls_datapath #(
     .clear    (smp_take),
     .start    (t_written),
     .t_value  (t_value),
-    .c_new    (c_new & {28{~quiet}}),
+    .c_new    (c_new & {28{~held}}),
     .clamp    (gamma_clamp),
     .ready    (g_ready),
     .quotient (g_value)

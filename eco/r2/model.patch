@@ -256,8 +256,8 @@ diff --git a/model/tests/test_vectors.py b/model/tests/test_vectors.py
 index 752b54e..87b84d0 100644
 --- a/model/tests/test_vectors.py
 +++ b/model/tests/test_vectors.py
-@@ -49,3 +49,22 @@ def test_no_stray_vector_files():
-     names = {c.__name__ for c in GENERATOR.CASES}
+@@ -53,3 +53,22 @@ def test_no_stray_vector_files():
+     names = {c.__name__ for _, c in BUILDS}
      found = {path.stem for path in CASES.glob("*.vec")} | {path.stem for path in CASES.glob("*.exp")}
      assert found == names
 +
@@ -331,10 +331,10 @@ index 040d1e4..dd7cbff 100644
 -from .datapath import TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array
 +from .datapath import (TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array,
 +                       tap_saturates)
- from .rls import (ONE_SCALE, initial_matrix, low_bits, published_word, restored,
-                   rls_kernel_step, rls_matrix_step)
+ from .rls import (LEVEL_START, ONE_SCALE, initial_matrix, level_step, low_bits, published_word,
+                   restored, rls_kernel_step, rls_matrix_step)
  
-@@ -13,7 +14,7 @@ from .rls import (ONE_SCALE, initial_matrix, low_bits, published_word, restored,
+@@ -13,7 +14,7 @@ from .rls import (LEVEL_START, ONE_SCALE, initial_matrix, level_step, low_bits, published_word,
  # Register map
  # ------------------------------------------------------------------------------
  

@@ -30,7 +30,12 @@ def adapting_model(constellation, mu):
 
 
 def run(model, constellation, segments, seed, level=1.0, channel=None):
-    """Drives (updates, faded) segments; returns the squared error and decision of each signal beat."""
+    """Drives (updates, fade) segments; returns the squared error and decision of each signal beat.
+
+    fade is False for the signal, True for symbols of -1 to 1 LSB, ("scaled", a)
+    for the signal through the channel with its amplitude scaled by a and the
+    noise unchanged, or ("noise", sigma) for noise alone.
+    """
     rng = random.Random(seed)
     if channel is None:
         channel = Channel(seed, taps={0: 1.0, 1: 0.05}, cubic=-0.05, noise=0.01)
@@ -40,9 +45,17 @@ def run(model, constellation, segments, seed, level=1.0, channel=None):
     for updates, faded in segments:
         beats = updates * UPDATE_PERIOD
         points = [rng.randrange(len(constellation)) for _ in range(2 * beats)]
-        received = channel.transmit([level * constellation.points[p] for p in points])
+        symbols = [level * constellation.points[p] for p in points]
+        if isinstance(faded, tuple) and faded[0] == "scaled":
+            received = channel.transmit(symbols, scale=faded[1])
+        else:
+            received = channel.transmit(symbols)
         for n in range(beats):
-            if faded:
+            if isinstance(faded, tuple) and faded[0] == "noise":
+                pair = [quantize(complex(rng.gauss(0, faded[1]), rng.gauss(0, faded[1]))) for _ in range(2)]
+            elif isinstance(faded, tuple):
+                pair = received[2 * n:2 * n + 2]
+            elif faded:
                 pair = [(rng.randint(-1, 1), rng.randint(-1, 1)) for _ in range(2)]
             else:
                 pair = received[2 * n:2 * n + 2]
@@ -77,13 +90,13 @@ class CompressingChannel:
     def __init__(self, seed):
         self.random = random.Random(seed)
 
-    def transmit(self, symbols):
+    def transmit(self, symbols, scale=1.0):
         received = []
         previous = 0
         for s in symbols:
             power = abs(s) ** 2
             value = 0.95 * (1 - 0.12 * power) * cmath.exp(0.15j * power) * s + 0.08 * previous
-            value += complex(self.random.gauss(0, 0.01), self.random.gauss(0, 0.01))
+            value = scale * value + complex(self.random.gauss(0, 0.01), self.random.gauss(0, 0.01))
             received.append(quantize(value))
             previous = s
         return received
@@ -205,4 +218,50 @@ def test_adaptation_returns_after_a_long_fade_on_32apsk(fade):
     for first in range(end + 60, end + 300, 10):
         assert mse(results, first, first + 10) < 300
     assert all(right for update, _, right in results if update >= end + 200)
+    assert model.gamma_clamps == 0 and not model.ssat
+
+
+# Fades whose symbols stay above the quiet bound: the signal scaled by 0.06 to
+# 0.18 (15 to 24 dB down), of which 5% to 17% of the symbols are quiet, and
+# noise alone of 10 to 17 LSB. Without the faded hold the slicer decided the
+# weak symbols as inner-ring points, w moved towards them in every update,
+# and the kernel came back wrong for good: an error of 6,300 to 35,000 in
+# every 10 updates after the fade, with 22% to 58% of the last decisions
+# right and no clamp or saturation to show it.
+LONG_FADES = [(("scaled", level), fade) for level in (0.06, 0.1, 0.15, 0.18) for fade in (320, 400)]
+LONG_FADES += [(("noise", sigma), fade) for sigma in (0.04, 0.05, 0.065) for fade in (320, 400)]
+
+
+@pytest.mark.parametrize("faded, fade", LONG_FADES, ids=lambda v: "-".join(map(str, v)) if isinstance(v, tuple) else str(v))
+def test_adaptation_returns_after_a_weak_fade_on_32apsk(faded, fade):
+    model = adapting_model(APSK32_FULL_SCALE, MU_099)
+    segments = [(60, False), (fade, faded), (300, False)]
+    results = run(model, APSK32_FULL_SCALE, segments, seed=43, channel=CompressingChannel(43))
+    end = 60 + fade
+
+    # Adapted before the fade
+    assert mse(results, 50, 60) < 500
+
+    # Error and decisions after the fade
+    for first in range(end, end + 60, 10):
+        assert mse(results, first, first + 10) < 1000
+    for first in range(end + 60, end + 300, 10):
+        assert mse(results, first, first + 10) < 300
+    assert all(right for update, _, right in results if update >= end + 200)
+    assert model.gamma_clamps == 0 and not model.ssat
+
+
+@pytest.mark.parametrize("scale", [0.1, 0.15])
+def test_adaptation_returns_after_a_scaled_fade_of_350_updates(scale):
+    # The fade of 350 updates above with the signal scaled by 0.1 or 0.15
+    # instead of symbols of -1 to 1 LSB. Without the faded hold the error was
+    # 22,000 to 31,000 (0.1) or 13,000 to 26,000 (0.15) in every 10 updates
+    # after the fade, with 25% or 28% of the last decisions right.
+    model = adapting_model(APSK32_FULL_SCALE, MU_099)
+    segments = [(60, False), (350, ("scaled", scale)), (300, False)]
+    results = run(model, APSK32_FULL_SCALE, segments, seed=41, channel=CompressingChannel(41))
+    for first in range(410, 710, 20):
+        assert mse(results, first, first + 20) < 1000
+    assert mse(results, 690, 710) < 300
+    assert all(right for update, _, right in results if update >= 690)
     assert model.gamma_clamps == 0 and not model.ssat

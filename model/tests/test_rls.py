@@ -8,6 +8,7 @@ import pytest
 
 from model.apsk import APSK16, APSK32, APSK64, Channel
 from model.datapath import coefficient, regressor, slicer_index, tap_array
+from model.rls import (LEVEL_START, Level, level_step, symbol_level)
 from model.rls import (ONE_SCALE, initial_matrix, matrix_address, matrix_bank, published_word,
                        restored, low_bits, rls_kernel_step, rls_matrix_step, rls_update, spare_byte)
 
@@ -129,6 +130,79 @@ def test_quiet_symbol_holds_s_c_and_w():
                 assert new_w != w
 
 
+def test_faded_update_holds_s_c_and_w():
+    rng = random.Random(8)
+    S = initial_matrix(DELTA)
+    S[1][6] = (-98765, 4321)
+    S[6][1] = (-98765, -4321)
+    w = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-1 << 24, 1 << 24)) for _ in range(8)]
+    phi = [(300, -200), (-5, 7), (200, -90), (1000, 1000), (0, 0), (-2048, 2047), (0, 0), (2047, 0)]
+    for faded in (False, True):
+        step = rls_matrix_step(S, 0x7F00000, phi, MU, faded=faded)
+        _, new_w = rls_kernel_step(w, phi, (512, -512), step.k)
+        assert not step.quiet and step.held == faded
+        if faded:
+            assert step.g == 0 and step.k == [(0, 0)] * 8
+            assert step.matrix == S and step.scale == 0x7F00000 and new_w == w
+        else:
+            assert step.matrix != S and step.scale != 0x7F00000 and new_w != w
+
+
+def main_term(level):
+    """phi whose main term has the symbol level given, on the I axis."""
+    return [(0, 0), (0, 0), (2 * level, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
+
+
+def test_symbol_level():
+    for main, level in [((200, 0), 100), ((0, -200), 100), ((200, 200), 150), ((-201, 101), 125),
+                        ((1, 1), 0), ((-1024, -1024), 768), ((-2048, 2047), 1535), ((15, 0), 7)]:
+        phi = [(0, 0), (0, 0), main, (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
+        assert symbol_level(phi) == level
+
+
+def test_level_averages():
+    # From a re-initialization, F and L start at the first level
+    level = level_step(LEVEL_START, main_term(100))
+    assert level == Level(100, 800, False)
+
+    # F averages over 8 updates and L over 64, never below 8 F
+    for _ in range(200):
+        level = level_step(level, main_term(100))
+    assert level == Level(807, 6400 + 63, False) or (level.fast >> 3 == 100 and level.slow >> 6 == 100)
+    assert not level.faded
+
+    # A fade starts once 16 F < L
+    fade = level
+    steps = 0
+    while not fade.faded:
+        previous = fade
+        fade = level_step(fade, main_term(40))
+        steps += 1
+    assert 16 * previous.fast >= previous.slow and 16 * fade.fast < fade.slow
+    assert fade.slow == previous.slow
+    assert 2 <= steps <= 8
+
+    # L is frozen through the fade, and the fade ends at 32 F >= 3 L
+    for _ in range(500):
+        fade = level_step(fade, main_term(40))
+        assert fade.faded and fade.slow == previous.slow
+    back = fade
+    while back.faded:
+        back = level_step(back, main_term(100))
+        assert back.faded == (32 * back.fast < 3 * previous.slow)
+    assert back.slow != previous.slow or back.slow == back.fast << 3
+
+    # A quiet symbol leaves L as it is
+    quiet = level_step(level, main_term(5))
+    assert not quiet.faded and quiet.slow == level.slow
+
+    # A slow fall moves L with it and holds nothing
+    slow = level
+    for step in range(2000):
+        slow = level_step(slow, main_term(100 - step // 25))
+        assert not slow.faded
+
+
 def test_error_and_kernel_saturate():
     top = (1 << 27) - 1
     w = [(top, 0)] * 8
@@ -236,3 +310,12 @@ def test_spare_bytes_carry_the_low_bits():
         assert packed == low_i | (low_q << 14)
         assert spare_byte(w, row, 3) >> 4 == 0
         assert all(spare_byte(w, row, col) == 0 for col in range(4, 8))
+
+
+def test_spare_bytes_of_row_0_carry_the_level_word():
+    w = [(0, 0)] * 8
+    level = Level(0x2A5C, 0x1B3F1, True)
+    word = sum(spare_byte(w, 0, col, level) << (8 * (col - 4)) for col in range(4, 8))
+    assert word == 0x2A5C | (0x1B3F1 << 14) | (1 << 31)
+    assert all(spare_byte(w, row, col, level) == 0 for row in range(1, 8) for col in range(4, 8))
+    assert all(spare_byte(w, 0, col, level) == spare_byte(w, 0, col) for col in range(4))

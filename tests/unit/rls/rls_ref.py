@@ -30,26 +30,82 @@ def satsym28(value):
     return clipped, clipped != value
 
 
-def spare_byte(w_low, col):
-    """Spare byte of word (row, col) from the row's low bits {wQ[13:0], wI[13:0]}."""
-    if col >= 4:
-        return 0
-    return (w_low >> (8 * col)) & 0xFF
+def spare_byte(w_low, row, col, level):
+    """Spare byte of word (row, col): byte col of the row's low bits {wQ[13:0], wI[13:0]}
+    for col < 4, byte col - 4 of the context's level word in row 0, else 0."""
+    if col < 4:
+        return (w_low >> (8 * col)) & 0xFF
+    if row == 0:
+        return (level >> (8 * (col - 4))) & 0xFF
+    return 0
 
 
 def low_bits(w):
     return ((w[1] & 0x3FFF) << 14) | (w[0] & 0x3FFF)
 
 
-def update(S, c, w, phi, d, mu, delta, reinit):
-    """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q).
+# ----------------------------------------------------------------------------
+# Level averages of a context: the level word {faded, L[16:0], F[13:0]}
+# ----------------------------------------------------------------------------
+def quiet_symbol(main):
+    """Main term power below 2^8."""
+    return main[0] ** 2 + main[1] ** 2 < 256
 
-    Returns new S, c, w and a dict of flags (clamp, saturated, renorm, held, quiet).
+
+def symbol_level(main):
+    """a = max(mI, mQ) + floor(min(mI, mQ) / 2), mI and mQ the halved magnitudes of the main term."""
+    m_i = abs(main[0]) // 2
+    m_q = abs(main[1]) // 2
+    return max(m_i, m_q) + min(m_i, m_q) // 2
+
+
+def level_fields(level):
+    """(F, L, faded) of a level word."""
+    return level & 0x3FFF, (level >> 14) & 0x1FFFF, level >> 31
+
+
+def level_pack(fast, slow, faded):
+    assert 0 <= fast < 1 << 14, f"F {fast} beyond u14"
+    assert 0 <= slow < 1 << 17, f"L {slow} beyond u17"
+    return (int(faded) << 31) | (slow << 14) | fast
+
+
+def level_step(level, main):
+    """Level word after an update of the context whose sampled symbol has main term main.
+
+    F is updated first, then faded from the new F and the old L, then L unless
+    the update is held (quiet or faded).
+    """
+    fast, slow, faded = level_fields(level)
+    a = symbol_level(main)
+    fast = fast - fast // 8 + a
+    if faded:
+        faded = 32 * fast < 3 * slow
+    else:
+        faded = 16 * fast < slow
+    if not (faded or quiet_symbol(main)):
+        slow = max(slow - slow // 64 + a, 8 * fast)
+    return level_pack(fast, slow, faded)
+
+
+def update(S, c, w, phi, d, mu, delta, reinit, level):
+    """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q), level
+    the context's level word as read (ignored after a re-initialization).
+
+    Returns new S, c, w, level word and a dict of flags (clamp, saturated,
+    renorm, wide: doubling held by the diagonal, quiet, faded, held: quiet or
+    faded).
     """
     c_start = 1 << 26 if reinit else c
     if reinit:
         S = [[(delta, 0) if i == j else (0, 0) for j in range(8)] for i in range(8)]
         c = 1 << 26
+        level = 0
+    # Level averages first; a quiet or faded symbol holds S, c and w
+    level_new = level_step(level, phi[2])
+    quiet = quiet_symbol(phi[2])
+    faded = bool(level_fields(level_new)[2])
+    hold = quiet or faded
     u = [(p[0], -p[1]) for p in phi]
 
     # sigma = S u
@@ -65,9 +121,7 @@ def update(S, c, w, phi, d, mu, delta, reinit):
     t = sat_s(rnd(c_new * s, 26), 28)
     clamp = t < 0
     gamma = (1 << 20) if clamp else (1 << 20) + t
-    # A main term below 2^8 in power holds S, c and w
-    quiet = phi[2][0] ** 2 + phi[2][1] ** 2 < 256
-    g = 0 if quiet else (c_new << 20) // gamma
+    g = 0 if hold else (c_new << 20) // gamma
 
     # gain, error, kernel
     k = [(sat_s(rnd(sg[0] * g, 26), 28), sat_s(rnd(sg[1] * g, 26), 28)) for sg in sigma]
@@ -81,8 +135,8 @@ def update(S, c, w, phi, d, mu, delta, reinit):
         w_new.append((sat_s(w[n][0] + rnd(p_i, 24), 28), sat_s(w[n][1] + rnd(p_q, 24), 28)))
 
     # S and c, doubled only while every diagonal entry read fits in s27
-    held = c_new >= (1 << 27) and not quiet and not reinit and any(S[i][i][0] >= (1 << 26) for i in range(8))
-    renorm = c_new >= (1 << 27) and not quiet and not held
+    wide = c_new >= (1 << 27) and not hold and not reinit and any(S[i][i][0] >= (1 << 26) for i in range(8))
+    renorm = c_new >= (1 << 27) and not hold and not wide
     S_new = [[None] * 8 for _ in range(8)]
     saturated = False
     for j in range(8):
@@ -101,9 +155,10 @@ def update(S, c, w, phi, d, mu, delta, reinit):
             saturated |= clip_i or clip_q
             S_new[i][j] = (v_i, v_q)
             S_new[j][i] = (v_i, -v_q)
-    if quiet:
+    if hold:
         c_out = c_start
     else:
         c_out = rnd(c_new, 1) if renorm else c_new
-    return S_new, c_out, w_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm, "held": held,
-                                 "quiet": quiet}
+    return S_new, c_out, w_new, level_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm,
+                                            "wide": wide, "quiet": quiet, "faded": faded, "held": hold,
+                                            "c_new": c_new}

@@ -15,6 +15,8 @@ try:
     from model import rls as model_rls
 except ImportError:
     model_rls = None
+if model_rls is not None and not hasattr(model_rls, "level_step"):
+    model_rls = None
 
 PERIOD = 192
 MU_LAMBDA = 67786290            # 2^26 / 0.99
@@ -123,6 +125,7 @@ class Engine:
         self.S = [[[(0, 0)] * 8 for _ in range(8)] for _ in range(8)]
         self.c = [ONE] * 8
         self.low = [[0] * 8 for _ in range(8)]
+        self.level = [0] * 8
         self.kernel = list(kernel_init)
         self.w = [(0, 0)] * 8
         self.burst_end = -1
@@ -154,10 +157,309 @@ class Engine:
         self.last_pub = None
 
 
+# ----------------------------------------------------------------------------
+# Level averages: directed sampled symbols
+# ----------------------------------------------------------------------------
+# In periods LEVEL_LO to LEVEL_HI the sampled beats are chosen while the run
+# goes, from the level word that the sampled context will read, so that the
+# fade rule is met on either side of its thresholds. Three contexts take
+# turns: A fades and returns at the exact thresholds, with quiet symbols in
+# and out of the fade and a kernel write in it, then fades on quiet symbols
+# and is re-initialized in that fade; B does the same at the largest main
+# terms, with 3L beyond 2^18; C changes slowly, then loses less than half of
+# its level, which holds nothing. Other contexts come in between.
+LEVEL_LO = 48
+LEVEL_PERIODS = 160
+LEVEL_HI = LEVEL_LO + LEVEL_PERIODS
+A_MAX = 1536                    # level of the main term (-2048, -2048)
+EXTREMES = [(-2048, -2048), (-2048, 2047), (2047, -2048), (2047, 2047), (-2048, -2048)]   # levels 1534..1536
+AXES = [(-2048, 0), (0, -2048), (2047, 0), (0, 2047)]                                       # levels 1023, 1024
+
+
+def main_for(rng, a, quiet=False):
+    """A random main term of level a, quiet or not."""
+    assert 0 <= a <= A_MAX
+    for _ in range(60):
+        lo_max = min(a, 1024)
+        lo = rng.randint(0, lo_max)
+        hi = a - lo // 2
+        if lo > hi or hi > 1024:
+            continue
+        mags = []
+        for m in (hi, lo):
+            if m == 1024:
+                mags.append(-2048)
+            else:
+                mags.append(rng.choice([2 * m, 2 * m + 1]) * rng.choice([1, -1]))
+        if rng.random() < 0.5:
+            mags.reverse()
+        main = tuple(mags)
+        if rls_ref.symbol_level(main) == a and rls_ref.quiet_symbol(main) == quiet:
+            return main
+    if quiet and a == 8:
+        main = (15, 5)
+    else:
+        main = (2 * a, 0) if a < 1024 else (-2048, -4 * (a - 1024))
+    assert rls_ref.symbol_level(main) == a and rls_ref.quiet_symbol(main) == quiet, (a, quiet, main)
+    return main
+
+
+class Step:
+    """Main term of the next update of a context from its level (F, L, faded), and an
+    operation on the context after that update ("write", "reinit" or None)."""
+
+    def __init__(self, choose, action=None):
+        self.choose = choose
+        self.action = action
+
+
+def ceil_div(a, b):
+    return -(-a // b)
+
+
+class Director:
+    def __init__(self, rng, ctxs):
+        self.rng = rng
+        self.a, self.b, self.c = ctxs
+        self.ctxs = ctxs
+        self.scripts = {self.a: self.script_a(), self.b: self.script_b(), self.c: self.script_c()}
+        self.steps = {x: next(s) for x, s in self.scripts.items()}
+        self.pending = {}
+        self.done = set()
+        self.turn = 0
+        self.last = None
+        self.active = True
+        self.started = False
+        self.planned = set()
+        self.scheduled = []
+
+    # Main terms ---------------------------------------------------------------
+    def strong(self, lo, hi):
+        return Step(lambda f, l, fd: main_for(self.rng, self.rng.randint(lo, hi)))
+
+    def weak(self, action=None):
+        return Step(lambda f, l, fd: main_for(self.rng, self.rng.randint(8, 60)), action)
+
+    def quiet(self, action=None):
+        return Step(lambda f, l, fd: main_for(self.rng, self.rng.randint(0, 7), True)
+                    if self.rng.random() < 0.7 else (0, 0), action)
+
+    def fixed(self, main):
+        return Step(lambda f, l, fd: main)
+
+    def exact(self, target, fallback):
+        """F after the update at target(F, L), else the fallback level."""
+        def choose(f, l, fd):
+            a = target(f, l) - (f - f // 8)
+            if not 8 <= a <= A_MAX:
+                a = fallback(a)
+            return main_for(self.rng, a)
+        return Step(choose)
+
+    # Thresholds ---------------------------------------------------------------
+    def fade_start(self):
+        """Weak symbols down to the smallest F with 16F >= L, then one below it."""
+        for _ in range(30):
+            obs = yield self.exact(lambda f, l: ceil_div(l, 16), lambda a: self.rng.randint(8, 60))
+            if obs["faded"]:
+                return obs
+            if 0 <= 16 * obs["F"] - obs["L_in"] < 16:
+                break
+        for _ in range(30):
+            obs = yield self.exact(lambda f, l: ceil_div(l, 16) - 1, lambda a: self.rng.randint(8, 60))
+            if obs["faded"]:
+                return obs
+        return obs
+
+    def fade_end(self, top):
+        """Strong symbols up to the largest F with 32F < 3L, then the smallest F at or above it."""
+        for _ in range(30):
+            obs = yield self.exact(lambda f, l: ceil_div(3 * l, 32) - 1,
+                                   lambda a: min(top, a - 100) if a > 8 else 8)
+            if not obs["faded"]:
+                return obs
+            if -32 <= 32 * obs["F"] - 3 * obs["L_in"] < 0:
+                break
+        for _ in range(30):
+            obs = yield self.exact(lambda f, l: ceil_div(3 * l, 32), lambda a: min(top, a))
+            if not obs["faded"]:
+                return obs
+        return obs
+
+    def filler(self):
+        rng = self.rng
+        while True:
+            for _ in range(rng.randint(3, 10)):
+                yield self.strong(200, A_MAX)
+            for _ in range(rng.randint(2, 8)):
+                yield self.weak() if rng.random() < 0.8 else self.quiet()
+
+    # Scripts ------------------------------------------------------------------
+    def script_a(self):
+        for k in range(10):
+            yield self.quiet() if k in (5, 8) else self.strong(600, 1400)
+        yield from self.fade_start()
+        for k in range(5):
+            yield self.quiet() if k == 2 else self.weak("write" if k == 1 else None)
+        yield from self.fade_end(1400)
+        for k in range(8):
+            yield self.quiet() if k == 4 else self.strong(600, 1400)
+        # deep fade of quiet symbols, re-initialized in it
+        for _ in range(30):
+            obs = yield self.quiet()
+            if obs["faded"]:
+                break
+        yield self.quiet("reinit")
+        yield self.weak()
+        yield self.quiet()
+        self.done.add(self.a)
+        yield from self.filler()
+
+    def script_b(self):
+        # L up to 3L >= 2^18, then kept there by quiet symbols, which do not
+        # update it, down to near the fade
+        for k in range(60):
+            obs = yield self.fixed(EXTREMES[k % len(EXTREMES)])
+            if obs["L"] >= 92000:
+                break
+        while 10 * 16 * obs["F"] >= 14 * obs["L"] and obs["L"] >= 92000:
+            obs = yield self.quiet()
+        yield from self.fade_start()
+        for k in range(3):
+            yield self.quiet() if k == 1 else self.weak()
+        yield from self.fade_end(A_MAX)
+        for k in range(4):
+            yield self.fixed((EXTREMES + AXES)[self.rng.randrange(len(EXTREMES + AXES))])
+        self.done.add(self.b)
+        yield from self.filler()
+
+    def script_c(self):
+        level = self.rng.randint(500, 900)
+        for _ in range(10):
+            yield self.strong(level - 20, level + 20)
+        for _ in range(5):
+            level = level * 24 // 25
+            yield self.strong(level, level)
+        level = level * 11 // 20
+        for _ in range(7):
+            yield self.strong(level, level)
+        self.done.add(self.c)
+        yield from self.filler()
+
+    # Run ----------------------------------------------------------------------
+    def plan(self, beat, eng):
+        """Context and main term of a sampled beat, set in both lanes."""
+        rng = self.rng
+        self.started = True
+        ctx, word = beat
+        if rng.random() < 0.1 and ctx not in self.ctxs:
+            return beat
+        if self.last in self.scripts and self.last not in self.pending and rng.random() < 0.08:
+            x = self.last
+        else:
+            # A and B take turns until their scripts are done, C has every
+            # fourth turn, or every second one once A or B is done
+            self.turn += 1
+            rota = [y for y in (self.a, self.b) if y not in self.done] or [self.a, self.b]
+            if self.turn % 4 == 0 or len(rota) < 2 and self.turn % 2 == 0:
+                rota = [self.c]
+            rota = [y for y in rota if y not in self.pending] or [y for y in self.ctxs if y not in self.pending]
+            x = rota[self.turn % len(rota)]
+        level = 0 if eng.reinit_pending[x] else eng.level[x]
+        fast, slow, faded = rls_ref.level_fields(level)
+        main = self.steps[x].choose(fast, slow, faded)
+        for shift in (0, 192):
+            for part, value in enumerate(main):
+                pos = shift + 48 + 12 * part
+                word = (word & ~(0xFFF << pos)) | ((value & 0xFFF) << pos)
+        return x, word
+
+    def after_update(self, x, rec, n, eng, events, kernel_writes):
+        """Advances the script of x and places pending operations in the update of another context."""
+        rng = self.rng
+        if not self.started:
+            return
+        for y, action in list(self.pending.items()):
+            if y == x:
+                continue
+            m = max(n, eng.burst_end) + rng.randint(10, 100)
+            while m in events or m in kernel_writes:
+                m += 1
+            if action == "write":
+                kernel_writes[m] = (8 * y + rng.randrange(8), rng.getrandbits(28))
+            else:
+                events[m] = ("reinit", y)
+            self.scheduled.append((m, action, y))
+            del self.pending[y]
+        self.last = x
+        if x not in self.scripts:
+            return
+        fast, slow, faded = rls_ref.level_fields(rec["level"])
+        obs = {"F": fast, "L": slow, "faded": faded, "L_in": rls_ref.level_fields(rec["level_in"])[1]}
+        action = self.steps[x].action
+        self.steps[x] = self.scripts[x].send(obs)
+        if action is not None:
+            self.pending[x] = action
+
+
+def level_cases(kept, director, out):
+    """Counts the cases of the level rule met by the updates, and fails when one is missing."""
+    cases = {name: 0 for name in (
+        "faded", "held", "fade start", "fade end", "start -1..-16", "start +0..15", "end -1..-32",
+        "end +0..31", "faded band", "L floor", "L decay", "quiet in fade", "quiet L kept",
+        "reinit in fade", "write in fade", "interleaved", "held c'>=2", "held reinit", "a 1536",
+        "3L>=2^18")}
+    fields = rls_ref.level_fields
+    with open(os.path.join(out, "levels.txt"), "w") as f:
+        for index, u in enumerate(kept):
+            f_in, l_in, fd_in = fields(u["level_in"])
+            fast, slow, faded = fields(u["level"])
+            a = rls_ref.symbol_level(u["main"])
+            f.write(f"{index} {u['ctx']} {int(u['discard'])} {int(u['reinit'])} {int(u['quiet'])} "
+                    f"{int(u['faded'])} {int(u['held'])} {u['level_in']:08x} {u['level']:08x}\n")
+            cases["faded"] += faded
+            cases["held"] += u["held"]
+            if fd_in:
+                cases["fade end"] += not faded
+                margin = 32 * fast - 3 * l_in
+                cases["end -1..-32"] += -32 <= margin < 0
+                cases["end +0..31"] += 0 <= margin < 32
+                cases["faded band"] += faded and 16 * fast >= l_in
+                cases["3L>=2^18"] += 3 * l_in >= 1 << 18
+            else:
+                cases["fade start"] += faded
+                margin = 16 * fast - l_in
+                cases["start -1..-16"] += -16 <= margin < 0
+                cases["start +0..15"] += 0 <= margin < 16
+            decay = l_in - l_in // 64 + a
+            if not u["held"]:
+                cases["L floor"] += 8 * fast > decay
+                cases["L decay"] += decay > 8 * fast
+            cases["quiet in fade"] += u["quiet"] and faded
+            cases["quiet L kept"] += u["quiet"] and not faded and max(decay, 8 * fast) != l_in
+            cases["reinit in fade"] += u["reinit"] and fields(u["level_old"])[2]
+            cases["interleaved"] += not u["held"] and u["others_faded"] > 0
+            cases["held c'>=2"] += u["held"] and u["c_new"] >= 1 << 27
+            cases["held reinit"] += u["held"] and u["reinit"]
+            cases["a 1536"] += a == A_MAX
+    # a kernel write to a context in a fade, and the next update of it
+    for m, action, y in director.scheduled:
+        after = [u for u in kept if u["ctx"] == y and u["cycle"] > m]
+        if action == "write" and after and fields(after[0]["level_in"])[2]:
+            cases["write in fade"] += 1
+    print("level cases: " + ", ".join(f"{name} {count}" for name, count in cases.items())
+          + f"; contexts A B C {' '.join(map(str, director.ctxs))}, scripts done {len(director.done)}")
+    missing = [name for name, count in cases.items() if count == 0]
+    if len(director.done) < 3:
+        missing.append("scripts done")
+    if missing:
+        sys.exit("level cases missing: " + ", ".join(missing))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--updates", type=int, default=60)
+    parser.add_argument("--updates", type=int, default=LEVEL_HI + 16)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -207,6 +509,8 @@ def main():
     ssat_clear = set()
     fetch_busy = [0] * n_cycles
     reset_at = None
+    level_on = len(period_cycles) > LEVEL_HI + 12
+    reset_period = LEVEL_HI + 1 if level_on else len(period_cycles) * 3 // 4
     for p_index, start in enumerate(period_cycles[1:-2], start=1):
         r = rng.random()
         if r < 0.08:
@@ -225,7 +529,7 @@ def main():
                     if m < n_cycles:
                         fetch_busy[m] = 1
                 n += rng.choice([10, 12, 20, 30])
-        if p_index == len(period_cycles) * 3 // 4 and reset_at is None:
+        if p_index == reset_period and reset_at is None:
             reset_at = start + 70
     if reset_at is not None:
         kernel_writes = {n: v for n, v in kernel_writes.items() if n < reset_at - 200}
@@ -299,6 +603,23 @@ def main():
         events[period_cycles[16] - 20] = ("reinit", sampled_ctx(16))
         events[period_cycles[41] - 20] = ("reinit", sampled_ctx(41))
 
+    # Level averages: three contexts directed in periods LEVEL_LO to LEVEL_HI,
+    # kept free of random operations, and c' at the top of u28 in some of
+    # those periods, so that held updates meet the renormalization.
+    director = None
+    if level_on:
+        director = Director(rng, rng.sample(range(8), 3))
+        lo_cycle = period_cycles[LEVEL_LO] - 200
+        hi_cycle = period_cycles[LEVEL_HI]
+        for n in [n for n, ev in events.items() if lo_cycle <= n <= hi_cycle and ev[1] in director.ctxs]:
+            del events[n]
+        for n in [n for n, kw in kernel_writes.items() if lo_cycle <= n <= hi_cycle and kw[0] >> 3 in director.ctxs]:
+            del kernel_writes[n]
+        for p in range(LEVEL_LO, LEVEL_HI):
+            if rng.random() < 0.15:
+                for n in range(period_cycles[p] - 5, period_cycles[p + 1] - 5):
+                    mu[n] = (1 << 28) - 1
+
     # ------------------------------------------------------------------------
     # Cycle loop
     # ------------------------------------------------------------------------
@@ -338,6 +659,8 @@ def main():
 
         if n in resets:
             line["rst"] = 1
+            if director is not None:
+                director.active = False
             if pending_record is not None and n - pending_record["cycle"] < 170:
                 pending_record["aborted"] = True
             eng.reset()
@@ -354,6 +677,10 @@ def main():
 
         # S10 holds beat (edges - 10), also in cycles without an edge
         j = eng.edges - 10
+        if (director is not None and director.active and j >= 0 and j % PERIOD == 0
+                and LEVEL_LO <= j // PERIOD < LEVEL_HI and j not in director.planned):
+            director.planned.add(j)
+            beats[j] = director.plan(beats[j], eng)
         if cycles[n]["beat"]:
             line["beat_en"] = 1
         if j >= 0:
@@ -480,20 +807,27 @@ def main():
                     eng.reinit_pending[x] = False
                     mu_v = line["mu"]
                     delta_v = line["delta"] - (1 << 28) if line["delta"] & (1 << 27) else line["delta"]
-                    S_new, c_new, w_new, info = rls_ref.update(
-                        eng.S[x], eng.c[x], w, phi, d, mu_v, delta_v, reinit)
+                    level_in = 0 if reinit else eng.level[x]
+                    S_new, c_new, w_new, level_new, info = rls_ref.update(
+                        eng.S[x], eng.c[x], w, phi, d, mu_v, delta_v, reinit, eng.level[x])
                     clamp, sat = info["clamp"], info["saturated"]
                     if model_rls is not None:
                         start_S = model_rls.initial_matrix(delta_v) if reinit else eng.S[x]
                         start_c = ONE if reinit else eng.c[x]
-                        m_S, m_c, m_w, m_flags = model_rls.rls_update(start_S, start_c, w, phi, d, mu_v, reinit)
+                        fast, slow, faded = rls_ref.level_fields(level_in)
+                        m_level = model_rls.level_step(model_rls.Level(fast, slow, bool(faded)), phi)
+                        assert model_rls.level_word(m_level) == level_new, f"model level differs at cycle {n}"
+                        m_S, m_c, m_w, m_flags = model_rls.rls_update(start_S, start_c, w, phi, d, mu_v, reinit,
+                                                                      m_level.faded)
                         assert (m_S, m_c, m_w) == (S_new, c_new, w_new), f"model differs at cycle {n}"
                         assert (m_flags.gamma_clamp, m_flags.ssat) == (clamp, sat), f"model flags differ at cycle {n}"
                         model_checked += 1
+                    level_old = eng.level[x]
                     eng.S[x] = S_new
                     eng.c[x] = c_new
                     eng.w = w_new
                     eng.low[x] = [rls_ref.low_bits(wk) for wk in w_new]
+                    eng.level[x] = level_new
                     if clamp and eng.clamps != 0xFFFF:
                         eng.clamps += 1
                     if sat:
@@ -505,10 +839,16 @@ def main():
                     eng.upd_ctx = x
                     rec = {"ctx": x, "discard": False, "S": S_new, "c": c_new, "w": w_new,
                            "low": list(eng.low[x]), "cycle": n, "reinit": reinit, "restore": restore,
-                           "clamp": clamp, "sat": sat, "renorm": info["renorm"], "held": info["held"],
-                           "quiet": info["quiet"]}
+                           "clamp": clamp, "sat": sat, "renorm": info["renorm"], "wide": info["wide"],
+                           "quiet": info["quiet"], "faded": info["faded"], "held": info["held"],
+                           "c_new": info["c_new"], "level_old": level_old, "level_in": level_in,
+                           "level": level_new, "main": phi[2],
+                           "others_faded": sum(1 for y in range(8) if y != x and not eng.reinit_pending[y]
+                                               and eng.level[y] >> 31)}
                     updates.append(rec)
                     pending_record = rec
+                    if director is not None and director.active:
+                        director.after_update(x, rec, n, eng, events, kernel_writes)
             eng.count = (eng.count + 1) % PERIOD
             if eng.count == 0:
                 eng.lane ^= 1
@@ -545,7 +885,7 @@ def main():
                 for a in range(32):
                     i, j = LAYOUT[(b, a)]
                     v_i, v_q = u["S"][i][j]
-                    spare = rls_ref.spare_byte(u["low"][i], j)
+                    spare = rls_ref.spare_byte(u["low"][i], i, j, u["level"])
                     fields.append(f"{(spare << 56) | (m28(v_q) << 28) | m28(v_i):016x}")
             for k in range(8):
                 fields.append(f"{(m28(u['w'][k][1]) << 28) | m28(u['w'][k][0]):014x}")
@@ -561,9 +901,12 @@ def main():
     print(f"cycles {n_cycles}, updates {len(kept)}, discarded {sum(u['discard'] for u in kept)}, "
           f"reinit {sum(u['reinit'] for u in kept)}, restore {sum(u['restore'] for u in kept)}, "
           f"clamp {sum(u['clamp'] for u in kept)}, S saturation {sum(u['sat'] for u in kept)}, "
-          f"renorm {sum(u['renorm'] for u in kept)}, held {sum(u['held'] for u in kept)}, "
-          f"quiet {sum(u['quiet'] for u in kept)}, publications {len(pubs)}, "
+          f"renorm {sum(u['renorm'] for u in kept)}, doubling held {sum(u['wide'] for u in kept)}, "
+          f"held {sum(u['held'] for u in kept)} (quiet {sum(u['quiet'] for u in kept)}, "
+          f"faded {sum(u['faded'] for u in kept)}), publications {len(pubs)}, "
           f"aborted {len(aborted)}, model updates compared {model_checked}")
+    if level_on:
+        level_cases(kept, director, args.out)
     near = {(kind, offset): 0 for kind in ("reinit", "write") for offset in (-1, 0, 1)}
     edge_set = set(period_seen)
     for cyc, kind in operations:
