@@ -723,11 +723,31 @@ estimate_parasitics -global_routing
 report_corner_timing spares_r2s_global_route
 
 # Only the chain links may be buffered for hold. Every other cell and net is held.
+# The cells are also locked in place, because the repair otherwise shifts a
+# neighbour of a new buffer by a site, onto fill that is put back later.
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets [lsort -unique $link_nets]]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend placed [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+        $inst setPlacementStatus LOCKED
+    }
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+set moved 0
+foreach entry $placed {
+    lassign $entry inst status location
+    if {[$inst getLocation] ne $location} {
+        incr moved
+    }
+    $inst setPlacementStatus $status
+}
+if {$moved > 0} {
+    error "spare: the hold repair moved $moved placed cells"
+}
 
 set hold_buffers {}
 foreach inst [$block getInsts] {
