@@ -840,24 +840,26 @@ and held like a quiet one. With mI = floor(\|φI\ :sub:`2`\| / 2) and mQ =
 floor(\|φQ\ :sub:`2`\| / 2), the magnitudes of the input symbol's
 components, the level of a symbol is a = max(mI, mQ) + floor(min(mI, mQ) / 2),
 an estimate of \|x\| in LSB that is exact on the axes and at most 12% high.
+It is limited to 1023, which no input symbol reaches.
 Each update of the context takes the following steps, in this order.
 
-1. F ← F - floor(F / 8) + a. F (u14) is about 8 times the mean level of the
+1. F ← F - floor(F / 8) + a. F (u13) is about 8 times the mean level of the
    last 8 updates.
-2. After a faded update the update is faded while 32·F < 3·L. Otherwise it
-   is faded when 16·F < L. A fade thus starts when the short average falls
+2. After a faded update the update is faded while 128·F < 3·L. Otherwise it
+   is faded when 64·F < L. A fade thus starts when the short average falls
    below half of the long one, and it ends when the short average is back at
    three quarters of it.
-3. Unless the update is held (quiet or faded), L ← max(L - floor(L / 64) + a,
-   8·F). L (u17) is about 64 times the mean level of the last 64 updates,
-   and it never lies below the short average. It is frozen while the updates
-   are held.
+3. Unless the update is held (quiet or faded), L ← max(L - floor(L / 256) +
+   a, 32·F). L (u18) is about 256 times the mean level of the last 256
+   updates, and it never lies below the short average. It is frozen while
+   the updates are held.
 
-A fade of the input by more than 6 dB that comes within a few updates is
-thus held, however deep and however long it is, whether its symbols are
-quiet, weak or noise, and the updates resume within about eight updates of
-the signal's return. A slow change of the level moves L with it and holds
-nothing, and so does a fade that leaves more than half of the level, which
+A step of the input level down to less than 0.46 of its level (6.7 dB) is
+thus held, however deep and however long the fade is, whether its symbols
+are quiet, weak or noise. A deep fade is held from about its seventh update,
+and the updates resume within about eight updates of the signal's return.
+A fall of at most 1.5 dB in 100 updates moves L with it and holds
+nothing, and so does a step that leaves more than half of the level, which
 the adaptation follows. The averages of a context live in the spare bytes
 of its matrix words (section 7.8), so they follow the context
 through every context switch, and a re-initialization clears them.
@@ -995,7 +997,7 @@ of its matrix words, which hold S in 56 of their 64 bits. For row r let
 wl\ :sub:`r` = {wQ\ :sub:`r`\ [13:0], wI\ :sub:`r`\ [13:0]}. The spare byte
 of the word of entry (r, col) is byte col of wl\ :sub:`r` for col < 4, with
 wl\ :sub:`r`\ [27:24] in the low four bits of byte 3 and zeros above them.
-For col >= 4 it is byte col - 4 of the level word {faded, L[16:0], F[13:0]}
+For col >= 4 it is byte col - 4 of the level word {faded, L[17:0], F[12:0]}
 (section 7.5) in row 0, and 0 in rows 1 to 7. Every S phase
 writes all 64 words of the context with the low bits of the new w and the
 new level word, and every σ phase reads them back, so a context switch

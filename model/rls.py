@@ -14,10 +14,11 @@ QUIET_LIMIT = 1 << 8
 STATE_BITS = 28
 WORD_LOW_BITS = 14
 
+LEVEL_LIMIT = 1023
 FAST_SHIFT = 3
-SLOW_SHIFT = 6
-FAST_BITS = 14
-SLOW_BITS = 17
+SLOW_SHIFT = 8
+FAST_BITS = 13
+SLOW_BITS = 18
 
 RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
 MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet held")
@@ -49,23 +50,23 @@ def quiet_symbol(phi):
 def symbol_level(phi):
     """Amplitude of the input symbol, max + min/2 of |I| and |Q| of the main term halved."""
     m_i, m_q = (abs(v) >> 1 for v in phi[MAIN_TERM])
-    return max(m_i, m_q) + (min(m_i, m_q) >> 1)
+    return min(max(m_i, m_q) + (min(m_i, m_q) >> 1), LEVEL_LIMIT)
 
 
 def level_step(level, phi):
     """Level averages of a context after its sampled symbol, and whether the symbol is faded.
 
-    fast holds 8 and slow 64 times an average of the symbol level, over about 8
-    and 64 updates. A symbol is faded once fast falls below half of slow, and
+    fast holds 8 and slow 256 times an average of the symbol level, over about 8
+    and 256 updates. A symbol is faded once fast falls below half of slow, and
     stays faded until fast is back at three quarters of slow. slow is frozen
     while the updates are held, and it never lies below fast.
     """
     a = symbol_level(phi)
     fast = level.fast - (level.fast >> FAST_SHIFT) + a
     if level.faded:
-        faded = 32 * fast < 3 * level.slow
+        faded = 128 * fast < 3 * level.slow
     else:
-        faded = 16 * fast < level.slow
+        faded = 64 * fast < level.slow
     slow = level.slow
     if not (faded or quiet_symbol(phi)):
         slow = max(slow - (slow >> SLOW_SHIFT) + a, fast << (SLOW_SHIFT - FAST_SHIFT))

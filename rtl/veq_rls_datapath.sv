@@ -154,7 +154,7 @@ module veq_rls_datapath #(
   // --------------------------------------------------------------------------
   // Level averages of the context
   // --------------------------------------------------------------------------
-  // The level word {faded, L[16:0], F[13:0]} rides in the spare bytes of row 0,
+  // The level word {faded, L[17:0], F[12:0]} rides in the spare bytes of row 0,
   // columns 4 to 7, and a re-initialized context reads it as 0. F is updated
   // in the cycle after its last byte is read, then faded and L in the next.
   // An update whose symbol is quiet or faded is held: S, c and w keep their
@@ -163,20 +163,21 @@ module veq_rls_datapath #(
   logic        level_read;
   logic        level_fast;
   logic        level_slow;
-  logic [10:0] level_a;
-  logic [13:0] level_f;
-  logic [16:0] level_l;
+  logic [9:0]  level_a;
+  logic [12:0] level_f;
+  logic [17:0] level_l;
   logic        level_faded;
-  logic [13:0] fast_next;
+  logic [12:0] fast_next;
   logic        faded_next;
-  logic [16:0] slow_decay;
-  logic [16:0] slow_floor;
+  logic [17:0] slow_decay;
+  logic [17:0] slow_floor;
 
-  function automatic logic [10:0] level_of(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
+  function automatic logic [9:0] level_of(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
     logic [11:0] mag_re;
     logic [11:0] mag_im;
     logic [10:0] high;
     logic [10:0] low;
+    logic [10:0] sum;
     mag_re = main_re[11] ? 12'(-main_re) : main_re;
     mag_im = main_im[11] ? 12'(-main_im) : main_im;
     if (mag_re >= mag_im) begin
@@ -186,17 +187,18 @@ module veq_rls_datapath #(
       high = 11'(mag_im >> 1);
       low  = 11'(mag_re >> 1);
     end
-    return high + (low >> 1);
+    sum = high + (low >> 1);
+    return sum[10] ? 10'd1023 : sum[9:0];
   endfunction
 
   assign level_read  = rd_sigma && rd_row == 3'd0 && rd_col[2];
   assign level_a     = level_of(phi_re[2], phi_im[2]);
   assign {level_faded, level_l, level_f} = level_word;
-  assign fast_next   = level_f - {3'd0, level_f[13:3]} + {3'd0, level_a};
-  assign faded_next  = level_faded ? ({1'b0, level_f, 5'd0} < 20'(3 * {3'd0, level_l}))
-                                   : ({2'b0, level_f, 4'd0} < {3'd0, level_l});
-  assign slow_decay  = level_l - {6'd0, level_l[16:6]} + {6'd0, level_a};
-  assign slow_floor  = {level_f, 3'd0};
+  assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_a};
+  assign faded_next  = level_faded ? ({level_f, 7'd0} < 20'(3 * {2'd0, level_l}))
+                                   : ({1'b0, level_f, 6'd0} < {2'd0, level_l});
+  assign slow_decay  = level_l - {8'd0, level_l[17:8]} + {8'd0, level_a};
+  assign slow_floor  = {level_f, 5'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,11 +214,11 @@ module veq_rls_datapath #(
     if (level_read) begin
       level_word[8*rd_col[1:0] +: 8] <= rd_word[63:56];
     end else if (level_fast) begin
-      level_word[13:0] <= fast_next;
+      level_word[12:0] <= fast_next;
     end else if (level_slow) begin
       level_word[31] <= faded_next;
       if (!faded_next && !quiet) begin
-        level_word[30:14] <= (slow_decay >= slow_floor) ? slow_decay : slow_floor;
+        level_word[30:13] <= (slow_decay >= slow_floor) ? slow_decay : slow_floor;
       end
     end
   end

@@ -155,7 +155,8 @@ def main_term(level):
 
 def test_symbol_level():
     for main, level in [((200, 0), 100), ((0, -200), 100), ((200, 200), 150), ((-201, 101), 125),
-                        ((1, 1), 0), ((-1024, -1024), 768), ((-2048, 2047), 1535), ((15, 0), 7)]:
+                        ((1, 1), 0), ((-1024, -1024), 768), ((-2048, 2047), 1023), ((-2048, 0), 1023),
+                        ((-1364, 0), 682), ((15, 0), 7)]:
         phi = [(0, 0), (0, 0), main, (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
         assert symbol_level(phi) == level
 
@@ -163,43 +164,51 @@ def test_symbol_level():
 def test_level_averages():
     # From a re-initialization, F and L start at the first level
     level = level_step(LEVEL_START, main_term(100))
-    assert level == Level(100, 800, False)
+    assert level == Level(100, 3200, False)
 
-    # F averages over 8 updates and L over 64, never below 8 F
-    for _ in range(200):
+    # F averages over 8 updates and L over 256, never below 32 F
+    for _ in range(1000):
         level = level_step(level, main_term(100))
-    assert level == Level(807, 6400 + 63, False) or (level.fast >> 3 == 100 and level.slow >> 6 == 100)
+    assert level.fast >> 3 == 100 and level.slow >> 8 == 100
     assert not level.faded
 
-    # A fade starts once 16 F < L
+    # A step down to 0.4 of the level is faded once 64 F < L
     fade = level
     steps = 0
-    while not fade.faded:
+    while not fade.faded and steps < 100:
         previous = fade
         fade = level_step(fade, main_term(40))
         steps += 1
-    assert 16 * previous.fast >= previous.slow and 16 * fade.fast < fade.slow
+    assert 64 * previous.fast >= previous.slow and 64 * fade.fast < fade.slow
     assert fade.slow == previous.slow
-    assert 2 <= steps <= 8
+    assert 8 <= steps <= 20
 
-    # L is frozen through the fade, and the fade ends at 32 F >= 3 L
+    # L is frozen through the fade, and the fade ends at 128 F >= 3 L
     for _ in range(500):
         fade = level_step(fade, main_term(40))
         assert fade.faded and fade.slow == previous.slow
     back = fade
-    while back.faded:
+    steps = 0
+    while back.faded and steps < 100:
         back = level_step(back, main_term(100))
-        assert back.faded == (32 * back.fast < 3 * previous.slow)
-    assert back.slow != previous.slow or back.slow == back.fast << 3
+        assert back.faded == (128 * back.fast < 3 * previous.slow)
+        steps += 1
+    assert not back.faded
+
+    # A step down to 0.55 of the level is followed, not held
+    step = level
+    for _ in range(300):
+        step = level_step(step, main_term(55))
+        assert not step.faded
 
     # A quiet symbol leaves L as it is
     quiet = level_step(level, main_term(5))
     assert not quiet.faded and quiet.slow == level.slow
 
-    # A slow fall moves L with it and holds nothing
+    # A fall of 1 dB in every 100 updates, to a fifth, moves L with it and holds nothing
     slow = level
-    for step in range(2000):
-        slow = level_step(slow, main_term(100 - step // 25))
+    for step in range(1600):
+        slow = level_step(slow, main_term(round(100 * 10 ** (-min(step, 1400) / 2000))))
         assert not slow.faded
 
 
@@ -314,8 +323,8 @@ def test_spare_bytes_carry_the_low_bits():
 
 def test_spare_bytes_of_row_0_carry_the_level_word():
     w = [(0, 0)] * 8
-    level = Level(0x2A5C, 0x1B3F1, True)
+    level = Level(0x1A5C, 0x2B3F1, True)
     word = sum(spare_byte(w, 0, col, level) << (8 * (col - 4)) for col in range(4, 8))
-    assert word == 0x2A5C | (0x1B3F1 << 14) | (1 << 31)
+    assert word == 0x1A5C | (0x2B3F1 << 13) | (1 << 31)
     assert all(spare_byte(w, row, col, level) == 0 for row in range(1, 8) for col in range(4, 8))
     assert all(spare_byte(w, 0, col, level) == spare_byte(w, 0, col) for col in range(4))

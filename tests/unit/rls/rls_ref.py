@@ -45,29 +45,41 @@ def low_bits(w):
 
 
 # ----------------------------------------------------------------------------
-# Level averages of a context: the level word {faded, L[16:0], F[13:0]}
+# Level averages of a context: the level word {faded, L[17:0], F[12:0]}
 # ----------------------------------------------------------------------------
+LEVEL_LIMIT = 1023
+FAST_BITS   = 13
+SLOW_BITS   = 18
+
+
 def quiet_symbol(main):
     """Main term power below 2^8."""
     return main[0] ** 2 + main[1] ** 2 < 256
 
 
-def symbol_level(main):
-    """a = max(mI, mQ) + floor(min(mI, mQ) / 2), mI and mQ the halved magnitudes of the main term."""
+def raw_level(main):
+    """max(mI, mQ) + floor(min(mI, mQ) / 2), mI and mQ the halved magnitudes of the main term."""
     m_i = abs(main[0]) // 2
     m_q = abs(main[1]) // 2
     return max(m_i, m_q) + min(m_i, m_q) // 2
 
 
+def symbol_level(main):
+    """Level a of the symbol, the raw level limited to 1023."""
+    return min(raw_level(main), LEVEL_LIMIT)
+
+
 def level_fields(level):
     """(F, L, faded) of a level word."""
-    return level & 0x3FFF, (level >> 14) & 0x1FFFF, level >> 31
+    fast = level & ((1 << FAST_BITS) - 1)
+    slow = (level >> FAST_BITS) & ((1 << SLOW_BITS) - 1)
+    return fast, slow, level >> (FAST_BITS + SLOW_BITS)
 
 
 def level_pack(fast, slow, faded):
-    assert 0 <= fast < 1 << 14, f"F {fast} beyond u14"
-    assert 0 <= slow < 1 << 17, f"L {slow} beyond u17"
-    return (int(faded) << 31) | (slow << 14) | fast
+    assert 0 <= fast < 1 << FAST_BITS, f"F {fast} beyond u{FAST_BITS}"
+    assert 0 <= slow < 1 << SLOW_BITS, f"L {slow} beyond u{SLOW_BITS}"
+    return (int(faded) << (FAST_BITS + SLOW_BITS)) | (slow << FAST_BITS) | fast
 
 
 def level_step(level, main):
@@ -80,11 +92,11 @@ def level_step(level, main):
     a = symbol_level(main)
     fast = fast - fast // 8 + a
     if faded:
-        faded = 32 * fast < 3 * slow
+        faded = 128 * fast < 3 * slow
     else:
-        faded = 16 * fast < slow
+        faded = 64 * fast < slow
     if not (faded or quiet_symbol(main)):
-        slow = max(slow - slow // 64 + a, 8 * fast)
+        slow = max(slow - slow // 256 + a, 32 * fast)
     return level_pack(fast, slow, faded)
 
 

@@ -163,26 +163,29 @@ class Engine:
 # In periods LEVEL_LO to LEVEL_HI the sampled beats are chosen while the run
 # goes, from the level word that the sampled context will read, so that the
 # fade rule is met on either side of its thresholds. Three contexts take
-# turns: A fades and returns at the exact thresholds, with quiet symbols in
+# turns. A fades and returns at the exact thresholds, with quiet symbols in
 # and out of the fade and a kernel write in it, then fades on quiet symbols
-# and is re-initialized in that fade; B does the same at the largest main
-# terms, with 3L beyond 2^18; C changes slowly, then loses less than half of
-# its level, which holds nothing. Other contexts come in between.
-LEVEL_LO = 48
-LEVEL_PERIODS = 160
-LEVEL_HI = LEVEL_LO + LEVEL_PERIODS
-A_MAX = 1536                    # level of the main term (-2048, -2048)
-EXTREMES = [(-2048, -2048), (-2048, 2047), (2047, -2048), (2047, 2047), (-2048, -2048)]   # levels 1534..1536
-AXES = [(-2048, 0), (0, -2048), (2047, 0), (0, 2047)]                                       # levels 1023, 1024
+# and is re-initialized in that fade. B does the same at the largest main
+# terms, whose level is limited, with L at the top of u18 and 3L beyond 2^19.
+# C declines slowly, then steps down to just over half of its long average,
+# and neither holds an update. Other contexts come in between.
+LEVEL_LO      = 48
+LEVEL_PERIODS = 220
+LEVEL_HI      = LEVEL_LO + LEVEL_PERIODS
+A_MAX         = rls_ref.LEVEL_LIMIT
+RAW_MAX       = 1536                                    # raw level of (-2048, -2048)
+L_TOP         = (1 << 18) - (1 << 10)
+L_NEAR_TOP    = (1 << 18) - (1 << 12)
+EXTREMES      = [(-2048, -2048), (-2048, 2047), (2047, -2048), (2047, 2047), (-2048, -2048)]   # raw 1534..1536
+AXES          = [(-2048, 0), (0, -2048), (2047, 0), (0, 2047)]                                   # raw 1024, 1023
 
 
-def main_for(rng, a, quiet=False):
-    """A random main term of level a, quiet or not."""
-    assert 0 <= a <= A_MAX
+def main_raw(rng, raw, quiet=False):
+    """A random main term of raw level raw, quiet or not."""
+    assert 0 <= raw <= RAW_MAX
     for _ in range(60):
-        lo_max = min(a, 1024)
-        lo = rng.randint(0, lo_max)
-        hi = a - lo // 2
+        lo = rng.randint(0, min(raw, 1024))
+        hi = raw - lo // 2
         if lo > hi or hi > 1024:
             continue
         mags = []
@@ -194,23 +197,34 @@ def main_for(rng, a, quiet=False):
         if rng.random() < 0.5:
             mags.reverse()
         main = tuple(mags)
-        if rls_ref.symbol_level(main) == a and rls_ref.quiet_symbol(main) == quiet:
+        if rls_ref.raw_level(main) == raw and rls_ref.quiet_symbol(main) == quiet:
             return main
-    if quiet and a == 8:
+    if quiet and raw == 8:
         main = (15, 5)
     else:
-        main = (2 * a, 0) if a < 1024 else (-2048, -4 * (a - 1024))
-    assert rls_ref.symbol_level(main) == a and rls_ref.quiet_symbol(main) == quiet, (a, quiet, main)
+        main = (2 * raw, 0) if raw < 1024 else (-2048, -4 * (raw - 1024))
+    assert rls_ref.raw_level(main) == raw and rls_ref.quiet_symbol(main) == quiet, (raw, quiet, main)
     return main
 
 
-class Step:
-    """Main term of the next update of a context from its level (F, L, faded), and an
-    operation on the context after that update ("write", "reinit" or None)."""
+def main_for(rng, a, quiet=False):
+    """A random main term of level a. Half of those of level 1023 come from beyond the limit."""
+    assert 0 <= a <= A_MAX
+    raw = a
+    if a == A_MAX and rng.random() < 0.5:
+        raw = rng.randint(A_MAX + 1, RAW_MAX)
+    return main_raw(rng, raw, quiet)
 
-    def __init__(self, choose, action=None):
+
+class Step:
+    """Main term of the next update of a context from its level (F, L, faded), an
+    operation on the context after that update ("write", "reinit" or None), and
+    the phase it belongs to."""
+
+    def __init__(self, choose, action=None, phase=None):
         self.choose = choose
         self.action = action
+        self.phase = phase
 
 
 def ceil_div(a, b):
@@ -232,10 +246,11 @@ class Director:
         self.started = False
         self.planned = set()
         self.scheduled = []
+        self.phases = {}
 
     # Main terms ---------------------------------------------------------------
-    def strong(self, lo, hi):
-        return Step(lambda f, l, fd: main_for(self.rng, self.rng.randint(lo, hi)))
+    def strong(self, lo, hi, phase=None):
+        return Step(lambda f, l, fd: main_for(self.rng, self.rng.randint(lo, hi)), phase=phase)
 
     def weak(self, action=None):
         return Step(lambda f, l, fd: main_for(self.rng, self.rng.randint(8, 60)), action)
@@ -258,30 +273,30 @@ class Director:
 
     # Thresholds ---------------------------------------------------------------
     def fade_start(self):
-        """Weak symbols down to the smallest F with 16F >= L, then one below it."""
+        """Weak symbols down to the smallest F with 64F >= L, then one below it."""
         for _ in range(30):
-            obs = yield self.exact(lambda f, l: ceil_div(l, 16), lambda a: self.rng.randint(8, 60))
+            obs = yield self.exact(lambda f, l: ceil_div(l, 64), lambda a: self.rng.randint(8, 60))
             if obs["faded"]:
                 return obs
-            if 0 <= 16 * obs["F"] - obs["L_in"] < 16:
+            if 0 <= 64 * obs["F"] - obs["L_in"] < 64:
                 break
         for _ in range(30):
-            obs = yield self.exact(lambda f, l: ceil_div(l, 16) - 1, lambda a: self.rng.randint(8, 60))
+            obs = yield self.exact(lambda f, l: ceil_div(l, 64) - 1, lambda a: self.rng.randint(8, 60))
             if obs["faded"]:
                 return obs
         return obs
 
     def fade_end(self, top):
-        """Strong symbols up to the largest F with 32F < 3L, then the smallest F at or above it."""
+        """Strong symbols up to the largest F with 128F < 3L, then the smallest F at or above it."""
         for _ in range(30):
-            obs = yield self.exact(lambda f, l: ceil_div(3 * l, 32) - 1,
+            obs = yield self.exact(lambda f, l: ceil_div(3 * l, 128) - 1,
                                    lambda a: min(top, a - 100) if a > 8 else 8)
             if not obs["faded"]:
                 return obs
-            if -32 <= 32 * obs["F"] - 3 * obs["L_in"] < 0:
+            if -128 <= 128 * obs["F"] - 3 * obs["L_in"] < 0:
                 break
         for _ in range(30):
-            obs = yield self.exact(lambda f, l: ceil_div(3 * l, 32), lambda a: min(top, a))
+            obs = yield self.exact(lambda f, l: ceil_div(3 * l, 128), lambda a: min(top, a))
             if not obs["faded"]:
                 return obs
         return obs
@@ -297,13 +312,14 @@ class Director:
     # Scripts ------------------------------------------------------------------
     def script_a(self):
         for k in range(10):
-            yield self.quiet() if k in (5, 8) else self.strong(600, 1400)
+            yield self.quiet() if k in (5, 8) else self.strong(500, 950)
         yield from self.fade_start()
         for k in range(5):
             yield self.quiet() if k == 2 else self.weak("write" if k == 1 else None)
-        yield from self.fade_end(1400)
+        yield from self.fade_end(950)
         for k in range(8):
-            yield self.quiet() if k == 4 else self.strong(600, 1400)
+            yield self.quiet() if k == 4 else self.strong(500, 950)
+
         # deep fade of quiet symbols, re-initialized in it
         for _ in range(30):
             obs = yield self.quiet()
@@ -316,33 +332,41 @@ class Director:
         yield from self.filler()
 
     def script_b(self):
-        # L up to 3L >= 2^18, then kept there by quiet symbols, which do not
-        # update it, down to near the fade
-        for k in range(60):
-            obs = yield self.fixed(EXTREMES[k % len(EXTREMES)])
-            if obs["L"] >= 92000:
+        # L near the top of u18 from a = 1023, then kept there by quiet
+        # symbols, which do not update it, until one exact step reaches the fade
+        largest = EXTREMES + AXES
+        for k in range(80):
+            obs = yield self.fixed(largest[k % len(largest)])
+            if obs["L"] >= L_TOP and not obs["faded"]:
                 break
-        while 10 * 16 * obs["F"] >= 14 * obs["L"] and obs["L"] >= 92000:
+        while not obs["faded"] and obs["F"] - obs["F"] // 8 > ceil_div(obs["L"], 64) + 7:
             obs = yield self.quiet()
         yield from self.fade_start()
         for k in range(3):
             yield self.quiet() if k == 1 else self.weak()
         yield from self.fade_end(A_MAX)
         for k in range(4):
-            yield self.fixed((EXTREMES + AXES)[self.rng.randrange(len(EXTREMES + AXES))])
+            yield self.fixed(largest[self.rng.randrange(len(largest))])
         self.done.add(self.b)
         yield from self.filler()
 
     def script_c(self):
-        level = self.rng.randint(500, 900)
-        for _ in range(10):
-            yield self.strong(level - 20, level + 20)
-        for _ in range(5):
-            level = level * 24 // 25
-            yield self.strong(level, level)
-        level = level * 11 // 20
-        for _ in range(7):
-            yield self.strong(level, level)
+        # A level above the long average, kept until the short average has
+        # caught up with it. The context may arrive faded from earlier traffic.
+        obs = yield self.strong(500, 900)
+        level = min(A_MAX, max(self.rng.randint(500, 900), ceil_div(obs["L"], 200)))
+        for k in range(40):
+            obs = yield self.strong(max(8, level - 20), min(A_MAX, level + 20))
+            if k >= 10 and not obs["faded"] and 256 * obs["F"] >= 7 * obs["L"]:
+                break
+
+        # slow decline, then a step to 0.55 of the long average
+        for _ in range(6):
+            level = level * 49 // 50
+            obs = yield self.strong(level, level, "decline")
+        level = max(8, ceil_div(11 * obs["L"], 20 * 256))
+        for _ in range(8):
+            yield self.strong(level, level, "step")
         self.done.add(self.c)
         yield from self.filler()
 
@@ -397,6 +421,8 @@ class Director:
         fast, slow, faded = rls_ref.level_fields(rec["level"])
         obs = {"F": fast, "L": slow, "faded": faded, "L_in": rls_ref.level_fields(rec["level_in"])[1]}
         action = self.steps[x].action
+        if self.steps[x].phase is not None:
+            self.phases.setdefault(self.steps[x].phase, []).append(rec)
         self.steps[x] = self.scripts[x].send(obs)
         if action is not None:
             self.pending[x] = action
@@ -405,48 +431,60 @@ class Director:
 def level_cases(kept, director, out):
     """Counts the cases of the level rule met by the updates, and fails when one is missing."""
     cases = {name: 0 for name in (
-        "faded", "held", "fade start", "fade end", "start -1..-16", "start +0..15", "end -1..-32",
-        "end +0..31", "faded band", "L floor", "L decay", "quiet in fade", "quiet L kept",
-        "reinit in fade", "write in fade", "interleaved", "held c'>=2", "held reinit", "a 1536",
-        "3L>=2^18")}
+        "faded", "held", "fade start", "fade end", "start -1..-64", "start +0..63", "end -1..-128",
+        "end +0..127", "faded band", "L floor", "L decay", "quiet in fade", "quiet L kept",
+        "reinit in fade", "write in fade", "interleaved", "held c'>=2", "held reinit", "limited",
+        "raw 1024", "raw 1536", "3L>=2^19", "L>=2^18-2^12", "decline", "step")}
     fields = rls_ref.level_fields
     with open(os.path.join(out, "levels.txt"), "w") as f:
         for index, u in enumerate(kept):
             f_in, l_in, fd_in = fields(u["level_in"])
             fast, slow, faded = fields(u["level"])
             a = rls_ref.symbol_level(u["main"])
+            raw = rls_ref.raw_level(u["main"])
             f.write(f"{index} {u['ctx']} {int(u['discard'])} {int(u['reinit'])} {int(u['quiet'])} "
                     f"{int(u['faded'])} {int(u['held'])} {u['level_in']:08x} {u['level']:08x}\n")
             cases["faded"] += faded
             cases["held"] += u["held"]
             if fd_in:
                 cases["fade end"] += not faded
-                margin = 32 * fast - 3 * l_in
-                cases["end -1..-32"] += -32 <= margin < 0
-                cases["end +0..31"] += 0 <= margin < 32
-                cases["faded band"] += faded and 16 * fast >= l_in
-                cases["3L>=2^18"] += 3 * l_in >= 1 << 18
+                margin = 128 * fast - 3 * l_in
+                cases["end -1..-128"] += -128 <= margin < 0
+                cases["end +0..127"] += 0 <= margin < 128
+                cases["faded band"] += faded and 64 * fast >= l_in
+                cases["3L>=2^19"] += 3 * l_in >= 1 << 19
+                cases["L>=2^18-2^12"] += l_in >= L_NEAR_TOP
             else:
                 cases["fade start"] += faded
-                margin = 16 * fast - l_in
-                cases["start -1..-16"] += -16 <= margin < 0
-                cases["start +0..15"] += 0 <= margin < 16
-            decay = l_in - l_in // 64 + a
+                margin = 64 * fast - l_in
+                cases["start -1..-64"] += -64 <= margin < 0
+                cases["start +0..63"] += 0 <= margin < 64
+            decay = l_in - l_in // 256 + a
             if not u["held"]:
-                cases["L floor"] += 8 * fast > decay
-                cases["L decay"] += decay > 8 * fast
+                cases["L floor"] += 32 * fast > decay
+                cases["L decay"] += decay > 32 * fast
             cases["quiet in fade"] += u["quiet"] and faded
-            cases["quiet L kept"] += u["quiet"] and not faded and max(decay, 8 * fast) != l_in
+            cases["quiet L kept"] += u["quiet"] and not faded and max(decay, 32 * fast) != l_in
             cases["reinit in fade"] += u["reinit"] and fields(u["level_old"])[2]
             cases["interleaved"] += not u["held"] and u["others_faded"] > 0
             cases["held c'>=2"] += u["held"] and u["c_new"] >= 1 << 27
             cases["held reinit"] += u["held"] and u["reinit"]
-            cases["a 1536"] += a == A_MAX
+            cases["limited"] += raw > A_MAX
+            cases["raw 1024"] += raw == A_MAX + 1
+            cases["raw 1536"] += raw == RAW_MAX
+
     # a kernel write to a context in a fade, and the next update of it
     for m, action, y in director.scheduled:
         after = [u for u in kept if u["ctx"] == y and u["cycle"] > m]
         if action == "write" and after and fields(after[0]["level_in"])[2]:
             cases["write in fade"] += 1
+
+    # the decline and the step of C hold nothing
+    held_c = 0
+    for phase in ("decline", "step"):
+        for u in director.phases.get(phase, []):
+            cases[phase] += 1
+            held_c += u["held"]
     print("level cases: " + ", ".join(f"{name} {count}" for name, count in cases.items())
           + f"; contexts A B C {' '.join(map(str, director.ctxs))}, scripts done {len(director.done)}")
     missing = [name for name, count in cases.items() if count == 0]
@@ -454,6 +492,8 @@ def level_cases(kept, director, out):
         missing.append("scripts done")
     if missing:
         sys.exit("level cases missing: " + ", ".join(missing))
+    if held_c:
+        sys.exit(f"context C held {held_c} updates of its decline and step")
 
 
 def main():
