@@ -85,6 +85,7 @@ reset-paths: $(R2_SRC)/applied $(LP_SRC)/applied $(VF_SRC)/applied
 
 cases:
 	$(PYTHON) tests/cases/generate.py
+	$(PYTHON) tests/cases/generate_fade.py
 
 bench:
 	$(SIGNOFF) run signoff/veq.toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=random_idle",
       "+test=random_idle +idle=30 +sample_gaps +seed=2",
-      "+test=contexts_adapt +seed=3",
+      "+test=contexts_adapt +seed=3 +then=fade_hold",
       "+test=contexts_adapt +idle=20 +sample_gaps +seed=8",
       "+test=ahb_traffic +seed=4",
       "+test=ahb_traffic +idle=10 +sample_gaps +seed=11",

@@ -38,6 +38,8 @@ $(R3_SRC)/applied: $(BUILD)/stamps/r3-sources.sha
 	done
 	$(PYTHON) $(R3_SRC)/tests/cases/generate.py --out $(R3_CASES) > $(R3_DIR)/generate.log 2>&1 \
 	    || { tail -20 $(R3_DIR)/generate.log; exit 1; }
+	$(PYTHON) $(R3_SRC)/tests/cases/generate_fade.py --out $(R3_CASES) >> $(R3_DIR)/generate.log 2>&1 \
+	    || { tail -20 $(R3_DIR)/generate.log; exit 1; }
 	touch $@
 
 model-test-r3: $(R3_SRC)/applied

@@ -34,6 +34,8 @@ $(R2_SRC)/applied: $(BUILD)/stamps/r2-sources.sha
 	done
 	$(PYTHON) $(R2_SRC)/tests/cases/generate.py --out $(R2_CASES) > $(R2_DIR)/generate.log 2>&1 \
 	    || { tail -20 $(R2_DIR)/generate.log; exit 1; }
+	$(PYTHON) $(R2_SRC)/tests/cases/generate_fade.py --out $(R2_CASES) >> $(R2_DIR)/generate.log 2>&1 \
+	    || { tail -20 $(R2_DIR)/generate.log; exit 1; }
 	touch $@
 
 model-test-r2: $(R2_SRC)/applied

@@ -33,6 +33,8 @@ $(V1_CASES)/written: $(R2_SRC)/applied
 	rm -rf $(V1_CASES) && mkdir -p $(V1_CASES)
 	$(PYTHON) $(R2_SRC)/tests/cases/generate.py --lanes 1 --out $(V1_CASES) > $(V1_DIR)/generate.log 2>&1 \
 	    || { tail -20 $(V1_DIR)/generate.log; exit 1; }
+	$(PYTHON) $(R2_SRC)/tests/cases/generate_fade.py --lanes 1 --out $(V1_CASES) >> $(V1_DIR)/generate.log 2>&1 \
+	    || { tail -20 $(V1_DIR)/generate.log; exit 1; }
 	touch $@
 
 function-veq1: $(V1_CASES)/written

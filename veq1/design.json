@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=random_idle +cases=build/veq1/cases",
       "+test=random_idle +idle=30 +sample_gaps +seed=2 +cases=build/veq1/cases",
-      "+test=contexts_adapt +seed=3 +cases=build/veq1/cases",
+      "+test=contexts_adapt +seed=3 +then=fade_hold +cases=build/veq1/cases",
       "+test=contexts_adapt +idle=20 +sample_gaps +seed=8 +cases=build/veq1/cases",
       "+test=ahb_traffic +seed=4 +then=output_saturation +cases=build/veq1/cases",
       "+test=ahb_traffic +idle=10 +sample_gaps +seed=11 +cases=build/veq1/cases",
