@@ -210,9 +210,24 @@ module veq_rls_datapath #(
     end
   end
 
+  // Byte lanes by case: synthesis reads a part-select write at a variable
+  // offset with an 8-bit mask and loses bytes 1 to 3.
   always_ff @(posedge clk) begin
     if (level_read) begin
-      level_word[8*rd_col[1:0] +: 8] <= rd_word[63:56];
+      case (rd_col[1:0])
+        2'd0: begin
+          level_word[7:0] <= rd_word[63:56];
+        end
+        2'd1: begin
+          level_word[15:8] <= rd_word[63:56];
+        end
+        2'd2: begin
+          level_word[23:16] <= rd_word[63:56];
+        end
+        default: begin
+          level_word[31:24] <= rd_word[63:56];
+        end
+      endcase
     end else if (level_fast) begin
       level_word[12:0] <= fast_next;
     end else if (level_slow) begin
@@ -642,8 +657,18 @@ module veq_rls_datapath #(
     endcase
   endfunction
 
+  // Byte b of the level word
+  function automatic logic [7:0] level_byte(input logic [31:0] word, input logic [1:0] b);
+    case (b)
+      2'd0:    return word[7:0];
+      2'd1:    return word[15:8];
+      2'd2:    return word[23:16];
+      default: return word[31:24];
+    endcase
+  endfunction
+
   assign wr_spare_ij = !wr_j[2] ? spare_of(w_re[wr_i][13:0], w_im[wr_i][13:0], wr_j[1:0])
-                     : (wr_i == 3'd0) ? level_word[8*wr_j[1:0] +: 8] : 8'd0;
+                     : (wr_i == 3'd0) ? level_byte(level_word, wr_j[1:0]) : 8'd0;
   assign wr_spare_ji = wr_i[2] ? 8'd0 : spare_of(w_re[wr_j][13:0], w_im[wr_j][13:0], wr_i[1:0]);
 
   // --------------------------------------------------------------------------
