@@ -2104,6 +2104,11 @@ compares the output stream with the expected beats. Its runs are listed below.
        burst and in the cycle after it, each followed by a frame start of the
        published context, with the kernel read back over the AHB (run after
        ``+test=rls_limits`` as ``+then=burst_reset``)
+   * - ``fade_hold``
+     - one context of 32APSK adapting at λ = 0.99 through a fade of the
+       signal scaled by 0.1, symbols of -1 to 1 LSB and noise alone, whose
+       updates are held as faded or quiet, and the signal's return (run
+       after ``+test=contexts_adapt`` as ``+then=fade_hold``)
 
 The twelve runs of the sign-off configuration repeat some cases under extra
 idle cycles (``+idle=N``) and idle gaps after every sampled symbol

@@ -164,6 +164,7 @@ module veq_rls_datapath #(
   logic        level_fast;
   logic        level_slow;
   logic [9:0]  level_a;
+  logic [9:0]  level_amp;
   logic [12:0] level_f;
   logic [17:0] level_l;
   logic        level_faded;
@@ -194,11 +195,17 @@ module veq_rls_datapath #(
   assign level_read  = rd_sigma && rd_row == 3'd0 && rd_col[2];
   assign level_a     = level_of(phi_re[2], phi_im[2]);
   assign {level_faded, level_l, level_f} = level_word;
-  assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_a};
+  assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_amp};
   assign faded_next  = level_faded ? ({level_f, 7'd0} < 20'(3 * {2'd0, level_l}))
                                    : ({1'b0, level_f, 6'd0} < {2'd0, level_l});
-  assign slow_decay  = level_l - {8'd0, level_l[17:8]} + {8'd0, level_a};
+  assign slow_decay  = level_l - {8'd0, level_l[17:8]} + {8'd0, level_amp};
   assign slow_floor  = {level_f, 5'd0};
+
+  // The sampled main term holds from the sample edge to the end of the
+  // update, so its level is registered and read more than ten cycles later.
+  always_ff @(posedge clk) begin
+    level_amp <= level_a;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
