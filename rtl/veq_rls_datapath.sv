@@ -156,15 +156,16 @@ module veq_rls_datapath #(
   // --------------------------------------------------------------------------
   // The level word {faded, L[17:0], F[12:0]} rides in the spare bytes of row 0,
   // columns 4 to 7, and a re-initialized context reads it as 0. F is updated
-  // in the cycle after its last byte is read, then faded and L in the next.
+  // in the cycle after its last byte is read, faded in the next and L in the
+  // one after, so that no path takes more than one of the three.
   // An update whose symbol is quiet or faded is held: S, c and w keep their
   // values.
   logic [31:0] level_word;
   logic        level_read;
   logic        level_fast;
+  logic        level_faded_step;
   logic        level_slow;
   logic [9:0]  level_a;
-  logic [9:0]  level_amp;
   logic [12:0] level_f;
   logic [17:0] level_l;
   logic        level_faded;
@@ -195,25 +196,21 @@ module veq_rls_datapath #(
   assign level_read  = rd_sigma && rd_row == 3'd0 && rd_col[2];
   assign level_a     = level_of(phi_re[2], phi_im[2]);
   assign {level_faded, level_l, level_f} = level_word;
-  assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_amp};
+  assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_a};
   assign faded_next  = level_faded ? ({level_f, 7'd0} < 20'(3 * {2'd0, level_l}))
                                    : ({1'b0, level_f, 6'd0} < {2'd0, level_l});
-  assign slow_decay  = level_l - {8'd0, level_l[17:8]} + {8'd0, level_amp};
+  assign slow_decay  = level_l - {8'd0, level_l[17:8]} + {8'd0, level_a};
   assign slow_floor  = {level_f, 5'd0};
-
-  // The sampled main term holds from the sample edge to the end of the
-  // update, so its level is registered and read more than ten cycles later.
-  always_ff @(posedge clk) begin
-    level_amp <= level_a;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      level_fast <= 1'b0;
-      level_slow <= 1'b0;
+      level_fast       <= 1'b0;
+      level_faded_step <= 1'b0;
+      level_slow       <= 1'b0;
     end else begin
-      level_fast <= level_read && rd_col[1:0] == 2'd3;
-      level_slow <= level_fast;
+      level_fast       <= level_read && rd_col[1:0] == 2'd3;
+      level_faded_step <= level_fast;
+      level_slow       <= level_faded_step;
     end
   end
 
@@ -237,11 +234,10 @@ module veq_rls_datapath #(
       endcase
     end else if (level_fast) begin
       level_word[12:0] <= fast_next;
-    end else if (level_slow) begin
+    end else if (level_faded_step) begin
       level_word[31] <= faded_next;
-      if (!faded_next && !quiet) begin
-        level_word[30:13] <= (slow_decay >= slow_floor) ? slow_decay : slow_floor;
-      end
+    end else if (level_slow && !level_faded && !quiet) begin
+      level_word[30:13] <= (slow_decay >= slow_floor) ? slow_decay : slow_floor;
     end
   end
 
