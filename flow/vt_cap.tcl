@@ -100,6 +100,9 @@ proc worst_path_cells {} {
     return $cells
 }
 
+# A batch may not take setup below the repair margin, or below where it stood at the start of the stage
+# where that is lower already: a layout that starts under the margin would otherwise take back every batch.
+set setup_floor [expr {min($setup_margin, [corner_slack slow max])}]
 set cell_count [llength [standard_cells]]
 set aim [expr {int($slvt_share_aim * $cell_count)}]
 set batch 2000
@@ -120,7 +123,7 @@ while {$rounds < 60} {
     set swapped [swap_flavour $take SL L]
     set setup [corner_slack slow max]
     set hold  [corner_slack fast min]
-    if {$setup < $setup_margin || $hold < 0} {
+    if {$setup < $setup_floor || $hold < 0} {
         set names {}
         foreach inst $swapped {
             lappend names [$inst getName]
