@@ -1874,3 +1874,97 @@ Not Covered
 * No vector case of the block bench samples a quiet symbol, so the block
   bench and its mutants do not reach the hold. The RLS unit bench does, on
   the engine alone.
+
+Mends of Release 1.9
+====================
+
+Release 1.9 mends the loss of the kernel in a fade whose symbols stay above
+the quiet bound, in the shared RTL, model and specification, and lays out
+``veq-lp``, ``veq1`` and ``veqf`` anew. The tests of the mend are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - fault
+     - test
+     - before the mend
+     - after the mend
+   * - a fade of the signal scaled by 0.06 to 0.18, or of noise alone, loses
+       the kernel
+     - ``test_adaptation_returns_after_a_weak_fade_on_32apsk`` (14 cases) and
+       ``test_adaptation_returns_after_a_scaled_fade_of_350_updates`` (2
+       cases) in ``model/tests/test_excitation.py`` (``make model-test``)
+     - 16 tests fail
+     - 16 tests pass
+   * - the level averages, the thresholds, the limit and the held update
+     - ``test_symbol_level``, ``test_level_averages``,
+       ``test_faded_update_holds_s_c_and_w`` and
+       ``test_spare_bytes_of_row_0_carry_the_level_word`` in
+       ``model/tests/test_rls.py``; RLS unit bench (``make unit-test``)
+     - unit bench 7,754, 7,485 and 5,871 failed checks (seeds 1 to 3)
+     - both pass, seeds 1 to 3
+   * - the block bench never samples a faded or quiet symbol
+     - vector case ``fade_hold``, run after ``+test=contexts_adapt +seed=3``
+       at every level
+     - 3,255 output errors
+     - passes
+   * - one ring at λ = 0.95 lags a drift of phase
+     - ``test_one_ring_follows_a_slow_drift`` in
+       ``model/tests/test_excitation.py``, a strict expected failure
+     - fails
+     - fails (listed miss)
+
+Weak fades
+----------
+
+The fade tests keep the stream of release 1.8 (one 32APSK context with a
+unit kernel at λ = 0.99 and DELTA = 0x1000000, the compressing channel, 60
+updates of signal before the fade and 300 after it) and its bounds: below
+1,000 in each of the first six windows of ten updates after the fade, below
+300 after them, every decision of the last 100 updates right, and no γ clamp
+or SSAT. The fade carries the signal through the same channel scaled by
+0.06, 0.1, 0.15 or 0.18 with the noise unchanged, or noise alone of 0.04,
+0.05 or 0.065 in each component, for 320 or 400 updates (seed 43), and the
+two tests of 350 updates take the stream of seed 41 scaled by 0.1 and 0.15.
+The model of release 1.8 gives 6,318 to 34,674 in the windows after the
+fade, with 22% to 58% of the last decisions right. The mended model gives
+186 to 272 in the first ten updates and 113 to 121 at the end (run record
+"Mends of Release 1.9").
+
+The rule tests take main terms of known level: the level on the axes, on the
+diagonal and above the limit of 1023; from a re-initialization F and L start
+at the first level; a step to 0.4 of a settled level fades within 8 to 20
+updates, exactly when 64·F < L, L stays frozen for 500 faded updates, and the
+fade ends exactly when 128·F >= 3·L; a quiet symbol leaves L; a step to 0.55
+and a fall of 1 dB in every 100 updates to a fifth hold nothing.
+
+The RLS unit bench reference computes the level word from the
+specification, and the bench checks it in the spare bytes of row 0, columns
+4 to 7, after every update. Directed sampled symbols, chosen from the level
+word that the context is about to read, meet 64·F < L and 128·F < 3·L within
+one step of F on either side, with quiet symbols, a kernel write and a
+re-initialization in a fade, main terms above the limit, L at the top of
+u18, and a decline and a step to 0.55 that must hold nothing. Seeds 1 to 3
+give 48 to 56 faded and 74 to 80 held updates. The datapath of release 1.8
+fails them, and so do planted faults of the limit, the release threshold, L
+on a quiet symbol, a truncated level and 3·L in 19 bits.
+
+``fade_hold`` drives context 3 of 32APSK from the detuned kernel at λ = 0.99:
+20 updates of signal, 12 with the signal scaled by 0.1, 3 of symbols of -1
+to 1 LSB, 2 of noise alone of 0.05, then 15 of signal. Of its 52 updates 17
+are held at two lanes and 19 at one lane. Every vector file of revisions 1
+to 3, ``rls_limits`` included, regenerates byte-identical, because no locked
+case samples a faded or quiet symbol.
+
+Not Covered
+-----------
+
+* A step that leaves more than 0.46 of the level, and a fall faster than
+  about 1.5 dB in 100 updates that stops above half of it, are followed, not
+  held. Model trials of such steps recovered with 60 updates of signal
+  before them. With 15 updates of signal after a re-initialization, a step to
+  0.5 or 0.55 for 400 updates lost the kernel, as in release 1.8. No test
+  covers these trials.
+* The one-ring drift test fails as in release 1.8.
