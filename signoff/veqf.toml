@@ -6,6 +6,12 @@ include = "signoff/veqf.limits.toml"
 name    = "veqf"
 design  = "veqf/design.json"
 
+# At the default time-outs the rtl check leaves slicer registers of lane 0
+# (x_s15, yv_s15) undecided on the routed netlist of release 1.9, and its
+# random runs then start them at values the RTL never holds: 48 differences
+# in cycle 2. Four times the time-outs, as for veq1 and veq-lp, prove them.
+patience = 4
+
 [files]
 synth = "build/veqf/synth/veqf.v"
 def   = "build/veqf/flow/final.def"
