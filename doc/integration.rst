@@ -71,26 +71,38 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
-Release 1.8 hands the SoC three macros, each laid out anew from the RTL with
-the mends of releases 1.7 and 1.8 (Rangeley-VEQ Verification, sections Mends
-of Release 1.7 and Mends of Release 1.8): ``veq-lp`` in place of releases 1.6
-and 1.7 (section 14), ``veq1`` in place of releases 1.2 and 1.7 (section 10)
-and ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 (section 11). Each keeps
+Release 1.9 hands the SoC three macros, each laid out anew from the RTL with
+the mends of releases 1.7 to 1.9 (Rangeley-VEQ Verification, sections Mends
+of Release 1.7, Mends of Release 1.8 and Mends of Release 1.9): ``veq-lp`` in
+place of releases 1.6 to 1.8 (section 14), ``veq1`` in place of releases 1.2,
+1.7 and 1.8 (section 10) and ``veqf`` in place of releases 1.3, 1.3.1, 1.7 and
+1.8 (section 11). Each keeps
 the pins, the outline, the abstract, the registers, the ID, the latency and
 the behavior of the resets at the ports of the release that it replaces. Its
 netlists, SPEF files, timing models, clock trees and power are new, so the
 SoC takes its views, insertion delays and test patterns afresh. Software sees
-the RLS engine of release 1.8 differ from that of releases 1.6 and earlier
-only in the cases listed below, and from that of release 1.7 only in the
-first.
+the RLS engine of release 1.9 differ from that of releases 1.6 and earlier
+only in the cases listed below, from that of release 1.7 only in the first
+two, and from that of release 1.8 only in the first.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 52 18
 
    * - case
-     - behavior of release 1.8
+     - behavior of release 1.9
      - Specification
+   * - the sampled symbol of an update comes in a fade: the short average of
+       the context's symbol levels fell below half of the long one and is not
+       yet back at three quarters of it
+     - The update holds S, c and w and publishes the kernel unchanged, so a
+       fade of any length that takes the input below about 0.46 of its level
+       leaves the kernel and P as they were, whether its symbols are quiet,
+       weak or noise, and adaptation goes on within about eight updates of
+       the signal's return. A re-initialization clears the averages. Release
+       1.8 lost the kernel in fades of the signal scaled by 0.06 to 0.18 or of
+       noise alone at λ = 0.99.
+     - sections 7.3 to 7.5
    * - the sampled symbol of an update is quiet (\|x\| below 1/32, main term
        power below 2\ :sup:`8`)
      - The update holds S, c and w and publishes the kernel unchanged, so a
@@ -551,8 +563,8 @@ first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
 until it reads the value of its macro: 0x56455101 for revision 1 (release
 1.0), 0x56455102 for revision 2 (release 1.1, and ``veq1`` and ``veqf`` of
-release 1.8) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
-release 1.8). The SRAMs keep their contents over every reset, so
+release 1.9) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
+release 1.9). The SRAMs keep their contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).
@@ -814,7 +826,7 @@ context bit in every level.
      - +79.9
      - +187.1
 
-The layouts of release 1.8 place these registers anew (Specification,
+The layouts of release 1.9 place these registers anew (Specification,
 section Fast Grade veqf, Clocks and ports), and sections 10.8, 11.6 and 14.5
 give their worst ``m_axis_*`` slack.
 
@@ -843,13 +855,13 @@ gives for one lane. Its outline, pins and power grid are fixed by the
 floorplan of its first synthesis, and the positions in this section come from
 that floorplan.
 
-Release 1.8 of ``veq1`` replaces releases 1.2 and 1.7 (section 1). Its pins,
-outline, power pins and M7 reservation are those of release 1.2, so the SoC's
-floorplan and its routes to the block stay as they are. The netlists, SPEF
-files, timing models and clock tree are new, and the figures that rest on the
-routed layout are those of release 1.8 in section 10.8. The scan chains keep
-their lengths, but the test patterns must be made from the release 1.8
-netlist.
+Release 1.9 of ``veq1`` replaces releases 1.2, 1.7 and 1.8 (section 1). Its
+pins, outline, power pins and M7 reservation are those of release 1.2, so the
+SoC's floorplan and its routes to the block stay as they are. The netlists,
+SPEF files, timing models and clock tree are new, and the figures that rest
+on the routed layout are those of release 1.9 in section 10.8. The scan
+chains hold 35 flops more than in release 1.8, and the test patterns must be
+made from the release 1.9 netlist.
 
 What differs from veq
 ---------------------
@@ -1040,13 +1052,13 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.8, built from commit
-``064288e``. The record run of release 1.8 ran the sign-off's figure checks
+The figures below rest on the routed layout of release 1.9, built from commit
+``3002871``. The record run of release 1.9 ran the sign-off's figure checks
 on that layout and gave the slack, the port timing and the power, and the
 clock check on the same layout (``make check-clocks-veq1``) gave the clock
-figures. The release run of release 1.8, on a clean clone of commit
-``7b7751d``, built the same routed DEF, ended in ``SIGNOFF PASS veq1:
-29 passed`` and gave the static drop.
+figures. The release run of release 1.9, on a clean clone of commit
+``be654ae``, built the same routed DEF, ended in ``SIGNOFF PASS veq1: 29
+passed`` and gave the static drop.
 
 .. list-table::
    :header-rows: 1
@@ -1057,35 +1069,36 @@ figures. The release run of release 1.8, on a clean clone of commit
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 213.5
-     - 159.2
-     - 128.8
+     - 226.8
+     - 168.3
+     - 135.6
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 16.2
-     - 19.2
-     - 21.0
+     - 23.4
+     - 21.2
+     - 21.6
    * - ``hclk`` insertion delay, mean (ps)
-     - 92.4
-     - 68.9
-     - 55.9
+     - 86.4
+     - 64.2
+     - 52.0
    * - setup slack, functional mode (ps)
-     - +25.0
-     - +217.7
-     - +257.6
+     - +28.3
+     - +164.8
+     - +222.1
    * - hold slack, least over functional and shift modes (ps)
-     - +32.4
-     - +22.5
-     - +17.3
+     - +36.4
+     - +25.8
+     - +15.6
 
-The ``clk`` register means lie 14 to 21 ps and the ``hclk`` means 6 to 9 ps
-later than those of release 1.7 (192.7, 143.0 and 115.2 ps, and 83.4, 62.3
-and 50.3 ps), so a SoC balanced to release 1.7 takes the insertion of release
-1.8 from its Liberty views. The SRAM clock pins arrive within the spread of
-the registers at every corner, so the skew is the same without them. The
-``m_axis_*`` outputs meet the SoC's 330 ps output delay with +139.3 ps at SS,
-least on the point index bit ``m_axis_tuser[1]``. Power at the workload is
-78.1 mW at TT, and the static drop of the worst rail 1.42% (10.0 mV). Scan has 15
-chains of 489 or 490 flops on ``clk`` and one of 101 on ``hclk``.
+The ``clk`` register means lie 7 to 13 ps later and the ``hclk`` means 4 to
+6 ps earlier than those of release 1.8 (213.5, 159.2 and 128.8 ps, and 92.4,
+68.9 and 55.9 ps), so a SoC balanced to release 1.8 takes the insertion of
+release 1.9 from its Liberty views. The SRAM clock pins arrive within the
+spread of the registers at every corner, so the skew is the same without
+them. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with
++64.9 ps at SS, least on the point index bit ``m_axis_tuser[4]``. Power at
+the workload is 78.1 mW at TT, and the static drop of the worst rail 1.45%
+(10.1 mV). Scan has 15 chains of 491 or 492 flops on ``clk`` and one of 101
+on ``hclk``.
 
 
 Fast Grade veqf
@@ -1100,13 +1113,13 @@ with the ports, registers, ID, latency, AHB address map, resets and scan of
 release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
 unchanged, synthesized and laid out as a new base.
 
-Release 1.8 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 (section 1).
-Its pins, outline, power pins and M7 reservation are those of release 1.3, so
-the SoC's floorplan and its routes to the block stay as they are. The
-netlists, SPEF files, timing models and clock tree are new, and the figures
-that rest on the routed layout are those of release 1.8 in section 11.6. The
-scan chains keep their lengths, but the test patterns must be made from the
-release 1.8 netlist.
+Release 1.9 of ``veqf`` replaces releases 1.3, 1.3.1, 1.7 and 1.8 (section
+1). Its pins, outline, power pins and M7 reservation are those of release
+1.3, so the SoC's floorplan and its routes to the block stay as they are.
+The netlists, SPEF files, timing models and clock tree are new, and the
+figures that rest on the routed layout are those of release 1.9 in section
+11.6. The scan chains hold 35 flops more than in release 1.8, and the test
+patterns must be made from the release 1.9 netlist.
 
 What differs from veq
 ---------------------
@@ -1137,7 +1150,7 @@ The items in which ``veqf`` differs from ``veq`` are listed below.
      - 16
    * - power at the workload, TT
      - 95.75 mW (release 1.1)
-     - 103.7 mW (release 1.8)
+     - 103.6 mW (release 1.9)
    * - hand-off set
      - ``build/views/``, ``build/r2/views/``
      - ``build/veqf/views/``
@@ -1196,12 +1209,13 @@ abstract and the GDS name the macro ``veqf``. The functional constraints are
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.8, built from commit
-``064288e``. They come from the record run of release 1.8 (section 10.8) and
+The figures below rest on the routed layout of release 1.9, built from commit
+``3002871``. They come from the record run of release 1.9 (section 10.8) and
 the clock check on the same layout (``make check-clocks-veqf``), but for the
 static drop, which only the release run measures. The release run of release
-1.8 built the same routed DEF and ended in ``SIGNOFF PASS veqf:
-29 passed``.
+1.9 built the same routed DEF and ended in ``SIGNOFF FAIL veqf (not signed
+off): 28 passed; failed: rtl``, on undecided slicer registers alone (section
+1).
 
 .. list-table::
    :header-rows: 1
@@ -1212,40 +1226,40 @@ static drop, which only the release run measures. The release run of release
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 232.7
-     - 173.9
-     - 141.4
+     - 222.2
+     - 165.9
+     - 134.8
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 18.5
-     - 15.7
-     - 17.6
+     - 18.0
+     - 17.2
+     - 17.9
    * - ``hclk`` insertion delay, mean (ps)
-     - 60.1
-     - 44.9
-     - 36.3
+     - 55.9
+     - 41.6
+     - 33.6
    * - setup slack, functional mode (ps)
-     - +16.5
-     - +152.9
-     - +204.6
+     - +6.7
+     - +141.7
+     - +190.1
    * - hold slack, least over functional and shift modes (ps)
-     - +32.0
-     - +24.3
-     - +15.9
+     - +29.9
+     - +23.8
+     - +17.3
 
-The ``clk`` register means lie 10 to 16 ps later and the ``hclk`` means 1 to
-2 ps earlier than those of release 1.7 (216.9, 161.5 and 131.0 ps, and 62.2,
-46.4 and 37.4 ps), so a SoC balanced to release 1.7 takes the insertion of
-release 1.8 from its Liberty views. The output registers of ``m_axis_*`` see
-``clk`` between 4.4 ps before and 2.6 ps after the register mean at SS,
-midway between early and late arrival (254.1 ps at the latest at the late
+The ``clk`` register means lie 7 to 11 ps and the ``hclk`` means 3 to 4 ps
+earlier than those of release 1.8 (232.7, 173.9 and 141.4 ps, and 60.1, 44.9
+and 36.3 ps), so a SoC balanced to release 1.8 takes the insertion of
+release 1.9 from its Liberty views. The output registers of ``m_axis_*`` see
+``clk`` between 4.2 ps before and 2.9 ps after the register mean at SS,
+midway between early and late arrival (243.6 ps at the latest at the late
 edge). The port delays count from the register mean, and the ``m_axis_*``
-outputs meet the SoC's 330 ps output delay with +97.1 ps at SS, least on the
-point index bit ``m_axis_tuser[3]``. The insertion delay is therefore no
-budget of the block (Specification, section 15.2), but a SoC that does not
-deliver ``clk`` early by the register mean must allow for it. Power at the
-workload is 103.7 mW at TT, and the static drop of the worst rail
-1.39% (9.7 mV). Scan has 15 chains of 595 or 596 flops on ``clk`` and one of 101
-on ``hclk``.
+outputs meet the SoC's 330 ps output delay with +55.4 ps at SS, least on the
+context bit ``m_axis_tuser[13]``. The insertion delay is therefore no budget
+of the block (Specification, section 15.2), but a SoC that does not deliver
+``clk`` early by the register mean must allow for it. Power at the workload
+is 103.6 mW at TT, and the static drop of the worst rail 1.39% (9.7 mV).
+Scan has 15 chains of 597 or 598 flops on ``clk`` and one of 101 on
+``hclk``.
 
 
 Spare Cell Base (Release 1.4)
@@ -1460,73 +1474,83 @@ of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
 from its own netlist.
 
-Release 1.8 of ``veq-lp`` replaces release 1.6, tagged ``v1.6`` on commit
-``8d4f83e``, and release 1.7, tagged ``v1.7`` on commit ``a3a8001``
-(section 1). It is laid out anew from the sources with the quiet hold of
-release 1.8, and its clock tree takes sink clusters of at most 30 um. Its
-netlists, SPEF files, timing models, clock tree and power therefore differ
-from those of release 1.7 as well, and the test patterns must be made from
-the release 1.8 netlist. The figures in this section come from the record
-run of release 1.8 (section 10.8) and the own checks on the same layout, and
-the static drop from the release run of release 1.8, which built the same
-routed DEF from a clean clone of ``7b7751d``.
+Release 1.9 of ``veq-lp`` replaces releases 1.6 to 1.8, tagged ``v1.6``,
+``v1.7`` and ``v1.8`` on commits ``8d4f83e``, ``a3a8001`` and ``7b7751d``
+(section 1). It is laid out anew from the sources with the faded hold of
+release 1.9, and its clock tree keeps the settings of release 1.8, clusters
+of at most 24 sinks within 30 um. Its netlists, SPEF files, timing models,
+clock tree and power therefore differ from those of release 1.8 as well, and
+the test patterns must be made from the release 1.9 netlist. The figures in
+this section come from the record run of release 1.9 (section 10.8) and the
+own checks on the same layout, and the static drop from the release run of
+release 1.9, which built the same routed DEF from a clean clone of
+``be654ae``.
 
-What differs from releases 1.5 to 1.7
+What differs from releases 1.5 to 1.8
 -------------------------------------
 
 Nothing differs at the pins, the outline, the power pins or the M7
 reservation. Against release 1.5 the SoC sees new timing models, a new
-netlist and SPEF, another clock tree and less power, and releases 1.7 and
-1.8 change each of them again, as listed below.
+netlist and SPEF, another clock tree and less power, and releases 1.7 to 1.9
+change each of them again, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 16 16 16 16 16
 
    * - figure
      - release 1.5
      - release 1.6
      - release 1.7
      - release 1.8
+     - release 1.9
    * - power at the workload, TT (estimate)
      - 96.05 mW
      - 57.15 mW
      - 56.82 mW
      - 56.77 mW
+     - 56.74 mW
    * - static drop, worst rail
      - 1.24%
      - 0.75%
      - 0.87% (6.1 mV)
      - 1.06% (7.4 mV)
+     - 0.94% (6.6 mV)
    * - setup slack at SS, functional mode
      - +27.4 ps
      - +20.9 ps
      - +20.9 ps
      - +18.5 ps
+     - +18.6 ps
    * - hold slack at FF, least over both modes
      - +9.4 ps
      - +13.4 ps
      - +14.1 ps
      - +14.5 ps
+     - +16.3 ps
    * - ``clk`` skew at SS, SRAM pins included
      - 24.0 ps
      - 21.6 ps
      - 29.4 ps
      - 22.9 ps
+     - 27.1 ps
    * - placed cells, with spares
      - 79,396
      - 79,532
      - 78,361
      - 77,647
+     - 78,993
    * - scan flops (``clk`` chains, ``hclk`` chain)
      - 9,142 (602 to 603, 105)
      - 9,144 (602 to 603, 105)
      - 9,140 (602 to 603, 101)
      - 9,140 (602 to 603, 103)
+     - 9,175 (604 to 605, 103)
    * - hand-off set
      - ``build/r3/views/``
      - ``build/lp/views/`` at ``8d4f83e``
      - ``build/lp/views/`` at ``a3a8001``
+     - ``build/lp/views/`` at ``7b7751d``
      - ``build/lp/views/``
 
 Insertion delay
@@ -1535,11 +1559,13 @@ Insertion delay
 The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
 (section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
 release 1.5 at every corner, so an SoC balanced to release 1.5 can take
-``veq-lp`` without rebalancing, and those of release 1.8 lie within 5 ps of
-those of release 1.7. The means below are those of the routed databases with
-their extracted parasitics, midway between early and late arrival, from the
-clock check (``make check-clocks-lp``) of sign-off lp-2 for release 1.6 and on
-the layouts of the record runs for releases 1.7 and 1.8. The check takes the
+``veq-lp`` without rebalancing. Those of release 1.9 lie 5.1 to 6.3 ps
+(``clk``) later and 0.2 to 0.3 ps (``hclk``) earlier than those of release
+1.8, and the ``clk`` means now lie 2.3 to 6.2 ps behind those of release 1.5.
+The means below are those of the routed databases with their extracted
+parasitics, midway between early and late arrival, from the clock check
+(``make check-clocks-lp``) of sign-off lp-2 for release 1.6 and on the
+layouts of the record runs for releases 1.7 to 1.9. The check takes the
 means of release 1.5 from the table
 ``tests/cases/reference/veq-r3-clock-means.txt``, written from the routed
 release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
@@ -1569,6 +1595,10 @@ release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
      - 226.5
      - 167.9
      - 135.7
+   * - ``clk``, release 1.9
+     - 232.8
+     - 173.6
+     - 140.8
    * - ``hclk``, release 1.5
      - 60.6
      - 45.2
@@ -1585,17 +1615,22 @@ release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
      - 64.2
      - 47.9
      - 38.6
+   * - ``hclk``, release 1.9
+     - 63.9
+     - 47.7
+     - 38.4
 
 Power
 -----
 
-The power at the workload falls from 96.05 mW in release 1.5 to 56.77 mW at TT
-in release 1.8 (56.82 mW in release 1.7), almost all of it at the SRAM clock
-pins, which see an edge only in a cycle in which their gate is open. The SRAMs
-take 28.44 mW of the 56.77 mW. The figures rest on the typical-only SRAM
-views, whose clock-pin energy does not depend on the enable, and count each
-SRAM once more at the specification's power for the drop analysis. A compiled
-SRAM spends less on an idle edge, so the saving in silicon would be smaller.
+The power at the workload falls from 96.05 mW in release 1.5 to 56.74 mW at TT
+in release 1.9 (56.77 mW in release 1.8 and 56.82 mW in release 1.7), almost
+all of it at the SRAM clock pins, which see an edge only in a cycle in which
+their gate is open. The SRAMs take 28.45 mW of the 56.74 mW in the record
+run of release 1.9. The figures rest on the typical-only SRAM views, whose
+clock-pin energy does not depend on the enable, and count each SRAM once
+more at the specification's power for the drop analysis. A compiled SRAM
+spends less on an idle edge, so the saving in silicon would be smaller.
 Both figures are estimates for the SoC's power budget, not measurements.
 
 Hand-off views
@@ -1610,12 +1645,14 @@ check-lef-lp`` compares byte for byte. The timing models, the netlists and
 the SPEF files are made from the ``veq-lp`` database, and the timing figures
 at the ports are to be taken from them.
 
-The timing models of release 1.8 were compared with flat timing at the ports
-(``make model-timing-lp``, among the own checks of the record run's layout).
-No figure of the models differs from flat timing by more than 0.6 ps, on the
-minimum ``hclk`` period at SS, or from the router's timer by more than
-0.5 ps. Five of the figures depend on an SRAM and rest on its typical-only
-view. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with
-+80.6 ps at SS in the record run of release 1.8, least on the context bit
+The timing models of release 1.9 were compared with flat timing at the ports
+(``make model-timing-lp``, among the own checks of the release run). No
+figure of the models differs from flat timing by more than 9.1 ps, on the
+minimum ``clk`` period at FF, or from the router's timer by more than 0.5 ps. In release 1.8 the
+largest difference was 0.6 ps, on the minimum ``hclk`` period at SS. Five of
+the figures depend on an SRAM and rest on its typical-only view. The
+``m_axis_*`` outputs meet the SoC's 330 ps output delay with +169.0 ps at SS
+in the record run of release 1.9, least on the point index bit
+``m_axis_tuser[1]``, where release 1.8 had +80.6 ps on the context bit
 ``m_axis_tuser[14]``.
 

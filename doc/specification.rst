@@ -2820,15 +2820,14 @@ requires a ``clk`` register behind every ``m_axis`` port, and reports the
 insertion delay at the output registers as a figure.
 
 The output registers of ``m_axis_tdata`` lie within a few microns of their
-pins in ``veq-lp`` and in all but two bits of ``veqf``, and 10 to 23 um from
-them in ``veq1``. Those of
+pins in ``veq-lp`` and ``veq1`` and in all but one bit of ``veqf``. Those of
 ``m_axis_tuser`` lie farther in, because the point index comes from the
 slicer of each lane and the context and frame start from the beat control,
 and the placer keeps these registers beside the rest of their units. The
 table gives the distance from register to pin, centre to centre along both
-axes, for the layouts of release 1.8 (clock report at SS with
+axes, for the layouts of release 1.9 (clock report at SS with
 ``CLOCK_OUTPUT_PORTS='m_axis_*'``), and the worst output setup slack at SS of
-the record runs of release 1.8.
+the record runs of release 1.9.
 
 .. list-table::
    :header-rows: 1
@@ -2841,27 +2840,27 @@ the record runs of release 1.8.
      - ``m_axis_tvalid`` (um)
      - worst output setup (ps)
    * - ``veq-lp``
-     - 32.6 to 47.9
-     - 48.9 to 50.8
-     - 3.1 to 7.9
-     - 4.6
-     - +80.6, ``m_axis_tuser[14]``
+     - 28.1 to 45.9
+     - 43.2 to 44.9
+     - 3.0 to 9.1
+     - 3.3
+     - +169.0, ``m_axis_tuser[1]``
    * - ``veq1``
-     - 93.9 to 99.1
-     - 71.7 to 74.0
-     - 9.8 to 23.0
-     - 32.2
-     - +139.3, ``m_axis_tuser[1]``
+     - 91.8 to 98.1
+     - 49.4 to 54.2
+     - 3.2 to 10.1
+     - 5.7
+     - +64.9, ``m_axis_tuser[4]``
    * - ``veqf``
-     - 65.5 to 78.2
-     - 57.0 to 59.3
-     - 3.1 to 9.4, but bit 28 at 15.5 and bit 19 at 36.8
-     - 12.6
-     - +97.1, ``m_axis_tuser[3]``
+     - 76.8 to 90.0
+     - 52.9 to 55.6
+     - 2.9 to 7.8, but bit 11 at 17.9
+     - 6.5
+     - +55.4, ``m_axis_tuser[13]``
 
-In ``veq1`` and ``veqf`` the worst output path starts at a point-index
-register, and in ``veq-lp`` at a context register of the beat control. Every ``m_axis`` port meets the output delay, so the layouts are
-left as they are.
+In ``veq-lp`` and ``veq1`` the worst output path starts at a point-index
+register, and in ``veqf`` at a context register of the beat control. Every
+``m_axis`` port meets the output delay, so the layouts are left as they are.
 
 Stage budget
 ------------

@@ -1958,6 +1958,25 @@ are held at two lanes and 19 at one lane. Every vector file of revisions 1
 to 3, ``rls_limits`` included, regenerates byte-identical, because no locked
 case samples a faded or quiet symbol.
 
+Sign-off Draws of Release 1.9
+-----------------------------
+
+The release run of release 1.9 gave 99.8% of lines and 99.3% of branches
+at each of ``veq1``, ``veqf`` and ``veq-lp``. The lines that no run reaches
+are the saturation of the cycle count since the last publication
+(``veq_rls.sv`` line 416), the clamp of c' at the top of u28
+(``veq_rls_datapath.sv`` line 507) and the limit of the symbol level at
+1023 (line 193), which no input symbol reaches and the RLS unit bench
+covers. The quiet and faded holds are reached by ``fade_hold``. The mutant
+draws caught 30 of 30 and 18 of 20 (``veq1``), 29 of 30 and 18 of 20
+(``veqf``) and 26 of 30 and 16 of 20 (``veq-lp``). The survivors are the
+mutations that survived the draws of release 1.8, with the reasons given
+for them in the sections of each level: 97 and 98 of ``veq1``,
+19, 98 and 99 of ``veqf``, and 1, 16, 18, 26, 92, 93, 103
+and 106 of ``veq-lp`` (102 and 105 in release 1.8). Mutant 109 of
+``veq-lp`` in release 1.8 (the AHB reset of the crossing) is not in the new
+draw.
+
 Not Covered
 -----------
 

@@ -101,6 +101,14 @@ record 1.8 (veq-lp)       sign-off     +18.5     0        +14.5    0        0   
 release 1.8 (veq1)        sign-off     +25.0     0        +17.3    0        0        8,237      release-1.8
 release 1.8 (veqf)        sign-off     +16.5     0        +15.9    0        0        11,666     release-1.8
 release 1.8 (veq-lp)      sign-off     +18.5     0        +14.5    0        0        11,169     release-1.8
+veqf route, level path    routed       -2.0      n/a      +16.1    0        0        n/a        release-1.9
+veqf route, SLVT cap      routed       +1.4      0        +17.3    0        0        n/a        release-1.9
+record 1.9 (veq1)         sign-off     +28.3     0        +15.6    0        0        8,397      release-1.9
+record 1.9 (veqf)         sign-off     +6.7      0        +17.3    0        0        11,573     release-1.9
+record 1.9 (veq-lp)       sign-off     +18.6     0        +16.3    0        0        11,294     release-1.9
+release 1.9 (veq1)        sign-off     +28.3     0        +15.6    0        0        8,397      release-1.9
+release 1.9 (veqf)        sign-off     +6.7      0        +17.3    0        0        11,573     release-1.9
+release 1.9 (veq-lp)      sign-off     +18.6     0        +16.3    0        0        11,294     release-1.9
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -151,6 +159,12 @@ rows are the flow's own final timing of the decoded netlist with sink clusters
 of 40 um and of 30 um, and the router count of a first port notch guard that
 abutted the pins (run record "Release 1.8"). The record runs of release 1.8
 ran only the figure checks, to write ``runs/signoff.csv``.
+
+The two ``veqf`` route rows of release 1.9 are the flow's own final timing
+of the netlist with the level word fixed, before the level averages took
+three cycles, and of the final netlist, whose SLVT cap stage first returned
+no cell (run record "Release 1.9"). The record runs of release 1.9 ran only
+the figure checks, on the layouts of commit ``3002871``.
 
 The ``timing-models`` record adds no run either. It compares the Liberty model
 of each corner, written from the layout of sign-off 2, with flat timing of that
