@@ -747,8 +747,10 @@ An update starts at edge *j*\ +10 with the following three steps, in this order.
    (section 7.8), or 0 when the low-bit flag of X is set. The restore then
    clears that flag.
 3. The level averages of X are updated from the sampled symbol, which
-   decides whether the update is faded (section 7.5). A re-initialized
-   context starts from F = 0 and L = 0, not faded.
+   decides whether the update is faded (section 7.5). The update is held
+   when its symbol is quiet or faded, or when the context's last update
+   left it untrusted. A re-initialized context starts from F = 0, L = 0,
+   E = 0 and count = 0, not faded, not locked and not untrusted.
 
 Fixed-point steps
 -----------------
@@ -783,7 +785,8 @@ apply to each component.
      - u28 frac 20
    * - 6
      - g = floor(c' · 2\ :sup:`20` / γ), the truncated quotient, or 0 when
-       the update is held (the sampled symbol is quiet or faded)
+       the update is held (the sampled symbol is quiet or faded, or the
+       update is untrusted)
      - u28 frac 26
    * - 7
      - k\ :sub:`i` = sat_s28(rnd(σ\ :sub:`i` · g, 26))
@@ -834,14 +837,23 @@ adaptation goes on from them when the signal returns.
 A fade can also leave the symbols above the quiet bound: the signal a few
 times weaker, or noise alone. The slicer's thresholds are those of the full
 signal, so it decides such weak symbols as inner points, and the decisions
-carry no information. Each context therefore keeps two averages of the level
-of its sampled symbols, and an update whose symbol comes in a fade is faded
-and held like a quiet one. With mI = floor(\|φI\ :sub:`2`\| / 2) and mQ =
-floor(\|φQ\ :sub:`2`\| / 2), the magnitudes of the input symbol's
-components, the level of a symbol is a = max(mI, mQ) + floor(min(mI, mQ) / 2),
-an estimate of \|x\| in LSB that is exact on the axes and at most 12% high.
-It is limited to 1023, which no input symbol reaches.
-Each update of the context takes the following steps, in this order.
+carry no information. Noise in place of the signal, at any level, is decided
+at random. In either case w would move towards decisions that are wrong, and
+decision-directed adaptation would then settle on a wrong kernel once the
+signal returns. Each context therefore keeps two averages of the level of its
+sampled symbols and one of the error of its updates. An update whose symbol
+comes in a fade is faded, and an update that follows updates whose errors
+were large against the level is untrusted; both are held like a quiet one.
+
+With mI = floor(\|φI\ :sub:`2`\| / 2) and mQ = floor(\|φQ\ :sub:`2`\| / 2),
+the magnitudes of the input symbol's components, the level of a symbol is
+a = max(mI, mQ) + floor(min(mI, mQ) / 2), an estimate of \|x\| in LSB that
+is exact on the axes and at most 12% high. It is limited to 1023, which no
+input symbol reaches. With eI' = floor(\|eI\| / 2\ :sup:`16`) and eQ' =
+floor(\|eQ\| / 2\ :sup:`16`), the magnitudes of the error's components in
+the same LSB, the error level of an update is a\ :sub:`e` = max(eI', eQ') +
+floor(min(eI', eQ') / 2), limited to 1023. At the start of each update (Update
+start, step 3) the context takes the following steps, in this order.
 
 1. F ← F - floor(F / 8) + a. F (u13) is about 8 times the mean level of the
    last 8 updates.
@@ -849,20 +861,51 @@ Each update of the context takes the following steps, in this order.
    is faded when 64·F < L. A fade thus starts when the short average falls
    below half of the long one, and it ends when the short average is back at
    three quarters of it.
-3. Unless the update is held (quiet or faded), L ← max(L - floor(L / 256) +
-   a, 32·F). L (u18) is about 256 times the mean level of the last 256
-   updates, and it never lies below the short average. It is frozen while
-   the updates are held.
+3. The update is held if its symbol is quiet, if it is faded, or if the
+   context's untrusted flag is set.
+4. Unless the update is held, L ← L - floor(L / 256) + a, and while the
+   context is not locked (count < 16), L ← max(L, 32·F). L (u18) is about
+   256 times the mean level of the last 256 updates that were not held. It is
+   frozen while the updates are held.
 
-A step of the input level down to less than 0.46 of its level (6.7 dB) is
-thus held, however deep and however long the fade is, whether its symbols
-are quiet, weak or noise. A deep fade is held from about its seventh update,
-and the updates resume within about eight updates of the signal's return.
-A fall of at most 1.5 dB in 100 updates moves L with it and holds
-nothing, and so does a step that leaves more than half of the level, which
-the adaptation follows. The averages of a context live in the spare bytes
-of its matrix words (section 7.8), so they follow the context
-through every context switch, and a re-initialization clears them.
+Once e is formed (fixed-point step 8), held or not, the context takes these
+steps, in this order.
+
+5. E ← E - floor(E / 8) + a\ :sub:`e`. E (u13) is about 8 times the mean
+   error level of the last 8 updates.
+6. If the context is locked, the untrusted flag is set when 5·E >=
+   min(F, floor(L / 32)), which is a mean error of at least a fifth of the
+   smaller of the short and the long level, and cleared otherwise. If it is
+   not locked, the flag is cleared, and count (u5) ← count + 1 when 8·E < F,
+   else 0. The context is locked once count reaches 16: the mean error has
+   stayed below an eighth of the level for 16 successive updates.
+
+The flag set in step 6 holds the context's next update, and so on until the
+error average falls below the bound again. The error average is formed in
+held updates too, from e of the kernel as it was kept, so adaptation resumes
+as soon as that kernel fits the input again: when the signal returns to the
+level and shape that the kernel was adapted to, whatever the input did in
+between. While the context acquires a kernel after a re-initialization, the
+error is large by nature, so the flag stays clear until the context has
+locked; until then only the quiet bound and the level averages hold an
+update.
+
+A fade of any depth, length and speed is thus held. A step of the input
+level to below about 0.46 of its level (6.7 dB) is faded within a few
+updates. A shallower step, a slow fall, a weak signal or noise in place of
+the signal at any level drives the error average to the bound, typically
+within 3 to 8 updates, and every later update is untrusted. L is frozen
+from then on, so the averages keep the level that the kernel fits. A drift
+of the input's gain or phase that is slow enough for the adaptation to
+follow keeps the mean error below the bound and is followed: on 32APSK with
+a compressing channel, a gain drift to 0.8 of the level combined with a phase
+drift of 0.5 rad over 400 updates. A faster drift raises the error to the
+bound and is held like a fade; adaptation then resumes only when the input
+is back where the kernel fits it, or after a re-initialization. The same
+holds for a lasting change of the input's level or shape. The averages of a
+context live in the spare bytes of its matrix words (section 7.8), so they
+follow the context through every context switch, and a re-initialization
+clears them.
 
 Symbols that are not quiet can still leave directions unexcited. This happens
 on one ring, where the cubic terms are multiples of the linear ones, and at
@@ -998,10 +1041,12 @@ wl\ :sub:`r` = {wQ\ :sub:`r`\ [13:0], wI\ :sub:`r`\ [13:0]}. The spare byte
 of the word of entry (r, col) is byte col of wl\ :sub:`r` for col < 4, with
 wl\ :sub:`r`\ [27:24] in the low four bits of byte 3 and zeros above them.
 For col >= 4 it is byte col - 4 of the level word {faded, L[17:0], F[12:0]}
-(section 7.5) in row 0, and 0 in rows 1 to 7. Every S phase
-writes all 64 words of the context with the low bits of the new w and the
-new level word, and every σ phase reads them back, so a context switch
-restores the full w and the level averages during the σ phase.
+(section 7.5) in row 0, byte col - 4 of the error word {untrusted,
+count[4:0], E[12:0]} (bits 31 to 19 zero) in row 1, and 0 in rows 2 to 7.
+Every S phase writes all 64 words of the context with the low bits of the
+new w, the new level word and the new error word, and every σ phase reads
+them back, so a context switch restores the full w and the averages during
+the σ phase.
 
 Status registers
 ----------------

@@ -19,12 +19,15 @@ FAST_SHIFT = 3
 SLOW_SHIFT = 8
 FAST_BITS = 13
 SLOW_BITS = 18
+ERROR_BITS = 13
+COUNT_BITS = 5
+LOCK_COUNT = 16
 
 RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
 MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet held")
-Level = namedtuple("Level", "fast slow faded")
+Level = namedtuple("Level", "fast slow faded error count untrusted")
 
-LEVEL_START = Level(0, 0, False)
+LEVEL_START = Level(0, 0, False, 0, 0, False)
 
 # ------------------------------------------------------------------------------
 # Matrix and scale
@@ -54,12 +57,13 @@ def symbol_level(phi):
 
 
 def level_step(level, phi):
-    """Level averages of a context after its sampled symbol, and whether the symbol is faded.
+    """Level averages of a context after its sampled symbol, taken at the start of the update.
 
     fast holds 8 and slow 256 times an average of the symbol level, over about 8
     and 256 updates. A symbol is faded once fast falls below half of slow, and
-    stays faded until fast is back at three quarters of slow. slow is frozen
-    while the updates are held, and it never lies below fast.
+    stays faded until fast is back at three quarters of slow. slow follows the
+    level only in updates that are not held, and until the context is locked it
+    never lies below fast.
     """
     a = symbol_level(phi)
     fast = level.fast - (level.fast >> FAST_SHIFT) + a
@@ -68,14 +72,56 @@ def level_step(level, phi):
     else:
         faded = 64 * fast < level.slow
     slow = level.slow
-    if not (faded or quiet_symbol(phi)):
-        slow = max(slow - (slow >> SLOW_SHIFT) + a, fast << (SLOW_SHIFT - FAST_SHIFT))
-    return Level(fast, slow, faded)
+    if not (faded or level.untrusted or quiet_symbol(phi)):
+        slow = slow - (slow >> SLOW_SHIFT) + a
+        if not locked(level):
+            slow = max(slow, fast << (SLOW_SHIFT - FAST_SHIFT))
+    return level._replace(fast=fast, slow=slow, faded=faded)
+
+
+def locked(level):
+    """True once the context's decisions have been trusted in 16 successive updates."""
+    return level.count >= LOCK_COUNT
+
+
+def holds(level):
+    """True when the level averages hold the update: faded, or untrusted."""
+    return level.faded or level.untrusted
+
+
+def error_level(e):
+    """Amplitude of the error e (s28 frac 24) in input LSB, max + min/2 of |eI| and |eQ|."""
+    m_i, m_q = (abs(v) >> 16 for v in e)
+    return min(max(m_i, m_q) + (min(m_i, m_q) >> 1), LEVEL_LIMIT)
+
+
+def trust_step(level, e):
+    """Error average of a context after the error of its update, and whether the next update is untrusted.
+
+    error holds 8 times an average of the error level over about 8 updates.
+    Until the context is locked, count counts the successive updates whose
+    error average is below 1/8 of fast, and the context locks at 16. A locked
+    context's next update is untrusted while the error average is at least
+    1/5 of the smaller of fast and slow / 32.
+    """
+    error = level.error - (level.error >> FAST_SHIFT) + error_level(e)
+    if locked(level):
+        untrusted = 5 * error >= min(level.fast, level.slow >> (SLOW_SHIFT - FAST_SHIFT))
+        count = level.count
+    else:
+        untrusted = False
+        count = level.count + 1 if 8 * error < level.fast else 0
+    return level._replace(error=error, count=count, untrusted=untrusted)
 
 
 def level_word(level):
-    """The 32 bits of a context's level averages in its matrix spare bytes."""
+    """The 32 bits of a context's level averages in its matrix spare bytes of row 0."""
     return level.fast | (level.slow << FAST_BITS) | (int(level.faded) << (FAST_BITS + SLOW_BITS))
+
+
+def error_word(level):
+    """The 19 bits of a context's error average in its matrix spare bytes of row 1."""
+    return level.error | (level.count << ERROR_BITS) | (int(level.untrusted) << (ERROR_BITS + COUNT_BITS))
 
 
 # ------------------------------------------------------------------------------
@@ -83,7 +129,7 @@ def level_word(level):
 # ------------------------------------------------------------------------------
 
 
-def rls_matrix_step(S, c, phi, mu, reinitialized=False, faded=False):
+def rls_matrix_step(S, c, phi, mu, reinitialized=False, hold=False):
     """Gain k, new S, new c and flags; none of it depends on d or w."""
     sigma = []
     for i in range(TERMS):
@@ -103,10 +149,11 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False, faded=False):
     t = sat_s(rnd(c_new * s, 26), STATE_BITS)
     clamp = t < 0
     gamma = ONE_GAMMA if clamp else ONE_GAMMA + t
-    # An update of a quiet or faded symbol holds S, c and w: k is 0, S is
-    # written back as read, c keeps its value and w its kernel.
+    # An update of a quiet symbol, or one that the level averages hold (faded
+    # or untrusted), holds S, c and w: k is 0, S is written back as read, c
+    # keeps its value and w its kernel.
     quiet = quiet_symbol(phi)
-    held = quiet or faded
+    held = quiet or hold
     g = 0 if held else (c_new << 20) // gamma
 
     k = [(sat_s(rnd(v[0] * g, 26), STATE_BITS), sat_s(rnd(v[1] * g, 26), STATE_BITS))
@@ -168,9 +215,9 @@ def rls_kernel_step(w, phi, d, k):
     return e, new_w
 
 
-def rls_update(S, c, w, phi, d, mu, reinitialized=False, faded=False):
+def rls_update(S, c, w, phi, d, mu, reinitialized=False, hold=False):
     """One update: returns (S, c, w, RlsFlags) with phi s12 frac 9 and d the centroid."""
-    step = rls_matrix_step(S, c, phi, mu, reinitialized, faded)
+    step = rls_matrix_step(S, c, phi, mu, reinitialized, hold)
     _, new_w = rls_kernel_step(w, phi, d, step.k)
     return step.matrix, step.scale, new_w, step.flags
 
@@ -213,9 +260,13 @@ def matrix_address(i, j):
 
 def spare_byte(w, row, col, level=LEVEL_START):
     """Spare byte of matrix word (row, col): the low bits of w[row] in columns 0
-    to 3, the level averages in row 0, columns 4 to 7, and 0 elsewhere."""
+    to 3, the level averages in row 0 and the error average in row 1, columns
+    4 to 7, and 0 elsewhere."""
     if col >= 4:
-        return (level_word(level) >> (8 * (col - 4))) & 0xFF if row == 0 else 0
+        if row > 1:
+            return 0
+        word = level_word(level) if row == 0 else error_word(level)
+        return (word >> (8 * (col - 4))) & 0xFF
     low_i, low_q = low_bits(w[row])
     packed = low_i | (low_q << WORD_LOW_BITS)
     return (packed >> (8 * col)) & 0xFF

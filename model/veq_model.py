@@ -6,8 +6,8 @@ from collections import namedtuple
 
 from .arith import pack_iq, signed, unpack_iq
 from .datapath import TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array
-from .rls import (LEVEL_START, ONE_SCALE, initial_matrix, level_step, low_bits, published_word,
-                  restored, rls_kernel_step, rls_matrix_step)
+from .rls import (LEVEL_START, ONE_SCALE, holds, initial_matrix, level_step, low_bits, published_word,
+                  restored, rls_kernel_step, rls_matrix_step, trust_step)
 
 # ------------------------------------------------------------------------------
 # Register map
@@ -318,7 +318,7 @@ class VeqModel:
 
         self.level[ctx] = level_step(self.level[ctx], phi)
         step = rls_matrix_step(self.matrix[ctx], self.scale[ctx], phi, self.mu, reinitialized,
-                               self.level[ctx].faded)
+                               holds(self.level[ctx]))
         self.matrix[ctx] = step.matrix
         self.scale[ctx] = step.scale
         if step.flags.gamma_clamp:
@@ -341,6 +341,7 @@ class VeqModel:
         update.d_cycle = self.cycle
         update.e, update.new_w = rls_kernel_step(update.w, update.phi, d, update.step.k)
         self.low[update.context] = [low_bits(w) for w in update.new_w]
+        self.level[update.context] = trust_step(self.level[update.context], update.e)
 
     def _flags_settled(self, flag):
         """False while an update that changes the flag may or may not have finished."""
