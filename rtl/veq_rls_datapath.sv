@@ -155,10 +155,12 @@ module veq_rls_datapath #(
   // Level averages of the context
   // --------------------------------------------------------------------------
   // The level word {faded, L[17:0], F[12:0]} rides in the spare bytes of row 0,
-  // columns 4 to 7, and a re-initialized context reads it as 0. F is updated
-  // in the cycle after its last byte is read, faded in the next and L in the
-  // one after, so that no path takes more than one of the three.
-  // An update whose symbol is quiet or faded is held: S, c and w keep their
+  // columns 4 to 7, and the error word {untrusted, count[4:0], E[12:0]} in
+  // those of row 1; a re-initialized context reads both as 0. F is updated in
+  // the cycle after the last byte of row 1 is read, faded in the next and L in
+  // the one after, so that no path takes more than one of the three.
+  // An update whose symbol is quiet or faded, or whose error word was left
+  // untrusted by the context's last update, is held: S, c and w keep their
   // values.
   logic [31:0] level_word;
   logic        level_read;
@@ -173,6 +175,12 @@ module veq_rls_datapath #(
   logic        faded_next;
   logic [17:0] slow_decay;
   logic [17:0] slow_floor;
+  logic [18:0] trust_word;
+  logic        trust_read;
+  logic        trust_hold;
+  logic [12:0] trust_e;
+  logic [4:0]  trust_count;
+  logic        trust_locked;
 
   function automatic logic [9:0] level_of(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
     logic [11:0] mag_re;
@@ -194,6 +202,10 @@ module veq_rls_datapath #(
   endfunction
 
   assign level_read  = rd_sigma && rd_row == 3'd0 && rd_col[2];
+  assign trust_read  = rd_sigma && rd_row == 3'd1 && rd_col[2];
+  assign trust_e     = trust_word[12:0];
+  assign trust_count = trust_word[17:13];
+  assign trust_locked = trust_count[4];
   assign level_a     = level_of(phi_re[2], phi_im[2]);
   assign {level_faded, level_l, level_f} = level_word;
   assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_a};
@@ -208,7 +220,7 @@ module veq_rls_datapath #(
       level_faded_step <= 1'b0;
       level_slow       <= 1'b0;
     end else begin
-      level_fast       <= level_read && rd_col[1:0] == 2'd3;
+      level_fast       <= trust_read && rd_col[1:0] == 2'd3;
       level_faded_step <= level_fast;
       level_slow       <= level_faded_step;
     end
@@ -236,12 +248,98 @@ module veq_rls_datapath #(
       level_word[12:0] <= fast_next;
     end else if (level_faded_step) begin
       level_word[31] <= faded_next;
-    end else if (level_slow && !level_faded && !quiet) begin
-      level_word[30:13] <= (slow_decay >= slow_floor) ? slow_decay : slow_floor;
+    end else if (level_slow && !level_faded && !quiet && !trust_hold) begin
+      level_word[30:13] <= (slow_decay >= slow_floor || trust_locked) ? slow_decay : slow_floor;
     end
   end
 
-  assign held   = quiet | level_faded;
+  // --------------------------------------------------------------------------
+  // Error average of the context
+  // --------------------------------------------------------------------------
+  // E averages the error level a_e of the updates. Until the context is locked
+  // (count at 16), count counts the successive updates with 8 E < F. A locked
+  // context's next update is untrusted, and held, while 5 E >= min(F, L / 32).
+  // trust_hold keeps the bit read for this update, because the word's own bit
+  // takes the decision for the next one once e is formed.
+  logic        err_written;
+  logic        trust_amp;
+  logic        trust_avg;
+  logic [9:0]  trust_a;
+  logic [12:0] error_next;
+  logic [15:0] error_five;
+  logic [12:0] level_ref;
+
+  function automatic logic [9:0] error_of(input logic signed [27:0] e_re, input logic signed [27:0] e_im);
+    logic [27:0] mag_re;
+    logic [27:0] mag_im;
+    logic [11:0] high;
+    logic [11:0] low;
+    logic [11:0] sum;
+    mag_re = e_re[27] ? 28'(-e_re) : e_re;
+    mag_im = e_im[27] ? 28'(-e_im) : e_im;
+    if (mag_re[27:16] >= mag_im[27:16]) begin
+      high = mag_re[27:16];
+      low  = mag_im[27:16];
+    end else begin
+      high = mag_im[27:16];
+      low  = mag_re[27:16];
+    end
+    sum = high + (low >> 1);
+    return (sum > 12'd1023) ? 10'd1023 : sum[9:0];
+  endfunction
+
+  assign error_next = trust_e - {3'd0, trust_e[12:3]} + {3'd0, trust_a};
+  assign error_five = {trust_e, 2'd0} + {3'd0, trust_e};
+  assign level_ref  = (level_f <= level_l[17:5]) ? level_f : level_l[17:5];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_written <= 1'b0;
+      trust_amp   <= 1'b0;
+      trust_avg   <= 1'b0;
+    end else begin
+      err_written <= fin_valid && fin_op == OP_ERROR;
+      trust_amp   <= err_written;
+      trust_avg   <= trust_amp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (err_written) begin
+      trust_a <= error_of(err_re, err_im);
+    end
+  end
+
+  // Byte lanes by case, as for the level word
+  always_ff @(posedge clk) begin
+    if (trust_read) begin
+      case (rd_col[1:0])
+        2'd0: begin
+          trust_word[7:0] <= rd_word[63:56];
+        end
+        2'd1: begin
+          trust_word[15:8] <= rd_word[63:56];
+        end
+        2'd2: begin
+          trust_word[18:16] <= rd_word[58:56];
+          trust_hold        <= rd_word[58];
+        end
+        default: begin
+        end
+      endcase
+    end else if (trust_amp) begin
+      trust_word[12:0] <= error_next;
+    end else if (trust_avg) begin
+      if (trust_locked) begin
+        trust_word[18] <= (error_five >= {3'd0, level_ref});
+      end else begin
+        trust_word[18]    <= 1'b0;
+        trust_word[17:13] <= ({trust_e, 3'd0} < {3'd0, level_f}) ? trust_count + 5'd1 : 5'd0;
+      end
+    end
+  end
+
+  assign held   = quiet | level_faded | trust_hold;
   assign renorm = c_new[27] & ~diag_wide & ~held;
 
   // --------------------------------------------------------------------------
@@ -660,7 +758,7 @@ module veq_rls_datapath #(
     endcase
   endfunction
 
-  // Byte b of the level word
+  // Byte b of the level word or the error word
   function automatic logic [7:0] level_byte(input logic [31:0] word, input logic [1:0] b);
     case (b)
       2'd0:    return word[7:0];
@@ -671,7 +769,8 @@ module veq_rls_datapath #(
   endfunction
 
   assign wr_spare_ij = !wr_j[2] ? spare_of(w_re[wr_i][13:0], w_im[wr_i][13:0], wr_j[1:0])
-                     : (wr_i == 3'd0) ? level_byte(level_word, wr_j[1:0]) : 8'd0;
+                     : (wr_i == 3'd0) ? level_byte(level_word, wr_j[1:0])
+                     : (wr_i == 3'd1) ? level_byte({13'd0, trust_word}, wr_j[1:0]) : 8'd0;
   assign wr_spare_ji = wr_i[2] ? 8'd0 : spare_of(w_re[wr_j][13:0], w_im[wr_j][13:0], wr_i[1:0]);
 
   // --------------------------------------------------------------------------
