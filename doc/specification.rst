@@ -750,7 +750,10 @@ An update starts at edge *j*\ +10 with the following three steps, in this order.
    decides whether the update is faded (section 7.5). The update is held
    when its symbol is quiet or faded, or when the context's last update
    left it untrusted. A re-initialized context starts from F = 0, L = 0,
-   E = 0 and count = 0, not faded, not locked and not untrusted.
+   E = 0 and count = 0, not faded, not locked and not untrusted. When step 2
+   found the low-bit flag set, the error average starts from E = 0 and
+   count = 0, not untrusted, so that the context locks again on the kernel
+   that software wrote.
 
 Fixed-point steps
 -----------------
@@ -904,8 +907,9 @@ bound and is held like a fade; adaptation then resumes only when the input
 is back where the kernel fits it, or after a re-initialization. The same
 holds for a lasting change of the input's level or shape. The averages of a
 context live in the spare bytes of its matrix words (section 7.8), so they
-follow the context through every context switch, and a re-initialization
-clears them.
+follow the context through every context switch. A re-initialization
+clears them, and a kernel write clears the error average (Update start,
+step 3).
 
 Symbols that are not quiet can still leave directions unexcited. This happens
 on one ring, where the cubic terms are multiples of the linear ones, and at

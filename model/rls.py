@@ -114,6 +114,11 @@ def trust_step(level, e):
     return level._replace(error=error, count=count, untrusted=untrusted)
 
 
+def clear_error(level):
+    """Error average of a context after a kernel write: cleared, so that the context locks again."""
+    return level._replace(error=0, count=0, untrusted=False)
+
+
 def level_word(level):
     """The 32 bits of a context's level averages in its matrix spare bytes of row 0."""
     return level.fast | (level.slow << FAST_BITS) | (int(level.faded) << (FAST_BITS + SLOW_BITS))

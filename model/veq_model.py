@@ -6,8 +6,8 @@ from collections import namedtuple
 
 from .arith import pack_iq, signed, unpack_iq
 from .datapath import TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array
-from .rls import (LEVEL_START, ONE_SCALE, holds, initial_matrix, level_step, low_bits, published_word,
-                  restored, rls_kernel_step, rls_matrix_step, trust_step)
+from .rls import (LEVEL_START, ONE_SCALE, clear_error, holds, initial_matrix, level_step, low_bits,
+                  published_word, restored, rls_kernel_step, rls_matrix_step, trust_step)
 
 # ------------------------------------------------------------------------------
 # Register map
@@ -314,6 +314,8 @@ class VeqModel:
                 raise UnknownMemory(f"kernel of context {ctx} restored at sample {j} before it was written")
             low = [(0, 0)] * TERMS if self.low_zero[ctx] else self.low[ctx]
             w = [restored(word, bits) for word, bits in zip(self.kernel[ctx], low)]
+            if self.low_zero[ctx]:
+                self.level[ctx] = clear_error(self.level[ctx])
             self.low_zero[ctx] = False
 
         self.level[ctx] = level_step(self.level[ctx], phi)

@@ -310,19 +310,20 @@ module veq_rls_datapath #(
     end
   end
 
-  // Byte lanes by case, as for the level word
+  // Byte lanes by case, as for the level word. After a kernel write the
+  // word reads as 0, so the context locks again on the new kernel.
   always_ff @(posedge clk) begin
     if (trust_read) begin
       case (rd_col[1:0])
         2'd0: begin
-          trust_word[7:0] <= rd_word[63:56];
+          trust_word[7:0] <= upd_low_zero ? 8'd0 : rd_word[63:56];
         end
         2'd1: begin
-          trust_word[15:8] <= rd_word[63:56];
+          trust_word[15:8] <= upd_low_zero ? 8'd0 : rd_word[63:56];
         end
         2'd2: begin
-          trust_word[18:16] <= rd_word[58:56];
-          trust_hold        <= rd_word[58];
+          trust_word[18:16] <= upd_low_zero ? 3'd0 : rd_word[58:56];
+          trust_hold        <= ~upd_low_zero & rd_word[58];
         end
         default: begin
         end

@@ -331,8 +331,8 @@ index 040d1e4..dd7cbff 100644
 -from .datapath import TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array
 +from .datapath import (TERMS, basis, coefficient, cordic_angle, slicer_ring, slicer_sector, tap_array,
 +                       tap_saturates)
- from .rls import (LEVEL_START, ONE_SCALE, holds, initial_matrix, level_step, low_bits, published_word,
-                   restored, rls_kernel_step, rls_matrix_step, trust_step)
+ from .rls import (LEVEL_START, ONE_SCALE, clear_error, holds, initial_matrix, level_step, low_bits,
+                   published_word, restored, rls_kernel_step, rls_matrix_step, trust_step)
  
 @@ -13,7 +14,7 @@ from .rls import (LEVEL_START, ONE_SCALE, initial_matrix, level_step, low_bits, published_word,
  # Register map
