@@ -30,13 +30,16 @@ def satsym28(value):
     return clipped, clipped != value
 
 
-def spare_byte(w_low, row, col, level):
+def spare_byte(w_low, row, col, level, error=0):
     """Spare byte of word (row, col): byte col of the row's low bits {wQ[13:0], wI[13:0]}
-    for col < 4, byte col - 4 of the context's level word in row 0, else 0."""
+    for col < 4, byte col - 4 of the context's level word in row 0 and of its
+    error word in row 1, else 0."""
     if col < 4:
         return (w_low >> (8 * col)) & 0xFF
     if row == 0:
         return (level >> (8 * (col - 4))) & 0xFF
+    if row == 1:
+        return (error >> (8 * (col - 4))) & 0xFF
     return 0
 
 
@@ -82,42 +85,119 @@ def level_pack(fast, slow, faded):
     return (int(faded) << (FAST_BITS + SLOW_BITS)) | (slow << FAST_BITS) | fast
 
 
-def level_step(level, main):
-    """Level word after an update of the context whose sampled symbol has main term main.
+def level_step(level, main, error=0):
+    """Level word after the start of an update of the context whose sampled symbol
+    has main term main, error the context's error word as read.
 
-    F is updated first, then faded from the new F and the old L, then L unless
-    the update is held (quiet or faded).
+    F is updated first, then faded from the new F and the old L. The update is
+    held when the symbol is quiet, faded, or the error word read is untrusted.
+    Unless held, L decays towards a, and while the context is not locked
+    (count < 16 as read) it is raised to 32 F.
     """
     fast, slow, faded = level_fields(level)
+    _, count, untrusted = error_fields(error)
     a = symbol_level(main)
     fast = fast - fast // 8 + a
     if faded:
         faded = 128 * fast < 3 * slow
     else:
         faded = 64 * fast < slow
-    if not (faded or quiet_symbol(main)):
-        slow = max(slow - slow // 256 + a, 32 * fast)
+    if not (faded or quiet_symbol(main) or untrusted):
+        slow = slow - slow // 256 + a
+        if count < LOCK_COUNT:
+            slow = max(slow, 32 * fast)
     return level_pack(fast, slow, faded)
 
 
-def update(S, c, w, phi, d, mu, delta, reinit, level):
-    """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q), level
-    the context's level word as read (ignored after a re-initialization).
+# ----------------------------------------------------------------------------
+# Error average of a context: the error word {untrusted, count[4:0], E[12:0]}
+# ----------------------------------------------------------------------------
+ERROR_BITS = 13
+COUNT_BITS = 5
+LOCK_COUNT = 16
+E_SHIFT    = 16                 # e (frac 24) to input LSB (frac 8 of the level)
 
-    Returns new S, c, w, level word and a dict of flags (clamp, saturated,
-    renorm, wide: doubling held by the diagonal, quiet, faded, held: quiet or
-    faded).
+
+def error_fields(error):
+    """(E, count, untrusted) of an error word."""
+    assert error >> (ERROR_BITS + COUNT_BITS + 1) == 0, f"error word {error:x} has bits above 18"
+    e_avg = error & ((1 << ERROR_BITS) - 1)
+    count = (error >> ERROR_BITS) & ((1 << COUNT_BITS) - 1)
+    return e_avg, count, (error >> (ERROR_BITS + COUNT_BITS)) & 1
+
+
+def error_pack(e_avg, count, untrusted):
+    assert 0 <= e_avg < 1 << ERROR_BITS, f"E {e_avg} beyond u{ERROR_BITS}"
+    assert 0 <= count < 1 << COUNT_BITS, f"count {count} beyond u{COUNT_BITS}"
+    return (int(untrusted) << (ERROR_BITS + COUNT_BITS)) | (count << ERROR_BITS) | e_avg
+
+
+def raw_error_level(e):
+    """max(eI', eQ') + floor(min(eI', eQ') / 2), eI' = floor(|eI| / 2^16), e s28 frac 24."""
+    e_i = abs(e[0]) >> E_SHIFT
+    e_q = abs(e[1]) >> E_SHIFT
+    return max(e_i, e_q) + min(e_i, e_q) // 2
+
+
+def error_level(e):
+    """Error level a_e of an update, the raw error level limited to 1023."""
+    return min(raw_error_level(e), LEVEL_LIMIT)
+
+
+def error_step(error, e, level):
+    """Error word after e is formed, error the word as read and level the level word
+    of this update (after its level steps).
+
+    E is updated first. A locked context (count >= 16 as read) sets untrusted
+    when 5 E >= min(F, floor(L / 32)) and keeps count; otherwise untrusted is
+    cleared and count counts the successive updates with 8 E < F.
+    """
+    e_avg, count, _ = error_fields(error)
+    fast, slow, _ = level_fields(level)
+    e_avg = e_avg - e_avg // 8 + error_level(e)
+    if count >= LOCK_COUNT:
+        untrusted = 5 * e_avg >= min(fast, slow // 32)
+    else:
+        untrusted = False
+        count = count + 1 if 8 * e_avg < fast else 0
+    return error_pack(e_avg, count, untrusted)
+
+
+def kernel_output(w, phi):
+    """rnd(yw, 9) of yw = sum of w_k phi_k (exact, frac 33), frac 24, I and Q."""
+    yw_i = sum(w[n][0] * phi[n][0] - w[n][1] * phi[n][1] for n in range(8))
+    yw_q = sum(w[n][0] * phi[n][1] + w[n][1] * phi[n][0] for n in range(8))
+    return rnd(yw_i, 9), rnd(yw_q, 9)
+
+
+def kernel_error(w, phi, d):
+    """e = sat_s28(d 2^15 - rnd(yw, 9)), s28 frac 24."""
+    y_i, y_q = kernel_output(w, phi)
+    return sat_s(d[0] * (1 << 15) - y_i, 28), sat_s(d[1] * (1 << 15) - y_q, 28)
+
+
+def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
+    """One update. S is 8x8 of (I, Q), w and phi lists of (I, Q), d (I, Q), level
+    and error the context's level and error words as read (both ignored after a
+    re-initialization).
+
+    Returns new S, c, w, level word, error word and a dict of flags (clamp,
+    saturated, renorm, wide: doubling held by the diagonal, quiet, faded,
+    untrusted: the flag as read, held: quiet, faded or untrusted, e).
     """
     c_start = 1 << 26 if reinit else c
     if reinit:
         S = [[(delta, 0) if i == j else (0, 0) for j in range(8)] for i in range(8)]
         c = 1 << 26
         level = 0
-    # Level averages first; a quiet or faded symbol holds S, c and w
-    level_new = level_step(level, phi[2])
+        error = 0
+    # Level averages first; a quiet or faded symbol, or an untrusted update,
+    # holds S, c and w
+    level_new = level_step(level, phi[2], error)
     quiet = quiet_symbol(phi[2])
     faded = bool(level_fields(level_new)[2])
-    hold = quiet or faded
+    untrusted = bool(error_fields(error)[2])
+    hold = quiet or faded or untrusted
     u = [(p[0], -p[1]) for p in phi]
 
     # sigma = S u
@@ -137,9 +217,9 @@ def update(S, c, w, phi, d, mu, delta, reinit, level):
 
     # gain, error, kernel
     k = [(sat_s(rnd(sg[0] * g, 26), 28), sat_s(rnd(sg[1] * g, 26), 28)) for sg in sigma]
-    yw_i = sum(w[n][0] * phi[n][0] - w[n][1] * phi[n][1] for n in range(8))
-    yw_q = sum(w[n][0] * phi[n][1] + w[n][1] * phi[n][0] for n in range(8))
-    e = (sat_s(d[0] * (1 << 15) - rnd(yw_i, 9), 28), sat_s(d[1] * (1 << 15) - rnd(yw_q, 9), 28))
+    e = kernel_error(w, phi, d)
+    # error average, held or not
+    error_new = error_step(error, e, level_new)
     w_new = []
     for n in range(8):
         p_i = k[n][0] * e[0] - k[n][1] * e[1]
@@ -171,6 +251,6 @@ def update(S, c, w, phi, d, mu, delta, reinit, level):
         c_out = c_start
     else:
         c_out = rnd(c_new, 1) if renorm else c_new
-    return S_new, c_out, w_new, level_new, {"clamp": clamp, "saturated": saturated, "renorm": renorm,
-                                            "wide": wide, "quiet": quiet, "faded": faded, "held": hold,
-                                            "c_new": c_new}
+    return S_new, c_out, w_new, level_new, error_new, {
+        "clamp": clamp, "saturated": saturated, "renorm": renorm, "wide": wide, "quiet": quiet,
+        "faded": faded, "untrusted": untrusted, "held": hold, "c_new": c_new, "e": e}

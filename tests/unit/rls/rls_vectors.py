@@ -15,7 +15,7 @@ try:
     from model import rls as model_rls
 except ImportError:
     model_rls = None
-if model_rls is not None and not hasattr(model_rls, "level_step"):
+if model_rls is not None and not all(hasattr(model_rls, name) for name in ("level_step", "trust_step", "error_word")):
     model_rls = None
 
 PERIOD = 192
@@ -126,6 +126,7 @@ class Engine:
         self.c = [ONE] * 8
         self.low = [[0] * 8 for _ in range(8)]
         self.level = [0] * 8
+        self.error = [0] * 8
         self.kernel = list(kernel_init)
         self.w = [(0, 0)] * 8
         self.burst_end = -1
@@ -496,10 +497,529 @@ def level_cases(kept, director, out):
         sys.exit(f"context C held {held_c} updates of its decline and step")
 
 
+# ----------------------------------------------------------------------------
+# Error average: directed sampled symbols and errors
+# ----------------------------------------------------------------------------
+# In periods ERR_LO to ERR_HI, after the core resets, three other contexts
+# P, Q and R take turns, with other contexts and back-to-back updates in
+# between, so that the error words are carried through context switches.
+# For each update of P, Q or R the director chooses the level a of the main
+# term and the error level a_e from the level and error words the context
+# will read, so that the new F, L and E meet a threshold of the error rule on
+# a chosen side, exactly where the residues allow. It then sets the other
+# seven terms of phi, from the w the update will start from, so that
+# rnd(yw, 9) lies where d can reach the e wanted, and chooses d.
+#
+# P acquires to a count of 15, falls back to 0 at 8E = F, acquires again and
+# locks in an update that raises L to 32F; locked, its level rises (L not
+# raised) and then falls, with 5E at and below L/32 and F, untrusted runs
+# with a quiet symbol, the flag cleared, and a re-initialization in an
+# untrusted run. Q locks without the floor and toggles the flag on the F
+# branch, has a kernel write and a fade in an untrusted run, recovers and
+# meets the L branch. R takes errors at the limit of a_e and at the extremes
+# of s28, is re-initialized, falls back at 8E = F at a count of 7, locks, and
+# is set untrusted by errors at the extremes.
+ERR_LO      = LEVEL_HI + 8
+ERR_PERIODS = 200
+ERR_HI      = ERR_LO + ERR_PERIODS
+E_LSB       = 1 << rls_ref.E_SHIFT
+S28_MIN     = -(1 << 27)
+S28_MAX     = (1 << 27) - 1
+E_BEYOND    = (1 << 27) + (1 << 25)                     # an e beyond s28, which saturates
+LOCK        = rls_ref.LOCK_COUNT
+E_MAX       = (1 << rls_ref.ERROR_BITS) - 1
+EXTREME_E   = [("min", None), (None, "min"), ("min", "min"), ("max", "min"), ("max", None), (None, "max"),
+               ("min", "max")]
+
+
+def round_div(num, den):
+    return (2 * num + den) // (2 * den)
+
+
+def phi_word(phi):
+    """Beat word with phi in both lanes."""
+    lane = 0
+    for k, (p_i, p_q) in enumerate(phi):
+        lane |= ((p_i & 0xFFF) << (24 * k)) | ((p_q & 0xFFF) << (24 * k + 12))
+    return lane | (lane << 192)
+
+
+class ErrorDirector:
+    def __init__(self, rng, ctxs):
+        self.rng = rng
+        self.p, self.q, self.r = ctxs
+        self.ctxs = ctxs
+        self.scripts = {self.p: self.script_p(), self.q: self.script_q(), self.r: self.script_r()}
+        self.steps = {x: next(s) for x, s in self.scripts.items()}
+        self.pending = {}
+        self.done = set()
+        self.turn = 0
+        self.last = None
+        self.active = True
+        self.started = False
+        self.planned = set()
+        self.scheduled = []
+        self.d_plan = {}
+        self.aimed = 0
+        self.unmet = 0
+        self.missed = 0
+
+    @staticmethod
+    def state(level, error):
+        fast, slow, faded = rls_ref.level_fields(level)
+        e_avg, count, untrusted = rls_ref.error_fields(error)
+        return {"level": level, "error": error, "F": fast, "L": slow, "faded": faded, "E": e_avg,
+                "count": count, "untrusted": untrusted}
+
+    # Levels a of the main term, as candidate lists, about the context's base ---
+    def levels(self, lo, hi):
+        opts = list(range(max(8, lo), min(A_MAX, hi) + 1)) or [max(8, min(A_MAX, lo))]
+        self.rng.shuffle(opts)
+        return opts
+
+    def near(self, base):
+        return lambda s: self.levels(base - 30, base + 30)
+
+    def rise(self, base):
+        return lambda s: self.levels(base + 30, base + 300)
+
+    def fall(self, base):
+        return lambda s: self.levels(base // 2, base - 20)
+
+    def weak(self, base):
+        return lambda s: self.levels(8, base // 8)
+
+    def quiet(self):
+        return lambda s: self.rng.sample(range(8), 8)
+
+    # Targets: the span of the new E, from the new F and L ---------------------
+    @staticmethod
+    def branch(which, fast, slow):
+        return which is None or (which == "F" and fast < slow // 32) or (which == "L" and fast > slow // 32)
+
+    @staticmethod
+    def below8(exact=False):
+        return lambda f, l, s: None if f < 1 or (exact and f % 8 != 1) else ((f - 1) // 8,) * 2
+
+    @staticmethod
+    def at8(exact=False):
+        return lambda f, l, s: None if exact and f % 8 else (ceil_div(f, 8),) * 2
+
+    @staticmethod
+    def low8():
+        return lambda f, l, s: None if f < 1 else (0, (f - 1) // 8)
+
+    def below5(self, which=None, exact=False):
+        def span(f, l, s):
+            m = min(f, l // 32)
+            if not self.branch(which, f, l) or m < 1 or (exact and m % 5 != 1):
+                return None
+            return ((m - 1) // 5,) * 2
+        return span
+
+    def at5(self, which=None, exact=False):
+        def span(f, l, s):
+            m = min(f, l // 32)
+            if not self.branch(which, f, l) or (exact and m % 5):
+                return None
+            return (ceil_div(m, 5),) * 2
+        return span
+
+    @staticmethod
+    def low5():
+        return lambda f, l, s: None if min(f, l // 32) < 1 else (0, (min(f, l // 32) - 1) // 5)
+
+    @staticmethod
+    def high5():
+        return lambda f, l, s: (ceil_div(min(f, l // 32), 5), ceil_div(min(f, l // 32), 5) + 40)
+
+    @staticmethod
+    def any_e():
+        return lambda f, l, s: (0, E_MAX)
+
+    # Conditions on the level step ---------------------------------------------
+    @staticmethod
+    def floor_due(a, f, l, s):
+        """32 F above the decayed L: the floor raises L unless the context is locked."""
+        return 32 * f > s["L"] - s["L"] // 256 + a
+
+    # Steps --------------------------------------------------------------------
+    def want(self, opts, targets, pred=None, action=None, quiet=False, fade_ok=False):
+        """A step whose a and a_e meet the first target that some a of opts can meet."""
+        def choose(s):
+            base_e = s["E"] - s["E"] // 8
+            candidates = opts(s)
+            nearest = (1 << 20, candidates[0], 0)
+            for target in targets:
+                for a in candidates:
+                    level = rls_ref.level_step(s["level"], (2 * a, 0), s["error"])
+                    fast, slow, faded = rls_ref.level_fields(level)
+                    if faded and not fade_ok or pred is not None and not pred(a, fast, slow, s):
+                        continue
+                    span = target(fast, slow, s)
+                    if span is None:
+                        continue
+                    lo, hi = max(span[0], base_e), min(span[1], base_e + A_MAX)
+                    if lo <= hi:
+                        return {"a": a, "quiet": quiet, "ae": self.rng.randint(lo, hi) - base_e, "aimed": True}
+                    # out of reach in this update: as close as a_e can come
+                    if span[0] > base_e + A_MAX:
+                        nearest = min(nearest, (span[0] - base_e - A_MAX, a, A_MAX))
+                    else:
+                        nearest = min(nearest, (base_e - span[1], a, 0))
+            return {"a": nearest[1], "quiet": quiet, "ae": nearest[2], "aimed": False}
+        return Step(choose, action)
+
+    def want_e(self, opts, kinds, action=None):
+        """A step with the components of e at the extremes of s28 ("min", "max") or small (None)."""
+        return Step(lambda s: {"a": opts(s)[0], "quiet": False, "e": kinds, "aimed": True}, action)
+
+    def want_raw(self, opts, raw, action=None):
+        """A step with the error level raw before its limit."""
+        return Step(lambda s: {"a": opts(s)[0], "quiet": False, "raw": raw, "aimed": True}, action)
+
+    # e, phi and d ---------------------------------------------------------------
+    def split(self, raw):
+        """Error levels (eI', eQ') in either order with max + floor(min / 2) = raw."""
+        rng = self.rng
+        m1, m2 = raw, 0
+        for _ in range(20):
+            hi = rng.randint(ceil_div(2 * raw, 3), raw)
+            lo = 2 * (raw - hi) + rng.randint(0, 1)
+            if lo > hi:
+                lo = 2 * (raw - hi)
+            if lo <= hi <= 2047 and hi + lo // 2 == raw:
+                m1, m2 = hi, lo
+                break
+        return [m1, m2] if rng.random() < 0.5 else [m2, m1]
+
+    def goal(self, spec):
+        """A target e, and a check of the e formed."""
+        rng = self.rng
+
+        def level_e(m):
+            return rng.choice([1, -1]) * (m * E_LSB + E_LSB // 2 + rng.randint(-E_LSB // 8, E_LSB // 8))
+
+        if "e" in spec:
+            goal, want = [], []
+            for kind in spec["e"]:
+                if kind == "min":
+                    goal.append(-E_BEYOND)
+                    want.append(lambda v: v == S28_MIN)
+                elif kind == "max":
+                    goal.append(E_BEYOND)
+                    want.append(lambda v: v == S28_MAX)
+                else:
+                    goal.append(level_e(rng.randint(0, 300)))
+                    want.append(lambda v: abs(v) < 301 * E_LSB)
+            return goal, lambda e: want[0](e[0]) and want[1](e[1])
+        raw = spec.get("raw", spec.get("ae"))
+        goal = [level_e(m) for m in self.split(raw)]
+        if "raw" in spec:
+            return goal, lambda e: rls_ref.raw_error_level(e) == raw
+        return goal, lambda e: rls_ref.error_level(e) == raw
+
+    def realize(self, w, main, spec):
+        """phi (main term given) and d for which e = d 2^15 - rnd(yw, 9) meets the spec."""
+        rng = self.rng
+        for _ in range(40):
+            goal, check = self.goal(spec)
+            d0 = (rng.randint(-1800, 1800), rng.randint(-1800, 1800))
+            want_y = [(d0[c] << 15) - goal[c] for c in range(2)]       # rnd(yw, 9), frac 24
+            phi = [(rng.randint(-64, 64), rng.randint(-64, 64)) for _ in range(8)]
+            phi[2] = main
+            terms = [k for k in range(8) if k != 2]
+            terms.sort(key=lambda k: -(w[k][0] ** 2 + w[k][1] ** 2) * rng.uniform(0.7, 1.3))
+            for k in terms:
+                phi[k] = (0, 0)
+                y_i = sum(w[n][0] * phi[n][0] - w[n][1] * phi[n][1] for n in range(8))
+                y_q = sum(w[n][0] * phi[n][1] + w[n][1] * phi[n][0] for n in range(8))
+                r_i, r_q = (want_y[0] << 9) - y_i, (want_y[1] << 9) - y_q
+                w_i, w_q = w[k]
+                norm = w_i * w_i + w_q * w_q
+                if norm == 0:
+                    continue
+                p_i = round_div(r_i * w_i + r_q * w_q, norm)
+                p_q = round_div(r_q * w_i - r_i * w_q, norm)
+                phi[k] = (max(-2048, min(2047, p_i)), max(-2048, min(2047, p_q)))
+            y = rls_ref.kernel_output(w, phi)
+            d = tuple(max(-2048, min(2047, round_div(goal[c] + y[c], 1 << 15))) for c in range(2))
+            e = rls_ref.kernel_error(w, phi, d)
+            if check(e):
+                return phi, d, True
+        return phi, d, False
+
+    # Run ----------------------------------------------------------------------
+    def plan(self, beat, eng, j, working_w):
+        """Context, phi of a sampled beat (both lanes), and its d."""
+        rng = self.rng
+        self.started = True
+        ctx, word = beat
+        if len(self.done) == len(self.ctxs) or rng.random() < 0.1 and ctx not in self.ctxs:
+            return beat
+        if self.last in self.ctxs and self.last not in self.pending and rng.random() < 0.1:
+            x = self.last
+        else:
+            self.turn += 1
+            rota = ([y for y in self.ctxs if y not in self.done and y not in self.pending]
+                    or [y for y in self.ctxs if y not in self.pending])
+            if not rota:
+                return beat
+            x = rota[self.turn % len(rota)]
+        reinit = eng.reinit_pending[x]
+        _, restore = working_w(x)
+        cleared = reinit or (restore and eng.wlow_zero[x])
+        s = self.state(0 if reinit else eng.level[x], 0 if cleared else eng.error[x])
+        spec = self.steps[x].choose(s)
+        main = main_for(rng, spec["a"], spec["quiet"])
+        w, _ = working_w(x)
+        phi, d, ok = self.realize(w, main, spec)
+        self.aimed += 1
+        self.unmet += not (ok and spec["aimed"])
+        self.d_plan[j] = (x, d, w)
+        return x, phi_word(phi)
+
+    def after_update(self, x, rec, n, eng, events, kernel_writes):
+        """Advances the script of x and places pending operations in the update of another context."""
+        rng = self.rng
+        if not self.started:
+            return
+        for y, action in list(self.pending.items()):
+            if y == x:
+                continue
+            m = max(n, eng.burst_end) + rng.randint(10, 100)
+            while m in events or m in kernel_writes:
+                m += 1
+            if action == "write":
+                kernel_writes[m] = (8 * y + rng.randrange(8), rng.getrandbits(28))
+            else:
+                events[m] = ("reinit", y)
+            self.scheduled.append((m, action, y))
+            del self.pending[y]
+        self.last = x
+        if x not in self.scripts or not rec["directed"]:
+            return
+        obs = self.state(rec["level"], rec["error"])
+        obs["held"] = rec["held"]
+        action = self.steps[x].action
+        self.steps[x] = self.scripts[x].send(obs)
+        if action is not None:
+            self.pending[x] = action
+
+    # Scripts --------------------------------------------------------------------
+    def acquire(self, base, target):
+        """Updates with 8E < F until count reaches target, some with 8E = F - 1."""
+        obs = None
+        for k in range(3 * LOCK):
+            fns = [self.below8(True), self.below8()] if k % 3 == 0 else [self.low8()]
+            obs = yield self.want(self.near(base), fns)
+            if obs["count"] >= target:
+                break
+        return obs
+
+    def lock(self, base, floor=False):
+        """Acquires to a count of 15, then locks, in an update that raises L to 32F when floor."""
+        obs = None
+        for _ in range(4):
+            obs = yield from self.acquire(base, LOCK - 1)
+            if obs["count"] != LOCK - 1:
+                continue
+            obs = yield self.want(self.rise(base) if floor else self.near(base),
+                                  [self.below8(True), self.below8()], self.floor_due if floor else None)
+            if obs["count"] >= LOCK:
+                break
+        return obs
+
+    def filler(self, base):
+        while True:
+            yield self.want(self.near(base), [self.any_e()])
+
+    def script_p(self):
+        base = self.rng.randint(350, 700)
+        near = self.near(base)
+        yield from self.acquire(base, LOCK - 1)
+        yield self.want(near, [self.at8(True), self.at8()])                       # count 15 -> 0
+        yield from self.lock(base, floor=True)
+        # locked, the level rising: L not raised to 32F, the L branch of the bound
+        yield self.want(self.rise(base), [self.below5("L", True), self.below5("L")], self.floor_due)
+        yield self.want(self.rise(base), [self.at5("L", True), self.at5("L")])    # untrusted
+        yield self.want(near, [self.high5()])                                     # held
+        yield self.want(self.quiet(), [self.high5()], quiet=True)                 # held, quiet
+        yield self.want(near, [self.below5(None, True), self.below5()])           # held, cleared
+        yield self.want(near, [self.low5()])                                      # resumed
+        # the level falling: the F branch
+        for _ in range(4):
+            obs = yield self.want(self.fall(base), [self.below5("F", True), self.below5("F")])
+            if obs["F"] < obs["L"] // 32:
+                break
+        yield self.want(self.fall(base), [self.at5("F", True), self.at5("F")])    # untrusted
+        yield self.want(near, [self.high5()], action="reinit")                    # held, re-initialized
+        yield self.want(near, [self.low8()])                                      # fresh, not held
+        yield self.want(near, [self.low8()])
+        self.done.add(self.p)
+        yield from self.filler(base)
+
+    def script_q(self):
+        base = self.rng.randint(350, 700)
+        near = self.near(base)
+        yield from self.lock(base)
+        # the F branch, the flag set and cleared twice
+        for _ in range(2):
+            yield self.want(near, [self.below5("F", True), self.below5("F")])
+            yield self.want(near, [self.at5("F", True), self.at5("F")])            # untrusted
+            yield self.want(near, [self.below5(None, True), self.below5()])        # held, cleared
+            yield self.want(near, [self.low5()])                                   # resumed
+        # a kernel write in an untrusted run clears the error word, and the context locks again
+        yield self.want(near, [self.at5(None, True), self.at5()])
+        yield self.want(near, [self.high5()], action="write")
+        yield from self.lock(base)
+        yield self.want(near, [self.at5(None, True), self.at5()])
+        yield self.want(near, [self.high5()])
+        # weak symbols: faded and untrusted
+        for _ in range(8):
+            obs = yield self.want(self.weak(base), [self.high5()], fade_ok=True)
+            if obs["faded"]:
+                break
+        yield self.want(self.weak(base), [self.high5()], fade_ok=True)
+        # the level back: the fade ends, the error falls below the bound
+        for _ in range(24):
+            obs = yield self.want(near, [self.low5()], fade_ok=True)
+            if not (obs["untrusted"] or obs["faded"]):
+                break
+        yield self.want(near, [self.low5()])
+        # the L branch
+        for _ in range(2):
+            yield self.want(self.rise(base), [self.below5("L", True), self.below5("L")], self.floor_due)
+            yield self.want(self.rise(base), [self.at5("L", True), self.at5("L")])
+            yield self.want(near, [self.below5(None, True), self.below5()])
+            yield self.want(near, [self.low5()])
+        self.done.add(self.q)
+        yield from self.filler(base)
+
+    def script_r(self):
+        base = self.rng.randint(350, 700)
+        near = self.near(base)
+        yield self.want(near, [self.low8()])
+        # errors at the extremes of s28 and at the limit of a_e
+        for kinds in EXTREME_E:
+            yield self.want_e(near, kinds)
+        for raw in (1023, 1024, 1535, 1023):
+            yield self.want_raw(near, raw)
+        yield self.want_raw(near, 3 * 1023 // 2, action="reinit")
+        # acquisition, back to 0 at 8E = F from a count of 7, lock
+        yield self.want(near, [self.low8()])
+        yield from self.acquire(base, 7)
+        yield self.want(near, [self.at8(True), self.at8()])
+        yield from self.lock(base)
+        yield self.want(near, [self.low5()])
+        # errors at the extremes: untrusted, held
+        yield self.want_e(near, ("min", None))
+        yield self.want_e(near, ("max", "min"))
+        yield self.want_raw(near, 1024)
+        yield self.want_e(near, (None, "min"), action="reinit")
+        yield self.want(near, [self.low8()])
+        self.done.add(self.r)
+        yield from self.filler(base)
+
+
+def error_cases(kept, director, out):
+    """Counts the cases of the error rule met by the updates, and fails when one is missing."""
+    cases = {name: 0 for name in (
+        "locked", "count 15 reset", "count 15 lock", "8E-F -1", "8E-F 0", "8E-F -8..-1", "8E-F 0..7",
+        "unlocked 5E>=m", "5E-m -1 F", "5E-m 0 F", "5E-m -5..-1 F", "5E-m 0..4 F", "5E-m -1 L", "5E-m 0 L",
+        "5E-m -5..-1 L", "5E-m 0..4 L", "untrusted set", "untrusted held", "untrusted kept", "untrusted cleared",
+        "untrusted resumed", "untrusted L frozen", "quiet untrusted", "faded untrusted", "held c'>=2 untrusted",
+        "L floor", "L floor count 15", "no floor locked", "ae raw 1023", "ae raw 1024", "ae limited",
+        "e -2^27 I", "e -2^27 Q", "e 2^27-1", "E>=4096", "reinit untrusted", "write untrusted",
+        "switch untrusted", "back-to-back untrusted", "switch locked")}
+    lf, ef = rls_ref.level_fields, rls_ref.error_fields
+    last = {}
+    with open(os.path.join(out, "errors.txt"), "w") as f:
+        for index, u in enumerate(kept):
+            f_in, l_in, _ = lf(u["level_in"])
+            fast, slow, faded = lf(u["level"])
+            e_in, cnt_in, untr_in = ef(u["error_in"])
+            e_avg, cnt, untr = ef(u["error"])
+            a = rls_ref.symbol_level(u["main"])
+            raw_e = rls_ref.raw_error_level(u["e"])
+            f.write(f"{index} {u['ctx']} {int(u['discard'])} {int(u['reinit'])} {int(u['quiet'])} "
+                    f"{int(u['faded'])} {int(u['untrusted'])} {int(u['held'])} {u['level']:08x} "
+                    f"{u['error_in']:05x} {u['error']:05x} {raw_e}\n")
+            m = min(fast, slow // 32)
+            if cnt_in >= LOCK:
+                cases["locked"] += 1
+                margin = 5 * e_avg - m
+                for which, on in (("F", fast < slow // 32), ("L", fast > slow // 32)):
+                    if on:
+                        cases[f"5E-m -1 {which}"] += margin == -1
+                        cases[f"5E-m 0 {which}"] += margin == 0
+                        cases[f"5E-m -5..-1 {which}"] += -5 <= margin < 0
+                        cases[f"5E-m 0..4 {which}"] += 0 <= margin < 5
+                cases["switch locked"] += u["prev_ctx"] != u["ctx"]
+            else:
+                margin = 8 * e_avg - fast
+                cases["count 15 reset"] += cnt_in == LOCK - 1 and cnt == 0
+                cases["count 15 lock"] += cnt_in == LOCK - 1 and cnt == LOCK
+                cases["8E-F -1"] += margin == -1
+                cases["8E-F 0"] += margin == 0
+                cases["8E-F -8..-1"] += -8 <= margin < 0
+                cases["8E-F 0..7"] += 0 <= margin < 8
+                cases["unlocked 5E>=m"] += 5 * e_avg >= m
+            if untr_in:
+                cases["untrusted held"] += not (u["quiet"] or u["faded"])
+                cases["untrusted kept"] += untr
+                cases["untrusted cleared"] += not untr
+                cases["quiet untrusted"] += u["quiet"]
+                cases["faded untrusted"] += u["faded"]
+                cases["held c'>=2 untrusted"] += u["c_new"] >= 1 << 27
+                cases["switch untrusted"] += u["prev_ctx"] != u["ctx"]
+                cases["back-to-back untrusted"] += u["prev_ctx"] == u["ctx"]
+                cases["untrusted L frozen"] += (not (u["quiet"] or u["faded"]) and slow == l_in
+                                                and max(l_in - l_in // 256 + a, 32 * fast) != l_in)
+            else:
+                cases["untrusted set"] += untr
+            prev = last.get(u["ctx"])
+            cases["untrusted resumed"] += (not u["held"] and not u["reinit"] and prev is not None
+                                           and ef(prev["error_in"])[2] and not ef(prev["error"])[2])
+            last[u["ctx"]] = u
+            decay = l_in - l_in // 256 + a
+            if not u["held"] and 32 * fast > decay:
+                if cnt_in < LOCK:
+                    cases["L floor"] += 1
+                    cases["L floor count 15"] += cnt_in == LOCK - 1
+                else:
+                    cases["no floor locked"] += 1
+            cases["ae raw 1023"] += raw_e == A_MAX
+            cases["ae raw 1024"] += raw_e == A_MAX + 1
+            cases["ae limited"] += raw_e > A_MAX + 1
+            cases["e -2^27 I"] += u["e"][0] == S28_MIN
+            cases["e -2^27 Q"] += u["e"][1] == S28_MIN
+            cases["e 2^27-1"] += S28_MAX in u["e"]
+            cases["E>=4096"] += e_avg >= 1 << 12
+            cases["reinit untrusted"] += u["reinit"] and ef(u["error_old"])[2]
+
+    # a kernel write to a context in an untrusted run clears its error word for the next update
+    for m, action, y in director.scheduled:
+        after = [u for u in kept if u["ctx"] == y and u["cycle"] > m]
+        if (action == "write" and after and ef(after[0]["error_old"])[2] and after[0]["restore"]
+                and after[0]["error_in"] == 0):
+            cases["write untrusted"] += 1
+    print("error cases: " + ", ".join(f"{name} {count}" for name, count in cases.items())
+          + f"; contexts P Q R {' '.join(map(str, director.ctxs))}, scripts done {len(director.done)}, "
+          f"steps {director.aimed}, off target {director.unmet}, w not as planned {director.missed}")
+    missing = [name for name, count in cases.items() if count == 0]
+    if len(director.done) < len(director.ctxs):
+        missing.append("scripts done")
+    if director.missed:
+        missing.append("w as planned")
+    if missing:
+        sys.exit("error cases missing: " + ", ".join(missing))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--updates", type=int, default=LEVEL_HI + 16)
+    parser.add_argument("--updates", type=int, default=ERR_HI + 16)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -660,6 +1180,24 @@ def main():
                 for n in range(period_cycles[p] - 5, period_cycles[p + 1] - 5):
                     mu[n] = (1 << 28) - 1
 
+    # Error average: three other contexts directed in periods ERR_LO to
+    # ERR_HI, after the core resets, likewise kept free of random operations.
+    err_on = level_on and len(period_cycles) > ERR_HI + 12
+    err_director = None
+    if err_on:
+        err_director = ErrorDirector(random.Random(rng.getrandbits(32)), rng.sample(range(8), 3))
+        lo_cycle = period_cycles[ERR_LO] - 200
+        hi_cycle = period_cycles[ERR_HI]
+        for n in [n for n, ev in events.items() if lo_cycle <= n <= hi_cycle and ev[1] in err_director.ctxs]:
+            del events[n]
+        for n in [n for n, kw in kernel_writes.items()
+                  if lo_cycle <= n <= hi_cycle and kw[0] >> 3 in err_director.ctxs]:
+            del kernel_writes[n]
+        for p in range(ERR_LO, ERR_HI):
+            if rng.random() < 0.1:
+                for n in range(period_cycles[p] - 5, period_cycles[p + 1] - 5):
+                    mu[n] = (1 << 28) - 1
+
     # ------------------------------------------------------------------------
     # Cycle loop
     # ------------------------------------------------------------------------
@@ -690,6 +1228,17 @@ def main():
                     return m
             m += 1
 
+    # w that an update of x sampled now starts from, and whether it is restored
+    def working_w(x):
+        if eng.work_valid and eng.work_ctx == x:
+            return list(eng.w), False
+        w = []
+        for k in range(8):
+            word = eng.kernel[8 * x + k]
+            lo = 0 if eng.wlow_zero[x] else eng.low[x][k]
+            w.append(((s14(word) << 14) | (lo & 0x3FFF), (s14(word >> 14) << 14) | ((lo >> 14) & 0x3FFF)))
+        return w, True
+
     for n in range(n_cycles):
         line = {"rst": 0, "beat_en": 0, "s10_valid": 0, "ctx": 0, "phi": 0, "d_valid": 0, "d": 0,
                 "ev_kw": 0, "ev_ri": 0, "ev_ctx": 0, "kw_addr": 0, "kw_data": 0,
@@ -701,6 +1250,8 @@ def main():
             line["rst"] = 1
             if director is not None:
                 director.active = False
+            if err_director is not None and err_director.started:
+                err_director.active = False
             if pending_record is not None and n - pending_record["cycle"] < 170:
                 pending_record["aborted"] = True
             eng.reset()
@@ -721,6 +1272,11 @@ def main():
                 and LEVEL_LO <= j // PERIOD < LEVEL_HI and j not in director.planned):
             director.planned.add(j)
             beats[j] = director.plan(beats[j], eng)
+        if (err_director is not None and err_director.active and j >= 0 and j % PERIOD == 0
+                and period_cycles[ERR_LO] <= n < period_cycles[ERR_HI] and j not in err_director.planned
+                and len(resets) == 3 and n > resets[-1] + PERIOD):
+            err_director.planned.add(j)
+            beats[j] = err_director.plan(beats[j], eng, j, working_w)
         if cycles[n]["beat"]:
             line["beat_en"] = 1
         if j >= 0:
@@ -832,37 +1388,47 @@ def main():
                     d = (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
                     if rng.random() < 0.1:
                         d = (rng.choice([-2048, 2047]), rng.choice([-2048, 2047]))
+                    # the error director chooses d with phi, from the w it expects
+                    planned = None if err_director is None else err_director.d_plan.pop(j, None)
+                    if planned is not None and planned[0] == x:
+                        d = planned[1]
                     d_due[m + 2] = ((d[1] & 0xFFF) << 12) | (d[0] & 0xFFF)
                     reinit = eng.reinit_pending[x]
-                    restore = not (eng.work_valid and eng.work_ctx == x)
+                    w, restore = working_w(x)
+                    # A kernel write since the context's last update clears its error word
+                    cleared = restore and eng.wlow_zero[x]
                     if restore:
-                        w = []
-                        for k in range(8):
-                            word = eng.kernel[8 * x + k]
-                            lo = 0 if eng.wlow_zero[x] else eng.low[x][k]
-                            w.append(((s14(word) << 14) | (lo & 0x3FFF), (s14(word >> 14) << 14) | ((lo >> 14) & 0x3FFF)))
                         eng.wlow_zero[x] = False
-                    else:
-                        w = list(eng.w)
+                    if planned is not None and (planned[0] != x or planned[2] != w):
+                        err_director.missed += 1
                     eng.reinit_pending[x] = False
                     mu_v = line["mu"]
                     delta_v = line["delta"] - (1 << 28) if line["delta"] & (1 << 27) else line["delta"]
                     level_in = 0 if reinit else eng.level[x]
-                    S_new, c_new, w_new, level_new, info = rls_ref.update(
-                        eng.S[x], eng.c[x], w, phi, d, mu_v, delta_v, reinit, eng.level[x])
+                    error_in = 0 if reinit or cleared else eng.error[x]
+                    S_new, c_new, w_new, level_new, error_new, info = rls_ref.update(
+                        eng.S[x], eng.c[x], w, phi, d, mu_v, delta_v, reinit, eng.level[x], error_in)
                     clamp, sat = info["clamp"], info["saturated"]
                     if model_rls is not None:
                         start_S = model_rls.initial_matrix(delta_v) if reinit else eng.S[x]
                         start_c = ONE if reinit else eng.c[x]
                         fast, slow, faded = rls_ref.level_fields(level_in)
-                        m_level = model_rls.level_step(model_rls.Level(fast, slow, bool(faded)), phi)
+                        e_avg, count, untrusted = rls_ref.error_fields(error_in)
+                        m_level = model_rls.level_step(model_rls.Level(fast, slow, bool(faded), e_avg, count,
+                                                                       bool(untrusted)), phi)
                         assert model_rls.level_word(m_level) == level_new, f"model level differs at cycle {n}"
-                        m_S, m_c, m_w, m_flags = model_rls.rls_update(start_S, start_c, w, phi, d, mu_v, reinit,
-                                                                      m_level.faded)
-                        assert (m_S, m_c, m_w) == (S_new, c_new, w_new), f"model differs at cycle {n}"
-                        assert (m_flags.gamma_clamp, m_flags.ssat) == (clamp, sat), f"model flags differ at cycle {n}"
+                        m_step = model_rls.rls_matrix_step(start_S, start_c, phi, mu_v, reinit,
+                                                           model_rls.holds(m_level))
+                        m_e, m_w = model_rls.rls_kernel_step(w, phi, d, m_step.k)
+                        m_level = model_rls.trust_step(m_level, m_e)
+                        assert model_rls.error_word(m_level) == error_new, f"model error word differs at cycle {n}"
+                        assert (m_step.matrix, m_step.scale, m_w) == (S_new, c_new, w_new), f"model differs at cycle {n}"
+                        assert (m_step.flags.gamma_clamp, m_step.flags.ssat) == (clamp, sat), \
+                            f"model flags differ at cycle {n}"
                         model_checked += 1
                     level_old = eng.level[x]
+                    error_old = eng.error[x]
+                    eng.error[x] = error_new
                     eng.S[x] = S_new
                     eng.c[x] = c_new
                     eng.w = w_new
@@ -882,13 +1448,18 @@ def main():
                            "clamp": clamp, "sat": sat, "renorm": info["renorm"], "wide": info["wide"],
                            "quiet": info["quiet"], "faded": info["faded"], "held": info["held"],
                            "c_new": info["c_new"], "level_old": level_old, "level_in": level_in,
-                           "level": level_new, "main": phi[2],
+                           "level": level_new, "main": phi[2], "error_old": error_old, "error_in": error_in,
+                           "error": error_new, "untrusted": info["untrusted"], "e": info["e"],
+                           "prev_ctx": updates[-1]["ctx"] if updates else None,
+                           "directed": planned is not None and planned[0] == x,
                            "others_faded": sum(1 for y in range(8) if y != x and not eng.reinit_pending[y]
                                                and eng.level[y] >> 31)}
                     updates.append(rec)
                     pending_record = rec
                     if director is not None and director.active:
                         director.after_update(x, rec, n, eng, events, kernel_writes)
+                    if err_director is not None and err_director.active:
+                        err_director.after_update(x, rec, n, eng, events, kernel_writes)
             eng.count = (eng.count + 1) % PERIOD
             if eng.count == 0:
                 eng.lane ^= 1
@@ -925,7 +1496,7 @@ def main():
                 for a in range(32):
                     i, j = LAYOUT[(b, a)]
                     v_i, v_q = u["S"][i][j]
-                    spare = rls_ref.spare_byte(u["low"][i], i, j, u["level"])
+                    spare = rls_ref.spare_byte(u["low"][i], i, j, u["level"], u["error"])
                     fields.append(f"{(spare << 56) | (m28(v_q) << 28) | m28(v_i):016x}")
             for k in range(8):
                 fields.append(f"{(m28(u['w'][k][1]) << 28) | m28(u['w'][k][0]):014x}")
@@ -943,10 +1514,13 @@ def main():
           f"clamp {sum(u['clamp'] for u in kept)}, S saturation {sum(u['sat'] for u in kept)}, "
           f"renorm {sum(u['renorm'] for u in kept)}, doubling held {sum(u['wide'] for u in kept)}, "
           f"held {sum(u['held'] for u in kept)} (quiet {sum(u['quiet'] for u in kept)}, "
-          f"faded {sum(u['faded'] for u in kept)}), publications {len(pubs)}, "
+          f"faded {sum(u['faded'] for u in kept)}, untrusted {sum(u['untrusted'] for u in kept)}), "
+          f"locked {sum(rls_ref.error_fields(u['error_in'])[1] >= LOCK for u in kept)}, publications {len(pubs)}, "
           f"aborted {len(aborted)}, model updates compared {model_checked}")
     if level_on:
         level_cases(kept, director, args.out)
+    if err_on:
+        error_cases(kept, err_director, args.out)
     near = {(kind, offset): 0 for kind in ("reinit", "write") for offset in (-1, 0, 1)}
     edge_set = set(period_seen)
     for cyc, kind in operations:
