@@ -206,7 +206,12 @@ module veq_rls_datapath #(
   assign trust_e     = trust_word[12:0];
   assign trust_count = trust_word[17:13];
   assign trust_locked = trust_count[4];
-  assign level_a     = level_of(phi_re[2], phi_im[2]);
+
+  // The symbol level is registered, since phi holds for the whole update
+  always_ff @(posedge clk) begin
+    level_a <= level_of(phi_re[2], phi_im[2]);
+  end
+
   assign {level_faded, level_l, level_f} = level_word;
   assign fast_next   = level_f - {3'd0, level_f[12:3]} + {3'd0, level_a};
   assign faded_next  = level_faded ? ({level_f, 7'd0} < 20'(3 * {2'd0, level_l}))
