@@ -72,10 +72,66 @@ puts "cts: [dict size $memory_pins] memories taken off the clock net, $gated_pin
 # Clock trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
-    -sink_clustering_max_diameter $tree_cluster_span -sink_clustering_buffer $tree_sink_buffer \
-    -balance_levels {*}[hook_options clock_tree_synthesis]
+proc build_clock_trees {cluster_size} {
+    global tree_root_buffer tree_buffers tree_cluster_span tree_sink_buffer
+    clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+        -sink_clustering_enable -sink_clustering_size $cluster_size \
+        -sink_clustering_max_diameter $tree_cluster_span -sink_clustering_buffer $tree_sink_buffer \
+        -balance_levels {*}[hook_options clock_tree_synthesis]
+}
+
+# Register means that the trees must keep, by clock and corner, from a file of check_clocks.py
+proc reference_means {file} {
+    set means {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^mean\s+(\S+)\s+(\S+)\s+\d+\s+([-0-9.]+)} $line -> clock corner value]} {
+            dict set means $clock $corner $value
+        }
+    }
+    close $channel
+    if {![dict size $means]} {
+        error "cts: no register mean in $file"
+    }
+    return $means
+}
+
+# Where the register means are frozen, the tree's depth, and with it its insertion, steps with the sink
+# cluster size and shifted by 20 to 45 ps between netlists that differ by a few registers. Each size of
+# the settings is built in a trial, and the one whose means lie nearest the reference at every corner is
+# built again for good.
+set cluster_size $tree_cluster_size
+if {[info exists tree_mean_reference]} {
+    set reference [reference_means $tree_mean_reference]
+    set best ""
+    foreach size $tree_cluster_sizes {
+        begin_trial
+        build_clock_trees $size
+        estimate_parasitics -placement
+        set worst 0
+        set text ""
+        dict for {clock corners} $reference {
+            dict for {corner value} $corners {
+                set latencies [register_latencies $clock $corner]
+                if {![dict size $latencies]} {
+                    error "cts: no register of $clock is clocked at $corner in the trial of size $size"
+                }
+                set offset [expr {[mean [dict values $latencies]] - $value}]
+                set worst [expr {max($worst, abs($offset))}]
+                append text [format " %s %s %+.1f" $clock $corner $offset]
+            }
+        }
+        end_trial -undo
+        puts [format "cts: sink clusters of %d, register means from the reference:%s ps" $size $text]
+        if {$best eq "" || $worst < [lindex $best 1]} {
+            set best [list $size $worst]
+        }
+    }
+    lassign $best cluster_size worst
+    puts [format "cts: sink clusters of %d, register means within %.1f ps of the reference" $cluster_size $worst]
+}
+
+build_clock_trees $cluster_size
 
 # ------------------------------------------------------------------------------
 # Memory clock drivers

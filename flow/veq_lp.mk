@@ -108,7 +108,7 @@ $(BUILD)/stamps/lp-place.sha: $(LP_FLOW)/2_pdn.odb FORCE
 
 $(BUILD)/stamps/lp-cts.sha: $(LP_FLOW)/3_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(LP_FLOW)/3_place.def constraints/func.sdc $(LP_BACKEND) flow/cts.tcl \
-	    $(LP_OPTIONS)
+	    tests/cases/reference/veq-r3-clock-means.txt $(LP_OPTIONS)
 
 $(BUILD)/stamps/lp-route.sha: $(LP_FLOW)/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(LP_FLOW)/4_cts.def constraints/func.sdc $(LP_BACKEND) flow/route.tcl \
