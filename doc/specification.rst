@@ -845,8 +845,9 @@ at random. In either case w would move towards decisions that are wrong, and
 decision-directed adaptation would then settle on a wrong kernel once the
 signal returns. Each context therefore keeps two averages of the level of its
 sampled symbols and one of the error of its updates. An update whose symbol
-comes in a fade is faded, and an update that follows updates whose errors
-were large against the level is untrusted; both are held like a quiet one.
+comes in a fade is faded, one whose symbol comes in a swell far above the
+level is swelled, and one that follows updates whose errors were large
+against the level is untrusted. All three are held like a quiet one.
 
 With mI = floor(\|φI\ :sub:`2`\| / 2) and mQ = floor(\|φQ\ :sub:`2`\| / 2),
 the magnitudes of the input symbol's components, the level of a symbol is
@@ -864,8 +865,10 @@ start, step 3) the context takes the following steps, in this order.
    is faded when 64·F < L. A fade thus starts when the short average falls
    below half of the long one, and it ends when the short average is back at
    three quarters of it.
-3. The update is held if its symbol is quiet, if it is faded, or if the
-   context's untrusted flag is set.
+3. If the context is locked, the update is swelled when 64·F > 3·L, that
+   is while the short average is above one and a half times the long one.
+   The update is held if its symbol is quiet, if it is faded or swelled, or
+   if the context's untrusted flag is set.
 4. Unless the update is held, L ← L - floor(L / 256) + a, and while the
    context is not locked (count < 16), L ← max(L, 32·F). L (u18) is about
    256 times the mean level of the last 256 updates that were not held. It is
@@ -893,6 +896,11 @@ error is large by nature, so the flag stays clear until the context has
 locked; until then only the quiet bound and the level averages hold an
 update.
 
+Noise louder than the signal is decided mostly at the outer points, so its
+error average can stay near the bound while L would follow it up, and the
+signal's return would then look like a fade. The swell holds such noise
+from its first updates and keeps L at the signal's level.
+
 A fade of any depth, length and speed is thus held. A step of the input
 level to below about 0.46 of its level (6.7 dB) is faded within a few
 updates. A shallower step, a slow fall, a weak signal or noise in place of
@@ -905,7 +913,8 @@ a compressing channel, a gain drift to 0.8 of the level combined with a phase
 drift of 0.5 rad over 400 updates. A faster drift raises the error to the
 bound and is held like a fade; adaptation then resumes only when the input
 is back where the kernel fits it, or after a re-initialization. The same
-holds for a lasting change of the input's level or shape. The averages of a
+holds for a lasting change of the input's level or shape, and for a lasting
+rise of the level by more than one and a half times. The averages of a
 context live in the spare bytes of its matrix words (section 7.8), so they
 follow the context through every context switch. A re-initialization
 clears them, and a kernel write clears the error average (Update start,

@@ -25,9 +25,9 @@ LOCK_COUNT = 16
 
 RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
 MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet held")
-Level = namedtuple("Level", "fast slow faded error count untrusted")
+Level = namedtuple("Level", "fast slow faded error count untrusted swelled")
 
-LEVEL_START = Level(0, 0, False, 0, 0, False)
+LEVEL_START = Level(0, 0, False, 0, 0, False, False)
 
 # ------------------------------------------------------------------------------
 # Matrix and scale
@@ -63,7 +63,8 @@ def level_step(level, phi):
     and 256 updates. A symbol is faded once fast falls below half of slow, and
     stays faded until fast is back at three quarters of slow. slow follows the
     level only in updates that are not held, and until the context is locked it
-    never lies below fast.
+    never lies below fast. A locked context's symbol is swelled while fast is
+    above one and a half times slow / 32.
     """
     a = symbol_level(phi)
     fast = level.fast - (level.fast >> FAST_SHIFT) + a
@@ -71,12 +72,13 @@ def level_step(level, phi):
         faded = 128 * fast < 3 * level.slow
     else:
         faded = 64 * fast < level.slow
+    swelled = locked(level) and 64 * fast > 3 * level.slow
     slow = level.slow
-    if not (faded or level.untrusted or quiet_symbol(phi)):
+    if not (faded or swelled or level.untrusted or quiet_symbol(phi)):
         slow = slow - (slow >> SLOW_SHIFT) + a
         if not locked(level):
             slow = max(slow, fast << (SLOW_SHIFT - FAST_SHIFT))
-    return level._replace(fast=fast, slow=slow, faded=faded)
+    return level._replace(fast=fast, slow=slow, faded=faded, swelled=swelled)
 
 
 def locked(level):
@@ -85,8 +87,8 @@ def locked(level):
 
 
 def holds(level):
-    """True when the level averages hold the update: faded, or untrusted."""
-    return level.faded or level.untrusted
+    """True when the level averages hold the update: faded, swelled or untrusted."""
+    return level.faded or level.swelled or level.untrusted
 
 
 def error_level(e):
@@ -116,7 +118,7 @@ def trust_step(level, e):
 
 def clear_error(level):
     """Error average of a context after a kernel write: cleared, so that the context locks again."""
-    return level._replace(error=0, count=0, untrusted=False)
+    return level._replace(error=0, count=0, untrusted=False, swelled=False)
 
 
 def level_word(level):

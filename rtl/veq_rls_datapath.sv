@@ -171,6 +171,7 @@ module veq_rls_datapath #(
   logic [12:0] level_f;
   logic [17:0] level_l;
   logic        level_faded;
+  logic        level_swelled;
   logic [12:0] fast_next;
   logic        faded_next;
   logic [17:0] slow_decay;
@@ -253,8 +254,15 @@ module veq_rls_datapath #(
       level_word[12:0] <= fast_next;
     end else if (level_faded_step) begin
       level_word[31] <= faded_next;
-    end else if (level_slow && !level_faded && !quiet && !trust_hold) begin
+    end else if (level_slow && !level_faded && !level_swelled && !quiet && !trust_hold) begin
       level_word[30:13] <= (slow_decay >= slow_floor || trust_locked) ? slow_decay : slow_floor;
+    end
+  end
+
+  // A locked context's symbol is swelled while 64 F > 3 L, and held
+  always_ff @(posedge clk) begin
+    if (level_faded_step) begin
+      level_swelled <= trust_locked && ({1'b0, level_f, 6'd0} > 20'(3 * {2'd0, level_l}));
     end
   end
 
@@ -345,7 +353,7 @@ module veq_rls_datapath #(
     end
   end
 
-  assign held   = quiet | level_faded | trust_hold;
+  assign held   = quiet | level_faded | level_swelled | trust_hold;
   assign renorm = c_new[27] & ~diag_wide & ~held;
 
   // --------------------------------------------------------------------------

@@ -24,6 +24,7 @@ FADE_CTX   = 3
 FADE_SCALE = 0.1               # amplitude of the signal in the fade, noise unchanged
 NOISE      = 0.05              # standard deviation of each component of noise alone
 LOUD_NOISE = 0.3               # noise alone at about the level of the signal
+SWELL_NOISE = 1.0              # noise alone at about twice the level of the signal
 
 # Segments of whole frames of 192 beats, one update each: (updates, kind, text)
 SEGMENTS = [
@@ -37,6 +38,10 @@ SEGMENTS = [
     (14, "loud",   f"noise alone of {LOUD_NOISE} a component, at about the signal's level: not faded, "
                    "held as untrusted"),
     (10, "signal", "the signal returns: held until the error average is below its bound"),
+    (12, "swell",  f"noise alone of {SWELL_NOISE} a component, louder than the signal: held as swelled "
+                   "once the short average is up"),
+    (16, "signal", "the signal returns: held until the short average is down and the error average "
+                   "is below its bound"),
 ]
 
 # ------------------------------------------------------------------------------
@@ -69,8 +74,8 @@ def fade_hold():
                     beat["symbols"] = [FADE_SCALE * s for s in beat["symbols"]]
                 elif kind == "quiet":
                     beat["override"] = [(rng.randint(-1, 1), rng.randint(-1, 1)) for _ in range(gen.LANES)]
-                elif kind in ("noise", "loud"):
-                    sigma = NOISE if kind == "noise" else LOUD_NOISE
+                elif kind in ("noise", "loud", "swell"):
+                    sigma = {"noise": NOISE, "loud": LOUD_NOISE, "swell": SWELL_NOISE}[kind]
                     beat["override"] = [quantize(complex(rng.gauss(0, sigma), rng.gauss(0, sigma)))
                                         for _ in range(gen.LANES)]
             kinds.append(kind)
@@ -111,10 +116,10 @@ def count_holds(case, kinds):
     for update, kind in zip(updates, kinds):
         level = level_step(level, update.phi)
         step = update.step
-        if step.held != (step.quiet or level.faded or level.untrusted):
-            raise RuntimeError(f"fade_hold: update of sample {update.sample} held {step.held}, "
-                               f"quiet {step.quiet}, faded {level.faded}, untrusted {level.untrusted}")
-        rows.append((kind, step.held, step.quiet, level.faded, level.untrusted, level.count))
+        if step.held != (step.quiet or level.faded or level.swelled or level.untrusted):
+            raise RuntimeError(f"fade_hold: update of sample {update.sample} held {step.held}, quiet {step.quiet}, "
+                               f"faded {level.faded}, swelled {level.swelled}, untrusted {level.untrusted}")
+        rows.append((kind, step.held, step.quiet, level.faded, level.untrusted, level.count, level.swelled))
         level = trust_step(level, update.e)
 
     def total(test, kind=None):
@@ -130,12 +135,13 @@ def count_holds(case, kinds):
         "untrusted_only": total(lambda r: r[4] and not r[2] and not r[3]),
         "held_scaled": total(lambda r: r[1], "scaled"),
         "untrusted_loud": total(lambda r: r[4] and not r[3], "loud"),
+        "swelled": total(lambda r: r[6]),
     }
 
     # The context locks on the signal before the fade. The fade is reached in
     # the scaled part and holds through the quiet and noise parts; the loud
-    # noise is held as untrusted without a fade; both holds end before the
-    # segment that follows them ends.
+    # noise is held as untrusted without a fade and the louder one as swelled;
+    # each hold ends before the segment that follows it ends.
     first_scaled = kinds.index("scaled")
     if any(row[1] for row in rows[:first_scaled]) or rows[first_scaled - 1][5] < 16:
         raise RuntimeError("fade_hold: an update before the fade is held, or the context is not locked")
@@ -145,6 +151,8 @@ def count_holds(case, kinds):
         raise RuntimeError("fade_hold: the fade ends before the signal returns")
     if counts["untrusted_loud"] < 4 or any(row[3] for row in rows if row[0] == "loud"):
         raise RuntimeError(f"fade_hold: the loud noise is faded or too few of its updates are untrusted: {counts}")
+    if total(lambda r: r[6], "swell") < 4:
+        raise RuntimeError(f"fade_hold: the noise above the signal is not held as swelled: {counts}")
     ends = [index for index in range(1, len(kinds)) if kinds[index] == "signal" and kinds[index - 1] != "signal"]
     for first in ends:
         last = first

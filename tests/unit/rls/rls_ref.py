@@ -85,12 +85,22 @@ def level_pack(fast, slow, faded):
     return (int(faded) << (FAST_BITS + SLOW_BITS)) | (slow << FAST_BITS) | fast
 
 
+def swell(level, main, error=0):
+    """True when a locked context's update is swelled: 64 F > 3 L, with the new F
+    and the L read."""
+    fast, slow, _ = level_fields(level)
+    _, count, _ = error_fields(error)
+    fast = fast - fast // 8 + symbol_level(main)
+    return count >= LOCK_COUNT and 64 * fast > 3 * slow
+
+
 def level_step(level, main, error=0):
     """Level word after the start of an update of the context whose sampled symbol
     has main term main, error the context's error word as read.
 
     F is updated first, then faded from the new F and the old L. The update is
-    held when the symbol is quiet, faded, or the error word read is untrusted.
+    held when the symbol is quiet, faded or swelled, or the error word read is
+    untrusted.
     Unless held, L decays towards a, and while the context is not locked
     (count < 16 as read) it is raised to 32 F.
     """
@@ -102,7 +112,7 @@ def level_step(level, main, error=0):
         faded = 128 * fast < 3 * slow
     else:
         faded = 64 * fast < slow
-    if not (faded or quiet_symbol(main) or untrusted):
+    if not (faded or swell(level, main, error) or quiet_symbol(main) or untrusted):
         slow = slow - slow // 256 + a
         if count < LOCK_COUNT:
             slow = max(slow, 32 * fast)
@@ -196,8 +206,9 @@ def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
     level_new = level_step(level, phi[2], error)
     quiet = quiet_symbol(phi[2])
     faded = bool(level_fields(level_new)[2])
+    swelled = swell(level, phi[2], error)
     untrusted = bool(error_fields(error)[2])
-    hold = quiet or faded or untrusted
+    hold = quiet or faded or swelled or untrusted
     u = [(p[0], -p[1]) for p in phi]
 
     # sigma = S u
@@ -253,4 +264,4 @@ def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
         c_out = rnd(c_new, 1) if renorm else c_new
     return S_new, c_out, w_new, level_new, error_new, {
         "clamp": clamp, "saturated": saturated, "renorm": renorm, "wide": wide, "quiet": quiet,
-        "faded": faded, "untrusted": untrusted, "held": hold, "c_new": c_new, "e": e}
+        "faded": faded, "swelled": swelled, "untrusted": untrusted, "held": hold, "c_new": c_new, "e": e}

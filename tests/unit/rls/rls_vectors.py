@@ -586,6 +586,9 @@ class ErrorDirector:
     def fall(self, base):
         return lambda s: self.levels(base // 2, base - 20)
 
+    def loud(self, base):
+        return lambda s: self.levels(2 * base, 3 * base)
+
     def weak(self, base):
         return lambda s: self.levels(8, base // 8)
 
@@ -801,6 +804,7 @@ class ErrorDirector:
             return
         obs = self.state(rec["level"], rec["error"])
         obs["held"] = rec["held"]
+        obs["swelled"] = rec["swelled"]
         action = self.steps[x].action
         self.steps[x] = self.scripts[x].send(obs)
         if action is not None:
@@ -893,6 +897,16 @@ class ErrorDirector:
             yield self.want(self.rise(base), [self.at5("L", True), self.at5("L")])
             yield self.want(near, [self.below5(None, True), self.below5()])
             yield self.want(near, [self.low5()])
+        # a swell: held with L frozen, then the level back
+        for _ in range(12):
+            obs = yield self.want(self.loud(base), [self.low5()])
+            if obs["swelled"]:
+                break
+        yield self.want(self.loud(base), [self.low5()])
+        for _ in range(24):
+            obs = yield self.want(near, [self.low5()])
+            if not (obs["swelled"] or obs["untrusted"] or obs["faded"]):
+                break
         self.done.add(self.q)
         yield from self.filler(base)
 
@@ -931,7 +945,7 @@ def error_cases(kept, director, out):
         "untrusted resumed", "untrusted L frozen", "quiet untrusted", "faded untrusted", "held c'>=2 untrusted",
         "L floor", "L floor count 15", "no floor locked", "ae raw 1023", "ae raw 1024", "ae limited",
         "e -2^27 I", "e -2^27 Q", "e 2^27-1", "E>=4096", "reinit untrusted", "write untrusted",
-        "switch untrusted", "back-to-back untrusted", "switch locked")}
+        "switch untrusted", "back-to-back untrusted", "switch locked", "swelled held", "swelled L frozen")}
     lf, ef = rls_ref.level_fields, rls_ref.error_fields
     last = {}
     with open(os.path.join(out, "errors.txt"), "w") as f:
@@ -997,6 +1011,8 @@ def error_cases(kept, director, out):
             cases["e 2^27-1"] += S28_MAX in u["e"]
             cases["E>=4096"] += e_avg >= 1 << 12
             cases["reinit untrusted"] += u["reinit"] and ef(u["error_old"])[2]
+            cases["swelled held"] += u["swelled"] and u["held"] and not (u["quiet"] or u["faded"] or untr_in)
+            cases["swelled L frozen"] += u["swelled"] and slow == l_in and l_in - l_in // 256 + a != l_in
 
     # a kernel write to a context in an untrusted run clears its error word for the next update
     for m, action, y in director.scheduled:
@@ -1415,7 +1431,7 @@ def main():
                         fast, slow, faded = rls_ref.level_fields(level_in)
                         e_avg, count, untrusted = rls_ref.error_fields(error_in)
                         m_level = model_rls.level_step(model_rls.Level(fast, slow, bool(faded), e_avg, count,
-                                                                       bool(untrusted)), phi)
+                                                                       bool(untrusted), False), phi)
                         assert model_rls.level_word(m_level) == level_new, f"model level differs at cycle {n}"
                         m_step = model_rls.rls_matrix_step(start_S, start_c, phi, mu_v, reinit,
                                                            model_rls.holds(m_level))
@@ -1446,7 +1462,8 @@ def main():
                     rec = {"ctx": x, "discard": False, "S": S_new, "c": c_new, "w": w_new,
                            "low": list(eng.low[x]), "cycle": n, "reinit": reinit, "restore": restore,
                            "clamp": clamp, "sat": sat, "renorm": info["renorm"], "wide": info["wide"],
-                           "quiet": info["quiet"], "faded": info["faded"], "held": info["held"],
+                           "quiet": info["quiet"], "faded": info["faded"], "swelled": info["swelled"],
+                           "held": info["held"],
                            "c_new": info["c_new"], "level_old": level_old, "level_in": level_in,
                            "level": level_new, "main": phi[2], "error_old": error_old, "error_in": error_in,
                            "error": error_new, "untrusted": info["untrusted"], "e": info["e"],
