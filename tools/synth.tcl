@@ -2,7 +2,8 @@
 # synth.tcl : gatesyn synthesis of veq and veq1 at the slow corner
 # ------------------------------------------------------------------------------
 # Run as: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS [LANES]
-# The top is veq unless SYNTH_TOP names another, such as the one-lane derivative veq1.
+# The top is veq unless SYNTH_TOP names another, such as the one-lane derivative veq1. SYNTH_GOAL gives the
+# goal of synthesize, balanced if unset.
 
 lassign $argv out_dir file_list sdc_file threads lanes
 set top [expr {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne "" ? $::env(SYNTH_TOP) : "veq"}]
@@ -62,7 +63,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and write
 # ------------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+set goal [expr {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne "" ? $::env(SYNTH_GOAL) : "balanced"}]
+synthesize -goal $goal -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_checks -path_delay max -group_path_count 20 > $out_dir/paths.txt
 write_netlist $out_dir/$top.v

@@ -29,15 +29,23 @@ define run_synthesis
 endef
 
 # Synthesis into a folder: $(1) = output folder, $(2) = RTL files, $(3) = LANES or empty, $(4) = top, veq
-# if empty, $(5) = functional constraints, constraints/func.sdc if empty. The netlist is written as $(1)/TOP.v.
+# if empty, $(5) = functional constraints, constraints/func.sdc if empty, $(6) = goal, balanced if empty.
+# The netlist is written as $(1)/TOP.v.
 define synthesize_into
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	printf '%s\n' $(2) > $(1)/files.txt
-	SYNTH_TOP=$(4) $(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt $(or $(5),constraints/func.sdc) $(THREADS) $(3) \
-	    > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	SYNTH_TOP=$(4) SYNTH_GOAL=$(6) $(SYNTH_TOOL) tools/synth.tcl $(1) $(1)/files.txt $(or $(5),constraints/func.sdc) \
+	    $(THREADS) $(3) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(1)/synth.log | tail -3
 endef
+
+# veq-lp and veq1 sit near the 63 % bound of starting utilization in their frozen cores, and a few lines of
+# RTL moved veq-lp between 62.7 and 63.4 %, because gatesyn draws its cells anew for each text (by some 2 %
+# either way). They are built with -goal area, which also builds balanced and keeps the better: on the RTL of
+# release 1.10 it kept area, 0.6 % smaller for veq-lp and 1.1 % for veq1, and a shorter miss of the clock by
+# its estimate. veqf keeps the balanced goal for its 666.6 ps clock.
+SYNTH_GOAL_AREA := area
 
 # ------------------------------------------------------------------------------
 # Simulation
