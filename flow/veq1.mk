@@ -22,7 +22,7 @@ $(BUILD)/stamps/veq1-synth.sha: $(R2_SRC)/applied FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(V1_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 
 $(V1_SYNTH)/veq1.v: $(BUILD)/stamps/veq1-synth.sha
-	$(call synthesize_into,$(V1_SYNTH),$(V1_RTL_FILES),,veq1)
+	$(call synthesize_into,$(V1_SYNTH),$(V1_RTL_FILES),,veq1,,$(SYNTH_GOAL_AREA))
 
 # ------------------------------------------------------------------------------
 # Vectors and bench

@@ -43,7 +43,7 @@ $(BUILD)/stamps/lp-synth.sha: $(LP_SRC)/applied FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(LP_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 
 $(LP_SYNTH)/veq.v: $(BUILD)/stamps/lp-synth.sha
-	$(call synthesize_into,$(LP_SYNTH),$(LP_RTL_FILES))
+	$(call synthesize_into,$(LP_SYNTH),$(LP_RTL_FILES),,,,$(SYNTH_GOAL_AREA))
 
 # ------------------------------------------------------------------------------
 # Bench and function
