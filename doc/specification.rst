@@ -904,15 +904,24 @@ from its first updates and keeps L at the signal's level.
 A fade of any depth, length and speed is thus held. A step of the input
 level to below about 0.46 of its level (6.7 dB) is faded within a few
 updates. A shallower step, a slow fall, a weak signal or noise in place of
-the signal at any level drives the error average to the bound, typically
-within 3 to 8 updates, and every later update is untrusted. L is frozen
-from then on, so the averages keep the level that the kernel fits. A drift
-of the input's gain or phase that is slow enough for the adaptation to
-follow keeps the mean error below the bound and is followed: on 32APSK with
-a compressing channel, a gain drift to 0.8 of the level combined with a phase
-drift of 0.5 rad over 400 updates. A faster drift raises the error to the
-bound and is held like a fade; adaptation then resumes only when the input
-is back where the kernel fits it, or after a re-initialization. The same
+the signal drives the error average to the bound, typically within 3 to 8
+updates, and the updates that follow are untrusted. L is frozen while they
+are held, so the averages keep the level that the kernel fits. Noise of
+about one to one and a half times the signal's level (0.5 to 0.8 a component
+on 32APSK at full scale) leaves the error average near the bound, and in
+model trials a quarter to a half of its updates were trusted; every decision
+was still right 300 updates after the signal's return, with an error of up
+to about 1,200.
+
+A drift of the input's gain or phase that is slow enough for the adaptation
+to follow keeps the mean error below the bound and is followed: on 32APSK
+with a compressing channel, a gain drift to 0.8 of the level combined with a
+phase drift of 0.5 rad over 800 updates holds no update. Over 400 updates
+the lag brings 5·E to 1.0 to 1.4 times the bound near the drift's end, and on
+one of six streams in the model most updates were held until about 200
+updates after the drift stopped. A faster drift is held like a fade, and
+adaptation then resumes only when the input is back where the kernel fits
+it, or after a re-initialization. The same
 holds for a lasting change of the input's level or shape, and for a lasting
 rise of the level by more than one and a half times. The averages of a
 context live in the spare bytes of its matrix words (section 7.8), so they

@@ -90,16 +90,37 @@ class CompressingChannel:
     def __init__(self, seed):
         self.random = random.Random(seed)
 
+    def drift(self):
+        return 1.0
+
     def transmit(self, symbols, scale=1.0):
         received = []
         previous = 0
         for s in symbols:
             power = abs(s) ** 2
             value = 0.95 * (1 - 0.12 * power) * cmath.exp(0.15j * power) * s + 0.08 * previous
-            value = scale * value + complex(self.random.gauss(0, 0.01), self.random.gauss(0, 0.01))
+            value = scale * self.drift() * value + complex(self.random.gauss(0, 0.01), self.random.gauss(0, 0.01))
             received.append(quantize(value))
             previous = s
         return received
+
+
+class DriftingCompressingChannel(CompressingChannel):
+    """Gain and phase of the received signal that ramp update by update, noise unchanged."""
+
+    def __init__(self, seed, start, updates, gain, phase):
+        super().__init__(seed)
+        self.start = start
+        self.updates = updates
+        self.gain = gain
+        self.phase = phase
+        self.sent = 0
+
+    def drift(self):
+        update = self.sent // (2 * UPDATE_PERIOD)
+        self.sent += 1
+        ramp = min(max(update - self.start, 0), self.updates) / self.updates
+        return (1 + (self.gain - 1) * ramp) * cmath.exp(1j * self.phase * ramp)
 
 
 class DriftingChannel(Channel):
@@ -264,4 +285,89 @@ def test_adaptation_returns_after_a_scaled_fade_of_350_updates(scale):
         assert mse(results, first, first + 20) < 1000
     assert mse(results, 690, 710) < 300
     assert all(right for update, _, right in results if update >= 690)
+    assert model.gamma_clamps == 0 and not model.ssat
+
+
+# ------------------------------------------------------------------------------
+# Slow fade and noise in place of the signal
+# ------------------------------------------------------------------------------
+
+
+def slow_fade(depth, fall, bottom):
+    """Segments of a fall to depth in steps of 10 updates, the bottom, and the same rise."""
+    steps = fall // 10
+    levels = [depth ** ((k + 0.5) / steps) for k in range(steps)]
+    return ([(10, ("scaled", a)) for a in levels] + [(bottom, ("scaled", depth))]
+            + [(10, ("scaled", a)) for a in reversed(levels)])
+
+
+def check_return(model, results, end, window_bound, last_bound):
+    # Adapted before the case
+    assert mse(results, 50, 60) < 500
+
+    # Error and decisions at the end
+    for first in range(end - 100, end, 20):
+        assert mse(results, first, first + 20) < window_bound
+    assert mse(results, end - 20, end) < last_bound
+    assert all(right for update, _, right in results if update >= end - 100)
+    assert model.gamma_clamps == 0 and not model.ssat
+
+
+# A fall to 0.13 to 0.23 (18 to 13 dB down) over 1000 or 2000 updates in
+# steps of 10 updates, held at the bottom and rising back the same way. The
+# error average reaches its bound early in the fall and holds the kernel until
+# the signal is back where the kernel fits it.
+SLOW_FADES = [(0.13, 1000, 350, 41), (0.18, 1000, 350, 43), (0.23, 1000, 350, 45),
+              (0.18, 1000, 300, 44), (0.23, 2000, 350, 41)]
+
+
+@pytest.mark.parametrize("depth, fall, bottom, seed", SLOW_FADES)
+def test_adaptation_returns_after_a_slow_fade_on_32apsk(depth, fall, bottom, seed):
+    model = adapting_model(APSK32_FULL_SCALE, MU_099)
+    segments = [(60, False)] + slow_fade(depth, fall, bottom) + [(300, False)]
+    results = run(model, APSK32_FULL_SCALE, segments, seed=seed, channel=CompressingChannel(seed))
+    check_return(model, results, 60 + 2 * fall + bottom + 300, 500, 300)
+
+
+# Noise alone in place of the signal, of 0.3 to 0.5 per component (about the
+# signal's level) and of 1.0 (about twice it, held as swelled).
+NOISE_CASES = [(0.3, 700, 46), (0.4, 800, 42), (0.5, 600, 46), (1.0, 320, 44), (1.0, 400, 43), (1.0, 600, 44),
+               (1.0, 800, 43)]
+
+
+@pytest.mark.parametrize("sigma, length, seed", NOISE_CASES)
+def test_adaptation_returns_after_noise_in_place_of_the_signal(sigma, length, seed):
+    model = adapting_model(APSK32_FULL_SCALE, MU_099)
+    segments = [(60, False), (length, ("noise", sigma)), (300, False)]
+    results = run(model, APSK32_FULL_SCALE, segments, seed=seed, channel=CompressingChannel(seed))
+    check_return(model, results, 60 + length + 300, 1000, 500)
+
+
+# ------------------------------------------------------------------------------
+# Drift
+# ------------------------------------------------------------------------------
+
+# Listed miss. On this stream the lag behind the drift brings 5 E to 1.4 times
+# the untrusted bound near its end, and most updates are held until about 200
+# updates after the drift stops: an error of about 3,200 in the last 20
+# updates with 94% of the last 100 decisions right.
+DRIFT_SEEDS = [41, 43, 46, pytest.param(44, marks=pytest.mark.xfail(
+    strict=True, reason="the lag behind the drift reaches the untrusted bound and the updates are held"))]
+
+
+@pytest.mark.parametrize("seed", DRIFT_SEEDS)
+def test_adaptation_follows_a_gain_and_phase_drift_on_32apsk(seed):
+    # The gain falls to 0.8 and the phase turns by 0.5 rad from update 60 to
+    # 460. That turn is more than the half sector of the outer ring, so a kernel
+    # that stopped adapting would decide the outer ring wrong by the end.
+    model = adapting_model(APSK32_FULL_SCALE, MU_099)
+    channel = DriftingCompressingChannel(seed, 60, 400, gain=0.8, phase=0.5)
+    results = run(model, APSK32_FULL_SCALE, [(660, False)], seed=seed, channel=channel)
+    assert mse(results, 50, 60) < 500
+
+    # Lagging the drift by about 100 updates, the kernel sees an error of up to about 3,000
+    for first in range(80, 660, 20):
+        assert mse(results, first, first + 20) < 5000
+    assert mse(results, 640, 660) < 500
+    assert all(right for update, _, right in results if update >= 560)
     assert model.gamma_clamps == 0 and not model.ssat

@@ -8,7 +8,8 @@ import pytest
 
 from model.apsk import APSK16, APSK32, APSK64, Channel
 from model.datapath import coefficient, regressor, slicer_index, tap_array
-from model.rls import (LEVEL_START, Level, level_step, symbol_level)
+from model.rls import (LEVEL_START, clear_error, error_level, error_word, holds, level_step, locked,
+                       symbol_level, trust_step)
 from model.rls import (ONE_SCALE, initial_matrix, matrix_address, matrix_bank, published_word,
                        restored, low_bits, rls_kernel_step, rls_matrix_step, rls_update, spare_byte)
 
@@ -138,7 +139,7 @@ def test_faded_update_holds_s_c_and_w():
     w = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-1 << 24, 1 << 24)) for _ in range(8)]
     phi = [(300, -200), (-5, 7), (200, -90), (1000, 1000), (0, 0), (-2048, 2047), (0, 0), (2047, 0)]
     for faded in (False, True):
-        step = rls_matrix_step(S, 0x7F00000, phi, MU, faded=faded)
+        step = rls_matrix_step(S, 0x7F00000, phi, MU, hold=faded)
         _, new_w = rls_kernel_step(w, phi, (512, -512), step.k)
         assert not step.quiet and step.held == faded
         if faded:
@@ -164,7 +165,7 @@ def test_symbol_level():
 def test_level_averages():
     # From a re-initialization, F and L start at the first level
     level = level_step(LEVEL_START, main_term(100))
-    assert level == Level(100, 3200, False)
+    assert level == LEVEL_START._replace(fast=100, slow=3200)
 
     # F averages over 8 updates and L over 256, never below 32 F
     for _ in range(1000):
@@ -210,6 +211,159 @@ def test_level_averages():
     for step in range(1600):
         slow = level_step(slow, main_term(round(100 * 10 ** (-min(step, 1400) / 2000))))
         assert not slow.faded
+
+
+# ------------------------------------------------------------------------------
+# Error average and trust
+# ------------------------------------------------------------------------------
+
+
+def error_of(level):
+    """Error e whose error level is the one given, on the I axis."""
+    return (-(level << 16), 0)
+
+
+def test_error_level():
+    for e, level in [((0, 0), 0), ((100 << 16, 0), 100), ((0, -(100 << 16)), 100),
+                     ((-(100 << 16), 50 << 16), 125), (((1 << 16) - 1, -(1 << 16) + 1), 0),
+                     (((1023 << 16) + 0xFFFF, 0), 1023), ((1024 << 16, 0), 1023),
+                     ((-(1 << 27), 0), 1023), ((0, -(1 << 27)), 1023), ((-(1 << 27), -(1 << 27)), 1023),
+                     (((1 << 27) - 1, (1 << 27) - 1), 1023)]:
+        assert error_level(e) == level
+
+    # E settles below the top of u13 under an error of -2^27 in every update
+    level = LEVEL_START._replace(fast=800, slow=25600, count=16)
+    for _ in range(300):
+        level = trust_step(level, (-(1 << 27), -(1 << 27)))
+    assert level.error < 1 << 13 and level.error >> 3 == 1023
+    assert level.untrusted
+
+
+def test_context_locks_after_16_trusted_updates():
+    start = LEVEL_START._replace(fast=800, slow=25600)
+    level = start
+    for count in range(1, 17):
+        assert not locked(level)
+        level = trust_step(level, error_of(10))
+        assert level.count == count and not level.untrusted
+    assert locked(level)
+
+    # The first large error after the lock leaves the next update untrusted
+    assert trust_step(level, error_of(1000)).untrusted
+
+    # At 15 a large error only resets the count
+    almost = start._replace(count=15)
+    assert not locked(almost)
+    reset = trust_step(almost, error_of(1000))
+    assert reset.count == 0 and not reset.untrusted
+    reached = trust_step(almost, error_of(10))
+    assert reached.count == 16 and locked(reached) and not reached.untrusted
+
+
+def test_count_resets_once_8e_reaches_f():
+    level = LEVEL_START._replace(fast=800, slow=25600, count=9)
+    assert trust_step(level, error_of(99)).count == 10
+    assert trust_step(level, error_of(100)).count == 0
+
+    # E carries 7/8 of its last value
+    carried = level._replace(error=80)
+    assert trust_step(carried, error_of(29)).error == 99
+    assert trust_step(carried, error_of(29)).count == 10
+    assert trust_step(carried, error_of(30)).count == 0
+
+
+def test_untrusted_once_5e_reaches_the_smaller_level():
+    # F the smaller
+    level = LEVEL_START._replace(fast=1000, slow=32 * 2000, count=16)
+    assert trust_step(level, error_of(200)).untrusted
+    assert not trust_step(level, error_of(199)).untrusted
+
+    # L / 32 the smaller, with the bits below 32 dropped
+    level = LEVEL_START._replace(fast=3000, slow=32 * 1000 + 31, count=16)
+    assert trust_step(level, error_of(200)).untrusted
+    assert not trust_step(level, error_of(199)).untrusted
+
+    # The flag clears as soon as E is back below the bound
+    untrusted = trust_step(level, error_of(200))
+    cleared = trust_step(untrusted._replace(error=0), error_of(199))
+    assert not cleared.untrusted and cleared.count == 16
+
+
+def test_kernel_write_clears_the_error_average_only():
+    level = LEVEL_START._replace(fast=1234, slow=40000, faded=True, error=300, count=16, untrusted=True,
+                                 swelled=True)
+    cleared = clear_error(level)
+    assert (cleared.fast, cleared.slow, cleared.faded) == (1234, 40000, True)
+    assert (cleared.error, cleared.count, cleared.untrusted, cleared.swelled) == (0, 0, False, False)
+    assert not locked(cleared)
+
+
+def test_l_floor_applies_before_the_lock_only():
+    level = LEVEL_START._replace(fast=800, slow=20000)
+    acquiring = level_step(level, main_term(100))
+    assert acquiring.fast == 800 and not acquiring.faded
+    assert acquiring.slow == 800 << 5
+
+    locked_level = level_step(level._replace(count=16), main_term(100))
+    assert locked_level.fast == 800 and not holds(locked_level)
+    assert locked_level.slow == 20000 - 78 + 100
+
+
+def test_l_is_frozen_while_untrusted():
+    level = LEVEL_START._replace(fast=800, slow=25600, count=16, untrusted=True)
+    for a in (20, 100, 400):
+        step = level_step(level, main_term(a))
+        assert step.fast == 800 - 100 + a
+        assert step.slow == 25600
+        assert step.untrusted and holds(step)
+
+    # Once trusted again L follows the level
+    trusted = level_step(level._replace(untrusted=False), main_term(400))
+    assert trusted.slow == 25600 - 100 + 400 and not holds(trusted)
+
+
+def test_swell_holds_a_locked_context_only():
+    # 64 F > 3 L from F = 1201 with L = 25600
+    level = LEVEL_START._replace(fast=1200, slow=25600, count=16)
+    at_bound = level_step(level, main_term(150))
+    assert at_bound.fast == 1200 and not at_bound.swelled and not holds(at_bound)
+    assert at_bound.slow == 25600 - 100 + 150
+    swelled = level_step(level, main_term(151))
+    assert swelled.fast == 1201 and swelled.swelled and holds(swelled)
+    assert swelled.slow == 25600
+
+    # Before the lock the same rise is followed, with L floored at 32 F
+    acquiring = level_step(level._replace(count=15), main_term(151))
+    assert not acquiring.swelled and not holds(acquiring)
+    assert acquiring.slow == 1201 << 5
+
+    # The swell ends as soon as 64 F is back at 3 L
+    back = level_step(swelled, main_term(149))
+    assert back.fast == 1200 and not back.swelled
+
+
+def test_holds():
+    level = LEVEL_START._replace(fast=800, slow=25600, count=16)
+    assert not holds(level)
+    assert holds(level._replace(faded=True))
+    assert holds(level._replace(untrusted=True))
+    assert holds(level._replace(faded=True, untrusted=True))
+
+
+def test_untrusted_update_holds_s_c_and_w():
+    rng = random.Random(9)
+    S = initial_matrix(DELTA)
+    S[2][5] = (54321, -1234)
+    S[5][2] = (54321, 1234)
+    w = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-1 << 24, 1 << 24)) for _ in range(8)]
+    phi = [(300, -200), (-5, 7), (200, -90), (1000, 1000), (0, 0), (-2048, 2047), (0, 0), (2047, 0)]
+    level = level_step(LEVEL_START._replace(fast=800, slow=25600, count=16, untrusted=True), phi)
+    assert not level.faded and holds(level)
+    step = rls_matrix_step(S, 0x7F00000, phi, MU, hold=holds(level))
+    _, new_w = rls_kernel_step(w, phi, (512, -512), step.k)
+    assert not step.quiet and step.held
+    assert step.g == 0 and step.k == [(0, 0)] * 8
+    assert step.matrix == S and step.scale == 0x7F00000 and new_w == w
 
 
 def test_error_and_kernel_saturate():
@@ -323,8 +477,20 @@ def test_spare_bytes_carry_the_low_bits():
 
 def test_spare_bytes_of_row_0_carry_the_level_word():
     w = [(0, 0)] * 8
-    level = Level(0x1A5C, 0x2B3F1, True)
+    level = LEVEL_START._replace(fast=0x1A5C, slow=0x2B3F1, faded=True)
     word = sum(spare_byte(w, 0, col, level) << (8 * (col - 4)) for col in range(4, 8))
     assert word == 0x1A5C | (0x2B3F1 << 13) | (1 << 31)
     assert all(spare_byte(w, row, col, level) == 0 for row in range(1, 8) for col in range(4, 8))
     assert all(spare_byte(w, 0, col, level) == spare_byte(w, 0, col) for col in range(4))
+
+
+def test_spare_bytes_of_row_1_carry_the_error_word():
+    w = [(0, 0)] * 8
+    for error, count, untrusted in [(0x1A5C, 16, True), (0x0FFF, 11, False), (0x1FFF, 31, True), (0, 0, False)]:
+        level = LEVEL_START._replace(fast=0x1A5C, slow=0x2B3F1, faded=True, error=error, count=count,
+                                     untrusted=untrusted)
+        word = sum(spare_byte(w, 1, col, level) << (8 * (col - 4)) for col in range(4, 8))
+        assert word == error_word(level) == error | (count << 13) | (int(untrusted) << 18)
+        assert word >> 19 == 0
+        assert all(spare_byte(w, row, col, level) == 0 for row in range(2, 8) for col in range(4, 8))
+        assert all(spare_byte(w, 1, col, level) == spare_byte(w, 1, col) for col in range(4))
