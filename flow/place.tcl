@@ -133,6 +133,7 @@ set returned 0
 foreach entry [lsort -real -decreasing -index 1 $slvt] {
     if {$returned >= $excess || [lindex $entry 1] < $slvt_slack_floor} break
     set inst [lindex $entry 0]
+    if {[$inst isDoNotTouch]} continue
     set lvt [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
     if {$lvt ne "NULL" && [$inst swapMaster $lvt]} {
         incr returned
