@@ -98,8 +98,8 @@ proc reference_means {file} {
 
 # Where the register means are frozen, the tree's depth, and with it its insertion, steps with the sink
 # cluster size and shifted by 20 to 45 ps between netlists that differ by a few registers. Each size of
-# the settings is built in a trial, and the one whose means lie nearest the reference at every corner is
-# built again for good.
+# the settings is built in a trial, and the one whose means lie nearest the reference at the stage's
+# corners is built again for good.
 set cluster_size $tree_cluster_size
 if {[info exists tree_mean_reference]} {
     set reference [reference_means $tree_mean_reference]
@@ -112,6 +112,7 @@ if {[info exists tree_mean_reference]} {
         set text ""
         dict for {clock corners} $reference {
             dict for {corner value} $corners {
+                if {$corner ni $corner_names} continue
                 set latencies [register_latencies $clock $corner]
                 if {![dict size $latencies]} {
                     error "cts: no register of $clock is clocked at $corner in the trial of size $size"
