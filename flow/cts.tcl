@@ -167,8 +167,8 @@ proc nearest_pin {net x y} {
 
 # Nets of the tree below a root, down to the registers and clock gates, whose pin nearest the driver is
 # early enough for a driver and its wire to fill the gap to the target. The nearest few are returned.
-proc tap_nets {root x y target} {
-    global memory_corner memory_tap_delay memory_tap_count
+proc tap_nets {root x y target count} {
+    global memory_corner memory_tap_delay
     set found {}
     set pending [list [[ord::get_db_block] findNet $root]]
     while {[llength $pending]} {
@@ -186,7 +186,7 @@ proc tap_nets {root x y target} {
             }
         }
     }
-    set nearest [lrange [lsort -real -index 0 $found] 0 [expr {$memory_tap_count - 1}]]
+    set nearest [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]]
     return [lmap item $nearest {lindex $item 1}]
 }
 
@@ -282,11 +282,18 @@ for {set pass 1} {$pass <= $memory_passes} {incr pass} {
             [$driver findITerm A] disconnect
             estimate_parasitics -placement
         }
-        set taps [tap_nets $root $x $y $target]
+        set taps [tap_nets $root $x $y $target $memory_tap_count]
         if {![llength $taps]} {
             error "cts: no net of the $root tree lies [join $memory_tap_delay { to }] ps ahead of $name"
         }
         lassign [balance_driver $driver $pin $taps $target] error net size arrival slew
+
+        # The nearest taps can all be too late for the largest driver, where the tree runs its upper nets
+        # far from the memory. The search then takes four times as many, farther and earlier ones.
+        if {$error > $memory_tap_tolerance} {
+            set taps [tap_nets $root $x $y $target [expr {4 * $memory_tap_count}]]
+            lassign [balance_driver $driver $pin $taps $target] error net size arrival slew
+        }
         puts [format "cts: pass %d %-44s %-20s from %-22s %+6.1f ps from %.1f, slew %.1f ps" $pass $name \
             $size [$net getName] [expr {$arrival - $target}] $target $slew]
     }

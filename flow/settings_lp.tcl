@@ -146,6 +146,7 @@ set memory_drivers      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L B
 set memory_corner       slow
 set memory_tap_delay    {15 80}
 set memory_tap_count    4
+set memory_tap_tolerance 5
 set memory_passes       2
 # Slew at SS; the tree's 60 ps bound applies at TT, where the memory pins see about two thirds of it
 set memory_slew_max     75
