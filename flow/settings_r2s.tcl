@@ -43,6 +43,9 @@ set spare_clear_layers {M1 V1}
 # Spare registers that one leaf net of a clock tree may take
 set spare_leaf_share 2
 
+# Distance beyond the nearest leaf driver within which a spare register takes the earliest leaf (um)
+set spare_leaf_reach 10
+
 # Setup slack at SS below which a chain register's output takes no spare after it (ps)
 set spare_link_slack 80
 

@@ -437,27 +437,58 @@ proc leaf_nets {block port} {
     return $leaves
 }
 
+# A spare register joins the leaf net with the earliest registers among those whose driver lies within
+# spare_leaf_reach of the nearest driver. A spare on the leaf of its nearest register hung on the far end
+# of that leaf's wire, and two spares of veq-lp arrived 5 ps after the latest register (30.8 ps of skew at
+# SS, bound 30); the nearest driver alone still left them 4 ps after it.
+proc leaf_arrival {registers} {
+    set pin [get_pins [[lindex $registers 0] getName]/CLK]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "spare: no rising clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    error "spare: leaf net [$net getName] has no driver"
+}
+
 set touched {}
 set leaf_loads {}
+set arrivals {}
 foreach port {clk hclk} {
     set leaves($port) [leaf_nets $block $port]
     puts "spare: [llength $leaves($port)] ungated leaf nets on $port"
+    foreach leaf $leaves($port) {
+        lassign $leaf net registers
+        dict set arrivals [$net getName] [leaf_arrival $registers]
+    }
 }
 foreach entry $spare_flops {
     lassign $entry flop clock
     lassign [$flop getLocation] fx fy
-    set best ""
+    set candidates {}
     foreach leaf $leaves($clock) {
         lassign $leaf net registers
         if {[dict exists $leaf_loads [$net getName]] && [dict get $leaf_loads [$net getName]] >= $spare_leaf_share} {
             continue
         }
-        foreach register $registers {
-            lassign [$register getLocation] x y
-            set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $net $distance]
-            }
+        lassign [driver_location $net] x y
+        lappend candidates [list $net [expr {abs($x - $fx) + abs($y - $fy)}] [dict get $arrivals [$net getName]]]
+    }
+    set nearest [lindex [lsort -integer -index 1 $candidates] 0 1]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net distance arrival
+        if {$distance <= $nearest + [dbu_of $spare_leaf_reach] && ($best eq "" || $arrival < [lindex $best 2])} {
+            set best $candidate
         }
     }
     lassign $best net distance
