@@ -59,8 +59,11 @@ $(BUILD)/synth/veq.v: $(BUILD)/stamps/synth.sha
 # Model, unit benches and the block bench
 # ------------------------------------------------------------------------------
 
+# The fade, noise and drift tests take about five minutes on one worker
+MODEL_WORKERS ?= 3
+
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q -n $(MODEL_WORKERS) model
 
 unit-test:
 	$(PYTHON) -m pytest -q tests/unit/datapath

@@ -43,7 +43,7 @@ $(R3_SRC)/applied: $(BUILD)/stamps/r3-sources.sha
 	touch $@
 
 model-test-r3: $(R3_SRC)/applied
-	cd $(R3_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+	cd $(R3_SRC) && $(PYTHON) -m pytest -q -n $(MODEL_WORKERS) -p no:cacheprovider model
 
 # ------------------------------------------------------------------------------
 # Synthesis

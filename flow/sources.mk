@@ -39,7 +39,7 @@ $(R2_SRC)/applied: $(BUILD)/stamps/r2-sources.sha
 	touch $@
 
 model-test-r2: $(R2_SRC)/applied
-	cd $(R2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+	cd $(R2_SRC) && $(PYTHON) -m pytest -q -n $(MODEL_WORKERS) -p no:cacheprovider model
 
 # The AHB and register unit bench of revision 2, with its planted faults, the clear that wins among them
 unit-test-r2: $(R2_SRC)/applied
