@@ -1651,9 +1651,11 @@ beside its clock pins and just outside the halo. Its input is tapped from one
 of the four register-tree nets nearest the driver whose arrival at SS lies 15
 to 80 ps ahead of the mean register latency. The net and one of twelve LVT
 buffer sizes are chosen by trial on the SS arrivals with placement estimates,
-so that the memory pins land nearest the register mean. A second pass repeats
-the choice with every driver in place, because the tap wires load the register
-tree and move its mean.
+so that the memory pins land nearest the register mean. Where the best pair
+of the four nearest taps still misses the mean by more than 5 ps, the sixteen
+nearest taps are tried, since the nets early enough for a large driver can lie
+farther from the memory. A second pass repeats the choice with every driver in
+place, because the tap wires load the register tree and move its mean.
 
 The datapath clock gates (``veq_clock_gate``, an ``ICGx1`` cell) sit inside
 the tree, one for each stage register group of a unit and lane. Their enable
@@ -4485,6 +4487,12 @@ at SS, TT and FF, which are listed below. They were written from the clock
 reports of the routed release 1.5 database at ``8d4f83e`` (v1.6) into
 ``tests/cases/reference/veq-r3-clock-means.txt``. ``make check-clocks-lp``
 holds this bound together with the skew bound of 30 ps, SRAM pins included.
+The tree's depth, and with it its insertion, steps with the sink cluster size:
+two netlists that differ by a few registers gave trees 20 and 45 ps behind
+release 1.5 with clusters of 24. The clock tree stage therefore builds the
+tree with clusters of 24, 32, 40 and 48 sinks, each in a trial that it takes
+back, measures the register means at SS and FF with placement estimates
+against the reference, and builds the size whose worst offset is least.
 
 .. list-table::
    :header-rows: 1
@@ -4519,5 +4527,10 @@ timing, and a batch is taken back whole if hold at FF falls below the flow's
 margin. LVT and SLVT cells share footprint and pins, so no wire changes.
 Downsizing would change footprints and need new routes, so the stage does
 not downsize. The spare stage of release 1.4 then adds its 55 clusters of 14
-cells to the filled database by the same rule and cell set.
+cells to the filled database with the same cell set. Each spare register
+joins, among the ungated leaf nets whose driver lies within 10 um of the
+nearest leaf driver, the one whose registers arrive earliest by the extracted
+parasitics of the routed database. The rule of release 1.4, the leaf of the
+nearest register, hung two spares on the far end of a leaf's wire, 5 ps
+after the latest register.
 

@@ -1987,3 +1987,153 @@ Not Covered
   0.5 or 0.55 for 400 updates lost the kernel, as in release 1.8. No test
   covers these trials.
 * The one-ring drift test fails as in release 1.8.
+
+Mends of Release 1.10
+=====================
+
+Release 1.10 mends the loss of the kernel in a slow fade and in noise that
+takes the place of the signal at about its level, in the shared RTL, model
+and specification, and lays out ``veq-lp``, ``veq1`` and ``veqf`` anew. Each
+context now keeps an error average beside its level averages, locks after 16
+trusted updates, and holds its updates while the error average is large
+against the level (untrusted) or while the input swells above one and a half
+times the long level average (Specification, section RLS Engine, Numerical
+limits). The tests of the mend are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - fault
+     - test
+     - before the mend
+     - after the mend
+   * - a slow fade to 0.13 to 0.23 of the level loses the kernel
+     - ``test_adaptation_returns_after_a_slow_fade_on_32apsk`` (5 cases) in
+       ``model/tests/test_excitation.py`` (``make model-test``)
+     - 5 tests fail
+     - 5 tests pass
+   * - noise of 0.3 to 1.0 a component in place of the signal loses the
+       kernel
+     - ``test_adaptation_returns_after_noise_in_place_of_the_signal`` (7
+       cases) in ``model/tests/test_excitation.py``
+     - 7 tests fail
+     - 7 tests pass
+   * - a drift of gain and phase must still be followed
+     - ``test_adaptation_follows_a_gain_and_phase_drift_on_32apsk`` (4
+       seeds) in ``model/tests/test_excitation.py``
+     - 4 pass
+     - 3 pass, seed 44 fails (listed miss, strict expected failure)
+   * - the error average, the lock, the untrusted and swelled holds, the
+       kernel-write clear and the error word
+     - 11 rule tests in ``model/tests/test_rls.py``; RLS unit bench
+       (``make unit-test``)
+     - the rule tests do not run on the model of release 1.9, which has no
+       error average; unit bench 5,920, 6,368 and 6,647 failed checks
+       (seeds 1 to 3)
+     - both pass, seeds 1 to 3
+   * - the block bench never samples an untrusted or swelled update
+     - vector case ``fade_hold``, run after ``+test=contexts_adapt +seed=3``
+       at every level
+     - 12,193 output errors (revision 1 bench)
+     - passes
+
+Slow fades and noise
+--------------------
+
+The tests keep the stream of the fade tests (one 32APSK context at full
+scale with a unit kernel, λ = 0.99, DELTA = 0x1000000, the compressing
+channel with noise of 0.01, 60 updates of signal before the case and 300
+after it). A slow fade scales the signal after the channel by
+depth\ :sup:`(k + 1/2)/n` in step k of n steps of 10 updates, holds the
+depth for 300 or 350 updates and rises in the same steps: 0.13, 0.18 and
+0.23 over 1,000 updates and 0.23 over 2,000. Noise alone has 0.3, 0.4, 0.5
+or 1.0 in each component for 320 to 800 updates. Each test bounds the error
+of y against the sent centroid in every 20 of the last 100 updates (500 for
+the fades, 1,000 for noise) and in the last 20 (300 and 500), wants every
+decision of the last 100 updates right and no γ clamp or SSAT. The figures
+below are the last 20 updates and the share of right decisions in the last
+100, from the committed tests on the models of release 1.9 and of release
+1.10.
+
+.. code-block:: text
+
+   case (seed)                 release 1.9            release 1.10
+   slow 0.13, 1000, 350 (41)   28,924   50.3%         129   100%
+   slow 0.18, 1000, 350 (43)   38,711   30.2%         128   100%
+   slow 0.23, 1000, 350 (45)   29,793   50.5%         120   100%
+   slow 0.18, 1000, 300 (44)   25,948   50.1%         122   100%
+   slow 0.23, 2000, 350 (41)   25,821   49.9%         121   100%
+   noise 0.3, 700 (46)         19,406   37.3%         114   100%
+   noise 0.4, 800 (42)         14,295   46.6%         117   100%
+   noise 0.5, 600 (46)         12,244   50.0%         339   100%
+   noise 1.0, 320 (44)          6,831   61.3%         118   100%
+   noise 1.0, 400 (43)         13,306   44.7%         281   100%
+   noise 1.0, 600 (44)         17,738   34.4%         165   100%
+   noise 1.0, 800 (43)          3,177   96.3%         296   100%
+
+Without the swell, the error average alone ended noise of 1.0 for 800
+updates at 8,951 with 52% right: three quarters of its updates were
+trusted, L followed the noise to twice the signal's level, and the returning
+signal stayed faded. Over 198 measured cases of seeds 41 to 46 (depths,
+falls and bottoms as above, noise of 0.3 to 1.0 for 320 to 800 updates) no
+case lost the kernel on the model of release 1.10. Noise of 0.5 to 0.8 is
+partly trusted, a quarter to a half of its updates, and ended at up to
+1,195 with every decision right.
+
+The drift test ramps the gain to 0.8 and the phase by 0.5 rad over 400
+updates after 60 of signal, and 200 updates follow; it bounds every 20
+updates at 5,000 and the last 20 at 500, with every decision of the last
+100 right. Release 1.9 passes all four seeds. On release 1.10 the lag
+brings 5·E to 1.0 to 1.4 times the bound near the drift's end on six seeds,
+and on seed 44 most updates are held until about 200 updates after the drift
+stops (3,200 in the last 20, 94% right). The same drift over 800 updates
+holds nothing.
+
+Rules
+-----
+
+The rule tests take main terms and errors of known level: the error level
+on the axes, above the limit and at -2\ :sup:`27`; the lock at 16 trusted
+updates and not at 15; the count reset at 8·E = F; the untrusted bound at
+5·E = min(F, L/32) on both branches and one below; the L floor before the
+lock only; L frozen while untrusted; the kernel-write clear of the error
+average alone; the swell of a locked context only; the held update; and the
+error word in the spare bytes of row 1.
+
+The RLS unit bench reference computes the error word from the specification
+and checks it in the spare bytes of row 1 after every update that is not
+discarded. A directed sequence drives three contexts through 42 counted
+cases, among them the lock count at 15 and 16, 8·E at and one below F, 5·E
+at and one below the bound on both branches, the flag set, held, kept,
+cleared and resumed, a_e at 1,023 and above, e at -2\ :sup:`27` and
+2\ :sup:`27` - 1, a re-initialization and a kernel write in an untrusted
+run, a swell held with L frozen, context switches and back-to-back
+updates; generation stops if a case is missed. Nine planted faults (the
+bound at > for >=, lock at 15, the floor after lock, the byte order, 8·E <=
+F, the bound on F alone, no hold, no limit of a\ :sub:`e`, L moving while
+untrusted) each fail every seed, and the RTL without the swell fails 251 to
+332 checks a seed.
+
+``fade_hold`` now runs 104 updates of context 3: 20 of signal, in which the
+context locks, the fade of release 1.9, 14 updates of noise of 0.3 a
+component (about the signal's level, held as untrusted), 10 of signal, 12 of
+noise of 1.0 (held as swelled) and 16 of signal; each hold must end in the
+signal after it. Every other vector file of revisions 1 to 3, ``rls_limits``
+included, regenerates byte-identical: no locked case locks a context and
+then meets the untrusted bound or a swell.
+
+Not Covered
+-----------
+
+* The drift test of seed 44 fails on release 1.10 (above).
+* Noise of about one to one and a half times the signal's level is partly
+  trusted, and L can rise with it (to 1.37 times in one trial).
+* A lasting change of the input's level beyond the fade or swell bounds, or
+  of its shape beyond what the error bound lets through, is held until the
+  level returns or software re-initializes the context.
+* A context that meets a fade before it has locked, within about 16 to 30
+  updates of a re-initialization, is held by the level averages only; with 15
+  updates of signal after a re-initialization, a step to 0.5 for 400 updates
+  lost the kernel on one of four streams in an update-level trial.
+* The one-ring drift test fails as in release 1.8.

@@ -18,19 +18,19 @@ veq,wire_length_um,464080
 veq-lp,bench_latency_cycles,20
 veq-lp,bench_symbols_per_cycle,2
 veq-lp,bench_update_interval_cycles,192
-veq-lp,cell_area_um2,11294.3
+veq-lp,cell_area_um2,11345.9
 veq-lp,core_area_um2,20218.4
 veq-lp,die_area_um2,21492.1
 veq-lp,excepted_endpoints,396
 veq-lp,exceptions,18
-veq-lp,hold_slack_ns,0.016297
+veq-lp,hold_slack_ns,0.014482
 veq-lp,max_delays_ns,10.7407
 veq-lp,period_ns,0.7407
-veq-lp,power_mw,56.7413
-veq-lp,setup_slack_ns,0.018639
-veq-lp,synth_cells,65499
-veq-lp,timed_endpoints,37776
-veq-lp,wire_length_um,476659
+veq-lp,power_mw,56.2431
+veq-lp,setup_slack_ns,0.021786
+veq-lp,synth_cells,66154
+veq-lp,timed_endpoints,37952
+veq-lp,wire_length_um,477065
 veq-r2,bench_latency_cycles,20
 veq-r2,bench_symbols_per_cycle,2
 veq-r2,bench_update_interval_cycles,192
@@ -82,32 +82,32 @@ veq-r3,wire_length_um,468306
 veq1,bench_latency_cycles,20
 veq1,bench_symbols_per_cycle,1
 veq1,bench_update_interval_cycles,192
-veq1,cell_area_um2,8396.72
+veq1,cell_area_um2,8271.34
 veq1,core_area_um2,15094.3
 veq1,die_area_um2,16196.1
 veq1,excepted_endpoints,396
 veq1,exceptions,18
-veq1,hold_slack_ns,0.015584
+veq1,hold_slack_ns,0.016095
 veq1,max_delays_ns,10.7407
 veq1,period_ns,0.7407
-veq1,power_mw,78.1122
-veq1,setup_slack_ns,0.028279
-veq1,synth_cells,49163
-veq1,timed_endpoints,30968
-veq1,wire_length_um,349598
+veq1,power_mw,78.1127
+veq1,setup_slack_ns,0.026016
+veq1,synth_cells,48101
+veq1,timed_endpoints,31144
+veq1,wire_length_um,346643
 veqf,bench_latency_cycles,20
 veqf,bench_symbols_per_cycle,2
 veqf,bench_update_interval_cycles,192
-veqf,cell_area_um2,11573
+veqf,cell_area_um2,11769
 veqf,core_area_um2,20787
 veqf,die_area_um2,22077
 veqf,excepted_endpoints,396
 veqf,exceptions,18
-veqf,hold_slack_ns,0.017325
+veqf,hold_slack_ns,0.016745
 veqf,max_delays_ns,10.6666
 veqf,period_ns,0.6666
-veqf,power_mw,103.622
-veqf,setup_slack_ns,0.006651
-veqf,synth_cells,67179
-veqf,timed_endpoints,37522
-veqf,wire_length_um,464271
+veqf,power_mw,103.645
+veqf,setup_slack_ns,0.01238
+veqf,synth_cells,69485
+veqf,timed_endpoints,37698
+veqf,wire_length_um,461315
