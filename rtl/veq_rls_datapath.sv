@@ -307,11 +307,9 @@ module veq_rls_datapath #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      err_written <= 1'b0;
       trust_amp   <= 1'b0;
       trust_avg   <= 1'b0;
     end else begin
-      err_written <= fin_valid && fin_op == OP_ERROR;
       trust_amp   <= err_written;
       trust_avg   <= trust_amp;
     end
@@ -659,10 +657,12 @@ module veq_rls_datapath #(
   always_ff @(posedge clk) begin
     if (rst) begin
       t_written    <= 1'b0;
+      err_written  <= 1'b0;
       wr_req       <= 1'b0;
       s_saturated  <= 1'b0;
     end else begin
       t_written    <= fin_valid && fin_op == OP_T;
+      err_written  <= fin_valid && fin_op == OP_ERROR;
       wr_req       <= fin_valid && fin_op == OP_S;
       s_saturated  <= fin_valid && fin_op == OP_S && (clip_re || clip_im);
     end
