@@ -2123,6 +2123,20 @@ signal after it. Every other vector file of revisions 1 to 3, ``rls_limits``
 included, regenerates byte-identical: no locked case locks a context and
 then meets the untrusted bound or a swell.
 
+Sign-off Draws of Release 1.10
+------------------------------
+
+The release run of release 1.10 gave 99.8% of lines at each of ``veq1``,
+``veqf`` and ``veq-lp``, and 99.4%, 99.2% and 99.2% of branches. The mutant
+draws caught 30 of 30 and 18 of 20 (``veq1``), 29 of 30 and 18 of 20
+(``veqf``) and 26 of 30 and 16 of 20 (``veq-lp``). The survivors are those
+of release 1.9, with the reasons given for them in the sections of each
+level: 97 and 98 of ``veq1``, 19, 98 and 99 of ``veqf``, and 1, 16, 18, 26,
+92, 93, 103 and 106 of ``veq-lp``. The draws of ``veq1`` and ``veqf`` took one
+mutant of the error average each, ``trust_e[5]`` stuck at 0 in the bound
+5·E, and ``fade_hold`` caught both; the draw of ``veq-lp`` took none. The rtl check rests 461 of 23,372 (``veq1``), 538 of 28,246
+(``veqf``) and 564 of 28,364 (``veq-lp``) compare points on random cycles.
+
 Not Covered
 -----------
 

@@ -109,6 +109,17 @@ record 1.9 (veq-lp)       sign-off     +18.6     0        +16.3    0        0   
 release 1.9 (veq1)        sign-off     +28.3     0        +15.6    0        0        8,397      release-1.9
 release 1.9 (veqf)        sign-off     +6.7      0        +17.3    0        0        11,573     release-1.9
 release 1.9 (veq-lp)      sign-off     +18.6     0        +16.3    0        0        11,294     release-1.9
+veq-lp synthesis, error   synthesis    -48       n/a      n/a      n/a      n/a      12,078     mends-1.10
+veq-lp synthesis, area    synthesis    -30       n/a      n/a      n/a      n/a      12,001     mends-1.10
+veq1 synthesis, area      synthesis    -16       n/a      n/a      n/a      n/a      8,822      mends-1.10
+veqf route, memory taps   routed       -4.2      n/a      +16.5    n/a      n/a      n/a        mends-1.10
+veqf route, wider search  routed       +1.7      n/a      +17.8    0        0        n/a        mends-1.10
+record 1.10 (veq1)        sign-off     +26.0     0        +16.1    0        0        8,271      release-1.10
+record 1.10 (veqf)        sign-off     +12.4     0        +16.7    0        0        11,769     release-1.10
+record 1.10 (veq-lp)      sign-off     +21.8     0        +14.5    0        0        11,346     release-1.10
+release 1.10 (veq1)       sign-off     +26.0     0        +16.1    0        0        8,271      release-1.10
+release 1.10 (veqf)       sign-off     +12.4     0        +16.7    0        0        11,769     release-1.10
+release 1.10 (veq-lp)     sign-off     +21.8     0        +14.5    0        0        11,346     release-1.10
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
