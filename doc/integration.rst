@@ -71,27 +71,51 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
-Release 1.9 hands the SoC three macros, each laid out anew from the RTL with
-the mends of releases 1.7 to 1.9 (Rangeley-VEQ Verification, sections Mends
-of Release 1.7, Mends of Release 1.8 and Mends of Release 1.9): ``veq-lp`` in
-place of releases 1.6 to 1.8 (section 14), ``veq1`` in place of releases 1.2,
-1.7 and 1.8 (section 10) and ``veqf`` in place of releases 1.3, 1.3.1, 1.7 and
-1.8 (section 11). Each keeps
-the pins, the outline, the abstract, the registers, the ID, the latency and
-the behavior of the resets at the ports of the release that it replaces. Its
-netlists, SPEF files, timing models, clock trees and power are new, so the
-SoC takes its views, insertion delays and test patterns afresh. Software sees
-the RLS engine of release 1.9 differ from that of releases 1.6 and earlier
-only in the cases listed below, from that of release 1.7 only in the first
-two, and from that of release 1.8 only in the first.
+Release 1.10 hands the SoC three macros, each laid out anew from the RTL
+with the mends of releases 1.7 to 1.10 (Rangeley-VEQ Verification, sections
+Mends of Release 1.7 to Mends of Release 1.10): ``veq-lp`` in place of
+releases 1.6 to 1.9 (section 14), ``veq1`` in place of releases 1.2 and 1.7
+to 1.9 (section 10) and ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 to
+1.9 (section 11). Each keeps the pins, the outline, the abstract, the
+registers, the ID, the latency and the behavior of the resets at the ports
+of the release that it replaces, and its timing views are of the same kind.
+Its netlists, SPEF files, timing models, clock trees and power are new, so
+the SoC takes its views, insertion delays and test patterns afresh.
+Software sees the RLS engine of release 1.10 differ from that of releases
+1.6 and earlier only in the cases listed below, from that of release 1.7
+only in the first five, from that of release 1.8 only in the first four,
+and from that of release 1.9 only in the first three.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 52 18
 
    * - case
-     - behavior of release 1.9
+     - behavior of release 1.10
      - Specification
+   * - a context has locked onto its kernel (its error average stayed below
+       an eighth of the input level for 16 updates), and its updates then
+       meet a large error average or an input that swells above one and a
+       half times the long level average
+     - The update is held like a quiet one (S, c and w kept, the kernel
+       published unchanged) while the error average is at least a fifth of
+       the level (untrusted) or the input is swelled. A slow fade of any
+       depth, a weak signal and noise in place of the signal at any level
+       therefore leave the kernel and P as they were, and adaptation resumes
+       as soon as the kept kernel fits the input again. Release 1.9 lost the
+       kernel in fades slower than its long level average and in noise at
+       about the signal's level at λ = 0.99.
+     - sections 7.3 to 7.5
+   * - AHB kernel write of context X
+     - The write clears the error average and the lock count of X, so the
+       context locks again on the kernel that software wrote.
+     - sections 7.3 and 7.5
+   * - the input's level or shape changes for good beyond the bounds, or its
+       level rises for good above one and a half times, after the context
+       has locked
+     - Adaptation is held until the level returns or software re-initializes
+       the context. No status flag tells software of the hold.
+     - section 7.5
    * - the sampled symbol of an update comes in a fade: the short average of
        the context's symbol levels fell below half of the long one and is not
        yet back at three quarters of it
@@ -99,9 +123,9 @@ two, and from that of release 1.8 only in the first.
        fade of any length that takes the input below about 0.46 of its level
        leaves the kernel and P as they were, whether its symbols are quiet,
        weak or noise, and adaptation goes on within about eight updates of
-       the signal's return. A re-initialization clears the averages. Release
-       1.8 lost the kernel in fades of the signal scaled by 0.06 to 0.18 or of
-       noise alone at λ = 0.99.
+       the signal's return. A re-initialization clears the averages, the
+       error average included. Release 1.8 lost the kernel in fades of the
+       signal scaled by 0.06 to 0.18 or of noise alone at λ = 0.99.
      - sections 7.3 to 7.5
    * - the sampled symbol of an update is quiet (\|x\| below 1/32, main term
        power below 2\ :sup:`8`)
@@ -563,8 +587,8 @@ first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
 until it reads the value of its macro: 0x56455101 for revision 1 (release
 1.0), 0x56455102 for revision 2 (release 1.1, and ``veq1`` and ``veqf`` of
-release 1.9) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
-release 1.9). The SRAMs keep their contents over every reset, so
+release 1.10) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
+release 1.10). The SRAMs keep their contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).
@@ -826,7 +850,7 @@ context bit in every level.
      - +79.9
      - +187.1
 
-The layouts of release 1.9 place these registers anew (Specification,
+The layouts of release 1.10 place these registers anew (Specification,
 section Fast Grade veqf, Clocks and ports), and sections 10.8, 11.6 and 14.5
 give their worst ``m_axis_*`` slack.
 
@@ -855,13 +879,13 @@ gives for one lane. Its outline, pins and power grid are fixed by the
 floorplan of its first synthesis, and the positions in this section come from
 that floorplan.
 
-Release 1.9 of ``veq1`` replaces releases 1.2, 1.7 and 1.8 (section 1). Its
-pins, outline, power pins and M7 reservation are those of release 1.2, so the
-SoC's floorplan and its routes to the block stay as they are. The netlists,
-SPEF files, timing models and clock tree are new, and the figures that rest
-on the routed layout are those of release 1.9 in section 10.8. The scan
-chains hold 35 flops more than in release 1.8, and the test patterns must be
-made from the release 1.9 netlist.
+Release 1.10 of ``veq1`` replaces releases 1.2 and 1.7 to 1.9 (section 1).
+Its pins, outline, power pins and M7 reservation are those of release 1.2,
+so the SoC's floorplan and its routes to the block stay as they are. The
+netlists, SPEF files, timing models and clock tree are new, and the figures
+that rest on the routed layout are those of release 1.10 in section 10.8.
+The scan chains hold 44 flops more than in release 1.9, and the test
+patterns must be made from the release 1.10 netlist.
 
 What differs from veq
 ---------------------
@@ -1052,12 +1076,12 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.9, built from commit
-``3002871``. The record run of release 1.9 ran the sign-off's figure checks
-on that layout and gave the slack, the port timing and the power, and the
-clock check on the same layout (``make check-clocks-veq1``) gave the clock
-figures. The release run of release 1.9, on a clean clone of commit
-``be654ae``, built the same routed DEF, ended in ``SIGNOFF PASS veq1: 29
+The figures below rest on the routed layout of release 1.10, built from
+commit ``470fb54``. The record run of release 1.10 ran the sign-off's figure
+checks on that layout and gave the slack, the port timing and the power, and
+the clock check on the same layout (``make check-clocks-veq1``) gave the
+clock figures. The release run of release 1.10, on a clean clone of commit
+``27876f2``, built the same routed DEF, ended in ``SIGNOFF PASS veq1: 29
 passed`` and gave the static drop.
 
 .. list-table::
@@ -1069,35 +1093,35 @@ passed`` and gave the static drop.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 226.8
-     - 168.3
-     - 135.6
+     - 209.8
+     - 155.6
+     - 125.5
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 23.4
-     - 21.2
-     - 21.6
+     - 15.0
+     - 16.1
+     - 18.0
    * - ``hclk`` insertion delay, mean (ps)
-     - 86.4
-     - 64.2
-     - 52.0
+     - 67.3
+     - 49.8
+     - 39.9
    * - setup slack, functional mode (ps)
-     - +28.3
-     - +164.8
-     - +222.1
+     - +26.0
+     - +201.8
+     - +248.6
    * - hold slack, least over functional and shift modes (ps)
-     - +36.4
-     - +25.8
-     - +15.6
+     - +30.3
+     - +24.0
+     - +16.1
 
-The ``clk`` register means lie 7 to 13 ps later and the ``hclk`` means 4 to
-6 ps earlier than those of release 1.8 (213.5, 159.2 and 128.8 ps, and 92.4,
-68.9 and 55.9 ps), so a SoC balanced to release 1.8 takes the insertion of
-release 1.9 from its Liberty views. The SRAM clock pins arrive within the
-spread of the registers at every corner, so the skew is the same without
-them. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with
-+64.9 ps at SS, least on the point index bit ``m_axis_tuser[4]``. Power at
-the workload is 78.1 mW at TT, and the static drop of the worst rail 1.45%
-(10.1 mV). Scan has 15 chains of 491 or 492 flops on ``clk`` and one of 101
+The ``clk`` register means lie 10 to 17 ps and the ``hclk`` means 12 to
+19 ps earlier than those of release 1.9 (226.8, 168.3 and 135.6 ps, and
+86.4, 64.2 and 52.0 ps), so a SoC balanced to release 1.9 takes the
+insertion of release 1.10 from its Liberty views. The SRAM clock pins arrive
+within the spread of the registers at every corner, so the skew is the same
+without them. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay
+with +187.0 ps at SS, least on the context bit ``m_axis_tuser[6]``. Power at
+the workload is 78.1 mW at TT, and the static drop of the worst rail 1.29%
+(9.0 mV). Scan has 15 chains of 494 or 495 flops on ``clk`` and one of 101
 on ``hclk``.
 
 
@@ -1113,13 +1137,13 @@ with the ports, registers, ID, latency, AHB address map, resets and scan of
 release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
 unchanged, synthesized and laid out as a new base.
 
-Release 1.9 of ``veqf`` replaces releases 1.3, 1.3.1, 1.7 and 1.8 (section
-1). Its pins, outline, power pins and M7 reservation are those of release
-1.3, so the SoC's floorplan and its routes to the block stay as they are.
-The netlists, SPEF files, timing models and clock tree are new, and the
-figures that rest on the routed layout are those of release 1.9 in section
-11.6. The scan chains hold 35 flops more than in release 1.8, and the test
-patterns must be made from the release 1.9 netlist.
+Release 1.10 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 to 1.9
+(section 1). Its pins, outline, power pins and M7 reservation are those of
+release 1.3, so the SoC's floorplan and its routes to the block stay as they
+are. The netlists, SPEF files, timing models and clock tree are new, and the
+figures that rest on the routed layout are those of release 1.10 in section
+11.6. The scan chains hold 44 flops more than in release 1.9, and the test
+patterns must be made from the release 1.10 netlist.
 
 What differs from veq
 ---------------------
@@ -1150,7 +1174,7 @@ The items in which ``veqf`` differs from ``veq`` are listed below.
      - 16
    * - power at the workload, TT
      - 95.75 mW (release 1.1)
-     - 103.6 mW (release 1.9)
+     - 103.6 mW (release 1.10)
    * - hand-off set
      - ``build/views/``, ``build/r2/views/``
      - ``build/veqf/views/``
@@ -1209,13 +1233,12 @@ abstract and the GDS name the macro ``veqf``. The functional constraints are
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.9, built from commit
-``3002871``. They come from the record run of release 1.9 (section 10.8) and
-the clock check on the same layout (``make check-clocks-veqf``), but for the
-static drop, which only the release run measures. The release run of release
-1.9 built the same routed DEF and ended in ``SIGNOFF FAIL veqf (not signed
-off): 28 passed; failed: rtl``, on undecided slicer registers alone (section
-1).
+The figures below rest on the routed layout of release 1.10, built from
+commit ``470fb54``. They come from the record run of release 1.10 (section
+10.8) and the clock check on the same layout (``make check-clocks-veqf``),
+but for the static drop, which only the release run measures. The release
+run of release 1.10 built the same routed DEF and ended in ``SIGNOFF PASS
+veqf: 29 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -1226,39 +1249,41 @@ off): 28 passed; failed: rtl``, on undecided slicer registers alone (section
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 222.2
-     - 165.9
-     - 134.8
+     - 223.9
+     - 166.3
+     - 134.5
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 18.0
-     - 17.2
-     - 17.9
+     - 26.2
+     - 21.7
+     - 22.4
    * - ``hclk`` insertion delay, mean (ps)
-     - 55.9
-     - 41.6
-     - 33.6
+     - 57.6
+     - 42.8
+     - 34.6
    * - setup slack, functional mode (ps)
-     - +6.7
-     - +141.7
-     - +190.1
+     - +12.4
+     - +149.3
+     - +200.4
    * - hold slack, least over functional and shift modes (ps)
-     - +29.9
-     - +23.8
-     - +17.3
+     - +32.8
+     - +26.7
+     - +16.7
 
-The ``clk`` register means lie 7 to 11 ps and the ``hclk`` means 3 to 4 ps
-earlier than those of release 1.8 (232.7, 173.9 and 141.4 ps, and 60.1, 44.9
-and 36.3 ps), so a SoC balanced to release 1.8 takes the insertion of
-release 1.9 from its Liberty views. The output registers of ``m_axis_*`` see
-``clk`` between 4.2 ps before and 2.9 ps after the register mean at SS,
-midway between early and late arrival (243.6 ps at the latest at the late
-edge). The port delays count from the register mean, and the ``m_axis_*``
-outputs meet the SoC's 330 ps output delay with +55.4 ps at SS, least on the
-context bit ``m_axis_tuser[13]``. The insertion delay is therefore no budget
+The ``clk`` register means lie within 1.7 ps and the ``hclk`` means 1.0 to
+1.7 ps later than those of release 1.9 (222.2, 165.9 and 134.8 ps, and 55.9,
+41.6 and 33.6 ps), so a SoC balanced to release 1.9 takes the insertion of
+release 1.10 from its Liberty views. The kernel memory's clock pin arrives
+1.3 ps outside the spread of the registers at FF, where the skew of the
+registers alone is 21.1 ps. The output registers of ``m_axis_*`` see ``clk``
+between 1.8 ps before and 0.8 ps after the register mean at SS, midway
+between early and late arrival (242.7 ps at the latest at the late edge).
+The port delays count from the register mean, and the ``m_axis_*`` outputs
+meet the SoC's 330 ps output delay with +75.3 ps at SS, least on the point
+index bit ``m_axis_tuser[10]``. The insertion delay is therefore no budget
 of the block (Specification, section 15.2), but a SoC that does not deliver
 ``clk`` early by the register mean must allow for it. Power at the workload
 is 103.6 mW at TT, and the static drop of the worst rail 1.39% (9.7 mV).
-Scan has 15 chains of 597 or 598 flops on ``clk`` and one of 101 on
+Scan has 15 chains of 600 or 601 flops on ``clk`` and one of 101 on
 ``hclk``.
 
 
@@ -1474,29 +1499,32 @@ of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
 from its own netlist.
 
-Release 1.9 of ``veq-lp`` replaces releases 1.6 to 1.8, tagged ``v1.6``,
-``v1.7`` and ``v1.8`` on commits ``8d4f83e``, ``a3a8001`` and ``7b7751d``
-(section 1). It is laid out anew from the sources with the faded hold of
-release 1.9, and its clock tree keeps the settings of release 1.8, clusters
-of at most 24 sinks within 30 um. Its netlists, SPEF files, timing models,
-clock tree and power therefore differ from those of release 1.8 as well, and
-the test patterns must be made from the release 1.9 netlist. The figures in
-this section come from the record run of release 1.9 (section 10.8) and the
-own checks on the same layout, and the static drop from the release run of
-release 1.9, which built the same routed DEF from a clean clone of
-``be654ae``.
+Release 1.10 of ``veq-lp`` replaces releases 1.6 to 1.9, tagged ``v1.6``,
+``v1.7``, ``v1.8`` and ``v1.9`` on commits ``8d4f83e``, ``a3a8001``,
+``7b7751d`` and ``be654ae`` (section 1). It is laid out anew from the sources
+with the error average of release 1.10. Its clock tree is built with the
+sink cluster size, of 24, 32, 40 and 48 sinks within 30 um, whose trial tree
+brings the register means nearest those of release 1.5 (48 in this
+release), and its port buffers are kept through the timing repairs, so
+``rst_n`` is buffered again. Its netlists, SPEF files, timing models, clock
+tree and power therefore differ from those of release 1.9 as well, and the
+test patterns must be made from the release 1.10 netlist. The figures in
+this section come from the record run of release 1.10 (section 10.8) and
+the own checks on the same layout, and the static drop from the release run
+of release 1.10, which built the same routed DEF from a clean clone of
+``27876f2``.
 
-What differs from releases 1.5 to 1.8
+What differs from releases 1.5 to 1.9
 -------------------------------------
 
 Nothing differs at the pins, the outline, the power pins or the M7
 reservation. Against release 1.5 the SoC sees new timing models, a new
-netlist and SPEF, another clock tree and less power, and releases 1.7 to 1.9
-change each of them again, as listed below.
+netlist and SPEF, another clock tree and less power, and releases 1.7 to
+1.10 change each of them again, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 16 14 14 14 14 14 14
 
    * - figure
      - release 1.5
@@ -1504,53 +1532,62 @@ change each of them again, as listed below.
      - release 1.7
      - release 1.8
      - release 1.9
+     - release 1.10
    * - power at the workload, TT (estimate)
      - 96.05 mW
      - 57.15 mW
      - 56.82 mW
      - 56.77 mW
      - 56.74 mW
+     - 56.24 mW
    * - static drop, worst rail
      - 1.24%
      - 0.75%
      - 0.87% (6.1 mV)
      - 1.06% (7.4 mV)
      - 0.94% (6.6 mV)
+     - 0.68% (4.7 mV)
    * - setup slack at SS, functional mode
      - +27.4 ps
      - +20.9 ps
      - +20.9 ps
      - +18.5 ps
      - +18.6 ps
+     - +21.8 ps
    * - hold slack at FF, least over both modes
      - +9.4 ps
      - +13.4 ps
      - +14.1 ps
      - +14.5 ps
      - +16.3 ps
+     - +14.5 ps
    * - ``clk`` skew at SS, SRAM pins included
      - 24.0 ps
      - 21.6 ps
      - 29.4 ps
      - 22.9 ps
      - 27.1 ps
+     - 25.9 ps
    * - placed cells, with spares
      - 79,396
      - 79,532
      - 78,361
      - 77,647
      - 78,993
+     - 79,221
    * - scan flops (``clk`` chains, ``hclk`` chain)
      - 9,142 (602 to 603, 105)
      - 9,144 (602 to 603, 105)
      - 9,140 (602 to 603, 101)
      - 9,140 (602 to 603, 103)
      - 9,175 (604 to 605, 103)
+     - 9,219 (607 to 608, 105)
    * - hand-off set
      - ``build/r3/views/``
      - ``build/lp/views/`` at ``8d4f83e``
      - ``build/lp/views/`` at ``a3a8001``
      - ``build/lp/views/`` at ``7b7751d``
+     - ``build/lp/views/`` at ``be654ae``
      - ``build/lp/views/``
 
 Insertion delay
@@ -1559,13 +1596,14 @@ Insertion delay
 The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
 (section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
 release 1.5 at every corner, so an SoC balanced to release 1.5 can take
-``veq-lp`` without rebalancing. Those of release 1.9 lie 5.1 to 6.3 ps
-(``clk``) later and 0.2 to 0.3 ps (``hclk``) earlier than those of release
-1.8, and the ``clk`` means now lie 2.3 to 6.2 ps behind those of release 1.5.
+``veq-lp`` without rebalancing. Those of release 1.10 lie 4.5 to 4.8 ps
+(``clk``) and 1.6 to 3.5 ps (``hclk``) earlier than those of release 1.9,
+and the ``clk`` means now lie +1.3, -1.1 and -2.3 ps from those of release
+1.5 at SS, TT and FF.
 The means below are those of the routed databases with their extracted
 parasitics, midway between early and late arrival, from the clock check
 (``make check-clocks-lp``) of sign-off lp-2 for release 1.6 and on the
-layouts of the record runs for releases 1.7 to 1.9. The check takes the
+layouts of the record runs for releases 1.7 to 1.10. The check takes the
 means of release 1.5 from the table
 ``tests/cases/reference/veq-r3-clock-means.txt``, written from the routed
 release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
@@ -1599,6 +1637,10 @@ release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
      - 232.8
      - 173.6
      - 140.8
+   * - ``clk``, release 1.10
+     - 228.0
+     - 168.9
+     - 136.3
    * - ``hclk``, release 1.5
      - 60.6
      - 45.2
@@ -1619,15 +1661,19 @@ release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
      - 63.9
      - 47.7
      - 38.4
+   * - ``hclk``, release 1.10
+     - 60.4
+     - 45.3
+     - 36.8
 
 Power
 -----
 
-The power at the workload falls from 96.05 mW in release 1.5 to 56.74 mW at TT
-in release 1.9 (56.77 mW in release 1.8 and 56.82 mW in release 1.7), almost
-all of it at the SRAM clock pins, which see an edge only in a cycle in which
-their gate is open. The SRAMs take 28.45 mW of the 56.74 mW in the record
-run of release 1.9. The figures rest on the typical-only SRAM views, whose
+The power at the workload falls from 96.05 mW in release 1.5 to 56.24 mW at
+TT in release 1.10 (56.74 mW in release 1.9, 56.77 mW in release 1.8 and
+56.82 mW in release 1.7), almost all of it at the SRAM clock pins, which see
+an edge only in a cycle in which their gate is open. The SRAMs take
+28.45 mW of the 56.24 mW in the record run of release 1.10. The figures rest on the typical-only SRAM views, whose
 clock-pin energy does not depend on the enable, and count each SRAM once
 more at the specification's power for the drop analysis. A compiled SRAM
 spends less on an idle edge, so the saving in silicon would be smaller.
@@ -1645,14 +1691,16 @@ check-lef-lp`` compares byte for byte. The timing models, the netlists and
 the SPEF files are made from the ``veq-lp`` database, and the timing figures
 at the ports are to be taken from them.
 
-The timing models of release 1.9 were compared with flat timing at the ports
-(``make model-timing-lp``, among the own checks of the release run). No
-figure of the models differs from flat timing by more than 9.1 ps, on the
-minimum ``clk`` period at FF, or from the router's timer by more than 0.5 ps. In release 1.8 the
-largest difference was 0.6 ps, on the minimum ``hclk`` period at SS. Five of
-the figures depend on an SRAM and rest on its typical-only view. The
-``m_axis_*`` outputs meet the SoC's 330 ps output delay with +169.0 ps at SS
-in the record run of release 1.9, least on the point index bit
-``m_axis_tuser[1]``, where release 1.8 had +80.6 ps on the context bit
-``m_axis_tuser[14]``.
+The timing models of release 1.10 were compared with flat timing at the
+ports (``make model-timing-lp``, among the own checks of the release run).
+No figure of the models differs from flat timing by more than 4.7 ps, on
+the hold of ``hsel`` at SS, or from the router's timer by more than 0.5 ps.
+In release 1.9 the largest difference was 9.1 ps, on the minimum ``clk``
+period at FF, and in release 1.8 0.6 ps, on the minimum ``hclk`` period at
+SS. Four of the figures depend on an SRAM and rest on its typical-only
+view.
+The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with +173.7 ps
+at SS in the record run of release 1.10, least on the point index bit
+``m_axis_tuser[9]``, where release 1.9 had +169.0 ps on the point index bit
+``m_axis_tuser[1]``.
 

@@ -2889,14 +2889,15 @@ requires a ``clk`` register behind every ``m_axis`` port, and reports the
 insertion delay at the output registers as a figure.
 
 The output registers of ``m_axis_tdata`` lie within a few microns of their
-pins in ``veq-lp`` and ``veq1`` and in all but one bit of ``veqf``. Those of
-``m_axis_tuser`` lie farther in, because the point index comes from the
-slicer of each lane and the context and frame start from the beat control,
-and the placer keeps these registers beside the rest of their units. The
-table gives the distance from register to pin, centre to centre along both
-axes, for the layouts of release 1.9 (clock report at SS with
-``CLOCK_OUTPUT_PORTS='m_axis_*'``), and the worst output setup slack at SS of
-the record runs of release 1.9.
+pins. Those of ``m_axis_tuser`` lie farther in, because the point index
+comes from the slicer of each lane and the context and frame start from the
+beat control, and the placer keeps these registers beside the rest of their
+units. The table gives the distance from register to pin, centre to centre
+along both axes (clock report at SS with ``CLOCK_OUTPUT_PORTS='m_axis_*'``),
+for the layout of release 1.10 of ``veqf``, whose clock check reports it,
+and for the layouts of release 1.9 of ``veq-lp`` and ``veq1``, which were not
+measured again. The worst output setup slack at SS is that of the record
+runs of release 1.10.
 
 .. list-table::
    :header-rows: 1
@@ -2909,26 +2910,26 @@ the record runs of release 1.9.
      - ``m_axis_tvalid`` (um)
      - worst output setup (ps)
    * - ``veq-lp``
-     - 28.1 to 45.9
-     - 43.2 to 44.9
-     - 3.0 to 9.1
-     - 3.3
-     - +169.0, ``m_axis_tuser[1]``
+     - 28.1 to 45.9 (release 1.9)
+     - 43.2 to 44.9 (release 1.9)
+     - 3.0 to 9.1 (release 1.9)
+     - 3.3 (release 1.9)
+     - +173.7, ``m_axis_tuser[9]``
    * - ``veq1``
-     - 91.8 to 98.1
-     - 49.4 to 54.2
-     - 3.2 to 10.1
-     - 5.7
-     - +64.9, ``m_axis_tuser[4]``
+     - 91.8 to 98.1 (release 1.9)
+     - 49.4 to 54.2 (release 1.9)
+     - 3.2 to 10.1 (release 1.9)
+     - 5.7 (release 1.9)
+     - +187.0, ``m_axis_tuser[6]``
    * - ``veqf``
-     - 76.8 to 90.0
-     - 52.9 to 55.6
-     - 2.9 to 7.8, but bit 11 at 17.9
-     - 6.5
-     - +55.4, ``m_axis_tuser[13]``
+     - 78.0 to 141.5
+     - 58.2 to 60.0
+     - 2.9 to 9.3
+     - 14.2
+     - +75.3, ``m_axis_tuser[10]``
 
-In ``veq-lp`` and ``veq1`` the worst output path starts at a point-index
-register, and in ``veqf`` at a context register of the beat control. Every
+In ``veq-lp`` and ``veqf`` the worst output path starts at a point-index
+register, and in ``veq1`` at a context register of the beat control. Every
 ``m_axis`` port meets the output delay, so the layouts are left as they are.
 
 Stage budget
@@ -4492,7 +4493,10 @@ two netlists that differ by a few registers gave trees 20 and 45 ps behind
 release 1.5 with clusters of 24. The clock tree stage therefore builds the
 tree with clusters of 24, 32, 40 and 48 sinks, each in a trial that it takes
 back, measures the register means at SS and FF with placement estimates
-against the reference, and builds the size whose worst offset is least.
+against the reference, and builds the size whose worst offset is least. The
+fanout limit of 32 holds the leaves of 40 and 48 to 32 sinks, so those
+trials repeat the tree of 32 with its buffers placed anew; their means
+differed by up to 10 ps, and the stage keeps the best of these draws.
 
 .. list-table::
    :header-rows: 1
