@@ -1615,10 +1615,14 @@ not run (the final floorplan, scan shift and four-state checks, the clock and
 abstract checks of ``veq1`` and ``veqf``, and the spare rules, timing models
 and duty probe of ``veq-lp``), and the views.
 
-The test command of releases 1.9 and 1.10 was not rehearsed on a clean
-clone. In release 1.10 the model tests of the base gave 156 passed and two
-expected failures, the one-ring drift test and the drift test of seed 44,
-in 69 s on eight workers. The fade, noise and drift tests of release 1.10
+The test command of release 1.9 was not rehearsed on a clean clone. In
+release 1.10 ``.ci/run`` ran with no home folder on a clean clone of
+``026cfbb``, the documents' commit after the tag, whose sources equal
+``v1.10``, and passed in 29 minutes (``ci veq-lp: 16 passed`` in 1,156 s,
+``ci veqf: 11 passed`` in 1,267 s, ``ci veq1: 12 passed`` in 1,395 s and
+``ci benches: 12 passed`` in 1,740 s). The model tests of the base gave 156
+passed and two expected failures, the one-ring drift test and the drift
+test of seed 44, in 69 s on eight workers. The fade, noise and drift tests of release 1.10
 add about four minutes to each serial run of the model tests, which the
 test command runs for three copies, and the RLS unit bench takes 25 to 29 s
 for its three seeds. In release 1.9 the model tests of the base, revision 2

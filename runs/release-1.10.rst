@@ -154,5 +154,9 @@ each), the unit benches of every level and their planted faults, the
 kernel-order benches, the function runs of revisions 1 to 3 (bench,
 coverage and mutants), the early checks and equivalence proofs of the three
 routed macros, the planted floorplan cases, and the reset path check, which
-passed on ``27876f2`` after the fix above. The test command as a whole was
-not rehearsed.
+passed on ``27876f2`` after the fix above. The test command as a whole then
+ran with no home folder on a clean clone of ``026cfbb`` (the documents'
+commit after the tag, with the sources of ``v1.10``) and passed in 29
+minutes: ``ci veq-lp: 16 passed`` in 1,156 s, ``ci veqf: 11 passed`` in
+1,267 s, ``ci veq1: 12 passed`` in 1,395 s and ``ci benches: 12 passed`` in
+1,740 s.

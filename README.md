@@ -151,9 +151,9 @@ leakage-lp`) are not part of the build, because their databases predate the mend
 make includes and scripts stay in `flow/`, and they run at commit `8d4f83e` (tag `v1.6`).
 
 `make signoff` took 86 minutes for the three configurations in release mode in the release run of
-release 1.10, at eight threads, after 6 minutes of layouts. The test command was not rehearsed as a whole on a
-clean clone in release 1.10; its steps ran on the working tree ([Release 1.10](runs/release-1.10.rst)), and it
-leaves the rest of the sign-off to `make signoff` (datasheet, section Continuous Integration).
+release 1.10, at eight threads, after 6 minutes of layouts. The test command passed in 29 minutes on a clean
+clone of `026cfbb` with no home folder ([Release 1.10](runs/release-1.10.rst)), and it leaves the rest of the
+sign-off to `make signoff` (datasheet, section Continuous Integration).
 
 ## Contents
 
