@@ -128,16 +128,19 @@ signoff: views
 # the routed slack of its sign-off. The layout stages take the thread count of their settings (6 for veq1, 8
 # for veqf and veq-lp), so the veq-lp layout runs first, while the other lanes are in their benches.
 CI_STEPS_VEQ1   := model-test-r2 unit-test-r2 function-r2 function-veq1 synth-veq1 place-veq1 check-floorplan-veq1 \
-                   check-floorplan-veq1-bad early-veq1 finish-veq1 layout-checks-veq1 equiv-veq1
+                   check-floorplan-veq1-bad early-veq1 finish-veq1 layout-checks-veq1 check-vias-veq1 \
+                   check-vias-veq1-planted equiv-veq1
 CI_THREADS_VEQ1 ?= 4
 
 CI_STEPS_VEQF   := function-veqf unit-test-veqf unit-fault-veqf synth-veqf place-veqf check-floorplan-veqf \
-                   check-floorplan-veqf-bad early-veqf finish-veqf layout-checks-veqf equiv-veqf
+                   check-floorplan-veqf-bad early-veqf finish-veqf layout-checks-veqf check-vias-veqf \
+                   check-vias-veqf-planted equiv-veqf
 CI_THREADS_VEQF ?= 4
 
-CI_STEPS_LP     := lp-synth place-lp check-floorplan-lp early-lp spares-lp layout-checks-lp equiv-lp \
-                   check-gate-enables-lp check-gate-enables-lp-planted check-clocks-lp check-clocks-lp-planted \
-                   check-lef-lp check-lef-lp-planted unit-test-lp unit-fault-lp function-lp
+CI_STEPS_LP     := lp-synth place-lp check-floorplan-lp early-lp spares-lp layout-checks-lp check-vias-lp \
+                   check-vias-lp-planted equiv-lp check-gate-enables-lp check-gate-enables-lp-planted \
+                   check-clocks-lp check-clocks-lp-planted check-lef-lp check-lef-lp-planted unit-test-lp \
+                   unit-fault-lp function-lp
 CI_THREADS_LP   ?= 4
 
 # The benches of revisions 1 and 3, the kernel-order bench, the reset path check, and the planted cases of

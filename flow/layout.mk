@@ -30,6 +30,34 @@ define stream_gds
 endef
 
 # ------------------------------------------------------------------------------
+# Via enclosure
+# ------------------------------------------------------------------------------
+
+# The enclosure of every via cut by its metals on two opposite sides, measured over the whole GDS. The kit's
+# deck, which sign-off runs on windows of the die, misses a metal that ends flush with a cut.
+# $(1) = GDS, $(2) = folder of the copy, $(3) = extra options
+VIA_LAYERS := V2,V3,V4,V5,V6,V7,V8
+
+define check_via_enclosure
+	rm -rf $(2) && mkdir -p $(2)
+	cp $(1) $(2)/final.gds
+	$(PYTHON) scripts/check_via_enclosure.py --gds $(2)/final.gds --expect $(VIA_LAYERS) $(3)
+endef
+
+# The same check on a copy whose first V7 cut has its M7 cut back to the cut's edges must fail on V7.M7.EN.1
+# alone. $(1) = GDS, $(2) = folder of the copy, $(3) = target name
+define check_via_enclosure_planted
+	rm -rf $(2) && mkdir -p $(2)
+	cp $(1) $(2)/final.gds
+	$(PYTHON) scripts/check_via_enclosure.py --gds $(2)/final.gds --expect $(VIA_LAYERS) --plant V7 \
+	    > $(2)/check.txt; status=$$?; \
+	    cat $(2)/check.txt; \
+	    test $$status -eq 1 && grep -q '^1 failed$$' $(2)/check.txt \
+	    && grep -q '^FAIL  V7.M7.EN.1  1 of ' $(2)/check.txt \
+	    && echo "$(3): the check fails on the planted V7 cut, as it must"
+endef
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 

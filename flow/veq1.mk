@@ -190,7 +190,7 @@ layout-checks-veq1: $(V1_FLOW)/final.gds $(V1_CASES)/written
 # The whole sign-off of veq1 and the project's own checks on its layout; every step runs, and any failure
 # fails the target.
 V1_CHECKS := check-floorplan-veq1 check-floorplan-final-veq1 check-clocks-veq1 check-lef-veq1 scan-shift-veq1 \
-             four-state-veq1 four-state-netlist-veq1
+             four-state-veq1 four-state-netlist-veq1 check-vias-veq1 check-vias-veq1-planted
 
 signoff-veq1: gds-veq1 views-veq1 $(V1_CASES)/written
 	@failed=0; \

@@ -177,3 +177,15 @@ equiv-veq1-slicer-bad: $(V1_FLOW)/final.odb $(V1_SYNTH)/veq1.v
 
 equiv-veq1-slicer-planted:
 	$(call prove_against_rtl,$(V1_SLICER_BAD)/planted.v,scan_out,$(V1_SYNTH),$(V1_RTL_FILES),$(realpath $(BUILD))/veq1/checks/equiv_slicer/proof,veq1)
+
+# ------------------------------------------------------------------------------
+# Via enclosure
+# ------------------------------------------------------------------------------
+
+.PHONY: check-vias-veq1 check-vias-veq1-planted
+
+check-vias-veq1: $(V1_FLOW)/final.gds
+	$(call check_via_enclosure,$(V1_FLOW)/final.gds,$(V1_CHECK_OUT)/vias)
+
+check-vias-veq1-planted: $(V1_FLOW)/final.gds
+	$(call check_via_enclosure_planted,$(V1_FLOW)/final.gds,$(V1_CHECK_OUT)/vias_planted,check-vias-veq1-planted)

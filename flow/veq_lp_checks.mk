@@ -10,7 +10,8 @@ endif
 
 LP_CHECK_LIST := check-floorplan-lp check-floorplan-final-lp check-spares-lp check-clocks-lp check-clocks-lp-planted \
                  check-gate-enables-lp check-gate-enables-lp-planted check-lef-lp check-lef-lp-planted model-timing-lp \
-                 scan-shift-lp four-state-lp four-state-netlist-lp duty-lp duty-lp-planted
+                 scan-shift-lp four-state-lp four-state-netlist-lp duty-lp duty-lp-planted check-vias-lp \
+                 check-vias-lp-planted
 
 LP_FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --settings flow/settings_lp.tcl
 
@@ -250,3 +251,15 @@ gate-report-lp: $(LP_SPARES)/final.odb
 	    FLOW_LEVEL=lp FLOW_DIR=$(LP_CHECKS)/gate_report $(PNR) scripts/gate_enable_report.tcl \
 	    > $(LP_CHECKS)/gate_report/report.log 2>&1 || { tail -20 $(LP_CHECKS)/gate_report/report.log; exit 1; }
 	grep -E '^gate' $(LP_CHECKS)/gate_report/report.log
+
+# ------------------------------------------------------------------------------
+# Via enclosure
+# ------------------------------------------------------------------------------
+
+.PHONY: check-vias-lp check-vias-lp-planted
+
+check-vias-lp: $(LP_SPARES)/final.gds
+	$(call check_via_enclosure,$(LP_SPARES)/final.gds,$(LP_CHECKS)/vias)
+
+check-vias-lp-planted: $(LP_SPARES)/final.gds
+	$(call check_via_enclosure_planted,$(LP_SPARES)/final.gds,$(LP_CHECKS)/vias_planted,check-vias-lp-planted)

@@ -229,7 +229,7 @@ layout-checks-veqf: $(VF_FLOW)/final.gds $(VF_SRC)/applied
 # The whole sign-off of veqf and the project's own checks on its layout; every step runs, and any failure
 # fails the target.
 VF_CHECKS := check-floorplan-veqf check-floorplan-final-veqf check-clocks-veqf check-lef-veqf scan-shift-veqf \
-             four-state-veqf four-state-netlist-veqf
+             four-state-veqf four-state-netlist-veqf check-vias-veqf check-vias-veqf-planted
 
 signoff-veqf: gds-veqf views-veqf $(VF_SRC)/applied
 	@failed=0; \

@@ -169,3 +169,15 @@ model-timing-veqf: views-veqf
 	$(PYTHON) scripts/model_timing.py --views $(VF_VIEW_OUT) --model-sdc $(VF_FLOW)/views/veqf.model.sdc \
 	    --netlist $(VF_VIEW_OUT)/veqf.v --top veqf --corners "$(VIEW_CORNERS)" \
 	    --sta "$(STA) -no_init -threads $(THREADS) -exit" --layout-timer "$(PNR)" --out $(VF_CHECK_OUT)/models
+
+# ------------------------------------------------------------------------------
+# Via enclosure
+# ------------------------------------------------------------------------------
+
+.PHONY: check-vias-veqf check-vias-veqf-planted
+
+check-vias-veqf: $(VF_FLOW)/final.gds
+	$(call check_via_enclosure,$(VF_FLOW)/final.gds,$(VF_CHECK_OUT)/vias)
+
+check-vias-veqf-planted: $(VF_FLOW)/final.gds
+	$(call check_via_enclosure_planted,$(VF_FLOW)/final.gds,$(VF_CHECK_OUT)/vias_planted,check-vias-veqf-planted)
