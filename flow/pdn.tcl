@@ -98,6 +98,39 @@ release_m7_tracks
 pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 
 # ------------------------------------------------------------------------------
+# V7 enclosure
+# ------------------------------------------------------------------------------
+
+# The kit's M8_M7 rule gives V7 no M7 enclosure, and rule V7.M7.EN.1 asks 11 nm on two opposite sides. Where an
+# M8 strap crosses a whole M5 strap, the twelve V7 cuts stand on the twelve V6 cuts, whose M7 pads give them the
+# 11 nm. Where the two overlap only in part (at the end of a strap, beside a macro), pdngen lays a different
+# number of V6 and V7 cuts, the columns stand half a pitch apart, and the end V7 cuts meet the end of the M7
+# bar flush. Every M8_M7 via therefore gets 11 nm of M7 beyond its end cuts, along the M7 direction. On a whole
+# stack this M7 lies within the V6 pads that are there already.
+set m7 [[[ord::get_db] getTech] findLayer $reserved_layer]
+set v7_enclosure [expr {round(0.011 * $dbu)}]
+set m7_vertical  [expr {[$m7 getDirection] eq "VERTICAL"}]
+set v7_vias 0
+foreach via [$block getVias] {
+    set rule [$via getViaGenerateRule]
+    if {$rule eq "NULL" || [$rule getName] ne "M8_M7" || ![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne $reserved_layer} {
+        error "pdn: via [$via getName] of rule M8_M7 has bottom layer [[$params getBottomLayer] getName]"
+    }
+    if {$m7_vertical} {
+        if {[$params getYBottomEnclosure] >= $v7_enclosure} continue
+        $params setYBottomEnclosure $v7_enclosure
+    } else {
+        if {[$params getXBottomEnclosure] >= $v7_enclosure} continue
+        $params setXBottomEnclosure $v7_enclosure
+    }
+    $via setViaParams $params
+    incr v7_vias
+}
+puts "pdn: $v7_vias M8_M7 via definitions given $v7_enclosure database units of M7 beyond their end cuts"
+
+# ------------------------------------------------------------------------------
 # Reserved tracks
 # ------------------------------------------------------------------------------
 
@@ -121,7 +154,6 @@ proc near_reserved {x_min x_max} {
     return 0
 }
 
-set m7 [[[ord::get_db] getTech] findLayer $reserved_layer]
 set removed {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
