@@ -56,8 +56,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # One M6 shape over the whole M8 strap would stand far taller than the 640 nm that M6 allows, so M6 is split
 # into a pad for each cut. The pads grow to 54 x 54 nm for the M6 minimum area, and pads that wide need
-# 72 nm between them, so the cuts stand two M6 tracks (128 nm) apart. The kit's M8_M7 rule gives V7 no M7
-# enclosure: the V7 column is held to the twelve V6 cuts, whose M7 pads then reach 11 nm past each end cut.
+# 72 nm between them, so the cuts stand two M6 tracks (128 nm) apart. The V7 column is held to twelve cuts
+# too, so that on a whole stack it stands on the V6 cuts; its M7 enclosure is set after pdngen (below).
 set stack_pitch 0.128
 set stack_cuts  12
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_pitch -max_columns 1 -max_rows $stack_cuts \
