@@ -18,19 +18,19 @@ veq,wire_length_um,464080
 veq-lp,bench_latency_cycles,20
 veq-lp,bench_symbols_per_cycle,2
 veq-lp,bench_update_interval_cycles,192
-veq-lp,cell_area_um2,11345.9
+veq-lp,cell_area_um2,11336.5
 veq-lp,core_area_um2,20218.4
 veq-lp,die_area_um2,21492.1
 veq-lp,excepted_endpoints,396
 veq-lp,exceptions,18
-veq-lp,hold_slack_ns,0.014482
+veq-lp,hold_slack_ns,0.012285
 veq-lp,max_delays_ns,10.7407
 veq-lp,period_ns,0.7407
-veq-lp,power_mw,56.2431
-veq-lp,setup_slack_ns,0.021786
+veq-lp,power_mw,56.0652
+veq-lp,setup_slack_ns,0.016846
 veq-lp,synth_cells,66154
 veq-lp,timed_endpoints,37952
-veq-lp,wire_length_um,477065
+veq-lp,wire_length_um,475422
 veq-r2,bench_latency_cycles,20
 veq-r2,bench_symbols_per_cycle,2
 veq-r2,bench_update_interval_cycles,192
@@ -94,20 +94,20 @@ veq1,power_mw,78.1127
 veq1,setup_slack_ns,0.026016
 veq1,synth_cells,48101
 veq1,timed_endpoints,31144
-veq1,wire_length_um,346643
+veq1,wire_length_um,346642
 veqf,bench_latency_cycles,20
 veqf,bench_symbols_per_cycle,2
 veqf,bench_update_interval_cycles,192
-veqf,cell_area_um2,11769
+veqf,cell_area_um2,11781.2
 veqf,core_area_um2,20787
 veqf,die_area_um2,22077
 veqf,excepted_endpoints,396
 veqf,exceptions,18
-veqf,hold_slack_ns,0.016745
+veqf,hold_slack_ns,0.017348
 veqf,max_delays_ns,10.6666
 veqf,period_ns,0.6666
-veqf,power_mw,103.645
-veqf,setup_slack_ns,0.01238
+veqf,power_mw,103.647
+veqf,setup_slack_ns,0.011353
 veqf,synth_cells,69485
 veqf,timed_endpoints,37698
-veqf,wire_length_um,461315
+veqf,wire_length_um,461418
