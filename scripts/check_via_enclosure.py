@@ -15,7 +15,8 @@ The check prints each rule with its count of cuts and of misses, up to --show pl
 centre in um), and ends with 'N failed'. It exits 1 on any miss, on a rule with no cut where cuts are expected
 (--expect), or on a stream that can't be read.
 Usage: check_via_enclosure.py --gds FINAL.gds [--expect V7,V8] [--show 10] [--plant V7]
---plant V7 cuts 11 nm off the M7 under the first V7 cut on one end, as a bad input that must fail.
+--plant V7 clears the M7 for 110 nm below and west of the lowest cut of the westmost V7 column, so that the
+cut's south and west edges meet the metal's edge: a bad input that must fail on that cut.
 """
 
 import argparse
@@ -52,14 +53,14 @@ def region(layout, name):
 
 
 def plant(layout, metal_name, cut_name, enclosure_dbu):
-    """Cut the metal under the first cut of the layer back to the cut's edge on its low-y or low-x side."""
+    """Cut the metal back to the south and west edges of the lowest cut of the westmost column of the layer."""
     cuts = region(layout, cut_name)
     if cuts.is_empty():
         raise SystemExit(f"plant: no {cut_name} cut in the stream")
     box = min((polygon.bbox() for polygon in cuts.each()), key=lambda b: (b.left, b.bottom))
     top = layout.top_cell()
     metal = layout.find_layer(LAYERS[metal_name], 0)
-    # The layer's metal of every cell is flattened into the top cell, with a notch below and left of the cut.
+    # The layer's metal of every cell is flattened into the top cell, with a notch south and west of the cut.
     flat = region(layout, metal_name)
     notch = db.Region(db.Box(box.left - 10 * enclosure_dbu, box.bottom - 10 * enclosure_dbu,
                              box.right + 10 * enclosure_dbu, box.bottom))
@@ -76,7 +77,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--expect", default="", help="cut layers that must hold cuts, comma separated")
     parser.add_argument("--show", type=int, default=10)
-    parser.add_argument("--plant", default="", help="a cut layer: take the metal from one side of its first cut")
+    parser.add_argument("--plant", default="", help="a cut layer: clear the metal south and west of its first cut")
     args = parser.parse_args()
 
     layout = db.Layout()
