@@ -33,8 +33,8 @@ endef
 # Via enclosure
 # ------------------------------------------------------------------------------
 
-# The enclosure of every via cut by its metals on two opposite sides, measured over the whole GDS. The kit's
-# deck, which sign-off runs on windows of the die, misses a metal that ends flush with a cut.
+# The enclosure of every via cut by its metals on two opposite sides, measured over the whole GDS, where the
+# kit's deck in the sign-off reads only windows of the die.
 # $(1) = GDS, $(2) = folder of the copy, $(3) = extra options
 VIA_LAYERS := V2,V3,V4,V5,V6,V7,V8
 

@@ -7,9 +7,8 @@
 The ASAP7 design rules ask, for most cut layers, a minimum enclosure by a metal on at least two opposite sides
 of the cut (rules Vn.Mm.EN). Each cut is a rectangle. For each rule the cut is grown by the enclosure along x,
 and again along y; the rule is met where one of the two grown rectangles lies wholly inside the merged metal.
-The measure takes every cut of the stream, in every cell, at every placement, and so also the gaps that a
-projection check misses at short edges: a metal that stops flush with the cut, or a notch or short jog beside
-it.
+The measure takes every cut of the stream, in every cell, at every placement, and counts as a miss a metal
+that stops flush with the cut's short edge, or a notch or short jog beside it.
 Rule V1.M1.EN.1 (5 nm, or 2 nm where M1 overlaps the cut by 5 nm on one side) is not measured here.
 The check prints each rule with its count of cuts and of misses, up to --show places of each miss (the cut's
 centre in um), and ends with 'N failed'. It exits 1 on any miss, on a rule with no cut where cuts are expected
