@@ -120,6 +120,12 @@ record 1.10 (veq-lp)      sign-off     +21.8     0        +14.5    0        0   
 release 1.10 (veq1)       sign-off     +26.0     0        +16.1    0        0        8,271      release-1.10
 release 1.10 (veqf)       sign-off     +12.4     0        +16.7    0        0        11,769     release-1.10
 release 1.10 (veq-lp)     sign-off     +21.8     0        +14.5    0        0        11,346     release-1.10
+record 1.11 (veq1)        sign-off     +26.0     0        +16.1    0        0        8,271      release-1.11
+record 1.11 (veqf)        sign-off     +11.4     0        +17.3    0        0        11,781     release-1.11
+record 1.11 (veq-lp)      sign-off     +16.8     0        +12.3    0        0        11,337     release-1.11
+release 1.11 (veq1)       sign-off     +26.0     0        +16.1    0        0        8,271      release-1.11
+release 1.11 (veqf)       sign-off     +11.4     0        +17.3    0        0        11,781     release-1.11
+release 1.11 (veq-lp)     sign-off     +16.8     0        +12.3    0        0        11,337     release-1.11
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -176,6 +182,10 @@ of the netlist with the level word fixed, before the level averages took
 three cycles, and of the final netlist, whose SLVT cap stage first returned
 no cell (run record "Release 1.9"). The record runs of release 1.9 ran only
 the figure checks, on the layouts of commit ``3002871``.
+
+The record runs of release 1.11 ran only the figure checks, on the layouts
+of commit ``8a7d552``, whose routed DEFs the release run rebuilt
+byte-identical (run record "Release 1.11").
 
 The ``timing-models`` record adds no run either. It compares the Liberty model
 of each corner, written from the layout of sign-off 2, with flat timing of that

@@ -8,8 +8,11 @@ second stream. A decision-directed RLS engine adapts the kernel once every 192 b
 slave on its own clock holds thresholds, forgetting factor and initial state. The block is one flat
 ASAP7 macro with nine SRAMs.
 
-The latest release is 1.10, in which the three macros handed to the SoC are laid out anew from sources with the
-RLS engine mended once more ([Mends of Release 1.10](runs/mends-1.10.rst)). Besides the level averages of release
+The latest release is 1.11, in which the three macros handed to the SoC are laid out anew from the sources of
+release 1.10 with a power grid that gives every V7 cut its 11 nm of M7 enclosure on two opposite sides (rule
+V7.M7.EN.1), and an own check measures the two-sided enclosure of every via cut over the whole die
+([Release 1.11](runs/release-1.11.rst)). Release 1.10 had mended the RLS engine once more
+([Mends of Release 1.10](runs/mends-1.10.rst)). Besides the level averages of release
 1.9, each context keeps an average of the error of its updates against their decisions. Once the context has
 locked onto a kernel, an update is held while that error is large against the input level (untrusted), while the
 input swells above one and a half times its long average, or, as before, while it fades below half of it. A fade
@@ -24,36 +27,37 @@ views of each level, the earlier releases included.
 
 ![Routed layout of veq-lp](runs/layout-lp.png)
 
-The routed layout of `veq-lp` in release 1.10, drawn by `flow/picture.tcl` from `build/lp/spares/final.def`
+The routed layout of `veq-lp` in release 1.11, drawn by `flow/picture.tcl` from `build/lp/spares/final.def`
 with its 13 memory clock gates marked and scaled to 1,000 pixels wide, with M3 and M4 shown. The RLS engine
 with its four matrix banks and the kernel memory fill the middle band, the lanes run west to east above and
 below it, and the centroid tables stand in facing pairs at the east end of each lane band.
 
 ## Targets
 
-The table gives each target of the two-lane block against the measured result of `veq-lp` in release 1.10.
-Routed figures come from the release run of release 1.10 on a clean clone of `27876f2` (tag `v1.10`), and
-floorplan, scan and clock figures from the own checks of the same build.
+The table gives each target of the two-lane block against the measured result of `veq-lp` in release 1.11.
+Routed figures come from the release run of release 1.11 on a clean clone of `01e51a9` (tag `v1.11`), and
+floorplan, scan, clock and via figures from the own checks of the same build.
 
-| target | required | measured, `veq-lp` release 1.10 | run |
+| target | required | measured, `veq-lp` release 1.11 | run |
 |---|---|---|---|
-| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +21.8 ps (release 1.9: +18.6 ps) | release run |
-| hold at FF, both modes | slack >= 0 | +14.5 ps (release 1.9: +16.3 ps) | release run |
+| core clock, setup at SS, both modes | 740.7 ps, slack >= 0 | +16.8 ps (release 1.10: +21.8 ps) | release run |
+| hold at FF, both modes | slack >= 0 | +12.3 ps (release 1.10: +14.5 ps) | release run |
 | throughput | 2 symbols per cycle | 2.0 | release run, bench `workload` |
 | kernel update interval | <= 192 cycles | 192 | release run, bench `workload` |
 | latency, port to port | <= 20 enabled cycles | 20 under every idle pattern | release run, all bench runs |
 | bit-exact output | model equals RTL | every bench run, revision 3 model and RTL, `fade_hold` included | release run |
-| size | about 85,000 cells | 66,154 synthesized, 79,221 placed with taps, buffers and 770 spare cells | release run |
+| size | about 85,000 cells | 66,154 synthesized, 79,084 placed with taps, buffers and 770 spare cells | release run |
 | outline | die at most 21,500 um2, frozen | 179.28 x 119.88 um, 21,492 um2, the pins and outline of release 1.0 | release run, abstract check |
 | starting utilization | 62% | 62.96% | floorplan check |
 | core shape | 3:2, long side west-east | 174.96 x 115.56 um core (1.514) | floorplan check |
 | pin edges and spacing | stream in west, out east, AHB and clocks north, pins at least four tracks apart | abstract equal to release 1.0's (SHA-256) | abstract check |
 | signal layers, M7 reservation | M1 to M7, one M7 track in three free | M2 to M7, 934 tracks open | abstract check |
-| SLVT share | <= 35% of cells | 18.9% of the routed cells, 15,006 of 79,221 | floorplan check |
+| SLVT share | <= 35% of cells | 11.4% of the routed cells, 9,003 of 79,084 | floorplan check |
 | scan | 16 chains | 15 x 607-608 (`clk`), 1 x 105 (`hclk`), 9,219 flops with 110 spare registers | scan shift simulation |
-| static IR drop | <= 3% per rail | 0.68% | release run |
-| clock tree skew (specification) | <= 30 ps | `clk` 25.9 / 23.9 / 23.4 ps at SS / TT / FF, SRAM pins and spare registers included (release 1.9: 27.1 ps at SS) | clock check |
-| power at the workload | reported | 56.24 mW at TT, 28.45 mW of it in the SRAMs (estimate, typical-only SRAM views; release 1.5: 96.05 mW) | release run |
+| static IR drop | <= 3% per rail | 0.67% | release run |
+| clock tree skew (specification) | <= 30 ps | `clk` 29.1 / 25.9 / 24.3 ps at SS / TT / FF, SRAM pins and spare registers included (release 1.10: 25.9 ps at SS) | clock check |
+| power at the workload | reported | 56.07 mW at TT, 28.45 mW of it in the SRAMs (estimate, typical-only SRAM views; release 1.5: 96.05 mW) | release run |
+| via enclosure on two opposite sides | the kit's rules Vn.Mm.EN | every cut of V2 to V8 of the whole die, 19,471 V7 cuts among them | via enclosure check |
 
 The block is smaller than the planned 85,000 cells because the tap array keeps its products in radix-4
 Booth form. `LANES = 2` is the top of the accepted range
@@ -61,28 +65,37 @@ Booth form. `LANES = 2` is the top of the accepted range
 
 ## Levels and releases
 
-The table lists each level with its last release and the run that its figures come from. Release 1.10 ran
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `27876f2` (tag `v1.10`), after `make` had laid the
-three macros out anew to the DEFs of the record runs ([Release 1.10](runs/release-1.10.rst)). The older levels are
+The table lists each level with its last release and the run that its figures come from. Release 1.11 ran
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `01e51a9` (tag `v1.11`), after `make` had laid the
+three macros out anew to the DEFs of the record runs ([Release 1.11](runs/release-1.11.rst)). The older levels are
 not rebuilt from the mended sources: their layouts, stages and checks run at `8d4f83e` (tag `v1.6`), whose release
 run signed them off last.
 
 | level | revision | last release, tag | last sign-off | figures from |
 |---|---|---|---|---|
-| `veq-lp` | 3 with SRAM clock gates, a new database | 1.10, `v1.10` at `27876f2` | SIGNOFF PASS, 31 passed, `release = true` | release run of release 1.10 |
-| `veq1` | 2 at one lane | 1.10, `v1.10` at `27876f2` | SIGNOFF PASS, 29 passed, `release = true` | release run of release 1.10 |
-| `veqf` | 2 at 666.6 ps | 1.10, `v1.10` at `27876f2` | SIGNOFF PASS, 29 passed, `release = true` | release run of release 1.10 |
+| `veq-lp` | 3 with SRAM clock gates, a new database | 1.11, `v1.11` at `01e51a9` | SIGNOFF PASS, 31 passed, `release = true` | release run of release 1.11 |
+| `veq1` | 2 at one lane | 1.11, `v1.11` at `01e51a9` | SIGNOFF PASS, 29 passed, `release = true` | release run of release 1.11 |
+| `veqf` | 2 at 666.6 ps | 1.11, `v1.11` at `01e51a9` | SIGNOFF PASS, 29 passed, `release = true` | release run of release 1.11 |
 | `veq` | 1 | 1.0, `v1.0` at `351c5bc` | release 1.6 run: SIGNOFF PASS, 29 passed | sign-off 3, clean checkout of `67621e7` |
 | `veq-r2` | 2, ECO on the database of release 1.0 | 1.1, `v1.1` at `f006d73` | release 1.6 run: SIGNOFF PASS, 30 passed | sign-off r2, clean checkout of `740eb68` |
 | `veq-r2s` | 2, spare cells added to the database of release 1.1 | 1.4, `v1.4` at `1bfd14e` | release 1.6 run: SIGNOFF PASS, 30 passed | sign-off r2s-1, working tree of `90c0683` |
 | `veq-r3` | 3, metal ECO on the database of release 1.4 | 1.5, `v1.5` at `fb16d0c` | release 1.6 run: SIGNOFF PASS, 30 passed | sign-off r3-1, working tree of `e3831a1` |
 
-Releases 1.2 and 1.7 to 1.9 (`veq1`), 1.3, 1.3.1 and 1.7 to 1.9 (`veqf`) and 1.6 to 1.9 (`veq-lp`) are replaced
-by release 1.10; their databases rebuild at their tags.
+Releases 1.2 and 1.7 to 1.10 (`veq1`), 1.3, 1.3.1 and 1.7 to 1.10 (`veqf`) and 1.6 to 1.10 (`veq-lp`) are
+replaced by release 1.11; their databases rebuild at their tags.
 
 ## Closed and open
 
-Release 1.10 closes the loss of the kernel in a slow fade and in noise that takes the place of the signal. The
+Release 1.11 closes the breaches of rule V7.M7.EN.1 in the power grid of the three macros: the end V7 cuts of
+the via stacks where an M8 strap overlaps an M5 strap only in part met the end of their M7 flush (50 cuts in
+`veq1`, 62 in `veqf` and 26 in `veq-lp` on the layouts of release 1.10). The sign-off's DRC, which runs the
+kit's deck on a fifth of the die's windows, passed on those layouts. The own via enclosure check now measures every via cut of V2 to V8 over the whole die against the two-sided
+enclosure rules, fails on the layouts of release 1.10 and on a planted cut, and passes on all three macros of
+release 1.11 (Rangeley-VEQ Verification, section Via Enclosure). The release run signed off all three macros,
+`veq1` and `veqf` with 29 checks passed and `veq-lp` with 31, each with `release = true`, every own check of the
+three passed, and `signoff/pending` is empty.
+
+Release 1.10 closed the loss of the kernel in a slow fade and in noise that takes the place of the signal. The
 mend has model tests of falls to 0.13 to 0.23 of the level over 1,000 and 2,000 updates and of noise alone of
 0.3 to 1.0 a component for 320 to 800 updates, model tests of the rule and RLS unit bench cases on either side of
 every bound, each of which failed on the sources of release 1.9 and passes after the mend, and the block bench
@@ -93,10 +106,14 @@ synthesis drew `veq-lp` and `veq1` over the 63% bound of starting utilization, t
 `veq-lp` tree stepped with its cluster size, two memory drivers of `veqf` found no early tap, two spare registers
 of `veq-lp` hung late on a leaf, and the kept port buffers stopped the placement's SLVT cap
 ([Mends of Release 1.10](runs/mends-1.10.rst)). `veq-lp` now keeps its port buffers, which closes the electrical
-item of release 1.9, and the rtl check of `veqf` passes with the installed sign-off command, so
-`signoff/pending` is empty. The release run signed off all three macros, `veq1` and `veqf` with 29 checks passed and `veq-lp` with 31, each with `release = true`, and every own check of the three passed.
+item of release 1.9, and the rtl check of `veqf` passes with the installed sign-off command.
 
 Open or not checked, none of them a sign-off item (datasheet, section Closed and Open Items):
+- the kit's rules other than the two-sided via enclosure are judged only on the windows that the sign-off's DRC
+  draws, a fifth of the die; the via check does not measure rule V1.M1.EN.1
+- the layouts of the older levels (`veq`, `veq-r2`, `veq-r2s`, `veq-r3`), which run at `8d4f83e`, carry the power
+  grid from before the V7 enclosure and were neither measured by the via check nor laid out anew
+- the `clk` skew of `veq-lp` at SS is 29.1 ps against the bound of 30 ps, with a spare register as its latest pin
 - a drift of gain and phase faster than about 0.5 rad and 20% of gain in 800 updates can bring the error average
   to its bound, and is then held like a fade: in the model, a drift to 0.8 and 0.5 rad over 400 updates was held
   for about 200 updates after it stopped on one of six streams, which release 1.9 followed (model test
@@ -129,7 +146,7 @@ other two). The configurations of the older levels stay beside them.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs pytest and pytest-xdist (and `patch` where it is missing), then runs `make ci` |
-| `make ci` | in four lanes, the benches of every revision, and synthesis, layout through routing, early checks, routed layout checks and equivalence proofs of `veq1`, `veqf` and `veq-lp` |
+| `make ci` | in four lanes, the benches of every revision, and synthesis, layout through routing, early checks, routed layout checks, via enclosure checks and equivalence proofs of `veq1`, `veqf` and `veq-lp` |
 | `make` | the revision 2, 3 and low-power source copies, then `veq1`, `veqf` and `veq-lp` to GDS with their hand-off views in `build/veq1/`, `build/veqf/` and `build/lp/` |
 | `make signoff` | the whole sign-off of `veq1`, `veqf` and `veq-lp`, each followed by its own checks |
 | `make gds-lp signoff-lp equiv-lp` | the low-power build to GDS (sources, synthesis, layout, recovery and spare stages), its whole sign-off with its own checks, and its proof against its RTL |
@@ -144,15 +161,17 @@ other two). The configurations of the older levels stay beside them.
 | `make endpoints-veqf` | setup endpoints within 30 ps at SS after placement and global route, by unit and stage |
 | `make scan-shift-veq1 four-state-veq1 check-clocks-veq1 check-floorplan-veq1` | the project's own checks on `veq1`, and the same with `-veqf` on `veqf` and `-lp` on `veq-lp` |
 | `make model-timing-veq1 model-timing-veqf model-timing-lp` | the timing models of each macro against flat timing at the ports |
+| `make check-vias-veq1 check-vias-veqf check-vias-lp` | the enclosure of every via cut by its metals on two opposite sides over the whole GDS, and the same with `-planted` on a copy with one V7 cut bared, which must fail |
 
 The release 1.0 layout, the ECO, spare cell and metal stages on it (`make eco-r2`, `spares-r2s`, `metal-r3`
 and their sign-offs and checks) and the figures that `veq-lp` derived from release 1.5 (`make gate-slack-lp
-leakage-lp`) are not part of the build, because their databases predate the mended RTL of releases 1.7 to 1.10. Their
-make includes and scripts stay in `flow/`, and they run at commit `8d4f83e` (tag `v1.6`).
+leakage-lp`) are not part of the build, because their databases predate the mended RTL of releases 1.7 to 1.10
+and the grid of release 1.11. Their make includes and scripts stay in `flow/`, and they run at commit `8d4f83e`
+(tag `v1.6`).
 
-`make signoff` took 86 minutes for the three configurations in release mode in the release run of
-release 1.10, at eight threads, after 6 minutes of layouts. The test command passed in 29 minutes on a clean
-clone of `026cfbb` with no home folder ([Release 1.10](runs/release-1.10.rst)), and it leaves the rest of the
+`make signoff` took 114 minutes for the three configurations in release mode in the release run of
+release 1.11, at eight threads, after 6 minutes of layouts. The test command passed in 36 minutes on a clean
+clone of `060c3bf` with no home folder ([Release 1.11](runs/release-1.11.rst)), and it leaves the rest of the
 sign-off to `make signoff` (datasheet, section Continuous Integration).
 
 ## Contents
