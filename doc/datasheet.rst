@@ -17,7 +17,7 @@ Rangeley-VEQ is a two-lane nonlinear equalizer for APSK symbols up to
 clock. The function, ports and registers are given in the Rangeley-VEQ
 Specification and the Rangeley-VEQ Interface, and the notes for placing the
 macro in the SoC in the Rangeley-VEQ Integration Guide. The SoC takes three
-macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.10. The
+macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.11. The
 earlier levels keep the figures of their releases and are built only at
 ``8d4f83e`` (``v1.6``). Every level is listed below.
 
@@ -33,17 +33,17 @@ earlier levels keep the figures of their releases and are built only at
    * - ``veq1``
      - ``veq1/rtl/veq1.sv``, one lane
      - 2
-     - 1.10, first 1.2
+     - 1.11, first 1.2
      - macro of its own with seven SRAMs, at 740.7 ps
    * - ``veqf``
      - ``veqf/rtl/veqf.sv``, two lanes
      - 2
-     - 1.10, first 1.3
+     - 1.11, first 1.3
      - base with the pins of ``veq``, at 666.6 ps
    * - ``veq-lp``
      - ``rtl/veq.sv`` of the low-power copy in ``build/lp/src``, two lanes
      - 3
-     - 1.10, first 1.6
+     - 1.11, first 1.6
      - new base on the floorplan of release 1.0 with a clock gate on each of
        the 13 SRAM clock pins, at 740.7 ps
    * - ``veq``
@@ -118,6 +118,16 @@ clock driver searches sixteen taps where the nearest four miss the register
 mean, and each spare register of ``veq-lp`` joins the earliest leaf near its
 nearest leaf driver (run record "Mends of Release 1.10").
 
+Release 1.11 lays the three macros out anew from the sources of release 1.10
+with a power grid that gives every V7 cut 11 nm of M7 enclosure on two
+opposite sides (rule V7.M7.EN.1). The kit's M8_M7 via gives V7 no M7
+enclosure, and where an M8 strap overlaps an M5 strap only in part the end
+V7 cuts of the stack met the end of their M7 flush; the grid now draws the
+M7 of every M8_M7 via 11 nm past its end cuts. An own check measures the
+two-sided enclosure of every via cut of the die (Verification, section Via
+Enclosure; run record "Release 1.11"). Functions, registers, pins, outlines
+and netlists are those of release 1.10.
+
 Revision 2 adds two sticky flags to STATUS, OSAT0 and OSAT1, which tell
 software that the tap array of lane 0 or 1 saturated the equalized output of
 a beat, and ID reads 0x56455102. Ports, pins, latency, the output stream and
@@ -153,7 +163,9 @@ tool time-outs. Release 1.10 ran them on a clean clone of ``27876f2``, from
 of ``6ac4051``, started at 15:47, was stopped after ``SIGNOFF PASS veq1: 29
 passed``. Commit ``27876f2`` then moved the error pulse of the RLS datapath,
 which the reset path check had refused, and synthesis gives byte-identical
-netlists from it. The verdicts are listed below, each with its run record.
+netlists from it. Release 1.11 ran them on a clean clone of ``01e51a9``,
+from 10:15 to 12:15 UTC on 27 December 2026. The verdicts are listed below,
+each with its run record.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +260,13 @@ netlists from it. The verdicts are listed below, each with its run record.
        and with every own check passing
      - the same runs
      - Release 1.10
+   * - 1.11
+     - ``01e51a9``, ``v1.11``
+     - in release mode: ``veq1`` PASS, 29 passed, ``veqf`` PASS, 29
+       passed, and ``veq-lp`` PASS, 31 passed, each with ``release = true``
+       and with every own check passing, the via enclosure check among them
+     - the same runs
+     - Release 1.11
 
 The release runs of releases 1.2 to 1.6 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
@@ -264,7 +283,10 @@ record runs of release 1.9 read the routed DEFs of commit ``3002871``
 run of release 1.9 built the same DEFs. The record runs of release 1.10 read
 the routed DEFs of commit ``470fb54`` (SHA-256 ``42065084…``, ``46d89050…``
 and ``4bc4677a…``), which ``27876f2`` builds unchanged, and the release run
-of release 1.10 built the same DEFs.
+of release 1.10 built the same DEFs. The record runs of release 1.11 read
+the routed DEFs of commit ``8a7d552`` (SHA-256 ``a76c97ee…``, ``8c9a6686…``
+and ``b27015c9…``), and the release run of release 1.11 on ``01e51a9``
+built the same DEFs.
 
 Release 1.1 has a record run of its own, sign-off r2, which built the layout
 of release 1.0 and the ECO layout from a clean checkout of commit
@@ -284,7 +306,8 @@ layouts built first in 6 minutes. In release mode it took 150 minutes for the
 three configurations of release 1.7, after 5 minutes of layouts,
 92 minutes for those of release 1.8, after 5 minutes of layouts,
 135 minutes for those of release 1.9, after 6 minutes of layouts, and
-86 minutes for those of release 1.10, after 6 minutes of layouts.
+86 minutes for those of release 1.10 and 114 minutes for those of release
+1.11, each after 6 minutes of layouts.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -387,7 +410,7 @@ Integration Guide covers both sets.
        ``scripts/manifest.py``
      - the same, naming the ``veq-r2`` sign-off run
 
-One-Lane Derivative veq1, Releases 1.2 and 1.7 to 1.10
+One-Lane Derivative veq1, Releases 1.2 and 1.7 to 1.11
 =======================================================
 
 Design
@@ -404,7 +427,8 @@ section One-Lane Derivative veq1, and run record "veq1: Synthesis, Floorplan
 and First Layouts"). The stage scripts are those of ``veq``, taking the level
 from ``FLOW_LEVEL``, with the settings of ``flow/settings_veq1.tcl`` and the
 bands, macros and pins of ``flow/floorplan_veq1.tcl``. Releases 1.7 to 1.10
-lay it out anew from the mended sources on the same outline. From release
+lay it out anew from the mended sources on the same outline, and release
+1.11 from the sources of release 1.10 with the V7 enclosure of the grid. From release
 1.10 it is synthesized with the area goal, which brings its starting
 utilization to 62.41% where the balanced goal gave 63.08% on the mended
 RTL.
@@ -412,7 +436,7 @@ RTL.
 Layout
 ------
 
-The routed layout of ``veq1`` in release 1.10 is shown below, drawn by
+The routed layout of ``veq1`` in release 1.11 is shown below, drawn by
 ``flow/picture.tcl`` from ``build/veq1/flow/final.def`` and scaled to 1,000
 pixels wide. ``runs/placement-veq1.png`` is the placed design of release 1.2.
 
@@ -434,10 +458,11 @@ Targets and results
 -------------------
 
 The table gives each target against the measured figure of ``veq1`` in
-release 1.10. The record run read the routed DEF of commit ``470fb54``
-(SHA-256 ``42065084…``), and the own checks ran on the same layout. The
+release 1.11. The record run read the routed DEF of commit ``8a7d552``
+(SHA-256 ``a76c97ee…``), and the own checks ran on the same layout. The
 release run (``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of ``27876f2``) gave the static drop, the proofs and the function.
+clone of ``01e51a9``) rebuilt that DEF and gave the static drop, the proofs,
+the function and the via enclosure.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +478,7 @@ clone of ``27876f2``) gave the static drop, the proofs and the function.
      - record run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +16.1 ps at FF, +24.0 at TT, +30.3 at SS, each the least over both
+     - +16.1 ps at FF, +23.6 at TT, +28.3 at SS, each the least over both
        modes
      - record run
    * - throughput
@@ -492,6 +517,10 @@ clone of ``27876f2``) gave the static drop, the proofs and the function.
      - M2 to M7, one M7 track in three free
      - M2 to M7, 806 tracks open in the abstract
      - floorplan check, abstract check
+   * - via enclosure
+     - the kit's two-sided rules
+     - every cut of V2 to V8 met, 14,307 V7 cuts among them
+     - via enclosure check
    * - SLVT share
      - <= 35% of cells
      - 26.8% routed (18.8% placed)
@@ -522,15 +551,17 @@ clone of ``27876f2``) gave the static drop, the proofs and the function.
      - 99.8% lines, 99.4% branches; mutants 30 of 30 and 18 of 20
      - release run
 
-Release 1.9 (release run on a clean clone of ``be654ae``) gave +28.3 ps of
+Release 1.10 (on ``27876f2``) gave the same setup at SS, hold at FF, drop,
+power and skew. Release 1.9 (release run on a clean clone of ``be654ae``) gave +28.3 ps of
 setup, +15.6 ps of hold at FF, 1.45% of drop and 78.11 mW, release 1.8 (on
 ``7b7751d``) +25.0 ps, +17.3 ps, 1.42% and 78.07 mW, and release 1.7 (on
 ``a3a8001``) +27.6 ps, +17.2 ps, 1.35% and 78.11 mW. The SRAM clock pins
 lie within the spread of the registers, so the ``clk`` skew with them equals
 that of the registers alone. The ``m_axis_*`` outputs meet the SoC's 330 ps
-output delay with +187.0 ps at SS in the record run, least on the context
-bit ``m_axis_tuser[6]``, where release 1.9 had +64.9 ps on the point index
-bit ``m_axis_tuser[4]``. The timing models of ``veq1``
+output delay with +188.9 ps at SS in the release run of release 1.11, least
+on the context bit ``m_axis_tuser[6]``, where release 1.10 had +187.0 ps on
+the same bit and release 1.9 +64.9 ps on the point index bit
+``m_axis_tuser[4]``. The timing models of ``veq1``
 were compared with flat timing on the layout of release 1.2 only, where the
 hold figure at ``htrans[1]`` differed by 13.4 ps at SS, on the side of
 release 1.0's 5.2 ps, and was not traced (run record "Timing Models Against
@@ -591,7 +622,18 @@ check and the abstract check. The release run of release 1.10 ended in
 check again, scan shift through 16 chains and 7,521 flops and four-state
 runs on RTL and netlist among them. Its rtl check rests 461 of 23,372
 compare points on random cycles, with no difference in 64 runs of 20,000
-cycles. The equivalence proof of the
+cycles.
+
+The record run of release 1.11 read the routed DEF ``a76c97ee…`` of commit
+``8a7d552`` and passed its ten checks; the own checks on the same layout
+passed, the via enclosure check and its planted case among them. The
+release run of release 1.11 rebuilt that DEF on a clean clone of
+``01e51a9``, ended in ``SIGNOFF PASS veq1: 29 passed`` with ``release =
+true`` and ran every own check again, scan shift through 16 chains and
+7,521 flops, four-state runs on RTL and netlist and the via enclosure check
+among them. Its rtl check rests 461 of 23,372 compare points on random
+cycles, with no difference in 64 runs of 20,000 cycles (run record
+"Release 1.11"). The equivalence proof of the
 routed netlist with the RTL's power-up state free remains as an own check
 (``make equiv-veq1``, in CI), and it ends undecided, which fails it, on a
 planted slicer fault (``make equiv-veq1-slicer-bad``).
@@ -607,7 +649,7 @@ read ID 0x56455102. The timing models of ``veq1`` of release 1.2 were
 compared with flat timing in the run record "Timing Models Against Flat
 Timing".
 
-Fast Grade veqf, Releases 1.3 and 1.7 to 1.10
+Fast Grade veqf, Releases 1.3 and 1.7 to 1.11
 =============================================
 
 Design
@@ -629,7 +671,9 @@ and views. The stage scripts are those of ``veq`` with the settings of
 after the clock tree had taken the share to 42%. From release 1.9 the stage
 takes a batch back only when it lowers setup at SS below the repair margin
 or below the slack at the start of the stage, whichever is lower. Releases
-1.7 to 1.10 lay it out anew from the mended sources on the same outline.
+1.7 to 1.10 lay it out anew from the mended sources on the same outline, and
+release 1.11 from the sources of release 1.10 with the V7 enclosure of the
+grid.
 ``veqf`` keeps the balanced goal of synthesis for its shorter period. From
 release 1.10 the clock tree stage searches the nearest sixteen taps for a
 memory clock driver where the best of the nearest four misses the register
@@ -638,7 +682,7 @@ mean by more than 5 ps, which moved the drivers of matrix banks 0 and 1.
 Layout
 ------
 
-The routed layout of ``veqf`` in release 1.10 is shown below, drawn by
+The routed layout of ``veqf`` in release 1.11 is shown below, drawn by
 ``flow/picture.tcl`` from ``build/veqf/flow/final.def`` and scaled to 1,000
 pixels wide. ``runs/placement-veqf.png`` is the placed design of release 1.3.
 
@@ -653,11 +697,11 @@ Targets and results
 -------------------
 
 The table gives each target against the measured figure of ``veqf`` in
-release 1.10, from the record run on the routed DEF of commit ``470fb54``
-(SHA-256 ``46d89050…``), the own checks on the same layout and the release
-run on a clean clone of ``27876f2``. The RLS engine test and the place of the
-multiply-accumulate were not repeated on the layouts of releases 1.7 to 1.10
-and keep the figures of release 1.3.
+release 1.11, from the record run on the routed DEF of commit ``8a7d552``
+(SHA-256 ``8c9a6686…``), the own checks on the same layout and the release
+run on a clean clone of ``01e51a9``, which rebuilt that DEF. The RLS engine
+test and the place of the multiply-accumulate were not repeated on the
+layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -669,11 +713,11 @@ and keep the figures of release 1.3.
      - run
    * - core clock, setup at SS, both modes
      - 666.6 ps, slack >= 0
-     - +12.4 ps func, +6,708.6 ps shift
+     - +11.4 ps func, +6,707.9 ps shift
      - record run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +16.7 ps at FF, +26.7 at TT, +32.8 at SS, each the least over both
+     - +17.3 ps at FF, +26.1 at TT, +33.2 at SS, each the least over both
        modes
      - record run
    * - throughput
@@ -698,7 +742,7 @@ and keep the figures of release 1.3.
      - ``make unit-test-veqf``, release 1.3
    * - size
      - ceiling 131,000 cells
-     - 69,485 synthesized, 83,896 placed with taps and buffers
+     - 69,485 synthesized, 83,853 placed with taps and buffers
      - record run
    * - outline
      - die at most 22,600 um2, 3:2
@@ -720,6 +764,10 @@ and keep the figures of release 1.3.
      - M2 to M7, one M7 track in three free
      - M2 to M7, 943 tracks open in the abstract
      - floorplan check, abstract check
+   * - via enclosure
+     - the kit's two-sided rules
+     - every cut of V2 to V8 met, 19,743 V7 cuts among them
+     - via enclosure check
    * - SLVT share
      - <= 35% of cells
      - 32.0% routed (30.7% placed)
@@ -730,18 +778,18 @@ and keep the figures of release 1.3.
      - floorplan check
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 26.2 / 21.7 / 22.4 ps at SS / TT / FF
+     - ``clk`` 27.9 / 20.9 / 20.4 ps at SS / TT / FF
      - clock check
    * - insertion at the output registers
      - reported (the budget of about 200 ps at SS is withdrawn)
-     - 242.7 ps latest at SS at the late edge; mean 223.8 ps over 65
-       registers, -1.8 to +0.8 ps about the register mean of 223.9 ps
+     - 241.6 ps latest at SS at the late edge; mean 222.1 ps over 65
+       registers, -3.5 to +0.8 ps about the register mean of 222.8 ps
      - clock check
    * - output registers near their pins
      - a few microns
-     - ``m_axis_tdata`` 2.9 to 9.3 um; ``m_axis_tvalid`` 14.2 um;
-       ``m_axis_tuser`` 78.0 to 79.9 um (point index of lane 0), 134.1 to
-       141.5 um (point index of lane 1) and 58.2 to 60.0 um (context and
+     - ``m_axis_tdata`` 2.9 to 9.3 um; ``m_axis_tvalid`` 14.1 um;
+       ``m_axis_tuser`` 78.1 to 80.0 um (point index of lane 0), 134.2 to
+       141.5 um (point index of lane 1) and 58.3 to 59.8 um (context and
        frame start)
      - clock check
    * - static IR drop
@@ -750,7 +798,7 @@ and keep the figures of release 1.3.
      - release run
    * - power at the workload
      - reported
-     - 103.64 mW at TT (SRAMs counted twice as for ``veq``)
+     - 103.65 mW at TT (SRAMs counted twice as for ``veq``)
      - record run
    * - function
      - coverage 90%, mutants 85% and 70%
@@ -761,19 +809,21 @@ and keep the figures of release 1.3.
      - south-west of the die, not between the bank pairs
      - ``scripts/unit_places.py``, release 1.3
 
-The port timing of the ``m_axis`` outputs passes with +75.3 ps at SS in the
-record run, least on the point index bit ``m_axis_tuser[10]`` of lane 1,
+The port timing of the ``m_axis`` outputs passes with +52.7 ps at SS in the
+release run of release 1.11 (release 1.10: +75.3 ps), least on the point
+index bit ``m_axis_tuser[10]`` of lane 1,
 because the port delays count from the mean clock arrival at the registers
 and not from the clock pin (Specification, section Fast Grade veqf, Clocks
 and ports). The output-register insertion budget of the specification was
 withdrawn for that reason, and the clock check prints the insertion without
-a limit. In release 1.10 every ``m_axis_tdata`` register stands within
-9.3 um of its pin, where release 1.9 had bit 11 at 17.9 um and release 1.8
-bit 28 at 15.5 um and bit 19 at 36.8 um. The point index registers of lane 1
-stand 134.1 to 141.5 um from their pins, against at most 90.0 um in release
-1.9, and carry the least output slack, still 19.9 ps more than the +55.4 ps
-of release 1.9.
-Release 1.9 gave +6.7 ps of setup, +17.3 ps of hold at FF, 1.39% of drop and
+a limit. In releases 1.10 and 1.11 every ``m_axis_tdata`` register stands
+within 9.3 um of its pin, where release 1.9 had bit 11 at 17.9 um and release
+1.8 bit 28 at 15.5 um and bit 19 at 36.8 um. The point index registers of
+lane 1 stand 134.2 to 141.5 um from their pins in release 1.11 (134.1 to
+141.5 um in release 1.10), against at most 90.0 um in release 1.9, and carry
+the least output slack, 2.7 ps less than the +55.4 ps of release 1.9.
+Release 1.10 gave +12.4 ps of setup, +16.7 ps of hold at FF, 1.39% of drop
+and 103.64 mW. Release 1.9 gave +6.7 ps of setup, +17.3 ps of hold at FF, 1.39% of drop and
 103.62 mW, release 1.8 +16.5 ps, +15.9 ps, 1.39% and 103.69 mW, and release
 1.7 +16.6 ps, +15.0 ps, 1.60% and 103.91 mW.
 
@@ -843,6 +893,17 @@ every own check again, scan shift through 16 chains and 9,107 flops and
 four-state runs on RTL and netlist among them. Its rtl check rests 538 of
 28,246 compare points on random cycles, as the run alone did, with no
 difference in 64 runs of 20,000 cycles.
+
+The record run of release 1.11 read the routed DEF ``8c9a6686…`` of commit
+``8a7d552`` and passed its ten checks; the own checks on the same layout
+passed, the via enclosure check and its planted case among them. The
+release run of release 1.11 rebuilt that DEF on a clean clone of
+``01e51a9``, ended in ``SIGNOFF PASS veqf: 29 passed`` with ``release =
+true`` and ran every own check again, scan shift through 16 chains and
+9,107 flops, four-state runs on RTL and netlist and the via enclosure check
+among them. Its rtl check rests 539 of 28,246 compare points on random
+cycles, with no difference in 64 runs of 20,000 cycles (run record
+"Release 1.11").
 
 Hand-off views
 --------------
@@ -1135,8 +1196,9 @@ the limits of ``veq``, a frozen table of ports, pins, pin order and outline
 (against release 1.5 in release 1.6, against its own floorplan from release
 1.7), and a power goal of 72.0 mW (Specification, section
 Low-Power Build veq-lp). It was first released in release 1.6 (``v1.6`` on
-``8d4f83e``), and releases 1.7 to 1.10 lay it out anew from the mended
-sources. From release 1.8 its clock tree takes sink clusters of at most
+``8d4f83e``), releases 1.7 to 1.10 lay it out anew from the mended
+sources, and release 1.11 from the sources of release 1.10 with the V7
+enclosure of the grid. From release 1.8 its clock tree takes sink clusters of at most
 30 um (``flow/settings_lp.tcl``). From release 1.9 the spare stage locks
 every placed cell while it repairs the hold of the new chain links, and it
 stops if any of them moved. From release 1.10 it is synthesized with the
@@ -1152,7 +1214,7 @@ Layout
 
 The routed layout of ``veq-lp`` is shown below with the 13 SRAM clock gates
 marked, drawn by ``flow/picture.tcl`` from ``build/lp/spares/final.def`` of
-release 1.10 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
+release 1.11 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
 grey rectangle on the north edge is the placement region of the ``hclk``
 registers beside the AHB port.
 
@@ -1167,11 +1229,11 @@ the pin. The matrix banks have two gates each, for ``rclk`` and ``wclk``.
 Targets and results
 -------------------
 
-The table gives each target against the layout of release 1.10 (routed DEF
-of commit ``470fb54`` with the SHA-256 ``4bc4677a…``), from the record run
+The table gives each target against the layout of release 1.11 (routed DEF
+of commit ``8a7d552`` with the SHA-256 ``b27015c9…``), from the record run
 on that DEF and the own checks on it, with the static drop, the frozen
-check, the gate enables, the timing models and the function from the release
-run of release 1.10. Release 1.5 stands beside it (run record "Low-Power
+check, the gate enables, the timing models, the via enclosure and the
+function from the release run of release 1.11, which rebuilt that DEF. Release 1.5 stands beside it (run record "Low-Power
 Build veq-lp").
 
 .. list-table::
@@ -1180,11 +1242,11 @@ Build veq-lp").
 
    * - target
      - required
-     - release 1.10 and own checks
+     - release 1.11 and own checks
      - release 1.5
    * - power at the workload, TT
      - at most 72.0 mW
-     - 56.24 mW (estimate, below)
+     - 56.07 mW (estimate, below)
      - 96.05 mW
    * - SRAM views at the workload
      - reported
@@ -1192,11 +1254,11 @@ Build veq-lp").
      - 48.38 mW
    * - setup at SS, func
      - slack >= 0 at 740.7 ps
-     - +21.8 ps (TT +217.4, FF +277.7)
+     - +16.8 ps (TT +208.6, FF +277.3)
      - +27.4 ps
    * - hold at FF, least over both modes
      - slack >= 0
-     - +14.5 ps (SS +27.5, TT +21.0)
+     - +12.3 ps (SS +25.5, TT +18.6)
      - +9.4 ps
    * - gate enables, setup at SS
      - slack >= 0
@@ -1204,19 +1266,19 @@ Build veq-lp").
      - no gates
    * - ``clk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 228.0, 168.9, 136.3 ps
+     - 227.5, 168.5, 136.0 ps
      - 226.7, 170.0, 138.5 ps
    * - ``hclk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 60.4, 45.3, 36.8 ps
+     - 60.5, 45.3, 36.9 ps
      - 60.6, 45.2, 36.4 ps
    * - ``clk`` skew at SS, TT and FF, SRAM pins included
      - <= 30 ps
-     - 25.9, 23.9, 23.4 ps
+     - 29.1, 25.9, 24.3 ps
      - 24.0, 22.8, 24.0 ps
    * - SLVT share
      - <= 35% of cells
-     - 18.9%
+     - 11.4%
      - 31.0%
    * - leakage at SS, standard cells
      - reported
@@ -1224,16 +1286,21 @@ Build veq-lp").
      - 1.75 mW
    * - static IR drop
      - <= 3% per rail
-     - 0.68% (4.7 mV)
+     - 0.67% (4.7 mV)
      - 1.24%
    * - ports, pins, pin order, outline
      - equal to its own floorplan
-     - equal, frozen check of the release run of release 1.10
+     - equal, frozen check of the release run of release 1.11
      - not applicable
    * - abstract
      - byte-identical with release 1.0's
      - identical, abstract check
      - identical
+   * - via enclosure
+     - the kit's two-sided rules
+     - every cut of V2 to V8 met, 19,471 V7 cuts among them, via enclosure
+       check
+     - not measured
    * - scan
      - 16 chains
      - 15 x 607-608 (``clk``), 1 x 105 (``hclk``), 9,219 flops with the 110
@@ -1245,7 +1312,7 @@ Build veq-lp").
      - no gates
    * - timing models against flat timing
      - reported
-     - +4.7 ps largest, ``make model-timing-lp`` in the release run
+     - +5.1 ps largest, ``make model-timing-lp`` in the release run
      - +11.2 ps largest
    * - function
      - the limits of ``veq``
@@ -1259,13 +1326,17 @@ The power rests on the typical-only SRAM views, whose clock-pin energy of
 more at the specification's power for the drop analysis (18.80 mW). A
 compiled SRAM spends less on an idle edge, so in silicon the saving would be
 smaller, and every power figure that rests on the views is an estimate. The
-standard cells draw 27.80 mW against 28.87 mW in release 1.5, and the
-recovery stage moved 10,846 cells from SLVT to LVT. Release 1.9 gave
+standard cells draw 27.62 mW against 28.87 mW in release 1.5, and the
+recovery stage moved 17,119 cells from SLVT to LVT. The ``clk`` skew at SS,
+29.1 ps, lies 0.9 ps inside the bound, with the spare register
+``spare_24_sdfhx1_1`` as the latest pin; the registers alone give 28.8 ps.
+Release 1.10 gave 56.24 mW, +21.8 ps of setup, +14.5 ps of hold at FF and
+25.9 ps of ``clk`` skew at SS. Release 1.9 gave
 56.74 mW, +18.6 ps of setup, +16.3 ps of hold at FF and 27.1 ps of ``clk``
 skew at SS, release 1.8 56.77 mW, +18.5 ps, +14.5 ps and 22.9 ps, and
 release 1.7 56.82 mW, +20.9 ps, +14.1 ps and 29.4 ps. The gate-enable
 slacks (``make gate-report-lp``) and the leakage at SS were not run on the
-layouts of releases 1.7 to 1.10.
+layouts of releases 1.7 to 1.11.
 
 With the sink clusters of 40 um that release 1.7 used, the tree of the
 netlist with the quiet hold failed the clock check, with 32.7 ps of skew at
@@ -1393,6 +1464,19 @@ failed as they must. Its rtl check rests 564 of 28,364 compare points on
 random cycles, with no difference in 64 runs of 20,000 cycles (run record
 "Release 1.10").
 
+The record run of release 1.11 read the routed DEF ``b27015c9…`` of commit
+``8a7d552``, passed its ten checks and wrote the figures of
+``runs/signoff.csv``. The own checks on the same DEF passed, the via
+enclosure check and its planted case among them. The release run of release
+1.11 rebuilt that DEF on a clean clone of ``01e51a9``, ended in ``SIGNOFF
+PASS veq-lp: 31 passed`` with ``release = true``, the frozen check against
+its own floorplan among them, and ran every own check again: the floorplan,
+spare rule, clock, gate-enable, abstract, timing model, scan shift (16
+chains and 9,219 flops), four-state, duty and via enclosure checks, the
+planted cases failing as they must. Its rtl check rests 570 of 28,364
+compare points on random cycles, with no difference in 64 runs of 20,000
+cycles (run record "Release 1.11").
+
 Hand-off views
 --------------
 
@@ -1419,6 +1503,10 @@ fade above the quiet bound mended in release 1.9 and its loss in a slow fade
 and in noise in place of the signal mended in release 1.10 are closed, each
 by a test that failed on the sources before its mend and passes after it
 (Verification, sections Mends of Release 1.7 to Mends of Release 1.10). The
+V7 cuts without their M7 enclosure in the power grid, mended in release
+1.11, are closed by the own via enclosure check, which failed on the layouts
+of release 1.10 and passes on those of release 1.11 (Verification, section
+Via Enclosure). The
 vector case ``fade_hold`` samples quiet, faded, untrusted and swelled
 updates, so the block bench and its mutants reach every hold at every
 level.
@@ -1433,7 +1521,11 @@ The sign-off items closed on every layout are listed below.
    * - timing in both modes
      - SS, TT and FF
    * - DRC
-     - the kit's deck, which each run applies to 44 of the die's 216 windows
+     - the kit's deck, which each run applies to a share of the die's
+       windows (44 of 216 on ``veq-lp``, 36 of 176 on ``veq1``, 50 of 247
+       on ``veqf``), and from release 1.11 the own via enclosure check,
+       which measures the two-sided enclosure of every via cut of the whole
+       die
    * - layout against netlist
      - the sign-off's trace of the GDS against the netlist, since the kit
        has no LVS deck
@@ -1450,7 +1542,8 @@ The sign-off items closed on every layout are listed below.
        the minimum ``hclk`` period at SS, ``veq-lp`` of release 1.9,
        largest difference 9.1 ps, at the minimum ``clk`` period at FF, and
        ``veq-lp`` of release 1.10, largest difference 4.7 ps, at the hold
-       of ``hsel`` at SS
+       of ``hsel`` at SS, and ``veq-lp`` of release 1.11, largest
+       difference 5.1 ps, at the minimum ``clk`` period at TT
    * - one lane at release 1.0
      - the model, bench and synthesis (run record "One Lane: Model, Block
        Testbench and Synthesis")
@@ -1458,14 +1551,15 @@ The sign-off items closed on every layout are listed below.
 Open or not checked
 -------------------
 
-The two sign-off items of release 1.9 are closed. The release run of
+The two sign-off items of release 1.9 are closed, and ``signoff/pending``
+stays empty in release 1.11. The release run of
 release 1.9 failed the electrical check of ``veq-lp`` on the port ``rst_n``,
 whose buffer the timing repairs had taken out, and the rtl check of ``veqf``
 on slicer registers that it left undecided. The settings of ``veq-lp`` now
 keep the port buffers from the repairs, as those of ``veq1`` do, and the rtl
 check of ``veqf`` passes on the layout of release 1.10, so
-``signoff/pending`` is empty. The release run of release 1.10 signed off
-all three macros. The items listed below are open or not checked, and none
+``signoff/pending`` is empty. The release runs of releases 1.10 and 1.11
+signed off all three macros. The items listed below are open or not checked, and none
 of them is a sign-off item.
 
 * Seven mutants of the revision 2 draw survive every block bench run, and
@@ -1475,8 +1569,9 @@ of them is a sign-off item.
 * That a set of an OSAT flag wins over a clear in the same cycle is tested
   by the AHB unit bench only, since the block's ports cannot show it.
 * The rtl check rests compare points on random cycles rather than a proof.
-  In the release run of release 1.10 it rests 461 of 23,372 of ``veq1``,
-  538 of 28,246 of ``veqf`` and 564 of 28,364 of ``veq-lp``, in that of
+  In the release run of release 1.11 it rests 461 of 23,372 of ``veq1``,
+  539 of 28,246 of ``veqf`` and 570 of 28,364 of ``veq-lp``, in that of
+  release 1.10 461 of 23,372, 538 of 28,246 and 564 of 28,364, in that of
   release 1.9 459 of 23,240 of ``veq1``, 867 of 28,128 of
   ``veqf`` and 867 of 28,230 of ``veq-lp``, in that of release 1.8 449 of
   23,135, 817 of 28,009 and 568 of 28,120, and earlier 833 of 28,021 of
@@ -1490,10 +1585,10 @@ of them is a sign-off item.
   state-dependent arcs on the rebuilt STATUS read path, which the two timers
   take differently (run record "Timing Models Against Flat Timing"). The
   difference is on the safe side and was not removed.
-* The mutant draws of the release run of release 1.10 left survivors two
+* The mutant draws of the release run of release 1.11 left survivors two
   in ``veq1`` (97, 98), three in ``veqf`` (19, 98, 99) and eight in
-  ``veq-lp`` (1, 16, 18, 26, 92, 93, 103, 106), the survivors of release 1.9
-  under the same numbers. The Verification
+  ``veq-lp`` (1, 16, 18, 26, 92, 93, 103, 106), the survivors of releases
+  1.9 and 1.10 under the same numbers. The Verification
   gives the reason for each, and the tests that catch some of them outside
   the locked bench (sections One-Lane Derivative veq1, Fast Grade veqf and
   Low-Power Build veq-lp). The RLS test of ``veqf`` holds a fixed schedule
@@ -1540,6 +1635,16 @@ of them is a sign-off item.
 * ``veq-lp`` starts at 62.96% utilization and ``veq1`` at 62.41% against the
   upper bound of 63%, and synthesis draws the cells anew for each change of
   the RTL, so a later change can pass the bound.
+* The kit's rules other than the two-sided via enclosure are judged on the
+  windows that the sign-off's DRC draws, a fifth of the die, and the own
+  via enclosure check does not measure rule V1.M1.EN.1 (5 nm, or 2 nm where
+  M1 overlaps the cut by 5 nm on one side).
+* The layouts of the older levels (``veq``, ``veq-r2``, ``veq-r2s``,
+  ``veq-r3``), which run at ``8d4f83e``, carry the power grid from before the
+  V7 enclosure of release 1.11, and the via enclosure check was not run on
+  them; they were not laid out anew.
+* The ``clk`` skew of ``veq-lp`` at SS is 29.1 ps against the bound of
+  30 ps, with a spare register as its latest pin.
 * No vector case starts a core reset at a publication edge, which the RLS
   unit bench does on the engine alone. That bench does not sample
   ``pub_valid`` in the cycle after a burst that ends in reset, so it would
@@ -1572,21 +1677,23 @@ for ``veqf`` and ``veq-lp``).
        bench with mutants and coverage of revision 2, the one-lane bench with
        mutants and coverage, synthesis, the flow through detailed routing,
        the floorplan check with its failing case, the early check, the
-       layout checks and the equivalence proof of the routed netlist with
-       the RTL
+       layout checks, the via enclosure check with its planted case and the
+       equivalence proof of the routed netlist with the RTL
    * - ``veqf``
      - 4
      - the locked bench with mutants and coverage, the RLS, slicer-boundary
        and block-case tests with their planted faults, synthesis, the flow
        through detailed routing and the SLVT stage, the floorplan check with
-       its failing case, the early check, the layout checks and the
-       equivalence proof of the routed netlist with the RTL. No module of
+       its failing case, the early check, the layout checks, the via
+       enclosure check with its planted case and the equivalence proof of
+       the routed netlist with the RTL. No module of
        ``veqf`` is changed, so no module comparison runs.
    * - ``veq-lp``
      - 4
      - synthesis of the patched copy, the flow through detailed routing, the
        recovery and spare stages, the floorplan check, the early check, the
-       layout checks, the equivalence proof of the routed netlist with the
+       layout checks, the via enclosure check with its planted case, the
+       equivalence proof of the routed netlist with the
        ``veq-lp`` RTL, the gate-enable netlist check, the clock check
        against the register means of release 1.5 and the abstract check
        against the SHA-256 of release 1.0's abstract, each of these three
@@ -1615,8 +1722,13 @@ not run (the final floorplan, scan shift and four-state checks, the clock and
 abstract checks of ``veq1`` and ``veqf``, and the spare rules, timing models
 and duty probe of ``veq-lp``), and the views.
 
-The test command of release 1.9 was not rehearsed on a clean clone. In
-release 1.10 ``.ci/run`` ran with no home folder on a clean clone of
+In release 1.11 ``.ci/run`` ran with no home folder on a clean clone of
+``060c3bf``, whose sources and scripts equal ``v1.11`` but for the text of
+the via check's usage, and passed in 36 minutes (``ci veq-lp: 18 passed`` in
+1,580 s, ``ci veqf: 13 passed`` in 1,710 s, ``ci veq1: 14 passed`` in
+1,812 s and ``ci benches: 12 passed`` in 2,145 s), the via enclosure checks
+and their planted cases among the steps. The test command of release 1.9
+was not rehearsed on a clean clone. In release 1.10 ``.ci/run`` ran with no home folder on a clean clone of
 ``026cfbb``, the documents' commit after the tag, whose sources equal
 ``v1.10``, and passed in 29 minutes (``ci veq-lp: 16 passed`` in 1,156 s,
 ``ci veqf: 11 passed`` in 1,267 s, ``ci veq1: 12 passed`` in 1,395 s and

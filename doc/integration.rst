@@ -71,27 +71,30 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
-Release 1.10 hands the SoC three macros, each laid out anew from the RTL
+Release 1.11 hands the SoC three macros, each laid out anew from the RTL
 with the mends of releases 1.7 to 1.10 (Rangeley-VEQ Verification, sections
-Mends of Release 1.7 to Mends of Release 1.10): ``veq-lp`` in place of
-releases 1.6 to 1.9 (section 14), ``veq1`` in place of releases 1.2 and 1.7
-to 1.9 (section 10) and ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 to
-1.9 (section 11). Each keeps the pins, the outline, the abstract, the
-registers, the ID, the latency and the behavior of the resets at the ports
-of the release that it replaces, and its timing views are of the same kind.
-Its netlists, SPEF files, timing models, clock trees and power are new, so
-the SoC takes its views, insertion delays and test patterns afresh.
-Software sees the RLS engine of release 1.10 differ from that of releases
-1.6 and earlier only in the cases listed below, from that of release 1.7
-only in the first five, from that of release 1.8 only in the first four,
-and from that of release 1.9 only in the first three.
+Mends of Release 1.7 to Mends of Release 1.10) and with a power grid that
+gives every V7 cut its M7 enclosure (section Via Enclosure of the same
+document): ``veq-lp`` in place of releases 1.6 to 1.10 (section 14),
+``veq1`` in place of releases 1.2 and 1.7 to 1.10 (section 10) and ``veqf``
+in place of releases 1.3, 1.3.1 and 1.7 to 1.10 (section 11). The RTL and
+the synthesized netlists are those of release 1.10. Each keeps the pins,
+the outline, the abstract, the registers, the ID, the latency and the
+behavior of the resets at the ports of the release that it replaces, and its
+timing views are of the same kind.
+Its routed netlists, SPEF files, timing models, clock trees and power are
+new, so the SoC takes its views, insertion delays and test patterns afresh.
+Software sees the RLS engine of releases 1.10 and 1.11 differ from that of
+releases 1.6 and earlier only in the cases listed below, from that of
+release 1.7 only in the first five, from that of release 1.8 only in the
+first four, and from that of release 1.9 only in the first three.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 52 18
 
    * - case
-     - behavior of release 1.10
+     - behavior of releases 1.10 and 1.11
      - Specification
    * - a context has locked onto its kernel (its error average stayed below
        an eighth of the input level for 16 updates), and its updates then
@@ -587,8 +590,8 @@ first beat taken is the one presented in the third cycle. AHB accesses get
 ERROR until the reset handshake between the domains ends, and software polls ID
 until it reads the value of its macro: 0x56455101 for revision 1 (release
 1.0), 0x56455102 for revision 2 (release 1.1, and ``veq1`` and ``veqf`` of
-release 1.10) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
-release 1.10). The SRAMs keep their contents over every reset, so
+release 1.11) or 0x56455103 for revision 3 (release 1.5, and ``veq-lp`` of
+release 1.11). The SRAMs keep their contents over every reset, so
 software writes the centroid and kernel windows of each context before its
 first frame. The AHB timing after each reset is listed below (Interface,
 section 9.4).
@@ -850,7 +853,7 @@ context bit in every level.
      - +79.9
      - +187.1
 
-The layouts of release 1.10 place these registers anew (Specification,
+The layouts of releases 1.7 to 1.11 place these registers anew (Specification,
 section Fast Grade veqf, Clocks and ports), and sections 10.8, 11.6 and 14.5
 give their worst ``m_axis_*`` slack.
 
@@ -879,13 +882,13 @@ gives for one lane. Its outline, pins and power grid are fixed by the
 floorplan of its first synthesis, and the positions in this section come from
 that floorplan.
 
-Release 1.10 of ``veq1`` replaces releases 1.2 and 1.7 to 1.9 (section 1).
+Release 1.11 of ``veq1`` replaces releases 1.2 and 1.7 to 1.10 (section 1).
 Its pins, outline, power pins and M7 reservation are those of release 1.2,
 so the SoC's floorplan and its routes to the block stay as they are. The
-netlists, SPEF files, timing models and clock tree are new, and the figures
-that rest on the routed layout are those of release 1.10 in section 10.8.
-The scan chains hold 44 flops more than in release 1.9, and the test
-patterns must be made from the release 1.10 netlist.
+routed netlist, SPEF files and timing models are new, and the figures that
+rest on the routed layout are those of release 1.11 in section 10.8. The
+scan chains hold the 7,521 flops of release 1.10, and the test patterns
+must be made from the release 1.11 netlist.
 
 What differs from veq
 ---------------------
@@ -1076,13 +1079,13 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.10, built from
-commit ``470fb54``. The record run of release 1.10 ran the sign-off's figure
-checks on that layout and gave the slack, the port timing and the power, and
-the clock check on the same layout (``make check-clocks-veq1``) gave the
-clock figures. The release run of release 1.10, on a clean clone of commit
-``27876f2``, built the same routed DEF, ended in ``SIGNOFF PASS veq1: 29
-passed`` and gave the static drop.
+The figures below rest on the routed layout of release 1.11, built from
+commit ``8a7d552``. The record run of release 1.11 ran the sign-off's figure
+checks on that layout and gave the slack and the power, and the clock check
+on the same layout (``make check-clocks-veq1``) gave the clock figures. The
+release run of release 1.11, on a clean clone of commit ``01e51a9``, built
+the same routed DEF, ended in ``SIGNOFF PASS veq1: 29 passed`` and gave the
+port timing and the static drop.
 
 .. list-table::
    :header-rows: 1
@@ -1106,20 +1109,20 @@ passed`` and gave the static drop.
      - 39.9
    * - setup slack, functional mode (ps)
      - +26.0
-     - +201.8
-     - +248.6
+     - +201.5
+     - +248.4
    * - hold slack, least over functional and shift modes (ps)
-     - +30.3
-     - +24.0
+     - +28.3
+     - +23.6
      - +16.1
 
-The ``clk`` register means lie 10 to 17 ps and the ``hclk`` means 12 to
-19 ps earlier than those of release 1.9 (226.8, 168.3 and 135.6 ps, and
-86.4, 64.2 and 52.0 ps), so a SoC balanced to release 1.9 takes the
-insertion of release 1.10 from its Liberty views. The SRAM clock pins arrive
+The register means equal those of release 1.10. They lie 10 to 17 ps
+(``clk``) and 12 to 19 ps (``hclk``) earlier than those of release 1.9
+(226.8, 168.3 and 135.6 ps, and 86.4, 64.2 and 52.0 ps), so a SoC balanced
+to release 1.9 takes the insertion of release 1.11 from its Liberty views. The SRAM clock pins arrive
 within the spread of the registers at every corner, so the skew is the same
 without them. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay
-with +187.0 ps at SS, least on the context bit ``m_axis_tuser[6]``. Power at
+with +188.9 ps at SS, least on the context bit ``m_axis_tuser[6]``. Power at
 the workload is 78.1 mW at TT, and the static drop of the worst rail 1.29%
 (9.0 mV). Scan has 15 chains of 494 or 495 flops on ``clk`` and one of 101
 on ``hclk``.
@@ -1137,13 +1140,13 @@ with the ports, registers, ID, latency, AHB address map, resets and scan of
 release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
 unchanged, synthesized and laid out as a new base.
 
-Release 1.10 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 to 1.9
+Release 1.11 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 to 1.10
 (section 1). Its pins, outline, power pins and M7 reservation are those of
 release 1.3, so the SoC's floorplan and its routes to the block stay as they
-are. The netlists, SPEF files, timing models and clock tree are new, and the
-figures that rest on the routed layout are those of release 1.10 in section
-11.6. The scan chains hold 44 flops more than in release 1.9, and the test
-patterns must be made from the release 1.10 netlist.
+are. The routed netlist, SPEF files, timing models and clock tree are new,
+and the figures that rest on the routed layout are those of release 1.11 in
+section 11.6. The scan chains hold the 9,107 flops of release 1.10, and the
+test patterns must be made from the release 1.11 netlist.
 
 What differs from veq
 ---------------------
@@ -1174,7 +1177,7 @@ The items in which ``veqf`` differs from ``veq`` are listed below.
      - 16
    * - power at the workload, TT
      - 95.75 mW (release 1.1)
-     - 103.6 mW (release 1.10)
+     - 103.6 mW (release 1.11)
    * - hand-off set
      - ``build/views/``, ``build/r2/views/``
      - ``build/veqf/views/``
@@ -1233,12 +1236,12 @@ abstract and the GDS name the macro ``veqf``. The functional constraints are
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.10, built from
-commit ``470fb54``. They come from the record run of release 1.10 (section
+The figures below rest on the routed layout of release 1.11, built from
+commit ``8a7d552``. They come from the record run of release 1.11 (section
 10.8) and the clock check on the same layout (``make check-clocks-veqf``),
-but for the static drop, which only the release run measures. The release
-run of release 1.10 built the same routed DEF and ended in ``SIGNOFF PASS
-veqf: 29 passed``.
+but for the port timing and the static drop, which come from the release
+run. The release run of release 1.11 built the same routed DEF from a clean
+clone of ``01e51a9`` and ended in ``SIGNOFF PASS veqf: 29 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -1249,37 +1252,37 @@ veqf: 29 passed``.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 223.9
-     - 166.3
-     - 134.5
+     - 222.8
+     - 165.5
+     - 133.8
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 26.2
-     - 21.7
-     - 22.4
+     - 27.9
+     - 20.9
+     - 20.4
    * - ``hclk`` insertion delay, mean (ps)
-     - 57.6
-     - 42.8
-     - 34.6
+     - 57.4
+     - 42.7
+     - 34.5
    * - setup slack, functional mode (ps)
-     - +12.4
-     - +149.3
-     - +200.4
+     - +11.4
+     - +137.2
+     - +181.8
    * - hold slack, least over functional and shift modes (ps)
-     - +32.8
-     - +26.7
-     - +16.7
+     - +33.2
+     - +26.1
+     - +17.3
 
-The ``clk`` register means lie within 1.7 ps and the ``hclk`` means 1.0 to
-1.7 ps later than those of release 1.9 (222.2, 165.9 and 134.8 ps, and 55.9,
-41.6 and 33.6 ps), so a SoC balanced to release 1.9 takes the insertion of
-release 1.10 from its Liberty views. The kernel memory's clock pin arrives
-1.3 ps outside the spread of the registers at FF, where the skew of the
-registers alone is 21.1 ps. The output registers of ``m_axis_*`` see ``clk``
-between 1.8 ps before and 0.8 ps after the register mean at SS, midway
-between early and late arrival (242.7 ps at the latest at the late edge).
-The port delays count from the register mean, and the ``m_axis_*`` outputs
-meet the SoC's 330 ps output delay with +75.3 ps at SS, least on the point
-index bit ``m_axis_tuser[10]``. The insertion delay is therefore no budget
+The ``clk`` register means lie 0.7 to 1.1 ps and the ``hclk`` means 0.1 to
+0.2 ps earlier than those of release 1.10 (223.9, 166.3 and 134.5 ps, and
+57.6, 42.8 and 34.6 ps), so a SoC balanced to release 1.10 takes the
+insertion of release 1.11 from its Liberty views. The SRAM clock pins arrive
+within the spread of the registers at every corner, so the skew is the same
+without them. The output registers of ``m_axis_*`` see ``clk`` between
+3.5 ps before and 0.8 ps after the register mean at SS, midway between early
+and late arrival (241.6 ps at the latest at the late edge). The port delays
+count from the register mean, and the ``m_axis_*`` outputs meet the SoC's
+330 ps output delay with +52.7 ps at SS, least on the point index bit
+``m_axis_tuser[10]``. The insertion delay is therefore no budget
 of the block (Specification, section 15.2), but a SoC that does not deliver
 ``clk`` early by the register mean must allow for it. Power at the workload
 is 103.6 mW at TT, and the static drop of the worst rail 1.39% (9.7 mV).
@@ -1499,32 +1502,33 @@ of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
 from its own netlist.
 
-Release 1.10 of ``veq-lp`` replaces releases 1.6 to 1.9, tagged ``v1.6``,
-``v1.7``, ``v1.8`` and ``v1.9`` on commits ``8d4f83e``, ``a3a8001``,
-``7b7751d`` and ``be654ae`` (section 1). It is laid out anew from the sources
-with the error average of release 1.10. Its clock tree is built with the
+Release 1.11 of ``veq-lp`` replaces releases 1.6 to 1.10, tagged ``v1.6``,
+``v1.7``, ``v1.8``, ``v1.9`` and ``v1.10`` on commits ``8d4f83e``,
+``a3a8001``, ``7b7751d``, ``be654ae`` and ``27876f2`` (section 1). It is laid
+out anew from the sources of release 1.10, with the error average, and with
+the V7 enclosure of the power grid of release 1.11. Its clock tree is built with the
 sink cluster size, of 24, 32, 40 and 48 sinks within 30 um, whose trial tree
 brings the register means nearest those of release 1.5 (48 in this
 release), and its port buffers are kept through the timing repairs, so
 ``rst_n`` is buffered again. Its netlists, SPEF files, timing models, clock
-tree and power therefore differ from those of release 1.9 as well, and the
-test patterns must be made from the release 1.10 netlist. The figures in
-this section come from the record run of release 1.10 (section 10.8) and
-the own checks on the same layout, and the static drop from the release run
-of release 1.10, which built the same routed DEF from a clean clone of
-``27876f2``.
+tree and power therefore differ from those of release 1.10 as well, and the
+test patterns must be made from the release 1.11 netlist. The figures in
+this section come from the record run of release 1.11 (section 10.8) and
+the own checks on the same layout, and the static drop and port timing from
+the release run of release 1.11, which built the same routed DEF from a
+clean clone of ``01e51a9``.
 
-What differs from releases 1.5 to 1.9
--------------------------------------
+What differs from releases 1.5 to 1.10
+--------------------------------------
 
 Nothing differs at the pins, the outline, the power pins or the M7
 reservation. Against release 1.5 the SoC sees new timing models, a new
 netlist and SPEF, another clock tree and less power, and releases 1.7 to
-1.10 change each of them again, as listed below.
+1.11 change each of them again, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - figure
      - release 1.5
@@ -1533,6 +1537,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - release 1.8
      - release 1.9
      - release 1.10
+     - release 1.11
    * - power at the workload, TT (estimate)
      - 96.05 mW
      - 57.15 mW
@@ -1540,6 +1545,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - 56.77 mW
      - 56.74 mW
      - 56.24 mW
+     - 56.07 mW
    * - static drop, worst rail
      - 1.24%
      - 0.75%
@@ -1547,6 +1553,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - 1.06% (7.4 mV)
      - 0.94% (6.6 mV)
      - 0.68% (4.7 mV)
+     - 0.67% (4.7 mV)
    * - setup slack at SS, functional mode
      - +27.4 ps
      - +20.9 ps
@@ -1554,6 +1561,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - +18.5 ps
      - +18.6 ps
      - +21.8 ps
+     - +16.8 ps
    * - hold slack at FF, least over both modes
      - +9.4 ps
      - +13.4 ps
@@ -1561,6 +1569,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - +14.5 ps
      - +16.3 ps
      - +14.5 ps
+     - +12.3 ps
    * - ``clk`` skew at SS, SRAM pins included
      - 24.0 ps
      - 21.6 ps
@@ -1568,6 +1577,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - 22.9 ps
      - 27.1 ps
      - 25.9 ps
+     - 29.1 ps
    * - placed cells, with spares
      - 79,396
      - 79,532
@@ -1575,6 +1585,7 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - 77,647
      - 78,993
      - 79,221
+     - 79,084
    * - scan flops (``clk`` chains, ``hclk`` chain)
      - 9,142 (602 to 603, 105)
      - 9,144 (602 to 603, 105)
@@ -1582,12 +1593,14 @@ netlist and SPEF, another clock tree and less power, and releases 1.7 to
      - 9,140 (602 to 603, 103)
      - 9,175 (604 to 605, 103)
      - 9,219 (607 to 608, 105)
+     - 9,219 (607 to 608, 105)
    * - hand-off set
      - ``build/r3/views/``
      - ``build/lp/views/`` at ``8d4f83e``
      - ``build/lp/views/`` at ``a3a8001``
      - ``build/lp/views/`` at ``7b7751d``
      - ``build/lp/views/`` at ``be654ae``
+     - ``build/lp/views/`` at ``27876f2``
      - ``build/lp/views/``
 
 Insertion delay
@@ -1596,14 +1609,14 @@ Insertion delay
 The SoC delivers ``clk`` and ``hclk`` early by the block's insertion delay
 (section 5.2). The register means of ``veq-lp`` lie within 10 ps of those of
 release 1.5 at every corner, so an SoC balanced to release 1.5 can take
-``veq-lp`` without rebalancing. Those of release 1.10 lie 4.5 to 4.8 ps
-(``clk``) and 1.6 to 3.5 ps (``hclk``) earlier than those of release 1.9,
-and the ``clk`` means now lie +1.3, -1.1 and -2.3 ps from those of release
-1.5 at SS, TT and FF.
+``veq-lp`` without rebalancing. Those of release 1.11 lie 0.3 to 0.5 ps
+(``clk``) earlier and 0 to 0.1 ps (``hclk``) later than those of release
+1.10, and the ``clk`` means now lie +0.9, -1.4 and -2.5 ps from those of
+release 1.5 at SS, TT and FF.
 The means below are those of the routed databases with their extracted
 parasitics, midway between early and late arrival, from the clock check
 (``make check-clocks-lp``) of sign-off lp-2 for release 1.6 and on the
-layouts of the record runs for releases 1.7 to 1.10. The check takes the
+layouts of the record runs for releases 1.7 to 1.11. The check takes the
 means of release 1.5 from the table
 ``tests/cases/reference/veq-r3-clock-means.txt``, written from the routed
 release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
@@ -1641,6 +1654,10 @@ release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
      - 228.0
      - 168.9
      - 136.3
+   * - ``clk``, release 1.11
+     - 227.5
+     - 168.5
+     - 136.0
    * - ``hclk``, release 1.5
      - 60.6
      - 45.2
@@ -1665,15 +1682,20 @@ release 1.5 database at ``8d4f83e`` (v1.6). The gated SRAM pins are sinks of
      - 60.4
      - 45.3
      - 36.8
+   * - ``hclk``, release 1.11
+     - 60.5
+     - 45.3
+     - 36.9
 
 Power
 -----
 
-The power at the workload falls from 96.05 mW in release 1.5 to 56.24 mW at
-TT in release 1.10 (56.74 mW in release 1.9, 56.77 mW in release 1.8 and
-56.82 mW in release 1.7), almost all of it at the SRAM clock pins, which see
-an edge only in a cycle in which their gate is open. The SRAMs take
-28.45 mW of the 56.24 mW in the record run of release 1.10. The figures rest on the typical-only SRAM views, whose
+The power at the workload falls from 96.05 mW in release 1.5 to 56.07 mW at
+TT in release 1.11 (56.24 mW in release 1.10, 56.74 mW in release 1.9,
+56.77 mW in release 1.8 and 56.82 mW in release 1.7), almost all of it at
+the SRAM clock pins, which see an edge only in a cycle in which their gate
+is open. The SRAMs take 28.45 mW of the 56.07 mW in the record run of
+release 1.11. The figures rest on the typical-only SRAM views, whose
 clock-pin energy does not depend on the enable, and count each SRAM once
 more at the specification's power for the drop analysis. A compiled SRAM
 spends less on an idle edge, so the saving in silicon would be smaller.
@@ -1691,16 +1713,17 @@ check-lef-lp`` compares byte for byte. The timing models, the netlists and
 the SPEF files are made from the ``veq-lp`` database, and the timing figures
 at the ports are to be taken from them.
 
-The timing models of release 1.10 were compared with flat timing at the
+The timing models of release 1.11 were compared with flat timing at the
 ports (``make model-timing-lp``, among the own checks of the release run).
-No figure of the models differs from flat timing by more than 4.7 ps, on
-the hold of ``hsel`` at SS, or from the router's timer by more than 0.5 ps.
-In release 1.9 the largest difference was 9.1 ps, on the minimum ``clk``
+No figure of the models differs from flat timing by more than 5.1 ps, on
+the minimum ``clk`` period at TT, or from the router's timer by more than
+0.4 ps. In release 1.10 the largest difference was 4.7 ps, on the hold of
+``hsel`` at SS. In release 1.9 the largest difference was 9.1 ps, on the minimum ``clk``
 period at FF, and in release 1.8 0.6 ps, on the minimum ``hclk`` period at
-SS. Four of the figures depend on an SRAM and rest on its typical-only
-view.
-The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with +173.7 ps
-at SS in the record run of release 1.10, least on the point index bit
-``m_axis_tuser[9]``, where release 1.9 had +169.0 ps on the point index bit
-``m_axis_tuser[1]``.
+SS. Five of the figures of release 1.11 depend on an SRAM and rest on its
+typical-only view.
+The ``m_axis_*`` outputs meet the SoC's 330 ps output delay with +168.9 ps
+at SS in the release run of release 1.11, least on the point index bit
+``m_axis_tuser[9]``, where release 1.10 had +173.7 ps on the same bit and
+release 1.9 +169.0 ps on the point index bit ``m_axis_tuser[1]``.
 

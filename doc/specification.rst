@@ -1581,9 +1581,10 @@ block's power pins.
 
 The rails join every core M5 strap that crosses them, and the core M5 straps
 join the M6 straps. Every M5 strap, in the core and over the SRAMs, joins each
-M8 strap of its net that crosses it through a via stack of one column of twelve
-cuts at a pitch of 0.128 um, with a separate M6 pad for each cut. The M5
-straps, and so the stacks' M7 landings, lie on M7 tracks that are not
+M8 strap of its net that crosses it through a via stack of one column of up to
+twelve cuts at a pitch of 0.128 um, with a separate M6 pad for each cut, and
+with the M7 under the V7 cuts drawn 11 nm past the end cuts (rule V7.M7.EN.1).
+The M5 straps, and so the stacks' M7 landings, lie on M7 tracks that are not
 reserved. Each VDD and VSS pair of M8 straps lies in the gap between two pairs
 of M6 straps, clear of them. The SRAMs' M4 power pins connect to the M5 straps
 that pass over them, and reach the rest of the grid through M8. M8 and M9 are
@@ -2894,10 +2895,10 @@ comes from the slicer of each lane and the context and frame start from the
 beat control, and the placer keeps these registers beside the rest of their
 units. The table gives the distance from register to pin, centre to centre
 along both axes (clock report at SS with ``CLOCK_OUTPUT_PORTS='m_axis_*'``),
-for the layout of release 1.10 of ``veqf``, whose clock check reports it,
+for the layout of release 1.11 of ``veqf``, whose clock check reports it,
 and for the layouts of release 1.9 of ``veq-lp`` and ``veq1``, which were not
-measured again. The worst output setup slack at SS is that of the record
-runs of release 1.10.
+measured again. The worst output setup slack at SS is that of the release
+runs of release 1.11.
 
 .. list-table::
    :header-rows: 1
@@ -2914,19 +2915,19 @@ runs of release 1.10.
      - 43.2 to 44.9 (release 1.9)
      - 3.0 to 9.1 (release 1.9)
      - 3.3 (release 1.9)
-     - +173.7, ``m_axis_tuser[9]``
+     - +168.9, ``m_axis_tuser[9]``
    * - ``veq1``
      - 91.8 to 98.1 (release 1.9)
      - 49.4 to 54.2 (release 1.9)
      - 3.2 to 10.1 (release 1.9)
      - 5.7 (release 1.9)
-     - +187.0, ``m_axis_tuser[6]``
+     - +188.9, ``m_axis_tuser[6]``
    * - ``veqf``
-     - 78.0 to 141.5
-     - 58.2 to 60.0
+     - 78.1 to 141.5
+     - 58.3 to 59.8
      - 2.9 to 9.3
-     - 14.2
-     - +75.3, ``m_axis_tuser[10]``
+     - 14.1
+     - +52.7, ``m_axis_tuser[10]``
 
 In ``veq-lp`` and ``veqf`` the worst output path starts at a point-index
 register, and in ``veq1`` at a context register of the beat control. Every

@@ -237,7 +237,9 @@ and clock checks copy the routed files they read into ``build/checks`` first,
 because a layout run can rewrite them at any time. The targets of the
 release 1.0 layout are listed below. Apart from ``four-state``, which reads
 the RTL, they run at ``8d4f83e`` (v1.6). The same scripts check ``veq1``,
-``veqf`` and ``veq-lp`` through the targets of those levels.
+``veqf`` and ``veq-lp`` through the targets of those levels. A further check,
+of via enclosure over the whole die (section Via Enclosure below), runs on
+``veq1``, ``veqf`` and ``veq-lp`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +578,56 @@ reports the following.
    FAIL  reservation: 1 problem(s)
          track 1410 at x = 90.256 um: M7 shape [90.24, 0.0, 90.272, 119.88] is over the wire, 0.032 um needed
    check_lef: FAIL, 7 of 8 rules held
+
+Via Enclosure
+-------------
+
+``make check-vias-veq1``, ``check-vias-veqf`` and ``check-vias-lp`` run
+``scripts/check_via_enclosure.py`` on a copy of each macro's final GDS. The
+check measures every cut of V2 to V9, in every cell and at every placement
+of the whole die, against the enclosure rules of the ASAP7 design rule
+manual that ask a minimum enclosure on at least two opposite sides of the
+cut: V2.M2.EN.1 and V3.M3.EN.1 (5 nm), V3.M4.EN.2, V4.M4.EN.1, V5.M5.EN.1,
+V6.M6.EN.1 and V7.M7.EN.1 (11 nm), and V8.M8.EN.1, V8.M9.EN.2 and
+V9.M9.EN.1 (20 nm). Each cut is grown by the enclosure along x and, apart,
+along y; the rule holds where one of the two grown rectangles lies wholly
+inside the merged metal. A metal that ends flush with the cut, or a notch or
+short jog beside it, therefore counts as a miss.
+
+The sign-off's DRC runs the kit's deck on a share of the die's windows (36
+of them or a fifth), and the deck states these rules with a projection
+measure; it passed on the layouts of release 1.10. How the deck takes a
+metal that stops flush with a cut was not tested here, since the project
+does not test the sign-off's checks. This check stands beside the deck for
+the enclosure rules alone; the kit's other rules are judged on the
+sign-off's windows only. V1.M1.EN.1 (5 nm, or 2 nm where M1
+overlaps the cut by 5 nm on one side) is not measured. The check exits with
+1 on any miss, on a cut that is not a rectangle, or when a cut layer of
+``VIA_LAYERS`` (V2 to V8) has no cut, and prints a FAIL line when the
+stream cannot be read.
+
+On the GDS of release 1.10, rebuilt from ``e911cfb`` on 27 December 2026,
+the check failed on V7.M7.EN.1 alone: 50 of 14,307 V7 cuts in ``veq1``, 62
+of 19,743 in ``veqf`` and 26 of 19,471 in ``veq-lp``. The 50 places of
+``veq1``, all read, are the two end cuts of 25 V7 columns of two to eleven
+cuts, where an M8 strap crosses an M5 strap only in part. Since
+``8a7d552`` the power grid gives every M8_M7 via 11 nm of M7 beyond its end
+cuts (``flow/pdn.tcl``, section V7 enclosure), and on the layouts built from
+that commit, and again in the release run of release 1.11 on a clean clone
+of ``01e51a9``, every rule holds on all three macros. The check takes 40 to 55
+seconds a macro.
+
+``make check-vias-veq1-planted`` (and ``-veqf``, ``-lp``) cuts the M7 of a
+copy of the GDS back to the bottom and left edges of the first V7 cut and
+must fail on that cut alone. On the layouts of ``8a7d552`` each reports the
+following, and passes.
+
+.. code-block:: text
+
+   plant: M7 cut back under the V7 cut at (2.192, 3.511) um
+   FAIL  V7.M7.EN.1  1 of 14307 V7 cuts enclosed by M7 by less than 11 nm on both pairs of opposite sides, at (2.192, 3.511) um
+   1 failed
+   check-vias-veq1-planted: the check fails on the planted V7 cut, as it must
 
 Revision 2
 ==========
