@@ -21,13 +21,14 @@ FAST_BITS = 13
 SLOW_BITS = 18
 ERROR_BITS = 13
 COUNT_BITS = 5
+AGE_BITS = 2
 LOCK_COUNT = 16
 
 RlsFlags = namedtuple("RlsFlags", "ssat gamma_clamp")
 MatrixStep = namedtuple("MatrixStep", "sigma s c_new t gamma g k matrix scale flags quiet held")
-Level = namedtuple("Level", "fast slow faded error count untrusted swelled")
+Level = namedtuple("Level", "fast slow faded error count untrusted swelled age")
 
-LEVEL_START = Level(0, 0, False, 0, 0, False, False)
+LEVEL_START = Level(0, 0, False, 0, 0, False, False, 0)
 
 # ------------------------------------------------------------------------------
 # Matrix and scale
@@ -74,7 +75,7 @@ def level_step(level, phi):
         faded = 64 * fast < level.slow
     swelled = locked(level) and 64 * fast > 3 * level.slow
     slow = level.slow
-    if not (faded or swelled or level.untrusted or quiet_symbol(phi)):
+    if not (faded or swelled or (level.untrusted and locked(level)) or quiet_symbol(phi)):
         slow = slow - (slow >> SLOW_SHIFT) + a
         if not locked(level):
             slow = max(slow, fast << (SLOW_SHIFT - FAST_SHIFT))
@@ -87,8 +88,8 @@ def locked(level):
 
 
 def holds(level):
-    """True when the level averages hold the update: faded, swelled or untrusted."""
-    return level.faded or level.swelled or level.untrusted
+    """True when the level averages hold S, c and w: faded, swelled, or untrusted once locked."""
+    return level.faded or level.swelled or (level.untrusted and locked(level))
 
 
 def error_level(e):
@@ -104,21 +105,32 @@ def trust_step(level, e):
     Until the context is locked, count counts the successive updates whose
     error average is below 1/8 of fast, and the context locks at 16. A locked
     context's next update is untrusted while the error average is at least
-    1/5 of the smaller of fast and slow / 32.
+    1/5 of the smaller of fast and slow / 32. From the second update after a
+    re-initialization or a kernel write on (age, which counts updates up to
+    3), the next update of a context that is not locked is untrusted while
+    the error average is at least 2/9 of fast.
     """
     error = level.error - (level.error >> FAST_SHIFT) + error_level(e)
     if locked(level):
         untrusted = 5 * error >= min(level.fast, level.slow >> (SLOW_SHIFT - FAST_SHIFT))
         count = level.count
     else:
-        untrusted = False
+        untrusted = level.age >= 1 and 9 * error >= 2 * level.fast
         count = level.count + 1 if 8 * error < level.fast else 0
-    return level._replace(error=error, count=count, untrusted=untrusted)
+    age = min(level.age + 1, (1 << AGE_BITS) - 1)
+    return level._replace(error=error, count=count, untrusted=untrusted, age=age)
+
+
+def kernel_holds(level):
+    """True when an untrusted update of a context that is not locked keeps w but adapts S and c."""
+    return level.untrusted and not locked(level) and not (level.faded or level.swelled)
 
 
 def clear_error(level):
-    """Error average of a context after a kernel write: cleared, so that the context locks again."""
-    return level._replace(error=0, count=0, untrusted=False, swelled=False)
+    """Error average of a context after a kernel write: a quarter of fast, with count and age 0, so
+    that the context locks again on the new kernel, and an error that stays at that share of the
+    level holds its kernel from the third update on."""
+    return level._replace(error=level.fast >> 2, count=0, untrusted=False, swelled=False, age=0)
 
 
 def level_word(level):
@@ -127,8 +139,9 @@ def level_word(level):
 
 
 def error_word(level):
-    """The 19 bits of a context's error average in its matrix spare bytes of row 1."""
-    return level.error | (level.count << ERROR_BITS) | (int(level.untrusted) << (ERROR_BITS + COUNT_BITS))
+    """The 21 bits of a context's error average in its matrix spare bytes of row 1."""
+    return (level.error | (level.count << ERROR_BITS) | (int(level.untrusted) << (ERROR_BITS + COUNT_BITS))
+            | (level.age << (ERROR_BITS + COUNT_BITS + 1)))
 
 
 # ------------------------------------------------------------------------------
@@ -205,8 +218,8 @@ def rls_matrix_step(S, c, phi, mu, reinitialized=False, hold=False):
 # ------------------------------------------------------------------------------
 
 
-def rls_kernel_step(w, phi, d, k):
-    """Error e (s28 frac 24) and the new working kernel w."""
+def rls_kernel_step(w, phi, d, k, kernel_hold=False):
+    """Error e (s28 frac 24) and the new working kernel w, kept as it was under kernel_hold."""
     acc_i = 0
     acc_q = 0
     for v, p in zip(w, phi):
@@ -219,13 +232,15 @@ def rls_kernel_step(w, phi, d, k):
         step_i = rnd(gain[0] * e[0] - gain[1] * e[1], 24)
         step_q = rnd(gain[0] * e[1] + gain[1] * e[0], 24)
         new_w.append((sat_s(v[0] + step_i, STATE_BITS), sat_s(v[1] + step_q, STATE_BITS)))
+    if kernel_hold:
+        new_w = list(w)
     return e, new_w
 
 
-def rls_update(S, c, w, phi, d, mu, reinitialized=False, hold=False):
+def rls_update(S, c, w, phi, d, mu, reinitialized=False, hold=False, kernel_hold=False):
     """One update: returns (S, c, w, RlsFlags) with phi s12 frac 9 and d the centroid."""
     step = rls_matrix_step(S, c, phi, mu, reinitialized, hold)
-    _, new_w = rls_kernel_step(w, phi, d, step.k)
+    _, new_w = rls_kernel_step(w, phi, d, step.k, kernel_hold and not step.held)
     return step.matrix, step.scale, new_w, step.flags
 
 

@@ -9,6 +9,8 @@ from .datapath import TERMS, basis, coefficient, cordic_angle, slicer_ring, slic
 from .rls import (LEVEL_START, ONE_SCALE, clear_error, holds, initial_matrix, level_step, low_bits,
                   published_word, restored, rls_kernel_step, rls_matrix_step, trust_step)
 
+from .rls import kernel_holds
+
 # ------------------------------------------------------------------------------
 # Register map
 # ------------------------------------------------------------------------------
@@ -98,6 +100,7 @@ class _Update:
         self.d_cycle = None
         self.e = None
         self.new_w = None
+        self.kernel_hold = False
         self.discard = False
 
     @property
@@ -314,7 +317,7 @@ class VeqModel:
                 raise UnknownMemory(f"kernel of context {ctx} restored at sample {j} before it was written")
             low = [(0, 0)] * TERMS if self.low_zero[ctx] else self.low[ctx]
             w = [restored(word, bits) for word, bits in zip(self.kernel[ctx], low)]
-            if self.low_zero[ctx]:
+            if self.low_zero[ctx] and not reinitialized:
                 self.level[ctx] = clear_error(self.level[ctx])
             self.low_zero[ctx] = False
 
@@ -328,6 +331,7 @@ class VeqModel:
         if step.flags.ssat:
             self.ssat = 1
         self.update = _Update(j, ctx, lane, phi, w, step, self.cycle)
+        self.update.kernel_hold = kernel_holds(self.level[ctx]) and not step.held
         self.updates.append(self.update)
 
     def _centroid_read(self, m):
@@ -341,7 +345,7 @@ class VeqModel:
             raise UnknownMemory(f"centroid {point} of context {record['context']} read as d of sample {m}")
         update.d = d
         update.d_cycle = self.cycle
-        update.e, update.new_w = rls_kernel_step(update.w, update.phi, d, update.step.k)
+        update.e, update.new_w = rls_kernel_step(update.w, update.phi, d, update.step.k, update.kernel_hold)
         self.low[update.context] = [low_bits(w) for w in update.new_w]
         self.level[update.context] = trust_step(self.level[update.context], update.e)
 

@@ -155,13 +155,14 @@ module veq_rls_datapath #(
   // Level averages of the context
   // --------------------------------------------------------------------------
   // The level word {faded, L[17:0], F[12:0]} rides in the spare bytes of row 0,
-  // columns 4 to 7, and the error word {untrusted, count[4:0], E[12:0]} in
+  // columns 4 to 7, and the error word {age[1:0], untrusted, count[4:0], E[12:0]} in
   // those of row 1; a re-initialized context reads both as 0. F is updated in
   // the cycle after the last byte of row 1 is read, faded in the next and L in
   // the one after, so that no path takes more than one of the three.
-  // An update whose symbol is quiet or faded, or whose error word was left
-  // untrusted by the context's last update, is held: S, c and w keep their
-  // values.
+  // An update whose symbol is quiet, faded or swelled, or whose error word
+  // was left untrusted by the last update of a locked context, is held: S, c
+  // and w keep their values. An untrusted update of a context that is not
+  // locked keeps w only: S and c adapt as usual.
   logic [31:0] level_word;
   logic        level_read;
   logic        level_fast;
@@ -176,11 +177,13 @@ module veq_rls_datapath #(
   logic        faded_next;
   logic [17:0] slow_decay;
   logic [17:0] slow_floor;
-  logic [18:0] trust_word;
+  logic [20:0] trust_word;
   logic        trust_read;
   logic        trust_hold;
+  logic        trust_full;
   logic [12:0] trust_e;
   logic [4:0]  trust_count;
+  logic [1:0]  trust_age;
   logic        trust_locked;
 
   function automatic logic [9:0] level_of(input logic signed [11:0] main_re, input logic signed [11:0] main_im);
@@ -206,6 +209,7 @@ module veq_rls_datapath #(
   assign trust_read  = rd_sigma && rd_row == 3'd1 && rd_col[2];
   assign trust_e     = trust_word[12:0];
   assign trust_count = trust_word[17:13];
+  assign trust_age   = trust_word[20:19];
   assign trust_locked = trust_count[4];
 
   // The symbol level is registered, since phi holds for the whole update
@@ -254,7 +258,7 @@ module veq_rls_datapath #(
       level_word[12:0] <= fast_next;
     end else if (level_faded_step) begin
       level_word[31] <= faded_next;
-    end else if (level_slow && !level_faded && !level_swelled && !quiet && !trust_hold) begin
+    end else if (level_slow && !level_faded && !level_swelled && !quiet && !trust_full) begin
       level_word[30:13] <= (slow_decay >= slow_floor || trust_locked) ? slow_decay : slow_floor;
     end
   end
@@ -272,14 +276,20 @@ module veq_rls_datapath #(
   // E averages the error level a_e of the updates. Until the context is locked
   // (count at 16), count counts the successive updates with 8 E < F. A locked
   // context's next update is untrusted, and held, while 5 E >= min(F, L / 32).
-  // trust_hold keeps the bit read for this update, because the word's own bit
-  // takes the decision for the next one once e is formed.
+  // From the second update after a re-initialization or a kernel write on
+  // (age, which counts updates up to 3), the next update of a context that is
+  // not locked is untrusted, and keeps w, while 9 E >= 2 F. trust_hold keeps
+  // the bit read for this update, and trust_full whether it holds S and c
+  // too, because the word's own bits take the decision for the next one once
+  // e is formed.
   logic        err_written;
   logic        trust_amp;
   logic        trust_avg;
   logic [9:0]  trust_a;
   logic [12:0] error_next;
   logic [15:0] error_five;
+  logic [16:0] error_nine;
+  logic [12:0] error_kw;
   logic [12:0] level_ref;
 
   function automatic logic [9:0] error_of(input logic signed [27:0] e_re, input logic signed [27:0] e_im);
@@ -303,6 +313,8 @@ module veq_rls_datapath #(
 
   assign error_next = trust_e - {3'd0, trust_e[12:3]} + {3'd0, trust_a};
   assign error_five = {trust_e, 2'd0} + {3'd0, trust_e};
+  assign error_nine = {1'b0, trust_e, 3'd0} + {4'd0, trust_e};
+  assign error_kw   = {2'd0, level_f[12:2]};
   assign level_ref  = (level_f <= level_l[17:5]) ? level_f : level_l[17:5];
 
   always_ff @(posedge clk) begin
@@ -322,19 +334,24 @@ module veq_rls_datapath #(
   end
 
   // Byte lanes by case, as for the level word. After a kernel write the
-  // word reads as 0, so the context locks again on the new kernel.
+  // word reads as E = F / 4 with count, untrusted and age 0, so that the
+  // context locks again on the new kernel and an error that stays at that
+  // share of the level keeps the kernel from the third update on. F has been
+  // read from row 0 by then. A re-initialized context reads F as 0 and its
+  // word as 0.
   always_ff @(posedge clk) begin
     if (trust_read) begin
       case (rd_col[1:0])
         2'd0: begin
-          trust_word[7:0] <= upd_low_zero ? 8'd0 : rd_word[63:56];
+          trust_word[7:0] <= upd_low_zero ? error_kw[7:0] : rd_word[63:56];
         end
         2'd1: begin
-          trust_word[15:8] <= upd_low_zero ? 8'd0 : rd_word[63:56];
+          trust_word[15:8] <= upd_low_zero ? {3'd0, error_kw[12:8]} : rd_word[63:56];
         end
         2'd2: begin
-          trust_word[18:16] <= upd_low_zero ? 3'd0 : rd_word[58:56];
+          trust_word[20:16] <= upd_low_zero ? 5'd0 : rd_word[60:56];
           trust_hold        <= ~upd_low_zero & rd_word[58];
+          trust_full        <= ~upd_low_zero & rd_word[58] & rd_word[57];
         end
         default: begin
         end
@@ -345,13 +362,14 @@ module veq_rls_datapath #(
       if (trust_locked) begin
         trust_word[18] <= (error_five >= {3'd0, level_ref});
       end else begin
-        trust_word[18]    <= 1'b0;
+        trust_word[18]    <= (trust_age != 2'd0) && (error_nine >= {3'd0, level_f, 1'd0});
         trust_word[17:13] <= ({trust_e, 3'd0} < {3'd0, level_f}) ? trust_count + 5'd1 : 5'd0;
       end
+      trust_word[20:19] <= (trust_age == 2'd3) ? 2'd3 : trust_age + 2'd1;
     end
   end
 
-  assign held   = quiet | level_faded | level_swelled | trust_hold;
+  assign held   = quiet | level_faded | level_swelled | trust_full;
   assign renorm = c_new[27] & ~diag_wide & ~held;
 
   // --------------------------------------------------------------------------
@@ -723,7 +741,8 @@ module veq_rls_datapath #(
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (fin_valid && fin_op == OP_W && fin_i == 3'(k)) begin
+      // An untrusted update keeps w
+      if (fin_valid && fin_op == OP_W && fin_i == 3'(k) && !trust_hold) begin
         w_re[k] <= res_re;
         w_im[k] <= res_im;
       end else begin
@@ -784,7 +803,7 @@ module veq_rls_datapath #(
 
   assign wr_spare_ij = !wr_j[2] ? spare_of(w_re[wr_i][13:0], w_im[wr_i][13:0], wr_j[1:0])
                      : (wr_i == 3'd0) ? level_byte(level_word, wr_j[1:0])
-                     : (wr_i == 3'd1) ? level_byte({13'd0, trust_word}, wr_j[1:0]) : 8'd0;
+                     : (wr_i == 3'd1) ? level_byte({11'd0, trust_word}, wr_j[1:0]) : 8'd0;
   assign wr_spare_ji = wr_i[2] ? 8'd0 : spare_of(w_re[wr_j][13:0], w_im[wr_j][13:0], wr_i[1:0]);
 
   // --------------------------------------------------------------------------

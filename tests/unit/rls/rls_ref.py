@@ -100,7 +100,7 @@ def level_step(level, main, error=0):
 
     F is updated first, then faded from the new F and the old L. The update is
     held when the symbol is quiet, faded or swelled, or the error word read is
-    untrusted.
+    untrusted and locked.
     Unless held, L decays towards a, and while the context is not locked
     (count < 16 as read) it is raised to 32 F.
     """
@@ -112,7 +112,7 @@ def level_step(level, main, error=0):
         faded = 128 * fast < 3 * slow
     else:
         faded = 64 * fast < slow
-    if not (faded or swell(level, main, error) or quiet_symbol(main) or untrusted):
+    if not (faded or swell(level, main, error) or quiet_symbol(main) or (untrusted and count >= LOCK_COUNT)):
         slow = slow - slow // 256 + a
         if count < LOCK_COUNT:
             slow = max(slow, 32 * fast)
@@ -120,26 +120,40 @@ def level_step(level, main, error=0):
 
 
 # ----------------------------------------------------------------------------
-# Error average of a context: the error word {untrusted, count[4:0], E[12:0]}
+# Error average of a context: the error word {age[1:0], untrusted, count[4:0], E[12:0]}
 # ----------------------------------------------------------------------------
 ERROR_BITS = 13
 COUNT_BITS = 5
+AGE_BITS   = 2
 LOCK_COUNT = 16
 E_SHIFT    = 16                 # e (frac 24) to input LSB (frac 8 of the level)
 
 
 def error_fields(error):
     """(E, count, untrusted) of an error word."""
-    assert error >> (ERROR_BITS + COUNT_BITS + 1) == 0, f"error word {error:x} has bits above 18"
+    assert error >> (ERROR_BITS + COUNT_BITS + 1 + AGE_BITS) == 0, f"error word {error:x} has bits above 20"
     e_avg = error & ((1 << ERROR_BITS) - 1)
     count = (error >> ERROR_BITS) & ((1 << COUNT_BITS) - 1)
     return e_avg, count, (error >> (ERROR_BITS + COUNT_BITS)) & 1
 
 
-def error_pack(e_avg, count, untrusted):
+def error_age(error):
+    """Updates since the last re-initialization or kernel write, up to 3."""
+    return error >> (ERROR_BITS + COUNT_BITS + 1)
+
+
+def error_pack(e_avg, count, untrusted, age=0):
     assert 0 <= e_avg < 1 << ERROR_BITS, f"E {e_avg} beyond u{ERROR_BITS}"
     assert 0 <= count < 1 << COUNT_BITS, f"count {count} beyond u{COUNT_BITS}"
-    return (int(untrusted) << (ERROR_BITS + COUNT_BITS)) | (count << ERROR_BITS) | e_avg
+    assert 0 <= age < 1 << AGE_BITS, f"age {age} beyond u{AGE_BITS}"
+    return ((age << (ERROR_BITS + COUNT_BITS + 1)) | (int(untrusted) << (ERROR_BITS + COUNT_BITS))
+            | (count << ERROR_BITS) | e_avg)
+
+
+def kernel_write_error(level):
+    """Error word read after a kernel write: E = floor(F / 4), count, untrusted and age 0."""
+    fast, _, _ = level_fields(level)
+    return error_pack(fast // 4, 0, False)
 
 
 def raw_error_level(e):
@@ -159,18 +173,21 @@ def error_step(error, e, level):
     of this update (after its level steps).
 
     E is updated first. A locked context (count >= 16 as read) sets untrusted
-    when 5 E >= min(F, floor(L / 32)) and keeps count; otherwise untrusted is
-    cleared and count counts the successive updates with 8 E < F.
+    when 5 E >= min(F, floor(L / 32)) and keeps count. Otherwise count counts
+    the successive updates with 8 E < F, and untrusted is set when 9 E >= 2 F
+    and age as read is at least 1 (from the second update after a
+    re-initialization or a kernel write). age counts updates up to 3.
     """
     e_avg, count, _ = error_fields(error)
+    age = error_age(error)
     fast, slow, _ = level_fields(level)
     e_avg = e_avg - e_avg // 8 + error_level(e)
     if count >= LOCK_COUNT:
         untrusted = 5 * e_avg >= min(fast, slow // 32)
     else:
-        untrusted = False
+        untrusted = age >= 1 and 9 * e_avg >= 2 * fast
         count = count + 1 if 8 * e_avg < fast else 0
-    return error_pack(e_avg, count, untrusted)
+    return error_pack(e_avg, count, untrusted, min(age + 1, 3))
 
 
 def kernel_output(w, phi):
@@ -193,7 +210,9 @@ def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
 
     Returns new S, c, w, level word, error word and a dict of flags (clamp,
     saturated, renorm, wide: doubling held by the diagonal, quiet, faded,
-    untrusted: the flag as read, held: quiet, faded or untrusted, e).
+    untrusted: the flag as read, held: quiet, faded, swelled or untrusted while
+    locked, kept: w kept by an untrusted update of a context that is not
+    locked, e).
     """
     c_start = 1 << 26 if reinit else c
     if reinit:
@@ -201,14 +220,17 @@ def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
         c = 1 << 26
         level = 0
         error = 0
-    # Level averages first; a quiet or faded symbol, or an untrusted update,
-    # holds S, c and w
+    # Level averages first; a quiet, faded or swelled symbol, or an untrusted
+    # update of a locked context, holds S, c and w. An untrusted update of a
+    # context that is not locked keeps w only.
     level_new = level_step(level, phi[2], error)
     quiet = quiet_symbol(phi[2])
     faded = bool(level_fields(level_new)[2])
     swelled = swell(level, phi[2], error)
     untrusted = bool(error_fields(error)[2])
-    hold = quiet or faded or swelled or untrusted
+    locked = error_fields(error)[1] >= LOCK_COUNT
+    hold = quiet or faded or swelled or (untrusted and locked)
+    kept = untrusted and not hold
     u = [(p[0], -p[1]) for p in phi]
 
     # sigma = S u
@@ -236,6 +258,8 @@ def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
         p_i = k[n][0] * e[0] - k[n][1] * e[1]
         p_q = k[n][0] * e[1] + k[n][1] * e[0]
         w_new.append((sat_s(w[n][0] + rnd(p_i, 24), 28), sat_s(w[n][1] + rnd(p_q, 24), 28)))
+    if kept:
+        w_new = list(w)
 
     # S and c, doubled only while every diagonal entry read fits in s27
     wide = c_new >= (1 << 27) and not hold and not reinit and any(S[i][i][0] >= (1 << 26) for i in range(8))
@@ -264,4 +288,5 @@ def update(S, c, w, phi, d, mu, delta, reinit, level, error=0):
         c_out = rnd(c_new, 1) if renorm else c_new
     return S_new, c_out, w_new, level_new, error_new, {
         "clamp": clamp, "saturated": saturated, "renorm": renorm, "wide": wide, "quiet": quiet,
-        "faded": faded, "swelled": swelled, "untrusted": untrusted, "held": hold, "c_new": c_new, "e": e}
+        "faded": faded, "swelled": swelled, "untrusted": untrusted, "held": hold, "kept": kept, "c_new": c_new,
+        "e": e}

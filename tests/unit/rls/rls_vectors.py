@@ -771,8 +771,9 @@ class ErrorDirector:
             x = rota[self.turn % len(rota)]
         reinit = eng.reinit_pending[x]
         _, restore = working_w(x)
-        cleared = reinit or (restore and eng.wlow_zero[x])
-        s = self.state(0 if reinit else eng.level[x], 0 if cleared else eng.error[x])
+        written = not reinit and restore and eng.wlow_zero[x]
+        s = self.state(0 if reinit else eng.level[x],
+                       0 if reinit else rls_ref.kernel_write_error(eng.level[x]) if written else eng.error[x])
         spec = self.steps[x].choose(s)
         main = main_for(rng, spec["a"], spec["quiet"])
         w, _ = working_w(x)
@@ -1018,7 +1019,7 @@ def error_cases(kept, director, out):
     for m, action, y in director.scheduled:
         after = [u for u in kept if u["ctx"] == y and u["cycle"] > m]
         if (action == "write" and after and ef(after[0]["error_old"])[2] and after[0]["restore"]
-                and after[0]["error_in"] == 0):
+                and after[0]["error_in"] == rls_ref.kernel_write_error(after[0]["level_in"])):
             cases["write untrusted"] += 1
     print("error cases: " + ", ".join(f"{name} {count}" for name, count in cases.items())
           + f"; contexts P Q R {' '.join(map(str, director.ctxs))}, scripts done {len(director.done)}, "
@@ -1421,7 +1422,8 @@ def main():
                     mu_v = line["mu"]
                     delta_v = line["delta"] - (1 << 28) if line["delta"] & (1 << 27) else line["delta"]
                     level_in = 0 if reinit else eng.level[x]
-                    error_in = 0 if reinit or cleared else eng.error[x]
+                    error_in = (0 if reinit else rls_ref.kernel_write_error(eng.level[x]) if cleared
+                                else eng.error[x])
                     S_new, c_new, w_new, level_new, error_new, info = rls_ref.update(
                         eng.S[x], eng.c[x], w, phi, d, mu_v, delta_v, reinit, eng.level[x], error_in)
                     clamp, sat = info["clamp"], info["saturated"]
@@ -1431,11 +1433,13 @@ def main():
                         fast, slow, faded = rls_ref.level_fields(level_in)
                         e_avg, count, untrusted = rls_ref.error_fields(error_in)
                         m_level = model_rls.level_step(model_rls.Level(fast, slow, bool(faded), e_avg, count,
-                                                                       bool(untrusted), False), phi)
+                                                                       bool(untrusted), False,
+                                                                       rls_ref.error_age(error_in)), phi)
                         assert model_rls.level_word(m_level) == level_new, f"model level differs at cycle {n}"
                         m_step = model_rls.rls_matrix_step(start_S, start_c, phi, mu_v, reinit,
                                                            model_rls.holds(m_level))
-                        m_e, m_w = model_rls.rls_kernel_step(w, phi, d, m_step.k)
+                        m_e, m_w = model_rls.rls_kernel_step(w, phi, d, m_step.k,
+                                                             model_rls.kernel_holds(m_level) and not m_step.held)
                         m_level = model_rls.trust_step(m_level, m_e)
                         assert model_rls.error_word(m_level) == error_new, f"model error word differs at cycle {n}"
                         assert (m_step.matrix, m_step.scale, m_w) == (S_new, c_new, w_new), f"model differs at cycle {n}"
