@@ -8,7 +8,7 @@ import pytest
 
 from model.apsk import APSK16, APSK32, APSK64, Channel
 from model.datapath import coefficient, regressor, slicer_index, tap_array
-from model.rls import (LEVEL_START, clear_error, error_level, error_word, holds, level_step, locked,
+from model.rls import (LEVEL_START, clear_error, error_level, error_word, holds, kernel_holds, level_step, locked,
                        symbol_level, trust_step)
 from model.rls import (ONE_SCALE, initial_matrix, matrix_address, matrix_bank, published_word,
                        restored, low_bits, rls_kernel_step, rls_matrix_step, rls_update, spare_byte)
@@ -289,13 +289,54 @@ def test_untrusted_once_5e_reaches_the_smaller_level():
     assert not cleared.untrusted and cleared.count == 16
 
 
-def test_kernel_write_clears_the_error_average_only():
+def test_kernel_write_sets_the_error_average_to_a_quarter_of_f():
     level = LEVEL_START._replace(fast=1234, slow=40000, faded=True, error=300, count=16, untrusted=True,
-                                 swelled=True)
+                                 swelled=True, age=3)
     cleared = clear_error(level)
     assert (cleared.fast, cleared.slow, cleared.faded) == (1234, 40000, True)
-    assert (cleared.error, cleared.count, cleared.untrusted, cleared.swelled) == (0, 0, False, False)
+    assert (cleared.error, cleared.count, cleared.untrusted, cleared.swelled, cleared.age) == (308, 0, False,
+                                                                                             False, 0)
     assert not locked(cleared)
+
+
+def test_untrusted_before_the_lock_from_the_second_update_at_two_ninths():
+    # 9 E >= 2 F with F = 900: E of 200 is untrusted, 199 is not
+    level = LEVEL_START._replace(fast=900, slow=28800, age=1)
+    assert trust_step(level, error_of(200)).untrusted
+    assert not trust_step(level, error_of(199)).untrusted
+    assert trust_step(level, error_of(200)).count == 0
+
+    # The first update after a re-initialization or a kernel write is not tested
+    first = trust_step(level._replace(age=0), error_of(1000))
+    assert not first.untrusted and first.age == 1
+
+    # age counts updates up to 3
+    assert trust_step(level._replace(age=2), error_of(0)).age == 3
+    assert trust_step(level._replace(age=3), error_of(0)).age == 3
+
+    # A locked context keeps its own bound
+    locked_level = level._replace(count=16)
+    assert not trust_step(locked_level, error_of(179)).untrusted
+    assert trust_step(locked_level, error_of(180)).untrusted
+
+
+def test_untrusted_update_before_the_lock_keeps_w_and_adapts_s_and_c():
+    rng = random.Random(11)
+    S = initial_matrix(DELTA)
+    w = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-1 << 24, 1 << 24)) for _ in range(8)]
+    phi = [(300, -200), (-5, 7), (200, -90), (1000, 1000), (0, 0), (-2048, 2047), (0, 0), (2047, 0)]
+    level = level_step(LEVEL_START._replace(fast=800, slow=25600, count=3, untrusted=True, age=3), phi)
+    assert not level.faded and not holds(level) and kernel_holds(level)
+
+    # L follows the level and its floor, as in a trusted update before the lock (a = 122)
+    assert level.fast == 822 and level.slow == max(25600 - 100 + 122, 32 * 822)
+    step = rls_matrix_step(S, 0x2000000, phi, MU, hold=holds(level))
+    free = rls_matrix_step(S, 0x2000000, phi, MU)
+    assert not step.held and step.k == free.k and step.k != [(0, 0)] * 8
+    assert step.matrix == free.matrix and step.scale == free.scale != 0x2000000
+    e, new_w = rls_kernel_step(w, phi, (512, -512), step.k, kernel_holds(level))
+    assert new_w == w and e == rls_kernel_step(w, phi, (512, -512), step.k)[0]
+    assert rls_kernel_step(w, phi, (512, -512), step.k)[1] != w
 
 
 def test_l_floor_applies_before_the_lock_only():
@@ -486,11 +527,12 @@ def test_spare_bytes_of_row_0_carry_the_level_word():
 
 def test_spare_bytes_of_row_1_carry_the_error_word():
     w = [(0, 0)] * 8
-    for error, count, untrusted in [(0x1A5C, 16, True), (0x0FFF, 11, False), (0x1FFF, 31, True), (0, 0, False)]:
+    for error, count, untrusted, age in [(0x1A5C, 16, True, 3), (0x0FFF, 11, False, 1), (0x1FFF, 31, True, 2),
+                                         (0, 0, False, 0)]:
         level = LEVEL_START._replace(fast=0x1A5C, slow=0x2B3F1, faded=True, error=error, count=count,
-                                     untrusted=untrusted)
+                                     untrusted=untrusted, age=age)
         word = sum(spare_byte(w, 1, col, level) << (8 * (col - 4)) for col in range(4, 8))
-        assert word == error_word(level) == error | (count << 13) | (int(untrusted) << 18)
-        assert word >> 19 == 0
+        assert word == error_word(level) == error | (count << 13) | (int(untrusted) << 18) | (age << 19)
+        assert word >> 21 == 0
         assert all(spare_byte(w, row, col, level) == 0 for row in range(2, 8) for col in range(4, 8))
         assert all(spare_byte(w, 1, col, level) == spare_byte(w, 1, col) for col in range(4))
