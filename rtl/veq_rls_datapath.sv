@@ -385,7 +385,6 @@ module veq_rls_datapath #(
   logic [2:0]         phi_index;
   logic [2:0]         sigma_index;
   logic [2:0]         w_index;
-  logic [2:0]         w_iss_index;
   logic [27:0]        c_sample;
   logic signed [28:0] a_re;
   logic signed [27:0] a_im;
@@ -410,12 +409,8 @@ module veq_rls_datapath #(
   assign idx_j       = sigma_issue ? rd_col : iss_j;
   assign mac_first   = sigma_issue ? (rd_col == 3'd0) : iss_first;
   assign mac_last    = sigma_issue ? (rd_col == 3'd7) : iss_last;
-  // The operands of an issued operation come from iss_*, those of the sigma
-  // phase from the matrix word and phi at rd_col, picked last by rd_sigma in
-  // front of the MAC's first stage.
-  assign phi_index   = sigma_issue ? rd_col : (iss_op == OP_SIGMA) ? iss_j : iss_i;
-  assign sigma_index = (iss_op == OP_S) ? iss_j : iss_i;
-  assign w_iss_index = (round_go && tag_op[3] == OP_W) ? tag_i[3] : iss_i;
+  assign phi_index   = (mac_op == OP_SIGMA) ? idx_j : idx_i;
+  assign sigma_index = (mac_op == OP_S) ? idx_j : idx_i;
   assign round_go    = tag_valid[3] & tag_last[3];
   assign w_index     = (round_go && tag_op[3] == OP_W) ? tag_i[3] : idx_i;
   assign c_sample    = upd_reinit ? C_ONE : c_ctx[upd_ctx];
@@ -427,7 +422,7 @@ module veq_rls_datapath #(
     b_im   = 28'(phi_im[phi_index]);
     conj_a = 1'b0;
     conj_b = 1'b0;
-    case (iss_op)
+    case (mac_op)
       OP_CNEW: begin
         a_re = {1'b0, upd_mu};
         a_im = '0;
@@ -446,8 +441,8 @@ module veq_rls_datapath #(
         b_im = '0;
       end
       OP_ERROR: begin
-        a_re = 29'(w_re[w_iss_index]);
-        a_im = w_im[w_iss_index];
+        a_re = 29'(w_re[w_index]);
+        a_im = w_im[w_index];
       end
       OP_GAIN: begin
         b_re = {1'b0, g_value};
@@ -456,25 +451,17 @@ module veq_rls_datapath #(
       OP_W: begin
         a_re = 29'(err_re);
         a_im = err_im;
-        b_re = 29'(gain_re[iss_i]);
-        b_im = gain_im[iss_i];
+        b_re = 29'(gain_re[idx_i]);
+        b_im = gain_im[idx_i];
       end
       OP_S: begin
         conj_a = 1'b1;
-        b_re   = 29'(gain_re[iss_i]);
-        b_im   = gain_im[iss_i];
+        b_re   = 29'(gain_re[idx_i]);
+        b_im   = gain_im[idx_i];
       end
       default: begin
       end
     endcase
-    if (sigma_issue) begin
-      a_re   = 29'(signed'(rd_word[27:0]));
-      a_im   = signed'(rd_word[55:28]);
-      b_re   = 29'(phi_re[phi_index]);
-      b_im   = 28'(phi_im[phi_index]);
-      conj_a = 1'b0;
-      conj_b = 1'b1;
-    end
   end
 
   // --------------------------------------------------------------------------
