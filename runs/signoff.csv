@@ -18,19 +18,19 @@ veq,wire_length_um,464080
 veq-lp,bench_latency_cycles,20
 veq-lp,bench_symbols_per_cycle,2
 veq-lp,bench_update_interval_cycles,192
-veq-lp,cell_area_um2,11336.5
+veq-lp,cell_area_um2,11296.2
 veq-lp,core_area_um2,20218.4
 veq-lp,die_area_um2,21492.1
 veq-lp,excepted_endpoints,396
 veq-lp,exceptions,18
-veq-lp,hold_slack_ns,0.012285
+veq-lp,hold_slack_ns,0.013682
 veq-lp,max_delays_ns,10.7407
 veq-lp,period_ns,0.7407
-veq-lp,power_mw,56.0652
-veq-lp,setup_slack_ns,0.016846
-veq-lp,synth_cells,66154
-veq-lp,timed_endpoints,37952
-veq-lp,wire_length_um,475422
+veq-lp,power_mw,56.991
+veq-lp,setup_slack_ns,0.019304
+veq-lp,synth_cells,64397
+veq-lp,timed_endpoints,37964
+veq-lp,wire_length_um,480649
 veq-r2,bench_latency_cycles,20
 veq-r2,bench_symbols_per_cycle,2
 veq-r2,bench_update_interval_cycles,192
@@ -82,32 +82,32 @@ veq-r3,wire_length_um,468306
 veq1,bench_latency_cycles,20
 veq1,bench_symbols_per_cycle,1
 veq1,bench_update_interval_cycles,192
-veq1,cell_area_um2,8271.34
+veq1,cell_area_um2,8357.99
 veq1,core_area_um2,15094.3
 veq1,die_area_um2,16196.1
 veq1,excepted_endpoints,396
 veq1,exceptions,18
-veq1,hold_slack_ns,0.016095
+veq1,hold_slack_ns,0.016172
 veq1,max_delays_ns,10.7407
 veq1,period_ns,0.7407
-veq1,power_mw,78.1127
-veq1,setup_slack_ns,0.026016
-veq1,synth_cells,48101
-veq1,timed_endpoints,31144
-veq1,wire_length_um,346642
+veq1,power_mw,78.1076
+veq1,setup_slack_ns,0.023624
+veq1,synth_cells,49123
+veq1,timed_endpoints,31156
+veq1,wire_length_um,337334
 veqf,bench_latency_cycles,20
 veqf,bench_symbols_per_cycle,2
 veqf,bench_update_interval_cycles,192
-veqf,cell_area_um2,11781.2
+veqf,cell_area_um2,11783.4
 veqf,core_area_um2,20787
 veqf,die_area_um2,22077
 veqf,excepted_endpoints,396
 veqf,exceptions,18
-veqf,hold_slack_ns,0.017348
+veqf,hold_slack_ns,0.017464
 veqf,max_delays_ns,10.6666
 veqf,period_ns,0.6666
-veqf,power_mw,103.647
-veqf,setup_slack_ns,0.011353
-veqf,synth_cells,69485
-veqf,timed_endpoints,37698
-veqf,wire_length_um,461418
+veqf,power_mw,104.127
+veqf,setup_slack_ns,0.016399
+veqf,synth_cells,69751
+veqf,timed_endpoints,37710
+veqf,wire_length_um,484656
