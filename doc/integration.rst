@@ -71,31 +71,52 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
-Release 1.11 hands the SoC three macros, each laid out anew from the RTL
-with the mends of releases 1.7 to 1.10 (Rangeley-VEQ Verification, sections
-Mends of Release 1.7 to Mends of Release 1.10) and with a power grid that
-gives every V7 cut its M7 enclosure (section Via Enclosure of the same
-document): ``veq-lp`` in place of releases 1.6 to 1.10 (section 14),
-``veq1`` in place of releases 1.2 and 1.7 to 1.10 (section 10) and ``veqf``
-in place of releases 1.3, 1.3.1 and 1.7 to 1.10 (section 11). The RTL and
-the synthesized netlists are those of release 1.10. Each keeps the pins,
+Release 1.12 hands the SoC three macros, each laid out anew from the RTL
+with the mends of releases 1.7 to 1.10 and 1.12 (Rangeley-VEQ Verification,
+sections Mends of Release 1.7 to Mends of Release 1.12) and with the power
+grid of release 1.11, which gives every V7 cut its M7 enclosure (section Via
+Enclosure of the same document): ``veq-lp`` in place of releases 1.6 to 1.11
+(section 14), ``veq1`` in place of releases 1.2 and 1.7 to 1.11 (section 10)
+and ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 to 1.11 (section 11).
+The RTL and the synthesized netlists are new. Each keeps the pins,
 the outline, the abstract, the registers, the ID, the latency and the
 behavior of the resets at the ports of the release that it replaces, and its
 timing views are of the same kind.
 Its routed netlists, SPEF files, timing models, clock trees and power are
 new, so the SoC takes its views, insertion delays and test patterns afresh.
-Software sees the RLS engine of releases 1.10 and 1.11 differ from that of
-releases 1.6 and earlier only in the cases listed below, from that of
-release 1.7 only in the first five, from that of release 1.8 only in the
-first four, and from that of release 1.9 only in the first three.
+Software sees the RLS engine of release 1.12 differ from that of releases
+1.6 and earlier only in the cases listed below, from that of release 1.7
+only in the first six, from that of release 1.8 only in the first five,
+from that of release 1.9 only in the first four, and from that of releases
+1.10 and 1.11 only in the first two.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 52 18
 
    * - case
-     - behavior of releases 1.10 and 1.11
+     - behavior of release 1.12
      - Specification
+   * - a context has not locked onto its kernel (after a core reset, a
+       re-initialization or a kernel write, or while it acquires slowly),
+       and from its second update on its error average is at least 2/9 of
+       the short level average
+     - The next update keeps w and publishes the kernel unchanged, while S
+       and c adapt as usual, so noise in place of the signal at about its
+       level (0.3 to 0.4 a component on 32APSK at full scale in the model)
+       leaves the kernel usable when the signal returns. Louder noise, of
+       0.5 a component and more, is let through often enough to move the
+       kernel, and at 0.8 the context can lock on it; a kernel whose error
+       starts above the bound acquires more slowly. Releases 1.10 and 1.11
+       held nothing before the lock.
+     - section 7.5 (Numerical limits)
+   * - AHB kernel write of context X
+     - The write sets the error average of X to a quarter of its short
+       level average and clears its lock count, so the context locks again
+       on the kernel that software wrote, and an error that stays at that
+       share keeps that kernel from the third update on. Releases 1.10 and
+       1.11 cleared the error average.
+     - sections 7.3 and 7.5
    * - a context has locked onto its kernel (its error average stayed below
        an eighth of the input level for 16 updates), and its updates then
        meet a large error average or an input that swells above one and a
@@ -109,10 +130,6 @@ first four, and from that of release 1.9 only in the first three.
        kernel in fades slower than its long level average and in noise at
        about the signal's level at λ = 0.99.
      - sections 7.3 to 7.5
-   * - AHB kernel write of context X
-     - The write clears the error average and the lock count of X, so the
-       context locks again on the kernel that software wrote.
-     - sections 7.3 and 7.5
    * - the input's level or shape changes for good beyond the bounds, or its
        level rises for good above one and a half times, after the context
        has locked

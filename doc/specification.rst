@@ -748,12 +748,15 @@ An update starts at edge *j*\ +10 with the following three steps, in this order.
    clears that flag.
 3. The level averages of X are updated from the sampled symbol, which
    decides whether the update is faded (section 7.5). The update is held
-   when its symbol is quiet or faded, or when the context's last update
-   left it untrusted. A re-initialized context starts from F = 0, L = 0,
-   E = 0 and count = 0, not faded, not locked and not untrusted. When step 2
-   found the low-bit flag set, the error average starts from E = 0 and
-   count = 0, not untrusted, so that the context locks again on the kernel
-   that software wrote.
+   when its symbol is quiet, faded or swelled, or when the context is locked
+   and its last update left it untrusted. An untrusted update of a context
+   that is not locked keeps w (Numerical limits). A re-initialized context
+   starts from F = 0, L = 0, E = 0, count = 0 and age = 0, not faded, not
+   locked and not untrusted. When step 2 found the low-bit flag set, and the
+   update does not re-initialize X, the error average starts from
+   E = floor(F / 4), with count = 0 and age = 0, not untrusted, so that the
+   context locks again on the kernel that software wrote and an error that
+   stays at that share of the level keeps that kernel.
 
 Fixed-point steps
 -----------------
@@ -788,8 +791,8 @@ apply to each component.
      - u28 frac 20
    * - 6
      - g = floor(c' · 2\ :sup:`20` / γ), the truncated quotient, or 0 when
-       the update is held (the sampled symbol is quiet or faded, or the
-       update is untrusted)
+       the update is held (the sampled symbol is quiet, faded or swelled, or
+       the context is locked and the update untrusted)
      - u28 frac 26
    * - 7
      - k\ :sub:`i` = sat_s28(rnd(σ\ :sub:`i` · g, 26))
@@ -799,7 +802,9 @@ apply to each component.
        e = sat_s28(d · 2\ :sup:`15` - rnd(yw, 9))
      - s28 frac 24
    * - 9
-     - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24))
+     - w\ :sub:`k` ← sat_s28(w\ :sub:`k` + rnd(k\ :sub:`k` e, 24)), or
+       w\ :sub:`k` kept when the update is untrusted and the context is not
+       locked
      - s28 frac 24
    * - 10
      - renorm = (c' >= 2\ :sup:`27`), which is c' >= 2.0, the update is
@@ -847,7 +852,9 @@ signal returns. Each context therefore keeps two averages of the level of its
 sampled symbols and one of the error of its updates. An update whose symbol
 comes in a fade is faded, one whose symbol comes in a swell far above the
 level is swelled, and one that follows updates whose errors were large
-against the level is untrusted. All three are held like a quiet one.
+against the level is untrusted. The first two, and an untrusted update of a
+locked context, are held like a quiet one. An untrusted update of a context
+that has not locked keeps w and adapts S and c.
 
 With mI = floor(\|φI\ :sub:`2`\| / 2) and mQ = floor(\|φQ\ :sub:`2`\| / 2),
 the magnitudes of the input symbol's components, the level of a symbol is
@@ -868,7 +875,9 @@ start, step 3) the context takes the following steps, in this order.
 3. If the context is locked, the update is swelled when 64·F > 3·L, that
    is while the short average is above one and a half times the long one.
    The update is held if its symbol is quiet, if it is faded or swelled, or
-   if the context's untrusted flag is set.
+   if the context is locked and its untrusted flag is set. If the context is
+   not locked and the flag is set, the update keeps w (fixed-point step 9)
+   and forms S and c as usual.
 4. Unless the update is held, L ← L - floor(L / 256) + a, and while the
    context is not locked (count < 16), L ← max(L, 32·F). L (u18) is about
    256 times the mean level of the last 256 updates that were not held. It is
@@ -882,26 +891,68 @@ steps, in this order.
 6. If the context is locked, the untrusted flag is set when 5·E >=
    min(F, floor(L / 32)), which is a mean error of at least a fifth of the
    smaller of the short and the long level, and cleared otherwise. If it is
-   not locked, the flag is cleared, and count (u5) ← count + 1 when 8·E < F,
-   else 0. The context is locked once count reaches 16: the mean error has
-   stayed below an eighth of the level for 16 successive updates.
+   not locked, the flag is set when age >= 1 and 9·E >= 2·F, a mean error of
+   at least two ninths of the short level, and cleared otherwise, and count
+   (u5) ← count + 1 when 8·E < F, else 0. The context is locked once count
+   reaches 16: the mean error has stayed below an eighth of the level for 16
+   successive updates.
+7. age (u2) ← min(age + 1, 3). It counts the updates since the last
+   re-initialization or kernel write, so the flag of a context that is not
+   locked is first tested in the second update after either.
 
 The flag set in step 6 holds the context's next update, and so on until the
 error average falls below the bound again. The error average is formed in
 held updates too, from e of the kernel as it was kept, so adaptation resumes
 as soon as that kernel fits the input again: when the signal returns to the
 level and shape that the kernel was adapted to, whatever the input did in
-between. While the context acquires a kernel after a re-initialization, the
-error is large by nature, so the flag stays clear until the context has
-locked; until then only the quiet bound and the level averages hold an
-update.
+between.
+
+A context that has not locked (after a core reset, a re-initialization or a
+kernel write, or while it acquires slowly) has no long level of its own yet,
+since L follows F up, so its bound is against F alone. The kernel that
+software programs is rarely a close fit: on 32APSK with the compressing
+channel of the model tests, a main tap of 1.0 that is kept has E / F of
+0.13 to 0.24, median 0.19, and the context acquires from there. Noise in
+place of the signal, decided at random, has a median of 0.34 at 0.3 a
+component, 0.26 at 0.4 and 0.25 at 0.5 with the same kernel (the probe of
+the bound before the lock, tests/probes/prelock_bound.py, seeds 41 to 46).
+The bound of 2/9 (0.222) lies between the two. An untrusted update keeps w, so that decisions that
+carry no information do not move the kernel, and still adapts S and c,
+since P depends on the regressor alone: the gain, which after a
+re-initialization is that of a fresh δ·I and would fit w to the first few
+symbols, falls to its working level while the kernel is kept, and an
+update that the bound lets through then moves w by a working-level step. L
+also follows in such updates, as in any update before the lock. The test
+starts in the second update after a re-initialization or a kernel write,
+because the error average of the first is formed from one symbol. A kernel
+write starts E at a quarter of F rather than 0, so that an error that stays
+at that share of the level keeps the written kernel from the third update
+on.
+
+The bound separates the two only in part, and these are its limits. In the
+same probe, of 12 streams with 700 updates of noise and 300 of signal after
+it, noise of 0.3 a component left a kernel that decides every symbol right
+on all 12 after the core reset, after a re-initialization in the noise and
+after a write of the first kernel in it, and noise of 0.4 on 11, 12 and 9.
+Noise of 0.5, whose E / F lies under the bound in a quarter of its updates,
+kept the kernel on 3, 2 and 0 of 12 and lost it (fewer than 95% of the last
+100 decisions right) on 5, 6 and 8. Louder noise, of 0.6 and 0.8 after the
+core reset, kept it on 2 and 0 of 12: the kernel adapts on its first
+updates, whose error is under the bound, until it fits the noise, and at
+0.8 the context can lock on the noise. Before the lock the swell does not
+hold such noise, since L follows F up. On a clean signal a kernel whose
+error starts above the bound acquires more slowly: on seed 46 of the model
+tests the context locks in update 57, where it locked in update 31 before
+the bound. These cases are listed as misses in the verification.
 
 Noise louder than the signal is decided mostly at the outer points, so its
 error average can stay near the bound while L would follow it up, and the
 signal's return would then look like a fade. The swell holds such noise
-from its first updates and keeps L at the signal's level.
+from the first updates of a locked context and keeps L at the signal's
+level.
 
-A fade of any depth, length and speed is thus held. A step of the input
+A fade of any depth, length and speed is thus held once the context has
+locked. A step of the input
 level to below about 0.46 of its level (6.7 dB) is faded within a few
 updates. A shallower step, a slow fall, a weak signal or noise in place of
 the signal drives the error average to the bound, typically within 3 to 8
@@ -940,7 +991,8 @@ the doubling is held, c keeps c' and rises to the top of u28 (just below
 Renormalization resumes once the diagonal is below 2\ :sup:`26` again.
 Adaptation thus holds for every constellation that the ring table describes,
 one ring included, and at any input level above the quiet bound, and it
-resumes when the signal returns without action by software. Matrix writes
+resumes when the signal returns without action by software, within the
+limits of the bound before the lock stated above. Matrix writes
 saturate symmetrically, and STATUS.SSAT is set and stays set when any
 component saturates.
 
@@ -2805,7 +2857,10 @@ enabled cycles and the publication every 192 beats are unchanged, and the
 output is bit-exact with the revision 2 model. Its top module ``veqf`` holds
 one instance ``u_veq`` of ``veq`` with ``LANES = 2`` and nothing else, and
 the macro is named ``veqf`` in the abstract and the GDS. It is a new base with
-its own synthesis, floorplan, layout and hand-off views, not an ECO.
+its own synthesis, floorplan, layout and hand-off views, not an ECO. Its RTL
+is the revision 2 copy with one speed patch, ``veqf/rls_operands.patch``,
+which restructures the operand select of the RLS MAC (the sigma phase's
+operands picked last) without changing its function.
 
 The sign-off configuration ``signoff/veqf.toml`` holds ``veqf`` to the limits
 of ``signoff/veqf.limits.toml``. Resets, modes, registers and the behavior at

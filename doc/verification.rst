@@ -1229,8 +1229,14 @@ Fast Grade veqf
 
 The fast grade ``veqf`` has the function of revision 2 at two lanes, with
 ``clk`` at 666.6 ps (Rangeley-VEQ Specification, section Fast Grade veqf).
-The ``veqf`` folder holds no speed patch, so its sources are the revision 2
-copy. It is verified with the locked testbench of revision 2 and its vector
+From release 1.12 the ``veqf`` folder holds one speed patch,
+``veqf/rls_operands.patch``, which the build applies to its copy of the
+revision 2 sources: the RLS MAC takes the operands of an issued operation
+from ``iss_op`` alone and those of the sigma phase last, with the same
+function for every input. The RLS unit bench passes seeds 1 to 3 on that
+copy (``sh tests/unit/rls/run.sh build/veqf/src/rtl``, not in the test
+command), and ``make unit-test-veqf`` runs its RLS, slicer and block cases on
+it. It is verified with the locked testbench of revision 2 and its vector
 files, through the defines ``VEQ_TB_DUT=veqf`` and ``VEQ_TB_LANES=2``, and with
 the configuration ``signoff/veqf.toml``.
 
@@ -2198,8 +2204,170 @@ Not Covered
 * A lasting change of the input's level beyond the fade or swell bounds, or
   of its shape beyond what the error bound lets through, is held until the
   level returns or software re-initializes the context.
-* A context that meets a fade before it has locked, within about 16 to 30
-  updates of a re-initialization, is held by the level averages only; with 15
-  updates of signal after a re-initialization, a step to 0.5 for 400 updates
-  lost the kernel on one of four streams in an update-level trial.
+* A context that has not locked: see Mends of Release 1.12.
 * The one-ring drift test fails as in release 1.8.
+
+Mends of Release 1.12
+=====================
+
+Release 1.12 mends the loss of the kernel in a context that meets noise, or a
+fade, before it has locked: after a core reset, a re-initialization or a
+kernel write, and while it acquires slowly. From the second update after a
+re-initialization or a kernel write on, the next update of a context that is
+not locked is untrusted while 9·E >= 2·F. Such an update keeps w and adapts S
+and c, and a kernel write starts E at a quarter of F (Specification, section
+RLS Engine, Update start and Numerical limits). The tests of the mend are
+listed below. "Before the mend" is the model, RTL or bench of release 1.11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - fault
+     - test
+     - before the mend
+     - after the mend
+   * - noise of 0.3 to 0.5 a component 15 updates after the core reset
+       loses the kernel
+     - ``test_noise_after_the_core_reset_keeps_the_kernel`` (6 cases) in
+       ``model/tests/test_excitation.py`` (``make model-test``)
+     - 5 fail, 1 passes (0.3 on seed 41)
+     - 5 pass, 1 listed miss (0.5 on seed 45)
+   * - a re-initialization 3 to 20 updates into the noise, after the lock,
+       loses the kernel
+     - ``test_noise_with_a_reinitialization_keeps_the_kernel`` (6)
+     - 5 fail, 1 passes (20 updates in, seed 43)
+     - 5 pass, 1 listed miss (0.5 on seed 45)
+   * - a kernel write in the noise loses the kernel
+     - ``test_noise_with_a_write_of_the_first_kernel_keeps_the_kernel`` (5)
+       and ``..._of_the_read_kernel_...`` (6)
+     - 5 fail; 5 fail, 1 passes (seed 45)
+     - 4 pass, 1 listed miss (seed 44); 6 pass
+   * - a stream that has not locked after 60 updates loses the kernel in
+       noise or in a fall to 0.18
+     - ``test_a_slow_acquisition_keeps_the_kernel`` (seeds 60 and 65)
+     - 4 fail
+     - 3 pass, 1 listed miss (the fall on seed 65)
+   * - noise of 0.6 and 0.8 after the core reset loses the kernel or locks
+       the context on it
+     - ``test_loud_noise_after_the_core_reset_keeps_the_kernel`` (5)
+     - 5 fail
+     - 5 listed misses (below)
+   * - the bound, age, the kernel write's E = F/4 and an untrusted update
+       before the lock that keeps w and adapts S and c
+     - 3 rule tests in ``model/tests/test_rls.py``, and the error word test
+       with age; RLS unit bench (``make unit-test``)
+     - the rule tests do not run on the model of release 1.11, which has no
+       age and no keeping of w (the module fails to import)
+     - pass; unit bench seeds 1 to 3 pass
+   * - the block bench never samples an update that keeps w
+     - vector case ``fade_hold`` with a re-initialization, 14 updates of
+       noise of 0.3 and 24 of signal after its earlier segments
+     - 5,174 output errors (revision 1 bench on the RTL of release 1.11)
+     - passes (revision 1 bench)
+   * - the adaptation of the other tests must stay as it was
+     - every other model test; every other vector case
+     - pass
+     - pass, but for three listed misses of seed 46 (below); every other
+       vector file, the locked cases among them, regenerates byte-identical
+
+The cases keep the stream of the fade tests (one 32APSK context at full
+scale, unit kernel, λ = 0.99, DELTA = 0x1000000, the compressing channel
+with noise of 0.01) and end with 300 updates of signal, in which every
+decision of the last 100 updates must be right, the error of the last 20
+below 500 and that of each window of 20 before below 1,000. The noise lasts
+600 to 800 updates. The parameters were written before the mended model ran
+them; the cases that failed on it stay in as listed misses.
+
+The RLS unit bench's reference computes the new rule from the specification.
+The first RTL of the mend summed 9·E in 16 bits, which overflows for E
+above 7,281; the unit bench failed 11,227 checks on seed 1 with it, and
+passes seeds 1 to 3 with the 17-bit sum. Its level director's contexts have
+random kernels and errors at the limit of a\ :sub:`e`, so they are untrusted
+before the lock in nearly every update; the director's scripts still reach
+every counted case because L follows the level in such updates.
+
+``fade_hold`` now ends with a re-initialization of context 3, 3 updates of
+signal, 14 of noise of 0.3 a component and 24 of signal. Of the 14 noise
+updates 5 keep w (the others are under the bound with the detuned kernel of
+the case), and the context locks again in the signal after them. The
+generator checks, for every update, that the model's hold and its keeping of
+w follow the rule. The case's other segments and every other vector file
+are unchanged.
+
+Probe of the bound
+------------------
+
+``tests/probes/prelock_bound.py`` runs the model and prints the share of
+E / F at or above the bound for a kept main tap of 1.0 (updates 16 to 300,
+seeds 41 to 46), and how many of 12 streams (seeds 41 to 52) keep a usable
+kernel after 700 updates of noise: (a) after the core reset, (b) with a
+re-initialization 5 updates into it, (c) with a write of the first kernel 8
+updates into it. Its output on release 1.12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - input
+     - E / F median
+     - at or above 2/9
+     - kept (a, b, c)
+     - lost (a, b, c)
+   * - signal
+     - 0.191
+     - 4.6%
+     -
+     -
+   * - noise of 0.3
+     - 0.337
+     - 99.4%
+     - 12, 12, 12
+     - 0, 0, 0
+   * - noise of 0.4
+     - 0.261
+     - 83.4%
+     - 11, 12, 9
+     - 1, 0, 3
+   * - noise of 0.5
+     - 0.246
+     - 75.2%
+     - 3, 2, 0
+     - 5, 6, 8
+   * - noise of 0.6
+     - 0.259
+     - 83.3%
+     - 2 (a)
+     - 4 (a)
+   * - noise of 0.8
+     - 0.334
+     - 98.8%
+     - 0 (a)
+     - 6 (a)
+
+"Lost" is fewer than 95% of the last 100 decisions right; the streams
+neither kept nor lost decide nearly every symbol right with a larger error.
+
+Not Covered
+-----------
+
+* Noise of 0.5 a component and louder before the lock (table above): the
+  share of its updates under the bound is enough to move the kernel over
+  700 updates, and at 0.8 the context can lock on the noise, with L following
+  it up, since the swell holds only a locked context. Listed misses: a, b at
+  0.5 on seed 45, the five loud-noise cases.
+* A write of the first kernel in noise of 0.4 lost the kernel on seed 44
+  (listed miss) and on 3 of 12 probe streams; a fall to 0.18 on the slow
+  stream of seed 65 lost it (listed miss).
+* Seed 46 acquires more slowly: its first updates have E / F above 2/9, so
+  the bound keeps its kernel there, and it locks in update 57 instead of 31.
+  The noise tests at 0.3 and 0.5 and the drift test of that seed ask for an
+  error below 500 in updates 50 to 60 and now fail there (about 1,070):
+  listed misses. Of seeds 41 to 110 of the same stream (400 updates of
+  signal from the core reset, a trial outside the tests), the context of
+  seed 68 no longer acquires (40% of decisions right at the end) and that of
+  seed 50 now does; seeds 64 and 85 do not acquire, as before, and the
+  others decide every symbol right at the end, as before.
+* The block bench samples the rule only in the last segments of
+  ``fade_hold``; the RLS unit bench covers the bound at the bit level.
+* The items of release 1.10 above stay as they were.
