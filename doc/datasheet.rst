@@ -17,7 +17,9 @@ Rangeley-VEQ is a two-lane nonlinear equalizer for APSK symbols up to
 clock. The function, ports and registers are given in the Rangeley-VEQ
 Specification and the Rangeley-VEQ Interface, and the notes for placing the
 macro in the SoC in the Rangeley-VEQ Integration Guide. The SoC takes three
-macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.11. The
+macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.12;
+``veq-lp`` of release 1.12 is laid out but not signed off (section Low-Power
+Build veq-lp, Sign-off), so its signed-off layout is that of release 1.11. The
 earlier levels keep the figures of their releases and are built only at
 ``8d4f83e`` (``v1.6``). Every level is listed below.
 
@@ -33,17 +35,17 @@ earlier levels keep the figures of their releases and are built only at
    * - ``veq1``
      - ``veq1/rtl/veq1.sv``, one lane
      - 2
-     - 1.11, first 1.2
+     - 1.12, first 1.2
      - macro of its own with seven SRAMs, at 740.7 ps
    * - ``veqf``
      - ``veqf/rtl/veqf.sv``, two lanes
      - 2
-     - 1.11, first 1.3
+     - 1.12, first 1.3
      - base with the pins of ``veq``, at 666.6 ps
    * - ``veq-lp``
      - ``rtl/veq.sv`` of the low-power copy in ``build/lp/src``, two lanes
      - 3
-     - 1.11, first 1.6
+     - 1.11 signed off, 1.12 laid out with the rtl check open; first 1.6
      - new base on the floorplan of release 1.0 with a clock gate on each of
        the 13 SRAM clock pins, at 740.7 ps
    * - ``veq``
@@ -128,6 +130,21 @@ two-sided enclosure of every via cut of the die (Verification, section Via
 Enclosure; run record "Release 1.11"). Functions, registers, pins, outlines
 and netlists are those of release 1.10.
 
+Release 1.12 mends the loss of the kernel in a context that meets noise or a
+fade before it has locked: after a core reset, a re-initialization or a
+kernel write, and while it acquires slowly. From the second update after a
+re-initialization or a kernel write on, the next update of a context that is
+not locked is untrusted while its error average is at least 2/9 of the short
+level; such an update keeps w and adapts S and c, and a kernel write starts
+the error average at a quarter of the level (Specification, section RLS
+Engine, Numerical limits). In the model, noise of 0.3 a component then keeps
+the kernel on all 12 probe streams after the core reset, a re-initialization
+in it and a kernel write in it, where release 1.11 lost it on most; noise of
+0.5 and louder before the lock is not held (section Closed and Open Items;
+run record "Release 1.12"). The three macros are laid out anew; ``veqf``
+takes a patch of its own copy, ``veqf/rls_operands.patch``, which picks the
+RLS MAC's operands of the sigma phase last and closes its setup at 666.6 ps.
+
 Revision 2 adds two sticky flags to STATUS, OSAT0 and OSAT1, which tell
 software that the tap array of lane 0 or 1 saturated the equalized output of
 a beat, and ID reads 0x56455102. Ports, pins, latency, the output stream and
@@ -140,8 +157,8 @@ Saturation Flags on the Release 1.0 Layout").
 The RTL of release 1.0 is frozen (Specification, section Floorplan,
 Outline). It changed after the freeze for the reset fixes that failing bench
 cases called for (run record "Sign-off 3: Closing Run from a Clean
-Checkout"), and in releases 1.7 to 1.10 for the six mends, each shown by a
-test that failed before it. Revision 2 changes it only through the patches of
+Checkout"), and in releases 1.7 to 1.10 and 1.12 for the seven mends, each
+shown by tests that failed before it. Revision 2 changes it only through the patches of
 ``eco/r2``.
 
 Releases
@@ -164,8 +181,9 @@ of ``6ac4051``, started at 15:47, was stopped after ``SIGNOFF PASS veq1: 29
 passed``. Commit ``27876f2`` then moved the error pulse of the RLS datapath,
 which the reset path check had refused, and synthesis gives byte-identical
 netlists from it. Release 1.11 ran them on a clean clone of ``01e51a9``,
-from 10:15 to 12:15 UTC on 27 December 2026. The verdicts are listed below,
-each with its run record.
+from 10:15 to 12:15 UTC on 27 December 2026, and release 1.12 on a clean
+clone of ``248b78b``, from 17:12 to 19:13 UTC on 27 December 2026. The
+verdicts are listed below, each with its run record.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +285,14 @@ each with its run record.
        and with every own check passing, the via enclosure check among them
      - the same runs
      - Release 1.11
+   * - 1.12
+     - ``248b78b``, ``v1.12``
+     - in release mode: ``veq1`` PASS, 29 passed, and ``veqf`` PASS, 29
+       passed, each with ``release = true``, and ``veq-lp`` FAIL, 30
+       passed, rtl failed on its random runs (listed in ``signoff/pending``
+       for the tool), with every own check passing
+     - the same runs
+     - Release 1.12
 
 The release runs of releases 1.2 to 1.6 rebuilt the routed DEFs of the
 earlier levels byte-identical, which their records check by SHA-256. The
@@ -286,7 +312,10 @@ and ``4bc4677a…``), which ``27876f2`` builds unchanged, and the release run
 of release 1.10 built the same DEFs. The record runs of release 1.11 read
 the routed DEFs of commit ``8a7d552`` (SHA-256 ``a76c97ee…``, ``8c9a6686…``
 and ``b27015c9…``), and the release run of release 1.11 on ``01e51a9``
-built the same DEFs.
+built the same DEFs. The record runs of release 1.12 read the routed DEFs of
+commit ``24832b9`` (SHA-256 ``eee0bc20…``, ``5e3ff750…`` and
+``22830a70…``), and the release run of release 1.12 on ``248b78b`` built
+the same DEFs.
 
 Release 1.1 has a record run of its own, sign-off r2, which built the layout
 of release 1.0 and the ECO layout from a clean checkout of commit
@@ -307,7 +336,8 @@ three configurations of release 1.7, after 5 minutes of layouts,
 92 minutes for those of release 1.8, after 5 minutes of layouts,
 135 minutes for those of release 1.9, after 6 minutes of layouts, and
 86 minutes for those of release 1.10 and 114 minutes for those of release
-1.11, each after 6 minutes of layouts.
+1.11, each after 6 minutes of layouts, and 116 minutes for those
+of release 1.12, after 4 minutes of layouts.
 
 veq, Releases 1.0 and 1.1
 =========================
@@ -410,7 +440,7 @@ Integration Guide covers both sets.
        ``scripts/manifest.py``
      - the same, naming the ``veq-r2`` sign-off run
 
-One-Lane Derivative veq1, Releases 1.2 and 1.7 to 1.11
+One-Lane Derivative veq1, Releases 1.2 and 1.7 to 1.12
 =======================================================
 
 Design
@@ -427,16 +457,17 @@ section One-Lane Derivative veq1, and run record "veq1: Synthesis, Floorplan
 and First Layouts"). The stage scripts are those of ``veq``, taking the level
 from ``FLOW_LEVEL``, with the settings of ``flow/settings_veq1.tcl`` and the
 bands, macros and pins of ``flow/floorplan_veq1.tcl``. Releases 1.7 to 1.10
-lay it out anew from the mended sources on the same outline, and release
-1.11 from the sources of release 1.10 with the V7 enclosure of the grid. From release
-1.10 it is synthesized with the area goal, which brings its starting
+lay it out anew from the mended sources on the same outline, release
+1.11 from the sources of release 1.10 with the V7 enclosure of the grid, and
+release 1.12 from the sources with the bound before the lock. From release
+1.10 it is synthesized with the area goal, which brought its starting
 utilization to 62.41% where the balanced goal gave 63.08% on the mended
-RTL.
+RTL; release 1.12 starts at 62.77%.
 
 Layout
 ------
 
-The routed layout of ``veq1`` in release 1.11 is shown below, drawn by
+The routed layout of ``veq1`` in release 1.12 is shown below, drawn by
 ``flow/picture.tcl`` from ``build/veq1/flow/final.def`` and scaled to 1,000
 pixels wide. ``runs/placement-veq1.png`` is the placed design of release 1.2.
 
@@ -458,10 +489,10 @@ Targets and results
 -------------------
 
 The table gives each target against the measured figure of ``veq1`` in
-release 1.11. The record run read the routed DEF of commit ``8a7d552``
-(SHA-256 ``a76c97ee…``), and the own checks ran on the same layout. The
+release 1.12. The record run read the routed DEF of commit ``24832b9``
+(SHA-256 ``eee0bc20…``), and the own checks ran on the same layout. The
 release run (``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of ``01e51a9``) rebuilt that DEF and gave the static drop, the proofs,
+clone of ``248b78b``) rebuilt that DEF and gave the static drop, the proofs,
 the function and the via enclosure.
 
 .. list-table::
@@ -474,11 +505,11 @@ the function and the via enclosure.
      - run
    * - core clock, setup at SS, both modes
      - 740.7 ps, slack >= 0
-     - +26.0 ps func, +6,711.0 ps shift
+     - +23.6 ps func, +6,593.0 ps shift
      - record run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +16.1 ps at FF, +23.6 at TT, +28.3 at SS, each the least over both
+     - +16.2 ps at FF, +27.9 at TT, +41.8 at SS, each the least over both
        modes
      - record run
    * - throughput
@@ -499,7 +530,7 @@ the function and the via enclosure.
      - record run, bench
    * - size
      - ceiling 96,400 cells
-     - 48,101 synthesized, 56,626 placed with taps and buffers
+     - 49,123 synthesized, 57,863 placed with taps and buffers
      - record run
    * - outline
      - die at most 16,500 um2, 3:2
@@ -507,7 +538,7 @@ the function and the via enclosure.
      - record run, floorplan check
    * - starting utilization
      - 62% +/- 1%
-     - 62.41%
+     - 62.77%
      - floorplan check
    * - pins
      - stream in west, out east, AHB and clocks north, scan south
@@ -523,11 +554,11 @@ the function and the via enclosure.
      - via enclosure check
    * - SLVT share
      - <= 35% of cells
-     - 26.8% routed (18.8% placed)
+     - 24.9% routed (18.5% placed)
      - floorplan check
    * - scan
      - 16 balanced chains
-     - 15 x 494-495 (``clk``), 1 x 101 (``hclk``), 7,521 flops
+     - 15 x 494-495 (``clk``), 1 x 101 (``hclk``), 7,524 flops
      - floorplan check
    * - clock gating
      - gated datapath clocks
@@ -535,7 +566,7 @@ the function and the via enclosure.
      - release run, equiv and rtl
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 15.0 / 16.1 / 18.0 ps at SS / TT / FF
+     - ``clk`` 28.5 / 28.7 / 28.8 ps at SS / TT / FF
      - clock check
    * - static IR drop
      - <= 3% per rail
@@ -543,25 +574,29 @@ the function and the via enclosure.
      - release run
    * - power at the workload
      - reported
-     - 78.11 mW at TT, 55.67 mW of it in the SRAMs (views and the
+     - 78.11 mW at TT, 55.66 mW of it in the SRAMs (views and the
        specification's powers, counted twice as for ``veq``)
      - record run
    * - function
      - coverage 90%, mutants 26/30 and 14/20
-     - 99.8% lines, 99.4% branches; mutants 30 of 30 and 18 of 20
+     - 99.8% lines, 99.2% branches; mutants 30 of 30 and 18 of 20
      - release run
 
-Release 1.10 (on ``27876f2``) gave the same setup at SS, hold at FF, drop,
-power and skew. Release 1.9 (release run on a clean clone of ``be654ae``) gave +28.3 ps of
+Release 1.11 (on ``01e51a9``) gave +26.0 ps of setup at SS, +16.1 ps of hold
+at FF, 1.29% of drop, 78.11 mW and a ``clk`` skew of 15.0 ps at SS; the skew
+of release 1.12, 28.5 ps, runs from ``u_coeff.accepted[6]`` to the RLS
+divider and stays 1.5 ps inside the bound. Release 1.10 (on ``27876f2``)
+gave the same setup at SS, hold at FF, drop, power and skew as release
+1.11. Release 1.9 (release run on a clean clone of ``be654ae``) gave +28.3 ps of
 setup, +15.6 ps of hold at FF, 1.45% of drop and 78.11 mW, release 1.8 (on
 ``7b7751d``) +25.0 ps, +17.3 ps, 1.42% and 78.07 mW, and release 1.7 (on
 ``a3a8001``) +27.6 ps, +17.2 ps, 1.35% and 78.11 mW. The SRAM clock pins
 lie within the spread of the registers, so the ``clk`` skew with them equals
 that of the registers alone. The ``m_axis_*`` outputs meet the SoC's 330 ps
-output delay with +188.9 ps at SS in the release run of release 1.11, least
-on the context bit ``m_axis_tuser[6]``, where release 1.10 had +187.0 ps on
-the same bit and release 1.9 +64.9 ps on the point index bit
-``m_axis_tuser[4]``. The timing models of ``veq1``
+output delay with +175.3 ps at SS in the release run of release 1.12, least
+on the context bit ``m_axis_tuser[8]``, where release 1.11 had +188.9 ps on
+``m_axis_tuser[6]``, release 1.10 +187.0 ps on the same bit and release 1.9
++64.9 ps on the point index bit ``m_axis_tuser[4]``. The timing models of ``veq1``
 were compared with flat timing on the layout of release 1.2 only, where the
 hold figure at ``htrans[1]`` differed by 13.4 ps at SS, on the side of
 release 1.0's 5.2 ps, and was not traced (run record "Timing Models Against
@@ -638,6 +673,15 @@ routed netlist with the RTL's power-up state free remains as an own check
 (``make equiv-veq1``, in CI), and it ends undecided, which fails it, on a
 planted slicer fault (``make equiv-veq1-slicer-bad``).
 
+The record run of release 1.12 read the routed DEF ``eee0bc20…`` of commit
+``24832b9`` and passed its ten checks; the own checks on the same layout
+passed. The release run of release 1.12 rebuilt that DEF on a clean clone of
+``248b78b``, ended in ``SIGNOFF PASS veq1: 29 passed`` with ``release =
+true`` and ran every own check again. Its rtl check rests 459 of 23,381
+compare points on random cycles, with no difference in 64 runs of 20,000
+cycles, and the mutant survivors are 97 and 98, as before (run record
+"Release 1.12").
+
 Hand-off views
 --------------
 
@@ -649,7 +693,7 @@ read ID 0x56455102. The timing models of ``veq1`` of release 1.2 were
 compared with flat timing in the run record "Timing Models Against Flat
 Timing".
 
-Fast Grade veqf, Releases 1.3 and 1.7 to 1.11
+Fast Grade veqf, Releases 1.3 and 1.7 to 1.12
 =============================================
 
 Design
@@ -658,10 +702,12 @@ Design
 ``veqf`` is the top ``veqf/rtl/veqf.sv``, one instance of ``veq`` at
 ``LANES = 2``, for the SoC variant whose carriers run at 3.0 Gbaud. Its core
 clock runs at 1.5 GHz. It is built over a copy of the revision 2 sources to
-which the patches of ``veqf/`` would apply (``make veqf-sources``). There
-are none, because the first layout at 666.6 ps left no endpoint with a
-shortfall (Specification, section Fast Grade veqf, and run record "Layout of
-the Fast Grade veqf"), so ``veqf`` has no speed patch. It has its own
+which the patches of ``veqf/`` apply (``make veqf-sources``). Up to release
+1.11 there were none, because the first layout at 666.6 ps left no endpoint
+with a shortfall (Specification, section Fast Grade veqf, and run record
+"Layout of the Fast Grade veqf"). From release 1.12 one speed patch,
+``veqf/rls_operands.patch``, picks the RLS MAC's operands of the sigma phase
+last, with the same function for every input (run record "Release 1.12"). It has its own
 constraints (``constraints/func_veqf.sdc``, ``clk`` at 666.6 ps), synthesis,
 outline, layout, sign-off configuration (``signoff/veqf.toml``), own checks
 and views. The stage scripts are those of ``veq`` with the settings of
@@ -671,9 +717,10 @@ and views. The stage scripts are those of ``veq`` with the settings of
 after the clock tree had taken the share to 42%. From release 1.9 the stage
 takes a batch back only when it lowers setup at SS below the repair margin
 or below the slack at the start of the stage, whichever is lower. Releases
-1.7 to 1.10 lay it out anew from the mended sources on the same outline, and
+1.7 to 1.10 lay it out anew from the mended sources on the same outline,
 release 1.11 from the sources of release 1.10 with the V7 enclosure of the
-grid.
+grid, and release 1.12 from the sources with the bound before the lock and
+the speed patch.
 ``veqf`` keeps the balanced goal of synthesis for its shorter period. From
 release 1.10 the clock tree stage searches the nearest sixteen taps for a
 memory clock driver where the best of the nearest four misses the register
@@ -682,7 +729,7 @@ mean by more than 5 ps, which moved the drivers of matrix banks 0 and 1.
 Layout
 ------
 
-The routed layout of ``veqf`` in release 1.11 is shown below, drawn by
+The routed layout of ``veqf`` in release 1.12 is shown below, drawn by
 ``flow/picture.tcl`` from ``build/veqf/flow/final.def`` and scaled to 1,000
 pixels wide. ``runs/placement-veqf.png`` is the placed design of release 1.3.
 
@@ -697,11 +744,11 @@ Targets and results
 -------------------
 
 The table gives each target against the measured figure of ``veqf`` in
-release 1.11, from the record run on the routed DEF of commit ``8a7d552``
-(SHA-256 ``8c9a6686…``), the own checks on the same layout and the release
-run on a clean clone of ``01e51a9``, which rebuilt that DEF. The RLS engine
+release 1.12, from the record run on the routed DEF of commit ``24832b9``
+(SHA-256 ``5e3ff750…``), the own checks on the same layout and the release
+run on a clean clone of ``248b78b``, which rebuilt that DEF. The RLS engine
 test and the place of the multiply-accumulate were not repeated on the
-layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
+layouts of releases 1.7 to 1.12 and keep the figures of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -713,11 +760,11 @@ layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
      - run
    * - core clock, setup at SS, both modes
      - 666.6 ps, slack >= 0
-     - +11.4 ps func, +6,707.9 ps shift
+     - +16.4 ps func, +6,726.2 ps shift
      - record run
    * - hold, both modes
      - slack >= 0 at SS, TT, FF
-     - +17.3 ps at FF, +26.1 at TT, +33.2 at SS, each the least over both
+     - +17.5 ps at FF, +28.1 at TT, +32.8 at SS, each the least over both
        modes
      - record run
    * - throughput
@@ -742,7 +789,7 @@ layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
      - ``make unit-test-veqf``, release 1.3
    * - size
      - ceiling 131,000 cells
-     - 69,485 synthesized, 83,853 placed with taps and buffers
+     - 69,751 synthesized, 83,137 placed with taps and buffers
      - record run
    * - outline
      - die at most 22,600 um2, 3:2
@@ -754,7 +801,7 @@ layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
      - floorplan log
    * - starting utilization
      - 62% +/- 1%
-     - 62.34%
+     - 62.95%
      - floorplan check
    * - pins
      - edges and order of ``veq``
@@ -770,26 +817,26 @@ layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
      - via enclosure check
    * - SLVT share
      - <= 35% of cells
-     - 32.0% routed (30.7% placed)
+     - 32.0% routed (30.5% placed)
      - floorplan check
    * - scan
      - 16 balanced chains at 100 MHz
-     - 15 x 600-601 (``clk``), 1 x 101 (``hclk``), 9,107 flops
+     - 15 x 600-601 (``clk``), 1 x 101 (``hclk``), 9,110 flops
      - floorplan check
    * - clock tree skew
      - <= 30 ps with the SRAM clock pins
-     - ``clk`` 27.9 / 20.9 / 20.4 ps at SS / TT / FF
+     - ``clk`` 17.5 / 17.5 / 18.2 ps at SS / TT / FF
      - clock check
    * - insertion at the output registers
      - reported (the budget of about 200 ps at SS is withdrawn)
-     - 241.6 ps latest at SS at the late edge; mean 222.1 ps over 65
-       registers, -3.5 to +0.8 ps about the register mean of 222.8 ps
+     - 231.6 ps latest at SS at the late edge; mean 210.9 ps over 65
+       registers, -7.3 to -0.9 ps about the register mean of 215.7 ps
      - clock check
    * - output registers near their pins
      - a few microns
-     - ``m_axis_tdata`` 2.9 to 9.3 um; ``m_axis_tvalid`` 14.1 um;
-       ``m_axis_tuser`` 78.1 to 80.0 um (point index of lane 0), 134.2 to
-       141.5 um (point index of lane 1) and 58.3 to 59.8 um (context and
+     - ``m_axis_tdata`` 2.9 to 5.2 um; ``m_axis_tvalid`` 6.8 um;
+       ``m_axis_tuser`` 8.6 to 10.8 um (point index of lane 0), 26.8 to
+       30.2 um (point index of lane 1) and 40.8 to 43.1 um (context and
        frame start)
      - clock check
    * - static IR drop
@@ -798,32 +845,36 @@ layouts of releases 1.7 to 1.11 and keep the figures of release 1.3.
      - release run
    * - power at the workload
      - reported
-     - 103.65 mW at TT (SRAMs counted twice as for ``veq``)
+     - 104.13 mW at TT (SRAMs counted twice as for ``veq``)
      - record run
    * - function
      - coverage 90%, mutants 85% and 70%
-     - 99.8% lines, 99.2% branches; mutants 29 of 30 and 18 of 20
+     - 99.5% lines, 98.8% branches; mutants 29 of 30 and 18 of 20
      - release run
    * - place of the RLS multiply-accumulate
      - reported
      - south-west of the die, not between the bank pairs
      - ``scripts/unit_places.py``, release 1.3
 
-The port timing of the ``m_axis`` outputs passes with +52.7 ps at SS in the
-release run of release 1.11 (release 1.10: +75.3 ps), least on the point
-index bit ``m_axis_tuser[10]`` of lane 1,
+The port timing of the ``m_axis`` outputs passes with +91.4 ps at SS in the
+release run of release 1.12, least on the context bit ``m_axis_tuser[12]``
+(release 1.11: +52.7 ps and release 1.10: +75.3 ps, on the point index bit
+``m_axis_tuser[10]`` of lane 1),
 because the port delays count from the mean clock arrival at the registers
 and not from the clock pin (Specification, section Fast Grade veqf, Clocks
 and ports). The output-register insertion budget of the specification was
 withdrawn for that reason, and the clock check prints the insertion without
-a limit. In releases 1.10 and 1.11 every ``m_axis_tdata`` register stands
+a limit. In releases 1.10 to 1.12 every ``m_axis_tdata`` register stands
 within 9.3 um of its pin, where release 1.9 had bit 11 at 17.9 um and release
 1.8 bit 28 at 15.5 um and bit 19 at 36.8 um. The point index registers of
-lane 1 stand 134.2 to 141.5 um from their pins in release 1.11 (134.1 to
-141.5 um in release 1.10), against at most 90.0 um in release 1.9, and carry
-the least output slack, 2.7 ps less than the +55.4 ps of release 1.9.
-Release 1.10 gave +12.4 ps of setup, +16.7 ps of hold at FF, 1.39% of drop
-and 103.64 mW. Release 1.9 gave +6.7 ps of setup, +17.3 ps of hold at FF, 1.39% of drop and
+lane 1 stand 26.8 to 30.2 um from their pins in release 1.12, where releases
+1.10 and 1.11 had them 134.1 to 141.5 um away with the least output slack,
+and release 1.9 at most 90.0 um away.
+Release 1.11 gave +11.4 ps of setup, +17.3 ps of hold at FF, 1.39% of drop
+and 103.65 mW, release 1.10 +12.4 ps, +16.7 ps, 1.39% and 103.64 mW. The
+patch leaves four lines and two branches of the issued operation's sigma arm
+unreached, since the sequencer never issues the sigma operation; they are
+kept so that the select equals the shared one for every input. Release 1.9 gave +6.7 ps of setup, +17.3 ps of hold at FF, 1.39% of drop and
 103.62 mW, release 1.8 +16.5 ps, +15.9 ps, 1.39% and 103.69 mW, and release
 1.7 +16.6 ps, +15.0 ps, 1.60% and 103.91 mW.
 
@@ -904,6 +955,14 @@ true`` and ran every own check again, scan shift through 16 chains and
 among them. Its rtl check rests 539 of 28,246 compare points on random
 cycles, with no difference in 64 runs of 20,000 cycles (run record
 "Release 1.11").
+
+The record run of release 1.12 read the routed DEF ``5e3ff750…`` of commit
+``24832b9`` and passed its ten checks; the own checks on the same layout
+passed. The release run of release 1.12 rebuilt that DEF on a clean clone of
+``248b78b``, ended in ``SIGNOFF PASS veqf: 29 passed`` with ``release =
+true`` and ran every own check again. Its rtl check rests 540 of 28,255
+compare points on random cycles, and the mutant survivors are 19, 98 and
+99, as before (run record "Release 1.12").
 
 Hand-off views
 --------------
@@ -1197,8 +1256,10 @@ the limits of ``veq``, a frozen table of ports, pins, pin order and outline
 1.7), and a power goal of 72.0 mW (Specification, section
 Low-Power Build veq-lp). It was first released in release 1.6 (``v1.6`` on
 ``8d4f83e``), releases 1.7 to 1.10 lay it out anew from the mended
-sources, and release 1.11 from the sources of release 1.10 with the V7
-enclosure of the grid. From release 1.8 its clock tree takes sink clusters of at most
+sources, release 1.11 from the sources of release 1.10 with the V7
+enclosure of the grid, and release 1.12 from the sources with the bound
+before the lock; the sign-off of release 1.12 failed on the rtl check's
+random runs alone (section Sign-off). From release 1.8 its clock tree takes sink clusters of at most
 30 um (``flow/settings_lp.tcl``). From release 1.9 the spare stage locks
 every placed cell while it repairs the hold of the new chain links, and it
 stops if any of them moved. From release 1.10 it is synthesized with the
@@ -1214,7 +1275,7 @@ Layout
 
 The routed layout of ``veq-lp`` is shown below with the 13 SRAM clock gates
 marked, drawn by ``flow/picture.tcl`` from ``build/lp/spares/final.def`` of
-release 1.11 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
+release 1.12 (``make picture-final-lp``) and scaled to 1,000 pixels wide. The
 grey rectangle on the north edge is the placement region of the ``hclk``
 registers beside the AHB port.
 
@@ -1229,11 +1290,11 @@ the pin. The matrix banks have two gates each, for ``rclk`` and ``wclk``.
 Targets and results
 -------------------
 
-The table gives each target against the layout of release 1.11 (routed DEF
-of commit ``8a7d552`` with the SHA-256 ``b27015c9…``), from the record run
+The table gives each target against the layout of release 1.12 (routed DEF
+of commit ``24832b9`` with the SHA-256 ``22830a70…``), from the record run
 on that DEF and the own checks on it, with the static drop, the frozen
 check, the gate enables, the timing models, the via enclosure and the
-function from the release run of release 1.11, which rebuilt that DEF. Release 1.5 stands beside it (run record "Low-Power
+function from the release run of release 1.12, which rebuilt that DEF. Release 1.5 stands beside it (run record "Low-Power
 Build veq-lp").
 
 .. list-table::
@@ -1242,11 +1303,11 @@ Build veq-lp").
 
    * - target
      - required
-     - release 1.11 and own checks
+     - release 1.12 and own checks
      - release 1.5
    * - power at the workload, TT
      - at most 72.0 mW
-     - 56.07 mW (estimate, below)
+     - 56.99 mW (estimate, below)
      - 96.05 mW
    * - SRAM views at the workload
      - reported
@@ -1254,11 +1315,11 @@ Build veq-lp").
      - 48.38 mW
    * - setup at SS, func
      - slack >= 0 at 740.7 ps
-     - +16.8 ps (TT +208.6, FF +277.3)
+     - +19.3 ps (TT +178.4, FF +232.4)
      - +27.4 ps
    * - hold at FF, least over both modes
      - slack >= 0
-     - +12.3 ps (SS +25.5, TT +18.6)
+     - +13.7 ps (SS +25.2, TT +17.6)
      - +9.4 ps
    * - gate enables, setup at SS
      - slack >= 0
@@ -1266,19 +1327,19 @@ Build veq-lp").
      - no gates
    * - ``clk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 227.5, 168.5, 136.0 ps
+     - 233.2, 173.9, 140.9 ps
      - 226.7, 170.0, 138.5 ps
    * - ``hclk`` register mean at SS, TT, FF
      - within 10 ps of release 1.5
-     - 60.5, 45.3, 36.9 ps
+     - 69.3, 51.8, 41.8 ps
      - 60.6, 45.2, 36.4 ps
    * - ``clk`` skew at SS, TT and FF, SRAM pins included
      - <= 30 ps
-     - 29.1, 25.9, 24.3 ps
+     - 17.1, 15.9, 17.0 ps
      - 24.0, 22.8, 24.0 ps
    * - SLVT share
      - <= 35% of cells
-     - 11.4%
+     - 13.1%
      - 31.0%
    * - leakage at SS, standard cells
      - reported
@@ -1286,11 +1347,11 @@ Build veq-lp").
      - 1.75 mW
    * - static IR drop
      - <= 3% per rail
-     - 0.67% (4.7 mV)
+     - 0.69% (4.8 mV)
      - 1.24%
    * - ports, pins, pin order, outline
      - equal to its own floorplan
-     - equal, frozen check of the release run of release 1.11
+     - equal, frozen check of the release run of release 1.12
      - not applicable
    * - abstract
      - byte-identical with release 1.0's
@@ -1303,7 +1364,7 @@ Build veq-lp").
      - not measured
    * - scan
      - 16 chains
-     - 15 x 607-608 (``clk``), 1 x 105 (``hclk``), 9,219 flops with the 110
+     - 15 x 607-608 (``clk``), 1 x 105 (``hclk``), 9,222 flops with the 110
        spare registers, floorplan check
      - 9,142 flops
    * - gate enables cover pin enables
@@ -1312,13 +1373,14 @@ Build veq-lp").
      - no gates
    * - timing models against flat timing
      - reported
-     - +5.1 ps largest, ``make model-timing-lp`` in the release run
+     - +3.1 ps largest (minimum ``clk`` period at TT), ``make model-timing-lp`` in the release run
      - +11.2 ps largest
    * - function
      - the limits of ``veq``
      - bench 16 of 16, 2 symbols per cycle, interval 192, latency 20 in the
        record run; lines 99.8%, branches 99.2% and mutants 26 of 30 and
-       16 of 20 in the release run
+       15 of 20 in the release run; the rtl check failed on its random runs
+       (section Sign-off)
      - the same limits met
 
 The power rests on the typical-only SRAM views, whose clock-pin energy of
@@ -1326,17 +1388,16 @@ The power rests on the typical-only SRAM views, whose clock-pin energy of
 more at the specification's power for the drop analysis (18.80 mW). A
 compiled SRAM spends less on an idle edge, so in silicon the saving would be
 smaller, and every power figure that rests on the views is an estimate. The
-standard cells draw 27.62 mW against 28.87 mW in release 1.5, and the
-recovery stage moved 17,119 cells from SLVT to LVT. The ``clk`` skew at SS,
-29.1 ps, lies 0.9 ps inside the bound, with the spare register
-``spare_24_sdfhx1_1`` as the latest pin; the registers alone give 28.8 ps.
-Release 1.10 gave 56.24 mW, +21.8 ps of setup, +14.5 ps of hold at FF and
+standard cells draw 28.54 mW against 28.87 mW in release 1.5. The ``clk``
+skew at SS is 17.1 ps, from ``u_input.s0_symbol[17]`` to the spare register
+``spare_32_sdfhx1_0``. Release 1.11 gave 56.07 mW, +16.8 ps of setup,
++12.3 ps of hold at FF and 29.1 ps of ``clk`` skew at SS. Release 1.10 gave 56.24 mW, +21.8 ps of setup, +14.5 ps of hold at FF and
 25.9 ps of ``clk`` skew at SS. Release 1.9 gave
 56.74 mW, +18.6 ps of setup, +16.3 ps of hold at FF and 27.1 ps of ``clk``
 skew at SS, release 1.8 56.77 mW, +18.5 ps, +14.5 ps and 22.9 ps, and
 release 1.7 56.82 mW, +20.9 ps, +14.1 ps and 29.4 ps. The gate-enable
 slacks (``make gate-report-lp``) and the leakage at SS were not run on the
-layouts of releases 1.7 to 1.11.
+layouts of releases 1.7 to 1.12.
 
 With the sink clusters of 40 um that release 1.7 used, the tree of the
 netlist with the quiet hold failed the clock check, with 32.7 ps of skew at
@@ -1477,6 +1538,23 @@ planted cases failing as they must. Its rtl check rests 570 of 28,364
 compare points on random cycles, with no difference in 64 runs of 20,000
 cycles (run record "Release 1.11").
 
+The record run of release 1.12 read the routed DEF ``22830a70…`` of commit
+``24832b9``, passed its ten checks and wrote the figures of
+``runs/signoff.csv``; the own checks on the same DEF passed. The release
+run of release 1.12 rebuilt that DEF on a clean clone of ``248b78b`` and
+ended in ``SIGNOFF FAIL veq-lp: 30 passed; failed: rtl``. Its rtl check
+reported 58 differences in 64 random runs of 20,000 cycles, first in
+``level_a`` of the RLS datapath in cycle 0 and ``x_s15[0]`` of the lane 0
+slicer in cycle 2, registers with no reset whose start values neither the
+RTL nor the netlist defines, with 591 of 28,383 compare points resting on
+random cycles, at four times the time-outs. The item is listed in
+``signoff/pending`` with a ``tool:`` reason. The own equivalence proof of
+the routed netlist (``make equiv-lp``) passed on the release build, gate
+simulation and the bench passed in the same run, and every own check passed
+with the planted cases failing as they must. ``veq-lp`` is not signed off at
+release 1.12; its last signed-off layout is that of release 1.11 (run record
+"Release 1.12").
+
 Hand-off views
 --------------
 
@@ -1499,17 +1577,19 @@ coverage of 99.8% of lines and 99.5% of branches, and mutants 27 of 30 and
 the full flow to GDS and views, and the ECO stage of revision 2 with its
 frozen check against release 1.0. The three faults mended in release 1.7,
 the windup in a fade mended in release 1.8, the loss of the kernel in a
-fade above the quiet bound mended in release 1.9 and its loss in a slow fade
-and in noise in place of the signal mended in release 1.10 are closed, each
-by a test that failed on the sources before its mend and passes after it
-(Verification, sections Mends of Release 1.7 to Mends of Release 1.10). The
+fade above the quiet bound mended in release 1.9, its loss in a slow fade
+and in noise in place of the signal mended in release 1.10, and its loss in
+noise of 0.3 to 0.4 a component before the lock mended in release 1.12 are
+closed, each by tests that failed on the sources before its mend and pass
+after it (Verification, sections Mends of Release 1.7 to Mends of Release
+1.12). The
 V7 cuts without their M7 enclosure in the power grid, mended in release
 1.11, are closed by the own via enclosure check, which failed on the layouts
 of release 1.10 and passes on those of release 1.11 (Verification, section
 Via Enclosure). The
 vector case ``fade_hold`` samples quiet, faded, untrusted and swelled
-updates, so the block bench and its mutants reach every hold at every
-level.
+updates, and from release 1.12 updates before the lock that keep w, so the
+block bench and its mutants reach every hold at every level.
 The sign-off items closed on every layout are listed below.
 
 .. list-table::
@@ -1542,8 +1622,10 @@ The sign-off items closed on every layout are listed below.
        the minimum ``hclk`` period at SS, ``veq-lp`` of release 1.9,
        largest difference 9.1 ps, at the minimum ``clk`` period at FF, and
        ``veq-lp`` of release 1.10, largest difference 4.7 ps, at the hold
-       of ``hsel`` at SS, and ``veq-lp`` of release 1.11, largest
-       difference 5.1 ps, at the minimum ``clk`` period at TT
+       of ``hsel`` at SS, ``veq-lp`` of release 1.11, largest
+       difference 5.1 ps, at the minimum ``clk`` period at TT, and
+       ``veq-lp`` of release 1.12, largest difference 3.1 ps, at the same
+       figure
    * - one lane at release 1.0
      - the model, bench and synthesis (run record "One Lane: Model, Block
        Testbench and Synthesis")
@@ -1551,15 +1633,20 @@ The sign-off items closed on every layout are listed below.
 Open or not checked
 -------------------
 
-The two sign-off items of release 1.9 are closed, and ``signoff/pending``
-stays empty in release 1.11. The release run of
+``signoff/pending`` holds one item in release 1.12, ``veq-lp:rtl:random``
+with a ``tool:`` reason: the rtl check of ``veq-lp`` reported 58
+differences in 64 random runs, first in registers with no reset before they
+had loaded, and the own equivalence proof of the routed netlist passed on
+the same layout (section Low-Power Build veq-lp, Sign-off). The two sign-off
+items of release 1.9 are closed. The release run of
 release 1.9 failed the electrical check of ``veq-lp`` on the port ``rst_n``,
 whose buffer the timing repairs had taken out, and the rtl check of ``veqf``
 on slicer registers that it left undecided. The settings of ``veq-lp`` now
 keep the port buffers from the repairs, as those of ``veq1`` do, and the rtl
 check of ``veqf`` passes on the layout of release 1.10, so
-``signoff/pending`` is empty. The release runs of releases 1.10 and 1.11
-signed off all three macros. The items listed below are open or not checked, and none
+``signoff/pending`` was empty in releases 1.10 and 1.11, whose release runs
+signed off all three macros; that of release 1.12 signed off ``veq1`` and
+``veqf``. The items listed below are open or not checked, and none
 of them is a sign-off item.
 
 * Seven mutants of the revision 2 draw survive every block bench run, and
@@ -1569,7 +1656,9 @@ of them is a sign-off item.
 * That a set of an OSAT flag wins over a clear in the same cycle is tested
   by the AHB unit bench only, since the block's ports cannot show it.
 * The rtl check rests compare points on random cycles rather than a proof.
-  In the release run of release 1.11 it rests 461 of 23,372 of ``veq1``,
+  In the release run of release 1.12 it rests 459 of 23,381 of ``veq1``,
+  540 of 28,255 of ``veqf`` and 591 of 28,383 of ``veq-lp``, in that of release
+  1.11 461 of 23,372 of ``veq1``,
   539 of 28,246 of ``veqf`` and 570 of 28,364 of ``veq-lp``, in that of
   release 1.10 461 of 23,372, 538 of 28,246 and 564 of 28,364, in that of
   release 1.9 459 of 23,240 of ``veq1``, 867 of 28,128 of
@@ -1585,10 +1674,12 @@ of them is a sign-off item.
   state-dependent arcs on the rebuilt STATUS read path, which the two timers
   take differently (run record "Timing Models Against Flat Timing"). The
   difference is on the safe side and was not removed.
-* The mutant draws of the release run of release 1.11 left survivors two
-  in ``veq1`` (97, 98), three in ``veqf`` (19, 98, 99) and eight in
-  ``veq-lp`` (1, 16, 18, 26, 92, 93, 103, 106), the survivors of releases
-  1.9 and 1.10 under the same numbers. The Verification
+* The mutant draws of the release run of release 1.12 left survivors two
+  in ``veq1`` (97, 98), three in ``veqf`` (19, 98, 99) and nine in
+  ``veq-lp`` (1, 16, 18, 26, 91, 92, 103, 106, 107), those of releases 1.9 to
+  1.11 under the same or shifted numbers (91 and 92 were 92 and 93) and the
+  new 107, the age counter's saturation at 2 instead of 3, which no port
+  shows and the RLS unit bench catches. The Verification
   gives the reason for each, and the tests that catch some of them outside
   the locked bench (sections One-Lane Derivative veq1, Fast Grade veqf and
   Low-Power Build veq-lp). The RLS test of ``veqf`` holds a fixed schedule
@@ -1627,14 +1718,25 @@ of them is a sign-off item.
   lasting rise of the level above one and a half times, is held until the
   level returns or software re-initializes the context. No status flag
   tells software of the hold.
-* A context that meets a fade before it has locked, within about 16 to 30
-  updates of a re-initialization, is held by the level averages only. With
-  15 updates of signal after a re-initialization, a step to 0.5 for 400
-  updates lost the kernel on one of four streams in an update-level trial.
-  No test covers these trials.
-* ``veq-lp`` starts at 62.96% utilization and ``veq1`` at 62.41% against the
-  upper bound of 63%, and synthesis draws the cells anew for each change of
-  the RTL, so a later change can pass the bound.
+* Before the lock the bound of 2/9 of the short level separates the error
+  of a poorly fitting kernel from that of noise only in part. In the model
+  probe of 12 streams each (``tests/probes/prelock_bound.py``), noise of 0.5
+  a component kept the kernel on 3, 2 and 0 streams after the core reset, a
+  re-initialization in it and a kernel write in it, and lost it on 5, 6 and
+  8; noise of 0.6 and 0.8 after the core reset kept it on 2 and 0, and at
+  0.8 the context can lock on the noise, since the swell holds only a
+  locked context. A write of the first kernel in noise of 0.4 lost it on 3
+  of 12. Nine model tests of these cases are listed misses (Verification,
+  section Mends of Release 1.12).
+* A kernel whose error starts above that bound acquires more slowly: model
+  seed 46 locks in update 57 where it locked in update 31, and three earlier
+  model tests of that seed are kept as strict expected failures; of seeds 41
+  to 110 of the model's clean stream, seed 68 no longer acquires and seed 50
+  now does.
+* ``veq-lp`` starts at 62.53% utilization, ``veq1`` at 62.77% and ``veqf``
+  at 62.95% against the upper bound of 63%, and synthesis draws the cells
+  anew for each change of the RTL, so a later change can pass the bound: the
+  operand select of ``veqf`` in the shared RTL took ``veq1`` to 63.10%.
 * The kit's rules other than the two-sided via enclosure are judged on the
   windows that the sign-off's DRC draws, a fifth of the die, and the own
   via enclosure check does not measure rule V1.M1.EN.1 (5 nm, or 2 nm where
@@ -1643,8 +1745,9 @@ of them is a sign-off item.
   ``veq-r3``), which run at ``8d4f83e``, carry the power grid from before the
   V7 enclosure of release 1.11, and the via enclosure check was not run on
   them; they were not laid out anew.
-* The ``clk`` skew of ``veq-lp`` at SS is 29.1 ps against the bound of
-  30 ps, with a spare register as its latest pin.
+* The ``clk`` skew of ``veq1`` is 28.5, 28.7 and 28.8 ps at SS, TT and FF
+  against the bound of 30 ps (15.0 ps at SS in release 1.11), from
+  ``u_coeff.accepted[6]`` to registers of the RLS datapath.
 * No vector case starts a core reset at a publication edge, which the RLS
   unit bench does on the engine alone. That bench does not sample
   ``pub_valid`` in the cycle after a burst that ends in reset, so it would
@@ -1686,8 +1789,9 @@ for ``veqf`` and ``veq-lp``).
        through detailed routing and the SLVT stage, the floorplan check with
        its failing case, the early check, the layout checks, the via
        enclosure check with its planted case and the equivalence proof of
-       the routed netlist with the RTL. No module of
-       ``veqf`` is changed, so no module comparison runs.
+       the routed netlist with the RTL of its copy. The speed patch of
+       ``veqf`` is not proved against the shared module; the RLS tests of
+       this lane and the sign-off's function checks run on the patched copy.
    * - ``veq-lp``
      - 4
      - synthesis of the patched copy, the flow through detailed routing, the
@@ -1721,6 +1825,15 @@ power, IR drop, DRC, LVS, goals and record, the own checks that the lanes do
 not run (the final floorplan, scan shift and four-state checks, the clock and
 abstract checks of ``veq1`` and ``veqf``, and the spare rules, timing models
 and duty probe of ``veq-lp``), and the views.
+
+In release 1.12 the lanes of ``make ci`` ran with no home folder on a
+clean clone of ``70e6d89``, whose sources and scripts equal ``v1.12``, one
+or two at a time beside the record and release runs, each at four threads:
+``ci veqf: 13 passed`` in 1,415 s, the layout steps of the ``veq1`` lane (10
+passed, 885 s) and of the ``veq-lp`` lane (17 passed, 1,156 s); the model
+tests (178 passed and 14 expected failures on the base in 4 minutes 22
+seconds on three workers, 204 and 14 on revision 3), unit benches and
+benches of the other steps passed on the working tree.
 
 In release 1.11 ``.ci/run`` ran with no home folder on a clean clone of
 ``060c3bf``, whose sources and scripts equal ``v1.11`` but for the text of

@@ -71,21 +71,25 @@ release 1.0's model. The minimum period of ``clk`` that the models state at
 TT and FF is 11.0 and 8.5 ps longer than flat timing in OpenSTA gives, from
 the rebuilt STATUS read path, and so errs on the safe side.
 
-Release 1.12 hands the SoC three macros, each laid out anew from the RTL
-with the mends of releases 1.7 to 1.10 and 1.12 (Rangeley-VEQ Verification,
-sections Mends of Release 1.7 to Mends of Release 1.12) and with the power
-grid of release 1.11, which gives every V7 cut its M7 enclosure (section Via
-Enclosure of the same document): ``veq-lp`` in place of releases 1.6 to 1.11
-(section 14), ``veq1`` in place of releases 1.2 and 1.7 to 1.11 (section 10)
-and ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 to 1.11 (section 11).
-The RTL and the synthesized netlists are new. Each keeps the pins,
+Release 1.12 lays the three macros out anew from the RTL with the mends of
+releases 1.7 to 1.10 and 1.12 (Rangeley-VEQ Verification, sections Mends of
+Release 1.7 to Mends of Release 1.12) and with the power grid of release
+1.11, which gives every V7 cut its M7 enclosure (section Via Enclosure of
+the same document), and hands the SoC two of them: ``veq1`` in place of
+releases 1.2 and 1.7 to 1.11 (section 10) and ``veqf`` in place of releases
+1.3, 1.3.1 and 1.7 to 1.11 (section 11). The sign-off of ``veq-lp`` of
+release 1.12 failed on the rtl check's random runs, an item listed for the
+tool (section 14), so the signed-off ``veq-lp`` stays that of release 1.11
+(tag ``v1.11``), whose RLS engine is that of release 1.10. The RTL and the
+synthesized netlists are new. Each keeps the pins,
 the outline, the abstract, the registers, the ID, the latency and the
 behavior of the resets at the ports of the release that it replaces, and its
 timing views are of the same kind.
 Its routed netlists, SPEF files, timing models, clock trees and power are
 new, so the SoC takes its views, insertion delays and test patterns afresh.
-Software sees the RLS engine of release 1.12 differ from that of releases
-1.6 and earlier only in the cases listed below, from that of release 1.7
+Software sees the RLS engine of release 1.12 (``veq1`` and ``veqf``, and
+``veq-lp`` once it is signed off) differ from that of releases 1.6 and
+earlier only in the cases listed below, from that of release 1.7
 only in the first six, from that of release 1.8 only in the first five,
 from that of release 1.9 only in the first four, and from that of releases
 1.10 and 1.11 only in the first two.
@@ -899,13 +903,13 @@ gives for one lane. Its outline, pins and power grid are fixed by the
 floorplan of its first synthesis, and the positions in this section come from
 that floorplan.
 
-Release 1.11 of ``veq1`` replaces releases 1.2 and 1.7 to 1.10 (section 1).
+Release 1.12 of ``veq1`` replaces releases 1.2 and 1.7 to 1.11 (section 1).
 Its pins, outline, power pins and M7 reservation are those of release 1.2,
 so the SoC's floorplan and its routes to the block stay as they are. The
 routed netlist, SPEF files and timing models are new, and the figures that
-rest on the routed layout are those of release 1.11 in section 10.8. The
-scan chains hold the 7,521 flops of release 1.10, and the test patterns
-must be made from the release 1.11 netlist.
+rest on the routed layout are those of release 1.12 in section 10.8. The
+scan chains hold 7,524 flops, and the test patterns must be made from the
+release 1.12 netlist.
 
 What differs from veq
 ---------------------
@@ -1096,11 +1100,11 @@ with the files listed below. The abstract and the GDS name the macro
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.11, built from
-commit ``8a7d552``. The record run of release 1.11 ran the sign-off's figure
+The figures below rest on the routed layout of release 1.12, built from
+commit ``24832b9``. The record run of release 1.12 ran the sign-off's figure
 checks on that layout and gave the slack and the power, and the clock check
 on the same layout (``make check-clocks-veq1``) gave the clock figures. The
-release run of release 1.11, on a clean clone of commit ``01e51a9``, built
+release run of release 1.12, on a clean clone of commit ``248b78b``, built
 the same routed DEF, ended in ``SIGNOFF PASS veq1: 29 passed`` and gave the
 port timing and the static drop.
 
@@ -1113,33 +1117,33 @@ port timing and the static drop.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 209.8
-     - 155.6
-     - 125.5
+     - 221.0
+     - 165.8
+     - 135.3
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 15.0
-     - 16.1
-     - 18.0
+     - 28.5
+     - 28.7
+     - 28.8
    * - ``hclk`` insertion delay, mean (ps)
-     - 67.3
-     - 49.8
-     - 39.9
+     - 72.4
+     - 53.8
+     - 43.3
    * - setup slack, functional mode (ps)
-     - +26.0
-     - +201.5
-     - +248.4
-   * - hold slack, least over functional and shift modes (ps)
-     - +28.3
      - +23.6
-     - +16.1
+     - +222.5
+     - +278.4
+   * - hold slack, least over functional and shift modes (ps)
+     - +41.8
+     - +27.9
+     - +16.2
 
-The register means equal those of release 1.10. They lie 10 to 17 ps
-(``clk``) and 12 to 19 ps (``hclk``) earlier than those of release 1.9
-(226.8, 168.3 and 135.6 ps, and 86.4, 64.2 and 52.0 ps), so a SoC balanced
-to release 1.9 takes the insertion of release 1.11 from its Liberty views. The SRAM clock pins arrive
+The register means lie 10 to 11 ps (``clk``) and 3 to 5 ps (``hclk``) later
+than those of releases 1.10 and 1.11 (209.8, 155.6 and 125.5 ps, and 67.3,
+49.8 and 39.9 ps), so a SoC balanced to release 1.11 takes the insertion of
+release 1.12 from its Liberty views. The SRAM clock pins arrive
 within the spread of the registers at every corner, so the skew is the same
 without them. The ``m_axis_*`` outputs meet the SoC's 330 ps output delay
-with +188.9 ps at SS, least on the context bit ``m_axis_tuser[6]``. Power at
+with +175.3 ps at SS, least on the context bit ``m_axis_tuser[8]``. Power at
 the workload is 78.1 mW at TT, and the static drop of the worst rail 1.29%
 (9.0 mV). Scan has 15 chains of 494 or 495 flops on ``clk`` and one of 101
 on ``hclk``.
@@ -1155,15 +1159,17 @@ Design
 3.0 Gbaud. It is revision 2 at two lanes with ``clk`` at 1.5 GHz (666.6 ps),
 with the ports, registers, ID, latency, AHB address map, resets and scan of
 release 1.1 (Specification, section 15). Its RTL is the revision 2 RTL
-unchanged, synthesized and laid out as a new base.
+with one speed patch, ``veqf/rls_operands.patch``, which restructures the
+operand select of the RLS engine's multiply-accumulate with the same
+function, synthesized and laid out as a new base.
 
-Release 1.11 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 to 1.10
+Release 1.12 of ``veqf`` replaces releases 1.3, 1.3.1 and 1.7 to 1.11
 (section 1). Its pins, outline, power pins and M7 reservation are those of
 release 1.3, so the SoC's floorplan and its routes to the block stay as they
 are. The routed netlist, SPEF files, timing models and clock tree are new,
-and the figures that rest on the routed layout are those of release 1.11 in
-section 11.6. The scan chains hold the 9,107 flops of release 1.10, and the
-test patterns must be made from the release 1.11 netlist.
+and the figures that rest on the routed layout are those of release 1.12 in
+section 11.6. The scan chains hold 9,110 flops, and the test patterns must
+be made from the release 1.12 netlist.
 
 What differs from veq
 ---------------------
@@ -1194,7 +1200,7 @@ The items in which ``veqf`` differs from ``veq`` are listed below.
      - 16
    * - power at the workload, TT
      - 95.75 mW (release 1.1)
-     - 103.6 mW (release 1.11)
+     - 104.1 mW (release 1.12)
    * - hand-off set
      - ``build/views/``, ``build/r2/views/``
      - ``build/veqf/views/``
@@ -1253,12 +1259,12 @@ abstract and the GDS name the macro ``veqf``. The functional constraints are
 Figures from the sign-off
 -------------------------
 
-The figures below rest on the routed layout of release 1.11, built from
-commit ``8a7d552``. They come from the record run of release 1.11 (section
+The figures below rest on the routed layout of release 1.12, built from
+commit ``24832b9``. They come from the record run of release 1.12 (section
 10.8) and the clock check on the same layout (``make check-clocks-veqf``),
 but for the port timing and the static drop, which come from the release
-run. The release run of release 1.11 built the same routed DEF from a clean
-clone of ``01e51a9`` and ended in ``SIGNOFF PASS veqf: 29 passed``.
+run. The release run of release 1.12 built the same routed DEF from a clean
+clone of ``248b78b`` and ended in ``SIGNOFF PASS veqf: 29 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -1269,40 +1275,40 @@ clone of ``01e51a9`` and ended in ``SIGNOFF PASS veqf: 29 passed``.
      - TT
      - FF
    * - ``clk`` insertion delay, register mean (ps)
-     - 222.8
-     - 165.5
-     - 133.8
+     - 215.7
+     - 159.4
+     - 128.4
    * - ``clk`` skew, SRAM clock pins included (ps)
-     - 27.9
-     - 20.9
-     - 20.4
+     - 17.5
+     - 17.5
+     - 18.2
    * - ``hclk`` insertion delay, mean (ps)
-     - 57.4
-     - 42.7
-     - 34.5
+     - 80.3
+     - 60.1
+     - 49.2
    * - setup slack, functional mode (ps)
-     - +11.4
-     - +137.2
-     - +181.8
+     - +16.4
+     - +150.6
+     - +206.7
    * - hold slack, least over functional and shift modes (ps)
-     - +33.2
-     - +26.1
-     - +17.3
+     - +32.8
+     - +28.1
+     - +17.5
 
-The ``clk`` register means lie 0.7 to 1.1 ps and the ``hclk`` means 0.1 to
-0.2 ps earlier than those of release 1.10 (223.9, 166.3 and 134.5 ps, and
-57.6, 42.8 and 34.6 ps), so a SoC balanced to release 1.10 takes the
-insertion of release 1.11 from its Liberty views. The SRAM clock pins arrive
+The ``clk`` register means lie 5.4 to 7.1 ps earlier and the ``hclk`` means
+14.7 to 22.9 ps later than those of release 1.11 (222.8, 165.5 and 133.8 ps,
+and 57.4, 42.7 and 34.5 ps), so a SoC balanced to release 1.11 takes the
+insertion of release 1.12 from its Liberty views. The SRAM clock pins arrive
 within the spread of the registers at every corner, so the skew is the same
 without them. The output registers of ``m_axis_*`` see ``clk`` between
-3.5 ps before and 0.8 ps after the register mean at SS, midway between early
-and late arrival (241.6 ps at the latest at the late edge). The port delays
+7.3 and 0.9 ps before the register mean at SS, midway between early and
+late arrival (231.6 ps at the latest at the late edge). The port delays
 count from the register mean, and the ``m_axis_*`` outputs meet the SoC's
-330 ps output delay with +52.7 ps at SS, least on the point index bit
-``m_axis_tuser[10]``. The insertion delay is therefore no budget
+330 ps output delay with +91.4 ps at SS, least on the context bit
+``m_axis_tuser[12]``. The insertion delay is therefore no budget
 of the block (Specification, section 15.2), but a SoC that does not deliver
 ``clk`` early by the register mean must allow for it. Power at the workload
-is 103.6 mW at TT, and the static drop of the worst rail 1.39% (9.7 mV).
+is 104.1 mW at TT, and the static drop of the worst rail 1.39% (9.7 mV).
 Scan has 15 chains of 600 or 601 flops on ``clk`` and one of 101 on
 ``hclk``.
 
@@ -1518,6 +1524,15 @@ resets and scan ports are those of release 1.5, and its abstract equals that
 of release 1.0 byte for byte. It is a new database: every cell, wire and
 clock buffer may differ from release 1.5, and the test patterns must be made
 from its own netlist.
+
+Release 1.12 laid ``veq-lp`` out anew from the sources with the bound
+before the lock (routed DEF of commit ``24832b9``), and its release run
+passed 30 of 31 checks: the rtl check reported differences in its random
+runs, in registers with no reset before they had loaded, an item listed in
+``signoff/pending`` for the tool, while the own equivalence proof of the
+routed netlist passed (Rangeley-VEQ Datasheet, section Low-Power Build
+veq-lp, Sign-off). Until that layout is signed off the SoC takes release
+1.11, whose figures this section gives.
 
 Release 1.11 of ``veq-lp`` replaces releases 1.6 to 1.10, tagged ``v1.6``,
 ``v1.7``, ``v1.8``, ``v1.9`` and ``v1.10`` on commits ``8d4f83e``,

@@ -2371,3 +2371,28 @@ Not Covered
 * The block bench samples the rule only in the last segments of
   ``fade_hold``; the RLS unit bench covers the bound at the bit level.
 * The items of release 1.10 above stay as they were.
+
+Sign-off Draws of Release 1.12
+------------------------------
+
+The release run of release 1.12 gave 99.8% of lines at ``veq1`` and
+``veq-lp`` and 99.5% at ``veqf``, and 99.2%, 98.8% and 99.2% of branches.
+The speed patch of ``veqf`` keeps an arm for a sigma operation issued by the
+sequencer, which never comes, so that its select equals the shared one for
+every input; its four lines and two branches are the difference. The mutant
+draws caught 30 of 30 and 18 of 20 (``veq1``), 29 of 30 and 18 of 20
+(``veqf``) and 26 of 30 and 15 of 20 (``veq-lp``). The survivors are those of
+release 1.11 under the same or shifted numbers: 97 and 98 of ``veq1``; 19,
+98 and 99 of ``veqf``; 1, 16, 18, 26, 91 (92 before), 92 (93 before), 103
+and 106 of ``veq-lp``. The draw of ``veq-lp`` took one new mutant that
+survives, 107, which saturates the age of the error word at 2 instead of 3.
+Since the age is only tested against 0, the change shows only in a spare
+byte of the matrix, which no port reads; the RLS unit bench, which checks the
+error word after every update, fails 188 checks with it on seed 1 (the
+mutation applied to a copy of ``rtl/``, run by hand). The rtl check rests
+459 of 23,381 (``veq1``), 540 of 28,255 (``veqf``) and 591 of 28,383
+(``veq-lp``) compare points on random cycles. On ``veq-lp`` it reported 58
+differences in its 64 random runs, first in registers with no reset before
+they had loaded (README, section Closed and open; ``signoff/pending``), and
+the own equivalence proof of the routed netlist (``make equiv-lp``) passed
+on the same layout.

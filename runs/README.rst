@@ -126,6 +126,15 @@ record 1.11 (veq-lp)      sign-off     +16.8     0        +12.3    0        0   
 release 1.11 (veq1)       sign-off     +26.0     0        +16.1    0        0        8,271      release-1.11
 release 1.11 (veqf)       sign-off     +11.4     0        +17.3    0        0        11,781     release-1.11
 release 1.11 (veq-lp)     sign-off     +16.8     0        +12.3    0        0        11,337     release-1.11
+veqf route, shared select routed       -5.0      n/a      +17.6    0        0        n/a        release-1.12
+veqf sign-off slack, same sign-off     -0.2      n/a      +17.8    0        0        11,678     release-1.12
+veqf route, patched copy  routed       +10.7     n/a      +17.7    0        0        n/a        release-1.12
+record 1.12 (veq1)        sign-off     +23.6     0        +16.2    0        0        8,358      release-1.12
+record 1.12 (veqf)        sign-off     +16.4     0        +17.5    0        0        11,783     release-1.12
+record 1.12 (veq-lp)      sign-off     +19.3     0        +13.7    0        0        11,296     release-1.12
+release 1.12 (veq1)       sign-off     +23.6     0        +16.2    0        0        8,358      release-1.12
+release 1.12 (veqf)       sign-off     +16.4     0        +17.5    0        0        11,783     release-1.12
+release 1.12 (veq-lp)     sign-off     +19.3     0        +13.7    0        0        11,296     release-1.12
 ========================= ============ ========= ======== ======== ======== ======== ========== ===============
 
 Route 3 is the layout after the scan-output fix of the sign-off 1 record, and
@@ -186,6 +195,14 @@ the figure checks, on the layouts of commit ``3002871``.
 The record runs of release 1.11 ran only the figure checks, on the layouts
 of commit ``8a7d552``, whose routed DEFs the release run rebuilt
 byte-identical (run record "Release 1.11").
+
+The three ``veqf`` rows of release 1.12 before its records are the flow's
+own final timing of the mended netlist with the shared operand select (SLVT
+40.6%), the sign-off's slack check on that layout (``make
+layout-checks-veqf``), and the flow's final timing of the copy with
+``veqf/rls_operands.patch``. The record runs of release 1.12 ran only the
+figure checks, on the layouts of commit ``24832b9``, whose routed DEFs the
+release run rebuilt byte-identical (run record "Release 1.12").
 
 The ``timing-models`` record adds no run either. It compares the Liberty model
 of each corner, written from the layout of sign-off 2, with flat timing of that
