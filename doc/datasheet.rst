@@ -1547,8 +1547,10 @@ reported 58 differences in 64 random runs of 20,000 cycles, first in
 ``level_a`` of the RLS datapath in cycle 0 and ``x_s15[0]`` of the lane 0
 slicer in cycle 2, registers with no reset whose start values neither the
 RTL nor the netlist defines, with 591 of 28,383 compare points resting on
-random cycles, at four times the time-outs. The item is listed in
-``signoff/pending`` with a ``tool:`` reason. The own equivalence proof of
+random cycles, at four times the time-outs. Run alone afterwards on the
+same layout it passed 7 of 7 with 569 of 28,369 points on random cycles and
+no difference. The item is listed in ``signoff/pending`` with a ``tool:``
+reason. The own equivalence proof of
 the routed netlist (``make equiv-lp``) passed on the release build, gate
 simulation and the bench passed in the same run, and every own check passed
 with the planted cases failing as they must. ``veq-lp`` is not signed off at

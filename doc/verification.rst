@@ -2393,6 +2393,7 @@ mutation applied to a copy of ``rtl/``, run by hand). The rtl check rests
 459 of 23,381 (``veq1``), 540 of 28,255 (``veqf``) and 591 of 28,383
 (``veq-lp``) compare points on random cycles. On ``veq-lp`` it reported 58
 differences in its 64 random runs, first in registers with no reset before
-they had loaded (README, section Closed and open; ``signoff/pending``), and
+they had loaded (README, section Closed and open; ``signoff/pending``);
+run alone afterwards on the same layout it passed with no difference, and
 the own equivalence proof of the routed netlist (``make equiv-lp``) passed
 on the same layout.

@@ -145,6 +145,10 @@ compare points resting on random cycles, at four times the tool time-outs
 on every enabled beat, so a difference before they have loaded is one of
 start values that neither the RTL nor the netlist defines; the check failed
 the same way on ``veqf`` in release 1.9 and passed there in release 1.10.
+Run alone afterwards on the same layout (``signoff run
+signoff/veq_lp.toml --only rtl``, 19:04 to 19:33 UTC) it passed 7 of 7,
+with 569 of 28,369 compare points on random cycles and no difference, so
+the proofs it decides differ from run to run.
 The own equivalence proof of the routed netlist with the RTL of the
 low-power copy (``make equiv-lp``, run afterwards on the release build)
 ended EQUIVALENT, and gate simulation (24 of 24 runs) and the bench passed

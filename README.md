@@ -132,7 +132,8 @@ Open as a sign-off item, listed in `signoff/pending`:
 - `veq-lp`, rtl check (`tool:`): in the release run the sign-off's rtl check of `veq-lp` reported 58
   differences in 64 random runs, first in `level_a` of the RLS datapath in cycle 0 and `x_s15[0]` of the lane 0
   slicer in cycle 2, both registers with no reset, at four times the time-outs, so `make signoff` ended in
-  `SIGNOFF FAIL veq-lp: 30 passed; failed: rtl`; the same check failed so on `veqf` in release 1.9. The own
+  `SIGNOFF FAIL veq-lp: 30 passed; failed: rtl`; the same check failed so on `veqf` in release 1.9. Run alone
+  afterwards on the same layout (`--only rtl`) it passed 7 of 7 with no difference. The own
   equivalence proof of the routed netlist against its RTL (`make equiv-lp`) stands in and passed on the release
   layout (EQUIVALENT), as did gate simulation and the bench in the same run. `veq-lp` is therefore not signed off
   at release 1.12; its last signed-off layout is that of release 1.11 at `01e51a9` (tag `v1.11`)
