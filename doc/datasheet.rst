@@ -1828,11 +1828,12 @@ not run (the final floorplan, scan shift and four-state checks, the clock and
 abstract checks of ``veq1`` and ``veqf``, and the spare rules, timing models
 and duty probe of ``veq-lp``), and the views.
 
-In release 1.12 the lanes of ``make ci`` ran with no home folder on a
-clean clone of ``70e6d89``, whose sources and scripts equal ``v1.12``, one
-or two at a time beside the record and release runs, each at four threads:
-``ci veqf: 13 passed`` in 1,415 s, the layout steps of the ``veq1`` lane (10
-passed, 885 s) and of the ``veq-lp`` lane (17 passed, 1,156 s); the model
+In release 1.12 ``.ci/run`` ran with no home folder on a clean clone of
+``70e6d89``, whose sources and scripts equal ``v1.12``, and passed in 43
+minutes beside other runs (``ci veq-lp: 18 passed`` in 1,715 s, ``ci veqf:
+13 passed`` in 1,741 s, ``ci veq1: 14 passed`` in 2,013 s and ``ci
+benches: 12 passed`` in 2,573 s). Before it the lanes ran one or two at a
+time beside the record and release runs, and the model
 tests (178 passed and 14 expected failures on the base in 4 minutes 22
 seconds on three workers, 204 and 14 on revision 3), unit benches and
 benches of the other steps passed on the working tree.

@@ -234,13 +234,15 @@ from their pins.
 Test command
 ------------
 
-The lanes of ``make ci`` were run with no home folder on a clean clone of
-``70e6d89``, whose sources and scripts equal ``v1.12``, one or two at a
-time beside the record runs and the release run: ``ci veqf: 13 passed`` in
-1,415 s, the layout steps of the ``veq1`` lane (``ci veq1: 10 passed`` in
-885 s) and of the ``veq-lp`` lane (``ci veq-lp: 17 passed`` in 1,156 s),
-each at four threads; the model tests, unit benches and benches of the
-other steps passed on the working tree of ``248b78b``.
+``.ci/run`` ran with no home folder on a clean clone of ``70e6d89``, whose
+sources and scripts equal ``v1.12``, from 19:06 to 19:50 UTC (43 minutes,
+beside the rtl check run alone and a second sign-off of ``veq-lp``) and
+passed: ``ci veq-lp: 18 passed`` in 1,715 s, ``ci veqf: 13 passed`` in
+1,741 s, ``ci veq1: 14 passed`` in 2,013 s and ``ci benches: 12 passed`` in
+2,573 s. Its lanes had also been run one or two at a time on another clean
+clone of the same commit beside the record and release runs (``ci veqf: 13
+passed`` in 1,415 s, and the layout steps of the ``veq1`` and ``veq-lp``
+lanes).
 
 Noticed, not done
 -----------------

@@ -215,9 +215,9 @@ and the grid of release 1.11. Their make includes and scripts stay in `flow/`, a
 
 `make signoff` took 116 minutes for the three configurations in release mode in the release run of
 release 1.12, at eight threads, after 4 minutes of layouts, and ended with exit status 2 from the rtl check of
-`veq-lp`. The lanes of the test command passed one or two at a time with no home folder on a clean clone of
-`70e6d89` ([Release 1.12](runs/release-1.12.rst)), and it leaves the rest of the sign-off to `make signoff`
-(datasheet, section Continuous Integration).
+`veq-lp`. The test command passed in 43 minutes with no home folder on a clean clone of `70e6d89`, whose sources
+and scripts equal `v1.12` ([Release 1.12](runs/release-1.12.rst)), and it leaves the rest of the sign-off to
+`make signoff` (datasheet, section Continuous Integration).
 
 ## Contents
 
