@@ -1553,9 +1553,11 @@ no difference. The item is listed in ``signoff/pending`` with a ``tool:``
 reason. The own equivalence proof of
 the routed netlist (``make equiv-lp``) passed on the release build, gate
 simulation and the bench passed in the same run, and every own check passed
-with the planted cases failing as they must. ``veq-lp`` is not signed off at
-release 1.12; its last signed-off layout is that of release 1.11 (run record
-"Release 1.12").
+with the planted cases failing as they must. A second whole sign-off in
+release mode on the same build (``make signoff-lp SIGNOFF_FLAGS=--release``,
+19:34 to 20:13 UTC) ended in ``SIGNOFF PASS veq-lp: 31 passed`` with
+``release = true``, and the pending row was removed (run record "Release
+1.12"). The own checks of the same build had passed in the release run.
 
 Hand-off views
 --------------

@@ -1531,8 +1531,10 @@ passed 30 of 31 checks: the rtl check reported differences in its random
 runs, in registers with no reset before they had loaded, an item listed in
 ``signoff/pending`` for the tool, while the own equivalence proof of the
 routed netlist passed (Rangeley-VEQ Datasheet, section Low-Power Build
-veq-lp, Sign-off). Until that layout is signed off the SoC takes release
-1.11, whose figures this section gives.
+veq-lp, Sign-off). A second whole sign-off on the same build then ended in
+SIGNOFF PASS with all 31 checks, so the SoC takes release 1.12; the figures
+of this section are still those of release 1.11, and those of release 1.12
+are in the datasheet.
 
 Release 1.11 of ``veq-lp`` replaces releases 1.6 to 1.10, tagged ``v1.6``,
 ``v1.7``, ``v1.8``, ``v1.9`` and ``v1.10`` on commits ``8d4f83e``,

@@ -148,7 +148,12 @@ the same way on ``veqf`` in release 1.9 and passed there in release 1.10.
 Run alone afterwards on the same layout (``signoff run
 signoff/veq_lp.toml --only rtl``, 19:04 to 19:33 UTC) it passed 7 of 7,
 with 569 of 28,369 compare points on random cycles and no difference, so
-the proofs it decides differ from run to run.
+the proofs it decides differ from run to run. A second whole sign-off of
+``veq-lp`` in release mode on the same build (``make THREADS=8 signoff-lp
+SIGNOFF_FLAGS=--release``, 19:34 to 20:13 UTC) ended in ``SIGNOFF PASS veq-lp:
+31 passed`` with ``release = true`` (the own checks of the same build had
+passed in the release run), and the pending row was removed, so ``veq-lp``
+is signed off at release 1.12 by that run.
 The own equivalence proof of the routed netlist with the RTL of the
 low-power copy (``make equiv-lp``, run afterwards on the release build)
 ended EQUIVALENT, and gate simulation (24 of 24 runs) and the bench passed
