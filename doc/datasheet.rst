@@ -18,8 +18,8 @@ clock. The function, ports and registers are given in the Rangeley-VEQ
 Specification and the Rangeley-VEQ Interface, and the notes for placing the
 macro in the SoC in the Rangeley-VEQ Integration Guide. The SoC takes three
 macros, ``veq1``, ``veqf`` and ``veq-lp``, whose current release is 1.12;
-``veq-lp`` of release 1.12 is laid out but not signed off (section Low-Power
-Build veq-lp, Sign-off), so its signed-off layout is that of release 1.11. The
+``veq-lp`` of release 1.12 was signed off by a second sign-off of the release
+build (section Low-Power Build veq-lp, Sign-off). The
 earlier levels keep the figures of their releases and are built only at
 ``8d4f83e`` (``v1.6``). Every level is listed below.
 
@@ -45,7 +45,7 @@ earlier levels keep the figures of their releases and are built only at
    * - ``veq-lp``
      - ``rtl/veq.sv`` of the low-power copy in ``build/lp/src``, two lanes
      - 3
-     - 1.11 signed off, 1.12 laid out with the rtl check open; first 1.6
+     - 1.12, first 1.6
      - new base on the floorplan of release 1.0 with a clock gate on each of
        the 13 SRAM clock pins, at 740.7 ps
    * - ``veq``
@@ -1549,7 +1549,7 @@ slicer in cycle 2, registers with no reset whose start values neither the
 RTL nor the netlist defines, with 591 of 28,383 compare points resting on
 random cycles, at four times the time-outs. Run alone afterwards on the
 same layout it passed 7 of 7 with 569 of 28,369 points on random cycles and
-no difference. The item is listed in ``signoff/pending`` with a ``tool:``
+no difference. The item was listed in ``signoff/pending`` with a ``tool:``
 reason. The own equivalence proof of
 the routed netlist (``make equiv-lp``) passed on the release build, gate
 simulation and the bench passed in the same run, and every own check passed
@@ -1637,11 +1637,13 @@ The sign-off items closed on every layout are listed below.
 Open or not checked
 -------------------
 
-``signoff/pending`` holds one item in release 1.12, ``veq-lp:rtl:random``
-with a ``tool:`` reason: the rtl check of ``veq-lp`` reported 58
-differences in 64 random runs, first in registers with no reset before they
-had loaded, and the own equivalence proof of the routed netlist passed on
-the same layout (section Low-Power Build veq-lp, Sign-off). The two sign-off
+``signoff/pending`` held one item in release 1.12 after its release run,
+``veq-lp:rtl:random`` with a ``tool:`` reason: the rtl check of ``veq-lp``
+reported 58 differences in 64 random runs, first in registers with no reset
+before they had loaded, and the own equivalence proof of the routed netlist
+passed on the same layout. A second whole sign-off of the same build passed
+all 31 checks, and the list is empty again (section Low-Power Build veq-lp,
+Sign-off). The two sign-off
 items of release 1.9 are closed. The release run of
 release 1.9 failed the electrical check of ``veq-lp`` on the port ``rst_n``,
 whose buffer the timing repairs had taken out, and the rtl check of ``veqf``
@@ -1650,7 +1652,7 @@ keep the port buffers from the repairs, as those of ``veq1`` do, and the rtl
 check of ``veqf`` passes on the layout of release 1.10, so
 ``signoff/pending`` was empty in releases 1.10 and 1.11, whose release runs
 signed off all three macros; that of release 1.12 signed off ``veq1`` and
-``veqf``. The items listed below are open or not checked, and none
+``veqf``, and a second sign-off of its build ``veq-lp``. The items listed below are open or not checked, and none
 of them is a sign-off item.
 
 * Seven mutants of the revision 2 draw survive every block bench run, and

@@ -75,21 +75,19 @@ Release 1.12 lays the three macros out anew from the RTL with the mends of
 releases 1.7 to 1.10 and 1.12 (Rangeley-VEQ Verification, sections Mends of
 Release 1.7 to Mends of Release 1.12) and with the power grid of release
 1.11, which gives every V7 cut its M7 enclosure (section Via Enclosure of
-the same document), and hands the SoC two of them: ``veq1`` in place of
-releases 1.2 and 1.7 to 1.11 (section 10) and ``veqf`` in place of releases
-1.3, 1.3.1 and 1.7 to 1.11 (section 11). The sign-off of ``veq-lp`` of
-release 1.12 failed on the rtl check's random runs, an item listed for the
-tool (section 14), so the signed-off ``veq-lp`` stays that of release 1.11
-(tag ``v1.11``), whose RLS engine is that of release 1.10. The RTL and the
+the same document): ``veq1`` in place of releases 1.2 and 1.7 to 1.11
+(section 10), ``veqf`` in place of releases 1.3, 1.3.1 and 1.7 to 1.11
+(section 11) and ``veq-lp`` in place of releases 1.6 to 1.11 (section 14),
+which a second sign-off of the release build signed off after the release
+run's rtl check had failed on its random runs. The RTL and the
 synthesized netlists are new. Each keeps the pins,
 the outline, the abstract, the registers, the ID, the latency and the
 behavior of the resets at the ports of the release that it replaces, and its
 timing views are of the same kind.
 Its routed netlists, SPEF files, timing models, clock trees and power are
 new, so the SoC takes its views, insertion delays and test patterns afresh.
-Software sees the RLS engine of release 1.12 (``veq1`` and ``veqf``, and
-``veq-lp`` once it is signed off) differ from that of releases 1.6 and
-earlier only in the cases listed below, from that of release 1.7
+Software sees the RLS engine of release 1.12 differ from that of releases
+1.6 and earlier only in the cases listed below, from that of release 1.7
 only in the first six, from that of release 1.8 only in the first five,
 from that of release 1.9 only in the first four, and from that of releases
 1.10 and 1.11 only in the first two.

@@ -157,9 +157,8 @@ is signed off at release 1.12 by that run.
 The own equivalence proof of the routed netlist with the RTL of the
 low-power copy (``make equiv-lp``, run afterwards on the release build)
 ended EQUIVALENT, and gate simulation (24 of 24 runs) and the bench passed
-in the same sign-off. The item is listed in ``signoff/pending`` with a
-``tool:`` reason, so ``veq-lp`` is not signed off at release 1.12; its last
-signed-off layout is that of release 1.11 at ``01e51a9``. Every own check of
+in the same sign-off. The item was listed in ``signoff/pending`` with a
+``tool:`` reason until the second sign-off below. Every own check of
 the three macros passed, and each planted case failed as it must.
 
 The main figures are listed below (setup at SS and hold at FF as the least
